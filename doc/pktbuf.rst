@@ -8,8 +8,8 @@ schedulers and the configuration registers run on ``clk_core``. The two clocks a
 passes between them goes through an asynchronous FIFO or a synchroniser.
 
 The full configuration has four ports and eight payload banks (``PORTS`` = 4, ``BANKS`` = 8) and uses twelve kit
-SRAMs. The reduced configuration ``pktbuf_small`` has one port and one payload bank (``PORTS`` = 1, ``BANKS`` = 1) and
-uses two. Both are built from the same RTL in ``designs/pktbuf/rtl``.
+SRAMs. The reduced configuration ``pktbuf_small`` has one port, one payload bank and 16-bit statistics counters (``PORTS`` =
+1, ``BANKS`` = 1, ``COUNT_BITS`` = 16) and uses two. Both are built from the same RTL in ``designs/pktbuf/rtl``.
 
 Ports
 -----
@@ -174,7 +174,10 @@ The scheduler of an egress port visits the flows that hold packets in round-robi
 turn the flow's deficit grows by the quantum of its class. The flow then sends head packets while their length in
 words is no larger than its deficit, and each packet sent lowers the deficit by its length. A flow whose queue
 empties loses its deficit. The readout engine reads the chosen packet from its page, one word per granted bank
-access, into the egress FIFO, and returns the page after issuing the read of the last word. A disabled egress port
+access, into the egress FIFO, and returns the page after issuing the read of the last word. Read data is registered
+beside each bank, so a word is written into the egress FIFO two cycles after its bank access is granted. The engine
+issues a read only while the FIFO has room for it and for every word still on its way, and it takes the FIFO's free
+count from a register, one cycle old. A disabled egress port
 starts no new packet, and its packets wait in the buffer.
 
 Packets of one flow leave in the order they arrived. Packets of different flows may leave in any order that the
@@ -385,7 +388,8 @@ effect. Ports and classes that the configuration lacks read as zero.
      - counter k of egress port e. k = 0 sent packets, 1 sent words, both counted as the words are read from the
        payload banks
 
-Counters are 32 bits wide and wrap. A write to a counter address clears that counter one cycle later, whatever the
+Counters are ``COUNT_BITS`` wide (32 in the full configuration, 16 in the reduced one), wrap, and read as zero-extended
+32-bit values. A write to a counter address clears that counter one cycle later, whatever the
 data. A read taken on the edge right after the write still returns the value before the clear, and an event in
 that cycle is not counted.
 

@@ -1,7 +1,8 @@
 // Packet buffer with per-port clock crossings, paged payload banks and a deficit round robin scheduler.
 module pktbuf #(
-  parameter int PORTS = 4,
-  parameter int BANKS = 8
+  parameter int PORTS      = 4,
+  parameter int BANKS      = 8,
+  parameter int COUNT_BITS = 32
 ) (
   input  logic                clk_port,
   input  logic                rst_port_n,
@@ -63,12 +64,12 @@ module pktbuf #(
   logic [PORTS-1:0][1:0][7:0]  quantum;
   logic [PAGE_BITS:0]          free_pages;
   logic [PORTS-1:0][8:0]       queued;
-  logic [PORTS-1:0][5:0][31:0] ingress_counters;
-  logic [PORTS-1:0][1:0][31:0] egress_counters;
+  logic [PORTS-1:0][5:0][COUNT_BITS-1:0] ingress_counters;
+  logic [PORTS-1:0][1:0][COUNT_BITS-1:0] egress_counters;
   logic [PORTS-1:0][5:0]       ingress_counter_clear;
   logic [PORTS-1:0][1:0]       egress_counter_clear;
 
-  pktbuf_regs #(.PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS)) u_regs (
+  pktbuf_regs #(.PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .COUNT_BITS(COUNT_BITS)) u_regs (
     .clk(clk_core), .rst_n(core_rst_n),
     .cfg_valid, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_rdata,
     .ingress_enable, .egress_enable, .quantum,
@@ -108,7 +109,9 @@ module pktbuf #(
       .rd_en(fifo_read), .rd_empty(fifo_empty), .rd_data(core_word)
     );
 
-    pktbuf_ingress #(.PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS)) u_ingress (
+    pktbuf_ingress #(
+      .PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS), .COUNT_BITS(COUNT_BITS)
+    ) u_ingress (
       .clk(clk_core), .rst_n(core_rst_n), .link_up(core_link), .enable(ingress_enable[i]),
       .fifo_empty, .fifo_data(core_word), .fifo_read,
       .page_request(page_request[i]), .page_grant(page_grant[i]), .page_granted,
@@ -139,7 +142,9 @@ module pktbuf #(
 
   // PAYLOAD BANKS
   // Every bank serves one access a cycle. Its requesters are all writers
-  // and readers whose page lies in it, taken in round-robin order.
+  // and readers whose page lies in it, taken in round-robin order. Read data
+  // is registered beside the bank, because the bank's access time leaves no
+  // room for the run to the egress FIFOs in the same cycle.
   logic [PORTS-1:0]                read_request;
   logic [PORTS-1:0][BANK_BITS-1:0] read_bank;
   logic [PORTS-1:0][7:0]           read_address;
@@ -150,7 +155,7 @@ module pktbuf #(
     logic [2*PORTS-1:0] wanting, chosen, turn;
     logic               enable, write;
     logic [7:0]         address;
-    logic [31:0]        data;
+    logic [31:0]        data, read_data;
 
     always_comb
       for (int i = 0; i < PORTS; i++) begin
@@ -185,10 +190,14 @@ module pktbuf #(
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_payload (
       .A_CLK(clk_core), .A_MEN(enable), .A_WEN(write), .A_REN(enable && !write),
-      .A_ADDR(address), .A_DIN(data), .A_DLY(1'b1), .A_DOUT(bank_data[b]), .A_BM('1),
+      .A_ADDR(address), .A_DIN(data), .A_DLY(1'b1), .A_DOUT(read_data), .A_BM('1),
       .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0),
       .A_BIST_REN(1'b0), .A_BIST_ADDR('0), .A_BIST_DIN('0), .A_BIST_BM('0)
     );
+
+    always_ff @(posedge clk_core or negedge core_rst_n)
+      if (!core_rst_n) bank_data[b] <= '0;
+      else bank_data[b] <= read_data;
   end
 
   always_comb begin
@@ -212,7 +221,7 @@ module pktbuf #(
 
     pktbuf_scheduler #(
       .PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS),
-      .EGRESS(e), .FIFO_LOG2(OUT_LOG2)
+      .EGRESS(e), .FIFO_LOG2(OUT_LOG2), .COUNT_BITS(COUNT_BITS)
     ) u_scheduler (
       .clk(clk_core), .rst_n(core_rst_n), .link_up(core_link),
       .enable(egress_enable[e]), .quantum(quantum[e]),

@@ -3,7 +3,8 @@ module pktbuf_ingress #(
   parameter int PORTS     = 4,
   parameter int BANKS     = 8,
   parameter int PAGE_BITS = 5,
-  parameter int BANK_BITS = 3
+  parameter int BANK_BITS  = 3,
+  parameter int COUNT_BITS = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -36,7 +37,7 @@ module pktbuf_ingress #(
 
   // statistics
   input  logic [5:0]           counter_clear,
-  output logic [5:0][31:0]     counters
+  output logic [5:0][COUNT_BITS-1:0] counters
 );
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
 
@@ -144,7 +145,7 @@ module pktbuf_ingress #(
   assign bump[3] = verdict && enable && !length_bad && !port_bad && !crc_match;
 
   for (genvar k = 0; k < 6; k++) begin : gen_counter
-    pktbuf_counter #(.STEP_BITS(7)) u_counter (
+    pktbuf_counter #(.WIDTH(COUNT_BITS), .STEP_BITS(7)) u_counter (
       .clk, .rst_n, .clear(counter_clear[k]), .enable(bump[k]),
       .step(k == 1 ? words : 7'd1), .value(counters[k])
     );

@@ -2,7 +2,8 @@
 module pktbuf_regs #(
   parameter int PORTS     = 4,
   parameter int BANKS     = 8,
-  parameter int PAGE_BITS = 5
+  parameter int PAGE_BITS  = 5,
+  parameter int COUNT_BITS = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -19,8 +20,8 @@ module pktbuf_regs #(
   input  logic                        link_up,
   input  logic [PAGE_BITS:0]          free_pages,
   input  logic [PORTS-1:0][8:0]       queued,
-  input  logic [PORTS-1:0][5:0][31:0] ingress_counters,
-  input  logic [PORTS-1:0][1:0][31:0] egress_counters,
+  input  logic [PORTS-1:0][5:0][COUNT_BITS-1:0] ingress_counters,
+  input  logic [PORTS-1:0][1:0][COUNT_BITS-1:0] egress_counters,
   output logic [PORTS-1:0][5:0]       ingress_counter_clear,
   output logic [PORTS-1:0][1:0]       egress_counter_clear
 );
@@ -82,9 +83,9 @@ module pktbuf_regs #(
       8'b0010_0???:
         if (32'(cfg_addr[2:0]) < PORTS) value = 32'(queued[cfg_addr[2:0]]);
       8'b010?_????:
-        if (32'(port) < PORTS && item < 3'd6) value = ingress_counters[port][item];
+        if (32'(port) < PORTS && item < 3'd6) value = 32'(ingress_counters[port][item]);
       8'b0110_0???:
-        if (32'(cfg_addr[2:1]) < PORTS) value = egress_counters[cfg_addr[2:1]][cfg_addr[0]];
+        if (32'(cfg_addr[2:1]) < PORTS) value = 32'(egress_counters[cfg_addr[2:1]][cfg_addr[0]]);
       default: value = '0;
     endcase
   end

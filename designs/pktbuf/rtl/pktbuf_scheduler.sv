@@ -5,7 +5,8 @@ module pktbuf_scheduler #(
   parameter int PAGE_BITS  = 5,
   parameter int BANK_BITS  = 3,
   parameter int EGRESS     = 0,
-  parameter int FIFO_LOG2  = 4
+  parameter int FIFO_LOG2  = 4,
+  parameter int COUNT_BITS = 32
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -47,7 +48,7 @@ module pktbuf_scheduler #(
   // status and statistics
   output logic [8:0]                      queued,
   input  logic [1:0]                      counter_clear,
-  output logic [1:0][31:0]                counters
+  output logic [1:0][COUNT_BITS-1:0]      counters
 );
   localparam int CLASSES    = 2;
   localparam int FLOWS      = PORTS * CLASSES;
@@ -211,37 +212,52 @@ module pktbuf_scheduler #(
     end
 
   // READOUT
-  // The bank answers one cycle after a granted read, so a read is issued
-  // only while the FIFO has room for it and for the word still in flight.
-  logic                 busy, arriving, arriving_last;
+  // A granted read reaches the bank's output register two cycles later and
+  // is written into the FIFO then. A read is issued only while the FIFO has
+  // room for it and for every word still on its way. The room flag is
+  // registered, so that the FIFO's synchronised pointer does not start the
+  // path through the bank arbiters.
+  logic                 busy, room, granted;
+  logic                 arriving, arriving_last, landing, landing_last;
   logic [PAGE_BITS-1:0] page;
   logic [5:0]           last_index, index;
-  logic [BANK_BITS-1:0] arriving_bank;
+  logic [BANK_BITS-1:0] arriving_bank, landing_bank;
 
   assign readout_idle  = !busy;
   assign read_bank     = BANK_BITS'(page % BANKS);
   assign read_address  = {2'(page / BANKS), index};
-  assign read_request  = busy && 32'(fifo_free) > 32'(arriving);
-  assign release_valid = read_request && read_grant && index == last_index;
+  assign read_request  = busy && room;
+  assign granted       = read_request && read_grant;
+  assign release_valid = granted && index == last_index;
   assign release_page  = page;
-  assign fifo_write    = arriving;
-  assign fifo_data     = {arriving_last, bank_data[arriving_bank]};
+  assign fifo_write    = landing;
+  assign fifo_data     = {landing_last, bank_data[landing_bank]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       busy          <= 1'b0;
+      room          <= 1'b0;
       page          <= '0;
       last_index    <= '0;
       index         <= '0;
       arriving      <= 1'b0;
       arriving_last <= 1'b0;
       arriving_bank <= '0;
+      landing       <= 1'b0;
+      landing_last  <= 1'b0;
+      landing_bank  <= '0;
     end else if (!link_up) begin
       busy     <= 1'b0;
+      room     <= 1'b0;
       arriving <= 1'b0;
+      landing  <= 1'b0;
     end else begin
-      arriving <= read_request && read_grant;
-      if (read_request && read_grant) begin
+      room          <= int'(fifo_free) - int'(landing) > int'(granted) + int'(arriving);
+      arriving      <= granted;
+      landing       <= arriving;
+      landing_last  <= arriving_last;
+      landing_bank  <= arriving_bank;
+      if (granted) begin
         arriving_last <= index == last_index;
         arriving_bank <= read_bank;
         index         <= index + 1'b1;
@@ -258,12 +274,12 @@ module pktbuf_scheduler #(
   // STATISTICS
   // Counters are 0 sent packets and 1 sent words, taken as words leave the
   // payload banks.
-  pktbuf_counter u_packets (
+  pktbuf_counter #(.WIDTH(COUNT_BITS)) u_packets (
     .clk, .rst_n, .clear(counter_clear[0]), .enable(release_valid), .step(1'b1), .value(counters[0])
   );
 
-  pktbuf_counter u_words (
-    .clk, .rst_n, .clear(counter_clear[1]), .enable(read_request && read_grant), .step(1'b1),
+  pktbuf_counter #(.WIDTH(COUNT_BITS)) u_words (
+    .clk, .rst_n, .clear(counter_clear[1]), .enable(granted), .step(1'b1),
     .value(counters[1])
   );
 endmodule

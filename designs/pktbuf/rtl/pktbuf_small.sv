@@ -1,4 +1,4 @@
-// Reduced packet buffer with one port and one payload bank.
+// Reduced packet buffer with one port, one payload bank and 16-bit statistics counters.
 module pktbuf_small (
   input  logic        clk_port,
   input  logic        rst_port_n,
@@ -18,5 +18,5 @@ module pktbuf_small (
   input  logic [31:0] cfg_wdata,
   output logic [31:0] cfg_rdata
 );
-  pktbuf #(.PORTS(1), .BANKS(1)) u_pktbuf (.*);
+  pktbuf #(.PORTS(1), .BANKS(1), .COUNT_BITS(16)) u_pktbuf (.*);
 endmodule
