@@ -269,8 +269,11 @@ proc lihir::child_script {folder name body} {
     variable policy
     set script $folder/$name.tcl
     set channel [open $script w]
-    foreach file {config timing reroute checks} {
-        puts $channel [list source [file join $::env(LIHIR_HOME) driver $file.tcl]]
+    puts $channel [list source [file join $::env(LIHIR_HOME) driver config.tcl]]
+    foreach path [lsort [glob [file join $::env(LIHIR_HOME) driver *.tcl]]] {
+        if {[file tail $path] ni {config.tcl lihir.tcl compare_antennas.tcl}} {
+            puts $channel [list source $path]
+        }
     }
     puts $channel [list set lihir::config $config]
     if {[info exists policy]} {

@@ -1,5 +1,9 @@
-foreach file {config timing reroute checks revert} {
-    source [file join $::env(LIHIR_HOME) driver $file.tcl]
+# Every driver file but this one and the stand-alone antenna comparison holds procedures of the lihir namespace.
+source [file join $::env(LIHIR_HOME) driver config.tcl]
+foreach path [lsort [glob [file join $::env(LIHIR_HOME) driver *.tcl]]] {
+    if {[file tail $path] ni {config.tcl lihir.tcl compare_antennas.tcl}} {
+        source $path
+    }
 }
 
 namespace eval lihir {
