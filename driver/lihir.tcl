@@ -907,6 +907,23 @@ proc lihir::write_record {path start result deck judged density losses memory} {
     dict for {key value} $deck {
         puts $channel "deck\t$key\t$value"
     }
+
+    # rerouted nets against the tolerance set
+    variable work
+    set rerouted {}
+    foreach script [glob -nocomplain [file join $work * reroute.tcl]] {
+        foreach line [split [read_text $script] "\n"] {
+            if {[string match "lihir::reroute *" $line]} { lappend rerouted {*}[lindex $line 2] }
+        }
+    }
+    set rerouted [llength [lsort -unique $rerouted]]
+    if {$rerouted > 0} {
+        set size [tolerance_set_size [llength [tolerance_candidates [ord::get_db_block] $work/start/start.timing.tsv]]]
+        if {$rerouted > $size} {
+            puts $channel "rerouted_nets\t$rerouted\tmore than the $size nets of the tolerance set"
+        }
+    }
+
     foreach stage $stages {
         puts $channel "stage\t[lindex $stage 0]\t[format %.1f [lindex $stage 1]]"
     }
