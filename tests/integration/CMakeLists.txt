@@ -34,3 +34,8 @@ foreach(case swaps forbid_swaps timing)
   set_tests_properties(driver_${case} PROPERTIES TIMEOUT 600
     ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/driver_${case}")
 endforeach()
+
+# OWNER SCRIPT
+add_test(NAME owner_enclosure COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/owner_enclosure/run.sh)
+set_tests_properties(owner_enclosure PROPERTIES TIMEOUT 300
+  ENVIRONMENT "LIHIR_BUILD=${integration_out}/owner_enclosure")
