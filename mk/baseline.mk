@@ -5,12 +5,16 @@ BASELINE_MAKE = $(MAKE) --no-print-directory -C $(BASELINE_ROOT) -f mk/baseline.
 # Each step keeps its result while the content of its inputs is unchanged. The two sign-off runs and the two
 # antenna decks share 6 cores, three steps at a time. The five reroutes of pktbuf_small take 1 to 3 threads each,
 # three at a time, and those of pktbuf 2 or 3 threads, two at a time.
-.PHONY: pktbuf-baseline pktbuf-small-baseline pktbuf-tolerance pktbuf-small-tolerance
+.PHONY: pktbuf-baseline pktbuf-small-baseline pktbuf-small-owner pktbuf-tolerance pktbuf-small-tolerance
 pktbuf-baseline:
 	$(BASELINE_MAKE) -j 3 baseline-pktbuf
 
 pktbuf-small-baseline:
 	$(BASELINE_MAKE) -j 3 baseline-pktbuf_small
+
+# The owner script, fill and single-cut count alone, which the finishing run needs before it starts
+pktbuf-small-owner:
+	$(BASELINE_MAKE) baseline-pktbuf_small-count
 
 pktbuf-tolerance:
 	$(BASELINE_MAKE) -j 2 tolerance-pktbuf

@@ -6,10 +6,12 @@ PKTBUF_STAGES = tclsh $(PKTBUF_FLOW)/stages.tcl
 pktbuf-start:
 	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config.mk $(PKTBUF_ROOT)/build/pktbuf 8
 
+PKTBUF_SMALL_CORES ?= 4
+
 # The reduced block is judged with a copy of the design description whose top
 # is the reduced wrapper.
 pktbuf-small-start:
-	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config_small.mk $(PKTBUF_ROOT)/build/pktbuf_small 4
+	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config_small.mk $(PKTBUF_ROOT)/build/pktbuf_small $(PKTBUF_SMALL_CORES)
 	sed -e 's|"top": "pktbuf"|"top": "pktbuf_small"|' \
 	  -e 's|\("designs/pktbuf/rtl/pktbuf.sv"\)|\1, "designs/pktbuf/rtl/pktbuf_small.sv"|' \
 	  -e 's|flow/config.mk|flow/config_small.mk|' \

@@ -6,29 +6,29 @@ cd "$(dirname "$0")/.."
 # A step or test named in tests/known_misses (first field) may fail and is then counted as a known miss. One that
 # passes while listed fails the run, so that the list never hides a fixed problem.
 known=tests/known_misses
-passed=0
-failed=0
-missed=0
-failures=()
+mkdir -p build
+results=$(mktemp build/ci-results.XXXXXX)
+began=$SECONDS
 
 is_known() {
     [ -f "$known" ] && grep -qx -- "$1" <(sed -e 's/#.*//' -e '/^[[:space:]]*$/d' "$known" | awk '{print $1}')
 }
 
+# Steps run side by side, so each outcome goes to the results file and is counted at the end.
 record() {
     local name=$1 status=$2
     if [ "$status" -eq 0 ]; then
         if is_known "$name"; then
             echo "--- $name passed but is listed in $known: remove it there"
-            failed=$((failed + 1)); failures+=("$name (listed but passed)")
+            echo "failed	$name (listed but passed)" >> "$results"
         else
-            passed=$((passed + 1))
+            echo "passed	$name" >> "$results"
         fi
     elif is_known "$name"; then
         echo "--- $name failed, a listed known miss"
-        missed=$((missed + 1))
+        echo "missed	$name" >> "$results"
     else
-        failed=$((failed + 1)); failures+=("$name")
+        echo "failed	$name" >> "$results"
     fi
 }
 
@@ -39,38 +39,67 @@ step() {
     local start=$SECONDS
     "$@"
     local status=$?
-    echo "--- $name exit $status after $((SECONDS - start)) s"
+    echo "--- $name exit $status after $((SECONDS - start)) s, $((SECONDS - began)) s into the run"
+    echo "time	$name	$((SECONDS - start))" >> "$results"
     record "$name" "$status"
+    return $status
 }
 
 # Each ctest test is recorded on its own, so a listed miss among them leaves the others judged.
 unit_tests() {
-    make engine gcd || return 1
+    make engine test-blocks JOBS="${CI_UNIT_JOBS:-6}" || return 1
     local log=build/cmake/ctest.log
-    ctest --test-dir build/cmake --output-on-failure -j 8 --timeout 600 2>&1 | tee "$log"
+    ctest --test-dir build/cmake --output-on-failure -j "${CI_UNIT_JOBS:-6}" --timeout 600 > "$log" 2>&1
     local listed
     listed=$(ctest --test-dir build/cmake -N | sed -n 's/^ *Test *#[0-9]*: //p')
     if [ -z "$listed" ]; then
         echo "no unit tests found"
         return 1
     fi
+    grep -E "Test +#[0-9]+:|tests passed|Total Test time" "$log"
     local name
     for name in $listed; do
         if grep -Eq "Test +#[0-9]+: $name \.+ *Passed" "$log"; then
             record "unit:$name" 0
         else
             record "unit:$name" 1
+            awk -v name="$name" '$0 ~ ("#[0-9]+: " name " ") { shown = 1 } shown && /^ *Start +[0-9]+:/ { shown = 0 } shown' \
+                "$log" | tail -40
         fi
     done
 }
 
+# The unit tests and planted faults share the cores with the reduced block's flow. The block's baseline has its
+# single-cut count ready before the finishing run starts, and its sign-off runs and decks go on beside that run.
+small_chain() {
+    # A later step cannot run without its input, so a stop here fails the chain as a whole.
+    step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" || { record small-chain 1; return 0; }
+    step small-owner make pktbuf-small-owner || { record small-chain 1; return 0; }
+    step small-baseline make pktbuf-small-baseline > build/ci-small-baseline.log 2>&1 &
+    local baseline=$!
+    step small-finish make pktbuf-small-finish
+    wait $baseline
+    sed -n '/^===\|^---/p' build/ci-small-baseline.log
+    grep -h "baseline .*: done in\|failed\|stopped" build/ci-small-baseline.log | head -20
+    step small-judge make pktbuf-small-judge
+}
+
 steps=("$@")
-[ ${#steps[@]} -gt 0 ] || steps=(unit small-start small-baseline small-finish small-judge faults)
+[ ${#steps[@]} -gt 0 ] || steps=(all)
 
 for name in "${steps[@]}"; do
     case $name in
+        all)
+            ( echo "=== unit"; unit_tests || record unit-build 1; step faults make faults ) > build/ci-unit.log 2>&1 &
+            unit=$!
+            small_chain
+            wait $unit
+            cat build/ci-unit.log
+            ;;
         unit) echo "=== unit"; unit_tests || record unit-build 1 ;;
+        small) small_chain ;;
         small-start) step small-start make pktbuf-small-start ;;
+        small-owner) step small-owner make pktbuf-small-owner ;;
         small-baseline) step small-baseline make pktbuf-small-baseline ;;
         small-finish) step small-finish make pktbuf-small-finish ;;
         small-judge) step small-judge make pktbuf-small-judge ;;
@@ -79,7 +108,12 @@ for name in "${steps[@]}"; do
     esac
 done
 
-for name in "${failures[@]}"; do echo "failed: $name"; done
+echo "step times (s):"
+awk -F'\t' '$1 == "time" { printf "  %-16s %5d\n", $2, $3 }' "$results"
+grep '^failed' "$results" | cut -f2 | sed 's/^/failed: /'
+passed=$(grep -c '^passed' "$results")
+failed=$(grep -c '^failed' "$results")
+missed=$(grep -c '^missed' "$results")
 echo "known misses: $missed, listed with their reasons in $known"
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $((SECONDS - began)) s"
 [ "$failed" -eq 0 ]
