@@ -400,7 +400,7 @@ std::vector<AntennaPinCheck> evaluateAntenna(const Technology& tech, const Desig
   return result;
 }
 
-std::vector<AntennaNetCheck> checkAntennas(const Technology& tech, const Design& design) {
+std::vector<AntennaNetCheck> checkAntennas(const Technology& tech, const Design& design, const GateTable* gates) {
   std::vector<int> order;
   for (size_t i = 0; i < design.nets.size(); ++i) {
     const Net& net = design.nets[i];
@@ -414,7 +414,7 @@ std::vector<AntennaNetCheck> checkAntennas(const Technology& tech, const Design&
   for (int index : order) {
     AntennaNetCheck check;
     check.net = index;
-    check.pins = evaluateAntenna(tech, design, netGeometry(tech, design, index));
+    check.pins = evaluatePins(tech, design, gates, netGeometry(tech, design, index));
     result.push_back(std::move(check));
   }
   return result;

@@ -8,6 +8,7 @@
 #include "core/model.h"
 #include "core/policy.h"
 #include "core/timing.h"
+#include "deck.h"
 
 namespace lihir {
 
@@ -41,6 +42,7 @@ struct AntennaLayerCheck {
   double cumulativeLimit = 0;
   bool partialViolated = false;
   bool cumulativeViolated = false;
+  std::string rule;  // empty for the LEF model, the deck's rule for the kit's deck
 
   bool violated() const { return partialViolated || cumulativeViolated; }
   double ratio() const;  // the violated ratio, or the larger share of its limit
@@ -69,8 +71,14 @@ NetGeometry netGeometry(const Technology& tech, const Design& design, int net);
 // Rebuilds the net layer by layer as the process builds it and gives each gate's partial and cumulative ratios
 std::vector<AntennaPinCheck> evaluateAntenna(const Technology& tech, const Design& design, const NetGeometry& geometry);
 
+// The LEF model, and with a gate table also the kit's deck at the gates behind the table's pins. Deck markers
+// that our wiring cannot change (Ant.a, Ant.c, gates that the pin does not reach) are left to listOwnMarkers.
+std::vector<AntennaPinCheck> evaluatePins(const Technology& tech, const Design& design, const GateTable* gates,
+                                          const NetGeometry& geometry);
+
 // Every routed signal net, in name order
-std::vector<AntennaNetCheck> checkAntennas(const Technology& tech, const Design& design);
+std::vector<AntennaNetCheck> checkAntennas(const Technology& tech, const Design& design,
+                                           const GateTable* gates = nullptr);
 
 double pwlValue(const std::vector<PwlPoint>& table, double diffArea);
 
@@ -90,6 +98,7 @@ struct AntennaSettings {
   double diodePinCapFf = 0;       // from the slow Liberty
   double jumpGcells = 3;          // hop length in global-route cells
   Coord gcellSize = 0;            // 0 takes the DEF's GCELLGRID or 15 pitches
+  const GateTable* gates = nullptr;  // the kit's deck at macro gates, when given
 };
 
 // One repair attempt of a gate pin in one round
@@ -131,6 +140,10 @@ struct AntennaPlan {
   std::vector<UnfixedAntenna> unfixed;
   Patch patch;
 };
+
+// Deck markers at gates inside masters that no wiring of ours changes, one unfixed record for each pin and rule
+void listOwnMarkers(const Technology& tech, const Design& design, const GateTable& gates,
+                    std::vector<UnfixedAntenna>& unfixed);
 
 AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, const std::vector<AntennaNetCheck>& checks,
                                const TimingExport& timing, const AntennaSettings& settings,

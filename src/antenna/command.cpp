@@ -14,7 +14,7 @@ namespace {
 
 struct AntennaOptions {
   std::vector<std::string> lefs;
-  std::string def, timing, policy, attempts, report, patchDef, guides, changes, unfixed;
+  std::string def, timing, policy, attempts, report, patchDef, guides, changes, unfixed, gates, deckReport;
   int round = 1;
   double diodeReach = 10;
   double diodeCap = 1.12;  // fF, sg13g2_antennanp pin A in the kit's slow Liberty
@@ -32,7 +32,8 @@ AntennaOptions parseOptions(int argc, char** argv) {
   std::map<std::string, std::string*> strings{
       {"--def", &options.def},         {"--timing", &options.timing},   {"--policy", &options.policy},
       {"--attempts", &options.attempts}, {"--report", &options.report}, {"--patch-def", &options.patchDef},
-      {"--guides", &options.guides},   {"--changes", &options.changes}, {"--unfixed", &options.unfixed}};
+      {"--guides", &options.guides},   {"--changes", &options.changes}, {"--unfixed", &options.unfixed},
+      {"--gates", &options.gates},     {"--deck-report", &options.deckReport}};
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (i + 1 >= argc) throw InputError("option " + option + " needs a value");
@@ -62,6 +63,7 @@ AntennaOptions parseOptions(int argc, char** argv) {
     throw InputError("--patch-def needs --guides, --changes, --attempts, --timing and --unfixed");
   if (!planning && (!options.guides.empty() || !options.changes.empty() || !options.unfixed.empty()))
     throw InputError("--guides, --changes and --unfixed are written only with --patch-def");
+  if (!options.deckReport.empty() && options.gates.empty()) throw InputError("--deck-report needs --gates");
   return options;
 }
 
@@ -95,7 +97,15 @@ int runAntennaCommand(int argc, char** argv) {
   Design design;
   readDef(options.def, tech, design);
 
-  std::vector<AntennaNetCheck> checks = checkAntennas(tech, design);
+  GateTable gates;
+  if (!options.gates.empty()) gates = readGateTable(options.gates, tech);
+  const GateTable* table = options.gates.empty() ? nullptr : &gates;
+  std::vector<AntennaNetCheck> checks = checkAntennas(tech, design, table);
+  if (!options.deckReport.empty()) {
+    OutputFiles outputs;
+    writeDeckReport(tech, design, gates, outputs.add(options.deckReport));
+    outputs.commit();
+  }
   size_t nets = 0, pins = 0;
   for (const AntennaNetCheck& net : checks) {
     if (!net.violated()) continue;
@@ -115,6 +125,7 @@ int runAntennaCommand(int argc, char** argv) {
   settings.round = options.round;
   settings.diodeReachMicrons = options.diodeReach;
   settings.diodePinCapFf = options.diodeCap;
+  settings.gates = table;
   if (!options.policy.empty()) settings.policy = readPolicy(options.policy);
   TimingExport timing = readTiming(options.timing);
   std::vector<AntennaAttempt> history;

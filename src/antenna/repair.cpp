@@ -166,9 +166,9 @@ NetGeometry withDiodes(const NetGeometry& geometry, int gateTerminal, double dif
   return result;
 }
 
-bool pinFixed(const Technology& tech, const Design& design, const NetGeometry& geometry, int terminal,
-              int netViolationsBefore) {
-  std::vector<AntennaPinCheck> checks = evaluateAntenna(tech, design, geometry);
+bool pinFixed(const Technology& tech, const Design& design, const GateTable* gates, const NetGeometry& geometry,
+              int terminal, int netViolationsBefore) {
+  std::vector<AntennaPinCheck> checks = evaluatePins(tech, design, gates, geometry);
   int violations = 0;
   bool fixed = true;
   for (const AntennaPinCheck& check : checks) {
@@ -177,6 +177,22 @@ bool pinFixed(const Technology& tech, const Design& design, const NetGeometry& g
     if (check.terminal == terminal) fixed = false;
   }
   return fixed && violations < netViolationsBefore + 1;
+}
+
+// The kit's deck sums a ratio for every layer, so a deck violation may be lifted on any metal that adds to its
+// sum, the largest share first. The LEF model asks for the violated layer itself.
+std::vector<int> hopLayers(const Technology& tech, const AntennaPinCheck& pin, const AntennaLayerCheck& worst) {
+  if (worst.rule.empty()) return {worst.layer};
+  std::vector<const AntennaLayerCheck*> shares;
+  for (const AntennaLayerCheck& layer : pin.layers)
+    if (!layer.rule.empty() && layer.layer <= worst.layer && layer.partial > 0 &&
+        tech.layers[size_t(layer.layer)].type == LayerType::Routing)
+      shares.push_back(&layer);
+  std::stable_sort(shares.begin(), shares.end(),
+                   [](const AntennaLayerCheck* a, const AntennaLayerCheck* b) { return a->partial > b->partial; });
+  std::vector<int> layers;
+  for (const AntennaLayerCheck* layer : shares) layers.push_back(layer->layer);
+  return layers;
 }
 
 Coord gcellFromDef(const Design& design) {
@@ -771,7 +787,7 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
       }
 
       // an edit made for another pin of this net may already have fixed this one
-      std::vector<AntennaPinCheck> now = evaluateAntenna(tech, design, geometry);
+      std::vector<AntennaPinCheck> now = evaluatePins(tech, design, settings.gates, geometry);
       int violationsNow = 0;
       bool stillViolated = false;
       for (const AntennaPinCheck& check : now) {
@@ -817,7 +833,13 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
         std::vector<Hop> hops;
         std::string hopReason;
         if (wantsHop) {
-          hops = planner.findHops(geometry, pinCheck.terminal, worst->layer, hopReason);
+          for (int layer : hopLayers(tech, pinCheck, *worst)) {
+            std::string reason;
+            std::vector<Hop> found = planner.findHops(geometry, pinCheck.terminal, layer, reason);
+            hops.insert(hops.end(), found.begin(), found.end());
+            if (!reason.empty()) hopReason += (hopReason.empty() ? "" : ", ") + reason;
+          }
+          if (hopReason.empty()) hopReason = "no metal of the net adds to the violated sum";
           if (hops.empty()) {
             fail(kind, "no_room", hopReason);
             continue;
@@ -841,7 +863,7 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
           for (const Hop& hop : hops) {
             NetGeometry candidate = withHop(tech, design, geometry, hop);
             if (diodes > 0) candidate = withDiodes(candidate, pinCheck.terminal, planner.diodeDiffArea, diodes);
-            if (pinFixed(tech, design, candidate, pinCheck.terminal, violationsNow - 1)) {
+            if (pinFixed(tech, design, settings.gates, candidate, pinCheck.terminal, violationsNow - 1)) {
               chosen = &hop;
               trial = candidate;
               break;
@@ -854,7 +876,7 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
           }
         } else {
           trial = withDiodes(geometry, pinCheck.terminal, planner.diodeDiffArea, diodes);
-          if (!pinFixed(tech, design, trial, pinCheck.terminal, violationsNow - 1)) {
+          if (!pinFixed(tech, design, settings.gates, trial, pinCheck.terminal, violationsNow - 1)) {
             fail(kind, "ineffective", std::to_string(diodes) + " diode(s) do not clear " + layerName);
             continue;
           }
@@ -899,6 +921,7 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
   }
 
   if (settings.policy.protectMacroInputs) protectMacroInputs(planner);
+  if (settings.gates) listOwnMarkers(tech, design, *settings.gates, plan.unfixed);
 
   std::sort(plan.unfixed.begin(), plan.unfixed.end(), [](const UnfixedAntenna& a, const UnfixedAntenna& b) {
     return a.net != b.net ? a.net < b.net : a.pin < b.pin;
