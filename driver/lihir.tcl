@@ -424,9 +424,29 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
         dict lappend forbid fill --forbid $folder/forbidden_regions.txt
     }
 
+    # The kit's antenna deck sees gates inside the masters that no LEF shows, so their areas are measured once for
+    # the run from the GDS of every master that the block places.
+    set deck {}
+    if {[llength [setting gds]]} {
+        set gates $work/gates.tsv
+        if {![file exists $gates]} {
+            set masters [lsort -unique [lmap instance [[ord::get_db_block] getInsts] { [$instance getMaster] getName }]]
+            set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+            set kit_deck $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+            if {[catch {exec $python [file join $::env(LIHIR_HOME) scripts macro_gates.py] --gds {*}[setting gds] \
+                    --lef {*}[lefs] --deck $kit_deck --alone $kit_deck --threads [setting threads] \
+                    --masters {*}$masters --out $gates >& $work/gates.log}]} {
+                fail "the gates inside the masters were not measured, see $work/gates.log"
+            }
+        }
+        set deck [list --gates $gates --deck-report $folder/deck.tsv]
+    } elseif {$round == 1} {
+        puts "lihir: no GDS is configured, so the kit's antenna deck is not modelled"
+    }
+
     engine $folder antenna antenna [concat $common --def $layout --timing $export --attempts $work/attempts.tsv \
         --report $folder/antenna.tsv --patch-def $folder/antenna.def --guides $folder/jumps.guide \
-        --changes $folder/antenna.changes --unfixed $folder/antenna.unfixed --round $round]
+        --changes $folder/antenna.changes --unfixed $folder/antenna.unfixed --round $round $deck]
     set records [read_changes $folder/antenna.changes $round]
     set unrouted {}
     set routed $folder/antenna.def
