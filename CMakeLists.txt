@@ -83,11 +83,13 @@ add_test(NAME vias_cases COMMAND bash ${PROJECT_SOURCE_DIR}/tests/cases/vias_run
   $<TARGET_FILE:lihir-engine>)
 add_test(NAME fill_cases COMMAND python3 ${PROJECT_SOURCE_DIR}/tests/cases/fill_common/run_cases.py
   $<TARGET_FILE:lihir-engine> ${CMAKE_BINARY_DIR}/cases/fill)
+add_test(NAME timing_cases COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/timing_common/run_cases.tcl
+  $<TARGET_FILE:lihir-engine> ${CMAKE_BINARY_DIR}/cases/timing)
 if(TARGET lihir-sampler AND EXISTS ${PROJECT_SOURCE_DIR}/tests/cases/sampler_common/run_cases.sh)
   add_test(NAME sampler_cases COMMAND bash ${PROJECT_SOURCE_DIR}/tests/cases/sampler_common/run_cases.sh
     $<TARGET_FILE:lihir-sampler>)
 endif()
-set_tests_properties(antenna_cases vias_cases fill_cases PROPERTIES TIMEOUT 600)
+set_tests_properties(antenna_cases vias_cases fill_cases timing_cases PROPERTIES TIMEOUT 600)
 
 if(EXISTS ${PROJECT_SOURCE_DIR}/tests/integration/CMakeLists.txt)
   add_subdirectory(tests/integration)

@@ -77,10 +77,10 @@ proc lihir::dump_net_shapes {def nets out} {
     close $channel
 }
 
-# FILL NEAR CLOCK NETS
-# Hold is judged on the layout without fill and with grounded fill, which bounds it only while no fill lies within
-# the coupling distance of a clock net on its own layer or the layers above and below. Returns the offending pairs.
-proc lihir::clock_fill_conflicts {def clocks distance out {layers 1}} {
+# FILL NEAR NETS
+# Every fill shape within the distance of a listed net, on the net's own layer and the given number of metal layers
+# above and below it.
+proc lihir::fill_near_nets {def nets distance out {layers 1}} {
     load_def $def
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -89,7 +89,7 @@ proc lihir::clock_fill_conflicts {def clocks distance out {layers 1}} {
     set statements [net_statements [read_text $def]]
 
     set grid {}
-    foreach name $clocks {
+    foreach name $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         foreach shape [net_shapes $net $statements] {
@@ -126,8 +126,8 @@ proc lihir::clock_fill_conflicts {def clocks distance out {layers 1}} {
             for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
                 for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
                     if {![dict exists $grid $near,$i,$j]} continue
-                    foreach clock [dict get $grid $near,$i,$j] {
-                        lassign $clock name cxlo cylo cxhi cyhi
+                    foreach shape [dict get $grid $near,$i,$j] {
+                        lassign $shape name cxlo cylo cxhi cyhi
                         set gap [expr {max($cxlo - $xhi, $xlo - $cxhi, $cylo - $yhi, $ylo - $cyhi)}]
                         if {$gap < $reach} {
                             dict set conflicts "$name\t[[$fill getTechLayer] getName]\t$xlo\t$ylo\t$xhi\t$yhi" $gap
@@ -138,7 +138,7 @@ proc lihir::clock_fill_conflicts {def clocks distance out {layers 1}} {
         }
     }
     set channel [open $out w]
-    puts $channel "#lihir clock_fill 1"
+    puts $channel "#lihir fill_near 1"
     puts $channel "distance\t$distance"
     dict for {pair gap} $conflicts {
         puts $channel "conflict\t$pair\t$gap"

@@ -70,24 +70,28 @@ proc lihir::lef_arguments {} {
 }
 
 # TIMING OF A LAYOUT
-# OpenRCX does not see fill, so fill is extracted as wires of a grounded net. That is pessimistic for setup and
-# optimistic for hold, so hold is also timed on the layout without fill and the worse of the two is kept.
-proc lihir::time_layout {def folder tag {modes ""}} {
-    return [lindex [time_layouts [list [list $def $folder $tag $modes]]] 0]
+# OpenRCX does not see fill, so fill is extracted as wires of a grounded net. A layout with fill is timed with both
+# sets, the layout without fill for early paths and with grounded fill for late ones (bound), and a layout without
+# fill with its one set. A job may also ask for a single set of a layout with fill (removed or grounded).
+proc lihir::time_layout {def folder tag {fill ""}} {
+    return [lindex [time_layouts [list [list $def $folder $tag $fill]]] 0]
 }
 
 # Several layouts are timed together, every extraction first and then every corner, so that their sessions overlap.
-# A job is {def folder tag modes}, and the figures come back in the order of the jobs.
+# A job is {def folder tag fill}, and the figures come back in the order of the jobs.
 proc lihir::time_layouts {jobs} {
     set prepared {}
     set running {}
     foreach job $jobs {
-        lassign $job def folder tag modes
+        lassign $job def folder tag fill
         file mkdir $folder
-        if {$modes eq ""} {
-            set fills [regexp -line {^FILLS\s+[1-9]} [read_text $def]]
-            set modes [expr {$fills ? {grounded removed} : {removed}}]
+        if {$fill eq ""} {
+            set fill [expr {[regexp -line {^FILLS\s+[1-9]} [read_text $def]] ? "bound" : "removed"}]
         }
+        if {$fill ni {bound removed grounded}} {
+            fail "unknown timing of fill $fill"
+        }
+        set modes [expr {$fill eq "bound" ? {removed grounded} : [list $fill]}]
         lappend prepared [list $def $folder $tag $modes]
         foreach mode $modes {
             dict set running [list $folder extract_${tag}_$mode] [start_child $folder extract_${tag}_$mode \
@@ -99,20 +103,17 @@ proc lihir::time_layouts {jobs} {
     set running {}
     foreach job $prepared {
         lassign $job def folder tag modes
-        foreach mode $modes {
-            foreach corner {slow fast} {
-                dict set running [list $folder time_${tag}_${mode}_$corner] [start_child $folder \
-                    time_${tag}_${mode}_$corner [list lihir::time_corner $corner $def $folder/$tag.$mode.$corner.spef \
-                    $folder/$tag.$mode.$corner.tsv]]
-            }
+        foreach corner {slow fast} {
+            set spefs [lmap mode $modes { string cat $folder/$tag.$mode.$corner.spef }]
+            dict set running [list $folder time_${tag}_$corner] [start_child $folder time_${tag}_$corner \
+                [list lihir::time_corner $corner $def $spefs $folder/$tag.$corner.tsv]]
         }
     }
     dict for {key channel} $running { finish_child {*}$key $channel }
 
     return [lmap job $prepared {
-        lassign $job def folder tag modes
-        set holds [lmap mode $modes { string cat $folder/$tag.$mode.fast.tsv }]
-        write_timing_export $folder/$tag.[lindex $modes 0].slow.tsv $holds $folder/$tag.timing.tsv
+        lassign $job def folder tag
+        write_timing_export $folder/$tag.slow.tsv $folder/$tag.fast.tsv $folder/$tag.timing.tsv
     }]
 }
 
@@ -224,8 +225,8 @@ proc lihir::judge {folder candidate records context} {
     set failing {}
     set reasons {}
     set running [dict create checks [start_child $folder checks [list lihir::run_checks $candidate $folder/checks.tsv]] \
-        clock_fill [start_child $folder clock_fill [list lihir::clock_fill_conflicts $candidate $protected \
-            [setting coupling_distance_um] $folder/clock_fill.tsv]] \
+        clock_fill [start_child $folder clock_fill [list lihir::fill_near_nets $candidate \
+            [flagged_nets $start_export clock] [setting coupling_distance_um] $folder/clock_fill.tsv]] \
         shapes_after [start_child $folder shapes_after [list lihir::dump_net_shapes $candidate $protected \
             $folder/shapes_after.txt]]]
     # Timing runs beside the checks. The layout before the round's fill is timed without fill as well, because a
@@ -291,23 +292,14 @@ proc lihir::judge {folder candidate records context} {
         lappend reasons "check_antennas: [llength $added] nets violate that did not at the start"
     }
 
-    # fill near clock nets
-    set conflicts [regexp -all -line {^conflict\t} [read_text $folder/clock_fill.tsv]]
-    dict set figures clock_fill_conflicts $conflicts
-    if {$conflicts} {
-        foreach {match net layer xlo ylo xhi yhi} [regexp -all -inline -line {^conflict\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} \
+    # fill beside clock nets
+    # The timing bound covers fill beside a clock wire, so such fill is counted and left in place.
+    set shapes {}
+    foreach {match net box} [regexp -all -inline -line {^conflict\t(\S+)\t(\S+\t\S+\t\S+\t\S+\t\S+)\t} \
             [read_text $folder/clock_fill.tsv]] {
-            foreach record $records {
-                if {[lindex $record 0] ne "fill" || [lindex $record 1 0] ne $layer} continue
-                foreach edit [record_boxes $record $units] {
-                    if {[boxes_touch $edit [list $xlo $ylo $xhi $yhi]]} {
-                        dict set failing $record "fill within the coupling distance of the clock net $net"
-                    }
-                }
-            }
-        }
-        lappend reasons "$conflicts fill shapes within the coupling distance of a clock net"
+        dict set shapes $box 1
     }
+    dict set figures clock_fill_conflicts [dict size $shapes]
 
     # protected wiring
     set changed [shape_changes $start_shapes $folder/shapes_after.txt]
@@ -323,12 +315,16 @@ proc lihir::judge {folder candidate records context} {
         set tolerance [lindex [setting timing_tolerance_ns] 0]
         set degraded [degraded_nets $input_export $folder/timing/candidate.timing.tsv $tolerance]
         # Small losses on many nets add up in TNS. When no net lost the tolerance on its own, the fill beside every
-        # net that lost a tenth of it is traced and their keepouts are widened, but no edit on them is blamed.
+        # net that lost a tenth of it is traced, but no edit on them is blamed.
         set coupled $degraded
         if {![llength $coupled]} {
             set coupled [degraded_nets $input_export $folder/timing/candidate.timing.tsv [expr {$tolerance / 10.0}]]
         }
-        dict set figures widen $coupled
+        # Delay adds up along a path, so the nets of every path that lost more than the tolerance are widened too,
+        # those whose delay grew most first.
+        lassign [lost_path_nets [paths_of $input_export] [paths_of $folder/timing/candidate.timing.tsv]] lost widened
+        dict set figures lost_paths $lost
+        dict set figures widen [lsort -unique [concat $coupled $widened]]
 
         # The layout before this round's fill, timed without any fill, tells whether the edits on the nets or the
         # fill beside them cost the slack.
@@ -343,7 +339,7 @@ proc lihir::judge {folder candidate records context} {
         # OpenRCX couples a wire to the nearest metal above and below it, which may be fill several layers away
         # where the layers between are empty, so the search covers every metal layer. It reaches as far as the
         # widened keepout, twice the coupling distance.
-        child $folder degraded_fill [list lihir::clock_fill_conflicts $candidate $coupled \
+        child $folder degraded_fill [list lihir::fill_near_nets $candidate $coupled \
             [expr {2 * [setting coupling_distance_um]}] $folder/degraded_fill.tsv 8]
         foreach {match net layer xlo ylo xhi yhi} [regexp -all -inline -line \
                 {^conflict\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/degraded_fill.tsv]] {
@@ -492,8 +488,11 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
         }
         write_text $keepouts $text
     }
+    # Fill delay is budgeted on the start's paths, which hold no fill, so the fill of an earlier round is not
+    # charged twice.
     engine $folder fill fill [concat $common --def $folder/vias.def --masters [setting masters] --rules [setting rules] \
-        --timing $export --keepouts $work/keepouts.tsv --density-map $folder/density.tsv --patch-def $folder/fill.def \
+        --timing $export --paths $work/start/start.paths.tsv --keepouts $work/keepouts.tsv \
+        --density-map $folder/density.tsv --patch-def $folder/fill.def \
         --changes $folder/fill.changes --unfixed $folder/fill.unfixed {*}[dict get $forbid fill]]
     lappend records {*}[read_changes $folder/fill.changes $round]
 
@@ -1021,8 +1020,8 @@ proc lihir::compare_timing {} {
 }
 
 # TIMING OF ONE LAYOUT
-# The four figures of a layout as a round times it, in a fresh session of each extraction and corner. A layout with
-# fill is timed only once the probe shows that the extraction sees fill.
+# The four figures of a layout as a round times it, in fresh sessions, with the fill bounded as in a round. A layout
+# with fill is timed only once the probe shows that the extraction sees fill.
 proc lihir::time_command {} {
     set out $::env(LIHIR_OUT)
     set def $::env(LIHIR_DEF)
@@ -1040,11 +1039,12 @@ proc lihir::time_command {} {
     set channel [open $out/timing.tsv w]
     puts $channel "#lihir time 1"
     puts $channel "# written by lihir time from $def"
-    puts $channel "fill\t[expr {$fills ? "grounded, hold also without fill" : "none"}]"
+    puts $channel "fill\t[expr {$fills ? "bounded, early paths without fill and late paths with grounded fill" : "none"}]"
     foreach {name corner index} {setup_wns_slow slow 0 setup_tns_slow slow 1 hold_wns_fast fast 0 hold_tns_fast fast 1} {
         puts $channel "$name\t[lindex [dict get $figures $corner] $index]"
     }
     puts $channel "export\t$out/layout.timing.tsv"
+    puts $channel "paths\t$out/layout.paths.tsv"
     close $channel
     puts "lihir: [timing_text $figures]"
 }

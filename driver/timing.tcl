@@ -106,6 +106,7 @@ proc lihir::constrain {} {
     set ::clock_tree_built 1
     uplevel #0 [list source [setting sdc]]
     set_operating_conditions -analysis_type on_chip_variation
+    sta::set_crpr_enabled 1
     set_timing_derate -early [expr {1.0 - $derate}] -cell_delay
     set_timing_derate -late [expr {1.0 + $derate}] -cell_delay
     set_timing_derate -early [expr {1.0 - $derate}] -net_delay
@@ -126,15 +127,23 @@ proc lihir::slack_text {value} {
     return [format %.4f $value]
 }
 
-# One session a corner, as sign-off times, so that every slack read here belongs to that corner alone.
-proc lihir::time_corner {corner def spef out} {
+# One session a corner, as sign-off times, so that every slack read here belongs to that corner alone. A layout with
+# fill is read with two parasitic sets, the layout without fill for early paths and the fill as a grounded net for
+# late ones, which bounds any coupling of the real, floating fill.
+proc lihir::time_corner {corner def spefs out} {
     load_def $def
     foreach path [setting ${corner}_liberty] {
         read_liberty $path
     }
-    regexp -line {^\*DIVIDER\s+(\S)} [head_of $spef 8192] -> divider
+    regexp -line {^\*DIVIDER\s+(\S)} [head_of [lindex $spefs 0] 8192] -> divider
     sta::set_path_divider $divider
-    read_spef $spef
+    if {[llength $spefs] == 1} {
+        read_spef [lindex $spefs 0]
+    } else {
+        lassign $spefs early late
+        read_spef -min $early
+        read_spef -max $late
+    }
     sta::set_path_divider /
     constrain
 
@@ -154,18 +163,29 @@ proc lihir::time_corner {corner def spef out} {
     }
 
     set scene [sta::cmd_scene]
-    set clocks [sta::find_all_clk_nets]
+    set clocks {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clocks $net 1
+    }
     set dont_touch [policy dont_touch_net]
     set resistances {}
     foreach path [setting ${corner}_liberty] {
         set resistances [dict merge $resistances [read_drive_resistances $path]]
     }
+    variable clock_slacks {}
+    set names {}
     foreach net [lsort -command compare_names [get_nets *]] {
+        set base [sta::sta_to_db_net $net]
+        if {$base ne "NULL"} {
+            dict set names [get_full_name $net] [$base getName]
+        }
         foreach record [net_records $net $scene $clocks $dont_touch $resistances] {
             puts $channel [join $record \t]
         }
     }
     close $channel
+
+    write_paths [expr {$corner eq "slow" ? "setup" : "hold"}] $names [file rootname $out].paths
 }
 
 proc lihir::compare_names {a b} {
@@ -185,7 +205,7 @@ proc lihir::net_records {net scene clocks dont_touch resistances} {
     # Names are written as the database and the DEF hold them, escapes kept, since OpenSTA's names drop them.
     set name [$base getName]
     set flags {}
-    if {$base in $clocks} { lappend flags clock }
+    if {[dict exists $clocks $base]} { lappend flags clock }
     if {$name in $dont_touch || [$base isDoNotTouch]} { lappend flags dont_touch }
     if {[llength [$base getBTerms]]} { lappend flags io }
 
@@ -219,11 +239,141 @@ proc lihir::net_records {net scene clocks dont_touch resistances} {
         }
     }
     $iterator finish
+    if {[dict exists $clocks $base]} {
+        foreach side {max min} {
+            dict set worst $side [clock_slack $net $side $clocks]
+        }
+    }
 
     set load [expr {[$net capacitance $scene max] * 1e15}]
     set record [list net $name [slack_text [dict get $worst max]] [slack_text [dict get $worst min]] [format %.3f $load] \
         [format %.3f [expr {$resistance eq "" ? 0.0 : $resistance}]] [expr {[llength $flags] ? [join $flags ,] : "-"}]]
     return [linsert $sinks 0 $record]
+}
+
+# A clock net takes the worst slack of the registers and clock gates below it, over every pin of theirs but the clock
+# pin, so that its fill keepout is graded like that of a data net.
+proc lihir::clock_slack {net side clocks} {
+    variable clock_slacks
+    set key [list [get_full_name $net] $side]
+    if {[dict exists $clock_slacks $key]} {
+        return [dict get $clock_slacks $key]
+    }
+    dict set clock_slacks $key ""
+    set worst ""
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![$pin is_load] || [$pin is_top_level_port]} continue
+        foreach other [get_pins -of_objects [$pin instance]] {
+            if {$other eq $pin} continue
+            set below [expr {[$other is_driver] ? [$other net] : "NULL"}]
+            if {$below ne "NULL" && [dict exists $clocks [sta::sta_to_db_net $below]]} {
+                set slack [clock_slack $below $side $clocks]
+            } else {
+                set slack [pin_slack $other $side]
+            }
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    $iterator finish
+    dict set clock_slacks $key $worst
+    return $worst
+}
+
+# PATHS
+# The worst path of every endpoint, read from OpenSTA's JSON report, reduced to the stages whose delay fill can add
+# to the check. Late paths take the grounded fill, so these are for setup the launch clock below the point where
+# launch and capture clock part, and the data path, and for hold the capture clock below that point. Above it the
+# clock reconvergence pessimism removal gives the fill delay back. A stage is a net, from the input pin of its driver
+# to the sink on the path.
+proc lihir::write_paths {side names out} {
+    set json $out.json
+    report_checks -path_delay [expr {$side eq "setup" ? "max" : "min"}] -group_path_count 1000000 \
+        -endpoint_path_count 1 -format json > $json
+    set text [read_text $json]
+    set lines [lsearch -all -inline -glob [split $text "\n"] {*"[aenpst]*}]
+    set text ""
+
+    set channel [open $out w]
+    puts $channel "#lihir paths 1"
+    set count 0
+    set section ""
+    set entries {source_clock_path {} source_path {} target_clock_path {}}
+    foreach line $lines {
+        set line [string trim $line]
+        switch -glob -- $line {
+            {"type": *} {
+                set entries {source_clock_path {} source_path {} target_clock_path {}}
+                set section ""
+                set pin ""
+                set net ""
+            }
+            {"path_group": *} { set group [json_string [string range $line 14 end-1]] }
+            {"endpoint": *} { set endpoint [json_string [string range $line 12 end-1]] }
+            {"source_clock_path": *} - {"source_path": *} - {"target_clock_path": *} {
+                set section [string range $line 1 [string first \" $line 1]-1]
+            }
+            {"pin": *} {
+                set pin [json_string [string range $line 7 end-1]]
+                set net ""
+            }
+            {"net": *} { set net [json_string [string range $line 7 end-1]] }
+            {"arrival": *} {
+                dict lappend entries $section [list $pin $net [expr {[string range $line 11 end-1] * 1e9}]]
+            }
+            {"slack": *} {
+                set slack [expr {[string range $line 9 end] * 1e9}]
+                set launch [dict get $entries source_clock_path]
+                set capture [dict get $entries target_clock_path]
+                set common 0
+                while {$common < min([llength $launch], [llength $capture]) &&
+                       [lindex $launch $common 0] eq [lindex $capture $common 0]} {
+                    incr common
+                }
+                set path [expr {$side eq "setup" ? [concat $launch [dict get $entries source_path]] : $capture}]
+                set stages [path_stages $path $common $names]
+                if {[llength $stages]} {
+                    puts $channel [join [list path $side $group $endpoint [format %.4f $slack] {*}$stages] \t]
+                    incr count
+                }
+            }
+        }
+    }
+    close $channel
+    file delete $json
+    puts "lihir: $count $side paths"
+}
+
+proc lihir::json_string {text} {
+    return [string map {\\\\ \\ \\\" \"} [string trim $text \"]]
+}
+
+# Net and delay of every stage that ends at or after the given index of the path, in ns. A block port carries no
+# net in the report. First on a path it drives the net of the entry after it, and later it is the sink of the net
+# before it.
+proc lihir::path_stages {path first names} {
+    set stages {}
+    lassign [lindex $path 0] - previous start
+    for {set i 1} {$i < [llength $path]} {incr i} {
+        lassign [lindex $path $i] pin net arrival
+        if {$net eq ""} {
+            set net $previous
+            set end [expr {$net ne ""}]
+        } else {
+            set end [expr {$previous eq "" || $net eq $previous}]
+        }
+        if {$end} {
+            if {$i >= $first && [dict exists $names $net]} {
+                lappend stages [dict get $names $net] [format %.4f [expr {$arrival - $start}]]
+            }
+            set start $arrival
+        }
+        set previous $net
+    }
+    return $stages
 }
 
 # DRIVE RESISTANCE
@@ -336,6 +486,17 @@ proc lihir::read_corner {path} {
     return $result
 }
 
+proc lihir::flagged_nets {export flag} {
+    set nets {}
+    foreach line [split [read_text $export] "\n"] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "net" && $flag in [split [lindex $fields 6] ,]} {
+            lappend nets [lindex $fields 1]
+        }
+    }
+    return $nets
+}
+
 proc lihir::inside {slack margin} {
     return [expr {$slack ne "inf" && $slack < $margin}]
 }
@@ -346,27 +507,13 @@ proc lihir::worse {a b} {
     return [format %.4f [expr {min($a, $b)}]]
 }
 
-# Setup comes from the slow corner of the first extraction, hold from the fast corner of every extraction given,
-# the worse one kept.
-proc lihir::write_timing_export {slow_path fast_paths out} {
+# Setup comes from the slow corner and hold from the fast one. The paths of both corners are written beside the
+# export, headed by the slack that each path keeps for itself and the fill may not take: the layout's own worst
+# slack where it is positive, and the tolerance above it.
+proc lihir::write_timing_export {slow_path fast_path out} {
     variable derate
     set slow [read_corner $slow_path]
-    set fast [read_corner [lindex $fast_paths 0]]
-    foreach path [lrange $fast_paths 1 end] {
-        set other [read_corner $path]
-        foreach group {nets pins} index {1 2} {
-            dict for {name values} [dict get $fast $group] {
-                if {![dict exists $other $group $name]} {
-                    fail "$path: [string trimright $group s] $name is missing"
-                }
-                set hold [worse [lindex $values $index] [lindex [dict get $other $group $name] $index]]
-                dict set fast $group $name [lreplace $values $index $index $hold]
-            }
-        }
-        set summary [dict get $fast summary min]
-        set extra [dict get $other summary min]
-        dict set fast summary min [list [worse [lindex $summary 0] [lindex $extra 0]] [worse [lindex $summary 1] [lindex $extra 1]]]
-    }
+    set fast [read_corner $fast_path]
     set setup_margin [policy setup_margin_ns]
     set hold_margin [policy hold_margin_ns]
 
@@ -378,7 +525,7 @@ proc lihir::write_timing_export {slow_path fast_paths out} {
     dict for {net values} [dict get $slow nets] {
         lassign $values setup - load resistance flags
         if {![dict exists $fast nets $net]} {
-            fail "[lindex $fast_paths 0]: net $net is missing"
+            fail "$fast_path: net $net is missing"
         }
         set hold [lindex [dict get $fast nets $net] 1]
         puts $channel [join [list net $net $setup $hold $load $resistance $flags] \t]
@@ -394,8 +541,101 @@ proc lihir::write_timing_export {slow_path fast_paths out} {
     }
     close $channel
 
+    set paths [regsub {\.timing\.tsv$} $out .paths.tsv]
+    if {$paths eq $out} {
+        fail "$out: an export is named <tag>.timing.tsv"
+    }
+    set tolerances [setting timing_tolerance_ns]
+    if {[llength $tolerances] == 1} {
+        set tolerances [lrepeat 4 $tolerances]
+    }
+    set channel [open $paths w]
+    puts $channel "#lihir paths 1"
+    foreach side {setup hold} summary [list [dict get $slow summary max] [dict get $fast summary min]] \
+            tolerance [list [lindex $tolerances 0] [lindex $tolerances 2]] {
+        set worst [lindex $summary 0]
+        puts $channel [format "reserve\t%s\t%.4f" $side [expr {($worst eq "inf" ? 0.0 : max(0.0, $worst)) + $tolerance}]]
+    }
+    foreach corner [list $slow_path $fast_path] {
+        set source [file rootname $corner].paths
+        if {![file exists $source]} {
+            fail "$source is missing, so the paths of [file tail $corner] were not written"
+        }
+        foreach line [lrange [split [read_text $source] "\n"] 1 end] {
+            if {$line ne ""} { puts $channel $line }
+        }
+    }
+    close $channel
+
     return [dict create slow [dict get $slow summary max] fast [dict get $fast summary min] \
         slow_hold [dict get $slow summary min] fast_setup [dict get $fast summary max]]
+}
+
+# PATH FEEDBACK
+proc lihir::read_paths {path} {
+    set reserve {}
+    set paths {}
+    set number 0
+    foreach line [split [read_text $path] "\n"] {
+        incr number
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            reserve { dict set reserve [lindex $fields 1] [lindex $fields 2] }
+            path { dict set paths [lrange $fields 1 3] [lrange $fields 4 end] }
+            default { fail "$path:$number: unknown record [lindex $fields 0]" }
+        }
+    }
+    foreach side {setup hold} {
+        if {![dict exists $reserve $side]} {
+            fail "$path gives no $side reserve"
+        }
+    }
+    return [list $reserve $paths]
+}
+
+proc lihir::paths_of {export} {
+    return [regsub {\.timing\.tsv$} $export .paths.tsv]
+}
+
+# The paths that lost more than the tolerance against the layout before and now end inside its reserve, and the nets
+# to widen on them. On each path the nets whose delay grew most are taken first, until the growth left on the others
+# is at most half the tolerance.
+proc lihir::lost_path_nets {before after} {
+    set tolerances [setting timing_tolerance_ns]
+    if {[llength $tolerances] == 1} {
+        set tolerances [lrepeat 4 $tolerances]
+    }
+    set limits [dict create setup [lindex $tolerances 0] hold [lindex $tolerances 2]]
+    lassign [read_paths $before] reserve old
+    lassign [read_paths $after] - new
+    set lost 0
+    set widen {}
+    dict for {key values} $new {
+        if {![dict exists $old $key]} continue
+        set side [lindex $key 0]
+        set limit [dict get $limits $side]
+        set previous [dict get $old $key]
+        set slack [lindex $values 0]
+        if {$slack >= [lindex $previous 0] - $limit || $slack >= [dict get $reserve $side]} continue
+        incr lost
+        set delays [lrange $previous 1 end]
+        set growth {}
+        set left 0.0
+        foreach {net delay} [lrange $values 1 end] {
+            set grown [expr {$delay - ([dict exists $delays $net] ? [dict get $delays $net] : 0.0)}]
+            if {$grown > 0} {
+                lappend growth [list $net $grown]
+                set left [expr {$left + $grown}]
+            }
+        }
+        foreach item [lsort -real -decreasing -index 1 $growth] {
+            if {$left <= $limit / 2.0} break
+            lappend widen [lindex $item 0]
+            set left [expr {$left - [lindex $item 1]}]
+        }
+    }
+    return [list $lost [lsort -unique $widen]]
 }
 
 # FILL PROBE

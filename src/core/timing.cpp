@@ -1,5 +1,8 @@
 #include "core/timing.h"
 
+#include <algorithm>
+#include <cmath>
+
 #include "core/text.h"
 
 namespace lihir {
@@ -75,6 +78,49 @@ TimingExport readTiming(const std::string& path) {
   }
   if (!slow || !fast) throw InputError(path + ": the export must give both the slow and the fast corner");
   return timing;
+}
+
+PathList readPaths(const std::string& path) {
+  TextReader reader(path);
+  reader.expectHeader("paths", 1);
+  PathList list;
+  bool setup = false, hold = false;
+
+  while (reader.next()) {
+    std::vector<std::string> fields = reader.tabFields();
+    const std::string& record = fields[0];
+    if (record == "reserve") {
+      if (fields.size() != 3) reader.fail("reserve takes 2 fields, found " + std::to_string(fields.size() - 1));
+      if (fields[1] != "setup" && fields[1] != "hold") reader.fail("reserve must be setup or hold, found '" + fields[1] + "'");
+      double value = reader.number(fields[2], "reserve");
+      if (!(value >= 0) || std::isinf(value)) reader.fail("reserve must be a finite figure of 0 or more");
+      bool& seen = fields[1] == "setup" ? setup : hold;
+      if (seen) reader.fail("the " + fields[1] + " reserve is given twice");
+      seen = true;
+      (fields[1] == "setup" ? list.setupReserve : list.holdReserve) = value;
+    } else if (record == "path") {
+      if (fields.size() < 7 || fields.size() % 2 == 0)
+        reader.fail("path takes side, group, endpoint, slack and pairs of net and delay");
+      TimingPath entry;
+      if (fields[1] != "setup" && fields[1] != "hold") reader.fail("path side must be setup or hold, found '" + fields[1] + "'");
+      entry.hold = fields[1] == "hold";
+      entry.group = fields[2];
+      entry.endpoint = fields[3];
+      entry.slack = reader.number(fields[4], "path slack");
+      if (std::isinf(entry.slack)) reader.fail("a path slack must be finite");
+      for (size_t i = 5; i + 1 < fields.size(); i += 2) {
+        double delay = reader.number(fields[i + 1], "stage delay");
+        // OpenSTA reports arrivals to four digits, so a stage without delay may read up to a picosecond below zero
+        if (!(delay > -2e-3) || std::isinf(delay)) reader.fail("stage delay of " + fields[i] + " out of range");
+        entry.stages.push_back({fields[i], std::max(0.0, delay)});
+      }
+      list.paths.push_back(std::move(entry));
+    } else {
+      reader.fail("unknown record '" + record + "'");
+    }
+  }
+  if (!setup || !hold) throw InputError(path + ": the path list must give the setup and the hold reserve");
+  return list;
 }
 
 }  // namespace lihir

@@ -40,4 +40,19 @@ struct TimingExport {
 
 TimingExport readTiming(const std::string& path);
 
+// The worst path of each endpoint, with the stages whose delay fill can add to its check
+struct TimingPath {
+  bool hold = false;  // a setup path at slow, or a hold path at fast
+  std::string group, endpoint;
+  double slack = 0;                                    // ns
+  std::vector<std::pair<std::string, double>> stages;  // net, its delay on the path in ns
+};
+
+struct PathList {
+  double setupReserve = 0, holdReserve = 0;  // ns of every path's slack that fill may not take
+  std::vector<TimingPath> paths;
+};
+
+PathList readPaths(const std::string& path);
+
 }  // namespace lihir

@@ -17,14 +17,15 @@ namespace {
 
 struct FillOptions {
   std::vector<std::string> lefs, forbids;
-  std::string def, masters, rules, timing, policy, keepouts, widen, densityMap, patchDef, changes, unfixed;
+  std::string def, masters, rules, timing, paths, policy, keepouts, widen, densityMap, patchDef, changes, unfixed;
 };
 
 FillOptions parseOptions(int argc, char** argv) {
   FillOptions options;
   std::map<std::string, std::string*> single{
       {"--def", &options.def},           {"--masters", &options.masters},   {"--rules", &options.rules},
-      {"--timing", &options.timing},     {"--policy", &options.policy},     {"--keepouts", &options.keepouts},
+      {"--timing", &options.timing},     {"--paths", &options.paths},       {"--policy", &options.policy},
+      {"--keepouts", &options.keepouts},
       {"--widen", &options.widen},       {"--density-map", &options.densityMap}, {"--patch-def", &options.patchDef},
       {"--changes", &options.changes},   {"--unfixed", &options.unfixed}};
   for (int i = 1; i < argc; ++i) {
@@ -50,6 +51,7 @@ FillOptions parseOptions(int argc, char** argv) {
   int outputs = !options.patchDef.empty() + !options.changes.empty() + !options.unfixed.empty();
   if (outputs != 0 && outputs != 3) throw InputError("--patch-def, --changes and --unfixed go together");
   if (outputs == 0 && !options.forbids.empty()) throw InputError("--forbid needs the planning outputs");
+  if (!options.paths.empty() && options.timing.empty()) throw InputError("--paths needs --timing");
   return options;
 }
 
@@ -112,6 +114,8 @@ int runFillCommand(int argc, char** argv) {
   Policy policy = options.policy.empty() ? Policy{} : readPolicy(options.policy);
   TimingExport timing;
   if (!options.timing.empty()) timing = readTiming(options.timing);
+  PathList paths;
+  if (!options.paths.empty()) paths = readPaths(options.paths);
   KeepoutState keepouts;
   if (!options.keepouts.empty() && std::ifstream(options.keepouts).good()) keepouts = readKeepouts(options.keepouts);
   if (!options.widen.empty()) readWidenList(options.widen, keepouts);
@@ -132,6 +136,7 @@ int runFillCommand(int argc, char** argv) {
   inputs.masters = &masters;
   inputs.policy = &policy;
   inputs.timing = options.timing.empty() ? nullptr : &timing;
+  inputs.paths = options.paths.empty() ? nullptr : &paths;
   inputs.keepouts = &keepouts;
   inputs.forbid = &forbid;
   FillPlan plan;

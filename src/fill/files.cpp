@@ -149,7 +149,8 @@ KeepoutState readKeepouts(const std::string& path) {
       expectFields(reader, fields, 4);
       Keepout keepout{fields[1], reader.number(fields[2], "a distance"), fields[3]};
       if (keepout.distanceUm < 0) reader.fail("negative keepout");
-      static const std::set<std::string> reasons{"clock", "dont_touch", "setup_margin", "widened", "forbidden"};
+      static const std::set<std::string> reasons{"budget",     "setup_margin", "hold_margin",
+                                                 "dont_touch", "forbidden",    "widened"};
       if (!reasons.count(keepout.reason)) reader.fail("unknown keepout reason '" + keepout.reason + "'");
       if (!state.nets.emplace(keepout.net, keepout).second) reader.fail("second keepout for " + keepout.net);
     } else if (fields[0] == "widen") {

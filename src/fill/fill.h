@@ -85,7 +85,7 @@ struct DensityWindow {
 struct Keepout {
   std::string net;
   double distanceUm = 0;
-  std::string reason;  // clock, dont_touch, setup_margin, widened, forbidden
+  std::string reason;  // budget, setup_margin, hold_margin, dont_touch, forbidden, widened
 };
 
 struct KeepoutState {
@@ -110,9 +110,14 @@ ForbidList readForbid(const std::string& path, Coord dbuPerMicron);
 
 // PLANNER
 
-// Fill is kept this far from clock nets and nets inside the setup margin, on their own layer and the layers next
-// to it; the derivation is in the density notes
+// Fill is kept this far from dont-touch and forbidden nets, on their own layer and the layers next to it; the
+// derivation is in the density notes
 constexpr double kCouplingDistanceUm = 2.0;
+
+// Capacitance that grounded fill adds to a wire, in fF per um of wire along or across the routing direction of its
+// layer, when the fill keeps the given distance in um from the wire on its own layer and the layers above and below.
+// Below the space to non-fill the distance holds only on the layers above and below.
+double fillCouplingPerUm(double distanceUm, bool alongRouting);
 
 struct FillInputs {
   const Technology* tech = nullptr;
@@ -121,6 +126,7 @@ struct FillInputs {
   const MasterTable* masters = nullptr;
   const Policy* policy = nullptr;
   const TimingExport* timing = nullptr;  // may be null
+  const PathList* paths = nullptr;       // may be null, and then no fill delay is budgeted
   KeepoutState* keepouts = nullptr;
   const ForbidList* forbid = nullptr;
 };

@@ -16,6 +16,24 @@ constexpr double kLevelGapUm = 0.6;
 constexpr double kSlackScaleNs = 0.2;
 constexpr Coord kManufacturingGrid = 5;
 
+// The planner's grid fill on every metal layer around a 30 um wire, kept the given distance from it on its own
+// layer and the layers above and below, extracted by OpenRCX with the platform's rules (density notes). Grid shapes
+// lie across the routing direction of their layer, so a wire along it couples almost only to fill over and under
+// it, and a wire across it also to fill beside it.
+constexpr std::pair<double, double> kAlongCoupling[] = {{0.0, 0.078}, {0.42, 0.009}};
+constexpr std::pair<double, double> kAcrossCoupling[] = {{0.0, 0.110}, {0.42, 0.095}, {1.0, 0.050},
+                                                         {2.0, 0.037}, {4.0, 0.037}, {5.0, 0.011}};
+
+template <size_t N>
+double interpolate(const std::pair<double, double> (&table)[N], double x) {
+  if (x <= table[0].first) return table[0].second;
+  for (size_t i = 0; i + 1 < N; ++i)
+    if (x <= table[i + 1].first)
+      return table[i].second +
+             (table[i + 1].second - table[i].second) * (x - table[i].first) / (table[i + 1].first - table[i].first);
+  return table[N - 1].second;
+}
+
 Coord snapDown(Coord value) { return value - (((value % kManufacturingGrid) + kManufacturingGrid) % kManufacturingGrid); }
 
 bool lessRect(const Rect& a, const Rect& b) {
@@ -72,6 +90,8 @@ class Planner {
   Coord dbu(double microns) const { return Coord(std::llround(microns * double(design_.dbuPerMicron))); }
 
   void setup();
+  std::vector<double> fillShares();
+  std::pair<double, double> wireLength(const Net& net) const;
   void computeKeepouts();
   void checkExistingFills();
   void buildWindows();
@@ -124,6 +144,7 @@ class Planner {
   std::vector<Coord> keepout_;                   // by net, database units, 0 for none
   std::vector<int> keepoutSpan_;                 // by net, metal layers above and below that the keepout covers
   int maxSpan_ = 1;                              // the widest span, for searches
+  Coord maxKeepout_ = 0;                         // the widest keepout, for searches
   std::vector<double> criticality_;              // by net
   std::set<std::pair<int, Rect>, bool (*)(const std::pair<int, Rect>&, const std::pair<int, Rect>&)> droppedShapes_{
       [](const std::pair<int, Rect>& a, const std::pair<int, Rect>& b) {
@@ -218,6 +239,44 @@ void Planner::setup() {
 
 // KEEPOUTS
 
+// The fill delay of a path is shared among its nets in proportion to their delay on it, after the reserve that the
+// path keeps for itself. Each net keeps the smallest share that any path gives it, in ps.
+std::vector<double> Planner::fillShares() {
+  std::vector<double> shares(design_.nets.size(), std::numeric_limits<double>::infinity());
+  if (!in_.paths) return shares;
+  std::set<std::string> unknown;
+  for (const TimingPath& path : in_.paths->paths) {
+    double total = 0;
+    for (const auto& stage : path.stages) total += stage.second;
+    if (total <= 0) continue;
+    double reserve = path.hold ? in_.paths->holdReserve : in_.paths->setupReserve;
+    double spare = 1000.0 * std::max(0.0, path.slack - reserve);
+    for (const auto& [name, delay] : path.stages) {
+      int n = design_.net(name);
+      if (n < 0) {
+        unknown.insert(name);
+        continue;
+      }
+      shares[size_t(n)] = std::min(shares[size_t(n)], spare * delay / total);
+    }
+  }
+  if (!unknown.empty())
+    plan_.log.push_back("path nets not in the layout " + std::to_string(unknown.size()) + ", first " + *unknown.begin());
+  return shares;
+}
+
+// Routed wire of a net in um, along the routing direction of its layer and across it
+std::pair<double, double> Planner::wireLength(const Net& net) const {
+  Coord along = 0, across = 0;
+  for (const Segment& segment : net.segments) {
+    Coord dx = std::abs(segment.to.x - segment.from.x), dy = std::abs(segment.to.y - segment.from.y);
+    bool horizontal = segment.layer >= 0 && tech_.layers[size_t(segment.layer)].direction == 'H';
+    along += horizontal ? dx : dy;
+    across += horizontal ? dy : dx;
+  }
+  return {um(along), um(across)};
+}
+
 void Planner::computeKeepouts() {
   KeepoutState& state = *in_.keepouts;
   keepout_.assign(design_.nets.size(), 0);
@@ -225,6 +284,14 @@ void Planner::computeKeepouts() {
   maxSpan_ = int(densityLayers().size());
   criticality_.assign(design_.nets.size(), 1.0);
   const double coupling = kCouplingDistanceUm;
+  std::vector<double> shares = fillShares();
+  auto spanOf = [&](const std::string& reason) {
+    if (reason == "widened") return int(densityLayers().size());
+    if (reason == "setup_margin" || reason == "hold_margin") return policy_.keepoutLayers;
+    return 1;
+  };
+  std::map<std::string, int> counts;
+  int budgeted = 0;
 
   for (size_t n = 0; n < design_.nets.size(); ++n) {
     const Net& net = design_.nets[n];
@@ -235,46 +302,71 @@ void Planner::computeKeepouts() {
     const NetTiming* timing = in_.timing ? in_.timing->net(net.name) : nullptr;
     double distance = 0;
     std::string reason;
+    int span = 1;
     auto raise = [&](double value, const char* why) {
+      span = std::max(span, spanOf(why));
       if (value > distance) {
         distance = value;
         reason = why;
       }
     };
 
+    // Clock nets are graded like data nets. Fill on a clock wire delays the launch of the paths below it, which
+    // costs setup, and the capture, which costs hold.
     bool clock = net.use == NetUse::Clock || (timing && timing->clock);
-    if (clock) raise(coupling, "clock");
     if (policy_.dontTouchNets.count(net.name) || (timing && timing->dontTouch)) raise(coupling, "dont_touch");
     if (timing && timing->setupSlack < policy_.setupMarginNs) raise(policy_.setupKeepoutUm, "setup_margin");
+    if (clock && timing && timing->holdSlack < policy_.holdMarginNs) raise(policy_.setupKeepoutUm, "hold_margin");
     if (in_.forbid && in_.forbid->nets.count(net.name)) raise(coupling, "forbidden");
+
+    // The smallest keepout on a 0.5 um step that holds the estimated fill delay inside the net's share
+    if (std::isfinite(shares[n])) {
+      ++budgeted;
+      double resistance = timing ? timing->driverResistance : 0;
+      auto [along, across] = wireLength(net);
+      double chosen = policy_.setupKeepoutUm;
+      for (double step = 0; step <= policy_.setupKeepoutUm + 1e-9; step += 0.5)
+        if (resistance * (along * fillCouplingPerUm(step, true) + across * fillCouplingPerUm(step, false)) <=
+            shares[n]) {
+          chosen = step;
+          break;
+        }
+      if (chosen > 0) raise(chosen, "budget");
+    }
 
     // Keepouts only widen from round to round
     auto previous = state.nets.find(net.name);
     if (previous != state.nets.end() && previous->second.distanceUm >= distance) {
       distance = previous->second.distanceUm;
       reason = previous->second.reason;
+      span = std::max(span, spanOf(reason));
     }
     if (state.widen.count(net.name)) raise(std::max(coupling, 2 * distance), "widened");
     if (distance > 0) {
       state.nets[net.name] = {net.name, distance, reason};
       keepout_[n] = dbu(distance);
+      ++counts[reason];
     }
     // Extraction couples a wire to the nearest metal above and below, which may be fill several layers away where
-    // the layers between are empty. The keepout of a net inside the setup margin reaches the policy's layers, and
-    // that of a net widened after it lost slack reaches every metal layer.
-    if (reason == "widened")
-      keepoutSpan_[n] = int(densityLayers().size());
-    else if (timing && timing->setupSlack < policy_.setupMarginNs)
-      keepoutSpan_[n] = policy_.keepoutLayers;
+    // the layers between are empty. The keepout of a net inside a margin therefore reaches the policy's layers, and
+    // that of a net widened after it lost slack every metal layer. A budgeted keepout holds on the layers next to
+    // the net, and the coupling that farther fill keeps is part of its estimate.
+    keepoutSpan_[n] = span;
 
     if (timing) {
-      double slack = timing->setupSlack;
-      criticality_[n] = std::isinf(slack) ? 0 : kSlackScaleNs / (kSlackScaleNs + std::max(0.0, slack - policy_.setupMarginNs));
+      double excess = timing->setupSlack - policy_.setupMarginNs;
+      if (clock) excess = std::min(excess, timing->holdSlack - policy_.holdMarginNs);
+      criticality_[n] = std::isinf(excess) ? 0 : kSlackScaleNs / (kSlackScaleNs + std::max(0.0, excess));
     }
   }
   for (const std::string& name : state.widen)
     if (design_.net(name) < 0) throw InputError("asked to widen unknown net " + name);
   state.widen.clear();
+  maxKeepout_ = keepout_.empty() ? 0 : *std::max_element(keepout_.begin(), keepout_.end());
+
+  std::string summary = "keepouts";
+  for (const auto& [why, count] : counts) summary += " " + why + " " + std::to_string(count);
+  plan_.log.push_back(summary + ", nets on budgeted paths " + std::to_string(budgeted));
 }
 
 // EXISTING FILL
@@ -295,7 +387,7 @@ void Planner::checkExistingFills() {
 
     // Space to the layout as it is now, and keepouts that widened since the fill was placed
     Coord space = rule ? dbu(rule->spaceToNonFill) : 0;
-    Coord reach = space + dbu(2 * kCouplingDistanceUm + 1);
+    Coord reach = space + std::max(dbu(2 * kCouplingDistanceUm), maxKeepout_) + dbu(1);
     for (int level : metalStack(layer, maxSpan_)) {
       if (!why.empty()) break;
       index_.grid.query(level, fill.rect.bloated(reach), [&](int id) {
@@ -478,7 +570,7 @@ std::vector<Rect> Planner::blockers(int layer, const Rect& area, const std::set<
 
   // Metal: every shape of the layer, keepouts of the layers next to it, and macros whose LEF misses metal
   if (!frontEnd) {
-    Coord reach = space + dbu(2 * kCouplingDistanceUm + 1);
+    Coord reach = space + std::max(dbu(2 * kCouplingDistanceUm), maxKeepout_) + dbu(1);
     for (int other : metalStack(layer, maxSpan_)) {
       shapeStamp_.next();
       index_.grid.query(other, area.bloated(reach), [&](int id) {
@@ -1249,6 +1341,10 @@ FillPlan Planner::run() {
 }
 
 }  // namespace
+
+double fillCouplingPerUm(double distanceUm, bool alongRouting) {
+  return alongRouting ? interpolate(kAlongCoupling, distanceUm) : interpolate(kAcrossCoupling, distanceUm);
+}
 
 FillPlan planFill(const FillInputs& inputs) {
   Planner planner(inputs);

@@ -46,12 +46,13 @@ std::string lefs() {
   return "--lef " + check::platformLef("sg13g2_tech.lef") + " --lef " + check::platformLef("sg13g2_stdcell.lef");
 }
 
-void runFill(const std::string& folder, const std::string& def, const std::string& extra, Result& result) {
+void runFill(const std::string& folder, const std::string& def, const std::string& extra, Result& result,
+             const std::string& timing = check::caseFile("unit_fill/timing.tsv")) {
   std::filesystem::create_directories(folder);
   std::string cases = check::caseFile("unit_fill/");
   std::string command = check::engine() + " fill " + lefs() + " --policy " + cases + "policy.txt --def " + def +
                         " --masters " + cases + "masters.txt --rules " + check::sourceDir() + "/rules/sg13g2.rules" +
-                        " --timing " + cases + "timing.tsv --keepouts " + std::filesystem::path(folder).parent_path().string() +
+                        " --timing " + timing + " --keepouts " + std::filesystem::path(folder).parent_path().string() +
                         "/keepouts.tsv --density-map " + folder + "/density.tsv --patch-def " + folder +
                         "/fill.def --changes " + folder + "/fill.changes --unfixed " + folder + "/fill.unfixed " + extra +
                         " > " + folder + "/log 2>&1";
@@ -146,13 +147,48 @@ int main() {
 
     // CLOCK AND CRITICAL NETS
     // The coupling distance is not given in the formats note; 2 um (about ten Metal2 pitches) is used here as
-    // the smallest clearance that would count as keeping fill away.
-    CHECK(nearestFill(first, "clk") >= 2.0, "no fill within 2 um of the clock net on Metal2, Metal3 or Metal4 (nearest " +
-                                                check::text(nearestFill(first, "clk")) + " um)");
+    // the smallest clearance that would count as keeping fill away. A clock net is graded by its slack like a data
+    // net, and this one has no constrained path, so it keeps no blanket keepout.
+    CHECK(nearestFill(first, "clk") < 2.0, "fill within 2 um of the clock net that has no constrained path (nearest " +
+                                               check::text(nearestFill(first, "clk")) + " um)");
     CHECK(nearestFill(first, "victim") >= 2.0, "no fill within 2 um of the net inside the setup margin (nearest " +
                                                    check::text(nearestFill(first, "victim")) + " um)");
     double metal2Spacing = 0.21;
     CHECK(nearestFill(first, "other") >= metal2Spacing - 1e-9, "fill keeps the minimum spacing from the other net");
+  }
+
+  // CLOCK NETS GRADED BY SLACK
+  // The clock inside the hold margin keeps the policy's 2 um, the one whose share of a hold path holds 0.5 um keeps
+  // that, and the one with ample slack keeps none.
+  {
+    std::string clockFolder = folder + "/clock/run";
+    std::string clockCase = check::caseFile("fill_clock/");
+    std::filesystem::create_directories(clockFolder);
+    std::filesystem::remove(folder + "/clock/keepouts.tsv");
+    Result graded;
+    runFill(clockFolder, clockCase + "case.def", "--paths " + clockCase + "paths.tsv", graded, clockCase + "timing.tsv");
+    if (graded.ran) {
+      std::istringstream lines(check::readText(folder + "/clock/keepouts.tsv"));
+      std::map<std::string, std::string> keepouts;
+      for (std::string line; std::getline(lines, line);) {
+        std::istringstream fields(line);
+        std::string kind, net, distance, reason;
+        if (std::getline(fields, kind, '\t') && kind == "keepout" && std::getline(fields, net, '\t') &&
+            std::getline(fields, distance, '\t') && std::getline(fields, reason, '\t'))
+          keepouts[net] = distance + " " + reason;
+      }
+      CHECK(keepouts["clk_tight"] == "2.000 hold_margin", "the clock inside the hold margin keeps 2 um (" +
+                                                               keepouts["clk_tight"] + ")");
+      CHECK(keepouts["clk_budget"] == "0.500 budget", "the clock with a 5 ps share keeps 0.5 um (" +
+                                                          keepouts["clk_budget"] + ")");
+      CHECK(!keepouts.count("clk_loose") && !keepouts.count("clk_root"), "the clocks with room take no keepout");
+      double tight = nearestFill(graded, "clk_tight"), budget = nearestFill(graded, "clk_budget"),
+             loose = nearestFill(graded, "clk_loose");
+      CHECK(tight >= 2.0, "no fill within 2 um of the clock with little slack (nearest " + check::text(tight) + " um)");
+      CHECK(budget >= 0.5 && budget < 2.0, "fill keeps 0.5 um from the budgeted clock and no more than the tight one's (" +
+                                               check::text(budget) + " um)");
+      CHECK(loose < 2.0, "fill comes within 2 um of the clock with ample slack (" + check::text(loose) + " um)");
+    }
   }
 
   // KEEPOUTS ONLY WIDEN

@@ -77,6 +77,30 @@ def keepout_case():
           "net\trelaxed\nshape\tMetal2\t10.000\t5.000\t30.000\t15.000\n")
 
 
+# CLOCK KEEPOUTS
+# Clock wires graded by slack like data nets: one inside the hold margin, one whose share of a hold path's slack
+# above the reserve holds only a 0.5 um keepout, and one with ample slack. The root net shares the path.
+def clock_case():
+    nets = [
+        ("clk_root", "CLOCK", ["Metal3 ( 10000 110000 ) ( 110000 * )"]),
+        ("clk_tight", "CLOCK", ["Metal2 ( 20000 10000 ) ( * 100000 )"]),
+        ("clk_budget", "CLOCK", ["Metal2 ( 60000 10000 ) ( * 100000 )"]),
+        ("clk_loose", "CLOCK", ["Metal2 ( 100000 10000 ) ( * 100000 )"]),
+    ]
+    write("fill_clock/case.def", def_text("fill_clock", (120000, 120000), 0, [], nets))
+    write("fill_clock/timing.tsv", "#lihir timing 1\n" + HEADER +
+          "corner\tslow\tslow_1p08V_125C\tderate\t0.05\ncorner\tfast\tfast_1p32V_m55C\tderate\t0.05\n"
+          "net\tclk_root\t0.300\t0.080\t30.000\t0.500\tclock\n"
+          "net\tclk_tight\t0.300\t0.010\t20.000\t1.000\tclock\n"
+          "net\tclk_budget\t0.300\t0.080\t20.000\t2.000\tclock\n"
+          "net\tclk_loose\t1.000\t1.000\t20.000\t1.000\tclock\n")
+    # 20 ps above the reserve, shared 3 to 1: 15 ps to the root and 5 ps to clk_budget. Over 90 um, 2 kohm times
+    # 0.078 fF/um is 14 ps without a keepout and 0.009 fF/um is 1.6 ps with 0.5 um.
+    write("fill_clock/paths.tsv", "#lihir paths 1\n" + HEADER +
+          "reserve\tsetup\t0.1000\nreserve\thold\t0.0600\n"
+          "path\thold\tclk\tff/D\t0.0800\tclk_root\t0.1500\tclk_budget\t0.0500\n")
+
+
 # GAPS
 # Metal2 stripes 2.1 um apart leave channels narrower than the grid shape is long. The grid keeps one cut piece
 # in each pitch cell, short of the target, and the channels take the rest.
@@ -98,5 +122,6 @@ def bad_case():
 if __name__ == "__main__":
     decap_case()
     keepout_case()
+    clock_case()
     gap_case()
     bad_case()

@@ -113,7 +113,7 @@ def main():
     result, first = fill("fill_keepout", "keepout", ["--timing", timing, "--keepouts", keepouts])
     check(result.returncode == 0, "keepout case runs")
     state = {r[1]: (float(r[2]), r[3]) for r in records(keepouts, "keepout")}
-    check(state.get("clk") == (2.0, "clock"), "clock net keeps fill beyond the coupling distance")
+    check("clk" not in state, "clock net with ample setup and hold slack gets no keepout")
     check(state.get("crit") == (3.0, "widened"), "a wider keepout from an earlier round stays")
     check("relaxed" not in state, "relaxed net takes fill at minimum spacing")
     wires = {"clk": ("Metal2", (5.0, 19.9, 55.0, 20.1)), "crit": ("Metal3", (39.9, 5.0, 40.1, 55.0)),
@@ -121,14 +121,14 @@ def main():
     neighbours = {"Metal2": ["Metal1", "Metal2", "Metal3"], "Metal3": ["Metal2", "Metal3", "Metal4"]}
     shapes = fill_shapes(first["def"])
     check(len(shapes) > 0, f"fill written to the DEF FILLS section ({len(shapes)} shapes)")
-    for net, distance in (("clk", 2.0), ("crit", 3.0)):
+    layer, wire = wires["crit"]
+    near = [s for s in shapes if s[0] in neighbours[layer] and gap(s[1], wire) < 3.0 - 1e-6]
+    check(not near, "no fill within 3.0 um of crit on its layer and the layers next to it")
+    for net in ("relaxed", "clk"):
         layer, wire = wires[net]
-        near = [s for s in shapes if s[0] in neighbours[layer] and gap(s[1], wire) < distance - 1e-6]
-        check(not near, f"no fill within {distance} um of {net} on its layer and the layers next to it")
-    layer, wire = wires["relaxed"]
-    close = [s for s in shapes if s[0] == layer and gap(s[1], wire) < 2.0]
-    check(close and min(gap(s[1], wire) for s in close) >= 0.42 - 1e-6,
-          "fill beside the relaxed net, no closer than the space to non-fill")
+        close = [s for s in shapes if s[0] == layer and gap(s[1], wire) < 2.0]
+        check(close and min(gap(s[1], wire) for s in close) >= 0.42 - 1e-6,
+              f"fill beside {net}, no closer than the space to non-fill")
     after = [r for r in records(first["map"], "window") if r[1] == "after"]
     check(all(r[13] == "ok" for r in after if r[3].startswith("Metal")), "every Metal window within limits")
 
