@@ -108,8 +108,8 @@ class CaWindow {
 
 class Judge {
  public:
-  Judge(const Technology& tech, const Design& design, const ShapeIndex& index)
-      : tech_(tech), design_(design), index_(index) {}
+  Judge(const Technology& tech, const Design& design, const ShapeIndex& index, const CheckerTiles& tiles)
+      : tech_(tech), design_(design), index_(index), tiles_(tiles) {}
 
   std::string judge(const ViaSite& site, const Variant& variant) {
     const ViaDef& def = viaOf(tech_, variant);
@@ -171,11 +171,17 @@ class Judge {
         Coord need = requiredSpacing(layer, shape.rect, other.rect);
         if (!closerThan(shape.rect, other.rect, need)) continue;
         // The router's checker does not take a cell pin as filling the space next to a defined via's shapes.
-        if (own && filledByNet(index_, {&site}, variant.metal, shape.layer, gapBetween(shape.rect, other.rect),
-                               variant.via >= 0))
-          continue;
-        return name + " spacing " + layer.name + " " + microns(tech_, Coord(edgeDistance(shape.rect, other.rect))) +
-                 "<" + microns(tech_, need) + " to " + describeShape(tech_, design_, other);
+        Rect space = gapBetween(shape.rect, other.rect);
+        std::string text = name + " spacing " + layer.name + " " +
+                           microns(tech_, Coord(edgeDistance(shape.rect, other.rect))) + "<" + microns(tech_, need) +
+                           " to " + describeShape(tech_, design_, other);
+        if (!own || !filledByNet(index_, {&site}, variant.metal, shape.layer, space, variant.via >= 0)) return text;
+        Rect tile;
+        if (!filledInEveryTile(tiles_, space, variant.reach, loadedExtent(tech_, design_, other),
+                               netFillers(tech_, design_, index_, {&site}, {&variant}, shape.layer, space,
+                                          variant.via >= 0),
+                               &tile))
+          return text + ", unfilled in the checker's tile " + rectText(tech_, tile);
       }
     }
 
@@ -188,12 +194,16 @@ class Judge {
         if (a.layer != b.layer || a.rect.touches(b.rect)) continue;
         const Layer& layer = tech_.layers[size_t(a.layer)];
         Coord need = requiredSpacing(layer, a.rect, b.rect);
-        if (!closerThan(a.rect, b.rect, need) ||
-            filledByNet(index_, {&site}, variant.metal, a.layer, gapBetween(a.rect, b.rect), false))
-          continue;
-        return name + " spacing " + layer.name + " " + microns(tech_, Coord(edgeDistance(a.rect, b.rect))) + "<" +
-               microns(tech_, need) + " between its own shapes at " + rectText(tech_, a.rect) + " and " +
-               rectText(tech_, b.rect);
+        if (!closerThan(a.rect, b.rect, need)) continue;
+        Rect space = gapBetween(a.rect, b.rect);
+        std::string text = name + " spacing " + layer.name + " " +
+                           microns(tech_, Coord(edgeDistance(a.rect, b.rect))) + "<" + microns(tech_, need) +
+                           " between its own shapes at " + rectText(tech_, a.rect) + " and " + rectText(tech_, b.rect);
+        if (!filledByNet(index_, {&site}, variant.metal, a.layer, space, false)) return text;
+        Rect tile;
+        if (!filledInEveryTile(tiles_, space, variant.reach, variant.reach,
+                               netFillers(tech_, design_, index_, {&site}, {&variant}, a.layer, space, false), &tile))
+          return text + ", unfilled in the checker's tile " + rectText(tech_, tile);
       }
 
     // cut spacing to every cut, the net's own included
@@ -295,6 +305,7 @@ class Judge {
   const Technology& tech_;
   const Design& design_;
   const ShapeIndex& index_;
+  const CheckerTiles& tiles_;
 };
 
 Variant placeVariant(const Technology& tech, const ViaSite& site, int via) {
@@ -516,8 +527,9 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
 
   // Sites are judged apart from each other, so threads take interleaved sites and the result does not depend on
   // their number.
+  CheckerTiles tiles = checkerTiles(design);
   auto work = [&](int first, int step) {
-    Judge judge(tech, design, index);
+    Judge judge(tech, design, index, tiles);
     CaWindow window(tech, design, index);
     for (size_t s = size_t(first); s < sites.size(); s += size_t(step)) {
       ViaSite& site = sites[s];

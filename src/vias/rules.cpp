@@ -3,6 +3,8 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
+#include <sstream>
 
 namespace lihir::vias {
 
@@ -203,6 +205,127 @@ Coord enclosureShortfall(const Rect& cut, const Enclosure& rule, const std::vect
     return std::max({Coord(0), alongX - std::min(left, right), alongY - std::min(bottom, top)});
   };
   return std::min(missing(rule.overhang1, rule.overhang2), missing(rule.overhang2, rule.overhang1));
+}
+
+// CHECKER TILES
+
+CheckerTiles checkerTiles(const Design& design) {
+  constexpr int gcellsPerTile = 7;
+  constexpr Coord safetyDistance = 2000;
+  CheckerTiles tiles;
+  tiles.grow = safetyDistance;
+  bool haveX = false, haveY = false;
+  Coord startX = 0, stepX = 0, startY = 0, stepY = 0;
+  long countX = 0, countY = 0;
+  for (const Statement& statement : design.statements) {
+    std::istringstream words(statement.text);
+    std::string word;
+    if (statement.section == "NONDEFAULTRULES") {
+      std::string previous;
+      while (words >> word) {
+        if (previous == "SPACING") tiles.grow = std::max<Coord>(tiles.grow, std::atoll(word.c_str()));
+        previous = word;
+      }
+      continue;
+    }
+    if (!statement.section.empty() || !(words >> word) || word != "GCELLGRID") continue;
+    std::string axis, doWord, stepWord;
+    long long start = 0, count = 0, step = 0;
+    if (!(words >> axis >> start >> doWord >> count >> stepWord >> step) || doWord != "DO" || stepWord != "STEP" ||
+        step <= 0 || count <= 0)
+      continue;
+    if (axis == "X" && !haveX) {
+      haveX = true;
+      startX = start;
+      countX = long(count);
+      stepX = step;
+    } else if (axis == "Y" && !haveY) {
+      haveY = true;
+      startY = start;
+      countY = long(count);
+      stepY = step;
+    }
+  }
+  if (!haveX || !haveY) return {};
+
+  // The last gcell reaches the die edge.
+  auto edges = [&](Coord start, long count, Coord step, Coord low, Coord high) {
+    std::vector<Coord> result{low};
+    for (long k = gcellsPerTile; k < count; k += gcellsPerTile) {
+      Coord edge = start + Coord(k) * step;
+      if (edge > result.back() && edge < high) result.push_back(edge);
+    }
+    result.push_back(high);
+    return result;
+  };
+  tiles.xs = edges(startX, countX, stepX, design.dieArea.xlo, design.dieArea.xhi);
+  tiles.ys = edges(startY, countY, stepY, design.dieArea.ylo, design.dieArea.yhi);
+  return tiles;
+}
+
+Rect loadedExtent(const Technology& tech, const Design& design, const ShapeRef& shape) {
+  if (shape.kind != ShapeKind::Via || shape.net < 0) return shape.rect;
+  Rect extent = shape.rect;
+  for (const ViaInstance& instance : design.nets[size_t(shape.net)].vias) {
+    if (instance.via < 0) continue;
+    const ViaDef& def = tech.vias[size_t(instance.via)];
+    bool holds = false;
+    Rect box;
+    bool first = true;
+    for (const ViaShape& viaShape : def.shapes) {
+      Rect rect = placeViaRect(viaShape.rect, instance.at, instance.orient);
+      holds = holds || (viaShape.layer == shape.layer && rect == shape.rect);
+      box = first ? rect
+                  : Rect{std::min(box.xlo, rect.xlo), std::min(box.ylo, rect.ylo), std::max(box.xhi, rect.xhi),
+                         std::max(box.yhi, rect.yhi)};
+      first = false;
+    }
+    if (holds)
+      extent = {std::min(extent.xlo, box.xlo), std::min(extent.ylo, box.ylo), std::max(extent.xhi, box.xhi),
+                std::max(extent.yhi, box.yhi)};
+  }
+  return extent;
+}
+
+bool filledInEveryTile(const CheckerTiles& tiles, const Rect& space, const Rect& sideA, const Rect& sideB,
+                       const std::vector<LoadedShape>& fillers, Rect* failed) {
+  Rect both{std::min(sideA.xlo, sideB.xlo), std::min(sideA.ylo, sideB.ylo), std::max(sideA.xhi, sideB.xhi),
+            std::max(sideA.yhi, sideB.yhi)};
+  bool filled = true;
+  tiles.around(both, [&](const Rect& grown) {
+    if (!filled || !grown.touches(sideA) || !grown.touches(sideB)) return;
+    std::vector<Rect> cover;
+    for (const LoadedShape& filler : fillers)
+      if (filler.extent.touches(grown)) cover.push_back(filler.rect);
+    if (coveredBy(space, cover)) return;
+    filled = false;
+    if (failed) *failed = grown;
+  });
+  return filled;
+}
+
+std::vector<LoadedShape> netFillers(const Technology& tech, const Design& design, const ShapeIndex& index,
+                                    const std::vector<const ViaSite*>& sites,
+                                    const std::vector<const Variant*>& variants, int layer, const Rect& space,
+                                    bool withPins) {
+  std::vector<LoadedShape> fillers;
+  for (const Variant* variant : variants)
+    for (const FillShape& shape : variant->metal)
+      if (shape.layer == layer) fillers.push_back({shape.rect, variant->reach});
+  if (sites.empty()) return fillers;
+  std::vector<int> ids;
+  index.grid.query(layer, space, [&](int id) { ids.push_back(id); });
+  std::sort(ids.begin(), ids.end());
+  ids.erase(std::unique(ids.begin(), ids.end()), ids.end());
+  for (int id : ids) {
+    const ShapeRef& shape = index.shapes[size_t(id)];
+    if (shape.net != sites.front()->net || shape.net < 0 || !shape.rect.touches(space)) continue;
+    if (!withPins && (shape.kind == ShapeKind::Pin || shape.kind == ShapeKind::IoPin)) continue;
+    bool old = false;
+    for (const ViaSite* site : sites) old = old || isOldShape(*site, shape);
+    if (!old) fillers.push_back({shape.rect, loadedExtent(tech, design, shape)});
+  }
+  return fillers;
 }
 
 // CUT SET

@@ -68,6 +68,52 @@ std::vector<Rect> maximalRectangles(const std::vector<Rect>& rects, const Rect& 
 // a box whose diagonal is under the minimum width. Returns false and the box when one is found.
 bool joinsHold(const std::vector<Rect>& metal, const std::vector<Rect>& added, Coord minWidth, Rect* where);
 
+// TILES OF THE ROUTER'S CHECKER
+
+// The router's checker works in tiles of 7 x 7 gcells. A tile loads every wire and via whose box meets the tile grown
+// by a safety distance, 2000 database units or the largest spacing of a non-default rule, and it loads a via whole.
+// A via that reaches into a grown tile can therefore come without the wire under it, and a space of its net that only
+// that wire fills is then flagged as a spacing violation.
+struct CheckerTiles {
+  std::vector<Coord> xs, ys;  // tile edges in order, the die edges included
+  Coord grow = 0;
+  bool known() const { return xs.size() > 1 && ys.size() > 1; }
+
+  template <typename Visit>
+  void around(const Rect& area, Visit visit) const {
+    if (!known()) return;
+    for (size_t i = 0; i + 1 < xs.size(); ++i)
+      for (size_t j = 0; j + 1 < ys.size(); ++j) {
+        Rect grown = Rect{xs[i], ys[j], xs[i + 1], ys[j + 1]}.bloated(grow);
+        if (grown.touches(area)) visit(grown);
+      }
+  }
+};
+
+// Tiles from the DEF's GCELLGRID and non-default rules; no tiles without a GCELLGRID
+CheckerTiles checkerTiles(const Design& design);
+
+// A shape of the net with the box that the checker loads it by: a via's every shape, or the shape itself
+struct LoadedShape {
+  Rect rect;
+  Rect extent;
+};
+
+// Box of the object that holds a shape, as the checker loads it
+Rect loadedExtent(const Technology& tech, const Design& design, const ShapeRef& shape);
+
+// True when the net's metal fills the space between two of its shapes in every grown tile that loads both, and
+// returns the first tile that does not
+bool filledInEveryTile(const CheckerTiles& tiles, const Rect& space, const Rect& sideA, const Rect& sideB,
+                       const std::vector<LoadedShape>& fillers, Rect* failed);
+
+// The net's metal on the layer near the space as the checker loads it: the metal of the given variants, each loaded
+// by its own box, and the net's shapes less the old pads of the given sites
+std::vector<LoadedShape> netFillers(const Technology& tech, const Design& design, const ShapeIndex& index,
+                                    const std::vector<const ViaSite*>& sites,
+                                    const std::vector<const Variant*>& variants, int layer, const Rect& space,
+                                    bool withPins);
+
 // CUT RULES
 
 // Magic's LVS extraction reads each cut grown by 5 nm and closes gaps of up to 210 nm between them, so two cuts that

@@ -62,8 +62,8 @@ Rect oldCut(const ViaSite& site) {
 
 // Metal or cut conflict between the variants of two different sites. Pads of one net conflict only across a space
 // that no metal of the net fills.
-bool pairConflict(const Technology& tech, const ShapeIndex& index, const ViaSite& siteA, const Variant& a,
-                  const ViaSite& siteB, const Variant& b) {
+bool pairConflict(const Technology& tech, const Design& design, const ShapeIndex& index, const CheckerTiles& tiles,
+                  const ViaSite& siteA, const Variant& a, const ViaSite& siteB, const Variant& b) {
   for (const FillShape& shapeA : a.metal)
     for (const FillShape& shapeB : b.metal) {
       if (shapeA.layer != shapeB.layer) continue;
@@ -76,8 +76,11 @@ bool pairConflict(const Technology& tech, const ShapeIndex& index, const ViaSite
       // The router's checker flags the space between the pads of a defined via and a swapped via of the next cut
       // layer on the same net even where a wire fills it, so such a space is never taken as filled.
       bool stacked = siteA.cutLayer != siteB.cutLayer && (a.via < 0 || b.via < 0);
-      if (own && !stacked &&
-          filledByNet(index, {&siteA, &siteB}, both, shapeA.layer, gapBetween(shapeA.rect, shapeB.rect)))
+      Rect space = gapBetween(shapeA.rect, shapeB.rect);
+      if (own && !stacked && filledByNet(index, {&siteA, &siteB}, both, shapeA.layer, space) &&
+          filledInEveryTile(tiles, space, a.reach, b.reach,
+                            netFillers(tech, design, index, {&siteA, &siteB}, {&a, &b}, shapeA.layer, space, true),
+                            nullptr))
         continue;
       return true;
     }
@@ -224,6 +227,7 @@ class Solver {
   std::map<int, double> used_;
   std::vector<double> price_;              // candidate to its share of the scarce budgets
   std::set<int> refusedLayers_;            // budgeted layers that refused a candidate
+  CheckerTiles tiles_;
 };
 
 // A swap is priced by the share of each scarce budget that it spends, so that the budgets go to the swaps that cost
@@ -311,6 +315,7 @@ void Solver::unchoose(int site) {
 // BUILD
 
 void Solver::build() {
+  tiles_ = checkerTiles(design_);
   chosen_.assign(sites_.size(), -1);
   cutIds_.assign(sites_.size(), {});
   droppedOld_.assign(sites_.size(), 0);
@@ -337,7 +342,7 @@ void Solver::build() {
     for (int other : grid.query(variantOf(k).reach.bloated(reach))) {
       if (other == k || candidates_[size_t(other)].site == candidates_[size_t(k)].site) continue;
       const ViaSite& otherSite = sites_[size_t(candidates_[size_t(other)].site)];
-      if (pairConflict(tech_, index_, site, variantOf(k), otherSite, variantOf(other)))
+      if (pairConflict(tech_, design_, index_, tiles_, site, variantOf(k), otherSite, variantOf(other)))
         candidates_[size_t(k)].conflicts.push_back(other);
     }
   }
@@ -788,6 +793,7 @@ std::vector<std::pair<int, std::string>> recheckSwaps(const Technology& tech, co
     if (found != cuts.end()) found->second.add(shape.rect);
   }
 
+  CheckerTiles tiles = checkerTiles(design);
   RectGrid accepted;
   accepted.init(extent, 5000);
   std::vector<int> acceptedSites;
@@ -799,7 +805,7 @@ std::vector<std::pair<int, std::string>> recheckSwaps(const Technology& tech, co
     std::string reason;
     for (int id : accepted.query(variant.reach.bloated(reach))) {
       const ViaSite& other = sites[size_t(acceptedSites[size_t(id)])];
-      if (pairConflict(tech, index, site, variant, other, other.variants[size_t(other.chosen)])) {
+      if (pairConflict(tech, design, index, tiles, site, variant, other, other.variants[size_t(other.chosen)])) {
         reason = "spacing to the swap of " + siteText(tech, design, other);
         break;
       }
