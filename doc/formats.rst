@@ -133,6 +133,11 @@ evidence for it::
        and keepouts
    * - ``reverted``
      - an edit reverted after a failed check, with no legal replacement found; evidence names the check
+   * - ``macro_internal``
+     - a marker of the kit's antenna deck at a gate inside a master that no wiring changes (Ant.a, Ant.c, or a sum
+       that passes its limit before the gate reaches the pin). The evidence gives the rule, ratio, limit and gate,
+       the number of such markers, and what the deck gave on the master placed alone. The object is the master
+       pin, and the net is ``-`` when the pin has none
 
 Critical-area report
 --------------------

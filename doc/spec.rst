@@ -106,6 +106,143 @@ antenna repair and density fill on that same start, followed by the owner script
 order, swaps each single via of a signal net to the first double-cut variant that passes a spacing check, and reverts
 the swaps that the router's checker flags.
 
+Antenna
+-------
+
+Two checks judge antennas. Signoff's ``check_antennas`` reads the antenna model of the LEF, and the engine
+rebuilds each net layer by layer with the same model, so that on the routed start its violations equal those of
+``check_antennas`` net for net. The kit's antenna deck in its strict form works on the GDS instead, and it also sees
+the gates inside the SRAMs, which the SRAM LEF gives only as one gate area per pin. The engine models that deck as a
+second rule.
+
+The kit's deck
+~~~~~~~~~~~~~~
+
+A gate is GatPoly over Activ. The deck builds every net from the contacts up, one layer at a time in the order
+Metal1, Via1, Metal2 and so on to TopMetal2. At each step a gate gets the ratio of the area of that step's layer in
+its net to the area of all gates in the net. The strict form sets a step's ratio to 0 when the net at that step holds
+more than 0.16 um2 of diffusion (Activ outside GatPoly that a contact joins), and it never applies the rules with a
+protection diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Ratio
+     - Marker when
+   * - Ant.a
+     - GatPoly over field to gate area, in the gate's poly net
+     - above 200
+   * - Ant.c
+     - contact area to gate area, in the same net
+     - above 20
+   * - Ant.b_<metal>
+     - sum of the metal ratios from Metal1 to this metal
+     - 200 or more
+   * - Ant.d_<via>
+     - sum of the via ratios from Via1 to this via
+     - 20 or more
+   * - Ant.e, Ant.f
+     - the same sums on a protected net
+     - never in the strict form
+   * - Ant.g, Ant.h, Ant.i
+     - diode size and wells, on the diode recognition layer
+     - not modelled
+
+The limits are those of the kit's deck file ``sg13g2_tech_default.json``. A sum never falls, so a gate that passes
+200 at Metal3 gives one marker at each metal from Metal3 to TopMetal2. The deck marks gate polygons, not pins, so an
+SRAM input that drives two transistors gives two markers per layer.
+
+Note that protection counts only from the step at which the diffusion joins the gate. A gate inside an SRAM reaches
+its driver's output diffusion at the lowest layer that joins the two, and every piece of our wiring that reaches the
+gate below that layer counts against it. On both pktbuf starts each flagged net leaves the SRAM pin on Metal2, runs
+on Metal3 and meets its driver only through Metal4, and the Metal3 run passes the sum of 200 on its own.
+
+The model
+~~~~~~~~~
+
+``scripts/macro_gates.py`` measures every master that the block places, once for each run, from the master's GDS
+with KLayout and the deck's own layers and connections. For each input pin it lists the gate polygons behind the pin
+and, at the base step (poly and contacts only) and at each step up to the master's top layer, the groups of those
+gates that share a net inside the master. A group gives its gate area, the area of the step's layer, its diffusion,
+and whether it reaches the pin. The script also runs the kit's deck on each SRAM placed alone and keeps its markers.
+The table is written into the run's work folder and never committed. Areas are in um2 and boxes in the master's
+own microns, and a list of gates gives their indices separated by commas::
+
+  #lihir gates 1
+  rule	<Ant.a|Ant.b|Ant.c|Ant.d|protection>	<limit>
+  master	<master>	<GDS file>
+  gate	<master>	<pin>	<index>	<xlo>	<ylo>	<xhi>	<yhi>	<area>
+  base	<master>	<pin>	<gates>	<gate area>	<GatPoly over field>	<contact area>	<diffusion area>
+  step	<master>	<pin>	<layer>	<gates>	<gate area>	<layer area>	<diffusion area>	<reaches the pin: 0 or 1>
+  alone	<master>	<markers of the deck on the master placed alone>
+  alone_marker	<master>	<rule>	<xlo>	<ylo>	<xhi>	<yhi>
+
+The engine then rebuilds each net that reaches a measured master, step by step: the DEF's wires and vias, and the
+pins of its cells and SRAMs. At each step it joins the groups that the table says reach the pin, counts the pin's own
+metal once, and applies the protection rule to the net as it stands at that step. A pin that the table does not
+cover brings its LEF gate and diffusion areas. Each gate polygon gets the 13 ratios and the deck's markers. With
+``--gates`` the antenna command adds these violations to its checks, and ``--deck-report`` writes the round's
+``deck.tsv``. It gives the 13 ratios of every SRAM gate and of every marked cell gate, and each marker with its sum,
+its limit and whether it is the master's own, in design microns::
+
+  #lihir deck 1
+  design	<name>
+  steps	Metal1	Via1	...	TopMetal2
+  gate	<net>	<instance/pin>	<master>	<gate or ->	<xlo>	<ylo>	<xhi>	<yhi>	<ratio at each step>
+  marker	<rule>	<net>	<instance/pin>	<master>	<gate or ->	<xlo>	<ylo>	<xhi>	<yhi>	<sum>	<limit>	<own|wiring>
+
+How markers are classified
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A marker is the master's own when it is Ant.a or Ant.c, or when the sum passes its limit before the gate reaches the
+  pin. No wiring of ours changes it. It goes to the unfixed report with reason ``macro_internal``, its ratio and
+  limit, and what the deck gave on the master placed alone.
+- Every other marker depends on our wiring and is a violation of the engine's antenna check, on the first metal whose
+  sum passes. The repair lifts a short run next to the gate onto the layer above, trying first the metal with the
+  largest share of the sum, so that the gate sees only the stub below the hop until the layer where its driver
+  joins. It falls back to diodes and gives up as for any violation.
+- A diode helps only when it joins the gate below the step at which the sum passes. In the drawn case a diode on the
+  SRAM pin's own Metal2 clears both markers of that pin, and one beside the driver leaves every ratio as it was.
+
+We compared the model with the deck marker for marker. The deck figures are those of the baseline's ``antenna``
+step on each start and of the unit test ``antenna_deck`` on the drawn layouts, and the model figures come from
+``lihir-engine antenna --gates`` on commit e0d8475.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Deck markers
+     - Model markers
+     - Matched
+     - Largest ratio difference
+   * - pktbuf_small start
+     - 28
+     - 28
+     - 28
+     - 0.0000
+   * - pktbuf start
+     - 78
+     - 78
+     - 78
+     - 0.0000
+   * - ``tests/cases/antenna_deck_sram``
+     - 40
+     - 40
+     - 40
+     - 0.0000
+   * - ``tests/cases/antenna_deck_diode``
+     - 30
+     - 30
+     - 30
+     - 0.0000
+
+All 106 start markers are Ant.b, none of them the master's own, and the deck on each SRAM master placed alone gives
+no marker. Eight of the 78 on the full start are at a cell's input (``sg13g2_nand2_1`` pin B), not in an SRAM. The
+model needs the cell and SRAM GDS (configuration key ``gds``). Without them the driver checks the LEF model only and
+says so in its log.
+
 Timing tolerance
 ----------------
 

@@ -465,7 +465,8 @@ std::vector<AntennaPinCheck> evaluatePins(const Technology& tech, const Design& 
       check.cumulativeLimit = cut ? gates->rules.viaRatio : gates->rules.metalRatio;
       check.cumulativeViolated = sum >= check.cumulativeLimit && !gate.own(int(s), cut, check.cumulativeLimit);
       check.rule = std::string(cut ? "Ant.d_" : "Ant.b_") + layer.name;
-      found->layers.push_back(check);
+      // the master's own layers before the pin are not ours to lift
+      if (gate.joinStep >= 0 && int(s) >= gate.joinStep) found->layers.push_back(check);
     }
   }
   std::sort(pins.begin(), pins.end(), [&](const AntennaPinCheck& a, const AntennaPinCheck& b) {

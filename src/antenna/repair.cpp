@@ -847,7 +847,9 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
         }
         SiteSearch sites;
         if (diodes > 0) {
-          sites = planner.findSites(gateCentre, diodes);
+          // a block is ringed by a halo without rows, so the search around its pin starts at the nearest row
+          bool block = tech.macros[size_t(gate.macro)].isBlock();
+          sites = planner.findSites(gateCentre, diodes, block ? rowDistance(tech, design, gateCentre) : 0);
           if (int(sites.sites.size()) < diodes) {
             fail(kind, "no_site",
                  "found " + std::to_string(sites.sites.size()) + " of " + std::to_string(diodes) +
