@@ -447,9 +447,9 @@ int runViasCommand(int argc, char** argv) {
   char text[256];
   std::snprintf(text, sizeof text,
                 "solver\tcandidates\t%d\tcomponents\t%d\texact\t%d\texact_rejected\t%d\tgreedy\t%d\tsearch_gain\t%d\t"
-                "exact_gain\t%d\trecheck_dropped\t%d\tca_dropped\t%d\n",
+                "exact_gain\t%d\trecheck_dropped\t%d\tca_dropped\t%d\tantenna_dropped\t%d\n",
                 stats.candidates, stats.components, stats.exactComponents, stats.exactRejected, stats.greedySwaps,
-                stats.searchGain, stats.exactGain, stats.recheckDropped, stats.caDropped);
+                stats.searchGain, stats.exactGain, stats.recheckDropped, stats.caDropped, stats.antennaDropped);
   std::cout << text;
   std::snprintf(text, sizeof text,
                 "seconds\tevaluate\t%.3f\tgreedy\t%.3f\tsearch\t%.3f\texact\t%.3f\tplan_ca\t%.3f\n",

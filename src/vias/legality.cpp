@@ -6,6 +6,7 @@
 #include <tuple>
 #include <thread>
 
+#include "antenna/antenna.h"
 #include "ca/ca.h"
 #include "vias/rules.h"
 #include "vias/vias.h"
@@ -308,6 +309,101 @@ class Judge {
   const CheckerTiles& tiles_;
 };
 
+// ANTENNA
+
+// Each net's ratios are evaluated once. A swap whose added cut and metal area cannot carry any gate of the net past a
+// limit passes without a second evaluation. The last net is kept, because a thread takes the sites of one net in turn.
+class AntennaGuard {
+ public:
+  AntennaGuard(const Technology& tech, const Design& design) : tech_(tech), design_(design) {}
+
+  // Swaps of one net together, each a site with its variant
+  std::string judge(const std::vector<std::pair<const ViaSite*, const Variant*>>& swaps, double metalAdded) {
+    const State& state = stateOf(swaps.front().first->net);
+    if (state.checks.empty()) return "";
+    double cutAdded = 0;
+    for (const auto& [site, variant] : swaps) {
+      for (const Rect& cut : variant->addedCuts) cutAdded += cut.area();
+      if (variant->dropsOldCut)
+        for (const FillShape& shape : site->oldShapes)
+          if (shape.layer == site->cutLayer) cutAdded -= shape.rect.area();
+    }
+    cutAdded /= double(design_.dbuPerMicron) * double(design_.dbuPerMicron);
+    bool room = true;
+    for (const AntennaPinCheck& pin : state.checks)
+      for (const AntennaLayerCheck& layer : pin.layers) {
+        double added = tech_.layers[size_t(layer.layer)].type == LayerType::Cut ? cutAdded : metalAdded;
+        if (layer.gateArea <= 0 || added <= 0) continue;
+        double rise = added / layer.gateArea;
+        if ((layer.partialLimit > 0 && layer.partial + rise > layer.partialLimit) ||
+            (layer.cumulativeLimit > 0 && layer.cumulative + rise > layer.cumulativeLimit))
+          room = false;
+      }
+    if (room) return "";
+
+    NetGeometry geometry = state.geometry;
+    for (const auto& [site, variant] : swaps) {
+      if (variant->dropsOldCut)
+        for (const FillShape& old : site->oldShapes)
+          if (old.layer == site->cutLayer)
+            geometry.shapes.erase(std::remove_if(geometry.shapes.begin(), geometry.shapes.end(),
+                                                 [&](const FillShape& shape) {
+                                                   return shape.layer == old.layer && shape.rect == old.rect;
+                                                 }),
+                                  geometry.shapes.end());
+      geometry.shapes.insert(geometry.shapes.end(), variant->metal.begin(), variant->metal.end());
+      for (const Rect& cut : variant->addedCuts) geometry.shapes.push_back({site->cutLayer, cut});
+    }
+    return worse(state.checks, evaluateAntenna(tech_, design_, geometry));
+  }
+
+  // The first gate and layer that the new ratios carry past a limit, or further past it, empty when none
+  std::string worse(const std::vector<AntennaPinCheck>& before, const std::vector<AntennaPinCheck>& after) {
+    std::map<std::pair<int, int>, const AntennaLayerCheck*> old;
+    for (const AntennaPinCheck& pin : before)
+      for (const AntennaLayerCheck& layer : pin.layers) old[{pin.terminal, layer.layer}] = &layer;
+    std::string first;
+    excess_ = 0;
+    for (const AntennaPinCheck& pin : after)
+      for (const AntennaLayerCheck& layer : pin.layers) {
+        if (!layer.violated()) continue;
+        auto found = old.find({pin.terminal, layer.layer});
+        if (found != old.end() && found->second->violated() && layer.ratio() <= found->second->ratio() + 1e-9) continue;
+        excess_ = std::max(excess_, layer.ratio() / layer.limit());
+        if (!first.empty()) continue;
+        char text[64];
+        std::snprintf(text, sizeof text, " ratio %.2f>%.2f at ", layer.ratio(), layer.limit());
+        first = "antenna " + tech_.layers[size_t(layer.layer)].name + text + pinName(design_, pin.component, pin.pin);
+      }
+    return first;
+  }
+
+  double excess() const { return excess_; }  // largest share of its limit among the refused ratios
+
+ private:
+  struct State {
+    int net = -1;
+    NetGeometry geometry;
+    std::vector<AntennaPinCheck> checks;
+  };
+
+  const State& stateOf(int net) {
+    if (state_.net == net) return state_;
+    state_ = State{};
+    state_.net = net;
+    state_.geometry = netGeometry(tech_, design_, net);
+    bool gates = std::any_of(state_.geometry.terminals.begin(), state_.geometry.terminals.end(),
+                             [](const AntennaTerminal& terminal) { return terminal.isGate; });
+    if (gates) state_.checks = evaluateAntenna(tech_, design_, state_.geometry);
+    return state_;
+  }
+
+  const Technology& tech_;
+  const Design& design_;
+  State state_;
+  double excess_ = 0;
+};
+
 Variant placeVariant(const Technology& tech, const ViaSite& site, int via) {
   const ViaDef& def = tech.vias[size_t(via)];
   Variant variant;
@@ -530,6 +626,7 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
   CheckerTiles tiles = checkerTiles(design);
   auto work = [&](int first, int step) {
     Judge judge(tech, design, index, tiles);
+    AntennaGuard antenna(tech, design);
     CaWindow window(tech, design, index);
     for (size_t s = size_t(first); s < sites.size(); s += size_t(step)) {
       ViaSite& site = sites[s];
@@ -543,7 +640,12 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
         const std::string& name = viaOf(tech, variant).name;
         if (settings.forbidden.count(forbiddenKey(net.name, site.cutLayer, site.at, name)))
           return name + " forbidden, taken back before";
-        return judge.judge(site, variant);
+        std::string blocker = judge.judge(site, variant);
+        if (blocker.empty()) {
+          blocker = antenna.judge({{&site, &variant}}, excessArea(tech, index, site, variant));
+          if (!blocker.empty()) blocker = name + " " + blocker;
+        }
+        return blocker;
       };
       for (int via : variantsOf.at(site.oldVia)) {
         Variant variant = placeVariant(tech, site, via);
@@ -599,6 +701,54 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
   work(0, threads);
   for (std::thread& thread : pool) thread.join();
   return sites;
+}
+
+// The swaps that each net takes together, judged against its antenna ratios. Where they carry a gate past a limit,
+// the swap whose removal leaves the smallest excess is taken out, the later one on a tie, until the rest hold.
+std::vector<std::pair<int, std::string>> antennaRecheck(const Technology& tech, const Design& design,
+                                                        const ShapeIndex& index, const std::vector<ViaSite>& sites) {
+  std::vector<std::pair<int, std::string>> dropped;
+  AntennaGuard guard(tech, design);
+  auto judge = [&](const std::vector<int>& chosen, int without) {
+    std::vector<std::pair<const ViaSite*, const Variant*>> swaps;
+    double metal = 0;
+    for (int s : chosen) {
+      if (s == without) continue;
+      const ViaSite& site = sites[size_t(s)];
+      const Variant& variant = site.variants[size_t(site.chosen)];
+      swaps.push_back({&site, &variant});
+      metal += excessArea(tech, index, site, variant);
+    }
+    return guard.judge(swaps, metal);
+  };
+
+  size_t first = 0;
+  while (first < sites.size()) {
+    size_t end = first;
+    while (end < sites.size() && sites[end].net == sites[first].net) ++end;
+    std::vector<int> chosen;
+    for (size_t s = first; s < end; ++s)
+      if (sites[s].chosen >= 0) chosen.push_back(int(s));
+    first = end;
+    if (chosen.size() < 2) continue;
+
+    std::string reason = judge(chosen, -1);
+    while (!reason.empty() && chosen.size() > 1) {
+      int taken = chosen.back();
+      double least = INFINITY;
+      for (auto s = chosen.rbegin(); s != chosen.rend(); ++s) {
+        double excess = judge(chosen, *s).empty() ? 0 : guard.excess();
+        if (excess < least) {
+          least = excess;
+          taken = *s;
+        }
+      }
+      dropped.push_back({taken, reason + " with the net's other swaps"});
+      chosen.erase(std::find(chosen.begin(), chosen.end(), taken));
+      reason = judge(chosen, -1);
+    }
+  }
+  return dropped;
 }
 
 }  // namespace lihir::vias

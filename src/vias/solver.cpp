@@ -879,6 +879,15 @@ std::vector<ViaSite> solveOnce(const Technology& tech, const Design& design, con
     site.status = SiteStatus::Blocked;
     ++stats.recheckDropped;
   }
+
+  stats.antennaDropped = 0;
+  for (const auto& [s, reason] : antennaRecheck(tech, design, index, sites)) {
+    ViaSite& site = sites[size_t(s)];
+    site.evidence = viaOf(tech, site.variants[size_t(site.chosen)]).name + " " + reason;
+    site.chosen = -1;
+    site.status = SiteStatus::Blocked;
+    ++stats.antennaDropped;
+  }
   return sites;
 }
 

@@ -76,6 +76,7 @@ struct SolverStats {
   int exactGain = 0;
   int recheckDropped = 0;
   int caDropped = 0;  // taken back when the plan's own CA ran over a budget
+  int antennaDropped = 0;  // taken out when a net's swaps together broke an antenna ratio
   double evaluateSeconds = 0;
   double greedySeconds = 0;
   double searchSeconds = 0;
@@ -118,6 +119,11 @@ Plan planVias(const Technology& tech, const Design& design, const ShapeIndex& in
 // returns the sites whose swap fails with the reason
 std::vector<std::pair<int, std::string>> recheckSwaps(const Technology& tech, const Design& design,
                                                       const ShapeIndex& index, const std::vector<ViaSite>& sites);
+
+// Judges the chosen swaps of each net together against the antenna model of the LEF and returns the sites whose swap
+// is taken out with the reason
+std::vector<std::pair<int, std::string>> antennaRecheck(const Technology& tech, const Design& design,
+                                                        const ShapeIndex& index, const std::vector<ViaSite>& sites);
 
 // Short CA change on each metal layer when all chosen swaps are made together, um2
 std::map<int, double> planCaChange(const Technology& tech, const Design& design, const ShapeIndex& index,
