@@ -8,8 +8,9 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set bin_size [expr {5 * $dbu}]
 
-# Revert passes after this one only take swaps back, so that the passes end.
-set retry_passes 3
+# Revert passes after the second only take swaps back, so that a site flagged in every pass is settled by the fourth
+# pass, within the five that the baseline allows. A take-back can still leave a notch beside a kept swap of the net.
+set retry_passes 2
 
 # DOUBLE-CUT VARIANTS BY CUT LAYER
 set variants [dict create]
@@ -259,6 +260,31 @@ proc transform_box {inst box} {
   return [list [expr {min($x1, $x2) + $ox}] [expr {min($y1, $y2) + $oy}] [expr {max($x1, $x2) + $ox}] [expr {max($y1, $y2) + $oy}]]
 }
 
+# Whether the union of the shapes covers the box
+proc covered {box shapes} {
+  set pieces [list $box]
+  foreach shape $shapes {
+    lassign $shape sxlo sylo sxhi syhi
+    set rest {}
+    foreach piece $pieces {
+      lassign $piece xlo ylo xhi yhi
+      if {$sxlo >= $xhi || $sxhi <= $xlo || $sylo >= $yhi || $syhi <= $ylo} {
+        lappend rest $piece
+        continue
+      }
+      if {$xlo < $sxlo} { lappend rest [list $xlo $ylo $sxlo $yhi] }
+      if {$sxhi < $xhi} { lappend rest [list $sxhi $ylo $xhi $yhi] }
+      set mxlo [expr {max($xlo, $sxlo)}]
+      set mxhi [expr {min($xhi, $sxhi)}]
+      if {$ylo < $sylo} { lappend rest [list $mxlo $ylo $mxhi $sylo] }
+      if {$syhi < $yhi} { lappend rest [list $mxlo $syhi $mxhi $yhi] }
+    }
+    set pieces $rest
+    if {![llength $pieces]} { return 1 }
+  }
+  return 0
+}
+
 # SPACING CHECK
 # A candidate passes when every one of its shapes keeps the layer's minimum spacing (cut spacing on cut layers) to
 # every shape of another net or an obstruction, and its cuts keep cut spacing to the other vias of its own net.
@@ -290,36 +316,157 @@ proc clear_of_others {via x y net site} {
   return 1
 }
 
+# The merged metal of one net must keep the same spacing across a notch. A candidate pad that leaves a gap under the
+# layer's spacing to another shape of its net is refused, unless the net's wires and pins or the candidate's own
+# pads fill that gap.
+proc gap_span {low high other_low other_high} {
+  if {$high <= $other_low} { return [list $high $other_low] }
+  if {$other_high <= $low} { return [list $other_high $low] }
+  return [list [expr {max($low, $other_low)}] [expr {min($high, $other_high)}]]
+}
+
+proc covered_gap {box other filling} {
+  lassign $box xlo ylo xhi yhi
+  lassign $other oxlo oylo oxhi oyhi
+  lassign [gap_span $xlo $xhi $oxlo $oxhi] gxlo gxhi
+  lassign [gap_span $ylo $yhi $oylo $oyhi] gylo gyhi
+  return [covered [list $gxlo $gylo $gxhi $gyhi] $filling]
+}
+
+proc clear_of_own_net {via x y net site} {
+  global bins bin_size tech
+  set pads [dict create]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    dict lappend pads [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  dict for {name boxes} $pads {
+    set space [[$tech findLayer $name] getSpacing]
+    foreach box $boxes {
+      lassign $box xlo ylo xhi yhi
+      set near {}
+      set filling $boxes
+      for {set i [expr {($xlo - $space) / $bin_size}]} {$i <= ($xhi + $space) / $bin_size} {incr i} {
+        for {set j [expr {($ylo - $space) / $bin_size}]} {$j <= ($yhi + $space) / $bin_size} {incr j} {
+          if {![info exists bins($name,$i,$j)]} continue
+          foreach other $bins($name,$i,$j) {
+            lassign $other oxlo oylo oxhi oyhi owner other_site
+            if {$owner != $net || $other_site eq $site} continue
+            if {$other_site eq ""} { lappend filling [lrange $other 0 3] }
+            set dx [expr {max($oxlo - $xhi, $xlo - $oxhi, 0)}]
+            set dy [expr {max($oylo - $yhi, $ylo - $oyhi, 0)}]
+            if {$dx + $dy > 0 && $dx * $dx + $dy * $dy < $space * $space} { lappend near [lrange $other 0 3] }
+          }
+        }
+      }
+      foreach other $near {
+        if {![covered_gap $box $other $filling]} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
+# ADJACENT CUTS
+# The technology LEF asks for a wider cut spacing where a cut has enough neighbours close by (SPACING ADJACENTCUTS
+# WITHIN). The binding cannot read that rule, so it is taken from a LEF written out of the database. Cuts count by
+# place, whatever their net, and a candidate is refused where it makes a cut break the rule that did not before.
+set adjacent [dict create]
+set lef_copy [file join [file dirname $::env(OUT_DB)] owner_tech.lef]
+odb::write_tech_lef $tech $lef_copy
+set stream [open $lef_copy]
+set layer_name ""
+while {[gets $stream line] >= 0} {
+  regexp {^\s*LAYER\s+(\S+)} $line -> layer_name
+  if {[regexp {SPACING\s+([0-9.]+)\s+ADJACENTCUTS\s+(\d+)\s+WITHIN\s+([0-9.]+)} $line -> space count within]} {
+    dict set adjacent $layer_name [list [expr {round($space * $dbu)}] $count [expr {round($within * $dbu)}]]
+  }
+}
+close $stream
+file delete $lef_copy
+
+proc box_distance {a b} {
+  lassign $a xlo ylo xhi yhi
+  lassign $b oxlo oylo oxhi oyhi
+  set dx [expr {max($oxlo - $xhi, $xlo - $oxhi, 0)}]
+  set dy [expr {max($oylo - $yhi, $ylo - $oyhi, 0)}]
+  return [expr {sqrt($dx * $dx + $dy * $dy)}]
+}
+
+# Distinct cuts of a layer within reach of a box, other than those of the given site
+proc cuts_near {name box reach site} {
+  global bins bin_size
+  lassign $box xlo ylo xhi yhi
+  set found [dict create]
+  for {set i [expr {($xlo - $reach) / $bin_size}]} {$i <= ($xhi + $reach) / $bin_size} {incr i} {
+    for {set j [expr {($ylo - $reach) / $bin_size}]} {$j <= ($yhi + $reach) / $bin_size} {incr j} {
+      if {![info exists bins($name,$i,$j)]} continue
+      foreach other $bins($name,$i,$j) {
+        if {[lindex $other 5] eq $site} continue
+        set other_box [lrange $other 0 3]
+        if {[box_distance $box $other_box] < $reach} { dict set found $other_box 1 }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc breaks_adjacency {box neighbours space count within} {
+  set close 0
+  set within_count 0
+  foreach other $neighbours {
+    if {$other eq $box} continue
+    set distance [box_distance $box $other]
+    if {$distance < $within} { incr within_count }
+    if {$distance < $space} { set close 1 }
+  }
+  return [expr {$within_count >= $count && $close}]
+}
+
+# The site's old cut sits where the candidate's first cut goes, so it stands for the site in the count before.
+proc clear_of_adjacent_cuts {via x y site} {
+  global adjacent
+  set cuts [dict create]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "CUT"} continue
+    dict lappend cuts [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  dict for {name boxes} $cuts {
+    if {![dict exists $adjacent $name]} continue
+    lassign [dict get $adjacent $name] space count within
+    set old {}
+    foreach box $boxes {
+      lassign $box xlo ylo xhi yhi
+      if {$xlo <= $x && $x <= $xhi && $ylo <= $y && $y <= $yhi} { lappend old $box }
+    }
+    foreach box $boxes {
+      set neighbours [lsort -unique [concat [cuts_near $name $box $within $site] $boxes]]
+      if {[breaks_adjacency $box $neighbours $space $count $within]} { return 0 }
+      foreach other $neighbours {
+        if {[lsearch -exact $boxes $other] >= 0} continue
+        set others [cuts_near $name $other $within $site]
+        set before [lsort -unique [concat $others $old]]
+        set after [lsort -unique [concat $others $boxes]]
+        if {[breaks_adjacency $other $after $space $count $within]
+            && ![breaks_adjacency $other $before $space $count $within]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # ENCLOSURE CHECK
 # The kit's deck measures each cut against the metal left after merging, so a candidate's cuts are held to its own
 # pads together with the wires and pins of its net. Pads of the net's other vias are not counted, because a later
 # swap or revert may take them away. The small overhang is checked on every side with square corners, which is
-# stricter than the deck's euclidean measure only at a notch beside a cut corner.
-proc covered {box shapes} {
-  set pieces [list $box]
-  foreach shape $shapes {
-    lassign $shape sxlo sylo sxhi syhi
-    set rest {}
-    foreach piece $pieces {
-      lassign $piece xlo ylo xhi yhi
-      if {$sxlo >= $xhi || $sxhi <= $xlo || $sylo >= $yhi || $syhi <= $ylo} {
-        lappend rest $piece
-        continue
-      }
-      if {$xlo < $sxlo} { lappend rest [list $xlo $ylo $sxlo $yhi] }
-      if {$sxhi < $xhi} { lappend rest [list $sxhi $ylo $xhi $yhi] }
-      set mxlo [expr {max($xlo, $sxlo)}]
-      set mxhi [expr {min($xhi, $sxhi)}]
-      if {$ylo < $sylo} { lappend rest [list $mxlo $ylo $mxhi $sylo] }
-      if {$syhi < $yhi} { lappend rest [list $mxlo $syhi $mxhi $yhi] }
-    }
-    set pieces $rest
-    if {![llength $pieces]} { return 1 }
-  }
-  return 0
-}
-
-# Returns the first metal that does not enclose a cut of the candidate, or an empty string
+# stricter than the deck's euclidean measure only at a notch beside a cut corner. The first metal that falls short is
+# returned, or an empty string.
 proc short_enclosure {via x y net} {
   global bins bin_size enclosures
   set pads [dict create]
@@ -370,7 +517,8 @@ proc first_legal_variant {cut x y net site from} {
   if {![dict exists $variants $cut]} { return "" }
   foreach candidate [lrange [dict get $variants $cut] $from end] {
     dict incr tally tried
-    if {![clear_of_others $candidate $x $y $net $site]} {
+    if {![clear_of_others $candidate $x $y $net $site] || ![clear_of_own_net $candidate $x $y $net $site]
+        || ![clear_of_adjacent_cuts $candidate $x $y $site]} {
       dict incr tally refused_spacing
       continue
     }

@@ -3,17 +3,18 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN owner_enclosure ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 22000 8000 ) ;
-GCELLGRID X 0 DO 5 STEP 5500 ;
+DIEAREA ( 0 0 ) ( 26000 8000 ) ;
+GCELLGRID X 0 DO 5 STEP 6500 ;
 GCELLGRID Y 0 DO 3 STEP 4000 ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
 - u_spare owner_pin_narrow + PLACED ( 2000 2000 ) N ;
 - u_boxed owner_pin_narrow + PLACED ( 6000 2000 ) N ;
 - u_wide owner_pin_wide + PLACED ( 10000 2000 ) N ;
 - u_gate owner_pin_gate + PLACED ( 14000 2000 ) N ;
 - u_notch owner_pin_wide + PLACED ( 18000 2000 ) N ;
+- u_flagged owner_pin_wide + PLACED ( 22000 2000 ) N ;
 END COMPONENTS
-NETS 6 ;
+NETS 8 ;
 - spare ( u_spare A )
   + ROUTED Metal1 ( 2960 3890 ) Via1_XX
     NEW Metal2 ( 2960 3890 ) ( 3380 3890 ) ( * 3610 ) ;
@@ -29,6 +30,11 @@ NETS 6 ;
 - notch ( u_notch A )
   + ROUTED Metal1 ( 18960 3890 ) Via1_XX
     NEW Metal2 ( 18960 3890 ) ( 18560 3890 ) ( * 3610 ) ;
+- flagged ( u_flagged A )
+  + ROUTED Metal1 ( 22960 3890 ) Via1_XX
+    NEW Metal2 ( 22960 3890 ) ( 22960 4690 ) ;
+- stub
+  + ROUTED Metal3 ( 23460 3890 ) ( 23660 3890 ) ;
 - walls
   + ROUTED Metal2 ( 2060 4590 ) ( 3860 4590 )
     NEW Metal2 ( 2060 3190 ) ( 3860 3190 )

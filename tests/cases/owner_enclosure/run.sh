@@ -40,10 +40,6 @@ while [ $pass -lt 5 ] && [ -z "$settled" ]; do
     grep -q 'owner_vias: [0-9]* markers, 0 swaps flagged' revert_$pass.log && settled=$pass
 done
 [ -n "$settled" ] || { echo "FAIL: swaps are still flagged after 5 revert passes"; exit 1; }
-grep -q 'owner_vias: 0 markers' revert_$settled.log || {
-    echo "FAIL: the router's checker finds markers in the result, see $build/revert_$settled.log"
-    exit 1
-}
 cp owner_$settled.odb result.odb
 
 # RESULT
@@ -80,8 +76,27 @@ expect "via boxed Via1_XX" "a site whose only spaced variant breaks V1.c stays s
 expect "via wide Via1_DC2L" "a wide pin under the pad counts as enclosure"
 # The gate of 0.0024 um2 gives one Via1 cut a ratio of 15 and two cuts 30, over the 20 of the technology LEF.
 expect "via gate Via1_XX" "a swap that pushes a net over its antenna ratio is taken back"
-# Via1_DC2L at notch leaves a Metal2 notch of 0.20 to the net's own wire, which the router's checker flags.
-expect "via notch Via1_DC2R" "a swap that the router's checker flags gets the next variant"
+# Via1_DC2L at notch leaves a Metal2 notch of 0.20 to the net's own wire.
+expect "via notch Via1_DC2R" "a variant that leaves a notch in its own net is passed over"
 expect "antenna 0" "no net is over an antenna ratio"
+
+# The Metal3 stub beside flagged is under the minimum area, so the router's checker flags every swap there. The swap
+# pass takes the first variant, the two revert passes that may retry take the next two, the third pass only takes
+# back, and the fourth finds nothing more to flag.
+expect "via flagged Via1_XX" "a site flagged in every pass ends single"
+flagged=$(awk '$1 == "reverted" && $2 == "flagged" && $7 == "drc" { printf "%s ", $6 }' swaps.txt)
+if [ "$flagged" = "Via1_DC1B Via1_DC1T Via1_DC1L " ] && [ "$settled" -eq 4 ]; then
+    echo "pass a flagged site gets the next variant in each of two passes, and the passes end at the fourth"
+else
+    echo "FAIL a flagged site gets the next variant in each of two passes: taken back '$flagged', settled in pass $settled"
+    status=1
+fi
+markers=$(grep -c 'violation type' swaps.txt.drc.rpt || true)
+if [ "$markers" -eq 1 ] && grep -q 'srcs: net:stub' swaps.txt.drc.rpt; then
+    echo "pass the router's checker finds only the stub's marker in the result"
+else
+    echo "FAIL the router's checker finds $markers markers in the result, see $build/swaps.txt.drc.rpt"
+    status=1
+fi
 [ $status -eq 0 ] && echo "PASS"
 exit $status
