@@ -17,7 +17,6 @@ DECK_NAMES = {"Activ": "activ_drw", "GatPoly": "gatpoly_drw", "Cont": "cont_drw"
               "Via4": "via4_drw", "Metal5": "metal5_drw", "TopVia1": "topvia1_drw", "TopMetal1": "topmetal1_drw",
               "TopVia2": "topvia2_drw", "TopMetal2": "topmetal2_drw"}
 
-
 # The strict form of the deck zeroes a step's ratio when the net holds more diffusion than this, in um2
 PROTECTION_AREA = 0.16
 
@@ -117,9 +116,8 @@ def read_pins(paths, wanted, classes):
     return pins
 
 
+# Nets of one master with the deck's connections up to one step of the build
 class Extraction:
-    """Nets of one master with the deck's connections up to one step of the build"""
-
     def __init__(self, layout, cell, layers, top_step):
         self.dbu = layout.dbu
         self.l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, cell, []))
