@@ -158,7 +158,7 @@ proc read_counts {path} {
 }
 
 if {!($step in {owner fill count gds tolerance} || $step in {signoff antenna tiles figures} && $run in {start baseline}
-      || $step eq "reroute" && $run in {1 2 3 4 5})} {
+      || $step eq "reroute" && $run in {start 1 2 3 4 5})} {
   fail "unknown step $step $run"
 }
 
@@ -372,67 +372,99 @@ if {$step eq "figures"} {
 }
 
 # REROUTES FOR THE TIMING TOLERANCE
-# Every signal wire of the start is destroyed and routed again from the global-route guides, with its own thread
-# count and seed, then timed by signoff.
+# Each run reroutes its own random set of nets as the driver reroutes edited nets, and every layout is timed as the
+# judge times it. The configuration holds the timing inputs of the block, and the time command reads no tolerance,
+# so the floors stand in for the one being measured.
+proc time_layout {config def folder} {
+  global root
+  if {[catch {exec $root/bin/lihir time --config $config --def $def --out $folder >& $folder.log}]} {
+    fail "bin/lihir time failed on $def, see $folder.log"
+  }
+}
+
 if {$step eq "reroute"} {
-  # Threads of each run, so that the runs that make starts together stay within 6 cores.
-  set plan [expr {$nickname eq "pktbuf" ? {3 2 3 2 3} : {1 2 3 1 2}}]
-  set threads [lindex $plan [expr {$run - 1}]]
-  set seed [lindex {101 202 303 404 505} [expr {$run - 1}]]
-  set shuffle 0.5
-  set folder $out/reroute_$run
+  set folder $out/tolerance
+  set config $folder/lihir.tcl
+  set start_def $results/6_final.def
   file mkdir $folder
-  set config_text ""
-  set handle [open $root/signoff/$nickname.toml]
-  foreach line [split [string trimright [read $handle] \n] \n] {
-    regsub {^odb = .*} $line "odb = \"$folder/reroute.odb\"" line
-    append config_text $line \n
-  }
-  close $handle
-  set config $folder/config/$nickname.toml
-  file mkdir $folder/config
-  set handle [open $config w]
-  puts -nonewline $handle $config_text
-  close $handle
+  set timing_inputs [list $config $start_def $root/bin/lihir {*}[lsort [glob $root/driver/*.tcl]] $openroad_version]
 
-  step reroute_$run [list $start $root/baseline/reroute.tcl $openroad_version "threads $threads seed $seed shuffle $shuffle" \
-      "layers [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER] [setting DETAILED_ROUTE_END_ITERATION]"] \
-      [list $folder/reroute.odb] {
-    set ::env(IN_DB) $start
-    set ::env(OUT_DB) $folder/reroute.odb
-    set ::env(SEED) $seed
-    set ::env(SHUFFLE) $shuffle
-    set ::env(BOTTOM_LAYER) [setting MIN_ROUTING_LAYER]
-    set ::env(TOP_LAYER) [setting MAX_ROUTING_LAYER]
-    set ::env(END_ITERATION) [setting DETAILED_ROUTE_END_ITERATION]
-    set ::env(DRC_REPORT) $folder/route_drc.rpt
-    file delete $folder/reroute.odb
-    openroad $folder/reroute.log -threads $threads $root/baseline/reroute.tcl
-  }
+  if {$run eq "start"} {
+    set macro_lefs [expr {[dict exists $settings ADDITIONAL_LEFS] ? [setting ADDITIONAL_LEFS] : {}}]
+    set sdc $folder/$nickname.sdc
+    set handle [open $sdc w]
+    puts $handle "set ::env(PKTBUF_CORE_PERIOD) [setting PKTBUF_CORE_PERIOD]\nsource [setting PKTBUF_SDC]"
+    close $handle
+    set lines [list \
+      [list set design [setting DESIGN_NAME]] \
+      [list set def $start_def] \
+      [list set tech_lef [setting TECH_LEF]] \
+      [list set cell_lefs [setting SC_LEF]] \
+      [list set macro_lefs $macro_lefs] \
+      [list set verilog $results/6_final.v] \
+      [list set sdc $sdc] \
+      [list set slow_liberty [setting SLOW_LIB_FILES]] \
+      [list set fast_liberty [setting FAST_LIB_FILES]] \
+      [list set rcx_rules [setting RCX_RULES]] \
+      [list set rules $root/rules/sg13g2.rules] \
+      [list set masters $folder/masters.tsv] \
+      [list set policy $root/designs/pktbuf/policy.txt] \
+      [list set timing_tolerance_ns {0.003 0.030 0.003 0.030}] \
+      [list set threads 1]]
+    set handle [open $config w]
+    puts $handle [join $lines \n]
+    close $handle
 
-  set inputs [list $config $folder/reroute.odb $root/signoff/pktbuf.limits.toml [exec signoff --version]]
-  lappend inputs {*}[named_files $config_text]
-  step timing_$run $inputs [list $folder/timing.tsv] {
-    cd $root
-    catch {exec signoff run $config --only timing -j 2 --out $folder/signoff >& $folder/signoff.log}
-    if {[catch {exec $::env(PYTHON_EXE) $root/baseline/figures.py timing $folder/signoff > $folder/timing.tsv.part} \
-        message]} {
-      fail "the reroute's timing was not read: $message"
+    set masters [lmap lef $macro_lefs { file rootname [file tail $lef] }]
+    set cell_gds $flow_home/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+    step reroute_start [list {*}$timing_inputs [setting PKTBUF_SDC] {*}[setting SLOW_LIB_FILES] \
+        {*}[setting FAST_LIB_FILES] [setting RCX_RULES] $root/designs/pktbuf/policy.txt $results/6_final.v] \
+        [list $folder/masters.tsv $folder/start/timing.tsv] {
+      if {[catch {exec $::env(PYTHON_EXE) $root/scripts/master_density.py --gds {*}[setting GDSOAS_FILES] \
+          --library $cell_gds --cells {*}$masters --out $folder/masters.tsv >& $folder/masters.log}]} {
+        fail "the master densities were not measured, see $folder/masters.log"
+      }
+      file delete -force $folder/start
+      time_layout $config $start_def $folder/start
     }
-    file rename -force $folder/timing.tsv.part $folder/timing.tsv
+  } else {
+    if {![file exists $folder/start/timing.tsv]} { fail "the start is not timed: run reroute $nickname start first" }
+    set threads 2
+    set run_folder $folder/run_$run
+    step reroute_$run [list {*}$timing_inputs $folder/start/layout.timing.tsv $root/baseline/reroute.tcl \
+        "seed $run threads $threads"] [list $run_folder/timing.tsv] {
+      file delete -force $run_folder
+      file mkdir $run_folder
+
+      # The run works from its own copy of the driver, as bin/lihir does.
+      file copy $root/driver $run_folder/driver
+      file copy $root/baseline/reroute.tcl $run_folder/reroute.tcl
+      set ::env(LIHIR_HOME) $run_folder
+      set ::env(LIHIR_CONFIG) $config
+      set ::env(START_DEF) $start_def
+      set ::env(START_EXPORT) $folder/start/layout.timing.tsv
+      set ::env(SEED) $run
+      set ::env(THREADS) $threads
+      set ::env(OUT) $run_folder
+      openroad $run_folder/reroute.log -no_splash $run_folder/reroute.tcl
+
+      time_layout $config $run_folder/rerouted.def $run_folder/time
+      file copy $run_folder/time/timing.tsv $run_folder/timing.tsv
+    }
   }
 }
 
 # TIMING TOLERANCE
 if {$step eq "tolerance"} {
-  set signoffs {}
+  set folder $out/tolerance
+  set timings {}
   foreach run {1 2 3 4 5} {
-    if {![file exists $out/reroute_$run/timing.tsv]} { fail "reroute $run has no timing" }
-    lappend signoffs $out/reroute_$run/signoff
+    if {![file exists $folder/run_$run/timing.tsv]} { fail "reroute $run has no timing" }
+    lappend timings $folder/run_$run/timing.tsv
   }
   file mkdir $root/runs/$nickname
-  if {[catch {exec $::env(PYTHON_EXE) $root/baseline/figures.py tolerance --out $root/runs/$nickname/tolerance.tsv \
-      {*}$signoffs} message]} {
+  if {[catch {exec $::env(PYTHON_EXE) $root/baseline/figures.py tolerance --start $folder/start/timing.tsv \
+      --out $root/runs/$nickname/tolerance.tsv {*}$timings} message]} {
     fail $message
   }
   puts $message

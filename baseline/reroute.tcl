@@ -1,47 +1,48 @@
-# Usage: openroad -exit -no_init -threads N baseline/reroute.tcl, with IN_DB, OUT_DB, SEED, SHUFFLE, BOTTOM_LAYER,
-# TOP_LAYER, END_ITERATION and DRC_REPORT in the environment.
+# Usage: openroad -exit -no_init baseline/reroute.tcl, with LIHIR_HOME, LIHIR_CONFIG, START_DEF, START_EXPORT, SEED,
+# THREADS and OUT in the environment.
 
-read_db $::env(IN_DB)
-set block [ord::get_db_block]
+source [file join $::env(LIHIR_HOME) driver config.tcl]
+foreach path [lsort [glob [file join $::env(LIHIR_HOME) driver *.tcl]]] {
+    if {[file tail $path] ni {config.tcl lihir.tcl compare_antennas.tcl}} {
+        source $path
+    }
+}
+lihir::read_config $::env(LIHIR_CONFIG)
+dict set lihir::config threads $::env(THREADS)
+set start $::env(START_DEF)
+set out $::env(OUT)
+file mkdir $out
 
-# SIGNAL WIRES OFF
-# Clock and supply nets keep their wiring. The global-route guides stay in the database and steer the new routes.
-set destroyed 0
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  if {[llength [$net getGuides]] == 0} { incr unguided }
-  odb::dbWire_destroy $wire
-  incr destroyed
+# CANDIDATES
+lihir::load_def $start
+set candidates [lihir::tolerance_candidates [ord::get_db_block] $::env(START_EXPORT)]
+set size [lihir::tolerance_set_size [llength $candidates]]
+puts "reroute: $size of [llength $candidates] candidate nets"
+
+# DRAW AND REROUTE
+# The driver takes back a reroute that leaves a marker or an unrouted net, so such a set never reaches a finished
+# layout. It is drawn again with the seed 5 higher, at most twice.
+set failed {}
+set routed 0
+for {set seed $::env(SEED)} {[llength $failed] < 3} {incr seed 5} {
+    set nets [lihir::draw_nets $candidates $size $seed]
+    if {[lihir::child $out reroute_$seed [list lihir::reroute $start $nets "" $out/scratch_$seed.def] 1]} {
+        set routed 1
+        break
+    }
+    puts "reroute: the set of seed $seed did not route, see $out/reroute_$seed.log"
+    lappend failed $seed
 }
-puts "reroute: $destroyed signal wires destroyed, $unguided of those nets have no guide"
-if {$destroyed == 0 || $unguided > 0} {
-  error "reroute: every destroyed net needs its global-route guide"
+if {!$routed} {
+    lihir::fail "the sets of seeds [join $failed {, }] did not route"
 }
 
-# DETAILED ROUTE
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
-# The seed only acts through -or_k, the share of nets whose order each worker shuffles before its first pass.
-detailed_route -or_seed $::env(SEED) -or_k $::env(SHUFFLE) -droute_end_iter $::env(END_ITERATION) -output_drc $::env(DRC_REPORT) -verbose 1
-
-set markers 0
-set stream [open $::env(DRC_REPORT)]
-while {[gets $stream line] >= 0} {
-  if {[string match "violation type:*" $line]} { incr markers }
+# SPLICE
+lihir::splice $start $out/scratch_$seed.def $nets $out/rerouted.def
+set lines [list "seed\t$seed" "failed_seeds\t[expr {[llength $failed] ? [join $failed ,] : "-"}]" \
+    "candidates\t[llength $candidates]" "size\t$size"]
+foreach net $nets {
+    lappend lines "net\t$net"
 }
-close $stream
-puts "reroute: $markers markers after routing"
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  error "reroute: $unrouted signal nets left unrouted"
-}
-write_db $::env(OUT_DB)
+lihir::write_text $out/set.tsv "[join $lines \n]\n"
+puts "reroute: seed $seed, $size nets spliced into $out/rerouted.def"

@@ -39,16 +39,22 @@ proc lihir::tolerance_set_size {candidates} {
     return [expr {min($size, $candidates)}]
 }
 
-# Tcl's rand() is the same generator on every platform, so a seed names its set for good.
+# SplitMix64 in integer arithmetic, so a seed names the same set on every platform. Tcl's rand() is not used,
+# because its generator is linear in the seed and neighbouring seeds would draw related sets.
 proc lihir::draw_nets {candidates size seed} {
     set pool [lsort -unique $candidates]
     set count [llength $pool]
     if {$size > $count} {
         fail "a set of $size nets cannot be drawn from $count candidates"
     }
-    expr {srand($seed)}
+    set mask 0xFFFFFFFFFFFFFFFF
+    set state [expr {$seed & $mask}]
     for {set i 0} {$i < $size} {incr i} {
-        set j [expr {$i + int(rand() * ($count - $i))}]
+        set state [expr {($state + 0x9E3779B97F4A7C15) & $mask}]
+        set z [expr {(($state ^ ($state >> 30)) * 0xBF58476D1CE4E5B9) & $mask}]
+        set z [expr {(($z ^ ($z >> 27)) * 0x94D049BB133111EB) & $mask}]
+        set z [expr {$z ^ ($z >> 31)}]
+        set j [expr {$i + $z % ($count - $i)}]
         set picked [lindex $pool $j]
         lset pool $j [lindex $pool $i]
         lset pool $i $picked

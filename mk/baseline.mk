@@ -3,8 +3,8 @@ BASELINE_STEP = cd $(BASELINE_ROOT) && tclsh baseline/baseline.tcl
 BASELINE_MAKE = $(MAKE) --no-print-directory -C $(BASELINE_ROOT) -f mk/baseline.mk
 
 # Each step keeps its result while the content of its inputs is unchanged. The two sign-off runs and the two
-# antenna decks share 6 cores, three steps at a time. The five reroutes of pktbuf_small take 1 to 3 threads each,
-# three at a time, and those of pktbuf 2 or 3 threads, two at a time.
+# antenna decks share 6 cores, three steps at a time. The tolerance's reroutes run three at a time on 2 threads each,
+# and each then times its layout in two one-thread sessions.
 .PHONY: pktbuf-baseline pktbuf-small-baseline pktbuf-small-owner pktbuf-tolerance pktbuf-small-tolerance
 pktbuf-baseline:
 	$(BASELINE_MAKE) -j 3 baseline-pktbuf
@@ -17,7 +17,7 @@ pktbuf-small-owner:
 	$(BASELINE_MAKE) baseline-pktbuf_small-count
 
 pktbuf-tolerance:
-	$(BASELINE_MAKE) -j 2 tolerance-pktbuf
+	$(BASELINE_MAKE) -j 3 tolerance-pktbuf
 
 pktbuf-small-tolerance:
 	$(BASELINE_MAKE) -j 3 tolerance-pktbuf_small
@@ -65,11 +65,14 @@ endef
 
 # TIMING TOLERANCE
 define tolerance_block
-.PHONY: tolerance-$(1) $(foreach run,1 2 3 4 5,tolerance-$(1)-$(run))
+.PHONY: tolerance-$(1) tolerance-$(1)-start $(foreach run,1 2 3 4 5,tolerance-$(1)-$(run))
 tolerance-$(1): $(foreach run,1 2 3 4 5,tolerance-$(1)-$(run))
 	$(BASELINE_STEP) tolerance $(1)
 
-$(foreach run,1 2 3 4 5,tolerance-$(1)-$(run)):
+tolerance-$(1)-start:
+	$(BASELINE_STEP) reroute $(1) start
+
+$(foreach run,1 2 3 4 5,tolerance-$(1)-$(run)): tolerance-$(1)-start
 	$(BASELINE_STEP) reroute $(1) $$(subst tolerance-$(1)-,,$$@)
 endef
 

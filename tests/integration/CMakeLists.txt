@@ -39,3 +39,7 @@ endforeach()
 add_test(NAME owner_enclosure COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/owner_enclosure/run.sh)
 set_tests_properties(owner_enclosure PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/owner_enclosure")
+
+# TIMING TOLERANCE
+add_test(NAME tolerance_statistic COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_statistic/run.sh)
+add_test(NAME tolerance_draw COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_draw/run.tcl)
