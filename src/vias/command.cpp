@@ -15,6 +15,7 @@
 #include <vector>
 
 #include "core/changes.h"
+#include "core/timing.h"
 #include "vias/rules.h"
 #include "vias/vias.h"
 
@@ -24,7 +25,7 @@ namespace {
 
 struct ViasOptions {
   std::vector<std::string> lefs, forbid;
-  std::string def, timing, policy, budget, patchDef, changes, unfixed;
+  std::string def, timing, paths, policy, budget, patchDef, changes, unfixed;
   bool countOnly = false;
   bool lefViasOnly = false;
   int threads = 1;
@@ -33,7 +34,8 @@ struct ViasOptions {
 ViasOptions parseOptions(int argc, char** argv) {
   ViasOptions options;
   std::map<std::string, std::string*> strings{
-      {"--def", &options.def},         {"--timing", &options.timing},       {"--policy", &options.policy},
+      {"--def", &options.def},         {"--timing", &options.timing},       {"--paths", &options.paths},
+      {"--policy", &options.policy},
       {"--budget", &options.budget},   {"--patch-def", &options.patchDef}, {"--changes", &options.changes},
       {"--unfixed", &options.unfixed}};
   for (int i = 1; i < argc; ++i) {
@@ -127,8 +129,10 @@ void readTiming(const std::string& path, vias::Settings& settings) {
       if (fields.size() != 7) fail("net record needs 7 fields");
       if (fields[2] != "inf") settings.setupSlack[fields[1]] = parseNumber(path, number, fields[2]);
       if (fields[3] != "inf") parseNumber(path, number, fields[3]);
-      parseNumber(path, number, fields[4]);
-      parseNumber(path, number, fields[5]);
+      vias::Settings::Drive& drive = settings.drive[fields[1]];
+      drive.load = parseNumber(path, number, fields[4]);
+      drive.resistance = parseNumber(path, number, fields[5]);
+      if (drive.load < 0 || drive.resistance < 0) fail("negative load or driver resistance");
       if (fields[6] != "-") {
         std::stringstream flags(fields[6]);
         std::string flag;
@@ -140,11 +144,31 @@ void readTiming(const std::string& path, vias::Settings& settings) {
       }
     } else if (record == "pin") {
       if (fields.size() != 5) fail("pin record needs 5 fields");
+      if (fields[3] != "inf") settings.sinkSlack[fields[2]][fields[1]] = parseNumber(path, number, fields[3]);
     } else {
       fail("unknown record '" + record + "'");
     }
   }
   if (!header) throw InputError(path + ": empty file");
+}
+
+// Each net's share of the slack of the setup paths through it, in ps: the slack less the path's reserve, shared among
+// the path's nets in proportion to their delay on it, the smallest over the paths
+void readShares(const std::string& path, vias::Settings& settings) {
+  PathList paths = readPaths(path);
+  for (const TimingPath& timingPath : paths.paths) {
+    if (timingPath.hold) continue;
+    double total = 0;
+    for (const auto& stage : timingPath.stages) total += stage.second;
+    if (total <= 0) continue;
+    double spare = 1000.0 * std::max(0.0, timingPath.slack - paths.setupReserve);
+    for (const auto& [net, delay] : timingPath.stages) {
+      double share = spare * delay / total;
+      auto found = settings.delayShare.find(net);
+      if (found == settings.delayShare.end()) settings.delayShare[net] = share;
+      else found->second = std::min(found->second, share);
+    }
+  }
 }
 
 // The policy is shared with the driver and the other planners, so keys that the via planner does not use are passed by.
@@ -402,6 +426,11 @@ int runViasCommand(int argc, char** argv) {
   settings.setupMarginNs = 0.05;  // the policy default
   if (!options.policy.empty()) readPolicy(options.policy, settings);
   if (!options.timing.empty()) readTiming(options.timing, settings);
+  if (!options.paths.empty()) readShares(options.paths, settings);
+  for (const std::string& lef : options.lefs) {
+    std::map<std::string, double> resistances = vias::lefViaResistances(lef);
+    settings.viaResistance.insert(resistances.begin(), resistances.end());
+  }
   if (!options.budget.empty()) readBudget(options.budget, tech, settings);
   for (const std::string& path : options.forbid) readForbidden(path, tech, design, settings);
 

@@ -2,6 +2,7 @@
 #include <cmath>
 #include <cstdio>
 #include <map>
+#include <memory>
 #include <set>
 #include <tuple>
 #include <thread>
@@ -624,10 +625,14 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
   // Sites are judged apart from each other, so threads take interleaved sites and the result does not depend on
   // their number.
   CheckerTiles tiles = checkerTiles(design);
+  std::map<int, int> sitesOfNet;
+  for (const ViaSite& site : sites)
+    if (!site.excluded) ++sitesOfNet[site.net];
   auto work = [&](int first, int step) {
     Judge judge(tech, design, index, tiles);
     AntennaGuard antenna(tech, design);
     CaWindow window(tech, design, index);
+    std::unique_ptr<NetTree> tree;
     for (size_t s = size_t(first); s < sites.size(); s += size_t(step)) {
       ViaSite& site = sites[s];
       if (site.excluded) continue;
@@ -689,9 +694,21 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
         price(from);
       }
 
+      // Inside the setup margin a swap that adds coupling is judged by its delay, against zero or, with a path list,
+      // against half the net's share of its path slack spread over its sites. The fill planner budgets its fill on the
+      // same shares, so it keeps the other half.
+      double allowance = 0;
+      auto share = settings.delayShare.find(net.name);
+      if (share != settings.delayShare.end()) allowance = std::max(0.0, share->second) / 2 / sitesOfNet.at(site.net);
       for (int v = 0; v < int(site.variants.size()); ++v) {
-        const Variant& variant = site.variants[size_t(v)];
-        if (variant.blocker.empty() && !(critical && variant.addsCoupling)) site.usable.push_back(v);
+        Variant& variant = site.variants[size_t(v)];
+        if (!variant.blocker.empty()) continue;
+        if (critical && variant.addsCoupling) {
+          if (!tree || tree->net() != site.net) tree = std::make_unique<NetTree>(tech, design, site.net);
+          variant.delayPs = estimateDelay(tech, design, index, settings, *tree, site, variant).worst;
+          if (variant.delayPs > allowance + 1e-9) continue;
+        }
+        site.usable.push_back(v);
       }
     }
   };

@@ -732,6 +732,9 @@ void Solver::explain() {
         site.evidence += "; " + viaOf(tech_, variant).name + " adds";
         for (const auto& [layer, added] : variant.addedCa)
           if (added > 1e-6) site.evidence += " " + areaText(added) + " um2 " + tech_.layers[size_t(layer)].name;
+        char delay[64];
+        std::snprintf(delay, sizeof delay, " and %+.4f ps", variant.delayPs);
+        if (variant.addsCoupling) site.evidence += delay;
       }
       continue;
     }

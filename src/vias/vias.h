@@ -26,6 +26,16 @@ struct Settings {
   int definedPerSite = 4;        // legal defined variants kept for each site
   int definedBelow = 3;          // defined vias only at sites with fewer legal technology variants
   std::set<std::string> forbidden;  // swaps taken back before, by forbiddenKey
+
+  // timing of the nets inside the setup margin
+  std::map<std::string, double> viaResistance;  // technology via to its LEF RESISTANCE in ohm
+  struct Drive {
+    double resistance = 0;  // kohm
+    double load = 0;        // fF
+  };
+  std::map<std::string, Drive> drive;  // net to its driver and load at slow
+  std::map<std::string, std::map<std::string, double>> sinkSlack;  // net to instance/pin to setup slack in ns
+  std::map<std::string, double> delayShare;  // net to the ps that its swaps may add together
 };
 
 // Key of one swap in Settings::forbidden: net name, cut layer, origin and new via
@@ -45,6 +55,7 @@ struct Variant {
   double caTotal = 0;
   double excessArea = 0;          // um2 of new metal beyond the net's own metal
   bool addsCoupling = false;      // adds short CA, so its new metal comes within defect reach of another net
+  double delayPs = 0;             // estimated setup delay change at the net's critical sinks, when critical
 };
 
 enum class SiteStatus { Swapped, Excluded, NoLegalVariant, CaBudget, TimingMargin, Blocked };
@@ -96,6 +107,45 @@ struct Plan {
 };
 
 bool signalNet(const Net& net);
+
+// DELAY OF A SWAP
+
+// The net's wires, vias and pins, joined where they touch, to find the pins that lie beyond one via from the driver
+class NetTree {
+ public:
+  NetTree(const Technology& tech, const Design& design, int net);
+  int net() const { return net_; }
+  int driver() const { return driver_; }  // index into Net::pins, -1 when no output or input port drives it
+  int sinkCount() const;
+  std::vector<int> pinsBeyond(int viaIndex) const;  // pins cut off from the driver without the via, none in a loop
+
+ private:
+  int net_ = -1;
+  int driver_ = -1;
+  int items_ = 0;
+  std::vector<int> viaItem_, pinItem_;
+  std::vector<std::pair<int, int>> links_;
+};
+
+struct SwapDelay {
+  double coupling = 0;    // fF that the new metal adds to other nets
+  double resistance = 0;  // ohm of the via as extracted, new less old
+  double worst = 0;       // ps at the worst sink inside the setup margin
+};
+
+// RESISTANCE of each via of a LEF, which the technology reader leaves out
+std::map<std::string, double> lefViaResistances(const std::string& path);
+
+// Via resistance as OpenRCX extracts it
+double extractedResistance(const Technology& tech, const Settings& settings, const ViaDef& via, bool defined);
+
+// Coupling capacitance of the variant's new metal to other nets within 2 um on its own layer, fF
+double addedCoupling(const Technology& tech, const ShapeIndex& index, const ViaSite& site, const Variant& variant);
+
+// Setup delay change of a swap: the driver charges the added coupling, and the sinks beyond the via see the change
+// of its resistance times their share of the load
+SwapDelay estimateDelay(const Technology& tech, const Design& design, const ShapeIndex& index,
+                        const Settings& settings, const NetTree& tree, const ViaSite& site, const Variant& variant);
 
 const ViaDef& viaOf(const Technology& tech, const Variant& variant);
 
