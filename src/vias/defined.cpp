@@ -17,6 +17,7 @@ struct Side {
   int layer = -1;
   const Enclosure* rule = nullptr;
   std::vector<Rect> own;     // the net's metal near the site, old pads left out
+  std::vector<Rect> wires;   // the part of it that the net's routing draws
   std::vector<Rect> oldPads;
 };
 
@@ -63,6 +64,7 @@ Side sideOf(const Technology& tech, const ShapeIndex& index, const ViaSite& site
     if (shape.net != site.net || shape.net < 0 || isOldShape(site, shape) || !shape.rect.overlaps(area)) continue;
     if (shape.kind == ShapeKind::Obstruction || shape.kind == ShapeKind::Fill) continue;
     side.own.push_back(shape.rect);
+    if (shape.kind == ShapeKind::Wire) side.wires.push_back(shape.rect);
   }
   return side;
 }
@@ -258,8 +260,30 @@ std::vector<Option> layerOptions(const Technology& tech, const ShapeIndex& index
   return unique;
 }
 
+// Metal of a defined via that lies inside one of the net's own wires, a wire width or more from both of its ends and
+// away from the via's point, is left to the wire, so the drawn metal does not change. OpenDB splits such a wire at the
+// via's point when it orders the net for extraction, and where the wire ends at the via, that split has left the net
+// in two pieces for OpenRCX.
+std::vector<Rect> drawnParts(const Rect& rect, Point at, const std::vector<Rect>& wires) {
+  std::vector<Rect> parts{rect};
+  if (rect.contains({at.x, at.y, at.x, at.y})) return parts;
+  for (const Rect& wire : wires) {
+    if (!rect.overlaps(wire)) continue;
+    bool vertical = wire.height() > wire.width();
+    Coord width = vertical ? wire.width() : wire.height();
+    Coord before = vertical ? rect.ylo - wire.ylo : rect.xlo - wire.xlo;
+    Coord after = vertical ? wire.yhi - rect.yhi : wire.xhi - rect.xhi;
+    if (before < width || after < width) continue;
+    std::vector<Rect> rest;
+    for (const Rect& part : parts)
+      for (const Rect& piece : uncovered(part, {wire})) rest.push_back(piece);
+    parts = rest;
+  }
+  return parts;
+}
+
 Variant makeVariant(const Technology& tech, const ViaSite& site, const Rect& first, const Placement& placement,
-                    const std::vector<std::pair<int, std::vector<Rect>>>& added) {
+                    const std::vector<Side>& sides, const std::vector<std::pair<int, std::vector<Rect>>>& added) {
   const ViaDef& old = tech.vias[size_t(site.oldVia)];
   Variant variant;
   variant.addedCuts = placement.cuts;
@@ -277,7 +301,9 @@ Variant makeVariant(const Technology& tech, const ViaSite& site, const Rect& fir
   for (const FillShape& shape : variant.metal) {
     variant.reach = {std::min(variant.reach.xlo, shape.rect.xlo), std::min(variant.reach.ylo, shape.rect.ylo),
                      std::max(variant.reach.xhi, shape.rect.xhi), std::max(variant.reach.yhi, shape.rect.yhi)};
-    via.shapes.push_back({shape.layer, shape.rect.shifted(-site.at.x, -site.at.y)});
+    const Side& side = shape.layer == sides[0].layer ? sides[0] : sides[1];
+    for (const Rect& part : drawnParts(shape.rect, site.at, side.wires))
+      via.shapes.push_back({shape.layer, part.shifted(-site.at.x, -site.at.y)});
   }
   if (placement.keepsFirst) via.shapes.push_back({site.cutLayer, first.shifted(-site.at.x, -site.at.y)});
   for (const Rect& cut : placement.cuts) {
@@ -361,7 +387,7 @@ std::vector<Variant> definedVariants(const Technology& tech, const ShapeIndex& i
     std::vector<char> badBottom(bottom.size(), 0), badTop(top.size(), 0);
     for (const auto& [b, t] : pairs) {
       if (badBottom[b] || badTop[t]) continue;
-      Variant variant = makeVariant(tech, site, first, placement,
+      Variant variant = makeVariant(tech, site, first, placement, sides,
                                     {{sides[0].layer, bottom[b].rects}, {sides[1].layer, top[t].rects}});
       variant.blocker = judge(variant);
       if (variant.blocker.empty()) {
