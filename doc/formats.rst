@@ -138,6 +138,9 @@ evidence for it::
        that passes its limit before the gate reaches the pin). The evidence gives the rule, ratio, limit and gate,
        the number of such markers, and what the deck gave on the master placed alone. The object is the master
        pin, and the net is ``-`` when the pin has none
+   * - ``late_violation``
+     - an antenna violation of the finished layout that no round saw before its edits were made, so none planned
+       a repair. The evidence gives the layer, ratio and limit in the finished layout
 
 Critical-area report
 --------------------

@@ -890,19 +890,57 @@ proc lihir::check_swaps {def records} {
 }
 
 proc lihir::write_unfixed {path folder forbidden records} {
-    set channel [open $path w]
-    puts $channel "#lihir unfixed 1"
+    variable work
+    set items {}
     foreach file {antenna.unfixed vias.unfixed fill.unfixed} {
         if {$folder eq "" || ![file exists $folder/$file]} continue
         foreach line [split [read_text $folder/$file] "\n"] {
-            if {[string match "item\t*" $line]} { puts $channel $line }
+            if {[string match "item\t*" $line]} { lappend items $line }
         }
     }
     foreach record [lsort -unique $forbidden] {
         if {$record in $records} continue
         lassign $record kind fields round
         set object [expr {[record_net $record] ne "" ? [record_net $record] : [lindex $fields 0]}]
-        puts $channel [join [list item $kind $object - reverted "taken back after round $round, no legal replacement kept"] \t]
+        lappend items [join [list item $kind $object - reverted "taken back after round $round, no legal replacement kept"] \t]
+    }
+
+    # The finished layout is checked once more, so that a violation whose repair the reroute lost, or that the last
+    # round's edits made, has its record too.
+    set final [file join [file dirname $path] final.def]
+    if {[file exists $final]} {
+        set deck [expr {[file exists $work/gates.tsv] ? [list --gates $work/gates.tsv] : {}}]
+        engine $work final_antenna antenna [concat [lef_arguments] --def $final --report $work/final_antenna.tsv $deck]
+        set listed {}
+        foreach line $items {
+            lassign [split $line \t] - kind object
+            if {$kind eq "antenna"} { dict set listed $object 1 }
+        }
+        set attempts {}
+        if {[file exists $work/attempts.tsv]} {
+            foreach line [split [read_text $work/attempts.tsv] "\n"] {
+                lassign [split $line \t] record round net pin layer kind outcome
+                if {$record eq "attempt"} { dict set attempts $pin "round $round $kind $outcome" }
+            }
+        }
+        foreach line [split [read_text $work/final_antenna.tsv] "\n"] {
+            lassign [split $line \t] record net pin layer ratio limit
+            if {$record ne "violation" || [dict exists $listed $pin]} continue
+            dict set listed $pin 1
+            set evidence "net $net; $layer ratio $ratio limit $limit in the finished layout"
+            if {[dict exists $attempts $pin]} {
+                lappend items [join [list item antenna $pin $layer reverted \
+                    "$evidence, last attempt [dict get $attempts $pin], its edit not kept"] \t]
+            } else {
+                lappend items [join [list item antenna $pin $layer late_violation "$evidence, with no round before it"] \t]
+            }
+        }
+    }
+
+    set channel [open $path w]
+    puts $channel "#lihir unfixed 1"
+    foreach line $items {
+        puts $channel $line
     }
     close $channel
 }
