@@ -204,6 +204,9 @@ How markers are classified
   joins. It falls back to diodes and gives up as for any violation.
 - A diode helps only when it joins the gate below the step at which the sum passes. In the drawn case a diode on the
   SRAM pin's own Metal2 clears both markers of that pin, and one beside the driver leaves every ratio as it was.
+- At the end of a run the driver checks the finished layout once more with both models. A violation that no record
+  covers is listed as ``reverted`` when a repair of it was not kept, and as ``late_violation`` when no round saw
+  it, which happens when the last round's via swaps or reroutes push a sum over its limit.
 
 We compared the model with the deck marker for marker. The deck figures are those of the baseline's ``antenna``
 step on each start and of the unit test ``antenna_deck`` on the drawn layouts, and the model figures come from
