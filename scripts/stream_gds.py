@@ -100,6 +100,38 @@ def via_uses(def_file):
     return sum(1 for token in tokens if token not in NOT_VIAS)
 
 
+# CLIPS
+def read_windows(path):
+    windows = []
+    with open(path) as text:
+        for line in text:
+            fields = line.split()
+            if fields and fields[0] == "window":
+                windows.append(db.DBox(*[float(value) for value in fields[1:5]]))
+    if not windows:
+        fail(f"{path} gives no window")
+    return windows
+
+
+# Shapes of the top cell are cut at a window's edge, and a cell that crosses it becomes a cut copy of its own, so the
+# deck sees exactly what lies inside. The windows' cells are flattened into one top cell of the design's name,
+# because the deck's markers in the top cell are the ones traced to edits.
+def clip(layout, top, windows):
+    result = db.Layout()
+    result.dbu = layout.dbu
+    # The clip keeps layer indices, not layer numbers, so the target needs the same layers at the same indices.
+    for index in layout.layer_indexes():
+        result.insert_layer_at(index, layout.get_info(index))
+    boxes = [window.to_itype(layout.dbu) for window in windows]
+    pieces = layout.multi_clip_into(top.cell_index(), result, boxes)
+    clipped = result.create_cell(top.name + "_clip")
+    for index in pieces:
+        clipped.insert(db.CellInstArray(index, db.Trans()))
+    clipped.flatten(1, True)
+    clipped.name = top.name
+    return result, clipped
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -110,6 +142,7 @@ def main():
     parser.add_argument("--rules", required=True)
     parser.add_argument("--deck", required=True, help="the kit's density deck, for the filler datatypes")
     parser.add_argument("--changes", help="change list whose Activ and GatPoly fill goes into the GDS")
+    parser.add_argument("--clip", help="file of windows in um; only these windows are written")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -167,10 +200,15 @@ def main():
     for (number, datatype), box in front_end:
         result_top.shapes(result.layer(number, datatype)).insert(box)
 
+    windows = read_windows(args.clip) if args.clip else []
+    if windows:
+        result, result_top = clip(result, result_top, windows)
+
     cuts = sum(1 for number, datatype in CUT_LAYERS[1:] if result.find_layer(number, datatype) is not None
                for _ in result_top.begin_shapes_rec(result.find_layer(number, datatype)))
     result.write(args.out)
-    print(f"stream_gds: {args.out}, {placed} vias placed for {uses} in the DEF, {cuts} cuts, "
+    clipped = f", cut to {len(windows)} windows" if windows else ""
+    print(f"stream_gds: {args.out}{clipped}, {placed} vias placed for {uses} in the DEF, {cuts} cuts, "
           f"{len(front_end)} front-end fill shapes")
     return 0
 
