@@ -292,6 +292,24 @@ proc lihir::judge {folder candidate records context} {
         lappend reasons "check_antennas: [llength $added] nets violate that did not at the start"
     }
 
+    # parasitic annotation
+    # Every set of parasitics must annotate every loaded net in full. The edits on a net that one of them does not are
+    # taken back, and a net that was not annotated in full at the start is left out.
+    set start_partial [annotation_nets [glob -nocomplain -directory [file dirname $start_export] start*.annotation]]
+    set partial [lmap net [annotation_nets [glob -nocomplain -directory $folder/timing candidate*.annotation]] {
+        if {$net in $start_partial} continue
+        set net
+    }]
+    dict set figures partial_nets [llength $partial]
+    foreach record $records {
+        if {[record_net $record] in $partial} {
+            dict set failing $record "parasitics: [record_net $record] is not annotated in full"
+        }
+    }
+    if {[llength $partial]} {
+        lappend reasons "parasitics: [llength $partial] nets not annotated in full, [lindex $partial 0] first"
+    }
+
     # fill beside clock nets
     # The timing bound covers fill beside a clock wire, so such fill is counted and left in place.
     set shapes {}

@@ -276,8 +276,9 @@ proc lihir::via_definitions {text} {
     }
     set finish [string first "\nEND VIAS" $text]
     set body [string range $text [lindex $begin 0 1] $finish]
-    foreach {statement name} [regexp -all -inline -line {^\s*-\s+(\S+)[^;]*;} $body] {
-        dict set definitions $name $statement
+    # A statement may run over several lines, as the engine writes its defined vias.
+    foreach {statement name} [regexp -all -inline {\n[ \t]*-\s+(\S+)[^;]*;} $body] {
+        dict set definitions $name [string range $statement 1 end]
     }
     return $definitions
 }

@@ -145,6 +145,7 @@ proc lihir::time_corner {corner def spefs out} {
         read_spef -max $late
     }
     sta::set_path_divider /
+    check_annotation $spefs $out.annotation
     constrain
 
     set channel [open $out w]

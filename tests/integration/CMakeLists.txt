@@ -40,6 +40,12 @@ add_test(NAME owner_enclosure COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/owner
 set_tests_properties(owner_enclosure PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/owner_enclosure")
 
+# SPLICE CASE
+# About 4 s
+add_test(NAME splice_defined_via COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/splice_defined_via/run.sh)
+set_tests_properties(splice_defined_via PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/splice_defined_via")
+
 # TIMING TOLERANCE
 add_test(NAME tolerance_statistic COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_statistic/run.sh)
 add_test(NAME tolerance_draw COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_draw/run.tcl)
