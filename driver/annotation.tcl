@@ -64,15 +64,12 @@ proc lihir::annotation_nets {paths} {
     }
     set nets {}
     foreach path $paths {
-        set lines [split [read_text $path] "\n"]
-        if {[lindex $lines 0] ne "#lihir annotation 1" || ![regexp -line {^set\t} [join $lines "\n"]]} {
+        set text [read_text $path]
+        if {![string match "#lihir annotation 1\n*" $text] || ![regexp -line {^set\t} $text]} {
             fail "$path is no parasitic annotation report"
         }
-        foreach line $lines {
-            set fields [split $line \t]
-            if {[lindex $fields 0] eq "net"} {
-                dict set nets [lindex $fields 1] 1
-            }
+        foreach {match net} [regexp -all -inline -line {^net\t([^\t]+)} $text] {
+            dict set nets $net 1
         }
     }
     return [dict keys $nets]
