@@ -105,20 +105,115 @@ With the oxide's 4.1 and a Metal2 thickness of 0.45 um this is 0.016 fF per um o
 0.42 um minimum. A routed Metal2 wire carries about 0.2 fF/um, so at 2 um the fill adds 0.008 fF/um, 4 % of the wire's
 own, and a track between them shields most of that. We take 2 um as the coupling distance.
 
-- Clock nets keep fill beyond the coupling distance on their own layer and the metal layers above and below. Fill
-  then delays only data, so the layout without fill remains a safe bound for hold.
-- Dont-touch nets and forbidden nets keep fill beyond the coupling distance on the same three layers.
-- Nets whose setup slack at slow is inside the policy's setup margin keep fill beyond the coupling distance
-  (``setup_keepout_um``) on every metal layer (``keepout_layers``). The driver's extraction couples a wire to the
-  nearest metal above and below it, which is fill several layers away wherever the layers between are empty, and its
-  rules reach well beyond 2 um.
+- Dont-touch nets and forbidden nets keep fill beyond the coupling distance on their own layer and the metal layers
+  above and below.
+- Nets whose setup slack at slow is inside the policy's setup margin, and clock nets whose hold slack at fast is
+  inside the hold margin, keep fill beyond the coupling distance (``setup_keepout_um``) on every metal layer
+  (``keepout_layers``). The driver's extraction couples a wire to the nearest metal above and below it, which is fill
+  several layers away wherever the layers between are empty, and its rules reach well beyond 2 um.
+- Nets on a path with a fill delay budget keep the keepout that their share allows (below), on their own layer and
+  the metal layers above and below.
+- Every other net takes fill at the space to non-fill.
+
+Clock nets are graded like data nets, by the slack of the registers below them. The timing is bounded for any
+coupling of the floating fill (:doc:`spec`, Fill and timing), so fill beside a clock wire shows in the figures and
+needs no keepout of its own.
 
 On the routed gcd, round 1 with fill kept 2 um from the nets inside the margin on three layers lost 364 ps of setup
 TNS against the same layout without fill, and 341 ps of it came from the 801 fill shapes within 2 um two layers away.
 Kept 2 um away on every layer, the fill still cost 19 ps, and 4 um away on every layer 0.4 ps. A block whose
 tolerance on TNS is a few picoseconds, with most of its nets inside the margin, therefore sets ``setup_keepout_um`` to
 4.
-- Every other net takes fill at the space to non-fill.
+
+Fill delay budget
+~~~~~~~~~~~~~~~~~
+
+The planner estimates the fill delay of a net as its driver's resistance from the timing export times the
+capacitance that fill can add to the net's wire, and keeps it inside the net's smallest share of a path's slack. The
+capacitance was measured with OpenRCX and the platform's rules on a 30 um wire, at the slow corner's scaling of 1.12,
+with the planner's grid fill on every metal layer from Metal1 to TopMetal1 extracted as a grounded net, as the driver
+extracts it. The keepout held on the wire's own layer and the layers above and below.
+
+.. list-table:: Capacitance that grid fill adds to a wire, in fF per um of wire
+   :header-rows: 1
+
+   * - Keepout (um)
+     - Wire along its layer's direction (Metal2)
+     - Wire across it (Metal3)
+   * - none
+     - 0.078
+     - 0.110
+   * - 0.42
+     - 0.009
+     - 0.095
+   * - 1.0
+     - 0.009
+     - 0.050
+   * - 2.0
+     - 0.009
+     - 0.037
+   * - 4.0
+     - not measured
+     - 0.037
+   * - 5.0
+     - not measured
+     - 0.011
+
+The grid shapes lie across the routing direction of their layer (5 x 2 um on a vertical layer), and OpenRCX finds no
+coupling to the short side of a shape beside a wire. A wire along its layer's direction therefore couples almost only
+to fill over and under it, and a keepout of the space to non-fill on the layers next to it removes all but the
+0.009 fF/um of the fill two or more layers away. A wire across its layer's direction, a jog, also couples to the
+fill beside it out to 4 um. The planner takes the estimate from the table by linear interpolation, each wire segment
+by its direction, and holds the last figure beyond the table. Shapes of the gap pass, which can lie along a wire, are
+not covered by the table.
+
+The estimate was compared with the reduced block's finishing run recorded in ``runs/pktbuf_small/judge.md``, whose
+finished layout was timed with the bound against the start. On its nets longer than 20 um the fill added a median
+0.011 fF/um and at most 0.076 fF/um. Over the 315 setup stages whose net gained more than 1 fF, the growth of the
+stage delay was a median 0.83 times, and at the 90th percentile 1.35 times, the driver resistance of the export times
+the capacitance added. The estimate with the table's figure for no keepout is therefore an upper estimate for most
+nets, with the driver resistance about right.
+
+Graded keepouts on the reduced block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We finished the reduced pktbuf's start again with the engine and driver of commit 86aa449 (``bin/lihir finish``,
+one thread per session) and compared it with the finishing run recorded in ``runs/pktbuf_small/judge.md``, which kept
+every clock net 2 um away from fill. The new run budgeted 3,023 nets that lie on paths and gave 409 of them a
+keepout, 345 of 0.5 um and 51 of 2 um, and 19 nets kept the setup margin's 2 um. Eleven of these 19 are clock nets
+above the register that holds the worst setup slack (49.8 ps against the margin of 50 ps), and two more clock nets
+took a budget's keepout. Both layouts were streamed and counted by ``scripts/density_tiles.py``, and timed by
+``bin/lihir time`` with the fill bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock keepout of 2 um
+     - Graded keepouts
+   * - LEF 200 um windows below 35 %
+     - 30 (Metal2 16, Metal3 14)
+     - 13 (Metal2 10, Metal3 3)
+   * - Fill shapes within 2 um of a clock net, on its layer and the layers next to it
+     - 0
+     - 10,971
+   * - Setup WNS at slow, start +49.8 ps
+     - +50.1 ps
+     - +52.1 ps
+   * - Hold WNS at fast, start +57.8 ps
+     - +56.5 ps
+     - +56.5 ps
+
+The timing of the earlier layout is that of the bound. Its own judge, with grounded fill and hold also without fill,
+gave +51.9 ps and +57.0 ps. Both stay within the block's tolerances of 18.4 ps and 3.2 ps. The kit's deck gave 8
+markers on the new layout, none of them at an edit, as on the earlier one. The new run's stage times are not
+comparable, because the machine ran about 45 processes on its 15 cores meanwhile.
+
+The budget's keepouts cost density. Planned on the same layout of round 1 with the margins' keepouts alone, the
+engine leaves 5 windows low, all on Metal2 and all without free room. The other 8 of the 13 are those that the
+0.5 um keepouts of the budget take, because the estimate counts fill over the whole wire. With the clock nets graded
+by the budget alone, 11 windows stay low, so the clock nets' margin keepouts cost 2 windows. Their fill would mostly
+lie on the clock path that launch and capture share, which the bound gives back.
 
 Keepouts only widen from round to round. The driver asks for a wider keepout on a net whose delay grew too much, and
 the next round drops the existing fill inside it and fills the window again elsewhere. A late pass that must remove
@@ -131,7 +226,8 @@ Planning
 The planner fills each window to its target, the smallest windows first, and within a window the cheapest candidates
 first. The cost of a candidate is its estimated coupling to each signal net within the coupling distance, laterally
 on its own layer and by overlap on the layers next to it, times the net's criticality
-0.2 ns / (0.2 ns + slack - margin). A candidate is skipped when it would push any window it touches over its ceiling.
+0.2 ns / (0.2 ns + slack - margin). A clock net counts the smaller of its setup and its hold slack above their
+margins. A candidate is skipped when it would push any window it touches over its ceiling.
 The levers, in the order the planner uses them, are:
 
 1. Activ and GatPoly fill where no cell or macro lies (halos, margins and channels).

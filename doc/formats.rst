@@ -62,7 +62,8 @@ record, with the reason that the via is not in the technology.
 Timing export
 -------------
 
-The driver writes one export per round from OpenSTA, after extraction at both corners::
+The driver writes one export per timed layout from OpenSTA, after extraction at both corners, with the fill bounded
+as :doc:`spec` (Fill and timing) describes::
 
   #lihir timing 1
   corner	slow	<liberty corner name>	derate	0.05
@@ -70,11 +71,32 @@ The driver writes one export per round from OpenSTA, after extraction at both co
   net	<name>	<setup slack slow ns>	<hold slack fast ns>	<load slow fF>	<driver resistance kohm>	<flags>
   pin	<instance/pin>	<net>	<setup slack slow ns>	<hold slack fast ns>
 
-A slack of a path that nothing constrains is written ``inf``. Flags are a comma-separated set of ``clock``,
-``dont_touch``, ``supply``, ``io`` or ``-`` for none. ``pin`` records are written for every gate pin on a net that
-violates an antenna rule, and for every sink of a net whose setup or hold slack is inside the margin. The driver
-resistance is the Liberty drive resistance of the driving cell at the slow corner, estimated from the output
-transition table as the slope of transition against load.
+A slack of a path that nothing constrains is written ``inf``. A clock net takes the worst slack of the registers and
+clock gates below it in the clock tree, over every pin of theirs but the clock pin, at each corner. Flags are a
+comma-separated set of ``clock``, ``dont_touch``, ``supply``, ``io`` or ``-`` for none. ``pin`` records are written
+for every gate pin on a net that violates an antenna rule, and for every sink of a net whose setup or hold slack is
+inside the margin. The driver resistance is the Liberty drive resistance of the driving cell at the slow corner,
+estimated from the output transition table as the slope of transition against load.
+
+Path list
+~~~~~~~~~
+
+Beside each export ``<tag>.timing.tsv`` the driver writes ``<tag>.paths.tsv``, which the fill planner reads with
+``lihir-engine fill --paths``::
+
+  #lihir paths 1
+  reserve	setup	<ns>
+  reserve	hold	<ns>
+  path	<setup or hold>	<path group>	<endpoint>	<slack ns>	<net>	<delay ns>	<net>	<delay ns> ...
+
+The reserve of a side is the part of every path's slack that fill may not take. It is the layout's worst slack of
+that side where it is positive, plus the block's tolerance of that WNS. There is one ``path`` record for the worst
+path of each endpoint and path group, setup paths from the slow corner and hold paths from the fast one. A record
+lists only the stages whose delay fill adds to the check. For setup these are the launch clock below the last pin that it shares with the
+capture clock, and the data path. For hold they are the capture clock below that pin. The delay of a stage runs from
+the input pin of the net's driver, or the block port that drives it, to the sink on the path. A hold path whose
+capture clock is the launch clock all the way has no stage and no record. Net names are the database's. Arrivals come
+from the report to four digits, so a stage delay may read up to 1 ps off.
 
 Master density table
 --------------------
@@ -289,11 +311,12 @@ rather than tabs, and blank lines are allowed. Each line is a key followed by it
      - points kept inside each density limit, below 50
      - 3
    * - ``keepout_layers``
-     - metal layers above and below its own on which the fill keepout of a net inside the setup margin holds, 1 to 8
-       or ``all``
+     - metal layers above and below its own on which the fill keepout of a net inside the setup margin, or of a
+       clock net inside the hold margin, holds, 1 to 8 or ``all``
      - ``all``
    * - ``setup_keepout_um``
-     - the fill keepout of a net inside the setup margin, in um
+     - the fill keepout of a net inside the setup margin, or of a clock net inside the hold margin, and the widest
+       keepout that a fill delay budget sets, in um
      - 2.0
    * - ``ca_x0_factor``
      - the smallest defect size, as a multiple of x0
@@ -331,15 +354,34 @@ Fill keepouts
 The fill planner keeps the fill keepout of every net in a state file that each round reads and writes again. A keepout
 is a distance from the net's shapes on its own layer and on the metal layers next to it, inside which no fill is
 placed. The extraction couples a wire to the nearest metal above and below it, which may be fill several layers away
-where the layers between are empty. The keepout of a net inside the setup margin therefore holds on as many metal
-layers above and below as the policy's ``keepout_layers`` gives, and that of a widened net on every metal layer. The driver asks for a wider keepout by adding ``widen`` records before the next round::
+where the layers between are empty. The keepout of a net inside a margin therefore holds on as many metal layers
+above and below as the policy's ``keepout_layers`` gives, and that of a widened net on every metal layer. A keepout
+set by a fill delay budget holds on the layers next to the net, since its estimate counts the farther fill. The
+driver asks for a wider keepout by adding ``widen`` records before the next round::
 
   #lihir keepouts 1
   keepout	<net>	<distance um>	<reason>
   widen	<net>
 
-The reason is ``clock``, ``dont_touch``, ``setup_margin``, ``widened`` or ``forbidden``. A net without a record takes
-fill at the space to non-fill of the rule file. Keepouts only widen: a distance that a round computes smaller than the
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Set when
+   * - ``budget``
+     - the net's estimated fill delay does not fit its share of a path's slack without this keepout
+   * - ``setup_margin``
+     - the net's setup slack is inside the policy's setup margin
+   * - ``hold_margin``
+     - the clock net's hold slack is inside the policy's hold margin
+   * - ``dont_touch``
+     - the net is a dont-touch net (the coupling distance)
+   * - ``forbidden``
+     - a forbid list names the net (the coupling distance)
+   * - ``widened``
+     - the driver asked to widen the net after it lost slack
+
+A net without a record takes fill at the space to non-fill of the rule file. Keepouts only widen: a distance that a round computes smaller than the
 stored one leaves the stored one in place. A ``widen`` record sets the net to twice its distance, and at least the
 coupling distance. The planner writes the file back without the ``widen`` records, which it has applied.
 ``lihir-engine fill --widen FILE`` takes the same requests as a plain list of net names, one a line, with the same

@@ -90,7 +90,8 @@ lihir, in a fresh process.
      - counted from the final database in OpenROAD
    * - Timing
      - setup and hold WNS and TNS at slow and fast no worse than the routed start beyond the block's tolerance
-     - signoff's timing, on an extraction that includes the fill
+     - ``bin/lihir time``, a fresh extraction of the finished DEF with the fill bounded (Fill and timing below);
+       signoff's timing is recorded beside it, since its extraction does not see fill
    * - Short critical area
      - on each metal no higher than the baseline's
      - ``lihir-sampler`` on the baseline and final layouts with the same defects
@@ -258,6 +259,41 @@ A final run and the start are two draws, so their difference has a spread of s t
 a false failure of 1% over the four figures, 0.25% each, one-sided. With five samples the Student t quantile at
 99.75% and four degrees of freedom is 5.60, so the tolerance of each figure is 5.60 x 1.414 x s = 7.9 s, with a floor
 of 3 ps for WNS and 30 ps for TNS. The figures are stored with the block in ``runs/`` and read by the judging step.
+
+Fill and timing
+---------------
+
+Real fill floats, so its coupling to a wire lies between none and that of the same shapes tied to ground. Every
+layout with fill is therefore extracted twice, in parallel, once without the fill and once with the fill as wires of
+a grounded net. Each corner is then timed in one OpenSTA session in on-chip-variation analysis, with the layout
+without fill read as the minimum parasitics (``read_spef -min``) and the grounded one as the maximum
+(``read_spef -max``). Early paths take the minimum and late paths the maximum.
+
+- A setup check sees the launch clock and the data with fill, and the capture clock without it.
+- A hold check sees the capture clock with fill, and the launch clock and the data without it.
+- Clock reconvergence pessimism removal gives back the fill delay of the clock path that launch and capture share.
+
+These figures bound setup and hold for any coupling of the real fill, clock branches included. A layout without fill
+is timed with its one set. The rounds, the finished layout and the timing judge (``bin/lihir time``) are all timed
+this way.
+
+Under this bound clock nets need no blanket keepout. A clock net takes the worst setup and hold slack of the
+registers below it, and its keepout is graded like that of a data net. A net inside the setup margin, and a clock
+net inside the hold margin, keeps fill ``setup_keepout_um`` away on ``keepout_layers`` above and below.
+
+Delay adds up along a path, so the fill delay is budgeted per path. Every path keeps a reserve of its slack, which is
+the layout's worst slack where that is positive, plus the block's tolerance of that WNS. The rest is shared among the
+nets whose delay fill adds to the check, in proportion to their delay on the path. For setup these are the nets of
+the launch clock below the last pin that it shares with the capture clock, and of the data. For hold they are the
+nets of the capture clock below that pin. Each net keeps the smallest keepout, on a 0.5 um step up to
+``setup_keepout_um``, that holds its estimated fill delay inside its smallest share. The estimate and its coupling
+figures are derived in :doc:`density`. The planner budgets on the start's paths in every round, because the start
+holds no fill of ours.
+
+After each extraction of a round that lost timing, the driver compares every path with the round's input. The nets
+of each path that lost more than the tolerance and now ends inside the reserve get a wider keepout in the next round,
+those whose delay grew most first, until the growth left on the path is at most half the tolerance. Keepouts only
+widen from round to round.
 
 Critical area
 -------------
