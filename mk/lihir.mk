@@ -24,3 +24,13 @@ pktbuf-judge: pktbuf-baseline
 pktbuf-small-judge: pktbuf-small-baseline
 	-$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-small-finish
 	cd $(LIHIR_ROOT) && tclsh scripts/judge.tcl pktbuf_small
+
+# FULL-SIZE CHAIN
+# The start, its tolerance, the baseline, the finishing run and the judge of the full block, one after the other.
+# Each step keeps its result while the content of its inputs is unchanged, so a release from a clean checkout runs
+# them all.
+.PHONY: pktbuf-chain
+pktbuf-chain:
+	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-start
+	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-tolerance
+	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-judge
