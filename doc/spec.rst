@@ -210,8 +210,10 @@ How markers are classified
   it, which happens when the last round's via swaps or reroutes push a sum over its limit.
 
 We compared the model with the deck marker for marker. The deck figures are those of the baseline's ``antenna``
-step on each start and of the unit test ``antenna_deck`` on the drawn layouts, and the model figures come from
-``lihir-engine antenna --gates`` on commit e0d8475.
+step on each start, of the strict deck on the streamed GDS of a finished layout, and of the unit test
+``antenna_deck`` on the drawn layouts. The model figures come from ``lihir-engine antenna --gates`` on commit
+e0d8475. The finished layout holds the tool's via swaps and fill, but no antenna edit, because the reroute of every
+planned jump and diode left router markers at the SRAM pins and the driver took them back.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +232,11 @@ step on each start and of the unit test ``antenna_deck`` on the drawn layouts, a
      - 78
      - 78
      - 78
+     - 0.0000
+   * - pktbuf_small finished by ``bin/lihir finish`` at commit 0d6c7c4
+     - 28
+     - 28
+     - 28
      - 0.0000
    * - ``tests/cases/antenna_deck_sram``
      - 40
