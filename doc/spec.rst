@@ -257,15 +257,39 @@ says so in its log.
 Timing tolerance
 ----------------
 
-Rerouting gives a different layout for the same edits, so the timing bar allows for rerun noise. We measure it once
-for each block, on the routed start and before the tool is tuned on it. The block's own signal nets are rerouted five
-times with different thread counts and seeds, and each of the four figures (setup WNS and TNS at slow, hold WNS and
-TNS at fast) gives a sample standard deviation s over the five runs.
+The timing bar allows for the noise of the reroutes that lihir makes, because a net that the router draws again
+changes its own delay and the coupling of its neighbours even where no edit touches it. We measure that noise once for
+each block, on the routed start and before the tool is tuned on it. A reroute of the whole block would measure the
+spread of a new layout instead, and is not used.
 
-A final run and the start are two draws, so their difference has a spread of s times the square root of two. We allow
-a false failure of 1% over the four figures, 0.25% each, one-sided. With five samples the Student t quantile at
-99.75% and four degrees of freedom is 5.60, so the tolerance of each figure is 5.60 x 1.414 x s = 7.9 s, with a floor
-of 3 ps for WNS and 30 ps for TNS. The figures are stored with the block in ``runs/`` and read by the judging step.
+Each of five runs reroutes a random set of nets of the start in the way the driver reroutes edited nets:
+
+- The candidates are the routed signal nets with at least two pins. Supply and special nets are left out, and so are
+  the clock and dont-touch nets that the driver's timing export of the start flags, since lihir never reroutes them.
+- The set holds 1% of the candidates, rounded up, and at least 20 nets. Run n draws its set with the seed n from the
+  sorted candidate names (``lihir::draw_nets``, a partial Fisher-Yates shuffle driven by SplitMix64 in integer
+  arithmetic, which draws the same set on every platform).
+- ``lihir::reroute`` routes the set in a scratch session read from the start DEF, with every other routed net held
+  as a special net. The engine gives these nets no guides, as for a net that only gains a diode, and the router's own
+  global route in that session guides them. ``lihir::splice`` then writes their new wiring into the start DEF, and
+  every other statement stays as it was.
+- The driver takes back a reroute that leaves a marker or an unrouted net, and such a set never reaches a finished
+  layout. A run whose set fails therefore draws again with its seed plus 5, at most twice, and keeps the failed seeds
+  in its record.
+- The start and each rerouted DEF are timed as the judge times them, by ``bin/lihir time`` in a fresh extraction at
+  both corners with the 5% derate.
+
+Each of the four figures (setup WNS and TNS at slow, hold WNS and TNS at fast) gives the mean m and the sample
+standard deviation s of the five runs, and the start gives S. The start is never rerouted. It is the common reference
+of the five runs rather than a draw of its own, and a finished layout is one further draw. We allow a false failure of
+1% over the four figures, 0.25% each, one-sided. With five samples the Student t quantile at 99.75% and four degrees
+of freedom is 5.60, and a further draw falls below m - 5.60 x sqrt(1 + 1/5) x s = m - 6.13 s with that probability.
+The tolerance of each figure is the start's distance to that bound, S - m + 6.13 s, with a floor of 3 ps for WNS and
+30 ps for TNS. The figures are stored with the block in ``runs/`` and read by the judging step.
+
+A set of 1% often misses every net of the worst path, so several runs can give exactly the start's WNS, and the floor
+then sets the tolerance. A finishing run that sends more nets to the router than the set holds writes both counts to
+its record in a line ``rerouted_nets``, because its reroute noise can exceed the tolerance.
 
 Fill and timing
 ---------------
