@@ -156,8 +156,8 @@ SRAM input that drives two transistors gives two markers per layer.
 
 Note that protection counts only from the step at which the diffusion joins the gate. A gate inside an SRAM reaches
 its driver's output diffusion at the lowest layer that joins the two, and every piece of our wiring that reaches the
-gate below that layer counts against it. On both pktbuf starts each flagged net leaves the SRAM pin on Metal2, runs
-on Metal3 and meets its driver only through Metal4, and the Metal3 run passes the sum of 200 on its own.
+gate below that layer counts against it. On both pktbuf starts every flagged gate meets its driver only at Metal4 or
+above, and the Metal2 and Metal3 that reach it before then carry its sum past 200.
 
 The model
 ~~~~~~~~~
@@ -211,8 +211,8 @@ How markers are classified
 
 We compared the model with the deck marker for marker. The deck figures are those of the baseline's ``antenna``
 step on each start, of the strict deck on the streamed GDS of a finished layout, and of the unit test
-``antenna_deck`` on the drawn layouts. The model figures come from ``lihir-engine antenna --gates`` on commit
-e0d8475. The finished layout holds the tool's via swaps and fill, but no antenna edit, because the reroute of every
+``antenna_deck`` on the drawn layouts. The model figures come from ``lihir-engine antenna --gates`` of commit
+e0d8475, whose model the later commits keep. The finished layout holds the tool's via swaps and fill, but no antenna edit, because the reroute of every
 planned jump and diode left router markers at the SRAM pins and the driver took them back.
 
 .. list-table::
