@@ -157,7 +157,7 @@ SRAM input that drives two transistors gives two markers per layer.
 Note that protection counts only from the step at which the diffusion joins the gate. A gate inside an SRAM reaches
 its driver's output diffusion at the lowest layer that joins the two, and every piece of our wiring that reaches the
 gate below that layer counts against it. On both pktbuf starts every flagged gate meets its driver only at Metal4 or
-above, and the Metal2 and Metal3 that reach it before then carry its sum past 200.
+above, and the metal that reaches it below that layer carries its sum past 200.
 
 The model
 ~~~~~~~~~
