@@ -704,6 +704,11 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
         Variant& variant = site.variants[size_t(v)];
         if (!variant.blocker.empty()) continue;
         if (critical && variant.addsCoupling) {
+          // A net that the export gives no driver for has no estimate and takes no swap that adds coupling.
+          if (!settings.drive.count(net.name)) {
+            variant.delayPs = INFINITY;
+            continue;
+          }
           if (!tree || tree->net() != site.net) tree = std::make_unique<NetTree>(tech, design, site.net);
           variant.delayPs = estimateDelay(tech, design, index, settings, *tree, site, variant).worst;
           if (variant.delayPs > allowance + 1e-9) continue;
