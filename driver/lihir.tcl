@@ -678,66 +678,16 @@ proc lihir::rounds {context} {
 }
 
 # KIT DECK
-# The deck runs once on the GDS of the best checkpoint. Its markers that touch an edit are traced to that edit.
+# The deck runs once on the GDS of the best checkpoint, split over rule groups. Its markers that touch an edit are
+# traced to that edit.
 proc lihir::run_deck {folder def records} {
-    variable units
     file mkdir $folder
-    set stream [file join $::env(LIHIR_HOME) scripts stream_gds.py]
-    if {![file exists $stream]} {
-        fail "scripts/stream_gds.py is missing, so the kit's deck cannot run"
-    }
-    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-    set changes $folder/changes.txt
-    write_changes $changes [setting design] $units $records
-    set arguments [list --def $def --out $folder/layout.gds --lef {*}[lefs] --gds {*}[setting gds] \
-        --lyt [setting stream_lyt] --map [setting stream_map] --rules [setting rules] --deck [setting density_deck] \
-        --changes $changes]
-    if {[catch {exec $python $stream {*}$arguments >& $folder/stream.log}]} {
-        fail "streaming the GDS failed, see $folder/stream.log"
-    }
-    if {[catch {exec klayout -b -r [setting drc_deck] -rd input=$folder/layout.gds -rd topcell=[setting design] \
-            -rd report=$folder/deck.lyrdb >& $folder/deck.log}] || ![file exists $folder/deck.lyrdb]} {
-        fail "the kit's deck failed, see $folder/deck.log"
-    }
-    # A density marker covers a window and is the density count's business, not any one edit's.
-    set density {}
-    foreach {match rule} [regexp -all -inline -line {^density\t(\S+)\t} [read_text [setting rules]]] {
-        lappend density $rule
-    }
-    set flagged {}
-    set regions {}
-    set markers 0
-    # Every edit lies in the top cell, so a marker that the deck reports inside a library or SRAM cell, in that
-    # cell's own coordinates, is the cell's own and is traced to no edit.
-    foreach {match category cell values} [regexp -all -inline {<item>.*?<category>'?([^<']*)'?</category>.*?<cell>([^<]*)</cell>.*?<values>(.*?)</values>.*?</item>} \
-            [read_text $folder/deck.lyrdb]] {
-        incr markers
-        if {$category in $density || [lindex [split $cell :] 0] ne [setting design]} continue
-        foreach value [regexp -all -inline {<value>.*?</value>} $values] {
-            set xs {}
-            set ys {}
-            foreach {pair x y} [regexp -all -inline {(-?[0-9.]+),(-?[0-9.]+)} $value] {
-                lappend xs [expr {round($x * $units)}]
-                lappend ys [expr {round($y * $units)}]
-            }
-            if {![llength $xs]} continue
-            set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-            foreach record $records {
-                foreach edit [record_boxes $record $units] {
-                    if {![boxes_touch $edit $box]} continue
-                    dict set flagged $record "kit deck: $category"
-                    if {[lindex $record 0] eq "fill"} {
-                        # An edge-pair marker can have no area, so the region keeps 5 nm around it.
-                        lassign $box xlo ylo xhi yhi
-                        lappend regions [list [lindex $record 1 0] [expr {$xlo / double($units) - 0.005}] \
-                            [expr {$ylo / double($units) - 0.005}] [expr {$xhi / double($units) + 0.005}] \
-                            [expr {$yhi / double($units) + 0.005}]]
-                    }
-                }
-            }
-        }
-    }
-    return [list $markers $flagged [lsort -unique $regions]]
+    run_scripts [list [list $folder/stream.log [stream_command $def $records $folder/layout.gds]]]
+    run_scripts [list [list $folder/deck.log [deck_command $folder/layout.gds $folder]]]
+    set markers [read_deck_markers $folder/markers.tsv]
+    lassign [trace_markers $markers $records] flagged traced
+    set top [lmap marker $markers { if {[lindex $marker 1] ne [setting design]} continue; set marker }]
+    return [dict create markers [llength $markers] top [llength $top] flagged $flagged traced $traced]
 }
 
 # FINISH
@@ -797,58 +747,60 @@ proc lihir::finish {} {
     set forbidden [dict get $result forbidden]
     puts "lihir: the best checkpoint is [expr {$best eq "closing" ? "the closing pass" : "round $best"}]"
 
-    # KIT DECK AND LATE REPLACEMENTS
+    # KIT DECK AND REVERTS
     set deck_figures {}
     if {[setting drc_deck] ne "" && $best ne "0"} {
-        stage "kit deck" {
-            lassign [run_deck $work/deck [dict get $final def] [dict get $final records]] markers flagged regions
-        }
-        dict set deck_figures markers $markers
+        stage "kit deck" { set deck [run_deck $work/deck [dict get $final def] [dict get $final records]] }
+        set flagged [dict get $deck flagged]
+        dict set deck_figures markers [dict get $deck markers]
+        dict set deck_figures top_cell_markers [dict get $deck top]
         dict set deck_figures flagged [dict size $flagged]
         if {[dict size $flagged]} {
             set folder $work/late
             file mkdir $folder
-            stage "late pass: take back [dict size $flagged] flagged edits and replace them" {
+            stage "deck revert: take back [dict size $flagged] flagged edits" {
                 lassign [revert_records [read_text [dict get $final def]] $units [dict keys $flagged] \
                     [dict map {key path} [dict get $result references] { read_text $path }] [dict get $final records]] text dropped
                 write_text $folder/reverted.def $text
                 lappend forbidden {*}[dict keys $flagged]
                 set kept [lmap record [dict get $final records] { if {$record in $dropped} continue; set record }]
-                set regions [concat [dict get $result regions] $regions]
-                set planned [plan $folder $folder/reverted.def [dict get $final export] [expr {[setting rounds] + 1}] \
-                    $forbidden $regions {}]
-                set records [dict get $planned records]
-                lassign [judge $folder/judge [dict get $planned candidate] $records [dict merge $context \
-                    [dict create input_export [dict get $final export] prefill [dict get $planned prefill]]]] failing late
-                lassign [run_deck $folder/deck [dict get $planned candidate] $records] markers again
-            }
-            dict set deck_figures late_markers $markers
-            dict set deck_figures late_flagged [dict size $again]
-            set density_before [density_violations [dict get $final density]]
-            set density_after [density_violations $folder/density.tsv]
-            dict set deck_figures late_density_violations $density_after
-            if {![llength [dict get $late reasons]] && ![dict size $again] && $density_after <= $density_before} {
-                set final [dict create def [dict get $planned candidate] export [dict get $late export] timing \
-                    [dict get $late timing] records [prune_fill_records [read_text [dict get $planned candidate]] $units \
-                    [concat $kept $records]] planned $folder density $folder/density.tsv]
-            } else {
-                # The replacements failed, so the flagged edits leave without replacement and the layout goes through
-                # every check of a round again. If it fails one, the run finishes with the routed start.
                 lassign [judge $folder/reverted $folder/reverted.def $kept [dict merge $context \
                     [dict create input_export [dict get $final export] prefill $folder/reverted.def]]] - reverted
                 engine $folder density_reverted fill [concat $common --def $folder/reverted.def --masters [setting masters] \
                     --rules [setting rules] --density-map $folder/reverted/density.tsv]
-                dict set deck_figures reverted_density_violations [density_violations $folder/reverted/density.tsv]
-                if {![llength [dict get $reverted reasons]]} {
-                    set final [dict create def $folder/reverted.def export [dict get $reverted export] records $kept \
-                        timing [dict get $reverted timing] planned [dict get $final planned] \
-                        density $folder/reverted/density.tsv]
-                } else {
-                    puts "lihir: the layout without the flagged edits failed: [join [dict get $reverted reasons] {; }]"
-                    dict set deck_figures reverted_reasons [join [dict get $reverted reasons] {; }]
-                    set final [dict get $result checkpoints 0]
-                    set best 0
-                }
+            }
+            dict set deck_figures reverted_density_violations [density_violations $folder/reverted/density.tsv]
+
+            stage "deck recheck on clips" {
+                set recheck [recheck_clips $folder/clips [dict get $final def] $folder/reverted.def $dropped $kept \
+                    [dict get $deck traced]]
+            }
+            dict for {key value} $recheck {
+                dict set deck_figures clip_$key $value
+            }
+            set clean [expr {![dict get $recheck new] && ![dict get $recheck left]}]
+            # A clip cannot tell a marker that the revert made from one that its cut made, so the whole deck
+            # judges the layout when a clip shows anything new.
+            if {!$clean} {
+                stage "kit deck again" { set again [run_deck $folder/deck $folder/reverted.def $kept] }
+                set added [new_deck_markers $folder/deck_new.tsv $work/deck/markers.tsv $folder/deck/markers.tsv]
+                dict set deck_figures again_flagged [dict size [dict get $again flagged]]
+                dict set deck_figures again_new_markers $added
+                set clean [expr {![dict size [dict get $again flagged]] && !$added}]
+            }
+            set reasons [dict get $reverted reasons]
+            if {!$clean} {
+                lappend reasons "the kit's deck shows new markers after the revert"
+            }
+            if {![llength $reasons]} {
+                set final [dict create def $folder/reverted.def export [dict get $reverted export] records $kept \
+                    timing [dict get $reverted timing] planned [dict get $final planned] \
+                    density $folder/reverted/density.tsv]
+            } else {
+                puts "lihir: the layout without the flagged edits failed: [join $reasons {; }]"
+                dict set deck_figures reverted_reasons [join $reasons {; }]
+                set final [dict get $result checkpoints 0]
+                set best 0
             }
         }
     }
@@ -963,6 +915,36 @@ proc lihir::write_unfixed {path folder forbidden records} {
     close $channel
 }
 
+# The run-time budget in minutes, item by item. Time outside every stage and in stages of no item counts against
+# the margin.
+proc lihir::budget_minutes {} {
+    return {
+        "load and analysis" 2
+        "critical area before and after" 3
+        "planning" 4
+        "checks, extraction and timing" 12
+        "kit deck" 5
+        "clip recheck" 1
+        "margin" 2
+    }
+}
+
+proc lihir::budget_item {stage} {
+    foreach {pattern item} {
+        {^(input checks|start layout|fill probe|start timing|start checks)$} "load and analysis"
+        {^(critical area before|outputs)$} "critical area before and after"
+        {^(round \d+: (plan|take back)|closing: take back)} "planning"
+        {^(round \d+: checks|closing: checks|final timing$)} "checks, extraction and timing"
+        {^kit deck( again)?$} "kit deck"
+        {^deck recheck on clips$} "clip recheck"
+    } {
+        if {[regexp $pattern $stage]} {
+            return $item
+        }
+    }
+    return "margin"
+}
+
 proc lihir::write_record {path start result deck judged density losses memory} {
     variable stages
     variable started
@@ -999,10 +981,27 @@ proc lihir::write_record {path start result deck judged density losses memory} {
         }
     }
 
+    # STAGE TABLE
+    set total [expr {([clock milliseconds] - $started) / 1000.0}]
+    set spent {}
     foreach stage $stages {
-        puts $channel "stage\t[lindex $stage 0]\t[format %.1f [lindex $stage 1]]"
+        lassign $stage name seconds
+        set item [budget_item $name]
+        puts $channel "stage\t$name\t[format %.1f $seconds]\t$item"
+        dict set spent $item [expr {([dict exists $spent $item] ? [dict get $spent $item] : 0.0) + $seconds}]
     }
-    puts $channel "total_seconds\t[format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]"
+    set counted 0.0
+    foreach {item minutes} [budget_minutes] {
+        if {$item ne "margin" && [dict exists $spent $item]} {
+            set counted [expr {$counted + [dict get $spent $item]}]
+        }
+    }
+    dict set spent margin [expr {$total - $counted}]
+    foreach {item minutes} [budget_minutes] {
+        set seconds [expr {[dict exists $spent $item] ? [dict get $spent $item] : 0.0}]
+        puts $channel "budget\t$item\t[format %.1f $seconds]\t[expr {$minutes * 60}]"
+    }
+    puts $channel "total_seconds\t[format %.1f $total]"
     puts $channel "peak_memory_mb\t$memory"
     close $channel
 }

@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 from collections import Counter
 
@@ -86,8 +87,26 @@ def geometry(value, trans, dbu):
     return "s:" + value.to_s(), db.DBox()
 
 
-def flatten(report_path, layout, top):
-    """Every marker of a report as (category, origin cell, key, box), one for each placement of its cell."""
+# A flat run reports every marker in the top cell. A marker of a check on one layer belongs to the top cell only
+# where the top cell's own shapes on that layer touch it, and to the placed cells otherwise, as a deep run would
+# report it. Markers of the placed cells carry "-" as their cell.
+GEOMETRY_CATEGORY = re.compile(r"^(\w+)_(Offgrid|Angle90|Angle45|Acute)$")
+
+
+def origin_in_flat_run(category, top, box, layout, layer_names):
+    match = GEOMETRY_CATEGORY.match(category)
+    if not match or match.group(1) not in layer_names:
+        return top.name
+    index = layout.find_layer(*layer_names[match.group(1)])
+    if index is None:
+        return "-"
+    search = box.to_itype(layout.dbu).enlarged(1, 1)
+    return top.name if any(True for _ in top.shapes(index).each_touching(search)) else "-"
+
+
+def flatten(report_path, layout, top, layer_names=None):
+    """Every marker of a report as (category, origin cell, key, box), one for each placement of its cell. Given the
+    deck's layer names, the report is taken as flat."""
     report = rdb.ReportDatabase("")
     report.load(report_path)
     cells = {cell.rdb_id(): cell for cell in report.each_cell()}
@@ -110,8 +129,20 @@ def flatten(report_path, layout, top):
         for value in item.each_value():
             for trans in transforms:
                 key, box = geometry(value, trans, layout.dbu)
-                markers.append((category, cell.qname(), key, box))
+                origin = cell.qname()
+                if layer_names is not None and cell.name() == top.name:
+                    origin = origin_in_flat_run(category, top, box, layout, layer_names)
+                markers.append((category, origin, key, box))
     return markers
+
+
+def layer_names(layers_def):
+    """The deck's layer names and their GDS layer and datatype."""
+    with open(layers_def) as text:
+        found = re.findall(r"^(\w+)\s*=\s*get_polygons\((\d+),\s*(\d+)\)", text.read(), re.M)
+    if not found:
+        fail(f"{layers_def} defines no layer")
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in found}
 
 
 def read_layout(path, topcell):

@@ -14,10 +14,10 @@ import deck_markers  # noqa: E402
 
 # RULE GROUPS
 # Each group is one KLayout process, named, with its mode, its tables and the GDS layer numbers that it reads (None
-# for every layer). The groups are balanced on the CPU time of each table in a split run on the full pktbuf. The
-# well tables stay together and read the whole layout, because their rules follow nets through the metal stack.
-# The offgrid and angle tables check each layer on its own. In deep mode they took 15 of the 28 minutes of one
-# process, so they run flat, and on separate layers, because reading the layers flat is most of their time.
+# for every layer). The groups are balanced on their CPU time in a split run on the full pktbuf. The well tables
+# stay together and read the whole layout, because their rules follow nets through the metal stack. The offgrid and
+# angle tables check each layer on its own. In deep mode they took 15 of the 28 minutes of one process, so they run
+# flat, and on two halves of the layers, because reading the layers flat is most of their time.
 GEOMETRY = ["offgrid", "angle"]
 GROUPS = [
     ("wells", "deep", ["nwell", "nbulay", "pwellblock"], None),
@@ -28,9 +28,7 @@ GROUPS = [
     ("metals", "deep", ["metaln", "vian", "metalnfiller", "topvia1", "topmetal1", "topmetal1filler", "topvia2",
                         "topmetal2", "topmetal2filler", "passiv", "sealring", "mim", "copperpillar", "pad",
                         "solderbump", "metalslits", "lbe", "forbidden"], None),
-    ("geometry_cont", "flat", GEOMETRY, {6}),
-    ("geometry_metal1", "flat", GEOMETRY, {8, 19}),
-    ("geometry_metals", "flat", GEOMETRY, {10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}),
+    ("geometry_cont_metal1", "flat", GEOMETRY, {6, 8, 19}),
     ("geometry_rest", "flat", GEOMETRY, "rest"),
 ]
 BOUNDARY = (189, 4)
@@ -211,9 +209,13 @@ def main():
     merged = os.path.join(args.out, "deck.lyrdb")
     items = merge(reports, args.topcell, merged)
     layout, top = deck_markers.read_layout(gds, args.topcell)
+    names = None
+    if any(mode == "flat" for _, mode, _, _ in groups):
+        names = deck_markers.layer_names(os.path.join(os.path.dirname(kit_deck(args.deck)), "rule_decks",
+                                                      "layers_def.drc"))
     markers = []
-    for _, report in reports:
-        markers += deck_markers.flatten(report, layout, top)
+    for (_, report), (_, mode, _, _) in zip(reports, groups):
+        markers += deck_markers.flatten(report, layout, top, names if mode == "flat" else None)
     lines = [f"group\t{name}\t{seconds:.1f}\t{cpu:.1f}\t{peak // 1024}\t{' '.join(tables)}"
              for (name, _, seconds, cpu, peak), (_, _, tables, _) in zip(results, groups)]
     lines += [f"wall\t{wall:.1f}", f"items\t{items}"]

@@ -80,12 +80,12 @@ def read_front_end_fill(path, fills):
 
 
 # A run-time copy of the platform's technology with absolute paths, because KLayout resolves the .lyt's relative
-# paths from the DEF's folder
-def technology_copy(lyt, layer_map, out_dir):
+# paths from the DEF's folder. Each output has its own copy, because two streams may share a folder.
+def technology_copy(lyt, layer_map, out):
     tree = ElementTree.parse(lyt)
     lefdef = tree.getroot().find("reader-options/lefdef")
     lefdef.find("map-file").text = os.path.abspath(layer_map)
-    copy = os.path.join(out_dir, "stream.lyt")
+    copy = os.path.splitext(os.path.abspath(out))[0] + ".lyt"
     tree.write(copy)
     return copy
 
@@ -151,9 +151,8 @@ def main():
     check_map(fills, args.map)
     front_end = read_front_end_fill(args.changes, fills) if args.changes else []
 
-    out_dir = os.path.dirname(os.path.abspath(args.out))
     tech = db.Technology()
-    tech.load(technology_copy(args.lyt, args.map, out_dir))
+    tech.load(technology_copy(args.lyt, args.map, args.out))
     options = tech.load_layout_options
     options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.map_file = os.path.abspath(args.map)
@@ -200,16 +199,18 @@ def main():
     for (number, datatype), box in front_end:
         result_top.shapes(result.layer(number, datatype)).insert(box)
 
+    # The clip must not outlive the layout that it was cut from, so both are kept.
     windows = read_windows(args.clip) if args.clip else []
-    if windows:
-        result, result_top = clip(result, result_top, windows)
+    written, written_top = clip(result, result_top, windows) if windows else (result, result_top)
 
-    cuts = sum(1 for number, datatype in CUT_LAYERS[1:] if result.find_layer(number, datatype) is not None
-               for _ in result_top.begin_shapes_rec(result.find_layer(number, datatype)))
-    result.write(args.out)
+    cuts = sum(1 for number, datatype in CUT_LAYERS[1:] if written.find_layer(number, datatype) is not None
+               for _ in written_top.begin_shapes_rec(written.find_layer(number, datatype)))
+    written.write(args.out)
     clipped = f", cut to {len(windows)} windows" if windows else ""
     print(f"stream_gds: {args.out}{clipped}, {placed} vias placed for {uses} in the DEF, {cuts} cuts, "
           f"{len(front_end)} front-end fill shapes")
+    # The clip goes first, or Python may free the layout under it on the way out and crash after the GDS is written.
+    del written_top, written
     return 0
 
 
