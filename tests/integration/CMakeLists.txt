@@ -49,3 +49,8 @@ set_tests_properties(splice_defined_via PROPERTIES TIMEOUT 120
 # TIMING TOLERANCE
 add_test(NAME tolerance_statistic COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_statistic/run.sh)
 add_test(NAME tolerance_draw COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_draw/run.tcl)
+
+# KIT DECK
+# About 1 min on 4 processes
+add_test(NAME deck_split COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/deck_split/run.sh ${integration_out}/deck_split)
+set_tests_properties(deck_split PROPERTIES TIMEOUT 600)
