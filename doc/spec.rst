@@ -336,6 +336,126 @@ engine's readers. With a fixed seed, the engine's A(x) at each of the 16 sizes m
 interval at the level 1 - 0.01/N, where N is the number of comparisons in the test set. The error of the quadrature is
 bounded apart, against the exact integral between the breakpoints of A(x), in the unit tests.
 
+The CA bar is judged by ``lihir-sampler judge`` with at least 150 samples per um2 of die on each metal, 300,000,000
+on the full pktbuf (1.70 mm2) and 50,000,000 on the reduced one (0.32 mm2). Both layouts see the same centres and
+sizes, so only the discordant samples, where exactly one of the two layouts has a short, carry the difference. Its
+standard error is
+
+.. math::
+
+   SE = \sqrt{S D / N}
+
+where N is the sample count, S the area that the sampler draws centres from and D the critical area of the
+discordant centres, weighted as the defect sizes are. The judge of the full pktbuf (``make pktbuf-judge``,
+runs/pktbuf/judge.md) gives S and D from its own counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal
+     - S (mm2)
+     - D (um2)
+     - SE at 300,000,000 (um2)
+     - Bound (um2)
+     - Bound / SE
+   * - Metal1
+     - 0.638
+     - 702
+     - 1.22
+     - 2.76
+     - 2.26
+   * - Metal2
+     - 0.757
+     - 3708
+     - 3.06
+     - 6.61
+     - 2.16
+   * - Metal3
+     - 0.803
+     - 2251
+     - 2.46
+     - 5.67
+     - 2.31
+   * - Metal4
+     - 0.453
+     - 416
+     - 0.79
+     - 2.34
+     - 2.95
+   * - Metal5
+     - 0.687
+     - 252
+     - 0.76
+     - 1.97
+     - 2.59
+
+The judge passes a metal when the upper end of its interval for the final less the baseline is at most zero. At its
+level of 1 - 0.01/7 that end lies about 3.4 standard errors above the estimate, so a layout held exactly three
+standard errors under the baseline would pass only about one time in three. The via planner therefore needs a reserve
+of 6 standard errors or more on each metal that its budget binds.
+
+The driver cannot measure S and D before the final layout exists, so it bounds them. S is at most the die area, and
+D is taken as twice the baseline's gain over the start plus what the antenna edits added, because the final's own
+gain is held to the same budget. N is taken as 150 samples per um2 of die. Each budget keeps three of these bounds
+back. On the full block the bound is 2.2 to 3.0 standard errors (table), so the reserve is 6.5 to 8.9 standard
+errors and a layout held to it passes the judge with at least 99.9% on each metal. On a block whose discordant
+critical area comes close to the bound, the reserve falls toward three standard errors, which the judge passes only
+about one time in three.
+
+The sample count is fixed so that the reserve costs about 100 swaps or fewer. We planned the first round of the full
+block's finishing run (runs/pktbuf/finish.md) again with the planner of this release, once with the reserve and once
+without. The reserve held back 8.3 um2 on Metal1, the metal whose budget bound, and cost 110 swaps (34,387 single
+cuts left against 34,277). Halving it would take four times the samples, and the judge's sampling already takes 23
+minutes on two threads.
+
+Redundant vias
+--------------
+
+Every single-cut via of a signal net is a site, and its candidates are the technology LEF's double-cut variants and
+double cuts drawn as DEF vias. A candidate must keep the LEF's rules against the layout, and each net's swaps are
+judged again together. The planner counts single cuts removed, under a short-CA budget on each metal
+(with the reserve of the critical-area section kept back), and timing inside the setup margin.
+
+Checker tiles
+~~~~~~~~~~~~~
+
+The router's checker judges the layout in tiles of 7 x 7 gcells of the DEF's GCELLGRID (50.4 um on pktbuf). Each
+tile loads every wire and via whose box meets the tile grown by 2000 database units, or by the largest spacing of the
+DEF's non-default rules when that is larger. The clock tree's rule asks 4.0 um on TopMetal2, so the tiles of pktbuf
+grow by 4.0 um. A via is loaded whole, so a tile can hold a via that reaches into its grown edge without the wire
+under it. Two shapes of one net that only that wire joins are then flagged for spacing. The Metal2 and Metal4
+markers of every round of the full block's finishing run were of this kind: a swapped via reached past a grown tile
+edge (x of 54.4, 1314.4, 1566.4, 147.2, 852.8 and 1465.6 um), and the flagged space lay under the wire beyond it.
+
+The planner therefore fills a space between two shapes of one net, within the spacing, only with metal that every
+grown tile loading both shapes also loads. Without a GCELLGRID it models no tiles.
+
+Antenna
+~~~~~~~
+
+A second cut adds cut area to the gates behind it, and its pads add metal. Each swap is judged on the net's LEF
+antenna model, as ``check_antennas`` computes it, and a swap that carries a gate past a limit, or further past it, is
+refused. The swaps of each net are then judged together, and the one whose removal leaves the smallest excess is
+taken out until the rest hold.
+
+Timing inside the setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net whose setup slack is inside the policy's margin takes a swap that adds coupling only when the swap's estimated
+delay change at each of its sinks inside the margin is at most zero. Given a path list, half of the net's share of its
+paths' slack, spread over its sites, is allowed as well, and the fill planner keeps the other half. The change at a
+sink is
+
+.. math::
+
+   \Delta d = R_{drv} \Delta C + \Delta R_{via} C_{load} n_{beyond} / n_{sinks}
+
+where the last term counts only at sinks that lie beyond the via from the driver. The driver resistance and load
+come from the timing export, and Delta C is the coupling of the new metal to other nets within 2 um on its own layer,
+as parallel plates through the metal's thickness. Delta R is the via resistance as OpenRCX extracts it. A technology
+via takes its LEF RESISTANCE, which is 20 ohm for the single and the double cuts of Via1 to Via4 alike, so only DEF
+vias, whose cut resistance is divided by their cut count, lower the extracted resistance.
+
 Run-time budget
 ---------------
 

@@ -390,9 +390,17 @@ proc lihir::short_ca {path} {
 }
 
 # The budget of a metal is the baseline's short CA less the start's and less what the round's antenna edits and the
-# earlier rounds added, which together are the CA of the rerouted layout. The sampler that judges the bar resolves
-# the difference of two layouts to about 0.2% of a layer's CA, so each budget keeps 0.25% of the baseline's CA back.
+# earlier rounds added, which together are the CA of the rerouted layout. Each budget keeps three bounds of the
+# standard error of the sampler's difference back, from the die area and twice the baseline's gain over the start, at
+# the sample count of the specification's critical-area section, which also derives the reserve.
 proc lihir::write_budget {path baseline start routed} {
+    if {![regexp {DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} \
+            [head_of $::lihir::work/start.def 65536] -> xlo ylo xhi yhi] ||
+        ![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} [head_of $::lihir::work/start.def 65536] -> units]} {
+        fail "$::lihir::work/start.def gives no die area"
+    }
+    set die [expr {double($xhi - $xlo) * ($yhi - $ylo) / $units / $units}]
+    set samples [expr {150.0 * $die}]
     set lines [list "#lihir budget 1" "# written by the lihir driver"]
     dict for {layer value} $routed {
         if {![dict exists $baseline $layer] || ![dict exists $start $layer]} {
@@ -400,7 +408,8 @@ proc lihir::write_budget {path baseline start routed} {
         }
         set limit [dict get $baseline $layer]
         set added [expr {$value - [dict get $start $layer]}]
-        set margin [expr {0.0025 * $limit}]
+        set apart [expr {2.0 * max(0.0, $limit - [dict get $start $layer]) + abs($added)}]
+        set margin [expr {3.0 * sqrt($die * $apart / $samples)}]
         lappend lines [format "# %s baseline %.3f start %.3f added %.3f margin %.3f" $layer $limit \
             [dict get $start $layer] $added $margin]
         lappend lines [format "%s\t%.3f" $layer [expr {max(0.0, $limit - $value - $margin)}]]
