@@ -1,10 +1,24 @@
 #include <cstring>
 #include <iostream>
+#include <algorithm>
+#include <map>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "core/changes.h"
 #include "core/model.h"
+#include "core/policy.h"
+#include "core/timing.h"
+#ifdef LIHIR_WITH_ANTENNA
+#include "antenna/antenna.h"
+#endif
+#ifdef LIHIR_WITH_VIAS
+#include "vias/vias.h"
+#endif
+#ifdef LIHIR_WITH_FILL
+#include "fill/fill.h"
+#endif
 
 namespace lihir {
 
@@ -114,16 +128,263 @@ int runReplayMatchCommand(int argc, char** argv) {
 
   NetSignatures signatures = computeSignatures(tech, design);
   std::vector<ReplayMatch> matches = matchChanges(changes, tech, design, signatures);
-  std::cout << "#lihir replay 1\n";
-  size_t counts[3] = {0, 0, 0};
+  ReplayReport report;
+  report.design = design.name;
   for (size_t i = 0; i < matches.size(); ++i) {
-    const ReplayMatch& match = matches[i];
-    ++counts[int(match.outcome)];
-    std::cout << "record\t" << changes.records[i].line << "\t" << changeKindName(changes.records[i].kind) << "\t"
-              << replayOutcomeName(match.outcome) << "\t" << (match.net.empty() ? "-" : match.net) << "\t"
-              << (match.reason.empty() ? "-" : match.reason) << "\n";
+    const ChangeRecord& change = changes.records[i];
+    ReplayEntry entry;
+    entry.line = change.line;
+    entry.kind = change.kind;
+    entry.outcome = matches[i].outcome;
+    entry.object = matches[i].net.empty() ? (change.net.empty() ? "-" : change.net) : matches[i].net;
+    entry.reason = matches[i].reason;
+    report.entries.push_back(entry);
   }
-  std::cout << "summary\t" << counts[0] << "\t" << counts[1] << "\t" << counts[2] << "\n";
+  writeReplayReport(report, "/dev/stdout");
+  return 0;
+}
+
+// REPLAY
+// Two stages with the reroute of the diode and jump nets between them: the cells, then vias, decaps and fill.
+
+struct ReplayOptions {
+  std::vector<std::string> lefs;
+  std::string def, changes, policy, rules, stage, report, patchDef, replayed, guides, cells, cellsChanges, signedOn;
+  std::string gates, timing;
+  bool cellsFailed = false;
+  int threads = 1;
+};
+
+ReplayOptions parseReplayOptions(int argc, char** argv) {
+  ReplayOptions options;
+  std::map<std::string, std::string*> values{
+      {"--def", &options.def},           {"--changes", &options.changes},   {"--policy", &options.policy},
+      {"--rules", &options.rules},       {"--stage", &options.stage},       {"--report", &options.report},
+      {"--patch-def", &options.patchDef}, {"--replayed", &options.replayed}, {"--guides", &options.guides},
+      {"--cells", &options.cells},       {"--cells-changes", &options.cellsChanges},
+      {"--signed-on", &options.signedOn}, {"--gates", &options.gates},   {"--timing", &options.timing}};
+  for (int i = 1; i < argc; ++i) {
+    std::string option = argv[i];
+    if (option == "--cells-failed") {
+      options.cellsFailed = true;
+      continue;
+    }
+    if (option != "--lef" && option != "--threads" && !values.count(option)) throw InputError("unknown option " + option);
+    if (i + 1 >= argc) throw InputError("option " + option + " needs a value");
+    std::string value = argv[++i];
+    if (option == "--lef") {
+      options.lefs.push_back(value);
+    } else if (option == "--threads") {
+      char* end = nullptr;
+      long threads = std::strtol(value.c_str(), &end, 10);
+      if (value.empty() || *end != '\0' || threads < 1 || threads > 64)
+        throw InputError("option --threads: expected a whole number from 1 to 64");
+      options.threads = int(threads);
+    } else {
+      *values[option] = value;
+    }
+  }
+  if (options.lefs.empty()) throw InputError("no --lef given");
+  for (const auto& [name, value] : std::map<std::string, std::string>{{"--def", options.def},
+                                                                       {"--changes", options.changes},
+                                                                       {"--policy", options.policy},
+                                                                       {"--report", options.report},
+                                                                       {"--patch-def", options.patchDef},
+                                                                       {"--replayed", options.replayed}})
+    if (value.empty()) throw InputError("no " + name + " given");
+  if (options.stage == "cells") {
+    if (options.guides.empty()) throw InputError("the cells stage needs --guides");
+  } else if (options.stage == "wires") {
+    if (options.rules.empty() || options.cells.empty() || options.cellsChanges.empty())
+      throw InputError("the wires stage needs --rules, --cells and --cells-changes");
+  } else {
+    throw InputError("--stage must be cells or wires");
+  }
+  return options;
+}
+
+void printSummary(const ReplayReport& report) {
+  std::map<std::string, int> counts;
+  for (const ReplayEntry& entry : report.entries)
+    ++counts[changeKindName(entry.kind) + "\t" + replayOutcomeName(entry.outcome)];
+  for (const auto& [key, count] : counts) std::cout << "replay\t" << key << "\t" << count << "\n";
+}
+
+int runReplayCommand(int argc, char** argv) {
+  ReplayOptions options = parseReplayOptions(argc, argv);
+  Technology tech;
+  for (const std::string& lef : options.lefs) readLef(lef, tech);
+  ChangeList changes = readChanges(options.changes);
+  Policy policy = readPolicy(options.policy);
+  if (!options.signedOn.empty()) {
+    Technology sourceTech;
+    for (const std::string& lef : options.lefs) readLef(lef, sourceTech);
+    Design source;
+    readDef(options.signedOn, sourceTech, source);
+    resignChanges(changes, sourceTech, source);
+  }
+
+  ReplayChecks checks;
+  for (const std::string& net : policy.dontTouchNets) checks.protectedNets[net] = "dont-touch net";
+  if (!options.timing.empty())
+    for (const NetTiming& net : readTiming(options.timing).nets) {
+      if (net.clock) checks.protectedNets[net.name] = "clock net";
+      else if (net.dontTouch) checks.protectedNets[net.name] = "dont-touch net";
+    }
+#ifdef LIHIR_WITH_ANTENNA
+  GateTable gates;
+  if (!options.gates.empty()) gates = readGateTable(options.gates, tech);
+  checks.gateClear = [&](const Design& design, int net, int component, const std::string& pin) -> std::string {
+    NetGeometry geometry = netGeometry(tech, design, net);
+    for (const AntennaPinCheck& check :
+         evaluatePins(tech, design, options.gates.empty() ? nullptr : &gates, geometry))
+      if (check.component == component && check.pin == pin && check.violated()) return "";
+    return "the gate no longer violates an antenna rule";
+  };
+#else
+  throw InputError("replay needs the antenna module, which this engine was built without");
+#endif
+
+  // CELLS
+  if (options.stage == "cells") {
+    Design design;
+    readDef(options.def, tech, design);
+    CellReplay cells = replayCells(changes, tech, design, policy, checks);
+    writePatchedDef(design, tech, cells.patch, options.patchDef);
+    writeGuides(tech, cells.guides, options.guides);
+    writeReplayReport(cells.report, options.report);
+    writeChanges(cells.replayed, options.replayed);
+    printSummary(cells.report);
+    std::cout << "reroute\t" << cells.guides.size() << " jump nets\n";
+    return 0;
+  }
+
+  // WIRES
+#ifdef LIHIR_WITH_VIAS
+  int threads = options.threads;
+  checks.judgeSwaps = [&policy, threads](const Technology& tech, const Design& design,
+                                         const std::vector<ViaSwap>& swaps) {
+    ShapeIndex index;
+    index.build(tech, design);
+    vias::Settings settings;
+    settings.threads = threads;
+    settings.definedVias = true;
+    settings.dontTouchNets = policy.dontTouchNets;
+    // The planner draws defined vias at more sites when it works to a CA budget, so a budget that never binds is
+    // given here, and every defined via that such a planner may have chosen is drawn again.
+    for (const Layer& layer : tech.layers)
+      if (layer.type == LayerType::Routing) settings.budget[layer.index] = 1e12;
+    std::vector<vias::ViaSite> sites = vias::findSites(tech, design, index, settings);
+
+    std::map<std::tuple<int, int, Coord, Coord>, int> siteAt;
+    for (size_t s = 0; s < sites.size(); ++s)
+      siteAt[{sites[s].net, sites[s].cutLayer, sites[s].at.x, sites[s].at.y}] = int(s);
+    auto cutsOf = [&](const ViaDef& via) {
+      std::vector<Rect> cuts;
+      for (const ViaShape& shape : via.shapes)
+        if (shape.layer == via.cutLayer) cuts.push_back(shape.rect);
+      std::sort(cuts.begin(), cuts.end(), [](const Rect& a, const Rect& b) {
+        return std::tie(a.xlo, a.ylo, a.xhi, a.yhi) < std::tie(b.xlo, b.ylo, b.xhi, b.yhi);
+      });
+      return cuts;
+    };
+
+    std::vector<std::string> reasons(swaps.size());
+    std::map<int, size_t> swapOf;
+    for (size_t i = 0; i < swaps.size(); ++i) {
+      const ViaSwap& swap = swaps[i];
+      const ViaDef& old = tech.vias[size_t(tech.via(swap.oldVia))];
+      auto found = siteAt.find({design.net(swap.net), old.cutLayer, swap.at.x, swap.at.y});
+      if (found == siteAt.end()) {
+        reasons[i] = "no single-cut site of a signal net";
+        continue;
+      }
+      vias::ViaSite& site = sites[size_t(found->second)];
+      if (site.excluded) {
+        reasons[i] = site.excludedReason;
+        continue;
+      }
+      if (site.chosen >= 0) {
+        reasons[i] = "a second swap of one via";
+        continue;
+      }
+      int chosen = -1;
+      for (size_t v = 0; v < site.variants.size(); ++v)
+        if (vias::viaOf(tech, site.variants[v]).name == swap.newVia) chosen = int(v);
+      if (chosen >= 0 && !site.variants[size_t(chosen)].blocker.empty()) {
+        reasons[i] = site.variants[size_t(chosen)].blocker;
+        continue;
+      }
+
+      // A defined via is drawn for its site from the metal around it, so the planner may draw the same cuts with
+      // other pads once the layout has changed. The recorded via stands while a legal one with its cuts is drawn,
+      // and its pads are left to the checks of the replayed layout.
+      const ViaDef& recorded = tech.vias[size_t(tech.via(swap.newVia))];
+      if (chosen < 0 && !recorded.isDefault) {
+        std::vector<Rect> cuts = cutsOf(recorded);
+        for (size_t v = 0; v < site.variants.size() && chosen < 0; ++v) {
+          vias::Variant& variant = site.variants[v];
+          if (variant.via >= 0 || !variant.blocker.empty() || cutsOf(variant.defined) != cuts) continue;
+          variant.defined = recorded;
+          variant.metal.clear();
+          variant.reach = Rect{swap.at.x, swap.at.y, swap.at.x, swap.at.y};
+          for (const ViaShape& shape : recorded.shapes) {
+            Rect rect = shape.rect.shifted(swap.at.x, swap.at.y);
+            if (shape.layer != recorded.cutLayer) variant.metal.push_back({shape.layer, rect});
+            variant.reach = {std::min(variant.reach.xlo, rect.xlo), std::min(variant.reach.ylo, rect.ylo),
+                             std::max(variant.reach.xhi, rect.xhi), std::max(variant.reach.yhi, rect.yhi)};
+          }
+          chosen = int(v);
+        }
+        if (chosen < 0) {
+          reasons[i] = "no legal variant with the cuts of " + swap.newVia + " is drawn for the site";
+          continue;
+        }
+      }
+      if (chosen < 0) {
+        reasons[i] = swap.newVia + " is not a double-cut variant of " + swap.oldVia;
+        continue;
+      }
+      site.chosen = chosen;
+      swapOf[found->second] = i;
+    }
+    for (const auto& [s, reason] : vias::recheckSwaps(tech, design, index, sites)) {
+      reasons[swapOf.at(s)] = reason;
+      sites[size_t(s)].chosen = -1;
+    }
+    for (const auto& [s, reason] : vias::antennaRecheck(tech, design, index, sites)) {
+      reasons[swapOf.at(s)] = reason;
+      sites[size_t(s)].chosen = -1;
+    }
+    return reasons;
+  };
+#else
+  throw InputError("replay needs the via module, which this engine was built without");
+#endif
+#ifdef LIHIR_WITH_FILL
+  RuleSet rules = readRules(options.rules);
+  for (const auto& [layer, rule] : rules.fill)
+    checks.fillSpacing[layer] = {tech.toDbu(rule.spaceToFill), tech.toDbu(rule.spaceToNonFill)};
+#else
+  throw InputError("replay needs the fill module, which this engine was built without");
+#endif
+
+  CellReplay cells;
+  cells.report = readReplayReport(options.cells);
+  cells.replayed = readChanges(options.cellsChanges);
+  if (options.cellsFailed) {
+    for (ReplayEntry& entry : cells.report.entries)
+      if ((entry.kind == ChangeKind::Diode || entry.kind == ChangeKind::Jump) &&
+          entry.outcome != ReplayOutcome::Dropped) {
+        entry.outcome = ReplayOutcome::Dropped;
+        entry.reason = "the reroute of the diode and jump nets failed";
+      }
+    cells.replayed.records.clear();
+  }
+  WireReplay wires = replayWires(changes, tech, options.def, checks, cells, options.patchDef);
+  writeReplayReport(wires.report, options.report);
+  writeChanges(wires.replayed, options.replayed);
+  printSummary(wires.report);
   return 0;
 }
 
@@ -135,6 +396,7 @@ struct Subcommand {
 const Subcommand subcommands[] = {
     {"info", runInfoCommand},
     {"replay-match", runReplayMatchCommand},
+    {"replay", runReplayCommand},
 #ifdef LIHIR_WITH_ANTENNA
     {"antenna", runAntennaCommand},
 #endif

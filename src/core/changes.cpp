@@ -5,8 +5,13 @@
 #include <cstdio>
 #include <fstream>
 #include <memory>
+#include <filesystem>
+#include <optional>
 #include <set>
+#include <sstream>
+#include <tuple>
 
+#include "core/lexer.h"
 #include "core/text.h"
 
 namespace lihir {
@@ -291,19 +296,32 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
   NetSignatures result;
   result.byNet.resize(design.nets.size());
 
+  // Antenna diodes are no logic, and leaving them out keeps a net's signature when a diode is added or moved.
+  std::vector<char> counted(design.components.size());
+  for (size_t c = 0; c < design.components.size(); ++c)
+    counted[c] = tech.macros[size_t(design.components[c].macro)].macroClass != "CORE ANTENNACELL";
+
   // Signal nets on each pin of each component
   std::vector<std::vector<std::pair<std::string, int>>> pinNets(design.components.size());
   for (size_t n = 0; n < design.nets.size(); ++n) {
     const Net& net = design.nets[n];
     if (net.special || net.isSupply()) continue;
     for (const NetPin& pin : net.pins)
-      if (pin.component >= 0) pinNets[size_t(pin.component)].push_back({pin.pin, int(n)});
+      if (pin.component >= 0 && counted[size_t(pin.component)]) pinNets[size_t(pin.component)].push_back({pin.pin, int(n)});
   }
 
-  std::vector<std::string> stable(design.components.size());
   std::vector<char> generated(design.components.size());
   for (size_t c = 0; c < design.components.size(); ++c) generated[c] = isGeneratedInstanceName(design.components[c].name);
 
+  auto role = [&](int component, const std::string& pin) {
+    const Macro& master = tech.macros[size_t(design.components[size_t(component)].macro)];
+    int index = master.pinIndex(pin);
+    std::string direction = index < 0 ? "" : master.pins[size_t(index)].direction;
+    return direction == "OUTPUT" ? "out" : direction == "INPUT" ? "in" : "io";
+  };
+
+  // A generated instance is known by the stable pins one net beyond its other pins. Each of them carries the side
+  // it lies on, so that the nets at the input and the output of one generated cell differ.
   auto anchor = [&](int component, const std::string& ownPin) {
     const Component& instance = design.components[size_t(component)];
     if (!generated[size_t(component)]) return instance.name;
@@ -311,8 +329,10 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
     for (const auto& [pin, net] : pinNets[size_t(component)]) {
       if (pin == ownPin) continue;
       for (const NetPin& other : design.nets[size_t(net)].pins)
-        if (other.component >= 0 && other.component != component && !generated[size_t(other.component)])
-          neighbours.insert(design.components[size_t(other.component)].name);
+        if (other.component >= 0 && other.component != component && counted[size_t(other.component)] &&
+            !generated[size_t(other.component)])
+          neighbours.insert(std::string(role(component, pin)) + ":" + design.components[size_t(other.component)].name +
+                            "/" + other.pin);
     }
     if (neighbours.empty()) return std::string("*");
     std::string text;
@@ -329,6 +349,7 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
         terms.push_back("PIN/" + pin.pin);
         continue;
       }
+      if (!counted[size_t(pin.component)]) continue;
       const Component& component = design.components[size_t(pin.component)];
       terms.push_back(tech.macros[size_t(component.macro)].name + "/" + pin.pin + "@" + anchor(pin.component, pin.pin));
     }
@@ -364,15 +385,267 @@ std::string fillDigest(const Technology& tech, const ShapeIndex& index, int laye
   return fnv1aHex(text);
 }
 
-// REPLAY MATCHING
+std::string cellDigest(const Technology& tech, const Design& design, const Rect& window) {
+  std::vector<std::string> lines;
+  for (const Component& component : design.components) {
+    Rect box = component.bounds(tech);
+    if (!box.touches(window)) continue;
+    lines.push_back(component.name + "\t" + std::to_string(box.xlo) + "\t" + std::to_string(box.ylo) + "\t" +
+                    std::to_string(box.xhi) + "\t" + std::to_string(box.yhi) + "\n");
+  }
+  std::sort(lines.begin(), lines.end());
+  std::string text;
+  for (const std::string& line : lines) text += line;
+  return fnv1aHex(text);
+}
+
+// REPLAY
 
 std::string replayOutcomeName(ReplayOutcome outcome) {
   switch (outcome) {
     case ReplayOutcome::Applied: return "applied";
     case ReplayOutcome::Adapted: return "adapted";
     case ReplayOutcome::Dropped: return "dropped";
+    case ReplayOutcome::Pending: return "pending";
   }
   return "dropped";
+}
+
+namespace {
+
+bool routingLayer(const Technology& tech, const std::string& name) {
+  auto found = tech.layerByName.find(name);
+  return found != tech.layerByName.end() && tech.layers[size_t(found->second)].type == LayerType::Routing;
+}
+
+std::string pointText(Point at, Coord units) {
+  return "(" + formatMicrons(at.x, units) + " " + formatMicrons(at.y, units) + ")";
+}
+
+std::string windowText(const std::string& layer, const Rect& window, Coord units) {
+  return layer + "@" + rectText(window, units);
+}
+
+int pinOnNet(const Design& design, const Net& net, const std::string& instance, const std::string& pin) {
+  for (const NetPin& netPin : net.pins)
+    if (netPin.component >= 0 && netPin.pin == pin && design.components[size_t(netPin.component)].name == instance)
+      return netPin.component;
+  return -1;
+}
+
+Rect pinBox(const Technology& tech, const Component& component, const std::string& pin) {
+  const Macro& master = tech.macros[size_t(component.macro)];
+  Rect box = component.bounds(tech);
+  int index = master.pinIndex(pin);
+  if (index < 0 || master.pins[size_t(index)].shapes.empty()) return box;
+  bool first = true;
+  for (const PinShape& shape : master.pins[size_t(index)].shapes) {
+    Rect rect = transform(shape.rect, master.width, master.height, component.origin, component.orient);
+    box = first ? rect : Rect{std::min(box.xlo, rect.xlo), std::min(box.ylo, rect.ylo), std::max(box.xhi, rect.xhi),
+                              std::max(box.yhi, rect.yhi)};
+    first = false;
+  }
+  return box;
+}
+
+// Box minus hole, as up to four rectangles
+std::vector<Rect> subtract(const Rect& box, const Rect& hole) {
+  if (!box.overlaps(hole)) return {box};
+  std::vector<Rect> parts;
+  if (hole.ylo > box.ylo) parts.push_back({box.xlo, box.ylo, box.xhi, hole.ylo});
+  if (hole.yhi < box.yhi) parts.push_back({box.xlo, hole.yhi, box.xhi, box.yhi});
+  Coord ylo = std::max(box.ylo, hole.ylo), yhi = std::min(box.yhi, hole.yhi);
+  if (hole.xlo > box.xlo) parts.push_back({box.xlo, ylo, hole.xlo, yhi});
+  if (hole.xhi < box.xhi) parts.push_back({hole.xhi, ylo, box.xhi, yhi});
+  return parts;
+}
+
+Coord gcellOf(const Technology& tech, const Design& design) {
+  for (const Statement& statement : design.statements) {
+    size_t at = statement.text.find_first_not_of(" \t\r\n");
+    if (at == std::string::npos || statement.text.compare(at, 9, "GCELLGRID") != 0) continue;
+    std::istringstream words(statement.text.substr(at));
+    std::string word, axis;
+    long long origin = 0, count = 0, step = 0;
+    words >> word >> axis >> origin >> word >> count >> word >> step;
+    if (step > 0 && count > 2) return Coord(step);
+  }
+  int metal2 = tech.routingLayer(2);
+  return 15 * (metal2 >= 0 ? tech.layers[size_t(metal2)].pitch : tech.toDbu(0.48));
+}
+
+Rect snapOut(const Rect& rect, const Rect& die, Coord step) {
+  auto down = [&](Coord value, Coord origin) { return origin + ((value - origin) / step) * step; };
+  Rect snapped{down(rect.xlo, die.xlo), down(rect.ylo, die.ylo), down(rect.xhi - 1, die.xlo) + step,
+               down(rect.yhi - 1, die.ylo) + step};
+  return snapped.intersection(die);
+}
+
+// PLACEMENT OF A DIODE
+
+struct DiodePlace {
+  Point origin;
+  Orient orient = Orient::N;
+  std::vector<int> replaced;          // spare cells under the diode
+  std::vector<std::pair<Coord, Coord>> gaps;  // spans of the replaced cells that the diode leaves, in x
+  Coord y = 0;
+};
+
+class Sites {
+ public:
+  Sites(const Technology& tech, const Design& design, const Policy& policy) : tech_(tech), design_(design) {
+    for (size_t c = 0; c < design.components.size(); ++c) {
+      const Component& component = design.components[c];
+      const std::string& master = tech.macros[size_t(component.macro)].name;
+      spare_.push_back((policy.isFillerCell(master) || policy.isDecapCell(master)) &&
+                       !policy.dontTouchCells.count(component.name));
+    }
+  }
+
+  void take(int component) { taken_.insert(component); }
+  void reserve(const Rect& box) { reserved_.push_back(box); }
+
+  // The diode fits when every cell under its box is a spare one, the box lies on a row's sites and no blockage or
+  // diode placed before it overlaps it. A spare cell only partly under the diode leaves a gap for new fillers.
+  bool fits(const Macro& diode, Point origin, Orient orient, DiodePlace& place,
+            const std::vector<int>* nearby = nullptr) const {
+    Rect box{origin.x, origin.y, origin.x + diode.width, origin.y + diode.height};
+    bool onRow = false;
+    for (const Row& row : design_.rows) {
+      if (row.origin.y != origin.y || row.stepX <= 0) continue;
+      Coord offset = origin.x - row.origin.x;
+      if (offset >= 0 && offset % row.stepX == 0 && box.xhi <= row.origin.x + row.stepX * row.countX &&
+          (row.orient == orient || (row.orient == Orient::N && orient == Orient::FN) ||
+           (row.orient == Orient::FS && orient == Orient::S)))
+        onRow = true;
+    }
+    if (!onRow) return false;
+    for (const Blockage& blockage : design_.blockages)
+      if (blockage.layer < 0 && blockage.rect.overlaps(box)) return false;
+    for (const Rect& other : reserved_)
+      if (other.overlaps(box)) return false;
+    place = DiodePlace{origin, orient, {}, {}, origin.y};
+    size_t count = nearby ? nearby->size() : design_.components.size();
+    for (size_t i = 0; i < count; ++i) {
+      size_t c = nearby ? size_t((*nearby)[i]) : i;
+      const Component& component = design_.components[c];
+      if (component.status == PlacementStatus::Unplaced) continue;
+      Rect bounds = component.bounds(tech_);
+      if (!bounds.overlaps(box)) continue;
+      if (!spare_[c] || taken_.count(int(c)) || bounds.ylo != box.ylo || bounds.yhi != box.yhi) return false;
+      place.replaced.push_back(int(c));
+      if (bounds.xlo < box.xlo) place.gaps.push_back({bounds.xlo, box.xlo});
+      if (bounds.xhi > box.xhi) place.gaps.push_back({box.xhi, bounds.xhi});
+    }
+    return true;
+  }
+
+  // The legal place nearest to the wanted one within the box, on the sites of the rows that the box meets
+  bool nearest(const Macro& diode, const Rect& area, Point wanted, DiodePlace& best) const {
+    std::vector<int> nearby;
+    for (size_t c = 0; c < design_.components.size(); ++c)
+      if (design_.components[c].bounds(tech_).overlaps(area)) nearby.push_back(int(c));
+    Coord bestDistance = -1;
+    for (const Row& row : design_.rows) {
+      if (row.stepX <= 0 || row.origin.y < area.ylo || row.origin.y + diode.height > area.yhi) continue;
+      Orient orient = row.orient;
+      for (int site = 0; site < row.countX; ++site) {
+        Point origin{row.origin.x + row.stepX * site, row.origin.y};
+        if (origin.x < area.xlo || origin.x + diode.width > area.xhi) continue;
+        Coord gap = std::llabs(origin.x - wanted.x) + std::llabs(origin.y - wanted.y);
+        if (bestDistance >= 0 && gap >= bestDistance) continue;
+        DiodePlace place;
+        if (!fits(diode, origin, orient, place, &nearby)) continue;
+        best = place;
+        bestDistance = gap;
+      }
+    }
+    return bestDistance >= 0;
+  }
+
+ private:
+  const Technology& tech_;
+  const Design& design_;
+  std::vector<char> spare_;
+  std::set<int> taken_;
+  std::vector<Rect> reserved_;
+};
+
+std::string signalPin(const Macro& master) {
+  for (const MacroPin& pin : master.pins)
+    if (pin.use == PinUse::Signal) return pin.name;
+  return "";
+}
+
+std::string freshName(const Design& design, std::set<std::string>& used, const std::string& stem) {
+  for (int n = 0;; ++n) {
+    std::string name = stem + std::to_string(n);
+    if (design.component(name) < 0 && used.insert(name).second) return name;
+  }
+}
+
+// Closes the spans that a diode leaves with the widest fillers that fit
+void closeGaps(const Technology& tech, const Design& design, const Policy& policy, const DiodePlace& place,
+               std::set<std::string>& used, Patch& patch) {
+  std::vector<std::pair<Coord, std::string>> widths;
+  for (const std::string& name : policy.fillerCells) {
+    auto found = tech.macroByName.find(name);
+    if (found != tech.macroByName.end()) widths.push_back({tech.macros[size_t(found->second)].width, name});
+  }
+  std::sort(widths.rbegin(), widths.rend());
+  for (const auto& [from, to] : place.gaps) {
+    Coord x = from;
+    for (const auto& [width, name] : widths)
+      while (width > 0 && to - x >= width) {
+        NewComponent filler;
+        filler.name = freshName(design, used, "lihir_replay_fill_");
+        filler.macro = name;
+        filler.origin = {x, place.y};
+        filler.orient = place.orient;
+        patch.addedComponents.push_back(filler);
+        x += width;
+      }
+    if (x != to) throw InputError("no filler of the policy closes the gap at x " + std::to_string(x));
+  }
+}
+
+ReplayEntry entryOf(const ChangeRecord& change) {
+  ReplayEntry entry;
+  entry.line = change.line;
+  entry.kind = change.kind;
+  entry.object = change.net.empty() ? "-" : change.net;
+  return entry;
+}
+
+void drop(ReplayEntry& entry, const std::string& reason) {
+  entry.outcome = ReplayOutcome::Dropped;
+  entry.reason = reason;
+}
+
+}  // namespace
+
+int matchNet(const ChangeRecord& change, const Design& design, const NetSignatures& signatures, std::string& reason) {
+  auto range = signatures.netsBySignature.equal_range(change.signature);
+  std::vector<int> candidates;
+  for (auto it = range.first; it != range.second; ++it) candidates.push_back(it->second);
+  if (candidates.empty()) {
+    reason = "signature matches no net";
+    return -1;
+  }
+  if (candidates.size() == 1) return candidates[0];
+  for (int candidate : candidates)
+    if (design.nets[size_t(candidate)].name == change.net) return candidate;
+  reason = "signature matches " + std::to_string(candidates.size()) + " nets and none is " + change.net;
+  return -1;
+}
+
+void resignChanges(ChangeList& changes, const Technology& tech, const Design& source) {
+  NetSignatures signatures = computeSignatures(tech, source);
+  for (ChangeRecord& change : changes.records) {
+    if (change.net.empty()) continue;
+    int net = source.net(change.net);
+    if (net >= 0 && !signatures.byNet[size_t(net)].empty()) change.signature = signatures.byNet[size_t(net)];
+  }
 }
 
 std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technology& tech, const Design& design,
@@ -394,7 +667,12 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
         continue;
       }
       const Component& component = design.components[size_t(filler)];
-      if (tech.macros[size_t(component.macro)].name != change.fillerCell || !(component.origin == change.at)) {
+      auto decap = tech.macroByName.find(change.decapCell);
+      Rect box = decap == tech.macroByName.end()
+                     ? Rect{}
+                     : Rect{change.at.x, change.at.y, change.at.x + tech.macros[size_t(decap->second)].width,
+                            change.at.y + tech.macros[size_t(decap->second)].height};
+      if (tech.macros[size_t(component.macro)].name != change.fillerCell || !box.contains(component.bounds(tech))) {
         matches.push_back(dropped("filler " + change.fillerInstance + " changed cell or place"));
         continue;
       }
@@ -406,16 +684,17 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
       continue;
     }
     if (change.kind == ChangeKind::Fill) {
-      auto layer = tech.layerByName.find(change.layer);
-      if (layer == tech.layerByName.end()) {
-        matches.push_back(dropped("unknown layer " + change.layer));
-        continue;
+      std::string digest;
+      if (routingLayer(tech, change.layer)) {
+        if (!index) {
+          index = std::make_unique<ShapeIndex>();
+          index->build(tech, design);
+        }
+        digest = fillDigest(tech, *index, tech.layerByName.at(change.layer), change.window);
+      } else {
+        digest = cellDigest(tech, design, change.window);
       }
-      if (!index) {
-        index = std::make_unique<ShapeIndex>();
-        index->build(tech, design);
-      }
-      if (fillDigest(tech, *index, layer->second, change.window) != change.digest) {
+      if (digest != change.digest) {
         matches.push_back(dropped("window digest changed, window to be planned again"));
         continue;
       }
@@ -424,22 +703,10 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
     }
 
     // NET BY SIGNATURE
-    auto range = signatures.netsBySignature.equal_range(change.signature);
-    std::vector<int> candidates;
-    for (auto it = range.first; it != range.second; ++it) candidates.push_back(it->second);
-    int net = -1;
-    if (candidates.size() == 1) {
-      net = candidates[0];
-    } else if (candidates.size() > 1) {
-      for (int candidate : candidates)
-        if (design.nets[size_t(candidate)].name == change.net) net = candidate;
-      if (net < 0) {
-        matches.push_back(dropped("signature matches " + std::to_string(candidates.size()) + " nets and none is " +
-                                  change.net));
-        continue;
-      }
-    } else {
-      matches.push_back(dropped("signature matches no net"));
+    std::string reason;
+    int net = matchNet(change, design, signatures, reason);
+    if (net < 0) {
+      matches.push_back(dropped(reason));
       continue;
     }
     const Net& target = design.nets[size_t(net)];
@@ -450,17 +717,11 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
     }
 
     // ANCHORS ON THE NET
-    if (change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump) {
-      bool found = false;
-      for (const NetPin& pin : target.pins)
-        if (pin.component >= 0 && design.components[size_t(pin.component)].name == change.gateInstance &&
-            pin.pin == change.gatePin)
-          found = true;
-      if (!found) {
-        matches.push_back(dropped("gate pin " + change.gateInstance + "/" + change.gatePin + " is not on net " +
-                                  target.name));
-        continue;
-      }
+    if ((change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump) &&
+        pinOnNet(design, target, change.gateInstance, change.gatePin) < 0) {
+      matches.push_back(dropped("gate pin " + change.gateInstance + "/" + change.gatePin + " is not on net " +
+                                target.name));
+      continue;
     }
     if (change.kind == ChangeKind::Diode && design.component(change.diodeInstance) >= 0) {
       matches.push_back(dropped("instance " + change.diodeInstance + " exists"));
@@ -494,6 +755,642 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
     matches.push_back(match);
   }
   return matches;
+}
+
+// REPORT
+
+void writeReplayReport(const ReplayReport& report, const std::string& path) {
+  std::string out = "#lihir replay 1\ndesign\t" + report.design + "\n";
+  size_t counts[4] = {0, 0, 0, 0};
+  for (const ReplayEntry& entry : report.entries) {
+    ++counts[int(entry.outcome)];
+    std::string reason = entry.reason.empty() ? "-" : entry.reason;
+    std::replace(reason.begin(), reason.end(), '\t', ' ');
+    out += "entry\t" + std::to_string(entry.line) + "\t" + changeKindName(entry.kind) + "\t" +
+           replayOutcomeName(entry.outcome) + "\t" + (entry.object.empty() ? "-" : entry.object) + "\t" + reason + "\n";
+  }
+  out += "summary\t" + std::to_string(counts[0]) + "\t" + std::to_string(counts[1]) + "\t" + std::to_string(counts[2]) +
+         "\n";
+  std::ofstream stream(path, std::ios::binary);
+  if (!stream) throw InputError(path + ": cannot open for writing");
+  stream << out;
+  if (!stream) throw InputError(path + ": write failed");
+}
+
+ReplayReport readReplayReport(const std::string& path) {
+  TextReader reader(path);
+  reader.expectHeader("replay", 1);
+  ReplayReport report;
+  bool summary = false;
+  while (reader.next()) {
+    std::vector<std::string> f = reader.tabFields();
+    if (summary) reader.fail("record after the summary");
+    if (f[0] == "design" && f.size() == 2) {
+      report.design = f[1];
+    } else if (f[0] == "entry" && f.size() == 6) {
+      ReplayEntry entry;
+      entry.line = int(reader.integer(f[1], "line"));
+      const char* kinds[] = {"diode", "jump", "via", "decap", "fill"};
+      const ChangeKind values[] = {ChangeKind::Diode, ChangeKind::Jump, ChangeKind::Via, ChangeKind::Decap,
+                                   ChangeKind::Fill};
+      bool known = false;
+      for (int k = 0; k < 5; ++k)
+        if (f[2] == kinds[k]) entry.kind = values[k], known = true;
+      if (!known) reader.fail("unknown kind '" + f[2] + "'");
+      const char* outcomes[] = {"applied", "adapted", "dropped", "pending"};
+      known = false;
+      for (int o = 0; o < 4; ++o)
+        if (f[3] == outcomes[o]) entry.outcome = ReplayOutcome(o), known = true;
+      if (!known) reader.fail("unknown outcome '" + f[3] + "'");
+      entry.object = f[4];
+      entry.reason = f[5] == "-" ? "" : f[5];
+      report.entries.push_back(entry);
+    } else if (f[0] == "summary" && f.size() == 4) {
+      summary = true;
+    } else {
+      reader.fail("unknown record or field count");
+    }
+  }
+  if (!summary) throw InputError(path + ": no summary line");
+  return report;
+}
+
+// CELLS
+
+CellReplay replayCells(const ChangeList& changes, const Technology& tech, const Design& design, const Policy& policy,
+                       const ReplayChecks& checks) {
+  if (changes.units != design.dbuPerMicron)
+    throw InputError("change list units " + std::to_string(changes.units) + " differ from the design's " +
+                     std::to_string(design.dbuPerMicron));
+  CellReplay result;
+  result.report.design = design.name;
+  result.replayed.design = design.name;
+  result.replayed.units = design.dbuPerMicron;
+  NetSignatures signatures = computeSignatures(tech, design);
+  Sites sites(tech, design, policy);
+  std::set<std::string> names;
+  Coord units = design.dbuPerMicron;
+  Coord gcell = gcellOf(tech, design);
+  std::map<int, std::vector<const ChangeRecord*>> hops;
+
+  for (const ChangeRecord& change : changes.records) {
+    ReplayEntry entry = entryOf(change);
+    if (change.kind != ChangeKind::Diode && change.kind != ChangeKind::Jump) {
+      if (change.kind == ChangeKind::Decap) entry.object = change.decapInstance;
+      if (change.kind == ChangeKind::Fill) entry.object = windowText(change.layer, change.window, units);
+      result.report.entries.push_back(entry);
+      continue;
+    }
+
+    // NET AND GATE
+    std::string reason;
+    int net = matchNet(change, design, signatures, reason);
+    if (net < 0) {
+      drop(entry, reason);
+      result.report.entries.push_back(entry);
+      continue;
+    }
+    const Net& target = design.nets[size_t(net)];
+    entry.object = target.name;
+    auto kept = checks.protectedNets.find(target.name);
+    if (kept != checks.protectedNets.end()) {
+      drop(entry, kept->second);
+      result.report.entries.push_back(entry);
+      continue;
+    }
+    std::vector<std::string> notes;
+    if (target.name != change.net) notes.push_back("net renamed from " + change.net);
+    int gate = pinOnNet(design, target, change.gateInstance, change.gatePin);
+    if (gate < 0) {
+      drop(entry, "gate pin " + change.gateInstance + "/" + change.gatePin + " is not on net " + target.name);
+      result.report.entries.push_back(entry);
+      continue;
+    }
+
+    // A diode given to a block input stands while its net has none, since our own check sees no violation there.
+    bool blockInput = tech.macros[size_t(design.components[size_t(gate)].macro)].isBlock();
+    if (blockInput) {
+      for (const NetPin& pin : target.pins)
+        if (pin.component >= 0 &&
+            tech.macros[size_t(design.components[size_t(pin.component)].macro)].macroClass == "CORE ANTENNACELL")
+          reason = "the net has a diode already";
+    } else if (checks.gateClear) {
+      reason = checks.gateClear(design, net, gate, change.gatePin);
+    }
+    if (!reason.empty()) {
+      drop(entry, reason);
+      result.report.entries.push_back(entry);
+      continue;
+    }
+
+    ChangeRecord replayed = change;
+    replayed.net = target.name;
+    replayed.signature = signatures.byNet[size_t(net)];
+
+    // DIODE PLACE
+    if (change.kind == ChangeKind::Diode) {
+      auto master = tech.macroByName.find(change.diodeCell);
+      if (master == tech.macroByName.end() || signalPin(tech.macros[size_t(master->second)]).empty()) {
+        drop(entry, "diode cell " + change.diodeCell + " is not in the LEF or has no signal pin");
+        result.report.entries.push_back(entry);
+        continue;
+      }
+      if (design.component(change.diodeInstance) >= 0 || names.count(change.diodeInstance)) {
+        drop(entry, "instance " + change.diodeInstance + " exists");
+        result.report.entries.push_back(entry);
+        continue;
+      }
+      const Macro& diode = tech.macros[size_t(master->second)];
+      DiodePlace place;
+      if (!sites.fits(diode, change.at, change.orient, place)) {
+        Rect pin = pinBox(tech, design.components[size_t(gate)], change.gatePin);
+        Point centre{(pin.xlo + pin.xhi) / 2, (pin.ylo + pin.yhi) / 2};
+        Coord reach = tech.toDbu(checks.diodeReachMicrons);
+        Rect area{centre.x - reach, centre.y - reach, centre.x + reach, centre.y + reach};
+        if (!sites.nearest(diode, area, change.at, place)) {
+          drop(entry, "no free site within " + formatMicrons(reach, units) + " um of " + change.gateInstance + "/" +
+                          change.gatePin);
+          result.report.entries.push_back(entry);
+          continue;
+        }
+        notes.push_back("moved from " + pointText(change.at, units) + " to " + pointText(place.origin, units));
+      }
+      for (int component : place.replaced) sites.take(component);
+      Rect box{place.origin.x, place.origin.y, place.origin.x + diode.width, place.origin.y + diode.height};
+      sites.reserve(box);
+      names.insert(change.diodeInstance);
+
+      NewComponent added;
+      added.name = change.diodeInstance;
+      added.macro = change.diodeCell;
+      added.origin = place.origin;
+      added.orient = place.orient;
+      added.connections.push_back({signalPin(diode), target.name});
+      result.patch.addedComponents.push_back(added);
+      replayed.replacedFillers.clear();
+      for (int component : place.replaced) {
+        result.patch.removedComponents.push_back(design.components[size_t(component)].name);
+        replayed.replacedFillers.push_back(design.components[size_t(component)].name);
+      }
+      closeGaps(tech, design, policy, place, names, result.patch);
+      replayed.at = place.origin;
+      replayed.orient = place.orient;
+    } else {
+      auto from = tech.layerByName.find(change.fromLayer), to = tech.layerByName.find(change.toLayer);
+      if (from == tech.layerByName.end() || to == tech.layerByName.end()) {
+        drop(entry, "layer " + change.fromLayer + " or " + change.toLayer + " is not in the technology");
+        result.report.entries.push_back(entry);
+        continue;
+      }
+      hops[net].push_back(&change);
+    }
+
+    entry.outcome = notes.empty() ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
+    for (const std::string& note : notes) entry.reason += (entry.reason.empty() ? "" : "; ") + note;
+    result.report.entries.push_back(entry);
+    result.replayed.records.push_back(replayed);
+  }
+
+  // JUMP GUIDES
+  // The net's present wiring snapped to global-route cells, with the cells inside each hop taken off the lower layer
+  // and the hop's own box on the upper one.
+  for (const auto& [net, records] : hops) {
+    std::vector<FillShape> boxes;
+    for (const FillShape& shape : design.netShapes(tech, net))
+      if (tech.layers[size_t(shape.layer)].type == LayerType::Routing && !shape.rect.empty())
+        boxes.push_back({shape.layer, snapOut(shape.rect, design.dieArea, gcell)});
+    for (const ChangeRecord* change : records) {
+      int lower = tech.layerByName.at(change->fromLayer), upper = tech.layerByName.at(change->toLayer);
+      for (const Rect& hop : change->guides) {
+        Rect gap = hop;
+        if (hop.height() > hop.width()) {
+          gap.ylo += gcell;
+          gap.yhi -= gcell;
+        } else {
+          gap.xlo += gcell;
+          gap.xhi -= gcell;
+        }
+        if (!gap.empty()) {
+          std::vector<FillShape> kept;
+          for (const FillShape& box : boxes) {
+            if (box.layer != lower) {
+              kept.push_back(box);
+              continue;
+            }
+            for (const Rect& piece : subtract(box.rect, gap)) kept.push_back({box.layer, piece});
+          }
+          boxes = std::move(kept);
+        }
+        boxes.push_back({upper, hop});
+      }
+    }
+    std::sort(boxes.begin(), boxes.end(), [](const FillShape& a, const FillShape& b) {
+      return std::tie(a.layer, a.rect.xlo, a.rect.ylo, a.rect.xhi, a.rect.yhi) <
+             std::tie(b.layer, b.rect.xlo, b.rect.ylo, b.rect.xhi, b.rect.yhi);
+    });
+    boxes.erase(std::unique(boxes.begin(), boxes.end(),
+                            [](const FillShape& a, const FillShape& b) { return a.layer == b.layer && a.rect == b.rect; }),
+                boxes.end());
+    result.guides[design.nets[size_t(net)].name] = boxes;
+  }
+  return result;
+}
+
+// WIRES
+
+namespace {
+
+// Defines vias in the layout's VIAS section, in the form the via planner writes, and in the technology
+void defineVias(const std::vector<ViaDef>& vias, Technology& tech, Design& design) {
+  if (vias.empty()) return;
+  std::string text;
+  for (const ViaDef& via : vias) {
+    text += "    - " + via.name;
+    for (const ViaShape& shape : via.shapes)
+      text += "\n      + RECT " + tech.layers[size_t(shape.layer)].name + " ( " + std::to_string(shape.rect.xlo) +
+              " " + std::to_string(shape.rect.ylo) + " ) ( " + std::to_string(shape.rect.xhi) + " " +
+              std::to_string(shape.rect.yhi) + " )";
+    text += " ;\n";
+    if (!tech.viaByName.count(via.name)) {
+      tech.viaByName[via.name] = int(tech.vias.size());
+      tech.vias.push_back(via);
+    }
+  }
+
+  Statement* header = nullptr;
+  Statement* end = nullptr;
+  for (Statement& statement : design.statements) {
+    if (statement.section != "VIAS") continue;
+    size_t word = statement.text.find_first_not_of(" \t\r\n");
+    if (word == std::string::npos) continue;
+    if (statement.text.compare(word, 4, "VIAS") == 0) header = &statement;
+    if (statement.text.compare(word, 3, "END") == 0) end = &statement;
+  }
+  if (header && end) {
+    std::string& line = header->text;
+    size_t start = line.find_first_of("0123456789");
+    size_t stop = start == std::string::npos ? start : line.find_first_not_of("0123456789", start);
+    if (start == std::string::npos || stop == std::string::npos)
+      throw InputError("the VIAS section of the DEF has no count");
+    line.replace(start, stop - start, std::to_string(std::stoll(line.substr(start, stop - start)) + (long long)vias.size()));
+    end->text.insert(end->text.find_first_not_of(" \t\r\n"), text);
+    return;
+  }
+  static const std::set<std::string> later{"STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT", "COMPONENTS",
+                                           "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS",
+                                           "NETS", "SCANCHAINS", "GROUPS"};
+  for (size_t s = 1; s < design.statements.size(); ++s) {
+    if (!later.count(design.statements[s].section)) continue;
+    std::string& before = design.statements[s - 1].text;
+    if (!before.empty() && before.back() != '\n') before += "\n";
+    before += "VIAS " + std::to_string(vias.size()) + " ;\n" + text + "END VIAS\n";
+    return;
+  }
+  throw InputError("the DEF has no section before which a VIAS section can go");
+}
+
+// Shapes of one layer that a fill shape must keep its space to, in a small grid of its own
+struct LayerShapes {
+  std::vector<Rect> rects;
+  BinGrid grid;
+  void build(const Rect& extent) { grid.init(extent, 1, 10000); }
+  void add(const Rect& rect) {
+    grid.insert(0, rect, int(rects.size()));
+    rects.push_back(rect);
+  }
+  bool near(const Rect& rect, Coord space) const {
+    bool found = false;
+    grid.query(0, rect.bloated(space + 1), [&](int id) { found = found || distance(rects[size_t(id)], rect) < space; });
+    return found;
+  }
+  bool overlaps(const Rect& rect) const {
+    bool found = false;
+    grid.query(0, rect, [&](int id) { found = found || rects[size_t(id)].overlaps(rect); });
+    return found;
+  }
+};
+
+}  // namespace
+
+WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::string& layout,
+                       const ReplayChecks& checks, const CellReplay& cells, const std::string& output) {
+  Design design;
+  readDef(layout, tech, design);
+  if (changes.units != design.dbuPerMicron)
+    throw InputError("change list units " + std::to_string(changes.units) + " differ from the design's " +
+                     std::to_string(design.dbuPerMicron));
+  if (cells.report.entries.size() != changes.records.size())
+    throw InputError("the report of the cells gives " + std::to_string(cells.report.entries.size()) +
+                     " entries for a list of " + std::to_string(changes.records.size()) + " records");
+  for (size_t r = 0; r < changes.records.size(); ++r)
+    if (cells.report.entries[r].line != changes.records[r].line || cells.report.entries[r].kind != changes.records[r].kind)
+      throw InputError("the report of the cells does not follow the change list at line " +
+                       std::to_string(changes.records[r].line));
+
+  WireReplay result;
+  result.report = cells.report;
+  Coord units = design.dbuPerMicron;
+  NetSignatures signatures = computeSignatures(tech, design);
+  std::vector<std::optional<ChangeRecord>> replayed(changes.records.size());
+
+  // Vias that the list carries, and those of them known to the technology but not yet written into the layout
+  std::map<std::string, ViaDef> carried;
+  std::set<std::string> unwritten;
+  for (const ChangeViaDef& record : changes.viaDefs) {
+    ViaDef via;
+    via.name = record.name;
+    for (const auto& [layer, rect] : record.shapes) {
+      auto found = tech.layerByName.find(layer);
+      if (found == tech.layerByName.end()) break;
+      via.shapes.push_back({found->second, rect});
+    }
+    if (via.shapes.size() == record.shapes.size() && classifyViaLayers(tech, via)) carried[via.name] = via;
+  }
+
+  // Records of the cells, as the cells stage left them
+  size_t next = 0;
+  for (size_t r = 0; r < changes.records.size(); ++r) {
+    const ReplayEntry& entry = result.report.entries[r];
+    if ((entry.kind != ChangeKind::Diode && entry.kind != ChangeKind::Jump) || entry.outcome == ReplayOutcome::Dropped)
+      continue;
+    if (next >= cells.replayed.records.size() || cells.replayed.records[next].kind != entry.kind)
+      throw InputError("the replayed records of the cells do not follow their report at line " +
+                       std::to_string(entry.line));
+    replayed[r] = cells.replayed.records[next++];
+  }
+
+  // RUNS OF ONE KIND
+  std::vector<std::pair<size_t, size_t>> runs;
+  for (size_t r = 0; r < changes.records.size(); ++r) {
+    ChangeKind kind = changes.records[r].kind;
+    if (kind == ChangeKind::Diode || kind == ChangeKind::Jump) continue;
+    bool vias = kind == ChangeKind::Via;
+    if (!runs.empty() && (changes.records[runs.back().second - 1].kind == ChangeKind::Via) == vias &&
+        runs.back().second == r)
+      runs.back().second = r + 1;
+    else
+      runs.push_back({r, r + 1});
+  }
+
+  std::string current = layout;
+  for (size_t run = 0; run <= runs.size(); ++run) {
+    bool last = run == runs.size();
+    Patch patch;
+    if (!last) {
+      auto [first, end] = runs[run];
+
+      if (changes.records[first].kind == ChangeKind::Via) {
+        // VIAS
+        std::vector<size_t> candidates;
+        std::vector<ViaSwap> swaps;
+        for (size_t r = first; r < end; ++r) {
+          const ChangeRecord& change = changes.records[r];
+          ReplayEntry& entry = result.report.entries[r];
+          std::string reason;
+          int net = matchNet(change, design, signatures, reason);
+          if (net < 0) {
+            drop(entry, reason);
+            continue;
+          }
+          const Net& target = design.nets[size_t(net)];
+          entry.object = target.name;
+          auto kept = checks.protectedNets.find(target.name);
+          if (kept != checks.protectedNets.end()) {
+            drop(entry, kept->second);
+            continue;
+          }
+          auto oldVia = tech.viaByName.find(change.oldVia);
+          if (oldVia == tech.viaByName.end()) {
+            drop(entry, "via " + change.oldVia + " is not in the technology");
+            continue;
+          }
+          if (!tech.viaByName.count(change.newVia) && !carried.count(change.newVia)) {
+            drop(entry, "via " + change.newVia + " is neither in the technology nor in a viadef record");
+            continue;
+          }
+          int single = 0, swapped = 0;
+          for (const ViaInstance& via : target.vias) {
+            if (!(via.at == change.at)) continue;
+            if (via.via == oldVia->second) ++single;
+            if (tech.vias[size_t(via.via)].name == change.newVia) ++swapped;
+          }
+          if (single != 1) {
+            drop(entry, swapped ? "the via is double already"
+                                : "no single " + change.oldVia + " at " + pointText(change.at, units) + " on " +
+                                      target.name);
+            continue;
+          }
+          candidates.push_back(r);
+          swaps.push_back({target.name, change.at, change.oldVia, change.newVia});
+          // A carried via is known to the technology before the judge, and goes into the layout once a swap uses it
+          if (!tech.viaByName.count(change.newVia)) {
+            tech.viaByName[change.newVia] = int(tech.vias.size());
+            tech.vias.push_back(carried.at(change.newVia));
+            unwritten.insert(change.newVia);
+          }
+        }
+
+        std::vector<std::string> blockers(swaps.size());
+        if (checks.judgeSwaps && !swaps.empty()) blockers = checks.judgeSwaps(tech, design, swaps);
+        if (blockers.size() != swaps.size()) throw InputError("the via check gave no verdict for every swap");
+        std::vector<ViaDef> needed;
+        for (size_t s = 0; s < swaps.size(); ++s) {
+          size_t r = candidates[s];
+          ReplayEntry& entry = result.report.entries[r];
+          if (!blockers[s].empty()) {
+            drop(entry, "geometry no longer legal: " + blockers[s]);
+            continue;
+          }
+          const ChangeRecord& change = changes.records[r];
+          if (unwritten.erase(swaps[s].newVia)) needed.push_back(tech.vias[size_t(tech.via(swaps[s].newVia))]);
+          patch.viaSwaps.push_back(swaps[s]);
+          entry.outcome = entry.object == change.net ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
+          if (entry.object != change.net) entry.reason = "net renamed from " + change.net;
+          ChangeRecord record = change;
+          record.net = entry.object;
+          record.signature = signatures.byNet[size_t(design.net(entry.object))];
+          replayed[r] = record;
+        }
+        std::sort(needed.begin(), needed.end(), [](const ViaDef& a, const ViaDef& b) { return a.name < b.name; });
+        defineVias(needed, tech, design);
+      } else {
+        // DECAPS
+        ShapeIndex index;
+        index.build(tech, design);
+        std::map<std::string, std::vector<size_t>> decaps;
+        for (size_t r = first; r < end; ++r)
+          if (changes.records[r].kind == ChangeKind::Decap) decaps[changes.records[r].decapInstance].push_back(r);
+        std::map<int, LayerShapes> added;  // metal of the decaps placed here, by layer
+        for (const auto& [name, records] : decaps) {
+          const ChangeRecord& head = changes.records[records.front()];
+          std::string reason;
+          auto master = tech.macroByName.find(head.decapCell);
+          if (master == tech.macroByName.end()) reason = "decap cell " + head.decapCell + " is not in the LEF";
+          else if (design.component(name) >= 0) reason = "instance " + name + " exists";
+          Coord covered = 0;
+          Rect box;
+          if (reason.empty()) {
+            const Macro& decap = tech.macros[size_t(master->second)];
+            box = {head.at.x, head.at.y, head.at.x + decap.width, head.at.y + decap.height};
+            for (size_t r : records) {
+              const ChangeRecord& change = changes.records[r];
+              int filler = design.component(change.fillerInstance);
+              if (filler < 0) {
+                reason = "filler " + change.fillerInstance + " is gone";
+                break;
+              }
+              const Component& component = design.components[size_t(filler)];
+              Rect bounds = component.bounds(tech);
+              if (tech.macros[size_t(component.macro)].name != change.fillerCell || !box.contains(bounds) ||
+                  !(change.at == head.at) || change.orient != head.orient) {
+                reason = "filler " + change.fillerInstance + " changed cell or place";
+                break;
+              }
+              covered += bounds.width();
+            }
+            if (reason.empty() && covered != box.width()) reason = "the fillers no longer cover the decap's place";
+          }
+          for (size_t r : records) {
+            ReplayEntry& entry = result.report.entries[r];
+            entry.object = name;
+            if (!reason.empty()) {
+              drop(entry, reason);
+              continue;
+            }
+            entry.outcome = ReplayOutcome::Applied;
+            replayed[r] = changes.records[r];
+            patch.removedComponents.push_back(changes.records[r].fillerInstance);
+          }
+          if (!reason.empty()) continue;
+          NewComponent component;
+          component.name = name;
+          component.macro = head.decapCell;
+          component.origin = head.at;
+          component.orient = head.orient;
+          patch.addedComponents.push_back(component);
+          const Macro& decap = tech.macros[size_t(master->second)];
+          auto addShape = [&](const PinShape& shape) {
+            auto [layer, inserted] = added.try_emplace(shape.layer);
+            if (inserted) layer->second.build(design.dieArea);
+            layer->second.add(transform(shape.rect, decap.width, decap.height, head.at, head.orient));
+          };
+          for (const MacroPin& pin : decap.pins)
+            for (const PinShape& shape : pin.shapes) addShape(shape);
+          for (const PinShape& shape : decap.obstructions) addShape(shape);
+        }
+
+        // FILL
+        std::map<std::string, LayerShapes> placed;  // fill of this replay and of the layout, by layer
+        auto fillOf = [&](const std::string& layerName) -> LayerShapes& {
+          auto [layer, inserted] = placed.try_emplace(layerName);
+          if (inserted) {
+            layer->second.build(design.dieArea);
+            auto found = tech.layerByName.find(layerName);
+            if (found != tech.layerByName.end())
+              for (const FillShape& fill : design.fills)
+                if (fill.layer == found->second) layer->second.add(fill.rect);
+          }
+          return layer->second;
+        };
+        LayerShapes cellBoxes;
+        for (size_t r = first; r < end; ++r) {
+          const ChangeRecord& change = changes.records[r];
+          if (change.kind != ChangeKind::Fill) continue;
+          ReplayEntry& entry = result.report.entries[r];
+          entry.object = windowText(change.layer, change.window, units);
+          auto spacing = checks.fillSpacing.find(change.layer);
+          if (spacing == checks.fillSpacing.end()) {
+            drop(entry, "layer " + change.layer + " has no fill rule");
+            continue;
+          }
+          auto [fillSpace, space] = spacing->second;
+          bool metal = routingLayer(tech, change.layer);
+          int layer = metal ? tech.layerByName.at(change.layer) : -1;
+          std::string digest = metal ? fillDigest(tech, index, layer, change.window)
+                                     : cellDigest(tech, design, change.window);
+
+          // Each shape keeps its space to the layout and to the fill placed before it
+          LayerShapes& fills = fillOf(change.layer);
+          Rect inner = design.dieArea.bloated(-space);
+          std::vector<Rect> kept;
+          for (const Rect& shape : change.shapes) {
+            bool legal = inner.contains(shape) && !fills.near(shape, fillSpace);
+            if (legal && metal) {
+              index.grid.query(layer, shape.bloated(space + 1), [&](int id) {
+                const ShapeRef& other = index.shapes[size_t(id)];
+                if (other.kind != ShapeKind::Fill && other.layer == layer && distance(other.rect, shape) < space)
+                  legal = false;
+              });
+              auto decapMetal = added.find(layer);
+              if (decapMetal != added.end() && decapMetal->second.near(shape, space)) legal = false;
+            } else if (legal) {
+              // Below the metals a shape stays off every cell, whose own layers the DEF does not show
+              if (cellBoxes.rects.empty()) {
+                cellBoxes.build(design.dieArea);
+                for (const Component& component : design.components)
+                  if (component.status != PlacementStatus::Unplaced) cellBoxes.add(component.bounds(tech));
+              }
+              legal = !cellBoxes.overlaps(shape);
+            }
+            if (!legal) continue;
+            kept.push_back(shape);
+            fills.add(shape);
+          }
+
+          bool changed = digest != change.digest;
+          std::string count = std::to_string(kept.size()) + " of " + std::to_string(change.shapes.size());
+          if (kept.empty()) {
+            drop(entry, std::string(changed ? "window changed and " : "") + "none of its " +
+                            std::to_string(change.shapes.size()) + " shapes keeps its space");
+            continue;
+          }
+          if (!changed && kept.size() == change.shapes.size()) {
+            entry.outcome = ReplayOutcome::Applied;
+          } else {
+            entry.outcome = ReplayOutcome::Adapted;
+            entry.reason = changed ? "window changed, planned again: " + count + " shapes keep their space"
+                                   : count + " shapes keep their space";
+          }
+          ChangeRecord record = change;
+          record.digest = digest;
+          record.shapes = kept;
+          replayed[r] = record;
+          if (metal)
+            for (const Rect& shape : kept) patch.addedFills.push_back({layer, shape});
+        }
+      }
+    }
+
+    // Each run is written and read back, so that the next one is judged on the layout it leaves
+    std::string path = last ? output : output + ".run" + std::to_string(run + 1);
+    writePatchedDef(design, tech, patch, path);
+    if (current != layout) std::filesystem::remove(current);
+    current = path;
+    if (!last) {
+      design = Design();
+      readDef(current, tech, design);
+    }
+  }
+
+  // REPLAYED RECORDS
+  result.replayed.design = design.name;
+  result.replayed.units = units;
+  std::set<std::string> used;
+  for (size_t r = 0; r < changes.records.size(); ++r)
+    if (replayed[r]) {
+      result.replayed.records.push_back(*replayed[r]);
+      if (replayed[r]->kind == ChangeKind::Via) used.insert(replayed[r]->newVia);
+    }
+  for (const std::string& name : used) {
+    auto found = tech.viaByName.find(name);
+    if (found == tech.viaByName.end() || tech.vias[size_t(found->second)].isDefault) continue;
+    ChangeViaDef record;
+    record.name = name;
+    for (const ViaShape& shape : tech.vias[size_t(found->second)].shapes)
+      record.shapes.push_back({tech.layers[size_t(shape.layer)].name, shape.rect});
+    result.replayed.viaDefs.push_back(record);
+  }
+  return result;
 }
 
 }  // namespace lihir

@@ -1,10 +1,12 @@
 #pragma once
 
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
 
 #include "core/model.h"
+#include "core/policy.h"
 
 namespace lihir {
 
@@ -68,9 +70,12 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design);
 // Digest of the non-fill shapes of one layer that touch a window
 std::string fillDigest(const Technology& tech, const ShapeIndex& index, int layer, const Rect& window);
 
-// REPLAY MATCHING
+// Digest of the cell and macro boxes that touch a window, for fill on a layer below the metals
+std::string cellDigest(const Technology& tech, const Design& design, const Rect& window);
 
-enum class ReplayOutcome { Applied, Adapted, Dropped };
+// REPLAY
+
+enum class ReplayOutcome { Applied, Adapted, Dropped, Pending };
 std::string replayOutcomeName(ReplayOutcome outcome);
 
 struct ReplayMatch {
@@ -82,5 +87,59 @@ struct ReplayMatch {
 // Matches each record to the new design by signature, with the record's net name as a hint among equal signatures
 std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technology& tech, const Design& design,
                                       const NetSignatures& signatures);
+
+// The net of a record in the new design, found by its signature with the name as a hint; -1 and the reason when none
+int matchNet(const ChangeRecord& change, const Design& design, const NetSignatures& signatures, std::string& reason);
+
+// Signatures taken afresh, by net name, from the layout that the list was written from
+void resignChanges(ChangeList& changes, const Technology& tech, const Design& source);
+
+struct ReplayEntry {
+  int line = 0;  // of the record in the change list
+  ChangeKind kind = ChangeKind::Via;
+  ReplayOutcome outcome = ReplayOutcome::Pending;
+  std::string object;  // net of the new design, decap instance, or layer@window of fill
+  std::string reason;  // empty when applied as recorded
+};
+
+struct ReplayReport {
+  std::string design;
+  std::vector<ReplayEntry> entries;  // one for each record, in the order of the list
+};
+
+void writeReplayReport(const ReplayReport& report, const std::string& path);
+ReplayReport readReplayReport(const std::string& path);
+
+// What the engine's modules judge for replay
+struct ReplayChecks {
+  // Why a gate pin of the net no longer violates an antenna rule, empty while it does
+  std::function<std::string(const Design&, int net, int component, const std::string& pin)> gateClear;
+  // One reason for each swap, empty when the swap is legal in the layout together with the swaps before it
+  std::function<std::vector<std::string>(const Technology&, const Design&, const std::vector<ViaSwap>&)> judgeSwaps;
+  std::map<std::string, std::pair<Coord, Coord>> fillSpacing;  // fill layer to its space to fill and to non-fill
+  std::map<std::string, std::string> protectedNets;  // clock and dont-touch nets, with the reason they are left alone
+  double diodeReachMicrons = 10;  // half side of the box around the gate in which a moved diode may go
+};
+
+// Diodes and jumps, which need their nets routed again. Every other entry stays pending.
+struct CellReplay {
+  ReplayReport report;
+  Patch patch;
+  std::map<std::string, std::vector<FillShape>> guides;  // jump nets
+  ChangeList replayed;  // the applied and adapted records as they now stand
+};
+
+CellReplay replayCells(const ChangeList& changes, const Technology& tech, const Design& design, const Policy& policy,
+                       const ReplayChecks& checks);
+
+// Via, decap and fill records, in the order of the list, each run of one kind judged on the layout that the runs
+// before it left. Writes the replayed layout and returns the report and the replayed records, the cells' included.
+struct WireReplay {
+  ReplayReport report;
+  ChangeList replayed;
+};
+
+WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::string& layout,
+                       const ReplayChecks& checks, const CellReplay& cells, const std::string& output);
 
 }  // namespace lihir

@@ -118,9 +118,9 @@ int main() {
           net + " has a 16-digit hexadecimal signature");
   }
   CHECK(base.of("n1") != base.of("n2") && base.of("n1") != base.of("n4"), "different nets, different signatures");
-  // u2 -> _0050_ -> _0101_ -> n2 -> u3 is a chain through one generated inverter, and both of its nets reduce to the
-  // terms Y@u2 and A@u3, so the definition gives them one signature.
-  CHECK(base.of("n2") == base.of("_0050_"), "both nets around the generated inverter share a signature");
+  // u2 -> _0050_ -> _0101_ -> n2 -> u3 is a chain through one generated inverter. Both of its nets reach u2 and u3,
+  // and only the side on which _0101_ sees each of them tells the input net from the output net.
+  CHECK(base.of("n2") != base.of("_0050_"), "the nets at the input and the output of the generated inverter differ");
   CHECK(renamed.of("n1") == base.of("n1"), "n1 keeps its signature when generated names are renumbered");
   CHECK(renamed.of("n2") == base.of("n2"), "n2 (on _0101_ Y) keeps its signature when _0101_ becomes _0777_");
   CHECK(renamed.of("_0919_") == base.of("_0050_"), "_0050_ renamed _0919_ keeps its signature");
@@ -137,17 +137,17 @@ int main() {
   onN1.signature = base.of("n1");
   ChangeRecord onN2 = diode;
   onN2.net = "n2", onN2.signature = base.of("n2"), onN2.gateInstance = "u3", onN2.diodeInstance = "ANTENNA_9";
-  ChangeRecord onGenerated = onN2;
-  onGenerated.net = "_0050_";
+  ChangeRecord onGenerated = via;
+  onGenerated.net = "_0050_", onGenerated.signature = base.of("_0050_"), onGenerated.at = {5770, 2800};
   replay.records = {onN1, onN2, onGenerated};
   std::vector<ReplayMatch> matches = matchChanges(replay, renamed.tech, renamed.design, renamed.signatures);
   CHECK(matches.size() == 3, "one match for each record");
   if (matches.size() == 3) {
-    CHECK(matches[0].outcome != ReplayOutcome::Dropped && matches[0].net == "n1", "a record on n1 finds n1");
-    CHECK(matches[1].outcome != ReplayOutcome::Dropped && matches[1].net == "n2",
-          "the name n2 picks n2 among the two nets of its signature");
-    CHECK(matches[2].outcome == ReplayOutcome::Dropped && !matches[2].reason.empty(),
-          "two nets of one signature and a name that is gone drop the record with a reason");
+    CHECK(matches[0].outcome == ReplayOutcome::Applied && matches[0].net == "n1", "a record on n1 finds n1");
+    CHECK(matches[1].outcome == ReplayOutcome::Applied && matches[1].net == "n2", "a record on n2 finds n2");
+    CHECK(matches[2].outcome == ReplayOutcome::Adapted && matches[2].net == "_0919_" &&
+              matches[2].reason.find("renamed from _0050_") != std::string::npos,
+          "a record on _0050_ finds it renamed _0919_ by its signature");
   }
   matches = matchChanges(replay, changed.tech, changed.design, changed.signatures);
   CHECK(matches.size() == 3 && matches[1].outcome == ReplayOutcome::Dropped && !matches[1].reason.empty(),
