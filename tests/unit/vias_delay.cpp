@@ -111,7 +111,8 @@ int main() {
     // DELAY AT THE SINKS
     settings.setupMarginNs = 0.05;
     settings.drive["n"] = {2.0, 30.0};
-    vias::SwapDelay technology = vias::estimateDelay(block.tech, block.design, block.index, settings, tree, *site, *right);
+    vias::SwapDelay technology =
+        vias::estimateDelay(block.tech, block.design, block.index, settings, tree, *site, *right);
     CHECK_NEAR(technology.resistance, 0.0, 1e-9, "the technology variant keeps 20 ohm");
     CHECK_NEAR(technology.worst, 2.0 * expected, 1e-6, "the driver charges the coupling, 2 kohm times the fF");
 
