@@ -308,10 +308,19 @@ std::vector<LoadedShape> netFillers(const Technology& tech, const Design& design
                                     const std::vector<const ViaSite*>& sites,
                                     const std::vector<const Variant*>& variants, int layer, const Rect& space,
                                     bool withPins) {
+  // A defined via is drawn without the metal that its net's wire holds, so its drawn shapes are what a tile loads.
   std::vector<LoadedShape> fillers;
-  for (const Variant* variant : variants)
-    for (const FillShape& shape : variant->metal)
-      if (shape.layer == layer) fillers.push_back({shape.rect, variant->reach});
+  for (size_t v = 0; v < variants.size(); ++v) {
+    const Variant& variant = *variants[v];
+    if (variant.via < 0 && v < sites.size()) {
+      for (const ViaShape& shape : variant.defined.shapes)
+        if (shape.layer == layer)
+          fillers.push_back({shape.rect.shifted(sites[v]->at.x, sites[v]->at.y), variant.reach});
+      continue;
+    }
+    for (const FillShape& shape : variant.metal)
+      if (shape.layer == layer) fillers.push_back({shape.rect, variant.reach});
+  }
   if (sites.empty()) return fillers;
   std::vector<int> ids;
   index.grid.query(layer, space, [&](int id) { ids.push_back(id); });

@@ -108,7 +108,7 @@ bool filledInEveryTile(const CheckerTiles& tiles, const Rect& space, const Rect&
                        const std::vector<LoadedShape>& fillers, Rect* failed);
 
 // The net's metal on the layer near the space as the checker loads it: the metal of the given variants, each loaded
-// by its own box, and the net's shapes less the old pads of the given sites
+// by its own box, and the net's shapes less the old pads of the given sites. The variants go with the sites in order.
 std::vector<LoadedShape> netFillers(const Technology& tech, const Design& design, const ShapeIndex& index,
                                     const std::vector<const ViaSite*>& sites,
                                     const std::vector<const Variant*>& variants, int layer, const Rect& space,
