@@ -459,27 +459,129 @@ vias, whose cut resistance is divided by their cut count, lower the extracted re
 Run-time budget
 ---------------
 
+A finishing run must take under 30 minutes of wall time on a 15-core machine, reroute excluded, and stay under
+16 GB. The items below add to 29 minutes.
+
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Item
      - Minutes
-   * - Load and analysis
+     - Stages of the run
+   * - Load and analysis, the antenna deck's model included
      - 2
-   * - CA before and after
-     - 4
-   * - Planning, 3 rounds
-     - 4
-   * - Extraction and timing at two corners, 3 rounds
-     - 9
-   * - Router's checker, 3 rounds
+     - input checks, start layout, fill probe, start timing, start checks
+   * - Critical area before and after
      - 3
-   * - Kit's DRC deck, once on the final layout
-     - 6
+     - critical area before, outputs
+   * - Planning, 2 rounds of 2
+     - 4
+     - plan and take-back of every round, take-back of the closing pass
+   * - Extraction of both parasitic sets and timing at two corners, 3 rounds of 3, with the router's checker beside
+       it, 3 rounds of 1
+     - 12
+     - checks, extraction and timing of every round and of the closing pass, final timing
+   * - The kit's DRC deck once, split over cores
+     - 5
+     - kit deck, and kit deck again
+   * - Recheck on clips around edits that the deck made us take back
+     - 1
+     - deck recheck on clips
    * - Margin
      - 2
+     - every other stage, and the time between stages
    * - Total
-     - 30
+     - 29
+     -
 
-A second deck pass, when the deck flags an edit, is outside this budget and is reported in the run record. The
-tolerance runs are made once per block outside the run.
+The run record gives every stage with its seconds and its item, then each item's seconds against its budget. The
+pass that takes back the edits the deck flags, with the checks and timing of the layout without them, has no item of
+its own and counts against the margin. The tolerance runs are made once per block outside the run.
+
+The kit's DRC deck
+~~~~~~~~~~~~~~~~~~
+
+One process of the deck took 28 minutes in the full pktbuf's first finishing run, 15 of them in the offgrid and
+angle tables, which check each layer on its own and are slow in deep mode. The deck therefore runs as eight KLayout
+processes at once, each the kit's deck on a group of its tables. No rule is changed. Each process sets only the
+deck's own table switches. The CPU times below come from the split run on that finishing run's GDS, recorded in the
+run record of the deck split on pktbuf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Tables
+     - CPU s on the full pktbuf
+   * - wells
+     - deep
+     - nwell, nbulay, pwellblock
+     - 244
+   * - contacts
+     - deep
+     - cont, contbar, psd, schottkydiode
+     - 210
+   * - gatpoly
+     - deep
+     - gatpoly, gatpolyfiller
+     - 217
+   * - activ
+     - deep
+     - activ, activfiller, thickgateox, latchup, npnsubstratetie
+     - 228
+   * - metal1
+     - deep
+     - metal1, via1, pin
+     - 169
+   * - metals
+     - deep
+     - every other metal, via, filler, pad and forbidden table
+     - 254
+   * - geometry of Cont, Metal1 and Via1
+     - flat
+     - offgrid, angle
+     - 181
+   * - geometry of every other layer
+     - flat
+     - offgrid, angle
+     - 230
+
+- The well rules follow nets through the whole metal stack, so their group reads the whole layout.
+- Most of a flat group's time goes to reading its layers, so each geometry group reads only its own layers, from a
+  copy of the GDS that keeps the die's boundary.
+- A table of the kit that no group names runs in a group of its own.
+- A group whose log shows an error, or whose report is missing, stops the run, because KLayout exits with 0 when it
+  cannot save a report.
+
+With each group on a core of its own, the deck takes as long as its slowest group, 254 s of CPU time, and the GDS
+takes about 10 s to stream, so about 4.5 minutes in all. The eight processes peaked at 12.4 GB together on the full
+pktbuf.
+
+In deep mode the deck reports a marker in the lowest cell that holds all of its shapes, and which cell that is
+depends on the rules that ran before in the same process. Markers are therefore compared only after each is placed at
+every instance of its cell, in the top cell's coordinates. A flat group reports every marker in the top cell, so a
+marker of a check on one layer belongs to the top cell only where the top cell's own shapes on that layer touch it.
+Only the top cell's markers are traced to edits. The split run must give exactly the marker set of one process. It
+did on the reduced block (768 markers, and 825 with planted violations) and on the full block (5,120 markers against
+the finishing run's own report), all of them at the SRAMs' offgrid pins apart from the planted ones. The runs are
+recorded with the deck split of each block.
+
+Clip recheck
+~~~~~~~~~~~~
+
+An edit that the deck flags is taken back without a replacement, and the layout goes through the checks and timing of
+a round. The deck then runs on GDS clips around the reverted edits, before and after the revert, and not on the whole
+layout.
+
+- A window covers every reverted edit, grown by a halo of 30 um. For a diode or a jump it covers the whole wiring of
+  the net before and after, because the revert restores the net's old route. Windows within 40 um of each other are
+  joined.
+- The farthest reach of a rule of the deck on a block is that of LU.b, 20 um from N+Activ to a substrate tie. A
+  marker that comes within 20 um of a window's edge is dropped, because the cut itself can make it.
+- A marker that the same window shows before the revert is dropped too, because the well rules follow nets that a
+  window cuts.
+
+The revert holds when no marker is left and none of the markers traced to the reverted edits remains. Otherwise the
+whole deck runs again, and any marker on a kept edit, or any marker that its first run did not show, sends the run
+back to the routed start.
