@@ -2,7 +2,7 @@ SHELL := /bin/bash
 JOBS ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
-.PHONY: all engine gcd unit ci clean-engine
+.PHONY: all engine test-blocks unit ci clean-engine
 
 all: engine
 
@@ -11,11 +11,11 @@ engine:
 	cmake -S . -B $(CMAKE_BUILD) -DCMAKE_BUILD_TYPE=Release >/dev/null
 	cmake --build $(CMAKE_BUILD) -j $(JOBS)
 
-# Several tests run on ORFS's own routed gcd, which is built once into build/gcd
-gcd:
-	scripts/gcd.sh
+# Several tests read our routed test blocks of tests/cases/block_*, each built once into build/NAME
+test-blocks:
+	scripts/test_blocks.sh
 
-unit: engine gcd
+unit: engine test-blocks
 	ctest --test-dir $(CMAKE_BUILD) --output-on-failure -j $(JOBS)
 
 clean-engine:

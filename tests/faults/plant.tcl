@@ -141,41 +141,43 @@ proc plant {tree row} {
 }
 
 # ENGINE CHECK
-# The engine of every row is built in one folder, so each row costs an incremental build. The routed gcd that
-# several tests read is copied into the engine's tree, with its paths pointed there.
+# The engine of every row is built in one folder, so each row costs an incremental build. The routed test block
+# that several tests read is copied into the engine's tree, with its paths pointed there.
 set engine_tree [file join $work engine tree]
 set engine_build [file join $work engine cmake]
+set test_block crcsum
 
-proc gcd_data {} {
-    global root engine_tree
-    set ready [file join $root build gcd READY]
-    if {![file exists $ready]} { exec bash [file join $root scripts gcd.sh] >@ stdout 2>@ stderr }
+proc block_data {} {
+    global root engine_tree test_block
+    set ready [file join $root build $test_block READY]
+    if {![file exists $ready]} { exec bash [file join $root scripts test_blocks.sh] $test_block >@ stdout 2>@ stderr }
     set text [read_bytes $ready]
-    set copy [file join $engine_tree build gcd]
+    set copy [file join $engine_tree build $test_block]
     if {[file exists [file join $copy READY.source]] && [read_bytes [file join $copy READY.source]] eq $text} { return }
     if {[file exists $copy]} { file delete -force $copy }
-    foreach folder {def results/ihp-sg13g2/gcd/base} {
-        set from [file join $root build gcd $folder]
+    foreach folder [list def results/ihp-sg13g2/$test_block/base] {
+        set from [file join $root build $test_block $folder]
         set length [string length "$from/"]
         foreach path [walk $from] {
             if {[file type $path] eq "file"} { copy_bytes $path [file join $copy $folder [string range $path $length end]] }
         }
     }
+    copy_bytes [file join $root build $test_block $test_block.sdc] [file join $copy $test_block.sdc]
     set channel [open [file join $copy READY] w]
-    puts -nonewline $channel [string map [list [file join $root build gcd] $copy] $text]
+    puts -nonewline $channel [string map [list [file join $root build $test_block] $copy] $text]
     close $channel
     set channel [open [file join $copy READY.source] w]
     puts -nonewline $channel $text
     close $channel
 }
 
-# Returns {build ok|failed tests {NAME passed|failed|unrun ...}}. The driver's rounds on gcd are left out, because
-# they take two minutes of OpenROAD a run, which the budget of this step cannot hold. A planted row runs only
+# Returns {build ok|failed tests {NAME passed|failed|unrun ...}}. The driver's rounds on the test block are left out,
+# because they take minutes of OpenROAD a run, which the budget of this step cannot hold. A planted row runs only
 # the tests that pass on the unchanged tree, and stops at its first failure.
 proc engine_check {tree folder planted {skipped {}}} {
     global engine_tree engine_build jobs
     sync_tree $tree $engine_tree
-    gcd_data
+    block_data
     set log [file join $folder engine.log]
     if {[catch {exec cmake -S $engine_tree -B $engine_build -DCMAKE_BUILD_TYPE=Release > $log 2>@1}] ||
         [catch {exec cmake --build $engine_build -j $jobs >> $log 2>@1}]} {

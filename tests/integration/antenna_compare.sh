@@ -10,11 +10,11 @@ mkdir -p "$out"
 status=0
 
 # The planted case holds a 300 um Metal2 run on a gate of 0.2418 um2 (ratio 248.38) and a 200 um run (165.67).
-gcd=$(awk '$1 == "route_def" { print $2 }' "$source/build/gcd/READY" 2>/dev/null || true)
-for name in planted gcd; do
+block=$(awk '$1 == "route_def" { print $2 }' "$source/build/crcsum/READY" 2>/dev/null || true)
+for name in planted crcsum; do
     case $name in
         planted) def=$source/tests/cases/unit_antenna/ratio.def ;;
-        gcd) def=$gcd ;;
+        crcsum) def=$block ;;
     esac
     if [ -z "$def" ] || [ ! -r "$def" ]; then
         echo "FAIL $name: no DEF to check"

@@ -14,12 +14,21 @@ fail() {
     status=1
 }
 
-# RUN ON GCD WITH PLANTED EDITS
-sh "$here/gcd_config.sh" "$source" "$here/planting_engine.sh" "$out/config"
+# RUN ON THE TEST BLOCK WITH PLANTED EDITS
+# The fill is planted across the middle of the longest Metal3 wire of a clock net, 2 um long and 0.4 um wide.
+sh "$here/block_config.sh" "$source" "$here/planting_engine.sh" "$out/config"
+start_def=$(awk '$1 == "route_def" { print $2 }' "$source/build/crcsum/READY")
+wire=$(awk -f "$here/clock_wire.awk" "$start_def") || { echo "FAIL no Metal3 wire of a clock net in $start_def"; exit 1; }
+read -r clock_net wire_x1 wire_y wire_x2 <<TEXT
+$wire
+TEXT
+middle=$(( (wire_x1 + wire_x2) / 2000 * 1000 ))
+LIHIR_PLANT_FILL="$((middle - 1000)) $((wire_y - 200)) $((middle + 1000)) $((wire_y + 200))"
 LIHIR_REAL_ENGINE=$engine
 LIHIR_PLANT_STATE=$out/plant
-export LIHIR_REAL_ENGINE LIHIR_PLANT_STATE
-if ! "$source/bin/lihir" finish --config "$out/config/gcd.tcl" --out "$out/run" > "$out/finish.log" 2>&1; then
+export LIHIR_PLANT_FILL LIHIR_REAL_ENGINE LIHIR_PLANT_STATE
+echo "planted fill $LIHIR_PLANT_FILL across $clock_net"
+if ! "$source/bin/lihir" finish --config "$out/config/crcsum.tcl" --out "$out/run" > "$out/finish.log" 2>&1; then
     echo "FAIL lihir finish did not complete, see $out/finish.log"
     tail -5 "$out/finish.log"
     exit 1
@@ -34,12 +43,15 @@ planted=$(wc -l < "$out/plant/fill" 2>/dev/null || echo 0)
 if [ "$planted" -lt "$rounds" ] || [ "$rounds" -lt 1 ]; then
     fail "a fill shape was planted in $planted of $rounds rounds"
 fi
-if grep -q 'RECT ( 150000 55000 ) ( 152000 55400 )' "$final"; then
+read -r fill_xlo fill_ylo fill_xhi fill_yhi <<TEXT
+$LIHIR_PLANT_FILL
+TEXT
+if grep -q "RECT ( $fill_xlo $fill_ylo ) ( $fill_xhi $fill_yhi )" "$final"; then
     fail "the fill planted across the clock wire in the last round is in the finished DEF"
 else
     echo "pass the flagged fill planted in each of $rounds rounds is absent from the finished DEF"
 fi
-if grep -q '150.000,55.000,152.000,55.400' "$changes"; then
+if grep -q "$(awk -v box="$LIHIR_PLANT_FILL" 'BEGIN { split(box, v, " "); printf "%.3f,%.3f,%.3f,%.3f", v[1] / 1000, v[2] / 1000, v[3] / 1000, v[4] / 1000 }')" "$changes"; then
     fail "the change list keeps the flagged fill"
 fi
 
@@ -66,19 +78,27 @@ fi
 
 # CLOCK AND DONT-TOUCH NETS
 export_file=$out/run/work/start/start.timing.tsv
-if "$source/bin/lihir" wire-diff --config "$out/config/gcd.tcl" --before "$out/run/work/start.def" --after "$final" \
+if "$source/bin/lihir" wire-diff --config "$out/config/crcsum.tcl" --before "$out/run/work/start.def" --after "$final" \
     --export "$export_file" > "$out/wire_diff.log" 2>&1; then
     echo "pass clock and dont-touch nets are unchanged in the finished DEF"
 else
     fail "wire diff of the finished DEF: $(tail -1 "$out/wire_diff.log")"
 fi
 mkdir -p "$out/moved"
-sed 's/NEW Metal3 ( 119700 55200 ) ( 185640 \* 0 )/NEW Metal3 ( 119700 55200 ) ( 185000 * 0 )/' "$final" > "$out/moved/moved.def"
+moved=$((wire_x2 > wire_x1 ? wire_x2 - 640 : wire_x2 + 640))
+awk -v x1="$wire_x1" -v y="$wire_y" -v x2="$wire_x2" -v moved="$moved" '
+    /^NETS / { in_nets = 1 }
+    /^END NETS/ { in_nets = 0 }
+    in_nets && !done && / Metal3 / && index($0, "( " x1 " " y " ") && index($0, "( " x2 " * ") {
+        sub("\\( " x2 " \\* ", "( " moved " * ")
+        done = 1
+    }
+    { print }' "$final" > "$out/moved/moved.def"
 if cmp -s "$final" "$out/moved/moved.def"; then
     fail "the clock wire to move was not found"
-elif "$source/bin/lihir" wire-diff --config "$out/config/gcd.tcl" --before "$final" --after "$out/moved/moved.def" \
+elif "$source/bin/lihir" wire-diff --config "$out/config/crcsum.tcl" --before "$final" --after "$out/moved/moved.def" \
     --export "$export_file" > "$out/moved/wire_diff.log" 2>&1; then
-    fail "the wire diff passes a clock net shortened by 0.64 um"
+    fail "the wire diff passes a clock wire shortened by 0.64 um"
 else
     echo "pass the wire diff fails on a changed clock net"
 fi

@@ -106,8 +106,8 @@ done
 if [ "$changed" -eq 0 ]; then
     fail "the grounded fill step of the driver was not found"
 else
-    sh "$source/tests/integration/gcd_config.sh" "$source" "$engine" "$out/config"
-    if "$out/tree/bin/lihir" finish --config "$out/config/gcd.tcl" --out "$out/blind" > "$out/blind.log" 2>&1; then
+    sh "$source/tests/integration/block_config.sh" "$source" "$engine" "$out/config"
+    if "$out/tree/bin/lihir" finish --config "$out/config/crcsum.tcl" --out "$out/blind" > "$out/blind.log" 2>&1; then
         fail "a driver whose extraction does not see fill finished its run"
     elif grep -q 'does not see fill' "$out/blind.log"; then
         echo "pass a driver whose extraction does not see fill stops at its fill probe"

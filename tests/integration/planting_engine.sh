@@ -1,10 +1,10 @@
 #!/bin/sh
 set -eu
 
-# Stands in for lihir-engine in the driver tests. Every call is passed to the real engine. After each fill call, a
-# Metal3 fill shape is planted across the clock wire of gcd (Metal3 at y 55.2 um from x 119.7 um), which the
-# router's checker and the clock keepout both flag. After the second antenna call, a jump record is planted on a net
-# that took via swaps in the first round, so that the driver reroutes a net that already has swaps.
+# Stands in for lihir-engine in the driver tests. Every call is passed to the real engine. After each fill call, the
+# Metal3 fill shape of LIHIR_PLANT_FILL (DEF units, across a clock wire) is planted, which the router's checker
+# flags. After the second antenna call, a jump record is planted on a net that took via swaps in the first round, so
+# that the driver reroutes a net that already has swaps.
 real=$LIHIR_REAL_ENGINE
 state=$LIHIR_PLANT_STATE
 "$real" "$@"
@@ -23,14 +23,22 @@ mkdir -p "$state"
 
 case $subcommand in
 fill)
-    awk '
-        BEGIN { planted = "    - LAYER Metal3\n        RECT ( 150000 55000 ) ( 152000 55400 ) ;" }
+    read -r xlo ylo xhi yhi <<TEXT
+$LIHIR_PLANT_FILL
+TEXT
+    awk -v box="$xlo $ylo $xhi $yhi" '
+        BEGIN { split(box, v, " "); planted = sprintf("    - LAYER Metal3\n        RECT ( %d %d ) ( %d %d ) ;", v[1], v[2], v[3], v[4]) }
         /^FILLS [0-9]+ ;/ { print "FILLS " $2 + 1 " ;"; print planted; done = 1; next }
         /^END DESIGN/ && !done { print "FILLS 1 ;"; print planted; print "END FILLS" }
         { print }
     ' "$patch_def" > "$patch_def.planted"
     mv "$patch_def.planted" "$patch_def"
-    printf 'fill\tMetal3\t140.000,50.000,160.000,60.000\t0000000000000000\t1\t150.000,55.000,152.000,55.400\n' >> "$changes"
+    # The window is the 20 by 10 um of the 10 um grid around the shape.
+    awk -v box="$xlo $ylo $xhi $yhi" 'BEGIN {
+        split(box, v, " ")
+        x = int(v[1] / 10000) * 10; y = int(v[2] / 10000) * 10
+        printf "fill\tMetal3\t%.3f,%.3f,%.3f,%.3f\t0000000000000000\t1\t%.3f,%.3f,%.3f,%.3f\n", x - 10, y, x + 10, y + 10,
+            v[1] / 1000, v[2] / 1000, v[3] / 1000, v[4] / 1000 }' >> "$changes"
     echo planted >> "$state/fill"
     ;;
 antenna)

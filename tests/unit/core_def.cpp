@@ -56,19 +56,21 @@ int main() {
   writePatchedDef(base.design, base.tech, Patch{}, copy);
   CHECK(check::readText(copy) == original, "an empty patch writes the DEF back byte for byte");
 
-  std::string gcdReady = check::sourceDir() + "/build/gcd/READY";
-  std::string gcdDef;
-  for (std::istringstream lines(check::readText(gcdReady)); lines;) {
+  std::string blockReady = check::sourceDir() + "/build/crcsum/READY";
+  std::string blockDef;
+  for (std::istringstream lines(check::readText(blockReady)); lines;) {
     std::string key, value;
     lines >> key >> value;
-    if (key == "final_def") gcdDef = value;
+    if (key == "final_def") blockDef = value;
   }
-  CHECK(!gcdDef.empty() && std::filesystem::exists(gcdDef), "the routed gcd DEF is there for the round trip");
-  if (!gcdDef.empty() && std::filesystem::exists(gcdDef)) {
-    Loaded gcd;
-    load(gcdDef, gcd);
-    writePatchedDef(gcd.design, gcd.tech, Patch{}, folder + "/gcd.def");
-    CHECK(check::readText(folder + "/gcd.def") == check::readText(gcdDef), "gcd's final DEF written back byte for byte");
+  CHECK(!blockDef.empty() && std::filesystem::exists(blockDef), "the routed test block's final DEF is there for the round trip");
+  if (!blockDef.empty() && std::filesystem::exists(blockDef)) {
+    Loaded block;
+    load(blockDef, block);
+    CHECK(!block.design.fills.empty(), "the final DEF holds the flow's fill");
+    writePatchedDef(block.design, block.tech, Patch{}, folder + "/crcsum.def");
+    CHECK(check::readText(folder + "/crcsum.def") == check::readText(blockDef),
+          "the test block's final DEF written back byte for byte");
   }
 
   // VIA SWAP AT AN EXACT POINT

@@ -193,8 +193,8 @@ std::vector<std::string> judgeSwaps(const Block& block, const std::vector<ViaSwa
   return problems;
 }
 
-std::string gcdDef() {
-  std::istringstream lines(check::readText(check::sourceDir() + "/build/gcd/READY"));
+std::string blockDef() {
+  std::istringstream lines(check::readText(check::sourceDir() + "/build/crcsum/READY"));
   std::string key, value;
   while (lines >> key >> value)
     if (key == "route_def") return value;
@@ -342,23 +342,23 @@ int main() {
         "with 1 ns of slack the same swap is taken");
 
   // EVERY ACCEPTED SWAP LEGAL ON A ROUTED BLOCK
-  std::string routed = gcdDef();
-  CHECK(!routed.empty() && std::filesystem::exists(routed), "the routed gcd DEF is there");
+  std::string routed = blockDef();
+  CHECK(!routed.empty() && std::filesystem::exists(routed), "the routed test block's DEF is there");
   if (!routed.empty() && std::filesystem::exists(routed)) {
-    Block gcd;
-    load(routed, gcd);
+    Block block;
+    load(routed, block);
     vias::Settings settings = open;
-    for (const Net& net : gcd.design.nets)
+    for (const Net& net : block.design.nets)
       if (net.use == NetUse::Clock) settings.clockNets.insert(net.name);
-    vias::Plan plan = vias::planVias(gcd.tech, gcd.design, gcd.index, settings);
-    std::vector<std::string> gcdProblems = judgeSwaps(gcd, plan.swaps);
-    CHECK(!plan.swaps.empty(), "gcd gets " + std::to_string(plan.swaps.size()) + " swaps of " +
+    vias::Plan plan = vias::planVias(block.tech, block.design, block.index, settings);
+    std::vector<std::string> blockProblems = judgeSwaps(block, plan.swaps);
+    CHECK(!plan.swaps.empty(), "the test block gets " + std::to_string(plan.swaps.size()) + " swaps of " +
                                    std::to_string(plan.singleBefore) + " single cuts");
-    CHECK(gcdProblems.empty(), "every swap on gcd is legal against the layout and the other swaps" +
-                                   (gcdProblems.empty() ? "" : ": " + std::to_string(gcdProblems.size()) + " problems, " + gcdProblems[0]));
+    CHECK(blockProblems.empty(), "every swap on the test block is legal against the layout and the other swaps" +
+                                     (blockProblems.empty() ? "" : ": " + std::to_string(blockProblems.size()) + " problems, " + blockProblems[0]));
     bool clockSwapped = false;
     for (const ViaSwap& swap : plan.swaps) clockSwapped = clockSwapped || settings.clockNets.count(swap.net);
-    CHECK(!clockSwapped, "no swap on a clock net of gcd");
+    CHECK(!clockSwapped, "no swap on a clock net of the test block");
     CHECK(plan.singleAfter == plan.singleBefore - int(plan.swaps.size()), "single cuts left = before - swaps");
   }
   return check::finish();

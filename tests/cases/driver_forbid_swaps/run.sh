@@ -7,8 +7,8 @@ home=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$home/tests/cases/driver_forbid_swaps
 build=${LIHIR_BUILD:-$home/build/driver/forbid_swaps_case}
 engine=${LIHIR_ENGINE:-$(command -v lihir-engine || true)}
-if [ -z "$engine" ] || [ ! -x "$engine" ] || [ ! -r "$home/build/gcd/READY" ]; then
-    echo "FAIL: needs lihir-engine (LIHIR_ENGINE) and the routed gcd ($home/build/gcd/READY)"
+if [ -z "$engine" ] || [ ! -x "$engine" ] || [ ! -r "$home/build/crcsum/READY" ]; then
+    echo "FAIL: needs lihir-engine (LIHIR_ENGINE) and the routed test block ($home/build/crcsum/READY)"
     exit 1
 fi
 rm -rf "$build"
@@ -16,14 +16,14 @@ mkdir -p "$build"
 cd "$build"
 
 # INPUTS
-sh "$home/tests/integration/gcd_config.sh" "$home" "$here/planted_short.sh" config > config.log 2>&1
-echo "set rounds 2" >> config/gcd.tcl
+sh "$home/tests/integration/block_config.sh" "$home" "$here/planted_short.sh" config > config.log 2>&1
+echo "set rounds 2" >> config/crcsum.tcl
 LIHIR_REAL_ENGINE=$engine
 export LIHIR_REAL_ENGINE
 
 # RUN
 status=0
-if "$home/bin/lihir" finish --config config/gcd.tcl --out out > finish.log 2>&1; then
+if "$home/bin/lihir" finish --config config/crcsum.tcl --out out > finish.log 2>&1; then
     finished=1
 else
     finished=0

@@ -6,18 +6,17 @@ foreach file {config timing reroute checks} {
 }
 
 # INPUTS
-set ready $home/build/gcd/READY
-set def [expr {[info exists ::env(LIHIR_GCD_DEF)] ? $::env(LIHIR_GCD_DEF) : ""}]
+set ready $home/build/crcsum/READY
+set def [expr {[info exists ::env(LIHIR_BLOCK_DEF)] ? $::env(LIHIR_BLOCK_DEF) : ""}]
 if {$def eq ""} {
     if {![file exists $ready]} {
-        puts "FAIL: no routed gcd, neither LIHIR_GCD_DEF nor $ready"
+        puts "FAIL: no routed test block, neither LIHIR_BLOCK_DEF nor $ready"
         exit 1
     }
     regexp -line {^route_def\s+(\S+)} [lihir::read_text $ready] -> def
-    regexp -line {^route_odb\s+(\S+)} [lihir::read_text $ready] -> odb
-    set guides [file dirname $odb]/route.guide
+    regexp -line {^guides\s+(\S+)} [lihir::read_text $ready] -> guides
 } else {
-    set guides $::env(LIHIR_GCD_GUIDE)
+    set guides $::env(LIHIR_BLOCK_GUIDE)
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]

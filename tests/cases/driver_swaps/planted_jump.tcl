@@ -21,7 +21,8 @@ if {[option --round] == 2} {
     set record "jump\t$best\t0\tplanted\tA\tMetal2\tMetal3\t0,0,1,1\n"
     set guide "$best\n(\n$boxes)\n"
 }
-write [option --changes] "#lihir changes 1\ndesign\tgcd\nunits\t1000\n$record"
+regexp -line {^\s*DESIGN\s+(\S+)\s*;} $def -> design
+write [option --changes] "#lihir changes 1\ndesign\t$design\nunits\t1000\n$record"
 write [option --guides] $guide
 write [option --unfixed] "#lihir unfixed 1\n"
 write [option --report] "#lihir antenna 1\n"

@@ -7,13 +7,14 @@ home=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$home/tests/cases/driver_swaps
 build=${LIHIR_BUILD:-$home/build/driver/swaps_case}
 engine=${LIHIR_ENGINE:-$(command -v lihir-engine || true)}
-ready=$home/build/gcd/READY
+ready=$home/build/crcsum/READY
 if [ -z "$engine" ] || [ ! -x "$engine" ] || [ ! -r "$ready" ]; then
-    echo "FAIL: needs lihir-engine (LIHIR_ENGINE) and the routed gcd ($ready)"
+    echo "FAIL: needs lihir-engine (LIHIR_ENGINE) and the routed test block ($ready)"
     exit 1
 fi
-def=$(awk '$1 == "route_def" { print $2 }' "$ready")
-results=$(dirname "$(awk '$1 == "route_odb" { print $2 }' "$ready")")
+key() {
+    awk -v key="$1" '$1 == key { print $2 }' "$ready"
+}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 rm -rf "$build"
 mkdir -p "$build"
@@ -29,13 +30,13 @@ chmod +x engine
 "$PYTHON_EXE" "$home/scripts/master_density.py" --gds "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
     --library "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds" --out masters.tsv > masters.log
 printf '#lihir policy 1\n' > policy.txt
-cat > gcd.tcl <<CONFIG
-set design gcd
-set def $def
+cat > crcsum.tcl <<CONFIG
+set design $(key design)
+set def $(key route_def)
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs $platform/lef/sg13g2_stdcell.lef
-set verilog $results/6_final.v
-set sdc $FLOW_HOME/designs/ihp-sg13g2/gcd/constraint.sdc
+set verilog $(key verilog)
+set sdc $(key sdc)
 set slow_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fast_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rcx_rules $platform/IHP_rcx_patterns.rules
@@ -48,7 +49,7 @@ set timing_tolerance_ns {0.05 1.0 0.05 0.05}
 CONFIG
 
 # RUN
-LIHIR_FLOW_GUIDES=$results/route.guide "$home/bin/lihir" finish --config gcd.tcl --out out > finish.log 2>&1 || {
+LIHIR_FLOW_GUIDES=$(key guides) "$home/bin/lihir" finish --config crcsum.tcl --out out > finish.log 2>&1 || {
     echo "FAIL: lihir finish stopped, see $build/finish.log"
     exit 1
 }
@@ -67,7 +68,7 @@ cat > check.tcl <<SCRIPT
 set ::env(LIHIR_HOME) $home
 foreach file {config timing reroute checks revert} { source $home/driver/\$file.tcl }
 set ::env(LIHIR_COMMAND) none
-set ::env(LIHIR_CONFIG) $build/gcd.tcl
+set ::env(LIHIR_CONFIG) $build/crcsum.tcl
 source $home/driver/lihir.tcl
 set lihir::units 1000
 set records [lihir::read_changes out/changes.txt 2]
@@ -75,7 +76,7 @@ lihir::check_swaps out/final.def \$records
 set swap [lsearch -inline -index 0 \$records via]
 lassign [lindex \$swap 1] net - - x y old new
 lihir::write_text undone.def [lihir::swap_via_back [lihir::read_text out/final.def] 1000 [lindex \$swap 1]]
-if {![catch {exec tclsh << "source $home/driver/config.tcl; source $home/driver/reroute.tcl; source $home/driver/revert.tcl; set ::env(LIHIR_COMMAND) none; set ::env(LIHIR_CONFIG) $build/gcd.tcl; set ::env(LIHIR_HOME) $home; source $home/driver/lihir.tcl; set lihir::units 1000; lihir::check_swaps undone.def [list [list via [list \$net - - \$x \$y \$old \$new] 2]]"}]} {
+if {![catch {exec tclsh << "source $home/driver/config.tcl; source $home/driver/reroute.tcl; source $home/driver/revert.tcl; set ::env(LIHIR_COMMAND) none; set ::env(LIHIR_CONFIG) $build/crcsum.tcl; set ::env(LIHIR_HOME) $home; source $home/driver/lihir.tcl; set lihir::units 1000; lihir::check_swaps undone.def [list [list via [list \$net - - \$x \$y \$old \$new] 2]]"}]} {
     puts "FAIL: the swap check passed on a DEF with a swap undone"
     exit 1
 }
