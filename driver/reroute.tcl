@@ -76,6 +76,8 @@ proc lihir::segment_box {layer width from to} {
     return [list rect $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}]]
 }
 
+# The router reads a special box of shape NONE as a path that extends half its width past both ends, so a held
+# wire would grow by that much at every jog and end. The boxes are made COREWIRE, which it takes as they are.
 proc lihir::hold_as_special {net patches} {
     set wire [$net getWire]
     set shapes [concat [wire_shapes $wire] $patches]
@@ -87,13 +89,25 @@ proc lihir::hold_as_special {net patches} {
     foreach shape $shapes {
         if {[lindex $shape 0] eq "rect"} {
             lassign $shape - layer xlo ylo xhi yhi
-            odb::dbSBox_create $special [$tech findLayer $layer] $xlo $ylo $xhi $yhi NONE
+            odb::dbSBox_create $special [$tech findLayer $layer] $xlo $ylo $xhi $yhi COREWIRE
         } else {
             lassign $shape - kind name x y
             set via [expr {$kind eq "tech" ? [$tech findVia $name] : [$block findVia $name]}]
-            odb::dbSBox_create $special $via $x $y NONE
+            odb::dbSBox_create $special $via $x $y COREWIRE
         }
     }
+}
+
+# Every routed net of the loaded DEF that is not listed becomes a special net. Returns how many did.
+proc lihir::hold_others {def listed} {
+    set statements [net_statements [read_text $def]]
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getName] in $listed || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        hold_as_special $net [route_patches [dict get $statements [$net getName]]]
+        incr held
+    }
+    return $held
 }
 
 # REROUTE OF EDITED NETS
@@ -116,17 +130,10 @@ proc lihir::reroute {def nets guides out} {
         dict set edited $name $net
     }
 
-    set statements [net_statements [read_text $def]]
-    set held 0
-    foreach net [$block getNets] {
-        if {[dict exists $edited [$net getName]]} {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            continue
-        }
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        hold_as_special $net [route_patches [dict get $statements [$net getName]]]
-        incr held
+    dict for {name net} $edited {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
+    set held [hold_others $def [dict keys $edited]]
     puts "lihir: [dict size $edited] nets to route, $held nets held as special nets"
     write_def $out.held.def
 
@@ -179,9 +186,11 @@ proc lihir::net_statements {text} {
     set statements {}
     set position [lindex $begin 0 1]
     while {1} {
+        # A spliced DEF can hold both indentations, so the nearer statement start is taken.
         set start [string first "\n    - " $text $position]
-        if {$start < 0 || $start > $finish} {
-            set start [string first "\n- " $text $position]
+        set unindented [string first "\n- " $text $position]
+        if {$unindented >= 0 && ($start < 0 || $unindented < $start)} {
+            set start $unindented
         }
         if {$start < 0 || $start > $finish} break
         incr start

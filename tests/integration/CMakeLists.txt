@@ -54,3 +54,9 @@ add_test(NAME tolerance_draw COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/tol
 # About 1 min on 4 processes
 add_test(NAME deck_split COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/deck_split/run.sh ${integration_out}/deck_split)
 set_tests_properties(deck_split PROPERTIES TIMEOUT 600)
+
+# ANTENNA REROUTE
+# About 5 s: the SRAM pin braid of pktbuf_small, held and rerouted
+add_test(NAME antenna_reroute_hold COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/antenna_reroute_hold/run.tcl)
+set_tests_properties(antenna_reroute_hold PROPERTIES TIMEOUT 300
+  ENVIRONMENT "LIHIR_BUILD=${integration_out}/antenna_reroute_hold")
