@@ -300,10 +300,21 @@ if {$step eq "signoff"} {
   set inputs [list $config $odb $gds $root/signoff/pktbuf.limits.toml [exec signoff --version]]
   lappend inputs {*}[named_files $config_text]
   set report $out/signoff_$run/report.json
+  # The reduced block runs in CI, so it gets the checks that its bars read: timing and the signoff checks that must
+  # pass at the end as at the start, antenna, placement, routing and the kit's deck. The full block gets every check
+  # of its groups.
+  if {$nickname eq "pktbuf_small"} {
+    set checks timing,antenna,placement,routing,drc
+    set jobs 4
+  } else {
+    set checks timing,layout,decks
+    set jobs 2
+  }
+  lappend inputs $checks
   step signoff_$run $inputs [list $report] {
     cd $root
     set code 0
-    if {[catch {exec signoff run $config --only timing,layout,decks -j 2 --out $out/signoff_$run \
+    if {[catch {exec signoff run $config --only $checks -j $jobs --out $out/signoff_$run \
         >& $out/signoff_$run.log} message options]} {
       set code [lindex [dict get $options -errorcode] 2]
     }

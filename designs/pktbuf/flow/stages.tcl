@@ -1,11 +1,18 @@
 if {[llength $argv] < 3} {
-  puts stderr "usage: tclsh stages.tcl CONFIG WORK_HOME CORES \[--to STAGE\] \[VARIABLE=VALUE ...\]"
+  puts stderr "usage: tclsh stages.tcl CONFIG WORK_HOME CORES \[--to STAGE\] \[--adopt\] \[VARIABLE=VALUE ...\]"
   exit 2
 }
 set argv [lassign $argv config work cores]
 set last_stage gds
 if {[lindex $argv 0] eq "--to"} {
   set argv [lassign $argv - last_stage]
+}
+# A work folder that the same flow built under another path is adopted: its
+# stamps are written for the results that it holds, and nothing runs.
+set adopt 0
+if {[lindex $argv 0] eq "--adopt"} {
+  set argv [lrange $argv 1 end]
+  set adopt 1
 }
 set config [file normalize $config]
 set work [file normalize $work]
@@ -61,6 +68,7 @@ close $vars_file
 # A new thread count alone does not rebuild the layout, and the RESULTS_ lists
 # name what the flow has already written.
 dict unset settings OPENROAD_ARGS
+dict unset settings NUM_CORES
 foreach variable [dict keys $settings RESULTS_*] {
   if {$variable ne "RESULTS_DIR"} {
     dict unset settings $variable
@@ -106,7 +114,9 @@ foreach stage $stages {
       continue
     }
     set value [dict get $settings $variable]
-    lappend inputs "$variable=$value"
+    # Paths inside the work folder count from it, so a folder built under
+    # another path has the same stamps.
+    lappend inputs "$variable=[string map [list $work WORK_HOME] $value]"
     if {$variable in $text_only} {
       continue
     }
@@ -135,9 +145,17 @@ foreach stage $stages {
 
   set rerun 1
   file delete $stamp
-  puts "stage $name: running [join $targets]"
   set start [clock seconds]
-  orfs {*}$targets
+  if {$adopt} {
+    if {![file exists $results/$result]} {
+      puts stderr "stage $name: nothing to adopt, $results/$result is missing"
+      exit 1
+    }
+    puts "stage $name: adopted"
+  } else {
+    puts "stage $name: running [join $targets]"
+    orfs {*}$targets
+  }
   set seconds [expr {[clock seconds] - $start}]
 
   set handle [open $stamp w]
