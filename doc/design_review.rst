@@ -44,15 +44,18 @@ or illegal, medium that a bar is at risk or the cost is large.
    * - A timing tolerance from the spread of three reroutes is either zero, because the router is deterministic for
        the same input, or so weak that an unchanged layout fails one of four figures in up to 47% of trials.
      - high
-     - Five reroutes with different thread counts and seeds, scaled for a 1% false failure over the four figures,
-       with a floor, measured once per block before tuning.
+     - Five reroutes with different seeds, scaled for a 1% false failure over the four figures, with a floor,
+       measured once per block before tuning. The reroutes were first of every signal net and are now of a random
+       set of about 1% of them (see the last table).
      - ``make pktbuf-small-tolerance`` and ``make pktbuf-tolerance``, recorded in ``runs/``.
    * - Fill modelled as a grounded net is pessimistic for setup and optimistic for hold. Sixty um of Metal2 beside
        fill gains about 2.4 fF, about 4 ps of hold at fast behind sg13g2_buf_1.
      - high
-     - Hold at fast is the worse of the layout with and without fill. A first test decides whether OpenRCX and
-       signoff's extraction see fill.
-     - ``fill_extraction`` and the probe at the start of every run (``driver/lihir.tcl``).
+     - Every corner is timed in on-chip-variation analysis with the layout without fill as the minimum parasitics
+       and the fill as a grounded net as the maximum. A first test decides whether OpenRCX and sign-off's
+       extraction see fill. (The first fix, hold as the worse of the two layouts, was replaced, see below.)
+     - ``fill_extraction``, the probe at the start of every run (``driver/lihir.tcl``) and case ``timing_bound``
+       (ctest ``timing_cases``).
    * - The platform's OpenRCX rules hold one nominal model, while sign-off times slow at maximum RC and fast at
        minimum RC, so the driver's slacks would be optimistic against the judge.
      - medium
@@ -105,6 +108,75 @@ or illegal, medium that a bar is at risk or the cost is large.
    * - Hold with and without grounded fill does not bound real hold slack when floating fill lies near a capture
        clock branch, since the clock can gain more delay than the data.
      - high
-     - Fill keeps beyond the coupling distance of every clock net, on its own layer and the layers above and below,
-       so fill delays only data and the layout without fill bounds hold.
-     - ``fill_plan`` (no fill within the coupling distance of a clock net) and the driver's check in every round.
+     - First a 2 um fill keepout around every clock net, which left 233 of the LEF's 200 um windows short on the
+       full block. Now the two-set timing bound: early paths see no fill and late paths grounded fill, so a hold
+       check sees the capture clock with fill and the data without it. Clock nets get keepouts graded by the slack
+       of the registers that they clock.
+     - Case ``timing_bound`` (ctest ``timing_cases``), which the old worse-of-two figure passes and the bound fails,
+       and ``fill_plan`` (a clock with little slack keeps its keepout).
+
+Review of the changes for the first release
+-------------------------------------------
+
+The full-size run on the first start showed a start that missed setup, a tolerance of 204 ps of setup WNS from
+whole-block reroutes, 233 short 200 um windows beside clock keepouts, 78 kit-deck antenna markers, 3 partially
+annotated nets and a 57-minute run. The plan was changed to answer them and read again against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The full block's start missed setup at slow by 150 ps on 41 endpoints at 8.9 ns. A block owner does not
+       hand such a block to finishing, and a reroute of a failing block spreads far, so the timing bar had no teeth.
+     - high
+     - The start is the shortest core period, in steps of 0.1 ns, at which the stock flow's routed start meets setup
+       and hold at both corners in signoff. Bank read data and the egress FIFO's free count are registered, which
+       moved the limit.
+     - The tries in ``runs/pktbuf-start.md``, each judged by ``signoff run --only timing``.
+   * - A tolerance from five reroutes of every signal net measures the spread of a new layout: 204 ps of setup WNS
+       and 6.57 ns of TNS on the full block, so a finished layout 22 ps and 46% TNS worse than the start passed.
+     - high
+     - Five reroutes, each of a random set of about 1% of the signal nets with every other net held, made the way
+       the driver reroutes, and timed as the judge times. A run that reroutes more nets than the set says so.
+     - ``runs/pktbuf/tolerance.md`` and ``runs/pktbuf_small/tolerance.md``, and the tolerance cases of the unit
+       tests.
+   * - The kit's strict antenna deck flags gates inside the SRAMs that no LEF antenna area shows (28 markers on the
+       reduced start, 78 on the full one). A diode beside the driver changes none of its ratios, because the deck
+       counts a net as protected once any diffusion over 0.16 um2 joins it, and every cell output has that.
+     - high
+     - A model of the deck from the gates behind each master pin, measured once from the GDS, compared with the
+       deck marker for marker. Markers of Ant.a and Ant.c are the master's own and are listed with the deck's run
+       on the master alone. Markers of the cumulative rules are repaired by a jump, or by a diode that joins the gate
+       on the pin's own metal, which the deck does count.
+     - ``antenna_deck`` (the model against the deck on two drawn layouts, and a diode case), and the model against
+       the deck on both starts (28 and 78 markers matched).
+   * - Fill feedback per net misses delay that adds up along a path: 20 nets each taking 4 ps of fill end a path
+       with 60 ps of slack at -20 ps while no net grew past the tolerance.
+     - high
+     - Fill delay is budgeted per path. Each path's slack less the tolerance is shared among its nets by their
+       delay, and the nets of a path that lost more than the tolerance get wider keepouts.
+     - Case ``timing_path_budget`` (ctest ``timing_cases``).
+   * - With the CA budget binding, the final short CA lies within one swap of the baseline's while the sampler's
+       difference carries a standard error near 1.7 um2, so a correct layout fails about half the time.
+     - high
+     - The planner keeps a reserve of three times a bound on the standard error on each metal, with the sampler's
+       sample count set in the specification at 150 defects per um2 of die.
+     - ``vias_plan`` and the CA bar of the full block.
+   * - The run-time budget did not close: the antenna deck cannot be split, a deck-driven revert ran the whole deck
+       again, and one process of the DRC deck took 28 minutes on the full block.
+     - high
+     - The antenna markers come from the deck's model in the run and the deck runs in the judge. The DRC deck runs in
+       groups of rule tables over cores, and a revert is rechecked on clips around it.
+     - ``deck_split`` (the split deck and the clip recheck against one process), ``runs/pktbuf/deck_split.md``, and
+       the stage table of the full block's run.
+   * - Three nets of the full block's final layout carried partial parasitics in signoff, and the round checks never
+       read the annotation.
+     - high
+     - The cause was a DEF-defined via whose metal lies on the net's own wire, which splits the wire when OpenDB
+       orders the net for extraction. Such metal is left out of the via's definition. After every extraction both
+       parasitic sets must annotate every loaded net, and an edit on a net that does not is a failed edit.
+     - Case ``splice_defined_via`` and the annotation check of every round (``driver/annotation.tcl``).
