@@ -52,6 +52,7 @@ The full-size targets run outside CI. Each needs the one before it, from a clean
 | doc/spec.rst | what the tool does: inputs, outputs, invariants, bars, tolerance and run-time budget |
 | doc/formats.rst | every file format |
 | doc/usage.rst | the command, its configuration and the rounds |
+| doc/user_guide.rst | finishing a block: its inputs, policy and configuration, runs, outputs and what to do with what is left |
 | doc/critical_area.rst | defect model, both definitions, the quadrature and its error bound |
 | doc/density.rst | density measurement, fill planning, keepouts, and the density arithmetic of both blocks |
 | doc/pktbuf.rst | the packet buffer: ports, clocks, resets, memories and registers |
