@@ -227,6 +227,7 @@ int runFillCommand(int argc, char** argv) {
                            microns(window.rect.yhi, design.dbuPerMicron);
       unfixedText += "item\tdensity\t" + object + "\t" + rule.layer + "\tdensity_no_room\tbase=" +
                      fixed(window.baseAfter, 3) + " fill=" + fixed(window.fill, 3) + " free=" + fixed(item.freeUm2, 3) +
+                     " budget=" + fixed(item.budgetUm2, 3) + " budget_clock=" + fixed(item.clockBudgetUm2, 3) +
                      " density=" + fixed(window.densityPct(true), 3) + " target=" +
                      fixed(window.minPct > 0 ? window.minPct + policy.densityMarginPct : window.maxPct - policy.densityMarginPct, 3) +
                      " status=" + window.status(true) + "\n";

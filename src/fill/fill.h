@@ -114,11 +114,6 @@ ForbidList readForbid(const std::string& path, Coord dbuPerMicron);
 // derivation is in the density notes
 constexpr double kCouplingDistanceUm = 2.0;
 
-// Capacitance that grounded fill adds to a wire, in fF per um of wire along or across the routing direction of its
-// layer, when the fill keeps the given distance in um from the wire on its own layer and the layers above and below.
-// Below the space to non-fill the distance holds only on the layers above and below.
-double fillCouplingPerUm(double distanceUm, bool alongRouting);
-
 struct FillInputs {
   const Technology* tech = nullptr;
   const Design* design = nullptr;
@@ -148,6 +143,7 @@ struct PlannedShape {
 struct UnfixedWindow {
   int window = -1;
   double freeUm2 = 0;
+  double budgetUm2 = 0, clockBudgetUm2 = 0;  // room that fill delay budgets refused, beside data and clock nets
 };
 
 struct FillPlan {

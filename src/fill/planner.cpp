@@ -24,6 +24,14 @@ constexpr std::pair<double, double> kAlongCoupling[] = {{0.0, 0.078}, {0.42, 0.0
 constexpr std::pair<double, double> kAcrossCoupling[] = {{0.0, 0.110}, {0.42, 0.095}, {1.0, 0.050},
                                                          {2.0, 0.037}, {4.0, 0.037}, {5.0, 0.011}};
 
+// Fill is charged to the nets beside it shape by shape, from the same table. Grid fill covers 10 / (5.6 x 2.6) of the
+// area over a wire and 5 / 5.6 of a run beside it, and each table figure counts both sides of the wire.
+constexpr double kGridCoverage = 10.0 / (5.6 * 2.6);
+constexpr double kRunCoverage = 5.0 / 5.6;
+constexpr double kOverlapPerUm = (kAlongCoupling[0].second - kAlongCoupling[1].second) / (2 * kGridCoverage);
+constexpr double kFarPerUm = kAlongCoupling[1].second / (2 * kGridCoverage);
+constexpr double kFringeReachUm = 0.42;  // next layer, beside the wire
+
 template <size_t N>
 double interpolate(const std::pair<double, double> (&table)[N], double x) {
   if (x <= table[0].first) return table[0].second;
@@ -47,7 +55,19 @@ struct Candidate {
   Rect rect;
   double cost = 0;
   std::vector<std::pair<int, double>> windows;  // window index, um2 inside it
+  std::vector<std::pair<int, double>> charges;  // net, ps of fill delay
   bool chosen = false;
+};
+
+// What planning one metal layer changes, so that the layer can be planned again
+struct LayerState {
+  std::vector<Rect> placed;
+  std::vector<std::vector<int>> bins;
+  std::vector<PlannedShape> shapes;
+  std::vector<double> fill, budget, free, budgetRoom, clockBudgetRoom;
+  std::vector<std::string> log;
+  double charged = 0;
+  int refused = 0;
 };
 
 // Marks ids seen by one neighbour query; the grid returns an id once for every bin it spans
@@ -91,7 +111,6 @@ class Planner {
 
   void setup();
   std::vector<double> fillShares();
-  std::pair<double, double> wireLength(const Net& net) const;
   void computeKeepouts();
   void checkExistingFills();
   void buildWindows();
@@ -103,6 +122,10 @@ class Planner {
   std::vector<Rect> blockers(int layer, const Rect& area, const std::set<int>& ownFillers, bool componentBoxes,
                              bool activFill = true) const;
   double couplingCost(int layer, const Rect& rect) const;
+  std::vector<std::pair<int, double>> delayCharges(int layer, const Rect& rect) const;
+  void assess(int layer, Candidate& candidate) const;
+  bool affordable(const std::vector<std::pair<int, double>>& charges) const;
+  void charge(const std::vector<std::pair<int, double>>& charges);
   std::vector<Candidate> gridCandidates(int layer, Coord offsetX = 0, Coord offsetY = 0,
                                         const std::vector<int>* within = nullptr);
   std::vector<Candidate> runCandidates();
@@ -110,7 +133,14 @@ class Planner {
   void fillLayer(int layer, std::vector<Candidate>& candidates);
   std::vector<Candidate> fillShifted(int layer);
   std::vector<Candidate> fillGaps(int layer);
+  std::vector<Candidate> packWindows(int layer, const std::vector<int>& windows, double cellUm, const char* pass);
+  void fillMetal(int layer);
+  void planMetal(int layer, const std::vector<int>& packFirst);
+  double shortfall(int layer, int& low) const;
+  std::vector<int> shortWindows(int layer) const;
   void countFree(int layer, const std::vector<const std::vector<Candidate>*>& passes);
+  LayerState save(int layer) const;
+  void restore(int layer, const LayerState& state);
   bool takenBack(int layer, const Rect& rect) const { return removed_.count({layer, rect}) > 0; }
 
   // Filler runs and decaps
@@ -137,6 +167,7 @@ class Planner {
   FillPlan plan_;
   ShapeIndex index_;
   BinGrid componentGrid_;
+  BinGrid keptGrid_;  // shapes of nets with a keepout, by technology layer
   std::vector<int> techLayer_;     // density layer to technology layer, -1 for Activ
   std::vector<int> densityLayer_;  // technology layer to density layer, -1 for others
   std::vector<const MasterDensity*> componentDensity_;
@@ -146,6 +177,11 @@ class Planner {
   int maxSpan_ = 1;                              // the widest span, for searches
   Coord maxKeepout_ = 0;                         // the widest keepout, for searches
   std::vector<double> criticality_;              // by net
+  std::vector<double> budget_;                   // by net, ps of fill delay left, infinity for none
+  std::vector<double> resistance_;               // by net, kohm
+  std::vector<char> setupStage_, holdStage_;     // by net, a stage of a path inside the margin
+  int budgeted_ = 0, refused_ = 0;
+  double chargedPs_ = 0;
   std::set<std::pair<int, Rect>, bool (*)(const std::pair<int, Rect>&, const std::pair<int, Rect>&)> droppedShapes_{
       [](const std::pair<int, Rect>& a, const std::pair<int, Rect>& b) {
         return a.first != b.first ? a.first < b.first : lessRect(a.second, b.second);
@@ -159,6 +195,9 @@ class Planner {
   mutable Stamp shapeStamp_, componentStamp_;
   std::vector<char> fillerUsed_;           // by component, taken by a decap
   std::vector<double> freeArea_;           // by window, candidates left unused
+  std::vector<double> budgetRoom_;         // by window, candidates that a budget refused, beside data nets
+  std::vector<double> clockBudgetRoom_;    // and beside a clock net
+  std::vector<char> clock_;                // by net
 };
 
 // SETUP
@@ -241,40 +280,46 @@ void Planner::setup() {
 
 // The fill delay of a path is shared among its nets in proportion to their delay on it, after the reserve that the
 // path keeps for itself. Each net keeps the smallest share that any path gives it, in ps.
+//
+// The first stage of a path is the net below the last pin that launch and capture share. When it is a clock net, its
+// driver's delay lies above that pin on both sides, and clock reconvergence pessimism removal gives back what fill
+// adds to it, so the net takes no share and no part of the total. A path without a common pin starts at a clock
+// port, whose net has no driver resistance and takes no charge either way.
 std::vector<double> Planner::fillShares() {
   std::vector<double> shares(design_.nets.size(), std::numeric_limits<double>::infinity());
+  setupStage_.assign(design_.nets.size(), 0);
+  holdStage_.assign(design_.nets.size(), 0);
   if (!in_.paths) return shares;
   std::set<std::string> unknown;
+  auto isClock = [&](int n) {
+    const NetTiming* timing = in_.timing ? in_.timing->net(design_.nets[size_t(n)].name) : nullptr;
+    return design_.nets[size_t(n)].use == NetUse::Clock || (timing && timing->clock);
+  };
   for (const TimingPath& path : in_.paths->paths) {
+    std::vector<std::pair<int, double>> stages;
+    for (size_t i = 0; i < path.stages.size(); ++i) {
+      int n = design_.net(path.stages[i].first);
+      if (n < 0) {
+        unknown.insert(path.stages[i].first);
+        continue;
+      }
+      if (i == 0 && isClock(n)) continue;
+      stages.push_back({n, path.stages[i].second});
+    }
+    bool inside = path.slack < (path.hold ? policy_.holdMarginNs : policy_.setupMarginNs);
+    for (const auto& stage : stages)
+      if (inside) (path.hold ? holdStage_ : setupStage_)[size_t(stage.first)] = 1;
+
     double total = 0;
-    for (const auto& stage : path.stages) total += stage.second;
+    for (const auto& stage : stages) total += stage.second;
     if (total <= 0) continue;
     double reserve = path.hold ? in_.paths->holdReserve : in_.paths->setupReserve;
     double spare = 1000.0 * std::max(0.0, path.slack - reserve);
-    for (const auto& [name, delay] : path.stages) {
-      int n = design_.net(name);
-      if (n < 0) {
-        unknown.insert(name);
-        continue;
-      }
-      shares[size_t(n)] = std::min(shares[size_t(n)], spare * delay / total);
-    }
+    for (const auto& [n, delay] : stages) shares[size_t(n)] = std::min(shares[size_t(n)], spare * delay / total);
   }
   if (!unknown.empty())
     plan_.log.push_back("path nets not in the layout " + std::to_string(unknown.size()) + ", first " + *unknown.begin());
   return shares;
-}
-
-// Routed wire of a net in um, along the routing direction of its layer and across it
-std::pair<double, double> Planner::wireLength(const Net& net) const {
-  Coord along = 0, across = 0;
-  for (const Segment& segment : net.segments) {
-    Coord dx = std::abs(segment.to.x - segment.from.x), dy = std::abs(segment.to.y - segment.from.y);
-    bool horizontal = segment.layer >= 0 && tech_.layers[size_t(segment.layer)].direction == 'H';
-    along += horizontal ? dx : dy;
-    across += horizontal ? dy : dx;
-  }
-  return {um(along), um(across)};
 }
 
 void Planner::computeKeepouts() {
@@ -291,7 +336,9 @@ void Planner::computeKeepouts() {
     return 1;
   };
   std::map<std::string, int> counts;
-  int budgeted = 0;
+  budget_.assign(design_.nets.size(), std::numeric_limits<double>::infinity());
+  resistance_.assign(design_.nets.size(), 0);
+  clock_.assign(design_.nets.size(), 0);
 
   for (size_t n = 0; n < design_.nets.size(); ++n) {
     const Net& net = design_.nets[n];
@@ -312,26 +359,27 @@ void Planner::computeKeepouts() {
     };
 
     // Clock nets are graded like data nets. Fill on a clock wire delays the launch of the paths below it, which
-    // costs setup, and the capture, which costs hold.
+    // costs setup, and the capture, which costs hold. A clock net takes the slack of every register below it,
+    // although fill on it costs a path only where the net lies below the point where launch and capture part, so
+    // with a path list it keeps a margin's keepout only as a stage of a path inside that margin.
     bool clock = net.use == NetUse::Clock || (timing && timing->clock);
+    clock_[n] = clock;
+    bool setupRisk = timing && timing->setupSlack < policy_.setupMarginNs;
+    bool holdRisk = clock && timing && timing->holdSlack < policy_.holdMarginNs;
+    if (clock && in_.paths) {
+      setupRisk = setupRisk && setupStage_[n];
+      holdRisk = holdRisk && holdStage_[n];
+    }
     if (policy_.dontTouchNets.count(net.name) || (timing && timing->dontTouch)) raise(coupling, "dont_touch");
-    if (timing && timing->setupSlack < policy_.setupMarginNs) raise(policy_.setupKeepoutUm, "setup_margin");
-    if (clock && timing && timing->holdSlack < policy_.holdMarginNs) raise(policy_.setupKeepoutUm, "hold_margin");
+    if (setupRisk) raise(policy_.setupKeepoutUm, "setup_margin");
+    if (holdRisk) raise(policy_.setupKeepoutUm, "hold_margin");
     if (in_.forbid && in_.forbid->nets.count(net.name)) raise(coupling, "forbidden");
 
-    // The smallest keepout on a 0.5 um step that holds the estimated fill delay inside the net's share
+    // Fill near a net on a budgeted path is charged to its share shape by shape
     if (std::isfinite(shares[n])) {
-      ++budgeted;
-      double resistance = timing ? timing->driverResistance : 0;
-      auto [along, across] = wireLength(net);
-      double chosen = policy_.setupKeepoutUm;
-      for (double step = 0; step <= policy_.setupKeepoutUm + 1e-9; step += 0.5)
-        if (resistance * (along * fillCouplingPerUm(step, true) + across * fillCouplingPerUm(step, false)) <=
-            shares[n]) {
-          chosen = step;
-          break;
-        }
-      if (chosen > 0) raise(chosen, "budget");
+      ++budgeted_;
+      budget_[n] = shares[n];
+      resistance_[n] = timing ? timing->driverResistance : 0;
     }
 
     // Keepouts only widen from round to round
@@ -349,8 +397,7 @@ void Planner::computeKeepouts() {
     }
     // Extraction couples a wire to the nearest metal above and below, which may be fill several layers away where
     // the layers between are empty. The keepout of a net inside a margin therefore reaches the policy's layers, and
-    // that of a net widened after it lost slack every metal layer. A budgeted keepout holds on the layers next to
-    // the net, and the coupling that farther fill keeps is part of its estimate.
+    // that of a net widened after it lost slack every metal layer.
     keepoutSpan_[n] = span;
 
     if (timing) {
@@ -363,10 +410,15 @@ void Planner::computeKeepouts() {
     if (design_.net(name) < 0) throw InputError("asked to widen unknown net " + name);
   state.widen.clear();
   maxKeepout_ = keepout_.empty() ? 0 : *std::max_element(keepout_.begin(), keepout_.end());
+  keptGrid_.init(design_.dieArea, int(tech_.layers.size()), 10 * design_.dbuPerMicron);
+  for (size_t id = 0; id < index_.shapes.size(); ++id) {
+    const ShapeRef& shape = index_.shapes[id];
+    if (shape.net >= 0 && keepout_[size_t(shape.net)] > 0) keptGrid_.insert(shape.layer, shape.rect, int(id));
+  }
 
   std::string summary = "keepouts";
   for (const auto& [why, count] : counts) summary += " " + why + " " + std::to_string(count);
-  plan_.log.push_back(summary + ", nets on budgeted paths " + std::to_string(budgeted));
+  plan_.log.push_back(summary + ", nets on budgeted paths " + std::to_string(budgeted_));
 }
 
 // EXISTING FILL
@@ -390,7 +442,7 @@ void Planner::checkExistingFills() {
     Coord reach = space + std::max(dbu(2 * kCouplingDistanceUm), maxKeepout_) + dbu(1);
     for (int level : metalStack(layer, maxSpan_)) {
       if (!why.empty()) break;
-      index_.grid.query(level, fill.rect.bloated(reach), [&](int id) {
+      (level == fill.layer ? index_.grid : keptGrid_).query(level, fill.rect.bloated(reach), [&](int id) {
         const ShapeRef& shape = index_.shapes[size_t(id)];
         if (shape.kind == ShapeKind::Fill || shape.layer != level || !why.empty()) return;
         Coord gap = distance(shape.rect, fill.rect);
@@ -399,6 +451,14 @@ void Planner::checkExistingFills() {
             keptOut(shape.net, layer, densityLayer_[size_t(level)]))
           why = "keepout";
       });
+    }
+    // Fill that stays is charged first, so that new fill takes what its nets have left
+    if (why.empty()) {
+      std::vector<std::pair<int, double>> charges = delayCharges(layer, fill.rect);
+      if (affordable(charges))
+        charge(charges);
+      else
+        why = "budget";
     }
     if (!why.empty()) {
       droppedShapes_.insert({fill.layer, fill.rect});
@@ -573,7 +633,7 @@ std::vector<Rect> Planner::blockers(int layer, const Rect& area, const std::set<
     Coord reach = space + std::max(dbu(2 * kCouplingDistanceUm), maxKeepout_) + dbu(1);
     for (int other : metalStack(layer, maxSpan_)) {
       shapeStamp_.next();
-      index_.grid.query(other, area.bloated(reach), [&](int id) {
+      (other == level ? index_.grid : keptGrid_).query(other, area.bloated(reach), [&](int id) {
         if (!shapeStamp_.first(id)) return;
         const ShapeRef& shape = index_.shapes[size_t(id)];
         if (shape.layer != other) return;
@@ -608,12 +668,15 @@ std::vector<Rect> Planner::blockers(int layer, const Rect& area, const std::set<
     });
   }
 
-  // Fill placed in this run
-  std::set<int> seenPlaced;
-  placedGrid_.query(layer, area.bloated(fillSpace), [&](int id) {
+  // Fill placed in this run, once even where it spans several bins
+  std::vector<int> seenPlaced;
+  placedGrid_.query(layer, area.bloated(fillSpace), [&](int id) { seenPlaced.push_back(id); });
+  std::sort(seenPlaced.begin(), seenPlaced.end());
+  seenPlaced.erase(std::unique(seenPlaced.begin(), seenPlaced.end()), seenPlaced.end());
+  for (int id : seenPlaced) {
     Rect grown = placed_[size_t(layer)][size_t(id)].bloated(fillSpace);
-    if (seenPlaced.insert(id).second && grown.overlaps(area)) result.push_back(grown);
-  });
+    if (grown.overlaps(area)) result.push_back(grown);
+  }
 
   if (in_.forbid)
     for (const auto& [forbidLayer, rect] : in_.forbid->shapes)
@@ -656,6 +719,69 @@ double Planner::couplingCost(int layer, const Rect& rect) const {
     });
   }
   return cost;
+}
+
+// Driver delay that a fill shape adds to each budgeted net near it, from the coupling table: over or under a wire on
+// the next layer, fading out 0.42 um beside it; over or under it two layers away; and beside it on the same layer
+// where the long sides face, as the table's jog does. OpenRCX sees no coupling to the short side of a shape.
+std::vector<std::pair<int, double>> Planner::delayCharges(int layer, const Rect& rect) const {
+  std::vector<std::pair<int, double>> charges;
+  if (budgeted_ == 0 || layer <= densityLayerIndex("GatPoly")) return charges;
+  Coord fringe = dbu(kFringeReachUm), lateral = dbu(kCouplingDistanceUm);
+  bool fillAlongX = rect.width() >= rect.height(), fillAlongY = rect.height() >= rect.width();
+  for (int other : metalStack(layer, 2)) {
+    int apart = std::abs(densityLayer_[size_t(other)] - layer);
+    shapeStamp_.next();
+    index_.grid.query(other, rect.bloated(apart == 0 ? lateral : fringe), [&](int id) {
+      if (!shapeStamp_.first(id)) return;
+      const ShapeRef& shape = index_.shapes[size_t(id)];
+      if (shape.layer != other || shape.net < 0 || shape.kind == ShapeKind::Fill) return;
+      if (!std::isfinite(budget_[size_t(shape.net)]) || resistance_[size_t(shape.net)] <= 0) return;
+      bool wireAlongX = shape.rect.width() >= shape.rect.height();
+      Coord gap = distance(shape.rect, rect);
+      Coord covered = wireAlongX ? std::min(shape.rect.xhi, rect.xhi) - std::max(shape.rect.xlo, rect.xlo)
+                                 : std::min(shape.rect.yhi, rect.yhi) - std::max(shape.rect.ylo, rect.ylo);
+      if (covered <= 0) return;
+      double capacitance = 0;
+      if (apart == 0) {
+        bool facing = wireAlongX ? fillAlongX : fillAlongY;
+        if (!facing || gap <= 0 || gap >= lateral) return;
+        capacitance = (interpolate(kAcrossCoupling, um(gap)) - kAcrossCoupling[std::size(kAcrossCoupling) - 1].second) /
+                      (2 * kRunCoverage) * um(covered);
+      } else if (apart == 1) {
+        if (gap >= fringe) return;
+        capacitance = kOverlapPerUm * (1.0 - double(gap) / double(fringe)) * um(covered);
+      } else {
+        if (gap > 0) return;
+        capacitance = kFarPerUm * um(covered);
+      }
+      double delay = capacitance * resistance_[size_t(shape.net)];
+      auto found = std::find_if(charges.begin(), charges.end(), [&](const auto& c) { return c.first == shape.net; });
+      if (found == charges.end())
+        charges.push_back({shape.net, delay});
+      else
+        found->second += delay;
+    });
+  }
+  return charges;
+}
+
+void Planner::assess(int layer, Candidate& candidate) const {
+  candidate.cost = couplingCost(layer, candidate.rect);
+  candidate.charges = delayCharges(layer, candidate.rect);
+}
+
+bool Planner::affordable(const std::vector<std::pair<int, double>>& charges) const {
+  for (const auto& [net, delay] : charges)
+    if (delay > budget_[size_t(net)]) return false;
+  return true;
+}
+
+void Planner::charge(const std::vector<std::pair<int, double>>& charges) {
+  for (const auto& [net, delay] : charges) {
+    budget_[size_t(net)] -= delay;
+    chargedPs_ += delay;
+  }
 }
 
 // Largest piece of the shape that clears every blocker, cut greedily
@@ -711,7 +837,7 @@ std::vector<Candidate> Planner::gridCandidates(int layer, Coord offsetX, Coord o
       if (!clearOf(piece, blocked, minWidth) || takenBack(layer, piece)) continue;
       Candidate candidate;
       candidate.rect = piece;
-      candidate.cost = couplingCost(layer, piece);
+      assess(layer, candidate);
       attachWindows(layer, candidate);
       candidates.push_back(candidate);
     }
@@ -860,7 +986,7 @@ std::vector<Candidate> Planner::runCandidates() {
           Coord start = lo + i * (width + fillSpace);
           candidate.rect = {start, bandLo, start + width, bandHi};
           if (takenBack(layer, candidate.rect)) continue;
-          candidate.cost = couplingCost(layer, candidate.rect);
+          assess(layer, candidate);
           attachWindows(layer, candidate);
           candidates.push_back(candidate);
         }
@@ -898,6 +1024,10 @@ void Planner::fillLayer(int layer, std::vector<Candidate>& candidates) {
       if (window.baseAfter + window.fill >= goal) break;
       Candidate& candidate = candidates[size_t(i)];
       if (candidate.chosen || !fits(candidate)) continue;
+      if (!affordable(candidate.charges)) {
+        ++refused_;
+        continue;
+      }
 
       // Earlier choices may now crowd this candidate
       bool clash = false;
@@ -907,6 +1037,7 @@ void Planner::fillLayer(int layer, std::vector<Candidate>& candidates) {
       if (clash) continue;
 
       candidate.chosen = true;
+      charge(candidate.charges);
       placedGrid_.insert(layer, candidate.rect, int(placed_[size_t(layer)].size()));
       placed_[size_t(layer)].push_back(candidate.rect);
       plan_.shapes.push_back({layer, candidate.rect});
@@ -918,11 +1049,7 @@ void Planner::fillLayer(int layer, std::vector<Candidate>& candidates) {
 // Fill taken back leaves a full grid of forbidden shapes with gaps narrower than any fill shape, so windows still
 // short after the grid get candidates on the grid moved by half a pitch across, up and both
 std::vector<Candidate> Planner::fillShifted(int layer) {
-  std::vector<int> short_;
-  for (int w : windowsOfLayer_[size_t(layer)]) {
-    const DensityWindow& window = plan_.windows[size_t(w)];
-    if (window.baseAfter + window.fill < target(window) / 100.0 * window.areaUm2) short_.push_back(w);
-  }
+  std::vector<int> short_ = shortWindows(layer);
   if (short_.empty()) return {};
   const FillRule& rule = *rules_.fillRule(densityLayers()[size_t(layer)]);
   Coord halfX = snapDown((dbu(rule.width) + dbu(rule.spaceToFill)) / 2);
@@ -952,8 +1079,13 @@ std::vector<Candidate> Planner::fillShifted(int layer) {
 // 0.1 um, and every free cell of the raster, bottom to top, anchors the largest rectangle within the shape's width
 // limits that clears the blockers and the rectangles already found
 std::vector<Candidate> Planner::fillGaps(int layer) {
+  return packWindows(layer, shortWindows(layer), 0.1, "gap");
+}
+
+std::vector<Candidate> Planner::packWindows(int layer, const std::vector<int>& windows, double cellUm,
+                                            const char* pass) {
   const FillRule& rule = *rules_.fillRule(densityLayers()[size_t(layer)]);
-  const Coord cell = dbu(0.1);
+  const Coord cell = dbu(cellUm);
   const int minCells = int((dbu(rule.minWidth) + cell - 1) / cell);
   const int maxCells = int(dbu(rule.maxWidth) / cell);
   const int halo = int((dbu(rule.spaceToFill) + cell - 1) / cell);
@@ -965,6 +1097,7 @@ std::vector<Candidate> Planner::fillGaps(int layer) {
   int windowsFilled = 0;
   for (int w : windowOrder(layer)) {
     const DensityWindow& window = plan_.windows[size_t(w)];
+    if (std::find(windows.begin(), windows.end(), w) == windows.end()) continue;
     if (window.baseAfter + window.fill >= target(window) / 100.0 * window.areaUm2) continue;
     Rect area = window.rect.intersection(inner);
     if (area.empty()) continue;
@@ -1022,7 +1155,7 @@ std::vector<Candidate> Planner::fillGaps(int layer) {
         if (takenBack(layer, rect)) continue;
         Candidate candidate;
         candidate.rect = rect;
-        candidate.cost = couplingCost(layer, rect);
+        assess(layer, candidate);
         attachWindows(layer, candidate);
         result.push_back(candidate);
       }
@@ -1042,14 +1175,15 @@ std::vector<Candidate> Planner::fillGaps(int layer) {
         placedArea += um2(candidate.rect.area());
       }
     char text[160];
-    std::snprintf(text, sizeof text, " gap candidates %zu, chosen %d with %.1f um2 in %d short windows", result.size(),
-                  chosen, placedArea, windowsFilled);
+    std::snprintf(text, sizeof text, " %s candidates %zu, chosen %d with %.1f um2 in %d short windows", pass,
+                  result.size(), chosen, placedArea, windowsFilled);
     plan_.log.push_back(densityLayers()[size_t(layer)] + text);
   }
   return result;
 }
 
-// Room left is what a further pass could still place, each candidate clear of placed fill and of the others
+// Room left is what a further pass could still place, each candidate clear of placed fill and of the others. Room
+// that a net's fill delay budget refused is counted apart, beside a clock net or beside data nets only.
 void Planner::countFree(int layer, const std::vector<const std::vector<Candidate>*>& passes) {
   Coord fillSpace = dbu(rules_.fillRule(densityLayers()[size_t(layer)])->spaceToFill);
   BinGrid spare;
@@ -1065,8 +1199,106 @@ void Planner::countFree(int layer, const std::vector<const std::vector<Candidate
       if (clash) continue;
       spare.insert(0, candidate.rect, int(taken.size()));
       taken.push_back(candidate.rect);
-      for (const auto& [w, area] : candidate.windows) freeArea_[size_t(w)] += area;
+      std::vector<double>* room = &freeArea_;
+      for (const auto& [net, delay] : candidate.charges)
+        if (delay > budget_[size_t(net)] && room != &clockBudgetRoom_)
+          room = clock_[size_t(net)] ? &clockBudgetRoom_ : &budgetRoom_;
+      for (const auto& [w, area] : candidate.windows) (*room)[size_t(w)] += area;
     }
+}
+
+// METAL LAYERS
+
+LayerState Planner::save(int layer) const {
+  LayerState state;
+  state.placed = placed_[size_t(layer)];
+  state.bins = placedGrid_.bins[size_t(layer)];
+  state.shapes = plan_.shapes;
+  for (const DensityWindow& window : plan_.windows) state.fill.push_back(window.fill);
+  state.budget = budget_;
+  state.free = freeArea_;
+  state.budgetRoom = budgetRoom_;
+  state.clockBudgetRoom = clockBudgetRoom_;
+  state.log = plan_.log;
+  state.charged = chargedPs_;
+  state.refused = refused_;
+  return state;
+}
+
+void Planner::restore(int layer, const LayerState& state) {
+  placed_[size_t(layer)] = state.placed;
+  placedGrid_.bins[size_t(layer)] = state.bins;
+  plan_.shapes = state.shapes;
+  for (size_t w = 0; w < plan_.windows.size(); ++w) plan_.windows[w].fill = state.fill[w];
+  budget_ = state.budget;
+  freeArea_ = state.free;
+  budgetRoom_ = state.budgetRoom;
+  clockBudgetRoom_ = state.clockBudgetRoom;
+  plan_.log = state.log;
+  chargedPs_ = state.charged;
+  refused_ = state.refused;
+}
+
+std::vector<int> Planner::shortWindows(int layer) const {
+  std::vector<int> windows;
+  for (int w : windowsOfLayer_[size_t(layer)]) {
+    const DensityWindow& window = plan_.windows[size_t(w)];
+    if (window.baseAfter + window.fill < target(window) / 100.0 * window.areaUm2) windows.push_back(w);
+  }
+  return windows;
+}
+
+// Area still missing to the targets of the layer's windows, and the number of windows below their limit
+double Planner::shortfall(int layer, int& low) const {
+  double missing = 0;
+  low = 0;
+  for (int w : windowsOfLayer_[size_t(layer)]) {
+    const DensityWindow& window = plan_.windows[size_t(w)];
+    missing += std::max(0.0, target(window) / 100.0 * window.areaUm2 - window.baseAfter - window.fill);
+    if (window.status(true) == "low") ++low;
+  }
+  return missing;
+}
+
+// Metal1 first fills between the rails of filler runs, and every metal layer then fills on the grid, on the shifted
+// grids and in the gaps that are left. In a routed window the grid keeps one cut piece of each pitch cell, so a window
+// that stays short is packed from the raster instead. The layer is planned again with those windows packed first, and
+// the plan that leaves fewer windows below their limit, or less area short of the targets, is kept.
+void Planner::fillMetal(int layer) {
+  LayerState before = save(layer);
+  planMetal(layer, {});
+  std::vector<int> short_ = shortWindows(layer);
+  if (short_.empty()) return;
+
+  int gridLow = 0, packedLow = 0;
+  double gridShort = shortfall(layer, gridLow);
+  LayerState grid = save(layer);
+  restore(layer, before);
+  planMetal(layer, short_);
+  double packedShort = shortfall(layer, packedLow);
+  bool better = packedLow < gridLow || (packedLow == gridLow && packedShort < gridShort);
+  if (!better) restore(layer, grid);
+  char text[200];
+  std::snprintf(text, sizeof text,
+                " packed %zu short windows first: below the limit %d against %d, %.1f um2 short against %.1f, %s",
+                short_.size(), packedLow, gridLow, packedShort, gridShort, better ? "kept" : "grid kept");
+  plan_.log.push_back(densityLayers()[size_t(layer)] + text);
+}
+
+void Planner::planMetal(int layer, const std::vector<int>& packFirst) {
+  // The raster of a packed window is finer, because every blocker rounds out to it and routed room is narrow
+  std::vector<Candidate> packed = packWindows(layer, packFirst, 0.05, "packed");
+  std::vector<Candidate> candidates;
+  if (layer == densityLayerIndex("Metal1")) candidates = runCandidates();
+  size_t runs = candidates.size();
+  std::vector<Candidate> grid = gridCandidates(layer);
+  candidates.insert(candidates.end(), grid.begin(), grid.end());
+  plan_.log.push_back(densityLayers()[size_t(layer)] + (runs ? " run candidates " + std::to_string(runs) + "," : "") +
+                      " grid candidates " + std::to_string(grid.size()));
+  fillLayer(layer, candidates);
+  std::vector<Candidate> shifted = fillShifted(layer);
+  std::vector<Candidate> gaps = fillGaps(layer);
+  countFree(layer, {&packed, &candidates, &shifted, &gaps});
 }
 
 // DECAPS
@@ -1248,6 +1480,8 @@ FillPlan Planner::run() {
   checkExistingFills();
   buildWindows();
   freeArea_.assign(plan_.windows.size(), 0);
+  budgetRoom_.assign(plan_.windows.size(), 0);
+  clockBudgetRoom_.assign(plan_.windows.size(), 0);
   if (rules_.fill.empty()) return plan_;
   for (const char* name : {"Activ", "GatPoly", "Metal1"})
     if (!rules_.fillRule(name)) throw InputError(std::string("rule file has no fill record for ") + name);
@@ -1296,26 +1530,14 @@ FillPlan Planner::run() {
   plan_.log.push_back(survey);
   plan_.log.push_back("decap sites " + std::to_string(decaps.size()) + ", swapped " + std::to_string(plan_.decaps.size()));
 
-  // Metal1 between the rails of filler runs, then on the grid where no cell lies
-  if (planned(metal1)) {
-    std::vector<Candidate> candidates = runCandidates();
-    std::vector<Candidate> grid = gridCandidates(metal1);
-    plan_.log.push_back("Metal1 run candidates " + std::to_string(candidates.size()) + ", grid candidates " +
-                        std::to_string(grid.size()));
-    candidates.insert(candidates.end(), grid.begin(), grid.end());
-    fillLayer(metal1, candidates);
-    std::vector<Candidate> shifted = fillShifted(metal1);
-    std::vector<Candidate> gaps = fillGaps(metal1);
-    countFree(metal1, {&candidates, &shifted, &gaps});
-  }
-  for (int layer = metal1 + 1; layer < int(densityLayers().size()); ++layer) {
-    if (!planned(layer)) continue;
-    std::vector<Candidate> candidates = gridCandidates(layer);
-    plan_.log.push_back(densityLayers()[size_t(layer)] + " grid candidates " + std::to_string(candidates.size()));
-    fillLayer(layer, candidates);
-    std::vector<Candidate> shifted = fillShifted(layer);
-    std::vector<Candidate> gaps = fillGaps(layer);
-    countFree(layer, {&candidates, &shifted, &gaps});
+  for (int layer = metal1; layer < int(densityLayers().size()); ++layer)
+    if (planned(layer)) fillMetal(layer);
+
+  if (budgeted_) {
+    char text[160];
+    std::snprintf(text, sizeof text, "fill delay charged %.1f ps over %d budgeted nets, candidates refused %d",
+                  chargedPs_, budgeted_, refused_);
+    plan_.log.push_back(text);
   }
 
   // Targets left, with the free area that remained
@@ -1332,7 +1554,7 @@ FillPlan Planner::run() {
     const DensityWindow& window = plan_.windows[w];
     double density = window.densityPct(true);
     if (density >= target(window) && density <= ceiling(window)) continue;
-    plan_.unfixed.push_back({int(w), freeArea_[w]});
+    plan_.unfixed.push_back({int(w), freeArea_[w], budgetRoom_[w], clockBudgetRoom_[w]});
   }
   std::sort(plan_.shapes.begin(), plan_.shapes.end(), [](const PlannedShape& a, const PlannedShape& b) {
     return a.layer != b.layer ? a.layer < b.layer : lessRect(a.rect, b.rect);
@@ -1341,10 +1563,6 @@ FillPlan Planner::run() {
 }
 
 }  // namespace
-
-double fillCouplingPerUm(double distanceUm, bool alongRouting) {
-  return alongRouting ? interpolate(kAlongCoupling, distanceUm) : interpolate(kAcrossCoupling, distanceUm);
-}
 
 FillPlan planFill(const FillInputs& inputs) {
   Planner planner(inputs);

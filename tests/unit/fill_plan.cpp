@@ -158,8 +158,8 @@ int main() {
   }
 
   // CLOCK NETS GRADED BY SLACK
-  // The clock inside the hold margin keeps the policy's 2 um, the one whose share of a hold path holds 0.5 um keeps
-  // that, and the one with ample slack keeps none.
+  // The clock inside the hold margin, a stage of a hold path inside it, keeps the policy's 2 um. The budgeted clock
+  // is charged shape by shape and keeps no keepout, and the one with ample slack keeps none.
   {
     std::string clockFolder = folder + "/clock/run";
     std::string clockCase = check::caseFile("fill_clock/");
@@ -179,14 +179,10 @@ int main() {
       }
       CHECK(keepouts["clk_tight"] == "2.000 hold_margin", "the clock inside the hold margin keeps 2 um (" +
                                                                keepouts["clk_tight"] + ")");
-      CHECK(keepouts["clk_budget"] == "0.500 budget", "the clock with a 5 ps share keeps 0.5 um (" +
-                                                          keepouts["clk_budget"] + ")");
-      CHECK(!keepouts.count("clk_loose") && !keepouts.count("clk_root"), "the clocks with room take no keepout");
-      double tight = nearestFill(graded, "clk_tight"), budget = nearestFill(graded, "clk_budget"),
-             loose = nearestFill(graded, "clk_loose");
+      CHECK(!keepouts.count("clk_budget") && !keepouts.count("clk_loose") && !keepouts.count("clk_root"),
+            "the budgeted clock and the clocks with room take no keepout");
+      double tight = nearestFill(graded, "clk_tight"), loose = nearestFill(graded, "clk_loose");
       CHECK(tight >= 2.0, "no fill within 2 um of the clock with little slack (nearest " + check::text(tight) + " um)");
-      CHECK(budget >= 0.5 && budget < 2.0, "fill keeps 0.5 um from the budgeted clock and no more than the tight one's (" +
-                                               check::text(budget) + " um)");
       CHECK(loose < 2.0, "fill comes within 2 um of the clock with ample slack (" + check::text(loose) + " um)");
     }
   }
