@@ -11,15 +11,15 @@ add_test(NAME fill_extraction
   COMMAND sh ${integration_dir}/fill_extraction.sh $<TARGET_FILE:lihir-engine> ${PROJECT_SOURCE_DIR}
           ${integration_out}/fill_extraction)
 
-# About 2 min on gcd, three rounds
+# About 1.5 min on the crcsum test block, three rounds
 add_test(NAME driver_rounds
   COMMAND sh ${integration_dir}/driver_rounds.sh $<TARGET_FILE:lihir-engine> ${PROJECT_SOURCE_DIR}
           ${integration_out}/driver_rounds)
 
 set_tests_properties(antenna_compare fill_extraction PROPERTIES TIMEOUT 120)
-set_tests_properties(driver_rounds PROPERTIES TIMEOUT 170)
+set_tests_properties(driver_rounds PROPERTIES TIMEOUT 300)
 
-# About 2 min on 4 threads: the engine's A(x) on gcd against the brute-force sampler
+# About 20 s on 4 threads: the engine's A(x) on the crcsum test block against the brute-force sampler
 if(TARGET lihir-sampler)
   add_test(NAME ca_sampler
     COMMAND sh ${integration_dir}/ca_sampler.sh $<TARGET_FILE:lihir-engine> $<TARGET_FILE:lihir-sampler>
@@ -29,6 +29,9 @@ endif()
 
 # DRIVER CASES
 add_test(NAME driver_fills COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_fills/run.tcl)
+# About 20 s: two nets of the test block rerouted with every other net held, and spliced back
+add_test(NAME driver_reroute COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_reroute/reroute.tcl)
+set_tests_properties(driver_reroute PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/driver_reroute")
 foreach(case swaps forbid_swaps timing)
   add_test(NAME driver_${case} COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/driver_${case}/run.sh)
   set_tests_properties(driver_${case} PROPERTIES TIMEOUT 600

@@ -21,15 +21,20 @@ mkdir -p "$build"
 cd "$build"
 
 # INPUTS
+# The driver's last antenna call only checks the finished layout and patches nothing, so the real engine takes it.
 cat > engine <<SCRIPT
 #!/bin/sh
-if [ "\$1" = antenna ]; then exec tclsh $here/planted_jump.tcl "\$@"; fi
+case "\$*" in
+    "antenna "*" --patch-def "*) exec tclsh $here/planted_jump.tcl "\$@" ;;
+esac
 exec $engine "\$@"
 SCRIPT
 chmod +x engine
 "$PYTHON_EXE" "$home/scripts/master_density.py" --gds "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
     --library "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds" --out masters.tsv > masters.log
 printf '#lihir policy 1\n' > policy.txt
+tolerances=$(awk -F '\t' '{ value[$1] = $4 } END { print value["setup_wns_slow"], value["setup_tns_slow"],
+    value["hold_wns_fast"], value["hold_tns_fast"] }' "$home/tests/cases/block_crcsum/tolerance.tsv")
 cat > crcsum.tcl <<CONFIG
 set design $(key design)
 set def $(key route_def)
@@ -44,8 +49,7 @@ set rules $home/rules/sg13g2.rules
 set masters masters.tsv
 set policy policy.txt
 set engine $build/engine
-# This case is about swaps, so the tolerance is wide enough for the fill's cost on gcd.
-set timing_tolerance_ns {0.05 1.0 0.05 0.05}
+set timing_tolerance_ns {$tolerances}
 CONFIG
 
 # RUN
