@@ -50,9 +50,9 @@ The ingress pins are on the left edge and the result pins on the right, so the d
 start has 6,753 vias, every one of them single-cut, no marker of the router's checker and no antenna violation. Its
 highest antenna ratio is 62 against the limit of 200 (`in_data[4]`), so the flow's antenna repair has nothing to do.
 
-The worst setup path runs from the FIFO read pointer through the read multiplexer, the 16-bit sum and its
-end-around carry into `sum[15]`. The CRC paths from the same pointer are 20 ps behind it. The ports are timed against
-the mean clock arrival of the registers, which the SDC reads from signoff's procedures once the tree is built.
+The worst setup path runs from the FIFO read pointer through the read multiplexer, the 16-bit sum and its end-around
+carry into `sum[15]`. The CRC paths from the same pointer are about 20 ps behind it. The ports are timed against the
+mean clock arrival of the registers, which the SDC reads from signoff's procedures once the tree is built.
 
 ## Routed start
 
