@@ -34,3 +34,12 @@ pktbuf-chain:
 	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-start
 	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-tolerance
 	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) pktbuf-judge
+
+# REPLAY
+# The reduced block's change list replayed onto its own start must give the layout that the run finished with.
+PKTBUF_SMALL_REPLAY_FLAGS ?= --no-rounds
+.PHONY: pktbuf-small-replay
+pktbuf-small-replay:
+	$(MAKE) --no-print-directory -C $(LIHIR_ROOT) engine JOBS=4
+	cd $(LIHIR_ROOT) && bash scripts/replay_check.sh $(PKTBUF_SMALL_REPLAY_FLAGS) build/pktbuf_small/finish \
+	  build/pktbuf_small/results build/pktbuf_small/replay

@@ -1,0 +1,223 @@
+#!/usr/bin/env bash
+# Usage: scripts/replay_check.sh [--resign] [--no-rounds] FINISH START OUT
+#   FINISH  a finishing run's folder, with its changes.txt, final.def and configuration lihir.tcl
+#   START   the routed start of that run, a DEF or a flow results folder that holds 6_final.def or 6_final.odb
+#   OUT     the folder of the replay
+# Replays the run's change list onto its own start and fails unless the replayed layout holds the same edits as the
+# finished layout.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+resign=0
+rounds=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --resign) resign=1 ;;
+        --no-rounds) rounds=(--no-rounds) ;;
+        *) break ;;
+    esac
+    shift
+done
+if [ $# -ne 3 ]; then
+    sed -n '2,5s/^# //p' "$0" >&2
+    exit 2
+fi
+finish=$(cd "$1" && pwd)
+start=$2
+mkdir -p "$3"
+out=$(cd "$3" && pwd)
+for file in changes.txt final.def lihir.tcl; do
+    if [ ! -r "$finish/$file" ]; then
+        echo "replay_check: $finish/$file is missing" >&2
+        exit 1
+    fi
+done
+engine=${LIHIR_ENGINE:-$root/build/cmake/lihir-engine}
+if [ ! -x "$engine" ]; then
+    echo "replay_check: no engine at $engine (make engine)" >&2
+    exit 1
+fi
+
+# START LAYOUT
+verilog=
+if [ -d "$start" ]; then
+    layout=$(find "$start" -name 6_final.def | head -1)
+    odb=$(find "$start" -name 6_final.odb | head -1)
+    verilog=$(find "$start" -name 6_final.v | head -1)
+    if [ -z "$layout" ] && [ -n "$odb" ]; then
+        layout=$out/start.def
+        printf 'read_db %s\nwrite_def %s\n' "$odb" "$layout" > "$out/start.tcl"
+        openroad -exit -no_init -no_splash "$out/start.tcl" > "$out/start.log" 2>&1 ||
+            { echo "replay_check: the start could not be written from $odb, see $out/start.log" >&2; exit 1; }
+    fi
+else
+    layout=$start
+fi
+if [ ! -r "$layout" ]; then
+    echo "replay_check: no routed start in $start" >&2
+    exit 1
+fi
+layout=$(cd "$(dirname "$layout")" && pwd)/$(basename "$layout")
+
+# CONFIGURATION
+# The run's own configuration, with the start given here and the run's copies of its other inputs where the finish
+# folder holds them
+cat > "$out/block_config.tcl" <<'TCL'
+lassign $argv source target layout verilog engine finish threads
+set reader [interp create -safe]
+set before [$reader eval {info vars}]
+set channel [open $source]
+$reader eval [read $channel]
+close $channel
+set lines {}
+foreach name [lsort [$reader eval {info vars}]] {
+    if {$name in $before || $name eq "odb"} continue
+    set value [$reader eval [list set $name]]
+    switch -- $name {
+        def { set value $layout }
+        verilog { if {$verilog ne ""} { set value $verilog } }
+        engine { set value $engine }
+        threads { set value $threads }
+        default {
+            set value [lmap path $value {
+                set copy [file join $finish [file tail $path]]
+                if {[file exists $copy]} { set copy } else { set path }
+            }]
+        }
+    }
+    lappend lines [list set $name $value]
+}
+set channel [open $target w]
+puts $channel [join $lines \n]
+close $channel
+TCL
+tclsh "$out/block_config.tcl" "$finish/lihir.tcl" "$out/block.tcl" "$layout" "$verilog" "$engine" "$finish" \
+    "${REPLAY_THREADS:-3}"
+
+# REPLAY
+signed=()
+if [ "$resign" = 1 ]; then
+    signed=(--signed-on "$layout")
+fi
+"$root/bin/lihir" replay --config "$out/block.tcl" --changes "$finish/changes.txt" --out "$out/replay" \
+    "${signed[@]}" "${rounds[@]}"
+
+# COMPARISON
+python3 - "$out/replay/replay.tsv" "$finish/changes.txt" "$out/replay/replayed.def" "$finish/final.def" <<'PYTHON'
+import re
+import sys
+
+report_path, changes_path, replayed_path, finished_path = sys.argv[1:]
+problems = []
+
+# Every entry is applied. A fill window may be adapted with all its shapes kept, when an edit that a later round
+# of the run took back had changed it after its fill was planned.
+records = 0
+with open(changes_path) as handle:
+    for line in handle:
+        kind = line.split("\t", 1)[0]
+        if kind in ("diode", "jump", "via", "decap", "fill"):
+            records += 1
+counts = {"applied": 0, "adapted": 0, "dropped": 0}
+kept_windows = 0
+entries = 0
+summary = None
+with open(report_path) as handle:
+    for line in handle:
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "summary":
+            summary = fields[1:]
+        if fields[0] != "entry":
+            continue
+        entries += 1
+        line_number, kind, outcome, target, reason = fields[1:6]
+        counts[outcome] = counts.get(outcome, 0) + 1
+        whole = re.fullmatch(r"window changed, planned again: (\d+) of (\d+) shapes keep their space", reason)
+        if outcome == "applied":
+            continue
+        if kind == "fill" and outcome == "adapted" and whole and whole.group(1) == whole.group(2):
+            kept_windows += 1
+            continue
+        problems.append(f"line {line_number} {kind} {outcome} on {target}: {reason}")
+if summary is None:
+    problems.append(f"{report_path} has no summary")
+if entries != records:
+    problems.append(f"{report_path} gives {entries} entries for {records} records of {changes_path}")
+
+
+# Statements of a DEF by section, with whitespace normalised. FILLS is kept as a set of shapes, because a fill
+# planner that removes fill writes the section again in statements of its own.
+def read_def(path):
+    tokens = open(path).read().split()
+    loose, sections, fills = [], {}, set()
+    index = 0
+    while index < len(tokens) and tokens[index:index + 2] != ["END", "DESIGN"]:
+        word = tokens[index]
+        if word == "PROPERTYDEFINITIONS":
+            stop = index + 1
+            while tokens[stop:stop + 2] != ["END", "PROPERTYDEFINITIONS"]:
+                stop += 1
+            loose.append(" ".join(tokens[index:stop + 2]))
+            index = stop + 2
+            continue
+        end = tokens.index(";", index)
+        if word in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "FILLS", "BLOCKAGES", "NONDEFAULTRULES",
+                    "REGIONS", "GROUPS", "SLOTS", "SCANCHAINS", "STYLES"):
+            name = word
+            index = end + 1
+            statements = sections.setdefault(name, {})
+            layer = None
+            while tokens[index:index + 2] != ["END", name]:
+                stop = tokens.index(";", index)
+                statement = tokens[index:stop]
+                if name == "FILLS":
+                    for at, token in enumerate(statement):
+                        if token == "LAYER":
+                            layer = statement[at + 1]
+                        if token == "RECT":
+                            fills.add((layer, *statement[at + 2:at + 4], *statement[at + 6:at + 8]))
+                else:
+                    named = name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "NONDEFAULTRULES")
+                    statements[statement[1] if named else " ".join(statement)] = " ".join(statement)
+                index = stop + 1
+            index += 2
+            continue
+        loose.append(" ".join(tokens[index:end + 1]))
+        index = end + 1
+    return loose, sections, fills
+
+
+replayed = read_def(replayed_path)
+finished = read_def(finished_path)
+if replayed[0] != finished[0]:
+    problems.append("the statements outside the sections differ")
+for name in sorted(set(replayed[1]) | set(finished[1])):
+    if name == "VIAS":
+        continue
+    ours, theirs = replayed[1].get(name, {}), finished[1].get(name, {})
+    differing = sorted(key for key in set(ours) | set(theirs) if ours.get(key) != theirs.get(key))
+    if differing:
+        problems.append(f"{name}: {len(differing)} statements differ, {', '.join(differing[:3])} first")
+
+# Vias are compared where a net uses them. A take-back leaves the definition of a via that no net uses any more.
+nets = " ".join(list(replayed[1].get("NETS", {}).values()) + list(finished[1].get("NETS", {}).values())).split()
+ours, theirs = replayed[1].get("VIAS", {}), finished[1].get("VIAS", {})
+used = set(nets) & (set(ours) | set(theirs))
+differing = sorted(name for name in used if ours.get(name) != theirs.get(name))
+if differing:
+    problems.append(f"VIAS: {len(differing)} used vias differ, {', '.join(differing[:3])} first")
+if replayed[2] != finished[2]:
+    problems.append(f"FILLS: {len(replayed[2] - finished[2])} shapes only in the replay, "
+                    f"{len(finished[2] - replayed[2])} only in the finished layout")
+
+print(f"replay_check: {records} records, {counts['applied']} applied, {counts['adapted']} adapted "
+      f"({kept_windows} windows with every shape kept), {counts['dropped']} dropped")
+print(f"replay_check: {len(replayed[1].get('NETS', {}))} nets, {len(replayed[1].get('COMPONENTS', {}))} components, "
+      f"{len(used)} vias in use and {len(replayed[2])} fill shapes compared")
+for problem in problems[:20]:
+    print(f"replay_check: {problem}")
+if problems:
+    print(f"replay_check: FAILED, {len(problems)} differences")
+    sys.exit(1)
+print("replay_check: the replayed layout holds the same edits as the finished one")
+PYTHON
