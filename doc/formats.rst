@@ -41,14 +41,19 @@ header lines give the design and the database units it came from::
 
 The signature is a structural key of the net that survives renumbering of generated names. It is the hexadecimal
 FNV-1a hash of the net's sorted pin terms. A pin term is ``master/pin@anchor``, where the anchor is the instance name
-when that name is stable (not a generated name such as ``_04512_``, nor one made by the flow's repair and tree steps),
-and otherwise the sorted stable instance names found by following the cell's other signal pins one level out, or
-``*`` where none are found. Block pins give ``PIN/name``. Replay matches a record by its signature first, takes the
-net name only as a hint among equal signatures, and drops a record whose signature matches no net or several nets
-with no hint, writing the reason.
+when that name is stable (not a generated name such as ``_04512_``, nor one made by the flow's repair and tree steps).
+For a generated instance the anchor lists, sorted and comma-separated, the stable pins found by following the cell's
+other signal pins one level out, each as ``side:instance/pin``, or ``*`` where none are found. The side is ``in``,
+``out`` or ``io`` after the direction of the generated cell's own pin that leads there. The two nets at the input and
+the output of one generated inverter reach the same stable pins, and only the side tells them apart. Antenna cells
+(``CLASS CORE ANTENNACELL``) are left out of every term and anchor, so a diode that is added or moved keeps the
+signature of its net. Block pins give ``PIN/name``. Replay matches a record by its signature first, takes the net name
+only as a hint among equal signatures, and drops a record whose signature matches no net or several nets with no hint,
+writing the reason.
 
 The fill digest is the FNV-1a hash of the sorted, non-fill shapes (layer, rectangle in database units) that touch the
-window on its own layer. Replay plans a window again when its digest has changed.
+window on its own layer. Activ and GatPoly fill has no shapes in the DEF, so its digest covers the name and box of
+every cell and macro that touches the window. Replay plans a window again when its digest has changed.
 
 The new via of a ``via`` record is either a double-cut via of the technology LEF or a via that the patched DEF defines
 in its VIAS section. A defined via is drawn for its site, with the same origin as the single via it replaces, and is
@@ -58,6 +63,43 @@ its VIAS statements lists every shape as ``+ RECT <layer> ( xlo ylo ) ( xhi yhi 
 swaps use defined vias carries a ``viadef`` record with the shapes of each of them, so that replay can define the via
 in a layout that lacks it. Replay drops a ``via`` record whose new via is neither in the layout nor in a ``viadef``
 record, with the reason that the via is not in the technology.
+
+Replay report
+-------------
+
+``lihir replay`` writes one entry for each record of the change list, in the order of the list, with its outcome and
+the reason for it::
+
+  #lihir replay 1
+  design	<name>
+  entry	<line>	<kind>	<outcome>	<object>	<reason>
+  summary	<applied>	<adapted>	<dropped>
+
+The line is the record's line in the change list, and the kind its record name. The object is the net of the new
+layout for a diode, jump or via, the decap instance for a decap, and ``<layer>@<window>`` for fill. Where no net was
+found it is the recorded net. The reason is ``-`` for an entry applied as recorded. The engine's first stage writes the
+same format with the entries it leaves to the second stage as ``pending``, and the finished report has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Reasons
+   * - ``applied``
+     - the record as it stands, reason ``-``
+   * - ``adapted``
+     - ``net renamed from <name>`` when the signature found a net of another name, ``moved from (x y) to (x y)`` for a
+       diode whose site is taken, ``window changed, planned again: <k> of <n> shapes keep their space`` for fill
+   * - ``dropped``
+     - the signature matches no net or several nets, the gate pin is not on the net, the gate no longer violates an
+       antenna rule, a clock or dont-touch net, no free site within the diode reach, the single via is not at its
+       place or is double already, ``geometry no longer legal`` with the via planner's reason, a filler of a decap is
+       gone or moved, none of a window's shapes keeps its space, the reroute of the diode and jump nets failed, or a
+       check of the replayed layout, given as the round's checks give it (``router's checker: ...``,
+       ``check_antennas: ...``, ``timing: ...``)
+
+Several reasons of an adapted entry are separated by ``;``. A record of the list that a replay applies or adapts is
+written again into the replayed change list with the net, signature, place or shapes that it now has.
 
 Timing export
 -------------

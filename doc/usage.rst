@@ -12,6 +12,7 @@ The command
 ::
 
   bin/lihir finish --config BLOCK.tcl --out DIR
+  bin/lihir replay --config BLOCK.tcl --changes LIST --out DIR [--signed-on LAYOUT.def] [--no-rounds]
   bin/lihir check-inputs --config BLOCK.tcl
   bin/lihir time --config BLOCK.tcl --def LAYOUT.def --out DIR
   bin/lihir compare-timing --config BLOCK.tcl --def LAYOUT.def --report report.json [--tolerance NS] [--out DIR]
@@ -22,7 +23,10 @@ WNS and TNS at fast, hold also without fill. The judge times the start and the f
 sign-off's extraction does not see fill.
 
 ``check-inputs`` reads every input, loads the layout and stops with the first fault it finds, naming the key and the
-file. It writes nothing. ``finish`` runs the same checks first.
+file. It writes nothing. ``finish`` and ``replay`` run the same checks first.
+
+``replay`` applies the change list of an earlier run to the routed layout of the configuration and then finishes it
+as ``finish`` does. It is described under Replay below.
 
 The configuration is a Tcl file of ``set`` commands. Relative paths count from the file's own folder, and an unknown
 key is an error.
@@ -168,6 +172,105 @@ it was.
 Detailed routing stops after 16 iterations. A marker left then fails the reroute, the round's antenna edits are taken
 back, and the antenna planner records the failed jump and tries a diode next.
 
+Replay
+------
+
+A block that comes back after a netlist drop is routed again by the stock flow, and its configuration names the new
+routed layout. ``replay`` then takes over what still applies of the change list that finished the block before, and
+the rounds do the rest. The routed layout is checked and timed first, as ``finish`` does. The engine replays the list
+in two stages.
+
+- Diodes and layer jumps come first. A record finds its net by its signature and its gate by instance and pin name,
+  and the gate must still break the technology LEF's antenna model. A diode takes its recorded site when every cell
+  under it is a filler or decap of the policy, and otherwise the free site nearest to the recorded one within 10 um of
+  the gate, where it is adapted. Fillers close what it leaves of the cells it replaces. The nets of the diodes and
+  jumps are then rerouted in one scratch session, as in a round, and a failed reroute drops all of them.
+- Vias, decaps and fill follow in the order of the list. Each run of via records, and each run of decap and fill
+  records, is judged on the layout that the runs before it left. A list replayed onto its own start is therefore
+  judged on the layouts that its rounds planned on.
+- A swap stands when the single via is still at its place and the via planner, judging the site as it does in a round,
+  finds the recorded via legal there. A via that the layout defines is drawn by the planner from the metal around the
+  site, so the planner may draw its cuts with other pads once that metal has changed. The recorded via then stands
+  while the planner draws a legal via with the same cuts, and its pads are left to the checks below. The swaps of a run
+  also pass the planner's recheck of the adjacent-cut rule and of the antenna ratios together.
+- A decap stands when every filler it replaced is where the record puts it.
+- A fill window stands when its digest is unchanged and each shape keeps the rule file's space to non-fill and to
+  fill. A window whose digest changed is planned again. The shapes that still keep their space are placed and the
+  rounds fill the rest, and a window none of whose shapes fits is dropped.
+- Clock and dont-touch nets take no replayed edit.
+
+The replayed layout then goes through every check of a round against the routed start, timing at both corners
+included. The edits that a check traces are taken back and reported as dropped with the check's reason, and the
+layout is judged once more. A failure that no edit explains drops the whole replay, and the run continues from the
+routed start.
+
+A finishing run of its own then starts from the replayed layout, with a configuration that names it as the routed
+start (``replay/finish.tcl``). Its rounds plan what the list did not cover, for example the added queue's nets and
+the fill windows planned again. Its timing is judged against the replayed layout in the run and against the routed
+start at the end, and the replay fails when either loses more than the tolerance. ``--no-rounds`` stops after the
+checks of the replayed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in DIR
+     - Content
+   * - ``replay.tsv``
+     - the outcome of every record, described in :doc:`formats` (Replay report)
+   * - ``replayed.def``
+     - the replayed layout after its checks, which the finishing run starts from
+   * - ``changes.txt``
+     - the replayed edits that the finished layout still holds, with their new nets, places and shapes, followed by
+       the edits of the rounds. With ``--no-rounds`` it holds the replayed edits alone.
+   * - ``replay/``
+     - the engine's stages, the reroute, the checks and the finishing run's configuration
+   * - the outputs of ``finish``
+     - as above, from the finishing run
+
+The signatures in a list are those of the definition that wrote it. ``--signed-on LAYOUT.def`` names the layout that
+the list was written from, and every record then takes the signature of the net of the same name there. A list from
+before the definition changed needs it, and so do the via records of the via planner (see Known limits).
+
+``scripts/replay_check.sh`` replays a finishing run's list onto that run's own start and compares the replayed layout
+with the finished one. ``make pktbuf-small-replay`` runs it on the reduced pktbuf. The check passes when every entry
+is applied and the two layouts have the same components, the same statement for every net, the same definition of
+every via that a net uses, and the same fill shapes. A fill window may be adapted with every shape kept. That happens
+when a later round took back an edit that had changed the window after its fill was planned, which the list no longer
+shows.
+
+We replayed two lists of the reduced pktbuf onto the start they were made on, with
+``scripts/replay_check.sh --resign --no-rounds``. The first came from a finishing run with the present engine, two
+rounds and nothing taken back. The second came from an earlier run whose round 2 took back three swaps, made
+before the via planner changed how it draws the pads of defined vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Records
+     - Applied
+     - Adapted
+     - Dropped
+     - Replayed layout against the finished one
+   * - finishing run with the present engine
+     - 31,638
+     - 31,638
+     - 0
+     - 0
+     - the same
+   * - earlier run
+     - 31,449
+     - 31,443
+     - 5 fill windows, every shape kept
+     - 1 swap on ``net2326``, whose cuts the planner no longer draws legally
+     - differs in that via
+
+Without ``--resign`` the earlier list's signatures, written under the older definition, find no net for 23,658 of its
+31,094 via records. The full replay of the first list, rounds included, took 8 minutes on 2 threads. Its rounds added
+293 swaps (single cuts 6,368 to 6,075) and 141 fill records, widened keepouts removed 514 of the 74,933 replayed
+fill shapes (one window entirely). The finished layout holds setup WNS at +51.7 ps against +49.8 ps at the routed
+start, and hold WNS at +56.5 ps against +57.8 ps.
+
 Checks outside a run
 --------------------
 
@@ -237,3 +340,12 @@ Known limits
   no Activ and GatPoly fill, so those windows read low there.
 - On gcd a net of 17 pins could not be drawn again with every neighbour held, and the router kept one short through
   every iteration. Such a reroute fails and its antenna edits are taken back.
+- The via planner writes the signatures of its via records with a form of its own, which differs from the one in
+  :doc:`formats` wherever a generated instance is on the net. Its via records find no net on replay unless
+  ``--signed-on`` is given.
+- Replay finds a gate by its instance name. A diode or jump whose gate a new synthesis has renamed is dropped, although
+  its net is found by its signature.
+- Replay judges an antenna gate by the technology LEF's model only, so a jump made for a marker of the kit's deck
+  model is dropped as no longer violating.
+- The Activ and GatPoly fill of a replayed list is carried in ``changes.txt`` but is not streamed into the GDS of the
+  finishing run's deck pass, which sees only the fill of its own rounds.
