@@ -1,6 +1,6 @@
+#include <algorithm>
 #include <cstring>
 #include <iostream>
-#include <algorithm>
 #include <map>
 #include <string>
 #include <tuple>

@@ -3,9 +3,9 @@
 #include <algorithm>
 #include <cctype>
 #include <cstdio>
+#include <filesystem>
 #include <fstream>
 #include <memory>
-#include <filesystem>
 #include <optional>
 #include <set>
 #include <sstream>
