@@ -1,46 +1,74 @@
 # Timing tolerance of crcsum
 
-We measured the tolerance on the routed start that `scripts/test_blocks.sh` built at commit a3bcf0e, with
-`tclsh tests/cases/block_crcsum/tolerance.tcl OUT`. Each of the five runs draws its own set of signal nets with
-`lihir::draw_nets`, seeds 1 to 5, from the 1,179 candidates of `lihir::tolerance_candidates` (clock and dont-touch
-nets left out). The set has 20 nets, the minimum of `lihir::tolerance_set_size`, since 1% of the candidates would be 12.
-Every set is rerouted by `lihir::reroute` in a scratch session with every other net held, spliced into the start, and
-timed by `bin/lihir time`, one thread for each run.
+We measured the tolerance on the routed start that the driver's tests read (`route_def` of `build/crcsum`, kept by
+`scripts/test_blocks.sh` for the current block sources), with
+`LIHIR_ENGINE=... tclsh tests/cases/block_crcsum/tolerance.tcl OUT` at commit 5e270a2. The script times the start
+with `bin/lihir time`, runs `baseline/reroute.tcl` once for each of the seeds 1 to 5, times every rerouted DEF the
+same way and hands the six timing tables to `baseline/figures.py tolerance`. The sets, the reroute and the statistic
+are therefore those of the baseline's `reroute` and `tolerance` steps.
 
-| Run | Attempts | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+The start has 1,179 candidate nets. A set holds 20 nets, the minimum, because 1% of the candidates would be 12. Every
+first draw routed with no marker and no unrouted net, so no run had to draw again with its seed plus 5. Each reroute
+ran on one thread, three at a time, and the whole measurement took about a minute.
+
+| Run | Seed | Failed seeds | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|
+| 1 | 1 | none | 0.5715 | 0 | 0.0718 | 0 |
+| 2 | 2 | none | 0.5713 | 0 | 0.0718 | 0 |
+| 3 | 3 | none | 0.5712 | 0 | 0.0718 | 0 |
+| 4 | 4 | none | 0.5718 | 0 | 0.0718 | 0 |
+| 5 | 5 | none | 0.5714 | 0 | 0.0718 | 0 |
+| Start | | | 0.5712 | 0 | 0.0718 | 0 |
+
+Times are in ns. For each figure the tolerance is S - m + 5.60 x sqrt(1 + 1/5) x s, with the floors of the
+specification. The script stores it in `tolerance.tsv`, which also keeps the start, the runs and the bound.
+
+| Figure | S (ns) | m (ns) | s (ns) | S - m + 6.13 s (ns) | Tolerance (ns) |
 |---|---|---|---|---|---|
-| 1 | 2 | 0.5719 | 0 | 0.0718 | 0 |
-| 2 | 2 | 0.5425 | 0 | 0.0718 | 0 |
-| 3 | 2 | 0.5722 | 0 | 0.0718 | 0 |
-| 4 | 3 | 0.5718 | 0 | 0.0718 | 0 |
-| 5 | 3 | 0.5720 | 0 | 0.0718 | 0 |
-| Start | | 0.5712 | 0 | 0.0718 | 0 |
+| Setup WNS, slow | 0.5712 | 0.57144 | 0.00023 | 0.0012 | 0.003 (floor) |
+| Setup TNS, slow | 0 | 0 | 0 | 0 | 0.030 (floor) |
+| Hold WNS, fast | 0.0718 | 0.0718 | 0 | 0 | 0.003 (floor) |
+| Hold TNS, fast | 0 | 0 | 0 | 0 | 0.030 (floor) |
 
-Times are in ns. The tolerance of each figure is 5.60 x 1.414 x s, with floors of 3 ps for WNS and 30 ps for TNS, as
-the specification derives it. The script writes it to `tolerance.tsv`, which is committed beside it.
+Every run lands within 0.6 ps of the start, and the rerouted setup WNS is never below it.
 
-| Figure | s (ns) | Tolerance (ns) |
+## Change from the earlier measurement
+
+The earlier figures came from sets drawn while the held nets were still written as special boxes of type NONE, which
+the router lengthened. No first draw routed then, and the nets named by a marker were replaced by later nets of the
+same draw. The spread was also scaled by 5.60 x sqrt(2) with no offset for the start.
+
+| Figure | Earlier tolerance (ns) | Now (ns) |
 |---|---|---|
-| Setup WNS, slow | 0.0132 | 0.104 |
-| Setup TNS, slow | 0 | 0.030 (floor) |
-| Hold WNS, fast | 0 | 0.003 (floor) |
-| Hold TNS, fast | 0 | 0.030 (floor) |
+| Setup WNS, slow | 0.104 | 0.003 |
+| Setup TNS, slow | 0.030 | 0.030 |
+| Hold WNS, fast | 0.003 | 0.003 |
+| Hold TNS, fast | 0.030 | 0.030 |
 
-Run 2 sets the setup figure alone. Its set holds `net373`, which lies on a CRC path 22 ps behind the worst one at the
-start, and its new wiring put that path 29 ps under the start's WNS. The other four runs land within 1 ps of the start.
+The earlier setup figure came from run 2 alone, whose reroute of `net373` put a CRC path 29 ps under the start's WNS.
+The set of seed 2 now holds both `net356` (replaced then) and `net373`, and routes at the first draw. The worst setup
+slack through `net373` goes from 0.5931 to 0.5811 ns, 10 ps above the start's worst path.
 
-## Sets that did not route
+## Driver tests with the new tolerance
 
-No first draw routed. With every neighbour held, the router left one to four markers at cell pins on Metal2 (12
-spacing markers and one short over the eight failed attempts), and `lihir::reroute` fails on any marker, as the driver
-does in a round. The driver would take such a reroute back, so the script replaces the nets that a marker names with
-the next nets of the same draw and routes the set again. The replaced nets were:
+We ran the tests that read `tolerance.tsv` in a Release build of the working tree at commit 5e270a2 with `ctest`.
 
-- run 1: `_0551_`
-- run 2: `net356`
-- run 3: `_0244_`, `_0402_`
-- run 4: `_0538_`, `net368`, `_0457_`
-- run 5: `_0285_`, `slots\[0\]\[12\]`, `_0503_`
+| Test | Result |
+|---|---|
+| driver_rounds | pass |
+| driver_forbid_swaps | pass |
+| fill_extraction | pass |
+| driver_swaps | fail |
 
-A failed attempt ran the router's 16 iterations and took 4 to 13 minutes, a routed one 25 to 55 s. The tolerance
-counts only sets that routed, which is what a finished layout can hold.
+The first round of `lihir finish` on crcsum (5,781 via changes, 62 fill shapes and 3 antenna changes) takes the
+setup WNS from 0.5712 to 0.5641 ns. That loss of 7.1 ps was inside the earlier 104 ps, but it exceeds the 3 ps floor.
+No edit can be traced to it, so the driver drops the round.
+
+- `driver_swaps` needs the double-cut vias of round 1 for the jump that it plants in round 2. With the round dropped,
+  `planted_jump.tcl` finds no such via and `lihir finish` stops. With the earlier tolerance the same round is a
+  checkpoint at 0.5642 ns and the test passes.
+- `driver_rounds` still passes. Its rounds 1 and 2 now fail on timing as well as on the planted short (0.5641 and
+  0.5673 ns), and the round that reroutes `_0000_` is still kept.
+
+The tolerance was not checked against the reroute noise of a finishing run that sends more than 20 nets to the
+router.
