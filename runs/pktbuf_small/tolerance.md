@@ -1,5 +1,39 @@
 # Timing tolerance of pktbuf_small
 
+`make pktbuf-small-tolerance` measured the tolerance of the 6.0 ns start (build digest of
+`build/pktbuf_small/stamps`, adopted from the trial `small_740_6p0`, see `runs/pktbuf-start.md`) by the
+specification's rule. Each run draws 58 of the 5,728 candidate signal nets (1%, rounded up) with its own seed,
+reroutes them with `lihir::reroute` with every other net held, splices them into the start and times the result with
+`bin/lihir time`. Every set routed with no router marker on its first draw.
+
+| Run | Seed | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|
+| Start | | 34 | 0.0036 | 0 | 0.0668 | 0 |
+| 1 | 1 | 231 | 0.0035 | 0 | 0.0667 | 0 |
+| 2 | 2 | 244 | 0.0036 | 0 | 0.0668 | 0 |
+| 3 | 3 | 232 | 0.0037 | 0 | 0.0668 | 0 |
+| 4 | 4 | 401 | 0.0036 | 0 | 0.0663 | 0 |
+| 5 | 5 | 339 | 0.0035 | 0 | 0.0670 | 0 |
+
+Times are in ns and wall times include a machine shared with other runs (load average about 40 on 15 cores). The
+tolerance of each figure is S - m + 6.13 s, with floors of 3 ps (WNS) and 30 ps (TNS):
+
+| Figure | s (ns) | Tolerance (ns) |
+|---|---|---|
+| Setup WNS, slow | 0.00008 | 0.003 (floor) |
+| Setup TNS, slow | 0 | 0.030 (floor) |
+| Hold WNS, fast | 0.00026 | 0.003 (floor; computed 0.0017) |
+| Hold TNS, fast | 0 | 0.030 (floor) |
+
+Every figure sits at its floor. A reroute of 1% of the nets moved setup WNS by at most 0.1 ps and hold WNS by at most
+0.5 ps. A finishing run that keeps the start's WNS within 3 ps therefore has to keep its edits off the paths near
+the worst one.
+
+## Earlier measurement, whole-block reroutes on the 6.7 ns start
+
+This measurement decided that the rule had to change: a whole-block reroute measures the spread of a new layout, not
+the noise of the reroutes that lihir makes, and on the full block it gave 204 ps of setup WNS.
+
 `make pktbuf-small-tolerance` reroutes every signal net of the start five times and times each result with signoff.
 Each run destroys the signal wires, keeps the clock and supply wiring and the global-route guides, and routes again
 with `detailed_route` at `-or_k 0.5`, a different seed in every run and 1 to 3 threads. With the stock `-or_k 0` the
