@@ -336,6 +336,15 @@ void Planner::computeKeepouts() {
     return 1;
   };
   std::map<std::string, int> counts;
+
+  // The export gives no drive resistance where a macro or a port drives a net, although fill on an SRAM output costs
+  // about 2.3 ps per fF. Such a net is charged at the median resistance of the export, which is higher.
+  std::vector<double> resistances;
+  if (in_.timing)
+    for (const NetTiming& timing : in_.timing->nets)
+      if (timing.driverResistance > 0) resistances.push_back(timing.driverResistance);
+  std::sort(resistances.begin(), resistances.end());
+  double typicalResistance = resistances.empty() ? 0 : resistances[resistances.size() / 2];
   budget_.assign(design_.nets.size(), std::numeric_limits<double>::infinity());
   resistance_.assign(design_.nets.size(), 0);
   clock_.assign(design_.nets.size(), 0);
@@ -379,7 +388,7 @@ void Planner::computeKeepouts() {
     if (std::isfinite(shares[n])) {
       ++budgeted_;
       budget_[n] = shares[n];
-      resistance_[n] = timing ? timing->driverResistance : 0;
+      resistance_[n] = timing && timing->driverResistance > 0 ? timing->driverResistance : typicalResistance;
     }
 
     // Keepouts only widen from round to round
@@ -736,7 +745,7 @@ std::vector<std::pair<int, double>> Planner::delayCharges(int layer, const Rect&
       if (!shapeStamp_.first(id)) return;
       const ShapeRef& shape = index_.shapes[size_t(id)];
       if (shape.layer != other || shape.net < 0 || shape.kind == ShapeKind::Fill) return;
-      if (!std::isfinite(budget_[size_t(shape.net)]) || resistance_[size_t(shape.net)] <= 0) return;
+      if (!std::isfinite(budget_[size_t(shape.net)])) return;
       bool wireAlongX = shape.rect.width() >= shape.rect.height();
       Coord gap = distance(shape.rect, rect);
       Coord covered = wireAlongX ? std::min(shape.rect.xhi, rect.xhi) - std::max(shape.rect.xlo, rect.xlo)

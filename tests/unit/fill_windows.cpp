@@ -130,7 +130,7 @@ int main() {
   Result budget = runFill(folder + "/budget", "fill_budget", true);
   if (budget.ran) {
     double starved = chargedDelay(budget, "starved", 2.0), budgeted = chargedDelay(budget, "budgeted", 2.0),
-           leaf = chargedDelay(budget, "clk_leaf", 2.0);
+           leaf = chargedDelay(budget, "clk_leaf", 2.0), macro = chargedDelay(budget, "macro_out", 2.0);
     CHECK(starved == 0, "no fill charges the net without a share (" + check::text(starved) + " ps)");
     // One shape charges a comb well under 1 ps, so a binding share is used to within a few shapes
     CHECK(budgeted > 0.75 * 8.0 && budgeted <= 8.0 + 1e-6, "the net with an 8 ps share takes fill up to it (" +
@@ -138,6 +138,9 @@ int main() {
     CHECK(leaf > 0.75 * 20.0 && leaf <= 20.0 + 1e-6,
           "the clock below the parting net takes the path's 20 ps, not a share by delay (" + check::text(leaf) +
               " ps)");
+    CHECK(macro > 0.75 * 8.0 && macro <= 8.0 + 1e-6,
+          "the net without a drive resistance is charged at the export's median and takes fill up to its 8 ps (" +
+              check::text(macro) + " ps)");
     CHECK(budget.keepouts.empty(), "a budget keeps no keepout of its own (" + std::to_string(budget.keepouts.size()) +
                                        " records)");
   }

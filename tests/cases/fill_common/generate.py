@@ -127,9 +127,10 @@ def stages_case():
 
 
 # FILL DELAY SHAPE BY SHAPE
-# Three combs of Metal2 wires at a 3 um pitch cover the die, so that Metal2 fill can only lie in their channels.
+# Four combs of Metal2 wires at a 3 um pitch cover the die, so that Metal2 fill can only lie in their channels.
 # starved has no share, budgeted a share of 8 ps, and clk_leaf the whole 20 ps of its hold path, because the path
-# parts at the driver of clk_trunk. A share by delay would give clk_leaf 20 x 0.05 / 0.55 = 1.8 ps.
+# parts at the driver of clk_trunk. A share by delay would give clk_leaf 20 x 0.05 / 0.55 = 1.8 ps. The export
+# gives macro_out, which a macro drives, no resistance, so it is charged at the median of the others, 2 kohm.
 def budget_case():
     def comb(x0):
         return [f"Metal2 ( {x} 5000 ) ( * 55000 )" for x in range(x0 + 1500, x0 + 30000, 3000)]
@@ -137,19 +138,22 @@ def budget_case():
         ("starved", None, comb(0)),
         ("budgeted", None, comb(30000)),
         ("clk_leaf", "CLOCK", comb(60000)),
-        ("clk_trunk", "CLOCK", ["Metal3 ( 2000 57500 ) ( 88000 * )"]),
+        ("macro_out", None, comb(90000)),
+        ("clk_trunk", "CLOCK", ["Metal3 ( 2000 57500 ) ( 118000 * )"]),
     ]
-    write("fill_budget/case.def", def_text("fill_budget", (90000, 60000), 0, [], nets))
+    write("fill_budget/case.def", def_text("fill_budget", (120000, 60000), 0, [], nets))
     write("fill_budget/timing.tsv", "#lihir timing 1\n" + HEADER +
           "corner\tslow\tslow_1p08V_125C\tderate\t0.05\ncorner\tfast\tfast_1p32V_m55C\tderate\t0.05\n"
           "net\tstarved\t0.090\tinf\t40.000\t2.000\t-\n"
           "net\tbudgeted\t0.108\tinf\t40.000\t2.000\t-\n"
           "net\tclk_leaf\t0.300\t0.080\t40.000\t2.000\tclock\n"
+          "net\tmacro_out\t0.108\tinf\t40.000\t0.000\t-\n"
           "net\tclk_trunk\t0.300\t0.080\t20.000\t0.500\tclock\n")
     write("fill_budget/paths.tsv", "#lihir paths 1\n" + HEADER +
           "reserve\tsetup\t0.1000\nreserve\thold\t0.0600\n"
           "path\tsetup\tclk\ta/D\t0.0900\tstarved\t0.1000\n"
           "path\tsetup\tclk\tb/D\t0.1080\tbudgeted\t0.1000\n"
+          "path\tsetup\tclk\td/D\t0.1080\tmacro_out\t0.1000\n"
           "path\thold\tclk\tc/D\t0.0800\tclk_trunk\t0.5000\tclk_leaf\t0.0500\n")
 
 
