@@ -1139,4 +1139,5 @@ switch -- $::env(LIHIR_COMMAND) {
     time { lihir::time_command }
     wire-diff { lihir::wire_diff }
     finish { lihir::finish }
+    replay { lihir::replay }
 }
