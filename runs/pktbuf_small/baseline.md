@@ -2,6 +2,37 @@
 
 The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
 owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
+`make pktbuf-small-baseline` built it from the 6.0 ns start in `build/baseline/pktbuf_small/` and judged it as the
+start was judged. The owner script now holds each double-cut variant to the LEF's enclosure rules on the merged metal
+and tries the next variant after a refusal. It settled in one revert pass with no marker of the router's checker.
+
+| Figure | Start | Baseline |
+|---|---|---|
+| Single-cut signal vias | 31,974 | 8,798 (Via1 7,526, Via2 1,211, Via3 61) |
+| Setup WNS / TNS, slow (signoff) | +0.0036 / 0 ns | +0.0036 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0668 / 0 ns | +0.0668 / 0 ns |
+| Setup WNS / TNS, slow, fill extracted (`bin/lihir time`) | +0.0036 / 0 ns | -0.0007 / -0.0007 ns |
+| Hold WNS / TNS, fast, fill extracted | +0.0668 / 0 ns | +0.0652 / 0 ns |
+| Antenna, signoff / strict kit deck | 0 / 20 | 0 / 20 |
+| Kit deck, density rules failing | 8 | 6 |
+| Kit deck, other rules failing | 0 | 0 |
+| The LEF's 200 um windows out | 147 | 83 |
+
+Short critical area (um2, `lihir-engine ca`):
+
+| | Metal1 | Metal2 | Metal3 | Metal4 | Metal5 | TopMetal1 | TopMetal2 |
+|---|---|---|---|---|---|---|---|
+| Start | 3,976.6 | 3,211.1 | 6,051.8 | 151.2 | 1,784.8 | 790.6 | 2,373.7 |
+| Baseline | 4,086.7 | 3,784.0 | 6,434.2 | 167.6 | 1,796.7 | 790.6 | 2,373.7 |
+
+The via bar on this start is therefore at most 4,399 single-cut signal vias. Signoff's timing of the baseline equals
+the start's because its extraction does not see fill; with the fill extracted as a grounded net the baseline loses
+4.3 ps of setup WNS, more than the block's 3 ps tolerance.
+
+## Earlier baseline, on the 6.7 ns start with the first owner script
+
+The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
+owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
 `make pktbuf-small-baseline` builds it in `build/baseline/pktbuf_small/` and judges it as the start was judged.
 
 We run the owner script before the fill, so its spacing check and the router's checker see the layout as routed, and

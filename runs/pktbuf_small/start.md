@@ -1,5 +1,39 @@
 # Routed start of pktbuf_small
 
+The start is the reduced block's routed database at a core clock of 6.0 ns, the shortest period in steps of 0.1 ns at
+which its routed start meets setup and hold at both corners in signoff (the tries are in `runs/pktbuf-start.md`). It
+was built by the trial `small_740_6p0` and adopted into `build/pktbuf_small` with `stages.tcl --adopt`
+(`6_final.odb`, sha256 `7ac1a68d82fb37c1...`). `make pktbuf-small-baseline` judged it with signoff (`--only
+timing,antenna,placement,routing,drc`) and with the kit's antenna deck in its strict form, and `lihir-engine ca`
+measured its short critical area.
+
+| Figure | Start |
+|---|---|
+| Placed cells (no fill) | 5,819 |
+| Utilisation (cells and memories over the core) | 65.6% |
+| Die | 740 x 400 um, 0.296 mm2 |
+| Setup WNS / TNS, slow (signoff) | +0.0036 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0668 / 0 ns |
+| Antenna, signoff's check | 0 nets |
+| Antenna, strict kit deck | 20 markers (Ant.b, Metal3 to TopMetal2) |
+| Density, kit deck in signoff | 8 global rules fail (no fill yet) |
+| Density windows out (kit rules and the LEF's 200 um windows) | 160, of which 147 are LEF windows |
+| Single-cut signal vias | 31,974 |
+| Router's checker | 0 markers |
+
+Short critical area (um2, `lihir-engine ca --stage before`):
+
+| Metal1 | Metal2 | Metal3 | Metal4 | Metal5 | TopMetal1 | TopMetal2 |
+|---|---|---|---|---|---|---|
+| 3,976.6 | 3,211.1 | 6,051.8 | 151.2 | 1,784.8 | 790.6 | 2,373.7 |
+
+The setup margin at 6.0 ns is 3.6 ps; at 5.9 ns the descriptor queue's read data missed by 17 ps. Signoff took 609 s
+on 4 cores, the strict antenna deck and the window count about 10 and 3 minutes, on a machine shared with other runs.
+
+## Earlier start, 6.7 ns on a 780 x 410 um die
+
+This start was used until the bank read data was registered. Its figures decided the first finishing runs.
+
 The start is the reduced block's routed database as `make pktbuf-small-start` leaves it at a core clock of 6.7 ns
 (`build/pktbuf_small/results/ihp-sg13g2/pktbuf_small/base/6_final.odb`, sha256 `d3c97648af246009...`). The flow runs
 its stock antenna repair after global and detailed routing and sets no USE_FILL, so `6_final.odb` is the routed
