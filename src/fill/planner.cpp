@@ -281,19 +281,20 @@ void Planner::setup() {
 // The fill delay of a path is shared among its nets in proportion to their delay on it, after the reserve that the
 // path keeps for itself. Each net keeps the smallest share that any path gives it, in ps.
 //
-// The first stage of a path is the net below the last pin that launch and capture share. When it is a clock net, its
-// driver's delay lies above that pin on both sides, and clock reconvergence pessimism removal gives back what fill
-// adds to it, so the net takes no share and no part of the total. A path without a common pin starts at a clock
-// port, whose net has no driver resistance and takes no charge either way.
+// The first stage of a path is the net below the last pin that launch and capture share. When a cell drives it and it
+// is a clock net, that pin is the driver's output, and clock reconvergence pessimism removal gives back what fill adds
+// to the driver's delay, so the net takes no share and no part of the total. A clock net that a port drives stays a
+// stage, because a path that starts there has no common pin or only the port, where nothing is given back.
 std::vector<double> Planner::fillShares() {
   std::vector<double> shares(design_.nets.size(), std::numeric_limits<double>::infinity());
   setupStage_.assign(design_.nets.size(), 0);
   holdStage_.assign(design_.nets.size(), 0);
   if (!in_.paths) return shares;
   std::set<std::string> unknown;
-  auto isClock = [&](int n) {
+  auto parting = [&](int n) {
     const NetTiming* timing = in_.timing ? in_.timing->net(design_.nets[size_t(n)].name) : nullptr;
-    return design_.nets[size_t(n)].use == NetUse::Clock || (timing && timing->clock);
+    bool clock = design_.nets[size_t(n)].use == NetUse::Clock || (timing && timing->clock);
+    return clock && timing && timing->driverResistance > 0;
   };
   for (const TimingPath& path : in_.paths->paths) {
     std::vector<std::pair<int, double>> stages;
@@ -303,7 +304,7 @@ std::vector<double> Planner::fillShares() {
         unknown.insert(path.stages[i].first);
         continue;
       }
-      if (i == 0 && isClock(n)) continue;
+      if (i == 0 && parting(n)) continue;
       stages.push_back({n, path.stages[i].second});
     }
     bool inside = path.slack < (path.hold ? policy_.holdMarginNs : policy_.setupMarginNs);

@@ -120,6 +120,8 @@ int main() {
           "the clock net where launch and capture part keeps no margin keepout (" + keepout("clk_part") + ")");
     CHECK(keepout("clk_capture") == "none",
           "the capture clock of a setup path keeps no margin keepout (" + keepout("clk_capture") + ")");
+    CHECK(keepout("clk_pin") == "2.000 setup_margin",
+          "the clock net that a port drives stays a stage and keeps 2 um (" + keepout("clk_pin") + ")");
     for (const char* net : {"clk_launch", "d1"})
       CHECK(nearestFill(stages, net) >= 2.0 - 1e-9,
             std::string("no fill within 2 um of ") + net + " (nearest " + check::text(nearestFill(stages, net)) + " um)");
@@ -141,8 +143,9 @@ int main() {
     CHECK(macro > 0.75 * 8.0 && macro <= 8.0 + 1e-6,
           "the net without a drive resistance is charged at the export's median and takes fill up to its 8 ps (" +
               check::text(macro) + " ps)");
-    CHECK(budget.keepouts.empty(), "a budget keeps no keepout of its own (" + std::to_string(budget.keepouts.size()) +
-                                       " records)");
+    int kept = 0;
+    for (const char* net : {"budgeted", "clk_leaf", "macro_out"}) kept += int(budget.keepouts.count(net));
+    CHECK(kept == 0, "a share keeps no keepout of its own (" + std::to_string(kept) + " of the three nets with one)");
   }
 
   // PACKED WINDOWS

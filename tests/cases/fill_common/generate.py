@@ -106,13 +106,15 @@ def clock_case():
 
 # CLOCK NETS AS STAGES
 # Every net lies inside the setup margin by the export. The path inside the margin parts from its capture clock at
-# the driver of clk_part, then runs through clk_launch and d1; clk_capture clocks the capturing register only.
+# the driver of clk_part, then runs through clk_launch and d1; clk_capture clocks the capturing register only. A
+# second path starts at the port that drives clk_pin, where launch and capture share nothing that fill can reach.
 def stages_case():
     nets = [
         ("clk_part", "CLOCK", ["Metal2 ( 20000 10000 ) ( * 100000 )"]),
         ("clk_launch", "CLOCK", ["Metal2 ( 45000 10000 ) ( * 100000 )"]),
         ("clk_capture", "CLOCK", ["Metal2 ( 70000 10000 ) ( * 100000 )"]),
         ("d1", None, ["Metal2 ( 95000 10000 ) ( * 100000 )"]),
+        ("clk_pin", "CLOCK", ["Metal3 ( 10000 110000 ) ( 110000 * )"]),
     ]
     write("fill_stages/case.def", def_text("fill_stages", (120000, 120000), 0, [], nets))
     write("fill_stages/timing.tsv", "#lihir timing 1\n" + HEADER +
@@ -120,10 +122,12 @@ def stages_case():
           "net\tclk_part\t0.030\t0.300\t20.000\t1.000\tclock\n"
           "net\tclk_launch\t0.030\t0.300\t20.000\t1.000\tclock\n"
           "net\tclk_capture\t0.030\t0.300\t20.000\t1.000\tclock\n"
-          "net\td1\t0.030\t0.300\t10.000\t2.000\t-\n")
+          "net\td1\t0.030\t0.300\t10.000\t2.000\t-\n"
+          "net\tclk_pin\t0.030\t0.300\t20.000\t0.000\tclock,io\n")
     write("fill_stages/paths.tsv", "#lihir paths 1\n" + HEADER +
           "reserve\tsetup\t0.1000\nreserve\thold\t0.0600\n"
-          "path\tsetup\tclk\tff/D\t0.0300\tclk_part\t0.1500\tclk_launch\t0.1000\td1\t0.2000\n")
+          "path\tsetup\tclk\tff/D\t0.0300\tclk_part\t0.1500\tclk_launch\t0.1000\td1\t0.2000\n"
+          "path\tsetup\tclk\tout\t0.0300\tclk_pin\t0.0500\td1\t0.2000\n")
 
 
 # FILL DELAY SHAPE BY SHAPE
