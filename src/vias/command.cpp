@@ -1,7 +1,5 @@
 #include <algorithm>
-#include <cctype>
 #include <cmath>
-#include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
@@ -241,78 +239,6 @@ void readForbidden(const std::string& path, const Technology& tech, const Design
   }
 }
 
-// SIGNATURES
-
-// Generated names of the synthesis tool and of the flow's repair and tree steps are no anchors.
-bool generatedName(const std::string& name) {
-  if (name.size() > 2 && name.front() == '_' && name.back() == '_' &&
-      std::all_of(name.begin() + 1, name.end() - 1, [](unsigned char c) { return std::isdigit(c); }))
-    return true;
-  static const char* const flowPrefixes[] = {"clkbuf_", "clkload", "rebuffer", "split", "wire", "max_length",
-                                             "ANTENNA", "hold",    "input",    "output", "fanout", "place",
-                                             "load_slew", "delaybuf", "lihir_"};
-  for (const char* prefix : flowPrefixes)
-    if (name.compare(0, std::char_traits<char>::length(prefix), prefix) == 0) return true;
-  return false;
-}
-
-class Signatures {
- public:
-  Signatures(const Technology& tech, const Design& design) : tech_(tech), design_(design) {
-    netsOf_.resize(design.components.size());
-    for (size_t n = 0; n < design.nets.size(); ++n) {
-      const Net& net = design.nets[n];
-      if (net.special || net.isSupply()) continue;
-      for (const NetPin& pin : net.pins)
-        if (pin.component >= 0) netsOf_[size_t(pin.component)].push_back(int(n));
-    }
-  }
-
-  std::string of(int netIndex) {
-    std::vector<std::string> terms;
-    for (const NetPin& pin : design_.nets[size_t(netIndex)].pins) {
-      if (pin.component < 0) {
-        terms.push_back("PIN/" + pin.pin);
-        continue;
-      }
-      const Component& component = design_.components[size_t(pin.component)];
-      terms.push_back(tech_.macros[size_t(component.macro)].name + "/" + pin.pin + "@" + anchor(pin.component));
-    }
-    std::sort(terms.begin(), terms.end());
-    uint64_t hash = 14695981039346656037ull;
-    for (const std::string& term : terms)
-      for (unsigned char c : term + "\n") {
-        hash ^= c;
-        hash *= 1099511628211ull;
-      }
-    char text[24];
-    std::snprintf(text, sizeof text, "%016llx", static_cast<unsigned long long>(hash));
-    return text;
-  }
-
- private:
-  std::string anchor(int component) {
-    const Component& instance = design_.components[size_t(component)];
-    if (!generatedName(instance.name)) return instance.name;
-    std::vector<std::string> neighbours;
-    for (int n : netsOf_[size_t(component)])
-      for (const NetPin& pin : design_.nets[size_t(n)].pins)
-        if (pin.component >= 0 && pin.component != component &&
-            !generatedName(design_.components[size_t(pin.component)].name))
-          neighbours.push_back(design_.components[size_t(pin.component)].name);
-    std::sort(neighbours.begin(), neighbours.end());
-    neighbours.erase(std::unique(neighbours.begin(), neighbours.end()), neighbours.end());
-    if (neighbours.empty()) return "*";
-    std::string text;
-    for (const std::string& name : neighbours) text += (text.empty() ? "" : ",") + name;
-    return text;
-  }
-
-  const Technology& tech_;
-  const Design& design_;
-  std::vector<std::vector<int>> netsOf_;
-};
-
 // OUTPUT FILES
 
 void writeChanges(const Technology& tech, const Design& design, const vias::Plan& plan, const std::string& path) {
@@ -338,10 +264,10 @@ void writeChanges(const Technology& tech, const Design& design, const vias::Plan
     out << "\n";
   }
 
-  Signatures signatures(tech, design);
+  NetSignatures signatures = computeSignatures(tech, design);
   for (const vias::ViaSite& site : plan.sites) {
     if (site.chosen < 0) continue;
-    out << "via\t" << design.nets[size_t(site.net)].name << "\t" << signatures.of(site.net) << "\t"
+    out << "via\t" << design.nets[size_t(site.net)].name << "\t" << signatures.byNet[size_t(site.net)] << "\t"
         << tech.layers[size_t(site.cutLayer)].name << "\t" << vias::microns(tech, site.at.x) << "\t"
         << vias::microns(tech, site.at.y) << "\t" << tech.vias[size_t(site.oldVia)].name << "\t"
         << vias::viaOf(tech, site.variants[size_t(site.chosen)]).name << "\n";
