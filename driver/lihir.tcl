@@ -359,15 +359,39 @@ proc lihir::judge {folder candidate records context} {
         # widened keepout, twice the coupling distance.
         child $folder degraded_fill [list lihir::fill_near_nets $candidate $coupled \
             [expr {2 * [setting coupling_distance_um]}] $folder/degraded_fill.tsv 8]
-        foreach {match net layer xlo ylo xhi yhi} [regexp -all -inline -line \
-                {^conflict\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/degraded_fill.tsv]] {
-            foreach record $records {
-                if {[lindex $record 0] ne "fill" || [lindex $record 1 0] ne $layer} continue
+        # Fill boxes go into 10 um bins by layer, because a round has thousands of conflicts and of fill records.
+        set bin [expr {10 * $units}]
+        set binned {}
+        set position 0
+        foreach record $records {
+            if {[lindex $record 0] eq "fill"} {
                 foreach edit [record_boxes $record $units] {
-                    if {[boxes_touch $edit [list $xlo $ylo $xhi $yhi]]} {
-                        dict set failing $record "timing: fill beside $net"
+                    lassign $edit exlo eylo exhi eyhi
+                    for {set i [expr {$exlo / $bin}]} {$i <= $exhi / $bin} {incr i} {
+                        for {set j [expr {$eylo / $bin}]} {$j <= $eyhi / $bin} {incr j} {
+                            dict lappend binned [lindex $record 1 0],$i,$j [list $position $edit]
+                        }
                     }
                 }
+            }
+            incr position
+        }
+        foreach {match net layer xlo ylo xhi yhi} [regexp -all -inline -line \
+                {^conflict\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/degraded_fill.tsv]] {
+            set touched {}
+            for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+                for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+                    if {![dict exists $binned $layer,$i,$j]} continue
+                    foreach entry [dict get $binned $layer,$i,$j] {
+                        lassign $entry index edit
+                        if {[boxes_touch $edit [list $xlo $ylo $xhi $yhi]]} {
+                            dict set touched $index 1
+                        }
+                    }
+                }
+            }
+            foreach index [lsort -integer [dict keys $touched]] {
+                dict set failing [lindex $records $index] "timing: fill beside $net"
             }
         }
     }
@@ -730,14 +754,20 @@ proc lihir::finish {} {
         }
     }
 
-    stage "start timing" { set start_timing [time_layout $work/start.def $work/start start] }
+    # The checks need nothing from the timing, so they run beside it. Only the shape dump waits for the export,
+    # which names the clock and dont-touch nets.
+    file mkdir $work/start
+    stage "start timing" {
+        set checks [start_child $work/start checks [list lihir::run_checks $work/start.def $work/start/checks.tsv]]
+        set start_timing [time_layout $work/start.def $work/start start]
+    }
     puts "lihir: start, [timing_text $start_timing]"
     set protected [protected_nets $work/start/start.timing.tsv]
     stage "start checks" {
-        set running [dict create checks [start_child $work/start checks [list lihir::run_checks $work/start.def \
-            $work/start/checks.tsv]] shapes [start_child $work/start shapes [list lihir::dump_net_shapes \
-            $work/start.def $protected $work/start/shapes.txt]]]
-        dict for {name channel} $running { finish_child $work/start $name $channel }
+        set shapes [start_child $work/start shapes [list lihir::dump_net_shapes $work/start.def $protected \
+            $work/start/shapes.txt]]
+        finish_child $work/start shapes $shapes
+        finish_child $work/start checks $checks
     }
     set context [dict create start_def $work/start.def start_export $work/start/start.timing.tsv \
         start_timing $start_timing start_markers [read_markers $work/start/checks.tsv.drc] \
@@ -835,8 +865,9 @@ proc lihir::finish {} {
             --curve $out/ca_after.curve.tsv --threads [setting threads]]
     }
 
-    # Timing of the finished DEF in fresh sessions, with its fill extracted, against the routed start.
-    stage "final timing" { set judged [time_layout $out/final.def $work/final final] }
+    # The finished DEF is a copy of a layout that was timed in fresh sessions with its fill extracted, the best
+    # checkpoint or the layout after the deck's reverts, so its figures are not measured twice.
+    set judged [dict get $final timing]
     set losses [timing_losses $start_timing $judged]
     regexp -line {^VmHWM:\s+(\d+)} [read_text /proc/self/status] -> own
     set memory [expr {max([peak_memory_mb $work], $own / 1024)}]
