@@ -521,9 +521,10 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
         set budget [list --budget $folder/budget.txt]
     }
 
-    set report [engine $folder vias vias [concat $common --def $routed --timing $export --patch-def $folder/vias.def \
-        --changes $folder/vias.changes --unfixed $folder/vias.unfixed --threads [setting threads] {*}$budget \
-        {*}[dict get $forbid vias]]]
+    # The start's paths tell the via planner which nets lie near the start's worst slack.
+    set report [engine $folder vias vias [concat $common --def $routed --timing $export \
+        --paths $work/start/start.paths.tsv --patch-def $folder/vias.def --changes $folder/vias.changes \
+        --unfixed $folder/vias.unfixed --threads [setting threads] {*}$budget {*}[dict get $forbid vias]]]
     if {![regexp -line {^single_cut_signal_vias\s+before\s+(\d+)} $report -> before] ||
         ![regexp -line {^single_cut_signal_vias\s+after\s+(\d+)} $report -> after]} {
         fail "lihir-engine vias gave no single-cut counts before and after, see $folder/vias.log"

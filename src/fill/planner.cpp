@@ -14,6 +14,9 @@ constexpr double kPermittivity = 8.854e-3 * 4.1;
 constexpr double kLevelGapUm = 0.6;
 // A net this far outside the setup margin counts half as critical as one at the margin
 constexpr double kSlackScaleNs = 0.2;
+// What one round's edits may add to a setup and to a hold path, counted above the start's reserve
+constexpr double kSetupRoundNs = 0.005;
+constexpr double kHoldRoundNs = 0.005;
 constexpr Coord kManufacturingGrid = 5;
 
 // The planner's grid fill on every metal layer around a 30 um wire, kept the given distance from it on its own
@@ -40,6 +43,20 @@ double interpolate(const std::pair<double, double> (&table)[N], double x) {
       return table[i].second +
              (table[i + 1].second - table[i].second) * (x - table[i].first) / (table[i + 1].first - table[i].first);
   return table[N - 1].second;
+}
+
+// The timing bar counts from the start's worst slack W, not from zero. The path list is the start's, with W on its
+// worst path and, where W is positive, W plus the tolerance in its reserve. The margin reaches that far and what one
+// round's edits may add to a path beyond it.
+double marginOf(const Policy& policy, const PathList* paths, bool hold) {
+  double margin = hold ? policy.holdMarginNs : policy.setupMarginNs;
+  if (!paths) return margin;
+  double worst = std::numeric_limits<double>::infinity();
+  for (const TimingPath& path : paths->paths)
+    if (path.hold == hold) worst = std::min(worst, path.slack);
+  if (!std::isfinite(worst)) return margin;
+  double reserve = hold ? paths->holdReserve : paths->setupReserve;
+  return std::max(margin, reserve + std::min(0.0, worst) + (hold ? kHoldRoundNs : kSetupRoundNs));
 }
 
 Coord snapDown(Coord value) { return value - (((value % kManufacturingGrid) + kManufacturingGrid) % kManufacturingGrid); }
@@ -291,6 +308,7 @@ std::vector<double> Planner::fillShares() {
   holdStage_.assign(design_.nets.size(), 0);
   if (!in_.paths) return shares;
   std::set<std::string> unknown;
+  double margins[2] = {marginOf(policy_, in_.paths, false), marginOf(policy_, in_.paths, true)};
   auto parting = [&](int n) {
     const NetTiming* timing = in_.timing ? in_.timing->net(design_.nets[size_t(n)].name) : nullptr;
     bool clock = design_.nets[size_t(n)].use == NetUse::Clock || (timing && timing->clock);
@@ -307,7 +325,7 @@ std::vector<double> Planner::fillShares() {
       if (i == 0 && parting(n)) continue;
       stages.push_back({n, path.stages[i].second});
     }
-    bool inside = path.slack < (path.hold ? policy_.holdMarginNs : policy_.setupMarginNs);
+    bool inside = path.slack < margins[path.hold];
     for (const auto& stage : stages)
       if (inside) (path.hold ? holdStage_ : setupStage_)[size_t(stage.first)] = 1;
 
@@ -331,6 +349,8 @@ void Planner::computeKeepouts() {
   criticality_.assign(design_.nets.size(), 1.0);
   const double coupling = kCouplingDistanceUm;
   std::vector<double> shares = fillShares();
+  double setupMargin = marginOf(policy_, in_.paths, false);
+  double holdMargin = marginOf(policy_, in_.paths, true);
   auto spanOf = [&](const std::string& reason) {
     if (reason == "widened") return int(densityLayers().size());
     if (reason == "setup_margin" || reason == "hold_margin") return policy_.keepoutLayers;
@@ -374,8 +394,8 @@ void Planner::computeKeepouts() {
     // with a path list it keeps a margin's keepout only as a stage of a path inside that margin.
     bool clock = net.use == NetUse::Clock || (timing && timing->clock);
     clock_[n] = clock;
-    bool setupRisk = timing && timing->setupSlack < policy_.setupMarginNs;
-    bool holdRisk = clock && timing && timing->holdSlack < policy_.holdMarginNs;
+    bool setupRisk = timing && timing->setupSlack < setupMargin;
+    bool holdRisk = clock && timing && timing->holdSlack < holdMargin;
     if (clock && in_.paths) {
       setupRisk = setupRisk && setupStage_[n];
       holdRisk = holdRisk && holdStage_[n];
@@ -411,8 +431,8 @@ void Planner::computeKeepouts() {
     keepoutSpan_[n] = span;
 
     if (timing) {
-      double excess = timing->setupSlack - policy_.setupMarginNs;
-      if (clock) excess = std::min(excess, timing->holdSlack - policy_.holdMarginNs);
+      double excess = timing->setupSlack - setupMargin;
+      if (clock) excess = std::min(excess, timing->holdSlack - holdMargin);
       criticality_[n] = std::isinf(excess) ? 0 : kSlackScaleNs / (kSlackScaleNs + std::max(0.0, excess));
     }
   }

@@ -154,6 +154,16 @@ void readTiming(const std::string& path, vias::Settings& settings) {
 // the path's nets in proportion to their delay on it, the smallest over the paths
 void readShares(const std::string& path, vias::Settings& settings) {
   PathList paths = readPaths(path);
+
+  // The timing bar counts from the start's worst slack W, not from zero. The path list is the start's, with W on its
+  // worst path and, where W is positive, W plus the tolerance in its reserve. The margin reaches that far and what one
+  // round's edits may add to a path beyond it.
+  double worst = INFINITY;
+  for (const TimingPath& timingPath : paths.paths)
+    if (!timingPath.hold) worst = std::min(worst, timingPath.slack);
+  if (std::isfinite(worst))
+    settings.setupMarginNs =
+        std::max(settings.setupMarginNs, paths.setupReserve + std::min(0.0, worst) + settings.roundDelayNs);
   for (const TimingPath& timingPath : paths.paths) {
     if (timingPath.hold) continue;
     double total = 0;

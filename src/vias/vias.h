@@ -16,6 +16,7 @@ struct Settings {
   std::set<std::string> dontTouchNets;
   std::map<std::string, double> setupSlack;  // net to slow setup slack in ns, absent is unconstrained
   double setupMarginNs = 0;
+  double roundDelayNs = 0.005;  // what one round's edits may add to a setup path, counted above the start's reserve
   std::map<int, double> budget;  // metal layer to short-CA budget in um2, absent is unlimited
   int exactLimit = 40;           // largest component, in variants, that CP-SAT solves
   double exactSeconds = 2;       // deterministic time limit of one CP-SAT component
