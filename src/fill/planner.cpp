@@ -1182,7 +1182,16 @@ std::vector<Candidate> Planner::packWindows(int layer, const std::vector<int>& w
         for (int jj = std::max(0, j - halo); jj < std::min(rows, j + bestHeight + halo); ++jj)
           std::fill(blocked.begin() + long(jj) * columns + std::max(0, i - halo),
                     blocked.begin() + long(jj) * columns + std::min(columns, i + bestWidth + halo), 1);
-        if (takenBack(layer, rect)) continue;
+
+        // A shape taken back is not placed again, but its room is, by a shape one cell shorter. The raster is the
+        // same in every round, so the same shape would otherwise come back and leave the room empty.
+        if (takenBack(layer, rect)) {
+          if (bestHeight > minCells)
+            rect.yhi -= cell;
+          else if (bestWidth > minCells)
+            rect.xhi -= cell;
+          if (takenBack(layer, rect) || (bestHeight == minCells && bestWidth == minCells)) continue;
+        }
         Candidate candidate;
         candidate.rect = rect;
         assess(layer, candidate);

@@ -1,7 +1,10 @@
 #include <algorithm>
 #include <map>
+#include <set>
+#include <tuple>
 
 #include "check.h"
+#include "core/changes.h"
 #include "core/model.h"
 
 using namespace lihir;
@@ -17,7 +20,7 @@ struct Result {
   bool ran = false;
 };
 
-Result runFill(const std::string& folder, const std::string& name, bool timed) {
+Result runFill(const std::string& folder, const std::string& name, bool timed, const std::string& extra = "") {
   Result result;
   std::filesystem::create_directories(folder);
   std::filesystem::remove(folder + "/keepouts.tsv");
@@ -29,6 +32,7 @@ Result runFill(const std::string& folder, const std::string& name, bool timed) {
                         "/keepouts.tsv --density-map " + folder + "/density.tsv --patch-def " + folder +
                         "/fill.def --changes " + folder + "/fill.changes --unfixed " + folder + "/fill.unfixed";
   if (timed) command += " --timing " + own + "timing.tsv --paths " + own + "paths.tsv";
+  command += extra;
   int status = check::run(command + " > " + folder + "/log 2>&1");
   result.log = check::readText(folder + "/log");
   result.ran = CHECK(status == 0 && std::filesystem::exists(folder + "/fill.def"),
@@ -184,6 +188,31 @@ int main() {
     CHECK(std::fabs(100 * (wireArea + area) / 40000.0 - pack.lef200["Metal2"]) < 0.01,
           "the map's density is the wires and the FILLS of the patched DEF (" +
               check::text(100 * (wireArea + area) / 40000.0) + " %)");
+  }
+
+  // PACKED AGAIN WITHOUT THE SHAPES TAKEN BACK
+  // Every Metal2 shape of the packed window is taken back, as a late pass hands them back, and the window is packed
+  // again to its target with none of them.
+  if (pack.ran) {
+    ChangeList planned = readChanges(folder + "/pack/fill.changes");
+    ChangeList forbidden;
+    forbidden.design = planned.design;
+    forbidden.units = planned.units;
+    for (const ChangeRecord& record : planned.records)
+      if (record.kind == ChangeKind::Fill && record.layer == "Metal2") forbidden.records.push_back(record);
+    writeChanges(forbidden, folder + "/taken_back.changes");
+    Result again = runFill(folder + "/again", "fill_pack", false, " --forbid " + folder + "/taken_back.changes");
+    if (again.ran) {
+      CHECK(again.lef200["Metal2"] >= 38.0, "the window packed again without the shapes taken back reaches its target (" +
+                                                check::text(again.lef200["Metal2"]) + " %)");
+      int metal2 = again.tech.layer("Metal2"), repeated = 0;
+      std::set<std::tuple<Coord, Coord, Coord, Coord>> old;
+      for (const ChangeRecord& record : forbidden.records)
+        for (const Rect& shape : record.shapes) old.insert({shape.xlo, shape.ylo, shape.xhi, shape.yhi});
+      for (const FillShape& fill : again.design.fills)
+        if (fill.layer == metal2 && old.count({fill.rect.xlo, fill.rect.ylo, fill.rect.xhi, fill.rect.yhi})) ++repeated;
+      CHECK(repeated == 0, "no shape taken back is placed again (" + std::to_string(repeated) + ")");
+    }
   }
   return check::finish();
 }

@@ -45,7 +45,7 @@ export DIE_AREA  = 0 0 $(PKTBUF_DIE_WIDTH) $(PKTBUF_DIE_HEIGHT)
 export CORE_AREA = 20.16 22.68 $(shell echo "$(PKTBUF_DIE_WIDTH) - 20.16" | bc) $(shell echo "$(PKTBUF_DIE_HEIGHT) - 22.68" | bc)
 
 export MACRO_PLACE_HALO    = 40 40
-export MACRO_PLACEMENT_TCL ?= $(PKTBUF_FLOW)/macro_place_banded.tcl
+export MACRO_PLACEMENT_TCL = $(PKTBUF_FLOW)/macro_place.tcl
 export TAPCELL_TCL         = $(PKTBUF_FLOW)/tapcell.tcl
 export PDN_TCL             = $(PKTBUF_FLOW)/pdn.tcl
 export MAKE_TRACKS         = $(PKTBUF_FLOW)/make_tracks.tcl

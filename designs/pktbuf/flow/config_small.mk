@@ -8,7 +8,4 @@ PKTBUF_DIE_HEIGHT = 400
 export PKTBUF_PIN_BOTTOM = 190
 export PKTBUF_PIN_TOP    = 30
 
-# The one payload bank sits beside the logic, so its read registers need no band.
-export MACRO_PLACEMENT_TCL = $(dir $(abspath $(lastword $(MAKEFILE_LIST))))macro_place.tcl
-
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
