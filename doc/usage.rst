@@ -4,7 +4,9 @@ Running lihir
 A block is finished by one command. The driver is Tcl that runs inside ``openroad``; it loads the routed block,
 extracts and times it, calls ``lihir-engine`` for every decision, reroutes the nets that the engine edited and checks
 the result. Each extraction, timing session, reroute and check runs in a fresh ``openroad`` session of its own, whose
-script and log stay in the work folder, so a failed stage can be run again by hand.
+script and log stay in the work folder, so a failed stage can be run again by hand. The script sources the run's
+copy of the driver, which is removed when the run ends, so a stage is run again from a copy of its script whose
+``source`` lines name the checkout, with ``LIHIR_HOME`` set to the checkout.
 
 The command
 -----------

@@ -1,18 +1,19 @@
 Finishing a block
 =================
 
-lihir takes a block that the stock ORFS flow has routed on ihp-sg13g2 and finishes it in place. It repairs antenna
-violations with layer jumps and diodes, fills every layer to the kit's density limits and doubles single-cut vias,
-and it keeps the timing of the routed start at the slow and fast corners. We give it the flow's files, a policy and
-one configuration file, and it writes the finished DEF, a change list, a report of what it left and why, the critical
-area before and after, and a run record.
+lihir takes a block that the stock ORFS flow has routed on ihp-sg13g2 and finishes it. It repairs antenna violations
+with layer jumps and diodes, fills every layer to the kit's density limits and doubles single-cut vias, and it keeps
+the timing of the routed start at the slow and fast corners. We give it the flow's files, a policy and one
+configuration file, and it writes the finished DEF, a change list, a report of what it left and why, the critical area
+before and after, and a run record.
 
 A run works in rounds. Each round plans its edits on the layout it gets, reroutes the nets that it edited, extracts
 the layout with the fill in place and times both corners. A round that passes every check becomes a checkpoint, and
 the finished layout is the last checkpoint. Edits that fail a check are taken back and planned elsewhere in the next
 round. The rounds are described in :doc:`usage` (Rounds), and every file format in :doc:`formats`.
 
-Commands below run from the top of a checkout.
+Commands below run from the top of a checkout. ``CHECKOUT`` stands for the checkout's absolute path, ``B`` for the
+folder that holds the block's lihir files, and ``START.def`` for the routed start.
 
 Setting up
 ----------
@@ -28,8 +29,8 @@ on ``PATH``.
 Inputs
 ------
 
-Almost every input is a file that the flow already has. The results of a run are in
-``results/ihp-sg13g2/<design>/base`` of its work folder, and the flow's variables in
+Almost every input is a file that the flow already has. The results of a flow run are in
+``results/ihp-sg13g2/<design>/base`` of its work folder, and its variables in
 ``objects/ihp-sg13g2/<design>/base/vars.tcl``, where ``$::env(FLOW_HOME)`` stands for the flow's folder.
 
 .. list-table::
@@ -78,11 +79,11 @@ Almost every input is a file that the flow already has. The results of a run are
      - measured once on the start, see below
      - ``timing_tolerance_ns``
    * - Baseline critical area
-     - measured on the baseline, optional
+     - measured on the baseline, see below
      - ``baseline_ca``
 
 We keep the files that we write for a block in a folder of their own beside the flow's results, here
-``build/pktbuf_small/lihir`` for the reduced pktbuf.
+``B=build/pktbuf_small/lihir`` for the reduced pktbuf.
 
 The routed start
 ~~~~~~~~~~~~~~~~
@@ -96,10 +97,10 @@ Constraints
 
 The SDC is sourced as sign-off sources it, after the Liberty and the parasitics are read. An SDC that takes a value
 from the flow's environment needs a short wrapper that sets it first. The pktbuf SDC reads its core period this way,
-so the reduced block gets ``build/pktbuf_small/lihir/pktbuf_small.sdc``::
+so the reduced block gets ``$B/pktbuf_small.sdc``::
 
   set ::env(PKTBUF_CORE_PERIOD) 6.0
-  source /path/to/checkout/designs/pktbuf/flow/pktbuf.sdc
+  source CHECKOUT/designs/pktbuf/flow/pktbuf.sdc
 
 The period is the flow's ``PKTBUF_CORE_PERIOD`` in ``vars.tcl``.
 
@@ -113,21 +114,22 @@ library GDS is measured, and every SRAM that the block places is named with ``--
   $PYTHON_EXE scripts/master_density.py \
     --gds $FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds SRAM.gds ... \
     --library $FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
-    --cells SRAM ... --out build/pktbuf_small/lihir/masters.tsv
+    --cells SRAM ... --out $B/masters.tsv
 
 The kit's decks
 ~~~~~~~~~~~~~~~
 
-With ``drc_deck`` set, the run streams its best checkpoint to GDS and runs the kit's DRC deck on it once, split into
-eight rule groups that run at the same time. Markers that touch an edit take that edit back. The deck would take
-every core of the machine in each group, so the configuration names a copy that sets the thread count first::
+With ``drc_deck`` set, the run streams its best checkpoint to GDS and runs the kit's DRC deck on it once. Markers
+that touch an edit take that edit back. The deck would take every core of the machine, so the configuration names a
+copy that sets the thread count first (``PDK_ROOT`` stands for the kit's folder)::
 
   $threads = 4
-  # %include /opt/pdk/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+  # %include PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
 
-The density deck is named as it is (``rule_decks/density.drc`` in the same folder), since streaming only reads its
-filler datatypes. Without ``drc_deck`` the run has no deck pass, and the deck must then be run on the finished GDS
-before sign-off. The pass takes about 5 minutes on the full pktbuf with eight cores.
+The run splits the deck into eight rule groups that run at the same time, so the pass needs about eight free cores
+whatever ``threads`` says. The density deck is named as it is (``rule_decks/density.drc`` in the same folder), since
+streaming only reads its filler datatypes. Without ``drc_deck`` the run has no deck pass, and the deck must then be
+run on the finished GDS before sign-off.
 
 Timing tolerance
 ~~~~~~~~~~~~~~~~
@@ -137,8 +139,8 @@ the loss that this noise alone can cause, and a finishing run fails when a figur
 the routed start, before the first finishing run, by five reroutes of 1% of the nets (at least 20) drawn at random.
 The derivation is in :doc:`spec` (Timing tolerance).
 
-The measurement needs a configuration, and since it reads no tolerance the floors stand in
-(``set timing_tolerance_ns {0.003 0.030 0.003 0.030}``). With ``B=build/pktbuf_small/lihir``::
+The measurement needs the configuration below, and since it reads no tolerance the floors stand in
+(``set timing_tolerance_ns {0.003 0.030 0.003 0.030}``)::
 
   bin/lihir time --config $B/lihir.tcl --def START.def --out $B/tolerance/start
   for seed in 1 2 3 4 5; do
@@ -150,17 +152,18 @@ The measurement needs a configuration, and since it reads no tolerance the floor
   python3 baseline/figures.py tolerance --start $B/tolerance/start/timing.tsv --out $B/tolerance.tsv \
     $B/tolerance/run_*/time/timing.tsv
 
-The last column of ``tolerance.tsv`` gives the four figures in ns (setup WNS, setup TNS, hold WNS, hold TNS), which
-go into ``timing_tolerance_ns`` in that order. A set that the router cannot finish is drawn again with its seed plus
-5, at most twice. The pktbuf blocks keep their tolerance in ``runs/<block>/tolerance.tsv``.
+The last column of ``tolerance.tsv`` gives the four figures in ns (setup WNS, setup TNS, hold WNS, hold TNS), which go
+into ``timing_tolerance_ns`` in that order. A set that the router cannot finish is drawn again with its seed plus 5,
+at most twice. On the reduced pktbuf at commit a8b2bfc these commands took about 10 minutes with four threads, and
+every figure came out at its floor, as ``runs/pktbuf_small/tolerance.tsv`` also records.
 
 Baseline critical area
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The baseline is the start as we would sign it off without lihir, with the stock density fill and the owner's via
 script. With ``baseline_ca`` the via planner keeps the short critical area of each metal below the baseline's, with a
-reserve for the sampler's error. Without it the planner has no budget and the short-CA bar is not guarded. The report
-is measured with the run's own policy::
+reserve for the sampler's error. Without it the planner has no budget, the short CA rises and the short-CA bar is not
+guarded, so we give it whenever the block has a baseline. The report is measured with the run's own policy::
 
   build/cmake/lihir-engine ca --lef TECH.lef --lef CELLS.lef --lef SRAM.lef ... --policy POLICY \
     --def BASELINE.def --stage before --report $B/baseline_ca.tsv --curve $B/baseline_ca.curve.tsv --threads 4
@@ -198,8 +201,9 @@ first line must be ``#lihir policy 1``. The pktbuf policy (``designs/pktbuf/poli
    * - ``diode_cell``
      - The antenna diode master.
    * - ``setup_margin_ns``, ``hold_margin_ns``
-     - The slack below which a net counts as critical. Critical nets keep fill ``setup_keepout_um`` away and take
-       no via swap that adds coupling. We set the setup margin to the margin that the flow repaired to.
+     - The slack below which a net counts as critical. A net also counts as critical below the start's worst slack
+       plus the tolerance plus 5 ps. Critical nets keep fill ``setup_keepout_um`` away and take no via swap that adds
+       coupling. We set the setup margin to the margin that the flow repaired to.
    * - ``density_margin_pct``
      - Points kept inside each density limit.
 
@@ -209,10 +213,16 @@ defaults, are listed in :doc:`formats` (Policy). An unknown key or a bad value s
 The configuration
 -----------------
 
-The configuration is a Tcl file of ``set`` commands, one for each key of :doc:`usage` (The command). Relative paths
-count from the file's own folder, and ``$::env(...)`` may be used. Every variable that the file sets is taken as a
-key, so a helper variable is an unknown key and stops the run. The reduced pktbuf's configuration,
-``build/pktbuf_small/lihir/lihir.tcl``, reads::
+The configuration is a Tcl file of ``set`` commands, one for each key of :doc:`usage` (The command), and
+``$::env(...)`` may be used in it. Every variable that the file sets is taken as a key, so a helper variable is an
+unknown key and stops the run.
+
+Relative paths count from the file's own folder once links are resolved. When ``build/`` is a link to a cache folder,
+``../../..`` from ``build/pktbuf_small/lihir`` lands in the cache and not in the checkout, so files of the checkout
+are given with absolute paths. A relative ``engine`` counts from the folder that ``bin/lihir`` is started in, and a
+wrong one may find another checkout's engine, so it is given with an absolute path too.
+
+The reduced pktbuf's configuration, ``$B/lihir.tcl``, reads::
 
   set design       pktbuf_small
   set def          ../results/ihp-sg13g2/pktbuf_small/base/6_final.def
@@ -229,20 +239,21 @@ key, so a helper variable is an unknown key and stops the run. The reduced pktbu
                          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib]
   set rcx_rules    $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set rules        ../../../rules/sg13g2.rules
+  set rules        CHECKOUT/rules/sg13g2.rules
   set masters      masters.tsv
-  set policy       ../../../designs/pktbuf/policy.txt
+  set policy       CHECKOUT/designs/pktbuf/policy.txt
   set timing_tolerance_ns {0.003 0.030 0.003 0.030}
   set threads      4
   set gds          [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
                          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
                          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds]
-  set engine       ../../cmake/lihir-engine
+  set engine       CHECKOUT/build/cmake/lihir-engine
 
-The tolerance shown is the floor used while the tolerance is measured. The kit's deck is left out here. A run with it
-adds ``drc_deck``, ``stream_lyt``, ``stream_map`` and ``density_deck``, which must be given together, and the deck
-model of the antenna check needs ``gds`` in either case. ``scripts/block_config.tcl`` writes the full configuration of
-the pktbuf blocks, deck and baseline included, and is an example of doing all of this in a script.
+The tolerance shown is the floor, which is also what the reduced block measured. The kit's deck is left out here. A
+run with it adds ``drc_deck``, ``stream_lyt``, ``stream_map`` and ``density_deck``, which must be given together, and
+``baseline_ca`` is added once the baseline is measured. The deck model of the antenna check needs ``gds`` in either
+case. ``scripts/block_config.tcl`` writes the full configuration of the pktbuf blocks from their flow runs and is an
+example of doing all of this in a script.
 
 Running
 -------
@@ -255,7 +266,8 @@ key and the file. It writes nothing::
 
 ``finish`` prints each stage as it starts and ends with the timing of the finished layout. It exits with a non-zero
 status when a stage fails, or when the finished layout lost more than the tolerance against the start. In that case
-the outputs are still written, and the ``final`` row of the run record says which figure was lost.
+the outputs are still written, and the ``final`` row of the run record says which figure was lost. Without the deck
+pass, a run on the reduced pktbuf at commit a8b2bfc took about 5 minutes with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -276,15 +288,44 @@ the outputs are still written, and the ``final`` row of the run record says whic
    * - ``replay --config C --changes LIST --out DIR``
      - the change list of an earlier run on a new routed layout, see Replay
 
+A run starts by emptying ``DIR/work``, so a second run into the same folder loses the first one's work folder and
+outputs. We give each run its own folder.
+
 Every stage runs in an ``openroad`` session of its own, and its script and log stay in ``DIR/work``. A failed stage
-prints the last lines of its log and the log's path. A run starts by emptying ``DIR/work``, so a second run into the
-same folder loses the first one's work folder and outputs. We give each run its own folder.
+prints the last lines of its log and the log's path. The scripts source the driver from the run's own copy
+(``lihir.XXXXXX`` in ``$TMPDIR`` or ``/tmp``), which is removed when the run ends. To run a stage again by hand, we
+point a copy of its script at the checkout::
+
+  sed "s|/tmp/lihir\.[A-Za-z0-9]*|$PWD|g" DIR/work/start/checks.tcl > checks.tcl
+  LIHIR_HOME=$PWD openroad -exit -no_init -no_splash checks.tcl
+
+The copy writes into the run's work folder as the stage did.
 
 We check the finished layout as the judge does, with a fresh timing and a wire diff against the start::
 
   bin/lihir time --config $B/lihir.tcl --def $B/run1/final.def --out $B/run1/time
   bin/lihir wire-diff --config $B/lihir.tcl --before START.def --after $B/run1/final.def \
     --export $B/run1/work/start/start.timing.tsv
+
+When no round keeps anything
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When no round becomes a checkpoint, the finished layout is the routed start and the run still exits with 0. The log
+then says ``the best checkpoint is round 0``, ``changes.txt`` holds no record, and the ``reasons`` column of the run
+record says what each round lost. For a timing loss we compare the worst paths of the round
+(``work/roundN/judge/timing/candidate.paths.tsv``) with those of the start (``work/start/start.paths.tsv``), and the
+nets on them in the timing exports beside them.
+
+A round traces a timing loss only to edits on the nets that lost, so a loss caused by an edit on a neighbouring net
+comes back in every round. A layer jump that moves a wire away from a net lowers that net's coupling, which makes its
+data faster and can cost hold. At an SRAM input the faster slew also raises the library hold time. We find the edits
+near the lost net in the round's change files (``work/roundN/*.changes``) and list their nets in ``dont_touch_net``
+for the next run. Their antenna violations are then reported as ``dont_touch`` and are handled as below.
+
+In a run of commit a8b2bfc on the 6.0 ns start of the reduced pktbuf, every round lost 25 ps of hold WNS at an
+address input of an egress queue SRAM. Listing that input's net as dont-touch did not help. Its load in the timing
+export fell from 37.8 to 34.2 fF although it took no edit, after two other pins of the same SRAM got layer jumps.
+With the nets of those two jumps listed instead, rounds 1 and 2 were checkpoints.
 
 Reading the outputs
 -------------------
@@ -311,7 +352,7 @@ Run record
 ~~~~~~~~~~
 
 ``run.txt`` has one row for the start, one for each round, one for the closing pass when there was one, and one for
-the final timing in fresh sessions.
+the finished layout, which carries the figures of the checkpoint that it is.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +365,12 @@ the final timing in fresh sessions.
      - edits the round made, or taken back in the closing pass (negative)
    * - ``failing``
      - edits traced to a failed check, which the next round takes back
-   * - ``new_markers``, ``antenna_nets``, ``clock_fill``
-     - router's checker markers, antenna nets and fill near clock nets that the start did not have
+   * - ``new_markers``
+     - markers of the router's checker that the start did not have
+   * - ``antenna_nets``
+     - nets that ``check_antennas`` flags
+   * - ``clock_fill``
+     - fill shapes within the coupling distance of a clock net, which the timing bound covers
    * - ``single_cut_before``, ``single_cut_after``
      - single-cut signal vias before and after the round's swaps
    * - ``density_violations``
@@ -342,7 +387,8 @@ Change list and finished DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``changes.txt`` lists every edit that the finished layout holds, one a line: diodes, layer jumps, via swaps, decaps
-and fill windows. It is what replay reads, and the file to keep with a signed-off block.
+and fill windows, with a ``viadef`` record for each via that the DEF defines. It is what replay reads, and the file
+to keep with a signed-off block.
 
 ``final.def`` is the start with those edits. Diodes and decaps stand in ``COMPONENTS`` in place of the fillers they
 replaced, jumps and swaps are in the nets' wiring, and double cuts that the technology does not define are in
@@ -354,6 +400,8 @@ carried only in the change list. ``scripts/stream_gds.py`` streams the finished 
     --lyt $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt --map $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map \
     --rules rules/sg13g2.rules --deck $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc \
     --changes $B/run1/changes.txt
+
+It stops when a DEF via comes out without its cuts, or a placed master has no GDS.
 
 Critical area
 ~~~~~~~~~~~~~
@@ -370,11 +418,12 @@ Unfixed report
 ``density`` and the kinds of the edits taken back), its object, layer, reason code and evidence. Antenna items name
 the gate pin and start their evidence with the net. Via items name ``net@x,y``, and density items
 ``rule@xlo,ylo,xhi,yhi``. A density item whose evidence ends in ``status=ok`` is inside the kit's limit and only
-short of the margin.
-
-A quick count shows where the run stopped::
+short of the margin. A quick count shows where the run stopped::
 
   cut -f2,5 $B/run1/unfixed.tsv | sort | uniq -c
+
+When the finished layout is the routed start, the report lists only the edits taken back. The density windows and
+single cuts left are then counted in the run record alone.
 
 What to do with an unfixed item
 -------------------------------
@@ -416,8 +465,8 @@ unfixable, and density windows whose status is ``low`` or ``high``.
      - Every legal double cut would raise the short CA of a metal beyond the baseline's budget. Nothing to do. When
        the single-cut bar is missed, the count of these items shows what the CA bar costs it.
    * - ``timing_margin``
-     - The net is inside the setup margin and a second cut would add coupling. Nothing to do. A smaller
-       ``setup_margin_ns`` lets more of them swap, at a cost in slack.
+     - The net is critical and a second cut would add coupling. Nothing to do. A smaller ``setup_margin_ns`` lets
+       more of them swap, at a cost in slack.
    * - ``density_no_room``
      - The window cannot reach its target. The evidence gives the base metal, the fill placed and the free area.
        With ``status=low`` and little free area, the window is held by SRAM metal or by keepouts of critical and
@@ -431,13 +480,15 @@ A block that comes back after a netlist drop is routed again by the stock flow, 
 still applies of the old change list. The new start is a new block for the tolerance, so the tolerance is measured
 again, and the configuration names the new layout and netlist. Then::
 
-  bin/lihir replay --config $B/new.tcl --changes $B/run1/changes.txt --out $B/replay1 --signed-on OLD_START.def
+  bin/lihir replay --config $B/new.tcl --changes $B/run1/changes.txt --out $B/replay1
 
-Replay finds each record's net by its structural signature, applies or adapts the record on the new layout, or drops
-it with a reason. It then judges the replayed layout against the new start as a round is judged, and a finishing run
-plans what the list did not cover. The list's via records carry the via planner's own signatures, which differ from
-the documented form wherever a generated instance is on the net, so a list of a finishing run is replayed with
-``--signed-on`` and the routed start that it came from. ``--no-rounds`` stops after the checks of the replayed layout.
+Replay finds each record's net by its structural signature, and applies the record on the new layout, adapts it or
+drops it with a reason. It then judges the replayed layout against the new start as a round is judged, and a
+finishing run plans what the list did not cover. ``--no-rounds`` stops after the checks of the replayed layout.
+
+Until commit f47e066 the via planner signed its records in a form of its own, which differs from the documented one
+wherever a generated instance is on the net. A list written before then is replayed with ``--signed-on`` and the
+routed start that it came from, and every record then takes the signature of the net of the same name there.
 
 .. list-table::
    :header-rows: 1
@@ -455,10 +506,10 @@ the documented form wherever a generated instance is on the net, so a list of a 
 
 We read ``replay.tsv`` first::
 
-  cut -f4 $B/replay1/replay.tsv | sort | uniq -c
-  awk -F'\t' '$4 == "dropped"' $B/replay1/replay.tsv | cut -f3,6 | sort | uniq -c
+  grep ^entry $B/replay1/replay.tsv | cut -f4 | sort | uniq -c
+  grep ^entry $B/replay1/replay.tsv | awk -F'\t' '$4 == "dropped"' | cut -f3,6 | sort | uniq -c
 
-A dropped diode or jump whose gate a new synthesis renamed, or whose net no longer violates, is normal. Many dropped
-vias with ``the signature matches no net`` mean the list was replayed without ``--signed-on``. Dropped fill is planned
-again by the rounds. The reasons are listed in :doc:`formats` (Replay report), and the limits of replay in
+A dropped diode or jump whose gate a new synthesis renamed, or whose net no longer violates, is normal. Dropped fill
+is planned again by the rounds. Most via records dropped with ``signature matches no net`` mean an older list that
+needs ``--signed-on``. The reasons are listed in :doc:`formats` (Replay report), and the limits of replay in
 :doc:`usage` (Known limits).
