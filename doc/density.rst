@@ -107,17 +107,25 @@ own, and a track between them shields most of that. We take 2 um as the coupling
 
 - Dont-touch nets and forbidden nets keep fill beyond the coupling distance on their own layer and the metal layers
   above and below.
-- Nets whose setup slack at slow is inside the policy's setup margin, and clock nets whose hold slack at fast is
-  inside the hold margin, keep fill beyond the coupling distance (``setup_keepout_um``) on every metal layer
-  (``keepout_layers``). The driver's extraction couples a wire to the nearest metal above and below it, which is fill
+- Nets whose setup slack at slow is inside the setup margin, and clock nets whose hold slack at fast is inside the
+  hold margin, keep fill beyond the coupling distance (``setup_keepout_um``) on every metal layer
+  (``keepout_layers``). With a path list a margin is the policy's or the start's worst slack plus its tolerance and
+  5 ps, whichever is larger (:doc:`spec`). The driver's extraction couples a wire to the nearest metal above and below it, which is fill
   several layers away wherever the layers between are empty, and its rules reach well beyond 2 um.
-- Nets on a path with a fill delay budget keep the keepout that their share allows (below), on their own layer and
-  the metal layers above and below.
+- Nets on a path with a fill delay budget take fill until the delay that it adds uses up their share (below). The
+  budget sets no keepout of its own.
 - Every other net takes fill at the space to non-fill.
 
 Clock nets are graded like data nets, by the slack of the registers below them. The timing is bounded for any
 coupling of the floating fill (:doc:`spec`, Fill and timing), so fill beside a clock wire shows in the figures and
 needs no keepout of its own.
+
+A clock net takes the worst slack of every register below it, so the export puts the whole trunk above the worst
+register inside the setup margin. Fill on a clock net costs a path only below the pin where the path's launch and
+capture clock part, and the path list names exactly those nets. With a path list, a clock net therefore keeps a
+margin's keepout only where a path inside that margin has it as a stage. On round 1 of the reduced block, with the
+policy's margin of 50 ps, this released 7 of the 11 clock nets that the setup margin held: the root, the capture side
+of the worst path, and the net where it parts.
 
 On the routed gcd, round 1 with fill kept 2 um from the nets inside the margin on three layers lost 364 ps of setup
 TNS against the same layout without fill, and 341 ps of it came from the 801 fill shapes within 2 um two layers away.
@@ -128,11 +136,27 @@ tolerance on TNS is a few picoseconds, with most of its nets inside the margin, 
 Fill delay budget
 ~~~~~~~~~~~~~~~~~
 
-The planner estimates the fill delay of a net as its driver's resistance from the timing export times the
-capacitance that fill can add to the net's wire, and keeps it inside the net's smallest share of a path's slack. The
-capacitance was measured with OpenRCX and the platform's rules on a 30 um wire, at the slow corner's scaling of 1.12,
-with the planner's grid fill on every metal layer from Metal1 to TopMetal1 extracted as a grounded net, as the driver
-extracts it. The keepout held on the wire's own layer and the layers above and below.
+Each path's slack above the reserve is shared among its nets in proportion to their delay on it, and a net keeps the
+smallest share that any path gives it. The planner charges every fill shape to the budgeted nets near it and places a
+shape only while each of them has share left. The charge is the driver's resistance from the timing export times the
+capacitance that the shape adds to the net's wire. Fill that a round keeps from the round before is charged first.
+
+The first stage of a path is the net below the pin where launch and capture clock part. When a cell drives that net
+and it is a clock net, the pin is the driver's output, and clock reconvergence pessimism removal gives back what fill
+adds to the driver's delay. Such a net takes no share, and its delay is left out of the path's total. A clock net that
+a port drives stays a stage, because a path that starts there shares no pin with its capture clock, or only the port,
+where nothing is given back. The removal gives back the later arrival at the parting pin but not the slower slew below
+it. On the reduced block's start with fill alone (below), fill on the clock root and on the net where the worst setup
+path parts added 21.9 ps to that path's launch clock, and 20.2 ps of it came back.
+
+The export writes no drive resistance for a net that a macro or a port drives. Such a net on a budgeted path is charged
+at the median drive resistance of the export, 9.0 kohm on the reduced block. Left uncharged, 3.8 fF of fill beside an
+SRAM output of the reduced block added 8.9 ps to the SRAM's access time, which is about 2.3 kohm.
+
+The capacitance comes from the table below. It was measured with OpenRCX and the platform's rules on a 30 um wire, at
+the slow corner's scaling of 1.12, with the planner's grid fill on every metal layer from Metal1 to TopMetal1
+extracted as a grounded net, as the driver extracts it. The keepout held on the wire's own layer and the layers above
+and below.
 
 .. list-table:: Capacitance that grid fill adds to a wire, in fF per um of wire
    :header-rows: 1
@@ -163,16 +187,37 @@ The grid shapes lie across the routing direction of their layer (5 x 2 um on a v
 coupling to the short side of a shape beside a wire. A wire along its layer's direction therefore couples almost only
 to fill over and under it, and a keepout of the space to non-fill on the layers next to it removes all but the
 0.009 fF/um of the fill two or more layers away. A wire across its layer's direction, a jog, also couples to the
-fill beside it out to 4 um. The planner takes the estimate from the table by linear interpolation, each wire segment
-by its direction, and holds the last figure beyond the table. Shapes of the gap pass, which can lie along a wire, are
-not covered by the table.
+fill beside it out to 4 um.
+
+The table holds full grid fill, so it is split into charges per shape. Grid fill covers 10 / (5.6 x 2.6) = 0.687 of
+the area over a wire and 5 / 5.6 = 0.893 of a run beside it, and each figure counts both sides of the wire. A shape
+is charged for the length of wire that it covers along the wire's direction.
+
+.. list-table:: Charge of one fill shape, in fF per um of wire covered
+   :header-rows: 1
+
+   * - Shape
+     - Charge
+   * - Over or under the wire on the next layer
+     - (0.078 - 0.009) / (2 x 0.687) = 0.050, falling linearly to zero 0.42 um beside the wire
+   * - Over or under the wire two layers away
+     - 0.009 / (2 x 0.687) = 0.0066
+   * - On the wire's layer, a long side facing it at a gap g under 2 um
+     - (C(g) - 0.011) / (2 x 0.893) from the jog's column C, 0.047 at 0.42 um, 0.022 at 1 um and 0.015 at 2 um
+
+A wire under full grid fill is then charged 2 x 0.687 x (0.050 + 0.0066) = 0.078 fF/um, the table's figure, and a jog
+beside grid fill at 0.42 um 2 x 0.893 x 0.047 + 0.009 = 0.093 fF/um against the table's 0.095. A shape whose short
+side faces the wire takes no charge on the wire's layer, as OpenRCX sees it, and nothing is charged beyond the
+coupling distance. Shapes of the gap pass and of packed windows, which lie along the wires, are charged by the same
+rule.
 
 The estimate was compared with the reduced block's finishing run recorded in ``runs/pktbuf_small/judge.md``, whose
 finished layout was timed with the bound against the start. On its nets longer than 20 um the fill added a median
 0.011 fF/um and at most 0.076 fF/um. Over the 315 setup stages whose net gained more than 1 fF, the growth of the
 stage delay was a median 0.83 times, and at the 90th percentile 1.35 times, the driver resistance of the export times
 the capacitance added. The estimate with the table's figure for no keepout is therefore an upper estimate for most
-nets, with the driver resistance about right.
+nets, with the driver resistance about right. That estimate charged the whole wire, and the keepouts that it set are
+the budget keepouts of the run below. Charged shape by shape, a net pays only for the fill that lies near it.
 
 Graded keepouts on the reduced block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,6 +265,85 @@ the next round drops the existing fill inside it and fills the window again else
 fill gives the planner a forbid list, and the planner refills the same windows away from the flagged regions and nets,
 and never with a shape that was taken back.
 
+Windows of the reduced block by cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/window_causes.py`` sorts the windows of one rule that lie below their limit, or with ``--target`` below
+their target, by cause. It reads the layout with its fill, the engine's density map and keepout state, and, when
+given, the unfixed report and KLayout's tile count. On the window's layer it measures:
+
+- the room that keepouts alone hold free, beside clock nets and beside other nets, opened to the fill's minimum width;
+- the fill that the planner's budgets refused, from the unfixed report;
+- the metal that an SRAM lacks against the goal over the part of the window that it covers, on the layers where it
+  has metal and keeps fill off.
+
+Room is taken at the grid's coverage of 0.687. The largest of these is the cause when together they would cover the
+window's shortfall, and congested routing is the cause when they would not.
+
+We sorted the 13 low windows of the graded keepouts' layout above, and then planned the reduced block again with
+the charges shape by shape, the stage rule for clock nets and the packed windows. The fill alone was planned on the
+start by the engine of commit 532c5b1 and timed by ``bin/lihir time``. The finishing run used commit 77e447c
+(``bin/lihir finish``, 4 threads). Every layout was streamed and counted by ``scripts/density_tiles.py``.
+
+.. list-table:: LEF 200 um windows of the reduced block
+   :header-rows: 1
+
+   * - Layout
+     - Below 35 %
+     - Below the 38 % target
+     - Causes of the windows counted
+     - Lowest in KLayout's count
+   * - Graded keepouts, final layout
+     - 13 (Metal2 10, Metal3 3)
+     - 30
+     - routing 5, keepout 4, clock 4 (of the 13)
+     - 30.4 %
+   * - Start with the fill alone
+     - 0
+     - 3 (Metal2)
+     - routing 1, keepout 1, clock 1
+     - 35.7 %
+   * - Finishing run, round 1
+     - 0
+     - 5 (Metal2)
+     - routing 3, keepout 1, clock 1
+     - 35.7 %
+
+Six of the 13 earlier windows cover an SRAM for 17 to 21 % of their area. The SRAMs' own Metal2 and Metal3 lie
+above the limit, so none was low because of an SRAM. The routing along their pins leaves little room, and the
+lowest windows of every layout lie over the SRAM row. KLayout counts the Metal2 windows over that row 0.26 to 0.27
+points below the engine, because the engine spreads the SRAM's metal evenly, and all 13 earlier windows were low in
+its count too.
+
+.. list-table:: Timing of the reduced block, in ps (tolerances 18.4 setup and 3.2 hold)
+   :header-rows: 1
+
+   * - Layout
+     - Setup WNS at slow
+     - Hold WNS at fast
+   * - Start
+     - 49.8
+     - 57.8
+   * - Graded keepouts, final layout
+     - 52.1
+     - 56.5
+   * - Start with the fill alone
+     - 47.8
+     - 57.2
+   * - Finishing run, round 1 before fill
+     - 57.6
+     - 54.0
+   * - Finishing run, round 1 with fill
+     - 55.0
+     - 53.3
+
+The fill alone holds both tolerances. Every round of the finishing run failed on hold at the SRAM address pin
+``u_queue/A_ADDR[5]``, which had lost 3.8 ps before any fill to the via swaps and to an antenna reroute of a
+neighbouring net. The run kept no checkpoint, so its finished layout is the start. Rounds 2 and 3 planned with the
+fill of round 1 taken back, and the packed raster placed the same shapes again, which the planner refused, so two
+Metal2 windows fell to 34.5 and 34.7 %. A packed shape that was taken back is now placed one raster cell shorter,
+and round 2's input planned again leaves no window below its limit. The fill planner took 7 to 11 s a round.
+
 Planning
 --------
 
@@ -245,8 +369,17 @@ A window still short after the shifted grids gets a gap pass on the metal layers
 0.1 um, and the largest shape that fits, 1 to 5 um on a side, is placed at each free spot with 0.6 um to other fill.
 The grid keeps one shape per cell, so scattered room between wires and keepouts is used only by this pass.
 
+A metal layer with windows still short after the gap pass is planned again. The short windows are packed first, in
+the same way as the gap pass but from the whole free area mapped at 0.05 um, and the grid and the later passes then
+fill the rest of the layer. A packed shape that a late pass took back is placed one raster cell shorter, because the
+map is the same in every round and would give the same shape again. The second plan is kept when it leaves fewer
+windows below their limit, or as many and less area short of the targets. In a routed window the grid keeps one cut piece of each pitch cell, 2 um along the
+wires with 0.6 um between pieces, and leaves slivers beside them. A packed shape runs up to 5 um along the room
+between two wires. Every blocker rounds out to the map, and a finer map keeps more of that narrow room.
+
 A window that cannot reach its target goes to the unfixed report with its base, its fill and the free area left. The
-free area is what a further pass could still place, clear of the fill placed and of each other.
+free area is what a further pass could still place, clear of the fill placed and of each other. The room that fill
+delay budgets refused is given apart, beside data nets (``budget``) and beside clock nets (``budget_clock``).
 
 Metal1 in filler runs
 ---------------------
