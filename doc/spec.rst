@@ -291,6 +291,77 @@ A set of 1% often misses every net of the worst path, so several runs can give e
 then sets the tolerance. A finishing run that sends more nets to the router than the set holds writes both counts to
 its record in a line ``rerouted_nets``, because its reroute noise can exceed the tolerance.
 
+Margins
+-------
+
+The policy's ``setup_margin_ns`` and ``hold_margin_ns`` give the slack below which a net is critical. The timing bar
+counts from the start, however, so a start with 0.5 ns of slack has no critical net by those figures while its worst
+path may lose no more than a few picoseconds. The planners therefore also count a net as critical when its slack lies
+within a margin M of the start's worst slack W, setup at slow and hold at fast:
+
+.. math::
+
+   s < \max(m_{policy},\; W + M), \qquad M = T + d
+
+- T is the block's tolerance of that WNS. The reroutes of a round can take it from any path, so it is not there for
+  edits to spend.
+- d = 5 ps is the largest delay that a single edit costs by the planners' own estimates. Held to a margin that took
+  in every net of the crcsum start, the via planner refused 4,632 swaps, with a median estimate of 0.30 ps and a
+  largest of 4.27 ps. Fill along 60 um of Metal2 costs about 4 ps behind ``sg13g2_buf_1``.
+
+Edits add up along a path, and that sum is left to the per-path budgets rather than to M. The fill planner charges
+each path's share as described below, and the via planner, which the driver gives the same path list, lets a
+critical net's swaps spend half its share. A larger d would take the nets of paths that have a share to spend out of
+the budget and into the margin's keepout.
+
+Both planners read W and T from the start's path list, whose worst path has the slack W and whose reserve is
+max(W, 0) + T. A start that misses timing (W < 0, as on the full pktbuf) keeps the policy's margins, since W + M lies
+below them.
+
+After a round that lost timing, the driver counts a net as degraded when its setup or hold slack lost more than the
+tolerance of that WNS against the round's input and now lies below the policy's margin or the start's reserve. These
+nets and the nets of the paths that lost more than the tolerance are traced as follows.
+
+- An edit on the net itself is taken back, unless the layout before the round's fill, timed without fill, held timing.
+- A net without an edit of its own is traced to the edits beside it, within the coupling distance on its own metal
+  layer or the layer above or below: the wiring that a reroute removed or drew, the pads of a via swap and the
+  Metal1 of a decap. Hold counts as well as setup, since a neighbour that moves away lowers the net's capacitance.
+- Fill is traced over every metal layer, to twice the coupling distance.
+
+The edits found are taken back at the start of the next round. A round whose failures no edit explains takes back
+its reroutes and keeps its other edits, and only a round without reroutes is dropped whole.
+
+The crcsum driver tests show the effect, with the block's tolerance of 3 ps of setup WNS. The figures come from
+``ctest -R 'driver_(swaps|rounds)'`` on Release builds, the first row from the crcsum tolerance record and the last
+from a build with d set to 50 ps for the comparison. On the start, 0.5712 ns of setup WNS, round 1 swaps about 5,600
+vias and adds about 60 fill shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Round 1 setup WNS
+     - Outcome
+   * - Margins of the policy alone (commit 1161383)
+     - 0.5641 ns, 7.1 ps lost
+     - no edit traced, round dropped, ``driver_swaps`` fails
+   * - M = T + 5 ps, ``driver_swaps``
+     - 0.5682 ns, 3.0 ps lost
+     - checkpoint, round 2 keeps 0.5690 ns
+   * - M = T + 5 ps, ``driver_rounds``
+     - 0.5682 ns, 3.0 ps lost
+     - every round fails on the planted short, the closing pass loses 3.1 ps and nothing is kept
+   * - M = T + 50 ps, ``driver_swaps`` and ``driver_rounds``
+     - 0.5691 ns, 2.1 ps lost
+     - both pass, but the fill budget's unit case fails, because a net with an 8 ps share takes a keepout
+
+With M = T + 5 ps the loss left on the worst path is fill beyond the 2 um keepout of its own nets. Their extracted
+capacitance grows by 0.01 to 0.08 fF, which behind drivers of 4 to 13 kohm comes to about 2.4 ps along the path. The
+alternative path into ``crc[21]``, 36 ps above W and outside the margin, lost 35 ps to fill where its budget allowed
+33 ps, so the budget's charges fall short on its weakly driven nets. With ``setup_keepout_um 4`` in the test block's
+policy, round 1 of ``driver_rounds`` loses 6.1 ps and fails on timing, the fill beside the nets that lost slack is
+taken back, and round 2 keeps 0.5703 ns.
+
 Fill and timing
 ---------------
 
@@ -310,7 +381,7 @@ this way.
 
 Under this bound clock nets need no blanket keepout. A clock net takes the worst setup and hold slack of the
 registers below it, and its keepout is graded like that of a data net. A net inside the setup margin, and a clock
-net inside the hold margin, keeps fill ``setup_keepout_um`` away on ``keepout_layers`` above and below.
+net inside the hold margin (Margins), keeps fill ``setup_keepout_um`` away on ``keepout_layers`` above and below.
 
 Delay adds up along a path, so the fill delay is budgeted per path. Every path keeps a reserve of its slack, which is
 the layout's worst slack where that is positive, plus the block's tolerance of that WNS. The rest is shared among the
@@ -441,7 +512,7 @@ taken out until the rest hold.
 Timing inside the setup margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A net whose setup slack is inside the policy's margin takes a swap that adds coupling only when the swap's estimated
+A net whose setup slack is inside the margin (Margins) takes a swap that adds coupling only when the swap's estimated
 delay change at each of its sinks inside the margin is at most zero. Given a path list, half of the net's share of its
 paths' slack, spread over its sites, is allowed as well, and the fill planner keeps the other half. The change at a
 sink is

@@ -170,34 +170,6 @@ proc lihir::protected_nets {export} {
     return $nets
 }
 
-proc lihir::net_slacks {export} {
-    set slacks {}
-    foreach line [split [read_text $export] "\n"] {
-        set fields [split $line \t]
-        if {[lindex $fields 0] eq "net"} {
-            dict set slacks [lindex $fields 1] [lrange $fields 2 3]
-        }
-    }
-    return $slacks
-}
-
-# Nets inside the margin whose setup or hold slack lost more than the tolerance against the round's input.
-proc lihir::degraded_nets {before after threshold} {
-    set margins [list [policy setup_margin_ns] [policy hold_margin_ns]]
-    set before [net_slacks $before]
-    set degraded {}
-    dict for {net slacks} [net_slacks $after] {
-        if {![dict exists $before $net]} continue
-        foreach old [dict get $before $net] new $slacks margin $margins {
-            if {$old ne "inf" && $new ne "inf" && $new < $old - $threshold && $new < $margin} {
-                lappend degraded $net
-                break
-            }
-        }
-    }
-    return [lsort -unique $degraded]
-}
-
 proc lihir::compare_shapes {folder before after nets} {
     set running [dict create \
         shapes_before [start_child $folder shapes_before [list lihir::dump_net_shapes $before $nets $folder/shapes_before.txt]] \
@@ -330,34 +302,48 @@ proc lihir::judge {folder candidate records context} {
     set losses [timing_losses $start_timing $timing]
     if {[llength $losses]} {
         lappend reasons "timing: [join $losses {, }]"
-        set tolerance [lindex [setting timing_tolerance_ns] 0]
-        set degraded [degraded_nets $input_export $folder/timing/candidate.timing.tsv $tolerance]
+        set reserve [lindex [read_paths [paths_of $start_export]] 0]
+        set degraded [degraded_nets $input_export $folder/timing/candidate.timing.tsv $reserve]
         # Small losses on many nets add up in TNS. When no net lost the tolerance on its own, the fill beside every
         # net that lost a tenth of it is traced, but no edit on them is blamed.
         set coupled $degraded
         if {![llength $coupled]} {
-            set coupled [degraded_nets $input_export $folder/timing/candidate.timing.tsv [expr {$tolerance / 10.0}]]
+            set coupled [degraded_nets $input_export $folder/timing/candidate.timing.tsv $reserve 0.1]
         }
         # Delay adds up along a path, so the nets of every path that lost more than the tolerance are widened too,
         # those whose delay grew most first.
         lassign [lost_path_nets [paths_of $input_export] [paths_of $folder/timing/candidate.timing.tsv]] lost widened
         dict set figures lost_paths $lost
         dict set figures widen [lsort -unique [concat $coupled $widened]]
+        set lossy [lsort -unique [concat $degraded $widened]]
 
         # The layout before this round's fill, timed without any fill, tells whether the edits on the nets or the
         # fill beside them cost the slack.
         dict set figures fill_only [expr {![llength [timing_losses $start_timing $before_fill]]}]
         if {![dict get $figures fill_only]} {
             foreach record $records {
-                if {[lindex $record 0] ne "fill" && [record_net $record] in $degraded} {
+                if {[lindex $record 0] ne "fill" && [record_net $record] in $lossy} {
                     dict set failing $record "timing: [record_net $record] lost slack"
+                }
+            }
+
+            # A net without an edit of its own loses slack to the edits beside it. A neighbour drawn again moves its
+            # coupling, and one that moves away costs hold, since the net's capacitance falls.
+            set edits [lmap record $records { if {[lindex $record 0] eq "fill"} continue; set record }]
+            set edited [lsort -unique [lmap record $edits { record_net $record }]]
+            set unedited [lmap net $lossy { if {$net in $edited} continue; set net }]
+            if {[llength $unedited] && [llength $edits]} {
+                dict for {record net} [trace_neighbours $folder $input_def $candidate $unedited $edits $units] {
+                    if {![dict exists $failing $record]} {
+                        dict set failing $record "timing: beside $net, which lost slack"
+                    }
                 }
             }
         }
         # OpenRCX couples a wire to the nearest metal above and below it, which may be fill several layers away
         # where the layers between are empty, so the search covers every metal layer. It reaches as far as the
         # widened keepout, twice the coupling distance.
-        child $folder degraded_fill [list lihir::fill_near_nets $candidate $coupled \
+        child $folder degraded_fill [list lihir::fill_near_nets $candidate [dict get $figures widen] \
             [expr {2 * [setting coupling_distance_um]}] $folder/degraded_fill.tsv 8]
         # Fill boxes go into 10 um bins by layer, because a round has thousands of conflicts and of fill records.
         set bin [expr {10 * $units}]
@@ -634,8 +620,8 @@ proc lihir::rounds {context} {
             set record
         }]
         stage "round $round: checks, extraction and timing" {
-            lassign [judge $folder/judge [dict get $planned candidate] $records \
-                [dict merge $context [dict create input_export $export prefill [dict get $planned prefill]]]] failing result
+            lassign [judge $folder/judge [dict get $planned candidate] $records [dict merge $context \
+                [dict create input_def $layout input_export $export prefill [dict get $planned prefill]]]] failing result
         }
         dict set result single_cut [dict get $planned single_cut]
         dict set result density_violations [density_violations $folder/density.tsv]
@@ -658,7 +644,13 @@ proc lihir::rounds {context} {
             if {[dict exists $result widen]} {
                 set widen [lsort -unique [dict get $result widen]]
             }
-            if {![llength $pending]} {
+            # A reroute can disturb nets that no check ties to it, so a round whose failures no edit explains takes
+            # back its reroutes first, and keeps the rest of its edits.
+            set reroutes [lmap record $records { if {[lindex $record 0] ni {diode jump}} continue; set record }]
+            if {![llength $pending] && [llength $reroutes]} {
+                puts "lihir: no edit of round $round could be traced to its failures, its [llength $reroutes] reroutes are taken back"
+                set pending $reroutes
+            } elseif {![llength $pending]} {
                 # Nothing to take back edit by edit, so the round is dropped whole. None of its edits is planned
                 # again, apart from those that held timing before the fill when the fill alone cost the slack.
                 puts "lihir: no edit of round $round could be traced to its failures, the round is dropped"

@@ -32,7 +32,7 @@ add_test(NAME driver_fills COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/drive
 # About 20 s: two nets of the test block rerouted with every other net held, and spliced back
 add_test(NAME driver_reroute COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_reroute/reroute.tcl)
 set_tests_properties(driver_reroute PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/driver_reroute")
-foreach(case swaps forbid_swaps timing margin)
+foreach(case swaps forbid_swaps timing margin tracing unexplained)
   add_test(NAME driver_${case} COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/driver_${case}/run.sh)
   set_tests_properties(driver_${case} PROPERTIES TIMEOUT 600
     ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/driver_${case}")

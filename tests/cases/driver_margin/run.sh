@@ -35,7 +35,7 @@ awk -F '\t' '{ for (i = 6; i <= NF; i += 2) print $i }' worst_setup.tsv | sort -
 grep -vxF "$clocks" setup_nets.txt > setup_data.txt || true
 worst=$(cut -f5 worst_setup.tsv)
 reserve=$(awk -F '\t' '$1 == "reserve" && $2 == "setup" { print $3 }' "$paths")
-margin=$(awk -v worst="$worst" -v reserve="$reserve" 'BEGIN { printf "%.4f", reserve + (worst < 0 ? worst : 0) + 0.05 }')
+margin=$(awk -v worst="$worst" -v reserve="$reserve" 'BEGIN { printf "%.4f", reserve + (worst < 0 ? worst : 0) + 0.005 }')
 echo "worst setup slack $worst ns on $(wc -l < setup_data.txt) data nets, reserve $reserve ns, margin $margin ns"
 status=0
 fail() {

@@ -1,0 +1,194 @@
+# NETS THAT LOST SLACK
+proc lihir::net_slacks {export} {
+    set slacks {}
+    foreach line [split [read_text $export] "\n"] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "net"} {
+            dict set slacks [lindex $fields 1] [lrange $fields 2 3]
+        }
+    }
+    return $slacks
+}
+
+# Nets whose setup or hold slack lost more than the tolerance of that WNS, or the given part of it, against the
+# round's input, and now lies inside the policy's margin or under the start's reserve. The reserve holds the start's
+# worst slack where it is positive, so the nets near the worst path count however much slack the start has.
+proc lihir::degraded_nets {before after reserve {part 1.0}} {
+    set tolerances [setting timing_tolerance_ns]
+    if {[llength $tolerances] == 1} {
+        set tolerances [lrepeat 4 $tolerances]
+    }
+    set limits [list [expr {max([policy setup_margin_ns], [dict get $reserve setup])}] \
+        [expr {max([policy hold_margin_ns], [dict get $reserve hold])}]]
+    set thresholds [list [expr {$part * [lindex $tolerances 0]}] [expr {$part * [lindex $tolerances 2]}]]
+    set before [net_slacks $before]
+    set degraded {}
+    dict for {net slacks} [net_slacks $after] {
+        if {![dict exists $before $net]} continue
+        foreach old [dict get $before $net] new $slacks limit $limits threshold $thresholds {
+            if {$old ne "inf" && $new ne "inf" && $new < $old - $threshold && $new < $limit} {
+                lappend degraded $net
+                break
+            }
+        }
+    }
+    return [lsort -unique $degraded]
+}
+
+# NET BOXES
+# Every metal box of the listed nets with their vias opened into their metal, one line a box: net, layer, routing
+# level and box in database units. Each cut layer is written too, with the routing levels below and above it.
+proc lihir::dump_net_boxes {def nets out} {
+    load_def $def
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set statements [net_statements [read_text $def]]
+    set channel [open $out w]
+    puts $channel "#lihir boxes 1"
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "CUT" || [$layer getLowerLayer] eq "NULL" || [$layer getUpperLayer] eq "NULL"} continue
+        puts $channel [join [list cut [$layer getName] [[$layer getLowerLayer] getRoutingLevel] \
+            [[$layer getUpperLayer] getRoutingLevel]] \t]
+    }
+    foreach net_name [lsort -unique $nets] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach shape [net_shapes $net $statements] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - kind via_name x y
+                set via [expr {$kind eq "block" ? [$block findVia $via_name] : [$tech findVia $via_name]}]
+                if {$via eq "NULL"} {
+                    set via [$block findVia $via_name]
+                }
+                set boxes [lmap box [$via getBoxes] {
+                    list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }]
+            } else {
+                set boxes [list [lrange $shape 1 end]]
+            }
+            foreach box $boxes {
+                lassign $box layer xlo ylo xhi yhi
+                set level [[$tech findLayer $layer] getRoutingLevel]
+                if {$level == 0} continue
+                puts $channel [join [list box $net_name $layer $level $xlo $ylo $xhi $yhi] \t]
+            }
+        }
+    }
+    close $channel
+}
+
+proc lihir::read_net_boxes {path} {
+    set boxes {}
+    set cuts {}
+    foreach line [split [read_text $path] "\n"] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            box { dict lappend boxes [lindex $fields 1] [lrange $fields 2 end] }
+            cut { dict set cuts [lindex $fields 1] [lrange $fields 2 3] }
+        }
+    }
+    return [list $boxes $cuts]
+}
+
+# EDITS BESIDE A NET
+# An edit lies beside a net when one of its boxes comes within the distance of one of the net's boxes, on the same
+# metal layer or the one above or below. A reroute is represented by the boxes that it removed or drew, a via swap by
+# its pads on both metal layers, a decap by its Metal1. Fill is traced apart, over every layer. Returns a dict of
+# record to the net beside it.
+proc lihir::edits_near_nets {before after nets records units distance} {
+    lassign [read_net_boxes $before] old -
+    lassign [read_net_boxes $after] new cuts
+    set reach [expr {round($distance * $units)}]
+    set bin [expr {10 * $units}]
+
+    # victims binned by level
+    set grid {}
+    foreach net $nets {
+        if {![dict exists $new $net]} continue
+        foreach box [dict get $new $net] {
+            lassign $box - level xlo ylo xhi yhi
+            for {set i [expr {($xlo - $reach) / $bin}]} {$i <= ($xhi + $reach) / $bin} {incr i} {
+                for {set j [expr {($ylo - $reach) / $bin}]} {$j <= ($yhi + $reach) / $bin} {incr j} {
+                    dict lappend grid $level,$i,$j [list $net $xlo $ylo $xhi $yhi]
+                }
+            }
+        }
+    }
+
+    set traced {}
+    foreach record $records {
+        lassign $record kind fields
+        set boxes {}
+        switch -- $kind {
+            diode - jump {
+                set net [lindex $fields 0]
+                set was [expr {[dict exists $old $net] ? [dict get $old $net] : {}}]
+                set now [expr {[dict exists $new $net] ? [dict get $new $net] : {}}]
+                foreach box [concat $was $now] {
+                    if {($box in $was) != ($box in $now)} {
+                        lappend boxes [lrange $box 1 end]
+                    }
+                }
+            }
+            via {
+                set cut [lindex $fields 2]
+                if {![dict exists $cuts $cut]} {
+                    fail "the via record of [lindex $fields 0] names $cut, which is no cut layer between two metals"
+                }
+                foreach level [dict get $cuts $cut] {
+                    foreach box [record_boxes $record $units] {
+                        lappend boxes [list $level {*}$box]
+                    }
+                }
+            }
+            decap {
+                foreach box [record_boxes $record $units] {
+                    lappend boxes [list 1 {*}$box]
+                }
+            }
+        }
+        foreach box $boxes {
+            lassign $box level xlo ylo xhi yhi
+            set victim [near_box $grid $level $xlo $ylo $xhi $yhi $reach $bin]
+            if {$victim ne ""} {
+                dict set traced $record $victim
+                break
+            }
+        }
+    }
+    return $traced
+}
+
+proc lihir::near_box {grid level xlo ylo xhi yhi reach bin} {
+    foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+        for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+            for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+                if {![dict exists $grid $near,$i,$j]} continue
+                foreach shape [dict get $grid $near,$i,$j] {
+                    lassign $shape net vxlo vylo vxhi vyhi
+                    if {max($vxlo - $xhi, $xlo - $vxhi, $vylo - $yhi, $ylo - $vyhi) < $reach} {
+                        return $net
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# The nets that the round drew again are dumped from the layout before the round and from the candidate, beside the
+# nets that lost slack, in two sessions at once.
+proc lihir::trace_neighbours {folder before candidate nets records units} {
+    set rerouted [lsort -unique [lmap record $records {
+        if {[lindex $record 0] ni {diode jump}} continue
+        record_net $record
+    }]]
+    set listed [lsort -unique [concat $nets $rerouted]]
+    set running [dict create \
+        boxes_before [start_child $folder boxes_before [list lihir::dump_net_boxes $before $listed $folder/boxes_before.tsv]] \
+        boxes_after [start_child $folder boxes_after [list lihir::dump_net_boxes $candidate $listed $folder/boxes_after.tsv]]]
+    dict for {name channel} $running { finish_child $folder $name $channel }
+    return [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $nets $records $units \
+        [setting coupling_distance_um]]
+}

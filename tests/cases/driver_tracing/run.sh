@@ -1,0 +1,2 @@
+#!/bin/sh
+exec tclsh "$(dirname "$0")/run.tcl"
