@@ -323,9 +323,11 @@ tolerance of that WNS against the round's input and now lies below the policy's 
 nets and the nets of the paths that lost more than the tolerance are traced as follows.
 
 - An edit on the net itself is taken back, unless the layout before the round's fill, timed without fill, held timing.
-- A net without an edit of its own is traced to the edits beside it, within the coupling distance on its own metal
-  layer or the layer above or below: the wiring that a reroute removed or drew, the pads of a via swap and the
-  Metal1 of a decap. Hold counts as well as setup, since a neighbour that moves away lowers the net's capacitance.
+- Under the same condition the net is traced to the edits beside it, within the coupling distance on its own metal
+  layer or the layer above or below: the wiring that a reroute of another net removed or drew, and, where the net has
+  no edit of its own, the pads of a via swap and the Metal1 of a decap. Hold counts as well as setup, since a
+  neighbour that moves away lowers the net's capacitance. A clock net takes the slack of the registers below it, so
+  it is traced this way only as a net of a path that lost.
 - Fill is traced over every metal layer, to twice the coupling distance.
 
 The edits found are taken back at the start of the next round. A round whose failures no edit explains takes back

@@ -327,13 +327,17 @@ proc lihir::judge {folder candidate records context} {
                 }
             }
 
-            # A net without an edit of its own loses slack to the edits beside it. A neighbour drawn again moves its
-            # coupling, and one that moves away costs hold, since the net's capacitance falls.
+            # A net also loses slack to the edits beside it. A neighbour drawn again moves its coupling, and one that
+            # moves away costs hold, since the net's capacitance falls. A clock net's slack is that of the registers
+            # below it, so it counts here only when its own delay grew on a path that lost.
+            set clocks [flagged_nets $start_export clock]
+            set victims [lsort -unique [concat [lmap net $degraded { if {$net in $clocks} continue; set net }] $widened]]
             set edits [lmap record $records { if {[lindex $record 0] eq "fill"} continue; set record }]
-            set edited [lsort -unique [lmap record $edits { record_net $record }]]
-            set unedited [lmap net $lossy { if {$net in $edited} continue; set net }]
-            if {[llength $unedited] && [llength $edits]} {
-                dict for {record net} [trace_neighbours $folder $input_def $candidate $unedited $edits $units] {
+            set nets [lsort -unique [lmap record $edits { record_net $record }]]
+            set edited [lmap net $victims { if {$net ni $nets} continue; set net }]
+            set unedited [lmap net $victims { if {$net in $nets} continue; set net }]
+            if {[llength $victims] && [llength $edits]} {
+                dict for {record net} [trace_neighbours $folder $input_def $candidate $unedited $edited $edits $units] {
                     if {![dict exists $failing $record]} {
                         dict set failing $record "timing: beside $net, which lost slack"
                     }

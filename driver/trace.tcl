@@ -94,8 +94,8 @@ proc lihir::read_net_boxes {path} {
 # EDITS BESIDE A NET
 # An edit lies beside a net when one of its boxes comes within the distance of one of the net's boxes, on the same
 # metal layer or the one above or below. A reroute is represented by the boxes that it removed or drew, a via swap by
-# its pads on both metal layers, a decap by its Metal1. Fill is traced apart, over every layer. Returns a dict of
-# record to the net beside it.
+# its pads on both metal layers, a decap by its Metal1. Fill is traced apart, over every layer. A reroute is never
+# beside its own net. Returns a dict of record to the net beside it.
 proc lihir::edits_near_nets {before after nets records units distance} {
     lassign [read_net_boxes $before] old -
     lassign [read_net_boxes $after] new cuts
@@ -150,7 +150,7 @@ proc lihir::edits_near_nets {before after nets records units distance} {
         }
         foreach box $boxes {
             lassign $box level xlo ylo xhi yhi
-            set victim [near_box $grid $level $xlo $ylo $xhi $yhi $reach $bin]
+            set victim [near_box $grid $level $xlo $ylo $xhi $yhi $reach $bin [record_net $record]]
             if {$victim ne ""} {
                 dict set traced $record $victim
                 break
@@ -160,14 +160,14 @@ proc lihir::edits_near_nets {before after nets records units distance} {
     return $traced
 }
 
-proc lihir::near_box {grid level xlo ylo xhi yhi reach bin} {
+proc lihir::near_box {grid level xlo ylo xhi yhi reach bin own} {
     foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
         for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
             for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
                 if {![dict exists $grid $near,$i,$j]} continue
                 foreach shape [dict get $grid $near,$i,$j] {
                     lassign $shape net vxlo vylo vxhi vyhi
-                    if {max($vxlo - $xhi, $xlo - $vxhi, $vylo - $yhi, $ylo - $vyhi) < $reach} {
+                    if {$net ne $own && max($vxlo - $xhi, $xlo - $vxhi, $vylo - $yhi, $ylo - $vyhi) < $reach} {
                         return $net
                     }
                 }
@@ -178,17 +178,18 @@ proc lihir::near_box {grid level xlo ylo xhi yhi reach bin} {
 }
 
 # The nets that the round drew again are dumped from the layout before the round and from the candidate, beside the
-# nets that lost slack, in two sessions at once.
-proc lihir::trace_neighbours {folder before candidate nets records units} {
-    set rerouted [lsort -unique [lmap record $records {
-        if {[lindex $record 0] ni {diode jump}} continue
-        record_net $record
-    }]]
-    set listed [lsort -unique [concat $nets $rerouted]]
+# nets that lost slack, in two sessions at once. Every edit is traced beside a net without an edit of its own, and
+# only reroutes beside a net with one, whose own edits are blamed already.
+proc lihir::trace_neighbours {folder before candidate unedited edited records units} {
+    set reroutes [lmap record $records { if {[lindex $record 0] ni {diode jump}} continue; set record }]
+    set rerouted [lsort -unique [lmap record $reroutes { record_net $record }]]
+    set listed [lsort -unique [concat $unedited $edited $rerouted]]
     set running [dict create \
         boxes_before [start_child $folder boxes_before [list lihir::dump_net_boxes $before $listed $folder/boxes_before.tsv]] \
         boxes_after [start_child $folder boxes_after [list lihir::dump_net_boxes $candidate $listed $folder/boxes_after.tsv]]]
     dict for {name channel} $running { finish_child $folder $name $channel }
-    return [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $nets $records $units \
-        [setting coupling_distance_um]]
+    set distance [setting coupling_distance_um]
+    return [dict merge \
+        [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $edited $reroutes $units $distance] \
+        [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $unedited $records $units $distance]]
 }

@@ -155,7 +155,7 @@ set untouched [jump $far]
 set pad [via $far $cut $beside]
 set distant [via $far $cut $away]
 set records [list $moved $untouched $pad $distant]
-set traced [lihir::trace_neighbours $folder $def $folder/after.def [list $victim] $records 1000]
+set traced [lihir::trace_neighbours $folder $def $folder/after.def [list $victim] {} $records 1000]
 puts "traced: $traced"
 check "the reroute that took the neighbour's wiring from beside the victim is traced to it" \
     {[dict exists $traced $moved] && [dict get $traced $moved] eq $victim}
@@ -163,9 +163,17 @@ check "a via pad 0.5 um beside the victim's wire is traced to it" {[dict exists 
 check "a reroute whose wiring did not change is not" {![dict exists $traced $untouched]}
 check "a via pad 20 um away is not" {![dict exists $traced $distant]}
 
-# The same reroute is no cause of a loss on a net 20 um away.
-set traced [lihir::trace_neighbours $folder $def $folder/after.def [list $far] [list $moved] 1000]
+# The same reroute is no cause of a loss on a net 20 um away. Taken the other way, as a reroute that drew the
+# neighbour's wiring where there was none, it is no cause of a loss on its own net either.
+set traced [lihir::trace_neighbours $folder $def $folder/after.def [list $far] {} [list $moved] 1000]
 check "the reroute is not traced to a net 20 um from it" {![dict exists $traced $moved]}
+set traced [lihir::trace_neighbours $folder $folder/after.def $def [list $neighbour] {} [list $moved] 1000]
+check "a reroute is not traced to its own net" {![dict exists $traced $moved]}
+
+# A victim with an edit of its own has that edit blamed already, so only a reroute beside it is traced.
+set traced [lihir::trace_neighbours $folder $def $folder/after.def {} [list $victim] [list $moved $pad] 1000]
+check "a reroute beside a victim with an edit of its own is traced to it" {[dict exists $traced $moved]}
+check "a via pad beside such a victim is not" {![dict exists $traced $pad]}
 
 if {$failures} {
     puts "FAIL $failures checks"
