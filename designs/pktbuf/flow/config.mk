@@ -70,6 +70,12 @@ export SLEW_MARGIN = 20
 # PLACEMENT
 export PLACE_DENSITY ?= 0.72
 
+# The reduced block's one payload bank sits beside its logic, so only the full
+# block moves its banks' read registers in front of their pins.
+ifeq ($(DESIGN_NAME),pktbuf)
+export POST_GLOBAL_PLACE_TCL = $(PKTBUF_FLOW)/read_registers.tcl
+endif
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaves get 8 sinks at
 # most. The memories hang on the register tree, without the delay buffers that
