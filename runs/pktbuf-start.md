@@ -1,5 +1,48 @@
 # Routed start of pktbuf
 
+## Refreeze at the limit
+
+The first full start missed setup by 150 ps at 8.9 ns, and a block owner does not hand such a block to finishing.
+We changed two things in the RTL and one in the floorplan, then searched each block's period again in steps of
+0.1 ns, judging every routed trial with `signoff run --only timing` (slack at slow, typical and fast, hold included).
+
+- The read data of each payload bank is registered beside the bank, so the bank's access time (5.43 ns to A_DOUT at
+  the slow corner with the 5% derate) and the run to the egress FIFOs no longer share a cycle.
+- The readout engine takes the egress FIFO's free count from a register, so the FIFO's synchronised pointer no longer
+  starts the path through the bank arbiters that set the limit at 8.9 ns.
+- The reduced block's statistics counters are 16 bits (`COUNT_BITS`), and its die is 740 x 400 um for about 65%
+  utilisation at its new size.
+- On the full block, each bank's read registers are moved in front of the bank's pins after global placement (`read_registers.tcl`).
+
+Trials ran in `build/trials/NAME` with `stages.tcl ... PKTBUF_CORE_PERIOD=P`, on a machine shared with other runs
+(load average 20 to 50 on 15 cores), so their stage times are long.
+
+| Trial | Block | Period | Setup WNS / TNS slow | Hold WNS fast | Flow time | Result |
+|---|---|---|---|---|---|---|
+| `small_5p6` | reduced, 780 x 410 um | 5.6 ns | -0.244 / -6.80 ns | +0.072 ns | 1,103 s | fails, queue read data into the descriptor register |
+| `small_6p2` | reduced, 780 x 410 um | 6.2 ns | +0.164 / 0 ns | +0.060 ns | 951 s | meets; utilisation 59%, die shrunk |
+| `small_740_5p8` | reduced | 5.8 ns | -0.249 / -4.75 ns | +0.060 ns | 3,463 s | fails |
+| `small_740_5p9` | reduced | 5.9 ns | -0.017 / -0.070 ns | +0.070 ns | 3,839 s | fails, 6 endpoints, the same path |
+| `small_740_6p0` | reduced | 6.0 ns | +0.0036 / 0 ns | +0.067 ns | 3,338 s | meets: the reduced block's start |
+| `small_740_6p1` | reduced | 6.1 ns | +0.151 / 0 ns | +0.064 ns | 3,222 s | meets |
+| `pktbuf_8p4` | full | 8.4 ns | | | | stopped in placement to free cores once 7.6 ns reached its margin after the tree |
+| `pktbuf_7p0` | full | 7.0 ns | | | | stopped in routing: repair at global routing ended at -0.185 ns on 980 endpoints |
+| `pktbuf_7p6` | full | 7.6 ns | -0.054 / -0.082 ns | +0.011 ns | 7,596 s | fails, 4 endpoints, bank A_DOUT into its read register |
+| `pktbuf_8p0` | full | 8.0 ns | -0.197 / -0.790 ns | +0.042 ns | 7,628 s | fails, 8 endpoints, the same path |
+| `band_7p4` to `band_7p6` | full, read registers in a fence | 7.4 to 7.6 ns | | | | stopped: detailed placement stalled for over 20 minutes |
+
+The full block's 7.6 and 8.0 ns trials failed on the same path, a bank's read data into its new register, and the
+longer period failed by more. The placer had pulled the register toward the egress FIFOs that it feeds:
+
+    fail setup/func/slow_1p08V_125C: -0.19748 ns (at least 0), gen_bank[4].u_payload/A_DOUT[18] to bank_data[146]$_DFF_PN0_/D; 8 of 4214 endpoints miss, by 0.7898 ns in all
+
+with five repeaters and a `sg13g2_buf_2` driving 255 fF between them. A fence region that held each bank's
+registers in a band in front of its pins stalled detailed placement (the same placement legalised in under a second
+once the region was removed), so the registers are now moved in front of their pins after global placement and
+legalised with the rest.
+
+## First freeze
+
 The routed start is the packet buffer placed, routed and streamed by ORFS on ihp-sg13g2 with the stock repair steps on, before any finishing. We build it in two sizes from the same RTL and flow configuration, and judge both with signoff's timing, layout and deck groups.
 
 | Target | Top | Ports, banks | Work folder | Cores |
