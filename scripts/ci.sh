@@ -81,7 +81,7 @@ small_chain() {
     wait $baseline
     sed -n '/^===\|^---/p' build/ci-small-baseline.log
     grep -h "baseline .*: done in\|failed\|stopped" build/ci-small-baseline.log | head -20
-    step small-judge make pktbuf-small-judge
+    step small-judge env JUDGE_CORES="${CI_JUDGE_CORES:-12}" make pktbuf-small-judge
 }
 
 steps=("$@")

@@ -119,7 +119,8 @@ close $handle
 
 # CHECKS
 source $out/lihir.tcl
-# Sign-off's drc takes longest, so its chain comes first and the short checks fill the other cores.
+# Sign-off's drc takes longest, so its chain comes first, with half the cores, and the short checks fill the others.
+set deck_cores [expr {max(2, $jobs::limit / 2)}]
 if {$finished} {
   # The GDS is streamed as the flow streams it, held to the database's cuts and fill, and given the front-end fill
   # of the change list, which no DEF can carry.
@@ -132,7 +133,8 @@ if {$finished} {
     $out/stream.log
   jobs::add front_fill 1 stream [list $python $root/scripts/judge/front_fill.py --gds $out/final_def.gds \
     --changes $finish/changes.txt --rules $rules --top $design --out $out/final.gds] $out/front_fill.log
-  jobs::add signoff_decks 2 front_fill [list signoff run $out/config/$nickname.toml --only drc,lvs -j 2 \
+  jobs::add signoff_decks $deck_cores front_fill [list signoff run $out/config/$nickname.toml --only drc,lvs \
+    -j $deck_cores \
     --out $out/signoff_decks] $out/signoff_decks.log
 }
 jobs::add time_start 2 {} [list $root/bin/lihir time --config $out/lihir.tcl --def $start_def --out $out/time_start] \
