@@ -124,6 +124,7 @@ struct FillInputs {
   const PathList* paths = nullptr;       // may be null, and then no fill delay is budgeted
   KeepoutState* keepouts = nullptr;
   const ForbidList* forbid = nullptr;
+  int threads = 1;  // for making candidates and rasters
 };
 
 struct DecapSwap {

@@ -1,7 +1,9 @@
 #include <algorithm>
+#include <atomic>
 #include <cmath>
 #include <cstdio>
 #include <limits>
+#include <thread>
 
 #include "fill/fill.h"
 
@@ -59,6 +61,20 @@ double marginOf(const Policy& policy, const PathList* paths, bool hold) {
   return std::max(margin, reserve + std::min(0.0, worst) + (hold ? kHoldRoundNs : kSetupRoundNs));
 }
 
+// Calls the body once for every index below the count, spread over the threads. A body writes only what belongs to
+// its own index, so the result does not depend on the thread count.
+template <typename Body>
+void forEachIndex(size_t count, int threads, const Body& body) {
+  std::atomic<size_t> next{0};
+  auto work = [&]() {
+    for (size_t i = next++; i < count; i = next++) body(i);
+  };
+  std::vector<std::thread> pool;
+  for (int t = 1; t < std::min<int>(threads, int(count)); ++t) pool.emplace_back(work);
+  work();
+  for (std::thread& thread : pool) thread.join();
+}
+
 Coord snapDown(Coord value) { return value - (((value % kManufacturingGrid) + kManufacturingGrid) % kManufacturingGrid); }
 
 bool lessRect(const Rect& a, const Rect& b) {
@@ -87,20 +103,34 @@ struct LayerState {
   int refused = 0;
 };
 
-// Marks ids seen by one neighbour query; the grid returns an id once for every bin it spans
+// Marks ids seen by one neighbour query; the grid returns an id once for every bin it spans. Every thread keeps marks
+// of its own in the stamp's slot, so that candidates can be made on several threads at once.
 class Stamp {
  public:
-  void resize(size_t size) { marks_.assign(size, 0); }
-  void next() { ++generation_; }
+  explicit Stamp(int slot) : slot_(slot) {}
+  void resize(size_t size) { size_ = size; }
+  void next() { ++own().generation; }
   bool first(int id) {
-    if (marks_[size_t(id)] == generation_) return false;
-    marks_[size_t(id)] = generation_;
+    Marks& marks = own();
+    if (marks.seen[size_t(id)] == marks.generation) return false;
+    marks.seen[size_t(id)] = marks.generation;
     return true;
   }
 
  private:
-  std::vector<unsigned> marks_;
-  unsigned generation_ = 0;
+  struct Marks {
+    std::vector<unsigned> seen;
+    unsigned generation = 0;
+  };
+  Marks& own() {
+    thread_local Marks slots[2];
+    Marks& marks = slots[slot_];
+    if (marks.seen.size() < size_) marks.seen.resize(size_, 0);
+    return marks;
+  }
+
+  int slot_;
+  size_t size_ = 0;
 };
 
 struct DecapCandidate {
@@ -209,7 +239,7 @@ class Planner {
   std::vector<std::vector<Rect>> placed_;  // chosen fill by density layer
   std::vector<std::vector<int>> runs_;     // filler components of each run, left to right
   BinGrid placedGrid_;                     // ids into placed_ of each layer
-  mutable Stamp shapeStamp_, componentStamp_;
+  mutable Stamp shapeStamp_{0}, componentStamp_{1};
   std::vector<char> fillerUsed_;           // by component, taken by a decap
   std::vector<double> freeArea_;           // by window, candidates left unused
   std::vector<double> budgetRoom_;         // by window, candidates that a budget refused, beside data nets
@@ -854,9 +884,15 @@ std::vector<Candidate> Planner::gridCandidates(int layer, Coord offsetX, Coord o
   Coord pitchX = width + dbu(rule.spaceToFill), pitchY = height + dbu(rule.spaceToFill);
   Coord minWidth = dbu(rule.minWidth);
   Rect inner = design_.dieArea.bloated(-dbu(rule.spaceToNonFill));
-  std::vector<Candidate> candidates;
   bool metal1 = layer == densityLayerIndex("Metal1");
-  for (Coord y = snapDown(inner.ylo + offsetY + kManufacturingGrid - 1); y + minWidth <= inner.yhi; y += pitchY) {
+  std::vector<Coord> ys;
+  for (Coord y = snapDown(inner.ylo + offsetY + kManufacturingGrid - 1); y + minWidth <= inner.yhi; y += pitchY)
+    ys.push_back(y);
+
+  // Rows on threads, joined in order
+  std::vector<std::vector<Candidate>> rows(ys.size());
+  forEachIndex(ys.size(), in_.threads, [&](size_t row) {
+    Coord y = ys[row];
     for (Coord x = snapDown(inner.xlo + offsetX + kManufacturingGrid - 1); x + minWidth <= inner.xhi; x += pitchX) {
       Rect piece{x, y, std::min(x + width, inner.xhi), std::min(y + height, inner.yhi)};
       if (within && std::none_of(within->begin(), within->end(), [&](int w) {
@@ -869,9 +905,12 @@ std::vector<Candidate> Planner::gridCandidates(int layer, Coord offsetX, Coord o
       candidate.rect = piece;
       assess(layer, candidate);
       attachWindows(layer, candidate);
-      candidates.push_back(candidate);
+      rows[row].push_back(candidate);
     }
-  }
+  });
+  std::vector<Candidate> candidates;
+  for (std::vector<Candidate>& row : rows)
+    candidates.insert(candidates.end(), std::make_move_iterator(row.begin()), std::make_move_iterator(row.end()));
   return candidates;
 }
 
@@ -1125,6 +1164,8 @@ std::vector<Candidate> Planner::packWindows(int layer, const std::vector<int>& w
   if (minCells < 1 || maxCells < minCells) return result;
 
   int windowsFilled = 0;
+  std::vector<unsigned char> blocked;
+  std::vector<int> prefix;
   for (int w : windowOrder(layer)) {
     const DensityWindow& window = plan_.windows[size_t(w)];
     if (std::find(windows.begin(), windows.end(), w) == windows.end()) continue;
@@ -1137,7 +1178,7 @@ std::vector<Candidate> Planner::packWindows(int layer, const std::vector<int>& w
     if (columns < minCells || rows < minCells) continue;
 
     // Blocked cells, with a prefix sum for quick rejection
-    std::vector<unsigned char> blocked(size_t(columns) * size_t(rows), 0);
+    blocked.assign(size_t(columns) * size_t(rows), 0);
     for (const Rect& rect : blockers(layer, area, {}, metal1)) {
       int i0 = int(std::max<Coord>(0, (rect.xlo - area.xlo) / cell));
       int i1 = int(std::min<Coord>(columns, (rect.xhi - area.xlo + cell - 1) / cell));
@@ -1146,11 +1187,21 @@ std::vector<Candidate> Planner::packWindows(int layer, const std::vector<int>& w
       for (int j = j0; j < j1; ++j)
         std::fill(blocked.begin() + long(j) * columns + i0, blocked.begin() + long(j) * columns + std::max(i0, i1), 1);
     }
-    std::vector<int> prefix(size_t(columns + 1) * size_t(rows + 1), 0);
+    // The sum runs along each row and then up each column, rows and then bands of columns on threads.
+    prefix.resize(size_t(columns + 1) * size_t(rows + 1));
     auto at = [&](int i, int j) -> int& { return prefix[size_t(j) * size_t(columns + 1) + size_t(i)]; };
-    for (int j = 0; j < rows; ++j)
-      for (int i = 0; i < columns; ++i)
-        at(i + 1, j + 1) = at(i, j + 1) + at(i + 1, j) - at(i, j) + blocked[size_t(j) * columns + i];
+    std::fill(prefix.begin(), prefix.begin() + columns + 1, 0);
+    forEachIndex(size_t(rows), in_.threads, [&](size_t row) {
+      int j = int(row), sum = 0;
+      at(0, j + 1) = 0;
+      for (int i = 0; i < columns; ++i) at(i + 1, j + 1) = sum += blocked[size_t(j) * columns + i];
+    });
+    constexpr int band = 256;
+    forEachIndex(size_t(columns / band + 1), in_.threads, [&](size_t index) {
+      int from = 1 + int(index) * band, to = std::min(columns, from + band - 1);
+      for (int j = 2; j <= rows; ++j)
+        for (int i = from; i <= to; ++i) at(i, j) += at(i, j - 1);
+    });
     auto clear = [&](int i, int j, int width, int height) {
       return at(i + width, j + height) - at(i, j + height) - at(i + width, j) + at(i, j) == 0;
     };
