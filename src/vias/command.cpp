@@ -417,9 +417,9 @@ int runViasCommand(int argc, char** argv) {
                 stats.searchGain, stats.exactGain, stats.recheckDropped, stats.caDropped, stats.antennaDropped);
   std::cout << text;
   std::snprintf(text, sizeof text,
-                "seconds\tevaluate\t%.3f\tgreedy\t%.3f\tsearch\t%.3f\texact\t%.3f\tplan_ca\t%.3f\n",
-                stats.evaluateSeconds, stats.greedySeconds, stats.searchSeconds, stats.exactSeconds,
-                stats.planCaSeconds);
+                "seconds\tevaluate\t%.3f\tbuild\t%.3f\tgreedy\t%.3f\tsearch\t%.3f\texact\t%.3f\tplan_ca\t%.3f\n",
+                stats.evaluateSeconds, stats.buildSeconds, stats.greedySeconds, stats.searchSeconds,
+                stats.exactSeconds, stats.planCaSeconds);
   std::cout << text;
   return 0;
 }

@@ -1,10 +1,12 @@
 #include <algorithm>
+#include <atomic>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
 #include <functional>
 #include <numeric>
 #include <set>
+#include <thread>
 #include <tuple>
 
 #include "ortools/sat/cp_model.h"
@@ -31,6 +33,22 @@ std::string areaText(double um2) {
 
 std::string siteText(const Technology& tech, const Design& design, const ViaSite& site) {
   return design.nets[size_t(site.net)].name + "@" + microns(tech, site.at.x) + "," + microns(tech, site.at.y);
+}
+
+// Calls the body once for every index below the count, spread over the threads. A body writes only what belongs to
+// its own index, so the result does not depend on the thread count.
+template <typename Body>
+void forEachIndex(size_t count, int threads, const Body& body) {
+  size_t chunk = std::max<size_t>(1, count / (16 * size_t(std::max(1, threads))));
+  std::atomic<size_t> next{0};
+  auto work = [&]() {
+    for (size_t begin = next.fetch_add(chunk); begin < count; begin = next.fetch_add(chunk))
+      for (size_t i = begin; i < std::min(count, begin + chunk); ++i) body(i);
+  };
+  std::vector<std::thread> pool;
+  for (int t = 1; t < threads; ++t) pool.emplace_back(work);
+  work();
+  for (std::thread& thread : pool) thread.join();
 }
 
 Rect unite(const Rect& a, const Rect& b) {
@@ -336,16 +354,18 @@ void Solver::build() {
   for (int k = 0; k < int(candidates_.size()); ++k) grid.insert(variantOf(k).reach, k);
 
   // pairwise conflicts
+  int threads = std::max(1, settings_.threads);
   Coord reach = tech_.toDbu(0.7);
-  for (int k = 0; k < int(candidates_.size()); ++k) {
-    const ViaSite& site = sites_[size_t(candidates_[size_t(k)].site)];
-    for (int other : grid.query(variantOf(k).reach.bloated(reach))) {
-      if (other == k || candidates_[size_t(other)].site == candidates_[size_t(k)].site) continue;
+  forEachIndex(candidates_.size(), threads, [&](size_t k) {
+    Candidate& candidate = candidates_[k];
+    const ViaSite& site = sites_[size_t(candidate.site)];
+    for (int other : grid.query(variantOf(int(k)).reach.bloated(reach))) {
+      if (other == int(k) || candidates_[size_t(other)].site == candidate.site) continue;
       const ViaSite& otherSite = sites_[size_t(candidates_[size_t(other)].site)];
-      if (pairConflict(tech_, design_, index_, tiles_, site, variantOf(k), otherSite, variantOf(other)))
-        candidates_[size_t(k)].conflicts.push_back(other);
+      if (pairConflict(tech_, design_, index_, tiles_, site, variantOf(int(k)), otherSite, variantOf(other)))
+        candidate.conflicts.push_back(other);
     }
-  }
+  });
 
   // existing cuts of every cut layer, obstructions left out as for the rule itself
   std::set<int> cutLayers;
@@ -390,19 +410,27 @@ void Solver::build() {
         constraint.near.push_back(k);
         if (closerThan(cut, other, rule->spacing)) constraint.close.push_back(k);
       }
-      if (!constraint.near.empty()) counts_.push_back(std::move(constraint));
+      return constraint;
     };
-    for (const auto& [cut, k] : list) constrain(cut, k);
+    std::vector<CountConstraint> made(list.size());
+    forEachIndex(list.size(), threads, [&](size_t i) { made[i] = constrain(list[i].first, list[i].second); });
+    for (CountConstraint& constraint : made)
+      if (!constraint.near.empty()) counts_.push_back(std::move(constraint));
 
     std::set<std::pair<Coord, Coord>> seen;
+    std::vector<Rect> nearExisting;
     for (const auto& [cut, k] : list) {
       Coord margin = rule->within + std::max(cut.width(), cut.height());
       existing.near(cut.bloated(margin), [&](int id) {
         const Rect& other = existing.rect(id);
         if (!closerThan(cut, other, rule->within)) return;
-        if (seen.insert({other.xlo, other.ylo}).second) constrain(other, -1);
+        if (seen.insert({other.xlo, other.ylo}).second) nearExisting.push_back(other);
       });
     }
+    made.assign(nearExisting.size(), CountConstraint{});
+    forEachIndex(nearExisting.size(), threads, [&](size_t i) { made[i] = constrain(nearExisting[i], -1); });
+    for (CountConstraint& constraint : made)
+      if (!constraint.near.empty()) counts_.push_back(std::move(constraint));
   }
 
   // related candidates, for components and the local search
@@ -853,11 +881,13 @@ std::string statusReason(SiteStatus status) {
 // One pass of the solver on a copy of the sites, with the swaps that fail the recheck taken out
 std::vector<ViaSite> solveOnce(const Technology& tech, const Design& design, const ShapeIndex& index,
                                const Settings& settings, std::vector<ViaSite> sites, SolverStats& stats) {
+  auto start = Clock::now();
   Solver solver(tech, design, index, settings, sites);
   solver.build();
+  stats.buildSeconds += secondsSince(start);
   stats.candidates = solver.candidateCount();
 
-  auto start = Clock::now();
+  start = Clock::now();
   solver.greedy();
   stats.greedySeconds += secondsSince(start);
   stats.greedySwaps = int(std::count_if(solver.chosen().begin(), solver.chosen().end(), [](int k) { return k >= 0; }));

@@ -90,6 +90,7 @@ struct SolverStats {
   int caDropped = 0;  // taken back when the plan's own CA ran over a budget
   int antennaDropped = 0;  // taken out when a net's swaps together broke an antenna ratio
   double evaluateSeconds = 0;
+  double buildSeconds = 0;
   double greedySeconds = 0;
   double searchSeconds = 0;
   double exactSeconds = 0;

@@ -63,3 +63,9 @@ set_tests_properties(deck_split PROPERTIES TIMEOUT 600)
 add_test(NAME antenna_reroute_hold COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/antenna_reroute_hold/run.tcl)
 set_tests_properties(antenna_reroute_hold PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/antenna_reroute_hold")
+
+# ENGINE THREADS
+# About 1 min: the via and fill planners on the test block with 1 and 4 threads, compared file by file
+add_test(NAME engine_threads COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/engine_threads/run.sh)
+set_tests_properties(engine_threads PROPERTIES TIMEOUT 300
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/engine_threads")
