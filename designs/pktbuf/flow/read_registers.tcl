@@ -7,9 +7,26 @@
 # for them stalled detailed placement.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set halo_y [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
-set clearance [expr {round(2.0 * $dbu)}]
+
+# The row nearest to a bank's pin edge, past the halo in which rows were cut
+proc nearest_row {box above} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMax] <= [$box xMin] || [$bounds xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$above && [$bounds yMin] >= [$box yMax] && ($best eq "" || [$bounds yMin] < $best)} {
+      set best [$bounds yMin]
+    } elseif {!$above && [$bounds yMax] <= [$box yMin] && ($best eq "" || [$bounds yMin] > $best)} {
+      set best [$bounds yMin]
+    }
+  }
+  if {$best eq ""} {
+    error "read_registers.tcl: no row beside the pins of a bank at [$box xMin] [$box yMin]"
+  }
+  return $best
+}
 
 # Register D pins on a net, through any buffers that placement may have added
 proc registers_behind {net source} {
@@ -47,12 +64,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     foreach sink [registers_behind [$iterm getNet] $inst] {
       set register [$sink getInst]
-      set height [[$register getMaster] getHeight]
-      if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
-        set y [expr {[$box yMax] + $halo_y + $clearance}]
-      } else {
-        set y [expr {[$box yMin] - $halo_y - $clearance - $height}]
-      }
+      set y [nearest_row $box [expr {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2}]]
       $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
       incr moved
     }
