@@ -196,7 +196,11 @@ proc lihir::judge {folder candidate records context} {
     file mkdir $folder
     set failing {}
     set reasons {}
-    set running [dict create checks [start_child $folder checks [list lihir::run_checks $candidate $folder/checks.tsv]] \
+    # The router's checker takes longest of the children and gains from every thread it gets, while the extraction and
+    # timing sessions beside it use one or two cores each, so it gets twice the configured threads.
+    set checks "[list set_thread_count [expr {2 * [setting threads]}]]\n"
+    append checks [list lihir::run_checks $candidate $folder/checks.tsv]
+    set running [dict create checks [start_child $folder checks $checks] \
         clock_fill [start_child $folder clock_fill [list lihir::fill_near_nets $candidate \
             [flagged_nets $start_export clock] [setting coupling_distance_um] $folder/clock_fill.tsv]] \
         shapes_after [start_child $folder shapes_after [list lihir::dump_net_shapes $candidate $protected \
@@ -751,11 +755,13 @@ proc lihir::finish {} {
         }
     }
 
-    # The checks need nothing from the timing, so they run beside it. Only the shape dump waits for the export,
-    # which names the clock and dont-touch nets.
+    # The checks need nothing from the timing, so they run beside it on the threads of a round's checker. Only the
+    # shape dump waits for the export, which names the clock and dont-touch nets.
     file mkdir $work/start
+    set body "[list set_thread_count [expr {2 * [setting threads]}]]\n"
+    append body [list lihir::run_checks $work/start.def $work/start/checks.tsv]
     stage "start timing" {
-        set checks [start_child $work/start checks [list lihir::run_checks $work/start.def $work/start/checks.tsv]]
+        set checks [start_child $work/start checks $body]
         set start_timing [time_layout $work/start.def $work/start start]
     }
     puts "lihir: start, [timing_text $start_timing]"
