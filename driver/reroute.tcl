@@ -185,10 +185,20 @@ proc lihir::net_statements {text} {
     }
     set statements {}
     set position [lindex $begin 0 1]
+    # A spliced DEF can hold both indentations, so the nearer statement start is taken. Each pattern's next match is
+    # kept until the scan passes it, because searching the rest of a large DEF for every statement is quadratic.
+    set indented -1
+    set unindented -1
     while {1} {
-        # A spliced DEF can hold both indentations, so the nearer statement start is taken.
-        set start [string first "\n    - " $text $position]
-        set unindented [string first "\n- " $text $position]
+        if {$indented != -2 && $indented < $position} {
+            set indented [string first "\n    - " $text $position]
+            if {$indented < 0} { set indented -2 }
+        }
+        if {$unindented != -2 && $unindented < $position} {
+            set unindented [string first "\n- " $text $position]
+            if {$unindented < 0} { set unindented -2 }
+        }
+        set start [expr {$indented >= 0 ? $indented : -1}]
         if {$unindented >= 0 && ($start < 0 || $unindented < $start)} {
             set start $unindented
         }
