@@ -24,6 +24,10 @@ if [ $# -ne 3 ]; then
 fi
 finish=$(cd "$1" && pwd)
 start=$2
+# Every path found under the start is used from other folders, so the start is made absolute first.
+if [ -e "$start" ]; then
+    start=$(cd "$(dirname "$start")" && pwd)/$(basename "$start")
+fi
 mkdir -p "$3"
 out=$(cd "$3" && pwd)
 for file in changes.txt final.def lihir.tcl; do
