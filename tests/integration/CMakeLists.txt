@@ -70,7 +70,7 @@ add_test(NAME engine_threads COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/engine
 set_tests_properties(engine_threads PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/engine_threads")
 
-# About 3 min: the final row of a finishing run on the test block against a fresh timing of its finished DEF
+# About 30 s: the final row of a finishing run on the test block against a fresh timing of its finished DEF
 add_test(NAME driver_final_timing COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/driver_final_timing/run.sh)
-set_tests_properties(driver_final_timing PROPERTIES TIMEOUT 900
+set_tests_properties(driver_final_timing PROPERTIES TIMEOUT 600
   ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/driver_final_timing")
