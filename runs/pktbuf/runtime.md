@@ -123,12 +123,14 @@ does not use runs to the end of the text for every net. One call took 15.6 s on 
 start found, gives the same statements in 0.16 s and 0.84 s. Every via swap taken back, every net restored, every
 shape dump and the final check of the swaps call it, so a round 2 of the reduced block with 136 edits to take back
 had not finished its take-back after 14 minutes. On the full block the shape dumps alone would cost 7.6 minutes per
-round. This change is not made here.
+round. e4e6d63 makes this change, and a call now takes 0.87 s on the full block. A take-back still parses the
+statements once for every via swap it undoes, so a round that takes back 1,000 swaps of the full block would spend
+about 15 minutes in it.
 
 ## Expected stage table of the full block
 
-The first run's stages with the changes above, on 4 threads, with the fill planner given `--threads` and the net
-statements searched once.
+The first run's stages with the changes above, on 4 threads, with the fill planner given `--threads`, and with as
+few edits taken back as in the first run.
 
 | Item | First run, s | Expected, s | Budget, s |
 |---|---|---|---|
