@@ -538,8 +538,8 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     # charged twice.
     engine $folder fill fill [concat $common --def $folder/vias.def --masters [setting masters] --rules [setting rules] \
         --timing $export --paths $work/start/start.paths.tsv --keepouts $work/keepouts.tsv \
-        --density-map $folder/density.tsv --patch-def $folder/fill.def \
-        --changes $folder/fill.changes --unfixed $folder/fill.unfixed {*}[dict get $forbid fill]]
+        --density-map $folder/density.tsv --patch-def $folder/fill.def --changes $folder/fill.changes \
+        --unfixed $folder/fill.unfixed --threads [setting threads] {*}[dict get $forbid fill]]
     lappend records {*}[read_changes $folder/fill.changes $round]
 
     return [dict create candidate $folder/fill.def prefill $folder/vias.def records $records unrouted $unrouted \
