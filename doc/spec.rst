@@ -331,7 +331,10 @@ nets and the nets of the paths that lost more than the tolerance are traced as f
 - Fill is traced over every metal layer, to twice the coupling distance.
 
 The edits found are taken back at the start of the next round. A round whose failures no edit explains takes back
-its reroutes and keeps its other edits, and only a round without reroutes is dropped whole.
+its reroutes and keeps its other edits, and only a round without reroutes is dropped whole. A reroute taken back
+draws its net as it was, where the fill of a later round may lie. The next round's fill planner clears such fill, and
+the closing pass, which has no planner after it, takes back every fill record with a shape closer than 0.42 um to
+that wiring.
 
 The crcsum driver tests show the effect, with the block's tolerance of 3 ps of setup WNS. The figures come from
 ``ctest -R 'driver_(swaps|rounds)'`` on Release builds, the first row from the crcsum tolerance record and the last

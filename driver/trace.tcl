@@ -193,3 +193,29 @@ proc lihir::trace_neighbours {folder before candidate unedited edited records un
         [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $edited $reroutes $units $distance] \
         [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $unedited $records $units $distance]]
 }
+
+# FILL ON A RESTORED NET
+# A reroute taken back draws its net as it was, where a later round may have put fill once the net had moved. The fill
+# records with a shape closer than the fill rules' 0.42 um to the restored wiring on its own layer are returned.
+proc lihir::fill_on_restored {folder def nets records units} {
+    child $folder restored_fill [list lihir::fill_near_nets $def $nets 0.42 $folder/restored_fill.tsv 0]
+    set conflicts [lmap {match layer xlo ylo xhi yhi} [regexp -all -inline -line \
+            {^conflict\t\S+\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/restored_fill.tsv]] {
+        list $layer $xlo $ylo $xhi $yhi
+    }]
+    return [lmap record $records {
+        if {[lindex $record 0] ne "fill"} continue
+        set layer [lindex $record 1 0]
+        set hit 0
+        foreach conflict $conflicts {
+            if {[lindex $conflict 0] ne $layer} continue
+            foreach box [record_boxes $record $units] {
+                if {[boxes_touch $box [lrange $conflict 1 end]]} {
+                    set hit 1
+                }
+            }
+        }
+        if {!$hit} continue
+        set record
+    }]
+}

@@ -175,6 +175,30 @@ set traced [lihir::trace_neighbours $folder $def $folder/after.def {} [list $vic
 check "a reroute beside a victim with an edit of its own is traced to it" {[dict exists $traced $moved]}
 check "a via pad beside such a victim is not" {![dict exists $traced $pad]}
 
+# FILL ON A RESTORED NET
+# A fill shape over the middle of the victim's box, on its layer, and one 5 um beyond its end. Once the victim is drawn
+# again as it was, only the first touches its wiring.
+lassign $box layer level xlo ylo xhi yhi
+set middle [list [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]]
+set over [list [expr {[lindex $middle 0] - 100}] [expr {[lindex $middle 1] - 100}] [expr {[lindex $middle 0] + 100}] \
+    [expr {[lindex $middle 1] + 100}]]
+set clear [list [expr {$xhi + 5000}] [expr {$yhi + 5000}] [expr {$xhi + 6000}] [expr {$yhi + 6000}]]
+set fills "FILLS 2 ;\n"
+foreach shape [list $over $clear] {
+    append fills "    - LAYER $layer\n        RECT ( [lrange $shape 0 1] ) ( [lrange $shape 2 3] ) ;\n"
+}
+append fills "END FILLS\n"
+lihir::write_text $folder/filled.def [string map [list "END DESIGN" "${fills}END DESIGN"] $text]
+proc fill {layer shape} {
+    list fill [list $layer 0,0,1,1 0 1 [join [lmap value $shape { expr {$value / 1000.0} }] ,]] 1
+}
+set on [fill $layer $over]
+set off [fill $layer $clear]
+set covered [lihir::fill_on_restored $folder $folder/filled.def [list $victim] [list $on $off $moved] 1000]
+check "fill over the restored wiring is taken back with it" {$on in $covered}
+check "fill 5 um beyond it stays" {$off ni $covered}
+check "only fill records are returned" {[llength $covered] == 1}
+
 if {$failures} {
     puts "FAIL $failures checks"
     exit 1
