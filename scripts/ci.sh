@@ -78,6 +78,7 @@ small_chain() {
     step small-baseline make pktbuf-small-baseline > build/ci-small-baseline.log 2>&1 &
     local baseline=$!
     step small-finish make pktbuf-small-finish
+    step small-replay make pktbuf-small-replay
     wait $baseline
     sed -n '/^===\|^---/p' build/ci-small-baseline.log
     grep -h "baseline .*: done in\|failed\|stopped" build/ci-small-baseline.log | head -20
@@ -102,6 +103,7 @@ for name in "${steps[@]}"; do
         small-owner) step small-owner make pktbuf-small-owner ;;
         small-baseline) step small-baseline make pktbuf-small-baseline ;;
         small-finish) step small-finish make pktbuf-small-finish ;;
+        small-replay) step small-replay make pktbuf-small-replay ;;
         small-judge) step small-judge make pktbuf-small-judge ;;
         faults) step faults make faults ;;
         *) echo "unknown step $name"; record "$name" 1 ;;

@@ -122,6 +122,9 @@ with open(changes_path) as handle:
         kind = line.split("\t", 1)[0]
         if kind in ("diode", "jump", "via", "decap", "fill"):
             records += 1
+# A list with no edit tests nothing, so the check cannot pass on it.
+if records == 0:
+    problems.append(f"{changes_path} holds no edit to replay")
 counts = {"applied": 0, "adapted": 0, "dropped": 0}
 kept_windows = 0
 entries = 0
