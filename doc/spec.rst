@@ -332,9 +332,10 @@ nets and the nets of the paths that lost more than the tolerance are traced as f
 
 The edits found are taken back at the start of the next round. A round whose failures no edit explains takes back
 its reroutes and keeps its other edits, and only a round without reroutes is dropped whole. A reroute taken back
-draws its net as it was, where the fill of a later round may lie. The next round's fill planner clears such fill, and
-the closing pass, which has no planner after it, takes back every fill record with a shape closer than 0.42 um to
-that wiring.
+draws its net as it was, where the fill of a later round, or the pad of a swap that a later round made on another
+net, may lie. A later round's checks trace such pads and its fill planner clears such fill. The closing pass has no
+round after it, so it takes back every fill and via record with a shape closer than 0.42 um to that wiring on its
+own layer.
 
 The crcsum driver tests show the effect, with the block's tolerance of 3 ps of setup WNS. The figures come from
 ``ctest -R 'driver_(swaps|rounds)'`` on Release builds, the first row from the crcsum tolerance record and the last

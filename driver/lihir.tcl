@@ -687,20 +687,20 @@ proc lihir::rounds {context} {
             set accepted [lmap record $accepted { if {$record in $taken_back} continue; set record }]
             lappend forbidden {*}$pending
 
-            # No planner comes after this pass to clear fill from the wiring of a reroute taken back, so that fill
-            # leaves too.
+            # No planner comes after this pass to clear fill and pads from the wiring of a reroute taken back, so they
+            # leave too.
             set restored [lsort -unique [lmap record $taken_back {
                 if {[lindex $record 0] ni {diode jump}} continue
                 record_net $record
             }]]
             if {[llength $restored]} {
-                set covered [fill_on_restored $folder $folder/reverted.def $restored $accepted $units]
+                set covered [edits_on_restored $folder $folder/reverted.def $restored $accepted $units]
                 if {[llength $covered]} {
                     lassign [revert_records $text $units $covered $references $accepted] text dropped
                     write_text $folder/reverted.def $text
                     set accepted [lmap record $accepted { if {$record in $dropped} continue; set record }]
                     lappend taken_back {*}$dropped
-                    puts "lihir: [llength $dropped] fill records lay on the wiring of reroutes taken back"
+                    puts "lihir: [llength $dropped] fill and via records lay on the wiring of reroutes taken back"
                 }
             }
         }

@@ -93,10 +93,10 @@ proc lihir::read_net_boxes {path} {
 
 # EDITS BESIDE A NET
 # An edit lies beside a net when one of its boxes comes within the distance of one of the net's boxes, on the same
-# metal layer or the one above or below. A reroute is represented by the boxes that it removed or drew, a via swap by
+# metal layer or, unless the span is 0, the one above or below. A reroute is represented by the boxes that it removed or drew, a via swap by
 # its pads on both metal layers, a decap by its Metal1. Fill is traced apart, over every layer. A reroute is never
 # beside its own net. Returns a dict of record to the net beside it.
-proc lihir::edits_near_nets {before after nets records units distance} {
+proc lihir::edits_near_nets {before after nets records units distance {span 1}} {
     lassign [read_net_boxes $before] old -
     lassign [read_net_boxes $after] new cuts
     set reach [expr {round($distance * $units)}]
@@ -150,7 +150,7 @@ proc lihir::edits_near_nets {before after nets records units distance} {
         }
         foreach box $boxes {
             lassign $box level xlo ylo xhi yhi
-            set victim [near_box $grid $level $xlo $ylo $xhi $yhi $reach $bin [record_net $record]]
+            set victim [near_box $grid $level $xlo $ylo $xhi $yhi $reach $bin [record_net $record] $span]
             if {$victim ne ""} {
                 dict set traced $record $victim
                 break
@@ -160,8 +160,8 @@ proc lihir::edits_near_nets {before after nets records units distance} {
     return $traced
 }
 
-proc lihir::near_box {grid level xlo ylo xhi yhi reach bin own} {
-    foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+proc lihir::near_box {grid level xlo ylo xhi yhi reach bin own span} {
+    for {set near [expr {$level - $span}]} {$near <= $level + $span} {incr near} {
         for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
             for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
                 if {![dict exists $grid $near,$i,$j]} continue
@@ -194,16 +194,20 @@ proc lihir::trace_neighbours {folder before candidate unedited edited records un
         [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $unedited $records $units $distance]]
 }
 
-# FILL ON A RESTORED NET
-# A reroute taken back draws its net as it was, where a later round may have put fill once the net had moved. The fill
-# records with a shape closer than the fill rules' 0.42 um to the restored wiring on its own layer are returned.
-proc lihir::fill_on_restored {folder def nets records units} {
-    child $folder restored_fill [list lihir::fill_near_nets $def $nets 0.42 $folder/restored_fill.tsv 0]
+# EDITS ON A RESTORED NET
+# A reroute taken back draws its net as it was, where a later round may have put fill or the pads of other nets' swaps
+# once the net had moved. The fill and via records closer than 0.42 um to the restored wiring on its own layer are
+# returned, the fill rules' space to wiring, which is above every metal spacing that a pad must keep.
+proc lihir::edits_on_restored {folder def nets records units} {
+    set running [dict create \
+        restored_fill [start_child $folder restored_fill [list lihir::fill_near_nets $def $nets 0.42 $folder/restored_fill.tsv 0]] \
+        restored_boxes [start_child $folder restored_boxes [list lihir::dump_net_boxes $def $nets $folder/restored_boxes.tsv]]]
+    dict for {name channel} $running { finish_child $folder $name $channel }
     set conflicts [lmap {match layer xlo ylo xhi yhi} [regexp -all -inline -line \
             {^conflict\t\S+\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/restored_fill.tsv]] {
         list $layer $xlo $ylo $xhi $yhi
     }]
-    return [lmap record $records {
+    set fills [lmap record $records {
         if {[lindex $record 0] ne "fill"} continue
         set layer [lindex $record 1 0]
         set hit 0
@@ -218,4 +222,7 @@ proc lihir::fill_on_restored {folder def nets records units} {
         if {!$hit} continue
         set record
     }]
+    set swaps [lmap record $records { if {[lindex $record 0] ne "via"} continue; set record }]
+    set pads [edits_near_nets $folder/restored_boxes.tsv $folder/restored_boxes.tsv $nets $swaps $units 0.42 0]
+    return [concat $fills [dict keys $pads]]
 }

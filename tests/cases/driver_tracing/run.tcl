@@ -175,9 +175,10 @@ set traced [lihir::trace_neighbours $folder $def $folder/after.def {} [list $vic
 check "a reroute beside a victim with an edit of its own is traced to it" {[dict exists $traced $moved]}
 check "a via pad beside such a victim is not" {![dict exists $traced $pad]}
 
-# FILL ON A RESTORED NET
-# A fill shape over the middle of the victim's box, on its layer, and one 5 um beyond its end. Once the victim is drawn
-# again as it was, only the first touches its wiring.
+# EDITS ON A RESTORED NET
+# A fill shape over the middle of the victim's box, on its layer, and one 5 um beyond its end, and the pads of two
+# swaps 0.3 um off that box, one with a pad on the box's layer and one only on the layers above. Once the victim is
+# drawn again as it was, only the first fill and the first pad touch its wiring.
 lassign $box layer level xlo ylo xhi yhi
 set middle [list [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]]
 set over [list [expr {[lindex $middle 0] - 100}] [expr {[lindex $middle 1] - 100}] [expr {[lindex $middle 0] + 100}] \
@@ -194,10 +195,23 @@ proc fill {layer shape} {
 }
 set on [fill $layer $over]
 set off [fill $layer $clear]
-set covered [lihir::fill_on_restored $folder $folder/filled.def [list $victim] [list $on $off $moved] 1000]
+set close [list [expr {($xhi + 700) / 1000.0}] [expr {($ylo + $yhi) / 2000.0}]]
+set spot [list - - [expr {$xhi + 300}] [expr {($ylo + $yhi) / 2 - 400}] [expr {$xhi + 1100}] [expr {($ylo + $yhi) / 2 + 400}]]
+set top $level
+foreach other [dict get $boxes $victim] {
+    if {[apart $other $spot] < 1000} {
+        set top [expr {max($top, [lindex $other 1])}]
+    }
+}
+set level_pad [via $far [expr {$level == 2 ? "Via2" : "Via3"}] $close]
+set upper_pad [via $far [lindex {- Via1 Via2 Via3 Via4 TopVia1} [expr {$top + 1}]] $close]
+set covered [lihir::edits_on_restored $folder $folder/filled.def [list $victim] \
+    [list $on $off $moved $level_pad $upper_pad] 1000]
 check "fill over the restored wiring is taken back with it" {$on in $covered}
 check "fill 5 um beyond it stays" {$off ni $covered}
-check "only fill records are returned" {[llength $covered] == 1}
+check "a pad 0.3 um off the restored wiring on its layer is taken back" {$level_pad in $covered}
+check "a pad 0.3 um off it on other layers stays" {$upper_pad ni $covered}
+check "a reroute is not returned" {$moved ni $covered}
 
 if {$failures} {
     puts "FAIL $failures checks"
