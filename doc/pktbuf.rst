@@ -184,11 +184,11 @@ Packets of one flow leave in the order they arrived. Packets of different flows 
 scheduler produces. No packet is dropped for lack of room. A full ingress FIFO holds ``in_ready`` low, and a buffer
 with no free page or a full flow queue holds the packet writer.
 
-We keep the crossing FIFOs at four words to hold the block near its planned size, and this limits the rate. With
-8 ns on ``clk_port`` and 6 ns on ``clk_core`` a single stream of long packets moves about 0.7 words per port cycle,
-because a FIFO slot is free again only after its read pointer has come back through the synchroniser. Traffic that
-is spread over every port pair moves about 0.57 words per port cycle on each egress port, and about 0.46 with
-8.1 ns on ``clk_core``.
+We keep the crossing FIFOs at four words to hold the block near its planned size, and this limits the rate. A FIFO
+slot is free again only after its read pointer has come back through the synchroniser, and the readout holds a slot
+for each word still on its way from a bank, two cycles since the read data is registered. Traffic that is spread over
+every port pair moved 0.346 words per port cycle on each egress port in the bench's workload run, with 8 ns on
+``clk_port`` and 8.9 ns on ``clk_core``; before the read data was registered the same run moved 0.405.
 
 Clocks and resets
 -----------------
