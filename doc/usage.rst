@@ -142,8 +142,9 @@ blamed only when the layout before the round's fill, timed without any fill, los
 taking those edits back, and its planners get them as forbidden, so each plans a replacement elsewhere where one is
 legal. The fill planner gets the fill taken back as a change list, which keeps out only those exact shapes, so it
 fills the same windows again on a shifted grid and the density holds. The box of a checker's marker that lay on fill
-goes to it as a region instead, which stays empty in every later round. A round whose failure cannot be traced is
-dropped whole. The last round runs only when the round before it left edits to take back. Edits that fail in the last
+goes to it as a region instead, which stays empty in every later round. A loss on a net without an edit of its own
+is traced to the reroutes, via pads and decaps beside it. A round whose failure cannot be traced takes back its
+reroutes, and only a round without reroutes is dropped whole. The last round runs only when the round before it left edits to take back. Edits that fail in the last
 round leave without a replacement, and that layout goes through every check of a round once more, together with a
 density count. If it passes, this closing pass is the last checkpoint. The finished layout is the last checkpoint.
 
@@ -230,8 +231,8 @@ checks of the replayed layout.
      - as above, from the finishing run
 
 The signatures in a list are those of the definition that wrote it. ``--signed-on LAYOUT.def`` names the layout that
-the list was written from, and every record then takes the signature of the net of the same name there. A list from
-before the definition changed needs it, and so do the via records of the via planner (see Known limits).
+the list was written from, and every record then takes the signature of the net of the same name there. Only a list
+written before the signature definition changed needs it.
 
 ``scripts/replay_check.sh`` replays a finishing run's list onto that run's own start and compares the replayed layout
 with the finished one. ``make pktbuf-small-replay`` runs it on the reduced pktbuf. The check passes when every entry
@@ -342,9 +343,6 @@ Known limits
   no Activ and GatPoly fill, so those windows read low there.
 - On gcd a net of 17 pins could not be drawn again with every neighbour held, and the router kept one short through
   every iteration. Such a reroute fails and its antenna edits are taken back.
-- The via planner writes the signatures of its via records with a form of its own, which differs from the one in
-  :doc:`formats` wherever a generated instance is on the net. Its via records find no net on replay unless
-  ``--signed-on`` is given.
 - Replay finds a gate by its instance name. A diode or jump whose gate a new synthesis has renamed is dropped, although
   its net is found by its signature.
 - Replay judges an antenna gate by the technology LEF's model only, so a jump made for a marker of the kit's deck
