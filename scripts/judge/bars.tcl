@@ -187,7 +187,7 @@ set judged_text [expr {$finished ? "The finished layout of \`make $target-finish
 and the baseline of \`make $target-baseline\`, each check in a fresh process." : "The finishing run\
 (\`make $target-finish\`) left no finished layout, so every bar of the final layout fails as not run, and only the\
 figures of the start and the baseline were taken."}]
-lappend lines "Written by scripts/judge.tcl (\`make $target-judge\`). $judged_text The judge took $seconds s on 4 cores.\
+lappend lines "Written by scripts/judge.tcl (\`make $target-judge\`). $judged_text The judge took $seconds s on $jobs::limit cores.\
 [expr {[llength $failures] ? "[llength $failures] bars failed." : "Every bar passed."}]" ""
 lappend lines "| Bar | Start | Baseline | Final | Requirement | Result | Runs |" "|---|---|---|---|---|---|---|"
 foreach entry $rows {
