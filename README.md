@@ -13,24 +13,26 @@ the engine's critical area and judges the critical-area bar.
 
 ```
 make engine        # lihir-engine and lihir-sampler in build/cmake
-make unit          # the engine's unit tests, case runners and driver tests under ctest
-make ci            # the test command: unit tests, the reduced pktbuf through the flow, its baseline,
-                   # lihir on it, the judge, and the planted faults
+make unit          # the engine's unit tests, case runners and driver tests under ctest, on our test block crcsum
+make ci            # the test command: unit tests and planted faults beside the reduced pktbuf through the flow,
+                   # its baseline, lihir on it, the replay of its change list, and the judge
 ```
 
 `.ci/run` installs what the project uses and calls `make ci`. A step or test listed in `tests/known_misses` may fail
 and is counted apart; one that passes while listed fails the run. `build/` may be a link to a cache folder, and every
-stage is redone when the content of its inputs changes, not their dates.
+stage is redone when the content of its inputs changes, not their dates. CI ends with a table of its steps' wall times.
 
 ## Running lihir
 
 ```
 bin/lihir check-inputs --config BLOCK.tcl
 bin/lihir finish --config BLOCK.tcl --out DIR
+bin/lihir replay --config BLOCK.tcl --changes LIST --out DIR
+bin/lihir time --config BLOCK.tcl --def LAYOUT.def --out DIR
 ```
 
-The configuration keys, the outputs and the rounds are described in doc/usage.rst. The test block's configuration is
-written by `scripts/block_config.tcl`.
+doc/user_guide.rst takes a block owner through a run. The configuration keys, the outputs and the rounds are described
+in doc/usage.rst. The test block's configuration is written by `scripts/block_config.tcl`.
 
 ## Targets
 
@@ -38,12 +40,17 @@ written by `scripts/block_config.tcl`.
 |---|---|
 | `make pktbuf-small-start`, `make pktbuf-start` | the routed start of the reduced and full pktbuf through the stock flow |
 | `make pktbuf-small-baseline`, `make pktbuf-baseline` | the baseline: stock fill and the owner via script on the start, judged by signoff |
-| `make pktbuf-small-tolerance`, `make pktbuf-tolerance` | the timing tolerance from five reroutes of the start |
+| `make pktbuf-small-owner` | the reduced baseline's owner script, fill and single-cut count alone |
+| `make pktbuf-small-tolerance`, `make pktbuf-tolerance` | the timing tolerance from five reroutes of 1% of the start's nets |
 | `make pktbuf-small-finish`, `make pktbuf-finish` | lihir on the start |
+| `make pktbuf-small-replay` | the reduced block's change list replayed onto its start and compared with the finished layout |
 | `make pktbuf-small-judge`, `make pktbuf-judge` | every bar of the finished layout, in fresh processes, into runs/BLOCK/judge.md |
+| `make pktbuf-chain` | the full block's start, tolerance, baseline, finishing run and judge, one after the other |
+| `make test-blocks` | our test block crcsum through the flow, for the unit tests |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 
-The full-size targets run outside CI. Each needs the one before it, from a clean checkout.
+CI runs the reduced block's targets and `make faults`. The full-size targets and `make pktbuf-small-tolerance` run
+outside CI; a release runs `make pktbuf-chain` from a clean checkout.
 
 ## Documents
 
@@ -61,28 +68,29 @@ The full-size targets run outside CI. Each needs the one before it, from a clean
 
 ## Status
 
-The figures below come from the reduced block's runs on commit 9e7913c, recorded in runs/ under the make target that
-made each. Later commits change no engine or driver source; `bin/lihir` now runs the driver from a copy.
-
-The reduced pktbuf (6,661 cells, two SRAMs, `make pktbuf-small-finish` and `make pktbuf-small-judge`, recorded in
-runs/pktbuf_small/judge.md) meets these bars, each judged in a fresh process by another tool:
+The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit 7966b45, on the
+6.0 ns start, recorded in runs/pktbuf_small/judge.md. The start, baseline and tolerance were made by their make
+targets before lihir ran on that start (runs/pktbuf_small/start.md, baseline.md, tolerance.md).
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
 | Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 28 | 28 | 28, all at the start | missed |
-| Density, signoff's drc with the kit's density rules | 9 rules | 7 rules | 0 | met |
-| Density, the LEF's 200 um windows | 210 | 125 | 30 | missed |
-| Single-cut signal vias, at most half the baseline's | 37,659 | 13,509 | 6,565 (bar 6,754) | met |
-| Setup WNS slow, fill extracted, within 18.4 ps | +49.8 ps | +40.6 ps | +51.9 ps | met |
-| Hold WNS fast, within 3.2 ps | +57.8 ps | +57.8 ps | +57.0 ps | met |
-| Setup and hold TNS | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 20 | 20 | 20, all at the start | missed |
+| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | met |
+| Density, the LEF's 200 um windows | 147 | 83 | 11 | missed |
+| Single-cut signal vias, at most half the baseline's | 31,974 | 8,798 | 4,718 (bar 4,399) | missed |
+| Setup WNS slow, fill bounded, within 3 ps | +3.6 ps | -0.7 ps | +2.4 ps | met |
+| Hold WNS fast, within 3 ps | +66.8 ps | +65.2 ps | +66.6 ps | met |
+| Setup and hold TNS, within 30 ps | 0 | -0.7 ps, 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 | | 79 pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
-| Run time, reroute excluded | | | 589 s in all, 365 s of it the kit's deck | met |
+| Run time, reroute excluded | | | 428 s, within every item of the budget | met |
 
-The full pktbuf (33,579 cells, 12 SRAMs) was finished by `make pktbuf-finish` and judged by `scripts/judge.tcl`
-(runs/pktbuf/finish.md and runs/pktbuf/judge.md), with the engine and driver of commit b6c2e3b:
+The full block has no start by the new rule yet (known issue 1). Its last finishing run, by `make pktbuf-finish`
+on the first start at 8.9 ns with the engine and driver of commit b6c2e3b (33,579 cells, 12 SRAMs), is kept here as
+the record that led to the changes since (runs/pktbuf/finish.md and judge.md). Its tolerance came from whole-block
+reroutes and no longer stands.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
@@ -99,45 +107,81 @@ The full pktbuf (33,579 cells, 12 SRAMs) was finished by `make pktbuf-finish` an
 | DRC without density, LVS (signoff) | | | no marker, LVS pass | met |
 | Run time, reroute excluded | | | 57 min, 28 of them the kit's deck | missed |
 
+CI passed every step but two, `unit:driver_rounds` (listed since) and `small-replay` (listed since), in 1,492 s
+(24.9 minutes) in a clean clone with an empty HOME on commit 05fabce, while three full-block flow trials shared the
+machine (load average about 20). Its steps ran side by side:
+
+| Step | Wall time (s) |
+|---|---|
+| reduced block through the flow | 427 |
+| owner script, fill and count | 143 |
+| finishing run | 622 |
+| replay check | 40 |
+| baseline's sign-off runs and decks, beside the finishing run | 467 |
+| judge | 260 |
+| unit tests and planted faults, beside the chain | 748 |
+
+The twenty-minute aim is not met on a shared machine; the reduced block's chain alone took 1,492 s.
+
 ## Known issues
 
-1. On the full block the single-cut bar is missed by 232 vias
-   (35,010 against 34,778): the short-CA budget refused 3,122 sites and the setup margin 1,757 more, many because the
-   start misses setup. Signoff found 3 of 33,975 nets with partial parasitics, which may come from the metal of
-   DEF-defined vias; not confirmed. The run took 57 minutes against the 30 of the budget, 28 of them in the kit's deck.
-2. The full block's start misses setup at slow by 150 ps on 41 endpoints at a core clock of 8.9 ns. It is the best
-   the stock flow gave in five periods tried (runs/pktbuf-start.md); the bars count from it as it is.
-3. Antenna, strict deck: the kit's antenna deck in its strict form flags 28 markers on the reduced block and 78 on the
-   full one, all at gates inside the SRAMs and all present at the start. check_antennas and the engine read the SRAMs'
-   LEF antenna areas and see no violation there, so lihir does not repair them, and they are not in a listed set.
-   The policy key `protect_macro_inputs` plans a legal diode beside every SRAM input (242 on the reduced block), but
-   rerouting them all in one round left 22 router markers and the driver took them back, so the block keeps it off.
-4. Density, the technology LEF's 200 um windows: 30 windows of the reduced block stay below 35% on Metal2 to Metal4,
-   and 233 of the full block on Metal2 to TopMetal1.
-   Clock nets keep fill 2 um away on their own layer and the layers above and below (the coupling distance, at which
-   a fill shape adds 0.07 fF to 30 um of Metal2 against 2.4 fF at 0.3 um). With 0.42 um spacing, existing metal plus
-   every free spot is close to 35% at best in 27 of these windows. A shifted-grid pass and a gap pass each gained 0.2
-   to 0.5 points, and turning the shapes along the routing direction lost windows. The kit's own density deck passes.
-5. signoff's extraction does not see fill: its timing of gcd was identical with and without 3,305 fill shapes. The
-   timing bars are therefore judged by `bin/lihir time`, which extracts the finished DEF afresh with the fill as a
-   grounded net (hold also without fill), and signoff's timing is recorded beside it.
-6. `driver_rounds` fails (listed in tests/known_misses): the planted jump's reroute on gcd costs 41 ps of setup TNS
-   against the 5 ps tolerance that the test sets for gcd, which misses setup by 1 ns everywhere.
-7. The owner script, kept as the baseline's via doubling, breaks the kit's Via1 enclosure rule V1.c in 64 places on
-   the reduced block and 312 on the full one, and pushes one full-block net over its antenna ratio. The router's
-   checker, which it uses, does not test enclosure.
-8. The kit's DRC deck has judged lihir's DEF-defined vias on gcd, on the whole reduced block in the finishing run's
-   deck pass, and in signoff's drc of the judge; not yet on the full block.
-9. Replay onto a later netlist matches change-list records by net signature, but no step yet writes the replayed
-   edits into a new layout, and two nets around one generated inverter get the same signature. pktparse, and the
-   netlist drop with an added queue, belong to the next release and are not built.
-10. The reduced block's via bar is met by a small margin (6,565 against 6,754) under the short-CA budget, which binds
-    on Metal1 and Metal2. Without the budget the planner leaves about 5,200.
-11. CI takes about an hour on this machine, not twenty minutes: the reduced block's flow, its baseline with two
-    signoff runs, the finishing run with the kit's deck, and the judge each take 7 to 15 minutes.
-12. The whole-layer critical-area report carries no quadrature error bound; the bound is checked on gcd windows in
-    the unit tests. The SRAM metal in partly covered density windows is spread over the SRAM's box, up to 1.2 points
-    from KLayout's count.
-13. pktbuf's core clock is slower than its port clock (8.9 against 8.0 ns), so the core does not keep up with four
-    ports at full rate; the bench measured 0.46 words per port cycle at 8.1 ns. Four of 30 drawn mutants survive the
-    bench.
+Missed targets, failing tests and parts not built, each with its cause.
+
+1. The full block is not refrozen. With the bank read data registered, its trials at 7.5, 7.6 and 8.0 ns missed
+   setup in signoff (runs/pktbuf-start.md): first on the bank's read register, which placement had pulled away from
+   the bank, then, with the registers moved in front of their banks, by 45 ps at 7.6 ns on an ingress FIFO's read
+   pointer into the packet checker's CRC. Trials at 7.7 to 7.9 ns were still routing; until one meets timing, the
+   full block has no start, baseline or tolerance by the new rule, and the release run (`make pktbuf-chain`) was not
+   made. Every full-block figure below comes from the first start at 8.9 ns, which missed setup by 150 ps.
+2. The reduced block's finishing run keeps little. Every round loses 26 to 30 ps of hold at fast on an address pin
+   of the descriptor queue: the antenna repair of a neighbouring SRAM input (net1863, A_DIN[3]) moves its wiring away
+   from net1836 (A_ADDR[1]), whose load falls from 37.8 to 29.8 fF, and the SRAM's hold time rises with the faster
+   slew. The tracing takes the repair back, the antenna planner plans it again in the next round, and only the
+   closing pass, without the repair, is kept. The planner does not learn from a timing take-back.
+3. Antenna, strict deck: the model of the kit's strict deck matches the deck marker for marker (28 and 78 markers on
+   the first starts, 20 on the new reduced start), and reroutes at the SRAM pins now route clean, but because of item
+   2 no repair at an SRAM gate has yet been kept in a finishing run. Via swaps change the deck's sums, and neither the
+   via planner nor the round checks read the deck model. Block ports and fill that touches a net are not modelled.
+4. Single-cut vias: the owner script now keeps the kit's enclosure rules and tries the next variant, and leaves 8,798
+   single cuts on the reduced start (13,509 with the first script), so the bar is 4,399. The judged finishing run
+   left 4,718; 3,842 of the sites left had no legal variant and 797 were refused by the short-CA budget. On the
+   full block's first start, re-planning round 1 with the modelled checker tiles, the delay estimate and the sampler
+   reserve left 34,387 against 35,745 before; no finishing run was made.
+5. Timing tolerance: the new rule puts every figure of the reduced block and of crcsum at its floor (3 ps WNS, 30 ps
+   TNS). Five reroutes of 1% of the nets move WNS by at most 0.5 ps, so five runs and a normal bound are thin
+   evidence. On crcsum the rounds cost the worst path 3.0 to 3.1 ps of setup, and `unit:driver_rounds` is a listed
+   miss at 0.1 ps past the tolerance: fill beyond the 2 um keepout adds about 2.4 ps along the worst path, and the
+   fill budget underestimates weakly driven nets.
+6. Density: on the reduced block every LEF 200 um window reached 35% in a trial of the fill planner alone, but the
+   closing pass takes fill back without replacing it, which left 11 windows short in the judged finishing run.
+7. Run time: the kit's deck now runs in eight groups of rule tables (5,120 markers on the full block, the same as
+   one process, in 440 s at a load of 20 to 40). The expected full-block total is 28 to 31 minutes against 29 in the
+   budget, estimated from the archived round inputs, not from a run. Planning is over its 4 minutes, and a take-back
+   still parses the DEF's net statements once for every via swap that it undoes.
+8. Parasitics: the three partially annotated nets of the first full run came from DEF-defined vias whose metal lay
+   on the net's own wire; such metal is now left out of the definition, and every round checks the annotation of
+   both parasitic sets. Not yet confirmed by signoff on a full-block run. Some definitions now hold rectangles
+   narrower than the minimum width on their own.
+9. Replay writes every kind of edit, but replays all diodes and jumps before any via or fill, finds gates by
+   instance name, and judges antennas with the LEF model only. The CI check needs a finishing run that kept edits.
+   pktparse and the netlist drop with an added queue belong to the next release and are not built.
+10. The reduced block has 5,819 placed cells against about 4,000 planned. One port, one bank and 16-bit counters
+    are as small as the parameters go; the crossing FIFOs, the CRC checker and the scheduler make up the rest.
+11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
+    shapes), so the timing bars are judged by `bin/lihir time`, which extracts the layout afresh and bounds the fill
+    with two parasitic sets, and signoff's timing is recorded beside it.
+12. The owner script takes back every swap on a net that goes over its antenna ratio, not only the one that pushed
+    it over, and its notch check uses the layer's minimum spacing, not the spacing table.
+13. The short-CA reserve rests on upper bounds of the sampler's error, and `scripts/judge.tcl` picks the sample count
+    by block name.
+14. crcsum, our test block, has no net near an antenna violation (highest ratio 62 against 200), so the antenna
+    repair is tested on drawn cases and on the reduced block only.
+15. A rebuild of a start with another thread count may not give the same routed layout. The reduced start's setup
+    margin is 3.6 ps, and its figures belong to the build recorded in runs/pktbuf_small/start.md.
+16. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
+    block configuration counts from the current folder, unlike every other key. The deck pass starts eight KLayout
+    processes whatever `threads` says. When a run ends at its start, the unfixed report lists the edits taken back
+    but not the density windows left.
+17. pktbuf's core clock (6.0 ns reduced, 8.9 ns full) differs from its port clock (8.0 ns). The readout now holds a
+    FIFO slot for each word in flight for two cycles, and the spread workload moved 0.346 words per port cycle at 8.9
+    ns, against 0.405 before. Four of 30 drawn mutants survive the bench.
