@@ -30,6 +30,12 @@ Trials ran in `build/trials/NAME` with `stages.tcl ... PKTBUF_CORE_PERIOD=P`, on
 | `pktbuf_7p6` | full | 7.6 ns | -0.054 / -0.082 ns | +0.011 ns | 7,596 s | fails, 4 endpoints, bank A_DOUT into its read register |
 | `pktbuf_8p0` | full | 8.0 ns | -0.197 / -0.790 ns | +0.042 ns | 7,628 s | fails, 8 endpoints, the same path |
 | `band_7p4` to `band_7p6` | full, read registers in a fence | 7.4 to 7.6 ns | | | | stopped: detailed placement stalled for over 20 minutes |
+| `reg_7p4` | full, read registers moved | 7.4 ns | -0.490 / -69.8 ns | +0.065 ns | 2,491 s | fails, 424 endpoints, ingress FIFO read into the CRC |
+| `reg_7p5` | full, read registers moved | 7.5 ns | -0.326 / -2.08 ns | -0.030 ns | 2,231 s | fails, ingress FIFO read into a bank's A_DIN; hold at a bank's A_ADDR |
+| `reg_7p6` | full, read registers moved | 7.6 ns | -0.045 / -0.088 ns | +0.057 ns | 2,416 s | fails, 3 endpoints, ingress FIFO read into the CRC |
+| `reg_7p7` | full, read registers moved | 7.7 ns | -0.238 / -1.64 ns | +0.029 ns | 2,900 s | fails, ingress FIFO read into a bank's A_DIN |
+| `reg_7p8` | full, read registers moved | 7.8 ns | -0.334 / -1.10 ns | +0.040 ns | 2,897 s | fails, ingress FIFO read into the CRC |
+| `reg_7p9` | full, read registers moved | 7.9 ns | -0.663 / -4.81 ns | +0.047 ns | 2,971 s | fails, 24 endpoints, a packet's word count into the CRC |
 
 The full block's 7.6 and 8.0 ns trials failed on the same path, a bank's read data into its new register, and the
 longer period failed by more. The placer had pulled the register toward the egress FIFOs that it feeds:
@@ -40,6 +46,20 @@ with five repeaters and a `sg13g2_buf_2` driving 255 fF between them. A fence re
 registers in a band in front of its pins stalled detailed placement (the same placement legalised in under a second
 once the region was removed), so the registers are now moved in front of their pins after global placement and
 legalised with the rest.
+
+With the registers in front of their banks, no bank read path fails any more, and the limit moved to the packet
+checker: the core side of an ingress FIFO (read pointer, word mux) into the 32-bit CRC, which takes one whole word a
+cycle, and the same FIFO's read data through a bank arbiter into a bank's A_DIN. The flow's repair reached its margin
+after the tree at every period (+0.14 ns at 7.4, +0.11 at 7.5, +0.20 at 7.6), yet signoff on the routed layout read
+0.05 to 0.66 ns short, and not in the order of the period: 7.6 ns came closest. On the worst 7.9 ns path the CRC's
+XOR tree takes 7.6 ns of data path behind repeaters on 30 to 57 fF nets, so the spread between trials is the detailed
+router's, on a path with no slack to lose.
+
+    fail setup/func/slow_1p08V_125C: -0.66263 ns (at least 0), gen_ingress[0].u_ingress.words[0]$_DFFE_PN0P_/Q to gen_ingress[0].u_ingress.crc[13]$_DFFE_PN0P_/D; 24 of 4214 endpoints miss, by 4.812 ns in all
+
+The full block therefore has no refrozen start yet. The next step is a register between the ingress FIFO's read data
+and the CRC, with the checker's verdict one cycle later, which the specification, the bench and its model must
+follow, and a new search from about 7 ns.
 
 ## First freeze
 
