@@ -127,12 +127,13 @@ The twenty-minute aim is not met on a shared machine; the reduced block's chain 
 
 Missed targets, failing tests and parts not built, each with its cause.
 
-1. The full block is not refrozen. With the bank read data registered, its trials at 7.5, 7.6 and 8.0 ns missed
-   setup in signoff (runs/pktbuf-start.md): first on the bank's read register, which placement had pulled away from
-   the bank, then, with the registers moved in front of their banks, by 45 ps at 7.6 ns on an ingress FIFO's read
-   pointer into the packet checker's CRC. Trials at 7.7 to 7.9 ns were still routing; until one meets timing, the
+1. The full block is not refrozen. With the bank read data registered and each bank's read registers moved in front
+   of its pins, nine trials from 7.4 to 8.0 ns all missed setup in signoff (runs/pktbuf-start.md), by 45 ps at best
+   (7.6 ns) and 663 ps at worst (7.9 ns), not in the order of the period. The limit moved to the packet checker, an
+   ingress FIFO's read into the 32-bit CRC, whose XOR tree leaves no slack for the detailed router's spread. The next
+   step is a register before the CRC with the verdict a cycle later, and a new search. Until a trial meets timing the
    full block has no start, baseline or tolerance by the new rule, and the release run (`make pktbuf-chain`) was not
-   made. Every full-block figure below comes from the first start at 8.9 ns, which missed setup by 150 ps.
+   made. Every full-block figure here comes from the first start at 8.9 ns, which missed setup by 150 ps.
 2. The reduced block's finishing run keeps little. Every round loses 26 to 30 ps of hold at fast on an address pin
    of the descriptor queue: the antenna repair of a neighbouring SRAM input (net1863, A_DIN[3]) moves its wiring away
    from net1836 (A_ADDR[1]), whose load falls from 37.8 to 29.8 fF, and the SRAM's hold time rises with the faster
