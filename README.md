@@ -107,21 +107,22 @@ reroutes and no longer stands.
 | DRC without density, LVS (signoff) | | | no marker, LVS pass | met |
 | Run time, reroute excluded | | | 57 min, 28 of them the kit's deck | missed |
 
-CI passed every step but two, `unit:driver_rounds` (listed since) and `small-replay` (listed since), in 1,492 s
-(24.9 minutes) in a clean clone with an empty HOME on commit 05fabce, while three full-block flow trials shared the
-machine (load average about 20). Its steps ran side by side:
+`.ci/run` passed in a clean clone with an empty HOME on commit 4dedd90, in 19 minutes 40 seconds of wall time, apt
+included: 44 checks passed and the three listed misses failed as listed (`small-judge`, `small-replay`,
+`unit:driver_rounds`). The machine ran nothing else. Its finishing run and judge gave the same figures as the
+reduced block's record above. The steps ran side by side:
 
 | Step | Wall time (s) |
 |---|---|
-| reduced block through the flow | 427 |
-| owner script, fill and count | 143 |
-| finishing run | 622 |
-| replay check | 40 |
-| baseline's sign-off runs and decks, beside the finishing run | 467 |
-| judge | 260 |
-| unit tests and planted faults, beside the chain | 748 |
+| reduced block through the flow (8 cores) | 321 |
+| owner script, fill and count | 111 |
+| finishing run | 427 |
+| replay check | 104 |
+| baseline's sign-off runs and decks, beside the finishing run | 240 |
+| judge (12 cores) | 214 |
+| unit tests and planted faults, beside the chain | 453 |
 
-The twenty-minute aim is not met on a shared machine; the reduced block's chain alone took 1,492 s.
+An earlier run on commit 05fabce took 1,492 s while three full-block flow trials shared the machine.
 
 ## Known issues
 
