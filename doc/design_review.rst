@@ -61,7 +61,7 @@ or illegal, medium that a bar is at risk or the cost is large.
      - medium
      - The driver builds both RC corners as sign-off does, and its WNS and TNS on the routed start must equal
        sign-off's within a stated tolerance before tuning.
-     - ``driver_timing``: the driver's WNS and TNS at both corners equal sign-off's on the routed gcd.
+     - ``driver_timing``: the driver's WNS and TNS at both corners equal sign-off's on the routed test block crcsum.
    * - The CA check failed a correct engine. A 16-size rule differs from the exact integral by 0.3 to 1.5% on kinked
        A(x), while a size-drawing sampler resolves 0.2 to 0.4%, so an exact engine passes 130 comparisons at 99% only
        27% of the time. The engine also judged its own bar.
@@ -69,7 +69,7 @@ or illegal, medium that a bar is at risk or the cost is large.
      - The sampler tests A(x) at the engine's 16 sizes with a fixed seed at the level 1 - 0.01/N. The rule's error is
        bounded apart against an exact integral. The bar is judged by the sampler on both layouts with the same
        defects.
-     - ``ca_sampler`` (640 comparisons on gcd in the full run, 320 in CI), ``ca_area`` for the quadrature bound, ``sampler_cases``.
+     - ``ca_sampler`` (the engine's A(x) against the sampler on crcsum), ``ca_area`` for the quadrature bound, ``sampler_cases``.
    * - The run-time lines summed to exactly 30 minutes and left out the deck, GDS streaming, density measurement and
        the noise reroutes. The CI lines left nothing for planted faults.
      - medium

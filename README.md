@@ -187,3 +187,6 @@ Missed targets, failing tests and parts not built, each with its cause.
 17. pktbuf's core clock (6.0 ns reduced, 8.9 ns full) differs from its port clock (8.0 ns). The readout now holds a
     FIFO slot for each word in flight for two cycles, and the spread workload moved 0.346 words per port cycle at 8.9
     ns, against 0.405 before. Four of 30 drawn mutants survive the bench.
+18. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
+    flow's gcd example before the tests moved to our own block crcsum, and were not measured again. No test builds or
+    reads gcd any more.
