@@ -59,6 +59,23 @@ proc lihir::net_shapes {net statements} {
     return [lsort -unique $shapes]
 }
 
+# The boxes of one shape from net_shapes: a via opened into its layers, a rectangle as it is. A special net's via may
+# be a technology via or a block via, so a via that the technology lacks is looked up in the block.
+proc lihir::shape_boxes {shape block tech} {
+    if {[lindex $shape 0] ne "via"} {
+        return [list [lrange $shape 1 end]]
+    }
+    lassign $shape - kind name x y
+    set via [expr {$kind eq "block" ? [$block findVia $name] : [$tech findVia $name]}]
+    if {$via eq "NULL"} {
+        set via [$block findVia $name]
+    }
+    return [lmap box [$via getBoxes] {
+        list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    }]
+}
+
 proc lihir::dump_net_shapes {def nets out} {
     load_def $def
     set block [ord::get_db_block]
@@ -93,17 +110,7 @@ proc lihir::fill_near_nets {def nets distance out {layers 1}} {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         foreach shape [net_shapes $net $statements] {
-            if {[lindex $shape 0] eq "via"} {
-                lassign $shape - kind via x y
-                set via [expr {$kind eq "block" ? [$block findVia $via] : [$tech findVia $via]}]
-                foreach box [$via getBoxes] {
-                    lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-                }
-            } else {
-                set boxes [list [lrange $shape 1 end]]
-            }
-            foreach box $boxes {
+            foreach box [shape_boxes $shape $block $tech] {
                 lassign $box layer xlo ylo xhi yhi
                 set level [[$tech findLayer $layer] getRoutingLevel]
                 if {$level == 0} continue
@@ -113,7 +120,6 @@ proc lihir::fill_near_nets {def nets distance out {layers 1}} {
                     }
                 }
             }
-            set boxes {}
         }
     }
 

@@ -54,20 +54,7 @@ proc lihir::dump_net_boxes {def nets out} {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} continue
         foreach shape [net_shapes $net $statements] {
-            if {[lindex $shape 0] eq "via"} {
-                lassign $shape - kind via_name x y
-                set via [expr {$kind eq "block" ? [$block findVia $via_name] : [$tech findVia $via_name]}]
-                if {$via eq "NULL"} {
-                    set via [$block findVia $via_name]
-                }
-                set boxes [lmap box [$via getBoxes] {
-                    list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-                }]
-            } else {
-                set boxes [list [lrange $shape 1 end]]
-            }
-            foreach box $boxes {
+            foreach box [shape_boxes $shape $block $tech] {
                 lassign $box layer xlo ylo xhi yhi
                 set level [[$tech findLayer $layer] getRoutingLevel]
                 if {$level == 0} continue
