@@ -8,8 +8,8 @@ schedulers and the configuration registers run on ``clk_core``. The two clocks a
 passes between them goes through an asynchronous FIFO or a synchroniser.
 
 The full configuration has four ports and eight payload banks (``PORTS`` = 4, ``BANKS`` = 8) and uses twelve kit
-SRAMs. The reduced configuration ``pktbuf_small`` has one port, one payload bank and 16-bit statistics counters (``PORTS`` =
-1, ``BANKS`` = 1, ``COUNT_BITS`` = 16) and uses two. Both are built from the same RTL in ``designs/pktbuf/rtl``.
+SRAMs. The reduced configuration ``pktbuf_small`` has one port, one payload bank, 16-bit statistics counters and no word stage
+(``PORTS`` = 1, ``BANKS`` = 1, ``COUNT_BITS`` = 16, ``WORD_STAGE`` = 0) and uses two. Both are built from the same RTL in ``designs/pktbuf/rtl``.
 
 Ports
 -----
@@ -156,7 +156,11 @@ Operation
 ---------
 
 Each ingress port writes accepted words into its own ingress FIFO. On the core side a packet writer reads the FIFO,
-checks the packet and writes its words into a page. A page holds 64 words, so a packet always fits in one page. Each
+checks the packet and writes its words into a page. In the full configuration (``WORD_STAGE`` = 1) the writer first
+takes each word from the FIFO into a register of its own, the word stage, and works on it from there: a word enters the
+checksum and is written into its bank at the earliest one cycle after it leaves the FIFO, and the length and
+egress-port checks are registered as the last word is taken. The word stage holds one word beside the FIFO's four, and
+a core-side link reset empties it with the FIFO. The reduced configuration works on the FIFO's output directly. A page holds 64 words, so a packet always fits in one page. Each
 bank holds four pages, and page ``p`` lies in bank ``p mod BANKS`` at rows ``64*(p div BANKS)`` onwards. The free
 list grants the lowest free page, one grant per cycle, and takes back any number of pages per cycle. Each packet
 writer keeps one page ready before the next header arrives, so an idle buffer reports ``4*BANKS - PORTS`` free pages.

@@ -5,6 +5,11 @@
 # registers toward the egress FIFOs that they feed: at 8.0 ns one sat behind
 # five repeaters and 255 fF of wire, 0.197 ns short in signoff. A fence region
 # for them stalled detailed placement.
+#
+# Timing-driven global placement leaves buffers of its own between a bank's
+# pin and a register, placed where the register was. They are removed before
+# the registers move: at 7.9 ns one kept at 930 um from its bank's pin made the
+# resizer run the read data out to it and back through six repeaters.
 
 set block [ord::get_db_block]
 
@@ -28,6 +33,26 @@ proc nearest_row {box above} {
   return $best
 }
 
+# Buffers between a net's driver and register D pins, as placement added them
+proc buffers_behind {net source} {
+  set found {}
+  foreach sink [$net getITerms] {
+    set cell [$sink getInst]
+    if {$cell eq $source || ![$sink isInputSignal]} {
+      continue
+    }
+    if {[string match "sg13g2_buf_*" [[$cell getMaster] getName]]} {
+      lappend found [$cell getName]
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[buffers_behind [$output getNet] $cell]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Register D pins on a net, through any buffers that placement may have added
 proc registers_behind {net source} {
   set found {}
@@ -49,11 +74,31 @@ proc registers_behind {net source} {
   return $found
 }
 
+set banks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match "*x32_*" [$master getName]]} {
-    continue
+  if {[$master isBlock] && [string match "*x32_*" [$master getName]]} {
+    lappend banks $inst
   }
+}
+
+# remove_buffers without a name strips every buffer, so it is called only with
+# the names found.
+set buffers {}
+foreach inst $banks {
+  foreach iterm [$inst getITerms] {
+    if {[string match "A_DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend buffers {*}[buffers_behind [$iterm getNet] $inst]
+    }
+  }
+}
+set buffers [lsort -unique $buffers]
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+puts "read_registers.tcl: [llength $buffers] buffers removed between bank read pins and registers"
+
+foreach inst $banks {
   set box [$inst getBBox]
   set moved 0
   foreach iterm [$inst getITerms] {

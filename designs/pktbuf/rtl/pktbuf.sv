@@ -2,7 +2,8 @@
 module pktbuf #(
   parameter int PORTS      = 4,
   parameter int BANKS      = 8,
-  parameter int COUNT_BITS = 32
+  parameter int COUNT_BITS = 32,
+  parameter bit WORD_STAGE = 1
 ) (
   input  logic                clk_port,
   input  logic                rst_port_n,
@@ -110,7 +111,8 @@ module pktbuf #(
     );
 
     pktbuf_ingress #(
-      .PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS), .COUNT_BITS(COUNT_BITS)
+      .PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS), .COUNT_BITS(COUNT_BITS),
+      .WORD_STAGE(WORD_STAGE)
     ) u_ingress (
       .clk(clk_core), .rst_n(core_rst_n), .link_up(core_link), .enable(ingress_enable[i]),
       .fifo_empty, .fifo_data(core_word), .fifo_read,

@@ -4,7 +4,8 @@ module pktbuf_ingress #(
   parameter int BANKS     = 8,
   parameter int PAGE_BITS = 5,
   parameter int BANK_BITS  = 3,
-  parameter int COUNT_BITS = 32
+  parameter int COUNT_BITS = 32,
+  parameter bit WORD_STAGE = 1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -57,22 +58,52 @@ module pktbuf_ingress #(
   logic [31:0]          crc;
   logic                 crc_match, verdict;
 
+  // WORD STAGE
+  // With WORD_STAGE set, each word is first taken from the ingress FIFO into a
+  // register, so that the FIFO's read multiplexer lies in a cycle of its own,
+  // apart from the checksum and from the bank write data, and the length and
+  // port checks are made as the last word is taken. Without it the packet
+  // writer works on the FIFO's output directly.
+  logic        word_valid, take;
+  logic [32:0] word;
+
+  if (WORD_STAGE) begin : gen_stage
+    assign fifo_read = link_up && !fifo_empty && (!word_valid || take);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        word_valid <= 1'b0;
+        word       <= '0;
+      end else if (!link_up) begin
+        word_valid <= 1'b0;
+      end else if (fifo_read) begin
+        word_valid <= 1'b1;
+        word       <= fifo_data;
+      end else if (take) begin
+        word_valid <= 1'b0;
+      end
+  end else begin : gen_direct
+    assign word_valid = !fifo_empty;
+    assign word       = fifo_data;
+    assign fifo_read  = take;
+  end
+
   // WORD INTAKE
-  // Words past the 64th are read and dropped without a bank write, and the
+  // Words past the 64th are taken and dropped without a bank write, and the
   // packet fails the length check at its last word.
   logic        last, first, in_page, word_ready;
   logic [31:0] data;
 
-  assign {last, data} = fifo_data;
+  assign {last, data} = word;
   assign first      = words == 7'd0;
   assign in_page    = words < 7'd64;
-  assign word_ready = link_up && !fifo_empty && page_valid && !verdict;
+  assign word_ready = link_up && word_valid && page_valid && !verdict;
 
   assign write_request = word_ready && in_page;
   assign write_bank    = BANK_BITS'(page % BANKS);
   assign write_address = {2'(page / BANKS), words[5:0]};
   assign write_data    = data;
-  assign fifo_read     = word_ready && (!in_page || write_grant);
+  assign take          = word_ready && (!in_page || write_grant);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -86,7 +117,7 @@ module pktbuf_ingress #(
     end else if (!link_up) begin
       words   <= '0;
       verdict <= 1'b0;
-    end else if (fifo_read) begin
+    end else if (take) begin
       if (first) begin
         header_port   <= data[1:0];
         header_class  <= data[2];
@@ -104,9 +135,32 @@ module pktbuf_ingress #(
   // VERDICT
   logic length_bad, port_bad, good;
 
-  assign length_bad = header_length == '0 || words != {1'b0, header_length} + 7'd1;
-  assign port_bad   = 32'(header_port) >= PORTS;
-  assign good       = enable && !length_bad && !port_bad && crc_match;
+  if (WORD_STAGE) begin : gen_checks
+    // The checks of the header and the word count are registered as the last
+    // word is taken, from the values that the header registers and the word
+    // count take in that cycle, and hold until the verdict is done.
+    logic [5:0] length_next;
+    logic [1:0] port_next;
+    logic [6:0] words_next;
+
+    assign length_next = first ? data[9:4] : header_length;
+    assign port_next   = first ? data[1:0] : header_port;
+    assign words_next  = words != 7'd65 ? words + 1'b1 : words;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        length_bad <= 1'b0;
+        port_bad   <= 1'b0;
+      end else if (take && last) begin
+        length_bad <= length_next == '0 || words_next != {1'b0, length_next} + 7'd1;
+        port_bad   <= 32'(port_next) >= PORTS;
+      end
+  end else begin : gen_checks_direct
+    assign length_bad = header_length == '0 || words != {1'b0, header_length} + 7'd1;
+    assign port_bad   = 32'(header_port) >= PORTS;
+  end
+
+  assign good = enable && !length_bad && !port_bad && crc_match;
 
   assign commit_request    = verdict && good;
   assign commit_port       = header_port;

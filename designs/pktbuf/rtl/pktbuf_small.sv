@@ -1,4 +1,6 @@
 // Reduced packet buffer with one port, one payload bank and 16-bit statistics counters.
+// Its packet writer works on the ingress FIFO's output without the word stage,
+// which the full block needs for words that run to eight banks.
 module pktbuf_small (
   input  logic        clk_port,
   input  logic        rst_port_n,
@@ -18,5 +20,5 @@ module pktbuf_small (
   input  logic [31:0] cfg_wdata,
   output logic [31:0] cfg_rdata
 );
-  pktbuf #(.PORTS(1), .BANKS(1), .COUNT_BITS(16)) u_pktbuf (.*);
+  pktbuf #(.PORTS(1), .BANKS(1), .COUNT_BITS(16), .WORD_STAGE(0)) u_pktbuf (.*);
 endmodule
