@@ -658,6 +658,11 @@ proc lihir::rounds {context} {
             if {![llength $pending] && [llength $reroutes]} {
                 puts "lihir: no edit of round $round could be traced to its failures, its [llength $reroutes] reroutes are taken back"
                 set pending $reroutes
+                if {[llength [lsearch -all -glob [dict get $result reasons] "timing:*"]]} {
+                    foreach record $reroutes {
+                        dict set failing $record "timing: the round lost slack and no edit was traced to it"
+                    }
+                }
             } elseif {![llength $pending]} {
                 # Nothing to take back edit by edit, so the round is dropped whole. None of its edits is planned
                 # again, apart from those that held timing before the fill when the fill alone cost the slack.
@@ -668,6 +673,11 @@ proc lihir::rounds {context} {
                 set kinds [expr {[dict exists $result fill_only] && [dict get $result fill_only] ? {fill decap} : {diode jump via fill decap}}]
                 lappend forbidden {*}[lmap record $records { if {[lindex $record 0] ni $kinds} continue; set record }]
                 set dropped 1
+            }
+            log_take_backs $folder/judge/take_backs.log $failing
+            set marked [note_timing_losses $work/attempts.tsv $failing]
+            if {$marked} {
+                puts "lihir: $marked antenna repairs of round $round lost timing and are not planned again in that form"
             }
         }
     }

@@ -213,3 +213,37 @@ proc lihir::edits_on_restored {folder def nets records units} {
     set pads [edits_near_nets $folder/restored_boxes.tsv $folder/restored_boxes.tsv $nets $swaps $units 0.42 0]
     return [concat $fills [dict keys $pads]]
 }
+
+# TIMING TAKE-BACKS
+# Every edit that a round takes back is logged with its reason. A repair that timing took back is marked in the
+# antenna planner's attempts file, so that the planner does not plan it again in a form with the same cause.
+proc lihir::log_take_backs {path failing} {
+    set lines [dict values [dict map {record reason} $failing {
+        join [list [lindex $record 0] [record_net $record] $reason [join [lindex $record 1] " "]] \t
+    }]]
+    write_text $path "[join [lsort $lines] \n]\n"
+}
+
+proc lihir::note_timing_losses {path failing} {
+    set lost {}
+    dict for {record reason} $failing {
+        if {[lindex $record 0] ni {diode jump} || ![string match "timing:*" $reason]} continue
+        lassign [lindex $record 1] net - instance pin
+        dict set lost [list [lindex $record 2] $net $instance/$pin] $reason
+    }
+    if {![dict size $lost] || ![file exists $path]} {
+        return 0
+    }
+    set marked 0
+    set lines [lmap line [split [string trimright [read_text $path] \n] \n] {
+        set fields [split $line \t]
+        set key [lrange $fields 1 3]
+        if {[lindex $fields 0] eq "attempt" && [lindex $fields 6] eq "planned" && [dict exists $lost $key]} {
+            set line [join [lreplace $fields 6 7 timing_lost [dict get $lost $key]] \t]
+            incr marked
+        }
+        set line
+    }]
+    write_text $path "[join $lines \n]\n"
+    return $marked
+}

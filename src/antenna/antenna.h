@@ -108,7 +108,8 @@ struct AntennaAttempt {
   std::string pin;    // instance/pin
   std::string layer;  // the violated layer when planned
   std::string kind;   // jump, diode, jump_diode, two_diodes
-  std::string outcome;  // planned, fixed, route_failed, still_violating, no_room, no_site, timing, ineffective
+  std::string outcome;  // planned, fixed, route_failed, still_violating, no_room, no_site, timing, ineffective,
+                        // timing_lost
   std::string detail;
 };
 

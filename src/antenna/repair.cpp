@@ -15,6 +15,7 @@ const char* const kJump = "jump";
 const char* const kDiode = "diode";
 const char* const kJumpDiode = "jump_diode";
 const char* const kTwoDiodes = "two_diodes";
+const char* const kTimingLost = "timing_lost";
 
 std::string microns(const Technology& tech, Coord value) {
   char text[32];
@@ -674,12 +675,21 @@ void protectMacroInputs(Planner& planner) {
         continue;
       }
 
-      // A diode that the reroute lost in two rounds is not planned again, as for any diode repair
+      // A diode that the reroute lost in two rounds is not planned again, as for any diode repair, and one that
+      // timing took back is not planned again at all
       int lost = 0;
-      for (const AntennaAttempt& attempt : plan.attempts)
-        if (attempt.net == net.name && attempt.pin == pin && isMacroInput(attempt) &&
-            attempt.outcome == "still_violating")
-          ++lost;
+      std::string timingLost;
+      for (const AntennaAttempt& attempt : plan.attempts) {
+        if (attempt.net != net.name || attempt.pin != pin || !isMacroInput(attempt)) continue;
+        if (attempt.outcome == "still_violating") ++lost;
+        if (attempt.outcome == kTimingLost)
+          timingLost = "round " + std::to_string(attempt.round) + ": " + attempt.detail;
+      }
+      if (!timingLost.empty()) {
+        plan.unfixed.push_back({net.name, pin, layerName, "all_repairs_failed",
+                                "macro input; diode taken back for timing in " + timingLost});
+        continue;
+      }
       if (lost >= 2) {
         plan.unfixed.push_back(
             {net.name, pin, layerName, "all_repairs_failed",
@@ -732,7 +742,12 @@ struct History {
   int stillViolating = 0;
   std::string terminal;  // the recorded failure that ends this kind
   std::string lastOutcome;
+  int timingRound = 0;  // the round of a repair that timing took back
+  std::string timingDetail;
 };
+
+// A jump is drawn by rerouting the whole net, while a diode is joined by a branch and the net keeps its wiring
+bool redrawsNet(const std::string& kind) { return kind == kJump || kind == kJumpDiode; }
 
 }  // namespace
 
@@ -805,8 +820,28 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
         record.lastOutcome = attempt.outcome;
         if (attempt.outcome == "route_failed") ++record.routeFailures;
         if (attempt.outcome == "still_violating") ++record.stillViolating;
+        if (attempt.outcome == kTimingLost) {
+          record.timingRound = attempt.round;
+          record.timingDetail = attempt.detail;
+        }
         if (record.routeFailures >= 2) record.terminal = "route failed in two rounds";
         if (record.stillViolating >= 2) record.terminal = "still violating after two rounds";
+      }
+
+      // A repair that timing took back is not planned again in a form that has the same cause. Every jump draws
+      // the net again and can move it away from the neighbours that lost slack, and every diode adds its load
+      // through a branch, so a loss closes the repairs of its own form and leaves the other.
+      for (const char* lostKind : {kJump, kDiode, kJumpDiode, kTwoDiodes}) {
+        const History lost = past[lostKind];
+        if (!lost.timingRound) continue;
+        std::string round = "round " + std::to_string(lost.timingRound);
+        for (const char* kind : {kJump, kDiode, kJumpDiode, kTwoDiodes}) {
+          if (redrawsNet(kind) != redrawsNet(lostKind) || !past[kind].terminal.empty()) continue;
+          past[kind].terminal = kind == std::string(lostKind)
+                                    ? "taken back for timing in " + round + ": " + lost.timingDetail
+                                    : "not tried after the " + std::string(lostKind) + " of " + round +
+                                          " was taken back for timing";
+        }
       }
 
       // cheapest first, but a jump that the router could not draw gives way to a diode in the same round
@@ -985,8 +1020,8 @@ std::vector<AntennaAttempt> readAntennaAttempts(const std::string& path) {
     attempt.outcome = fields[6];
     attempt.detail = fields[7] == "-" ? "" : fields[7];
     static const std::set<std::string> kinds{kJump, kDiode, kJumpDiode, kTwoDiodes};
-    static const std::set<std::string> outcomes{"planned", "fixed",   "route_failed", "still_violating",
-                                                "no_room", "no_site", "timing",       "ineffective"};
+    static const std::set<std::string> outcomes{"planned", "fixed",  "route_failed", "still_violating", "no_room",
+                                                "no_site", "timing", "ineffective",  kTimingLost};
     if (!kinds.count(attempt.kind)) throw InputError(where() + "unknown repair kind '" + attempt.kind + "'");
     if (!outcomes.count(attempt.outcome)) throw InputError(where() + "unknown outcome '" + attempt.outcome + "'");
     attempts.push_back(attempt);

@@ -64,6 +64,12 @@ add_test(NAME antenna_reroute_hold COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cas
 set_tests_properties(antenna_reroute_hold PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/antenna_reroute_hold")
 
+# ROUNDS
+# About 1 s: a repair that timing took back, which the antenna planner does not plan again in the same form
+add_test(NAME rounds_taken_back COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_taken_back/run.tcl)
+set_tests_properties(rounds_taken_back PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/rounds_taken_back")
+
 # ENGINE THREADS
 # About 1 min: the via and fill planners on the test block with 1 and 4 threads, compared file by file
 add_test(NAME engine_threads COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/engine_threads/run.sh)
