@@ -492,10 +492,14 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     set unrouted {}
     set routed $folder/antenna.def
     set nets [lsort -unique [lmap record $records { record_net $record }]]
+    # A net with diodes alone keeps its wiring and is joined to them by a branch, so it stays beside its neighbours.
+    set jumped [lmap record $records { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
+    set branches [lmap net $nets { if {$net in $jumped} continue; set net }]
     if {[llength $nets]} {
         set guides [expr {[file exists $folder/jumps.guide] && [file size $folder/jumps.guide] ? "$folder/jumps.guide" : ""}]
-        if {[child $folder reroute [list lihir::reroute $folder/antenna.def $nets $guides $folder/scratch.def] 1]} {
-            splice $folder/antenna.def $folder/scratch.def $nets $folder/rerouted.def
+        set reroute [list lihir::reroute $folder/antenna.def $nets $guides $folder/scratch.def $branches]
+        if {[child $folder reroute $reroute 1]} {
+            splice $folder/antenna.def $folder/scratch.def $nets $folder/rerouted.def $branches
             set routed $folder/rerouted.def
         } else {
             puts "lihir: the reroute of round $round failed, its antenna edits are taken back"
@@ -605,6 +609,11 @@ proc lihir::rounds {context} {
                 set accepted [lmap record $accepted { if {$record in $taken_back} continue; set record }]
                 lappend forbidden {*}$pending
                 set pending {}
+
+                # A diode's branch leaves a restored net where it is, so the fill and pads of later edits on its
+                # wiring leave now.
+                lassign [clear_restored $folder $layout $text $taken_back $accepted $references $units] text cleared
+                set accepted [lmap record $accepted { if {$record in $cleared} continue; set record }]
             }
         }
         dict set references $round $layout
@@ -617,10 +626,10 @@ proc lihir::rounds {context} {
             lappend forbidden $record
         }
         set records [dict get $planned records]
-        # A net drawn again in this round lost the swaps of earlier rounds, and this round's via planner swapped it
-        # afresh, so only its new records stand.
+        # A net that a jump drew again in this round lost the swaps of earlier rounds, and this round's via planner
+        # swapped it afresh, so only its new records stand. A diode's branch leaves the wiring and its swaps.
         set redrawn [lsort -unique [lmap record $records {
-            if {[lindex $record 0] ni {diode jump}} continue
+            if {[lindex $record 0] ne "jump"} continue
             record_net $record
         }]]
         set accepted [lmap record $accepted {
@@ -697,22 +706,11 @@ proc lihir::rounds {context} {
             set accepted [lmap record $accepted { if {$record in $taken_back} continue; set record }]
             lappend forbidden {*}$pending
 
-            # No planner comes after this pass to clear fill and pads from the wiring of a reroute taken back, so they
-            # leave too.
-            set restored [lsort -unique [lmap record $taken_back {
-                if {[lindex $record 0] ni {diode jump}} continue
-                record_net $record
-            }]]
-            if {[llength $restored]} {
-                set covered [edits_on_restored $folder $folder/reverted.def $restored $accepted $units]
-                if {[llength $covered]} {
-                    lassign [revert_records $text $units $covered $references $accepted] text dropped
-                    write_text $folder/reverted.def $text
-                    set accepted [lmap record $accepted { if {$record in $dropped} continue; set record }]
-                    lappend taken_back {*}$dropped
-                    puts "lihir: [llength $dropped] fill and via records lay on the wiring of reroutes taken back"
-                }
-            }
+            # No planner comes after this pass to replace the fill and pads that leave the restored wiring.
+            lassign [clear_restored $folder $folder/reverted.def $text $taken_back $accepted $references $units] \
+                text cleared
+            set accepted [lmap record $accepted { if {$record in $cleared} continue; set record }]
+            lappend taken_back {*}$cleared
         }
         stage "closing: checks, density, extraction and timing" {
             lassign [judge $folder/judge $folder/reverted.def {} [dict merge $context \

@@ -99,8 +99,10 @@ proc lihir::hold_as_special {net patches} {
 }
 
 # Every routed net of the loaded DEF that is not listed becomes a special net. Returns how many did.
-proc lihir::hold_others {def listed} {
-    set statements [net_statements [read_text $def]]
+proc lihir::hold_others {def listed {statements {}}} {
+    if {![dict size $statements]} {
+        set statements [net_statements [read_text $def]]
+    }
     set held 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getName] in $listed || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -110,14 +112,52 @@ proc lihir::hold_others {def listed} {
     return $held
 }
 
+# BRANCH TO A NEW PIN
+# The net's wiring becomes the one pin of a block terminal on the net, so the router joins the net's other pins to
+# it and leaves the wiring where it is. The pins that the wiring reaches overlap that pin and need no wire. The
+# router takes one pin a terminal, which may hold many boxes. Cuts become obstructions, so new cuts keep their
+# spacing to them.
+proc lihir::wiring_as_pin {net patches} {
+    set wire [$net getWire]
+    set shapes [concat [wire_shapes $wire] $patches]
+    odb::dbWire_destroy $wire
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set terminal [odb::dbBTerm_create $net lihir_wiring_[$net getId]]
+    $terminal setIoType INOUT
+    set pin [odb::dbBPin_create $terminal]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "rect"} {
+            lassign $shape - layer xlo ylo xhi yhi
+            odb::dbBox_create $pin [$tech findLayer $layer] $xlo $ylo $xhi $yhi
+            continue
+        }
+        lassign $shape - kind name x y
+        set via [expr {$kind eq "tech" ? [$tech findVia $name] : [$block findVia $name]}]
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+                [expr {$y + [$box yMax]}]]
+            if {[$layer getType] eq "ROUTING"} {
+                odb::dbBox_create $pin $layer {*}$rect
+            } else {
+                odb::dbObstruction_create $block $layer {*}$rect
+            }
+        }
+    }
+    $pin setPlacementStatus FIRM
+}
+
 # REROUTE OF EDITED NETS
 # Runs in a scratch session read from the DEF. Every other routed net becomes a special net with its own shapes as
 # special wires, which the router neither moves nor rips up. The edited nets lose their wiring and are routed
-# again, on the engine's guides where it wrote any.
-proc lihir::reroute {def nets guides out} {
+# again, on the engine's guides where it wrote any. A branch net keeps its wiring and only its new pins are joined
+# to it.
+proc lihir::reroute {def nets guides out {branches {}}} {
     variable routing_layers
     load_def $def
     set block [ord::get_db_block]
+    set statements [net_statements [read_text $def]]
     set edited {}
     foreach name $nets {
         set net [$block findNet $name]
@@ -130,11 +170,23 @@ proc lihir::reroute {def nets guides out} {
         dict set edited $name $net
     }
 
-    dict for {name net} $edited {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach name $branches {
+        if {![dict exists $edited $name]} {
+            fail "reroute: the branch net $name is not an edited net"
+        }
     }
-    set held [hold_others $def [dict keys $edited]]
-    puts "lihir: [dict size $edited] nets to route, $held nets held as special nets"
+
+    dict for {name net} $edited {
+        if {[$net getWire] eq "NULL"} continue
+        if {$name in $branches} {
+            wiring_as_pin $net [route_patches [dict get $statements $name]]
+        } else {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set held [hold_others $def [dict keys $edited] $statements]
+    puts "lihir: [dict size $edited] nets to route, [llength $branches] of them by a branch,\
+        $held nets held as special nets"
     write_def $out.held.def
 
     set_routing_layers -signal $routing_layers
@@ -250,8 +302,9 @@ proc lihir::guide_sections {text} {
 
 # SPLICE
 # The rerouted nets' statements from the scratch DEF replace theirs in the patched DEF, and every other byte of the
-# patched DEF is kept. Vias that the router generated are added to VIAS.
-proc lihir::splice {patched scratch nets out} {
+# patched DEF is kept. A branch net keeps its statement and gains the scratch wiring. Vias that the router generated
+# are added to VIAS.
+proc lihir::splice {patched scratch nets out {branches {}}} {
     set text [read_text $patched]
     set routed [read_text $scratch]
     set old [net_statements $text]
@@ -261,8 +314,13 @@ proc lihir::splice {patched scratch nets out} {
         if {![dict exists $old $name] || ![dict exists $new $name]} {
             fail "splice: the net $name is missing from [expr {[dict exists $old $name] ? $scratch : $patched}]"
         }
-        lassign [dict get $old $name] first last
-        lappend replacements [list $first $last [lindex [dict get $new $name] 2]]
+        lassign [dict get $old $name] first last statement
+        if {$name in $branches} {
+            set statement [join_branch $statement [lindex [dict get $new $name] 2]]
+        } else {
+            set statement [lindex [dict get $new $name] 2]
+        }
+        lappend replacements [list $first $last $statement]
     }
     foreach replacement [lsort -integer -decreasing -index 0 $replacements] {
         lassign $replacement first last statement
@@ -285,6 +343,20 @@ proc lihir::splice {patched scratch nets out} {
     }
     write_text $out $text
     return [dict size $missing]
+}
+
+# The wiring of the scratch statement goes in front of the statement's closing semicolon. The scratch statement
+# names the block terminal that stood for the old wiring, which stays out.
+proc lihir::join_branch {statement scratch} {
+    set start [string first "+ ROUTED" $scratch]
+    if {$start < 0} {
+        return $statement
+    }
+    set wiring [string trimright [string range $scratch [expr {$start + 8}] end] " \n;"]
+    set end [string last ";" $statement]
+    set head [string trimright [string range $statement 0 [expr {$end - 1}]]]
+    set keyword [expr {[regexp {\+\s*ROUTED} $statement] ? "NEW" : "+ ROUTED"}]
+    return "$head\n      $keyword$wiring ;\n"
 }
 
 proc lihir::via_definitions {text} {

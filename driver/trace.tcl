@@ -247,3 +247,23 @@ proc lihir::note_timing_losses {path failing} {
     write_text $path "[join $lines \n]\n"
     return $marked
 }
+
+# A reroute taken back draws its net as it was, so the fill and the pads of other nets that later edits put there
+# leave with it. Returns the layout text and the records that left.
+proc lihir::clear_restored {folder def text taken_back accepted references units} {
+    set restored [lsort -unique [lmap record $taken_back {
+        if {[lindex $record 0] ni {diode jump}} continue
+        record_net $record
+    }]]
+    if {![llength $restored]} {
+        return [list $text {}]
+    }
+    set covered [edits_on_restored $folder $def $restored $accepted $units]
+    if {![llength $covered]} {
+        return [list $text {}]
+    }
+    lassign [revert_records $text $units $covered $references $accepted] text dropped
+    write_text $def $text
+    puts "lihir: [llength $dropped] fill and via records lay on the wiring of reroutes taken back"
+    return [list $text $dropped]
+}

@@ -69,6 +69,9 @@ set_tests_properties(antenna_reroute_hold PROPERTIES TIMEOUT 300
 add_test(NAME rounds_taken_back COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_taken_back/run.tcl)
 set_tests_properties(rounds_taken_back PROPERTIES TIMEOUT 120
   ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/rounds_taken_back")
+# About 10 s: a diode joined to its net's wiring by a branch on a drawn SRAM edge
+add_test(NAME rounds_branch COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_branch/run.tcl)
+set_tests_properties(rounds_branch PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_branch")
 
 # ENGINE THREADS
 # About 1 min: the via and fill planners on the test block with 1 and 4 threads, compared file by file
