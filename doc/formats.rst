@@ -298,6 +298,10 @@ The kind is ``jump``, ``diode``, ``jump_diode`` or ``two_diodes``. The detail is
      - too few free filler runs in the search box, which the detail gives
    * - ``timing``
      - the estimated delay change is more than the slack less the policy margin
+   * - ``timing_lost``
+     - the repair was taken back because the round's timing loss was traced to it. The detail gives the tracing's
+       reason. A lost jump closes ``jump`` and ``jump_diode`` on that pin, and a lost diode closes ``diode`` and
+       ``two_diodes``
    * - ``ineffective``
      - the repair would not clear the pin
 

@@ -143,7 +143,13 @@ taking those edits back, and its planners get them as forbidden, so each plans a
 legal. The fill planner gets the fill taken back as a change list, which keeps out only those exact shapes, so it
 fills the same windows again on a shifted grid and the density holds. The box of a checker's marker that lay on fill
 goes to it as a region instead, which stays empty in every later round. A loss on a net without an edit of its own
-is traced to the reroutes, via pads and decaps beside it. A round whose failure cannot be traced takes back its
+is traced to the reroutes, via pads and decaps beside it. An antenna repair taken back for timing is marked
+``timing_lost`` in the attempts file, and the planner does not plan that pin again in a form with the same cause,
+so a repair that drew a net away from a hold-critical neighbour is not drawn again in the next round. Every take-back
+of a round is listed with its reason in ``work/roundN/judge/take_backs.log``. A net whose repair is diodes alone keeps
+its wiring: the scratch session turns the old wiring into one pin of a block terminal, the router draws only the
+branch to each diode, and the splice appends the branch to the net. A take-back also clears the fill and via pads
+that lie on wiring it restores. A round whose failure cannot be traced takes back its
 reroutes, and only a round without reroutes is dropped whole. The last round runs only when the round before it left edits to take back. Edits that fail in the last
 round leave without a replacement, and that layout goes through every check of a round once more, together with a
 density count. If it passes, this closing pass is the last checkpoint. The finished layout is the last checkpoint.

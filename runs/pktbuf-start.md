@@ -36,6 +36,17 @@ Trials ran in `build/trials/NAME` with `stages.tcl ... PKTBUF_CORE_PERIOD=P`, on
 | `reg_7p7` | full, read registers moved | 7.7 ns | -0.238 / -1.64 ns | +0.029 ns | 2,900 s | fails, ingress FIFO read into a bank's A_DIN |
 | `reg_7p8` | full, read registers moved | 7.8 ns | -0.334 / -1.10 ns | +0.040 ns | 2,897 s | fails, ingress FIFO read into the CRC |
 | `reg_7p9` | full, read registers moved | 7.9 ns | -0.663 / -4.81 ns | +0.047 ns | 2,971 s | fails, 24 endpoints, a packet's word count into the CRC |
+| `small_ws_5p9` | reduced, word-stage RTL | 5.9 ns | +0.021 / 0 ns | +0.069 ns | 820 s | slack meets; fails electrical, two port-clock buffers drive 16 branches |
+| `small_ws_6p0` | reduced, word-stage RTL | 6.0 ns | +0.169 / 0 ns | +0.089 ns | 817 s | slack meets; fails electrical as above |
+| `small_ct_5p7` | reduced, branch buffers | 5.7 ns | -0.215 / -6.18 ns | +0.061 ns | 1,042 s | fails, bank A_DOUT into its read register |
+| `small_ct_5p8` | reduced, branch buffers | 5.8 ns | -0.126 / -2.46 ns | +0.068 ns | 869 s | fails, 37 endpoints, the same path |
+| `small_ct_5p9` | reduced, branch buffers | 5.9 ns | +0.014 / 0 ns | +0.063 ns | 864 s | meets every timing group: the reduced block's start |
+| `small_ct_6p0` | reduced, branch buffers | 6.0 ns | +0.144 / 0 ns | +0.067 ns | 838 s | meets |
+| `ws_6p8` | full, word stage | 6.8 ns | -0.052 / -0.052 ns | +0.048 ns | 4,442 s | fails, 1 endpoint, the core link's run into a bank's A_DIN |
+| `ws_6p9` | full, word stage | 6.9 ns | -0.128 / -0.299 ns | +0.033 ns | 4,528 s | fails, 6 endpoints, the core link's run into a scheduler; a clock pin's slew at typ |
+| `ws_7p0` | full, word stage | 7.0 ns | -0.010 / -0.010 ns | +0.009 ns | 4,328 s | fails, 1 endpoint, word count into the CRC |
+| `ws_7p1` | full, word stage | 7.1 ns | -0.550 / -41.1 ns | +0.058 ns | 4,569 s | fails, 186 endpoints, the core link's run through a scheduler into its packet counter |
+| `ws_7p4` | full, word stage | 7.4 ns | -0.025 / -0.043 ns | +0.032 ns | 4,222 s | fails, 2 endpoints, `cfg_addr` into the read data register |
 
 The full block's 7.6 and 8.0 ns trials failed on the same path, a bank's read data into its new register, and the
 longer period failed by more. The placer had pulled the register toward the egress FIFOs that it feeds:

@@ -2,6 +2,28 @@
 
 The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
 owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
+`make pktbuf-small-baseline` built it from the 5.9 ns start in `build/baseline/pktbuf_small/` and judged it as the
+start was judged, before lihir ran on that start. The owner script settled in one revert pass with no marker of the
+router's checker, and signoff's drc shows no rule beyond the global density minimums that the start fails too.
+
+| Figure | Start | Baseline |
+|---|---|---|
+| Single-cut signal vias | 31,232 | 8,538 (Via1 7,277, Via2 1,178, Via3 79, Via4 4) |
+| Setup WNS / TNS, slow (signoff) | +0.0144 / 0 ns | +0.0144 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0634 / 0 ns | +0.0634 / 0 ns |
+| Antenna, signoff / strict kit deck | 0 / 10 | 0 / 10 |
+| Kit deck, density rules failing | 8 | 6 |
+| Kit deck, other rules failing | 0 | 0 |
+| The LEF's 200 um windows out | 147 | 83 |
+
+The via bar on this start is therefore at most 4,269 single-cut signal vias. Signoff's timing of the baseline equals
+the start's because its extraction does not see fill. Run times: owner script 365 s, signoff 577 s for the start
+and 430 s for the baseline, on a machine shared with four flow runs.
+
+## Baseline on the 6.0 ns start
+
+The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
+owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
 `make pktbuf-small-baseline` built it from the 6.0 ns start in `build/baseline/pktbuf_small/` and judged it as the
 start was judged. The owner script now holds each double-cut variant to the LEF's enclosure rules on the merged metal
 and tries the next variant after a refusal. It settled in one revert pass with no marker of the router's checker.

@@ -1,11 +1,41 @@
 # Routed start of pktbuf_small
 
-The start is the reduced block's routed database at a core clock of 6.0 ns, the shortest period in steps of 0.1 ns at
-which its routed start meets setup and hold at both corners in signoff (the tries are in `runs/pktbuf-start.md`). It
-was built by the trial `small_740_6p0` and adopted into `build/pktbuf_small` with `stages.tcl --adopt`
-(`6_final.odb`, sha256 `7ac1a68d82fb37c1...`). `make pktbuf-small-baseline` judged it with signoff (`--only
-timing,antenna,placement,routing,drc`) and with the kit's antenna deck in its strict form, and `lihir-engine ca`
-measured its short critical area.
+The start is the reduced block's routed database at a core clock of 5.9 ns, the shortest period in steps of 0.1 ns
+at which its routed start meets setup and hold at both corners in signoff (the tries are in `runs/pktbuf-start.md`).
+It was built from the RTL with the word-stage parameter (off in this block) and with a buffer at every clock-tree
+branch longer than 10 um, by the trial `small_ct_5p9`, and adopted into `build/pktbuf_small` with `stages.tcl
+--adopt` (`6_final.odb`, sha256 `a1176e20e67cc05f...`). `make pktbuf-small-baseline` judged it with signoff (`--only timing,antenna,placement,routing,drc`) and
+with the kit's antenna deck in its strict form.
+
+| Figure | Start |
+|---|---|
+| Placed cells (no fill) | 5,616 |
+| Utilisation (cells and memories over the core) | 65.4% |
+| Die | 740 x 400 um, 0.296 mm2 |
+| Setup WNS / TNS, slow (signoff) | +0.0144 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0634 / 0 ns |
+| Signoff timing groups (slack, corners, electrical, clocks, sdc, constrained, exceptions, parasitics) | all pass |
+| Antenna, signoff's check | 0 nets |
+| Antenna, strict kit deck | 10 markers (Ant.b, Metal3 to TopMetal2, 2 each) |
+| Density, kit deck in signoff | 8 global rules fail (no fill yet) |
+| The LEF's 200 um windows out | 147 of 147 |
+| Single-cut signal vias | 31,232 (Via1 15,651, Via2 13,431, Via3 1,387, Via4 763) |
+| Router's checker | 0 markers |
+
+At 5.8 ns the bank's read data missed its register by 126 ps (37 endpoints), and at 5.7 ns by 215 ps. The first
+rebuild with the new RTL, before the clock-tree setting, met timing at 5.9 and 6.0 ns but failed signoff's fanout
+limit on the port clock's two top buffers (16 branches each against 8).
+
+Signoff took 399 s for the start and 487 s for the baseline, the strict antenna deck about 100 s each, on a machine
+shared with the full block's trials.
+
+## Earlier start, 6.0 ns, before the word-stage parameter
+
+This start was used until the RTL gained the word stage. The parameter is off in the reduced block, but the new RTL
+gave a different netlist (4,437 cells out of synthesis against 4,620), so the start was built and judged again. Its
+figures decided the finishing runs of the last release candidate.
+
+The start was built by the trial `small_740_6p0` (`6_final.odb`, sha256 `7ac1a68d82fb37c1...`).
 
 | Figure | Start |
 |---|---|
@@ -27,7 +57,7 @@ Short critical area (um2, `lihir-engine ca --stage before`):
 |---|---|---|---|---|---|---|
 | 3,976.6 | 3,211.1 | 6,051.8 | 151.2 | 1,784.8 | 790.6 | 2,373.7 |
 
-The setup margin at 6.0 ns is 3.6 ps; at 5.9 ns the descriptor queue's read data missed by 17 ps. Signoff took 609 s
+The setup margin at 6.0 ns was 3.6 ps; at 5.9 ns the descriptor queue's read data missed by 17 ps. Signoff took 609 s
 on 4 cores, the strict antenna deck and the window count about 10 and 3 minutes, on a machine shared with other runs.
 
 ## Earlier start, 6.7 ns on a 780 x 410 um die

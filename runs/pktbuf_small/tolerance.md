@@ -1,5 +1,35 @@
 # Timing tolerance of pktbuf_small
 
+`make pktbuf-small-tolerance` measured the tolerance of the 5.9 ns start (adopted from the trial `small_ct_5p9`, see
+`runs/pktbuf-start.md`) by the specification's rule, before lihir ran on that start. Each run draws 56 of the 5,501
+candidate signal nets (1%, rounded up) with its own seed, reroutes
+them with `lihir::reroute` with every other net held, splices them into the start and times the result with
+`bin/lihir time`. Every set routed with no router marker on its first draw.
+
+| Run | Seed | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|
+| Start | | 27 | 0.0144 | 0 | 0.0634 | 0 |
+| 1 | 1 | 290 | 0.0144 | 0 | 0.0634 | 0 |
+| 2 | 2 | 289 | 0.0144 | 0 | 0.0665 | 0 |
+| 3 | 3 | 287 | 0.0142 | 0 | 0.0646 | 0 |
+| 4 | 4 | 247 | 0.0144 | 0 | 0.0633 | 0 |
+| 5 | 5 | 258 | 0.0143 | 0 | 0.0634 | 0 |
+
+Times are in ns, and wall times include a machine shared with the full block's flow trials. The tolerance of each
+figure is S - m + 6.13 s, with floors of 3 ps (WNS) and 30 ps (TNS), and is stored in `runs/pktbuf_small/tolerance.tsv`:
+
+| Figure | s (ns) | Tolerance (ns) |
+|---|---|---|
+| Setup WNS, slow | 0.00009 | 0.003 (floor) |
+| Setup TNS, slow | 0 | 0.030 (floor) |
+| Hold WNS, fast | 0.00137 | 0.0076 |
+| Hold TNS, fast | 0 | 0.030 (floor) |
+
+One reroute (seed 2) improved hold WNS at fast by 3.1 ps, which sets the hold tolerance above its floor. Setup moved
+by at most 0.2 ps.
+
+## Tolerance of the 6.0 ns start
+
 `make pktbuf-small-tolerance` measured the tolerance of the 6.0 ns start (build digest of
 `build/pktbuf_small/stamps`, adopted from the trial `small_740_6p0`, see `runs/pktbuf-start.md`) by the
 specification's rule. Each run draws 58 of the 5,728 candidate signal nets (1%, rounded up) with its own seed,
