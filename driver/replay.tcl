@@ -105,14 +105,19 @@ proc lihir::replay {} {
         engine $folder cells replay [concat $common --stage cells --def $folder/start.def --report $folder/cells.tsv \
             --patch-def $folder/cells.def --guides $folder/jumps.guide --replayed $folder/cells.changes]
     }
-    set nets [lsort -unique [lmap record [read_changes $folder/cells.changes 1] { record_net $record }]]
+    set replayed [read_changes $folder/cells.changes 1]
+    set nets [lsort -unique [lmap record $replayed { record_net $record }]]
+    # As in the rounds, a net with diodes alone keeps its wiring and gains a branch to each diode.
+    set jumped [lmap record $replayed { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
+    set branches [lmap net $nets { if {$net in $jumped} continue; set net }]
     set layout $folder/start.def
     set failed {}
     if {[llength $nets]} {
         stage "replay: reroute" {
             set guides [expr {[file size $folder/jumps.guide] ? "$folder/jumps.guide" : ""}]
-            if {[child $folder reroute [list lihir::reroute $folder/cells.def $nets $guides $folder/scratch.def] 1]} {
-                splice $folder/cells.def $folder/scratch.def $nets $folder/rerouted.def
+            set reroute [list lihir::reroute $folder/cells.def $nets $guides $folder/scratch.def $branches]
+            if {[child $folder reroute $reroute 1]} {
+                splice $folder/cells.def $folder/scratch.def $nets $folder/rerouted.def $branches
                 set layout $folder/rerouted.def
             } else {
                 puts "lihir: the reroute of the replayed diodes and jumps failed, so they are dropped"
