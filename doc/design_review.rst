@@ -181,3 +181,13 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
        orders the net for extraction. Such metal is left out of the via's definition. After every extraction both
        parasitic sets must annotate every loaded net, and an edit on a net that does not is a failed edit.
      - Case ``splice_defined_via`` and the annotation check of every round (``driver/annotation.tcl``).
+   * - Every round of the reduced block's finishing run lost 26 to 30 ps of hold at an SRAM address pin: each
+       antenna repair of the neighbouring data net (a jump, then two diodes joined by whole-net reroutes) drew that
+       net off the track beside the address net, whose load fell by 6 fF. The tracing took each repair back and the
+       planner planned another of the same cause, so only the closing pass was kept and the rounds' vias and fill
+       were lost.
+     - high
+     - A repair taken back for timing is marked ``timing_lost`` and closes the repairs of the same cause on that
+       pin. A net repaired by diodes alone keeps its wiring and is joined to each diode by a branch.
+     - Cases ``rounds_taken_back`` and ``rounds_branch``, and ``runs/pktbuf_small/judge.md`` (round 2 kept, strict
+       deck and LEF windows at zero).
