@@ -12,7 +12,7 @@ uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 8.9
+period_ns = 7.3
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.port]]

@@ -5,7 +5,7 @@ design = "designs/pktbuf/design.json"
 [[mode]]
 name = "func"
 sdc = ["designs/pktbuf/flow/pktbuf.sdc"]
-vars = { PKTBUF_CORE_PERIOD = "8.9" }
+vars = { PKTBUF_CORE_PERIOD = "7.3" }
 
 [files]
 synth = "build/pktbuf/results/ihp-sg13g2/pktbuf/base/1_2_yosys.v"

@@ -12,9 +12,9 @@ export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = $(PKTBUF_FLOW)/pktbuf.sdc
 export PKTBUF_SDC          = $(SDC_FILE)
 
-# The core period sits just above the limit that the bank read path sets on
-# this floorplan. The reduced block gives its own.
-export PKTBUF_CORE_PERIOD ?= 8.9
+# The shortest period in steps of 0.1 ns at which the routed start meets
+# timing in signoff. The reduced block gives its own.
+export PKTBUF_CORE_PERIOD ?= 7.3
 
 # ABC's area script maps the bank read path as fast as its delay script here.
 export ABC_AREA               = 1
@@ -58,9 +58,14 @@ export PKTBUF_PIN_TOP     ?= 190
 export LAYER_PARASITICS_FILE = $(PKTBUF_FLOW)/layer_rc.tcl
 
 # Repair aims past zero, because detailed routing lengthens what global
-# routing estimated (0.2 ns on the full block's worst paths).
+# routing estimated. On the full block the routed layout lost 0.15 to 0.21 ns
+# against the repair's result after the tree, so it aims further.
+export HOLD_SLACK_MARGIN = 0.1
+ifeq ($(DESIGN_NAME),pktbuf)
+export SETUP_SLACK_MARGIN = 0.3
+else
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN  = 0.1
+endif
 
 # The memory outputs allow 64 fF. The estimates before routing read up to a
 # third less than the extracted slow corner, so repair aims at half the limit.

@@ -68,9 +68,36 @@ router's, on a path with no slack to lose.
 
     fail setup/func/slow_1p08V_125C: -0.66263 ns (at least 0), gen_ingress[0].u_ingress.words[0]$_DFFE_PN0P_/Q to gen_ingress[0].u_ingress.crc[13]$_DFFE_PN0P_/D; 24 of 4214 endpoints miss, by 4.812 ns in all
 
-The full block therefore has no refrozen start yet. The next step is a register between the ingress FIFO's read data
-and the CRC, with the checker's verdict one cycle later, which the specification, the bench and its model must
-follow, and a new search from about 7 ns.
+The full block therefore had no refrozen start after these trials.
+
+### Word stage and the placer's buffers
+
+Two causes stood behind the 7.4 to 7.9 ns misses, and both were fixed before the next search.
+
+- The ingress FIFO's read multiplexer (2.4 ns at slow) fed the CRC's XOR tree (4.5 ns) and, through the bank
+  arbiter, a bank's A_DIN in the same cycle. With `WORD_STAGE` set, the packet writer takes each word into a
+  register of its own first, and registers the length and port checks as the last word is taken (doc/pktbuf.rst,
+  Operation). The bench passed all 16 runs with the same 0.346 words per port cycle at 8.9 ns. The reduced block
+  keeps the parameter off, but its netlist changed with the RTL text, so its start was searched again.
+- Timing-driven global placement leaves buffers of its own between a bank's A_DOUT and the read register, placed
+  where the register was. `read_registers.tcl` moved the register but not its buffer, so at 7.9 ns the read data ran
+  out to a buffer 930 um away and back through six repeaters (A_DOUT[7] of bank 0, -0.114 ns in our own STA on
+  signoff's SPEF). The script now removes those buffers (82 on that placement) before it moves the registers.
+
+The reduced block then also needed a buffer at every clock-tree branch longer than 10 um: its first rebuild met
+timing at 5.9 and 6.0 ns but failed signoff's fanout limit, because the tree builder had left the short branches
+below the port clock's two top buffers unbuffered, so each drove 16 branches against the kit's limit of 8.
+
+With the word stage, every full-block trial from 6.6 to 7.4 ns with the setup margin of 0.2 ns missed, by 10 ps at
+7.0 ns and by 0.45 to 0.70 ns at 6.6, 7.1 and 7.2 ns, and not in the order of the period. The paths now start at the
+core link's run signal (the synchronised peer flush, which stops every unit in the cycle it is seen) and cross the
+die through a scheduler or a bank arbiter, or are the arbiter's round trip from an ingress port's request to the
+grant that enables its FIFO read and word register. At 7.1 and 7.2 ns the repair after the tree already ended 0.04
+and -0.22 ns short of its margin, so those placements never had room, while at 7.0 ns it reached +0.196 ns and the
+routed layout still lost 0.21 ns on one CRC path. Synthesis and the timing-driven placer both read the period,
+so each period is a different layout.
+
+    fail setup/func/slow_1p08V_125C: -0.70027 ns (at least 0), u_core_link.u_sync.out[1]$_DFF_PN0_/Q to gen_ingress[3].u_ingress.word[15]$_DFFE_PN0P_/D; 548 of 4353 endpoints miss, by 145.1 ns in all
 
 ## First freeze
 
