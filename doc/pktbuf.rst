@@ -191,8 +191,8 @@ with no free page or a full flow queue holds the packet writer.
 We keep the crossing FIFOs at four words to hold the block near its planned size, and this limits the rate. A FIFO
 slot is free again only after its read pointer has come back through the synchroniser, and the readout holds a slot
 for each word still on its way from a bank, two cycles since the read data is registered. Traffic that is spread over
-every port pair moved 0.346 words per port cycle on each egress port in the bench's workload run, with 8 ns on
-``clk_port`` and 8.9 ns on ``clk_core``; before the read data was registered the same run moved 0.405.
+every port pair moved 0.389 words per port cycle on each egress port in the bench's workload run, with 8 ns on
+``clk_port`` and 7.3 ns on ``clk_core``.
 
 Clocks and resets
 -----------------

@@ -47,6 +47,13 @@ Trials ran in `build/trials/NAME` with `stages.tcl ... PKTBUF_CORE_PERIOD=P`, on
 | `ws_7p0` | full, word stage | 7.0 ns | -0.010 / -0.010 ns | +0.009 ns | 4,328 s | fails, 1 endpoint, word count into the CRC |
 | `ws_7p1` | full, word stage | 7.1 ns | -0.550 / -41.1 ns | +0.058 ns | 4,569 s | fails, 186 endpoints, the core link's run through a scheduler into its packet counter |
 | `ws_7p4` | full, word stage | 7.4 ns | -0.025 / -0.043 ns | +0.032 ns | 4,222 s | fails, 2 endpoints, `cfg_addr` into the read data register |
+| `ws_6p6` | full, word stage | 6.6 ns | -0.445 / -3.45 ns | | 4,834 s | fails, 75 endpoints, the core link's run into a bank arbiter's turn |
+| `ws_7p2` | full, word stage | 7.2 ns | -0.700 / -145 ns | | 4,897 s | fails, 548 endpoints, the core link's run into an ingress word register; repair after the tree ended at -0.222 ns |
+| `m3_7p0` | full, setup margin 0.3 ns | 7.0 ns | -0.192 / -0.923 ns | +0.014 ns | 2,704 s | fails, 8 endpoints, word count into the CRC |
+| `m3_7p1` | full, setup margin 0.3 ns | 7.1 ns | | | | stopped in routing: repair at global routing ended at -0.351 ns |
+| `m3_7p2` | full, setup margin 0.3 ns | 7.2 ns | | | | stopped in global routing: the same placement as `ws_7p2`, repair after the tree ended at -0.222 ns |
+| `m3_7p3` | full, setup margin 0.3 ns | 7.3 ns | +0.192 / 0 ns | +0.020 ns | 2,659 s | meets every timing group: the full block's start |
+| `m3_7p5` to `m3_7p8` | full, setup margin 0.3 ns | 7.5 to 7.8 ns | | | | stopped in routing once 7.3 ns met, to free the cores |
 
 The full block's 7.6 and 8.0 ns trials failed on the same path, a bank's read data into its new register, and the
 longer period failed by more. The placer had pulled the register toward the egress FIFOs that it feeds:
@@ -98,6 +105,14 @@ routed layout still lost 0.21 ns on one CRC path. Synthesis and the timing-drive
 so each period is a different layout.
 
     fail setup/func/slow_1p08V_125C: -0.70027 ns (at least 0), u_core_link.u_sync.out[1]$_DFF_PN0_/Q to gen_ingress[3].u_ingress.word[15]$_DFFE_PN0P_/D; 548 of 4353 endpoints miss, by 145.1 ns in all
+
+Where the repair after the tree had reached its margin, the routed layout lost 0.15 to 0.21 ns against it (7.0 ns:
++0.196 ns after the tree, -0.010 ns in signoff), so the full block's setup margin was raised to 0.3 ns. At 7.3 ns the
+repair then ended at +0.209 ns after the tree and +0.300 ns at global routing, and the routed start met every timing
+group in signoff, with +0.192 ns of setup at slow and +0.020 ns of hold at fast. At 7.0 ns the same margin left the
+CRC path 0.192 ns short. The placements at 7.1 and 7.2 ns ended their repairs below zero before detailed routing and
+were stopped there. The full block's start is therefore at 7.3 ns, built by the trial `m3_7p3` and adopted into
+`build/pktbuf`.
 
 ## First freeze
 
