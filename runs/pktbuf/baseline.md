@@ -1,5 +1,26 @@
 # Baseline of pktbuf
 
+`make pktbuf-baseline` ran the owner via script and then OpenROAD's stock `density_fill` on the 7.3 ns start, and
+judged the result as the start was judged, before lihir ran on that start. The owner script needed two revert
+passes, after which the router's checker found no marker, and signoff's drc shows no rule beyond the global density
+minimums that the start fails too (the kit's V1.c enclosure rule, broken 312 times by the first script, holds).
+
+| Figure | Start | Baseline |
+|---|---|---|
+| Single-cut signal vias | 213,246 | 57,550 (Via1 47,021, Via2 8,752, Via3 1,339, Via4 438) |
+| Setup WNS / TNS, slow (signoff) | +0.1922 / 0 ns | +0.1922 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0204 / 0 ns | +0.0203 / 0 ns |
+| Antenna, signoff's check / strict kit deck | 0 / 58 | 0 / 58 |
+| Kit deck, density rules failing | 8 | 6 |
+| Kit deck, other rules failing | 0 | 0 |
+| Density windows out | 1,037 | 594 |
+
+The single-cut bar of the finishing run is therefore at most 28,775. Signoff's timing barely moves because its
+extraction does not see fill. Run times: owner script 788 s, fill 10 s, signoff 947 s, strict antenna deck 529 s,
+density windows 401 s.
+
+## Baseline on the 8.9 ns start
+
 `make pktbuf-baseline` runs the owner via script and then OpenROAD's stock `density_fill` on the start, and judges
 the result as the start was judged. The owner script swapped in 631 s and needed three revert passes, after which the
 router's checker found no marker.

@@ -1,5 +1,37 @@
 # Timing tolerance of pktbuf
 
+`make pktbuf-tolerance` measured the tolerance of the 7.3 ns start by the specification's rule, before lihir ran on
+that start. Each run draws 339 of the 33,801 candidate signal nets (1%, rounded up) with its own seed, reroutes them
+with `lihir::reroute` with every other net held, splices them into the start and times the result with
+`bin/lihir time`, three runs at a time on 2 threads each beside the baseline's sign-off runs.
+
+| Run | Seed | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|
+| Start | | 94 | 0.1922 | 0 | 0.0204 | 0 |
+| 1 | 1 | 777 | 0.2692 | 0 | 0.0207 | 0 |
+| 2 | 2 | 775 | 0.1790 | 0 | 0.0202 | 0 |
+| 3 | 3 | 903 | 0.1880 | 0 | 0.0210 | 0 |
+| 4 | 4 | 764 | 0.1920 | 0 | 0.0205 | 0 |
+| 5 | 5 | 642 | 0.1672 | 0 | 0.0203 | 0 |
+
+Times are in ns. The tolerance of each figure is S - m + 6.13 s, with floors of 3 ps (WNS) and 30 ps (TNS), and is
+stored in `runs/pktbuf/tolerance.tsv`:
+
+| Figure | s (ns) | Tolerance (ns) |
+|---|---|---|
+| Setup WNS, slow | 0.0403 | 0.2406 |
+| Setup TNS, slow | 0 | 0.030 (floor) |
+| Hold WNS, fast | 0.0003 | 0.003 (floor) |
+| Hold TNS, fast | 0 | 0.030 (floor) |
+
+Every run's worst setup path ends at the same register, `gen_egress[0].u_scheduler.deficit[61]`, whose path crosses
+the die on a few long nets. A run that drew one of them moved the path by up to 77 ps (run 1, which made it faster),
+the others by 0 to 25 ps. The rule turns that spread into a setup tolerance of 241 ps, more than the start's own
+margin of 192 ps, so the setup bar of this start would pass a finished layout at -49 ps of WNS. The hold figures
+stay within 1 ps.
+
+## Tolerance of the 8.9 ns start, whole-block reroutes
+
 `make pktbuf-tolerance` rerouted every signal net of the full block's start five times, two at a time with 2 or 3
 threads each, at `-or_k 0.5` and a different seed in every run, and timed each result with signoff.
 
