@@ -137,14 +137,16 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
        and hold at both corners in signoff. Bank read data and the egress FIFO's free count are registered, which
        moved the limit.
      - The tries in ``runs/pktbuf-start.md``, each judged by ``signoff run --only timing``. The reduced block met
-       at 6.0 ns; the full block has not met yet.
+       at 5.9 ns and the full block at 7.3 ns, after a word stage before the packet checker, the removal of the
+       placer's buffers from the bank read paths, and a setup margin of 0.3 ns on the full block.
    * - A tolerance from five reroutes of every signal net measures the spread of a new layout: 204 ps of setup WNS
        and 6.57 ns of TNS on the full block, so a finished layout 22 ps and 46% TNS worse than the start passed.
      - high
      - Five reroutes, each of a random set of about 1% of the signal nets with every other net held, made the way
        the driver reroutes, and timed as the judge times. A run that reroutes more nets than the set says so.
-     - ``runs/pktbuf_small/tolerance.md`` and crcsum's ``tolerance.md``, and the cases ``tolerance_statistic`` and
-       ``tolerance_draw``. The full block's waits for a start that meets timing.
+     - ``runs/pktbuf_small/tolerance.md``, ``runs/pktbuf/tolerance.md`` and crcsum's ``tolerance.md``, and the cases
+       ``tolerance_statistic`` and ``tolerance_draw``. On the full block the rule gives 241 ps of setup WNS, more
+       than the start's margin, because one run moved the worst path by 77 ps (listed in the README).
    * - The kit's strict antenna deck flags gates inside the SRAMs that no LEF antenna area shows (28 markers on the
        reduced start, 78 on the full one). A diode beside the driver changes none of its ratios, because the deck
        counts a net as protected once any diffusion over 0.16 um2 joins it, and every cell output has that.
