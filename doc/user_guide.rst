@@ -316,8 +316,10 @@ record says what each round lost. For a timing loss we compare the worst paths o
 (``work/roundN/judge/timing/candidate.paths.tsv``) with those of the start (``work/start/start.paths.tsv``), and the
 nets on them in the timing exports beside them.
 
-A round traces a timing loss only to edits on the nets that lost, so a loss caused by an edit on a neighbouring net
-comes back in every round. A layer jump that moves a wire away from a net lowers that net's coupling, which makes its
+A round traces a timing loss to the edits on the nets that lost and to the reroutes beside them. An antenna repair
+taken back for timing is marked ``timing_lost`` in ``work/attempts.tsv`` and is not planned again in a form with the
+same cause, and a net repaired by diodes alone keeps its wiring, so most such losses end after one round. A loss that
+still comes back in every round is usually an edit on a neighbouring net. A layer jump that moves a wire away from a net lowers that net's coupling, which makes its
 data faster and can cost hold. At an SRAM input the faster slew also raises the library hold time. We find the edits
 near the lost net in the round's change files (``work/roundN/*.changes``) and list their nets in ``dont_touch_net``
 for the next run. Their antenna violations are then reported as ``dont_touch`` and are handled as below.
@@ -325,7 +327,9 @@ for the next run. Their antenna violations are then reported as ``dont_touch`` a
 In a run of commit a8b2bfc on the 6.0 ns start of the reduced pktbuf, every round lost 25 ps of hold WNS at an
 address input of an egress queue SRAM. Listing that input's net as dont-touch did not help. Its load in the timing
 export fell from 37.8 to 34.2 fF although it took no edit, after two other pins of the same SRAM got layer jumps.
-With the nets of those two jumps listed instead, rounds 1 and 2 were checkpoints.
+With the nets of those two jumps listed instead, rounds 1 and 2 were checkpoints. Since the rounds learn from a
+timing take-back, the same block needs no such list: on its 5.9 ns start round 1 lost hold to its jumps, and round 2
+joined diodes by branches and was kept (runs/pktbuf_small/judge.md).
 
 Reading the outputs
 -------------------
