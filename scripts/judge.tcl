@@ -79,8 +79,8 @@ close $handle
 
 # SIGN-OFF CONFIGURATION
 # The block's own configuration with [files] pointed at the finished layout, and [frozen] against the routed start.
-# Diodes are the only cells that lihir adds with pins, so they alone need an exception, and only when there are any.
-set diodes [expr {$finished ? [regexp -all -line {^diode\t} [read_text $finish/changes.txt]] : 0}]
+# signoff's frozen check does not count the antenna diodes that lihir adds as changed cells (0 cells added with six
+# of them on the full block), and it fails an exception that matches nothing, so none is given.
 set handle [open $root/signoff/$nickname.toml]
 set text [read $handle]
 close $handle
@@ -90,10 +90,6 @@ regsub -line {^gds = .*$} $text "gds = \"$out/final.gds\"" text
 # database is read from one. Against the flow's own database the core would differ on that alone.
 append text "\n\[frozen\]\nstart = \"$start_def\"\n"
 append text "keep = \[\"ports\", \"netlist\", \"logic\", \"clock_tree\", \"placement\", \"pins\", \"pin_order\", \"outline\"\]\n"
-if {$diodes} {
-  append text "except = \[\"lihir_antenna_*\"\]\n"
-  append text "reason = \"lihir adds antenna diodes named lihir_antenna_N on existing nets in place of filler cells\"\n"
-}
 file mkdir $out/config
 set handle [open $out/config/$nickname.toml w]
 puts -nonewline $handle $text

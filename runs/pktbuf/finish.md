@@ -1,5 +1,45 @@
 # Finishing run on pktbuf
 
+`make pktbuf-finish` ran lihir on the 7.3 ns start with the block's stored tolerance and the baseline's critical
+area as the via planner's budget, in 1,346 s with a peak of 6.8 GB, with the engine and driver of commit 02c4b12
+on 4 threads. Figures are from `build/pktbuf/finish/run.txt`, and the judge's figures are in runs/pktbuf/judge.md.
+
+| Round | Setup WNS slow | Setup TNS slow | Hold WNS fast | Edits | Failing | Single cuts after | Density windows low |
+|---|---|---|---|---|---|---|---|
+| start | 0.1922 | 0 | 0.0204 | | | 213,246 | |
+| 1 | 0.1652 | 0 | 0.0191 | 184,346 | 4 | 32,647 | 214 |
+| 2 | 0.1654 | 0 | 0.0191 | 2,312 | 0 | 31,092 | 214 |
+
+Times are in ns, timed with the fill extracted. Round 1 failed on six markers of the router's checker (Metal2
+spacing, notch and width at two via swaps), traced to four edits. Its scratch reroute also left one same-net
+spacing on the branch to one of its diodes, so all six antenna repairs of the round (three jumps, three diodes)
+were taken back. Round 2 planned six diodes at the SRAM pins instead, routed them as branches with no marker, passed
+every check and was kept. The kit's strict antenna deck then shows none of the start's 58 markers.
+
+The via planner spent the whole Metal1 short-CA budget in round 1 (600.5 um2, the baseline's 609.0 um2 above the
+start less the sampler reserve). Of the 31,092 single cuts left, 16,601 Via1 and 6,233 Via2 sites have no legal
+variant, 5,614 Via1 sites were refused by the Metal1 budget and 1,847 sites by the setup margin.
+
+| Stage item | Seconds | Budget |
+|---|---|---|
+| Load and analysis | 83 | 120 |
+| Critical area before and after | 40 | 180 |
+| Planning (round 1's plan 535) | 714 | 240 |
+| Checks, extraction and timing | 280 | 720 |
+| Kit's DRC deck, split | 205 | 300 |
+| Clip recheck | 0 | 60 |
+| Margin | 24 | 120 |
+| Total | 1,346 | 1,800 |
+
+The LEF's 200 um windows that stay low, sorted by `scripts/window_causes.py` from the final DEF, the engine's density
+map and keepouts, and the judge's KLayout count: 214 of 1,008 windows, 159 by keepouts, 51 by congested routing, 4
+beside clocks, none over an SRAM. The start had 1,003 of its 1,008 LEF windows low and the baseline 580. The
+baseline's stock fill brings every TopMetal1 and TopMetal2 window to 30% or more, while 65 of the windows left low
+here are on TopMetal1 and TopMetal2, where the engine's density map counts 25 to 28% and no free room over the logic
+band while KLayout counts 13 to 25%. That difference is not traced.
+
+## Finishing run on the 8.9 ns start
+
 `make pktbuf-finish` ran lihir on the full block's frozen start with the block's stored tolerance and the baseline's
 critical area as the via planner's budget, in 3,436 s with a peak of 6.6 GB. The engine was built from the commit
 that added the optional macro-input diodes, which the block's policy keeps off. Figures are from `build/pktbuf/finish/run.txt`.
