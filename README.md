@@ -68,125 +68,135 @@ outside CI; a release runs `make pktbuf-chain` from a clean checkout.
 
 ## Status
 
-The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit 7966b45, on the
-6.0 ns start, recorded in runs/pktbuf_small/judge.md. The start, baseline and tolerance were made by their make
-targets before lihir ran on that start (runs/pktbuf_small/start.md, baseline.md, tolerance.md).
+Both blocks were refrozen on starts that meet setup and hold at both corners in signoff: the reduced block at 5.9 ns
+and the full block at 7.3 ns, each the shortest period in steps of 0.1 ns that met in the tries of
+runs/pktbuf-start.md. Each start, its baseline and its tolerance were made by their make targets before lihir ran on
+that start (runs/BLOCK/start.md, baseline.md, tolerance.md).
+
+The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit b8f3021,
+recorded in runs/pktbuf_small/judge.md. CI on commit 2ddba10 gave the same figures from a start that it rebuilt
+itself, byte for byte the adopted one.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
 | Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 20 | 20 | 20, all at the start | missed |
+| Antenna, the kit's strict deck | 10 | 10 | 0 | met |
 | Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | met |
-| Density, the LEF's 200 um windows | 147 | 83 | 11 | missed |
-| Single-cut signal vias, at most half the baseline's | 31,974 | 8,798 | 4,718 (bar 4,399) | missed |
-| Setup WNS slow, fill bounded, within 3 ps | +3.6 ps | -0.7 ps | +2.4 ps | met |
-| Hold WNS fast, within 3 ps | +66.8 ps | +65.2 ps | +66.6 ps | met |
-| Setup and hold TNS, within 30 ps | 0 | -0.7 ps, 0 | 0 | met |
+| Density, the LEF's 200 um windows | 147 | 83 | 0 | met |
+| Single-cut signal vias, at most half the baseline's | 31,232 | 8,538 | 4,545 (bar 4,269) | missed |
+| Setup WNS slow, fill bounded, within 3 ps | +14.4 ps | +2.1 ps | +12.3 ps | met |
+| Hold WNS fast, within 7.6 ps | +63.4 ps | +62.3 ps | +62.4 ps | met |
+| Setup and hold TNS, within 30 ps | 0 | 0 | 0 | met |
 | Signoff's timing checks that pass at the start | 79 | | 79 pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
-| Run time, reroute excluded | | | 428 s, within every item of the budget | met |
+| Run time, reroute excluded | | | 268 s | met |
 
-The full block has no start by the new rule yet (known issue 1). Its last finishing run, by `make pktbuf-finish`
-on the first start at 8.9 ns with the engine and driver of commit b6c2e3b (33,579 cells, 12 SRAMs), is kept here as
-the record that led to the changes since (runs/pktbuf/finish.md and judge.md). Its tolerance came from whole-block
-reroutes and no longer stands.
+The full block's figures come from `make pktbuf-judge` with the engine and driver of commit 02c4b12 (34,122 cells,
+12 SRAMs), recorded in runs/pktbuf/judge.md and runs/pktbuf/finish.md. The judge failed three bars: the LEF windows, the
+single cuts and the frozen check, whose failure came from the judge's configuration and is fixed in `scripts/judge.tcl`.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 1 net | 0 | met |
-| Antenna, the kit's strict deck | 78 | 78 | 78, all at the start | missed |
-| Density, the LEF's 200 um windows | | | 233 low | missed |
-| Single-cut signal vias, at most half the baseline's | 211,757 | 69,557 | 35,010 (bar 34,778) | missed by 0.7% |
-| Setup WNS / TNS slow, fill extracted, within 204 ps / 6.57 ns | -150 ps / -2.03 ns | -232 ps / -6.20 ns | -172 ps / -2.96 ns | met |
-| Hold WNS fast, within 9.9 ps | +37.0 ps | +37.0 ps | +33.0 ps | met |
-| Placement, routing, equiv, frozen, clock wiring | | | all pass | met |
-| Parasitics (signoff) | | | 3 nets partial | missed |
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 58 | 58 | 0 | met |
 | Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,003 | 580 | 214 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 31,092 (bar 28,775) | missed |
+| Setup WNS slow, fill bounded, within 241 ps | +192.2 ps | +117.0 ps | +165.4 ps | met |
+| Hold WNS fast, within 3 ps | +20.4 ps | +18.6 ps | +19.1 ps | met |
+| Setup and hold TNS, within 30 ps | 0 | 0 | 0 | met |
+| Signoff's timing groups that pass at the start | all | | all pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
-| DRC without density, LVS (signoff) | | | no marker, LVS pass | met |
-| Run time, reroute excluded | | | 57 min, 28 of them the kit's deck | missed |
+| Placement, routing, LVS, equiv, no new DRC, clock wiring | | | all pass | met |
+| Frozen against the start (signoff) | | | failed in the judge on its own exception, which matched nothing; without it 8 of 8 pass (judged apart) | met |
+| Run time, reroute excluded | | | 1,346 s, planning 714 s against its 240 s | met |
 
-`.ci/run` passed in a clean clone with an empty HOME on commit 4dedd90, in 19 minutes 40 seconds of wall time, apt
-included: 44 checks passed and the three listed misses failed as listed (`small-judge`, `small-replay`,
-`unit:driver_rounds`). The machine ran nothing else. Its finishing run and judge gave the same figures as the
-reduced block's record above. The steps ran side by side:
+`make pktbuf-chain` ran from a clean clone of commit 02c4b12 with an empty build folder and HOME. Its start came out
+byte for byte the adopted one (`6_final.odb` sha256 `5cd010937a37f940...`). The chain was then stopped during the
+tolerance's reroutes to free the machine for CI, so its later steps have not run from a clean checkout, and no
+release has been made or tagged.
 
-| Step | Wall time (s) |
+`.ci/run` passed in a clean clone with an empty HOME on commit 2ddba10 in 1,718 s (28.6 minutes) of wall time, apt
+included, while the full block's baseline, tolerance and finishing run shared the machine: 46 checks passed and the
+three listed misses failed as listed (`small-judge`, `small-replay`, `unit:driver_rounds`). On an idle machine an
+earlier commit (4dedd90) took 19 minutes 40 seconds. The steps ran side by side:
+
+| Step | Wall time (s), loaded machine |
 |---|---|
-| reduced block through the flow (8 cores) | 321 |
-| owner script, fill and count | 111 |
-| finishing run | 427 |
-| replay check | 104 |
-| baseline's sign-off runs and decks, beside the finishing run | 240 |
-| judge (12 cores) | 214 |
-| unit tests and planted faults, beside the chain | 453 |
-
-An earlier run on commit 05fabce took 1,492 s while three full-block flow trials shared the machine.
+| reduced block through the flow (8 cores) | 759 |
+| owner script, fill and count | 150 |
+| baseline's sign-off runs and decks, beside the finishing run | 473 |
+| finishing run | 508 |
+| replay check | 101 |
+| judge (12 cores) | 198 |
+| unit tests and planted faults, beside the chain | 787 (faults) |
 
 ## Known issues
 
 Missed targets, failing tests and parts not built, each with its cause.
 
-1. The full block is not refrozen. With the bank read data registered and each bank's read registers moved in front
-   of its pins, nine trials from 7.4 to 8.0 ns all missed setup in signoff (runs/pktbuf-start.md), by 45 ps at best
-   (7.6 ns) and 663 ps at worst (7.9 ns), not in the order of the period. The limit moved to the packet checker, an
-   ingress FIFO's read into the 32-bit CRC, whose XOR tree leaves no slack for the detailed router's spread. The next
-   step is a register before the CRC with the verdict a cycle later, and a new search. Until a trial meets timing the
-   full block has no start, baseline or tolerance by the new rule, and the release run (`make pktbuf-chain`) was not
-   made. Every full-block figure here comes from the first start at 8.9 ns, which missed setup by 150 ps.
-2. The reduced block's finishing run keeps little. Every round loses 26 to 30 ps of hold at fast on an address pin
-   of the descriptor queue: the antenna repair of a neighbouring SRAM input (net1863, A_DIN[3]) moves its wiring away
-   from net1836 (A_ADDR[1]), whose load falls from 37.8 to 29.8 fF, and the SRAM's hold time rises with the faster
-   slew. The tracing takes the repair back, the antenna planner plans it again in the next round, and only the
-   closing pass, without the repair, is kept. The planner does not learn from a timing take-back.
-3. Antenna, strict deck: the model of the kit's strict deck matches the deck marker for marker (28 and 78 markers on
-   the first starts, 20 on the new reduced start), and reroutes at the SRAM pins now route clean, but because of item
-   2 no repair at an SRAM gate has yet been kept in a finishing run. Via swaps change the deck's sums, and neither the
-   via planner nor the round checks read the deck model. Block ports and fill that touches a net are not modelled.
-4. Single-cut vias: the owner script now keeps the kit's enclosure rules and tries the next variant, and leaves 8,798
-   single cuts on the reduced start (13,509 with the first script), so the bar is 4,399. The judged finishing run
-   left 4,718; 3,842 of the sites left had no legal variant and 797 were refused by the short-CA budget. On the
-   full block's first start, re-planning round 1 with the modelled checker tiles, the delay estimate and the sampler
-   reserve left 34,387 against 35,745 before; no finishing run was made.
-5. Timing tolerance: the new rule puts every figure of the reduced block and of crcsum at its floor (3 ps WNS, 30 ps
-   TNS). Five reroutes of 1% of the nets move WNS by at most 0.5 ps, so five runs and a normal bound are thin
-   evidence. On crcsum the rounds cost the worst path 3.0 to 3.1 ps of setup, and `unit:driver_rounds` is a listed
-   miss at 0.1 ps past the tolerance: fill beyond the 2 um keepout adds about 2.4 ps along the worst path, and the
-   fill budget underestimates weakly driven nets.
-6. Density: on the reduced block every LEF 200 um window reached 35% in a trial of the fill planner alone, but the
-   closing pass takes fill back without replacing it, which left 11 windows short in the judged finishing run.
-7. Run time: the kit's deck now runs in eight groups of rule tables (5,120 markers on the full block, the same as
-   one process, in 440 s at a load of 20 to 40). The expected full-block total is 28 to 31 minutes against 29 in the
-   budget, estimated from the archived round inputs, not from a run. Planning is over its 4 minutes, and a take-back
-   still parses the DEF's net statements once for every via swap that it undoes.
-8. Parasitics: the three partially annotated nets of the first full run came from DEF-defined vias whose metal lay
-   on the net's own wire; such metal is now left out of the definition, and every round checks the annotation of
-   both parasitic sets. Not yet confirmed by signoff on a full-block run. Some definitions now hold rectangles
-   narrower than the minimum width on their own.
-9. Replay writes every kind of edit, but replays all diodes and jumps before any via or fill, finds gates by
-   instance name, and judges antennas with the LEF model only. The CI check needs a finishing run that kept edits.
+1. Single-cut vias, both blocks: the reduced block keeps 4,545 against a bar of 4,269 and the full block 31,092
+   against 28,775. On both the Metal1 short-CA budget binds: the baseline's owner script adds 609 um2 of Metal1 short CA on the full
+   block, lihir spends all of it, less the sampler reserve, in round 1, and 5,614 Via1 sites (873 on the reduced
+   block) are then refused by it, while 16,601 Via1 sites (2,814) have no legal variant. Three attempts missed: the
+   planner that models the checker's tiles, judges critical nets by delay and spends the budget where it buys the
+   most cuts (4,718 against 4,399 on the earlier reduced start); rounds that learn from a timing take-back, so that
+   round 2 is kept (4,545 against 4,269); and patches that close gaps to the via's own net, which a census on the
+   reduced start found legal at 109 sites and worth 53 cuts in a plan, so they were not built.
+2. Density, the LEF's 200 um windows on the full block: 214 of 1,008 stay low (159 held free by keepouts, 51 by
+   congested routing, 4 beside clocks, by `scripts/window_causes.py`). Three attempts missed: fill bounded in timing
+   by two parasitic sets with keepouts graded by slack, per-path fill budgets, and fill charged shape by shape with
+   packed windows, which together leave no window low on the reduced block. On TopMetal1 and TopMetal2, where the
+   baseline's stock fill reaches 30% everywhere, 65 windows stay at 13 to 25%. In them the fill planner chose almost
+   none of its thousands of candidates and reported no free room, while `scripts/window_causes.py` measures 6,800 to
+   18,000 um2 of room outside every keepout in each, more than its shortfall, so the sort's "keepout" is not the
+   cause there. The planner's choice on the top metals was not traced. The reduced block has
+   no window out.
+3. Timing tolerance: on the full block the rule gives 241 ps of setup WNS, more than the start's own 192 ps margin,
+   because one of five 1% reroutes moved the worst path, a scheduler's deficit register behind a few long nets, by
+   77 ps. The setup bar then passes a layout at -49 ps. The reduced block's figures sit at their floors but hold (7.6
+   ps), and five runs with a normal bound are thin evidence on either block.
+4. The full block's period limit rests on noisy trials. With the setup margin of 0.2 ns every trial from 6.6 to 7.4
+   ns missed, and with 0.3 ns 7.0 ns missed by 192 ps while 7.3 ns met by 192 ps; the placements at 7.1 and 7.2 ns
+   ended their repairs below zero before routing. The failing paths start at the core link's run signal or cross the
+   die through a bank arbiter's round trip from an ingress request to the grant that enables its FIFO read. A
+   registered link or a write buffer beside each bank would shorten them and was not tried.
+5. In a round's scratch reroute, one router marker on one net takes back every antenna edit of that round: on the
+   full block round 1 lost its six antenna repairs to a same-net spacing on one diode branch, and round 2 replanned
+   and kept them.
+6. `unit:driver_rounds` is a listed miss on crcsum: the closing pass costs the worst path 0.1 ps past its 3 ps
+   tolerance, so nothing is kept.
+7. Replay drops 2 via swaps on the reduced block (`small-replay`, a listed miss): a jump routed in round 1 beside
+   jumps that timing took back is routed alone on replay, and the router draws it differently. The change list
+   carries no wiring of a jump. Replay also finds gates by instance name and judges antennas with the LEF model only.
    pktparse and the netlist drop with an added queue belong to the next release and are not built.
-10. The reduced block has 5,819 placed cells against about 4,000 planned. One port, one bank and 16-bit counters
-    are as small as the parameters go; the crossing FIFOs, the CRC checker and the scheduler make up the rest.
-11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
+8. Run time: the full block's run took 1,346 s against 30 minutes, but planning took 714 s against its 240 s item
+   (the via planner of round 1 alone 535 s). A take-back still parses the DEF's net statements once for every via
+   swap that it undoes.
+9. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
+    as small as the parameters go.
+10. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
     shapes), so the timing bars are judged by `bin/lihir time`, which extracts the layout afresh and bounds the fill
     with two parasitic sets, and signoff's timing is recorded beside it.
+11. signoff's frozen check does not count the antenna diodes that lihir adds, and fails an exception that matches
+    nothing; the judge therefore gives none. The first judge of the full block failed the frozen bar on that
+    exception alone.
 12. The owner script takes back every swap on a net that goes over its antenna ratio, not only the one that pushed
     it over, and its notch check uses the layer's minimum spacing, not the spacing table.
 13. The short-CA reserve rests on upper bounds of the sampler's error, and `scripts/judge.tcl` picks the sample count
     by block name.
-14. crcsum, our test block, has no net near an antenna violation (highest ratio 62 against 200), so the antenna
-    repair is tested on drawn cases and on the reduced block only.
-15. A rebuild of a start with another thread count may not give the same routed layout. The reduced start's setup
-    margin is 3.6 ps, and its figures belong to the build recorded in runs/pktbuf_small/start.md.
-16. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
+14. crcsum, our test block, has no net near an antenna violation, so the antenna repair is tested on drawn cases and
+    on the two pktbuf blocks only. Round 1 still tries jumps at SRAM pins before diodes, and a branch may join its net
+    above the violated layer, which the next round would only then see. The unfixed report still calls a repair
+    replaced in a later round "no legal replacement kept".
+15. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
     block configuration counts from the current folder, unlike every other key. The deck pass starts eight KLayout
-    processes whatever `threads` says. When a run ends at its start, the unfixed report lists the edits taken back
-    but not the density windows left.
-17. pktbuf's core clock (6.0 ns reduced, 8.9 ns full) differs from its port clock (8.0 ns). The readout now holds a
-    FIFO slot for each word in flight for two cycles, and the spread workload moved 0.346 words per port cycle at 8.9
-    ns, against 0.405 before. Four of 30 drawn mutants survive the bench.
-18. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
+    processes whatever `threads` says. Some trimmed DEF-defined vias hold rectangles narrower than the minimum width
+    on their own.
+16. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
+    0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The bench covers the full
+    configuration only, so the reduced one (no word stage) is not simulated.
+17. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
     flow's gcd example before the tests moved to our own block crcsum, and were not measured again. No test builds or
     reads gcd any more.

@@ -34,9 +34,12 @@ variant, 5,614 Via1 sites were refused by the Metal1 budget and 1,847 sites by t
 The LEF's 200 um windows that stay low, sorted by `scripts/window_causes.py` from the final DEF, the engine's density
 map and keepouts, and the judge's KLayout count: 214 of 1,008 windows, 159 by keepouts, 51 by congested routing, 4
 beside clocks, none over an SRAM. The start had 1,003 of its 1,008 LEF windows low and the baseline 580. The
-baseline's stock fill brings every TopMetal1 and TopMetal2 window to 30% or more, while 65 of the windows left low
-here are on TopMetal1 and TopMetal2, where the engine's density map counts 25 to 28% and no free room over the logic
-band while KLayout counts 13 to 25%. That difference is not traced.
+engine's density map and KLayout's count agree on the windows. The baseline's stock fill brings every TopMetal1 and
+TopMetal2 window to 30% or more, while 65 of the windows left low here are on those two layers, at 13 to 25%. In
+them the planner chose 1 of 4,057 shifted-grid candidates on TopMetal1 in round 2 and reported no free room, while
+the sort measures 6,800 to 18,000 um2 of room outside every keepout in each, more than its shortfall, so its
+"keepout" is not the cause there. The
+planner's choice on the top metals was not traced.
 
 ## Finishing run on the 8.9 ns start
 
