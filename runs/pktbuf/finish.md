@@ -38,8 +38,9 @@ engine's density map and KLayout's count agree on the windows. The baseline's st
 TopMetal2 window to 30% or more, while 65 of the windows left low here are on those two layers, at 13 to 25%. In
 them the planner chose 1 of 4,057 shifted-grid candidates on TopMetal1 in round 2 and reported no free room, while
 the sort measures 6,800 to 18,000 um2 of room outside every keepout in each, more than its shortfall, so its
-"keepout" is not the cause there. The
-planner's choice on the top metals was not traced.
+"keepout" is not the cause there. Round
+1's fill planner refused 1,061,636 candidates on all layers by the per-path fill delay budget (169,739 ps charged
+over 13,693 budgeted nets); the share of the top metals was not measured.
 
 ## Finishing run on the 8.9 ns start
 
