@@ -193,3 +193,20 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
        pin. A net repaired by diodes alone keeps its wiring and is joined to each diode by a branch.
      - Cases ``rounds_taken_back`` and ``rounds_branch``, and ``runs/pktbuf_small/judge.md`` (round 2 kept, strict
        deck and LEF windows at zero).
+   * - Moving a bank's read registers in front of its pins left timing-driven placement's buffers where the
+       registers had been, so the read data ran 930 um out to a buffer and back through six repeaters.
+     - high
+     - The buffers between A_DOUT and the registers are removed before the registers move.
+     - The full block's trials in ``runs/pktbuf-start.md`` (no bank read path fails from the word-stage trials on).
+   * - The judge gave signoff's frozen check an exception for lihir's antenna diodes, which signoff does not count
+       as changed cells, and an exception that matches nothing fails the check, so the full block failed a bar that
+       its layout meets.
+     - medium
+     - No exception is given.
+     - The full block's judge (failed with the exception) and ``signoff run --only frozen`` on the same layout
+       without it (8 of 8 pass), recorded in the README.
+   * - One marker of the router in a round's scratch reroute takes back every antenna repair of that round, as on
+       the full block's round 1, whose six repairs were lost to one diode branch.
+     - medium
+     - Not fixed: round 2 planned and kept six repairs. Listed in the README.
+     - The full block's finishing run (``runs/pktbuf/finish.md``).
