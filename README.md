@@ -74,8 +74,8 @@ runs/pktbuf-start.md. Each start, its baseline and its tolerance were made by th
 that start (runs/BLOCK/start.md, baseline.md, tolerance.md).
 
 The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit b8f3021,
-recorded in runs/pktbuf_small/judge.md. CI on commit 2ddba10 gave the same figures from a start that it rebuilt
-itself, byte for byte the adopted one.
+recorded in runs/pktbuf_small/judge.md. CI gave the same figures from a start that it rebuilt itself, byte for byte
+the adopted one.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
@@ -117,20 +117,23 @@ byte for byte the adopted one (`6_final.odb` sha256 `5cd010937a37f940...`). The 
 tolerance's reroutes to free the machine for CI, so its later steps have not run from a clean checkout, and no
 release has been made or tagged.
 
-`.ci/run` passed in a clean clone with an empty HOME on commit 2ddba10 in 1,718 s (28.6 minutes) of wall time, apt
-included, while the full block's baseline, tolerance and finishing run shared the machine: 46 checks passed and the
-three listed misses failed as listed (`small-judge`, `small-replay`, `unit:driver_rounds`). On an idle machine an
-earlier commit (4dedd90) took 19 minutes 40 seconds. The steps ran side by side:
+`.ci/run` passed in a clean clone with an empty HOME on commit 0843a73 in 722 s (12 minutes) of wall time, apt
+included, on a machine that ran nothing else: 46 checks passed and the three listed misses failed as listed
+(`small-judge`, `small-replay`, `unit:driver_rounds`). Its finishing run and judge gave the reduced block's figures
+above. The steps ran side by side:
 
-| Step | Wall time (s), loaded machine |
+| Step | Wall time (s) |
 |---|---|
-| reduced block through the flow (8 cores) | 759 |
-| owner script, fill and count | 150 |
-| baseline's sign-off runs and decks, beside the finishing run | 473 |
-| finishing run | 508 |
-| replay check | 101 |
-| judge (12 cores) | 198 |
-| unit tests and planted faults, beside the chain | 787 (faults) |
+| reduced block through the flow (8 cores) | 284 |
+| owner script, fill and count | 68 |
+| baseline's sign-off runs and decks, beside the finishing run | 156 |
+| finishing run | 185 |
+| replay check | 59 |
+| judge (12 cores) | 122 |
+| unit tests and planted faults, beside the chain | 313 (faults) |
+
+An earlier run on commit 2ddba10 took 1,718 s while the full block's baseline, tolerance and finishing run shared
+the machine.
 
 ## Known issues
 
