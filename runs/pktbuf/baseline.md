@@ -19,6 +19,14 @@ The single-cut bar of the finishing run is therefore at most 28,775. Signoff's t
 extraction does not see fill. Run times: owner script 788 s, fill 10 s, signoff 947 s, strict antenna deck 529 s,
 density windows 401 s.
 
+Short critical area (um2, `lihir-engine ca` on the start's and the baseline's DEF, as the finishing run's set-up
+measures them for the via planner's budget; the engine was not tuned between the two):
+
+| | Metal1 | Metal2 | Metal3 | Metal4 | Metal5 | TopMetal1 | TopMetal2 |
+|---|---|---|---|---|---|---|---|
+| Start | 24,663.8 | 20,514.5 | 55,118.6 | 6,495.1 | 68,828.4 | 1,401.2 | 8,003.8 |
+| Baseline | 25,272.8 | 24,133.1 | 57,788.2 | 6,905.6 | 69,117.4 | 1,401.2 | 8,003.8 |
+
 ## Baseline on the 8.9 ns start
 
 `make pktbuf-baseline` runs the owner via script and then OpenROAD's stock `density_fill` on the start, and judges

@@ -14,6 +14,7 @@ timing,antenna,placement,routing,drc`) and the kit's strict antenna deck, before
 | Die | 2460 x 690 um, 1.697 mm2 |
 | Setup WNS / TNS, slow (signoff) | +0.1922 / 0 ns |
 | Hold WNS / TNS, fast (signoff) | +0.0204 / 0 ns |
+| Setup WNS fast, hold WNS slow (signoff) | +2.7215 ns, +0.1404 ns |
 | Signoff timing groups (slack, corners, electrical, clocks, sdc, constrained, exceptions, parasitics) | all pass |
 | Antenna, signoff's check | 0 nets |
 | Antenna, strict kit deck | 58 markers (Ant.b at SRAM gates, Metal3 10, Metal4 to TopMetal2 12 each) |

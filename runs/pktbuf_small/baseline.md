@@ -20,6 +20,14 @@ The via bar on this start is therefore at most 4,269 single-cut signal vias. Sig
 the start's because its extraction does not see fill. Run times: owner script 365 s, signoff 577 s for the start
 and 430 s for the baseline, on a machine shared with four flow runs.
 
+Short critical area (um2, `lihir-engine ca` on the start's and the baseline's DEF, as the finishing run's set-up
+measures them for the via planner's budget; the engine was not tuned between the two):
+
+| | Metal1 | Metal2 | Metal3 | Metal4 | Metal5 | TopMetal1 | TopMetal2 |
+|---|---|---|---|---|---|---|---|
+| Start | 3,923.9 | 3,135.7 | 5,725.5 | 191.6 | 1,982.0 | 790.6 | 2,373.7 |
+| Baseline | 4,031.8 | 3,694.9 | 6,099.2 | 212.3 | 1,996.9 | 790.6 | 2,373.7 |
+
 ## Baseline on the 6.0 ns start
 
 The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the

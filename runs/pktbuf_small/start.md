@@ -14,6 +14,7 @@ with the kit's antenna deck in its strict form.
 | Die | 740 x 400 um, 0.296 mm2 |
 | Setup WNS / TNS, slow (signoff) | +0.0144 / 0 ns |
 | Hold WNS / TNS, fast (signoff) | +0.0634 / 0 ns |
+| Setup WNS fast, hold WNS slow (signoff) | +2.2201 ns, +0.2771 ns |
 | Signoff timing groups (slack, corners, electrical, clocks, sdc, constrained, exceptions, parasitics) | all pass |
 | Antenna, signoff's check | 0 nets |
 | Antenna, strict kit deck | 10 markers (Ant.b, Metal3 to TopMetal2, 2 each) |
