@@ -1620,8 +1620,14 @@ FillPlan Planner::run() {
   plan_.log.push_back(survey);
   plan_.log.push_back("decap sites " + std::to_string(decaps.size()) + ", swapped " + std::to_string(plan_.decaps.size()));
 
-  for (int layer = metal1; layer < int(densityLayers().size()); ++layer)
-    if (planned(layer)) fillMetal(layer);
+  for (int layer = metal1; layer < int(densityLayers().size()); ++layer) {
+    if (!planned(layer)) continue;
+    int before = refused_;
+    fillMetal(layer);
+    if (budgeted_)
+      plan_.log.push_back(densityLayers()[size_t(layer)] + " candidates refused by a budget " +
+                          std::to_string(refused_ - before));
+  }
 
   if (budgeted_) {
     char text[160];

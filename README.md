@@ -154,9 +154,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    baseline's stock fill reaches 30% everywhere, 65 windows stay at 13 to 25%. In them the fill planner chose almost
    none of its thousands of candidates and reported no free room, while `scripts/window_causes.py` measures 6,800 to
    18,000 um2 of room outside every keepout in each, more than its shortfall, so the sort's "keepout" is not the
-   cause there. Round 1's fill planner refused 1,061,636 candidates on all layers by the per-path fill delay budget,
-   which binds where many paths lie near the worst one, as they do at a period at its limit. How much of that falls
-   on the top metals, and whether their charge over Metal5 wires is too high, was not measured. The reduced block has
+   cause there. The per-path fill delay budget refused them: round 1's planner, run again with a count per layer,
+   refused 64,952 candidates on TopMetal1 and 50,805 on TopMetal2 (1,061,636 on all layers). The budget binds where
+   many paths lie near the worst one, as at a period at its limit. Whether the charge of top-metal fill over Metal5
+   wires is too high was not measured. The reduced block has
    no window out.
 3. Timing tolerance: on the full block the rule gives 241 ps of setup WNS, more than the start's own 192 ps margin,
    because one of five 1% reroutes moved the worst path, a scheduler's deficit register behind a few long nets, by

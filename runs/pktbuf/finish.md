@@ -39,8 +39,10 @@ TopMetal2 window to 30% or more, while 65 of the windows left low here are on th
 them the planner chose 1 of 4,057 shifted-grid candidates on TopMetal1 in round 2 and reported no free room, while
 the sort measures 6,800 to 18,000 um2 of room outside every keepout in each, more than its shortfall, so its
 "keepout" is not the cause there. Round
-1's fill planner refused 1,061,636 candidates on all layers by the per-path fill delay budget (169,739 ps charged
-over 13,693 budgeted nets); the share of the top metals was not measured.
+1's fill planner refused 1,061,636 candidates by the per-path fill delay budget (169,739 ps charged over 13,693
+budgeted nets). Run again on round 1's input with a count per layer, it refused 77 on Metal1, 98,140 on Metal2,
+185,346 on Metal3, 473,735 on Metal4, 188,581 on Metal5, 64,952 on TopMetal1 and 50,805 on TopMetal2, with the same
+total and charge.
 
 ## Finishing run on the 8.9 ns start
 
