@@ -156,8 +156,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    18,000 um2 of room outside every keepout in each, more than its shortfall, so the sort's "keepout" is not the
    cause there. The per-path fill delay budget refused them: round 1's planner, run again with a count per layer,
    refused 64,952 candidates on TopMetal1 and 50,805 on TopMetal2 (1,061,636 on all layers). The budget binds where
-   many paths lie near the worst one, as at a period at its limit. Whether the charge of top-metal fill over Metal5
-   wires is too high was not measured. The reduced block has
+   many paths lie near the worst one, as at a period at its limit. The planner charges fill over or under a wire on
+   the next layer from one coupling table, extracted on the lower metals, for every pair of layers, although
+   TopMetal1 lies much farther above Metal5 than the lower metals lie above each other. That likely overcharges the
+   top metals; it was not measured. The reduced block has
    no window out.
 3. Timing tolerance: on the full block the rule gives 241 ps of setup WNS, more than the start's own 192 ps margin,
    because one of five 1% reroutes moved the worst path, a scheduler's deficit register behind a few long nets, by
