@@ -132,7 +132,7 @@ Beside each export ``<tag>.timing.tsv`` the driver writes ``<tag>.paths.tsv``, w
   path	<setup or hold>	<path group>	<endpoint>	<slack ns>	<net>	<delay ns>	<net>	<delay ns> ...
 
 The reserve of a side is the part of every path's slack that fill may not take. It is the layout's worst slack of
-that side where it is positive, plus the block's tolerance of that WNS. There is one ``path`` record for the worst
+that side where it is positive, plus the block's tolerance of that WNS up to the policy's margin of that side. There is one ``path`` record for the worst
 path of each endpoint and path group, setup paths from the slow corner and hold paths from the fast one. A record
 lists only the stages whose delay fill adds to the check. For setup these are the launch clock below the last pin that it shares with the
 capture clock, and the data path. For hold they are the capture clock below that pin. The delay of a stage runs from

@@ -301,10 +301,13 @@ within a margin M of the start's worst slack W, setup at slow and hold at fast:
 
 .. math::
 
-   s < \max(m_{policy},\; W + M), \qquad M = T + d
+   s < \max(m_{policy},\; W + M), \qquad M = \min(T, m_{policy}) + d
 
 - T is the block's tolerance of that WNS. The reroutes of a round can take it from any path, so it is not there for
-  edits to spend.
+  edits to spend. T is measured on reroutes of 1% of the signal nets, while a finishing run reroutes only the nets of
+  its jumps and diodes, so the planners hold back T only up to the policy's margin of that side. On the full pktbuf T
+  is 241 ps of setup WNS, widened by one of the five reroutes that moved the worst path by 77 ps, and held back whole
+  it put every net of a path under 438 ps inside the margin.
 - d = 5 ps is the largest delay that a single edit costs by the planners' own estimates. Held to a margin that took
   in every net of the crcsum start, the via planner refused 4,632 swaps, with a median estimate of 0.30 ps and a
   largest of 4.27 ps. Fill along 60 um of Metal2 costs about 4 ps behind ``sg13g2_buf_1``.
@@ -315,7 +318,7 @@ critical net's swaps spend half its share. A larger d would take the nets of pat
 the budget and into the margin's keepout.
 
 Both planners read W and T from the start's path list, whose worst path has the slack W and whose reserve is
-max(W, 0) + T. A start that misses timing (W < 0, as on the full pktbuf) keeps the policy's margins, since W + M lies
+max(W, 0) + min(T, m_policy). A start that misses timing (W < 0) keeps the policy's margins, since W + M lies
 below them.
 
 After a round that lost timing, the driver counts a net as degraded when its setup or hold slack lost more than the
@@ -390,8 +393,9 @@ registers below it, and its keepout is graded like that of a data net. A net ins
 net inside the hold margin (Margins), keeps fill ``setup_keepout_um`` away on ``keepout_layers`` above and below.
 
 Delay adds up along a path, so the fill delay is budgeted per path. Every path keeps a reserve of its slack, which is
-the layout's worst slack where that is positive, plus the block's tolerance of that WNS. The rest is shared among the
-nets whose delay fill adds to the check, in proportion to their delay on the path. For setup these are the nets of
+the layout's worst slack where that is positive, plus the block's tolerance of that WNS up to the policy's margin
+(Margins). The rest is shared among the nets whose delay fill adds to the check, in proportion to their delay on the
+path. For setup these are the nets of
 the launch clock below the last pin that it shares with the capture clock, and of the data. For hold they are the
 nets of the capture clock below that pin. Each net keeps the smallest keepout, on a 0.5 um step up to
 ``setup_keepout_um``, that holds its estimated fill delay inside its smallest share. The estimate and its coupling

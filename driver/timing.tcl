@@ -510,7 +510,7 @@ proc lihir::worse {a b} {
 
 # Setup comes from the slow corner and hold from the fast one. The paths of both corners are written beside the
 # export, headed by the slack that each path keeps for itself and the fill may not take: the layout's own worst
-# slack where it is positive, and the tolerance above it.
+# slack where it is positive, and above it the tolerance, at most the policy's margin of that side.
 proc lihir::write_timing_export {slow_path fast_path out} {
     variable derate
     set slow [read_corner $slow_path]
@@ -553,9 +553,10 @@ proc lihir::write_timing_export {slow_path fast_path out} {
     set channel [open $paths w]
     puts $channel "#lihir paths 1"
     foreach side {setup hold} summary [list [dict get $slow summary max] [dict get $fast summary min]] \
-            tolerance [list [lindex $tolerances 0] [lindex $tolerances 2]] {
+            tolerance [list [lindex $tolerances 0] [lindex $tolerances 2]] margin [list $setup_margin $hold_margin] {
         set worst [lindex $summary 0]
-        puts $channel [format "reserve\t%s\t%.4f" $side [expr {($worst eq "inf" ? 0.0 : max(0.0, $worst)) + $tolerance}]]
+        set held [expr {min($tolerance, $margin)}]
+        puts $channel [format "reserve\t%s\t%.4f" $side [expr {($worst eq "inf" ? 0.0 : max(0.0, $worst)) + $held}]]
     }
     foreach corner [list $slow_path $fast_path] {
         set source [file rootname $corner].paths
