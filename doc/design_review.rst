@@ -210,3 +210,13 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
      - medium
      - Not fixed: round 2 planned and kept six repairs. Listed in the README.
      - The full block's finishing run (``runs/pktbuf/finish.md``).
+   * - The path list's reserve held back the block's whole tolerance above the start's worst slack. On the full
+       block that tolerance is 241 ps of setup WNS, set by one of five 1% reroutes, so every net of a path under
+       438 ps lay inside the margin and had no fill budget: round 1 refused 1,061,636 fill candidates by the budget,
+       and 159 of the 214 LEF windows left low were held free by keepouts. A finishing run reroutes only the nets of
+       its jumps and diodes, far fewer than the 1% set.
+     - high
+     - The reserve holds back the tolerance only up to the policy's margin of that side (0.05 ns of setup on
+       pktbuf). The reduced block and crcsum, whose tolerances lie under their margins, are unchanged.
+     - ``driver_margin`` (the reserve with the block's tolerance and with one of 0.24 ns), and the release run of
+       the full block (``runs/pktbuf/finish.md``).
