@@ -37,6 +37,23 @@ constexpr double kOverlapPerUm = (kAlongCoupling[0].second - kAlongCoupling[1].s
 constexpr double kFarPerUm = kAlongCoupling[1].second / (2 * kGridCoverage);
 constexpr double kFringeReachUm = 0.42;  // next layer, beside the wire
 
+// A top metal lies farther from its neighbours than the lower metals lie from each other (0.83 um of oxide from
+// Metal5 to TopMetal1 and 3 um to TopMetal2, against 0.55 um), so its fill adds less over a wire and reaches farther
+// beside it. Every pair with a top metal takes its own figures from scripts/fill_coupling.tsv, in fF per um of wire
+// covered and the reach of the fade in um.
+struct PairFigure {
+  const char* wire;
+  const char* fill;
+  double perUm;
+  double reachUm;
+};
+constexpr PairFigure kTopMetalPairs[] = {
+    {"Metal5", "TopMetal1", 0.0319, 1.46},     {"Metal4", "TopMetal1", 0.0106, 2.16},
+    {"Metal5", "TopMetal2", 0.0015, 3.22},     {"TopMetal1", "Metal5", 0.1000, 0.00},
+    {"TopMetal1", "Metal4", 0.0404, 0.00},     {"TopMetal1", "TopMetal2", 0.0583, 0.05},
+    {"TopMetal2", "TopMetal1", 0.0526, 0.00}, {"TopMetal2", "Metal5", 0.0114, 0.00},
+};
+
 template <size_t N>
 double interpolate(const std::pair<double, double> (&table)[N], double x) {
   if (x <= table[0].first) return table[0].second;
@@ -168,6 +185,7 @@ class Planner {
   void attachWindows(int layer, Candidate& candidate) const;
   std::vector<Rect> blockers(int layer, const Rect& area, const std::set<int>& ownFillers, bool componentBoxes,
                              bool activFill = true) const;
+  const PairFigure& pairFigure(int wireLayer, int fillLayer) const;
   double couplingCost(int layer, const Rect& rect) const;
   std::vector<std::pair<int, double>> delayCharges(int layer, const Rect& rect) const;
   void assess(int layer, Candidate& candidate) const;
@@ -245,6 +263,7 @@ class Planner {
   std::vector<double> budgetRoom_;         // by window, candidates that a budget refused, beside data nets
   std::vector<double> clockBudgetRoom_;    // and beside a clock net
   std::vector<char> clock_;                // by net
+  std::vector<PairFigure> pairFigures_;    // by wire and fill density layer
 };
 
 // SETUP
@@ -273,6 +292,19 @@ void Planner::setup() {
   }
   for (int d = densityLayerIndex("Metal1"); d < int(names.size()); ++d)
     if (techLayer_[size_t(d)] < 0) throw InputError("technology LEF has no layer " + names[size_t(d)]);
+
+  // Fill charges by pair of layers
+  pairFigures_.assign(names.size() * names.size(), {"", "", 0.0, 0.0});
+  for (size_t wire = 0; wire < names.size(); ++wire)
+    for (size_t fill = 0; fill < names.size(); ++fill) {
+      size_t apart = wire > fill ? wire - fill : fill - wire;
+      PairFigure& figure = pairFigures_[wire * names.size() + fill];
+      figure = {names[wire].c_str(), names[fill].c_str(), 0.0, 0.0};
+      if (apart == 1) figure.perUm = kOverlapPerUm, figure.reachUm = kFringeReachUm;
+      if (apart == 2) figure.perUm = kFarPerUm;
+    }
+  for (const PairFigure& pair : kTopMetalPairs)
+    pairFigures_[size_t(densityLayerIndex(pair.wire)) * names.size() + size_t(densityLayerIndex(pair.fill))] = pair;
 
   // Every placed master must be measured, or its metal would read as empty
   componentDensity_.resize(design_.components.size());
@@ -773,7 +805,8 @@ double Planner::couplingCost(int layer, const Rect& rect) const {
       } else {
         Rect over = shape.rect.intersection(rect);
         if (over.empty()) return;
-        capacitance = kPermittivity * um2(over.area()) / kLevelGapUm;
+        double scale = pairFigure(densityLayer_[size_t(other)], layer).perUm / kOverlapPerUm;
+        capacitance = kPermittivity * um2(over.area()) / kLevelGapUm * scale;
       }
       cost += capacitance * criticality_[size_t(shape.net)];
     });
@@ -781,18 +814,24 @@ double Planner::couplingCost(int layer, const Rect& rect) const {
   return cost;
 }
 
-// Driver delay that a fill shape adds to each budgeted net near it, from the coupling table: over or under a wire on
-// the next layer, fading out 0.42 um beside it; over or under it two layers away; and beside it on the same layer
+const PairFigure& Planner::pairFigure(int wireLayer, int fillLayer) const {
+  return pairFigures_[size_t(wireLayer) * densityLayers().size() + size_t(fillLayer)];
+}
+
+// Driver delay that a fill shape adds to each budgeted net near it: over or under a wire on the next layer or two
+// layers away, by the figure of the pair and fading out at its reach beside the wire, and beside it on the same layer
 // where the long sides face, as the table's jog does. OpenRCX sees no coupling to the short side of a shape.
 std::vector<std::pair<int, double>> Planner::delayCharges(int layer, const Rect& rect) const {
   std::vector<std::pair<int, double>> charges;
   if (budgeted_ == 0 || layer <= densityLayerIndex("GatPoly")) return charges;
-  Coord fringe = dbu(kFringeReachUm), lateral = dbu(kCouplingDistanceUm);
+  Coord lateral = dbu(kCouplingDistanceUm);
   bool fillAlongX = rect.width() >= rect.height(), fillAlongY = rect.height() >= rect.width();
   for (int other : metalStack(layer, 2)) {
     int apart = std::abs(densityLayer_[size_t(other)] - layer);
+    const PairFigure& figure = pairFigure(densityLayer_[size_t(other)], layer);
+    Coord reach = dbu(figure.reachUm);
     shapeStamp_.next();
-    index_.grid.query(other, rect.bloated(apart == 0 ? lateral : fringe), [&](int id) {
+    index_.grid.query(other, rect.bloated(apart == 0 ? lateral : reach + 1), [&](int id) {
       if (!shapeStamp_.first(id)) return;
       const ShapeRef& shape = index_.shapes[size_t(id)];
       if (shape.layer != other || shape.net < 0 || shape.kind == ShapeKind::Fill) return;
@@ -808,12 +847,10 @@ std::vector<std::pair<int, double>> Planner::delayCharges(int layer, const Rect&
         if (!facing || gap <= 0 || gap >= lateral) return;
         capacitance = (interpolate(kAcrossCoupling, um(gap)) - kAcrossCoupling[std::size(kAcrossCoupling) - 1].second) /
                       (2 * kRunCoverage) * um(covered);
-      } else if (apart == 1) {
-        if (gap >= fringe) return;
-        capacitance = kOverlapPerUm * (1.0 - double(gap) / double(fringe)) * um(covered);
       } else {
-        if (gap > 0) return;
-        capacitance = kFarPerUm * um(covered);
+        if (gap > 0 && gap >= reach) return;
+        double fade = gap > 0 ? 1.0 - double(gap) / double(reach) : 1.0;
+        capacitance = figure.perUm * fade * um(covered);
       }
       double delay = capacitance * resistance_[size_t(shape.net)];
       auto found = std::find_if(charges.begin(), charges.end(), [&](const auto& c) { return c.first == shape.net; });

@@ -20,15 +20,17 @@ struct Result {
   bool ran = false;
 };
 
-Result runFill(const std::string& folder, const std::string& name, bool timed, const std::string& extra = "") {
+Result runFill(const std::string& folder, const std::string& name, bool timed, const std::string& extra = "",
+               const std::string& rules = "") {
   Result result;
   std::filesystem::create_directories(folder);
   std::filesystem::remove(folder + "/keepouts.tsv");
   std::string cases = check::caseFile(""), own = cases + name + "/";
   std::string command = check::engine() + " fill --lef " + check::platformLef("sg13g2_tech.lef") + " --lef " +
                         check::platformLef("sg13g2_stdcell.lef") + " --policy " + cases + "unit_fill/policy.txt" +
-                        " --masters " + cases + "unit_fill/masters.txt --rules " + check::sourceDir() +
-                        "/rules/sg13g2.rules --def " + own + "case.def --keepouts " + folder +
+                        " --masters " + cases + "unit_fill/masters.txt --rules " +
+                        (rules.empty() ? check::sourceDir() + "/rules/sg13g2.rules" : cases + rules) + " --def " + own +
+                        "case.def --keepouts " + folder +
                         "/keepouts.tsv --density-map " + folder + "/density.tsv --patch-def " + folder +
                         "/fill.def --changes " + folder + "/fill.changes --unfixed " + folder + "/fill.unfixed";
   if (timed) command += " --timing " + own + "timing.tsv --paths " + own + "paths.tsv";
@@ -67,8 +69,19 @@ double nearestFill(const Result& result, const std::string& net) {
 }
 
 // CHARGES AS THE DENSITY NOTES GIVE THEM
-// Capacitance that one fill shape adds to one wire, in fF: over or under it on the next layer, fading out 0.42 um
-// beside it; over or under it two layers away; and beside it on its own layer within 2 um where the long sides face.
+// Capacitance that one fill shape adds to one wire, in fF: over or under it on the next layer or two layers away,
+// fading out beside it at the pair's reach; and beside it on its own layer within 2 um where the long sides face.
+// Pairs with a top metal have figures of their own, by routing level of the wire and of the fill.
+struct PairFigure {
+  int wire, fill;
+  double perUm, reachUm;
+};
+const PairFigure topMetalPairs[] = {
+    {5, 6, 0.0319, 1.46}, {4, 6, 0.0106, 2.16}, {5, 7, 0.0015, 3.22},
+    {6, 5, 0.1000, 0.00}, {6, 4, 0.0404, 0.00}, {6, 7, 0.0583, 0.05},
+    {7, 6, 0.0526, 0.00}, {7, 5, 0.0114, 0.00},
+};
+
 double shapeCharge(const Rect& wire, int wireLevel, const Rect& fill, int fillLevel) {
   const double gridCoverage = 10.0 / (5.6 * 2.6), runCoverage = 5.0 / 5.6;
   int apart = std::abs(wireLevel - fillLevel);
@@ -87,9 +100,13 @@ double shapeCharge(const Rect& wire, int wireLevel, const Rect& fill, int fillLe
         across = points[i][1] + (points[i + 1][1] - points[i][1]) * (gap - points[i][0]) / (points[i + 1][0] - points[i][0]);
     return (across - 0.011) / (2 * runCoverage) * covered;
   }
-  if (apart == 1) return gap < 0.42 ? (0.078 - 0.009) / (2 * gridCoverage) * (1 - gap / 0.42) * covered : 0;
-  if (apart == 2) return gap == 0 ? 0.009 / (2 * gridCoverage) * covered : 0;
-  return 0;
+  if (apart > 2) return 0;
+  double perUm = apart == 1 ? (0.078 - 0.009) / (2 * gridCoverage) : 0.009 / (2 * gridCoverage);
+  double reach = apart == 1 ? 0.42 : 0.0;
+  for (const PairFigure& pair : topMetalPairs)
+    if (pair.wire == wireLevel && pair.fill == fillLevel) perUm = pair.perUm, reach = pair.reachUm;
+  if (gap <= 0) return perUm * covered;
+  return gap < reach ? perUm * (1 - gap / reach) * covered : 0;
 }
 
 // Fill delay of a net in ps, its driver resistance times the capacitance of every fill shape near it
@@ -150,6 +167,32 @@ int main() {
     int kept = 0;
     for (const char* net : {"budgeted", "clk_leaf", "macro_out"}) kept += int(budget.keepouts.count(net));
     CHECK(kept == 0, "a share keeps no keepout of its own (" + std::to_string(kept) + " of the three nets with one)");
+  }
+
+  // TOP METAL CHARGES
+  // TopMetal1 fill over the Metal5 comb is charged by that pair's figure and reach. The engine's total must equal the
+  // notes' charge of every shape placed, and some shapes lie beside a wire beyond the lower metals' 0.42 um reach.
+  Result top = runFill(folder + "/top", "fill_top", true, "", "fill_top/top_metal.rules");
+  if (top.ran) {
+    int topMetal1 = top.tech.layer("TopMetal1");
+    int over = 0, beside = 0;
+    for (const FillShape& fill : top.design.fills) {
+      if (fill.layer != topMetal1) continue;
+      for (const FillShape& wire : top.design.netShapes(top.tech, top.design.net("comb"))) {
+        double gap = distance(wire.rect, fill.rect) / 1000.0;
+        if (gap == 0 && shapeCharge(wire.rect, 5, fill.rect, 6) > 0) ++over;
+        if (gap >= 0.42 && shapeCharge(wire.rect, 5, fill.rect, 6) > 0) ++beside;
+      }
+    }
+    CHECK(over > 0 && beside > 0, "TopMetal1 fill lies over the comb (" + std::to_string(over) +
+                                      " shape and wire pairs) and beside it past 0.42 um (" +
+                                      std::to_string(beside) + ")");
+    double expected = chargedDelay(top, "comb", 2.0), logged = -1;
+    size_t at = top.log.find("fill delay charged ");
+    if (at != std::string::npos) logged = std::stod(top.log.substr(at + 19));
+    CHECK(std::fabs(logged - expected) <= 0.05 + 0.002 * expected,
+          "the engine charges the comb " + check::text(logged) + " ps, the TopMetal1 figure gives " +
+              check::text(expected) + " ps");
   }
 
   // PACKED WINDOWS

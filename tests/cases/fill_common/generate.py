@@ -189,6 +189,25 @@ def gap_case():
     write("fill_gap/case.def", def_text("fill_gap", (width, width), 0, [], nets))
 
 
+# TOP METAL CHARGES
+# A comb of Metal5 wires 2 um apart under an empty TopMetal1, on a path with a share that never binds. Only Metal1 and
+# TopMetal1 take metal fill, so every charge on the comb comes from a TopMetal1 shape over a wire or beside it.
+def top_case():
+    wires = [f"Metal5 ( 2000 {y} ) ( 118000 * )" for y in range(3000, 58000, 2000)]
+    write("fill_top/case.def", def_text("fill_top", (120000, 60000), 0, [], [("comb", None, wires)]))
+    write("fill_top/timing.tsv", "#lihir timing 1\n" + HEADER +
+          "corner\tslow\tslow_1p08V_125C\tderate\t0.05\ncorner\tfast\tfast_1p32V_m55C\tderate\t0.05\n"
+          "net\tcomb\t0.600\tinf\t60.000\t2.000\t-\n")
+    write("fill_top/paths.tsv", "#lihir paths 1\n" + HEADER +
+          "reserve\tsetup\t0.1000\nreserve\thold\t0.0600\n"
+          "path\tsetup\tclk\ta/D\t0.6000\tcomb\t0.1000\n")
+    with open(os.path.join(os.path.dirname(CASES), "..", "rules", "sg13g2.rules")) as rules:
+        kept = [line for line in rules.read().splitlines(keepends=True)
+                if not any(line.startswith(f"{record}\t{name}\t") for record in ("fill", "fillwidth") for name in
+                           ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal2"))]
+    write("fill_top/top_metal.rules", "".join(kept))
+
+
 def bad_case():
     with open(os.path.join(os.path.dirname(CASES), "..", "rules", "sg13g2.rules")) as rules:
         text = rules.read()
@@ -205,4 +224,5 @@ if __name__ == "__main__":
     budget_case()
     pack_case()
     gap_case()
+    top_case()
     bad_case()
