@@ -198,10 +198,12 @@ is charged for the length of wire that it covers along the wire's direction.
 
    * - Shape
      - Charge
-   * - Over or under the wire on the next layer
+   * - Over or under the wire on the next layer, Metal1 to Metal5
      - (0.078 - 0.009) / (2 x 0.687) = 0.050, falling linearly to zero 0.42 um beside the wire
-   * - Over or under the wire two layers away
+   * - Over or under the wire two layers away, Metal1 to Metal5
      - 0.009 / (2 x 0.687) = 0.0066
+   * - Over or under the wire, a pair with a top metal
+     - the pair's own figure, falling linearly to zero at its reach beside the wire (below)
    * - On the wire's layer, a long side facing it at a gap g under 2 um
      - (C(g) - 0.011) / (2 x 0.893) from the jog's column C, 0.047 at 0.42 um, 0.022 at 1 um and 0.015 at 2 um
 
@@ -210,6 +212,126 @@ beside grid fill at 0.42 um 2 x 0.893 x 0.047 + 0.009 = 0.093 fF/um against the 
 side faces the wire takes no charge on the wire's layer, as OpenRCX sees it, and nothing is charged beyond the
 coupling distance. Shapes of the gap pass and of packed windows, which lie along the wires, are charged by the same
 rule.
+
+Charges by pair of layers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lower metals lie 0.55 um apart (the HEIGHT of the upper layer less the HEIGHT and THICKNESS of the lower in the
+technology LEF), but Metal5 and TopMetal1 lie 0.83 um apart and TopMetal1 and TopMetal2 3.0 um, so we measured every
+pair of layers on its own. ``scripts/fill_coupling.tcl`` builds its cases from the technology LEF and our rule file,
+extracts each one in a session of its own through the driver's extraction with the fill as a grounded net, and reads
+the wire at the slow corner. The wire is 40 um long, of minimum width and along its layer's direction, and the fill
+lies on one layer, one or two layers above or below it.
+
+- A row of grid shapes centred over the wire gives the figure per um of wire covered.
+- The same row beside the wire, at gaps up to 1.5 pitches of the fill layer, gives the fade.
+- Grid fill over the whole die, at eight places across the wire, checks the charges shape by shape.
+
+OpenRCX snaps the shapes of the other layer to a grid, so a shape beside the wire counts either fully as over it or
+not at all, by where it lies. A TopMetal1 row beside a Metal5 wire counted in full at some places on TopMetal1's
+2.28 um pitch and not at all at others, out to 1.3 um, while a Metal3 row beside a Metal2 wire never counted. Every
+row was therefore extracted at eight shifts over the fill layer's pitch, and the fade is their mean. It falls almost
+linearly, and the reach is the one at which a linear fade charges the same as the mean summed over the gaps. The run
+took 3,781 extractions, and its output is kept as ``scripts/fill_coupling.tsv``.
+
+.. list-table:: Fill over or under a wire, by pair (fF per um of wire covered, slow corner)
+   :header-rows: 1
+
+   * - Wire
+     - Fill
+     - Oxide between (um)
+     - Figure
+     - Reach (um)
+     - Grid fill, extracted
+     - Grid fill, charged
+   * - Metal2
+     - Metal3 (Metal1)
+     - 0.55
+     - 0.036 (0.044)
+     - 0
+     - 0.028 (0.034)
+     - 0.029 (0.034)
+   * - Metal3, Metal4
+     - next layer up
+     - 0.55
+     - 0.043
+     - 0
+     - 0.034
+     - 0.034
+   * - Metal3 to Metal5
+     - next layer down
+     - 0.55
+     - 0.023
+     - 0
+     - 0.018
+     - 0.018
+   * - Metal1 to Metal5
+     - two layers away
+     - 1.55
+     - 0.005 to 0.011
+     - 0.16 to 0.19
+     - 0.0040 to 0.0082
+     - 0.0035 to 0.0072
+   * - Metal5
+     - TopMetal1
+     - 0.83
+     - 0.032
+     - 1.46
+     - 0.022
+     - 0.020
+   * - Metal4
+     - TopMetal1
+     - 1.83
+     - 0.011
+     - 2.16
+     - 0.0060
+     - 0.0064
+   * - Metal5
+     - TopMetal2
+     - 5.83
+     - 0.0015
+     - 3.22
+     - 0.0011
+     - 0.0010
+   * - TopMetal1
+     - TopMetal2, Metal5, Metal4
+     - 3.0, 0.83, 1.83
+     - 0.058, 0.100, 0.040
+     - 0.05, 0, 0
+     - 0.041, 0.081, 0.032
+     - 0.042, 0.129, 0.036
+   * - TopMetal2
+     - TopMetal1, Metal5
+     - 3.0, 5.83
+     - 0.053, 0.011
+     - 0, 0
+     - 0.032, 0.009
+     - 0.038, 0.013
+
+Grid fill is the mean over its eight places, per um of wire, and the charged column sums the pair's figure shape by
+shape. The pairs of Metal1 to Metal5 reproduce the earlier table. A Metal2 wire under a column of shapes on Metal1,
+Metal3 and Metal4 gains 0.039 + 0.032 + 0.008 = 0.079 fF/um, where the table gave 0.078 for all three at once.
+
+The planner keeps the earlier charges for the pairs of Metal1 to Metal5. Shape by shape they give that wire
+0.094 fF/um against the extraction's 0.079, so they still bound it. They split it differently from the extraction,
+because they divide by the grid's area coverage where a wire under a column is covered 0.893 of its length, and
+because they halve the figure two layers away, which came from one side only. Every pair with a top metal takes its
+own figure and reach from the table. Compared with the earlier charges:
+
+- TopMetal1 fill over a Metal5 wire is charged 0.032 instead of 0.050 per um covered, but out to 1.46 um beside the
+  wire instead of 0.42 um.
+- TopMetal1 fill over a Metal4 wire is charged 0.011 per um out to 2.16 um, instead of 0.0066 over the wire only.
+- TopMetal2 fill over a Metal5 wire is charged 0.0015 per um instead of 0.0066.
+
+Under a 10 x 5 um TopMetal1 shape with Metal4 and Metal5 wires about 1 um apart, the shape is charged about 2.7 fF
+instead of 3.0 fF. A TopMetal2 shape over such Metal5 wires is charged about 0.10 fF instead of 0.33 fF. The charges
+therefore fall mostly on TopMetal2, and only by about a tenth on TopMetal1. We have not planned the full block again,
+so it is not known how many of the 64,952 TopMetal1 and 50,805 TopMetal2 candidates that its budget refused are now
+placed.
+
+A shape is charged for the wire length that it covers, so two shapes over the same stretch of a wide wire are charged
+twice, where the extraction counts that stretch once. A TopMetal1 wire under Metal5 fill is charged 0.129 fF/um
+against the extraction's 0.081. Signal routing ends at Metal5, so no budgeted net of our blocks carries such a wire.
 
 The estimate was compared with the reduced block's finishing run recorded in ``runs/pktbuf_small/judge.md``, whose
 finished layout was timed with the bound against the start. On its nets longer than 20 um the fill added a median
@@ -349,9 +471,9 @@ Planning
 
 The planner fills each window to its target, the smallest windows first, and within a window the cheapest candidates
 first. The cost of a candidate is its estimated coupling to each signal net within the coupling distance, laterally
-on its own layer and by overlap on the layers next to it, times the net's criticality
-0.2 ns / (0.2 ns + slack - margin). A clock net counts the smaller of its setup and its hold slack above their
-margins. A candidate is skipped when it would push any window it touches over its ceiling.
+on its own layer and by overlap on the layers next to it, scaled there by the pair's figure, times the net's
+criticality 0.2 ns / (0.2 ns + slack - margin). A clock net counts the smaller of its setup and its hold slack above
+their margins. A candidate is skipped when it would push any window it touches over its ceiling.
 The levers, in the order the planner uses them, are:
 
 1. Activ and GatPoly fill where no cell or macro lies (halos, margins and channels).
