@@ -2,6 +2,7 @@
 #include <cstring>
 #include <iostream>
 #include <map>
+#include <set>
 #include <string>
 #include <tuple>
 #include <vector>
@@ -144,6 +145,35 @@ int runReplayMatchCommand(int argc, char** argv) {
   return 0;
 }
 
+// WIRING RECORDS
+// The change list of a finished layout gains the wiring of each jumped net, so that a replay can draw it again.
+
+int runWiringCommand(int argc, char** argv) {
+  LayoutOptions options = parseLayoutOptions(argc, argv, {"--changes", "--out"});
+  std::string changesPath, outPath;
+  for (size_t i = 0; i + 1 < options.rest.size(); i += 2)
+    (options.rest[i] == "--changes" ? changesPath : outPath) = options.rest[i + 1];
+  if (changesPath.empty() || outPath.empty()) throw InputError("wiring needs --changes and --out");
+  Technology tech;
+  for (const std::string& lef : options.lefs) readLef(lef, tech);
+  std::set<std::string> lefVias;
+  for (const auto& [name, index] : tech.viaByName) lefVias.insert(name);
+  ChangeList changes = readChanges(changesPath);
+  Design design;
+  readDef(options.def, tech, design);
+  if (changes.units != design.dbuPerMicron)
+    throw InputError("change list units " + std::to_string(changes.units) + " differ from the design's " +
+                     std::to_string(design.dbuPerMicron));
+
+  std::map<std::string, std::string> skipped = recordWiring(changes, tech, design, lefVias);
+  writeChanges(changes, outPath);
+  size_t recorded = 0;
+  for (const ChangeRecord& record : changes.records) recorded += record.kind == ChangeKind::Wiring;
+  std::cout << "wiring\t" << recorded << " nets\n";
+  for (const auto& [net, reason] : skipped) std::cout << "unrecorded\t" << net << "\t" << reason << "\n";
+  return 0;
+}
+
 // REPLAY
 // Two stages with the reroute of the diode and jump nets between them: the cells, then vias, decaps and fill.
 
@@ -255,6 +285,7 @@ int runReplayCommand(int argc, char** argv) {
     writeReplayReport(cells.report, options.report);
     writeChanges(cells.replayed, options.replayed);
     printSummary(cells.report);
+    for (const std::string& net : cells.wired) std::cout << "wired\t" << net << "\n";
     std::cout << "reroute\t" << cells.guides.size() << " jump nets\n";
     return 0;
   }
@@ -374,8 +405,7 @@ int runReplayCommand(int argc, char** argv) {
   cells.replayed = readChanges(options.cellsChanges);
   if (options.cellsFailed) {
     for (ReplayEntry& entry : cells.report.entries)
-      if ((entry.kind == ChangeKind::Diode || entry.kind == ChangeKind::Jump) &&
-          entry.outcome != ReplayOutcome::Dropped) {
+      if (cellStage(entry.kind) && entry.outcome != ReplayOutcome::Dropped) {
         entry.outcome = ReplayOutcome::Dropped;
         entry.reason = "the reroute of the diode and jump nets failed";
       }
@@ -397,6 +427,7 @@ const Subcommand subcommands[] = {
     {"info", runInfoCommand},
     {"replay-match", runReplayMatchCommand},
     {"replay", runReplayCommand},
+    {"wiring", runWiringCommand},
 #ifdef LIHIR_WITH_ANTENNA
     {"antenna", runAntennaCommand},
 #endif

@@ -69,6 +69,7 @@ std::string changeKindName(ChangeKind kind) {
     case ChangeKind::Via: return "via";
     case ChangeKind::Decap: return "decap";
     case ChangeKind::Fill: return "fill";
+    case ChangeKind::Wiring: return "wiring";
   }
   return "via";
 }
@@ -77,7 +78,7 @@ std::string changeKindName(ChangeKind kind) {
 
 ChangeList readChanges(const std::string& path) {
   TextReader reader(path);
-  reader.expectHeader("changes", 1);
+  int version = reader.expectHeader("changes", 1, 2);
   ChangeList changes;
   bool haveDesign = false, haveUnits = false;
 
@@ -186,10 +187,20 @@ ChangeList readChanges(const std::string& path) {
       if (count != (long long)change.shapes.size())
         reader.fail("shape count " + f[4] + " differs from the " + std::to_string(change.shapes.size()) + " shapes given");
       requireName(reader, change.layer, "layer");
+    } else if (record == "wiring" && version >= 2) {
+      fields(4);
+      change.kind = ChangeKind::Wiring;
+      change.net = f[1];
+      change.signature = f[2];
+      change.pins = f[3];
+      change.routing = f[4];
+      requireName(reader, change.pins, "pin digest");
+      if (change.routing.compare(0, 2, "+ ") != 0) reader.fail("wiring of " + change.net + " does not start with '+ '");
     } else {
       reader.fail("unknown record '" + record + "'");
     }
-    if (change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump || change.kind == ChangeKind::Via) {
+    if (change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump || change.kind == ChangeKind::Via ||
+        change.kind == ChangeKind::Wiring) {
       requireName(reader, change.net, "net");
       requireName(reader, change.signature, "signature");
     }
@@ -202,7 +213,7 @@ ChangeList readChanges(const std::string& path) {
 // WRITER
 
 void writeChanges(const ChangeList& changes, const std::string& path) {
-  std::string out = "#lihir changes 1\ndesign\t" + changes.design + "\nunits\t" + std::to_string(changes.units) + "\n";
+  std::string out = "#lihir changes 2\ndesign\t" + changes.design + "\nunits\t" + std::to_string(changes.units) + "\n";
   Coord units = changes.units;
   for (const ChangeViaDef& via : changes.viaDefs) {
     std::string shapes;
@@ -238,6 +249,9 @@ void writeChanges(const ChangeList& changes, const std::string& path) {
         f.insert(f.end(), {change.layer, rectText(change.window, units), change.digest,
                            std::to_string(change.shapes.size()), rectsText(change.shapes, units)});
         break;
+      case ChangeKind::Wiring:
+        f.insert(f.end(), {change.net, change.signature, change.pins, change.routing});
+        break;
     }
     for (size_t i = 0; i < f.size(); ++i) {
       if (f[i].empty() || f[i].find_first_of("\t\n") != std::string::npos)
@@ -250,6 +264,135 @@ void writeChanges(const ChangeList& changes, const std::string& path) {
   if (!stream) throw InputError(path + ": cannot open for writing");
   stream << out;
   if (!stream) throw InputError(path + ": write failed");
+}
+
+// WIRING OF JUMPED NETS
+
+namespace {
+
+bool isRoutingKeyword(std::string_view text) {
+  return text == "ROUTED" || text == "FIXED" || text == "COVER" || text == "NOSHIELD";
+}
+
+std::vector<std::string> wordsOf(const std::string& text, const std::string& what) {
+  Lexer lexer(text, what);
+  std::vector<std::string> words;
+  Token token;
+  while (lexer.next(token)) words.emplace_back(token.text);
+  return words;
+}
+
+}  // namespace
+
+std::string pinDigest(const Technology& tech, const Design& design, int net, const std::vector<NewComponent>& added) {
+  const Net& target = design.nets[size_t(net)];
+  std::vector<std::string> lines;
+  auto add = [&](const PinShape& shape, const Rect& rect) {
+    lines.push_back(tech.layers[size_t(shape.layer)].name + "\t" + std::to_string(rect.xlo) + "\t" +
+                    std::to_string(rect.ylo) + "\t" + std::to_string(rect.xhi) + "\t" + std::to_string(rect.yhi) + "\n");
+  };
+  auto addPin = [&](const Macro& master, const std::string& pin, Point origin, Orient orient) {
+    int index = master.pinIndex(pin);
+    if (index < 0) return;
+    for (const PinShape& shape : master.pins[size_t(index)].shapes)
+      add(shape, transform(shape.rect, master.width, master.height, origin, orient));
+  };
+  for (const NetPin& pin : target.pins) {
+    if (pin.component < 0) continue;
+    const Component& component = design.components[size_t(pin.component)];
+    addPin(tech.macros[size_t(component.macro)], pin.pin, component.origin, component.orient);
+  }
+  for (const IoPin& pin : design.ioPins)
+    if (pin.net == target.name)
+      for (const PinShape& shape : pin.shapes) add(shape, shape.rect);
+  for (const NewComponent& component : added)
+    for (const auto& [pin, name] : component.connections)
+      if (name == target.name) addPin(tech.macros[size_t(tech.macro(component.macro))], pin, component.origin,
+                                      component.orient);
+  std::sort(lines.begin(), lines.end());
+  std::string text;
+  for (const std::string& line : lines) text += line;
+  return fnv1aHex(text);
+}
+
+std::string netRouting(const Design& design, int net) {
+  const Net& target = design.nets[size_t(net)];
+  std::vector<std::string> words = wordsOf(design.statements[target.statement].text, "net " + target.name);
+  std::string routing;
+  bool inside = false;
+  for (size_t i = 0; i < words.size() && words[i] != ";"; ++i) {
+    if (words[i] == "+") inside = i + 1 < words.size() && isRoutingKeyword(words[i + 1]);
+    if (inside) routing += (routing.empty() ? "" : " ") + words[i];
+  }
+  return routing;
+}
+
+std::map<std::string, std::string> recordWiring(ChangeList& changes, const Technology& tech, const Design& design,
+                                                const std::set<std::string>& lefVias) {
+  changes.records.erase(std::remove_if(changes.records.begin(), changes.records.end(),
+                                       [](const ChangeRecord& record) { return record.kind == ChangeKind::Wiring; }),
+                        changes.records.end());
+
+  // Jumped nets in the order of their first jump, and the swaps on them to undo
+  std::vector<const ChangeRecord*> jumps;
+  std::set<std::string> jumped;
+  std::map<std::string, std::vector<ViaSwap>> undo;
+  for (const ChangeRecord& record : changes.records) {
+    if (record.kind == ChangeKind::Jump && jumped.insert(record.net).second) jumps.push_back(&record);
+    if (record.kind == ChangeKind::Via) undo[record.net].push_back({record.net, record.at, record.newVia, record.oldVia});
+  }
+
+  std::set<std::string> carried;
+  for (const ChangeViaDef& via : changes.viaDefs) carried.insert(via.name);
+  std::map<std::string, std::string> skipped;
+  std::vector<ChangeRecord> wiring;
+  for (const ChangeRecord* jump : jumps) {
+    int net = design.net(jump->net);
+    if (net < 0 || design.nets[size_t(net)].special) {
+      skipped[jump->net] = "not a regular net of the layout";
+      continue;
+    }
+    std::vector<std::string> words = wordsOf(design.statements[design.nets[size_t(net)].statement].text, jump->net);
+    // The widths of a nondefault rule and the shield's net are not part of the routing options.
+    if (std::count(words.begin(), words.end(), "NONDEFAULTRULE") || std::count(words.begin(), words.end(), "SHIELD")) {
+      skipped[jump->net] = "a nondefault rule or shield";
+      continue;
+    }
+    std::string routing = netRouting(design, net);
+    if (routing.empty()) {
+      skipped[jump->net] = "no wiring";
+      continue;
+    }
+    auto swaps = undo.find(jump->net);
+    if (swaps != undo.end()) {
+      try {
+        routing = swapVias(tech, routing, swaps->second, jump->net);
+      } catch (const InputError& error) {
+        skipped[jump->net] = std::string("its swaps cannot be undone: ") + error.what();
+        continue;
+      }
+    }
+
+    ChangeRecord record;
+    record.kind = ChangeKind::Wiring;
+    record.net = jump->net;
+    record.signature = jump->signature;
+    record.pins = pinDigest(tech, design, net);
+    record.routing = routing;
+    wiring.push_back(record);
+
+    for (const std::string& word : wordsOf(routing, jump->net)) {
+      auto via = tech.viaByName.find(word);
+      if (via == tech.viaByName.end() || lefVias.count(word) || !carried.insert(word).second) continue;
+      ChangeViaDef definition;
+      definition.name = word;
+      for (const ViaShape& shape : tech.vias[size_t(via->second)].shapes)
+        definition.shapes.push_back({tech.layers[size_t(shape.layer)].name, shape.rect});
+      changes.viaDefs.push_back(definition);
+    }
+  }
+  changes.records.insert(changes.records.end(), wiring.begin(), wiring.end());
+  return skipped;
 }
 
 // SIGNATURES
@@ -400,6 +543,10 @@ std::string cellDigest(const Technology& tech, const Design& design, const Rect&
 }
 
 // REPLAY
+
+bool cellStage(ChangeKind kind) {
+  return kind == ChangeKind::Diode || kind == ChangeKind::Jump || kind == ChangeKind::Wiring;
+}
 
 std::string replayOutcomeName(ReplayOutcome outcome) {
   switch (outcome) {
@@ -622,6 +769,72 @@ void drop(ReplayEntry& entry, const std::string& reason) {
   entry.reason = reason;
 }
 
+// The spacing that two shapes of different nets on one layer must keep
+Coord requiredSpace(const Layer& layer, const Rect& a, const Rect& b) {
+  if (layer.type == LayerType::Cut) return layer.cutSpacing > 0 ? layer.cutSpacing : layer.minSpacing;
+  Coord space = layer.minSpacing;
+  if (!layer.spacingTable.spacing.empty()) {
+    Coord width = std::max(std::min(a.width(), a.height()), std::min(b.width(), b.height()));
+    space = std::max(space, layer.spacingTable.lookup(width, parallelRun(a, b)));
+  }
+  return space;
+}
+
+// The first shape of another net, obstruction or fill that a shape of the wiring comes too near, or the wiring
+// taken before it, as a reason; empty when there is none
+std::string wiringConflict(const Technology& tech, const Design& design, const ShapeIndex& index, int net,
+                           const std::set<int>& replaced, const std::vector<FillShape>& shapes,
+                           const std::vector<std::pair<int, FillShape>>& taken) {
+  Coord units = design.dbuPerMicron;
+  auto reason = [&](const std::string& what, int layer, const Rect& shape, Coord gap) {
+    return "its wiring comes " + formatMicrons(gap, units) + " um from " + what + " on " +
+           tech.layers[size_t(layer)].name + " at " + pointText({shape.xlo, shape.ylo}, units);
+  };
+  for (const FillShape& shape : shapes) {
+    const Layer& layer = tech.layers[size_t(shape.layer)];
+    if (layer.type != LayerType::Routing && layer.type != LayerType::Cut) continue;
+    Coord reach = requiredSpace(layer, shape.rect, shape.rect.bloated(tech.toDbu(5))) + 1;
+    std::string found;
+    index.grid.query(shape.layer, shape.rect.bloated(reach), [&](int id) {
+      const ShapeRef& other = index.shapes[size_t(id)];
+      if (!found.empty() || other.layer != shape.layer || other.net == net) return;
+      if ((other.kind == ShapeKind::Wire || other.kind == ShapeKind::Via) && replaced.count(other.net)) return;
+      Coord gap = distance(other.rect, shape.rect);
+      if (gap >= requiredSpace(layer, shape.rect, other.rect)) return;
+      std::string what = other.kind == ShapeKind::Obstruction
+                             ? "an obstruction of " + design.components[size_t(other.owner)].name
+                         : other.kind == ShapeKind::Fill ? std::string("fill")
+                         : other.net >= 0                ? design.nets[size_t(other.net)].name
+                                                         : std::string("a shape of no net");
+      found = reason(what, shape.layer, shape.rect, gap);
+    });
+    if (!found.empty()) return found;
+    for (const auto& [owner, other] : taken) {
+      if (owner == net || other.layer != shape.layer) continue;
+      Coord gap = distance(other.rect, shape.rect);
+      if (gap < requiredSpace(layer, shape.rect, other.rect))
+        return reason("the wiring of " + design.nets[size_t(owner)].name, shape.layer, shape.rect, gap);
+    }
+  }
+  return "";
+}
+
+// The net's statement with its routing options replaced
+std::string withRouting(const Design& design, int net, const std::string& routing) {
+  const Net& target = design.nets[size_t(net)];
+  std::vector<std::string> words = wordsOf(design.statements[target.statement].text, "net " + target.name);
+  std::string head;
+  bool inside = false;
+  for (size_t i = 0; i < words.size() && words[i] != ";"; ++i) {
+    if (words[i] == "+") inside = i + 1 < words.size() && isRoutingKeyword(words[i + 1]);
+    if (!inside) head += (head.empty() ? "" : " ") + words[i];
+  }
+  std::string lines;
+  for (const std::string& word : wordsOf(routing, "wiring of " + target.name))
+    lines += (word == "NEW" ? "\n      " : lines.empty() ? "" : " ") + word;
+  return head + "\n      " + lines + " ;\n";
+}
+
 }  // namespace
 
 int matchNet(const ChangeRecord& change, const Design& design, const NetSignatures& signatures, std::string& reason) {
@@ -790,11 +1003,11 @@ ReplayReport readReplayReport(const std::string& path) {
     } else if (f[0] == "entry" && f.size() == 6) {
       ReplayEntry entry;
       entry.line = int(reader.integer(f[1], "line"));
-      const char* kinds[] = {"diode", "jump", "via", "decap", "fill"};
+      const char* kinds[] = {"diode", "jump", "via", "decap", "fill", "wiring"};
       const ChangeKind values[] = {ChangeKind::Diode, ChangeKind::Jump, ChangeKind::Via, ChangeKind::Decap,
-                                   ChangeKind::Fill};
+                                   ChangeKind::Fill, ChangeKind::Wiring};
       bool known = false;
-      for (int k = 0; k < 5; ++k)
+      for (int k = 0; k < 6; ++k)
         if (f[2] == kinds[k]) entry.kind = values[k], known = true;
       if (!known) reader.fail("unknown kind '" + f[2] + "'");
       const char* outcomes[] = {"applied", "adapted", "dropped", "pending"};
@@ -832,9 +1045,16 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
   Coord units = design.dbuPerMicron;
   Coord gcell = gcellOf(tech, design);
   std::map<int, std::vector<const ChangeRecord*>> hops;
+  std::vector<std::optional<ChangeRecord>> standing(changes.records.size());  // by entry
+  std::vector<size_t> wirings;
 
   for (const ChangeRecord& change : changes.records) {
     ReplayEntry entry = entryOf(change);
+    if (change.kind == ChangeKind::Wiring) {
+      wirings.push_back(result.report.entries.size());
+      result.report.entries.push_back(entry);
+      continue;
+    }
     if (change.kind != ChangeKind::Diode && change.kind != ChangeKind::Jump) {
       if (change.kind == ChangeKind::Decap) entry.object = change.decapInstance;
       if (change.kind == ChangeKind::Fill) entry.object = windowText(change.layer, change.window, units);
@@ -948,8 +1168,106 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
     entry.outcome = notes.empty() ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
     for (const std::string& note : notes) entry.reason += (entry.reason.empty() ? "" : "; ") + note;
     result.report.entries.push_back(entry);
-    result.replayed.records.push_back(replayed);
+    standing[result.report.entries.size() - 1] = replayed;
   }
+
+  // RECORDED WIRING
+  // A jumped net whose pins lie where they lay takes the wiring that the finished layout gave it, while that wiring
+  // keeps its space to the other nets and to the wiring taken before it. Any other jumped net is routed again on its
+  // guides. The present wiring of every jumped net is left out of the spacing check, because it is replaced.
+  std::unique_ptr<ShapeIndex> index;
+  std::unique_ptr<Technology> known;  // with the vias that the list carries and the layout lacks
+  std::vector<std::pair<int, FillShape>> taken;  // net and shape of the wiring taken so far
+  std::set<int> considered, jumped;
+  for (const auto& [net, records] : hops) jumped.insert(net);
+  for (size_t r : wirings) {
+    const ChangeRecord& change = changes.records[r];
+    ReplayEntry& entry = result.report.entries[r];
+    std::string reason;
+    int net = matchNet(change, design, signatures, reason);
+    if (net < 0) {
+      drop(entry, reason);
+      continue;
+    }
+    const Net& target = design.nets[size_t(net)];
+    entry.object = target.name;
+    auto kept = checks.protectedNets.find(target.name);
+    if (kept != checks.protectedNets.end()) {
+      drop(entry, kept->second);
+      continue;
+    }
+    if (!hops.count(net)) {
+      drop(entry, "no jump of " + target.name + " is replayed");
+      continue;
+    }
+    if (!considered.insert(net).second) {
+      drop(entry, "a second wiring record of " + target.name);
+      continue;
+    }
+
+    if (!index) {
+      index = std::make_unique<ShapeIndex>();
+      index->build(tech, design);
+      known = std::make_unique<Technology>(tech);
+      for (const ChangeViaDef& record : changes.viaDefs) {
+        if (known->viaByName.count(record.name)) continue;
+        ViaDef via;
+        via.name = record.name;
+        for (const auto& [layer, rect] : record.shapes) {
+          auto found = known->layerByName.find(layer);
+          if (found == known->layerByName.end()) break;
+          via.shapes.push_back({found->second, rect});
+        }
+        if (via.shapes.size() != record.shapes.size() || !classifyViaLayers(*known, via)) continue;
+        known->viaByName[via.name] = int(known->vias.size());
+        known->vias.push_back(via);
+      }
+    }
+    std::string misfit;
+    Net wiring;
+    if (pinDigest(tech, design, net, result.patch.addedComponents) != change.pins) {
+      misfit = "the pins of " + target.name + " moved";
+    } else {
+      try {
+        wiring = readNetRouting(*known, target.name, change.routing);
+      } catch (const InputError& error) {
+        misfit = std::string("its wiring cannot be read: ") + error.what();
+      }
+    }
+    std::vector<FillShape> shapes;
+    if (misfit.empty()) {
+      for (const Segment& segment : wiring.segments) shapes.push_back({segment.layer, segment.rect()});
+      for (const ViaInstance& via : wiring.vias)
+        for (const ViaShape& shape : known->vias[size_t(via.via)].shapes)
+          shapes.push_back({shape.layer, transform(shape.rect, 0, 0, via.at, via.orient)});
+      misfit = wiringConflict(*known, design, *index, net, jumped, shapes, taken);
+    }
+
+    ChangeRecord replayed = change;
+    replayed.net = target.name;
+    replayed.signature = signatures.byNet[size_t(net)];
+    standing[r] = replayed;
+    std::string renamed = target.name == change.net ? "" : "net renamed from " + change.net;
+    entry.outcome = misfit.empty() && renamed.empty() ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
+    if (!misfit.empty()) {
+      entry.reason = "routed again on its guides, " + misfit + (renamed.empty() ? "" : "; " + renamed);
+      continue;
+    }
+    entry.reason = renamed;
+
+    for (const ViaInstance& via : wiring.vias) {
+      const ViaDef& definition = known->vias[size_t(via.via)];
+      bool listed = std::any_of(result.patch.addedVias.begin(), result.patch.addedVias.end(),
+                                [&](const ViaDef& other) { return other.name == definition.name; });
+      if (!tech.viaByName.count(definition.name) && !listed) result.patch.addedVias.push_back(definition);
+    }
+    for (const FillShape& shape : shapes) taken.push_back({net, shape});
+    result.patch.replacedNets[target.name] = withRouting(design, net, change.routing);
+    result.wired.push_back(target.name);
+    hops.erase(net);
+  }
+  for (const std::optional<ChangeRecord>& record : standing)
+    if (record) result.replayed.records.push_back(*record);
 
   // JUMP GUIDES
   // The net's present wiring snapped to global-route cells, with the cells inside each hop taken off the lower layer
@@ -1111,8 +1429,7 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
   size_t next = 0;
   for (size_t r = 0; r < changes.records.size(); ++r) {
     const ReplayEntry& entry = result.report.entries[r];
-    if ((entry.kind != ChangeKind::Diode && entry.kind != ChangeKind::Jump) || entry.outcome == ReplayOutcome::Dropped)
-      continue;
+    if (!cellStage(entry.kind) || entry.outcome == ReplayOutcome::Dropped) continue;
     if (next >= cells.replayed.records.size() || cells.replayed.records[next].kind != entry.kind)
       throw InputError("the replayed records of the cells do not follow their report at line " +
                        std::to_string(entry.line));
@@ -1123,7 +1440,7 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
   std::vector<std::pair<size_t, size_t>> runs;
   for (size_t r = 0; r < changes.records.size(); ++r) {
     ChangeKind kind = changes.records[r].kind;
-    if (kind == ChangeKind::Diode || kind == ChangeKind::Jump) continue;
+    if (cellStage(kind)) continue;
     bool vias = kind == ChangeKind::Via;
     if (!runs.empty() && (changes.records[runs.back().second - 1].kind == ChangeKind::Via) == vias &&
         runs.back().second == r)

@@ -2,6 +2,7 @@
 
 #include <functional>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -12,13 +13,13 @@ namespace lihir {
 
 // CHANGE LIST
 
-enum class ChangeKind { Diode, Jump, Via, Decap, Fill };
+enum class ChangeKind { Diode, Jump, Via, Decap, Fill, Wiring };
 
 // One record; coordinates in database units of the list's own units
 struct ChangeRecord {
   ChangeKind kind = ChangeKind::Via;
   int line = 0;  // line in the file it was read from
-  std::string net, signature;                 // diode, jump, via
+  std::string net, signature;                 // diode, jump, via, wiring
   std::string gateInstance, gatePin;          // diode, jump
   std::string diodeCell, diodeInstance;       // diode
   Point at;                                   // diode, via, decap
@@ -32,6 +33,7 @@ struct ChangeRecord {
   Rect window;                                // fill
   std::string digest;                         // fill
   std::vector<Rect> shapes;                   // fill
+  std::string pins, routing;                  // wiring: digest of the net's pin shapes, DEF routing options
 };
 
 // A via that the layout defines, carried so that replay can define it where the layout does not
@@ -51,6 +53,21 @@ struct ChangeList {
 std::string changeKindName(ChangeKind kind);
 ChangeList readChanges(const std::string& path);
 void writeChanges(const ChangeList& changes, const std::string& path);
+
+// WIRING OF JUMPED NETS
+
+// Digest of the shapes of every pin on a net, without instance names. Components that the patch adds on the net
+// count as well.
+std::string pinDigest(const Technology& tech, const Design& design, int net, const std::vector<NewComponent>& added = {});
+
+// The routing options of a net's statement, tokens separated by one space; empty for a net without wiring
+std::string netRouting(const Design& design, int net);
+
+// Replaces the wiring records of the list by one for each net with a jump record, holding the wiring that the
+// layout gives the net with the list's swaps on it undone. A via of that wiring that the LEF does not define goes
+// into a viadef record. Returns the nets that get no record, each with the reason.
+std::map<std::string, std::string> recordWiring(ChangeList& changes, const Technology& tech, const Design& design,
+                                                const std::set<std::string>& lefVias);
 
 // SIGNATURES
 
@@ -76,6 +93,9 @@ std::string cellDigest(const Technology& tech, const Design& design, const Rect&
 // REPLAY
 
 enum class ReplayOutcome { Applied, Adapted, Dropped, Pending };
+
+// Diodes, jumps and wiring, which the first stage of a replay takes
+bool cellStage(ChangeKind kind);
 std::string replayOutcomeName(ReplayOutcome outcome);
 
 struct ReplayMatch {
@@ -121,11 +141,14 @@ struct ReplayChecks {
   double diodeReachMicrons = 10;  // half side of the box around the gate in which a moved diode may go
 };
 
-// Diodes and jumps, which need their nets routed again. Every other entry stays pending.
+// Diodes, jumps and the recorded wiring of jumped nets. A jumped net takes its recorded wiring where its pins are
+// where they were and the wiring keeps its space, and is routed again on guides otherwise. Every other entry stays
+// pending.
 struct CellReplay {
   ReplayReport report;
   Patch patch;
-  std::map<std::string, std::vector<FillShape>> guides;  // jump nets
+  std::map<std::string, std::vector<FillShape>> guides;  // jump nets to route again
+  std::vector<std::string> wired;                         // jump nets that took their recorded wiring
   ChangeList replayed;  // the applied and adapted records as they now stand
 };
 

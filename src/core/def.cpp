@@ -42,6 +42,17 @@ class DefReader {
  public:
   DefReader(Lexer& lexer, Technology& tech, Design& design) : lex_(lexer), tech_(tech), design_(design) {}
 
+  // One NETS statement alone, without connections
+  Net readLoneNet() {
+    Token dash = lex_.take("-");
+    if (dash.text != "-") lex_.fail(dash, "expected '-'");
+    collect(tokens_);
+    readNet(tokens_, dash, 0, false);
+    Token extra;
+    if (lex_.next(extra)) lex_.fail(extra, "text after the net's ';'");
+    return design_.nets.back();
+  }
+
   void read() {
     Token token;
     while (lex_.next(token)) {
@@ -912,6 +923,15 @@ class DefReader {
 };
 
 }  // namespace
+
+Net readNetRouting(const Technology& tech, const std::string& name, const std::string& routing) {
+  std::string text = "- " + name + " " + routing + " ;\n";
+  Lexer lexer(text, "wiring of " + name);
+  Design design;
+  // The reader changes the technology only for a VIAS section, which a lone statement does not have.
+  DefReader reader(lexer, const_cast<Technology&>(tech), design);
+  return reader.readLoneNet();
+}
 
 void readDef(const std::string& path, Technology& tech, Design& design) {
   design = Design();

@@ -302,12 +302,20 @@ struct Patch {
   std::vector<NewComponent> addedComponents;
   std::vector<ViaSwap> viaSwaps;
   std::map<std::string, std::string> replacedNets;  // net name to a full replacement NETS statement
+  std::vector<ViaDef> addedVias;                    // defined in VIAS for the replaced nets
   std::vector<FillShape> addedFills;
   bool dropExistingFills = false;
 };
 
 // Writes the design with the patch applied; statements that the patch does not touch are written verbatim
 void writePatchedDef(const Design& design, const Technology& tech, const Patch& patch, const std::string& path);
+
+// A net's statement or routing options with the given vias swapped, each found as the patch finds it
+std::string swapVias(const Technology& tech, const std::string& text, const std::vector<ViaSwap>& swaps,
+                     const std::string& net);
+
+// Reads routing options of a regular net, as in a NETS statement, into a net of that name without pins
+Net readNetRouting(const Technology& tech, const std::string& name, const std::string& routing);
 
 // NEIGHBOUR QUERIES
 

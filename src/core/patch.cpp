@@ -168,6 +168,19 @@ std::string firstWord(const std::string& text) {
 
 }  // namespace
 
+std::string swapVias(const Technology& tech, const std::string& text, const std::vector<ViaSwap>& swaps,
+                     const std::string& net) {
+  std::vector<Token> tokens = tokensOf(text, "net " + net);
+  std::vector<Edit> edits;
+  std::set<size_t> used;
+  for (const ViaSwap& swap : swaps) {
+    size_t index = findViaToken(tech, tokens, swap, net);
+    if (!used.insert(index).second) throw InputError("two via swaps on one via of net " + net);
+    edits.push_back({tokens[index].offset, tokens[index].text.size(), swap.newVia});
+  }
+  return applyEdits(text, edits);
+}
+
 void writePatchedDef(const Design& design, const Technology& tech, const Patch& patch, const std::string& path) {
   // COMPONENTS
   std::set<size_t> removedStatements;
@@ -215,6 +228,23 @@ void writePatchedDef(const Design& design, const Technology& tech, const Patch& 
     replacementByNet[net] = &text;
   }
 
+  // VIAS
+  std::string viaText;
+  for (const ViaDef& via : patch.addedVias) {
+    viaText += "    - " + via.name;
+    for (const ViaShape& shape : via.shapes)
+      viaText += "\n      + RECT " + tech.layers[size_t(shape.layer)].name + " ( " + std::to_string(shape.rect.xlo) +
+                 " " + std::to_string(shape.rect.ylo) + " ) ( " + std::to_string(shape.rect.xhi) + " " +
+                 std::to_string(shape.rect.yhi) + " )";
+    viaText += " ;\n";
+  }
+  bool haveVias = false;
+  for (const Statement& statement : design.statements)
+    if (statement.section == "VIAS") haveVias = true;
+  static const std::set<std::string> afterVias{"STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT",
+                                               "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS",
+                                               "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS"};
+
   bool editFills = !patch.addedFills.empty() || patch.dropExistingFills;
   bool haveFills = false;
   for (const Statement& statement : design.statements)
@@ -229,6 +259,19 @@ void writePatchedDef(const Design& design, const Technology& tech, const Patch& 
   for (size_t s = 0; s < design.statements.size(); ++s) {
     const Statement& statement = design.statements[s];
     const std::string& section = statement.section;
+
+    if (!viaText.empty() && section == "VIAS") {
+      std::string word = firstWord(statement.text);
+      if (word == "VIAS") {
+        out += withCount(statement.text, size_t(countOf(statement.text)) + patch.addedVias.size());
+        continue;
+      }
+      if (word == "END") out += viaText;
+    }
+    if (!viaText.empty() && !haveVias && afterVias.count(section)) {
+      out += "VIAS " + std::to_string(patch.addedVias.size()) + " ;\n" + viaText + "END VIAS\n";
+      haveVias = true;
+    }
 
     if (section == "COMPONENTS") {
       std::string word = firstWord(statement.text);

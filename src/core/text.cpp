@@ -26,15 +26,19 @@ void TextReader::fail(const std::string& cause) const {
   throw InputError(path_ + ":" + std::to_string(number_) + ": " + cause);
 }
 
-void TextReader::expectHeader(const std::string& kind, int version) {
-  std::string expected = "#lihir " + kind + " " + std::to_string(version);
+void TextReader::expectHeader(const std::string& kind, int version) { expectHeader(kind, version, version); }
+
+int TextReader::expectHeader(const std::string& kind, int oldest, int newest) {
+  std::string expected = "#lihir " + kind + " " + std::to_string(newest);
   if (!std::getline(stream_, line_)) {
     number_ = 1;
     fail("empty file, expected '" + expected + "'");
   }
   ++number_;
   if (!line_.empty() && line_.back() == '\r') line_.pop_back();
-  if (line_ != expected) fail("expected header '" + expected + "', found '" + line_ + "'");
+  for (int version = oldest; version <= newest; ++version)
+    if (line_ == "#lihir " + kind + " " + std::to_string(version)) return version;
+  fail("expected header '" + expected + "', found '" + line_ + "'");
 }
 
 std::vector<std::string> splitOn(const std::string& text, char separator) {

@@ -21,6 +21,8 @@ class TextReader {
 
   // Checks the first line against "#lihir <kind> <version>"
   void expectHeader(const std::string& kind, int version);
+  // Accepts any version from oldest to newest and returns the one found
+  int expectHeader(const std::string& kind, int oldest, int newest);
 
   std::vector<std::string> tabFields() const;
   std::vector<std::string> words() const;

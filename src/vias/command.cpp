@@ -254,7 +254,7 @@ void readForbidden(const std::string& path, const Technology& tech, const Design
 void writeChanges(const Technology& tech, const Design& design, const vias::Plan& plan, const std::string& path) {
   std::ofstream out(path);
   if (!out) throw InputError(path + ": cannot write");
-  out << "#lihir changes 1\n";
+  out << "#lihir changes 2\n";
   out << "design\t" << design.name << "\n";
   out << "units\t" << design.dbuPerMicron << "\n";
 

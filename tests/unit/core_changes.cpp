@@ -36,7 +36,8 @@ bool sameRecord(const ChangeRecord& a, const ChangeRecord& b) {
          a.toLayer == b.toLayer && a.guides == b.guides && a.cutLayer == b.cutLayer && a.oldVia == b.oldVia &&
          a.newVia == b.newVia && a.fillerInstance == b.fillerInstance && a.fillerCell == b.fillerCell &&
          a.decapCell == b.decapCell && a.decapInstance == b.decapInstance && a.layer == b.layer &&
-         a.window == b.window && a.digest == b.digest && a.shapes == b.shapes;
+         a.window == b.window && a.digest == b.digest && a.shapes == b.shapes && a.pins == b.pins &&
+         a.routing == b.routing;
 }
 
 }  // namespace
@@ -78,11 +79,15 @@ int main() {
   fill.kind = ChangeKind::Fill;
   fill.layer = "Metal2", fill.window = {0, 0, 200000, 200000}, fill.digest = "00000000deadbeef";
   fill.shapes = {{1000, 1000, 3000, 6000}, {4000, 1000, 6000, 6000}};
-  list.records = {diode, jump, via, decap, fill};
+  ChangeRecord wiring;
+  wiring.kind = ChangeKind::Wiring;
+  wiring.net = "n1", wiring.signature = "fedcba9876543210", wiring.pins = "00000000cafef00d";
+  wiring.routing = "+ ROUTED Metal2 ( 1500 2000 ) ( * 3800 ) Via2_XX NEW Metal3 ( 1500 3800 ) ( 3200 * )";
+  list.records = {diode, jump, via, decap, fill, wiring};
   std::string first = folder + "/first.changes";
   writeChanges(list, first);
   std::string text = check::readText(first);
-  CHECK(text.rfind("#lihir changes 1\n", 0) == 0, "the change list starts with its header");
+  CHECK(text.rfind("#lihir changes 2\n", 0) == 0, "the change list starts with its header");
   CHECK(text.find("\ndesign\tunit_core\n") != std::string::npos && text.find("\nunits\t1000\n") != std::string::npos,
         "design and units lines");
   CHECK(text.find("\nvia\tn1\t0000000000000001\tVia1\t5.270\t1.685\tVia1_XX\tVia1_DC1B\n") != std::string::npos,
@@ -90,9 +95,12 @@ int main() {
   CHECK(text.find("\nfill\tMetal2\t0.000,0.000,200.000,200.000\t00000000deadbeef\t2\t") != std::string::npos,
         "the fill record gives window, digest and count");
   CHECK(text.find("\tf1,f2\n") != std::string::npos, "the diode's replaced fillers, comma-separated");
+  CHECK(text.find("\nwiring\tn1\tfedcba9876543210\t00000000cafef00d\t+ ROUTED Metal2 ( 1500 2000 ) ( * 3800 ) Via2_XX "
+                  "NEW Metal3 ( 1500 3800 ) ( 3200 * )\n") != std::string::npos,
+        "the wiring record keeps the routing options on one line");
   ChangeList back = readChanges(first);
-  CHECK(back.design == "unit_core" && back.units == 1000 && back.records.size() == 5, "five records read back");
-  for (size_t i = 0; i < std::min<size_t>(5, back.records.size()); ++i)
+  CHECK(back.design == "unit_core" && back.units == 1000 && back.records.size() == 6, "six records read back");
+  for (size_t i = 0; i < std::min<size_t>(6, back.records.size()); ++i)
     CHECK(sameRecord(back.records[i], list.records[i]), "record " + changeKindName(list.records[i].kind) + " reads back equal");
   writeChanges(back, folder + "/second.changes");
   CHECK(check::readText(folder + "/second.changes") == text, "written again byte for byte");
@@ -100,6 +108,14 @@ int main() {
   odd.records[3].at = {6240, 1};
   writeChanges(odd, folder + "/third.changes");
   CHECK(readChanges(folder + "/third.changes").records[3].at == (Point{6240, 1}), "one database unit survives");
+
+  // A list of version 1 is read, but it has no wiring records.
+  std::string older = replaceAll(text, "#lihir changes 2\n", "#lihir changes 1\n");
+  check::writeText(folder + "/older.changes", older.substr(0, older.find("\nwiring\t") + 1));
+  CHECK(readChanges(folder + "/older.changes").records.size() == 5, "a list of version 1 is read");
+  check::writeText(folder + "/older_wiring.changes", older);
+  check::throws([&] { readChanges(folder + "/older_wiring.changes"); }, "a wiring record in version 1 is refused",
+                {"unknown record 'wiring'"}, HERE);
 
   // SIGNATURES AGAINST RENUMBERING
   std::string source = check::caseFile("unit_core/block.def");
