@@ -91,8 +91,10 @@ proc lihir::check_file {key path pattern what {where head}} {
     }
 }
 
-proc lihir::check_table {key path kind} {
-    check_file $key $path "^#lihir $kind 1\$" "a lihir $kind file, version 1 (its first line must be #lihir $kind 1)"
+proc lihir::check_table {key path kind {versions 1}} {
+    set newest [lindex $versions end]
+    check_file $key $path "^#lihir $kind ([join $versions |])\$" \
+        "a lihir $kind file, version [join $versions { or }] (its first line must be #lihir $kind $newest)"
 }
 
 proc lihir::check_inputs {} {

@@ -242,7 +242,7 @@ proc lihir::judge {folder candidate records context} {
             set net [record_net $record]
             set fill [expr {[lindex $record 0] eq "fill"}]
             if {$fill && [lindex $record 1 0] ne $layer} continue
-            set named [expr {$net ne "" && [lindex $record 0] in {diode jump} && [string first "net:$net" $sources] >= 0}]
+            set named [expr {$net ne "" && [lindex $record 0] in {diode jump wiring} && [string first "net:$net" $sources] >= 0}]
             if {$named || [llength [lmap edit [record_boxes $record $units] { if {![boxes_touch $edit $box]} continue; set edit }]]} {
                 dict set failing $record "router's checker: $rule on $layer"
                 if {$fill} {
@@ -877,6 +877,7 @@ proc lihir::finish {} {
         file copy -force [dict get $final def] $out/final.def
         write_changes $out/changes.txt $design $units [dict get $final records]
         check_swaps $out/final.def [dict get $final records]
+        record_wiring $work $out/final.def $out/changes.txt
         child $work final_odb [list lihir::write_database $out/final.def $out/final.odb]
         write_unfixed $out/unfixed.tsv [dict get $final planned] $forbidden [dict get $final records]
         # Activ and GatPoly fill is only in the change list, so the planner's map of the checkpoint is the map of the
@@ -904,6 +905,15 @@ proc lihir::finish {} {
         fail "timing of the finished layout lost against the routed start: [join $losses {, }]"
     }
     puts "lihir: finished, [timing_text $judged]"
+}
+
+# The change list gains the wiring that the layout gives each jumped net, with its swaps undone, so that a replay
+# can draw the net as it was drawn here instead of routing it again.
+proc lihir::record_wiring {folder def changes} {
+    set report [engine $folder wiring wiring [concat [lef_arguments] --def $def --changes $changes --out $changes]]
+    foreach {match net reason} [regexp -all -inline -line {^unrecorded\t(\S+)\t(.*)$} $report] {
+        puts "lihir: no wiring of $net is recorded, $reason"
+    }
 }
 
 # Every via swap of the change list must be in the finished DEF. A net rerouted after its swaps would have lost them.

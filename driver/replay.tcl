@@ -1,7 +1,8 @@
 # REPLAY OF A CHANGE LIST
 # The engine replays the list in two stages, the diodes and jumps first and then vias, decaps and fill, and the nets
-# of the diodes and jumps are rerouted between them. The replayed layout is judged against the routed start like a
-# round, and the edits that fail are taken back. A finishing run then starts from what is left.
+# of the diodes and jumps are rerouted between them. A jumped net that took its recorded wiring in the first stage
+# is not rerouted. The replayed layout is judged against the routed start like a round, and the edits that fail are
+# taken back. A finishing run then starts from what is left.
 
 proc lihir::read_replay_report {path} {
     set entries {}
@@ -66,7 +67,7 @@ proc lihir::replay {} {
     # START
     stage "input checks" {
         check_inputs
-        check_table changes $list changes
+        check_table changes $list changes {1 2}
     }
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set design [setting design]
@@ -102,15 +103,24 @@ proc lihir::replay {} {
         lappend common --signed-on $::env(LIHIR_SIGNED_ON)
     }
     stage "replay: diodes and jumps" {
-        engine $folder cells replay [concat $common --stage cells --def $folder/start.def --report $folder/cells.tsv \
-            --patch-def $folder/cells.def --guides $folder/jumps.guide --replayed $folder/cells.changes]
+        set report [engine $folder cells replay [concat $common --stage cells --def $folder/start.def \
+            --report $folder/cells.tsv --patch-def $folder/cells.def --guides $folder/jumps.guide \
+            --replayed $folder/cells.changes]]
+    }
+    set wired [lmap {match net} [regexp -all -inline -line {^wired\t(\S+)$} $report] { set net }]
+    if {[llength $wired]} {
+        puts "lihir: [llength $wired] jumped nets take their recorded wiring"
     }
     set replayed [read_changes $folder/cells.changes 1]
-    set nets [lsort -unique [lmap record $replayed { record_net $record }]]
+    set nets [lsort -unique [lmap record $replayed {
+        set net [record_net $record]
+        if {$net in $wired} continue
+        set net
+    }]]
     # As in the rounds, a net with diodes alone keeps its wiring and gains a branch to each diode.
     set jumped [lmap record $replayed { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
     set branches [lmap net $nets { if {$net in $jumped} continue; set net }]
-    set layout $folder/start.def
+    set layout [expr {[llength $wired] ? "$folder/cells.def" : "$folder/start.def"}]
     set failed {}
     if {[llength $nets]} {
         stage "replay: reroute" {
@@ -121,6 +131,7 @@ proc lihir::replay {} {
                 set layout $folder/rerouted.def
             } else {
                 puts "lihir: the reroute of the replayed diodes and jumps failed, so they are dropped"
+                set layout $folder/start.def
                 set failed --cells-failed
             }
         }
@@ -209,6 +220,7 @@ proc lihir::replay {} {
     set replayed [concat [lmap record $viadefs { if {[lindex $record 1 0] ni $used} continue; set record }] $records]
     write_changes $folder/replayed_kept.changes $design $units $replayed
     file copy -force $candidate $out/replayed.def
+    record_wiring $folder $out/replayed.def $folder/replayed_kept.changes
     regexp -line {^summary\t(\d+)\t(\d+)\t(\d+)} [read_text $out/replay.tsv] -> applied adapted dropped
     puts "lihir: replayed $applied entries as recorded, adapted $adapted and dropped $dropped, see $out/replay.tsv"
 
@@ -237,6 +249,7 @@ proc lihir::replay {} {
     set used [lsort -unique [lmap record $held { if {[lindex $record 0] ne "via"} continue; lindex $record 1 6 }]]
     set kept [lmap record $viadefs { if {[lindex $record 1 0] ni $used} continue; set record }]
     write_changes $out/changes.txt $design $units [concat $kept $held [read_changes $folder/rounds.changes 2]]
+    record_wiring $folder $out/final.def $out/changes.txt
     puts "lihir: [expr {[llength $records] - [llength $held]}] replayed edits were lost in the rounds"
 
     # Timing of the finished layout against the routed start, not only against the replayed one

@@ -3,7 +3,7 @@
 proc lihir::read_changes {path round} {
     set records {}
     set number 0
-    set fields {diode 10 jump 7 via 7 decap 7 fill 5 viadef 2}
+    set fields {diode 10 jump 7 via 7 decap 7 fill 5 wiring 4 viadef 2}
     foreach line [split [read_text $path] "\n"] {
         incr number
         if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -20,7 +20,7 @@ proc lihir::read_changes {path round} {
 
 proc lihir::write_changes {path design units records} {
     set channel [open $path w]
-    puts $channel "#lihir changes 1"
+    puts $channel "#lihir changes 2"
     puts $channel "design\t$design"
     puts $channel "units\t$units"
     foreach record $records {
@@ -30,7 +30,7 @@ proc lihir::write_changes {path design units records} {
 }
 
 proc lihir::record_net {record} {
-    if {[lindex $record 0] in {diode jump via}} {
+    if {[lindex $record 0] in {diode jump via wiring}} {
         return [lindex $record 1 0]
     }
     return ""
@@ -305,7 +305,7 @@ proc lihir::remove_fills {text units records} {
 proc lihir::revert_records {text units records references kept} {
     set text [remove_fills $text $units $records]
     set dropped {}
-    set order {via 0 fill 0 decap 1 diode 2 jump 2}
+    set order {via 0 fill 0 decap 1 diode 2 jump 2 wiring 2}
     foreach record [lsort -command [list apply {{order a b} {
         expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}
     }} $order] $records] {
@@ -321,7 +321,7 @@ proc lihir::revert_records {text units records references kept} {
                 set text [remove_component $text $decap]
                 set text [restore_component $text $reference $filler]
             }
-            diode - jump {
+            diode - jump - wiring {
                 set net [lindex $fields 0]
                 set text [restore_net $text $reference $net]
                 if {$kind eq "diode"} {
@@ -330,8 +330,12 @@ proc lihir::revert_records {text units records references kept} {
                         if {$filler ne "-"} { set text [restore_component $text $reference $filler] }
                     }
                 }
+                # A net drawn as it was loses the later swaps on it, and its recorded wiring. A jump leaves with
+                # its wiring, which is the jump's own drawing.
                 foreach other $kept {
-                    if {[record_net $other] eq $net && [lindex $other 0] eq "via" && [lindex $other 2] >= $round} {
+                    if {[record_net $other] ne $net} continue
+                    set later [expr {[lindex $other 0] eq "via" && [lindex $other 2] >= $round}]
+                    if {$later || [lindex $other 0] eq "wiring" || ($kind eq "wiring" && [lindex $other 0] eq "jump")} {
                         lappend dropped $other
                     }
                 }

@@ -108,7 +108,7 @@ proc lihir::edits_near_nets {before after nets records units distance {span 1}} 
         lassign $record kind fields
         set boxes {}
         switch -- $kind {
-            diode - jump {
+            diode - jump - wiring {
                 set net [lindex $fields 0]
                 set was [expr {[dict exists $old $net] ? [dict get $old $net] : {}}]
                 set now [expr {[dict exists $new $net] ? [dict get $new $net] : {}}]
@@ -168,7 +168,7 @@ proc lihir::near_box {grid level xlo ylo xhi yhi reach bin own span} {
 # nets that lost slack, in two sessions at once. Every edit is traced beside a net without an edit of its own, and
 # only reroutes beside a net with one, whose own edits are blamed already.
 proc lihir::trace_neighbours {folder before candidate unedited edited records units} {
-    set reroutes [lmap record $records { if {[lindex $record 0] ni {diode jump}} continue; set record }]
+    set reroutes [lmap record $records { if {[lindex $record 0] ni {diode jump wiring}} continue; set record }]
     set rerouted [lsort -unique [lmap record $reroutes { record_net $record }]]
     set listed [lsort -unique [concat $unedited $edited $rerouted]]
     set running [dict create \
@@ -252,7 +252,7 @@ proc lihir::note_timing_losses {path failing} {
 # leave with it. Returns the layout text and the records that left.
 proc lihir::clear_restored {folder def text taken_back accepted references units} {
     set restored [lsort -unique [lmap record $taken_back {
-        if {[lindex $record 0] ni {diode jump}} continue
+        if {[lindex $record 0] ni {diode jump wiring}} continue
         record_net $record
     }]]
     if {![llength $restored]} {

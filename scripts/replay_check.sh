@@ -120,7 +120,7 @@ records = 0
 with open(changes_path) as handle:
     for line in handle:
         kind = line.split("\t", 1)[0]
-        if kind in ("diode", "jump", "via", "decap", "fill"):
+        if kind in ("diode", "jump", "via", "decap", "fill", "wiring"):
             records += 1
 # A list with no edit tests nothing, so the check cannot pass on it.
 if records == 0:

@@ -29,6 +29,8 @@ endif()
 
 # DRIVER CASES
 add_test(NAME driver_fills COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_fills/run.tcl)
+add_test(NAME replay_wiring_revert COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/replay_wiring_revert/run.tcl)
+set_tests_properties(replay_wiring_revert PROPERTIES ENVIRONMENT "LIHIR_BUILD=${integration_out}/replay_wiring_revert")
 # About 20 s: two nets of the test block rerouted with every other net held, and spliced back
 add_test(NAME driver_reroute COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_reroute/reroute.tcl)
 set_tests_properties(driver_reroute PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/driver_reroute")
