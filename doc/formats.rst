@@ -15,7 +15,7 @@ Change list
 The change list records every edit of a run so that it can be replayed onto a later netlist. One record a line. The
 header lines give the design and the database units it came from::
 
-  #lihir changes 1
+  #lihir changes 2
   design	pktbuf
   units	1000
 
@@ -38,6 +38,8 @@ header lines give the design and the database units it came from::
    * - ``fill``
      - layer, window (``xlo,ylo,xhi,yhi``), digest of the window's shapes without fill, shape count, shapes
        (``xlo,ylo,xhi,yhi;...``)
+   * - ``wiring``
+     - net, signature, digest of the net's pin shapes, routing options of the net's DEF statement
 
 The signature is a structural key of the net that survives renumbering of generated names. It is the hexadecimal
 FNV-1a hash of the net's sorted pin terms. A pin term is ``master/pin@anchor``, where the anchor is the instance name
@@ -64,6 +66,24 @@ swaps use defined vias carries a ``viadef`` record with the shapes of each of th
 in a layout that lacks it. Replay drops a ``via`` record whose new via is neither in the layout nor in a ``viadef``
 record, with the reason that the via is not in the technology.
 
+A ``wiring`` record carries the wiring that the finished layout gives a net with a ``jump`` record, because the
+router draws a jump differently when it routes the net beside other nets than the run had. The record is written
+after the run's other records, one for each jumped net, with the jump's signature. Its routing is the ``+ ROUTED``
+option and those that follow it, as in the net's ``NETS`` statement, on one line with one space between tokens
+(``+ ROUTED Metal2 ( 1500 2000 ) ( * 3800 ) Via2_XX NEW Metal3 ...``), with every swap of the list on that net
+undone, so that the ``via`` records apply to it as to the run's own reroute. A via of that wiring that the LEF does
+not define goes into a ``viadef`` record. The pin digest is the FNV-1a hash of the sorted lines
+``layer xlo ylo xhi yhi`` (tab-separated, database units) of every pin shape on the net, diodes and block pins
+included, so that it changes when any pin of the net moves and not when an instance is renamed. A net with a
+nondefault rule or a shield gets no record. Version 1 of the list has no ``wiring`` records and is still read.
+
+Replay takes the recorded wiring for a jumped net whose jump it applies, when the net's pin digest, taken after the
+replayed diodes are placed, equals the recorded one, every via of the wiring is defined, and every wire and cut of it
+keeps the layer's spacing (the spacing table for metals, the cut spacing for cuts) to other nets, obstructions, fill
+and the wiring taken before it. The present wiring of every jumped net is left out of that check, since it is
+replaced. Such a net is not rerouted. Any other jumped net is routed again on the jump's guides, as a list without
+wiring is.
+
 Replay report
 -------------
 
@@ -89,17 +109,22 @@ same format with the entries it leaves to the second stage as ``pending``, and t
      - the record as it stands, reason ``-``
    * - ``adapted``
      - ``net renamed from <name>`` when the signature found a net of another name, ``moved from (x y) to (x y)`` for a
-       diode whose site is taken, ``window changed, planned again: <k> of <n> shapes keep their space`` for fill
+       diode whose site is taken, ``window changed, planned again: <k> of <n> shapes keep their space`` for fill,
+       ``routed again on its guides, <cause>`` for wiring that replay could not take, where the cause is
+       ``the pins of <net> moved``, ``its wiring cannot be read: ...`` or
+       ``its wiring comes <d> um from <net, obstruction or fill> on <layer> at (x y)``
    * - ``dropped``
      - the signature matches no net or several nets, the gate pin is not on the net, the gate no longer violates an
-       antenna rule, a clock or dont-touch net, no free site within the diode reach, the single via is not at its
-       place or is double already, ``geometry no longer legal`` with the via planner's reason, a filler of a decap is
-       gone or moved, none of a window's shapes keeps its space, the reroute of the diode and jump nets failed, or a
-       check of the replayed layout, given as the round's checks give it (``router's checker: ...``,
-       ``check_antennas: ...``, ``timing: ...``)
+       antenna rule, a clock or dont-touch net, ``no jump of <net> is replayed`` for wiring, no free site within the
+       diode reach, the single via is not at its place or is double already, ``geometry no longer legal`` with the
+       via planner's reason, a filler of a decap is gone or moved, none of a window's shapes keeps its space, the
+       reroute of the diode and jump nets failed, or a check of the replayed layout, given as the round's checks give
+       it (``router's checker: ...``, ``check_antennas: ...``, ``timing: ...``)
 
 Several reasons of an adapted entry are separated by ``;``. A record of the list that a replay applies or adapts is
-written again into the replayed change list with the net, signature, place or shapes that it now has.
+written again into the replayed change list with the net, signature, place or shapes that it now has, and the
+``wiring`` records of that list are taken afresh from the replayed layout. A check of the replayed layout that fails
+on a net with taken wiring takes the wiring back with the net's jump, as it takes back a rerouted net.
 
 Timing export
 -------------

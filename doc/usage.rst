@@ -192,8 +192,11 @@ in two stages.
 - Diodes and layer jumps come first. A record finds its net by its signature and its gate by instance and pin name,
   and the gate must still break the technology LEF's antenna model. A diode takes its recorded site when every cell
   under it is a filler or decap of the policy, and otherwise the free site nearest to the recorded one within 10 um of
-  the gate, where it is adapted. Fillers close what it leaves of the cells it replaces. The nets of the diodes and
-  jumps are then rerouted in one scratch session, as in a round, and a failed reroute drops all of them.
+  the gate, where it is adapted. Fillers close what it leaves of the cells it replaces.
+- A jumped net whose pins lie where they lay in the finished layout takes the wiring recorded from it, when every
+  wire and cut of that wiring keeps its space. Any other jumped net is adapted to a reroute on the jump's guides, with
+  the cause. The nets of the diodes and the remaining jumps are then rerouted in one scratch session, as in a round,
+  with the wired nets held, and a failed reroute drops all of them and the wiring.
 - Vias, decaps and fill follow in the order of the list. Each run of via records, and each run of decap and fill
   records, is judged on the layout that the runs before it left. A list replayed onto its own start is therefore
   judged on the layouts that its rounds planned on.
@@ -273,6 +276,11 @@ before the via planner changed how it draws the pads of defined vias.
      - 5 fill windows, every shape kept
      - 1 swap on ``net2326``, whose cuts the planner no longer draws legally
      - differs in that via
+
+Both lists predate the ``wiring`` records. A later list of the reduced block (26,691 swaps, 366 fill windows and one
+jump on ``net2241``, which round 1 routed beside two jumps that timing took back) lost two swaps on that net when
+the replay routed the jump alone. With its wiring record, ``make pktbuf-small-replay`` applied all 27,059 records,
+the wiring as recorded, and gave the finished layout.
 
 Without ``--resign`` the earlier list's signatures, written under the older definition, find no net for 23,658 of its
 31,094 via records. The full replay of the first list, rounds included, took 8 minutes on 2 threads. Its rounds added

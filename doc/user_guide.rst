@@ -392,8 +392,10 @@ Change list and finished DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``changes.txt`` lists every edit that the finished layout holds, one a line: diodes, layer jumps, via swaps, decaps
-and fill windows, with a ``viadef`` record for each via that the DEF defines. It is what replay reads, and the file
-to keep with a signed-off block.
+and fill windows, with a ``viadef`` record for each via that the DEF defines. After them comes a ``wiring`` record for
+each jumped net with the wiring that the finished layout gives it, so that a replay draws the jump as the run drew
+it. It is what replay reads, and the file to keep with a signed-off block. The list is of version 2, and replay
+still reads a list of version 1, whose jumps are then routed again.
 
 ``final.def`` is the start with those edits. Diodes and decaps stand in ``COMPONENTS`` in place of the fillers they
 replaced, jumps and swaps are in the nets' wiring, and double cuts that the technology does not define are in
@@ -488,8 +490,9 @@ again, and the configuration names the new layout and netlist. Then::
   bin/lihir replay --config $B/new.tcl --changes $B/run1/changes.txt --out $B/replay1
 
 Replay finds each record's net by its structural signature, and applies the record on the new layout, adapts it or
-drops it with a reason. It then judges the replayed layout against the new start as a round is judged, and a
-finishing run plans what the list did not cover. ``--no-rounds`` stops after the checks of the replayed layout.
+drops it with a reason. A jumped net takes its recorded wiring when its pins are where they were and the wiring keeps
+its space to the new neighbours, and is routed again on the jump's guides otherwise. Replay then judges the replayed
+layout against the new start as a round is judged, and a finishing run plans what the list did not cover. ``--no-rounds`` stops after the checks of the replayed layout.
 
 Until commit f47e066 the via planner signed its records in a form of its own, which differs from the documented one
 wherever a generated instance is on the net. A list written before then is replayed with ``--signed-on`` and the
@@ -514,7 +517,8 @@ We read ``replay.tsv`` first::
   grep ^entry $B/replay1/replay.tsv | cut -f4 | sort | uniq -c
   grep ^entry $B/replay1/replay.tsv | awk -F'\t' '$4 == "dropped"' | cut -f3,6 | sort | uniq -c
 
-A dropped diode or jump whose gate a new synthesis renamed, or whose net no longer violates, is normal. Dropped fill
-is planned again by the rounds. Most via records dropped with ``signature matches no net`` mean an older list that
+A dropped diode or jump whose gate a new synthesis renamed, or whose net no longer violates, is normal. So is a
+``wiring`` entry adapted with ``routed again on its guides`` on a net whose cells the new placement moved. Dropped
+fill is planned again by the rounds. Most via records dropped with ``signature matches no net`` mean an older list that
 needs ``--signed-on``. The reasons are listed in :doc:`formats` (Replay report), and the limits of replay in
 :doc:`usage` (Known limits).
