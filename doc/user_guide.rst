@@ -492,7 +492,8 @@ again, and the configuration names the new layout and netlist. Then::
 Replay finds each record's net by its structural signature, and applies the record on the new layout, adapts it or
 drops it with a reason. A jumped net takes its recorded wiring when its pins are where they were and the wiring keeps
 its space to the new neighbours, and is routed again on the jump's guides otherwise. Replay then judges the replayed
-layout against the new start as a round is judged, and a finishing run plans what the list did not cover. ``--no-rounds`` stops after the checks of the replayed layout.
+layout against the new start as a round is judged, and a finishing run plans what the list did not cover.
+``--no-rounds`` stops after the checks of the replayed layout.
 
 Until commit f47e066 the via planner signed its records in a form of its own, which differs from the documented one
 wherever a generated instance is on the net. A list written before then is replayed with ``--signed-on`` and the
