@@ -175,10 +175,12 @@ Missed targets, failing tests and parts not built, each with its cause.
    and kept them.
 6. `unit:driver_rounds` is a listed miss on crcsum: the closing pass costs the worst path 0.1 ps past its 3 ps
    tolerance, so nothing is kept.
-7. Replay drops 2 via swaps on the reduced block (`small-replay`, a listed miss): a jump routed in round 1 beside
-   jumps that timing took back is routed alone on replay, and the router draws it differently. The change list
-   carries no wiring of a jump. Replay also finds gates by instance name and judges antennas with the LEF model only.
-   pktparse and the netlist drop with an added queue belong to the next release and are not built.
+7. Replay finds a gate by its instance name, so a diode or jump whose gate a new synthesis renamed is dropped. It
+   judges antennas with the LEF model only, so a jump made for a marker of the kit's deck model is dropped as no
+   longer violating. A jumped net takes the wiring recorded in the change list only while its pins are where they
+   were and that wiring keeps its space, and is routed again on its guides otherwise, where the router may draw it
+   differently from the finished layout. pktparse and the netlist drop with an added queue belong to the next
+   release and are not built.
 8. Run time: the full block's run took 1,346 s against 30 minutes, but planning took 714 s against its 240 s item
    (the via planner of round 1 alone 535 s). A take-back still parses the DEF's net statements once for every via
    swap that it undoes.
