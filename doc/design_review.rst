@@ -27,7 +27,7 @@ or illegal, medium that a bar is at risk or the cost is large.
      - high
      - A checkpoint of each round that passes its checks and timing, the finished DEF from the best checkpoint, and
        via swaps after the reroute in every round.
-     - Cases ``driver_swaps`` and ``driver_forbid_swaps``, and ``driver_rounds``, a listed miss (README).
+     - Cases ``driver_swaps`` and ``driver_forbid_swaps``, and ``driver_rounds``, which passes at the edge of its tolerance (README).
    * - A swap removes 0.044 um2 of open CA while a pad ending 0.305 um from a neighbour adds about 0.08 um2 of short
        CA. A maximum-weight objective refuses the swap that the owner script takes, so the tool can leave more single
        cuts than the owner script.

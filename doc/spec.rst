@@ -359,7 +359,8 @@ vias and adds about 60 fill shapes.
      - checkpoint, round 2 keeps 0.5690 ns
    * - M = T + 5 ps, ``driver_rounds``
      - 0.5682 ns, 3.0 ps lost
-     - every round fails on the planted short, the closing pass loses 3.1 ps and nothing is kept
+     - every round fails on the planted short, the closing pass loses 3.1 ps and nothing is kept; with the fill
+       charges by pair of layers (:doc:`density`) it loses 3.0 ps and is kept
    * - M = T + 50 ps, ``driver_swaps`` and ``driver_rounds``
      - 0.5691 ns, 2.1 ps lost
      - both pass, but the fill budget's unit case fails, because a net with an 8 ps share takes a keepout

@@ -173,8 +173,10 @@ Missed targets, failing tests and parts not built, each with its cause.
 5. In a round's scratch reroute, one router marker on one net takes back every antenna edit of that round: on the
    full block round 1 lost its six antenna repairs to a same-net spacing on one diode branch, and round 2 replanned
    and kept them.
-6. `unit:driver_rounds` is a listed miss on crcsum: the closing pass costs the worst path 0.1 ps past its 3 ps
-   tolerance, so nothing is kept.
+6. `unit:driver_rounds` passes at the edge of its tolerance: every round and the closing pass land at 0.5682 ns,
+   exactly 3.0 ps under crcsum's start. Before the fill charges by pair of layers the closing pass lost 3.1 ps and the
+   test was a listed miss. The loss is fill beyond the keepout of the worst path's nets, which the budget's charges
+   underestimate on weakly driven nets (specification, Margins).
 7. Replay finds a gate by its instance name, so a diode or jump whose gate a new synthesis renamed is dropped. It
    judges antennas with the LEF model only, so a jump made for a marker of the kit's deck model is dropped as no
    longer violating. A jumped net takes the wiring recorded in the change list only while its pins are where they
