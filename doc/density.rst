@@ -325,9 +325,11 @@ own figure and reach from the table. Compared with the earlier charges:
 
 Under a 10 x 5 um TopMetal1 shape with Metal4 and Metal5 wires about 1 um apart, the shape is charged about 2.7 fF
 instead of 3.0 fF. A TopMetal2 shape over such Metal5 wires is charged about 0.10 fF instead of 0.33 fF. The charges
-therefore fall mostly on TopMetal2, and only by about a tenth on TopMetal1. We have not planned the full block again,
-so it is not known how many of the 64,952 TopMetal1 and 50,805 TopMetal2 candidates that its budget refused are now
-placed.
+therefore fall mostly on TopMetal2, and only by about a tenth on TopMetal1. In the full block's release run
+(runs/pktbuf/finish.md), round 1 refused 82,673 TopMetal1 and 92,886 TopMetal2 candidates by a budget, against
+64,952 and 50,805 before, because the wider fade touches more nets that have no budget, and 75 LEF windows stayed low
+on the two layers against 65. The path list's reserve changed in the same release (specification, Margins), so the
+two changes were not measured apart.
 
 A shape is charged for the wire length that it covers, so two shapes over the same stretch of a wide wire are charged
 twice, where the extraction counts that stretch once. A TopMetal1 wire under Metal5 fill is charged 0.129 fF/um

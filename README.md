@@ -139,28 +139,26 @@ the machine.
 
 Missed targets, failing tests and parts not built, each with its cause.
 
-1. Single-cut vias, both blocks: the reduced block keeps 4,545 against a bar of 4,269 and the full block 31,092
-   against 28,775. On both the Metal1 short-CA budget binds: the baseline's owner script adds 609 um2 of Metal1 short CA on the full
-   block, lihir spends all of it, less the sampler reserve, in round 1, and 5,614 Via1 sites (873 on the reduced
-   block) are then refused by it, while 16,601 Via1 sites (2,814) have no legal variant. Three attempts missed: the
-   planner that models the checker's tiles, judges critical nets by delay and spends the budget where it buys the
-   most cuts (4,718 against 4,399 on the earlier reduced start); rounds that learn from a timing take-back, so that
-   round 2 is kept (4,545 against 4,269); and patches that close gaps to the via's own net, which a census on the
-   reduced start found legal at 109 sites and worth 53 cuts in a plan, so they were not built.
-2. Density, the LEF's 200 um windows on the full block: 214 of 1,008 stay low (159 held free by keepouts, 51 by
-   congested routing, 4 beside clocks, by `scripts/window_causes.py`). Three attempts missed: fill bounded in timing
-   by two parasitic sets with keepouts graded by slack, per-path fill budgets, and fill charged shape by shape with
-   packed windows, which together leave no window low on the reduced block. On TopMetal1 and TopMetal2, where the
-   baseline's stock fill reaches 30% everywhere, 65 windows stay at 13 to 25%. In them the fill planner chose almost
-   none of its thousands of candidates and reported no free room, while `scripts/window_causes.py` measures 6,800 to
-   18,000 um2 of room outside every keepout in each, more than its shortfall, so the sort's "keepout" is not the
-   cause there. The per-path fill delay budget refused them: round 1's planner, run again with a count per layer,
-   refused 64,952 candidates on TopMetal1 and 50,805 on TopMetal2 (1,061,636 on all layers). The budget binds where
-   many paths lie near the worst one, as at a period at its limit. The planner charges fill over or under a wire on
-   the next layer from one coupling table, extracted on the lower metals, for every pair of layers, although
-   TopMetal1 lies much farther above Metal5 than the lower metals lie above each other. That likely overcharges the
-   top metals; it was not measured. The reduced block has
-   no window out.
+1. Single-cut vias, both blocks: the release run on the full block keeps 29,693 against a bar of 28,775 and the
+   reduced block 4,545 against 4,269. On both the Metal1 short-CA budget binds. The baseline's owner script adds
+   609 um2 of Metal1 short CA on the full block, lihir spends all of it less the sampler reserve, and 5,733 Via1 sites
+   (873 on the reduced block) are then refused by it, while 23,723 sites (16,669 Via1, 6,255 Via2) have no legal
+   variant. Four attempts missed: the planner that models the checker's tiles, judges critical nets by delay and
+   spends the budget where it buys the most cuts (4,718 against 4,399 on the earlier reduced start); rounds that
+   learn from a timing take-back, so that round 2 is kept (4,545 against 4,269); patches that close gaps to the via's
+   own net, which a census on the reduced start found legal at 109 sites and worth 53 cuts in a plan, so they were
+   not built; and a reserve that holds back the tolerance only up to the policy's margin, which freed 1,665 of the
+   full block's 1,902 sites that the setup margin refused (31,092 single cuts before, 29,693 after).
+2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
+   keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
+   TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
+   a net on a path under the reserve has no budget, so any charge on it refuses a candidate. Four attempts missed:
+   fill bounded in timing by two parasitic sets with keepouts graded by slack, per-path fill budgets and fill charged
+   shape by shape with packed windows, which together leave no window low on the reduced block (214 windows low on
+   the full block); the reserve held back only up to the policy's margin (Metal2 to Metal4 went from 115 windows to
+   50); and fill charges on the top metals from their own OpenRCX measurement, which lowered the charge of a
+   TopMetal2 shape about three times but spread it 3.2 um beside each Metal5 wire, so TopMetal1 and TopMetal2 went
+   from 65 windows to 75. The reduced block has no window out.
 3. Timing tolerance: on the full block the rule gives 241 ps of setup WNS, more than the start's own 192 ps margin,
    because one of five 1% reroutes moved the worst path, a scheduler's deficit register behind a few long nets, by
    77 ps. The setup bar then passes a layout at -49 ps. The reduced block's figures sit at their floors but hold (7.6
@@ -183,9 +181,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    were and that wiring keeps its space, and is routed again on its guides otherwise, where the router may draw it
    differently from the finished layout. pktparse and the netlist drop with an added queue belong to the next
    release and are not built.
-8. Run time: the full block's run took 1,346 s against 30 minutes, but planning took 714 s against its 240 s item
-   (the via planner of round 1 alone 535 s). A take-back still parses the DEF's net statements once for every via
-   swap that it undoes.
+8. Run time: the release run's finishing run took 2,080 s against 30 minutes, reroute included, while the judge of
+   another clone shared the machine, and no run alone was made at that commit. Planning took 991 s against its 240 s
+   item (the via planner of round 1 alone 781 s) and the split kit deck 447 s against 300. The run of commit 02c4b12
+   took 1,346 s. A take-back still parses the DEF's net statements once for every via swap that it undoes.
 9. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 10. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill

@@ -1,5 +1,63 @@
 # Finishing run on pktbuf
 
+The release run is `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder. Its start
+came out byte for byte the adopted one (`6_final.odb` sha256 `5cd010937a37f940...`) and its five reroutes gave the
+stored tolerance again, so `runs/pktbuf/tolerance.tsv` stayed as committed. The baseline target was started by hand
+in the same clone beside the tolerance's second wave, with the chain held until it ended, and the chain then found
+every baseline step done. Its finishing run took 2,080 s with a peak of 6.8 GB on 4 threads, while the judge of
+another clone ran on the same machine (load average 8 to 10). Figures are from `build/pktbuf/finish/run.txt`, and the
+judge's figures are in runs/pktbuf/judge.md.
+
+| Round | Setup WNS slow | Setup TNS slow | Hold WNS fast | Edits | Failing | Single cuts after | Density windows low |
+|---|---|---|---|---|---|---|---|
+| start | 0.1922 | 0 | 0.0204 | | | 213,246 | |
+| 1 | 0.1601 | 0 | 0.0187 | 185,794 | 4 | 31,221 | 157 |
+| 2 | 0.1603 | 0 | 0.0187 | 2,229 | 0 | 29,693 | 156 |
+
+Times are in ns, timed with the fill extracted. As in the run below, round 1 failed on six markers of the router's
+checker at two via swaps on Metal2, and its scratch reroute lost all six antenna repairs to one diode branch. Round 2
+planned six diodes at the SRAM pins, passed every check and was kept. No jump was kept, so the change list carries no
+wiring record.
+
+Against the run below, two changes of the planners count. The path list's reserve holds back the tolerance only up
+to the policy's margin, 0.05 ns of setup, instead of all 241 ps of it. Fill charges on pairs of layers with a top
+metal come from their own OpenRCX measurement (density notes).
+
+| Figure | Run below (02c4b12) | Release run (3341d78) |
+|---|---|---|
+| Round 1 swaps refused by the setup margin | 1,902 | 249 |
+| Round 1 fill candidates refused by a budget | 1,061,636 | 827,092 |
+| of them TopMetal1, TopMetal2 | 64,952, 50,805 | 82,673, 92,886 |
+| Single cuts left | 31,092 | 29,693 |
+| LEF windows low, Metal2 to Metal4 | 115 | 50 |
+| LEF windows low, Metal5 | 34 | 31 |
+| LEF windows low, TopMetal1 and TopMetal2 | 65 | 75 |
+| Setup WNS slow, final | +165.4 ps | +160.3 ps |
+
+Of the 29,693 single cuts left, 23,723 sites have no legal variant (Via1 16,669, Via2 6,255, Via3 472, Via4 327),
+5,733 Via1 sites were refused by the Metal1 short-CA budget and 237 by the setup margin.
+
+`scripts/window_causes.py` sorted the 156 LEF windows left low: 126 held free by keepouts, 28 by congested routing
+and 2 beside clocks, none over an SRAM. On the top metals the fill planner's budget is what refuses them, as in the
+run below. A net on a path under the reserve has no budget, so any charge on it refuses a candidate, and the measured
+fade of TopMetal2 fill beside a Metal5 wire reaches 3.2 um where the single figure charged only fill over the wire.
+
+| Stage item | Seconds | Budget |
+|---|---|---|
+| Load and analysis | 137 | 120 |
+| Critical area before and after | 88 | 180 |
+| Planning (round 1's plan 781) | 991 | 240 |
+| Checks, extraction and timing | 389 | 720 |
+| Kit's DRC deck, split | 447 | 300 |
+| Clip recheck | 0 | 60 |
+| Margin | 28 | 120 |
+| Total | 2,080 | 1,800 |
+
+The run missed its budget of 30 minutes on a machine that it shared, and no run alone was made at this commit. The
+run of 02c4b12 below took 1,346 s.
+
+## Finishing run of commit 02c4b12
+
 `make pktbuf-finish` ran lihir on the 7.3 ns start with the block's stored tolerance and the baseline's critical
 area as the via planner's budget, in 1,346 s with a peak of 6.8 GB, with the engine and driver of commit 02c4b12
 on 4 threads. Figures are from `build/pktbuf/finish/run.txt`, and the judge's figures are in runs/pktbuf/judge.md.
