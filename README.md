@@ -74,8 +74,8 @@ runs/pktbuf-start.md. Each start, its baseline and its tolerance were made by th
 that start (runs/BLOCK/start.md, baseline.md, tolerance.md).
 
 The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit b8f3021,
-recorded in runs/pktbuf_small/judge.md. CI gave the same figures from a start that it rebuilt itself, byte for byte
-the adopted one.
+recorded in runs/pktbuf_small/judge.md. CI on commit e3c6c6c gave the same figures from a start that it rebuilt
+itself, byte for byte the adopted one.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
@@ -92,30 +92,29 @@ the adopted one.
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
 | Run time, reroute excluded | | | 268 s | met |
 
-The full block's figures come from `make pktbuf-judge` with the engine and driver of commit 02c4b12 (34,122 cells,
-12 SRAMs), recorded in runs/pktbuf/judge.md and runs/pktbuf/finish.md. The judge failed three bars: the LEF windows, the
-single cuts and the frozen check, whose failure came from the judge's configuration and is fixed in `scripts/judge.tcl`.
+Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
+(runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
+documents, run records and the list of known misses. The start came out byte for byte the adopted one
+(`6_final.odb` sha256 `5cd010937a37f940...`) and the tolerance's reroutes gave the stored tolerance again. The
+baseline target was started by hand in the same clone beside the tolerance's second wave, and the chain found it done.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
 | Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
 | Antenna, the kit's strict deck | 58 | 58 | 0 | met |
 | Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | met |
-| Density, the LEF's 200 um windows (of 1,008) | 1,003 | 580 | 214 | missed |
-| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 31,092 (bar 28,775) | missed |
-| Setup WNS slow, fill bounded, within 241 ps | +192.2 ps | +117.0 ps | +165.4 ps | met |
-| Hold WNS fast, within 3 ps | +20.4 ps | +18.6 ps | +19.1 ps | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,003 | 580 | 156 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 29,693 (bar 28,775) | missed |
+| Setup WNS slow, fill bounded, within 241 ps | +192.2 ps | +117.0 ps | +160.3 ps | met |
+| Hold WNS fast, within 3 ps | +20.4 ps | +18.6 ps | +18.7 ps | met |
 | Setup and hold TNS, within 30 ps | 0 | 0 | 0 | met |
 | Signoff's timing groups that pass at the start | all | | all pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
-| Placement, routing, LVS, equiv, no new DRC, clock wiring | | | all pass | met |
-| Frozen against the start (signoff) | | | failed in the judge on its own exception, which matched nothing; without it 8 of 8 pass (judged apart) | met |
-| Run time, reroute excluded | | | 1,346 s, planning 714 s against its 240 s | met |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
+| Run time, reroute excluded | | | 2,080 s with reroute, on a shared machine | missed |
 
-`make pktbuf-chain` ran from a clean clone of commit 02c4b12 with an empty build folder and HOME. Its start came out
-byte for byte the adopted one (`6_final.odb` sha256 `5cd010937a37f940...`). The chain was then stopped during the
-tolerance's reroutes to free the machine for CI, so its later steps have not run from a clean checkout, and no
-release has been made or tagged.
+The run of commit 02c4b12 before it (runs/pktbuf/finish.md) left 31,092 single cuts and 214 LEF windows low, at
++165.4 ps of setup WNS, in 1,346 s.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 0843a73 in 722 s (12 minutes) of wall time, apt
 included, on a machine that ran nothing else: 46 checks passed and the three listed misses failed as listed
@@ -132,8 +131,13 @@ above. The steps ran side by side:
 | judge (12 cores) | 122 |
 | unit tests and planted faults, beside the chain | 313 (faults) |
 
-An earlier run on commit 2ddba10 took 1,718 s while the full block's baseline, tolerance and finishing run shared
-the machine.
+On commit e3c6c6c `.ci/run` passed in a clean clone with an empty HOME in 2,343 s while the full block's judge
+shared the machine: 50 checks passed and the one listed miss (`small-judge`) failed as listed. Run again on the
+same commit, with the full block's sampler (2 cores) beside it for its first 23 minutes, it passed the same way in
+1,940 s (32 minutes),
+against 722 s on 0843a73 on an earlier machine. Every step took 2.4 to 3 times as long as there (reduced block
+through the flow 682 s, finishing run 547 s, planted faults 846 s), while the full block's detailed route took about
+as long as on that machine. The cause was not found, so CI misses its aim of twenty minutes on this machine.
 
 ## Known issues
 
@@ -185,29 +189,31 @@ Missed targets, failing tests and parts not built, each with its cause.
    another clone shared the machine, and no run alone was made at that commit. Planning took 991 s against its 240 s
    item (the via planner of round 1 alone 781 s) and the split kit deck 447 s against 300. The run of commit 02c4b12
    took 1,346 s. A take-back still parses the DEF's net statements once for every via swap that it undoes.
-9. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
+9. CI took 1,940 s on commit e3c6c6c on this machine, against 722 s on an earlier one, with every step slower by
+   about the same factor; the cause was not found.
+10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
-10. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
+11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
     shapes), so the timing bars are judged by `bin/lihir time`, which extracts the layout afresh and bounds the fill
     with two parasitic sets, and signoff's timing is recorded beside it.
-11. signoff's frozen check does not count the antenna diodes that lihir adds, and fails an exception that matches
+12. signoff's frozen check does not count the antenna diodes that lihir adds, and fails an exception that matches
     nothing; the judge therefore gives none. The first judge of the full block failed the frozen bar on that
     exception alone.
-12. The owner script takes back every swap on a net that goes over its antenna ratio, not only the one that pushed
+13. The owner script takes back every swap on a net that goes over its antenna ratio, not only the one that pushed
     it over, and its notch check uses the layer's minimum spacing, not the spacing table.
-13. The short-CA reserve rests on upper bounds of the sampler's error, and `scripts/judge.tcl` picks the sample count
+14. The short-CA reserve rests on upper bounds of the sampler's error, and `scripts/judge.tcl` picks the sample count
     by block name.
-14. crcsum, our test block, has no net near an antenna violation, so the antenna repair is tested on drawn cases and
+15. crcsum, our test block, has no net near an antenna violation, so the antenna repair is tested on drawn cases and
     on the two pktbuf blocks only. Round 1 still tries jumps at SRAM pins before diodes, and a branch may join its net
     above the violated layer, which the next round would only then see. The unfixed report still calls a repair
     replaced in a later round "no legal replacement kept".
-15. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
+16. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
     block configuration counts from the current folder, unlike every other key. The deck pass starts eight KLayout
     processes whatever `threads` says. Some trimmed DEF-defined vias hold rectangles narrower than the minimum width
     on their own.
-16. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
+17. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
     0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The bench covers the full
     configuration only, so the reduced one (no word stage) is not simulated.
-17. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
+18. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
     flow's gcd example before the tests moved to our own block crcsum, and were not measured again. No test builds or
     reads gcd any more.
