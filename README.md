@@ -151,8 +151,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    spends the budget where it buys the most cuts (4,718 against 4,399 on the earlier reduced start); rounds that
    learn from a timing take-back, so that round 2 is kept (4,545 against 4,269); patches that close gaps to the via's
    own net, which a census on the reduced start found legal at 109 sites and worth 53 cuts in a plan, so they were
-   not built; and a reserve that holds back the tolerance only up to the policy's margin, which freed 1,665 of the
-   full block's 1,902 sites that the setup margin refused (31,092 single cuts before, 29,693 after).
+   not built; and a reserve that holds back the tolerance only up to the policy's margin, which freed 1,610 of the
+   full block's 1,847 sites that the setup margin refused in the final layout (31,092 single cuts before, 29,693
+   after).
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
