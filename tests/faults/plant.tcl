@@ -1,5 +1,7 @@
 #!/usr/bin/env tclsh
 # Usage: tclsh tests/faults/plant.tcl [ID...], every row of table.tsv when none is named
+# FAULTS_CONTROL may name the ctest log of the unit tests of the same tree (CI's unit step writes one); its results
+# then stand for the control run of the engine tests, which is not repeated.
 package require json
 package require sha256
 
@@ -171,10 +173,23 @@ proc block_data {} {
     close $channel
 }
 
+# Returns {name {passed|failed seconds} ...} for every test result line of a ctest log.
+proc ctest_results {text} {
+    set results [dict create]
+    foreach {match name status seconds} [regexp -all -inline -line \
+            {Test\s+#[0-9]+: (\S+) \.+\s*(?:\*\*\*)?(\S+).*?([0-9.]+) sec} $text] {
+        dict set results $name [list [expr {$status eq "Passed" ? "passed" : "failed"}] $seconds]
+    }
+    return $results
+}
+
 # Returns {build ok|failed tests {NAME passed|failed|unrun ...}}. The driver's rounds on the test block are left out,
 # because they take minutes of OpenROAD a run, which the budget of this step cannot hold. A planted row runs only
-# the tests that pass on the unchanged tree, and stops at its first failure.
-proc engine_check {tree folder planted {skipped {}}} {
+# the tests that pass on the unchanged tree and stops at its first failure; it runs the tests that took under
+# quick_seconds on the unchanged tree first, since ctest starts the longest first and would wait for them before it
+# stops. With a control log given (see the usage), the unchanged tree is built and its tests are not run again.
+set quick_seconds 10.0
+proc engine_check {tree folder planted {skipped {}} {quick {}} {control_log ""}} {
     global engine_tree engine_build jobs
     sync_tree $tree $engine_tree
     block_data
@@ -185,18 +200,43 @@ proc engine_check {tree folder planted {skipped {}}} {
     }
 
     set excluded "^([join [concat driver_rounds $skipped] |])\$"
-    set options [list --test-dir $engine_build -j $jobs --timeout 300 --output-on-failure -E $excluded]
-    if {$planted} { lappend options --stop-on-failure }
-    set ctest_log [file join $folder ctest.log]
-    catch {exec ctest {*}$options > $ctest_log 2>@1}
     set tests [dict create]
     set listed [exec ctest --test-dir $engine_build -N -E $excluded]
     foreach {match name} [regexp -all -inline -line {^\s*Test\s+#[0-9]+: (\S+)$} $listed] {
         dict set tests $name unrun
     }
-    foreach {match name status} [regexp -all -inline -line {Test\s+#[0-9]+: (\S+) \.+\s*(?:\*\*\*)?(\S+)} \
-            [read_bytes $ctest_log]] {
-        if {[dict exists $tests $name]} { dict set tests $name [expr {$status eq "Passed" ? "passed" : "failed"}] }
+    if {[dict size $tests] == 0} { return [dict create build ok tests {}] }
+    set ctest_log [file join $folder ctest.log]
+    if {$control_log ne ""} {
+        # The same tree's tests, run by the unit step: a listed test without a result there is reported unrun.
+        set text [read_bytes $control_log]
+        copy_bytes $control_log $ctest_log
+    } else {
+        set options [list --test-dir $engine_build -j $jobs --timeout 300 --output-on-failure]
+        if {$planted} { lappend options --stop-on-failure }
+        set waves [list [list -E $excluded]]
+        set first [lmap name $quick { if {![dict exists $tests $name]} continue; set name }]
+        if {$planted && [llength $first] > 0} {
+            set waves [list [list -R "^([join $first |])\$"] [list -E "^([join [concat driver_rounds $skipped $first] |])\$"]]
+        }
+        set text ""
+        foreach wave $waves {
+            catch {exec ctest {*}$options {*}$wave > $ctest_log.part 2>@1}
+            set part [read_bytes $ctest_log.part]
+            append text $part
+            set failed [lmap result [dict values [ctest_results $part]] {
+                if {[lindex $result 0] ne "failed"} continue
+                set result
+            }]
+            if {[llength $failed] > 0} { break }
+        }
+        file delete $ctest_log.part
+        set channel [open $ctest_log wb]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    dict for {name result} [ctest_results $text] {
+        if {[dict exists $tests $name]} { dict set tests $name [lindex $result 0] }
     }
     return [dict create build ok tests $tests]
 }
@@ -286,7 +326,13 @@ set control [dict create]
 foreach check [lsort -unique $needed] {
     set folder [file join $work control]
     if {$check eq "engine"} {
-        set result [engine_check $control_tree $folder 0]
+        set control_log ""
+        if {[info exists ::env(FAULTS_CONTROL)] && $::env(FAULTS_CONTROL) ne ""} {
+            set control_log [file normalize $::env(FAULTS_CONTROL)]
+            if {![file isfile $control_log]} { error "FAULTS_CONTROL names $control_log, which is not a file" }
+            puts "control engine: the results of $control_log stand for the unchanged tree's tests"
+        }
+        set result [engine_check $control_tree $folder 0 {} {} $control_log]
         set passing [llength [lsearch -all [dict values [dict get $result tests]] passed]]
         puts "control engine: build [dict get $result build], $passing of [dict size [dict get $result tests]] tests pass"
         if {[dict get $result build] ne "ok" || $passing == 0} { set result error }
@@ -334,7 +380,11 @@ foreach row $rows {
         dict for {name status} [dict get $reference tests] {
             if {$status ne "passed"} { lappend failing $name }
         }
-        set result [engine_check $tree $folder 1 $failing]
+        set quick {}
+        dict for {name timed} [ctest_results [read_bytes [file join $work control ctest.log]]] {
+            if {[lindex $timed 0] eq "passed" && [lindex $timed 1] < $quick_seconds} { lappend quick $name }
+        }
+        set result [engine_check $tree $folder 1 $failing $quick]
         if {[dict get $result build] ne "ok"} {
             verdict_line $row "does not build" "see $folder/engine.log"
             incr failures
