@@ -7,9 +7,11 @@ CMAKE_BUILD := build/cmake
 all: engine
 
 # ENGINE
+# Targets that run side by side each build the engine first, so one build at a time holds the folder.
 engine:
-	cmake -S . -B $(CMAKE_BUILD) -DCMAKE_BUILD_TYPE=Release >/dev/null
-	cmake --build $(CMAKE_BUILD) -j $(JOBS)
+	mkdir -p $(CMAKE_BUILD)
+	flock $(CMAKE_BUILD).lock sh -c 'cmake -S . -B $(CMAKE_BUILD) -DCMAKE_BUILD_TYPE=Release >/dev/null && \
+	  cmake --build $(CMAKE_BUILD) -j $(JOBS)'
 
 # Several tests read our routed test blocks of tests/cases/block_*, each built once into build/NAME
 test-blocks:

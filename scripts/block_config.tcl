@@ -93,6 +93,17 @@ foreach name {setup_wns_slow setup_tns_slow hold_wns_fast hold_tns_fast} {
   lappend tolerances $value
 }
 
+# THREADS
+# The run's planners and the kit's deck take LIHIR_THREADS threads, 4 where the environment does not set it. What
+# the planners write does not depend on it (the engine_threads test).
+set threads 4
+if {[info exists ::env(LIHIR_THREADS)] && $::env(LIHIR_THREADS) ne ""} {
+  set threads $::env(LIHIR_THREADS)
+  if {![string is integer -strict $threads] || $threads < 1} {
+    fail "LIHIR_THREADS must be a whole number of at least 1, not '$threads'"
+  }
+}
+
 # BASELINE CRITICAL AREA
 # The via planner's short-CA budget starts from the baseline, measured by the same engine and policy as the run.
 set engine $root/build/cmake/lihir-engine
@@ -105,7 +116,7 @@ foreach lef [concat [setting TECH_LEF] [setting SC_LEF] $macro_lefs] {
   lappend lefs --lef $lef
 }
 if {[catch {exec $engine ca {*}$lefs --policy $root/designs/pktbuf/policy.txt --def $baseline_def --stage before \
-    --report $folder/baseline_ca.tsv --curve $folder/baseline_ca.curve.tsv --threads 4 >& $folder/baseline_ca.log}]} {
+    --report $folder/baseline_ca.tsv --curve $folder/baseline_ca.curve.tsv --threads $threads >& $folder/baseline_ca.log}]} {
   fail "the critical area of the baseline was not measured, see $folder/baseline_ca.log"
 }
 
@@ -118,7 +129,7 @@ write_text $sdc "set ::env(PKTBUF_CORE_PERIOD) [setting PKTBUF_CORE_PERIOD]\nsou
 # The kit's deck would take every core of the machine, so a copy for the run sets the thread count first.
 set decks $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 set deck $folder/drc.drc
-write_text $deck "\$threads = 4\n# %include $decks/ihp-sg13g2.drc\n"
+write_text $deck "\$threads = $threads\n# %include $decks/ihp-sg13g2.drc\n"
 
 # CONFIGURATION
 set lines [list \
@@ -136,7 +147,7 @@ set lines [list \
   [list set masters $folder/masters.tsv] \
   [list set policy $root/designs/pktbuf/policy.txt] \
   [list set timing_tolerance_ns $tolerances] \
-  [list set threads 4] \
+  [list set threads $threads] \
   [list set drc_deck $deck] \
   [list set gds [concat $cell_gds $sram_gds]] \
   [list set stream_lyt $flow_home/platforms/ihp-sg13g2/sg13g2.lyt] \
