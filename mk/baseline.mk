@@ -16,6 +16,17 @@ pktbuf-small-baseline:
 pktbuf-small-owner:
 	$(BASELINE_MAKE) baseline-pktbuf_small-count
 
+# The judges of the start alone, which need no owner script and so can run beside it, and those of the baseline
+# layout alone, once its count is made. pktbuf-small-baseline then keeps both and writes the figures.
+.PHONY: pktbuf-small-baseline-start pktbuf-small-baseline-layout
+pktbuf-small-baseline-start:
+	$(BASELINE_MAKE) -j 3 baseline-pktbuf_small-signoff-start baseline-pktbuf_small-antenna-start \
+	  baseline-pktbuf_small-tiles-start
+
+pktbuf-small-baseline-layout:
+	$(BASELINE_MAKE) -j 3 baseline-pktbuf_small-signoff-baseline baseline-pktbuf_small-antenna-baseline \
+	  baseline-pktbuf_small-tiles-baseline
+
 pktbuf-tolerance:
 	$(BASELINE_MAKE) -j 3 tolerance-pktbuf
 

@@ -7,11 +7,15 @@ pktbuf-start:
 	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config.mk $(PKTBUF_ROOT)/build/pktbuf 8
 
 PKTBUF_SMALL_CORES ?= 4
+PKTBUF_SMALL_ROUTE_CORES ?= $(PKTBUF_SMALL_CORES)
 
 # The reduced block is judged with a copy of the design description whose top
-# is the reduced wrapper.
+# is the reduced wrapper. Detailed routing gains from more threads than the
+# stages before it, whose timing repair runs slower with over 8 threads on this
+# kind of machine (runs/ci.md); the thread count changes no result.
 pktbuf-small-start:
-	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config_small.mk $(PKTBUF_ROOT)/build/pktbuf_small $(PKTBUF_SMALL_CORES)
+	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config_small.mk $(PKTBUF_ROOT)/build/pktbuf_small $(PKTBUF_SMALL_CORES) --to grt
+	$(PKTBUF_STAGES) $(PKTBUF_FLOW)/config_small.mk $(PKTBUF_ROOT)/build/pktbuf_small $(PKTBUF_SMALL_ROUTE_CORES)
 	sed -e 's|"top": "pktbuf"|"top": "pktbuf_small"|' \
 	  -e 's|\("designs/pktbuf/rtl/pktbuf.sv"\)|\1, "designs/pktbuf/rtl/pktbuf_small.sv"|' \
 	  -e 's|flow/config.mk|flow/config_small.mk|' \

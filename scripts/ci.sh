@@ -69,20 +69,49 @@ unit_tests() {
     done
 }
 
-# The unit tests and planted faults share the cores with the reduced block's flow. The block's baseline has its
-# single-cut count ready before the finishing run starts, and its sign-off runs and decks go on beside that run.
+# The unit tests and planted faults share the cores with the reduced block's chain. The start's sign-off runs and
+# decks go on beside the owner script, whose single-cut count the finishing run needs before it starts; the baseline
+# layout's go on beside the finishing run, and the replay check beside the judge.
+background_step() {
+    local log=$1
+    shift
+    step "$@" > "$log" 2>&1 &
+}
+
+show_background() {
+    local log=$1
+    sed -n '/^===\|^---/p' "$log"
+    grep -h "baseline .*: done in\|failed\|stopped\|FAIL\|PASS\|differ" "$log" | head -20
+}
+
 small_chain() {
+    # The finishing run's threads; its configuration holds the count, so the judge and the replay see the same.
+    export LIHIR_THREADS="${CI_FINISH_THREADS:-6}"
     # A later step cannot run without its input, so a stop here fails the chain as a whole.
-    step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" || { record small-chain 1; return 0; }
-    step small-owner make pktbuf-small-owner || { record small-chain 1; return 0; }
-    step small-baseline make pktbuf-small-baseline > build/ci-small-baseline.log 2>&1 &
-    local baseline=$!
+    step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" \
+        PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-12}" || { record small-chain 1; return 0; }
+    background_step build/ci-small-baseline-start.log small-baseline-start make pktbuf-small-baseline-start
+    local start_checks=$!
+    if ! step small-owner make pktbuf-small-owner; then
+        wait $start_checks
+        show_background build/ci-small-baseline-start.log
+        record small-chain 1
+        return 0
+    fi
+    background_step build/ci-small-baseline-layout.log small-baseline-layout make pktbuf-small-baseline-layout
+    local layout_checks=$!
     step small-finish make pktbuf-small-finish
-    step small-replay make pktbuf-small-replay
-    wait $baseline
-    sed -n '/^===\|^---/p' build/ci-small-baseline.log
-    grep -h "baseline .*: done in\|failed\|stopped" build/ci-small-baseline.log | head -20
+    background_step build/ci-small-replay.log small-replay make pktbuf-small-replay
+    local replay=$!
+    wait $start_checks
+    show_background build/ci-small-baseline-start.log
+    wait $layout_checks
+    show_background build/ci-small-baseline-layout.log
+    step small-baseline make pktbuf-small-baseline
     step small-judge env JUDGE_CORES="${CI_JUDGE_CORES:-12}" make pktbuf-small-judge
+    wait $replay
+    sed -n '/^===\|^---/p' build/ci-small-replay.log
+    tail -n 15 build/ci-small-replay.log
 }
 
 steps=("$@")
@@ -91,7 +120,14 @@ steps=("$@")
 for name in "${steps[@]}"; do
     case $name in
         all)
-            ( echo "=== unit"; unit_tests || record unit-build 1; step faults make faults ) > build/ci-unit.log 2>&1 &
+            # The planted faults take the unit step's results for the unchanged tree rather than run its tests again.
+            ( echo "=== unit"
+              unit_tests || record unit-build 1
+              if [ -s build/cmake/ctest.log ]; then
+                  step faults env FAULTS_CONTROL=build/cmake/ctest.log make faults
+              else
+                  step faults make faults
+              fi ) > build/ci-unit.log 2>&1 &
             unit=$!
             small_chain
             wait $unit
