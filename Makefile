@@ -1,5 +1,8 @@
 SHELL := /bin/bash
 JOBS ?= $(shell nproc)
+# OpenROAD's OpenMP threads spin while they wait. Beside other jobs on a full machine that spinning took global
+# placement from 14 s to 84 to 104 s (runs/ci.md), so waiting threads sleep unless the environment says otherwise.
+export OMP_WAIT_POLICY ?= PASSIVE
 CMAKE_BUILD := build/cmake
 
 .PHONY: all engine test-blocks unit ci clean-engine

@@ -8,6 +8,9 @@ cd "$(dirname "$0")/.."
 known=tests/known_misses
 mkdir -p build
 results=$(mktemp build/ci-results.XXXXXX)
+# Written when the reduced block's start has ended, passed or failed
+start_done=$results.start
+rm -f "$start_done"
 began=$SECONDS
 
 is_known() {
@@ -87,9 +90,15 @@ show_background() {
 small_chain() {
     # The finishing run's threads; its configuration holds the count, so the judge and the replay see the same.
     export LIHIR_THREADS="${CI_FINISH_THREADS:-6}"
-    # A later step cannot run without its input, so a stop here fails the chain as a whole.
-    step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" \
-        PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-12}" || { record small-chain 1; return 0; }
+    # A later step cannot run without its input, so a stop here fails the chain as a whole. The planted faults wait
+    # for the start, whose timing they check; a failed start fails them too.
+    if ! step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" \
+            PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-12}"; then
+        touch "$start_done"
+        record small-chain 1
+        return 0
+    fi
+    touch "$start_done"
     background_step build/ci-small-baseline-start.log small-baseline-start make pktbuf-small-baseline-start
     local start_checks=$!
     if ! step small-owner make pktbuf-small-owner; then
@@ -123,6 +132,7 @@ for name in "${steps[@]}"; do
             # The planted faults take the unit step's results for the unchanged tree rather than run its tests again.
             ( echo "=== unit"
               unit_tests || record unit-build 1
+              while [ ! -e "$start_done" ]; do sleep 10; done
               if [ -s build/cmake/ctest.log ]; then
                   step faults env FAULTS_CONTROL=build/cmake/ctest.log make faults
               else
