@@ -470,13 +470,9 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     set deck {}
     if {[llength [setting gds]]} {
         set gates $work/gates.tsv
+        gates_wait
         if {![file exists $gates]} {
-            set masters [lsort -unique [lmap instance [[ord::get_db_block] getInsts] { [$instance getMaster] getName }]]
-            set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-            set kit_deck $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-            if {[catch {exec $python [file join $::env(LIHIR_HOME) scripts macro_gates.py] --gds {*}[setting gds] \
-                    --lef {*}[lefs] --deck $kit_deck --alone $kit_deck --threads [setting threads] \
-                    --masters {*}$masters --out $gates >& $work/gates.log}]} {
+            if {[catch {exec {*}[gates_command] >& $work/gates.log}]} {
                 fail "the gates inside the masters were not measured, see $work/gates.log"
             }
         }
@@ -552,6 +548,38 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
 
 # Windows out of their limits after fill. A map that was only measured has no fill stage, and its layout is counted
 # as it stands.
+# The measurement of the gates inside the masters, which reads only the masters' GDS and LEF and the kit's deck
+proc lihir::gates_command {} {
+    variable work
+    set masters [lsort -unique [lmap instance [[ord::get_db_block] getInsts] { [$instance getMaster] getName }]]
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    set kit_deck $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+    return [list $python [file join $::env(LIHIR_HOME) scripts macro_gates.py] --gds {*}[setting gds] \
+        --lef {*}[lefs] --deck $kit_deck --alone $kit_deck --threads [setting threads] \
+        --masters {*}$masters --out $work/gates.tsv]
+}
+
+# It takes a minute or more of KLayout, so a finishing run starts it beside its start timing, and the first round
+# waits for it. A measurement that failed stops the run there.
+proc lihir::gates_start {} {
+    variable work
+    variable gates_channel
+    if {![llength [setting gds]] || [file exists $work/gates.tsv]} { return }
+    set gates_channel [open [list | {*}[gates_command] >& $work/gates.log] w]
+}
+
+proc lihir::gates_wait {} {
+    variable work
+    variable gates_channel
+    if {![info exists gates_channel]} { return }
+    set channel $gates_channel
+    unset gates_channel
+    if {[catch {close $channel}] || ![file exists $work/gates.tsv]} {
+        file delete $work/gates.tsv
+        fail "the gates inside the masters were not measured, see $work/gates.log"
+    }
+}
+
 proc lihir::density_violations {path} {
     set count {before 0 after 0}
     set stages {}
@@ -786,6 +814,7 @@ proc lihir::finish {} {
     set body "[list set_thread_count [expr {2 * [setting threads]}]]\n"
     append body [list lihir::run_checks $work/start.def $work/start/checks.tsv]
     stage "start timing" {
+        gates_start
         set checks [start_child $work/start checks $body]
         set start_timing [time_layout $work/start.def $work/start start]
     }
