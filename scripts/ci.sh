@@ -117,7 +117,8 @@ small_chain() {
     wait $layout_checks
     show_background build/ci-small-baseline-layout.log
     step small-baseline make pktbuf-small-baseline
-    step small-judge env JUDGE_CORES="${CI_JUDGE_CORES:-12}" make pktbuf-small-judge
+    step small-judge env JUDGE_CORES="${CI_JUDGE_CORES:-12}" JUDGE_DECK_THREADS="${CI_DECK_THREADS:-10}" \
+        make pktbuf-small-judge
     wait $replay
     sed -n '/^===\|^---/p' build/ci-small-replay.log
     tail -n 15 build/ci-small-replay.log
@@ -130,7 +131,10 @@ for name in "${steps[@]}"; do
     case $name in
         all)
             # The planted faults take the unit step's results for the unchanged tree rather than run its tests again.
-            ( echo "=== unit"
+            # Both run at a lower priority than the chain, which holds the run's longest path, and fill the cores
+            # that it leaves idle.
+            ( renice -n "${CI_UNIT_NICE:-5}" -p $BASHPID > /dev/null
+              echo "=== unit"
               unit_tests || record unit-build 1
               while [ ! -e "$start_done" ]; do sleep 10; done
               if [ -s build/cmake/ctest.log ]; then

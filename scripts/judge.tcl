@@ -116,7 +116,17 @@ close $handle
 # CHECKS
 source $out/lihir.tcl
 # Sign-off's drc takes longest, so its chain comes first, with half the cores, and the short checks fill the others.
+# Its first minutes hold the GDS to the database on one core (165 s of its 327 s on the reduced block in CI), and
+# by the time its decks start most short checks have ended, so JUDGE_DECK_THREADS may give it more threads than the
+# cores it holds. Each thread runs a KLayout deck of its own, so the full block's memory bounds it.
 set deck_cores [expr {max(2, $jobs::limit / 2)}]
+set deck_threads $deck_cores
+if {[info exists ::env(JUDGE_DECK_THREADS)] && $::env(JUDGE_DECK_THREADS) ne ""} {
+  set deck_threads $::env(JUDGE_DECK_THREADS)
+  if {![string is integer -strict $deck_threads] || $deck_threads < 1} {
+    fail "JUDGE_DECK_THREADS must be a whole number of at least 1, not '$deck_threads'"
+  }
+}
 if {$finished} {
   # The GDS is streamed as the flow streams it, held to the database's cuts and fill, and given the front-end fill
   # of the change list, which no DEF can carry.
@@ -130,7 +140,7 @@ if {$finished} {
   jobs::add front_fill 1 stream [list $python $root/scripts/judge/front_fill.py --gds $out/final_def.gds \
     --changes $finish/changes.txt --rules $rules --top $design --out $out/final.gds] $out/front_fill.log
   jobs::add signoff_decks $deck_cores front_fill [list signoff run $out/config/$nickname.toml --only drc,lvs \
-    -j $deck_cores \
+    -j $deck_threads \
     --out $out/signoff_decks] $out/signoff_decks.log
 }
 jobs::add time_start 2 {} [list $root/bin/lihir time --config $out/lihir.tcl --def $start_def --out $out/time_start] \
