@@ -49,8 +49,11 @@ step() {
 }
 
 # Each ctest test is recorded on its own, so a listed miss among them leaves the others judged.
+# In a whole run the tests wait for the reduced block's start, whose detailed routing they slowed by half when they
+# ran beside it (runs/ci.md); the engine and the test block are built meanwhile.
 unit_tests() {
     make engine test-blocks JOBS="${CI_UNIT_JOBS:-6}" || return 1
+    [ -z "${wait_for_start:-}" ] || while [ ! -e "$start_done" ]; do sleep 10; done
     local log=build/cmake/ctest.log
     ctest --test-dir build/cmake --output-on-failure -j "${CI_UNIT_JOBS:-6}" --timeout 600 > "$log" 2>&1
     local listed
@@ -93,7 +96,7 @@ small_chain() {
     # A later step cannot run without its input, so a stop here fails the chain as a whole. The planted faults wait
     # for the start, whose timing they check; a failed start fails them too.
     if ! step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" \
-            PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-12}"; then
+            PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-14}"; then
         touch "$start_done"
         record small-chain 1
         return 0
@@ -135,6 +138,7 @@ for name in "${steps[@]}"; do
             # that it leaves idle.
             ( renice -n "${CI_UNIT_NICE:-5}" -p $BASHPID > /dev/null
               echo "=== unit"
+              wait_for_start=1
               unit_tests || record unit-build 1
               while [ ! -e "$start_done" ]; do sleep 10; done
               if [ -s build/cmake/ctest.log ]; then
