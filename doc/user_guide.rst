@@ -269,6 +269,11 @@ status when a stage fails, or when the finished layout lost more than the tolera
 the outputs are still written, and the ``final`` row of the run record says which figure was lost. Without the deck
 pass, a run on the reduced pktbuf at commit a8b2bfc took about 5 minutes with two threads.
 
+A run starts several OpenROAD sessions side by side, and the gates inside the masters are measured beside its start
+timing. ``bin/lihir`` sets ``OMP_WAIT_POLICY=PASSIVE`` unless the environment sets it, because OpenROAD's waiting
+threads otherwise spin on cores that other work needs; on a busy machine that made global placement six times
+slower (runs/ci.md).
+
 .. list-table::
    :header-rows: 1
 

@@ -22,6 +22,12 @@ make ci            # the test command: unit tests and planted faults beside the 
 and is counted apart; one that passes while listed fails the run. `build/` may be a link to a cache folder, and every
 stage is redone when the content of its inputs changes, not their dates. CI ends with a table of its steps' wall times.
 
+Thread counts change no result. `make pktbuf-small-start` takes `PKTBUF_SMALL_CORES` up to global routing and
+`PKTBUF_SMALL_ROUTE_CORES` after it, `scripts/block_config.tcl` writes `LIHIR_THREADS` (4 by default) into the
+finishing run's configuration, and the judge takes `JUDGE_CORES` and `JUDGE_DECK_THREADS`. `make faults` takes the
+unit tests' ctest log named by `FAULTS_CONTROL` as its control. The Makefile and `bin/lihir` set
+`OMP_WAIT_POLICY=PASSIVE` unless the environment sets it (runs/ci.md).
+
 ## Running lihir
 
 ```
@@ -41,6 +47,7 @@ in doc/usage.rst. The test block's configuration is written by `scripts/block_co
 | `make pktbuf-small-start`, `make pktbuf-start` | the routed start of the reduced and full pktbuf through the stock flow |
 | `make pktbuf-small-baseline`, `make pktbuf-baseline` | the baseline: stock fill and the owner via script on the start, judged by signoff |
 | `make pktbuf-small-owner` | the reduced baseline's owner script, fill and single-cut count alone |
+| `make pktbuf-small-baseline-start`, `make pktbuf-small-baseline-layout` | the reduced baseline's sign-off runs and decks of the start alone, and of the baseline layout alone |
 | `make pktbuf-small-tolerance`, `make pktbuf-tolerance` | the timing tolerance from five reroutes of 1% of the start's nets |
 | `make pktbuf-small-finish`, `make pktbuf-finish` | lihir on the start |
 | `make pktbuf-small-replay` | the reduced block's change list replayed onto its start and compared with the finished layout |
@@ -74,7 +81,7 @@ runs/pktbuf-start.md. Each start, its baseline and its tolerance were made by th
 that start (runs/BLOCK/start.md, baseline.md, tolerance.md).
 
 The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit b8f3021,
-recorded in runs/pktbuf_small/judge.md. CI on commit e3c6c6c gave the same figures from a start that it rebuilt
+recorded in runs/pktbuf_small/judge.md. CI on commit 99852c3 gave the same figures from a start that it rebuilt
 itself, byte for byte the adopted one.
 
 | Bar | Start | Baseline | lihir | Result |
@@ -116,28 +123,24 @@ baseline target was started by hand in the same clone beside the tolerance's sec
 The run of commit 02c4b12 before it (runs/pktbuf/finish.md) left 31,092 single cuts and 214 LEF windows low, at
 +165.4 ps of setup WNS, in 1,346 s.
 
-`.ci/run` passed in a clean clone with an empty HOME on commit 0843a73 in 722 s (12 minutes) of wall time, apt
-included, on a machine that ran nothing else: 46 checks passed and the three listed misses failed as listed
-(`small-judge`, `small-replay`, `unit:driver_rounds`). Its finishing run and judge gave the reduced block's figures
-above. The steps ran side by side:
+`.ci/run` passed in a clean clone with an empty HOME on commit 99852c3 in 1,635 s (27 minutes) of wall time, apt
+included, on this machine with nothing else of ours running (runs/ci.md, run 5): 52 checks passed and the listed miss
+`small-judge` failed as listed. Its finishing run wrote the same layout, change list and reports as on 4 threads.
+The chain's steps read each other's results, and the rest runs beside them:
 
 | Step | Wall time (s) |
 |---|---|
-| reduced block through the flow (8 cores) | 284 |
-| owner script, fill and count | 68 |
-| baseline's sign-off runs and decks, beside the finishing run | 156 |
-| finishing run | 185 |
-| replay check | 59 |
-| judge (12 cores) | 122 |
-| unit tests and planted faults, beside the chain | 313 (faults) |
+| reduced block through the flow (8 threads, routing on 14) | 689 |
+| owner script, fill and count | 168 |
+| start's sign-off runs and decks, beside the owner script | 281 |
+| baseline layout's sign-off runs and decks, beside the finishing run | 373 |
+| finishing run (6 threads) | 421 |
+| replay check, beside the judge | 185 |
+| judge (12 cores, its decks on 10 threads) | 352 |
+| unit tests and planted faults, built beside the start and run after it | 280 (ctest), 326 (faults) |
 
-On commit e3c6c6c `.ci/run` passed in a clean clone with an empty HOME in 2,343 s while the full block's judge
-shared the machine: 50 checks passed and the one listed miss (`small-judge`) failed as listed. Run again on the
-same commit, with the full block's sampler (2 cores) beside it for its first 23 minutes, it passed the same way in
-1,940 s (32 minutes),
-against 722 s on 0843a73 on an earlier machine. Every step took 2.4 to 3 times as long as there (reduced block
-through the flow 682 s, finishing run 547 s, planted faults 846 s), while the full block's detailed route took about
-as long as on that machine. The cause was not found, so CI misses its aim of twenty minutes on this machine.
+The same run took 1,790 s on commit f0cdacb (run 1), and 722 s on commit 0843a73 on an earlier machine. CI misses
+its aim of about twenty minutes on this machine (Known issues).
 
 ## Known issues
 
@@ -190,8 +193,15 @@ Missed targets, failing tests and parts not built, each with its cause.
    another clone shared the machine, and no run alone was made at that commit. Planning took 991 s against its 240 s
    item (the via planner of round 1 alone 781 s) and the split kit deck 447 s against 300. The run of commit 02c4b12
    took 1,346 s. A take-back still parses the DEF's net statements once for every via swap that it undoes.
-9. CI took 1,940 s on commit e3c6c6c on this machine, against 722 s on an earlier one, with every step slower by
-   about the same factor; the cause was not found.
+9. CI took 1,635 s on commit 99852c3 on this machine, against its aim of about twenty minutes (runs/ci.md). Three
+   attempts: the reduced block brought to one bank and its steps run side by side (722 s on an earlier machine at
+   commit 0843a73, 1,790 s here at f0cdacb); planted faults without a second run of the unit tests, the start's
+   sign-off beside the owner script and the replay beside the judge (1,939 s, with up to 40% of the cores taken by
+   the host during routing); and OpenMP threads that sleep while they wait, the gates measured beside the start
+   timing, more threads for routing and the judge's decks, and the unit tests after the start (1,635 s). What limits
+   it is the chain of start, owner script, finishing run and judge, each of which reads the one before: 1,630 s of
+   the 1,635, with the start alone at 590 s and the owner script on one thread of Tcl, while the cores stood idle
+   43% of the time on average in that run.
 10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill

@@ -1,0 +1,154 @@
+# CI wall time on this machine
+
+CI aims at about twenty minutes. `.ci/run` was run on a clean clone with an empty HOME and an empty build folder,
+`env -i PATH HOME FLOW_HOME PDK_ROOT PYTHON_EXE CI=true bash .ci/run`, with nothing else of ours on the machine.
+The machine has 15 cores; `vmstat` beside each run shows how much of their time the host took away (steal).
+
+## Run 1: commit f0cdacb, 1,790 s
+
+50 checks passed and the listed miss `small-judge` failed as listed. 250 minutes of user time in 30 minutes of wall
+time, so the 15 cores were used about 8.4 at a time.
+
+| Step | Wall s |
+|---|---|
+| small-start (8 threads) | 577 |
+| small-owner | 166 |
+| small-baseline, beside the finishing run | 477 |
+| small-finish | 513 |
+| small-replay | 154 |
+| small-judge (12 cores) | 380 |
+| faults, beside the chain | 797 |
+
+The chain ran start, owner, finish, replay and judge one after another: 1,790 s. Within it:
+
+- `make faults` ran three full ctest passes (a control that repeated the unit step and one for each planted engine
+  row). ctest starts the longest tests first, so `f02`, caught by 2 s tests, ran 206 s, and `f01` 131 s.
+- The start's sign-off runs and decks waited for the owner script although they do not read its result.
+- The judge waited for the replay check, which it does not read.
+- In the finishing run round 1's plan took 212 s: the via planner 135 s on 4 threads at 196% CPU, and 75 s of KLayout
+  measuring the gates inside the masters before the antenna planner could start.
+- In the judge the decks' chain took 309 s: 165 s holding the GDS to the database on one core, then the kit's decks
+  on 6 threads, where the back-end deck waited 95 s for a thread.
+
+## Thread counts of the reduced start, alone on the machine
+
+The same stages rebuilt from `4_1_cts.odb` of the start, with nothing else running:
+
+| Stage | Threads | Wall s | Of it |
+|---|---|---|---|
+| whole start | 14 | 590 | global placement 25, repair_timing in global routing 89, detailed routing 200 |
+| global routing | 4 | 213 | pin access 48, repair_timing 113 |
+| global routing | 8 | 124 | pin access 35, repair_timing 57 |
+
+The 14-thread start gave the adopted database (`6_final.odb` sha256 `a1176e20e67cc05f...`), as the 8-thread start
+of run 1 did. So `make pktbuf-small-start` now runs the stages to global routing on `PKTBUF_SMALL_CORES` and the
+rest on `PKTBUF_SMALL_ROUTE_CORES`; CI gives 8 and 12.
+
+## Run 2: commit 1063d9f, 2,079 s, failed
+
+Faults took the unit step's results for its control and ran quick tests first; the start's sign-off ran beside the
+owner script and the replay beside the judge. The start took 1,019 s, and in it global placement 114 s of wall time
+and 312 s of CPU against 20 s and 47 s in run 1. `vmstat` showed 35 to 52% steal during detailed routing.
+`make faults` failed: its timing control read the reduced block's start before the start was written. The planted
+faults now wait for the start.
+
+## OpenMP's wait policy
+
+Global placement of the reduced block on 8 threads (`do-3_3_place_gp`), alone and beside ten busy processes:
+
+| Beside it | OMP_WAIT_POLICY | global_placement s |
+|---|---|---|
+| nothing | ACTIVE | 21 |
+| nothing | PASSIVE | 23 |
+| ten busy processes | unset | 104, 84 |
+| ten busy processes | ACTIVE | 38 |
+| ten busy processes | PASSIVE | 26, 14 |
+
+Global routing of the same block on 8 threads alone took 132 s with PASSIVE and 129 s unset; detailed routing on 12
+threads alone took 247 s with PASSIVE (200 s on 14 threads unset). The threads spin while they wait for each other,
+and beside other work the spinning takes the cores that the others need. The Makefile and `bin/lihir` set
+`OMP_WAIT_POLICY=PASSIVE` unless the environment sets it.
+
+## Run 3: commit 5c0772e, 1,939 s
+
+52 checks passed and `small-judge` failed as listed. The finishing run on 6 threads wrote the same `final.def`,
+`changes.txt`, `unfixed.tsv`, `ca_after.tsv` and `density.tsv` (sha256) as run 1's on 4.
+
+| Step | Wall s |
+|---|---|
+| small-start (8, then 12 threads) | 846 |
+| small-owner | 211 |
+| small-baseline-start, beside the owner script | 360 |
+| small-baseline-layout, beside the finishing run | 373 |
+| small-finish (6 threads) | 447 |
+| small-replay, beside the judge | 232 |
+| small-judge (12 cores) | 428 |
+| faults, after the start | 370 |
+
+Steal averaged 9% over the run and reached 22 to 40% during detailed routing, which took 393 s against 200 s alone;
+the cores were idle 45% of the time on average, most of it while the owner script and the finishing run, both on few
+threads, held the chain.
+
+## Run 4: commit dd2ba3d, 1,820 s
+
+The judge's decks took 10 threads while the judge held 6 cores for them, the unit tests and planted faults ran
+reniced by 5, and the finishing run measured the gates inside the masters beside its start timing. 52 checks passed
+and `small-judge` failed as listed.
+
+| Step | Wall s |
+|---|---|
+| small-start (8, then 12 threads) | 834 |
+| small-owner | 213 |
+| small-baseline-start, beside the owner script | 352 |
+| small-baseline-layout, beside the finishing run | 417 |
+| small-finish (6 threads) | 442 |
+| small-replay, beside the judge | 205 |
+| small-judge (12 cores, decks on 10 threads) | 326 |
+| faults, after the start | 383 |
+
+The judge lost 102 s. In the finishing run round 1's plan took 165 s against 193 s: the gates took 88 s beside the
+start timing, so round 1 still waited about 50 s for them. The unit tests ran beside the start's detailed routing,
+which took 336 s against 200 s alone.
+
+## Run 5: commit 99852c3, 1,635 s
+
+The unit tests and planted faults waited for the start, and detailed routing took 14 threads. 52 checks passed and
+`small-judge` failed as listed. 27 minutes 21 seconds of wall time with apt.
+
+| Step | Wall s |
+|---|---|
+| small-start (8, then 14 threads) | 689 |
+| small-owner | 168 |
+| small-baseline-start, beside the owner script | 281 |
+| small-baseline-layout, beside the finishing run | 373 |
+| small-finish (6 threads) | 421 |
+| small-replay, beside the judge | 185 |
+| small-judge (12 cores, decks on 10 threads) | 352 |
+| unit tests (280 s of ctest) and faults (326 s), after the start | |
+
+Detailed routing took 304 s, with the cores 50 to 70% idle: on 14 threads with PASSIVE its first iteration took
+80 s and 414 s of CPU, against 44 s and 269 s on 14 threads without it alone (the 14-thread start above).
+
+## The wait policy again, alone and loaded
+
+After run 5, on the same copy of the start; the host was slower than at the first measurement (PASSIVE alone 33 s
+against 23 s):
+
+| Stage | Beside it | unset | PASSIVE | GOMP_SPINCOUNT=20000 |
+|---|---|---|---|---|
+| global placement, 8 threads | nothing | 76, 47 | 25, 33 | 32, 50 |
+| global placement, 8 threads | ten busy processes | 158 | 43 | 67, 72 |
+| detailed routing to iteration 1, 14 threads | nothing | 174 (iteration 0: 64) | 204 (77) | 170 (70) |
+
+PASSIVE stays: it costs detailed routing about 15% alone and saves global placement a factor of two to four.
+
+## What limits it
+
+The chain holds the run's longest path, and its steps run one after another because each reads the one before:
+start, owner script (one thread of Tcl), finishing run (6 threads, mostly one or two busy) and judge. In run 5 they
+took 689 + 168 + 421 + 352 = 1,630 s of the 1,635. The start took 590 s alone on 14 threads, and the other three
+steps 941 s in run 5, so the chain alone exceeds twenty minutes on this machine before any test runs beside it. On
+the earlier machine at commit 0843a73 the same steps took 284 + 68 + 185 + 122 s (722 s for the whole run), less than
+half the time here.
+
+`vmstat` beside run 5 averaged 51% user time, 43% idle and 3% steal.
