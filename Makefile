@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 JOBS ?= $(shell nproc)
-# OpenROAD's OpenMP threads spin while they wait. Beside other jobs on a full machine that spinning took global
-# placement from 14 s to 84 to 104 s (runs/ci.md), so waiting threads sleep unless the environment says otherwise.
+# OpenROAD's OpenMP threads spin while they wait. Beside ten busy processes global placement took 84 to 158 s so,
+# against 14 to 43 s when they sleep (runs/ci.md), so waiting threads sleep unless the environment says otherwise.
+# Detailed routing alone pays about 15% for it.
 export OMP_WAIT_POLICY ?= PASSIVE
 CMAKE_BUILD := build/cmake
 
