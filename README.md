@@ -139,8 +139,10 @@ The chain's steps read each other's results, and the rest runs beside them:
 | judge (12 cores, its decks on 10 threads) | 352 |
 | unit tests and planted faults, built beside the start and run after it | 280 (ctest), 326 (faults) |
 
-The same run took 1,790 s on commit f0cdacb (run 1), and 722 s on commit 0843a73 on an earlier machine. CI misses
-its aim of about twenty minutes on this machine (Known issues).
+Run again on commit 121db32, which changed documents only, it passed the same way in 1,840 s while the host took
+9% of the cores on average against 3% (runs/ci.md, run 6). The same run took 1,790 s on commit f0cdacb (run 1), and
+722 s on commit 0843a73 on an earlier machine. CI misses its aim of about twenty minutes on this machine (Known
+issues).
 
 ## Known issues
 
@@ -193,15 +195,15 @@ Missed targets, failing tests and parts not built, each with its cause.
    another clone shared the machine, and no run alone was made at that commit. Planning took 991 s against its 240 s
    item (the via planner of round 1 alone 781 s) and the split kit deck 447 s against 300. The run of commit 02c4b12
    took 1,346 s. A take-back still parses the DEF's net statements once for every via swap that it undoes.
-9. CI took 1,635 s on commit 99852c3 on this machine, against its aim of about twenty minutes (runs/ci.md). Three
-   attempts: the reduced block brought to one bank and its steps run side by side (722 s on an earlier machine at
-   commit 0843a73, 1,790 s here at f0cdacb); planted faults without a second run of the unit tests, the start's
-   sign-off beside the owner script and the replay beside the judge (1,939 s, with up to 40% of the cores taken by
-   the host during routing); and OpenMP threads that sleep while they wait, the gates measured beside the start
-   timing, more threads for routing and the judge's decks, and the unit tests after the start (1,635 s). What limits
-   it is the chain of start, owner script, finishing run and judge, each of which reads the one before: 1,630 s of
-   the 1,635, with the start alone at 590 s and the owner script on one thread of Tcl, while the cores stood idle
-   43% of the time on average in that run.
+9. CI took 1,635 s on commit 99852c3 on this machine, and 1,840 s on the same code with more of the cores taken by the
+   host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
+   and its steps run side by side (722 s on an earlier machine at commit 0843a73, 1,790 s here at f0cdacb); planted
+   faults without a second run of the unit tests, the start's sign-off beside the owner script and the replay beside
+   the judge (1,939 s, with up to 40% of the cores taken by the host during routing); and OpenMP threads that sleep
+   while they wait, the gates measured beside the start timing, more threads for routing and the judge's decks, and
+   the unit tests after the start (1,635 s). What limits it is the chain of start, owner script, finishing run and
+   judge, each of which reads the one before: 1,630 s of the 1,635, with the start alone at 590 s and the owner script
+   on one thread of Tcl, while the cores stood idle 43% of the time on average in that run.
 10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill

@@ -152,3 +152,23 @@ the earlier machine at commit 0843a73 the same steps took 284 + 68 + 185 + 122 s
 half the time here.
 
 `vmstat` beside run 5 averaged 51% user time, 43% idle and 3% steal.
+
+## Run 6: commit 121db32, 1,840 s
+
+The same code as run 5, with documents only changed; the check of the submitted commit. 52 checks passed and
+`small-judge` failed as listed, in 30 minutes 46 seconds with apt. Steal averaged 9% against 3% in run 5, and 20 to
+30% during the start.
+
+| Step | Wall s |
+|---|---|
+| small-start (8, then 14 threads) | 788 |
+| small-owner | 219 |
+| small-baseline-start, beside the owner script | 340 |
+| small-baseline-layout, beside the finishing run | 423 |
+| small-finish (6 threads) | 481 |
+| small-replay, beside the judge | 203 |
+| small-judge (12 cores, decks on 10 threads) | 345 |
+| unit tests (345 s of ctest) and faults (383 s), after the start | |
+
+The chain took 788 + 219 + 481 + 345 = 1,833 s. The owner script, on one thread, took 219 s against 168 s in run 5,
+so the same work varies by about a third with the host's load.
