@@ -546,8 +546,6 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
         single_cut [list $before $after]]
 }
 
-# Windows out of their limits after fill. A map that was only measured has no fill stage, and its layout is counted
-# as it stands.
 # The measurement of the gates inside the masters, which reads only the masters' GDS and LEF and the kit's deck
 proc lihir::gates_command {} {
     variable work
@@ -580,6 +578,8 @@ proc lihir::gates_wait {} {
     }
 }
 
+# Windows out of their limits after fill. A map that was only measured has no fill stage, and its layout is counted
+# as it stands.
 proc lihir::density_violations {path} {
     set count {before 0 after 0}
     set stages {}
