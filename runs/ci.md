@@ -172,3 +172,9 @@ The same code as run 5, with documents only changed; the check of the submitted 
 
 The chain took 788 + 219 + 481 + 345 = 1,833 s. The owner script, on one thread, took 219 s against 168 s in run 5,
 so the same work varies by about a third with the host's load.
+
+## Run 7: commit 6dea341, 1,800 s
+
+A comment moved in the driver and documents changed since run 6. 52 checks passed and `small-judge` failed as
+listed, in 30 minutes 6 seconds with apt; steal averaged 7%. Start 748 s, owner script 243 s, finishing run 447 s,
+judge 353 s, replay 219 s beside it, planted faults 362 s after the start.
