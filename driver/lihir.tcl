@@ -470,12 +470,9 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     set deck {}
     if {[llength [setting gds]]} {
         set gates $work/gates.tsv
+        # A finishing run started the measurement beside its start timing; any other run starts it here.
+        gates_start
         gates_wait
-        if {![file exists $gates]} {
-            if {[catch {exec {*}[gates_command] >& $work/gates.log}]} {
-                fail "the gates inside the masters were not measured, see $work/gates.log"
-            }
-        }
         set deck [list --gates $gates --deck-report $folder/deck.tsv]
     } elseif {$round == 1} {
         puts "lihir: no GDS is configured, so the kit's antenna deck is not modelled"

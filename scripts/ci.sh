@@ -11,6 +11,9 @@ results=$(mktemp build/ci-results.XXXXXX)
 # Written when the reduced block's start has ended, passed or failed
 start_done=$results.start
 rm -f "$start_done"
+wait_start() {
+    while [ ! -e "$start_done" ]; do sleep 10; done
+}
 began=$SECONDS
 
 is_known() {
@@ -53,7 +56,7 @@ step() {
 # ran beside it (runs/ci.md); the engine and the test block are built meanwhile.
 unit_tests() {
     make engine test-blocks JOBS="${CI_UNIT_JOBS:-6}" || return 1
-    [ -z "${wait_for_start:-}" ] || while [ ! -e "$start_done" ]; do sleep 10; done
+    [ -z "${wait_for_start:-}" ] || wait_start
     local log=build/cmake/ctest.log
     ctest --test-dir build/cmake --output-on-failure -j "${CI_UNIT_JOBS:-6}" --timeout 600 > "$log" 2>&1
     local listed
@@ -95,13 +98,11 @@ small_chain() {
     export LIHIR_THREADS="${CI_FINISH_THREADS:-6}"
     # A later step cannot run without its input, so a stop here fails the chain as a whole. The planted faults wait
     # for the start, whose timing they check; a failed start fails them too.
-    if ! step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" \
-            PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-14}"; then
-        touch "$start_done"
-        record small-chain 1
-        return 0
-    fi
+    step small-start make pktbuf-small-start PKTBUF_SMALL_CORES="${CI_FLOW_CORES:-8}" \
+        PKTBUF_SMALL_ROUTE_CORES="${CI_ROUTE_CORES:-14}"
+    local started=$?
     touch "$start_done"
+    [ $started -eq 0 ] || { record small-chain 1; return 0; }
     background_step build/ci-small-baseline-start.log small-baseline-start make pktbuf-small-baseline-start
     local start_checks=$!
     if ! step small-owner make pktbuf-small-owner; then
@@ -140,7 +141,7 @@ for name in "${steps[@]}"; do
               echo "=== unit"
               wait_for_start=1
               unit_tests || record unit-build 1
-              while [ ! -e "$start_done" ]; do sleep 10; done
+              wait_start
               if [ -s build/cmake/ctest.log ]; then
                   step faults env FAULTS_CONTROL=build/cmake/ctest.log make faults
               else
