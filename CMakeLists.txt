@@ -45,6 +45,18 @@ if(TARGET lihir_vias AND TARGET lihir_ca)
   target_link_libraries(lihir_vias PUBLIC lihir_ca)
 endif()
 
+# The fill planner's charges by pair of layers come from the measured table, written into the build folder.
+if(TARGET lihir_fill)
+  set(coupling_pairs ${CMAKE_BINARY_DIR}/generated/fill/coupling_pairs.inc)
+  add_custom_command(OUTPUT ${coupling_pairs}
+    COMMAND ${CMAKE_COMMAND} -DTABLE=${PROJECT_SOURCE_DIR}/scripts/fill_coupling.tsv -DOUT=${coupling_pairs}
+            -P ${PROJECT_SOURCE_DIR}/src/fill/coupling_pairs.cmake
+    DEPENDS ${PROJECT_SOURCE_DIR}/scripts/fill_coupling.tsv ${PROJECT_SOURCE_DIR}/src/fill/coupling_pairs.cmake
+    COMMENT "Fill charges by pair of layers from scripts/fill_coupling.tsv")
+  target_sources(lihir_fill PRIVATE ${coupling_pairs})
+  target_include_directories(lihir_fill PRIVATE ${CMAKE_BINARY_DIR}/generated)
+endif()
+
 # ENGINE
 
 add_executable(lihir-engine ${PROJECT_SOURCE_DIR}/src/main.cpp)
@@ -90,6 +102,10 @@ if(TARGET lihir-sampler AND EXISTS ${PROJECT_SOURCE_DIR}/tests/cases/sampler_com
     $<TARGET_FILE:lihir-sampler>)
 endif()
 set_tests_properties(antenna_cases vias_cases fill_cases timing_cases PROPERTIES TIMEOUT 600)
+# The build's table of fill charges refuses a pair whose figure is no number
+add_test(NAME fill_pairs_bad COMMAND ${CMAKE_COMMAND} -DTABLE=${PROJECT_SOURCE_DIR}/tests/cases/fill_pairs_bad/fill_coupling.tsv
+  -DOUT=${CMAKE_BINARY_DIR}/cases/fill_pairs_bad.inc -P ${PROJECT_SOURCE_DIR}/src/fill/coupling_pairs.cmake)
+set_tests_properties(fill_pairs_bad PROPERTIES PASS_REGULAR_EXPRESSION "'x0.0319' or reach")
 
 if(EXISTS ${PROJECT_SOURCE_DIR}/tests/integration/CMakeLists.txt)
   add_subdirectory(tests/integration)
@@ -97,3 +113,6 @@ endif()
 
 # FROZEN TEST BLOCK
 add_test(NAME frozen_pktbuf COMMAND sh ${PROJECT_SOURCE_DIR}/tests/frozen/check.sh)
+
+# TEST BLOCKS BY NAME
+add_test(NAME block_names COMMAND sh ${PROJECT_SOURCE_DIR}/tests/blocks/names.sh)

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstring>
+#include <fstream>
 #include <iostream>
 #include <map>
 #include <set>
@@ -139,9 +140,32 @@ int runReplayMatchCommand(int argc, char** argv) {
     entry.outcome = matches[i].outcome;
     entry.object = matches[i].net.empty() ? (change.net.empty() ? "-" : change.net) : matches[i].net;
     entry.reason = matches[i].reason;
+    entry.detail = matches[i].detail;
     report.entries.push_back(entry);
   }
   writeReplayReport(report, "/dev/stdout");
+  return 0;
+}
+
+// SIGNATURES
+// The signature of each listed net, one name a line, as a change list would give it
+
+int runSignaturesCommand(int argc, char** argv) {
+  LayoutOptions options = parseLayoutOptions(argc, argv, {"--nets"});
+  if (options.rest.size() != 2) throw InputError("signatures needs --nets");
+  Technology tech;
+  for (const std::string& lef : options.lefs) readLef(lef, tech);
+  Design design;
+  readDef(options.def, tech, design);
+  NetSignatures signatures = computeSignatures(tech, design);
+  std::ifstream names(options.rest[1]);
+  if (!names) throw InputError(options.rest[1] + ": cannot read");
+  for (std::string name; std::getline(names, name);) {
+    if (name.empty()) continue;
+    int net = design.net(name);
+    if (net < 0 || signatures.byNet[size_t(net)].empty()) throw InputError("no signal net " + name + " in the layout");
+    std::cout << "signature\t" << name << "\t" << signatures.byNet[size_t(net)] << "\n";
+  }
   return 0;
 }
 
@@ -166,6 +190,8 @@ int runWiringCommand(int argc, char** argv) {
                      std::to_string(design.dbuPerMicron));
 
   std::map<std::string, std::string> skipped = recordWiring(changes, tech, design, lefVias);
+  completeChanges(changes, tech, design);
+  finishedDigests(changes, tech, design);
   writeChanges(changes, outPath);
   size_t recorded = 0;
   for (const ChangeRecord& record : changes.records) recorded += record.kind == ChangeKind::Wiring;
@@ -180,7 +206,7 @@ int runWiringCommand(int argc, char** argv) {
 struct ReplayOptions {
   std::vector<std::string> lefs;
   std::string def, changes, policy, rules, stage, report, patchDef, replayed, guides, cells, cellsChanges, signedOn;
-  std::string gates, timing;
+  std::string gates, timing, paths, start;
   bool cellsFailed = false;
   int threads = 1;
 };
@@ -192,7 +218,8 @@ ReplayOptions parseReplayOptions(int argc, char** argv) {
       {"--rules", &options.rules},       {"--stage", &options.stage},       {"--report", &options.report},
       {"--patch-def", &options.patchDef}, {"--replayed", &options.replayed}, {"--guides", &options.guides},
       {"--cells", &options.cells},       {"--cells-changes", &options.cellsChanges},
-      {"--signed-on", &options.signedOn}, {"--gates", &options.gates},   {"--timing", &options.timing}};
+      {"--signed-on", &options.signedOn}, {"--gates", &options.gates},   {"--timing", &options.timing},
+      {"--paths", &options.paths},       {"--start", &options.start}};
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (option == "--cells-failed") {
@@ -236,7 +263,8 @@ ReplayOptions parseReplayOptions(int argc, char** argv) {
 void printSummary(const ReplayReport& report) {
   std::map<std::string, int> counts;
   for (const ReplayEntry& entry : report.entries)
-    ++counts[changeKindName(entry.kind) + "\t" + replayOutcomeName(entry.outcome)];
+    ++counts[changeKindName(entry.kind) + "\t" + replayOutcomeName(entry.outcome) + "\t" +
+             (entry.reason.empty() ? "-" : entry.reason)];
   for (const auto& [key, count] : counts) std::cout << "replay\t" << key << "\t" << count << "\n";
 }
 
@@ -249,12 +277,24 @@ int runReplayCommand(int argc, char** argv) {
   if (!options.signedOn.empty()) {
     Technology sourceTech;
     for (const std::string& lef : options.lefs) readLef(lef, sourceTech);
+    std::set<std::string> lefVias;
+    for (const auto& [name, index] : sourceTech.viaByName) lefVias.insert(name);
     Design source;
     readDef(options.signedOn, sourceTech, source);
-    resignChanges(changes, sourceTech, source);
+    int version = changes.version;
+    std::map<std::string, std::string> unwired = resignChanges(changes, sourceTech, source, lefVias);
+    if (version < kChangesVersion && options.stage == "cells") {
+      std::cout << "signed on\t" << options.signedOn << "\tversion " << version << " taken to " << kChangesVersion << "\n";
+      for (const auto& [net, reason] : unwired) std::cout << "unrecorded\t" << net << "\t" << reason << "\n";
+    }
   }
 
   ReplayChecks checks;
+  PathList paths;
+  if (!options.paths.empty()) {
+    paths = readPaths(options.paths);
+    checks.paths = &paths;
+  }
   for (const std::string& net : policy.dontTouchNets) checks.protectedNets[net] = "dont-touch net";
   if (!options.timing.empty())
     for (const NetTiming& net : readTiming(options.timing).nets) {
@@ -269,7 +309,8 @@ int runReplayCommand(int argc, char** argv) {
     for (const AntennaPinCheck& check :
          evaluatePins(tech, design, options.gates.empty() ? nullptr : &gates, geometry))
       if (check.component == component && check.pin == pin && check.violated()) return "";
-    return "the gate no longer violates an antenna rule";
+    return options.gates.empty() ? "the gate breaks no rule of the LEF's antenna model (the deck's model was not given)"
+                                 : "the gate breaks no rule of the LEF's antenna model or of the deck's model";
   };
 #else
   throw InputError("replay needs the antenna module, which this engine was built without");
@@ -280,6 +321,11 @@ int runReplayCommand(int argc, char** argv) {
     Design design;
     readDef(options.def, tech, design);
     CellReplay cells = replayCells(changes, tech, design, policy, checks);
+    NetSignatures signatures = computeSignatures(tech, design);
+    std::cout << "signatures\t" << std::count_if(signatures.byNet.begin(), signatures.byNet.end(),
+                                                 [](const std::string& text) { return !text.empty(); })
+              << " nets\t" << signatures.levels << " levels\t"
+              << std::count(signatures.ambiguous.begin(), signatures.ambiguous.end(), 1) << " ambiguous\n";
     writePatchedDef(design, tech, cells.patch, options.patchDef);
     writeGuides(tech, cells.guides, options.guides);
     writeReplayReport(cells.report, options.report);
@@ -297,19 +343,6 @@ int runReplayCommand(int argc, char** argv) {
                                          const std::vector<ViaSwap>& swaps) {
     ShapeIndex index;
     index.build(tech, design);
-    vias::Settings settings;
-    settings.threads = threads;
-    settings.definedVias = true;
-    settings.dontTouchNets = policy.dontTouchNets;
-    // The planner draws defined vias at more sites when it works to a CA budget, so a budget that never binds is
-    // given here, and every defined via that such a planner may have chosen is drawn again.
-    for (const Layer& layer : tech.layers)
-      if (layer.type == LayerType::Routing) settings.budget[layer.index] = 1e12;
-    std::vector<vias::ViaSite> sites = vias::findSites(tech, design, index, settings);
-
-    std::map<std::tuple<int, int, Coord, Coord>, int> siteAt;
-    for (size_t s = 0; s < sites.size(); ++s)
-      siteAt[{sites[s].net, sites[s].cutLayer, sites[s].at.x, sites[s].at.y}] = int(s);
     auto cutsOf = [&](const ViaDef& via) {
       std::vector<Rect> cuts;
       for (const ViaShape& shape : via.shapes)
@@ -320,36 +353,43 @@ int runReplayCommand(int argc, char** argv) {
       return cuts;
     };
 
-    std::vector<std::string> reasons(swaps.size());
-    std::map<int, size_t> swapOf;
-    for (size_t i = 0; i < swaps.size(); ++i) {
-      const ViaSwap& swap = swaps[i];
-      const ViaDef& old = tech.vias[size_t(tech.via(swap.oldVia))];
-      auto found = siteAt.find({design.net(swap.net), old.cutLayer, swap.at.x, swap.at.y});
-      if (found == siteAt.end()) {
-        reasons[i] = "no single-cut site of a signal net";
-        continue;
+    // The sites of the layout with their variants. The planner draws defined vias at more sites when it works to a
+    // CA budget, so a budget that never binds is given, and every defined via that such a planner may have chosen
+    // is drawn again. Only the nets not listed as held get variants.
+    auto draw = [&](const std::set<std::string>& held, bool everyDefined) {
+      vias::Settings settings;
+      settings.threads = threads;
+      settings.definedVias = true;
+      settings.dontTouchNets = held;
+      for (const Layer& layer : tech.layers)
+        if (layer.type == LayerType::Routing) settings.budget[layer.index] = 1e12;
+      if (everyDefined) {
+        settings.definedPerSite = 1000;
+        settings.definedBelow = 1000;
       }
-      vias::ViaSite& site = sites[size_t(found->second)];
+      return vias::findSites(tech, design, index, settings);
+    };
+
+    // The variant of a site that a swap names, or for a defined via, a legal variant drawn with its cuts. A defined
+    // via is drawn for its site from the metal around it, so the planner may draw the same cuts with other pads once
+    // the layout has changed. The recorded via stands while a legal one with its cuts is drawn, and its pads are left
+    // to the checks of the replayed layout.
+    auto pick = [&](vias::ViaSite& site, const ViaSwap& swap, std::string& reason) {
       if (site.excluded) {
-        reasons[i] = site.excludedReason;
-        continue;
+        reason = site.excludedReason;
+        return -1;
       }
       if (site.chosen >= 0) {
-        reasons[i] = "a second swap of one via";
-        continue;
+        reason = "a second swap of one via";
+        return -1;
       }
       int chosen = -1;
       for (size_t v = 0; v < site.variants.size(); ++v)
         if (vias::viaOf(tech, site.variants[v]).name == swap.newVia) chosen = int(v);
       if (chosen >= 0 && !site.variants[size_t(chosen)].blocker.empty()) {
-        reasons[i] = site.variants[size_t(chosen)].blocker;
-        continue;
+        reason = site.variants[size_t(chosen)].blocker;
+        return -1;
       }
-
-      // A defined via is drawn for its site from the metal around it, so the planner may draw the same cuts with
-      // other pads once the layout has changed. The recorded via stands while a legal one with its cuts is drawn,
-      // and its pads are left to the checks of the replayed layout.
       const ViaDef& recorded = tech.vias[size_t(tech.via(swap.newVia))];
       if (chosen < 0 && !recorded.isDefault) {
         std::vector<Rect> cuts = cutsOf(recorded);
@@ -368,25 +408,87 @@ int runReplayCommand(int argc, char** argv) {
           chosen = int(v);
         }
         if (chosen < 0) {
-          reasons[i] = "no legal variant with the cuts of " + swap.newVia + " is drawn for the site";
-          continue;
+          reason = "no legal variant with the cuts of " + swap.newVia + " is drawn for the site";
+          return -1;
         }
       }
-      if (chosen < 0) {
-        reasons[i] = swap.newVia + " is not a double-cut variant of " + swap.oldVia;
+      if (chosen < 0) reason = swap.newVia + " is not a double-cut variant of " + swap.oldVia;
+      else site.chosen = chosen;
+      return chosen;
+    };
+
+    std::vector<vias::ViaSite> sites = draw(policy.dontTouchNets, false);
+    std::vector<std::string> reasons(swaps.size());
+    std::vector<int> siteOf(swaps.size(), -1);  // into sites, or into again for the second drawing
+    std::vector<size_t> undrawn;
+    auto place = [&](const std::vector<vias::ViaSite>& from) {
+      std::map<std::tuple<int, int, Coord, Coord>, int> at;
+      for (size_t s = 0; s < from.size(); ++s) at[{from[s].net, from[s].cutLayer, from[s].at.x, from[s].at.y}] = int(s);
+      return at;
+    };
+    auto siteAt = place(sites);
+    for (size_t i = 0; i < swaps.size(); ++i) {
+      const ViaSwap& swap = swaps[i];
+      const ViaDef& old = tech.vias[size_t(tech.via(swap.oldVia))];
+      auto found = siteAt.find({design.net(swap.net), old.cutLayer, swap.at.x, swap.at.y});
+      if (found == siteAt.end()) {
+        reasons[i] = "no single-cut site of a signal net";
         continue;
       }
-      site.chosen = chosen;
-      swapOf[found->second] = i;
+      if (pick(sites[size_t(found->second)], swap, reasons[i]) >= 0) siteOf[i] = found->second;
+      else if (reasons[i].rfind("no legal variant with the cuts of ", 0) == 0) undrawn.push_back(i);
     }
-    for (const auto& [s, reason] : vias::recheckSwaps(tech, design, index, sites)) {
-      reasons[swapOf.at(s)] = reason;
-      sites[size_t(s)].chosen = -1;
+
+    // A planner working to a budget keeps other legal defined vias than the first few that it draws, and draws them
+    // at more sites. The nets of the defined vias not drawn again have every legal one drawn, all other nets held.
+    std::vector<vias::ViaSite> again;
+    std::vector<int> againOf(swaps.size(), -1);
+    if (!undrawn.empty()) {
+      std::set<std::string> held = policy.dontTouchNets, wanted;
+      for (size_t i : undrawn) wanted.insert(swaps[i].net);
+      for (const Net& net : design.nets)
+        if (!wanted.count(net.name)) held.insert(net.name);
+      again = draw(held, true);
+      auto againAt = place(again);
+      for (size_t i : undrawn) {
+        const ViaSwap& swap = swaps[i];
+        const ViaDef& old = tech.vias[size_t(tech.via(swap.oldVia))];
+        auto found = againAt.find({design.net(swap.net), old.cutLayer, swap.at.x, swap.at.y});
+        std::string reason;
+        if (found != againAt.end() && pick(again[size_t(found->second)], swap, reason) >= 0) {
+          againOf[i] = found->second;
+          reasons[i].clear();
+        }
+      }
     }
-    for (const auto& [s, reason] : vias::antennaRecheck(tech, design, index, sites)) {
-      reasons[swapOf.at(s)] = reason;
-      sites[size_t(s)].chosen = -1;
+    std::map<size_t, const vias::ViaSite*> swapSite;
+    for (size_t i = 0; i < swaps.size(); ++i) {
+      if (siteOf[i] >= 0) swapSite[i] = &sites[size_t(siteOf[i])];
+      if (againOf[i] >= 0) swapSite[i] = &again[size_t(againOf[i])];
     }
+
+    // The rechecks take the swaps in the order of the list, which is the order in which the planner accepted them.
+    // The planner orders its sites by net name, and a swap that replaces its old cut frees room for the swaps
+    // after it, so an order by the present names could refuse a swap of a renamed net.
+    std::vector<vias::ViaSite> ordered;
+    std::vector<size_t> swapOfOrdered;
+    for (const auto& [swap, site] : swapSite) {
+      ordered.push_back(*site);
+      swapOfOrdered.push_back(swap);
+    }
+    for (const auto& [s, reason] : vias::recheckSwaps(tech, design, index, ordered)) {
+      reasons[swapOfOrdered[size_t(s)]] = reason;
+      ordered[size_t(s)].chosen = -1;
+    }
+    // The antenna recheck takes the swaps of one net together.
+    std::vector<size_t> positions(ordered.size());
+    for (size_t i = 0; i < positions.size(); ++i) positions[i] = i;
+    std::stable_sort(positions.begin(), positions.end(),
+                     [&](size_t a, size_t b) { return ordered[a].net < ordered[b].net; });
+    std::vector<vias::ViaSite> byNet;
+    for (size_t position : positions) byNet.push_back(ordered[position]);
+    for (const auto& [s, reason] : vias::antennaRecheck(tech, design, index, byNet))
+      reasons[swapOfOrdered[positions[size_t(s)]]] = reason;
     return reasons;
   };
 #else
@@ -407,11 +509,12 @@ int runReplayCommand(int argc, char** argv) {
     for (ReplayEntry& entry : cells.report.entries)
       if (cellStage(entry.kind) && entry.outcome != ReplayOutcome::Dropped) {
         entry.outcome = ReplayOutcome::Dropped;
-        entry.reason = "the reroute of the diode and jump nets failed";
+        entry.reason = "reroute_failed";
+        entry.detail = "the reroute of the diode and jump nets failed";
       }
     cells.replayed.records.clear();
   }
-  WireReplay wires = replayWires(changes, tech, options.def, checks, cells, options.patchDef);
+  WireReplay wires = replayWires(changes, tech, options.def, checks, cells, options.patchDef, options.start);
   writeReplayReport(wires.report, options.report);
   writeChanges(wires.replayed, options.replayed);
   printSummary(wires.report);
@@ -428,6 +531,7 @@ const Subcommand subcommands[] = {
     {"replay-match", runReplayMatchCommand},
     {"replay", runReplayCommand},
     {"wiring", runWiringCommand},
+    {"signatures", runSignaturesCommand},
 #ifdef LIHIR_WITH_ANTENNA
     {"antenna", runAntennaCommand},
 #endif

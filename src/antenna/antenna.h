@@ -99,6 +99,8 @@ struct AntennaSettings {
   double jumpGcells = 3;          // hop length in global-route cells
   Coord gcellSize = 0;            // 0 takes the DEF's GCELLGRID or 15 pitches
   const GateTable* gates = nullptr;  // the kit's deck at macro gates, when given
+  std::map<std::string, double> shares;  // net to its share of setup path slack above the reserve, ps
+  std::map<std::string, double> spent;   // net to the ps that earlier rounds drew on that share
 };
 
 // One repair attempt of a gate pin in one round
@@ -140,6 +142,7 @@ struct AntennaPlan {
   std::vector<AntennaAttempt> attempts;  // the history with this round's outcomes and new attempts
   std::vector<UnfixedAntenna> unfixed;
   Patch patch;
+  std::map<std::string, double> charges;  // net to the ps of setup delay that the repairs add to it
 };
 
 // Deck markers at gates inside masters that no wiring of ours changes, one unfixed record for each pin and rule

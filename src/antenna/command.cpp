@@ -13,8 +13,9 @@ namespace lihir {
 namespace {
 
 struct AntennaOptions {
-  std::vector<std::string> lefs;
-  std::string def, timing, policy, attempts, report, patchDef, guides, changes, unfixed, gates, deckReport;
+  std::vector<std::string> lefs, spent;
+  std::string def, timing, policy, attempts, report, patchDef, guides, changes, unfixed, gates, deckReport, paths,
+      charges;
   int round = 1;
   double diodeReach = 10;
   double diodeCap = 1.12;  // fF, sg13g2_antennanp pin A in the kit's slow Liberty
@@ -33,13 +34,16 @@ AntennaOptions parseOptions(int argc, char** argv) {
       {"--def", &options.def},         {"--timing", &options.timing},   {"--policy", &options.policy},
       {"--attempts", &options.attempts}, {"--report", &options.report}, {"--patch-def", &options.patchDef},
       {"--guides", &options.guides},   {"--changes", &options.changes}, {"--unfixed", &options.unfixed},
-      {"--gates", &options.gates},     {"--deck-report", &options.deckReport}};
+      {"--gates", &options.gates},     {"--deck-report", &options.deckReport}, {"--paths", &options.paths},
+      {"--charges", &options.charges}};
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (i + 1 >= argc) throw InputError("option " + option + " needs a value");
     std::string value = argv[++i];
     if (option == "--lef") {
       options.lefs.push_back(value);
+    } else if (option == "--spent") {
+      options.spent.push_back(value);
     } else if (strings.count(option)) {
       *strings[option] = value;
     } else if (option == "--round") {
@@ -64,6 +68,10 @@ AntennaOptions parseOptions(int argc, char** argv) {
   if (!planning && (!options.guides.empty() || !options.changes.empty() || !options.unfixed.empty()))
     throw InputError("--guides, --changes and --unfixed are written only with --patch-def");
   if (!options.deckReport.empty() && options.gates.empty()) throw InputError("--deck-report needs --gates");
+  if ((!options.paths.empty() || !options.spent.empty() || !options.charges.empty()) && !planning)
+    throw InputError("--paths, --spent and --charges go with --patch-def");
+  if ((!options.spent.empty() || !options.charges.empty()) && options.paths.empty())
+    throw InputError("--spent and --charges need --paths");
   return options;
 }
 
@@ -128,6 +136,13 @@ int runAntennaCommand(int argc, char** argv) {
   settings.gates = table;
   if (!options.policy.empty()) settings.policy = readPolicy(options.policy);
   TimingExport timing = readTiming(options.timing);
+  if (!options.paths.empty()) {
+    settings.shares = pathShares(readPaths(options.paths), false, [&](const std::string& net) {
+      const NetTiming* record = timing.net(net);
+      return record && record->clock && record->driverResistance > 0;
+    });
+    settings.spent = readCharges(options.spent);
+  }
   std::vector<AntennaAttempt> history;
   if (std::ifstream(options.attempts).good()) history = readAntennaAttempts(options.attempts);
   AntennaPlan plan = planAntennaRepairs(tech, design, checks, timing, settings, history);
@@ -139,6 +154,7 @@ int runAntennaCommand(int argc, char** argv) {
   writeAntennaChanges(tech, design, plan, outputs.add(options.changes));
   writeAntennaAttempts(plan.attempts, outputs.add(options.attempts));
   writeAntennaUnfixed(plan, outputs.add(options.unfixed));
+  if (!options.charges.empty()) writeCharges(outputs.add(options.charges), "antenna", plan.charges);
   outputs.commit();
   std::cout << "antenna\tnets\t" << nets << "\tpins\t" << pins << "\tdiodes\t" << plan.diodes.size() << "\tjumps\t"
             << plan.jumps.size() << "\tunfixed\t" << plan.unfixed.size() << "\n";

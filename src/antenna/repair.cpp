@@ -41,9 +41,11 @@ struct TimingVerdict {
   std::string detail;
 };
 
-// A fix may spend the slack that is left after the policy margin and no more
+// A fix may spend the slack that is left after the policy margin and no more. On a net of the path list, a fix that
+// slows it may spend only what is left of the net's share of its paths' budget, which it shares with the fill and the
+// via swaps of the round.
 TimingVerdict judgeTiming(const TimingExport& timing, const std::string& net, double addedCapFf,
-                          const AntennaSettings& settings) {
+                          const AntennaSettings& settings, const std::map<std::string, double>& charged) {
   TimingVerdict verdict;
   const NetTiming* record = timing.net(net);
   if (!record) {
@@ -69,14 +71,31 @@ TimingVerdict judgeTiming(const TimingExport& timing, const std::string& net, do
     std::snprintf(text, sizeof text, "delay %+.4f ns against setup slack ", delay);
     verdict.detail = text + slackText(setup);
     std::snprintf(text, sizeof text, " ns less margin %.3f ns", settings.policy.setupMarginNs);
+    verdict.detail += text;
+    auto share = settings.shares.find(net);
+    if (share != settings.shares.end()) {
+      double left = share->second;
+      for (const std::map<std::string, double>* drawn : {&settings.spent, &charged}) {
+        auto found = drawn->find(net);
+        if (found != drawn->end()) left -= found->second;
+      }
+      verdict.pass = verdict.pass && 1000.0 * delay <= std::max(0.0, left) + 1e-9;
+      std::snprintf(text, sizeof text, ", %.4f ps of its path budget left", std::max(0.0, left));
+      verdict.detail += text;
+    }
   } else {
     verdict.pass = -delay <= hold - settings.policy.holdMarginNs;
     std::snprintf(text, sizeof text, "delay %+.4f ns against hold slack ", delay);
     verdict.detail = text + slackText(hold);
     std::snprintf(text, sizeof text, " ns less margin %.3f ns", settings.policy.holdMarginNs);
+    verdict.detail += text;
   }
-  verdict.detail += text;
   return verdict;
+}
+
+double chargedPs(const TimingExport& timing, const std::string& net, double addedCapFf) {
+  const NetTiming* record = timing.net(net);
+  return record ? std::max(0.0, record->driverResistance * addedCapFf) : 0.0;
 }
 
 // DIODE SITES
@@ -722,11 +741,13 @@ void protectMacroInputs(Planner& planner) {
         continue;
       }
       const DiodeSite& site = sites.sites.front();
-      TimingVerdict verdict = judgeTiming(planner.timing, net.name, planner.diodeCapacitance(centre, site), settings);
+      double addedCap = planner.diodeCapacitance(centre, site);
+      TimingVerdict verdict = judgeTiming(planner.timing, net.name, addedCap, settings, plan.charges);
       if (!verdict.pass) {
         fail("timing", verdict.detail);
         continue;
       }
+      plan.charges[net.name] += chargedPs(planner.timing, net.name, addedCap);
       planner.addDiode(net.name, component, macroPin.name, site);
       std::string detail = std::string(kMacroInput) + "; " + verdict.detail + "; diode " +
                            plan.diodes.back().component.name + " at " + microns(tech, site.origin.x) + "," +
@@ -922,11 +943,12 @@ AntennaPlan planAntennaRepairs(const Technology& tech, const Design& design, con
         double addedCap = 0;
         if (chosen) addedCap += planner.hopCapacitance(*chosen);
         for (int i = 0; i < diodes; ++i) addedCap += planner.diodeCapacitance(gateCentre, sites.sites[size_t(i)]);
-        TimingVerdict verdict = judgeTiming(timing, net.name, addedCap, settings);
+        TimingVerdict verdict = judgeTiming(timing, net.name, addedCap, settings, plan.charges);
         if (!verdict.pass) {
           fail(kind, "timing", verdict.detail);
           continue;
         }
+        plan.charges[net.name] += chargedPs(timing, net.name, addedCap);
 
         std::string detail = verdict.detail;
         if (chosen) {

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <filesystem>
 #include <fstream>
+#include <limits>
 #include <memory>
 #include <optional>
 #include <set>
@@ -70,16 +71,133 @@ std::string changeKindName(ChangeKind kind) {
     case ChangeKind::Decap: return "decap";
     case ChangeKind::Fill: return "fill";
     case ChangeKind::Wiring: return "wiring";
+    case ChangeKind::TakenBack: return "taken_back";
+    case ChangeKind::Refused: return "refused";
   }
   return "via";
 }
 
+bool learnedKind(ChangeKind kind) { return kind == ChangeKind::TakenBack || kind == ChangeKind::Refused; }
+
 // READER
+
+namespace {
+
+// Fields of each edit record after its name, by list version
+size_t editFields(ChangeKind kind, int version) {
+  bool third = version >= 3;
+  switch (kind) {
+    case ChangeKind::Diode: return third ? 12 : 10;
+    case ChangeKind::Jump: return third ? 9 : 7;
+    case ChangeKind::Via: return third ? 8 : 7;
+    case ChangeKind::Decap: return 7;
+    case ChangeKind::Fill: return 5;
+    case ChangeKind::Wiring: return 4;
+    default: return 0;
+  }
+}
+
+bool editKindOf(const std::string& name, int version, ChangeKind& kind) {
+  static const std::map<std::string, ChangeKind> kinds{{"diode", ChangeKind::Diode}, {"jump", ChangeKind::Jump},
+                                                       {"via", ChangeKind::Via},     {"decap", ChangeKind::Decap},
+                                                       {"fill", ChangeKind::Fill},   {"wiring", ChangeKind::Wiring}};
+  auto found = kinds.find(name);
+  if (found == kinds.end() || (found->second == ChangeKind::Wiring && version < 2)) return false;
+  kind = found->second;
+  return true;
+}
+
+// One edit record from its fields, the record name first
+ChangeRecord parseEdit(const TextReader& reader, const std::vector<std::string>& f, ChangeKind kind, int version,
+                       Coord units) {
+  ChangeRecord change;
+  change.kind = kind;
+  change.line = reader.number();
+  bool third = version >= 3;
+  auto gate = [&](size_t master, size_t box) {
+    if (!third) return;
+    if (f[master] != "-") change.gateMaster = f[master];
+    if (f[box] != "-") change.gateBox = parseRect(reader, f[box], units);
+  };
+  if (kind == ChangeKind::Diode) {
+    change.net = f[1];
+    change.signature = f[2];
+    change.gateInstance = f[3];
+    change.gatePin = f[4];
+    change.diodeCell = f[5];
+    change.diodeInstance = f[6];
+    change.at = {parseMicrons(reader, f[7], units), parseMicrons(reader, f[8], units)};
+    change.orient = parseOrientField(reader, f[9]);
+    if (f[10] != "-") change.replacedFillers = splitOn(f[10], ',');
+    gate(11, 12);
+    requireName(reader, change.gateInstance, "gate instance");
+    requireName(reader, change.diodeInstance, "diode instance");
+  } else if (kind == ChangeKind::Jump) {
+    change.net = f[1];
+    change.signature = f[2];
+    change.gateInstance = f[3];
+    change.gatePin = f[4];
+    change.fromLayer = f[5];
+    change.toLayer = f[6];
+    change.guides = parseRects(reader, f[7], units);
+    gate(8, 9);
+    requireName(reader, change.gateInstance, "gate instance");
+  } else if (kind == ChangeKind::Via) {
+    change.net = f[1];
+    change.signature = f[2];
+    change.cutLayer = f[3];
+    change.at = {parseMicrons(reader, f[4], units), parseMicrons(reader, f[5], units)};
+    change.oldVia = f[6];
+    change.newVia = f[7];
+    if (third && f[8] != "-") change.joins = f[8];
+    requireName(reader, change.oldVia, "old via");
+    requireName(reader, change.newVia, "new via");
+  } else if (kind == ChangeKind::Decap) {
+    change.fillerInstance = f[1];
+    change.fillerCell = f[2];
+    change.decapCell = f[3];
+    change.decapInstance = f[4];
+    change.at = {parseMicrons(reader, f[5], units), parseMicrons(reader, f[6], units)};
+    change.orient = parseOrientField(reader, f[7]);
+    requireName(reader, change.fillerInstance, "filler instance");
+    requireName(reader, change.decapInstance, "decap instance");
+  } else if (kind == ChangeKind::Fill) {
+    change.layer = f[1];
+    change.window = parseRect(reader, f[2], units);
+    change.digest = f[3];
+    long long count = reader.integer(f[4], "shape count");
+    change.shapes = parseRects(reader, f[5], units);
+    if (count != (long long)change.shapes.size())
+      reader.fail("shape count " + f[4] + " differs from the " + std::to_string(change.shapes.size()) + " shapes given");
+    requireName(reader, change.layer, "layer");
+  } else {
+    change.net = f[1];
+    change.signature = f[2];
+    change.pins = f[3];
+    change.routing = f[4];
+    requireName(reader, change.pins, "pin digest");
+    if (change.routing.compare(0, 2, "+ ") != 0) reader.fail("wiring of " + change.net + " does not start with '+ '");
+  }
+  if (kind == ChangeKind::Diode || kind == ChangeKind::Jump || kind == ChangeKind::Via || kind == ChangeKind::Wiring) {
+    requireName(reader, change.net, "net");
+    requireName(reader, change.signature, "signature");
+  }
+  return change;
+}
+
+std::string slackText(double value) {
+  char buffer[32];
+  std::snprintf(buffer, sizeof buffer, "%.4f", value);
+  return buffer;
+}
+
+}  // namespace
 
 ChangeList readChanges(const std::string& path) {
   TextReader reader(path);
-  int version = reader.expectHeader("changes", 1, 2);
+  int version = reader.expectHeader("changes", 1, kChangesVersion);
   ChangeList changes;
+  changes.version = version;
   bool haveDesign = false, haveUnits = false;
 
   while (reader.next()) {
@@ -126,85 +244,56 @@ ChangeList readChanges(const std::string& path) {
       changes.viaDefs.push_back(std::move(via));
       continue;
     }
-    ChangeRecord change;
-    change.line = reader.number();
-    Coord units = changes.units;
-    if (record == "diode") {
-      fields(10);
-      change.kind = ChangeKind::Diode;
-      change.net = f[1];
-      change.signature = f[2];
-      change.gateInstance = f[3];
-      change.gatePin = f[4];
-      change.diodeCell = f[5];
-      change.diodeInstance = f[6];
-      change.at = {parseMicrons(reader, f[7], units), parseMicrons(reader, f[8], units)};
-      change.orient = parseOrientField(reader, f[9]);
-      if (f[10] != "-") change.replacedFillers = splitOn(f[10], ',');
-      requireName(reader, change.gateInstance, "gate instance");
-      requireName(reader, change.diodeInstance, "diode instance");
-    } else if (record == "jump") {
-      fields(7);
-      change.kind = ChangeKind::Jump;
-      change.net = f[1];
-      change.signature = f[2];
-      change.gateInstance = f[3];
-      change.gatePin = f[4];
-      change.fromLayer = f[5];
-      change.toLayer = f[6];
-      change.guides = parseRects(reader, f[7], units);
-      requireName(reader, change.gateInstance, "gate instance");
-    } else if (record == "via") {
-      fields(7);
-      change.kind = ChangeKind::Via;
-      change.net = f[1];
-      change.signature = f[2];
-      change.cutLayer = f[3];
-      change.at = {parseMicrons(reader, f[4], units), parseMicrons(reader, f[5], units)};
-      change.oldVia = f[6];
-      change.newVia = f[7];
-      requireName(reader, change.oldVia, "old via");
-      requireName(reader, change.newVia, "new via");
-    } else if (record == "decap") {
-      fields(7);
-      change.kind = ChangeKind::Decap;
-      change.fillerInstance = f[1];
-      change.fillerCell = f[2];
-      change.decapCell = f[3];
-      change.decapInstance = f[4];
-      change.at = {parseMicrons(reader, f[5], units), parseMicrons(reader, f[6], units)};
-      change.orient = parseOrientField(reader, f[7]);
-      requireName(reader, change.fillerInstance, "filler instance");
-      requireName(reader, change.decapInstance, "decap instance");
-    } else if (record == "fill") {
-      fields(5);
-      change.kind = ChangeKind::Fill;
-      change.layer = f[1];
-      change.window = parseRect(reader, f[2], units);
-      change.digest = f[3];
-      long long count = reader.integer(f[4], "shape count");
-      change.shapes = parseRects(reader, f[5], units);
-      if (count != (long long)change.shapes.size())
-        reader.fail("shape count " + f[4] + " differs from the " + std::to_string(change.shapes.size()) + " shapes given");
-      requireName(reader, change.layer, "layer");
-    } else if (record == "wiring" && version >= 2) {
-      fields(4);
-      change.kind = ChangeKind::Wiring;
-      change.net = f[1];
-      change.signature = f[2];
-      change.pins = f[3];
-      change.routing = f[4];
-      requireName(reader, change.pins, "pin digest");
-      if (change.routing.compare(0, 2, "+ ") != 0) reader.fail("wiring of " + change.net + " does not start with '+ '");
-    } else {
-      reader.fail("unknown record '" + record + "'");
+
+    // LEARNED RECORDS
+    // The evidence comes first, then the edit as its own record would give it.
+    if ((record == "taken_back" || record == "refused") && version >= 3) {
+      bool taken = record == "taken_back";
+      size_t head = taken ? 6 : 4;
+      ChangeKind kind;
+      if (f.size() < head + 2 || !editKindOf(f[head + 1], version, kind) || kind == ChangeKind::Wiring)
+        reader.fail(record + " needs " + std::to_string(head) + " fields of evidence and a diode, jump, via, decap or "
+                    "fill record after them");
+      if (f.size() != head + 2 + editFields(kind, version))
+        reader.fail(record + " of a " + f[head + 1] + " takes " + std::to_string(head + 1 + editFields(kind, version)) +
+                    " fields, found " + std::to_string(f.size() - 1));
+      LearnedEvidence evidence;
+      if (taken) {
+        evidence.side = f[1];
+        if (evidence.side != "setup" && evidence.side != "hold") reader.fail("side must be setup or hold");
+        evidence.endpoint = f[2];
+        evidence.slack = reader.number(f[3], "slack");
+        evidence.lost = reader.number(f[4], "slack lost");
+        evidence.net = f[5];
+        evidence.signature = f[6];
+        requireName(reader, evidence.endpoint, "endpoint");
+        requireName(reader, evidence.net, "net");
+        requireName(reader, evidence.signature, "signature");
+      } else {
+        evidence.rule = f[1];
+        evidence.layer = f[2];
+        evidence.box = parseRect(reader, f[3], changes.units);
+        if (f[4] != "own" && f[4] != "other") reader.fail("the flagged net must be own or other, found '" + f[4] + "'");
+        evidence.own = f[4] == "own";
+        requireName(reader, evidence.rule, "rule");
+        requireName(reader, evidence.layer, "layer");
+      }
+      std::vector<std::string> edit(f.begin() + long(head) + 1, f.end());
+      ChangeRecord change;
+      change.kind = taken ? ChangeKind::TakenBack : ChangeKind::Refused;
+      change.line = reader.number();
+      change.evidence = evidence;
+      change.edit = std::make_shared<ChangeRecord>(parseEdit(reader, edit, kind, version, changes.units));
+      change.net = change.edit->net;
+      change.signature = change.edit->signature;
+      changes.records.push_back(std::move(change));
+      continue;
     }
-    if (change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump || change.kind == ChangeKind::Via ||
-        change.kind == ChangeKind::Wiring) {
-      requireName(reader, change.net, "net");
-      requireName(reader, change.signature, "signature");
-    }
-    changes.records.push_back(std::move(change));
+
+    ChangeKind kind;
+    if (!editKindOf(record, version, kind)) reader.fail("unknown record '" + record + "'");
+    fields(editFields(kind, version));
+    changes.records.push_back(parseEdit(reader, f, kind, version, changes.units));
   }
   if (!haveDesign || !haveUnits) throw InputError(path + ": missing the design or units line");
   return changes;
@@ -212,8 +301,67 @@ ChangeList readChanges(const std::string& path) {
 
 // WRITER
 
+namespace {
+
+std::vector<std::string> editText(const ChangeRecord& change, Coord units) {
+  std::vector<std::string> f{changeKindName(change.kind)};
+  auto gate = [&]() {
+    f.push_back(orNone(change.gateMaster));
+    f.push_back(change.gateBox ? rectText(*change.gateBox, units) : "-");
+  };
+  switch (change.kind) {
+    case ChangeKind::Diode: {
+      std::string fillers;
+      for (const std::string& filler : change.replacedFillers) fillers += (fillers.empty() ? "" : ",") + filler;
+      f.insert(f.end(), {change.net, change.signature, change.gateInstance, change.gatePin, change.diodeCell,
+                         change.diodeInstance, formatMicrons(change.at.x, units), formatMicrons(change.at.y, units),
+                         orientName(change.orient), orNone(fillers)});
+      gate();
+      break;
+    }
+    case ChangeKind::Jump:
+      f.insert(f.end(), {change.net, change.signature, change.gateInstance, change.gatePin, change.fromLayer,
+                         change.toLayer, rectsText(change.guides, units)});
+      gate();
+      break;
+    case ChangeKind::Via:
+      f.insert(f.end(), {change.net, change.signature, change.cutLayer, formatMicrons(change.at.x, units),
+                         formatMicrons(change.at.y, units), change.oldVia, change.newVia, orNone(change.joins)});
+      break;
+    case ChangeKind::Decap:
+      f.insert(f.end(), {change.fillerInstance, change.fillerCell, change.decapCell, change.decapInstance,
+                         formatMicrons(change.at.x, units), formatMicrons(change.at.y, units),
+                         orientName(change.orient)});
+      break;
+    case ChangeKind::Fill:
+      f.insert(f.end(), {change.layer, rectText(change.window, units), change.digest,
+                         std::to_string(change.shapes.size()), rectsText(change.shapes, units)});
+      break;
+    case ChangeKind::Wiring:
+      f.insert(f.end(), {change.net, change.signature, change.pins, change.routing});
+      break;
+    case ChangeKind::TakenBack:
+    case ChangeKind::Refused: {
+      if (!change.evidence || !change.edit) throw InputError("a learned record without its evidence or edit");
+      const LearnedEvidence& evidence = *change.evidence;
+      if (change.kind == ChangeKind::TakenBack)
+        f.insert(f.end(), {evidence.side, evidence.endpoint, slackText(evidence.slack), slackText(evidence.lost),
+                           evidence.net, evidence.signature});
+      else
+        f.insert(f.end(), {evidence.rule, evidence.layer, rectText(evidence.box, units), evidence.own ? "own" : "other"});
+      std::vector<std::string> edit = editText(*change.edit, units);
+      f.insert(f.end(), edit.begin(), edit.end());
+      break;
+    }
+  }
+  return f;
+}
+
+}  // namespace
+
 void writeChanges(const ChangeList& changes, const std::string& path) {
-  std::string out = "#lihir changes 2\ndesign\t" + changes.design + "\nunits\t" + std::to_string(changes.units) + "\n";
+  std::string out = "#lihir changes " + std::to_string(kChangesVersion) + "\ndesign\t" + changes.design + "\nunits\t" +
+                    std::to_string(changes.units) + "\n";
   Coord units = changes.units;
   for (const ChangeViaDef& via : changes.viaDefs) {
     std::string shapes;
@@ -222,37 +370,7 @@ void writeChanges(const ChangeList& changes, const std::string& path) {
     out += "viadef\t" + via.name + "\t" + shapes + "\n";
   }
   for (const ChangeRecord& change : changes.records) {
-    std::vector<std::string> f{changeKindName(change.kind)};
-    switch (change.kind) {
-      case ChangeKind::Diode: {
-        std::string fillers;
-        for (const std::string& filler : change.replacedFillers) fillers += (fillers.empty() ? "" : ",") + filler;
-        f.insert(f.end(), {change.net, change.signature, change.gateInstance, change.gatePin, change.diodeCell,
-                           change.diodeInstance, formatMicrons(change.at.x, units), formatMicrons(change.at.y, units),
-                           orientName(change.orient), orNone(fillers)});
-        break;
-      }
-      case ChangeKind::Jump:
-        f.insert(f.end(), {change.net, change.signature, change.gateInstance, change.gatePin, change.fromLayer,
-                           change.toLayer, rectsText(change.guides, units)});
-        break;
-      case ChangeKind::Via:
-        f.insert(f.end(), {change.net, change.signature, change.cutLayer, formatMicrons(change.at.x, units),
-                           formatMicrons(change.at.y, units), change.oldVia, change.newVia});
-        break;
-      case ChangeKind::Decap:
-        f.insert(f.end(), {change.fillerInstance, change.fillerCell, change.decapCell, change.decapInstance,
-                           formatMicrons(change.at.x, units), formatMicrons(change.at.y, units),
-                           orientName(change.orient)});
-        break;
-      case ChangeKind::Fill:
-        f.insert(f.end(), {change.layer, rectText(change.window, units), change.digest,
-                           std::to_string(change.shapes.size()), rectsText(change.shapes, units)});
-        break;
-      case ChangeKind::Wiring:
-        f.insert(f.end(), {change.net, change.signature, change.pins, change.routing});
-        break;
-    }
+    std::vector<std::string> f = editText(change, units);
     for (size_t i = 0; i < f.size(); ++i) {
       if (f[i].empty() || f[i].find_first_of("\t\n") != std::string::npos)
         throw InputError("change record field '" + f[i] + "' is empty or holds a tab or line break");
@@ -333,12 +451,13 @@ std::map<std::string, std::string> recordWiring(ChangeList& changes, const Techn
                                        [](const ChangeRecord& record) { return record.kind == ChangeKind::Wiring; }),
                         changes.records.end());
 
-  // Jumped nets in the order of their first jump, and the swaps on them to undo
+  // Rerouted nets in the order of their first jump or diode, and the swaps on them to undo
   std::vector<const ChangeRecord*> jumps;
   std::set<std::string> jumped;
   std::map<std::string, std::vector<ViaSwap>> undo;
   for (const ChangeRecord& record : changes.records) {
-    if (record.kind == ChangeKind::Jump && jumped.insert(record.net).second) jumps.push_back(&record);
+    if ((record.kind == ChangeKind::Jump || record.kind == ChangeKind::Diode) && jumped.insert(record.net).second)
+      jumps.push_back(&record);
     if (record.kind == ChangeKind::Via) undo[record.net].push_back({record.net, record.at, record.newVia, record.oldVia});
   }
 
@@ -351,6 +470,16 @@ std::map<std::string, std::string> recordWiring(ChangeList& changes, const Techn
     if (net < 0 || design.nets[size_t(net)].special) {
       skipped[jump->net] = "not a regular net of the layout";
       continue;
+    }
+    // A layout that does not hold the diode is not the one that the list was finished on.
+    if (jump->kind == ChangeKind::Diode) {
+      int diode = design.component(jump->diodeInstance);
+      bool joined = false;
+      for (const NetPin& pin : design.nets[size_t(net)].pins) joined = joined || pin.component == diode;
+      if (diode < 0 || !joined) {
+        skipped[jump->net] = "the diode " + jump->diodeInstance + " is not on the net";
+        continue;
+      }
     }
     std::vector<std::string> words = wordsOf(design.statements[design.nets[size_t(net)].statement].text, jump->net);
     // The widths of a nondefault rule and the shield's net are not part of the routing options.
@@ -426,10 +555,10 @@ bool isGeneratedInstanceName(const std::string& name) {
       leaf[digits - 1] == '_')
     return true;
 
-  static const char* const flowPrefixes[] = {"clkbuf_",  "clkload",  "rebuffer", "split",     "wire",
-                                             "max_length", "ANTENNA", "hold",     "input",     "output",
-                                             "fanout",   "place",    "load_slew", "delaybuf", "lihir_",
-                                             "FILLER_",  "TAP_",     "PHY_",     "tie"};
+  static const char* const flowPrefixes[] = {"clkbuf_", "clkload",    "rebuffer", "split",     "wire",
+                                             "max_cap", "max_length", "ANTENNA",  "hold",      "input",
+                                             "output",  "fanout",     "place",    "load_slew", "delaybuf",
+                                             "lihir_",  "FILLER_",    "TAP_",     "PHY_",      "tie"};
   for (const char* prefix : flowPrefixes)
     if (leaf.compare(0, std::char_traits<char>::length(prefix), prefix) == 0) return true;
   return false;
@@ -437,7 +566,9 @@ bool isGeneratedInstanceName(const std::string& name) {
 
 NetSignatures computeSignatures(const Technology& tech, const Design& design) {
   NetSignatures result;
-  result.byNet.resize(design.nets.size());
+  size_t netCount = design.nets.size();
+  result.byNet.resize(netCount);
+  result.ambiguous.assign(netCount, 0);
 
   // Antenna diodes are no logic, and leaving them out keeps a net's signature when a diode is added or moved.
   std::vector<char> counted(design.components.size());
@@ -445,16 +576,27 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
     counted[c] = tech.macros[size_t(design.components[c].macro)].macroClass != "CORE ANTENNACELL";
 
   // Signal nets on each pin of each component
+  std::vector<char> signal(netCount);
   std::vector<std::vector<std::pair<std::string, int>>> pinNets(design.components.size());
-  for (size_t n = 0; n < design.nets.size(); ++n) {
+  for (size_t n = 0; n < netCount; ++n) {
     const Net& net = design.nets[n];
     if (net.special || net.isSupply()) continue;
+    signal[n] = 1;
     for (const NetPin& pin : net.pins)
       if (pin.component >= 0 && counted[size_t(pin.component)]) pinNets[size_t(pin.component)].push_back({pin.pin, int(n)});
   }
+  for (auto& pins : pinNets) std::sort(pins.begin(), pins.end());
 
+  // The flow names a tie cell after the instance that it feeds, with a number of its own (u_queue_649 for the SRAM
+  // u_queue), so a name that is another instance's name and a number is generated too.
   std::vector<char> generated(design.components.size());
-  for (size_t c = 0; c < design.components.size(); ++c) generated[c] = isGeneratedInstanceName(design.components[c].name);
+  for (size_t c = 0; c < design.components.size(); ++c) {
+    const std::string& name = design.components[c].name;
+    size_t digits = name.find_last_not_of("0123456789");
+    bool numbered = digits != std::string::npos && digits + 1 < name.size() && digits > 0 && name[digits] == '_' &&
+                    design.component(name.substr(0, digits)) >= 0;
+    generated[c] = isGeneratedInstanceName(name) || numbered;
+  }
 
   auto role = [&](int component, const std::string& pin) {
     const Macro& master = tech.macros[size_t(design.components[size_t(component)].macro)];
@@ -463,6 +605,7 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
     return direction == "OUTPUT" ? "out" : direction == "INPUT" ? "in" : "io";
   };
 
+  // LEVEL 0
   // A generated instance is known by the stable pins one net beyond its other pins. Each of them carries the side
   // it lies on, so that the nets at the input and the output of one generated cell differ.
   auto anchor = [&](int component, const std::string& ownPin) {
@@ -483,11 +626,11 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
     return text;
   };
 
-  for (size_t n = 0; n < design.nets.size(); ++n) {
-    const Net& net = design.nets[n];
-    if (net.special || net.isSupply()) continue;
+  std::vector<std::string> colour(netCount);
+  for (size_t n = 0; n < netCount; ++n) {
+    if (!signal[n]) continue;
     std::vector<std::string> terms;
-    for (const NetPin& pin : net.pins) {
+    for (const NetPin& pin : design.nets[n].pins) {
       if (pin.component < 0) {
         terms.push_back("PIN/" + pin.pin);
         continue;
@@ -499,21 +642,79 @@ NetSignatures computeSignatures(const Technology& tech, const Design& design) {
     std::sort(terms.begin(), terms.end());
     std::string text;
     for (const std::string& term : terms) text += term + "\n";
-    result.byNet[n] = fnv1aHex(text);
-    result.netsBySignature.insert({result.byNet[n], int(n)});
+    colour[n] = fnv1aHex(text);
   }
+
+  // REFINEMENT
+  // Each level hashes a net's signature of the level below with those of the nets on the other pins of each of its
+  // terminals. A net keeps the signature of the first level at which no other net shares it. Every level is kept in
+  // the lookup, so that a record signed on a layout where its net was told apart at another level still finds it.
+  auto classes = [&](const std::vector<std::string>& colours, std::map<std::string, int>& sizes) {
+    sizes.clear();
+    for (size_t n = 0; n < netCount; ++n)
+      if (signal[n]) ++sizes[colours[n]];
+    return sizes.size();
+  };
+  std::map<std::string, int> sizes;
+  size_t count = classes(colour, sizes);
+  std::vector<char> settled(netCount);
+  auto settle = [&](int level) {
+    for (size_t n = 0; n < netCount; ++n) {
+      if (!signal[n]) continue;
+      result.netsBySignature.insert({colour[n], int(n)});
+      if (settled[n]) continue;
+      result.byNet[n] = colour[n];
+      if (sizes[colour[n]] == 1) settled[n] = 1;
+    }
+    result.levels = level + 1;
+  };
+  settle(0);
+  for (int level = 1; level <= kSignatureLevels && count < size_t(std::count(signal.begin(), signal.end(), 1)); ++level) {
+    std::vector<std::string> next(netCount);
+    for (size_t n = 0; n < netCount; ++n) {
+      if (!signal[n]) continue;
+      std::vector<std::string> terms;
+      for (const NetPin& pin : design.nets[n].pins) {
+        if (pin.component < 0) {
+          terms.push_back("PIN/" + pin.pin);
+          continue;
+        }
+        if (!counted[size_t(pin.component)]) continue;
+        const Component& component = design.components[size_t(pin.component)];
+        std::string term = tech.macros[size_t(component.macro)].name + "/" + pin.pin + "(";
+        for (const auto& [other, net] : pinNets[size_t(pin.component)])
+          if (other != pin.pin) term += other + "=" + colour[size_t(net)] + ",";
+        terms.push_back(term + ")");
+      }
+      std::sort(terms.begin(), terms.end());
+      std::string text = "level " + std::to_string(level) + "\n" + colour[n] + "\n";
+      for (const std::string& term : terms) text += term + "\n";
+      next[n] = fnv1aHex(text);
+    }
+    size_t refined = classes(next, sizes);
+    colour = std::move(next);
+    if (refined == count) break;
+    count = refined;
+    settle(level);
+  }
+  for (size_t n = 0; n < netCount; ++n)
+    if (signal[n] && !settled[n]) result.ambiguous[n] = 1;
   return result;
 }
 
-std::string fillDigest(const Technology& tech, const ShapeIndex& index, int layer, const Rect& window) {
+std::string fillDigest(const Technology& tech, const ShapeIndex& index, int layer, const Rect& window,
+                       const std::set<int>& leaveOut, const std::vector<Rect>& extra) {
   std::set<int> ids;
   index.grid.query(layer, window, [&](int id) { ids.insert(id); });
   std::vector<Rect> rects;
   for (int id : ids) {
     const ShapeRef& shape = index.shapes[size_t(id)];
     if (shape.kind == ShapeKind::Fill || shape.layer != layer || !shape.rect.touches(window)) continue;
+    if ((shape.kind == ShapeKind::Pin || shape.kind == ShapeKind::Obstruction) && leaveOut.count(shape.owner)) continue;
     rects.push_back(shape.rect);
   }
+  for (const Rect& rect : extra)
+    if (rect.touches(window)) rects.push_back(rect);
   std::sort(rects.begin(), rects.end(), [](const Rect& a, const Rect& b) {
     if (a.xlo != b.xlo) return a.xlo < b.xlo;
     if (a.ylo != b.ylo) return a.ylo < b.ylo;
@@ -533,13 +734,85 @@ std::string cellDigest(const Technology& tech, const Design& design, const Rect&
   for (const Component& component : design.components) {
     Rect box = component.bounds(tech);
     if (!box.touches(window)) continue;
-    lines.push_back(component.name + "\t" + std::to_string(box.xlo) + "\t" + std::to_string(box.ylo) + "\t" +
+    lines.push_back(tech.macros[size_t(component.macro)].name + "\t" + orientName(component.orient) + "\t" +
+                    std::to_string(box.xlo) + "\t" + std::to_string(box.ylo) + "\t" + std::to_string(box.xhi) + "\t" +
+                    std::to_string(box.yhi) + "\n");
+  }
+  std::sort(lines.begin(), lines.end());
+  std::string text;
+  for (const std::string& line : lines) text += line;
+  return fnv1aHex(text);
+}
+
+std::string namedCellDigest(const Technology& tech, const Design& design, const Rect& window,
+                            const std::function<std::string(int)>& nameOf) {
+  std::vector<std::string> lines;
+  for (size_t c = 0; c < design.components.size(); ++c) {
+    Rect box = design.components[c].bounds(tech);
+    if (!box.touches(window)) continue;
+    lines.push_back(nameOf(int(c)) + "\t" + std::to_string(box.xlo) + "\t" + std::to_string(box.ylo) + "\t" +
                     std::to_string(box.xhi) + "\t" + std::to_string(box.yhi) + "\n");
   }
   std::sort(lines.begin(), lines.end());
   std::string text;
   for (const std::string& line : lines) text += line;
   return fnv1aHex(text);
+}
+
+std::string listCellDigest(const ChangeList& changes, const Technology& tech, const Design& design, const Rect& window) {
+  if (changes.version >= 3) return cellDigest(tech, design, window);
+  return namedCellDigest(tech, design, window, [&](int c) { return design.components[size_t(c)].name; });
+}
+
+Rect pinExtent(const Technology& tech, const Component& component, const std::string& pin) {
+  const Macro& master = tech.macros[size_t(component.macro)];
+  Rect box = component.bounds(tech);
+  int index = master.pinIndex(pin);
+  if (index < 0 || master.pins[size_t(index)].shapes.empty()) return box;
+  bool first = true;
+  for (const PinShape& shape : master.pins[size_t(index)].shapes) {
+    Rect rect = transform(shape.rect, master.width, master.height, component.origin, component.orient);
+    box = first ? rect : Rect{std::min(box.xlo, rect.xlo), std::min(box.ylo, rect.ylo), std::max(box.xhi, rect.xhi),
+                              std::max(box.yhi, rect.yhi)};
+    first = false;
+  }
+  return box;
+}
+
+std::string viaJoins(const Technology& tech, const Design& design, int net, const ViaInstance& via) {
+  const ViaDef& definition = tech.vias[size_t(via.via)];
+  const Net& target = design.nets[size_t(net)];
+  auto side = [&](int layer) -> std::string {
+    if (layer < 0) return "wire";
+    Rect origin{via.at.x, via.at.y, via.at.x, via.at.y};
+    std::vector<std::string> found;
+    for (const NetPin& pin : target.pins) {
+      if (pin.component < 0) continue;
+      const Component& component = design.components[size_t(pin.component)];
+      const Macro& master = tech.macros[size_t(component.macro)];
+      int index = master.pinIndex(pin.pin);
+      if (index < 0) continue;
+      for (const PinShape& shape : master.pins[size_t(index)].shapes)
+        if (shape.layer == layer &&
+            transform(shape.rect, master.width, master.height, component.origin, component.orient).touches(origin)) {
+          found.push_back(master.name + "/" + pin.pin);
+          break;
+        }
+    }
+    for (const IoPin& pin : design.ioPins)
+      if (pin.net == target.name)
+        for (const PinShape& shape : pin.shapes)
+          if (shape.layer == layer && shape.rect.touches(origin)) {
+            found.push_back("PIN/" + pin.name);
+            break;
+          }
+    if (found.empty()) return "wire";
+    std::sort(found.begin(), found.end());
+    std::string text;
+    for (const std::string& name : found) text += (text.empty() ? "" : ",") + name;
+    return text;
+  };
+  return side(definition.bottomLayer) + ";" + side(definition.topLayer);
 }
 
 // REPLAY
@@ -571,28 +844,6 @@ std::string pointText(Point at, Coord units) {
 
 std::string windowText(const std::string& layer, const Rect& window, Coord units) {
   return layer + "@" + rectText(window, units);
-}
-
-int pinOnNet(const Design& design, const Net& net, const std::string& instance, const std::string& pin) {
-  for (const NetPin& netPin : net.pins)
-    if (netPin.component >= 0 && netPin.pin == pin && design.components[size_t(netPin.component)].name == instance)
-      return netPin.component;
-  return -1;
-}
-
-Rect pinBox(const Technology& tech, const Component& component, const std::string& pin) {
-  const Macro& master = tech.macros[size_t(component.macro)];
-  Rect box = component.bounds(tech);
-  int index = master.pinIndex(pin);
-  if (index < 0 || master.pins[size_t(index)].shapes.empty()) return box;
-  bool first = true;
-  for (const PinShape& shape : master.pins[size_t(index)].shapes) {
-    Rect rect = transform(shape.rect, master.width, master.height, component.origin, component.orient);
-    box = first ? rect : Rect{std::min(box.xlo, rect.xlo), std::min(box.ylo, rect.ylo), std::max(box.xhi, rect.xhi),
-                              std::max(box.yhi, rect.yhi)};
-    first = false;
-  }
-  return box;
 }
 
 // Box minus hole, as up to four rectangles
@@ -764,9 +1015,16 @@ ReplayEntry entryOf(const ChangeRecord& change) {
   return entry;
 }
 
-void drop(ReplayEntry& entry, const std::string& reason) {
+void drop(ReplayEntry& entry, const std::string& reason, const std::string& detail) {
   entry.outcome = ReplayOutcome::Dropped;
   entry.reason = reason;
+  entry.detail = detail;
+}
+
+void adapt(ReplayEntry& entry, const std::string& reason, const std::string& detail) {
+  entry.outcome = ReplayOutcome::Adapted;
+  entry.reason = reason;
+  entry.detail = detail;
 }
 
 // The spacing that two shapes of different nets on one layer must keep
@@ -837,28 +1095,126 @@ std::string withRouting(const Design& design, int net, const std::string& routin
 
 }  // namespace
 
-int matchNet(const ChangeRecord& change, const Design& design, const NetSignatures& signatures, std::string& reason) {
-  auto range = signatures.netsBySignature.equal_range(change.signature);
+int matchNet(const std::string& signature, const std::string& name, const Design& design,
+             const NetSignatures& signatures, std::string& reason, std::string& detail) {
+  auto range = signatures.netsBySignature.equal_range(signature);
   std::vector<int> candidates;
   for (auto it = range.first; it != range.second; ++it) candidates.push_back(it->second);
   if (candidates.empty()) {
-    reason = "signature matches no net";
+    reason = "no_net";
+    detail = "signature " + signature + " matches no net";
     return -1;
   }
   if (candidates.size() == 1) return candidates[0];
   for (int candidate : candidates)
-    if (design.nets[size_t(candidate)].name == change.net) return candidate;
-  reason = "signature matches " + std::to_string(candidates.size()) + " nets and none is " + change.net;
+    if (design.nets[size_t(candidate)].name == name) return candidate;
+  std::sort(candidates.begin(), candidates.end(), [&](int a, int b) {
+    return design.nets[size_t(a)].name < design.nets[size_t(b)].name;
+  });
+  reason = "ambiguous";
+  detail = "signature " + signature + " matches " + std::to_string(candidates.size()) + " nets (" +
+           design.nets[size_t(candidates[0])].name + ", " + design.nets[size_t(candidates[1])].name +
+           (candidates.size() > 2 ? ", ..." : "") + ") and none is " + name;
   return -1;
 }
 
-void resignChanges(ChangeList& changes, const Technology& tech, const Design& source) {
-  NetSignatures signatures = computeSignatures(tech, source);
-  for (ChangeRecord& change : changes.records) {
-    if (change.net.empty()) continue;
-    int net = source.net(change.net);
-    if (net >= 0 && !signatures.byNet[size_t(net)].empty()) change.signature = signatures.byNet[size_t(net)];
+int matchNet(const ChangeRecord& change, const Design& design, const NetSignatures& signatures, std::string& reason,
+             std::string& detail) {
+  return matchNet(change.signature, change.net, design, signatures, reason, detail);
+}
+
+int matchGate(const ChangeRecord& change, const Technology& tech, const Design& design, int net, std::string& reason,
+              std::string& detail) {
+  const Net& target = design.nets[size_t(net)];
+  std::vector<int> candidates;
+  for (const NetPin& pin : target.pins) {
+    if (pin.component < 0 || pin.pin != change.gatePin) continue;
+    const Component& component = design.components[size_t(pin.component)];
+    const std::string& master = tech.macros[size_t(component.macro)].name;
+    if (master == "" || (!change.gateMaster.empty() && master != change.gateMaster)) continue;
+    if (change.gateMaster.empty() && component.name == change.gateInstance) return pin.component;
+    candidates.push_back(pin.component);
   }
+  std::string gate = (change.gateMaster.empty() ? change.gateInstance : change.gateMaster) + "/" + change.gatePin;
+  if (candidates.empty()) {
+    reason = "no_gate";
+    detail = "no pin " + gate + " on net " + target.name;
+    return -1;
+  }
+  if (candidates.size() == 1) return candidates[0];
+  for (int candidate : candidates)
+    if (design.components[size_t(candidate)].name == change.gateInstance) return candidate;
+  reason = "gate_ambiguous";
+  detail = std::to_string(candidates.size()) + " pins " + gate + " on net " + target.name + " and none is " +
+           change.gateInstance;
+  return -1;
+}
+
+void completeChanges(ChangeList& changes, const Technology& tech, const Design& source) {
+  auto complete = [&](ChangeRecord& change) {
+    int net = change.net.empty() ? -1 : source.net(change.net);
+    if ((change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump) && !change.gateBox) {
+      int gate = source.component(change.gateInstance);
+      if (gate >= 0) {
+        const Component& component = source.components[size_t(gate)];
+        change.gateMaster = tech.macros[size_t(component.macro)].name;
+        change.gateBox = pinExtent(tech, component, change.gatePin);
+      }
+    }
+    if (change.kind == ChangeKind::Via && change.joins.empty() && net >= 0)
+      for (const ViaInstance& via : source.nets[size_t(net)].vias) {
+        const std::string& name = tech.vias[size_t(via.via)].name;
+        if (via.at == change.at && (name == change.oldVia || name == change.newVia))
+          change.joins = viaJoins(tech, source, net, via);
+      }
+  };
+  for (ChangeRecord& change : changes.records) complete(change.edit ? *change.edit : change);
+}
+
+void finishedDigests(ChangeList& changes, const Technology& tech, const Design& finished) {
+  std::unique_ptr<ShapeIndex> index;
+  for (ChangeRecord& change : changes.records) {
+    if (change.kind != ChangeKind::Fill) continue;
+    if (!routingLayer(tech, change.layer)) {
+      change.digest = cellDigest(tech, finished, change.window);
+      continue;
+    }
+    if (!index) {
+      index = std::make_unique<ShapeIndex>();
+      index->build(tech, finished);
+    }
+    change.digest = fillDigest(tech, *index, tech.layerByName.at(change.layer), change.window);
+  }
+}
+
+std::map<std::string, std::string> resignChanges(ChangeList& changes, const Technology& tech, const Design& source,
+                                                 const std::set<std::string>& lefVias) {
+  NetSignatures signatures = computeSignatures(tech, source);
+  auto resign = [&](const std::string& name, std::string& signature) {
+    int net = source.net(name);
+    if (net >= 0 && !signatures.byNet[size_t(net)].empty()) signature = signatures.byNet[size_t(net)];
+  };
+  completeChanges(changes, tech, source);
+  for (ChangeRecord& change : changes.records) {
+    if (change.edit) {
+      if (!change.edit->net.empty()) resign(change.edit->net, change.edit->signature);
+      change.signature = change.edit->signature;
+      if (change.evidence && !change.evidence->net.empty()) resign(change.evidence->net, change.evidence->signature);
+    } else if (!change.net.empty()) {
+      resign(change.net, change.signature);
+    }
+  }
+  if (changes.version >= 3) return {};
+
+  finishedDigests(changes, tech, source);
+  std::map<std::string, std::string> skipped = recordWiring(changes, tech, source, lefVias);
+  // The wiring records taken here are numbered on from the list's last line.
+  int line = 0;
+  for (const ChangeRecord& change : changes.records) line = std::max(line, change.line);
+  for (ChangeRecord& change : changes.records)
+    if (change.line == 0) change.line = ++line;
+  changes.version = kChangesVersion;
+  return skipped;
 }
 
 std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technology& tech, const Design& design,
@@ -869,14 +1225,17 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
 
   std::vector<ReplayMatch> matches;
   std::unique_ptr<ShapeIndex> index;
-  auto dropped = [](const std::string& reason) { return ReplayMatch{ReplayOutcome::Dropped, "", reason}; };
+  auto dropped = [](const std::string& reason, const std::string& detail) {
+    return ReplayMatch{ReplayOutcome::Dropped, "", reason, detail};
+  };
 
-  for (const ChangeRecord& change : changes.records) {
+  for (const ChangeRecord& record : changes.records) {
+    const ChangeRecord& change = record.edit ? *record.edit : record;
     // DECAP AND FILL
     if (change.kind == ChangeKind::Decap) {
       int filler = design.component(change.fillerInstance);
       if (filler < 0) {
-        matches.push_back(dropped("filler " + change.fillerInstance + " is gone"));
+        matches.push_back(dropped("filler_moved", "filler " + change.fillerInstance + " is gone"));
         continue;
       }
       const Component& component = design.components[size_t(filler)];
@@ -886,14 +1245,14 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
                      : Rect{change.at.x, change.at.y, change.at.x + tech.macros[size_t(decap->second)].width,
                             change.at.y + tech.macros[size_t(decap->second)].height};
       if (tech.macros[size_t(component.macro)].name != change.fillerCell || !box.contains(component.bounds(tech))) {
-        matches.push_back(dropped("filler " + change.fillerInstance + " changed cell or place"));
+        matches.push_back(dropped("filler_moved", "filler " + change.fillerInstance + " changed cell or place"));
         continue;
       }
       if (design.component(change.decapInstance) >= 0) {
-        matches.push_back(dropped("instance " + change.decapInstance + " exists"));
+        matches.push_back(dropped("instance_exists", "instance " + change.decapInstance + " exists"));
         continue;
       }
-      matches.push_back({ReplayOutcome::Applied, "", ""});
+      matches.push_back({ReplayOutcome::Applied, "", "", ""});
       continue;
     }
     if (change.kind == ChangeKind::Fill) {
@@ -905,39 +1264,41 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
         }
         digest = fillDigest(tech, *index, tech.layerByName.at(change.layer), change.window);
       } else {
-        digest = cellDigest(tech, design, change.window);
+        digest = listCellDigest(changes, tech, design, change.window);
       }
       if (digest != change.digest) {
-        matches.push_back(dropped("window digest changed, window to be planned again"));
+        matches.push_back({ReplayOutcome::Adapted, "", "replanned", "window digest changed, window to be planned again"});
         continue;
       }
-      matches.push_back({ReplayOutcome::Applied, "", ""});
+      matches.push_back({ReplayOutcome::Applied, "", "", ""});
       continue;
     }
 
     // NET BY SIGNATURE
-    std::string reason;
-    int net = matchNet(change, design, signatures, reason);
+    std::string reason, detail;
+    int net = matchNet(change, design, signatures, reason, detail);
     if (net < 0) {
-      matches.push_back(dropped(reason));
+      matches.push_back(dropped(reason, detail));
       continue;
     }
     const Net& target = design.nets[size_t(net)];
-    ReplayMatch match{ReplayOutcome::Applied, target.name, ""};
-    if (target.name != change.net) {
-      match.outcome = ReplayOutcome::Adapted;
-      match.reason = "net renamed from " + change.net;
-    }
+    ReplayMatch match{ReplayOutcome::Applied, target.name, "", ""};
 
     // ANCHORS ON THE NET
-    if ((change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump) &&
-        pinOnNet(design, target, change.gateInstance, change.gatePin) < 0) {
-      matches.push_back(dropped("gate pin " + change.gateInstance + "/" + change.gatePin + " is not on net " +
-                                target.name));
-      continue;
+    if (change.kind == ChangeKind::Diode || change.kind == ChangeKind::Jump) {
+      int gate = matchGate(change, tech, design, net, reason, detail);
+      if (gate < 0) {
+        matches.push_back(dropped(reason, detail));
+        continue;
+      }
+      if (change.gateBox && !(pinExtent(tech, design.components[size_t(gate)], change.gatePin) == *change.gateBox)) {
+        matches.push_back(dropped("gate_moved", "gate pin " + design.components[size_t(gate)].name + "/" +
+                                                    change.gatePin + " moved"));
+        continue;
+      }
     }
     if (change.kind == ChangeKind::Diode && design.component(change.diodeInstance) >= 0) {
-      matches.push_back(dropped("instance " + change.diodeInstance + " exists"));
+      matches.push_back(dropped("instance_exists", "instance " + change.diodeInstance + " exists"));
       continue;
     }
     if (change.kind == ChangeKind::Via) {
@@ -950,7 +1311,8 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
                });
       });
       if (oldVia == tech.viaByName.end() || (newVia == tech.viaByName.end() && !carried)) {
-        matches.push_back(dropped("via " + change.oldVia + " or " + change.newVia + " is not in the technology"));
+        matches.push_back(dropped("not_in_technology", "via " + change.oldVia + " or " + change.newVia +
+                                                           " is not in the technology"));
         continue;
       }
       int single = 0, swapped = 0;
@@ -960,8 +1322,9 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
         if (newVia != tech.viaByName.end() && via.via == newVia->second) ++swapped;
       }
       if (single != 1) {
-        matches.push_back(dropped(swapped ? "via already swapped"
-                                          : "no single " + change.oldVia + " at the recorded place on " + target.name));
+        matches.push_back(swapped ? dropped("via_double", "the via is double already")
+                                  : dropped("no_via", "no single " + change.oldVia + " at the recorded place on " +
+                                                          target.name));
         continue;
       }
     }
@@ -972,15 +1335,37 @@ std::vector<ReplayMatch> matchChanges(const ChangeList& changes, const Technolog
 
 // REPORT
 
+std::string replayReasonList() {
+  return "site_moved rerouted via_moved replanned no_net ambiguous protected no_gate gate_ambiguous gate_moved "
+         "no_violation not_in_technology instance_exists no_site no_jump no_via via_double illegal filler_moved "
+         "no_room no_rule reroute_failed check_failed evidence_gone";
+}
+
+bool replayReasonKnown(const std::string& reason) {
+  static const std::set<std::string> known = [] {
+    std::set<std::string> names;
+    std::istringstream words(replayReasonList());
+    for (std::string word; words >> word;) names.insert(word);
+    return names;
+  }();
+  return known.count(reason) > 0;
+}
+
 void writeReplayReport(const ReplayReport& report, const std::string& path) {
-  std::string out = "#lihir replay 1\ndesign\t" + report.design + "\n";
+  std::string out = "#lihir replay 2\ndesign\t" + report.design + "\n";
   size_t counts[4] = {0, 0, 0, 0};
+  auto clean = [](std::string text) {
+    std::replace(text.begin(), text.end(), '\t', ' ');
+    std::replace(text.begin(), text.end(), '\n', ' ');
+    return text.empty() ? std::string("-") : text;
+  };
   for (const ReplayEntry& entry : report.entries) {
     ++counts[int(entry.outcome)];
-    std::string reason = entry.reason.empty() ? "-" : entry.reason;
-    std::replace(reason.begin(), reason.end(), '\t', ' ');
+    if (!entry.reason.empty() && !replayReasonKnown(entry.reason))
+      throw InputError("replay reason '" + entry.reason + "' is not on the list");
     out += "entry\t" + std::to_string(entry.line) + "\t" + changeKindName(entry.kind) + "\t" +
-           replayOutcomeName(entry.outcome) + "\t" + (entry.object.empty() ? "-" : entry.object) + "\t" + reason + "\n";
+           replayOutcomeName(entry.outcome) + "\t" + clean(entry.object) + "\t" + clean(entry.reason) + "\t" +
+           clean(entry.detail) + "\n";
   }
   out += "summary\t" + std::to_string(counts[0]) + "\t" + std::to_string(counts[1]) + "\t" + std::to_string(counts[2]) +
          "\n";
@@ -992,7 +1377,7 @@ void writeReplayReport(const ReplayReport& report, const std::string& path) {
 
 ReplayReport readReplayReport(const std::string& path) {
   TextReader reader(path);
-  reader.expectHeader("replay", 1);
+  reader.expectHeader("replay", 2);
   ReplayReport report;
   bool summary = false;
   while (reader.next()) {
@@ -1000,24 +1385,28 @@ ReplayReport readReplayReport(const std::string& path) {
     if (summary) reader.fail("record after the summary");
     if (f[0] == "design" && f.size() == 2) {
       report.design = f[1];
-    } else if (f[0] == "entry" && f.size() == 6) {
+    } else if (f[0] == "entry" && f.size() == 7) {
       ReplayEntry entry;
       entry.line = int(reader.integer(f[1], "line"));
-      const char* kinds[] = {"diode", "jump", "via", "decap", "fill", "wiring"};
-      const ChangeKind values[] = {ChangeKind::Diode, ChangeKind::Jump, ChangeKind::Via, ChangeKind::Decap,
-                                   ChangeKind::Fill, ChangeKind::Wiring};
-      bool known = false;
-      for (int k = 0; k < 6; ++k)
-        if (f[2] == kinds[k]) entry.kind = values[k], known = true;
-      if (!known) reader.fail("unknown kind '" + f[2] + "'");
+      static const std::map<std::string, ChangeKind> kinds{
+          {"diode", ChangeKind::Diode}, {"jump", ChangeKind::Jump},     {"via", ChangeKind::Via},
+          {"decap", ChangeKind::Decap}, {"fill", ChangeKind::Fill},     {"wiring", ChangeKind::Wiring},
+          {"taken_back", ChangeKind::TakenBack}, {"refused", ChangeKind::Refused}};
+      auto kind = kinds.find(f[2]);
+      if (kind == kinds.end()) reader.fail("unknown kind '" + f[2] + "'");
+      entry.kind = kind->second;
       const char* outcomes[] = {"applied", "adapted", "dropped", "pending"};
-      known = false;
+      bool known = false;
       for (int o = 0; o < 4; ++o)
         if (f[3] == outcomes[o]) entry.outcome = ReplayOutcome(o), known = true;
       if (!known) reader.fail("unknown outcome '" + f[3] + "'");
       entry.object = f[4];
       entry.reason = f[5] == "-" ? "" : f[5];
+      entry.detail = f[6] == "-" ? "" : f[6];
+      if (!entry.reason.empty() && !replayReasonKnown(entry.reason)) reader.fail("unknown reason '" + f[5] + "'");
       report.entries.push_back(entry);
+    } else if (f[0] == "count" || f[0] == "seconds") {
+      continue;
     } else if (f[0] == "summary" && f.size() == 4) {
       summary = true;
     } else {
@@ -1045,6 +1434,7 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
   Coord units = design.dbuPerMicron;
   Coord gcell = gcellOf(tech, design);
   std::map<int, std::vector<const ChangeRecord*>> hops;
+  std::set<int> diodeNets;
   std::vector<std::optional<ChangeRecord>> standing(changes.records.size());  // by entry
   std::vector<size_t> wirings;
 
@@ -1063,10 +1453,10 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
     }
 
     // NET AND GATE
-    std::string reason;
-    int net = matchNet(change, design, signatures, reason);
+    std::string reason, detail;
+    int net = matchNet(change, design, signatures, reason, detail);
     if (net < 0) {
-      drop(entry, reason);
+      drop(entry, reason, detail);
       result.report.entries.push_back(entry);
       continue;
     }
@@ -1074,22 +1464,35 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
     entry.object = target.name;
     auto kept = checks.protectedNets.find(target.name);
     if (kept != checks.protectedNets.end()) {
-      drop(entry, kept->second);
+      drop(entry, "protected", kept->second);
       result.report.entries.push_back(entry);
       continue;
     }
-    std::vector<std::string> notes;
-    if (target.name != change.net) notes.push_back("net renamed from " + change.net);
-    int gate = pinOnNet(design, target, change.gateInstance, change.gatePin);
+    int gate = matchGate(change, tech, design, net, reason, detail);
     if (gate < 0) {
-      drop(entry, "gate pin " + change.gateInstance + "/" + change.gatePin + " is not on net " + target.name);
+      drop(entry, reason, detail);
+      result.report.entries.push_back(entry);
+      continue;
+    }
+    const Component& gateComponent = design.components[size_t(gate)];
+    std::string gateName = gateComponent.name + "/" + change.gatePin;
+    Rect gatePin = pinExtent(tech, gateComponent, change.gatePin);
+    Coord reach = tech.toDbu(checks.diodeReachMicrons);
+
+    // A gate that moved is left to the antenna repair of the rounds, which plans it on the new geometry. A record
+    // that does not give the gate's place is taken as it stands.
+    if (change.gateBox && !(gatePin == *change.gateBox)) {
+      drop(entry, "gate_moved", "gate pin " + gateName + " lies at " + rectText(gatePin, units) + ", recorded at " +
+                                    rectText(*change.gateBox, units));
       result.report.entries.push_back(entry);
       continue;
     }
 
-    // A diode given to a block input stands while its net has none, since our own check sees no violation there.
-    bool blockInput = tech.macros[size_t(design.components[size_t(gate)].macro)].isBlock();
-    if (blockInput) {
+    // A diode given to a block input stands while its net has none, since the policy may give one to every block
+    // input whether or not a model sees a violation there. A jump at a block input is judged like any other.
+    bool blockInput = tech.macros[size_t(gateComponent.macro)].isBlock();
+    reason.clear();
+    if (blockInput && change.kind == ChangeKind::Diode) {
       for (const NetPin& pin : target.pins)
         if (pin.component >= 0 &&
             tech.macros[size_t(design.components[size_t(pin.component)].macro)].macroClass == "CORE ANTENNACELL")
@@ -1098,7 +1501,7 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
       reason = checks.gateClear(design, net, gate, change.gatePin);
     }
     if (!reason.empty()) {
-      drop(entry, reason);
+      drop(entry, "no_violation", reason);
       result.report.entries.push_back(entry);
       continue;
     }
@@ -1106,34 +1509,35 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
     ChangeRecord replayed = change;
     replayed.net = target.name;
     replayed.signature = signatures.byNet[size_t(net)];
+    replayed.gateInstance = gateComponent.name;
+    replayed.gateMaster = tech.macros[size_t(gateComponent.macro)].name;
+    replayed.gateBox = gatePin;
+    std::string moves;
 
     // DIODE PLACE
     if (change.kind == ChangeKind::Diode) {
       auto master = tech.macroByName.find(change.diodeCell);
       if (master == tech.macroByName.end() || signalPin(tech.macros[size_t(master->second)]).empty()) {
-        drop(entry, "diode cell " + change.diodeCell + " is not in the LEF or has no signal pin");
+        drop(entry, "not_in_technology", "diode cell " + change.diodeCell + " is not in the LEF or has no signal pin");
         result.report.entries.push_back(entry);
         continue;
       }
       if (design.component(change.diodeInstance) >= 0 || names.count(change.diodeInstance)) {
-        drop(entry, "instance " + change.diodeInstance + " exists");
+        drop(entry, "instance_exists", "instance " + change.diodeInstance + " exists");
         result.report.entries.push_back(entry);
         continue;
       }
       const Macro& diode = tech.macros[size_t(master->second)];
       DiodePlace place;
       if (!sites.fits(diode, change.at, change.orient, place)) {
-        Rect pin = pinBox(tech, design.components[size_t(gate)], change.gatePin);
-        Point centre{(pin.xlo + pin.xhi) / 2, (pin.ylo + pin.yhi) / 2};
-        Coord reach = tech.toDbu(checks.diodeReachMicrons);
+        Point centre{(gatePin.xlo + gatePin.xhi) / 2, (gatePin.ylo + gatePin.yhi) / 2};
         Rect area{centre.x - reach, centre.y - reach, centre.x + reach, centre.y + reach};
         if (!sites.nearest(diode, area, change.at, place)) {
-          drop(entry, "no free site within " + formatMicrons(reach, units) + " um of " + change.gateInstance + "/" +
-                          change.gatePin);
+          drop(entry, "no_site", "no free site within " + formatMicrons(reach, units) + " um of " + gateName);
           result.report.entries.push_back(entry);
           continue;
         }
-        notes.push_back("moved from " + pointText(change.at, units) + " to " + pointText(place.origin, units));
+        moves = "moved from " + pointText(change.at, units) + " to " + pointText(place.origin, units);
       }
       for (int component : place.replaced) sites.take(component);
       Rect box{place.origin.x, place.origin.y, place.origin.x + diode.width, place.origin.y + diode.height};
@@ -1155,53 +1559,64 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
       closeGaps(tech, design, policy, place, names, result.patch);
       replayed.at = place.origin;
       replayed.orient = place.orient;
+      diodeNets.insert(net);
     } else {
       auto from = tech.layerByName.find(change.fromLayer), to = tech.layerByName.find(change.toLayer);
       if (from == tech.layerByName.end() || to == tech.layerByName.end()) {
-        drop(entry, "layer " + change.fromLayer + " or " + change.toLayer + " is not in the technology");
+        drop(entry, "not_in_technology", "layer " + change.fromLayer + " or " + change.toLayer +
+                                             " is not in the technology");
         result.report.entries.push_back(entry);
         continue;
       }
       hops[net].push_back(&change);
     }
 
-    entry.outcome = notes.empty() ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
-    for (const std::string& note : notes) entry.reason += (entry.reason.empty() ? "" : "; ") + note;
+    if (moves.empty()) {
+      entry.outcome = ReplayOutcome::Applied;
+    } else {
+      adapt(entry, "site_moved", moves);
+    }
     result.report.entries.push_back(entry);
     standing[result.report.entries.size() - 1] = replayed;
   }
 
   // RECORDED WIRING
-  // A jumped net whose pins lie where they lay takes the wiring that the finished layout gave it, while that wiring
-  // keeps its space to the other nets and to the wiring taken before it. Any other jumped net is routed again on its
-  // guides. The present wiring of every jumped net is left out of the spacing check, because it is replaced.
+  // A jumped net, or a net with diodes, whose pins lie where they lay takes the wiring that the finished layout gave
+  // it, while that wiring keeps its space to the other nets and to the wiring taken before it. Any other jumped net
+  // is routed again on its guides, and a net with diodes gains a branch to each. The present wiring of these nets is
+  // left out of the spacing check, because it is replaced.
   std::unique_ptr<ShapeIndex> index;
   std::unique_ptr<Technology> known;  // with the vias that the list carries and the layout lacks
   std::vector<std::pair<int, FillShape>> taken;  // net and shape of the wiring taken so far
   std::set<int> considered, jumped;
   for (const auto& [net, records] : hops) jumped.insert(net);
   for (size_t r : wirings) {
+    std::string reason, detail;
+    int net = matchNet(changes.records[r], design, signatures, reason, detail);
+    if (net >= 0 && diodeNets.count(net)) jumped.insert(net);
+  }
+  for (size_t r : wirings) {
     const ChangeRecord& change = changes.records[r];
     ReplayEntry& entry = result.report.entries[r];
-    std::string reason;
-    int net = matchNet(change, design, signatures, reason);
+    std::string reason, detail;
+    int net = matchNet(change, design, signatures, reason, detail);
     if (net < 0) {
-      drop(entry, reason);
+      drop(entry, reason, detail);
       continue;
     }
     const Net& target = design.nets[size_t(net)];
     entry.object = target.name;
     auto kept = checks.protectedNets.find(target.name);
     if (kept != checks.protectedNets.end()) {
-      drop(entry, kept->second);
+      drop(entry, "protected", kept->second);
       continue;
     }
-    if (!hops.count(net)) {
-      drop(entry, "no jump of " + target.name + " is replayed");
+    if (!hops.count(net) && !diodeNets.count(net)) {
+      drop(entry, "no_jump", "no jump or diode of " + target.name + " is replayed");
       continue;
     }
     if (!considered.insert(net).second) {
-      drop(entry, "a second wiring record of " + target.name);
+      drop(entry, "no_jump", "a second wiring record of " + target.name);
       continue;
     }
 
@@ -1247,13 +1662,11 @@ CellReplay replayCells(const ChangeList& changes, const Technology& tech, const 
     replayed.net = target.name;
     replayed.signature = signatures.byNet[size_t(net)];
     standing[r] = replayed;
-    std::string renamed = target.name == change.net ? "" : "net renamed from " + change.net;
-    entry.outcome = misfit.empty() && renamed.empty() ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
     if (!misfit.empty()) {
-      entry.reason = "routed again on its guides, " + misfit + (renamed.empty() ? "" : "; " + renamed);
+      adapt(entry, "rerouted", (hops.count(net) ? "routed again on its guides, " : "routed again with branches, ") + misfit);
       continue;
     }
-    entry.reason = renamed;
+    entry.outcome = ReplayOutcome::Applied;
 
     for (const ViaInstance& via : wiring.vias) {
       const ViaDef& definition = known->vias[size_t(via.via)];
@@ -1376,9 +1789,13 @@ struct LayerShapes {
     grid.insert(0, rect, int(rects.size()));
     rects.push_back(rect);
   }
-  bool near(const Rect& rect, Coord space) const {
+  // Shapes that the rectangle contains count as the rectangle itself when within is set
+  bool near(const Rect& rect, Coord space, bool within = false) const {
     bool found = false;
-    grid.query(0, rect.bloated(space + 1), [&](int id) { found = found || distance(rects[size_t(id)], rect) < space; });
+    grid.query(0, rect.bloated(space + 1), [&](int id) {
+      const Rect& other = rects[size_t(id)];
+      found = found || (distance(other, rect) < space && !(within && rect.contains(other)));
+    });
     return found;
   }
   bool overlaps(const Rect& rect) const {
@@ -1386,12 +1803,18 @@ struct LayerShapes {
     grid.query(0, rect, [&](int id) { found = found || rects[size_t(id)].overlaps(rect); });
     return found;
   }
+  bool covers(const Rect& rect) const {
+    bool found = false;
+    grid.query(0, rect, [&](int id) { found = found || rects[size_t(id)].contains(rect); });
+    return found;
+  }
 };
 
 }  // namespace
 
 WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::string& layout,
-                       const ReplayChecks& checks, const CellReplay& cells, const std::string& output) {
+                       const ReplayChecks& checks, const CellReplay& cells, const std::string& output,
+                       const std::string& start) {
   Design design;
   readDef(layout, tech, design);
   if (changes.units != design.dbuPerMicron)
@@ -1436,11 +1859,180 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
     replayed[r] = cells.replayed.records[next++];
   }
 
+  // NETS DRAWN AS THE RUN DREW THEM
+  // A net that took its recorded wiring is drawn as at the start until the list reaches its first jump or diode, so
+  // that the vias and fill that the run made before them are judged on the wiring that they were made on. Windows
+  // planned before a diode are judged without it and with the fillers it replaced.
+  struct Deferred {
+    std::string net, routing;
+    int line = 0;
+    bool done = false;
+  };
+  std::vector<Deferred> deferred;
+  std::map<std::string, int> diodeLines;                          // diode instance to its record's line
+  std::map<std::string, std::vector<std::string>> diodeFillers;  // diode instance to the fillers it replaced
+  std::map<std::string, std::vector<ViaSwap>> appliedSwaps;       // by net
+  Technology startTech;
+  Design startDesign;
+  std::string current = layout;
+  if (!start.empty()) {
+    std::map<std::string, int> firstLine;
+    for (size_t r = 0; r < changes.records.size(); ++r) {
+      const ReplayEntry& entry = result.report.entries[r];
+      if ((entry.kind != ChangeKind::Diode && entry.kind != ChangeKind::Jump) || entry.outcome == ReplayOutcome::Dropped)
+        continue;
+      auto [at, inserted] = firstLine.try_emplace(entry.object, entry.line);
+      if (!inserted) at->second = std::min(at->second, entry.line);
+      if (entry.kind == ChangeKind::Diode && replayed[r]) {
+        diodeLines[replayed[r]->diodeInstance] = entry.line;
+        diodeFillers[replayed[r]->diodeInstance] = replayed[r]->replacedFillers;
+      }
+    }
+    for (size_t r = 0; r < changes.records.size(); ++r) {
+      const ReplayEntry& entry = result.report.entries[r];
+      if (entry.kind == ChangeKind::Wiring && entry.outcome == ReplayOutcome::Applied && replayed[r] &&
+          firstLine.count(entry.object))
+        deferred.push_back({entry.object, replayed[r]->routing, firstLine.at(entry.object), false});
+    }
+    if (!deferred.empty() || !diodeLines.empty()) {
+      startTech = tech;
+      readDef(start, startTech, startDesign);
+    }
+    if (!deferred.empty()) {
+      Patch patch;
+      for (const Deferred& net : deferred) {
+        int now = design.net(net.net), was = startDesign.net(net.net);
+        if (now < 0 || was < 0) throw InputError("net " + net.net + " is not in both the start and the layout");
+        patch.replacedNets[net.net] = withRouting(design, now, netRouting(startDesign, was));
+      }
+      current = output + ".start";
+      writePatchedDef(design, tech, patch, current);
+      design = Design();
+      readDef(current, tech, design);
+    }
+  }
+
+  // The shapes that a window planned before a record of the list saw in place of that record's diodes
+  auto windowView = [&](int line, int layer, const Rect& window, std::set<int>& leaveOut, std::vector<Rect>& extra) {
+    for (const auto& [name, diodeLine] : diodeLines) {
+      if (diodeLine <= line) continue;
+      int diode = design.component(name);
+      if (diode < 0 || !design.components[size_t(diode)].bounds(tech).touches(window)) continue;
+      leaveOut.insert(diode);
+      for (const std::string& fillerName : diodeFillers.at(name)) {
+        int filler = startDesign.component(fillerName);
+        if (filler < 0) continue;
+        const Component& component = startDesign.components[size_t(filler)];
+        const Macro& master = startTech.macros[size_t(component.macro)];
+        auto add = [&](const PinShape& shape) {
+          if (shape.layer == layer)
+            extra.push_back(transform(shape.rect, master.width, master.height, component.origin, component.orient));
+        };
+        for (const MacroPin& pin : master.pins)
+          for (const PinShape& shape : pin.shapes) add(shape);
+        for (const PinShape& shape : master.obstructions) add(shape);
+      }
+    }
+  };
+
+  // LEARNED RECORDS
+  // What the run learned goes on into the rounds only where its evidence is found again: a shape of another net or
+  // an obstruction in the box that a check flagged, or a path to the same endpoint through the same net with no more
+  // slack than it had at the routed start.
+  std::unique_ptr<ShapeIndex> shapes;
+  for (size_t r = 0; r < changes.records.size(); ++r) {
+    const ChangeRecord& record = changes.records[r];
+    if (!learnedKind(record.kind)) continue;
+    const ChangeRecord& edit = *record.edit;
+    const LearnedEvidence& evidence = *record.evidence;
+    ReplayEntry& entry = result.report.entries[r];
+    ChangeRecord carried = record;
+    carried.edit = std::make_shared<ChangeRecord>(edit);
+    std::string reason, detail;
+    int net = -1;
+    if (!edit.net.empty()) {
+      net = matchNet(edit, design, signatures, reason, detail);
+      if (net < 0) {
+        drop(entry, reason, detail);
+        continue;
+      }
+      entry.object = design.nets[size_t(net)].name;
+      carried.net = carried.edit->net = entry.object;
+      carried.signature = carried.edit->signature = signatures.byNet[size_t(net)];
+      if (edit.kind == ChangeKind::Diode || edit.kind == ChangeKind::Jump) {
+        int gate = matchGate(edit, tech, design, net, reason, detail);
+        if (gate < 0) {
+          drop(entry, reason, detail);
+          continue;
+        }
+        carried.edit->gateInstance = design.components[size_t(gate)].name;
+      }
+    } else {
+      entry.object = edit.kind == ChangeKind::Fill ? windowText(edit.layer, edit.window, units) : edit.decapInstance;
+    }
+
+    std::string gone;
+    if (record.kind == ChangeKind::TakenBack) {
+      if (!checks.paths) throw InputError("taken-back records are judged on the routed start's paths, and none were given");
+      int victim = matchNet(evidence.signature, evidence.net, design, signatures, reason, detail);
+      const TimingPath* found = nullptr;
+      if (victim >= 0) {
+        const std::string& name = design.nets[size_t(victim)].name;
+        carried.evidence->net = name;
+        carried.evidence->signature = signatures.byNet[size_t(victim)];
+        for (const TimingPath& path : checks.paths->paths) {
+          if (path.hold != (evidence.side == "hold") || path.endpoint != evidence.endpoint) continue;
+          for (const auto& stage : path.stages)
+            if (stage.first == name && (!found || path.slack < found->slack)) found = &path;
+        }
+      }
+      if (victim < 0) {
+        gone = "net " + evidence.net + " is not found: " + detail;
+      } else if (!found) {
+        gone = "no " + evidence.side + " path to " + evidence.endpoint + " runs through " + carried.evidence->net;
+      } else if (found->slack > evidence.slack + 1e-4) {
+        gone = "the " + evidence.side + " path to " + evidence.endpoint + " has " + slackText(found->slack) +
+               " ns of slack against " + slackText(evidence.slack) + " ns";
+      } else {
+        carried.evidence->slack = found->slack;
+      }
+    } else {
+      auto layer = tech.layerByName.find(evidence.layer);
+      if (layer == tech.layerByName.end()) {
+        drop(entry, "not_in_technology", "layer " + evidence.layer + " is not in the technology");
+        continue;
+      }
+      if (!shapes) {
+        shapes = std::make_unique<ShapeIndex>();
+        shapes->build(tech, design);
+      }
+      // A marker of the edit's own net stands while that net's own shapes reach the box, and one of a neighbour while
+      // a shape of another net or an obstruction does.
+      bool flagged = false;
+      shapes->grid.query(layer->second, evidence.box, [&](int id) {
+        const ShapeRef& shape = shapes->shapes[size_t(id)];
+        if (shape.layer != layer->second || shape.kind == ShapeKind::Fill || !shape.rect.touches(evidence.box)) return;
+        bool mine = net >= 0 && shape.net == net && shape.kind != ShapeKind::Obstruction;
+        if (mine == evidence.own) flagged = true;
+      });
+      if (!flagged)
+        gone = (evidence.own ? "no shape of " + entry.object : std::string("no shape of another net or obstruction")) +
+               " on " + evidence.layer + " in " + rectText(evidence.box, units);
+    }
+    if (!gone.empty()) {
+      drop(entry, "evidence_gone", gone);
+      continue;
+    }
+    entry.outcome = ReplayOutcome::Applied;
+    entry.detail = "carried into the rounds";
+    replayed[r] = carried;
+  }
+
   // RUNS OF ONE KIND
   std::vector<std::pair<size_t, size_t>> runs;
   for (size_t r = 0; r < changes.records.size(); ++r) {
     ChangeKind kind = changes.records[r].kind;
-    if (cellStage(kind)) continue;
+    if (cellStage(kind) || learnedKind(kind)) continue;
     bool vias = kind == ChangeKind::Via;
     if (!runs.empty() && (changes.records[runs.back().second - 1].kind == ChangeKind::Via) == vias &&
         runs.back().second == r)
@@ -1449,40 +2041,171 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
       runs.push_back({r, r + 1});
   }
 
-  std::string current = layout;
+  // FILL OF ONE WINDOW
+  // Each shape keeps its space to the layout, to the decaps of its run and to the fill placed before it. Below the
+  // metals a shape stays off every cell, whose own layers the DEF does not show.
+  struct FillContext {
+    const ShapeIndex* index = nullptr;
+    const std::map<int, LayerShapes>* added = nullptr;  // metal of the decaps placed in the run, by layer
+    std::map<std::string, LayerShapes> placed;           // fill of this replay and of the layout, by layer
+    LayerShapes cellBoxes;
+  };
+  auto judgeFill = [&](size_t r, FillContext& context, Patch& patch) {
+    const ChangeRecord& change = changes.records[r];
+    ReplayEntry& entry = result.report.entries[r];
+    entry.object = windowText(change.layer, change.window, units);
+    auto spacing = checks.fillSpacing.find(change.layer);
+    if (spacing == checks.fillSpacing.end()) {
+      drop(entry, "no_rule", "layer " + change.layer + " has no fill rule");
+      return;
+    }
+    auto [fillSpace, space] = spacing->second;
+    bool metal = routingLayer(tech, change.layer);
+    int layer = metal ? tech.layerByName.at(change.layer) : -1;
+    std::string digest;
+    if (metal) {
+      std::set<int> leaveOut;
+      std::vector<Rect> extra;
+      if (changes.version < 3) windowView(change.line, layer, change.window, leaveOut, extra);
+      digest = fillDigest(tech, *context.index, layer, change.window, leaveOut, extra);
+    } else {
+      digest = listCellDigest(changes, tech, design, change.window);
+    }
+
+    auto [found, inserted] = context.placed.try_emplace(change.layer);
+    LayerShapes& fills = found->second;
+    if (inserted) {
+      fills.build(design.dieArea);
+      for (const FillShape& fill : design.fills)
+        if (fill.layer == layer) fills.add(fill.rect);
+    }
+    // Fill below the metals is not in the layout, so a later round plans a window again and records its shapes a
+    // second time, some of them cut or widened beside a cell that changed. A shape inside one placed already adds
+    // nothing and stands, and one around shapes placed already keeps its space to the others.
+    Rect inner = design.dieArea.bloated(-space);
+    std::vector<Rect> kept;
+    for (const Rect& shape : change.shapes) {
+      if (!metal && fills.covers(shape)) {
+        kept.push_back(shape);
+        continue;
+      }
+      bool legal = inner.contains(shape) && !fills.near(shape, fillSpace, !metal);
+      if (legal && metal) {
+        context.index->grid.query(layer, shape.bloated(space + 1), [&](int id) {
+          const ShapeRef& other = context.index->shapes[size_t(id)];
+          if (other.kind != ShapeKind::Fill && other.layer == layer && distance(other.rect, shape) < space)
+            legal = false;
+        });
+        auto decapMetal = context.added->find(layer);
+        if (decapMetal != context.added->end() && decapMetal->second.near(shape, space)) legal = false;
+      } else if (legal) {
+        if (context.cellBoxes.rects.empty()) {
+          context.cellBoxes.build(design.dieArea);
+          for (const Component& component : design.components)
+            if (component.status != PlacementStatus::Unplaced) context.cellBoxes.add(component.bounds(tech));
+        }
+        legal = !context.cellBoxes.overlaps(shape);
+      }
+      if (!legal) continue;
+      kept.push_back(shape);
+      fills.add(shape);
+    }
+
+    bool changed = digest != change.digest;
+    std::string count = std::to_string(kept.size()) + " of " + std::to_string(change.shapes.size());
+    if (kept.empty()) {
+      drop(entry, "no_room", std::string(changed ? "window changed and " : "") + "none of its " +
+                                 std::to_string(change.shapes.size()) + " shapes keeps its space");
+      return;
+    }
+    if (!changed && kept.size() == change.shapes.size()) {
+      entry.outcome = ReplayOutcome::Applied;
+    } else {
+      adapt(entry, "replanned", changed ? "window changed, planned again: " + count + " shapes keep their space"
+                                        : count + " shapes keep their space");
+    }
+    ChangeRecord record = change;
+    record.digest = metal ? fillDigest(tech, *context.index, layer, change.window) : cellDigest(tech, design, change.window);
+    record.shapes = kept;
+    replayed[r] = record;
+    if (metal)
+      for (const Rect& shape : kept) patch.addedFills.push_back({layer, shape});
+  };
+
+  // Fill is judged on the layout that every other record leaves, since the digests of a list of version 3 are those
+  // of the finished layout. A list of an older version has the digests of the layouts that its rounds planned on,
+  // so its metal fill is judged in its place in the list.
+  std::vector<size_t> lateFill;
   for (size_t run = 0; run <= runs.size(); ++run) {
     bool last = run == runs.size();
+
+    // Nets that reach their first jump or diode take the wiring that the run left, with the swaps made on them so far
+    Patch switched;
+    int boundary = last ? std::numeric_limits<int>::max() : changes.records[runs[run].first].line;
+    for (Deferred& net : deferred) {
+      if (net.done || net.line > boundary) continue;
+      auto swaps = appliedSwaps.find(net.net);
+      std::string routing = swaps == appliedSwaps.end() ? net.routing : swapVias(tech, net.routing, swaps->second, net.net);
+      switched.replacedNets[net.net] = withRouting(design, design.net(net.net), routing);
+      net.done = true;
+    }
+    if (!switched.replacedNets.empty()) {
+      std::string path = output + ".wired" + std::to_string(run);
+      writePatchedDef(design, tech, switched, path);
+      if (current != layout) std::filesystem::remove(current);
+      current = path;
+      design = Design();
+      readDef(current, tech, design);
+    }
+
     Patch patch;
     if (!last) {
       auto [first, end] = runs[run];
 
       if (changes.records[first].kind == ChangeKind::Via) {
         // VIAS
-        std::vector<size_t> candidates;
-        std::vector<ViaSwap> swaps;
+        // Exact places are taken first, so that a via moved a little never takes the via of another record.
+        std::set<std::tuple<int, Coord, Coord>> claimed;
+        std::vector<int> nets(end - first, -1);
         for (size_t r = first; r < end; ++r) {
           const ChangeRecord& change = changes.records[r];
           ReplayEntry& entry = result.report.entries[r];
-          std::string reason;
-          int net = matchNet(change, design, signatures, reason);
+          std::string reason, detail;
+          int net = matchNet(change, design, signatures, reason, detail);
           if (net < 0) {
-            drop(entry, reason);
+            drop(entry, reason, detail);
             continue;
           }
+          nets[r - first] = net;
+          for (const ViaInstance& via : design.nets[size_t(net)].vias)
+            if (via.at == change.at && tech.vias[size_t(via.via)].name == change.oldVia)
+              claimed.insert({net, via.at.x, via.at.y});
+        }
+
+        std::vector<size_t> candidates;
+        std::vector<ViaSwap> swaps;
+        std::vector<std::string> moves;
+        std::vector<Point> places;
+        Coord viaReach = tech.toDbu(checks.viaReachMicrons);
+        for (size_t r = first; r < end; ++r) {
+          const ChangeRecord& change = changes.records[r];
+          ReplayEntry& entry = result.report.entries[r];
+          int net = nets[r - first];
+          if (net < 0) continue;
           const Net& target = design.nets[size_t(net)];
           entry.object = target.name;
           auto kept = checks.protectedNets.find(target.name);
           if (kept != checks.protectedNets.end()) {
-            drop(entry, kept->second);
+            drop(entry, "protected", kept->second);
             continue;
           }
           auto oldVia = tech.viaByName.find(change.oldVia);
           if (oldVia == tech.viaByName.end()) {
-            drop(entry, "via " + change.oldVia + " is not in the technology");
+            drop(entry, "not_in_technology", "via " + change.oldVia + " is not in the technology");
             continue;
           }
           if (!tech.viaByName.count(change.newVia) && !carried.count(change.newVia)) {
-            drop(entry, "via " + change.newVia + " is neither in the technology nor in a viadef record");
+            drop(entry, "not_in_technology", "via " + change.newVia + " is neither in the technology nor in a viadef record");
             continue;
           }
           int single = 0, swapped = 0;
@@ -1491,14 +2214,39 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
             if (via.via == oldVia->second) ++single;
             if (tech.vias[size_t(via.via)].name == change.newVia) ++swapped;
           }
-          if (single != 1) {
-            drop(entry, swapped ? "the via is double already"
-                                : "no single " + change.oldVia + " at " + pointText(change.at, units) + " on " +
-                                      target.name);
+          Point at = change.at;
+          std::string move;
+          if (single != 1 && swapped) {
+            drop(entry, "via_double", "the via at " + pointText(change.at, units) + " is double already");
             continue;
           }
+          if (single != 1) {
+            // The nearest single via of the same kind that joins the same pins or wires
+            const ViaInstance* nearest = nullptr;
+            Coord best = 0;
+            if (!change.joins.empty())
+              for (const ViaInstance& via : target.vias) {
+                if (via.via != oldVia->second || claimed.count({net, via.at.x, via.at.y})) continue;
+                Coord gap = std::max(std::llabs(via.at.x - change.at.x), std::llabs(via.at.y - change.at.y));
+                if (gap > viaReach || (nearest && gap >= best)) continue;
+                if (viaJoins(tech, design, net, via) != change.joins) continue;
+                nearest = &via;
+                best = gap;
+              }
+            if (!nearest) {
+              drop(entry, "no_via", "no single " + change.oldVia + " at " + pointText(change.at, units) +
+                                        (change.joins.empty() ? "" : " or within " + formatMicrons(viaReach, units) +
+                                                                         " um joining " + change.joins) +
+                                        " on " + target.name);
+              continue;
+            }
+            at = nearest->at;
+            claimed.insert({net, at.x, at.y});
+            move = "moved from " + pointText(change.at, units) + " to " + pointText(at, units);
+          }
           candidates.push_back(r);
-          swaps.push_back({target.name, change.at, change.oldVia, change.newVia});
+          swaps.push_back({target.name, at, change.oldVia, change.newVia});
+          moves.push_back(move);
           // A carried via is known to the technology before the judge, and goes into the layout once a swap uses it
           if (!tech.viaByName.count(change.newVia)) {
             tech.viaByName[change.newVia] = int(tech.vias.size());
@@ -1515,17 +2263,25 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
           size_t r = candidates[s];
           ReplayEntry& entry = result.report.entries[r];
           if (!blockers[s].empty()) {
-            drop(entry, "geometry no longer legal: " + blockers[s]);
+            drop(entry, "illegal", blockers[s] + (moves[s].empty() ? "" : " (" + moves[s] + ")"));
             continue;
           }
           const ChangeRecord& change = changes.records[r];
-          if (unwritten.erase(swaps[s].newVia)) needed.push_back(tech.vias[size_t(tech.via(swaps[s].newVia))]);
-          patch.viaSwaps.push_back(swaps[s]);
-          entry.outcome = entry.object == change.net ? ReplayOutcome::Applied : ReplayOutcome::Adapted;
-          if (entry.object != change.net) entry.reason = "net renamed from " + change.net;
+          int net = design.net(entry.object);
           ChangeRecord record = change;
           record.net = entry.object;
-          record.signature = signatures.byNet[size_t(design.net(entry.object))];
+          record.signature = signatures.byNet[size_t(net)];
+          record.at = swaps[s].at;
+          for (const ViaInstance& via : design.nets[size_t(net)].vias)
+            if (via.at == record.at && tech.vias[size_t(via.via)].name == change.oldVia)
+              record.joins = viaJoins(tech, design, net, via);
+          if (unwritten.erase(swaps[s].newVia)) needed.push_back(tech.vias[size_t(tech.via(swaps[s].newVia))]);
+          patch.viaSwaps.push_back(swaps[s]);
+          appliedSwaps[swaps[s].net].push_back(swaps[s]);
+          if (moves[s].empty())
+            entry.outcome = ReplayOutcome::Applied;
+          else
+            adapt(entry, "via_moved", moves[s]);
           replayed[r] = record;
         }
         std::sort(needed.begin(), needed.end(), [](const ViaDef& a, const ViaDef& b) { return a.name < b.name; });
@@ -1540,43 +2296,69 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
         std::map<int, LayerShapes> added;  // metal of the decaps placed here, by layer
         for (const auto& [name, records] : decaps) {
           const ChangeRecord& head = changes.records[records.front()];
-          std::string reason;
+          std::string reason, code;
           auto master = tech.macroByName.find(head.decapCell);
-          if (master == tech.macroByName.end()) reason = "decap cell " + head.decapCell + " is not in the LEF";
-          else if (design.component(name) >= 0) reason = "instance " + name + " exists";
+          if (master == tech.macroByName.end()) {
+            reason = "decap cell " + head.decapCell + " is not in the LEF";
+            code = "not_in_technology";
+          } else if (design.component(name) >= 0) {
+            reason = "instance " + name + " exists";
+            code = "instance_exists";
+          }
           Coord covered = 0;
           Rect box;
+          std::map<size_t, int> fillers;  // record to the component it replaces
           if (reason.empty()) {
             const Macro& decap = tech.macros[size_t(master->second)];
             box = {head.at.x, head.at.y, head.at.x + decap.width, head.at.y + decap.height};
+            // A filler is found by its name, or else as a cell of its master under the decap, since a new run of
+            // the flow numbers its fillers afresh.
+            std::vector<int> under;
+            for (size_t c = 0; c < design.components.size(); ++c)
+              if (box.contains(design.components[c].bounds(tech))) under.push_back(int(c));
+            std::set<int> used;
+            auto fits = [&](int c, const ChangeRecord& change) {
+              return c >= 0 && !used.count(c) && box.contains(design.components[size_t(c)].bounds(tech)) &&
+                     tech.macros[size_t(design.components[size_t(c)].macro)].name == change.fillerCell;
+            };
             for (size_t r : records) {
               const ChangeRecord& change = changes.records[r];
               int filler = design.component(change.fillerInstance);
-              if (filler < 0) {
-                reason = "filler " + change.fillerInstance + " is gone";
+              if (!fits(filler, change)) {
+                filler = -1;
+                for (int c : under)
+                  if (fits(c, change)) {
+                    filler = c;
+                    break;
+                  }
+              }
+              if (filler < 0 || !(change.at == head.at) || change.orient != head.orient) {
+                reason = "no filler " + change.fillerCell + " under the decap's place, where " + change.fillerInstance +
+                         " was";
+                code = "filler_moved";
                 break;
               }
-              const Component& component = design.components[size_t(filler)];
-              Rect bounds = component.bounds(tech);
-              if (tech.macros[size_t(component.macro)].name != change.fillerCell || !box.contains(bounds) ||
-                  !(change.at == head.at) || change.orient != head.orient) {
-                reason = "filler " + change.fillerInstance + " changed cell or place";
-                break;
-              }
-              covered += bounds.width();
+              used.insert(filler);
+              fillers[r] = filler;
+              covered += design.components[size_t(filler)].bounds(tech).width();
             }
-            if (reason.empty() && covered != box.width()) reason = "the fillers no longer cover the decap's place";
+            if (reason.empty() && covered != box.width()) {
+              reason = "the fillers no longer cover the decap's place";
+              code = "filler_moved";
+            }
           }
           for (size_t r : records) {
             ReplayEntry& entry = result.report.entries[r];
             entry.object = name;
             if (!reason.empty()) {
-              drop(entry, reason);
+              drop(entry, code, reason);
               continue;
             }
             entry.outcome = ReplayOutcome::Applied;
-            replayed[r] = changes.records[r];
-            patch.removedComponents.push_back(changes.records[r].fillerInstance);
+            ChangeRecord record = changes.records[r];
+            record.fillerInstance = design.components[size_t(fillers.at(r))].name;
+            replayed[r] = record;
+            patch.removedComponents.push_back(record.fillerInstance);
           }
           if (!reason.empty()) continue;
           NewComponent component;
@@ -1597,85 +2379,26 @@ WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::s
         }
 
         // FILL
-        std::map<std::string, LayerShapes> placed;  // fill of this replay and of the layout, by layer
-        auto fillOf = [&](const std::string& layerName) -> LayerShapes& {
-          auto [layer, inserted] = placed.try_emplace(layerName);
-          if (inserted) {
-            layer->second.build(design.dieArea);
-            auto found = tech.layerByName.find(layerName);
-            if (found != tech.layerByName.end())
-              for (const FillShape& fill : design.fills)
-                if (fill.layer == found->second) layer->second.add(fill.rect);
-          }
-          return layer->second;
-        };
-        LayerShapes cellBoxes;
+        FillContext context;
+        context.index = &index;
+        context.added = &added;
         for (size_t r = first; r < end; ++r) {
           const ChangeRecord& change = changes.records[r];
           if (change.kind != ChangeKind::Fill) continue;
-          ReplayEntry& entry = result.report.entries[r];
-          entry.object = windowText(change.layer, change.window, units);
-          auto spacing = checks.fillSpacing.find(change.layer);
-          if (spacing == checks.fillSpacing.end()) {
-            drop(entry, "layer " + change.layer + " has no fill rule");
-            continue;
-          }
-          auto [fillSpace, space] = spacing->second;
-          bool metal = routingLayer(tech, change.layer);
-          int layer = metal ? tech.layerByName.at(change.layer) : -1;
-          std::string digest = metal ? fillDigest(tech, index, layer, change.window)
-                                     : cellDigest(tech, design, change.window);
-
-          // Each shape keeps its space to the layout and to the fill placed before it
-          LayerShapes& fills = fillOf(change.layer);
-          Rect inner = design.dieArea.bloated(-space);
-          std::vector<Rect> kept;
-          for (const Rect& shape : change.shapes) {
-            bool legal = inner.contains(shape) && !fills.near(shape, fillSpace);
-            if (legal && metal) {
-              index.grid.query(layer, shape.bloated(space + 1), [&](int id) {
-                const ShapeRef& other = index.shapes[size_t(id)];
-                if (other.kind != ShapeKind::Fill && other.layer == layer && distance(other.rect, shape) < space)
-                  legal = false;
-              });
-              auto decapMetal = added.find(layer);
-              if (decapMetal != added.end() && decapMetal->second.near(shape, space)) legal = false;
-            } else if (legal) {
-              // Below the metals a shape stays off every cell, whose own layers the DEF does not show
-              if (cellBoxes.rects.empty()) {
-                cellBoxes.build(design.dieArea);
-                for (const Component& component : design.components)
-                  if (component.status != PlacementStatus::Unplaced) cellBoxes.add(component.bounds(tech));
-              }
-              legal = !cellBoxes.overlaps(shape);
-            }
-            if (!legal) continue;
-            kept.push_back(shape);
-            fills.add(shape);
-          }
-
-          bool changed = digest != change.digest;
-          std::string count = std::to_string(kept.size()) + " of " + std::to_string(change.shapes.size());
-          if (kept.empty()) {
-            drop(entry, std::string(changed ? "window changed and " : "") + "none of its " +
-                            std::to_string(change.shapes.size()) + " shapes keeps its space");
-            continue;
-          }
-          if (!changed && kept.size() == change.shapes.size()) {
-            entry.outcome = ReplayOutcome::Applied;
-          } else {
-            entry.outcome = ReplayOutcome::Adapted;
-            entry.reason = changed ? "window changed, planned again: " + count + " shapes keep their space"
-                                   : count + " shapes keep their space";
-          }
-          ChangeRecord record = change;
-          record.digest = digest;
-          record.shapes = kept;
-          replayed[r] = record;
-          if (metal)
-            for (const Rect& shape : kept) patch.addedFills.push_back({layer, shape});
+          if (changes.version < 3 && routingLayer(tech, change.layer))
+            judgeFill(r, context, patch);
+          else
+            lateFill.push_back(r);
         }
       }
+    } else if (!lateFill.empty()) {
+      ShapeIndex index;
+      index.build(tech, design);
+      std::map<int, LayerShapes> none;
+      FillContext context;
+      context.index = &index;
+      context.added = &none;
+      for (size_t r : lateFill) judgeFill(r, context, patch);
     }
 
     // Each run is written and read back, so that the next one is judged on the layout it leaves

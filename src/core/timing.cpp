@@ -2,6 +2,8 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <fstream>
 
 #include "core/text.h"
 
@@ -121,6 +123,60 @@ PathList readPaths(const std::string& path) {
   }
   if (!setup || !hold) throw InputError(path + ": the path list must give the setup and the hold reserve");
   return list;
+}
+
+std::map<std::string, double> pathShares(const PathList& paths, bool hold,
+                                         const std::function<bool(const std::string&)>& parting) {
+  std::map<std::string, double> shares;
+  double reserve = hold ? paths.holdReserve : paths.setupReserve;
+  for (const TimingPath& path : paths.paths) {
+    if (path.hold != hold) continue;
+    size_t first = !path.stages.empty() && parting && parting(path.stages[0].first) ? 1 : 0;
+    double total = 0;
+    for (size_t i = first; i < path.stages.size(); ++i) total += path.stages[i].second;
+    if (total <= 0) continue;
+    double spare = 1000.0 * std::max(0.0, path.slack - reserve);
+    for (size_t i = first; i < path.stages.size(); ++i) {
+      const auto& [net, delay] = path.stages[i];
+      double share = spare * delay / total;
+      auto found = shares.find(net);
+      if (found == shares.end())
+        shares.emplace(net, share);
+      else
+        found->second = std::min(found->second, share);
+    }
+  }
+  return shares;
+}
+
+std::map<std::string, double> readCharges(const std::vector<std::string>& paths) {
+  std::map<std::string, double> charges;
+  for (const std::string& path : paths) {
+    TextReader reader(path);
+    reader.expectHeader("charges", 1);
+    while (reader.next()) {
+      std::vector<std::string> fields = reader.tabFields();
+      if (fields[0] != "charge") reader.fail("unknown record '" + fields[0] + "'");
+      if (fields.size() != 3) reader.fail("charge takes a net and its delay in ps");
+      double delay = reader.number(fields[2], "charged delay");
+      if (!(delay >= 0) || std::isinf(delay)) reader.fail("a charge must be a finite delay of 0 or more");
+      charges[fields[1]] += delay;
+    }
+  }
+  return charges;
+}
+
+void writeCharges(const std::string& path, const std::string& planner, const std::map<std::string, double>& charges) {
+  std::ofstream out(path);
+  if (!out) throw InputError(path + ": cannot write");
+  out << "#lihir charges 1\n# written by lihir-engine " << planner << "\n";
+  char text[32];
+  for (const auto& [net, delay] : charges) {
+    if (delay <= 0) continue;
+    std::snprintf(text, sizeof text, "%.4f", delay);
+    out << "charge\t" << net << "\t" << text << "\n";
+  }
+  if (!out) throw InputError(path + ": write failed");
 }
 
 }  // namespace lihir

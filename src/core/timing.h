@@ -1,5 +1,6 @@
 #pragma once
 
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -54,5 +55,15 @@ struct PathList {
 };
 
 PathList readPaths(const std::string& path);
+
+// Each net's share of the slack that the paths of one side keep above their reserve, in ps. A path's spare slack is
+// shared among its stages in proportion to their delay on it, and a net keeps the smallest share that any path gives
+// it. A first stage for which parting holds takes no share and no part of the path's delay.
+std::map<std::string, double> pathShares(const PathList& paths, bool hold,
+                                         const std::function<bool(const std::string&)>& parting = {});
+
+// Delay in ps that the planners of a run drew on each net's share, one file a planner and round
+std::map<std::string, double> readCharges(const std::vector<std::string>& paths);
+void writeCharges(const std::string& path, const std::string& planner, const std::map<std::string, double>& charges);
 
 }  // namespace lihir

@@ -19,8 +19,9 @@ namespace lihir {
 namespace {
 
 struct FillOptions {
-  std::vector<std::string> lefs, forbids;
-  std::string def, masters, rules, timing, paths, policy, keepouts, widen, densityMap, patchDef, changes, unfixed;
+  std::vector<std::string> lefs, forbids, spent;
+  std::string def, masters, rules, timing, paths, policy, keepouts, widen, densityMap, patchDef, changes, unfixed,
+      charges;
   int threads = 1;
 };
 
@@ -31,10 +32,10 @@ FillOptions parseOptions(int argc, char** argv) {
       {"--timing", &options.timing},     {"--paths", &options.paths},       {"--policy", &options.policy},
       {"--keepouts", &options.keepouts},
       {"--widen", &options.widen},       {"--density-map", &options.densityMap}, {"--patch-def", &options.patchDef},
-      {"--changes", &options.changes},   {"--unfixed", &options.unfixed}};
+      {"--changes", &options.changes},   {"--unfixed", &options.unfixed},   {"--charges", &options.charges}};
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
-    if (arg != "--lef" && arg != "--forbid" && arg != "--threads" && !single.count(arg))
+    if (arg != "--lef" && arg != "--forbid" && arg != "--spent" && arg != "--threads" && !single.count(arg))
       throw InputError("unknown option " + arg);
     if (i + 1 >= argc) throw InputError("option " + arg + " needs a value");
     std::string value = argv[++i];
@@ -48,6 +49,8 @@ FillOptions parseOptions(int argc, char** argv) {
       options.lefs.push_back(value);
     } else if (arg == "--forbid") {
       options.forbids.push_back(value);
+    } else if (arg == "--spent") {
+      options.spent.push_back(value);
     } else {
       if (!single[arg]->empty()) throw InputError("option " + arg + " given twice");
       *single[arg] = value;
@@ -63,6 +66,8 @@ FillOptions parseOptions(int argc, char** argv) {
   if (outputs != 0 && outputs != 3) throw InputError("--patch-def, --changes and --unfixed go together");
   if (outputs == 0 && !options.forbids.empty()) throw InputError("--forbid needs the planning outputs");
   if (!options.paths.empty() && options.timing.empty()) throw InputError("--paths needs --timing");
+  if ((!options.spent.empty() || !options.charges.empty()) && options.paths.empty())
+    throw InputError("--spent and --charges need --paths");
   return options;
 }
 
@@ -94,19 +99,9 @@ void writeDensityMap(const std::string& path, const Design& design, const RuleSe
   if (!out) throw InputError(path + ": write failed");
 }
 
-// Front-end fill has no DEF shapes, so its digest covers the cell boxes that touch the window
+// Front-end fill has no DEF shapes, so its digest covers the masters and boxes of the cells that touch the window
 std::string frontEndDigest(const Technology& tech, const Design& design, const Rect& window) {
-  std::vector<std::string> lines;
-  for (const Component& component : design.components) {
-    Rect box = component.bounds(tech);
-    if (!box.touches(window)) continue;
-    lines.push_back(component.name + "\t" + std::to_string(box.xlo) + "\t" + std::to_string(box.ylo) + "\t" +
-                    std::to_string(box.xhi) + "\t" + std::to_string(box.yhi) + "\n");
-  }
-  std::sort(lines.begin(), lines.end());
-  std::string text;
-  for (const std::string& line : lines) text += line;
-  return fnv1aHex(text);
+  return cellDigest(tech, design, window);
 }
 
 }  // namespace
@@ -127,6 +122,7 @@ int runFillCommand(int argc, char** argv) {
   if (!options.timing.empty()) timing = readTiming(options.timing);
   PathList paths;
   if (!options.paths.empty()) paths = readPaths(options.paths);
+  std::map<std::string, double> spent = readCharges(options.spent);
   KeepoutState keepouts;
   if (!options.keepouts.empty() && std::ifstream(options.keepouts).good()) keepouts = readKeepouts(options.keepouts);
   if (!options.widen.empty()) readWidenList(options.widen, keepouts);
@@ -150,6 +146,7 @@ int runFillCommand(int argc, char** argv) {
   inputs.paths = options.paths.empty() ? nullptr : &paths;
   inputs.keepouts = &keepouts;
   inputs.forbid = &forbid;
+  inputs.spent = &spent;
   inputs.threads = options.threads;
   FillPlan plan;
   if (planning) {
@@ -267,6 +264,7 @@ int runFillCommand(int argc, char** argv) {
   }
   writeDensityMap(options.densityMap, design, rules, plan, planning);
   if (planning && !options.keepouts.empty()) writeKeepouts(keepouts, options.keepouts);
+  if (planning && !options.charges.empty()) writeCharges(options.charges, "fill", plan.charges);
 
   // SUMMARY
   std::map<std::string, int> violations[2];

@@ -191,7 +191,7 @@ ForbidList readForbid(const std::string& path, Coord dbuPerMicron) {
   // A change list hands back the fill shapes that a late pass took back
   std::string first;
   std::getline(std::ifstream(path) >> std::ws, first);
-  if (first == "#lihir changes 1" || first == "#lihir changes 2") {
+  if (first == "#lihir changes 1" || first == "#lihir changes 2" || first == "#lihir changes 3") {
     ChangeList changes = readChanges(path);
     ForbidList list;
     for (const ChangeRecord& record : changes.records) {

@@ -124,6 +124,7 @@ struct FillInputs {
   const PathList* paths = nullptr;       // may be null, and then no fill delay is budgeted
   KeepoutState* keepouts = nullptr;
   const ForbidList* forbid = nullptr;
+  const std::map<std::string, double>* spent = nullptr;  // ps that earlier planners drew on each net's share
   int threads = 1;  // for making candidates and rasters
 };
 
@@ -154,6 +155,7 @@ struct FillPlan {
   std::vector<size_t> droppedFills;  // indices into Design::fills
   std::vector<UnfixedWindow> unfixed;
   std::map<std::string, int> decapRejections;  // reason to count
+  std::map<std::string, double> charges;  // net to the ps of fill delay charged to its share
   std::vector<std::string> log;
 };
 

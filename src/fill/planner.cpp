@@ -39,20 +39,19 @@ constexpr double kFringeReachUm = 0.42;  // next layer, beside the wire
 
 // A top metal lies farther from its neighbours than the lower metals lie from each other (0.83 um of oxide from
 // Metal5 to TopMetal1 and 3 um to TopMetal2, against 0.55 um), so its fill adds less over a wire and reaches farther
-// beside it. Every pair with a top metal takes its own figures from scripts/fill_coupling.tsv, in fF per um of wire
-// covered and the reach of the fade in um.
+// beside it. Every pair with a top metal takes its own figure, in fF per um of wire covered, and the reach of its
+// fade in um, from the table of scripts/fill_coupling.tcl, which the build turns into the rows below.
 struct PairFigure {
   const char* wire;
   const char* fill;
   double perUm;
   double reachUm;
 };
-constexpr PairFigure kTopMetalPairs[] = {
-    {"Metal5", "TopMetal1", 0.0319, 1.46},     {"Metal4", "TopMetal1", 0.0106, 2.16},
-    {"Metal5", "TopMetal2", 0.0015, 3.22},     {"TopMetal1", "Metal5", 0.1000, 0.00},
-    {"TopMetal1", "Metal4", 0.0404, 0.00},     {"TopMetal1", "TopMetal2", 0.0583, 0.05},
-    {"TopMetal2", "TopMetal1", 0.0526, 0.00}, {"TopMetal2", "Metal5", 0.0114, 0.00},
+constexpr PairFigure kMeasuredPairs[] = {
+#include "fill/coupling_pairs.inc"
 };
+
+bool topMetal(const std::string& name) { return name.rfind("TopMetal", 0) == 0; }
 
 template <size_t N>
 double interpolate(const std::pair<double, double> (&table)[N], double x) {
@@ -243,6 +242,7 @@ class Planner {
   Coord maxKeepout_ = 0;                         // the widest keepout, for searches
   std::vector<double> criticality_;              // by net
   std::vector<double> budget_;                   // by net, ps of fill delay left, infinity for none
+  std::vector<double> share_;                    // by net, ps that the fill could spend at the start
   std::vector<double> resistance_;               // by net, kohm
   std::vector<char> setupStage_, holdStage_;     // by net, a stage of a path inside the margin
   int budgeted_ = 0, refused_ = 0;
@@ -303,8 +303,20 @@ void Planner::setup() {
       if (apart == 1) figure.perUm = kOverlapPerUm, figure.reachUm = kFringeReachUm;
       if (apart == 2) figure.perUm = kFarPerUm;
     }
-  for (const PairFigure& pair : kTopMetalPairs)
-    pairFigures_[size_t(densityLayerIndex(pair.wire)) * names.size() + size_t(densityLayerIndex(pair.fill))] = pair;
+  std::set<std::pair<size_t, size_t>> measured;
+  for (const PairFigure& pair : kMeasuredPairs) {
+    if (!topMetal(pair.wire) && !topMetal(pair.fill)) continue;
+    int wire = densityLayerIndex(pair.wire), fill = densityLayerIndex(pair.fill);
+    if (wire < 0 || fill < 0) continue;
+    pairFigures_[size_t(wire) * names.size() + size_t(fill)] = pair;
+    measured.insert({size_t(wire), size_t(fill)});
+  }
+  for (size_t wire = size_t(densityLayerIndex("Metal1")); wire < names.size(); ++wire)
+    for (size_t fill = size_t(densityLayerIndex("Metal1")); fill < names.size(); ++fill) {
+      size_t apart = wire > fill ? wire - fill : fill - wire;
+      if ((apart == 1 || apart == 2) && (topMetal(names[wire]) || topMetal(names[fill])) && !measured.count({wire, fill}))
+        throw InputError("the fill coupling table has no figure for " + names[fill] + " fill beside " + names[wire]);
+    }
 
   // Every placed master must be measured, or its metal would read as empty
   componentDensity_.resize(design_.components.size());
@@ -357,8 +369,8 @@ void Planner::setup() {
 
 // KEEPOUTS
 
-// The fill delay of a path is shared among its nets in proportion to their delay on it, after the reserve that the
-// path keeps for itself. Each net keeps the smallest share that any path gives it, in ps.
+// Each net keeps the smallest share of path slack that any path gives it, in ps, less what the round's antenna edits
+// and via swaps drew on it before the fill.
 //
 // The first stage of a path is the net below the last pin that launch and capture share. When a cell drives it and it
 // is a clock net, that pin is the driver's output, and clock reconvergence pessimism removal gives back what fill adds
@@ -377,29 +389,32 @@ std::vector<double> Planner::fillShares() {
     return clock && timing && timing->driverResistance > 0;
   };
   for (const TimingPath& path : in_.paths->paths) {
-    std::vector<std::pair<int, double>> stages;
+    if (path.slack >= margins[path.hold]) continue;
     for (size_t i = 0; i < path.stages.size(); ++i) {
       int n = design_.net(path.stages[i].first);
+      if (n < 0 || (i == 0 && parting(n))) continue;
+      (path.hold ? holdStage_ : setupStage_)[size_t(n)] = 1;
+    }
+  }
+  for (bool hold : {false, true})
+    for (const auto& [name, share] : pathShares(*in_.paths, hold, [&](const std::string& net) {
+           int n = design_.net(net);
+           return n >= 0 && parting(n);
+         })) {
+      int n = design_.net(name);
       if (n < 0) {
-        unknown.insert(path.stages[i].first);
+        unknown.insert(name);
         continue;
       }
-      if (i == 0 && parting(n)) continue;
-      stages.push_back({n, path.stages[i].second});
+      shares[size_t(n)] = std::min(shares[size_t(n)], share);
     }
-    bool inside = path.slack < margins[path.hold];
-    for (const auto& stage : stages)
-      if (inside) (path.hold ? holdStage_ : setupStage_)[size_t(stage.first)] = 1;
-
-    double total = 0;
-    for (const auto& stage : stages) total += stage.second;
-    if (total <= 0) continue;
-    double reserve = path.hold ? in_.paths->holdReserve : in_.paths->setupReserve;
-    double spare = 1000.0 * std::max(0.0, path.slack - reserve);
-    for (const auto& [n, delay] : stages) shares[size_t(n)] = std::min(shares[size_t(n)], spare * delay / total);
-  }
   if (!unknown.empty())
     plan_.log.push_back("path nets not in the layout " + std::to_string(unknown.size()) + ", first " + *unknown.begin());
+  if (in_.spent)
+    for (const auto& [name, delay] : *in_.spent) {
+      int n = design_.net(name);
+      if (n >= 0 && std::isfinite(shares[size_t(n)])) shares[size_t(n)] = std::max(0.0, shares[size_t(n)] - delay);
+    }
   return shares;
 }
 
@@ -429,6 +444,7 @@ void Planner::computeKeepouts() {
   std::sort(resistances.begin(), resistances.end());
   double typicalResistance = resistances.empty() ? 0 : resistances[resistances.size() / 2];
   budget_.assign(design_.nets.size(), std::numeric_limits<double>::infinity());
+  share_ = budget_;
   resistance_.assign(design_.nets.size(), 0);
   clock_.assign(design_.nets.size(), 0);
 
@@ -471,6 +487,7 @@ void Planner::computeKeepouts() {
     if (std::isfinite(shares[n])) {
       ++budgeted_;
       budget_[n] = shares[n];
+      share_[n] = shares[n];
       resistance_[n] = timing && timing->driverResistance > 0 ? timing->driverResistance : typicalResistance;
     }
 
@@ -1671,6 +1688,8 @@ FillPlan Planner::run() {
     std::snprintf(text, sizeof text, "fill delay charged %.1f ps over %d budgeted nets, candidates refused %d",
                   chargedPs_, budgeted_, refused_);
     plan_.log.push_back(text);
+    for (size_t n = 0; n < design_.nets.size(); ++n)
+      if (std::isfinite(share_[n]) && share_[n] - budget_[n] > 0) plan_.charges[design_.nets[n].name] = share_[n] - budget_[n];
   }
 
   // Targets left, with the free area that remained

@@ -22,8 +22,8 @@ namespace lihir {
 namespace {
 
 struct ViasOptions {
-  std::vector<std::string> lefs, forbid;
-  std::string def, timing, paths, policy, budget, patchDef, changes, unfixed;
+  std::vector<std::string> lefs, forbid, spent;
+  std::string def, timing, paths, policy, budget, patchDef, changes, unfixed, charges;
   bool countOnly = false;
   bool lefViasOnly = false;
   int threads = 1;
@@ -35,7 +35,7 @@ ViasOptions parseOptions(int argc, char** argv) {
       {"--def", &options.def},         {"--timing", &options.timing},       {"--paths", &options.paths},
       {"--policy", &options.policy},
       {"--budget", &options.budget},   {"--patch-def", &options.patchDef}, {"--changes", &options.changes},
-      {"--unfixed", &options.unfixed}};
+      {"--unfixed", &options.unfixed}, {"--charges", &options.charges}};
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (option == "--count-only") {
@@ -46,7 +46,8 @@ ViasOptions parseOptions(int argc, char** argv) {
       options.lefViasOnly = true;
       continue;
     }
-    if (option != "--lef" && option != "--forbid" && option != "--threads" && !strings.count(option))
+    if (option != "--lef" && option != "--forbid" && option != "--spent" && option != "--threads" &&
+        !strings.count(option))
       throw InputError("unknown option " + option);
     if (i + 1 >= argc) throw InputError("option " + option + " needs a value");
     std::string value = argv[++i];
@@ -54,6 +55,8 @@ ViasOptions parseOptions(int argc, char** argv) {
       options.lefs.push_back(value);
     } else if (option == "--forbid") {
       options.forbid.push_back(value);
+    } else if (option == "--spent") {
+      options.spent.push_back(value);
     } else if (option == "--threads") {
       char* end = nullptr;
       long threads = std::strtol(value.c_str(), &end, 10);
@@ -68,6 +71,8 @@ ViasOptions parseOptions(int argc, char** argv) {
   if (options.def.empty()) throw InputError("no --def given");
   if (!options.countOnly && (options.patchDef.empty() || options.changes.empty() || options.unfixed.empty()))
     throw InputError("--patch-def, --changes and --unfixed are needed unless --count-only is given");
+  if ((!options.spent.empty() || !options.charges.empty()) && options.paths.empty())
+    throw InputError("--spent and --charges need --paths");
   return options;
 }
 
@@ -150,8 +155,7 @@ void readTiming(const std::string& path, vias::Settings& settings) {
   if (!header) throw InputError(path + ": empty file");
 }
 
-// Each net's share of the slack of the setup paths through it, in ps: the slack less the path's reserve, shared among
-// the path's nets in proportion to their delay on it, the smallest over the paths
+// Each net's share of the slack of the setup paths through it, in ps, as the fill planner counts it
 void readShares(const std::string& path, vias::Settings& settings) {
   PathList paths = readPaths(path);
 
@@ -164,19 +168,10 @@ void readShares(const std::string& path, vias::Settings& settings) {
   if (std::isfinite(worst))
     settings.setupMarginNs =
         std::max(settings.setupMarginNs, paths.setupReserve + std::min(0.0, worst) + settings.roundDelayNs);
-  for (const TimingPath& timingPath : paths.paths) {
-    if (timingPath.hold) continue;
-    double total = 0;
-    for (const auto& stage : timingPath.stages) total += stage.second;
-    if (total <= 0) continue;
-    double spare = 1000.0 * std::max(0.0, timingPath.slack - paths.setupReserve);
-    for (const auto& [net, delay] : timingPath.stages) {
-      double share = spare * delay / total;
-      auto found = settings.delayShare.find(net);
-      if (found == settings.delayShare.end()) settings.delayShare[net] = share;
-      else found->second = std::min(found->second, share);
-    }
-  }
+  settings.delayShare = pathShares(paths, false, [&](const std::string& net) {
+    auto drive = settings.drive.find(net);
+    return settings.clockNets.count(net) && drive != settings.drive.end() && drive->second.resistance > 0;
+  });
 }
 
 // The policy is shared with the driver and the other planners, so keys that the via planner does not use are passed by.
@@ -369,6 +364,7 @@ int runViasCommand(int argc, char** argv) {
   }
   if (!options.budget.empty()) readBudget(options.budget, tech, settings);
   for (const std::string& path : options.forbid) readForbidden(path, tech, design, settings);
+  settings.spent = readCharges(options.spent);
 
   std::cout << "single_cut_signal_vias\tbefore\t" << vias::countSingleCutSignalVias(tech, design) << "\n";
   if (!options.forbid.empty()) std::cout << "forbidden_swaps\t" << settings.forbidden.size() << "\n";
@@ -385,6 +381,14 @@ int runViasCommand(int argc, char** argv) {
   writePatchedDef(design, tech, patch, options.patchDef);
   writeChanges(tech, design, plan, options.changes);
   writeUnfixed(tech, design, plan, options.unfixed);
+  if (!options.charges.empty()) {
+    std::map<std::string, double> charges;
+    for (const vias::ViaSite& site : plan.sites)
+      if (site.chosen >= 0)
+        for (const auto& [net, delay] : site.variants[size_t(site.chosen)].charges)
+          charges[design.nets[size_t(net)].name] += delay;
+    writeCharges(options.charges, "vias", charges);
+  }
 
   std::map<std::string, int> reasons;
   for (const vias::ViaSite& site : plan.sites)
@@ -417,9 +421,10 @@ int runViasCommand(int argc, char** argv) {
                 stats.searchGain, stats.exactGain, stats.recheckDropped, stats.caDropped, stats.antennaDropped);
   std::cout << text;
   std::snprintf(text, sizeof text,
-                "seconds\tevaluate\t%.3f\tbuild\t%.3f\tgreedy\t%.3f\tsearch\t%.3f\texact\t%.3f\tplan_ca\t%.3f\n",
+                "seconds\tevaluate\t%.3f\tbuild\t%.3f\tgreedy\t%.3f\tsearch\t%.3f\texact\t%.3f\tplan_ca\t%.3f\t"
+                "exact_solves\t%d\n",
                 stats.evaluateSeconds, stats.buildSeconds, stats.greedySeconds, stats.searchSeconds,
-                stats.exactSeconds, stats.planCaSeconds);
+                stats.exactSeconds, stats.planCaSeconds, stats.exactSolves);
   std::cout << text;
   return 0;
 }

@@ -76,8 +76,9 @@ double extractedResistance(const Technology& tech, const Settings& settings, con
 
 // COUPLING
 
-double addedCoupling(const Technology& tech, const ShapeIndex& index, const ViaSite& site, const Variant& variant) {
-  double total = 0;
+std::map<int, double> couplingByNet(const Technology& tech, const ShapeIndex& index, const ViaSite& site,
+                                    const Variant& variant) {
+  std::map<int, double> coupling;
   Coord reach = tech.toDbu(couplingReachUm);
   for (const FillShape& shape : variant.metal) {
     const Layer& layer = tech.layers[size_t(shape.layer)];
@@ -99,9 +100,15 @@ double addedCoupling(const Technology& tech, const ShapeIndex& index, const ViaS
         Coord run = facingLength(piece, other.rect);
         double gap = std::max(edgeDistance(piece, other.rect), double(std::max<Coord>(layer.minSpacing, 1)));
         if (run <= 0 || gap > double(reach)) continue;
-        total += permittivity * thickness * double(run) / gap;
+        coupling[other.net] += permittivity * thickness * double(run) / gap;
       }
   }
+  return coupling;
+}
+
+double addedCoupling(const Technology& tech, const ShapeIndex& index, const ViaSite& site, const Variant& variant) {
+  double total = 0;
+  for (const auto& [net, capacitance] : couplingByNet(tech, index, site, variant)) total += capacitance;
   return total;
 }
 

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <atomic>
 #include <cmath>
 #include <cstdio>
 #include <map>
@@ -537,9 +538,11 @@ std::map<int, double> planCaChange(const Technology& tech, const Design& design,
       tiles.push_back({layer, Rect{x, y, x + tileSize, y + tileSize}, &list});
     }
 
+  // Tiles differ widely in their shapes, so each thread takes the next tile that is left.
   std::vector<double> change(tiles.size(), 0.0);
-  auto work = [&](size_t first, size_t step) {
-    for (size_t t = first; t < tiles.size(); t += step) {
+  std::atomic<size_t> next{0};
+  auto work = [&]() {
+    for (size_t t = next++; t < tiles.size(); t = next++) {
       const Tile& tile = tiles[t];
       const ca::DefectModel& model = models.at(tile.layer);
       Coord half = Coord(model.xmaxUm * double(tech.dbuPerMicron) / 2) + 1;
@@ -568,13 +571,31 @@ std::map<int, double> planCaChange(const Technology& tech, const Design& design,
     }
   };
   std::vector<std::thread> pool;
-  for (int t = 1; t < std::max(1, threads); ++t) pool.emplace_back(work, size_t(t), size_t(std::max(1, threads)));
-  work(0, size_t(std::max(1, threads)));
+  for (int t = 1; t < std::max(1, threads); ++t) pool.emplace_back(work);
+  work();
   for (std::thread& thread : pool) thread.join();
 
   std::map<int, double> total;
   for (size_t t = 0; t < tiles.size(); ++t) total[tiles[t].layer] += change[t];
   return total;
+}
+
+// The swaps of a round may spend half of what is left of a net's share after the antenna edits, and the fill planner
+// keeps the rest. A net inside the margin without a share may take nothing.
+std::map<int, double> swapAllowances(const Design& design, const Settings& settings, const std::vector<ViaSite>& sites) {
+  std::map<int, double> allowance;
+  for (const ViaSite& site : sites)
+    for (const Variant& variant : site.variants)
+      for (const auto& [net, delay] : variant.charges) {
+        if (allowance.count(net)) continue;
+        const std::string& name = design.nets[size_t(net)].name;
+        auto share = settings.delayShare.find(name);
+        auto spent = settings.spent.find(name);
+        allowance[net] = share == settings.delayShare.end()
+                             ? 0.0
+                             : std::max(0.0, share->second - (spent == settings.spent.end() ? 0.0 : spent->second)) / 2;
+      }
+  return allowance;
 }
 
 std::vector<ViaSite> findSites(const Technology& tech, const Design& design, const ShapeIndex& index,
@@ -625,9 +646,21 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
   // Sites are judged apart from each other, so threads take interleaved sites and the result does not depend on
   // their number.
   CheckerTiles tiles = checkerTiles(design);
-  std::map<int, int> sitesOfNet;
-  for (const ViaSite& site : sites)
-    if (!site.excluded) ++sitesOfNet[site.net];
+
+  // A swap that adds coupling delays its own net and the nets beside its new metal. Those on a path of the list, and
+  // those inside the setup margin, are budgeted and charged the delay that it adds to them.
+  auto critical = [&](const std::string& name) {
+    auto slack = settings.setupSlack.find(name);
+    return slack != settings.setupSlack.end() && slack->second < settings.setupMarginNs;
+  };
+  auto budgeted = [&](const std::string& name) { return settings.delayShare.count(name) || critical(name); };
+  bool budgets = !settings.delayShare.empty() || !settings.setupSlack.empty();
+  std::vector<double> resistances;
+  for (const auto& [name, drive] : settings.drive)
+    if (drive.resistance > 0) resistances.push_back(drive.resistance);
+  std::sort(resistances.begin(), resistances.end());
+  double typicalResistance = resistances.empty() ? 0 : resistances[resistances.size() / 2];
+
   auto work = [&](int first, int step) {
     Judge judge(tech, design, index, tiles);
     AntennaGuard antenna(tech, design);
@@ -637,8 +670,6 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
       ViaSite& site = sites[s];
       if (site.excluded) continue;
       const Net& net = design.nets[size_t(site.net)];
-      auto slack = settings.setupSlack.find(net.name);
-      bool critical = slack != settings.setupSlack.end() && slack->second < settings.setupMarginNs;
 
       // A swap taken back before is refused like an illegal one, so that the site may take another variant.
       auto verdict = [&](const Variant& variant) {
@@ -694,26 +725,28 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
         price(from);
       }
 
-      // Inside the setup margin a swap that adds coupling is judged by its delay, against zero or, with a path list,
-      // against half the net's share of its path slack spread over its sites. The fill planner budgets its fill on the
-      // same shares, so it keeps the other half.
-      double allowance = 0;
-      auto share = settings.delayShare.find(net.name);
-      if (share != settings.delayShare.end()) allowance = std::max(0.0, share->second) / 2 / sitesOfNet.at(site.net);
-      for (int v = 0; v < int(site.variants.size()); ++v) {
-        Variant& variant = site.variants[size_t(v)];
-        if (!variant.blocker.empty()) continue;
-        if (critical && variant.addsCoupling) {
+      // Charges of each swap that adds coupling
+      if (!budgets) continue;
+      for (Variant& variant : site.variants) {
+        if (!variant.blocker.empty() || !variant.addsCoupling) continue;
+        if (budgeted(net.name)) {
           // A net that the export gives no driver for has no estimate and takes no swap that adds coupling.
           if (!settings.drive.count(net.name)) {
             variant.delayPs = INFINITY;
-            continue;
+          } else {
+            if (!tree || tree->net() != site.net) tree = std::make_unique<NetTree>(tech, design, site.net);
+            variant.delayPs = estimateDelay(tech, design, index, settings, *tree, site, variant).worst;
           }
-          if (!tree || tree->net() != site.net) tree = std::make_unique<NetTree>(tech, design, site.net);
-          variant.delayPs = estimateDelay(tech, design, index, settings, *tree, site, variant).worst;
-          if (variant.delayPs > allowance + 1e-9) continue;
+          if (variant.delayPs > 0) variant.charges.push_back({site.net, variant.delayPs});
         }
-        site.usable.push_back(v);
+        for (const auto& [other, capacitance] : couplingByNet(tech, index, site, variant)) {
+          const std::string& name = design.nets[size_t(other)].name;
+          if (!budgeted(name)) continue;
+          auto drive = settings.drive.find(name);
+          double resistance = drive != settings.drive.end() && drive->second.resistance > 0 ? drive->second.resistance
+                                                                                             : typicalResistance;
+          if (resistance * capacitance > 0) variant.charges.push_back({other, resistance * capacitance});
+        }
       }
     }
   };
@@ -722,6 +755,18 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
   for (int t = 1; t < threads; ++t) pool.emplace_back(work, t, threads);
   work(0, threads);
   for (std::thread& thread : pool) thread.join();
+
+  // A swap whose charge to one net exceeds all that the swaps may add to it is never usable. The solver keeps the sum
+  // of the swaps it takes within each allowance.
+  std::map<int, double> allowance = swapAllowances(design, settings, sites);
+  for (ViaSite& site : sites)
+    for (int v = 0; v < int(site.variants.size()); ++v) {
+      const Variant& variant = site.variants[size_t(v)];
+      if (!variant.blocker.empty()) continue;
+      bool fits = std::all_of(variant.charges.begin(), variant.charges.end(),
+                              [&](const auto& charge) { return charge.second <= allowance.at(charge.first) + 1e-9; });
+      if (fits) site.usable.push_back(v);
+    }
   return sites;
 }
 

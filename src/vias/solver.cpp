@@ -51,6 +51,33 @@ void forEachIndex(size_t count, int threads, const Body& body) {
   for (std::thread& thread : pool) thread.join();
 }
 
+// A stable sort of the items, cut into one run for each thread and merged run by run. A stable sort has one result,
+// so the order does not depend on the thread count.
+template <typename Less>
+void sortStable(std::vector<int>& items, int threads, const Less& less) {
+  size_t runs = std::min(size_t(std::max(1, threads)), items.size() / 4096 + 1);
+  if (runs <= 1) {
+    std::stable_sort(items.begin(), items.end(), less);
+    return;
+  }
+  std::vector<size_t> bounds(runs + 1);
+  for (size_t r = 0; r <= runs; ++r) bounds[r] = items.size() * r / runs;
+  forEachIndex(runs, threads, [&](size_t r) {
+    std::stable_sort(items.begin() + long(bounds[r]), items.begin() + long(bounds[r + 1]), less);
+  });
+  std::vector<int> merged(items.size());
+  for (size_t width = 1; width < runs; width *= 2) {
+    size_t pairs = (runs + 2 * width - 1) / (2 * width);
+    forEachIndex(pairs, threads, [&](size_t p) {
+      size_t first = bounds[2 * width * p], middle = bounds[std::min(runs, 2 * width * p + width)],
+             last = bounds[std::min(runs, 2 * width * (p + 1))];
+      std::merge(items.begin() + long(first), items.begin() + long(middle), items.begin() + long(middle),
+                 items.begin() + long(last), merged.begin() + long(first), less);
+    });
+    items.swap(merged);
+  }
+}
+
 Rect unite(const Rect& a, const Rect& b) {
   return {std::min(a.xlo, b.xlo), std::min(a.ylo, b.ylo), std::max(a.xhi, b.xhi), std::max(a.yhi, b.yhi)};
 }
@@ -197,6 +224,32 @@ struct Candidate {
   std::vector<int> related;    // conflicts and partners in a count constraint
 };
 
+// One component that CP-SAT solves
+struct ExactComponent {
+  std::vector<int> members;
+  std::vector<int> sites;
+  std::vector<int> constraints;
+  std::map<int, int64_t> cost;   // candidate to its tie-break cost
+  int64_t total = 0;
+  int before = 0;                // sites swapped before the solve
+  std::map<int, double> held;    // layer to the CA that the component's swaps hold now
+  std::set<int> budgeted;        // budgeted layers on which a candidate adds or frees CA
+  std::map<int, double> delayHeld;  // net to the path delay that the component's swaps charge it now
+  std::set<int> charged;         // nets that a candidate charges
+};
+
+// The caps of a component's model: short CA of each budgeted layer and delay of each charged net, in millionths
+struct ExactCaps {
+  std::map<int, int64_t> layers;
+  std::map<int, int64_t> nets;
+};
+
+struct ExactAnswer {
+  bool found = false;
+  bool optimal = false;
+  std::vector<int> picked;
+};
+
 // SOLVER STATE
 
 class Solver {
@@ -228,6 +281,11 @@ class Solver {
   bool tryChoose(int k, Rect* offender = nullptr);
   void unchoose(int site);
   double remaining(int layer) const;
+  double delayLeft(int net) const;
+  ExactCaps exactCaps(const ExactComponent& component) const;
+  ExactAnswer solveExact(const ExactComponent& component, const ExactCaps* caps) const;
+  int64_t exactObjective(const ExactComponent& component, const std::vector<int>& picked) const;
+  int applyExact(const ExactComponent& component, const ExactAnswer& answer, SolverStats& stats);
 
   const Technology& tech_;
   const Design& design_;
@@ -243,6 +301,8 @@ class Solver {
   std::vector<std::vector<int>> cutIds_;   // site to its chosen cuts in cuts_
   std::vector<char> droppedOld_;           // site whose own cut the chosen variant takes out of cuts_
   std::map<int, double> used_;
+  std::map<int, double> allowance_;        // net to the ps that the swaps may add to it
+  std::map<int, double> delayUsed_;        // net to the ps that the chosen swaps add to it
   std::vector<double> price_;              // candidate to its share of the scarce budgets
   std::set<int> refusedLayers_;            // budgeted layers that refused a candidate
   CheckerTiles tiles_;
@@ -252,12 +312,13 @@ class Solver {
 // least where metal is short. Layers without a budget, and every layer when there is none, count their plain CA.
 void Solver::setPrices(const std::set<int>& scarce) {
   price_.assign(candidates_.size(), 0.0);
-  for (int k = 0; k < int(candidates_.size()); ++k)
-    for (const auto& [layer, added] : variantOf(k).addedCa) {
+  forEachIndex(candidates_.size(), settings_.threads, [&](size_t k) {
+    for (const auto& [layer, added] : variantOf(int(k)).addedCa) {
       auto budget = settings_.budget.find(layer);
-      if (budget == settings_.budget.end()) price_[size_t(k)] += added;
-      else if (scarce.count(layer)) price_[size_t(k)] += added / std::max(budget->second, 1e-3);
+      if (budget == settings_.budget.end()) price_[k] += added;
+      else if (scarce.count(layer)) price_[k] += added / std::max(budget->second, 1e-3);
     }
+  });
 }
 
 bool Solver::cheaper(int a, int b) const {
@@ -275,9 +336,18 @@ double Solver::remaining(int layer) const {
   return budget->second - (spent == used_.end() ? 0.0 : spent->second);
 }
 
+double Solver::delayLeft(int net) const {
+  auto allowance = allowance_.find(net);
+  if (allowance == allowance_.end()) return INFINITY;
+  auto used = delayUsed_.find(net);
+  return allowance->second - (used == delayUsed_.end() ? 0.0 : used->second);
+}
+
 bool Solver::fitsBudget(int k) const {
   for (const auto& [layer, added] : variantOf(k).addedCa)
     if (added > 0 && added > remaining(layer) + 1e-12) return false;
+  for (const auto& [net, delay] : variantOf(k).charges)
+    if (delay > delayLeft(net) + 1e-9) return false;
   return true;
 }
 
@@ -315,6 +385,7 @@ bool Solver::tryChoose(int k, Rect* offender) {
   chosen_[size_t(candidate.site)] = k;
   cutIds_[size_t(candidate.site)] = ids;
   for (const auto& [layer, added] : variant.addedCa) used_[layer] += added;
+  for (const auto& [net, delay] : variant.charges) delayUsed_[net] += delay;
   return true;
 }
 
@@ -327,6 +398,7 @@ void Solver::unchoose(int site) {
   if (droppedOld_[size_t(site)]) found->second.add(oldCut(sites_[size_t(site)]));
   droppedOld_[size_t(site)] = false;
   for (const auto& [layer, added] : variantOf(k).addedCa) used_[layer] -= added;
+  for (const auto& [net, delay] : variantOf(k).charges) delayUsed_[net] -= delay;
   chosen_[size_t(site)] = -1;
 }
 
@@ -334,6 +406,7 @@ void Solver::unchoose(int site) {
 
 void Solver::build() {
   tiles_ = checkerTiles(design_);
+  allowance_ = swapAllowances(design_, settings_, sites_);
   chosen_.assign(sites_.size(), -1);
   cutIds_.assign(sites_.size(), {});
   droppedOld_.assign(sites_.size(), 0);
@@ -442,10 +515,11 @@ void Solver::build() {
       for (int b : members)
         if (a != b) candidates_[size_t(a)].related.push_back(b);
   }
-  for (Candidate& candidate : candidates_) {
-    std::sort(candidate.related.begin(), candidate.related.end());
-    candidate.related.erase(std::unique(candidate.related.begin(), candidate.related.end()), candidate.related.end());
-  }
+  forEachIndex(candidates_.size(), threads, [&](size_t k) {
+    std::vector<int>& related = candidates_[k].related;
+    std::sort(related.begin(), related.end());
+    related.erase(std::unique(related.begin(), related.end()), related.end());
+  });
 }
 
 // GREEDY
@@ -455,7 +529,7 @@ int Solver::refill() {
   std::vector<int> order;
   for (int k = 0; k < int(candidates_.size()); ++k)
     if (chosen_[size_t(candidates_[size_t(k)].site)] < 0) order.push_back(k);
-  std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return cheaper(a, b); });
+  sortStable(order, settings_.threads, [&](int a, int b) { return cheaper(a, b); });
   int taken = 0;
   for (int k : order) {
     int site = candidates_[size_t(k)].site;
@@ -600,118 +674,209 @@ int Solver::exact(SolverStats& stats) {
     constraintsOf[size_t(find(member))].push_back(c);
   }
 
-  int gain = 0;
+  // open components
+  std::vector<ExactComponent> open;
   for (const auto& [root, members] : components) {
     if (int(members.size()) > settings_.exactLimit) continue;
     std::set<int> siteSet;
     for (int k : members) siteSet.insert(candidates_[size_t(k)].site);
-    int before = 0;
-    bool open = false;
+    ExactComponent component;
+    bool unswapped = false;
     for (int s : siteSet) {
-      if (chosen_[size_t(s)] >= 0) ++before;
-      else open = true;
+      if (chosen_[size_t(s)] >= 0) ++component.before;
+      else unswapped = true;
     }
-    if (!open) continue;
+    if (!unswapped) continue;
     ++stats.exactComponents;
-
-    // MODEL
-    operations_research::sat::CpModelBuilder model;
-    std::map<int, operations_research::sat::BoolVar> x;
-    for (int k : members) x.emplace(k, model.NewBoolVar());
-    for (int s : siteSet) {
-      std::vector<operations_research::sat::BoolVar> options;
-      for (int k : candidatesOfSite_[size_t(s)]) options.push_back(x.at(k));
-      model.AddAtMostOne(options);
-    }
-    for (int k : members)
-      for (int other : candidates_[size_t(k)].conflicts)
-        if (k < other) model.AddBoolOr({x.at(k).Not(), x.at(other).Not()});
-
-    for (int c : constraintsOf[size_t(root)]) {
-      const CountConstraint& constraint = counts_[size_t(c)];
-      operations_research::sat::LinearExpr sum;
-      for (int k : constraint.near) sum += x.at(k);
-      int bound = constraint.limit - constraint.existing;
-      auto require = [&](std::vector<operations_research::sat::BoolVar> when) {
-        if (constraint.owner >= 0) when.push_back(x.at(constraint.owner));
-        model.AddLessOrEqual(sum, bound).OnlyEnforceIf(when);
-      };
-      if (constraint.closeExisting) require({});
-      for (int k : constraint.close) require({x.at(k)});
-    }
-
-    // Budgets are shared over the whole block, so a component may spend what it holds now plus what is left. A
-    // credit is rounded down and a cost up, so that the model never spends more than the state allows.
-    std::map<int, double> held;
-    for (int s : siteSet)
-      if (chosen_[size_t(s)] >= 0)
-        for (const auto& [layer, added] : variantOf(chosen_[size_t(s)]).addedCa) held[layer] += added;
-    std::map<int, operations_research::sat::LinearExpr> spend;
-    for (int k : members)
-      for (const auto& [layer, added] : variantOf(k).addedCa)
-        if (added != 0 && settings_.budget.count(layer)) spend[layer] += x.at(k) * int64_t(std::ceil(added * 1e6));
-    for (auto& [layer, expr] : spend) {
-      double cap = held[layer] + remaining(layer);
-      model.AddLessOrEqual(expr, int64_t(std::floor(cap * 1e6)));
-    }
+    component.members = members;
+    component.sites.assign(siteSet.begin(), siteSet.end());
+    component.constraints = constraintsOf[size_t(root)];
 
     // Every cut counts far more than all tie-breaks together.
     double least = 0;
     for (int k : members) least = std::min(least, price(k));
-    std::map<int, int64_t> cost;
-    int64_t total = 0;
     for (int k : members) {
-      cost[k] = std::llround((price(k) - least) * 1e5) + std::llround(variantOf(k).excessArea * 1e3);
-      total += cost[k];
+      component.cost[k] = std::llround((price(k) - least) * 1e5) + std::llround(variantOf(k).excessArea * 1e3);
+      component.total += component.cost[k];
     }
-    operations_research::sat::LinearExpr objective;
-    for (int k : members) objective += x.at(k) * ((total + 1) - cost[k]);
-    model.Maximize(objective);
 
-    operations_research::sat::SatParameters parameters;
-    parameters.set_num_workers(1);
-    parameters.set_random_seed(1);
-    parameters.set_max_deterministic_time(settings_.exactSeconds);
-    auto response = operations_research::sat::SolveWithParameters(model.Build(), parameters);
-    if (response.status() != operations_research::sat::CpSolverStatus::OPTIMAL &&
-        response.status() != operations_research::sat::CpSolverStatus::FEASIBLE)
-      continue;
-
-    std::vector<int> picked;
+    for (int s : component.sites)
+      if (chosen_[size_t(s)] >= 0)
+        for (const auto& [layer, added] : variantOf(chosen_[size_t(s)]).addedCa) component.held[layer] += added;
     for (int k : members)
-      if (operations_research::sat::SolutionBooleanValue(response, x.at(k))) picked.push_back(k);
-    int64_t currentCost = 0, pickedCost = 0;
-    for (int s : siteSet)
-      if (chosen_[size_t(s)] >= 0) currentCost += cost[chosen_[size_t(s)]];
-    for (int k : picked) pickedCost += cost[k];
-    if (int(picked.size()) < before || (int(picked.size()) == before && pickedCost >= currentCost)) continue;
+      for (const auto& [layer, added] : variantOf(k).addedCa)
+        if (added != 0 && settings_.budget.count(layer)) component.budgeted.insert(layer);
+    for (int s : component.sites)
+      if (chosen_[size_t(s)] >= 0)
+        for (const auto& [net, delay] : variantOf(chosen_[size_t(s)]).charges) component.delayHeld[net] += delay;
+    for (int k : members)
+      for (const auto& [net, delay] : variantOf(k).charges)
+        if (delay != 0) component.charged.insert(net);
+    open.push_back(std::move(component));
+  }
 
-    // APPLY, checked again by the state itself
-    std::vector<int> previous;
-    for (int s : siteSet) {
-      if (chosen_[size_t(s)] >= 0) previous.push_back(chosen_[size_t(s)]);
-      unchoose(s);
-    }
-    // credits first, so that no budget is overspent on the way
-    std::stable_sort(picked.begin(), picked.end(), [&](int a, int b) { return cheaper(a, b); });
-    bool applied = true;
-    for (int k : picked)
-      if (!fitsBudget(k) || conflictWith(k) >= 0 || !tryChoose(k)) {
-        applied = false;
-        break;
+  // Every component is first solved on the threads without the budgets, which no other component changes. Where
+  // that optimum is proven, the model with the budgets can do no better, so a component whose optimum buys nothing
+  // over its swaps is left, and one whose optimum fits the budgets' caps at its turn takes it. Only the others are
+  // solved with the caps, in order, as the state gives them. Each component thus gets an optimum of the model that
+  // the state gives at its turn, and the plan does not depend on the thread count.
+  std::vector<ExactAnswer> relaxed(open.size());
+  forEachIndex(open.size(), std::max(1, settings_.threads),
+               [&](size_t i) { relaxed[i] = solveExact(open[i], nullptr); });
+  int gain = 0;
+  for (size_t i = 0; i < open.size(); ++i) {
+    const ExactComponent& component = open[i];
+    const ExactAnswer& unbudgeted = relaxed[i];
+    ExactCaps caps = exactCaps(component);
+    if (unbudgeted.optimal) {
+      if (!unbudgeted.found) continue;
+      std::vector<int> current;
+      for (int s : component.sites)
+        if (chosen_[size_t(s)] >= 0) current.push_back(chosen_[size_t(s)]);
+      if (exactObjective(component, unbudgeted.picked) <= exactObjective(component, current)) continue;
+      std::map<int, int64_t> spent, delays;
+      for (int k : unbudgeted.picked) {
+        for (const auto& [layer, added] : variantOf(k).addedCa)
+          if (added != 0 && caps.layers.count(layer)) spent[layer] += int64_t(std::ceil(added * 1e6));
+        for (const auto& [net, delay] : variantOf(k).charges)
+          if (delay != 0 && caps.nets.count(net)) delays[net] += int64_t(std::ceil(delay * 1e6));
       }
-    if (applied && !withinBudgets()) applied = false;
-    if (!applied) {
-      ++stats.exactRejected;
-      for (int s : siteSet) unchoose(s);
-      std::stable_sort(previous.begin(), previous.end(), [&](int a, int b) { return cheaper(a, b); });
-      for (int k : previous) tryChoose(k);
-      continue;
+      bool fits = true;
+      for (const auto& [layer, spend] : spent)
+        if (spend > caps.layers.at(layer)) fits = false;
+      for (const auto& [net, delay] : delays)
+        if (delay > caps.nets.at(net)) fits = false;
+      if (fits) {
+        gain += applyExact(component, unbudgeted, stats);
+        continue;
+      }
     }
-    ++stats.exactImproved;
-    gain += int(picked.size()) - before;
+    ++stats.exactSolves;
+    gain += applyExact(component, solveExact(component, &caps), stats);
   }
   return gain;
+}
+
+// Budgets are shared over the whole block, so a component may spend what it holds now plus what is left. A credit is
+// rounded down and a cost up, so that the model never spends more than the state allows.
+ExactCaps Solver::exactCaps(const ExactComponent& component) const {
+  ExactCaps caps;
+  for (int layer : component.budgeted) {
+    auto held = component.held.find(layer);
+    double cap = (held == component.held.end() ? 0.0 : held->second) + remaining(layer);
+    caps.layers[layer] = int64_t(std::floor(cap * 1e6));
+  }
+  for (int net : component.charged) {
+    auto held = component.delayHeld.find(net);
+    double cap = (held == component.delayHeld.end() ? 0.0 : held->second) + delayLeft(net);
+    caps.nets[net] = int64_t(std::floor(cap * 1e6));
+  }
+  return caps;
+}
+
+int64_t Solver::exactObjective(const ExactComponent& component, const std::vector<int>& picked) const {
+  int64_t objective = 0;
+  for (int k : picked) objective += (component.total + 1) - component.cost.at(k);
+  return objective;
+}
+
+// The component's model, with the budgets' caps where they are given
+ExactAnswer Solver::solveExact(const ExactComponent& component, const ExactCaps* caps) const {
+  ExactAnswer answer;
+
+  // MODEL
+  operations_research::sat::CpModelBuilder model;
+  std::map<int, operations_research::sat::BoolVar> x;
+  for (int k : component.members) x.emplace(k, model.NewBoolVar());
+  for (int s : component.sites) {
+    std::vector<operations_research::sat::BoolVar> options;
+    for (int k : candidatesOfSite_[size_t(s)]) options.push_back(x.at(k));
+    model.AddAtMostOne(options);
+  }
+  for (int k : component.members)
+    for (int other : candidates_[size_t(k)].conflicts)
+      if (k < other) model.AddBoolOr({x.at(k).Not(), x.at(other).Not()});
+
+  for (int c : component.constraints) {
+    const CountConstraint& constraint = counts_[size_t(c)];
+    operations_research::sat::LinearExpr sum;
+    for (int k : constraint.near) sum += x.at(k);
+    int bound = constraint.limit - constraint.existing;
+    auto require = [&](std::vector<operations_research::sat::BoolVar> when) {
+      if (constraint.owner >= 0) when.push_back(x.at(constraint.owner));
+      model.AddLessOrEqual(sum, bound).OnlyEnforceIf(when);
+    };
+    if (constraint.closeExisting) require({});
+    for (int k : constraint.close) require({x.at(k)});
+  }
+
+  if (caps) {
+    std::map<int, operations_research::sat::LinearExpr> spend;
+    for (int k : component.members)
+      for (const auto& [layer, added] : variantOf(k).addedCa)
+        if (added != 0 && settings_.budget.count(layer)) spend[layer] += x.at(k) * int64_t(std::ceil(added * 1e6));
+    for (auto& [layer, expr] : spend) model.AddLessOrEqual(expr, caps->layers.at(layer));
+    std::map<int, operations_research::sat::LinearExpr> delays;
+    for (int k : component.members)
+      for (const auto& [net, delay] : variantOf(k).charges)
+        if (delay != 0) delays[net] += x.at(k) * int64_t(std::ceil(delay * 1e6));
+    for (auto& [net, expr] : delays) model.AddLessOrEqual(expr, caps->nets.at(net));
+  }
+
+  operations_research::sat::LinearExpr objective;
+  for (int k : component.members) objective += x.at(k) * ((component.total + 1) - component.cost.at(k));
+  model.Maximize(objective);
+
+  operations_research::sat::SatParameters parameters;
+  parameters.set_num_workers(1);
+  parameters.set_random_seed(1);
+  parameters.set_max_deterministic_time(settings_.exactSeconds);
+  auto response = operations_research::sat::SolveWithParameters(model.Build(), parameters);
+  answer.optimal = response.status() == operations_research::sat::CpSolverStatus::OPTIMAL ||
+                   response.status() == operations_research::sat::CpSolverStatus::INFEASIBLE;
+  if (response.status() != operations_research::sat::CpSolverStatus::OPTIMAL &&
+      response.status() != operations_research::sat::CpSolverStatus::FEASIBLE)
+    return answer;
+  answer.found = true;
+  for (int k : component.members)
+    if (operations_research::sat::SolutionBooleanValue(response, x.at(k))) answer.picked.push_back(k);
+  return answer;
+}
+
+int Solver::applyExact(const ExactComponent& component, const ExactAnswer& answer, SolverStats& stats) {
+  if (!answer.found) return 0;
+  std::vector<int> picked = answer.picked;
+  int64_t currentCost = 0, pickedCost = 0;
+  for (int s : component.sites)
+    if (chosen_[size_t(s)] >= 0) currentCost += component.cost.at(chosen_[size_t(s)]);
+  for (int k : picked) pickedCost += component.cost.at(k);
+  if (int(picked.size()) < component.before || (int(picked.size()) == component.before && pickedCost >= currentCost))
+    return 0;
+
+  // APPLY, checked again by the state itself
+  std::vector<int> previous;
+  for (int s : component.sites) {
+    if (chosen_[size_t(s)] >= 0) previous.push_back(chosen_[size_t(s)]);
+    unchoose(s);
+  }
+  // credits first, so that no budget is overspent on the way
+  std::stable_sort(picked.begin(), picked.end(), [&](int a, int b) { return cheaper(a, b); });
+  bool applied = true;
+  for (int k : picked)
+    if (!fitsBudget(k) || conflictWith(k) >= 0 || !tryChoose(k)) {
+      applied = false;
+      break;
+    }
+  if (applied && !withinBudgets()) applied = false;
+  if (!applied) {
+    ++stats.exactRejected;
+    for (int s : component.sites) unchoose(s);
+    std::stable_sort(previous.begin(), previous.end(), [&](int a, int b) { return cheaper(a, b); });
+    for (int k : previous) tryChoose(k);
+    return 0;
+  }
+  ++stats.exactImproved;
+  return int(picked.size()) - component.before;
 }
 
 // EXPLANATION OF WHAT IS LEFT
@@ -749,26 +914,34 @@ void Solver::explain() {
       continue;
     }
     if (site.usable.empty()) {
-      auto slack = settings_.setupSlack.find(net.name);
-      char text[96];
-      std::snprintf(text, sizeof text, "setup slack %.4f ns inside margin %.4f ns", slack->second,
-                    settings_.setupMarginNs);
       site.status = SiteStatus::TimingMargin;
-      site.evidence = text;
+      site.evidence.clear();
+      auto slack = settings_.setupSlack.find(net.name);
+      if (slack != settings_.setupSlack.end() && slack->second < settings_.setupMarginNs) {
+        char text[96];
+        std::snprintf(text, sizeof text, "setup slack %.4f ns inside margin %.4f ns", slack->second,
+                      settings_.setupMarginNs);
+        site.evidence = text;
+      }
       for (const Variant& variant : site.variants) {
         if (!variant.blocker.empty()) continue;
-        site.evidence += "; " + viaOf(tech_, variant).name + " adds";
+        site.evidence += (site.evidence.empty() ? "" : "; ") + viaOf(tech_, variant).name + " adds";
         for (const auto& [layer, added] : variant.addedCa)
           if (added > 1e-6) site.evidence += " " + areaText(added) + " um2 " + tech_.layers[size_t(layer)].name;
         char delay[64];
         std::snprintf(delay, sizeof delay, " and %+.4f ps", variant.delayPs);
-        if (variant.addsCoupling) site.evidence += delay;
+        if (variant.addsCoupling && variant.delayPs != 0) site.evidence += delay;
+        for (const auto& [other, ps] : variant.charges) {
+          if (other == site.net) continue;
+          std::snprintf(delay, sizeof delay, ", %+.4f ps on ", ps);
+          site.evidence += delay + design_.nets[size_t(other)].name;
+        }
       }
       continue;
     }
 
-    // legal variants left single: each is blocked by the budget or by swaps already made
-    bool budget = false;
+    // legal variants left single: each is blocked by a budget or by swaps already made
+    bool budget = false, timing = false;
     std::string reasons;
     for (int k : candidatesOfSite_[size_t(s)]) {
       const Variant& variant = variantOf(k);
@@ -784,6 +957,14 @@ void Solver::explain() {
           if (added > 0 && added > remaining(layer) + 1e-12)
             reason = name + " adds " + areaText(added) + " um2 " + tech_.layers[size_t(layer)].name + ", budget " +
                      areaText(settings_.budget.at(layer)) + " with " + areaText(used_[layer]) + " used";
+        for (const auto& [other, delay] : variant.charges)
+          if (reason.empty() && delay > delayLeft(other) + 1e-9) {
+            char text[160];
+            std::snprintf(text, sizeof text, " adds %.4f ps to %s, whose swaps may add %.4f ps with %.4f ps used",
+                          delay, design_.nets[size_t(other)].name.c_str(), allowance_.at(other), delayUsed_[other]);
+            reason = name + text;
+            timing = true;
+          }
       } else {
         Rect offender;
         if (tryChoose(k, &offender)) {
@@ -800,7 +981,7 @@ void Solver::explain() {
       reasons += (reasons.empty() ? "" : "; ") + reason;
     }
     if (site.status == SiteStatus::Swapped) continue;
-    site.status = budget ? SiteStatus::CaBudget : SiteStatus::Blocked;
+    site.status = budget ? SiteStatus::CaBudget : timing ? SiteStatus::TimingMargin : SiteStatus::Blocked;
     site.evidence = reasons;
     for (const Variant& variant : site.variants)
       if (!variant.blocker.empty()) site.evidence += "; " + variant.blocker;

@@ -21,7 +21,7 @@ struct Settings {
   int exactLimit = 40;           // largest component, in variants, that CP-SAT solves
   double exactSeconds = 2;       // deterministic time limit of one CP-SAT component
   int searchPasses = 4;
-  int threads = 1;               // for judging the variants
+  int threads = 1;               // for judging the variants and the solver's parallel stages
   bool definedVias = false;      // also try double cuts that the DEF defines, drawn for each site
   Coord definedReach = 1500;     // farthest second cut of a defined via from the first, database units
   int definedPerSite = 4;        // legal defined variants kept for each site
@@ -36,7 +36,8 @@ struct Settings {
   };
   std::map<std::string, Drive> drive;  // net to its driver and load at slow
   std::map<std::string, std::map<std::string, double>> sinkSlack;  // net to instance/pin to setup slack in ns
-  std::map<std::string, double> delayShare;  // net to the ps that its swaps may add together
+  std::map<std::string, double> delayShare;  // net to its share of path slack above the reserve, ps
+  std::map<std::string, double> spent;       // net to the ps that the round's antenna edits drew on its share
 };
 
 // Key of one swap in Settings::forbidden: net name, cut layer, origin and new via
@@ -56,7 +57,8 @@ struct Variant {
   double caTotal = 0;
   double excessArea = 0;          // um2 of new metal beyond the net's own metal
   bool addsCoupling = false;      // adds short CA, so its new metal comes within defect reach of another net
-  double delayPs = 0;             // estimated setup delay change at the net's critical sinks, when critical
+  double delayPs = 0;             // estimated setup delay change at the net's critical sinks, when budgeted
+  std::vector<std::pair<int, double>> charges;  // net, ps of setup delay that the swap adds to it, budgeted nets only
 };
 
 enum class SiteStatus { Swapped, Excluded, NoLegalVariant, CaBudget, TimingMargin, Blocked };
@@ -77,12 +79,17 @@ struct ViaSite {
   std::string evidence;
 };
 
+// What the swaps of a round may add to each net that a swap would charge, in ps: half of what the antenna edits left
+// of its share, or nothing for a net inside the setup margin without a share
+std::map<int, double> swapAllowances(const Design& design, const Settings& settings, const std::vector<ViaSite>& sites);
+
 struct SolverStats {
   int candidates = 0;
   int components = 0;
   int exactComponents = 0;
   int exactImproved = 0;
   int exactRejected = 0;  // CP-SAT answers that the solver state refused
+  int exactSolves = 0;    // components solved with the budgets' caps, one after another
   int greedySwaps = 0;
   int searchGain = 0;
   int exactGain = 0;
@@ -141,8 +148,10 @@ std::map<std::string, double> lefViaResistances(const std::string& path);
 // Via resistance as OpenRCX extracts it
 double extractedResistance(const Technology& tech, const Settings& settings, const ViaDef& via, bool defined);
 
-// Coupling capacitance of the variant's new metal to other nets within 2 um on its own layer, fF
+// Coupling capacitance of the variant's new metal to other nets within 2 um on its own layer, fF, in all and by net
 double addedCoupling(const Technology& tech, const ShapeIndex& index, const ViaSite& site, const Variant& variant);
+std::map<int, double> couplingByNet(const Technology& tech, const ShapeIndex& index, const ViaSite& site,
+                                    const Variant& variant);
 
 // Setup delay change of a swap: the driver charges the added coupling, and the sinks beyond the via see the change
 // of its resistance times their share of the load

@@ -79,7 +79,7 @@ ChangeRecord fill(const std::string& layer, const Rect& window, const std::strin
 std::string reportLine(const ReplayReport& report, size_t index) {
   if (index >= report.entries.size()) return "missing";
   const ReplayEntry& entry = report.entries[index];
-  return replayOutcomeName(entry.outcome) + " " + entry.object + " " + entry.reason;
+  return replayOutcomeName(entry.outcome) + " " + entry.object + " " + entry.reason + " " + entry.detail;
 }
 
 bool hasVia(const Layout& layout, const std::string& net, Point at, const std::string& name) {
@@ -116,10 +116,13 @@ int main() {
   // CHANGE LIST
   Rect metal4Window{0, 0, 100000, 11340}, metal5Window{100000, 0, 200000, 11340}, metal3Window{0, 0, 100000, 11340};
   Rect keptShape{110000, 2000, 112000, 7000}, crossedShape{125000, 5000, 127000, 10000};
+  Rect activWindow{190000, 0, 210000, 11340}, activShape{200000, 4500, 203400, 7900}, activCut{200000, 4500, 203400, 6000};
+  Rect activWide{199500, 4500, 203400, 7900};
   ChangeRecord renamed = via(start, "nr", {92000, 5000});
   renamed.net = "nr_before";
   ChangeRecord lostGate = jump(start, "nlong", "ug");
   lostGate.gateInstance = "ug_gone";
+  lostGate.gateMaster = "sg13g2_nand2_1";
   ChangeList list;
   list.design = "replay_small";
   list.units = 1000;
@@ -139,6 +142,10 @@ int main() {
       fill("Metal4", metal4Window, start.digest("Metal4", metal4Window), {{10000, 2000, 15000, 4000}}),
       fill("Metal5", metal5Window, before.digest("Metal5", metal5Window), {keptShape, crossedShape}),
       fill("Metal3", metal3Window, start.digest("Metal3", metal3Window), {{50000, 8000, 52000, 10000}}),
+      fill("Activ", activWindow, cellDigest(start.tech, start.design, activWindow), {activShape}),
+      // planned again, one shape cut short and one widened
+      fill("Activ", activWindow, cellDigest(start.tech, start.design, activWindow), {activShape, activCut}),
+      fill("Activ", activWindow, cellDigest(start.tech, start.design, activWindow), {activWide}),
   };
   std::string changes = folder + "/list.changes";
   writeChanges(list, changes);
@@ -163,34 +170,44 @@ int main() {
   for (size_t r = 0; r < std::min(report.entries.size(), list.records.size()); ++r)
     CHECK(report.entries[r].line == list.records[r].line && report.entries[r].kind == list.records[r].kind,
           "entry " + std::to_string(r) + " follows the list's line and kind");
-  auto outcome = [&](size_t index, ReplayOutcome wanted, const std::string& fragment, const std::string& what) {
+  auto outcome = [&](size_t index, ReplayOutcome wanted, const std::string& reason, const std::string& fragment,
+                     const std::string& what) {
     bool ok = index < report.entries.size() && report.entries[index].outcome == wanted &&
-              report.entries[index].reason.find(fragment) != std::string::npos;
+              report.entries[index].reason == reason && report.entries[index].detail.find(fragment) != std::string::npos;
     CHECK(ok, what + " [" + reportLine(report, index) + "]");
   };
 
   // APPLIED
-  outcome(0, ReplayOutcome::Applied, "", "a diode on the fillers of its record is applied");
-  outcome(3, ReplayOutcome::Applied, "", "a jump whose gate still violates is applied");
-  outcome(5, ReplayOutcome::Applied, "", "a legal swap of a single via is applied");
-  outcome(9, ReplayOutcome::Applied, "", "a decap on its two fillers is applied (first filler)");
-  outcome(10, ReplayOutcome::Applied, "", "a decap on its two fillers is applied (second filler)");
-  outcome(12, ReplayOutcome::Applied, "", "fill in a window whose digest holds is applied");
+  outcome(0, ReplayOutcome::Applied, "", "", "a diode on the fillers of its record is applied");
+  outcome(3, ReplayOutcome::Applied, "", "", "a jump whose gate still violates is applied");
+  outcome(5, ReplayOutcome::Applied, "", "", "a legal swap of a single via is applied");
+  outcome(8, ReplayOutcome::Applied, "", "", "a swap on a renamed net is applied on the net its signature finds");
+  CHECK(report.entries.size() > 8 && report.entries[8].object == "nr", "the renamed swap's entry names nr");
+  outcome(9, ReplayOutcome::Applied, "", "", "a decap on its two fillers is applied (first filler)");
+  outcome(10, ReplayOutcome::Applied, "", "", "a decap on its two fillers is applied (second filler)");
+  outcome(12, ReplayOutcome::Applied, "", "", "fill in a window whose digest holds is applied");
+  outcome(15, ReplayOutcome::Applied, "", "", "Activ fill in a window without cells is applied");
+  outcome(16, ReplayOutcome::Applied, "", "",
+          "Activ fill that a later round records again, one shape cut short inside the first, is applied too");
+  outcome(17, ReplayOutcome::Applied, "", "", "Activ fill widened around a shape placed already is applied");
 
   // ADAPTED
-  outcome(1, ReplayOutcome::Adapted, "moved from (283.200 0.000) to (283.200 3.780)",
+  outcome(1, ReplayOutcome::Adapted, "site_moved", "moved from (283.200 0.000) to (283.200 3.780)",
           "a diode whose site is taken moves to the nearest free site");
-  outcome(8, ReplayOutcome::Adapted, "net renamed from nr_before", "a swap on a renamed net is adapted");
-  outcome(13, ReplayOutcome::Adapted, "window changed, planned again: 1 of 2 shapes",
+  outcome(13, ReplayOutcome::Adapted, "replanned", "window changed, planned again: 1 of 2 shapes",
           "a window whose digest changed keeps the shape that keeps its space");
 
   // DROPPED
-  outcome(2, ReplayOutcome::Dropped, "no longer violates", "a diode at a gate that no longer violates is dropped");
-  outcome(4, ReplayOutcome::Dropped, "gate pin ug_gone/A is not on net nlong", "a jump whose gate is gone is dropped");
-  outcome(6, ReplayOutcome::Dropped, "geometry no longer legal", "a swap that a neighbour makes illegal is dropped");
-  outcome(7, ReplayOutcome::Dropped, "no single Via1_XX at (64.000 5.000)", "a swap of a via that is gone is dropped");
-  outcome(11, ReplayOutcome::Dropped, "filler fe1 is gone", "a decap whose filler is gone is dropped");
-  outcome(14, ReplayOutcome::Dropped, "none of its 1 shapes keeps its space", "fill on a wire is dropped");
+  outcome(2, ReplayOutcome::Dropped, "no_violation", "breaks no rule",
+          "a diode at a gate that no longer violates is dropped");
+  outcome(4, ReplayOutcome::Dropped, "no_gate", "no pin sg13g2_nand2_1/A on net nlong",
+          "a jump whose gate master is not on the net is dropped");
+  outcome(6, ReplayOutcome::Dropped, "illegal", "", "a swap that a neighbour makes illegal is dropped");
+  outcome(7, ReplayOutcome::Dropped, "no_via", "no single Via1_XX at (64.000 5.000)",
+          "a swap of a via that is gone is dropped");
+  outcome(11, ReplayOutcome::Dropped, "filler_moved", "no filler sg13g2_fill_1 under the decap's place, where fe1 was",
+          "a decap whose filler is gone is dropped");
+  outcome(14, ReplayOutcome::Dropped, "no_room", "none of its 1 shapes keeps its space", "fill on a wire is dropped");
 
   // REPLAYED LAYOUT
   Layout replayed(folder + "/replayed.def");

@@ -51,7 +51,7 @@ const std::string finishedWiring =
 std::string reportLine(const ReplayReport& report, size_t index) {
   if (index >= report.entries.size()) return "missing";
   const ReplayEntry& entry = report.entries[index];
-  return replayOutcomeName(entry.outcome) + " " + entry.object + " " + entry.reason;
+  return replayOutcomeName(entry.outcome) + " " + entry.object + " " + entry.reason + " " + entry.detail;
 }
 
 struct Stage {
@@ -162,7 +162,8 @@ int main() {
   CHECK(stage.status == 0, "the cells stage runs on the moved pin, see " + moved + "/cells.log");
   if (stage.status == 0) {
     CHECK(stage.report.entries.size() == 3 && stage.report.entries[2].outcome == ReplayOutcome::Adapted &&
-              stage.report.entries[2].reason == "routed again on its guides, the pins of nlong moved",
+              stage.report.entries[2].reason == "rerouted" &&
+              stage.report.entries[2].detail == "routed again on its guides, the pins of nlong moved",
           "a wiring whose pins moved falls back to the guides [" + reportLine(stage.report, 2) + "]");
     CHECK(stage.output.find("wired\t") == std::string::npos, "no net is wired");
     CHECK(check::readText(moved + "/jumps.guide").rfind("nlong\n(\n", 0) == 0, "nlong is guided");
@@ -185,7 +186,8 @@ int main() {
   CHECK(stage.status == 0, "the cells stage runs on the crossing wiring, see " + near + "/cells.log");
   if (stage.status == 0)
     CHECK(stage.report.entries.size() == 3 && stage.report.entries[2].outcome == ReplayOutcome::Adapted &&
-              stage.report.entries[2].reason.find("routed again on its guides, its wiring comes 0.000 um from nz on "
+              stage.report.entries[2].reason == "rerouted" &&
+              stage.report.entries[2].detail.find("routed again on its guides, its wiring comes 0.000 um from nz on "
                                                   "Metal5") == 0,
           "a wiring across another net falls back to the guides [" + reportLine(stage.report, 2) + "]");
 
@@ -199,8 +201,9 @@ int main() {
   stage = cells(undefined, folder + "/unknown.changes", start);
   CHECK(stage.status == 0 && stage.report.entries.size() == 3 &&
             stage.report.entries[2].outcome == ReplayOutcome::Adapted &&
-            stage.report.entries[2].reason.find("its wiring cannot be read") != std::string::npos &&
-            stage.report.entries[2].reason.find("Via3_NONE") != std::string::npos,
+            stage.report.entries[2].reason == "rerouted" &&
+            stage.report.entries[2].detail.find("its wiring cannot be read") != std::string::npos &&
+            stage.report.entries[2].detail.find("Via3_NONE") != std::string::npos,
         "a wiring with an unknown via falls back to the guides [" + reportLine(stage.report, 2) + "]");
 
   // A via that only the finished layout defines goes along in a viadef record, and the replay defines it.
@@ -241,7 +244,8 @@ int main() {
   stage = cells(lone, folder + "/alone.changes", start);
   CHECK(stage.status == 0 && stage.report.entries.size() == 2 &&
             stage.report.entries[1].outcome == ReplayOutcome::Dropped &&
-            stage.report.entries[1].reason == "no jump of nlong is replayed",
+            stage.report.entries[1].reason == "no_jump" &&
+            stage.report.entries[1].detail == "no jump or diode of nlong is replayed",
         "a wiring without its jump is dropped [" + reportLine(stage.report, 1) + "]");
   return check::finish();
 }
