@@ -21,6 +21,20 @@ proc lihir::run_checks {def out} {
     close $channel
 }
 
+# Each marker of the router's checker as {rule sources xlo ylo xhi yhi layer}, in microns
+proc lihir::read_markers {path} {
+    set markers {}
+    set text [read_text $path]
+    foreach {match rule sources xlo ylo xhi yhi layer} [regexp -all -inline \
+        {violation type:\s*([^\n]*)\n\s*srcs:\s*([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*on Layer\s*(\S+)} $text] {
+        lappend markers [list [string trim $rule] [string trim $sources] $xlo $ylo $xhi $yhi $layer]
+    }
+    if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
+        fail "$path: a marker of the router's checker could not be read"
+    }
+    return $markers
+}
+
 proc lihir::read_checks {path} {
     set figures {}
     foreach line [split [read_text $path] "\n"] {

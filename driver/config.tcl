@@ -2,7 +2,7 @@ namespace eval lihir {
     variable config
     variable required {design tech_lef cell_lefs verilog sdc slow_liberty fast_liberty rcx_rules rules masters policy
         timing_tolerance_ns}
-    variable defaults {macro_lefs {} gds {} drc_deck {} stream_lyt {} stream_map {} density_deck {} threads 4 rounds 3
+    variable defaults {macro_lefs {} gds {} drc_deck {} stream_lyt {} stream_map {} density_deck {} threads {} rounds 3
         coupling_distance_um 2.0 engine {} def {} odb {} baseline_ca {}}
 }
 
@@ -50,6 +50,19 @@ proc lihir::read_config {path} {
     }
     if {[dict get $config engine] eq ""} {
         dict set config engine [lindex [auto_execok lihir-engine] 0]
+    }
+    # A configuration without threads takes LIHIR_THREADS, and else every core that the machine gives the run.
+    if {[dict get $config threads] eq ""} {
+        if {[info exists ::env(LIHIR_THREADS)] && $::env(LIHIR_THREADS) ne ""} {
+            dict set config threads $::env(LIHIR_THREADS)
+        } elseif {[catch {exec nproc} cores]} {
+            fail "$path gives no threads and the cores could not be counted: $cores"
+        } else {
+            dict set config threads $cores
+        }
+    }
+    if {![string is integer -strict [dict get $config threads]] || [dict get $config threads] < 1} {
+        fail "$path: threads must be a whole number of at least 1, not '[dict get $config threads]'"
     }
     return $config
 }

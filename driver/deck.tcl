@@ -208,7 +208,7 @@ proc lihir::clip_windows {records before after path} {
 }
 
 # CLIP RECHECK
-# The deck runs on windows of the layout before and after the revert, each on half of the groups at a time. The
+# The deck runs on windows of the layout before and after the revert, each side on half of the threads. The
 # revert holds when the windows after it show no marker that they did not show before, away from the windows'
 # edges, and none of the markers traced to the reverted edits is left.
 proc lihir::recheck_clips {folder before after reverted kept traced} {
@@ -222,7 +222,8 @@ proc lihir::recheck_clips {folder before after reverted kept traced} {
         set def [expr {$side eq "before" ? $before : $after}]
         lappend streams [list $folder/stream_$side.log [stream_command $def [dict get $records $side] \
             $folder/$side.gds $folder/windows.txt]]
-        lappend decks [list $folder/deck_$side.log [deck_command $folder/$side.gds $folder/$side 4]]
+        lappend decks [list $folder/deck_$side.log [deck_command $folder/$side.gds $folder/$side \
+            [expr {max(1, [setting threads] / 2)}]]]
     }
     run_scripts $streams
     run_scripts $decks

@@ -142,19 +142,6 @@ proc lihir::timing_losses {start figures} {
 }
 
 # CHECKS OF A ROUND
-proc lihir::read_markers {path} {
-    set markers {}
-    set text [read_text $path]
-    foreach {match rule sources xlo ylo xhi yhi layer} [regexp -all -inline \
-        {violation type:\s*([^\n]*)\n\s*srcs:\s*([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*on Layer\s*(\S+)} $text] {
-        lappend markers [list [string trim $rule] [string trim $sources] $xlo $ylo $xhi $yhi $layer]
-    }
-    if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
-        fail "$path: a marker of the router's checker could not be read"
-    }
-    return $markers
-}
-
 proc lihir::antenna_nets {report} {
     return [lsort -unique [lmap {match net} [regexp -all -inline -line {^Net:\s+(\S+)} [read_text $report]] { set net }]]
 }
@@ -195,6 +182,7 @@ proc lihir::judge {folder candidate records context} {
     dict with context {}
     file mkdir $folder
     set failing {}
+    set evidence {}
     set reasons {}
     # The router's checker takes longest of the children and gains from every thread it gets, while the extraction and
     # timing sessions beside it use one or two cores each, so it gets twice the configured threads.
@@ -245,6 +233,8 @@ proc lihir::judge {folder candidate records context} {
             set named [expr {$net ne "" && [lindex $record 0] in {diode jump wiring} && [string first "net:$net" $sources] >= 0}]
             if {$named || [llength [lmap edit [record_boxes $record $units] { if {![boxes_touch $edit $box]} continue; set edit }]]} {
                 dict set failing $record "router's checker: $rule on $layer"
+                set own [expr {![llength [lsearch -all -inline -not -exact [regexp -all -inline {\S+} $sources] "net:$net"]]}]
+                dict set evidence $record [list $rule $layer $xlo $ylo $xhi $yhi $own]
                 if {$fill} {
                     lappend regions [list $layer $xlo $ylo $xhi $yhi]
                 }
@@ -302,7 +292,18 @@ proc lihir::judge {folder candidate records context} {
     }
 
     # timing with fill
+    # Every path may lose its budget against the start and no more, whatever the block's figures. The edits on and
+    # beside the nets of a path that lost more are taken back, and its nets whose delay grew most are widened.
     dict set figures timing $timing
+    set lost [lost_paths [paths_of $start_export] [paths_of $folder/timing/candidate.timing.tsv] \
+        [paths_of $folder/prefill/prefill.timing.tsv]]
+    set widened [lsort -unique [concat {*}[lmap path $lost { dict get $path widen }]]]
+    dict set figures lost_paths [llength $lost]
+    dict set figures widen $widened
+    dict set figures overspent {}
+    if {[llength $lost] && [llength $records]} {
+        dict set figures overspent [trace_lost_paths $folder $input_def $candidate $records $units $lost]
+    }
     set losses [timing_losses $start_timing $timing]
     if {[llength $losses]} {
         lappend reasons "timing: [join $losses {, }]"
@@ -314,10 +315,6 @@ proc lihir::judge {folder candidate records context} {
         if {![llength $coupled]} {
             set coupled [degraded_nets $input_export $folder/timing/candidate.timing.tsv $reserve 0.1]
         }
-        # Delay adds up along a path, so the nets of every path that lost more than the tolerance are widened too,
-        # those whose delay grew most first.
-        lassign [lost_path_nets [paths_of $input_export] [paths_of $folder/timing/candidate.timing.tsv]] lost widened
-        dict set figures lost_paths $lost
         dict set figures widen [lsort -unique [concat $coupled $widened]]
         set lossy [lsort -unique [concat $degraded $widened]]
 
@@ -348,48 +345,12 @@ proc lihir::judge {folder candidate records context} {
                 }
             }
         }
-        # OpenRCX couples a wire to the nearest metal above and below it, which may be fill several layers away
-        # where the layers between are empty, so the search covers every metal layer. It reaches as far as the
-        # widened keepout, twice the coupling distance.
-        child $folder degraded_fill [list lihir::fill_near_nets $candidate [dict get $figures widen] \
-            [expr {2 * [setting coupling_distance_um]}] $folder/degraded_fill.tsv 8]
-        # Fill boxes go into 10 um bins by layer, because a round has thousands of conflicts and of fill records.
-        set bin [expr {10 * $units}]
-        set binned {}
-        set position 0
-        foreach record $records {
-            if {[lindex $record 0] eq "fill"} {
-                foreach edit [record_boxes $record $units] {
-                    lassign $edit exlo eylo exhi eyhi
-                    for {set i [expr {$exlo / $bin}]} {$i <= $exhi / $bin} {incr i} {
-                        for {set j [expr {$eylo / $bin}]} {$j <= $eyhi / $bin} {incr j} {
-                            dict lappend binned [lindex $record 1 0],$i,$j [list $position $edit]
-                        }
-                    }
-                }
-            }
-            incr position
-        }
-        foreach {match net layer xlo ylo xhi yhi} [regexp -all -inline -line \
-                {^conflict\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/degraded_fill.tsv]] {
-            set touched {}
-            for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
-                for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
-                    if {![dict exists $binned $layer,$i,$j]} continue
-                    foreach entry [dict get $binned $layer,$i,$j] {
-                        lassign $entry index edit
-                        if {[boxes_touch $edit [list $xlo $ylo $xhi $yhi]]} {
-                            dict set touched $index 1
-                        }
-                    }
-                }
-            }
-            foreach index [lsort -integer [dict keys $touched]] {
-                dict set failing [lindex $records $index] "timing: fill beside $net"
-            }
+        dict for {record net} [fill_beside $folder degraded_fill $candidate [dict get $figures widen] $records $units] {
+            dict set failing $record "timing: fill beside $net"
         }
     }
     dict set figures reasons $reasons
+    dict set figures evidence $evidence
     dict set figures regions [lsort -unique $regions]
     dict set figures export $folder/timing/candidate.timing.tsv
     return [list $failing $figures]
@@ -478,27 +439,33 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
         puts "lihir: no GDS is configured, so the kit's antenna deck is not modelled"
     }
 
+    # Antenna edits, via swaps that add coupling and fill draw on one budget of each path, the start's slack above
+    # its reserve, so each planner is given what the planners before it drew in this round and the rounds before.
+    # What a round took back stays drawn.
+    set paths $work/start/start.paths.tsv
+    set spent {}
+    for {set earlier 1} {$earlier < $round} {incr earlier} {
+        foreach planner {antenna vias} {
+            if {[file exists $work/round$earlier/$planner.charges]} {
+                lappend spent --spent $work/round$earlier/$planner.charges
+            }
+        }
+    }
     engine $folder antenna antenna [concat $common --def $layout --timing $export --attempts $work/attempts.tsv \
         --report $folder/antenna.tsv --patch-def $folder/antenna.def --guides $folder/jumps.guide \
-        --changes $folder/antenna.changes --unfixed $folder/antenna.unfixed --round $round $deck]
+        --changes $folder/antenna.changes --unfixed $folder/antenna.unfixed --round $round $deck \
+        --paths $paths --charges $folder/antenna.charges $spent]
     set records [read_changes $folder/antenna.changes $round]
     set unrouted {}
     set routed $folder/antenna.def
-    set nets [lsort -unique [lmap record $records { record_net $record }]]
-    # A net with diodes alone keeps its wiring and is joined to them by a branch, so it stays beside its neighbours.
-    set jumped [lmap record $records { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
-    set branches [lmap net $nets { if {$net in $jumped} continue; set net }]
-    if {[llength $nets]} {
+    if {[llength $records]} {
         set guides [expr {[file exists $folder/jumps.guide] && [file size $folder/jumps.guide] ? "$folder/jumps.guide" : ""}]
-        set reroute [list lihir::reroute $folder/antenna.def $nets $guides $folder/scratch.def $branches]
-        if {[child $folder reroute $reroute 1]} {
-            splice $folder/antenna.def $folder/scratch.def $nets $folder/rerouted.def $branches
-            set routed $folder/rerouted.def
-        } else {
-            puts "lihir: the reroute of round $round failed, its antenna edits are taken back"
-            set unrouted $records
-            set records {}
-            set routed $layout
+        set rerouted [reroute_edits $folder $folder/antenna.def $layout $records $guides $round]
+        set routed [dict get $rerouted layout]
+        set records [dict get $rerouted records]
+        set unrouted [dict get $rerouted taken]
+        if {![llength $records]} {
+            file delete $folder/antenna.charges
         }
     }
 
@@ -513,9 +480,13 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     }
 
     # The start's paths tell the via planner which nets lie near the start's worst slack.
+    if {[file exists $folder/antenna.charges]} {
+        lappend spent --spent $folder/antenna.charges
+    }
     set report [engine $folder vias vias [concat $common --def $routed --timing $export \
-        --paths $work/start/start.paths.tsv --patch-def $folder/vias.def --changes $folder/vias.changes \
-        --unfixed $folder/vias.unfixed --threads [setting threads] {*}$budget {*}[dict get $forbid vias]]]
+        --paths $paths --patch-def $folder/vias.def --changes $folder/vias.changes \
+        --unfixed $folder/vias.unfixed --threads [setting threads] {*}$budget {*}[dict get $forbid vias] \
+        --charges $folder/vias.charges $spent]]
     if {![regexp -line {^single_cut_signal_vias\s+before\s+(\d+)} $report -> before] ||
         ![regexp -line {^single_cut_signal_vias\s+after\s+(\d+)} $report -> after]} {
         fail "lihir-engine vias gave no single-cut counts before and after, see $folder/vias.log"
@@ -534,9 +505,10 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     # Fill delay is budgeted on the start's paths, which hold no fill, so the fill of an earlier round is not
     # charged twice.
     engine $folder fill fill [concat $common --def $folder/vias.def --masters [setting masters] --rules [setting rules] \
-        --timing $export --paths $work/start/start.paths.tsv --keepouts $work/keepouts.tsv \
+        --timing $export --paths $paths --keepouts $work/keepouts.tsv \
         --density-map $folder/density.tsv --patch-def $folder/fill.def --changes $folder/fill.changes \
-        --unfixed $folder/fill.unfixed --threads [setting threads] {*}[dict get $forbid fill]]
+        --unfixed $folder/fill.unfixed --threads [setting threads] {*}[dict get $forbid fill] \
+        --spent $folder/vias.charges --charges $folder/fill.charges $spent]
     lappend records {*}[read_changes $folder/fill.changes $round]
 
     return [dict create candidate $folder/fill.def prefill $folder/vias.def records $records unrouted $unrouted \
@@ -604,7 +576,8 @@ proc lihir::rounds {context} {
     set layout [dict get $context start_def]
     set export [dict get $context start_export]
     set accepted {}
-    set forbidden {}
+    set forbidden [expr {[dict exists $context forbidden] ? [dict get $context forbidden] : {}}]
+    set learned {}
     set regions {}
     set widen {}
     set pending {}
@@ -708,7 +681,30 @@ proc lihir::rounds {context} {
                 lappend forbidden {*}[lmap record $records { if {[lindex $record 0] ni $kinds} continue; set record }]
                 set dropped 1
             }
+        }
+
+        # The edits on and beside a path that lost more than its budget leave in the next round, whether the round
+        # is a checkpoint or not, unless it was dropped whole.
+        set overspent [dict get $result overspent]
+        if {!$dropped && [dict size $overspent]} {
+            puts "lihir: [dict get $result lost_paths] paths of round $round lost more than their budget,\
+                [dict size $overspent] edits on and beside them are taken back"
+            dict for {record reason} $overspent {
+                if {![dict exists $failing $record]} {
+                    dict set failing $record $reason
+                }
+                if {$record ni $pending} {
+                    lappend pending $record
+                }
+            }
+        }
+        if {!$dropped} {
+            set widen [lsort -unique [concat $widen [dict get $result widen]]]
+        }
+        if {[dict size $failing]} {
             log_take_backs $folder/judge/take_backs.log $failing
+            lappend learned {*}[learned_records $failing [dict get $result evidence] $folder/judge \
+                [dict get $context start_export]]
             set marked [note_timing_losses $work/attempts.tsv $failing]
             if {$marked} {
                 puts "lihir: $marked antenna repairs of round $round lost timing and are not planned again in that form"
@@ -758,16 +754,16 @@ proc lihir::rounds {context} {
         }
     }
     return [dict create checkpoints $checkpoints figures $figures forbidden $forbidden regions $regions \
-        references $references]
+        references $references learned $learned]
 }
 
 # KIT DECK
-# The deck runs once on the GDS of the best checkpoint, split over rule groups. Its markers that touch an edit are
-# traced to that edit.
+# The deck runs once on the GDS of the best checkpoint, split over rule groups, as many groups at a time as the run
+# has threads. Its markers that touch an edit are traced to that edit.
 proc lihir::run_deck {folder def records} {
     file mkdir $folder
     run_scripts [list [list $folder/stream.log [stream_command $def $records $folder/layout.gds]]]
-    run_scripts [list [list $folder/deck.log [deck_command $folder/layout.gds $folder]]]
+    run_scripts [list [list $folder/deck.log [deck_command $folder/layout.gds $folder [setting threads]]]]
     set markers [read_deck_markers $folder/markers.tsv]
     lassign [trace_markers $markers $records] flagged traced
     set top [lmap marker $markers { if {[lindex $marker 1] ne [setting design]} continue; set marker }]
@@ -784,6 +780,7 @@ proc lihir::finish {} {
     # Attempts and keepouts carry over between rounds of one run only, so a new run starts from an empty folder.
     file delete -force $work
     file mkdir $work
+    set carried [carried_learned $work/attempts.tsv]
 
     stage "input checks" { check_inputs }
     set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -826,7 +823,7 @@ proc lihir::finish {} {
     set context [dict create start_def $work/start.def start_export $work/start/start.timing.tsv \
         start_timing $start_timing start_markers [read_markers $work/start/checks.tsv.drc] \
         start_antenna [antenna_nets $work/start/checks.tsv.antenna] start_shapes $work/start/shapes.txt \
-        protected $protected units $units]
+        protected $protected units $units forbidden [lmap record $carried { learned_edit $record }]]
     set common [concat [lef_arguments] [list --policy [setting policy]]]
     stage "critical area before" {
         engine $work ca_before ca [concat $common --def $work/start.def --stage before --report $out/ca_before.tsv \
@@ -858,7 +855,8 @@ proc lihir::finish {} {
                 lappend forbidden {*}[dict keys $flagged]
                 set kept [lmap record [dict get $final records] { if {$record in $dropped} continue; set record }]
                 lassign [judge $folder/reverted $folder/reverted.def $kept [dict merge $context \
-                    [dict create input_export [dict get $final export] prefill $folder/reverted.def]]] - reverted
+                    [dict create input_def [dict get $context start_def] input_export [dict get $final export] \
+                    prefill $folder/reverted.def]]] - reverted
                 engine $folder density_reverted fill [concat $common --def $folder/reverted.def --masters [setting masters] \
                     --rules [setting rules] --density-map $folder/reverted/density.tsv]
             }
@@ -901,7 +899,10 @@ proc lihir::finish {} {
     # OUTPUTS
     stage "outputs" {
         file copy -force [dict get $final def] $out/final.def
-        write_changes $out/changes.txt $design $units [dict get $final records]
+        # An edit that several rounds made and took back is learned once.
+        set learned [lsort -unique [lmap record [dict get $result learned] { lrange $record 0 1 }]]
+        set learned [sign_learned $work $out/final.def $learned]
+        write_changes $out/changes.txt $design $units [concat [dict get $final records] $learned $carried]
         check_swaps $out/final.def [dict get $final records]
         record_wiring $work $out/final.def $out/changes.txt
         child $work final_odb [list lihir::write_database $out/final.def $out/final.odb]
@@ -973,7 +974,7 @@ proc lihir::write_unfixed {path folder forbidden records} {
         }
     }
     foreach record [lsort -unique $forbidden] {
-        if {$record in $records} continue
+        if {$record in $records || [lindex $record 2] == 0} continue
         lassign $record kind fields round
         set object [expr {[record_net $record] ne "" ? [record_net $record] : [lindex $fields 0]}]
         lappend items [join [list item $kind $object - reverted "taken back after round $round, no legal replacement kept"] \t]
@@ -1069,21 +1070,11 @@ proc lihir::write_record {path start result deck judged density losses memory} {
         puts $channel "deck\t$key\t$value"
     }
 
-    # rerouted nets against the tolerance set
+    # The judge reroutes exactly these nets for its tolerance.
     variable work
-    set rerouted {}
-    foreach script [glob -nocomplain [file join $work * reroute.tcl]] {
-        foreach line [split [read_text $script] "\n"] {
-            if {[string match "lihir::reroute *" $line]} { lappend rerouted {*}[lindex $line 2] }
-        }
-    }
-    set rerouted [llength [lsort -unique $rerouted]]
-    if {$rerouted > 0} {
-        set size [tolerance_set_size [llength [tolerance_candidates [ord::get_db_block] $work/start/start.timing.tsv]]]
-        if {$rerouted > $size} {
-            puts $channel "rerouted_nets\t$rerouted\tmore than the $size nets of the tolerance set"
-        }
-    }
+    set rerouted [sent_nets $work]
+    write_rerouted [file join [file dirname $path] rerouted_nets.txt] $rerouted
+    puts $channel "rerouted_nets\t[llength $rerouted]"
 
     # STAGE TABLE
     set total [expr {([clock milliseconds] - $started) / 1000.0}]

@@ -1,30 +1,42 @@
 # REPLAY OF A CHANGE LIST
 # The engine replays the list in two stages, the diodes and jumps first and then vias, decaps and fill, and the nets
-# of the diodes and jumps are rerouted between them. A jumped net that took its recorded wiring in the first stage
-# is not rerouted. The replayed layout is judged against the routed start like a round, and the edits that fail are
-# taken back. A finishing run then starts from what is left.
+# of the diodes and jumps are rerouted between them. A net that took its recorded wiring in the first stage is not
+# rerouted. The replayed layout is judged against the routed start like a round, and the edits that fail are taken
+# back. A finishing run then starts from what is left, with the learned records whose evidence was found again.
 
 proc lihir::read_replay_report {path} {
     set entries {}
     foreach line [split [read_text $path] "\n"] {
         set fields [split $line \t]
         if {[lindex $fields 0] eq "entry"} {
+            if {[llength $fields] != 7} {
+                fail "$path: an entry without its seven fields: $line"
+            }
             lappend entries [lrange $fields 1 end]
         }
     }
     return $entries
 }
 
-proc lihir::write_replay_report {path design entries} {
+# Entries are {line kind outcome object reason detail}. The record adds the count of each kind, outcome and reason,
+# and the replay's own time.
+proc lihir::write_replay_report {path design entries seconds} {
     set counts {applied 0 adapted 0 dropped 0 pending 0}
-    set lines [list "#lihir replay 1" "design\t$design"]
+    set reasons {}
+    set lines [list "#lihir replay 2" "design\t$design"]
     foreach entry $entries {
-        dict incr counts [lindex $entry 2]
+        lassign $entry - kind outcome - reason
+        dict incr counts $outcome
+        dict incr reasons [list $kind $outcome $reason]
         lappend lines [join [list entry {*}$entry] \t]
     }
     if {[dict get $counts pending]} {
         fail "$path: [dict get $counts pending] entries were left pending"
     }
+    foreach key [lsort [dict keys $reasons]] {
+        lappend lines [join [list count {*}$key [dict get $reasons $key]] \t]
+    }
+    lappend lines [format "seconds\t%.1f" $seconds]
     lappend lines [join [list summary [dict get $counts applied] [dict get $counts adapted] [dict get $counts dropped]] \t]
     write_text $path "[join $lines \n]\n"
 }
@@ -58,16 +70,21 @@ proc lihir::held_records {def records} {
 
 proc lihir::replay {} {
     variable units
+    variable work
+    set began [clock milliseconds]
     set out $::env(LIHIR_OUT)
     set list $::env(LIHIR_CHANGES)
     set folder $out/replay
     file delete -force $folder
     file mkdir $folder
+    # The gates inside the masters are measured here as in a finishing run, so that replay judges an antenna gate
+    # with the deck's model too.
+    set work $folder
 
     # START
     stage "input checks" {
         check_inputs
-        check_table changes $list changes {1 2}
+        check_table changes $list changes {1 2 3}
     }
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set design [setting design]
@@ -82,7 +99,10 @@ proc lihir::replay {} {
             fail "the extraction does not see fill: a fill shape 0.3 um beside 30 um of Metal2 adds [format %.3f $gain] fF"
         }
     }
-    stage "start timing" { set start_timing [time_layout $folder/start.def $folder/start start] }
+    stage "start timing" {
+        gates_start
+        set start_timing [time_layout $folder/start.def $folder/start start]
+    }
     puts "lihir: start, [timing_text $start_timing]"
     set start_export $folder/start/start.timing.tsv
     set protected [protected_nets $start_export]
@@ -98,7 +118,14 @@ proc lihir::replay {} {
         protected $protected units $units input_export $start_export]
 
     # ENGINE STAGES
-    set common [concat [lef_arguments] --policy [setting policy] --changes $list --timing $start_export]
+    set common [concat [lef_arguments] --policy [setting policy] --changes $list --timing $start_export \
+        --paths [paths_of $start_export]]
+    if {[llength [setting gds]]} {
+        stage "gates inside the masters" { gates_wait }
+        lappend common --gates $folder/gates.tsv
+    } else {
+        puts "lihir: no GDS is configured, so replay judges antenna gates with the LEF's model only"
+    }
     if {$::env(LIHIR_SIGNED_ON) ne ""} {
         lappend common --signed-on $::env(LIHIR_SIGNED_ON)
     }
@@ -109,7 +136,7 @@ proc lihir::replay {} {
     }
     set wired [lmap {match net} [regexp -all -inline -line {^wired\t(\S+)$} $report] { set net }]
     if {[llength $wired]} {
-        puts "lihir: [llength $wired] jumped nets take their recorded wiring"
+        puts "lihir: [llength $wired] nets with jumps or diodes take their recorded wiring"
     }
     set replayed [read_changes $folder/cells.changes 1]
     set nets [lsort -unique [lmap record $replayed {
@@ -137,7 +164,7 @@ proc lihir::replay {} {
         }
     }
     stage "replay: vias, decaps and fill" {
-        engine $folder wires replay [concat $common --stage wires --def $layout --rules [setting rules] \
+        engine $folder wires replay [concat $common --stage wires --def $layout --start $folder/start.def --rules [setting rules] \
             --cells $folder/cells.tsv --cells-changes $folder/cells.changes {*}$failed --threads [setting threads] \
             --report $folder/wires.tsv --patch-def $folder/replayed.def --replayed $folder/replayed.changes]
     }
@@ -161,6 +188,9 @@ proc lihir::replay {} {
     foreach record $records line $standing {
         dict set line_of $record $line
     }
+    # What the run learned is no edit of the layout. It goes on to the rounds.
+    set learned [lmap record $records { if {[lindex $record 0] ni {taken_back refused}} continue; set record }]
+    set records [lmap record $records { if {[lindex $record 0] in {taken_back refused}} continue; set record }]
 
     # CHECKS
     # The replayed layout goes through the checks of a round against the routed start. Edits that a check traces
@@ -176,7 +206,8 @@ proc lihir::replay {} {
         set fills [lmap record $records { if {[lindex $record 0] ne "fill"} continue; set record }]
         write_text $judged/prefill.def [remove_fills [read_text $candidate] $units $fills]
         stage "replay: checks $pass" {
-            lassign [judge $judged $candidate $records [dict merge $context [dict create prefill $judged/prefill.def]]] \
+            lassign [judge $judged $candidate $records [dict merge $context [dict create input_def $folder/start.def \
+                prefill $judged/prefill.def]]] \
                 failing result
         }
         set reasons [dict get $result reasons]
@@ -211,21 +242,27 @@ proc lihir::replay {} {
         set line [lindex $entry 0]
         if {[dict exists $dropped_lines $line]} {
             set entry [lreplace $entry 2 2 dropped]
-            set entry [lreplace $entry 4 4 [string map {\t " " \n " "} [dict get $dropped_lines $line]]]
+            set entry [lreplace $entry 4 5 check_failed [string map {\t " " \n " "} [dict get $dropped_lines $line]]]
         }
         set entry
     }]
-    write_replay_report $out/replay.tsv $design $entries
     set used [lsort -unique [lmap record $records { if {[lindex $record 0] ne "via"} continue; lindex $record 1 6 }]]
     set replayed [concat [lmap record $viadefs { if {[lindex $record 1 0] ni $used} continue; set record }] $records]
     write_changes $folder/replayed_kept.changes $design $units $replayed
     file copy -force $candidate $out/replayed.def
     record_wiring $folder $out/replayed.def $folder/replayed_kept.changes
+    write_changes $folder/learned.changes $design $units $learned
+    set seconds [expr {([clock milliseconds] - $began) / 1000.0}]
+    write_replay_report $out/replay.tsv $design $entries $seconds
     regexp -line {^summary\t(\d+)\t(\d+)\t(\d+)} [read_text $out/replay.tsv] -> applied adapted dropped
-    puts "lihir: replayed $applied entries as recorded, adapted $adapted and dropped $dropped, see $out/replay.tsv"
+    puts "lihir: replayed $applied entries as recorded, adapted $adapted and dropped $dropped in [format %.0f $seconds] s,\
+        see $out/replay.tsv"
+    if {[llength $learned]} {
+        puts "lihir: [llength $learned] learned records go on to the rounds"
+    }
 
     if {$::env(LIHIR_ROUNDS) eq "0"} {
-        file copy -force $folder/replayed_kept.changes $out/changes.txt
+        write_changes $out/changes.txt $design $units [concat [read_changes $folder/replayed_kept.changes 1] $learned]
         return
     }
 
@@ -239,6 +276,7 @@ proc lihir::replay {} {
     write_text $folder/finish.tcl "[join $lines \n]\n"
     set ::env(LIHIR_COMMAND) finish
     set ::env(LIHIR_CONFIG) $folder/finish.tcl
+    set ::env(LIHIR_LEARNED) $folder/learned.changes
     if {[catch {exec openroad -exit -no_init -no_splash [file join $::env(LIHIR_HOME) driver lihir.tcl] >@ stdout 2>@ stderr}]} {
         fail "the finishing run on the replayed layout failed"
     }

@@ -153,7 +153,7 @@ proc lihir::wiring_as_pin {net patches} {
 # special wires, which the router neither moves nor rips up. The edited nets lose their wiring and are routed
 # again, on the engine's guides where it wrote any. A branch net keeps its wiring and only its new pins are joined
 # to it.
-proc lihir::reroute {def nets guides out {branches {}}} {
+proc lihir::reroute {def nets guides out {branches {}} {seed ""}} {
     variable routing_layers
     load_def $def
     set block [ord::get_db_block]
@@ -210,21 +210,190 @@ proc lihir::reroute {def nets guides out {branches {}}} {
         puts "lihir: [dict size $engine] nets follow the engine's guides"
     }
     # The iterations are bounded, because a net that cannot be drawn with every neighbour held would otherwise keep
-    # the router busy for as many as it allows. A marker left over fails the reroute.
-    detailed_route -output_drc $out.drc -verbose 0 -droute_end_iter 16
-    set markers [regexp -all -line {^\s*violation type:} [read_text $out.drc]]
-    if {$markers} {
-        fail "reroute: the router left $markers markers, see $out.drc"
-    }
-
+    # the router busy for as many as it allows. A marker left over fails the reroute, and the nets under each marker
+    # are written beside the scratch DEF, so that the round can take back the edits of those nets alone.
+    # A seed shuffles the order in which each of the router's workers draws its nets in the first iteration. The
+    # router makes as many swaps of neighbours in that order as the worker has nets (-or_k 1), so the seed changes
+    # the result only where a worker holds three nets or more.
+    set shuffle [expr {$seed eq "" ? {} : [list -or_seed $seed -or_k 1]}]
+    detailed_route -output_drc $out.drc -verbose 0 -droute_end_iter 16 {*}$shuffle
+    set markers [read_markers $out.drc]
     set unrouted [lmap name [dict keys $edited] {
         if {[[dict get $edited $name] getWire] ne "NULL"} continue
         set name
     }]
+    write_def $out
+    if {[llength $markers]} {
+        set boxes [edited_boxes $edited [net_statements [read_text $out]]]
+        write_marked $out.marked $markers $unrouted $boxes [$block getDbUnitsPerMicron]
+        fail "reroute: the router left [llength $markers] markers, see $out.drc"
+    }
     if {[llength $unrouted]} {
         fail "reroute: [llength $unrouted] nets left without wiring, [lindex $unrouted 0] first"
     }
-    write_def $out
+}
+
+# MARKERS OF A REROUTE
+# The boxes of each edited net after the reroute, in database units as {layer xlo ylo xhi yhi}: its new wiring and
+# the terminal that stands for a branch net's old wiring.
+proc lihir::edited_boxes {edited statements} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set boxes {}
+    dict for {name net} $edited {
+        set list {}
+        foreach shape [net_shapes $net $statements] {
+            lappend list {*}[shape_boxes $shape $block $tech]
+        }
+        foreach terminal [$net getBTerms] {
+            foreach pin [$terminal getBPins] {
+                foreach box [$pin getBoxes] {
+                    lappend list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set boxes $name $list
+    }
+    return $boxes
+}
+
+# The edited nets under one marker and how they were found: those that its sources name, or else those whose boxes
+# touch its box on its layer. A marker under none of them gives an empty list.
+proc lihir::marker_nets {marker boxes units} {
+    lassign $marker rule sources xlo ylo xhi yhi layer
+    set plain {}
+    foreach name [dict keys $boxes] {
+        dict set plain [string map {\\ ""} $name] $name
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline {(?:^|\s)net:([^\s,]+)} $sources] {
+        set name [string map {\\ ""} $name]
+        if {[dict exists $plain $name]} {
+            lappend nets [dict get $plain $name]
+        }
+    }
+    if {[llength $nets]} {
+        return [list [lsort -unique $nets] sources]
+    }
+    set box [lmap value [list $xlo $ylo $xhi $yhi] { expr {round($value * $units)} }]
+    dict for {name list} $boxes {
+        foreach shape $list {
+            if {[lindex $shape 0] eq $layer && [boxes_touch [lrange $shape 1 end] $box]} {
+                lappend nets $name
+                break
+            }
+        }
+    }
+    return [list [lsort -unique $nets] [expr {[llength $nets] ? "wiring" : "none"}]]
+}
+
+proc lihir::write_marked {path markers unrouted boxes units} {
+    set lines [list "#lihir reroute markers 1"]
+    foreach marker $markers {
+        lassign $marker rule - xlo ylo xhi yhi layer
+        lassign [marker_nets $marker $boxes $units] nets found
+        lappend lines [join [list marker $rule $layer $xlo $ylo $xhi $yhi [expr {[llength $nets] ? [join $nets ,] : "-"}] \
+            $found] \t]
+    }
+    foreach name $unrouted {
+        lappend lines "unrouted\t$name"
+    }
+    write_text $path "[join $lines \n]\n"
+}
+
+# The nets under the markers of a failed reroute, and a description of each marker under none of them
+proc lihir::read_marked {path} {
+    set nets {}
+    set lost {}
+    foreach line [split [read_text $path] "\n"] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            marker {
+                lassign $fields - rule layer xlo ylo xhi yhi names
+                if {$names eq "-"} {
+                    lappend lost "$rule on $layer at $xlo $ylo"
+                } else {
+                    lappend nets {*}[split $names ,]
+                }
+            }
+            unrouted { lappend nets [lindex $fields 1] }
+        }
+    }
+    return [list [lsort -unique $nets] $lost]
+}
+
+# REROUTE OF A ROUND
+# The nets of a round's antenna edits are routed together in one scratch session, and a marker left over takes back
+# the edits of the nets under it. A branch net that is taken back kept its wiring in place in the session, so the
+# other nets are spliced from it. A net drawn afresh that is taken back gets its old wiring back, which the others may
+# have used, so they are routed once more. A marker under none of the nets, a session that failed otherwise or a
+# third failed pass takes back every antenna edit of the round. Returns the routed layout, the records kept and the
+# records taken back.
+proc lihir::reroute_edits {folder patched layout records guides round} {
+    set nets [lsort -unique [lmap record $records { record_net $record }]]
+    # A net with diodes alone keeps its wiring and is joined to them by a branch, so it stays beside its neighbours.
+    set jumped [lmap record $records { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
+    set branches [lmap net $nets { if {$net in $jumped} continue; set net }]
+    if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} [head_of $patched 65536] -> units]} {
+        fail "$patched gives no database units"
+    }
+    set input $patched
+    set taken {}
+    for {set pass 1} {1} {incr pass} {
+        set name [expr {$pass == 1 ? "reroute" : "reroute$pass"}]
+        set scratch $folder/[expr {$pass == 1 ? "scratch" : "scratch$pass"}].def
+        set joined [lmap net $branches { if {$net ni $nets} continue; set net }]
+        set guide $guides
+        if {$guides ne "" && $pass > 1} {
+            set sections [dict filter [guide_sections [read_text $guides]] script {net -} { expr {$net in $nets} }]
+            set guide [expr {[dict size $sections] ? "$folder/jumps$pass.guide" : ""}]
+            if {$guide ne ""} {
+                write_text $guide [join [lmap {net boxes} $sections { string cat "$net\n(\n$boxes)\n" }] ""]
+            }
+        }
+        if {[child $folder $name [list lihir::reroute $input $nets $guide $scratch $joined] 1]} {
+            splice $input $scratch $nets $folder/rerouted.def $joined
+            set kept [lmap record $records { if {[record_net $record] ni $nets} continue; set record }]
+            return [dict create layout $folder/rerouted.def records $kept taken $taken]
+        }
+
+        set marked {}
+        set lost {}
+        if {[file exists $scratch.marked]} {
+            lassign [read_marked $scratch.marked] marked lost
+        }
+        set marked [lmap net $marked { if {$net ni $nets} continue; set net }]
+        if {![llength $marked] || [llength $lost] || $pass == 3} {
+            if {[llength $lost]} {
+                puts "lihir: a marker of the reroute of round $round lies on none of its nets ([lindex $lost 0]),\
+                    so every antenna edit of the round is taken back"
+            } elseif {$pass == 3} {
+                puts "lihir: the reroute of round $round left markers in $pass passes, so every antenna edit of the\
+                    round is taken back"
+            } else {
+                puts "lihir: the reroute of round $round failed, its antenna edits are taken back"
+            }
+            return [dict create layout $layout records {} taken $records]
+        }
+
+        set leaving [lmap record $records { if {[record_net $record] ni $marked} continue; set record }]
+        lappend taken {*}$leaving
+        set nets [lmap net $nets { if {$net in $marked} continue; set net }]
+        puts "lihir: the reroute of round $round left markers on [join $marked {, }]: [llength $leaving] of its antenna\
+            edits are taken back, and those of [llength $nets] nets are kept"
+        if {![llength $nets]} {
+            return [dict create layout $layout records {} taken $records]
+        }
+        lassign [revert_records [read_text $input] $units $leaving [dict create $round [read_text $layout]] {}] text
+        set input $folder/kept$pass.def
+        write_text $input $text
+        set afresh [lmap net $marked { if {$net in $branches} continue; set net }]
+        if {![llength $afresh]} {
+            splice $input $scratch $nets $folder/rerouted.def $joined
+            set kept [lmap record $records { if {[record_net $record] ni $nets} continue; set record }]
+            return [dict create layout $folder/rerouted.def records $kept taken $taken]
+        }
+    }
 }
 
 # DEF TEXT

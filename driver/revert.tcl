@@ -1,26 +1,49 @@
 # CHANGE LISTS
-# A record is kept as {kind fields round}, where the round is the one that made the edit.
+# A record is kept as {kind fields round}, where the round is the one that made the edit. Records of a list before
+# version 3 are given the fields that version added, as "-". A learned record keeps its evidence and the edit's own
+# record in its fields.
 proc lihir::read_changes {path round} {
     set records {}
     set number 0
-    set fields {diode 10 jump 7 via 7 decap 7 fill 5 wiring 4 viadef 2}
-    foreach line [split [read_text $path] "\n"] {
+    set text [read_text $path]
+    if {![regexp {^#lihir changes ([123])\n} $text -> version]} {
+        fail "$path: not a change list of version 1, 2 or 3"
+    }
+    set fields [edit_fields $version]
+    set padding [expr {$version >= 3 ? {} : {diode {- -} jump {- -} via -}}]
+    foreach line [split $text "\n"] {
         incr number
         if {$line eq "" || [string index $line 0] eq "#"} continue
         set values [split $line \t]
         set kind [lindex $values 0]
         if {$kind in {design units}} continue
-        if {![dict exists $fields $kind] || [llength $values] - 1 != [dict get $fields $kind]} {
+        if {$kind in {taken_back refused} && $version >= 3} {
+            set head [expr {$kind eq "taken_back" ? 6 : 4}]
+            set edit [lindex $values $head+1]
+            if {![dict exists $fields $edit] || $edit in {viadef wiring} ||
+                [llength $values] - $head - 2 != [dict get $fields $edit]} {
+                fail "$path:$number: a $kind record needs $head fields of evidence and an edit record"
+            }
+        } elseif {![dict exists $fields $kind] || [llength $values] - 1 != [dict get $fields $kind]} {
             fail "$path:$number: unknown record or wrong field count"
+        } elseif {[dict exists $padding $kind]} {
+            lappend values {*}[dict get $padding $kind]
         }
         lappend records [list $kind [lrange $values 1 end] $round]
     }
     return $records
 }
 
+proc lihir::edit_fields {version} {
+    if {$version >= 3} {
+        return {diode 12 jump 9 via 8 decap 7 fill 5 wiring 4 viadef 2}
+    }
+    return {diode 10 jump 7 via 7 decap 7 fill 5 wiring 4 viadef 2}
+}
+
 proc lihir::write_changes {path design units records} {
     set channel [open $path w]
-    puts $channel "#lihir changes 2"
+    puts $channel "#lihir changes 3"
     puts $channel "design\t$design"
     puts $channel "units\t$units"
     foreach record $records {
@@ -34,6 +57,13 @@ proc lihir::record_net {record} {
         return [lindex $record 1 0]
     }
     return ""
+}
+
+# The edit of a learned record, as a record of its own
+proc lihir::learned_edit {record} {
+    lassign $record kind fields round
+    set head [expr {$kind eq "taken_back" ? 6 : 4}]
+    return [list [lindex $fields $head] [lrange $fields $head+1 end] $round]
 }
 
 # EDIT GEOMETRY
@@ -137,34 +167,18 @@ proc lihir::restore_component {text reference name} {
     return [set_section_count $text COMPONENTS 1]
 }
 
-proc lihir::restore_net {text reference name} {
-    set current [net_statements $text]
-    set earlier [net_statements $reference]
-    if {![dict exists $current $name] || ![dict exists $earlier $name]} {
-        fail "revert: the net $name is missing from a layout"
-    }
-    lassign [dict get $current $name] first last
-    return [string replace $text $first $last [lindex [dict get $earlier $name] 2]]
-}
-
-proc lihir::swap_via_back {text units fields} {
+# The statement of a net with one swapped via at the recorded place turned back into the old via
+proc lihir::swap_via_back {statement units fields} {
     lassign $fields net - - x y old new
     set x [expr {round($x * $units)}]
     set y [expr {round($y * $units)}]
-    set statements [net_statements $text]
-    if {![dict exists $statements $net]} {
-        fail "revert: the net $net is not in the layout"
-    }
-    lassign [dict get $statements $net] first last statement
     set pattern "\\(\\s*$x\\s+$y\\s*\\)\\s+[string map {. \\.} $new](?=\\s)"
     set places [regexp -all -indices -inline $pattern $statement]
     if {[llength $places] != 1} {
         fail "revert: the via $new of $net at ( $x $y ) is found [llength $places] times"
     }
     lassign [lindex $places 0] from to
-    set swapped [string replace $statement $from $to \
-        [string map [list $new $old] [string range $statement $from $to]]]
-    return [string replace $text $first $last $swapped]
+    return [string replace $statement $from $to [string map [list $new $old] [string range $statement $from $to]]]
 }
 
 # FILLS
@@ -303,31 +317,58 @@ proc lihir::remove_fills {text units records} {
 # Reverts the given records on the layout text. references maps a round to the layout it started from. Records of
 # later edits on a net whose statement is restored are dropped too, and returned with the reverted ones.
 proc lihir::revert_records {text units records references kept} {
+    # Wiring taken back takes the diodes and jumps of its net along, since the net is drawn as it was without them.
+    foreach record $records {
+        if {[lindex $record 0] ne "wiring"} continue
+        foreach other $kept {
+            if {[lindex $other 0] in {diode jump} && [record_net $other] eq [record_net $record] && $other ni $records} {
+                lappend records $other
+            }
+        }
+    }
     set text [remove_fills $text $units $records]
     set dropped {}
     set order {via 0 fill 0 decap 1 diode 2 jump 2 wiring 2}
+    # The NETS section is indexed once and the statements are edited apart from the text, because a take-back of a
+    # thousand swaps would otherwise index a large DEF a thousand times. Components are edited after the nets.
+    set current {}
+    if {[llength [lsearch -all -inline -index 0 -regexp $records {^(via|diode|jump|wiring)$}]]} {
+        set current [net_statements $text]
+    }
+    set earlier {}
+    set edited {}
+    set components {}
     foreach record [lsort -command [list apply {{order a b} {
         expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}
     }} $order] $records] {
         lassign $record kind fields round
-        set reference [dict get $references $round]
         switch -- $kind {
             via {
-                set text [swap_via_back $text $units $fields]
+                set net [lindex $fields 0]
+                if {![dict exists $current $net]} {
+                    fail "revert: the net $net is not in the layout"
+                }
+                set statement [expr {[dict exists $edited $net] ? [dict get $edited $net] : [lindex [dict get $current $net] 2]}]
+                dict set edited $net [swap_via_back $statement $units $fields]
             }
             fill {}
             decap {
                 lassign $fields filler - - decap
-                set text [remove_component $text $decap]
-                set text [restore_component $text $reference $filler]
+                lappend components [list remove $decap] [list restore $round $filler]
             }
             diode - jump - wiring {
                 set net [lindex $fields 0]
-                set text [restore_net $text $reference $net]
+                if {![dict exists $earlier $round]} {
+                    dict set earlier $round [net_statements [dict get $references $round]]
+                }
+                if {![dict exists $current $net] || ![dict exists $earlier $round $net]} {
+                    fail "revert: the net $net is missing from a layout"
+                }
+                dict set edited $net [lindex [dict get $earlier $round $net] 2]
                 if {$kind eq "diode"} {
-                    set text [remove_component $text [lindex $fields 5]]
+                    lappend components [list remove [lindex $fields 5]]
                     foreach filler [split [lindex $fields 9] ,] {
-                        if {$filler ne "-"} { set text [restore_component $text $reference $filler] }
+                        if {$filler ne "-"} { lappend components [list restore $round $filler] }
                     }
                 }
                 # A net drawn as it was loses the later swaps on it, and its recorded wiring. A jump leaves with
@@ -342,6 +383,30 @@ proc lihir::revert_records {text units records references kept} {
             }
         }
         lappend dropped $record
+    }
+
+    # edited statements, joined into the text in one pass
+    if {[dict size $edited]} {
+        set places [lsort -integer -index 0 [lmap net [dict keys $edited] {
+            list [lindex [dict get $current $net] 0] [lindex [dict get $current $net] 1] $net
+        }]]
+        set pieces {}
+        set position 0
+        foreach place $places {
+            lassign $place first last net
+            lappend pieces [string range $text $position [expr {$first - 1}]] [dict get $edited $net]
+            set position [expr {$last + 1}]
+        }
+        lappend pieces [string range $text $position end]
+        set text [join $pieces ""]
+    }
+    foreach component $components {
+        lassign $component action first second
+        if {$action eq "remove"} {
+            set text [remove_component $text $first]
+        } else {
+            set text [restore_component $text [dict get $references $first] $second]
+        }
     }
     return [list $text [lsort -unique $dropped]]
 }

@@ -509,8 +509,8 @@ proc lihir::worse {a b} {
 }
 
 # Setup comes from the slow corner and hold from the fast one. The paths of both corners are written beside the
-# export, headed by the slack that each path keeps for itself and the fill may not take: the layout's own worst
-# slack where it is positive, and above it the tolerance, at most the policy's margin of that side.
+# export, headed by the slack that each path keeps for itself and no edit may take: the layout's own worst slack where
+# it is positive, and above it the block's tolerance of that WNS, which the reroutes may take from any path.
 proc lihir::write_timing_export {slow_path fast_path out} {
     variable derate
     set slow [read_corner $slow_path]
@@ -553,10 +553,9 @@ proc lihir::write_timing_export {slow_path fast_path out} {
     set channel [open $paths w]
     puts $channel "#lihir paths 1"
     foreach side {setup hold} summary [list [dict get $slow summary max] [dict get $fast summary min]] \
-            tolerance [list [lindex $tolerances 0] [lindex $tolerances 2]] margin [list $setup_margin $hold_margin] {
+            tolerance [list [lindex $tolerances 0] [lindex $tolerances 2]] {
         set worst [lindex $summary 0]
-        set held [expr {min($tolerance, $margin)}]
-        puts $channel [format "reserve\t%s\t%.4f" $side [expr {($worst eq "inf" ? 0.0 : max(0.0, $worst)) + $held}]]
+        puts $channel [format "reserve\t%s\t%.4f" $side [expr {($worst eq "inf" ? 0.0 : max(0.0, $worst)) + $tolerance}]]
     }
     foreach corner [list $slow_path $fast_path] {
         set source [file rootname $corner].paths
@@ -600,27 +599,36 @@ proc lihir::paths_of {export} {
     return [regsub {\.timing\.tsv$} $export .paths.tsv]
 }
 
-# The paths that lost more than the tolerance against the layout before and now end inside its reserve, and the nets
-# to widen on them. On each path the nets whose delay grew most are taken first, until the growth left on the others
-# is at most half the tolerance.
-proc lihir::lost_path_nets {before after} {
-    set tolerances [setting timing_tolerance_ns]
-    if {[llength $tolerances] == 1} {
-        set tolerances [lrepeat 4 $tolerances]
-    }
-    set limits [dict create setup [lindex $tolerances 0] hold [lindex $tolerances 2]]
-    lassign [read_paths $before] reserve old
+# PATH BUDGETS
+# Each path keeps the start's slack above the reserve as the budget of every edit of every round, so a path that lost
+# more than that against the start has lost. The slacks are given to 0.1 ps. A lost path is returned as a dict: its
+# side and endpoint, the loss and the budget in ns, its nets, the nets whose delay grew most until the growth left is
+# within the budget, and whether the edits before the fill or the fill itself took the slack. Those come from the
+# layout before the round's fill timed without fill, when given.
+proc lihir::lost_paths {start after {before_fill ""}} {
+    set resolution 5e-5
+    lassign [read_paths $start] reserve old
     lassign [read_paths $after] - new
-    set lost 0
-    set widen {}
+    set unfilled {}
+    if {$before_fill ne ""} {
+        lassign [read_paths $before_fill] - unfilled
+    }
+    set lost {}
     dict for {key values} $new {
         if {![dict exists $old $key]} continue
-        set side [lindex $key 0]
-        set limit [dict get $limits $side]
         set previous [dict get $old $key]
-        set slack [lindex $values 0]
-        if {$slack >= [lindex $previous 0] - $limit || $slack >= [dict get $reserve $side]} continue
-        incr lost
+        set slack [lindex $previous 0]
+        set budget [expr {max(0.0, $slack - [dict get $reserve [lindex $key 0]])}]
+        set loss [expr {$slack - [lindex $values 0]}]
+        if {$loss <= $budget + $resolution} continue
+
+        set edits 1
+        set fill 1
+        if {[dict exists $unfilled $key]} {
+            set without [lindex [dict get $unfilled $key] 0]
+            set edits [expr {$slack - $without > $budget + $resolution}]
+            set fill [expr {$without - [lindex $values 0] > $resolution}]
+        }
         set delays [lrange $previous 1 end]
         set growth {}
         set left 0.0
@@ -631,13 +639,16 @@ proc lihir::lost_path_nets {before after} {
                 set left [expr {$left + $grown}]
             }
         }
+        set widen {}
         foreach item [lsort -real -decreasing -index 1 $growth] {
-            if {$left <= $limit / 2.0} break
+            if {$left <= $budget} break
             lappend widen [lindex $item 0]
             set left [expr {$left - [lindex $item 1]}]
         }
+        lappend lost [dict create side [lindex $key 0] endpoint [lindex $key 2] loss $loss budget $budget \
+            nets [lsort -unique [dict keys [lrange $values 1 end]]] widen $widen edits $edits fill $fill]
     }
-    return [list $lost [lsort -unique $widen]]
+    return $lost
 }
 
 # FILL PROBE

@@ -1,5 +1,5 @@
 namespace eval lihir {
-    variable tolerance_percent 1
+    variable tolerance_per_mille 1
     variable tolerance_minimum 20
 }
 
@@ -33,9 +33,9 @@ proc lihir::tolerance_candidates {block export} {
 }
 
 proc lihir::tolerance_set_size {candidates} {
-    variable tolerance_percent
+    variable tolerance_per_mille
     variable tolerance_minimum
-    set size [expr {max($tolerance_minimum, ($candidates * $tolerance_percent + 99) / 100)}]
+    set size [expr {max($tolerance_minimum, ($candidates * $tolerance_per_mille + 999) / 1000)}]
     return [expr {min($size, $candidates)}]
 }
 
@@ -60,4 +60,53 @@ proc lihir::draw_nets {candidates size seed} {
         lset pool $i $picked
     }
     return [lsort [lrange $pool 0 [expr {$size - 1}]]]
+}
+
+# REROUTED SET
+# The distinct nets of every reroute script that a run handed to the router, failed reroutes included, sorted.
+proc lihir::sent_nets {work} {
+    set nets {}
+    foreach script [glob -nocomplain [file join $work * reroute.tcl]] {
+        foreach line [split [read_text $script] "\n"] {
+            if {[string match "lihir::reroute *" $line]} {
+                lappend nets {*}[lindex $line 2]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc lihir::write_rerouted {path nets} {
+    set lines [list "#lihir rerouted 1" "# written by the lihir driver"]
+    foreach net [lsort -unique $nets] {
+        lappend lines "net\t$net"
+    }
+    write_text $path "[join $lines \n]\n"
+}
+
+# An empty set is a file with its header alone. A missing file or header, or any other line, is refused, because
+# the judge would otherwise take a run that lost its record for one that sent no net.
+proc lihir::read_rerouted {path} {
+    if {![file isfile $path]} {
+        fail "$path is missing, so the nets that the run rerouted are not known"
+    }
+    set lines [split [string trimright [read_text $path] "\n"] "\n"]
+    if {[lindex $lines 0] ne "#lihir rerouted 1"} {
+        fail "$path does not begin with #lihir rerouted 1"
+    }
+    set nets {}
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        if {[string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 2 || [lindex $fields 0] ne "net" || [lindex $fields 1] eq ""} {
+            fail "$path:$number: expected net and a name, found '$line'"
+        }
+        lappend nets [lindex $fields 1]
+    }
+    if {[llength [lsort -unique $nets]] != [llength $nets]} {
+        fail "$path names a net twice"
+    }
+    return $nets
 }

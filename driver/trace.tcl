@@ -166,11 +166,12 @@ proc lihir::near_box {grid level xlo ylo xhi yhi reach bin own span} {
 
 # The nets that the round drew again are dumped from the layout before the round and from the candidate, beside the
 # nets that lost slack, in two sessions at once. Every edit is traced beside a net without an edit of its own, and
-# only reroutes beside a net with one, whose own edits are blamed already.
-proc lihir::trace_neighbours {folder before candidate unedited edited records units} {
+# only reroutes beside a net with one, whose own edits are blamed already. The nets of a path that lost more than its
+# budget have every edit beside them traced, whatever edits they have of their own.
+proc lihir::trace_neighbours {folder before candidate unedited edited records units {every {}}} {
     set reroutes [lmap record $records { if {[lindex $record 0] ni {diode jump wiring}} continue; set record }]
     set rerouted [lsort -unique [lmap record $reroutes { record_net $record }]]
-    set listed [lsort -unique [concat $unedited $edited $rerouted]]
+    set listed [lsort -unique [concat $unedited $edited $every $rerouted]]
     set running [dict create \
         boxes_before [start_child $folder boxes_before [list lihir::dump_net_boxes $before $listed $folder/boxes_before.tsv]] \
         boxes_after [start_child $folder boxes_after [list lihir::dump_net_boxes $candidate $listed $folder/boxes_after.tsv]]]
@@ -178,7 +179,104 @@ proc lihir::trace_neighbours {folder before candidate unedited edited records un
     set distance [setting coupling_distance_um]
     return [dict merge \
         [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $edited $reroutes $units $distance] \
-        [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $unedited $records $units $distance]]
+        [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $unedited $records $units $distance] \
+        [edits_near_nets $folder/boxes_before.tsv $folder/boxes_after.tsv $every $records $units $distance]]
+}
+
+# FILL BESIDE NETS
+# OpenRCX couples a wire to the nearest metal above and below it, which may be fill several layers away where the
+# layers between are empty, so the search covers every metal layer. It reaches as far as a widened keepout, twice the
+# coupling distance. Returns a dict of fill record to the net beside it.
+proc lihir::fill_beside {folder name candidate nets records units} {
+    if {![llength $nets]} {
+        return {}
+    }
+    child $folder $name [list lihir::fill_near_nets $candidate $nets [expr {2 * [setting coupling_distance_um]}] \
+        $folder/$name.tsv 8]
+    # Fill boxes go into 10 um bins by layer, because a round has thousands of conflicts and of fill records.
+    set bin [expr {10 * $units}]
+    set binned {}
+    set position 0
+    foreach record $records {
+        if {[lindex $record 0] eq "fill"} {
+            foreach edit [record_boxes $record $units] {
+                lassign $edit exlo eylo exhi eyhi
+                for {set i [expr {$exlo / $bin}]} {$i <= $exhi / $bin} {incr i} {
+                    for {set j [expr {$eylo / $bin}]} {$j <= $eyhi / $bin} {incr j} {
+                        dict lappend binned [lindex $record 1 0],$i,$j [list $position $edit]
+                    }
+                }
+            }
+        }
+        incr position
+    }
+    set traced {}
+    foreach {match net layer xlo ylo xhi yhi} [regexp -all -inline -line \
+            {^conflict\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)} [read_text $folder/$name.tsv]] {
+        set touched {}
+        for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+            for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+                if {![dict exists $binned $layer,$i,$j]} continue
+                foreach entry [dict get $binned $layer,$i,$j] {
+                    lassign $entry index edit
+                    if {[boxes_touch $edit [list $xlo $ylo $xhi $yhi]]} {
+                        dict set touched $index 1
+                    }
+                }
+            }
+        }
+        foreach index [lsort -integer [dict keys $touched]] {
+            set record [lindex $records $index]
+            if {![dict exists $traced $record]} {
+                dict set traced $record $net
+            }
+        }
+    }
+    return $traced
+}
+
+# EDITS ON AND BESIDE A LOST PATH
+# A path that lost more than its budget has every kind of edit on and beside its nets taken back: the edits on its
+# nets, the reroutes, via pads and decaps beside them, and the fill beside them on every layer. Edits other than fill
+# count only where the path lost more than its budget before the round's fill as well, and fill only where the fill
+# cost the path slack. Returns a dict of record to reason.
+proc lihir::trace_lost_paths {folder before candidate records units lost} {
+    set edited {}
+    set filled {}
+    set paths {}
+    foreach path $lost {
+        set text "[dict get $path side] path to [dict get $path endpoint], which lost [format %.1f \
+            [expr {1000 * [dict get $path loss]}]] ps against a budget of [format %.1f [expr {1000 * [dict get $path budget]}]] ps"
+        foreach net [dict get $path nets] {
+            if {![dict exists $paths $net]} {
+                dict set paths $net $text
+            }
+            if {[dict get $path edits]} { dict set edited $net 1 }
+            if {[dict get $path fill]} { dict set filled $net 1 }
+        }
+    }
+    set edited [dict keys $edited]
+    set filled [dict keys $filled]
+
+    set traced {}
+    set edits [lmap record $records { if {[lindex $record 0] eq "fill"} continue; set record }]
+    foreach record $edits {
+        set net [record_net $record]
+        if {$net in $edited} {
+            dict set traced $record "timing: $net lies on the [dict get $paths $net]"
+        }
+    }
+    if {[llength $edited] && [llength $edits]} {
+        dict for {record net} [trace_neighbours $folder $before $candidate {} {} $edits $units $edited] {
+            if {![dict exists $traced $record]} {
+                dict set traced $record "timing: beside $net on the [dict get $paths $net]"
+            }
+        }
+    }
+    dict for {record net} [fill_beside $folder lost_fill $candidate $filled $records $units] {
+        dict set traced $record "timing: fill beside $net on the [dict get $paths $net]"
+    }
+    return $traced
 }
 
 # EDITS ON A RESTORED NET

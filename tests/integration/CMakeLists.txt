@@ -11,13 +11,13 @@ add_test(NAME fill_extraction
   COMMAND sh ${integration_dir}/fill_extraction.sh $<TARGET_FILE:lihir-engine> ${PROJECT_SOURCE_DIR}
           ${integration_out}/fill_extraction)
 
-# About 1.5 min on the crcsum test block, three rounds
+# About 4 min on the crcsum test block, three rounds and a closing pass
 add_test(NAME driver_rounds
   COMMAND sh ${integration_dir}/driver_rounds.sh $<TARGET_FILE:lihir-engine> ${PROJECT_SOURCE_DIR}
           ${integration_out}/driver_rounds)
 
 set_tests_properties(antenna_compare fill_extraction PROPERTIES TIMEOUT 120)
-set_tests_properties(driver_rounds PROPERTIES TIMEOUT 300)
+set_tests_properties(driver_rounds PROPERTIES TIMEOUT 600)
 
 # About 20 s on 4 threads: the engine's A(x) on the crcsum test block against the brute-force sampler
 if(TARGET lihir-sampler)
@@ -27,6 +27,17 @@ if(TARGET lihir-sampler)
   set_tests_properties(ca_sampler PROPERTIES TIMEOUT 600)
 endif()
 
+# REPLAY
+# About 45 s on 4 threads: the test block's planned edits replayed onto its start with every generated name changed
+add_test(NAME replay_rename COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/replay_rename/run.sh)
+set_tests_properties(replay_rename PROPERTIES TIMEOUT 600
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/replay_rename")
+
+# About 1 s: the learned records of a round's take-backs, read by the engine and carried into a later run
+add_test(NAME rounds_learned COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_learned/run.tcl)
+set_tests_properties(rounds_learned PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/rounds_learned")
+
 # DRIVER CASES
 add_test(NAME driver_fills COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_fills/run.tcl)
 add_test(NAME replay_wiring_revert COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/replay_wiring_revert/run.tcl)
@@ -34,11 +45,17 @@ set_tests_properties(replay_wiring_revert PROPERTIES ENVIRONMENT "LIHIR_BUILD=${
 # About 20 s: two nets of the test block rerouted with every other net held, and spliced back
 add_test(NAME driver_reroute COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/driver_reroute/reroute.tcl)
 set_tests_properties(driver_reroute PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/driver_reroute")
-foreach(case swaps forbid_swaps timing margin tracing unexplained)
+foreach(case swaps forbid_swaps timing margin tracing unexplained budget)
   add_test(NAME driver_${case} COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/driver_${case}/run.sh)
   set_tests_properties(driver_${case} PROPERTIES TIMEOUT 600
     ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/driver_${case}")
 endforeach()
+
+# PATH BUDGET SHARED BY SWAPS AND FILL
+# About 2 s: a swap beside a net on a path and the fill along it draw on the path's one budget
+add_test(NAME budget_shared COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/budget_shared/run.sh)
+set_tests_properties(budget_shared PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/budget_shared")
 
 # OWNER SCRIPT
 add_test(NAME owner_enclosure COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/owner_enclosure/run.sh)
@@ -54,6 +71,7 @@ set_tests_properties(splice_defined_via PROPERTIES TIMEOUT 120
 # TIMING TOLERANCE
 add_test(NAME tolerance_statistic COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_statistic/run.sh)
 add_test(NAME tolerance_draw COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_draw/run.tcl)
+add_test(NAME tolerance_judge COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/tolerance_judge/run.tcl)
 
 # KIT DECK
 # About 1 min on 4 processes
@@ -74,11 +92,15 @@ set_tests_properties(rounds_taken_back PROPERTIES TIMEOUT 120
 # About 10 s: a diode joined to its net's wiring by a branch on a drawn SRAM edge
 add_test(NAME rounds_branch COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_branch/run.tcl)
 set_tests_properties(rounds_branch PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_branch")
+# About 20 s: a round's reroute in which the router leaves a marker on one of two edited nets
+add_test(NAME rounds_reroute_marker COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_reroute_marker/run.tcl)
+set_tests_properties(rounds_reroute_marker PROPERTIES TIMEOUT 300
+  ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_reroute_marker")
 
 # ENGINE THREADS
-# About 1 min: the via and fill planners on the test block with 1 and 4 threads, compared file by file
+# About 1.5 min alone: the via and fill planners on the test block with 1 and 4 threads, compared file by file
 add_test(NAME engine_threads COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/engine_threads/run.sh)
-set_tests_properties(engine_threads PROPERTIES TIMEOUT 300
+set_tests_properties(engine_threads PROPERTIES TIMEOUT 600
   ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/engine_threads")
 
 # About 30 s: the final row of a finishing run on the test block against a fresh timing of its finished DEF

@@ -59,5 +59,6 @@ set masters $folder/masters.tsv
 set policy $folder/policy.txt
 set timing_tolerance_ns {$tolerances }
 set coupling_distance_um 2.0
+set threads 4
 set engine $engine
 TEXT

@@ -51,8 +51,16 @@ if grep -q "RECT ( $fill_xlo $fill_ylo ) ( $fill_xhi $fill_yhi )" "$final"; then
 else
     echo "pass the flagged fill planted in each of $rounds rounds is absent from the finished DEF"
 fi
-if grep -q "$(awk -v box="$LIHIR_PLANT_FILL" 'BEGIN { split(box, v, " "); printf "%.3f,%.3f,%.3f,%.3f", v[1] / 1000, v[2] / 1000, v[3] / 1000, v[4] / 1000 }')" "$changes"; then
+box=$(awk -v box="$LIHIR_PLANT_FILL" 'BEGIN { split(box, v, " "); printf "%.3f,%.3f,%.3f,%.3f", v[1] / 1000, v[2] / 1000, v[3] / 1000, v[4] / 1000 }')
+if grep "^fill	" "$changes" | grep -q "$box"; then
     fail "the change list keeps the flagged fill"
+fi
+# Each round's take-back of the planted fill is learned, with the short that the router's checker flagged.
+refused=$(grep "^refused	Short	Metal3	" "$changes" | grep -c "	fill	Metal3	.*$box" || true)
+if [ "$refused" -lt 1 ]; then
+    fail "the change list has no refused record of the flagged fill"
+else
+    echo "pass the change list keeps the flagged fill as refused $refused times, with the checker's box"
 fi
 
 # A REROUTED NET KEEPS ITS SWAPS

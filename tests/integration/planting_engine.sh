@@ -50,7 +50,7 @@ antenna)
     net=$(printf '%s\n' "$record" | cut -f2)
     signature=$(printf '%s\n' "$record" | cut -f3)
     guide=$(printf '%s\n' "$record" | awk -F '\t' '{ printf "%.3f,%.3f,%.3f,%.3f", $4 - 1, $5 - 1, $4 + 1, $5 + 1 }')
-    printf 'jump\t%s\t%s\tplanted\tA\tMetal2\tMetal3\t%s\n' "$net" "$signature" "$guide" >> "$changes"
+    printf 'jump\t%s\t%s\tplanted\tA\tMetal2\tMetal3\t%s\t-\t-\n' "$net" "$signature" "$guide" >> "$changes"
     echo "$net" > "$state/jump_net"
     ;;
 esac

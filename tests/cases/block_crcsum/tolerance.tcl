@@ -65,11 +65,13 @@ set ::env(LIHIR_HOME) $out/home
 set ::env(LIHIR_CONFIG) $config
 set ::env(START_DEF) $start
 set ::env(START_EXPORT) $out/start/layout.timing.tsv
+unset -nocomplain ::env(NETS)
 set ::env(THREADS) 1
 
 set parallel 3
 set sessions {}
-foreach seed {1 2 3 4 5} {
+set seeds {1 2 3 4 5 6 7 8 9 10}
+foreach seed $seeds {
     set ::env(SEED) $seed
     set ::env(OUT) $out/run_$seed
     if {[llength $sessions] == $parallel} {
@@ -81,8 +83,8 @@ foreach seed {1 2 3 4 5} {
 foreach session $sessions { catch {close $session} }
 
 set rows {}
-set timings {}
-foreach seed {1 2 3 4 5} {
+set runs {}
+foreach seed $seeds {
     set folder $out/run_$seed
     if {![file exists $folder/rerouted.def]} {
         puts stderr "tolerance: run $seed did not route, see $out/reroute_$seed.log"
@@ -94,14 +96,15 @@ foreach seed {1 2 3 4 5} {
     regexp -line {^candidates\t(\d+)} $record -> candidates
     regexp -line {^size\t(\d+)} $record -> size
     set timing [time_layout $folder/rerouted.def $folder/time]
-    lappend timings $folder/time/timing.tsv
+    file copy -force $folder/time/timing.tsv $folder/timing.tsv
+    lappend runs $folder
     lappend rows [list $seed $drawn $failed $timing]
     puts "tolerance: run $seed, seed $drawn ($failed failed), $size of $candidates nets, $timing"
 }
 
 # TOLERANCE
 if {[catch {exec $::env(PYTHON_EXE) $home/baseline/figures.py tolerance --start $out/start/timing.tsv \
-        --out $out/figures.tsv {*}$timings} message]} {
+        --out $out/figures.tsv {*}$runs} message]} {
     puts stderr "tolerance: $message"
     exit 1
 }

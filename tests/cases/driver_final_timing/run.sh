@@ -42,6 +42,7 @@ set policy policy.txt
 set engine $engine
 set timing_tolerance_ns {$tolerances}
 set rounds 2
+set threads 4
 CONFIG
 LIHIR_FLOW_GUIDES=$(key guides) "$home/bin/lihir" finish --config crcsum.tcl --out out > finish.log 2>&1 || {
     echo "FAIL: lihir finish stopped, see $build/finish.log"

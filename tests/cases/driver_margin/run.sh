@@ -45,14 +45,14 @@ fail() {
 [ "$(wc -l < setup_data.txt)" -gt 5 ] || fail "the worst setup path has no data nets to judge"
 
 # RESERVE
-# The path list holds back the tolerance only up to the policy's margin. Timed again with a tolerance of 0.24 ns of
-# setup WNS, as on the full pktbuf, the reserve is the worst slack plus the default margin of 0.05 ns.
+# The path list holds back the worst slack and the whole tolerance, also where the tolerance exceeds the policy's
+# margin. Timed again with a tolerance of 0.24 ns of setup WNS, the reserve is the worst slack plus 0.2406 ns.
 expected=$(awk -v worst="$worst" 'BEGIN { printf "%.4f", (worst > 0 ? worst : 0) + 0.003 }')
 [ "$reserve" = "$expected" ] || fail "the setup reserve is $reserve ns, not $expected ns with a tolerance of 3 ps"
 sed 's/^set timing_tolerance_ns .*/set timing_tolerance_ns {0.2406 0.030 0.003 0.030}/' config/crcsum.tcl > config/wide.tcl
 if "$home/bin/lihir" time --config config/wide.tcl --def "$def" --out wide > wide.log 2>&1; then
     wide=$(awk -F '\t' '$1 == "reserve" && $2 == "setup" { print $3 }' wide/layout.paths.tsv)
-    expected=$(awk -v worst="$worst" 'BEGIN { printf "%.4f", (worst > 0 ? worst : 0) + 0.05 }')
+    expected=$(awk -v worst="$worst" 'BEGIN { printf "%.4f", (worst > 0 ? worst : 0) + 0.2406 }')
     echo "setup reserve $wide ns with a tolerance of 0.2406 ns"
     [ "$wide" = "$expected" ] || fail "the setup reserve is $wide ns with a wide tolerance, not $expected ns"
 else

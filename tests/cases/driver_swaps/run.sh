@@ -50,6 +50,7 @@ set masters masters.tsv
 set policy policy.txt
 set engine $build/engine
 set timing_tolerance_ns {$tolerances}
+set threads 4
 CONFIG
 
 # RUN

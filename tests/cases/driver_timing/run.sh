@@ -78,6 +78,7 @@ set rules rules.txt
 set masters masters.txt
 set policy policy.txt
 set timing_tolerance_ns 0.002
+set threads 4
 CONFIG
 
 # COMPARISON

@@ -51,7 +51,7 @@ case \$patch_def in
 esac
 case \$subcommand in
 antenna)
-    printf 'jump\t$net\t0\tplanted\tA\tMetal2\tMetal3\t0,0,1,1\n' >> "\$changes"
+    printf 'jump\t$net\t0\tplanted\tA\tMetal2\tMetal3\t0,0,1,1\t-\t-\n' >> "\$changes"
     awk -v net="$net" '\$0 == net { on = 1 } on { print } on && \$0 == ")" { exit }' "$(key guides)" >> "\$guides"
     ;;
 fill)
@@ -65,7 +65,8 @@ esac
 SCRIPT
 chmod +x engine
 sh "$home/tests/integration/block_config.sh" "$home" "$build/engine" config > config.log 2>&1
-# Timing must not explain the round, so the tolerance is set far above what the round costs.
+# The block's timing must not explain the round, so the tolerance is set far above what the round costs. The paths
+# that lose more than their budget still have the edits on and beside them taken back in the next round.
 printf 'set rounds 2\nset timing_tolerance_ns 0.05\n' >> config/crcsum.tcl
 
 # RUN
@@ -86,7 +87,9 @@ if grep -q "no edit of round 1 could be traced to its failures, its 1 reroutes a
 else
     fail "round 1 did not take back its reroute: $(grep 'round 1' finish.log | tail -1)"
 fi
-grep -q "round 2: take back 1 edits" finish.log || fail "round 2 did not start by taking back one edit"
+traced=$(awk -F '\t' '$1 != "jump" && $1 != ""' out/work/round1/judge/take_backs.log 2>/dev/null | wc -l)
+grep -q "round 2: take back $((1 + traced)) edits" finish.log ||
+    fail "round 2 did not start by taking back the reroute and the $traced edits that the path budgets traced"
 reverted=out/work/round2/reverted.def
 # The net's statement in round 1's layout holds the swaps made after its reroute, and both leave together.
 if [ -r "$reverted" ] && [ -r out/work/round1/fill.def ]; then

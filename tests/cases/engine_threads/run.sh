@@ -1,7 +1,7 @@
 #!/bin/sh
 # The via and fill planners on the routed test block with 1 and with 4 threads must write the same files. The via
-# budget is tight, so that the count constraints and the budgets both bind, and every path keeps only 4 ps above its
-# reserve, so that the fill delay budgets refuse candidates.
+# budget is tight and every path keeps 200 ps above its reserve for the swaps, so that the count constraints, the
+# short-CA budgets and the path budgets all bind, and 4 ps for the fill, so that its delay budgets refuse candidates.
 set -eu
 
 home=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -41,6 +41,7 @@ set rules $home/rules/sg13g2.rules
 set masters masters.tsv
 set policy policy.txt
 set timing_tolerance_ns 0.003
+set threads 4
 CONFIG
 "$home/bin/lihir" time --config crcsum.tcl --def "$def" --out timed > timed.log 2>&1 || {
     echo "FAIL: the block was not timed, see $build/timed.log"
@@ -49,6 +50,8 @@ CONFIG
 awk -F '\t' 'BEGIN { OFS = "\t" } $1 == "reserve" { reserve[$2] = $3 } $1 == "path" { $5 = sprintf("%.4f", reserve[$2] + 0.004) } { print }' \
     timed/layout.paths.tsv > paths.tsv
 [ "$(grep -c '^path' paths.tsv)" -gt 0 ] || { echo "FAIL: the block has no timing path"; exit 1; }
+awk -F '\t' 'BEGIN { OFS = "\t" } $1 == "reserve" { reserve[$2] = $3 } $1 == "path" { $5 = sprintf("%.4f", reserve[$2] + 0.2) } { print }' \
+    timed/layout.paths.tsv > vias_paths.tsv
 
 status=0
 same() {
@@ -60,7 +63,7 @@ same() {
 
 # VIA PLANNER
 for threads in 1 4; do
-    "$engine" vias $lefs --def "$def" --timing timed/layout.timing.tsv --paths paths.tsv --budget "$here/budget.txt" \
+    "$engine" vias $lefs --def "$def" --timing timed/layout.timing.tsv --paths vias_paths.tsv --budget "$here/budget.txt" \
         --patch-def vias_$threads.def --changes vias_$threads.changes --unfixed vias_$threads.unfixed \
         --threads $threads > vias_$threads.out 2> vias_$threads.err || {
         echo "FAIL: the via planner stopped on $threads threads, see $build/vias_$threads.err"
@@ -72,8 +75,11 @@ for file in def changes unfixed summary; do
     same "the via planner's $file" vias_1.$file vias_4.$file
 done
 budget=$(grep -c '	ca_budget	' vias_4.unfixed || true)
-echo "via planner: $(awk -F '\t' '$1 == "swaps" { print $2 }' vias_4.out) swaps, $budget sites refused by the budget"
+timing=$(grep -c '	timing_margin	' vias_4.unfixed || true)
+echo "via planner: $(awk -F '\t' '$1 == "swaps" { print $2 }' vias_4.out) swaps, $budget sites refused by the budget," \
+    "$timing by the path budgets"
 [ "$budget" -gt 0 ] || { echo "FAIL: the budget refused no site, so the case tests less than it should"; status=1; }
+[ "$timing" -gt 0 ] || { echo "FAIL: the path budgets refused no site, so the case tests less than it should"; status=1; }
 
 # FILL PLANNER
 for threads in 1 4; do

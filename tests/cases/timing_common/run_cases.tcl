@@ -212,10 +212,11 @@ source $home/driver/config.tcl
 source $home/driver/timing.tcl
 proc lihir::fail {message} { error $message }
 set lihir::config [dict create timing_tolerance_ns $tolerance]
-if {[catch {lihir::lost_path_nets $folder/start/layout.paths.tsv $folder/net/layout.paths.tsv} feedback]} {
+if {[catch {lihir::lost_paths $folder/start/layout.paths.tsv $folder/net/layout.paths.tsv} feedback]} {
     check 0 "path feedback runs: $feedback"
 } else {
-    lassign $feedback lost widened
+    set chained [lmap path $feedback { if {[dict get $path endpoint] ne "out_long"} continue; set path }]
+    set widened [expr {[llength $chained] ? [dict get [lindex $chained 0] widen] : {}}]
     set grown {}
     if {[dict exists $after out_long] && $chain ne "-"} {
         set grown [lsort -real -decreasing -index 1 [lmap {net delay} [lrange [dict get $after out_long] 1 end] {
@@ -223,10 +224,10 @@ if {[catch {lihir::lost_path_nets $folder/start/layout.paths.tsv $folder/net/lay
             list $net [expr {$delay - [dict get $old $net]}]
         }]]
     }
-    puts "feedback: $lost paths lost, widen [join $widened { }]"
-    check [expr {$lost == 1 && [llength $widened] > 0 && [llength $grown] && [lindex $grown 0 0] in $widened &&
+    puts "feedback: [llength $feedback] paths lost more than their budget, widen [join $widened { }] on the chain"
+    check [expr {[llength $chained] == 1 && [llength $widened] > 0 && [llength $grown] && [lindex $grown 0 0] in $widened &&
                  [llength [lmap net $widened { if {[dict exists $old $net]} continue; set net }]] == 0}] \
-        "feedback widens nets of the chain only, the one that grew most among them"
+        "feedback finds the chain over its budget and widens its nets only, the one that grew most among them"
 }
 
 if {$failures} {

@@ -1,4 +1,5 @@
-# The size and the drawing of the timing tolerance's reroute sets, and the nets that no set may hold. Run with tclsh.
+# The size and the drawing of the timing tolerance's reroute sets, the nets that no set may hold, and the record of
+# the nets that a run sent to the router. Run with tclsh.
 set home [file normalize [file join [file dirname [info script]] .. .. ..]]
 source $home/driver/config.tcl
 source $home/driver/tolerance.tcl
@@ -15,11 +16,11 @@ proc check {name condition} {
 }
 
 # SET SIZE
-check "1% of 6572 candidates, rounded up, is 66" {[lihir::tolerance_set_size 6572] == 66}
-check "6600 candidates give exactly 66" {[lihir::tolerance_set_size 6600] == 66}
-check "6601 candidates give 67" {[lihir::tolerance_set_size 6601] == 67}
-check "33975 candidates give 340" {[lihir::tolerance_set_size 33975] == 340}
-check "150 candidates give the minimum of 20" {[lihir::tolerance_set_size 150] == 20}
+check "0.1% of 33801 candidates, rounded up, is 34" {[lihir::tolerance_set_size 33801] == 34}
+check "34000 candidates give exactly 34" {[lihir::tolerance_set_size 34000] == 34}
+check "34001 candidates give 35" {[lihir::tolerance_set_size 34001] == 35}
+check "20001 candidates give 21" {[lihir::tolerance_set_size 20001] == 21}
+check "5501 candidates give the minimum of 20" {[lihir::tolerance_set_size 5501] == 20}
 check "12 candidates give all 12" {[lihir::tolerance_set_size 12] == 12}
 
 # ONE DRAW
@@ -66,6 +67,44 @@ check "2000 seeds draw 2000 different sets ([dict size $sets])" {[dict size $set
 set held [lihir::held_nets [file join [file dirname [info script]] export.tsv]]
 check "clock and dont-touch nets are held, io and plain nets are not ($held)" \
     {$held eq [lsort {clk_core clk_port {u_queue.mem\[3\]} {u_queue.scan\[0\]}}]}
+
+# REROUTED SET
+# A run's work folder with the scripts of two rounds as the driver writes them: the first reroute failed, and the
+# second routed the same nets and one more. Names keep their escaped brackets.
+set work [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] tolerance_draw.[pid]]
+file delete -force $work
+foreach {round nets} [list round1 {net3 {bank\[1\].data}} round2 {net3 {bank\[1\].data} net1}] {
+    file mkdir $work/$round
+    lihir::write_text $work/$round/reroute.tcl "source driver/config.tcl\n[list lihir::reroute $work/$round/antenna.def \
+        $nets $work/$round/jumps.guide $work/$round/scratch.def {}]\nputs done\n"
+}
+file mkdir $work/round3
+lihir::write_text $work/round3/vias.tcl "[list lihir::reroute a.def {net9} {} b.def]\n"
+set sent [lihir::sent_nets $work]
+check "the sent nets are the union of every round's reroute, sorted ($sent)" {$sent eq [list {bank\[1\].data} net1 net3]}
+check "a work folder without reroutes sent no net" {[lihir::sent_nets $work/round3] eq {}}
+
+lihir::write_rerouted $work/rerouted_nets.txt $sent
+check "the written set reads back" {[lihir::read_rerouted $work/rerouted_nets.txt] eq $sent}
+lihir::write_rerouted $work/none.txt {}
+check "a run that sent no net writes a header alone, which reads as an empty set" \
+    {[lihir::read_text $work/none.txt] eq "#lihir rerouted 1\n# written by the lihir driver\n"
+     && [lihir::read_rerouted $work/none.txt] eq {}}
+
+proc refused {label path text} {
+    if {$text ne ""} {
+        lihir::write_text $path $text
+    }
+    set caught [catch {lihir::read_rerouted $path} message]
+    check "$label is refused ($message)" {$caught}
+}
+refused "a missing file" $work/absent.txt ""
+refused "an empty file" $work/empty.txt " "
+refused "a file without its header" $work/headless.txt "net\tnet1\n"
+refused "a line that is not a net" $work/bad.txt "#lihir rerouted 1\nnet1\n"
+refused "a net without a name" $work/unnamed.txt "#lihir rerouted 1\nnet\t\n"
+refused "a net named twice" $work/twice.txt "#lihir rerouted 1\nnet\tnet1\nnet\tnet1\n"
+file delete -force $work
 
 if {$failures} {
     puts "$failures checks failed"

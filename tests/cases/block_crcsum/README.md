@@ -66,5 +66,5 @@ mean clock arrival of the registers, which the SDC reads from signoff's procedur
 | Hold WNS, fast | +0.072 ns |
 | Hold TNS, fast | 0 |
 
-The timing tolerance of the block, from five reroutes, is recorded in `tolerance.md` and stored in `tolerance.tsv`,
+The timing tolerance of the block, from ten reroutes, is recorded in `tolerance.md` and stored in `tolerance.tsv`,
 which `tests/integration/block_config.sh` reads for the driver's tests.

@@ -2,35 +2,47 @@
 
 We measured the tolerance on the routed start that the driver's tests read (`route_def` of `build/crcsum`, kept by
 `scripts/test_blocks.sh` for the current block sources), with
-`LIHIR_ENGINE=... tclsh tests/cases/block_crcsum/tolerance.tcl OUT` at commit 5e270a2. The script times the start
-with `bin/lihir time`, runs `baseline/reroute.tcl` once for each of the seeds 1 to 5, times every rerouted DEF the
-same way and hands the six timing tables to `baseline/figures.py tolerance`. The sets, the reroute and the statistic
-are therefore those of the baseline's `reroute` and `tolerance` steps.
+`LIHIR_ENGINE=... tclsh tests/cases/block_crcsum/tolerance.tcl OUT` at commit 42fe3bb. The script times the start
+with `bin/lihir time`, runs `baseline/reroute.tcl` once for each of the seeds 1 to 10, times every rerouted DEF the
+same way and hands the runs to `baseline/figures.py tolerance`. The sets, the reroute with the router's seed and the
+statistic are therefore those of the baseline's `reroute` and `tolerance` steps.
 
-The start has 1,179 candidate nets. A set holds 20 nets, the minimum, because 1% of the candidates would be 12. Every
-first draw routed with no marker and no unrouted net, so no run had to draw again with its seed plus 5. Each reroute
-ran on one thread, three at a time, and the whole measurement took about a minute.
+The start has 1,179 candidate nets. A set holds 20 nets, the minimum, because 0.1% of the candidates would be 2. The
+set of seed 10 left a router marker, so run 10 drew again with seed 20, which routed. Each reroute ran on one thread,
+three at a time, and the whole measurement took 678 s on a machine at a load of about 24 on 15 cores.
 
 | Run | Seed | Failed seeds | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
 |---|---|---|---|---|---|---|
-| 1 | 1 | none | 0.5715 | 0 | 0.0718 | 0 |
-| 2 | 2 | none | 0.5713 | 0 | 0.0718 | 0 |
-| 3 | 3 | none | 0.5712 | 0 | 0.0718 | 0 |
-| 4 | 4 | none | 0.5718 | 0 | 0.0718 | 0 |
-| 5 | 5 | none | 0.5714 | 0 | 0.0718 | 0 |
+| 1 | 1 | - | 0.5715 | 0 | 0.0718 | 0 |
+| 2 | 2 | - | 0.5713 | 0 | 0.0718 | 0 |
+| 3 | 3 | - | 0.5712 | 0 | 0.0718 | 0 |
+| 4 | 4 | - | 0.5718 | 0 | 0.0718 | 0 |
+| 5 | 5 | - | 0.5714 | 0 | 0.0718 | 0 |
+| 6 | 6 | - | 0.5730 | 0 | 0.0718 | 0 |
+| 7 | 7 | - | 0.5712 | 0 | 0.0718 | 0 |
+| 8 | 8 | - | 0.5715 | 0 | 0.0718 | 0 |
+| 9 | 9 | - | 0.5718 | 0 | 0.0718 | 0 |
+| 10 | 20 | 10 | 0.5733 | 0 | 0.0718 | 0 |
 | Start | | | 0.5712 | 0 | 0.0718 | 0 |
 
-Times are in ns. For each figure the tolerance is S - m + 5.60 x sqrt(1 + 1/5) x s, with the floors of the
-specification. The script stores it in `tolerance.tsv`, which also keeps the start, the runs and the bound.
+Times are in ns. For each figure the tolerance is max(S - m + 3.8698 s, floor), as the specification derives it.
+The script stores it in `tolerance.tsv`, which also keeps the start, the runs, the means and the bounds.
 
-| Figure | S (ns) | m (ns) | s (ns) | S - m + 6.13 s (ns) | Tolerance (ns) |
+| Figure | S (ns) | m (ns) | s (ns) | S - m + 3.8698 s (ns) | Tolerance (ns) |
 |---|---|---|---|---|---|
-| Setup WNS, slow | 0.5712 | 0.57144 | 0.00023 | 0.0012 | 0.003 (floor) |
+| Setup WNS, slow | 0.5712 | 0.57180 | 0.00075 | 0.0023 | 0.003 (floor) |
 | Setup TNS, slow | 0 | 0 | 0 | 0 | 0.030 (floor) |
 | Hold WNS, fast | 0.0718 | 0.0718 | 0 | 0 | 0.003 (floor) |
 | Hold TNS, fast | 0 | 0 | 0 | 0 | 0.030 (floor) |
 
-Every run lands within 0.6 ps of the start, and the rerouted setup WNS is never below it.
+Every run lands at or above the start, and the figures stay those of the earlier five runs of 1%, whose first five
+sets were the same 20 nets. Runs 1 to 5 gave the same figures as then, since the router's seed changes nothing where
+no router worker holds three nets of a set.
+
+## Five runs of 1%
+
+The earlier rule took five runs and the factor 5.60 x sqrt(1 + 1/5) = 6.13. Its sets were the same 20 nets as runs 1
+to 5 here, and it gave the same floors.
 
 ## Change from the earlier measurement
 
