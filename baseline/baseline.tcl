@@ -24,14 +24,8 @@ if {![file exists $start] || ![file exists $objects/vars.tcl]} {
 file mkdir $out/stamps
 
 # FLOW SETTINGS
-set settings [dict create]
-set handle [open $objects/vars.tcl]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^set env\((\w+)\) "(.*)"$} $line -> name value]} {
-    dict set settings $name [string map [list {${FLOW_HOME}} $flow_home {$::env(FLOW_HOME)} $flow_home] $value]
-  }
-}
-close $handle
+source $root/scripts/judge/flow.tcl
+set settings [flow_settings $objects/vars.tcl]
 
 proc setting {name} {
   global settings
@@ -131,6 +125,25 @@ proc named_files {config_text} {
   return [lsort -unique $files]
 }
 
+# Files that a signoff configuration includes, with those that they include in turn
+proc included_files {config_text} {
+  global root
+  set files {}
+  foreach line [split $config_text \n] {
+    if {[string index $line 0] eq "\["} break
+    if {![regexp {^include\s*=(.*)$} $line -> value]} continue
+    foreach word [regexp -all -inline {"[^"]+"} $value] {
+      set path [file join $root [string trim $word \"]]
+      if {![file isfile $path]} { fail "$path, included by a signoff configuration, is missing" }
+      set handle [open $path]
+      set text [read $handle]
+      close $handle
+      lappend files $path {*}[included_files $text]
+    }
+  }
+  return $files
+}
+
 proc read_swaps {path} {
   set figures [dict create single_before -1 swap 0 reverted 0 markers -1]
   set handle [open $path]
@@ -158,7 +171,7 @@ proc read_counts {path} {
 }
 
 if {!($step in {owner fill count gds tolerance} || $step in {signoff antenna tiles figures} && $run in {start baseline}
-      || $step eq "reroute" && $run in {start 1 2 3 4 5})} {
+      || $step eq "reroute" && $run in {start 1 2 3 4 5 6 7 8 9 10})} {
   fail "unknown step $step $run"
 }
 
@@ -255,7 +268,7 @@ if {$step eq "gds"} {
     $objects/klayout.lyt $flow_home/util/def2stream.py $klayout_version {*}[setting GDSOAS_FILES]]
   step gds $stream_inputs [list $out/baseline.gds] {
     if {[catch {exec $::env(PYTHON_EXE) $root/baseline/stream_gds.py --def $out/baseline.def \
-        --lyt $objects/klayout.lyt --lyt-base $results --gds {*}[setting GDSOAS_FILES] --top $nickname \
+        --lyt $objects/klayout.lyt --lyt-base $results --gds {*}[setting GDSOAS_FILES] --top [setting DESIGN_NAME] \
         --allow-empty [setting GDS_ALLOW_EMPTY] --counts $out/baseline_vias.tsv --out $out/baseline.gds \
         >& $out/stream.log}]} {
       file delete $out/baseline.gds
@@ -264,7 +277,7 @@ if {$step eq "gds"} {
   }
   step gds_start [list $results/6_final.gds $out/start_vias.tsv $root/baseline/stream_gds.py] \
       [list $out/stream_start.log] {
-    if {[catch {exec $::env(PYTHON_EXE) $root/baseline/stream_gds.py --check-only --top $nickname \
+    if {[catch {exec $::env(PYTHON_EXE) $root/baseline/stream_gds.py --check-only --top [setting DESIGN_NAME] \
         --counts $out/start_vias.tsv --out $results/6_final.gds >& $out/stream_start.log.part}]} {
       fail "the start's GDS differs from its database, see $out/stream_start.log.part"
     }
@@ -297,19 +310,12 @@ if {$step eq "signoff"} {
   set handle [open $config w]
   puts -nonewline $handle $config_text
   close $handle
-  set inputs [list $config $odb $gds $root/signoff/pktbuf.limits.toml [exec signoff --version]]
+  set inputs [list $config $odb $gds {*}[included_files $config_text] [exec signoff --version]]
   lappend inputs {*}[named_files $config_text]
   set report $out/signoff_$run/report.json
-  # The reduced block runs in CI, so it gets the checks that its bars read: timing and the signoff checks that must
-  # pass at the end as at the start, antenna, placement, routing and the kit's deck. The full block gets every check
-  # of its groups.
-  if {$nickname eq "pktbuf_small"} {
-    set checks timing,antenna,placement,routing,drc
-    set jobs 4
-  } else {
-    set checks timing,layout,decks
-    set jobs 2
-  }
+  if {[catch {block_row $root $nickname} row]} { fail $row }
+  set checks [dict get $row checks]
+  set jobs [dict get $row jobs]
   lappend inputs $checks
   step signoff_$run $inputs [list $report] {
     cd $root
@@ -350,7 +356,7 @@ if {$step eq "antenna"} {
     set handle [open $deck w]
     puts -nonewline $handle $text
     close $handle
-    if {[catch {exec klayout -b -r $deck -rd input=$gds -rd topcell=$nickname -rd threads=1 \
+    if {[catch {exec klayout -b -r $deck -rd input=$gds -rd topcell=[setting DESIGN_NAME] -rd threads=1 \
         -rd report=$out/antenna_$run.lyrdb.part >& $out/antenna_$run.log}]} {
       fail "the antenna deck stopped, see $out/antenna_$run.log"
     }
@@ -383,9 +389,9 @@ if {$step eq "figures"} {
 }
 
 # REROUTES FOR THE TIMING TOLERANCE
-# Each run reroutes its own random set of nets as the driver reroutes edited nets, and every layout is timed as the
-# judge times it. The configuration holds the timing inputs of the block, and the time command reads no tolerance,
-# so the floors stand in for the one being measured.
+# Each run reroutes its own random set of nets as the driver reroutes edited nets, with the router shuffled by the
+# same seed, and every layout is timed as the judge times it. The configuration holds the timing inputs of the
+# block, and the time command reads no tolerance, so the floors stand in for the one being measured.
 proc time_layout {config def folder} {
   global root
   if {[catch {exec $root/bin/lihir time --config $config --def $def --out $folder >& $folder.log}]} {
@@ -401,10 +407,12 @@ if {$step eq "reroute"} {
   set timing_inputs [list $config $start_def $root/bin/lihir {*}[lsort [glob $root/driver/*.tcl]] $openroad_version]
 
   if {$run eq "start"} {
+    if {[catch {block_policy $root $settings} policy]} { fail $policy }
+    if {[catch {block_sdc $settings} sdc_text]} { fail $sdc_text }
     set macro_lefs [expr {[dict exists $settings ADDITIONAL_LEFS] ? [setting ADDITIONAL_LEFS] : {}}]
     set sdc $folder/$nickname.sdc
     set handle [open $sdc w]
-    puts $handle "set ::env(PKTBUF_CORE_PERIOD) [setting PKTBUF_CORE_PERIOD]\nsource [setting PKTBUF_SDC]"
+    puts -nonewline $handle $sdc_text
     close $handle
     set lines [list \
       [list set design [setting DESIGN_NAME]] \
@@ -419,7 +427,7 @@ if {$step eq "reroute"} {
       [list set rcx_rules [setting RCX_RULES]] \
       [list set rules $root/rules/sg13g2.rules] \
       [list set masters $folder/masters.tsv] \
-      [list set policy $root/designs/pktbuf/policy.txt] \
+      [list set policy $policy] \
       [list set timing_tolerance_ns {0.003 0.030 0.003 0.030}] \
       [list set threads 1]]
     set handle [open $config w]
@@ -428,8 +436,8 @@ if {$step eq "reroute"} {
 
     set masters [lmap lef $macro_lefs { file rootname [file tail $lef] }]
     set cell_gds $flow_home/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
-    step reroute_start [list {*}$timing_inputs [setting PKTBUF_SDC] {*}[setting SLOW_LIB_FILES] \
-        {*}[setting FAST_LIB_FILES] [setting RCX_RULES] $root/designs/pktbuf/policy.txt $results/6_final.v] \
+    step reroute_start [list {*}$timing_inputs [setting SDC_FILE] {*}[setting SLOW_LIB_FILES] \
+        {*}[setting FAST_LIB_FILES] [setting RCX_RULES] $policy $results/6_final.v] \
         [list $folder/masters.tsv $folder/start/timing.tsv] {
       if {[catch {exec $::env(PYTHON_EXE) $root/scripts/master_density.py --gds {*}[setting GDSOAS_FILES] \
           --library $cell_gds --cells {*}$masters --out $folder/masters.tsv >& $folder/masters.log}]} {
@@ -454,12 +462,17 @@ if {$step eq "reroute"} {
       set ::env(LIHIR_CONFIG) $config
       set ::env(START_DEF) $start_def
       set ::env(START_EXPORT) $folder/start/layout.timing.tsv
+      unset -nocomplain ::env(NETS)
       set ::env(SEED) $run
       set ::env(THREADS) $threads
       set ::env(OUT) $run_folder
+      set begin [clock seconds]
       openroad $run_folder/reroute.log -no_splash $run_folder/reroute.tcl
 
       time_layout $config $run_folder/rerouted.def $run_folder/time
+      set handle [open $run_folder/set.tsv a]
+      puts $handle "seconds\t[expr {[clock seconds] - $begin}]"
+      close $handle
       file copy $run_folder/time/timing.tsv $run_folder/timing.tsv
     }
   }
@@ -468,14 +481,14 @@ if {$step eq "reroute"} {
 # TIMING TOLERANCE
 if {$step eq "tolerance"} {
   set folder $out/tolerance
-  set timings {}
-  foreach run {1 2 3 4 5} {
+  set runs {}
+  for {set run 1} {$run <= 10} {incr run} {
     if {![file exists $folder/run_$run/timing.tsv]} { fail "reroute $run has no timing" }
-    lappend timings $folder/run_$run/timing.tsv
+    lappend runs $folder/run_$run
   }
   file mkdir $root/runs/$nickname
   if {[catch {exec $::env(PYTHON_EXE) $root/baseline/figures.py tolerance --start $folder/start/timing.tsv \
-      --out $root/runs/$nickname/tolerance.tsv {*}$timings} message]} {
+      --out $root/runs/$nickname/tolerance.tsv {*}$runs} message]} {
     fail $message
   }
   puts $message

@@ -1,5 +1,5 @@
-# Usage: openroad -exit -no_init baseline/reroute.tcl, with LIHIR_HOME, LIHIR_CONFIG, START_DEF, START_EXPORT, SEED,
-# THREADS and OUT in the environment.
+# Usage: openroad -exit -no_init baseline/reroute.tcl, with LIHIR_HOME, LIHIR_CONFIG, START_DEF, SEED, THREADS and
+# OUT in the environment, and either START_EXPORT to draw a set or NETS to reroute a given one.
 
 source [file join $::env(LIHIR_HOME) driver config.tcl]
 foreach path [lsort [glob [file join $::env(LIHIR_HOME) driver *.tcl]]] {
@@ -13,34 +13,49 @@ set start $::env(START_DEF)
 set out $::env(OUT)
 file mkdir $out
 
-# CANDIDATES
+# SET
 lihir::load_def $start
-set candidates [lihir::tolerance_candidates [ord::get_db_block] $::env(START_EXPORT)]
-set size [lihir::tolerance_set_size [llength $candidates]]
-puts "reroute: $size of [llength $candidates] candidate nets"
+set given [expr {[info exists ::env(NETS)] && $::env(NETS) ne ""}]
+if {$given} {
+    set nets [lihir::read_rerouted $::env(NETS)]
+    set candidates {}
+    set size [llength $nets]
+    puts "reroute: the $size nets of $::env(NETS)"
+} else {
+    set candidates [lihir::tolerance_candidates [ord::get_db_block] $::env(START_EXPORT)]
+    set size [lihir::tolerance_set_size [llength $candidates]]
+    puts "reroute: $size of [llength $candidates] candidate nets"
+}
+if {!$size} {
+    lihir::fail "there is no net to reroute"
+}
 
-# DRAW AND REROUTE
-# The driver takes back a reroute that leaves a marker or an unrouted net, so such a set never reaches a finished
-# layout. It is drawn again with the seed 5 higher, at most twice.
+# REROUTE
+# The driver takes back a reroute that leaves a marker or an unrouted net, so such a result never reaches a finished
+# layout. The run tries again with its seed 10 higher, at most twice, which draws a new set and shuffles the router
+# anew, or only shuffles the router for a given set. Seeds 10 apart never meet the seeds of the other runs.
 set failed {}
 set routed 0
-for {set seed $::env(SEED)} {[llength $failed] < 3} {incr seed 5} {
-    set nets [lihir::draw_nets $candidates $size $seed]
-    if {[lihir::child $out reroute_$seed [list lihir::reroute $start $nets "" $out/scratch_$seed.def] 1]} {
+for {set seed $::env(SEED)} {[llength $failed] < 3} {incr seed 10} {
+    if {!$given} {
+        set nets [lihir::draw_nets $candidates $size $seed]
+    }
+    set command [list lihir::reroute $start $nets "" $out/scratch_$seed.def {} $seed]
+    if {[lihir::child $out reroute_$seed $command 1]} {
         set routed 1
         break
     }
-    puts "reroute: the set of seed $seed did not route, see $out/reroute_$seed.log"
+    puts "reroute: seed $seed did not route, see $out/reroute_$seed.log"
     lappend failed $seed
 }
 if {!$routed} {
-    lihir::fail "the sets of seeds [join $failed {, }] did not route"
+    lihir::fail "seeds [join $failed {, }] did not route"
 }
 
 # SPLICE
 lihir::splice $start $out/scratch_$seed.def $nets $out/rerouted.def
 set lines [list "seed\t$seed" "failed_seeds\t[expr {[llength $failed] ? [join $failed ,] : "-"}]" \
-    "candidates\t[llength $candidates]" "size\t$size"]
+    "candidates\t[expr {$given ? "-" : [llength $candidates]}]" "size\t$size"]
 foreach net $nets {
     lappend lines "net\t$net"
 }

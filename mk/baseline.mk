@@ -2,17 +2,23 @@ BASELINE_ROOT := $(patsubst %/mk/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))
 BASELINE_STEP = cd $(BASELINE_ROOT) && tclsh baseline/baseline.tcl
 BASELINE_MAKE = $(MAKE) --no-print-directory -C $(BASELINE_ROOT) -f mk/baseline.mk
 
+# BLOCKS
+# Every block of scripts/blocks.txt by its flow name. Its targets are named with dashes (pktbuf-small-baseline).
+BLOCKS := $(shell awk '$$1 !~ /^\#/ && NF { print $$1 }' $(BASELINE_ROOT)/scripts/blocks.txt)
+
 # Each step keeps its result while the content of its inputs is unchanged. The two sign-off runs and the two
 # antenna decks share 6 cores, three steps at a time. The tolerance's reroutes run three at a time on 2 threads each,
 # and each then times its layout in two one-thread sessions.
-.PHONY: pktbuf-baseline pktbuf-small-baseline pktbuf-small-owner pktbuf-tolerance pktbuf-small-tolerance
-pktbuf-baseline:
-	$(BASELINE_MAKE) -j 3 baseline-pktbuf
+define block_baseline
+.PHONY: $(2)-baseline
+$(2)-baseline:
+	$(BASELINE_MAKE) -j 3 baseline-$(1)
+endef
 
-pktbuf-small-baseline:
-	$(BASELINE_MAKE) -j 3 baseline-pktbuf_small
+$(foreach block,$(BLOCKS),$(eval $(call block_baseline,$(block),$(subst _,-,$(block)))))
 
 # The owner script, fill and single-cut count alone, which the finishing run needs before it starts
+.PHONY: pktbuf-small-owner
 pktbuf-small-owner:
 	$(BASELINE_MAKE) baseline-pktbuf_small-count
 
@@ -26,12 +32,6 @@ pktbuf-small-baseline-start:
 pktbuf-small-baseline-layout:
 	$(BASELINE_MAKE) -j 3 baseline-pktbuf_small-signoff-baseline baseline-pktbuf_small-antenna-baseline \
 	  baseline-pktbuf_small-tiles-baseline
-
-pktbuf-tolerance:
-	$(BASELINE_MAKE) -j 3 tolerance-pktbuf
-
-pktbuf-small-tolerance:
-	$(BASELINE_MAKE) -j 3 tolerance-pktbuf_small
 
 # BASELINE AND ITS JUDGES
 define baseline_block
@@ -75,17 +75,24 @@ baseline-$(1)-tiles-baseline: baseline-$(1)-gds
 endef
 
 # TIMING TOLERANCE
+# The block's own figure from ten reroutes of 0.1% of its nets. A block joins with one line below.
+TOLERANCE_RUNS := 1 2 3 4 5 6 7 8 9 10
+
 define tolerance_block
-.PHONY: tolerance-$(1) tolerance-$(1)-start $(foreach run,1 2 3 4 5,tolerance-$(1)-$(run))
-tolerance-$(1): $(foreach run,1 2 3 4 5,tolerance-$(1)-$(run))
+.PHONY: $(subst _,-,$(1))-tolerance tolerance-$(1) tolerance-$(1)-start
+.PHONY: $(foreach run,$(TOLERANCE_RUNS),tolerance-$(1)-$(run))
+$(subst _,-,$(1))-tolerance:
+	$(BASELINE_MAKE) -j 3 tolerance-$(1)
+
+tolerance-$(1): $(foreach run,$(TOLERANCE_RUNS),tolerance-$(1)-$(run))
 	$(BASELINE_STEP) tolerance $(1)
 
 tolerance-$(1)-start:
 	$(BASELINE_STEP) reroute $(1) start
 
-$(foreach run,1 2 3 4 5,tolerance-$(1)-$(run)): tolerance-$(1)-start
+$(foreach run,$(TOLERANCE_RUNS),tolerance-$(1)-$(run)): tolerance-$(1)-start
 	$(BASELINE_STEP) reroute $(1) $$(subst tolerance-$(1)-,,$$@)
 endef
 
-$(foreach block,pktbuf pktbuf_small,$(eval $(call baseline_block,$(block))))
-$(foreach block,pktbuf pktbuf_small,$(eval $(call tolerance_block,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call baseline_block,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call tolerance_block,$(block))))

@@ -52,8 +52,9 @@ if {[regexp -line {^FILLS\s+[1-9]} [read_text $start]]} {
 }
 
 # MEMORIES
-# Only the SRAMs that the flow placed, each from the kit's own folder.
-set macro_lefs [setting ADDITIONAL_LEFS]
+# Only the SRAMs that the flow placed, each from the kit's own folder. A block without SRAMs leaves ADDITIONAL_LEFS
+# unset.
+set macro_lefs [expr {[dict exists $settings ADDITIONAL_LEFS] ? [dict get $settings ADDITIONAL_LEFS] : {}}]
 set sram_gds {}
 set srams {}
 foreach lef $macro_lefs {
@@ -94,9 +95,11 @@ foreach name {setup_wns_slow setup_tns_slow hold_wns_fast hold_tns_fast} {
 }
 
 # THREADS
-# The run's planners and the kit's deck take LIHIR_THREADS threads, 4 where the environment does not set it. What
-# the planners write does not depend on it (the engine_threads test).
-set threads 4
+# The run's planners and the kit's deck take LIHIR_THREADS threads, and every core of the machine where the
+# environment does not set it. What the planners write does not depend on it (the engine_threads test).
+if {[catch {exec nproc} threads]} {
+  fail "the cores could not be counted: $threads"
+}
 if {[info exists ::env(LIHIR_THREADS)] && $::env(LIHIR_THREADS) ne ""} {
   set threads $::env(LIHIR_THREADS)
   if {![string is integer -strict $threads] || $threads < 1} {
@@ -111,19 +114,20 @@ set baseline_def $root/build/baseline/$nickname/baseline.def
 if {![file exists $baseline_def]} {
   fail "no baseline of $nickname in [file dirname $baseline_def]: run its baseline target first"
 }
+if {[catch {block_policy $root $settings} policy]} { fail $policy }
 set lefs {}
 foreach lef [concat [setting TECH_LEF] [setting SC_LEF] $macro_lefs] {
   lappend lefs --lef $lef
 }
-if {[catch {exec $engine ca {*}$lefs --policy $root/designs/pktbuf/policy.txt --def $baseline_def --stage before \
+if {[catch {exec $engine ca {*}$lefs --policy $policy --def $baseline_def --stage before \
     --report $folder/baseline_ca.tsv --curve $folder/baseline_ca.curve.tsv --threads $threads >& $folder/baseline_ca.log}]} {
   fail "the critical area of the baseline was not measured, see $folder/baseline_ca.log"
 }
 
 # CONSTRAINTS
-# The block's SDC takes the core period from the environment, as the flow and sign-off give it.
+if {[catch {block_sdc $settings} sdc_text]} { fail $sdc_text }
 set sdc $folder/$nickname.sdc
-write_text $sdc "set ::env(PKTBUF_CORE_PERIOD) [setting PKTBUF_CORE_PERIOD]\nsource [setting PKTBUF_SDC]\n"
+write_text $sdc $sdc_text
 
 # KIT DECK
 # The kit's deck would take every core of the machine, so a copy for the run sets the thread count first.
@@ -145,7 +149,7 @@ set lines [list \
   [list set rcx_rules [setting RCX_RULES]] \
   [list set rules $root/rules/sg13g2.rules] \
   [list set masters $folder/masters.tsv] \
-  [list set policy $root/designs/pktbuf/policy.txt] \
+  [list set policy $policy] \
   [list set timing_tolerance_ns $tolerances] \
   [list set threads $threads] \
   [list set drc_deck $deck] \
@@ -159,7 +163,7 @@ write_text $folder/lihir.tcl "# written by scripts/block_config.tcl\n[join $line
 
 # INPUTS
 # Every file that the run reads, for the digest that decides whether it runs again.
-set inputs [list $folder/lihir.tcl $sdc [setting PKTBUF_SDC] $deck $decks/ihp-sg13g2.drc $tolerance_file $baseline_def]
+set inputs [list $folder/lihir.tcl $sdc [setting SDC_FILE] $deck $decks/ihp-sg13g2.drc $tolerance_file $baseline_def]
 foreach line $lines {
   foreach word [lindex $line 2] {
     if {[file isfile $word]} { lappend inputs $word }

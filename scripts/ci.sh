@@ -141,6 +141,8 @@ for name in "${steps[@]}"; do
               echo "=== unit"
               wait_for_start=1
               unit_tests || record unit-build 1
+              step pktbuf-small-bench make pktbuf-small-bench
+              step pktparse-bench make pktparse-bench
               wait_start
               if [ -s build/cmake/ctest.log ]; then
                   step faults env FAULTS_CONTROL=build/cmake/ctest.log make faults
@@ -153,6 +155,7 @@ for name in "${steps[@]}"; do
             cat build/ci-unit.log
             ;;
         unit) echo "=== unit"; unit_tests || record unit-build 1 ;;
+        benches) step pktbuf-small-bench make pktbuf-small-bench; step pktparse-bench make pktparse-bench ;;
         small) small_chain ;;
         small-start) step small-start make pktbuf-small-start ;;
         small-owner) step small-owner make pktbuf-small-owner ;;

@@ -13,6 +13,7 @@ source $root/scripts/judge/digest.tcl
 source $root/scripts/judge/jobs.tcl
 source $root/scripts/judge/figures.tcl
 source $root/scripts/judge/flow.tcl
+source $root/scripts/judge/timing.tcl
 
 set target [string map {_ -} $nickname]
 set results $root/build/$nickname/results/ihp-sg13g2/$nickname/base
@@ -32,14 +33,15 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set decks $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
-# Defects drawn for each metal in the short-CA comparison, and the fixed seed that makes both layouts see the same ones
-set samples [dict get {pktbuf_small 50000000 pktbuf 300000000} $nickname]
-set seed 20261
-
 proc fail {message} {
   puts stderr "judge: $message"
   exit 2
 }
+
+# Defects drawn for each metal in the short-CA comparison, and the fixed seed that makes both layouts see the same ones
+if {[catch {block_row $root $nickname} row]} { fail $row }
+set samples [dict get $row defects]
+set seed 20261
 
 # INPUTS
 # The start, the baseline and its figures, the stored tolerance and the finishing run must all be there. The judge
@@ -52,6 +54,19 @@ foreach path [list $start_def $start_odb $results/1_2_yosys.v $baseline/baseline
     $baseline/figures_start.tsv $baseline/figures_baseline.tsv $baseline/antenna_start.lyrdb \
     $baseline/antenna_baseline.lyrdb $root/runs/$nickname/tolerance.tsv] {
   if {![file exists $path]} { fail "$path is missing: make $target-baseline and $target-tolerance first" }
+}
+# The short-CA comparison draws at least 150 defects per um2 of die.
+set handle [open $start_def]
+set head [read $handle 100000]
+close $handle
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $head -> units]
+    || ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $head -> x0 y0 x1 y1]} {
+  fail "$start_def gives no units or no rectangular DIEAREA in its first 100,000 characters"
+}
+set die [expr {($x1 - $x0) * ($y1 - $y0) / double($units * $units)}]
+if {![string is wide -strict $samples] || $samples < 150 * $die} {
+  fail "scripts/blocks.txt gives $nickname '$samples' defects, not a whole number of at least 150 per um2 of its\
+    [format %.0f $die] um2 die"
 }
 if {[catch {exec tclsh $root/scripts/block_config.tcl $nickname $finish >@ stdout 2>@ stderr}]} {
   fail "the configuration of $nickname could not be written"
@@ -68,6 +83,7 @@ foreach path [list $final_def $final_odb $finish/changes.txt] {
 }
 file delete -force $out
 file mkdir $out
+
 
 # The judge's timing sessions run one thread each, so that they share the cores with the other checks.
 set handle [open $finish/lihir.tcl]
@@ -90,8 +106,11 @@ regsub -line {^gds = .*$} $text "gds = \"$out/final.gds\"" text
 # database is read from one. Against the flow's own database the core would differ on that alone.
 append text "\n\[frozen\]\nstart = \"$start_def\"\n"
 append text "keep = \[\"ports\", \"netlist\", \"logic\", \"clock_tree\", \"placement\", \"pins\", \"pin_order\", \"outline\"\]\n"
+# The finished layout's configuration has a file name of its own, because signoff matches the pending rows for the
+# start's missing fill by the configuration's file name, and they would fail with nothing under them.
+set config $out/config/final_$nickname.toml
 file mkdir $out/config
-set handle [open $out/config/$nickname.toml w]
+set handle [open $config w]
 puts -nonewline $handle $text
 close $handle
 
@@ -139,19 +158,16 @@ if {$finished} {
     $out/stream.log
   jobs::add front_fill 1 stream [list $python $root/scripts/judge/front_fill.py --gds $out/final_def.gds \
     --changes $finish/changes.txt --rules $rules --top $design --out $out/final.gds] $out/front_fill.log
-  jobs::add signoff_decks $deck_cores front_fill [list signoff run $out/config/$nickname.toml --only drc,lvs \
+  jobs::add signoff_decks $deck_cores front_fill [list signoff run $config --only drc,lvs \
     -j $deck_threads \
     --out $out/signoff_decks] $out/signoff_decks.log
 }
-jobs::add time_start 2 {} [list $root/bin/lihir time --config $out/lihir.tcl --def $start_def --out $out/time_start] \
-  $out/time_start.log
+timing::add_jobs $out $out/lihir.tcl $start_def $final_def $finish $finished
 jobs::add time_baseline 2 {} [list $root/bin/lihir time --config $out/lihir.tcl --def $baseline/baseline.def \
   --out $out/time_baseline] $out/time_baseline.log
 if {$finished} {
-  jobs::add signoff_layout 1 front_fill [list signoff run $out/config/$nickname.toml \
+  jobs::add signoff_layout 1 front_fill [list signoff run $config \
     --only antenna,placement,routing,equiv,frozen,timing -j 1 --out $out/signoff_layout] $out/signoff_layout.log
-  jobs::add time_final 2 {} [list $root/bin/lihir time --config $out/lihir.tcl --def $final_def --out $out/time_final] \
-    $out/time_final.log
   jobs::add wire_diff 1 time_start [list $root/bin/lihir wire-diff --config $out/lihir.tcl --before $start_def \
     --after $final_def --export $out/time_start/layout.timing.tsv] $out/wire_diff.log
   foreach {name db} [list dump_baseline $baseline/baseline.odb dump_final $final_odb] {

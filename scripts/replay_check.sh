@@ -1,19 +1,23 @@
 #!/usr/bin/env bash
-# Usage: scripts/replay_check.sh [--resign] [--no-rounds] FINISH START OUT
+# Usage: scripts/replay_check.sh [--resign] [--no-rounds] [--strict] [--names MAP] FINISH START OUT
 #   FINISH  a finishing run's folder, with its changes.txt, final.def and configuration lihir.tcl
 #   START   the routed start of that run, a DEF or a flow results folder that holds 6_final.def or 6_final.odb
 #   OUT     the folder of the replay
 # Replays the run's change list onto its own start and fails unless the replayed layout holds the same edits as the
-# finished layout.
+# finished layout. --strict takes no adapted entry, and --names compares through the map that renamed the start.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 resign=0
+strict=0
+names=()
 rounds=()
 while [ $# -gt 0 ]; do
     case $1 in
         --resign) resign=1 ;;
         --no-rounds) rounds=(--no-rounds) ;;
+        --strict) strict=1 ;;
+        --names) names=(--names "$(cd "$(dirname "$2")" && pwd)/$(basename "$2")"); shift ;;
         *) break ;;
     esac
     shift
@@ -99,19 +103,20 @@ tclsh "$out/block_config.tcl" "$finish/lihir.tcl" "$out/block.tcl" "$layout" "$v
     "${REPLAY_THREADS:-3}"
 
 # REPLAY
+# A list before version 3 takes its signatures, gates, via joins, wiring and cell digests from the finished layout.
 signed=()
 if [ "$resign" = 1 ]; then
-    signed=(--signed-on "$layout")
+    signed=(--signed-on "$finish/final.def")
 fi
 "$root/bin/lihir" replay --config "$out/block.tcl" --changes "$finish/changes.txt" --out "$out/replay" \
     "${signed[@]}" "${rounds[@]}"
 
 # COMPARISON
-python3 - "$out/replay/replay.tsv" "$finish/changes.txt" "$out/replay/replayed.def" "$finish/final.def" <<'PYTHON'
+python3 - "$out/replay/replay.tsv" "$finish/changes.txt" "$strict" <<'PYTHON'
 import re
 import sys
 
-report_path, changes_path, replayed_path, finished_path = sys.argv[1:]
+report_path, changes_path, strict = sys.argv[1:]
 problems = []
 
 # Every entry is applied. A fill window may be adapted with all its shapes kept, when an edit that a later round
@@ -120,7 +125,7 @@ records = 0
 with open(changes_path) as handle:
     for line in handle:
         kind = line.split("\t", 1)[0]
-        if kind in ("diode", "jump", "via", "decap", "fill", "wiring"):
+        if kind in ("diode", "jump", "via", "decap", "fill", "wiring", "taken_back", "refused"):
             records += 1
 # A list with no edit tests nothing, so the check cannot pass on it.
 if records == 0:
@@ -130,101 +135,41 @@ kept_windows = 0
 entries = 0
 summary = None
 with open(report_path) as handle:
+    if handle.readline().rstrip("\n") != "#lihir replay 2":
+        problems.append(f"{report_path} is not a replay report of version 2")
     for line in handle:
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "summary":
             summary = fields[1:]
         if fields[0] != "entry":
             continue
+        if len(fields) != 7:
+            problems.append(f"{report_path}: an entry without its seven fields: {line.strip()}")
+            continue
         entries += 1
-        line_number, kind, outcome, target, reason = fields[1:6]
+        line_number, kind, outcome, target, reason, detail = fields[1:7]
         counts[outcome] = counts.get(outcome, 0) + 1
-        whole = re.fullmatch(r"window changed, planned again: (\d+) of (\d+) shapes keep their space", reason)
+        whole = re.fullmatch(r"window changed, planned again: (\d+) of (\d+) shapes keep their space", detail)
         if outcome == "applied":
             continue
-        if kind == "fill" and outcome == "adapted" and whole and whole.group(1) == whole.group(2):
+        if (strict == "0" and kind == "fill" and outcome == "adapted" and reason == "replanned" and whole and
+                whole.group(1) == whole.group(2)):
             kept_windows += 1
             continue
-        problems.append(f"line {line_number} {kind} {outcome} on {target}: {reason}")
+        problems.append(f"line {line_number} {kind} {outcome} on {target}: {reason}, {detail}")
 if summary is None:
     problems.append(f"{report_path} has no summary")
-if entries != records:
+# A list brought to version 3 from its finished layout gains a wiring record for each net with a diode.
+if entries < records:
     problems.append(f"{report_path} gives {entries} entries for {records} records of {changes_path}")
 
-
-# Statements of a DEF by section, with whitespace normalised. FILLS is kept as a set of shapes, because a fill
-# planner that removes fill writes the section again in statements of its own.
-def read_def(path):
-    tokens = open(path).read().split()
-    loose, sections, fills = [], {}, set()
-    index = 0
-    while index < len(tokens) and tokens[index:index + 2] != ["END", "DESIGN"]:
-        word = tokens[index]
-        if word == "PROPERTYDEFINITIONS":
-            stop = index + 1
-            while tokens[stop:stop + 2] != ["END", "PROPERTYDEFINITIONS"]:
-                stop += 1
-            loose.append(" ".join(tokens[index:stop + 2]))
-            index = stop + 2
-            continue
-        end = tokens.index(";", index)
-        if word in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "FILLS", "BLOCKAGES", "NONDEFAULTRULES",
-                    "REGIONS", "GROUPS", "SLOTS", "SCANCHAINS", "STYLES"):
-            name = word
-            index = end + 1
-            statements = sections.setdefault(name, {})
-            layer = None
-            while tokens[index:index + 2] != ["END", name]:
-                stop = tokens.index(";", index)
-                statement = tokens[index:stop]
-                if name == "FILLS":
-                    for at, token in enumerate(statement):
-                        if token == "LAYER":
-                            layer = statement[at + 1]
-                        if token == "RECT":
-                            fills.add((layer, *statement[at + 2:at + 4], *statement[at + 6:at + 8]))
-                else:
-                    named = name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "NONDEFAULTRULES")
-                    statements[statement[1] if named else " ".join(statement)] = " ".join(statement)
-                index = stop + 1
-            index += 2
-            continue
-        loose.append(" ".join(tokens[index:end + 1]))
-        index = end + 1
-    return loose, sections, fills
-
-
-replayed = read_def(replayed_path)
-finished = read_def(finished_path)
-if replayed[0] != finished[0]:
-    problems.append("the statements outside the sections differ")
-for name in sorted(set(replayed[1]) | set(finished[1])):
-    if name == "VIAS":
-        continue
-    ours, theirs = replayed[1].get(name, {}), finished[1].get(name, {})
-    differing = sorted(key for key in set(ours) | set(theirs) if ours.get(key) != theirs.get(key))
-    if differing:
-        problems.append(f"{name}: {len(differing)} statements differ, {', '.join(differing[:3])} first")
-
-# Vias are compared where a net uses them. A take-back leaves the definition of a via that no net uses any more.
-nets = " ".join(list(replayed[1].get("NETS", {}).values()) + list(finished[1].get("NETS", {}).values())).split()
-ours, theirs = replayed[1].get("VIAS", {}), finished[1].get("VIAS", {})
-used = set(nets) & (set(ours) | set(theirs))
-differing = sorted(name for name in used if ours.get(name) != theirs.get(name))
-if differing:
-    problems.append(f"VIAS: {len(differing)} used vias differ, {', '.join(differing[:3])} first")
-if replayed[2] != finished[2]:
-    problems.append(f"FILLS: {len(replayed[2] - finished[2])} shapes only in the replay, "
-                    f"{len(finished[2] - replayed[2])} only in the finished layout")
-
-print(f"replay_check: {records} records, {counts['applied']} applied, {counts['adapted']} adapted "
+print(f"replay_check: {records} records, {entries} entries, {counts['applied']} applied, {counts['adapted']} adapted "
       f"({kept_windows} windows with every shape kept), {counts['dropped']} dropped")
-print(f"replay_check: {len(replayed[1].get('NETS', {}))} nets, {len(replayed[1].get('COMPONENTS', {}))} components, "
-      f"{len(used)} vias in use and {len(replayed[2])} fill shapes compared")
 for problem in problems[:20]:
     print(f"replay_check: {problem}")
 if problems:
-    print(f"replay_check: FAILED, {len(problems)} differences")
+    print(f"replay_check: FAILED, {len(problems)} entries or records")
     sys.exit(1)
-print("replay_check: the replayed layout holds the same edits as the finished one")
 PYTHON
+python3 "$root/scripts/compare_layouts.py" "$out/replay/replayed.def" "$finish/final.def" "${names[@]}"
+echo "replay_check: the replayed layout holds the same edits as the finished one"

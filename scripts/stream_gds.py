@@ -63,7 +63,7 @@ def read_front_end_fill(path, fills):
     shapes = []
     with open(path) as changes:
         lines = changes.read().splitlines()
-    if not lines or lines[0] not in ("#lihir changes 1", "#lihir changes 2"):
+    if not lines or lines[0] not in ("#lihir changes 1", "#lihir changes 2", "#lihir changes 3"):
         fail(f"{path}: not a change list")
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")

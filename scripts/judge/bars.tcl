@@ -6,23 +6,6 @@ set density_names [density_names $rules]
 set layout [read_report $out/signoff_layout $out/signoff_layout.log]
 set decks_report [read_report $out/signoff_decks $out/signoff_decks.log]
 
-# A row holds the bar, the figures of the start, the baseline and the final layout, the requirement, the result and
-# the runs that made the figures.
-proc row {bar start base final requirement passed runs {why ""}} {
-  global rows failures
-  set result [expr {$passed ? "pass" : "FAIL"}]
-  if {[string length $why] > 400} { set why "[string range $why 0 399]..." }
-  if {!$passed} { lappend failures "$bar: [expr {$why ne "" ? $why : "$final against $requirement"}]" }
-  lappend rows [list $bar $start $base $final $requirement $result $runs]
-}
-
-proc job_note {name} {
-  if {[jobs::state $name] eq "passed"} { return "" }
-  if {[jobs::state $name] eq "not started"} { return "job $name not started, there is no finished layout" }
-  set reason [jobs::field $name reason]
-  return "job $name [jobs::state $name][expr {$reason ne "" ? ", $reason" : ""}], see [jobs::field $name log]"
-}
-
 # ANTENNA
 set text [item_text $layout antenna nets]
 set final [expr {[regexp {^(\d+) nets} $text -> count] ? $count : "not run"}]
@@ -69,24 +52,9 @@ row "Single-cut signal vias" [figure $start_figures single_signal] $owner \
   "B count; J final_vias" [job_note vias]
 
 # TIMING
-# Judged by the driver's extraction with the fill as a grounded net, hold also without fill, since sign-off's
-# extraction does not see fill.
-set tolerance_file $root/runs/$nickname/tolerance.tsv
-foreach {name label} {setup_wns_slow "setup WNS, slow" setup_tns_slow "setup TNS, slow" hold_wns_fast "hold WNS, fast"
-    hold_tns_fast "hold TNS, fast"} {
-  set tolerance ""
-  regexp -line "^$name\\t\\d+\\t\[0-9.\]+\\t(\[0-9.\]+)\$" [read_text $tolerance_file] -> tolerance
-  set before [tsv_value $out/time_start/timing.tsv $name]
-  set base [tsv_value $out/time_baseline/timing.tsv $name]
-  set after [tsv_value $out/time_final/timing.tsv $name]
-  set numbers [expr {[string is double -strict $before] && [string is double -strict $after] && $tolerance ne ""
-    && [jobs::state time_start] eq "passed" && [jobs::state time_final] eq "passed"}]
-  set bound [expr {$numbers ? [format "at least %.4f" [expr {$before - $tolerance}]] : "not known"}]
-  row "Timing, $label (ns, fill extracted)" [expr {[missing $before] ? "not run" : $before}] \
-    [expr {[missing $base] ? "not run" : $base}] [expr {[missing $after] ? "not run" : $after}] \
-    "$bound (tolerance $tolerance)" [expr {$numbers && $after >= $before - $tolerance - 1e-9}] \
-    "J time_start, time_baseline, time_final" [string trim "[job_note time_start] [job_note time_final]"]
-}
+# Judged by the driver's extraction with the fill bounded, since sign-off's extraction does not see fill, within the
+# tolerance of the run's own rerouted nets.
+timing::rows $out
 
 # Sign-off's own timing of the final layout. Its slacks are recorded, and every timing check that passed at the start
 # must still pass.
@@ -177,7 +145,7 @@ row "Clock and dont-touch wiring, lihir wire-diff" - - $nets "unchanged" [expr {
   "J wire_diff" [job_note wire_diff]
 
 row "Finishing run, lihir finish (exit status)" - - $finish_status 0 [expr {$finish_status eq "0"}] "F finish.log" \
-  [expr {[string is integer -strict $finish_status] ? "lihir finish stopped with exit $finish_status, see $finish/finish.log" :
+  [expr {[string is integer -strict $finish_status] ? "lihir finish stopped with exit $finish_status, see [shown $finish]/finish.log" :
   "the finishing run is older than its inputs or missing, so make $target-finish first"}]
 
 # RECORD
@@ -196,10 +164,6 @@ foreach entry $rows {
 lappend lines "" "Runs and their folders:" ""
 lappend lines "| Run | Make target | Folder |" "|---|---|---|"
 lappend lines "| B | \`make $target-baseline\` | build/baseline/$nickname |"
-proc shown {path} {
-  global root
-  return [expr {[string first $root/ $path] == 0 ? [string range $path [string length $root/] end] : $path}]
-}
 lappend lines "| F | \`make $target-finish\` | [shown $finish] |"
 lappend lines "| J | \`make $target-judge\` | [shown $out] |"
 lappend lines "" "Sign-off's timing of the final layout, whose extraction does not see fill, is recorded here without a bar." ""
@@ -208,6 +172,7 @@ foreach name {setup_wns_slow setup_tns_slow hold_wns_fast hold_tns_fast} {
   set final [expr {[dict exists $signoff_timing $name] ? [format %.4f [dict get $signoff_timing $name]] : "not run"}]
   lappend lines "| $name | [figure $start_figures $name] | [figure $baseline_figures $name] | $final |"
 }
+lappend lines {*}[timing::section $out]
 if {[llength $failures]} {
   lappend lines "" "Failed bars:" ""
   foreach failure $failures { lappend lines "- $failure" }

@@ -142,3 +142,32 @@ proc sampler_layers {path} {
   }
   return $layers
 }
+
+# ROWS
+# A row holds the bar, the figures of the start, the baseline and the final layout, the requirement, the result and
+# the runs that made the figures.
+proc row {bar start base final requirement passed runs {why ""}} {
+  global rows failures
+  set result [expr {$passed ? "pass" : "FAIL"}]
+  if {[string length $why] > 400} { set why "[string range $why 0 399]..." }
+  if {!$passed} { lappend failures "$bar: [expr {$why ne "" ? $why : "$final against $requirement"}]" }
+  lappend rows [list $bar $start $base $final $requirement $result $runs]
+}
+
+# Paths in the record count from the checkout, so that it reads the same on every machine. The build folder may be
+# a link, and a normalized path then names its target.
+proc shown {path} {
+  global root
+  set build [file dirname [file normalize $root/build/x]]
+  foreach {prefix name} [list $build/ build/ $root/ ""] {
+    if {[string first $prefix $path] == 0} { return $name[string range $path [string length $prefix] end] }
+  }
+  return $path
+}
+
+proc job_note {name} {
+  if {[jobs::state $name] eq "passed"} { return "" }
+  if {[jobs::state $name] eq "not started"} { return "job $name not started, there is no finished layout" }
+  set reason [jobs::field $name reason]
+  return "job $name [jobs::state $name][expr {$reason ne "" ? ", $reason" : ""}], see [shown [jobs::field $name log]]"
+}

@@ -44,7 +44,7 @@ def main():
     # Activ and GatPoly fill has no place in a DEF, so the change list is its only record.
     with open(args.changes) as changes:
         lines = changes.read().splitlines()
-    if not lines or lines[0] not in ("#lihir changes 1", "#lihir changes 2"):
+    if not lines or lines[0] not in ("#lihir changes 1", "#lihir changes 2", "#lihir changes 3"):
         fail(f"{args.changes}: not a change list")
     added = {name: 0 for name in layers}
     for number, line in enumerate(lines[1:], start=2):

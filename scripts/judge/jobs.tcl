@@ -1,6 +1,8 @@
 # JOBS
 # Each check runs in a process of its own. A job starts once the jobs that it needs have passed and its cores are
-# free, and a job whose input failed is not started and counts as failed.
+# free, and a job whose input failed is not started and counts as failed. A background job starts only while no other
+# job waits for cores, because a stream of short jobs would otherwise keep a wide one, such as the decks, from ever
+# finding its cores free at once.
 namespace eval jobs {
   variable table [dict create]
   variable order {}
@@ -9,11 +11,11 @@ namespace eval jobs {
   variable running 0
 }
 
-proc jobs::add {name cores needs command log} {
+proc jobs::add {name cores needs command log {background 0}} {
   variable table
   variable order
   dict set table $name [dict create cores $cores needs $needs command $command log $log state waiting status "" \
-    seconds 0 reason ""]
+    seconds 0 reason "" background $background]
   lappend order $name
 }
 
@@ -82,26 +84,34 @@ proc jobs::schedule {} {
   variable limit
   variable busy
   variable running
-  foreach name $order {
-    if {[dict get $table $name state] ne "waiting"} continue
-    set ready 1
-    foreach need [dict get $table $name needs] {
-      switch [dict get $table $need state] {
-        passed {}
-        failed - skipped {
-          dict set table $name state skipped
-          dict set table $name reason "$need failed"
-          puts "judge: $name not started, $need failed"
-          set ready 0
-          break
+  set crowded 0
+  foreach pass {foreground background} {
+    if {$pass eq "background" && $crowded} break
+    foreach name $order {
+      if {[dict get $table $name state] ne "waiting"} continue
+      if {[dict get $table $name background] != ($pass eq "background")} continue
+      set ready 1
+      foreach need [dict get $table $name needs] {
+        switch [dict get $table $need state] {
+          passed {}
+          failed - skipped {
+            dict set table $name state skipped
+            dict set table $name reason "$need failed"
+            puts "judge: $name not started, $need failed"
+            set ready 0
+            break
+          }
+          default { set ready 0 }
         }
-        default { set ready 0 }
       }
+      if {!$ready} continue
+      set cores [dict get $table $name cores]
+      if {$busy + $cores > $limit && $running > 0} {
+        set crowded 1
+        continue
+      }
+      start $name
     }
-    if {!$ready} continue
-    set cores [dict get $table $name cores]
-    if {$busy + $cores > $limit && $running > 0} continue
-    start $name
   }
   if {$running == 0} {
     set ::jobs::done 1
