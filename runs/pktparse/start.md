@@ -1,0 +1,78 @@
+# Routed start of pktparse
+
+The start is pktparse placed and routed by the stock flow (`designs/pktparse/flow/config.mk`, run by pktbuf's
+`stages.tcl`) at the shortest clock period, in steps of 0.1 ns, at which signoff's timing group passes on the routed
+layout. Trials run side by side in `build/pktparse_trials/NAME` with `make pktparse-trial TRIAL=NAME PERIOD=P
+PKTPARSE_CORES=3` and are judged with `make pktparse-trial-timing`, which runs `signoff run ... --only timing` on a
+copy of `signoff/pktparse.toml` that points at the trial. The machine was shared with other flow runs (load average 35
+to 45 on 15 cores), so stage times are long.
+
+## Trials
+
+| Trial | RTL and floorplan | Period | Setup WNS / TNS slow | Hold WNS / TNS fast | Cells (synth, placed) | Utilisation | Stage times | Result |
+|---|---|---|---|---|---|---|---|---|
+| `p4p0`, `p5p0`, `p6p0` | first RTL (d08703d), die 980 x 985 um | 4.0, 5.0, 6.0 ns | | | 35,973 (25,065 without ABC's buffers) | 70 to 74% after placement | synth 234 to 238 s, floorplan 121 to 124 s | stopped in the tree's repair, see below |
+| `r4p0`, `r5p0`, `r6p0` | registered checks and events (3dbe0b2), die 1050 x 1055 um | 4.0, 5.0, 6.0 ns | | | 34,780 (24,128 without ABC's buffers) | 58 to 61% after placement, 63, 65 and 67% after the tree | synth 144 s, floorplan 97 s, place 777 to 823 s, cts 296 s | stopped after the tree: at 6.0 ns the repair ended at -0.78 ns on the checksum's sum (flow's WNS -1.02 ns) |
+| `s5p0`, `s5p5` | two-word checksum (af75e3b) | 5.0, 5.5 ns | | | 35,084 (24,352 without ABC's buffers) | | synth 169 to 185 s, floorplan 112 to 119 s, place 775 to 784 s, cts 355 to 459 s, grt 1,918 to 2,074 s | stopped in detailed routing once `s6p0` showed the read multiplexer's limit; repair at global routing ended at +0.130 and +0.085 ns |
+| `s6p0` | two-word checksum (af75e3b) | 6.0 ns | -0.047 / -0.047 ns (1 of 5,705 endpoints) | +0.105 / 0 ns | 35,084 | 62% (635,495 um2) | synth 175, floorplan 116, place 765, cts 317, grt 1,815, route 5,201, finish 241, gds 15 s | fails, read address into the read data register |
+
+## First trials
+
+The first three trials were stopped while the tree was repaired. Placement estimates at 6.0 ns (our own STA on
+`3_place.odb` with the flow's wire figures at the slow corner) showed four structural paths far beyond any period the
+repair could reach:
+
+    -5.02 ns  out_ready -> shared counter multiplexer -> 32-bit incrementer -> u_regs.counter (10.6 ns of arrival)
+    -2.15 ns  aligned header -> four-word sum -> 21-bit accumulator (u_walk.u_checksum.total)
+    -1.94 ns  rule counter -> 16:1 rule multiplexer -> prefix masks -> compare -> class_index
+    -1.77 ns  cfg_addr -> register read multiplexer -> cfg_rdata
+
+The placer's timing-driven repair also added 84,231 um2 (+14.8%) to the cell area, so the cells covered 70 to 74% of
+the core after placement against the 60% of the floorplan.
+
+Fixes, in the RTL commit that follows these trials: counter events are registered and every counter has its own
+incrementer; register reads register their address first (the specification says so); the checksum, the hash and the
+classifier each got one register stage; and the walk registers all its header checks a cycle before it acts on them.
+The die grew to 1050 x 1055 um for 65% after the placer's repair.
+
+## Registered checks and events
+
+With the fixes above the placer added 9 to 16% to the cell area (more at the shorter periods), and the cells covered
+58 to 61% of the core after placement and 63 to 67% after the tree. At 6.0 ns the repair after the tree stalled on one
+path, the checksum's four-word sum behind the count of words still due:
+
+       0* | ... |   -1.023 |      -11.2 |      -44.0 |    867 | u_walk.u_checksum.part_
+     133* | ... |   -0.779 |       -9.0 |      -11.2 |    867 | u_walk.u_checksum.part_
+    cts final report_wns: wns max -1.02, clk period_min = 7.02
+
+Our STA on `4_cts.odb` with propagated clocks put every other register group at +0.30 ns or better at 6.0 ns
+(classifier comparison +0.30, counters +0.32, read data +0.35, walk offset +0.45). The checksum now sums two words a
+cycle from a registered count, and the window's write enables no longer wait for `out_ready`, whose path through
+`in_ready` had reached the window's 1,024 enables at placement (-1.92 ns at 5.0 ns). The three trials were stopped.
+
+## The read multiplexer
+
+At 6.0 ns the routed layout missed setup at the slow corner on a single endpoint, with every other timing check of
+the group passing (hold +0.105 ns at fast, +0.353 ns at slow):
+
+    fail setup/func/slow_1p08V_125C: -0.04664 ns (at least 0), u_regs.read_address[1]$_DFFE_PN0P_/Q to u_regs.rdata[5]$_DFFE_PN0P_/D; 1 of 5705 endpoints miss, by 0.04664 ns in all
+
+Our ranking of the register groups on signoff's SPEF at the slow corner showed the read data 0.38 ns behind all others:
+
+| Endpoint group | Worst setup slack at 6.0 ns |
+|---|---|
+| `u_regs.rdata` | -0.047 ns |
+| `u_classifier.port_value` (register writes from `cfg_addr`) | +0.335 ns |
+| `u_classifier.source_value` | +0.384 ns |
+| `in_ready` (from `out_ready`, through logic) | +0.384 ns |
+| `u_regs.key` (register writes) | +0.445 ns |
+| `out_data` | +0.451 ns |
+| `u_walk.destination_port` | +0.459 ns |
+| `u_regs.counter` | +0.466 ns |
+
+The read multiplexer gathers 28 words of key and counters and the 128 rule words from across the die into one
+register, so the RTL now reads in two register stages, and the specification gives reads a second cycle of latency.
+The next groups in the table are the register port's writes, `in_ready` and the classifier, so the same commit also
+registers each write before it is decoded, puts a skid register in the pass-through path so that `in_ready` comes from
+registers, registers the selected rule before its comparison and splits the counters into halves. `s5p0` and `s5p5`
+were stopped in detailed routing to free their cores for the next round.
