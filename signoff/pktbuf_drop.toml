@@ -1,0 +1,24 @@
+include = "signoff/pktbuf.limits.toml"
+design = "designs/pktbuf_drop/design.json"
+
+# The SDC takes the core period from the flow configuration of each block.
+[[mode]]
+name = "func"
+sdc = ["designs/pktbuf/flow/pktbuf.sdc"]
+vars = { PKTBUF_CORE_PERIOD = "7.3" }
+
+[files]
+synth = "build/pktbuf_drop/results/ihp-sg13g2/pktbuf_drop/base/1_2_yosys.v"
+odb = "build/pktbuf_drop/results/ihp-sg13g2/pktbuf_drop/base/6_final.odb"
+gds = "build/pktbuf_drop/results/ihp-sg13g2/pktbuf_drop/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[decks]
+density = true
+# The kit's extra rules take half an hour on this die, and a release leaves them out too.
+extra_rules = false
