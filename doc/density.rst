@@ -136,10 +136,12 @@ tolerance on TNS is a few picoseconds, with most of its nets inside the margin, 
 Fill delay budget
 ~~~~~~~~~~~~~~~~~
 
-Each path's slack above the reserve is shared among its nets in proportion to their delay on it, and a net keeps the
-smallest share that any path gives it. The planner charges every fill shape to the budgeted nets near it and places a
-shape only while each of them has share left. The charge is the driver's resistance from the timing export times the
-capacitance that the shape adds to the net's wire. Fill that a round keeps from the round before is charged first.
+Each path's slack above the reserve is its budget, shared among its nets in proportion to their delay on it, and a
+net keeps the smallest share that any path gives it (specification, Margins). The antenna edits and via swaps of the
+round draw on the same shares first, and the planner is given what they drew (``--spent``). It charges every fill
+shape to the budgeted nets near it and places a shape only while each of them has share left. The charge is the
+driver's resistance from the timing export times the capacitance that the shape adds to the net's wire. Fill that a
+round keeps from the round before is charged first, and what the fill drew is written out (``--charges``).
 
 The first stage of a path is the net below the pin where launch and capture clock part. When a cell drives that net
 and it is a clock net, the pin is the driver's output, and clock reconvergence pessimism removal gives back what fill
@@ -232,7 +234,8 @@ not at all, by where it lies. A TopMetal1 row beside a Metal5 wire counted in fu
 2.28 um pitch and not at all at others, out to 1.3 um, while a Metal3 row beside a Metal2 wire never counted. Every
 row was therefore extracted at eight shifts over the fill layer's pitch, and the fade is their mean. It falls almost
 linearly, and the reach is the one at which a linear fade charges the same as the mean summed over the gaps. The run
-took 3,781 extractions, and its output is kept as ``scripts/fill_coupling.tsv``.
+took 3,781 extractions, and its output is kept as ``scripts/fill_coupling.tsv``. The build writes the planner's
+figures by pair of layers from that file, so a new measurement reaches the planner without any figure typed in.
 
 .. list-table:: Fill over or under a wire, by pair (fF per um of wire covered, slow corner)
    :header-rows: 1
@@ -330,6 +333,13 @@ therefore fall mostly on TopMetal2, and only by about a tenth on TopMetal1. In t
 64,952 and 50,805 before, because the wider fade touches more nets that have no budget, and 75 LEF windows stayed low
 on the two layers against 65. The path list's reserve changed in the same release (specification, Margins), so the
 two changes were not measured apart.
+
+The charges stop at each pair's reach and at the coupling distance on a wire's own layer, and every figure was
+measured on an isolated wire. In a routed block the extraction couples a wire to fill farther out. In the full block's
+release run, 35 TopMetal1 and 171 Metal4 shapes, all 2 to 4 um from one net of the worst path, where its keepout
+ended, added 2.78 and 2.24 fF to it and were charged nothing, while the same net extracted alone with that fill
+gained 0.38 fF (runs/pktbuf/setup_loss.md). The driver's trace of the paths that lost more than their budget is what
+catches such fill.
 
 A shape is charged for the wire length that it covers, so two shapes over the same stretch of a wide wire are charged
 twice, where the extraction counts that stretch once. A TopMetal1 wire under Metal5 fill is charged 0.129 fF/um
@@ -644,8 +654,54 @@ least margin, and the halos carry most of its fill, so narrowing them costs Acti
 pktparse
 ~~~~~~~~
 
-24,000 logic cells of 14 um2 at 65 % need 0.52 mm2 of rows, a die of about 0.58 mm2 with a 20 um margin. The die is
-smaller than one 800 um window, so the deck checks none of its 800 um windows, and we check the die.
+The plan sized pktparse from the full pktbuf, whose routed start holds 34,122 cells in 501,384 um2, 14.7 um2 a cell.
+24,000 such cells at 65 % need 542,000 um2 of rows, a die of about 0.61 mm2 with the 20 um margin. The parser's own
+synthesis (:doc:`pktparse`, Sizes) came out at 25,066 cells in 529,839 um2 once the floorplan had removed ABC's
+buffers, 21.1 um2 a cell, because 5,558 of its cells are flip-flops of 49 um2 (51 % of the area). The cell count
+matches the plan and the area per cell does not, so we keep the utilisation and let the die follow the measured area.
+In the first trials the placer's repair of high-fanout nets added 16 % to the cell area, and the tree and timing
+repair add a few percent more, about 660,000 um2 in all. 65 % then needs a core of about 1.02 mm2, and the die is
+1050 x 1055 um (1.108 mm2) with the core 1009.7 x 1009.6 um inside the margin. The floorplan shows 52 % before
+placement.
+
+The figures below take the parser's own cell mix, measured from the master table on its floorplan, and the fillers as
+the flow placed them in the full pktbuf (a mix of all four sizes). Rows at 65 % hold 35 % fillers, and the core is
+92.0 % of the die.
+
+.. list-table:: Layer density of the parser's cells and rows
+   :header-rows: 1
+
+   * - Region
+     - Activ
+     - GatPoly
+     - Metal1
+   * - Logic cells, pktparse mix
+     - 42.0 %
+     - 15.8 %
+     - 42.2 %
+   * - Fillers as placed in pktbuf
+     - 26.7 %
+     - 32.4 %
+     - 11.6 %
+   * - Rows at 65 %, plain fillers
+     - 36.6 %
+     - 21.6 %
+     - 31.5 %
+   * - Die, margin empty
+     - 33.7 %
+     - 19.9 %
+     - 29.0 %
+
+The die is wider than 800 um, so the deck checks four 800 um windows on each layer (two in each direction, the second
+ending on the far edge). Each of them is more than 90 % rows. The technology LEF's 200 um windows stepped by 100 um
+give 10 x 10 = 100 windows on each metal, the last row and column ending on the edges. An edge window holds about 10 %
+margin and a corner window about 20 %.
+
+The metal layers above Metal1 carry only routing and the supply grid before fill. The full pktbuf's start, in its
+200 um windows that lie in the logic band between its memory rows, held 9.7 % Metal2, 17.6 % Metal3, 5.9 % Metal4 and
+19.6 % Metal5 (KLayout's count, 48 windows each), and we take these as the parser's until its routed start is counted.
+The grid puts two straps of 2.2 um every 75.6 um on TopMetal1 and TopMetal2, 5.8 % of the core, and the core ring adds
+about 1.8 % of the die to each.
 
 .. list-table::
    :header-rows: 1
@@ -655,27 +711,37 @@ smaller than one 800 um window, so the deck checks none of its 800 um windows, a
      - Lever
      - After, estimated
    * - AFil.g, 35 %
-     - 34 % (38 % in the rows, nothing in the margin)
-     - Activ fill in the margin adds about 4 points, decaps add up to 4.7 points of the rows
-     - 38 to 42 %
-   * - GFil.g, 15 %
-     - 20 %
+     - 33.7 % (36.6 % in the rows, nothing in the margin)
+     - Activ fill in the margin (46 % coverage beyond 1.5 um of the rows) adds 3.4 points, decaps in filler runs up to
+       5.4 points of the rows
+     - 37 to 41 %
+   * - AFil.g2, 25 % in 800 um
+     - 33 to 36 %
      - none needed
-     - 20 %
+     - met
+   * - GFil.g, 15 %
+     - 19.9 %
+     - none needed
+     - 19.9 %
    * - M1.j and LEF windows, 35 %
-     - 27 % globally, 30.4 % in the rows
-     - Metal1 fill in filler runs, decaps where runs are four or seven sites
-     - 38 % needs a third of the gap area in runs of four sites or more
-   * - Mn.j, TM1.c, TM2.c
-     - set by routing and the power grid
-     - grid fill
+     - 29.0 % globally, 31.5 % in the rows, about 28 % in edge windows and 25 % in corner windows
+     - Metal1 fill in filler runs of four sites or more, grid fill in the margin
+     - 38 % needs runs of four sites or more to hold about a third of the filler area
+   * - M2.j to M5.j, MnFil.h in 800 um, LEF windows
+     - 6 to 20 %
+     - grid fill, 68.7 % coverage where routing leaves room
      - as pktbuf
+   * - TM1.c, TM2.c and LEF windows, 25 %
+     - about 7 %
+     - 10 x 5 um fill, 48 % coverage outside 3 um of the straps
+     - about 43 %
 
-Metal1 is where pktparse can fail. Every 200 um window inside its rows is short by 7.6 points with plain fillers, and
-only runs of four sites or more can make it up. If the placed block shows fewer long runs than that, the rule cannot
-be met by fill. The floorplan must then lower the utilisation of the rows or keep the flow from spreading gaps into
-runs of one to three sites, and we record the run-length figures of the placed block here before the floorplan is
-frozen.
+Metal1 is again where the parser can fail. A filler run of n sites with fill carries 0.48 n - 0.63 um by 2.5 um of
+Metal1 fill beside its rails, which lifts an 8-site run from 11.6 to 67 %. Rows at 65 % need about 6.5 points more
+Metal1, and a run with fill gains about 55 points, so runs of four sites or more must hold about a third of the filler
+area (6.5 / (0.35 x 55)). In the full pktbuf they held 90 % of it (runs of 1, 2 and 3 sites held 2.6, 3.6 and 3.9 %),
+so the lever has room, and the corner windows take grid fill in the margin as well. The placed parser's run lengths
+are counted from its routed start and recorded with it.
 
 Results on gcd
 --------------

@@ -27,7 +27,7 @@ or illegal, medium that a bar is at risk or the cost is large.
      - high
      - A checkpoint of each round that passes its checks and timing, the finished DEF from the best checkpoint, and
        via swaps after the reroute in every round.
-     - Cases ``driver_swaps`` and ``driver_forbid_swaps``, and ``driver_rounds``, which passes at the edge of its tolerance (README).
+     - Cases ``driver_swaps``, ``driver_forbid_swaps`` and ``driver_rounds``.
    * - A swap removes 0.044 um2 of open CA while a pad ending 0.305 um from a neighbour adds about 0.08 um2 of short
        CA. A maximum-weight objective refuses the swap that the owner script takes, so the tool can leave more single
        cuts than the owner script.
@@ -208,8 +208,10 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
    * - One marker of the router in a round's scratch reroute takes back every antenna repair of that round, as on
        the full block's round 1, whose six repairs were lost to one diode branch.
      - medium
-     - Not fixed: round 2 planned and kept six repairs. Listed in the README.
-     - The full block's finishing run (``runs/pktbuf/finish.md``).
+     - A marker takes back the edits of the nets under it, found by its sources or its box, and the other nets are
+       spliced. A marker under no edited net still takes back the round's antenna edits.
+     - ``rounds_reroute_marker`` (two edited nets, one marked), and the full block's finishing run
+       (``runs/pktbuf/finish.md``), which lost the six repairs before the fix.
    * - The path list's reserve held back the block's whole tolerance above the start's worst slack. On the full
        block that tolerance is 241 ps of setup WNS, set by one of five 1% reroutes, so every net of a path under
        438 ps lay inside the margin and had no fill budget: round 1 refused 1,061,636 fill candidates by the budget,
@@ -217,6 +219,72 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
        its jumps and diodes, far fewer than the 1% set.
      - high
      - The reserve holds back the tolerance only up to the policy's margin of that side (0.05 ns of setup on
-       pktbuf). The reduced block and crcsum, whose tolerances lie under their margins, are unchanged.
+       pktbuf). The reduced block and crcsum, whose tolerances lie under their margins, are unchanged. Replaced for the
+       second release by the reserve of max(W, 0) plus the block's own tolerance (below).
      - ``driver_margin`` (the reserve with the block's tolerance and with one of 0.24 ns), and the release run of
        the full block (``runs/pktbuf/finish.md``).
+
+Review of the plan for the second release
+-----------------------------------------
+
+Release 1.0 met its setup bar on the full block only because that block's tolerance was 241 ps, more than the
+start's 192 ps of slack, while the finishing run lost 32 ps to fill and via swaps and sent six nets to the router.
+The plan then changed the tolerance and the budgets, added pktparse and the dropped pktbuf, and made replay match by
+connectivity, and the changed plan was read once more against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A tolerance from random sets of a fixed size depends on the draw. On the full block one set of 1% drew the
+       few long nets of the worst path and gave 241 ps of setup WNS, while sets that miss them give the floor, and a
+       finishing run's own set of long antenna nets is unlike a random one.
+     - high
+     - The judge reroutes exactly the nets that the run sent to the router, ten times on the start with the router's
+       seeds 1 to 10 and every other net held, and takes the start's distance to a one-sided prediction bound, with
+       floors. A run that sent none is held to the floors. Wherever the start meets setup or hold, the finished
+       layout must meet it too.
+     - Cases ``tolerance_statistic``, ``tolerance_draw`` and ``tolerance_judge``, and the run-set tolerance of the
+       release layout (``runs/pktbuf/release_judge_tolerance.md``).
+   * - A tolerance chosen by the number of nets that a run rerouted rewards rerouting more: a run with more nets
+       than the set would be judged at a larger size and could lose more to fill.
+     - high
+     - The planners and the rounds always use the block's own figure, from ten sets of 0.1% of the nets (at least
+       20), and the run records its rerouted nets only for the judge.
+     - ``runs/pktbuf/tolerance.md`` and ``runs/pktbuf_small/tolerance.md``.
+   * - The budgets were not tied to the bar. The path list held back the tolerance only up to the policy's 50 ps, so
+       the full block's worst path (192 ps) kept 242 ps where the bar keeps 433 ps, swaps were barred only inside
+       the margin, and edits were traced only when a whole timing figure lost more than the tolerance. Round 1 of the
+       first release lost 32 ps on the worst path, which had no budget, to fill beyond one net's keepout.
+     - high
+     - Each path keeps max(W, 0) plus the tolerance, and antenna edits, swaps that add coupling, to their own net or
+       to a net beside them, and fill share the rest by the nets' delay. A path that lost more than its budget has
+       every kind of edit on and beside its nets traced and taken back, in a checkpoint round too.
+     - Cases ``budget_shared`` and ``driver_budget``, ``runs/pktbuf/setup_loss.md``, and the full block's run with
+       the budgets (``runs/pktbuf/finish.md`` and ``judge.md``: +0.1 ps of setup and -0.6 ps of hold against 3 ps).
+   * - Replay after a re-place reuses stale geometry. A jumped gate that moved 40 um would be routed on the old
+       hop's guides, detouring about 80 um or failing, which then reads as evidence that the violation cannot be
+       fixed, and a site refused for a neighbour's wire stays barred after the neighbour moved.
+     - medium
+     - Nets and gate pins are found by signatures refined over their neighbours, never by generated names. A jump
+       or diode whose gate pin moved is dropped as ``gate_moved`` and planned again by the rounds on the new
+       geometry. Each learned record (an edit taken back for timing, a site refused by a check) carries its evidence
+       and is carried into the rounds only where that evidence is found again.
+     - Cases ``replay_learned`` (a moved gate, a moved neighbour, a path that gained slack), ``replay_rename`` and
+       ``replay_ambiguous``, and the full block's rename-only replay (``runs/pktbuf/rename_replay.md``). Replay onto
+       the dropped pktbuf was not run (README, known issues).
+   * - The run-time budget does not close on measured times: planning took 991 s against 240 (the via planner's
+       round 1 alone 781 s on 4 of 15 cores), the split deck 447 s against 300, and the dropped block adds a 13th
+       SRAM and replay's matching. CI took 1,635 to 1,840 s against 1,200.
+     - medium
+     - The planners take every core by default, and the via planner's exact stage, sort, prices and CA tiles run on
+       the threads. A take-back indexes the DEF once instead of once per via swap. CI keeps starting from an empty
+       build folder, so that every landing shows that the reduced start rebuilds from committed files, and its aim
+       stays listed as missed with its cause.
+     - ``engine_threads`` (the same plan on 1 and 4 threads), ``runs/pktbuf/runtime.md`` (round 1's via planner on
+       4 and 12 threads, the take-back before and after), the full block's stage table in ``runs/pktbuf/finish.md``,
+       and the CI time in the README. No run alone was made (README, known issues).

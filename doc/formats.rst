@@ -1,10 +1,11 @@
 Data formats
 ============
 
-Every file that passes between the driver, the engine and the judges is plain text with tab-separated fields, so that
-a block owner can read it and a script can diff it. Each file starts with a line ``#lihir <kind> <version>``, where the
-version is 1 for all of them. Lines that start with ``#`` after that are comments. A reader stops with an error that
-names the file and line on an unknown kind, version, record or field count, and never skips a line it cannot parse.
+Every file that passes between the driver, the engine and the judges is plain text with tab-separated fields, so that a
+block owner can read it and a script can diff it. Each file starts with a line ``#lihir <kind> <version>``, where the
+version is 1 unless its section gives another. Lines that start with ``#`` after that are comments. A reader stops with
+an error that names the file and line on an unknown kind, version, record or field count, and never skips a line it
+cannot parse.
 
 Distances are in microns with three decimals unless a field says otherwise, and layer names are the technology LEF's.
 Net, instance and pin names are written as the DEF writes them (escaped characters kept).
@@ -15,7 +16,7 @@ Change list
 The change list records every edit of a run so that it can be replayed onto a later netlist. One record a line. The
 header lines give the design and the database units it came from::
 
-  #lihir changes 2
+  #lihir changes 3
   design	pktbuf
   units	1000
 
@@ -26,11 +27,12 @@ header lines give the design and the database units it came from::
      - Fields after the record name
    * - ``diode``
      - net, signature, gate instance, gate pin, diode cell, diode instance, x, y, orientation, replaced fillers
-       (comma-separated, ``-`` for none)
+       (comma-separated, ``-`` for none), gate master, gate pin extent (``xlo,ylo,xhi,yhi``)
    * - ``jump``
-     - net, signature, gate instance, gate pin, from layer, to layer, guide boxes (``xlo,ylo,xhi,yhi;...``)
+     - net, signature, gate instance, gate pin, from layer, to layer, guide boxes (``xlo,ylo,xhi,yhi;...``), gate
+       master, gate pin extent
    * - ``via``
-     - net, signature, cut layer, x, y, old via, new via
+     - net, signature, cut layer, x, y, old via, new via, joins
    * - ``viadef``
      - via name, shapes about the origin (``layer,xlo,ylo,xhi,yhi;...``)
    * - ``decap``
@@ -40,22 +42,55 @@ header lines give the design and the database units it came from::
        (``xlo,ylo,xhi,yhi;...``)
    * - ``wiring``
      - net, signature, digest of the net's pin shapes, routing options of the net's DEF statement
+   * - ``taken_back``
+     - side (``setup`` or ``hold``), endpoint, the path's slack at the routed start in ns, the slack it lost in ns,
+       the net it lost on, that net's signature, then the edit as its own record gives it, record name first
+   * - ``refused``
+     - the check's rule, layer, flagged box (``xlo,ylo,xhi,yhi``), ``own`` when the marker names the edit's own net
+       alone and ``other`` otherwise, then the edit as its own record gives it
 
-The signature is a structural key of the net that survives renumbering of generated names. It is the hexadecimal
-FNV-1a hash of the net's sorted pin terms. A pin term is ``master/pin@anchor``, where the anchor is the instance name
-when that name is stable (not a generated name such as ``_04512_``, nor one made by the flow's repair and tree steps).
-For a generated instance the anchor lists, sorted and comma-separated, the stable pins found by following the cell's
-other signal pins one level out, each as ``side:instance/pin``, or ``*`` where none are found. The side is ``in``,
-``out`` or ``io`` after the direction of the generated cell's own pin that leads there. The two nets at the input and
-the output of one generated inverter reach the same stable pins, and only the side tells them apart. Antenna cells
-(``CLASS CORE ANTENNACELL``) are left out of every term and anchor, so a diode that is added or moved keeps the
-signature of its net. Block pins give ``PIN/name``. Replay matches a record by its signature first, takes the net name
-only as a hint among equal signatures, and drops a record whose signature matches no net or several nets with no hint,
-writing the reason.
+The gate pin extent is the bounding box of the gate pin's shapes when the edit was made. The joins of a via are
+``below;above``, each side being the master pins or block pins on the via's layer under its origin
+(``sg13g2_nand2_1/A``, ``PIN/in_valid[0]``, several separated by commas) or ``wire``. The gate master, its extent
+and the joins are ``-`` where they are not known. A run writes them all, and the wiring step at its end fills them
+in from the finished layout.
+
+Signatures
+~~~~~~~~~~
+
+The signature is a structural key of a net that survives renumbering of generated names. Its first level is the
+hexadecimal FNV-1a hash of the net's sorted pin terms. A pin term is ``master/pin@anchor``, where the anchor is the
+instance name when that name is stable. A generated name is one of synthesis (``_04512_``, a leading ``$``), one of
+the flow's repair, tree, tie and filler steps (``place123``, ``max_cap12``, ``clkbuf_leaf_3_clk``, ``FILLER_0_7``,
+and a tie cell named after the instance that it feeds and a number, such as ``u_queue_649``), or one of ours
+(``lihir_``). For a generated instance the anchor lists, sorted and comma-separated, the stable pins found by
+following the cell's other signal pins one level out, each as ``side:instance/pin``, or ``*`` where none are found.
+The side is ``in``, ``out`` or ``io`` after the direction of the generated cell's own pin that leads there. Antenna
+cells (``CLASS CORE ANTENNACELL``) are left out of every term and anchor, so a diode that is added or moved keeps
+the signature of its net. Block pins give ``PIN/name``.
+
+Nets that share the first level are told apart by refinement. Level k hashes the text ``level k``, the net's level
+k-1 signature and its sorted terms, each term being ``master/pin(`` followed by ``pin=signature,`` of level k-1 for
+every other signal pin of that instance, sorted by pin, and ``)``. Refinement stops when a level splits no class of
+equal signatures, or after 32 levels. A net's signature is that of the first level at which no other net shares
+it. Nets that share every level are ambiguous, and the replay's first stage prints how many there are. The full
+pktbuf start needs 9 levels and has no ambiguous net, and most of its nets keep the first level, which is the
+signature of lists before version 3.
+
+Replay looks a record's signature up among every level of the new layout. It takes the one net found, or, where
+several share it, the one of the record's name, and otherwise drops the record as ambiguous. The name never finds a
+net on its own. A gate is found among the matched net's pins by its master and pin, with the instance name as the
+hint among equal pins, and a learned record's net is found as its edit's.
+
+Digests and wiring
+~~~~~~~~~~~~~~~~~~
 
 The fill digest is the FNV-1a hash of the sorted, non-fill shapes (layer, rectangle in database units) that touch the
-window on its own layer. Activ and GatPoly fill has no shapes in the DEF, so its digest covers the name and box of
-every cell and macro that touches the window. Replay plans a window again when its digest has changed.
+window on its own layer in the finished layout, which holds the window's fill together with every other edit of the
+list. Activ and GatPoly fill has no shapes in the DEF, so its digest covers the master, orientation and box of every
+cell and macro that touches the window (``master orientation xlo ylo xhi yhi``, one a line, sorted). The planner
+writes the digest of the layout that it planned on, and the wiring step at the end of the run takes it afresh from
+the finished layout. Replay plans a window again when its digest has changed.
 
 The new via of a ``via`` record is either a double-cut via of the technology LEF or a via that the patched DEF defines
 in its VIAS section. A defined via is drawn for its site, with the same origin as the single via it replaces, and is
@@ -63,68 +98,174 @@ named ``<cut layer>_DEF_<hash>`` after the FNV-1a hash of its shapes, so that eq
 either keeps the old cut and adds one, or replaces the old cut by two, and it keeps the old via's metal. Each of
 its VIAS statements lists every shape as ``+ RECT <layer> ( xlo ylo ) ( xhi yhi )`` relative to the origin. A list whose
 swaps use defined vias carries a ``viadef`` record with the shapes of each of them, so that replay can define the via
-in a layout that lacks it. Replay drops a ``via`` record whose new via is neither in the layout nor in a ``viadef``
-record, with the reason that the via is not in the technology.
+in a layout that lacks it.
 
-A ``wiring`` record carries the wiring that the finished layout gives a net with a ``jump`` record, because the
-router draws a jump differently when it routes the net beside other nets than the run had. The record is written
-after the run's other records, one for each jumped net, with the jump's signature. Its routing is the ``+ ROUTED``
-option and those that follow it, as in the net's ``NETS`` statement, on one line with one space between tokens
-(``+ ROUTED Metal2 ( 1500 2000 ) ( * 3800 ) Via2_XX NEW Metal3 ...``), with every swap of the list on that net
-undone, so that the ``via`` records apply to it as to the run's own reroute. A via of that wiring that the LEF does
-not define goes into a ``viadef`` record. The pin digest is the FNV-1a hash of the sorted lines
+A ``wiring`` record carries the wiring that the finished layout gives a net with a ``jump`` or ``diode`` record,
+because the router draws a net differently when it routes it beside other nets than the run had. The records are
+written after the run's other records, one for each such net, with the signature of its first jump or diode. Its
+routing is the ``+ ROUTED`` option and those that follow it, as in the net's ``NETS`` statement, on one line with one
+space between tokens (``+ ROUTED Metal2 ( 1500 2000 ) ( * 3800 ) Via2_XX NEW Metal3 ...``), with every swap of the
+list on that net undone, so that the ``via`` records apply to it as to the run's own reroute. A via of that wiring
+that the LEF does not define goes into a ``viadef`` record. The pin digest is the FNV-1a hash of the sorted lines
 ``layer xlo ylo xhi yhi`` (tab-separated, database units) of every pin shape on the net, diodes and block pins
 included, so that it changes when any pin of the net moves and not when an instance is renamed. A net with a
-nondefault rule or a shield gets no record. Version 1 of the list has no ``wiring`` records and is still read.
+nondefault rule or a shield gets no record.
 
-Replay takes the recorded wiring for a jumped net whose jump it applies, when the net's pin digest, taken after the
-replayed diodes are placed, equals the recorded one, every via of the wiring is defined, and every wire and cut of it
-keeps the layer's spacing (the spacing table for metals, the cut spacing for cuts) to other nets, obstructions, fill
-and the wiring taken before it. The present wiring of every jumped net is left out of that check, since it is
-replaced. Such a net is not rerouted. Any other jumped net is routed again on the jump's guides, as a list without
-wiring is.
+Learned records
+~~~~~~~~~~~~~~~
+
+A run keeps two kinds of edit that it took back, each with its evidence, so that a replay bars them again only
+where that evidence is found again:
+
+- ``taken_back`` is an edit that timing took back. The evidence is the path of that side to the endpoint whose
+  slack fell most between the routed start and the round, among the paths through the net that lost slack (the
+  edit's own net, or the neighbour it was traced to). A take-back that no path explains is not kept.
+- ``refused`` is an edit that the router's checker flagged, with the marker's rule, layer and box in microns, and
+  whether the marker named the edit's own net alone.
+
+Take-backs for a failed placement check, antenna check, parasitics or the kit's deck are not kept. The records go
+into the finished list after the edits, and a finishing run that starts from a replay adds those that the replay
+carried.
+
+Older versions
+~~~~~~~~~~~~~~
+
+Lists of versions 1 and 2 are read. Version 2 has the same records without the gate master and extent and the
+joins, and without learned records, and version 1 has no ``wiring`` records either. Their signatures are of the
+first level, their fill digests are those of the layouts that the rounds planned on, and their Activ and GatPoly
+digests hash the cells' names, not their masters. Replayed as they stand,
+their records find nets of a unique first-level signature, and a name breaks the ties. With ``--signed-on`` the
+finished layout that the list was written from, every record takes the signature of its net there, the gate
+master and extent and the joins of its edit where the layout holds them, a ``wiring`` record for each net with a
+jump or diode whose diode the layout holds, numbered on from the list's last line, and the digest of every fill
+window in the present form, and the list is then of version 3.
 
 Replay report
 -------------
 
-``lihir replay`` writes one entry for each record of the change list, in the order of the list, with its outcome and
-the reason for it::
+``lihir replay`` writes one entry for each record of the change list, in the order of the list, with its outcome, a
+reason from the list below and the evidence for it::
 
-  #lihir replay 1
+  #lihir replay 2
   design	<name>
-  entry	<line>	<kind>	<outcome>	<object>	<reason>
+  entry	<line>	<kind>	<outcome>	<object>	<reason>	<detail>
+  count	<kind>	<outcome>	<reason>	<entries>
+  seconds	<replay seconds>
   summary	<applied>	<adapted>	<dropped>
 
 The line is the record's line in the change list, and the kind its record name. The object is the net of the new
-layout for a diode, jump or via, the decap instance for a decap, and ``<layer>@<window>`` for fill. Where no net was
-found it is the recorded net. The reason is ``-`` for an entry applied as recorded. The engine's first stage writes the
-same format with the entries it leaves to the second stage as ``pending``, and the finished report has none.
+layout for a record with a net, the decap instance for a decap, and ``<layer>@<window>`` for fill. Where no net was
+found it is the recorded net. The reason is ``-`` for an entry applied as recorded, and the detail gives the
+evidence, or ``-``. A record found on a net of another name is applied, since names are only hints. A learned
+record that is carried into the rounds is applied with the detail ``carried into the rounds``. The ``count``
+records give the entries of each kind, outcome and reason, and ``seconds`` the replay's own time from the input
+checks to the replayed layout, before any round. The engine's stages write entries and the summary only, and the
+first stage leaves the entries of the second as ``pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Outcome
-     - Reasons
-   * - ``applied``
-     - the record as it stands, reason ``-``
+     - Reason
+     - When
    * - ``adapted``
-     - ``net renamed from <name>`` when the signature found a net of another name, ``moved from (x y) to (x y)`` for a
-       diode whose site is taken, ``window changed, planned again: <k> of <n> shapes keep their space`` for fill,
-       ``routed again on its guides, <cause>`` for wiring that replay could not take, where the cause is
-       ``the pins of <net> moved``, ``its wiring cannot be read: ...`` or
-       ``its wiring comes <d> um from <net, obstruction or fill> on <layer> at (x y)``
+     - ``site_moved``
+     - a diode whose site is taken goes to the free site nearest to it within the diode reach of its gate (10 um)
+   * - ``adapted``
+     - ``rerouted``
+     - the recorded wiring of a net does not fit (its pins moved, it cannot be read, or it comes too near another
+       net, an obstruction, fill or wiring taken before it), so the net is routed again on the jump's guides or with
+       a branch to each diode
+   * - ``adapted``
+     - ``via_moved``
+     - the single via is not at its place, and the nearest single via of the same definition on the matched net
+       within 2 um that joins the same pins or wires takes the swap, if legal
+   * - ``adapted``
+     - ``replanned``
+     - a fill window whose digest changed, or some of whose shapes no longer keep their space, keeps the shapes that
+       do
    * - ``dropped``
-     - the signature matches no net or several nets, the gate pin is not on the net, the gate no longer violates an
-       antenna rule, a clock or dont-touch net, ``no jump of <net> is replayed`` for wiring, no free site within the
-       diode reach, the single via is not at its place or is double already, ``geometry no longer legal`` with the
-       via planner's reason, a filler of a decap is gone or moved, none of a window's shapes keeps its space, the
-       reroute of the diode and jump nets failed, or a check of the replayed layout, given as the round's checks give
-       it (``router's checker: ...``, ``check_antennas: ...``, ``timing: ...``)
+     - ``no_net``
+     - the signature matches no net
+   * - ``dropped``
+     - ``ambiguous``
+     - the signature matches several nets and none has the record's name
+   * - ``dropped``
+     - ``protected``
+     - the net is a clock or dont-touch net
+   * - ``dropped``
+     - ``no_gate``
+     - no pin of the gate's master and pin is on the net
+   * - ``dropped``
+     - ``gate_ambiguous``
+     - several are, and none is the recorded instance
+   * - ``dropped``
+     - ``gate_moved``
+     - the gate pin's extent differs from the recorded one, so the antenna repair of the rounds plans the net again
+       on the new geometry
+   * - ``dropped``
+     - ``no_violation``
+     - the gate breaks no rule of the LEF's antenna model or of the deck's model, or a block input's net has a diode
+   * - ``dropped``
+     - ``not_in_technology``
+     - a cell, layer or via of the record is neither in the LEF nor in a ``viadef`` record
+   * - ``dropped``
+     - ``instance_exists``
+     - the name of the diode or decap is taken
+   * - ``dropped``
+     - ``no_site``
+     - no free site within the diode reach of the gate
+   * - ``dropped``
+     - ``no_jump``
+     - a ``wiring`` record of a net with no replayed jump or diode, or a second one of a net
+   * - ``dropped``
+     - ``no_via``
+     - no single via of the old definition at the place, nor one near it as ``via_moved`` describes
+   * - ``dropped``
+     - ``via_double``
+     - the via is double already
+   * - ``dropped``
+     - ``illegal``
+     - the via planner, judging the site as in a round, refuses the swap, with its reason
+   * - ``dropped``
+     - ``filler_moved``
+     - no filler of a decap's master lies under the decap's place
+   * - ``dropped``
+     - ``no_room``
+     - none of a fill window's shapes keeps its space
+   * - ``dropped``
+     - ``no_rule``
+     - the fill layer has no rule in the rule file
+   * - ``dropped``
+     - ``reroute_failed``
+     - the reroute of the diode and jump nets failed
+   * - ``dropped``
+     - ``check_failed``
+     - a check of the replayed layout traced to the entry, given as the round's checks give it (``router's checker:
+       ...``, ``check_antennas: ...``, ``timing: ...``)
+   * - ``dropped``
+     - ``evidence_gone``
+     - a learned record whose evidence is not found again: for a marker of the edit's own net, no shape of the
+       matched net on the flagged layer touches the flagged box, and for any other, no shape of another net or
+       obstruction does, or for a take-back, no path of the same side to the same endpoint runs through the matched
+       net with no more slack at the routed start than the recorded one
 
-Several reasons of an adapted entry are separated by ``;``. A record of the list that a replay applies or adapts is
-written again into the replayed change list with the net, signature, place or shapes that it now has, and the
-``wiring`` records of that list are taken afresh from the replayed layout. A check of the replayed layout that fails
-on a net with taken wiring takes the wiring back with the net's jump, as it takes back a rerouted net.
+A record of the list that a replay applies or adapts is written again into the replayed change list with the net,
+signature, gate, place or shapes that it now has, and the ``wiring`` records of that list are taken afresh from the
+replayed layout. A check of the replayed layout that fails on a net with taken wiring takes the wiring back with
+the net's jump or diodes, as it takes back a rerouted net.
+
+Name map
+--------
+
+``scripts/rename_block.py`` writes the names that it changed, and ``scripts/compare_layouts.py --names`` takes them
+back::
+
+  #lihir names 1
+  instance	<old name>	<new name>
+  net	<old name>	<new name>
+
+Names are written as the DEF writes them.
 
 Timing export
 -------------
@@ -148,22 +289,35 @@ estimated from the output transition table as the slope of transition against lo
 Path list
 ~~~~~~~~~
 
-Beside each export ``<tag>.timing.tsv`` the driver writes ``<tag>.paths.tsv``, which the fill planner reads with
-``lihir-engine fill --paths``::
+Beside each export ``<tag>.timing.tsv`` the driver writes ``<tag>.paths.tsv``, which the antenna, via and fill
+planners read with ``--paths``::
 
   #lihir paths 1
   reserve	setup	<ns>
   reserve	hold	<ns>
   path	<setup or hold>	<path group>	<endpoint>	<slack ns>	<net>	<delay ns>	<net>	<delay ns> ...
 
-The reserve of a side is the part of every path's slack that fill may not take. It is the layout's worst slack of
-that side where it is positive, plus the block's tolerance of that WNS up to the policy's margin of that side. There is one ``path`` record for the worst
+The reserve of a side is the part of every path's slack that no edit may take. It is the layout's worst slack of
+that side where it is positive, plus the block's tolerance of that WNS. There is one ``path`` record for the worst
 path of each endpoint and path group, setup paths from the slow corner and hold paths from the fast one. A record
 lists only the stages whose delay fill adds to the check. For setup these are the launch clock below the last pin that it shares with the
 capture clock, and the data path. For hold they are the capture clock below that pin. The delay of a stage runs from
 the input pin of the net's driver, or the block port that drives it, to the sink on the path. A hold path whose
 capture clock is the launch clock all the way has no stage and no record. Net names are the database's. Arrivals come
 from the report to four digits, so a stage delay may read up to 1 ps off.
+
+Path budget charges
+~~~~~~~~~~~~~~~~~~~
+
+Each planner of a round writes, with ``--charges``, the delay that its edits add to each net on the path list, and
+the planners after it read that file with ``--spent``, which may be given more than once and adds up::
+
+  #lihir charges 1
+  charge	<net>	<ps>
+
+The antenna planner charges the load that a diode or jump adds, the via planner the coupling that a swap's new metal
+adds to its own net and to every net beside it, and the fill planner its fill. A net without a record was charged
+nothing.
 
 Master density table
 --------------------
@@ -216,7 +370,8 @@ evidence for it::
      - a single-cut via whose only legal variants would exceed the layer's short-CA budget; evidence gives the budget
        and the CA added
    * - ``timing_margin``
-     - a via whose swap adds coupling on a net inside the setup margin
+     - a via whose every legal swap adds coupling that a net inside the setup margin, or a net on the path list
+       beyond its part of the path budget, cannot take; the evidence gives the delay charged to each net
    * - ``density_no_room``
      - a density window that cannot reach its target; the evidence gives base, fill and the free area after spacing
        and keepouts
@@ -488,11 +643,40 @@ another legal variant.
 Timing tolerance
 ----------------
 
-``baseline/figures.py`` writes the tolerance of a block from its five reroutes, and ``scripts/block_config.tcl``
-reads it into the run's configuration::
+``baseline/figures.py`` writes the tolerance of ten reroutes in one table, for the block's own figure in
+``runs/BLOCK/tolerance.tsv`` and for the judge's figure of a run's rerouted nets in its ``run_set`` folder. Figures
+are in ns::
 
-  #lihir tolerance 1
-  <figure>	<runs>	<sample standard deviation ns>	<tolerance ns>
+  #lihir tolerance 2
+  factor	<runs>	<Student quantile>	<prediction factor>
+  start	<setup WNS slow>	<setup TNS slow>	<hold WNS fast>	<hold TNS fast>
+  run	<n>	<seed used>	<failed seeds or ->	<nets>	<seconds or ->	<the four figures of run n>
+  mean	<the four means>
+  bound	<the four prediction bounds>
+  <figure>	<runs>	<sample standard deviation>	<tolerance>
 
-The figures are ``setup_wns_slow``, ``setup_tns_slow``, ``hold_wns_fast`` and ``hold_tns_fast``, in that order. The
-tolerance is derived in :doc:`spec` (Timing tolerance).
+There is one ``run`` line for each of the ten runs, and the last four lines give ``setup_wns_slow``,
+``setup_tns_slow``, ``hold_wns_fast`` and ``hold_tns_fast`` in that order. ``scripts/block_config.tcl`` and the judge
+read only these four lines. For a run that sent no net to the router the table has no ``run`` line, ``-`` stands for
+the factor, the means and the bounds, and each tolerance is its floor. The statistic is derived in :doc:`spec`
+(Timing tolerance). Version 1 had five runs and no ``factor``, ``start``, ``run``, ``mean`` or ``bound`` lines.
+
+Rerouted nets
+-------------
+
+A finishing run writes the distinct nets that it sent to the router, sorted, to ``rerouted_nets.txt``::
+
+  #lihir rerouted 1
+  # written by the lihir driver
+  net	<name>
+
+A run that sent no net writes the two header lines alone. The judge refuses a missing file and any line that is not a
+comment or a ``net`` line, so a lost record fails the timing bar instead of passing as an empty set.
+
+Block table
+-----------
+
+``scripts/blocks.txt`` gives each test block by its flow name, one row a block with the settings that its flow
+configuration does not give: the sign-off checks and jobs of its start and baseline runs, the defects that the
+judge's sampler draws on each metal, and the change list that its finishing run replays first, or ``-``. The judge
+stops when the defect count is under 150 per um2 of the block's die (:doc:`spec`, Critical area).

@@ -10,6 +10,8 @@ passes between them goes through an asynchronous FIFO or a synchroniser.
 The full configuration has four ports and eight payload banks (``PORTS`` = 4, ``BANKS`` = 8) and uses twelve kit
 SRAMs. The reduced configuration ``pktbuf_small`` has one port, one payload bank, 16-bit statistics counters and no word stage
 (``PORTS`` = 1, ``BANKS`` = 1, ``COUNT_BITS`` = 16, ``WORD_STAGE`` = 0) and uses two. Both are built from the same RTL in ``designs/pktbuf/rtl``.
+The netlist drop ``pktbuf_drop`` is the full configuration with an express class and a thirteenth SRAM, described
+under Express class.
 
 Ports
 -----
@@ -132,7 +134,7 @@ unchanged, header and trailer included.
      - scheduling class, 0 or 1
    * - 3
      - reserved
-     - ignored and forwarded
+     - ignored and forwarded, except in the drop, where it marks an express packet
    * - 9:4
      - length
      - number of words in the packet minus one, trailer included
@@ -397,6 +399,127 @@ Counters are ``COUNT_BITS`` wide (32 in the full configuration, 16 in the reduce
 data. A read taken on the edge right after the write still returns the value before the clear, and an event in
 that cycle is not counted.
 
+Express class
+-------------
+
+The netlist drop ``pktbuf_drop`` adds a third class, the express class, which every egress port serves ahead of the
+two classes of deficit round robin. Express descriptors wait in queues of their own, held in a thirteenth SRAM that
+all schedulers share. Everything else works as in the release, and with every express enable clear, their reset
+value, the drop behaves as the release.
+
+A good packet is express when bit 3 of its header is set and the express enable of its ingress port is set when its
+last word is checked. Otherwise bit 3 is ignored. The drop takes the port's ingress enable at the same point, so that
+a packet waiting to be committed keeps its class and its verdict until its commit is granted. The class bit of an express packet is forwarded and has no
+effect. Express packets are counted by the ingress and egress counters like any other, and by the express counter as
+well.
+
+Express queues
+~~~~~~~~~~~~~~
+
+The express memory holds one circular queue of 16 entries for each egress port ``e``, at rows ``16*e`` onwards, with
+descriptors in the release's format. Express packets of one egress port leave in the order in which they were
+committed, whatever their ingress ports. An express commit waits while its queue is full, and its packet writer holds
+its FIFO until the commit is done, as for the other classes. The depth is half the 32 pages, so that an egress port
+that is disabled or stalled holds at most half of the pages with express packets, and 64 of the memory's 256 rows are
+used.
+
+The memory has one port. The express commits of all ingress ports and the descriptor reads of all schedulers take it
+in round-robin order, one access a cycle. Their requests are registered beside the memory first, so that no path runs
+from a packet writer or a scheduler to the memory and back within a cycle, and an express commit or read is granted
+a cycle later than a request to the other queues would be. A descriptor leaves its queue when its scheduler reads it.
+The read data is registered beside the memory too, so it reaches the scheduler two cycles after the read is granted.
+
+Strict priority
+~~~~~~~~~~~~~~~
+
+Whenever its express queue holds a descriptor, an egress port's scheduler takes an express packet before any other,
+and sends it without a deficit. A head packet of the other classes whose descriptor was read but whose readout has
+not begun is put back and read again later. The flow in turn keeps its turn and its deficit through the express
+packets and then continues its turn.
+
+The schedulers sit apart from the express memory, so each sees its express queue's state through a register, one
+cycle late. After an express descriptor is committed, its egress port therefore finishes the packet that it is reading
+out, and may begin the readout of one more packet of the other classes in that cycle, before the express packet.
+
+Express traffic has no rate limit. While an egress port's express queue holds descriptors, its other flows are not
+served at all and their packets wait in the buffer. Once the free pages or a flow queue run out, the packet writers
+with packets for that port hold their FIFOs and ``in_ready`` falls on their ingress ports, also for any express packet
+behind them. The other classes of an egress port thus share what its express traffic leaves, in the proportion of
+their quanta, and lose no packet, order or deficit. A disabled egress port starts no express packet either.
+
+Express registers
+~~~~~~~~~~~~~~~~~
+
+The drop adds these to the configuration registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x04
+     - express enables
+     - read, write
+     - 0
+     - bits PORTS-1:0, the ingress ports whose marked packets are express
+   * - 0x28 + e
+     - express queued
+     - read
+     - 0
+     - express packets waiting in the express queue of egress port e
+   * - 0x70
+     - express counter
+     - read, write clears
+     - 0
+     - express packets committed, of every port, counted like the ingress counters
+
+Resets with express packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset empties the express queues with the others. The link handshake clears their pointers, every page comes
+back, and the express packets inside the block are lost like any other. A port reset keeps the express enables and
+the express counter. A core reset returns them to zero, so marked packets sent after a core reset are served in
+their own classes until the enables are written again.
+
+Memory and floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The express memory ``u_express_queue`` is a ``RM_IHPSG13_1P_256x16_c2_bm_bist``, tied like the others. The twelve
+memories of the release keep the sites that the release's placement gave them. The express memory sits half way up
+the logic band at (1880.58, 283.50) um, above the channel between banks 2 and 3, unmirrored (R0) with its pins facing
+the bottom row. Its 40 um halo leaves 62 um of rows in front of each memory row, so every bank's read registers still
+sit in front of its pins. A site in the middle of the band's length split the logic in two and pushed the packet
+writers and the schedulers apart (the tries are in the drop's run record). The drop is built with the release's flow
+settings, and its configuration replaces only the macro placement, with the express memory's site as a variable
+(``PKTBUF_EXPRESS_SITE``).
+
+Design files
+~~~~~~~~~~~~
+
+The drop's files are in ``designs/pktbuf_drop``. Its design description names the release's unchanged RTL files by
+path, and the drop keeps its own versions of four modules, with one module added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change in the drop
+   * - ``pktbuf``
+     - the express controller and memory, the express registers, and the express commits and grants
+   * - ``pktbuf_ingress``
+     - keeps header bit 3, takes the ingress and express enables with the last word, and marks a commit as express
+   * - ``pktbuf_scheduler``
+     - leaves express commits alone, serves express packets first, and keeps the current flow's deficit in a
+       register of its own
+   * - ``pktbuf_regs``
+     - the express registers
+   * - ``pktbuf_express``
+     - new: the express queues' pointers, the registered requests, the memory's arbitration, its read register and the
+       express counter
+
 Testbench
 ---------
 
@@ -436,3 +559,50 @@ can be repeated at other clock ratios.
        first two rounds
    * - ``wrap``
      - 1100 long packets from every port, so that every word counter passes 65535
+
+Benches of the drop and the reduced configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench above stays as the release's. The drop is verified with ``designs/pktbuf_drop/tb/pktbuf_drop_tb.sv``, and
+the reduced configuration with ``designs/pktbuf_tb/pktbuf_small_tb.sv``. Both include the body
+``designs/pktbuf_tb/pktbuf_bench.svh``, which is the release's bench taken over ``PORTS``, ``BANKS`` and
+``COUNT_BITS``, with the express class as a third class of the model. A packet that the model judges good is express
+when it is marked and its source's express enable is set, and the bench changes the enables only while no packet is
+on its way. ``+test=`` takes several runs separated by commas, run one after the other on the same block.
+``+express=N`` marks N% of the good packets of random traffic, sets every express enable, and holds the sources
+after a core reset until the enables have been written again.
+
+The drop's runs are the release's runs with the same seeds and clocks, those with seeds 2 and 3 carrying 20% express
+packets, and three of its own. ``first_cycle`` and ``cfg`` share a run, as do ``drr`` and ``wrap``. ``cfg`` also
+checks the express registers and the unmapped addresses beside them, and ``drr`` repeats its two rounds with quanta of
+12 words, where each flow must send exactly one packet and then two, with the 4 words left from its first turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``express_load``
+     - on each egress port in turn, while it is disabled, every port queues three packets of the other classes and
+       then two express packets for it. Once the port is enabled, the eight express packets leave first. Then three
+       ports keep egress port 0 busy with packets of 56 to 64 words while port 0 sends 40 short
+       express packets, 100 to 400 port cycles apart. Of the other packets that start after an express packet's last
+       word was accepted, at most one may start ahead of it, and at least 80 must leave meanwhile
+   * - ``express_full``
+     - port 1 sends 17 express packets to disabled egress port 2, then two packets to egress port 3, while port 0
+       sends three to egress port 3. The express queue holds 16, 12 pages are free, port 1 is held mid-packet and
+       port 0's packets leave. Once egress port 2 is enabled, all leave in order. Twice, so that the pointers wrap
+   * - ``express_reset``
+     - with every egress port disabled, each port queues two express packets and one other. A port reset and then a
+       core reset, each at such a point, leave every queue empty and every page free, keep or clear the registers as
+       above, and let no old packet out once the ports are enabled. New traffic with 30% express packets then drains
+       normally
+
+A twelfth run repeats the three with seed 2 and a port clock of 13.1 ns. With the drop's RTL the twelve runs take
+2.5 s of simulation and reach every line and branch of the RTL in signoff's coverage check.
+
+The reduced configuration's bench runs with ``make pktbuf-small-bench`` (``designs/pktbuf_tb/run_small_bench.sh``), which
+builds it with signoff's Verilator flags and the kit's memory models, runs ``workload`` (at 8.0 and 4.4 ns on the
+port clock), ``port_reset``, ``core_reset``, ``first_cycle`` with ``cfg``, and ``wrap`` at the reduced core period of
+5.9 ns, and fails unless every run ends with ``BENCH PASS``. ``wrap`` makes every 16-bit counter wrap. ``drr`` is left
+out, because the reduced block's four pages cannot hold the backlog that it needs.

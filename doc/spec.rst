@@ -89,7 +89,8 @@ lihir, in a fresh process.
      - single-cut signal vias left at most half of what the owner script leaves on the same start
      - counted from the final database in OpenROAD
    * - Timing
-     - setup and hold WNS and TNS at slow and fast no worse than the routed start beyond the block's tolerance
+     - setup and hold WNS and TNS at slow and fast no worse than the routed start beyond the tolerance measured on
+       the run's own rerouted nets, and setup and hold met wherever the start meets them (Timing tolerance)
      - ``bin/lihir time``, a fresh extraction of the finished DEF with the fill bounded (Fill and timing below);
        signoff's timing is recorded beside it, since its extraction does not see fill
    * - Short critical area
@@ -258,38 +259,71 @@ Timing tolerance
 ----------------
 
 The timing bar allows for the noise of the reroutes that lihir makes, because a net that the router draws again
-changes its own delay and the coupling of its neighbours even where no edit touches it. We measure that noise once for
-each block, on the routed start and before the tool is tuned on it. A reroute of the whole block would measure the
-spread of a new layout instead, and is not used.
+changes its own delay and the coupling of its neighbours even where no edit touches it. A run that reroutes a handful
+of nets must not be allowed the noise of a thousand, so the judge measures that noise on the nets that the run itself
+sent to the router. The planners and the rounds need a figure before any run, and take the block's own, measured once
+on the routed start before the tool is tuned on it. Both figures come from ten reroutes of the start and the same
+statistic. A reroute of the whole block would measure the spread of a new layout instead, and is not used.
 
-Each of five runs reroutes a random set of nets of the start in the way the driver reroutes edited nets:
+Reroutes
+~~~~~~~~
+
+Every reroute of either measurement is made on the routed start as the driver reroutes edited nets:
+
+- ``lihir::reroute`` routes the set in a scratch session read from the start DEF, with every other routed net held
+  as a special net. The engine gives these nets no guides, and the router's own global route in that session guides
+  them. ``lihir::splice`` then writes their new wiring into the start DEF, and every other statement stays as it was.
+- Run n, for n from 1 to 10, gives the detailed router the seed n (``detailed_route -or_seed n -or_k 1``). In its
+  first iteration each of the router's workers sorts the nets that it must route by pin count and pin box, and the
+  seed drives a random sequence of as many swaps of neighbours in that order as the worker has nets. The seed
+  therefore changes the wiring only where three or more nets of the set share a worker, since the swaps leave one
+  net alone and the order of two nets depends only on the number of swaps. The runs of a set whose nets lie apart
+  are alike, so s is zero and the tolerance is the start's distance to their common result, or the floor.
+- The driver takes back a reroute that leaves a marker or an unrouted net, so such a result never reaches a finished
+  layout. A run that fails tries again with its seed plus 10, at most twice, and keeps the failed seeds in its record.
+- The start and each rerouted DEF are timed as the judge times the finished layout, by ``bin/lihir time`` in a fresh
+  extraction at both corners with the 5% derate.
+
+The block's figure
+~~~~~~~~~~~~~~~~~~
 
 - The candidates are the routed signal nets with at least two pins. Supply and special nets are left out, and so are
   the clock and dont-touch nets that the driver's timing export of the start flags, since lihir never reroutes them.
-- The set holds 1% of the candidates, rounded up, and at least 20 nets. Run n draws its set with the seed n from the
-  sorted candidate names (``lihir::draw_nets``, a partial Fisher-Yates shuffle driven by SplitMix64 in integer
-  arithmetic, which draws the same set on every platform).
-- ``lihir::reroute`` routes the set in a scratch session read from the start DEF, with every other routed net held
-  as a special net. The engine gives these nets no guides, as for a net that only gains a diode, and the router's own
-  global route in that session guides them. ``lihir::splice`` then writes their new wiring into the start DEF, and
-  every other statement stays as it was.
-- The driver takes back a reroute that leaves a marker or an unrouted net, and such a set never reaches a finished
-  layout. A run whose set fails therefore draws again with its seed plus 5, at most twice, and keeps the failed seeds
-  in its record.
-- The start and each rerouted DEF are timed as the judge times them, by ``bin/lihir time`` in a fresh extraction at
-  both corners with the 5% derate.
+- The set of run n holds 0.1% of the candidates, rounded up, and at least 20 nets. It is drawn with the seed n from
+  the sorted candidate names (``lihir::draw_nets``, a partial Fisher-Yates shuffle driven by SplitMix64 in integer
+  arithmetic, which draws the same set on every platform). A run that tries again draws a new set with its new seed.
+- The figures are stored with the block in ``runs/`` and written into the run's configuration
+  (``timing_tolerance_ns``). The planners and the rounds use them whatever the number of nets that a run reroutes.
+
+The judge's figure
+~~~~~~~~~~~~~~~~~~
+
+A finishing run writes the distinct nets that it sent to the router in any round, failed reroutes included, to
+``rerouted_nets.txt`` in its output folder (:doc:`formats`). The judge reroutes exactly those nets in each of the ten
+runs, side by side on its cores (``JUDGE_CORES``), and takes the tolerance of the timing bar from them. A missing or
+unreadable file fails the timing bar, and a run that sent no net to the router is held to the floors.
+
+The statistic
+~~~~~~~~~~~~~
 
 Each of the four figures (setup WNS and TNS at slow, hold WNS and TNS at fast) gives the mean m and the sample
-standard deviation s of the five runs, and the start gives S. The start is never rerouted. It is the common reference
-of the five runs rather than a draw of its own, and a finished layout is one further draw. We allow a false failure of
-1% over the four figures, 0.25% each, one-sided. With five samples the Student t quantile at 99.75% and four degrees
-of freedom is 5.60, and a further draw falls below m - 5.60 x sqrt(1 + 1/5) x s = m - 6.13 s with that probability.
-The tolerance of each figure is the start's distance to that bound, S - m + 6.13 s, with a floor of 3 ps for WNS and
-30 ps for TNS. The figures are stored with the block in ``runs/`` and read by the judging step.
+standard deviation s of the n = 10 runs, and the start gives S. The start is never rerouted. It is the common
+reference of the runs rather than a draw of its own, and a finished layout is one further draw. We allow a false
+failure of 1% over the four figures, 0.25% each, one-sided. A further draw from a normal population lies below the
+prediction bound m - t sqrt(1 + 1/n) s with a probability of 0.25%, where t is the Student quantile at 99.75% with
+n - 1 degrees of freedom. With ten runs t(0.9975, 9) = 3.6897 and the factor is 3.6897 x sqrt(1.1) = 3.8698. The
+tolerance of each figure is the start's distance to that bound, with a floor of 3 ps for WNS and 30 ps for TNS:
 
-A set of 1% often misses every net of the worst path, so several runs can give exactly the start's WNS, and the floor
-then sets the tolerance. A finishing run that sends more nets to the router than the set holds writes both counts to
-its record in a line ``rerouted_nets``, because its reroute noise can exceed the tolerance.
+.. math::
+
+   T = \max\left(S - m + 3.8698\, s,\; T_{floor}\right)
+
+``baseline/figures.py`` computes t from the regularized incomplete beta function and writes the figures of both
+measurements in one format (:doc:`formats`).
+
+Wherever the start meets setup at slow or hold at fast, with a WNS of zero or more, the finished layout must meet it
+too, whatever the tolerance. A block owner does not accept a finished block that fails timing because the reroutes
+are noisy.
 
 Margins
 -------
@@ -301,29 +335,56 @@ within a margin M of the start's worst slack W, setup at slow and hold at fast:
 
 .. math::
 
-   s < \max(m_{policy},\; W + M), \qquad M = \min(T, m_{policy}) + d
+   s < \max(m_{policy},\; W + M), \qquad M = T + d
 
-- T is the block's tolerance of that WNS. The reroutes of a round can take it from any path, so it is not there for
-  edits to spend. T is measured on reroutes of 1% of the signal nets, while a finishing run reroutes only the nets of
-  its jumps and diodes, so the planners hold back T only up to the policy's margin of that side. On the full pktbuf T
-  is 241 ps of setup WNS, widened by one of the five reroutes that moved the worst path by 77 ps, and held back whole
-  it put every net of a path under 438 ps inside the margin.
+- T is the block's own tolerance of that WNS (Timing tolerance). The reroutes of a round can take it from any path,
+  so it is not there for edits to spend.
 - d = 5 ps is the largest delay that a single edit costs by the planners' own estimates. Held to a margin that took
   in every net of the crcsum start, the via planner refused 4,632 swaps, with a median estimate of 0.30 ps and a
   largest of 4.27 ps. Fill along 60 um of Metal2 costs about 4 ps behind ``sg13g2_buf_1``.
 
-Edits add up along a path, and that sum is left to the per-path budgets rather than to M. The fill planner charges
-each path's share as described below, and the via planner, which the driver gives the same path list, lets a
-critical net's swaps spend half its share. A larger d would take the nets of paths that have a share to spend out of
-the budget and into the margin's keepout.
+A start that misses timing (W < 0) keeps the policy's margins, since W + M lies below them.
 
-Both planners read W and T from the start's path list, whose worst path has the slack W and whose reserve is
-max(W, 0) + min(T, m_policy). A start that misses timing (W < 0) keeps the policy's margins, since W + M lies
-below them.
+Path budgets
+~~~~~~~~~~~~
 
-After a round that lost timing, the driver counts a net as degraded when its setup or hold slack lost more than the
-tolerance of that WNS against the round's input and now lies below the policy's margin or the start's reserve. These
-nets and the nets of the paths that lost more than the tolerance are traced as follows.
+Edits add up along a path, so every path keeps a reserve of max(W, 0) + T of its slack at the start, and the rest is
+its budget. Antenna edits, via swaps that add coupling and fill all draw on that one budget. It is shared among the
+path's nets in proportion to their delay on it, and a net keeps the smallest share that any path gives it, so the nets
+of a path together stay inside its budget. The planners read W, T and the paths from the start's path list, whose
+worst path has the slack W and whose reserve is max(W, 0) + T, and they budget on the start's paths in every round.
+
+- The antenna planner may spend what is left of a net's share. A repair that slows the net by more is refused for
+  timing, as one that eats into the policy's margin is.
+- A swap that adds coupling slows its own net and every net beside its new metal, and each of these nets on a path,
+  or inside the margin, is charged (Redundant vias). The swaps of a round may spend half of what the antenna edits
+  left of a net's share, and the solver keeps the sum of the swaps it takes within that allowance, as it keeps the
+  short-CA budgets. A net inside the margin without a share may take none.
+- The fill planner spends the rest, charging each shape to the nets near it (Fill and timing).
+
+Each planner passes what it drew on to the next as a charge file (:doc:`formats`), and what a round takes back stays
+drawn in later rounds.
+
+After every extraction the driver compares each path with the start. A path that lost more than its budget, which for
+a path under the reserve is any loss beyond the 0.1 ps of the report, has its edits traced whether or not the round
+holds the block's figures:
+
+- Edits other than fill count where the layout before the round's fill, timed without fill, already lost more than
+  the budget. The edits on the path's nets are taken back, and so is every edit beside them within the coupling
+  distance on their own metal layer or the layer above or below: the wiring that a reroute of another net removed or
+  drew, the pads of a via swap and the Metal1 of a decap.
+- Fill counts where the fill cost the path slack. It is traced over every metal layer, to twice the coupling distance.
+- The path's nets whose delay grew most, until the growth left fits the budget, get a wider keepout in the next round.
+
+The traced edits are taken back at the start of the next round, and the closing pass takes back those of the last
+round. A round that holds the block's figures stays a checkpoint all the same, and the later checkpoint without the
+traced edits is the one kept. On the full pktbuf the release held back only 50 ps of a 241 ps tolerance, and the
+driver traced edits only when a whole WNS or TNS figure lost more than the tolerance, so the 32 ps that fill beyond
+one net's keepout took from the worst path stayed (runs/pktbuf/setup_loss.md).
+
+After a round that lost the block's timing, the driver also counts a net as degraded when its setup or hold slack lost
+more than the tolerance of that WNS against the round's input and now lies below the policy's margin or the start's
+reserve. These nets are traced as follows.
 
 - An edit on the net itself is taken back, unless the layout before the round's fill, timed without fill, held timing.
 - Under the same condition the net is traced to the edits beside it, within the coupling distance on its own metal
@@ -341,8 +402,8 @@ round after it, so it takes back every fill and via record with a shape closer t
 own layer.
 
 The crcsum driver tests show the effect, with the block's tolerance of 3 ps of setup WNS. The figures come from
-``ctest -R 'driver_(swaps|rounds)'`` on Release builds, the first row from the crcsum tolerance record and the last
-from a build with d set to 50 ps for the comparison. On the start, 0.5712 ns of setup WNS, round 1 swaps about 5,600
+``ctest -R 'driver_(swaps|rounds)'`` on Release builds, the first row from the crcsum tolerance record, the fourth
+from a build with d set to 50 ps for the comparison, and the last two from the path budgets above. On the start, 0.5712 ns of setup WNS, round 1 swaps about 5,600
 vias and adds about 60 fill shapes.
 
 .. list-table::
@@ -364,6 +425,14 @@ vias and adds about 60 fill shapes.
    * - M = T + 50 ps, ``driver_swaps`` and ``driver_rounds``
      - 0.5691 ns, 2.1 ps lost
      - both pass, but the fill budget's unit case fails, because a net with an 8 ps share takes a keepout
+   * - Path budgets shared and traced, ``driver_swaps``
+     - 0.5679 ns, 3.3 ps lost
+     - 3 paths over their budget in round 1 and 2 in each later round, their edits taken back; rounds 2 and 3 and
+       the closing pass are checkpoints, and the closing pass keeps 0.5704 ns
+   * - Path budgets shared and traced, ``driver_rounds``
+     - 0.5679 ns, 3.3 ps lost
+     - every round fails on the planted short and takes back the edits beside 2 or 3 paths over their budget; the
+       closing pass keeps 0.5715 ns
 
 With M = T + 5 ps the loss left on the worst path is fill beyond the 2 um keepout of its own nets. Their extracted
 capacitance grows by 0.01 to 0.08 fF, which behind drivers of 4 to 13 kohm comes to about 2.4 ps along the path. The
@@ -393,20 +462,17 @@ Under this bound clock nets need no blanket keepout. A clock net takes the worst
 registers below it, and its keepout is graded like that of a data net. A net inside the setup margin, and a clock
 net inside the hold margin (Margins), keeps fill ``setup_keepout_um`` away on ``keepout_layers`` above and below.
 
-Delay adds up along a path, so the fill delay is budgeted per path. Every path keeps a reserve of its slack, which is
-the layout's worst slack where that is positive, plus the block's tolerance of that WNS up to the policy's margin
-(Margins). The rest is shared among the nets whose delay fill adds to the check, in proportion to their delay on the
-path. For setup these are the nets of
-the launch clock below the last pin that it shares with the capture clock, and of the data. For hold they are the
-nets of the capture clock below that pin. Each net keeps the smallest keepout, on a 0.5 um step up to
-``setup_keepout_um``, that holds its estimated fill delay inside its smallest share. The estimate and its coupling
-figures are derived in :doc:`density`. The planner budgets on the start's paths in every round, because the start
-holds no fill of ours.
+Delay adds up along a path, so the fill draws on the path budgets of Margins, after the antenna edits and via swaps
+of the round. The nets whose delay fill adds to the check share each budget in proportion to their delay on the path.
+For setup these are the nets of the launch clock below the last pin that it shares with the capture clock, and of the
+data. For hold they are the nets of the capture clock below that pin. A net's fill delay stays inside its smallest
+share less what the round's other edits drew on it, charged shape by shape as :doc:`density` derives. The planner
+budgets on the start's paths in every round, because the start holds no fill of ours.
 
-After each extraction of a round that lost timing, the driver compares every path with the round's input. The nets
-of each path that lost more than the tolerance and now ends inside the reserve get a wider keepout in the next round,
-those whose delay grew most first, until the growth left on the path is at most half the tolerance. Keepouts only
-widen from round to round.
+The charges stop at the coupling distance and at each pair's measured reach, while the extraction couples a wire to
+fill farther out in a routed block (runs/pktbuf/setup_loss.md), so the estimate is checked after every extraction. The
+nets of a path that lost more than its budget get a wider keepout in the next round, those whose delay grew most
+first, and the fill beside them is taken back (Margins). Keepouts only widen from round to round.
 
 Critical area
 -------------
@@ -496,7 +562,7 @@ Redundant vias
 Every single-cut via of a signal net is a site, and its candidates are the technology LEF's double-cut variants and
 double cuts drawn as DEF vias. A candidate must keep the LEF's rules against the layout, and each net's swaps are
 judged again together. The planner counts single cuts removed, under a short-CA budget on each metal
-(with the reserve of the critical-area section kept back), and timing inside the setup margin.
+(with the reserve of the critical-area section kept back), and under the path budgets of the nets that a swap slows.
 
 Checker tiles
 ~~~~~~~~~~~~~
@@ -520,13 +586,13 @@ antenna model, as ``check_antennas`` computes it, and a swap that carries a gate
 refused. The swaps of each net are then judged together, and the one whose removal leaves the smallest excess is
 taken out until the rest hold.
 
-Timing inside the setup margin
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing
+~~~~~~
 
-A net whose setup slack is inside the margin (Margins) takes a swap that adds coupling only when the swap's estimated
-delay change at each of its sinks inside the margin is at most zero. Given a path list, half of the net's share of its
-paths' slack, spread over its sites, is allowed as well, and the fill planner keeps the other half. The change at a
-sink is
+A swap that adds coupling is charged to its own net and to each net beside its new metal that lies on the path list
+or inside the setup margin, and it is taken only where every charge fits the net's allowance (Margins, Path budgets).
+The charge to the swap's own net is its largest estimated delay change at a sink inside the margin, or at any sink
+when the export gives no sink slacks, and the change at a sink is
 
 .. math::
 
@@ -536,7 +602,13 @@ where the last term counts only at sinks that lie beyond the via from the driver
 come from the timing export, and Delta C is the coupling of the new metal to other nets within 2 um on its own layer,
 as parallel plates through the metal's thickness. Delta R is the via resistance as OpenRCX extracts it. A technology
 via takes its LEF RESISTANCE, which is 20 ohm for the single and the double cuts of Via1 to Via4 alike, so only DEF
-vias, whose cut resistance is divided by their cut count, lower the extracted resistance.
+vias, whose cut resistance is divided by their cut count, lower the extracted resistance. A net beside the swap is
+charged its own driver resistance times its part of Delta C, or the export's median driver resistance where a macro
+or a port drives it.
+
+The driver's extraction sees little of this coupling. After the 182,025 swaps of the full block's round 1, the load of
+34,189 of its 34,541 nets was unchanged and no other load moved by more than 0.04 fF (runs/pktbuf/setup_loss.md), so
+the charges are an upper estimate.
 
 Run-time budget
 ---------------
@@ -578,7 +650,8 @@ A finishing run must take under 30 minutes of wall time on a 15-core machine, re
 
 The run record gives every stage with its seconds and its item, then each item's seconds against its budget. The
 pass that takes back the edits the deck flags, with the checks and timing of the layout without them, has no item of
-its own and counts against the margin. The tolerance runs are made once per block outside the run.
+its own and counts against the margin. The reroutes of the block's tolerance are made once per block outside the
+run, and those of the run's own rerouted nets in the judge.
 
 The kit's DRC deck
 ~~~~~~~~~~~~~~~~~~

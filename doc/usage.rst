@@ -70,8 +70,8 @@ key is an error.
      - the distance within which no fill may lie near a clock net
      - 2.0
    * - ``threads``
-     - threads of each session
-     - 4
+     - threads of each session and planner
+     - ``LIHIR_THREADS``, else every core (``nproc``)
    * - ``rounds``
      - rounds at most, 1 to 3
      - 3
@@ -107,6 +107,8 @@ Outputs
    * - ``run.txt``
      - timing at both corners, edits, markers, antenna nets, single cuts and density violations of every round, run
        time of each stage and peak memory
+   * - ``rerouted_nets.txt``
+     - the distinct nets that the run sent to the router in any round, from which the judge measures its tolerance
    * - ``work/``
      - every round's layouts, engine outputs, session scripts and logs
 
@@ -178,37 +180,62 @@ start exactly on every metal and cut layer when KLayout reads both files. Only t
 from the scratch DEF, together with any via the router generated, and every other byte of the patched DEF stays as
 it was.
 
-Detailed routing stops after 16 iterations. A marker left then fails the reroute, the round's antenna edits are taken
-back, and the antenna planner records the failed jump and tries a diode next.
+Detailed routing stops after 16 iterations. A marker left then fails the reroute, and the session writes the edited
+nets under each marker beside the scratch DEF (``scratch.def.marked``): the nets that the marker's sources name, or
+else those whose new wiring touches its box on its layer. Only the antenna edits of those nets are taken back, and
+the antenna planner records each failed jump and tries a diode next. A branch net that is taken back kept its wiring
+in place during the session, so the other nets are spliced from the same scratch DEF. A net drawn afresh gets its old
+wiring back, which the others may have used, so they are routed once more, at most three passes in all. A marker
+under none of the edited nets, or a session that failed in any other way, takes back every antenna edit of the round,
+and the run log says which.
 
 Replay
 ------
 
 A block that comes back after a netlist drop is routed again by the stock flow, and its configuration names the new
 routed layout. ``replay`` then takes over what still applies of the change list that finished the block before, and
-the rounds do the rest. The routed layout is checked and timed first, as ``finish`` does. The engine replays the list
-in two stages.
+the rounds do the rest. The routed layout is checked and timed first, as ``finish`` does, and the gates inside the
+masters are measured beside the timing. A new synthesis renumbers generated cells and nets, so replay finds every
+net by its signature (:doc:`formats`, Signatures) and never by a generated name. The engine replays the list in two
+stages.
 
-- Diodes and layer jumps come first. A record finds its net by its signature and its gate by instance and pin name,
-  and the gate must still break the technology LEF's antenna model. A diode takes its recorded site when every cell
-  under it is a filler or decap of the policy, and otherwise the free site nearest to the recorded one within 10 um of
-  the gate, where it is adapted. Fillers close what it leaves of the cells it replaces.
-- A jumped net whose pins lie where they lay in the finished layout takes the wiring recorded from it, when every
-  wire and cut of that wiring keeps its space. Any other jumped net is adapted to a reroute on the jump's guides, with
-  the cause. The nets of the diodes and the remaining jumps are then rerouted in one scratch session, as in a round,
-  with the wired nets held, and a failed reroute drops all of them and the wiring.
-- Vias, decaps and fill follow in the order of the list. Each run of via records, and each run of decap and fill
-  records, is judged on the layout that the runs before it left. A list replayed onto its own start is therefore
-  judged on the layouts that its rounds planned on.
-- A swap stands when the single via is still at its place and the via planner, judging the site as it does in a round,
-  finds the recorded via legal there. A via that the layout defines is drawn by the planner from the metal around the
-  site, so the planner may draw its cuts with other pads once that metal has changed. The recorded via then stands
-  while the planner draws a legal via with the same cuts, and its pads are left to the checks below. The swaps of a run
-  also pass the planner's recheck of the adjacent-cut rule and of the antenna ratios together.
-- A decap stands when every filler it replaced is where the record puts it.
+- Diodes and layer jumps come first. A record finds its net by its signature and its gate among the net's pins by
+  master and pin, with the instance name only breaking a tie. A gate whose pin extent differs from the recorded one
+  has moved, and the record is dropped so that the antenna repair of the rounds plans the net on the new geometry.
+  The gate must still break the technology LEF's antenna model or the model of the kit's deck, as in a run. A
+  diode takes its recorded site when every cell under it is a filler or decap of the policy, and otherwise the free
+  site nearest to the recorded one within 10 um of the gate, where it is adapted. Fillers close what it leaves of
+  the cells it replaces.
+- A jumped net, or a net with replayed diodes, whose pins lie where they lay in the finished layout takes the wiring
+  recorded from it, when every wire and cut of that wiring keeps its space. Any other such net is adapted to a
+  reroute, on the jump's guides or with a branch to each diode. These nets are rerouted in one scratch session, as
+  in a round, with the wired nets held, and a failed reroute drops all of them and the wiring.
+- Vias and decaps follow in the order of the list. Each run of via records, and each run of decap records, is
+  judged on the layout that the runs before it left. A net that took its recorded wiring is drawn as at the routed
+  start until the list reaches its first jump or diode, and then takes that wiring with the swaps made on it so far.
+  A list replayed onto its own start is therefore judged on the layouts that its rounds planned on, less their fill.
+- Fill comes last, on the layout that every other record leaves, since the digests of a list of version 3 are those
+  of the finished layout. The metal fill of an older list, whose digests are those of the layouts that its rounds
+  planned on, is judged in its place in the list, and only its Activ and GatPoly fill comes last.
+- A swap stands when the single via is still at its place and the via planner, judging the site as it does in a
+  round, finds the recorded via legal there. Where the via is gone, the nearest single via of the same definition on
+  the net within 2 um that joins the same pins or wires takes the swap instead. A via that the layout defines is
+  drawn by the planner from the metal around the site, so the planner may draw its cuts with other pads once that
+  metal has changed. The recorded via then stands while the planner draws a legal via with the same cuts, and its
+  pads are left to the checks below. The planner keeps the first four legal defined vias of a site, and one working
+  to a CA budget keeps others, so the nets of defined vias not found among them are drawn again with every legal
+  one kept. The swaps of a run pass the planner's recheck of the adjacent-cut rule in the
+  order of the list, which is the order in which the planner accepted them, and the recheck of the antenna ratios.
+- A decap stands when fillers of the recorded masters cover its place. A filler is found by its name or, where a
+  new run numbered its fillers afresh, by master and place.
 - A fill window stands when its digest is unchanged and each shape keeps the rule file's space to non-fill and to
   fill. A window whose digest changed is planned again. The shapes that still keep their space are placed and the
   rounds fill the rest, and a window none of whose shapes fits is dropped.
+- A learned record (an edit that timing took back or the router's checker refused) is carried into the rounds only
+  where its evidence is found again: for a refusal, a shape in the flagged box of the edit's own net where the
+  marker named that net alone, and otherwise of another net or an obstruction, and for a take-back, a path of the
+  same side to the same endpoint through the same net with no more slack at the routed start than it had. The rounds then bar its edit from the start, and a diode or jump that timing took back
+  is not planned again in that form.
 - Clock and dont-touch nets take no replayed edit.
 
 The replayed layout then goes through every check of a round against the routed start, timing at both corners
@@ -217,10 +244,10 @@ layout is judged once more. A failure that no edit explains drops the whole repl
 routed start.
 
 A finishing run of its own then starts from the replayed layout, with a configuration that names it as the routed
-start (``replay/finish.tcl``). Its rounds plan what the list did not cover, for example the added queue's nets and
-the fill windows planned again. Its timing is judged against the replayed layout in the run and against the routed
-start at the end, and the replay fails when either loses more than the tolerance. ``--no-rounds`` stops after the
-checks of the replayed layout.
+start (``replay/finish.tcl``) and the carried learned records (``replay/learned.changes``). Its rounds plan what the
+list did not cover, for example the added queue's nets and the fill windows planned again. Its timing is judged
+against the replayed layout in the run and against the routed start at the end, and the replay fails when either
+loses more than the tolerance. ``--no-rounds`` stops after the checks of the replayed layout.
 
 .. list-table::
    :header-rows: 1
@@ -228,32 +255,41 @@ checks of the replayed layout.
    * - File in DIR
      - Content
    * - ``replay.tsv``
-     - the outcome of every record, described in :doc:`formats` (Replay report)
+     - the outcome of every record with its reason, the count of each kind, outcome and reason, and the replay's
+       time, described in :doc:`formats` (Replay report)
    * - ``replayed.def``
      - the replayed layout after its checks, which the finishing run starts from
    * - ``changes.txt``
      - the replayed edits that the finished layout still holds, with their new nets, places and shapes, followed by
-       the edits of the rounds. With ``--no-rounds`` it holds the replayed edits alone.
+       the edits and learned records of the rounds. With ``--no-rounds`` it holds the replayed edits and the carried
+       learned records.
    * - ``replay/``
      - the engine's stages, the reroute, the checks and the finishing run's configuration
    * - the outputs of ``finish``
      - as above, from the finishing run
 
-The signatures in a list are those of the definition that wrote it. ``--signed-on LAYOUT.def`` names the layout that
-the list was written from, and every record then takes the signature of the net of the same name there. Only a list
-written before the signature definition changed needs it.
+A list of version 3 carries all that replay needs. An older list is given ``--signed-on FINAL.def``, the finished
+layout that it was written from, from which every record takes its signature and the list what that version lacks
+(:doc:`formats`, Older versions). Replay still finds every net of the new layout by signature alone.
 
 ``scripts/replay_check.sh`` replays a finishing run's list onto that run's own start and compares the replayed layout
-with the finished one. ``make pktbuf-small-replay`` runs it on the reduced pktbuf. The check passes when every entry
-is applied and the two layouts have the same components, the same statement for every net, the same definition of
-every via that a net uses, and the same fill shapes. A fill window may be adapted with every shape kept. That happens
-when a later round took back an edit that had changed the window after its fill was planned, which the list no longer
-shows.
+with the finished one (``scripts/compare_layouts.py``). ``make pktbuf-small-replay`` runs it on the reduced pktbuf,
+with ``--resign`` for a list of an older version. The check passes when every entry is applied and the two layouts
+have the same components, the same statement for every net, the same definition of every via that a net uses, and
+the same fill shapes. A fill window may be adapted with every shape kept, unless ``--strict`` is given. That happens
+when a later round took back an edit that had changed the window after its fill was planned, which the list no
+longer shows.
 
-We replayed two lists of the reduced pktbuf onto the start they were made on, with
-``scripts/replay_check.sh --resign --no-rounds``. The first came from a finishing run with the present engine, two
-rounds and nothing taken back. The second came from an earlier run whose round 2 took back three swaps, made
-before the via planner changed how it draws the pads of defined vias.
+``make pktbuf-rename-replay`` is the rename-only case of the full block, outside CI. ``scripts/rename_block.py``
+renumbers every generated instance and net of the frozen start in its DEF and netlist alike, as a new synthesis and
+flow would, and writes the map of names. The release's list is replayed onto that start with ``--resign --strict``
+and compared with the release's finished layout through the map. runs/pktbuf/rename_replay.md records the result.
+The unit case ``replay_rename`` does the same in CI with the via and fill planners' edits of our test block.
+
+We replayed two lists of the reduced pktbuf onto the start they were made on, with ``scripts/replay_check.sh --resign
+--no-rounds``, whose ``--resign`` then took the signatures from the start. The first came from a finishing run with the
+present engine, two rounds and nothing taken back. The second came from an earlier run whose round 2 took back three
+swaps, made before the via planner changed how it draws the pads of defined vias.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +393,8 @@ Known limits
   no Activ and GatPoly fill, so those windows read low there.
 - On gcd a net of 17 pins could not be drawn again with every neighbour held, and the router kept one short through
   every iteration. Such a reroute fails and its antenna edits are taken back.
-- Replay finds a gate by its instance name. A diode or jump whose gate a new synthesis has renamed is dropped, although
-  its net is found by its signature.
-- Replay judges an antenna gate by the technology LEF's model only, so a jump made for a marker of the kit's deck
-  model is dropped as no longer violating.
+- Replay judges a refused edit's evidence by any shape of the right net in the flagged box, not by the shape that
+  the checker measured. A refused diode or jump is carried but bars nothing, since the antenna planner takes no
+  list of forbidden edits.
 - The Activ and GatPoly fill of a replayed list is carried in ``changes.txt`` but is not streamed into the GDS of the
   finishing run's deck pass, which sees only the fill of its own rounds.

@@ -126,36 +126,37 @@ copy that sets the thread count first (``PDK_ROOT`` stands for the kit's folder)
   $threads = 4
   # %include PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
 
-The run splits the deck into eight rule groups that run at the same time, so the pass needs about eight free cores
-whatever ``threads`` says. The density deck is named as it is (``rule_decks/density.drc`` in the same folder), since
-streaming only reads its filler datatypes. Without ``drc_deck`` the run has no deck pass, and the deck must then be
-run on the finished GDS before sign-off.
+The run splits the deck into eight rule groups and runs as many of them at a time as it has threads. The density
+deck is named as it is (``rule_decks/density.drc`` in the same folder), since streaming only reads its filler
+datatypes. Without ``drc_deck`` the run has no deck pass, and the deck must then be run on the finished GDS before
+sign-off.
 
 Timing tolerance
 ~~~~~~~~~~~~~~~~
 
 Every edited net is rerouted, and a reroute changes the delay of its own net and of its neighbours. The tolerance is
-the loss that this noise alone can cause, and a finishing run fails when a figure loses more. It is measured once on
-the routed start, before the first finishing run, by five reroutes of 1% of the nets (at least 20) drawn at random.
-The derivation is in :doc:`spec` (Timing tolerance).
+the loss that this noise alone can cause. The rounds need it before the first finishing run, so the block's own
+figure is measured once on the routed start by ten reroutes of 0.1% of the nets (at least 20) drawn at random, and
+it goes into the configuration. The judge later measures the tolerance of the bar on the nets that the run itself
+rerouted. The derivation is in :doc:`spec` (Timing tolerance).
 
 The measurement needs the configuration below, and since it reads no tolerance the floors stand in
 (``set timing_tolerance_ns {0.003 0.030 0.003 0.030}``)::
 
   bin/lihir time --config $B/lihir.tcl --def START.def --out $B/tolerance/start
-  for seed in 1 2 3 4 5; do
+  for seed in 1 2 3 4 5 6 7 8 9 10; do
     LIHIR_HOME=$PWD LIHIR_CONFIG=$B/lihir.tcl START_DEF=START.def SEED=$seed THREADS=4 \
       START_EXPORT=$B/tolerance/start/layout.timing.tsv OUT=$B/tolerance/run_$seed \
       openroad -exit -no_init -no_splash baseline/reroute.tcl > $B/tolerance/reroute_$seed.log 2>&1
-    bin/lihir time --config $B/lihir.tcl --def $B/tolerance/run_$seed/rerouted.def --out $B/tolerance/run_$seed/time
+    bin/lihir time --config $B/lihir.tcl --def $B/tolerance/run_$seed/rerouted.def --out $B/tolerance/run_$seed
   done
   python3 baseline/figures.py tolerance --start $B/tolerance/start/timing.tsv --out $B/tolerance.tsv \
-    $B/tolerance/run_*/time/timing.tsv
+    $B/tolerance/run_{1,2,3,4,5,6,7,8,9,10}
 
-The last column of ``tolerance.tsv`` gives the four figures in ns (setup WNS, setup TNS, hold WNS, hold TNS), which go
-into ``timing_tolerance_ns`` in that order. A set that the router cannot finish is drawn again with its seed plus 5,
-at most twice. On the reduced pktbuf at commit a8b2bfc these commands took about 10 minutes with four threads, and
-every figure came out at its floor, as ``runs/pktbuf_small/tolerance.tsv`` also records.
+The last column of the last four lines of ``tolerance.tsv`` gives the four figures in ns (setup WNS, setup TNS, hold
+WNS, hold TNS), which go into ``timing_tolerance_ns`` in that order. A set that the router cannot finish is drawn
+again with its seed plus 10, at most twice. ``make pktbuf-small-tolerance`` runs the same steps for the reduced
+pktbuf (runs/pktbuf_small/tolerance.md).
 
 Baseline critical area
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -357,6 +358,8 @@ Reading the outputs
      - the critical-area report of the start and of the finished layout, with the curve files beside them
    * - ``density.tsv``
      - every density window of the finished layout
+   * - ``rerouted_nets.txt``
+     - the nets that the run sent to the router, which the judge reroutes for its timing tolerance
 
 Run record
 ~~~~~~~~~~
@@ -390,17 +393,19 @@ the finished layout, which carries the figures of the checkpoint that it is.
 
 A round with ``-`` in ``reasons`` is a checkpoint. The ``final`` row gives the lost figures in its last column, and
 ``-`` when the timing held. Below the rows, ``deck`` lines give the markers of the kit's deck and the edits they
-flagged, ``stage`` lines the seconds of each stage, ``budget`` lines each item of the run-time budget against its
-seconds, and the last two lines the wall time and the peak memory.
+flagged, a ``rerouted_nets`` line the number of distinct nets sent to the router, ``stage`` lines the seconds of each
+stage, ``budget`` lines each item of the run-time budget against its seconds, and the last two lines the wall time
+and the peak memory.
 
 Change list and finished DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``changes.txt`` lists every edit that the finished layout holds, one a line: diodes, layer jumps, via swaps, decaps
-and fill windows, with a ``viadef`` record for each via that the DEF defines. After them comes a ``wiring`` record for
-each jumped net with the wiring that the finished layout gives it, so that a replay draws the jump as the run drew
-it. It is what replay reads, and the file to keep with a signed-off block. The list is of version 2, and replay
-still reads a list of version 1, whose jumps are then routed again.
+and fill windows, with a ``viadef`` record for each via that the DEF defines. After them come the edits that timing
+took back and those that the router's checker refused, each with its evidence, and a ``wiring`` record for each net
+with a jump or diode, with the wiring that the finished layout gives it, so that a replay draws the net as the run
+drew it. It is what replay reads, and the file to keep with a signed-off block, together with ``final.def`` for a
+list of an older version. The list is of version 3, and replay still reads versions 1 and 2.
 
 ``final.def`` is the start with those edits. Diodes and decaps stand in ``COMPONENTS`` in place of the fillers they
 replaced, jumps and swaps are in the nets' wiring, and double cuts that the technology does not define are in
@@ -494,15 +499,17 @@ again, and the configuration names the new layout and netlist. Then::
 
   bin/lihir replay --config $B/new.tcl --changes $B/run1/changes.txt --out $B/replay1
 
-Replay finds each record's net by its structural signature, and applies the record on the new layout, adapts it or
-drops it with a reason. A jumped net takes its recorded wiring when its pins are where they were and the wiring keeps
-its space to the new neighbours, and is routed again on the jump's guides otherwise. Replay then judges the replayed
-layout against the new start as a round is judged, and a finishing run plans what the list did not cover.
-``--no-rounds`` stops after the checks of the replayed layout.
+Replay finds each record's net by its structural signature and each gate by master and pin, never by a generated
+name, and applies the record on the new layout, adapts it or drops it with a reason. A diode or jump whose gate moved
+is left to the rounds. A net with a jump or diodes takes its recorded wiring when its pins are where they were and
+the wiring keeps its space to the new neighbours, and is routed again otherwise. What the old run learned (edits
+that timing took back, sites that the router's checker refused) goes on to the rounds where its evidence is found
+again. Replay then judges the replayed layout against the new start as a round is judged, and a finishing run plans
+what the list did not cover. ``--no-rounds`` stops after the checks of the replayed layout.
 
-Until commit f47e066 the via planner signed its records in a form of its own, which differs from the documented one
-wherever a generated instance is on the net. A list written before then is replayed with ``--signed-on`` and the
-routed start that it came from, and every record then takes the signature of the net of the same name there.
+A list of version 1 or 2 (release 1.0 wrote version 2) is replayed with ``--signed-on`` and the finished layout
+that it came from, ``final.def`` of that run. Every record then takes the signature of the net of the same name
+there, and the list what its version lacks, before any record is matched on the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +517,8 @@ routed start that it came from, and every record then takes the signature of the
    * - File in DIR
      - Content
    * - ``replay.tsv``
-     - each record of the list with ``applied``, ``adapted`` or ``dropped`` and the reason, and a summary line
+     - each record of the list with ``applied``, ``adapted`` or ``dropped``, the reason and its evidence, the count
+       of each kind, outcome and reason, and the replay's time
    * - ``replayed.def``
      - the replayed layout after its checks
    * - ``changes.txt``
@@ -520,11 +528,10 @@ routed start that it came from, and every record then takes the signature of the
 
 We read ``replay.tsv`` first::
 
-  grep ^entry $B/replay1/replay.tsv | cut -f4 | sort | uniq -c
-  grep ^entry $B/replay1/replay.tsv | awk -F'\t' '$4 == "dropped"' | cut -f3,6 | sort | uniq -c
+  grep -e ^count -e ^seconds $B/replay1/replay.tsv
 
-A dropped diode or jump whose gate a new synthesis renamed, or whose net no longer violates, is normal. So is a
-``wiring`` entry adapted with ``routed again on its guides`` on a net whose cells the new placement moved. Dropped
-fill is planned again by the rounds. Most via records dropped with ``signature matches no net`` mean an older list that
-needs ``--signed-on``. The reasons are listed in :doc:`formats` (Replay report), and the limits of replay in
+A diode or jump dropped as ``gate_moved`` or ``no_violation`` is normal after a new placement, and so is a ``wiring``
+entry adapted as ``rerouted`` on a net whose cells moved. Dropped fill is planned again by the rounds. Most via records
+dropped as ``no_net`` mean an older list that needs ``--signed-on``, and records dropped as ``ambiguous`` name nets that
+the new netlist holds twice over. The reasons are listed in :doc:`formats` (Replay report), and the limits of replay in
 :doc:`usage` (Known limits).

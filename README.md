@@ -23,7 +23,7 @@ and is counted apart; one that passes while listed fails the run. `build/` may b
 stage is redone when the content of its inputs changes, not their dates. CI ends with a table of its steps' wall times.
 
 Thread counts change no result. `make pktbuf-small-start` takes `PKTBUF_SMALL_CORES` up to global routing and
-`PKTBUF_SMALL_ROUTE_CORES` after it, `scripts/block_config.tcl` writes `LIHIR_THREADS` (4 by default) into the
+`PKTBUF_SMALL_ROUTE_CORES` after it, `scripts/block_config.tcl` writes `LIHIR_THREADS` (every core, `nproc`, by default) into the
 finishing run's configuration, and the judge takes `JUDGE_CORES` and `JUDGE_DECK_THREADS`. `make faults` takes the
 unit tests' ctest log named by `FAULTS_CONTROL` as its control. The Makefile and `bin/lihir` set
 `OMP_WAIT_POLICY=PASSIVE` unless the environment sets it (runs/ci.md).
@@ -48,16 +48,23 @@ in doc/usage.rst. The test block's configuration is written by `scripts/block_co
 | `make pktbuf-small-baseline`, `make pktbuf-baseline` | the baseline: stock fill and the owner via script on the start, judged by signoff |
 | `make pktbuf-small-owner` | the reduced baseline's owner script, fill and single-cut count alone |
 | `make pktbuf-small-baseline-start`, `make pktbuf-small-baseline-layout` | the reduced baseline's sign-off runs and decks of the start alone, and of the baseline layout alone |
-| `make pktbuf-small-tolerance`, `make pktbuf-tolerance` | the timing tolerance from five reroutes of 1% of the start's nets |
+| `make pktbuf-small-tolerance`, `make pktbuf-tolerance` | the block's own timing tolerance from ten reroutes of 0.1% of the start's nets |
 | `make pktbuf-small-finish`, `make pktbuf-finish` | lihir on the start |
 | `make pktbuf-small-replay` | the reduced block's change list replayed onto its start and compared with the finished layout |
-| `make pktbuf-small-judge`, `make pktbuf-judge` | every bar of the finished layout, in fresh processes, into runs/BLOCK/judge.md |
+| `make pktbuf-small-judge`, `make pktbuf-judge` | every bar of the finished layout, in fresh processes, into runs/BLOCK/judge.md, with the timing tolerance of the run's own rerouted nets |
+| `make pktbuf-rename-replay` | the full block's change list replayed onto its start with every generated name changed, and compared with the finished layout through the name map |
 | `make pktbuf-chain` | the full block's start, tolerance, baseline, finishing run and judge, one after the other |
+| `make pktparse-baseline`, `-tolerance`, `-finish`, `-judge`, `-chain` | the same for the packet parser, from its start `make pktparse-start` |
+| `make pktbuf-drop-baseline`, `-tolerance`, `-finish`, `-judge`, `-chain` | the same for the dropped pktbuf, from its start `make pktbuf-drop-start`, with `-replay` as its finishing run |
+| `make pktbuf-drop-replay` | the full block's change list (build/pktbuf/finish/changes.txt) replayed onto the dropped start, and the rounds that finish the rest, into build/pktbuf_drop/finish |
+| `make pktbuf-drop-fresh` | a fresh finishing run on the dropped start into build/pktbuf_drop/fresh, for the run time |
 | `make test-blocks` | our test block crcsum through the flow, for the unit tests |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 
-CI runs the reduced block's targets and `make faults`. The full-size targets and `make pktbuf-small-tolerance` run
-outside CI; a release runs `make pktbuf-chain` from a clean checkout.
+Every block of scripts/blocks.txt has the baseline, tolerance, finish, judge and chain targets, named after its flow
+name with dashes, so a new block needs a row there and a start target. CI runs the reduced block's targets and
+`make faults`. The full-size targets and `make pktbuf-small-tolerance` run outside CI; a release runs
+`make pktbuf-chain` from a clean checkout.
 
 ## Documents
 
@@ -82,7 +89,10 @@ that start (runs/BLOCK/start.md, baseline.md, tolerance.md).
 
 The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit b8f3021,
 recorded in runs/pktbuf_small/judge.md. CI on commit 99852c3 gave the same figures from a start that it rebuilt
-itself, byte for byte the adopted one.
+itself, byte for byte the adopted one. The record was written again at commit cace171 by `make pktbuf-small-finish`
+(642 s on 4 threads) and the judge's step (`scripts/judge.tcl`, 593 s on 6 cores) on the start and baseline of the
+reduced block's last CI build. Every figure came out the same, and the timing bars now take their tolerance from
+the run's one rerouted net and hold setup and hold met.
 
 | Bar | Start | Baseline | lihir | Result |
 |---|---|---|---|---|
@@ -91,13 +101,38 @@ itself, byte for byte the adopted one.
 | Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | met |
 | Density, the LEF's 200 um windows | 147 | 83 | 0 | met |
 | Single-cut signal vias, at most half the baseline's | 31,232 | 8,538 | 4,545 (bar 4,269) | missed |
-| Setup WNS slow, fill bounded, within 3 ps | +14.4 ps | +2.1 ps | +12.3 ps | met |
-| Hold WNS fast, within 7.6 ps | +63.4 ps | +62.3 ps | +62.4 ps | met |
+| Setup WNS slow, fill bounded, within 3 ps and met | +14.4 ps | +2.1 ps | +12.3 ps | met |
+| Hold WNS fast, within 3 ps and met | +63.4 ps | +62.3 ps | +62.4 ps | met |
 | Setup and hold TNS, within 30 ps | 0 | 0 | 0 | met |
 | Signoff's timing checks that pass at the start | 79 | | 79 pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
 | Run time, reroute excluded | | | 268 s | met |
+
+The full block was finished again with the engine and driver of commit b8c1552, which hold every path to its
+budget above the start's worst slack plus the block's own tolerance (3 ps of WNS from ten sets of 0.1% of its
+nets), and judged by `make pktbuf-judge` against the tolerance of the six nets that the run sent to the router, ten
+reroutes that came out alike (runs/pktbuf/finish.md, judge.md and tolerance.md). The machine was shared with three
+other flows throughout.
+
+| Bar | Start | Baseline | lihir (b8c1552) | Release 1.0 | Result |
+|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 58 | 58 | 10, all at the start | 0 | missed |
+| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 181 | 156 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,802 (bar 28,775) | 29,693 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.3 ps | +160.3 ps | met |
+| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +19.8 ps | +18.7 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 | | 79 pass | all pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | met |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | met |
+| Run time, reroute excluded | | | 4,284 s with reroute, on a shared machine | 2,080 s | missed |
+
+Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lost against 3 ps
+(runs/pktbuf/release_judge_tolerance.md). The new run keeps the start's setup and loses 0.6 ps of hold, but leaves
+the strict deck's 10 markers on one SRAM address net, whose diode the release kept (Known issues).
 
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
@@ -122,6 +157,10 @@ baseline target was started by hand in the same clone beside the tolerance's sec
 
 The run of commit 02c4b12 before it (runs/pktbuf/finish.md) left 31,092 single cuts and 214 LEF windows low, at
 +165.4 ps of setup WNS, in 1,346 s.
+
+`.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
+listed misses `small-judge` and `small-replay` failing as listed, while flows of pktparse and the dropped pktbuf and
+the full block's judge ran on the same machine (runs/ci.md, runs 8 and 9). The figures below are of an earlier run.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 99852c3 in 1,635 s (27 minutes) of wall time, apt
 included, on this machine with nothing else of ours running (runs/ci.md, run 5): 52 checks passed and the listed miss
@@ -158,43 +197,69 @@ Missed targets, failing tests and parts not built, each with its cause.
    own net, which a census on the reduced start found legal at 109 sites and worth 53 cuts in a plan, so they were
    not built; and a reserve that holds back the tolerance only up to the policy's margin, which freed 1,610 of the
    full block's 1,847 sites that the setup margin refused in the final layout (31,092 single cuts before, 29,693
-   after).
+   after). Swaps that add coupling now draw on the path budgets of their own net and the nets beside them, and
+   planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
+   31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
+   against the bar of 28,775 (runs/pktbuf/finish.md).
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
-   a net on a path under the reserve has no budget, so any charge on it refuses a candidate. Four attempts missed:
-   fill bounded in timing by two parasitic sets with keepouts graded by slack, per-path fill budgets and fill charged
-   shape by shape with packed windows, which together leave no window low on the reduced block (214 windows low on
-   the full block); the reserve held back only up to the policy's margin (Metal2 to Metal4 went from 115 windows to
-   50); and fill charges on the top metals from their own OpenRCX measurement, which lowered the charge of a
-   TopMetal2 shape about three times but spread it 3.2 um beside each Metal5 wire, so TopMetal1 and TopMetal2 went
-   from 65 windows to 75. The reduced block has no window out.
-3. Timing tolerance: on the full block the rule gives 241 ps of setup WNS, more than the start's own 192 ps margin,
-   because one of five 1% reroutes moved the worst path, a scheduler's deficit register behind a few long nets, by
-   77 ps. The setup bar then passes a layout at -49 ps. The reduced block's figures sit at their floors but hold (7.6
-   ps), and five runs with a normal bound are thin evidence on either block.
+   a net on a path under the reserve has no budget, so any charge on it refuses a candidate, and the via swaps of a
+   round now draw on the same budgets first. Four attempts missed: fill bounded in timing by two parasitic sets with
+   keepouts graded by slack, per-path fill budgets and fill charged shape by shape with packed windows, which together
+   leave no window low on the reduced block (214 windows low on the full block); the reserve held back only up to the
+   policy's margin (Metal2 to Metal4 went from 115 windows to 50); and fill charges on the top metals from their own
+   OpenRCX measurement, which lowered the charge of a TopMetal2 shape about three times but spread it 3.2 um beside
+   each Metal5 wire, so TopMetal1 and TopMetal2 went from 65 windows to 75. Planned again on round 1's inputs with the shared budgets (runs/pktbuf/setup_loss.md), the
+   fill leaves 172 windows low at the release's reserve against 157, 167 with a reserve of W plus 20 ps and 258 with
+   the whole 241 ps tolerance held back. The full block's run with the path budgets (commit b8c1552) leaves 181
+   windows low by the engine's count, against the release's 156, because its rounds took back the fill tiles
+   beside the paths that lost more than their budgets. The reduced block has no window out.
+3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
+   the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
+   Every figure sits at its floor on both blocks (runs/BLOCK/tolerance.md). Under this rule the release layout of
+   the full block fails the setup bar: it lost 31.9 ps of setup WNS at slow against 3 ps, which the earlier
+   tolerance of 241 ps let pass (runs/pktbuf/release_judge_tolerance.md). The router's seed
+   (`detailed_route -or_seed`) changes a reroute only where three or more nets of the set share a router worker, so
+   the ten runs of a run's few antenna nets come out alike, as they did on both blocks, and the judge's tolerance is
+   then the floor or the start's distance to that one result. The reduced block's hold figure fell from 7.6 ps to
+   its 3 ps floor, which narrows the rounds' hold margin, and CI was not run again on it.
+   The rounds do not lean on the tolerance alone: a path may spend only its budget, its slack above max(W, 0)
+   plus the block's tolerance, and a path that loses more has the edits on and beside its nets taken back
+   (runs/pktbuf/setup_loss.md). The full block's run with the path budgets meets its timing bars under the run
+   set's tolerance (+0.1 ps of setup, -0.6 ps of hold, runs/pktbuf/judge.md).
 4. The full block's period limit rests on noisy trials. With the setup margin of 0.2 ns every trial from 6.6 to 7.4
    ns missed, and with 0.3 ns 7.0 ns missed by 192 ps while 7.3 ns met by 192 ps; the placements at 7.1 and 7.2 ns
    ended their repairs below zero before routing. The failing paths start at the core link's run signal or cross the
    die through a bank arbiter's round trip from an ingress request to the grant that enables its FIFO read. A
    registered link or a write buffer beside each bank would shorten them and was not tried.
-5. In a round's scratch reroute, one router marker on one net takes back every antenna edit of that round: on the
-   full block round 1 lost its six antenna repairs to a same-net spacing on one diode branch, and round 2 replanned
-   and kept them.
-6. `unit:driver_rounds` passes at the edge of its tolerance: every round and the closing pass land at 0.5682 ns,
-   exactly 3.0 ps under crcsum's start. Before the fill charges by pair of layers the closing pass lost 3.1 ps and the
-   test was a listed miss. The loss is fill beyond the keepout of the worst path's nets, which the budget's charges
-   underestimate on weakly driven nets (specification, Margins).
-7. Replay finds a gate by its instance name, so a diode or jump whose gate a new synthesis renamed is dropped. It
-   judges antennas with the LEF model only, so a jump made for a marker of the kit's deck model is dropped as no
-   longer violating. A jumped net takes the wiring recorded in the change list only while its pins are where they
-   were and that wiring keeps its space, and is routed again on its guides otherwise, where the router may draw it
-   differently from the finished layout. pktparse and the netlist drop with an added queue belong to the next
-   release and are not built.
+5. A router marker in a round's scratch reroute takes back only the antenna edits of the nets under it, but a
+   marker under none of the edited nets still takes back every antenna edit of the round, and replay's reroute still
+   drops every replayed diode and jump on one marker. On the full block's release run round 1 lost its six antenna
+   repairs to one marker on one diode branch (net13142). The second pass that follows a net drawn afresh and taken
+   back is tested with a stand-in for the router only. The charges of repairs taken back with the whole round are dropped with them, while
+   every other edit that a round takes back stays charged in later rounds, so the budgets of a block with many
+   take-backs shrink.
+6. The fill planner's charges stop at the keepout and at each pair's measured reach, and the extraction couples a
+   wire to fill farther out in a routed block: on the full block, fill 2 to 4 um from one net of the worst path cost
+   it 29 ps and was charged nothing (runs/pktbuf/setup_loss.md). The driver traces and takes back such fill after the
+   round's extraction. On crcsum, round 1 of `driver_rounds` loses 3.3 ps, every round leaves 2 or 3 paths over their
+   budget, whose edits are taken back, and the closing pass keeps 0.5715 ns against the start's 0.5712 ns.
+7. Replay onto the dropped pktbuf has not been run, because the dropped block's start, baseline and tolerance are
+   not finished (item 20), so replay's counts by reason on it and its time against a fresh run are not measured. The
+   rename-only case of the full block applies all 185,298 entries of the release's list and gives its finished
+   layout but for names, in 1,181 s of replay (runs/pktbuf/rename_replay.md). Replay finds a refusal's evidence
+   again by any shape of the flagged net in the flagged box, not by the shape that the checker measured, and a
+   refused diode or jump is carried but bars nothing. Take-backs for the placement check, antenna check, parasitics
+   and the kit's deck keep no learned record. A list of version 1 or 2 needs its finished layout (`--signed-on`),
+   without which a net that shares the first level of its signature with another is found only by its name.
 8. Run time: the release run's finishing run took 2,080 s against 30 minutes, reroute included, while the judge of
    another clone shared the machine, and no run alone was made at that commit. Planning took 991 s against its 240 s
    item (the via planner of round 1 alone 781 s) and the split kit deck 447 s against 300. The run of commit 02c4b12
-   took 1,346 s. A take-back still parses the DEF's net statements once for every via swap that it undoes.
+   took 1,346 s. The run with the path budgets (commit b8c1552) took 4,284 s on 15 threads while three other flows
+   kept the load average between 25 and 45, with planning at 1,531 s over three rounds and a closing pass; round 1's
+   plan took 851 s, about what the via planner alone takes on 4 threads, so the threads bought little on a full
+   machine (runs/pktbuf/runtime.md). No finishing run of either full-size block has been measured alone.
 9. CI took 1,635 s on commit 99852c3 on this machine, and 1,840 s on the same code with more of the cores taken by the
    host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
    and its steps run side by side (722 s on an earlier machine at commit 0843a73, 1,790 s here at f0cdacb); planted
@@ -214,19 +279,37 @@ Missed targets, failing tests and parts not built, each with its cause.
     exception alone.
 13. The owner script takes back every swap on a net that goes over its antenna ratio, not only the one that pushed
     it over, and its notch check uses the layer's minimum spacing, not the spacing table.
-14. The short-CA reserve rests on upper bounds of the sampler's error, and `scripts/judge.tcl` picks the sample count
-    by block name.
+14. The short-CA reserve rests on upper bounds of the sampler's error.
 15. crcsum, our test block, has no net near an antenna violation, so the antenna repair is tested on drawn cases and
     on the two pktbuf blocks only. Round 1 still tries jumps at SRAM pins before diodes, and a branch may join its net
     above the violated layer, which the next round would only then see. The unfixed report still calls a repair
     replaced in a later round "no legal replacement kept".
 16. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
-    block configuration counts from the current folder, unlike every other key. The deck pass starts eight KLayout
-    processes whatever `threads` says. Some trimmed DEF-defined vias hold rectangles narrower than the minimum width
-    on their own.
+    block configuration counts from the current folder, unlike every other key. Some trimmed DEF-defined vias hold
+    rectangles narrower than the minimum width on their own.
 17. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
-    0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The bench covers the full
-    configuration only, so the reduced one (no word stage) is not simulated.
+    0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The reduced configuration (no
+    word stage) has a short bench of its own in CI (`make pktbuf-small-bench`, six runs).
 18. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
     flow's gcd example before the tests moved to our own block crcsum, and were not measured again. No test builds or
     reads gcd any more.
+19. pktparse: its specification, RTL, reference model and testbench are written. All 12 runs of the bench pass
+    with the RTL of commit 2cdaa5d, which stopped taking input while a pass-through word waits in its skid register
+    (runs/pktparse/bench.md), and CI runs them. No routed start meets timing yet, and the routed trials ran on RTL
+    before that fix. The best trial, 6.0 ns, missed setup at slow by 47 ps on one endpoint behind the register
+    port's read multiplexer, and the fixes after it have not been routed (runs/pktparse/start.md). Its baseline,
+    tolerance, finishing run and judge have therefore not run, and `make pktparse-chain` has not run.
+20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
+    RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst). Its RTL changed several times during its
+    trials at the frozen 7.3 ns and at two sites of the express SRAM, and no trial was judged by signoff and adopted
+    as its start, so no start record is committed. Its baseline, tolerance, replay and judge have not run, and
+    `make pktbuf-drop-chain` has not run.
+21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
+    clean checkout, and the last two cannot run yet (items 19 and 20).
+22. The full block's run with the path budgets (commit b8c1552) leaves the kit's strict antenna deck at 10 markers,
+    all of them at the start. Its unfixed report gives one antenna net, net13142 at
+    `gen_bank[2].u_payload/A_ADDR[4]`, which release 1.0 cleared with a diode; the markers were not matched to nets
+    one by one. Round 1's router marker on that diode's branch took it back, and in round 3 the diode was refused with
+    14.8 ps left of its path's budget against a 26.3 ps estimate, because the charges of edits that earlier rounds
+    took back stay drawn (item 5). A jump found no room. One attempt, the run itself; a finishing run that returns
+    the charges of taken-back edits was not made.

@@ -8,15 +8,19 @@ under `build/`.
 |---|---|---|
 | `start.md` | the routed start of the block as the stock flow leaves it, with sign-off's figures | hand, from `make BLOCK-baseline` |
 | `baseline.md` | the stock antenna repair and fill plus the owner via script on that start, with the same figures | hand, from `make BLOCK-baseline` |
-| `tolerance.tsv` | the timing tolerance of the four figures, from five reroutes of 1% of the start's nets, in ns | `make BLOCK-tolerance` |
-| `tolerance.md` | the five reroutes and the tolerance they give | hand, from `make BLOCK-tolerance` |
+| `tolerance.tsv` | the block's own timing tolerance of the four figures, from ten reroutes of 0.1% of the start's nets, with each run's record, in ns | `make BLOCK-tolerance` |
+| `tolerance.md` | the ten reroutes and the tolerance they give | hand, from `make BLOCK-tolerance` |
 | `finish.md` | lihir's rounds, stage times and what it left, on the full block | hand, from `make pktbuf-finish` |
-| `judge.md` | every bar of the specification on the finished layout against the start and the baseline, pass or fail, with the run that made each figure | `make BLOCK-judge` |
+| `judge.md` | every bar of the specification on the finished layout against the start and the baseline, pass or fail, with the run that made each figure, and the timing tolerance of the run's own rerouted nets with its ten reroutes | `make BLOCK-judge` |
+| `rename_replay.md` | the full block's change list replayed onto its start with every generated name changed, by kind and outcome, against the finished layout | hand, from `make pktbuf-rename-replay` |
+| `bench.md` | the block's testbench against each RTL commit, the mismatches found and the planted faults it caught (pktparse) | hand, from `make pktparse-bench` |
 
-BLOCK stands for `pktbuf` or `pktbuf-small`, and the folder is named after the block's flow name (`pktbuf`,
-`pktbuf_small`).
+BLOCK stands for the block's target name (`pktbuf`, `pktbuf-small`, `pktparse`, `pktbuf-drop`), and the folder is
+named after its flow name (`pktbuf`, `pktbuf_small`, `pktparse`, `pktbuf_drop`).
 
 The judge takes its timing figures from lihir's own extraction (`bin/lihir time`), which bounds the fill with two
 parasitic sets in on-chip-variation analysis, the layout without fill as the minimum and with grounded fill as the
-maximum, because sign-off's extraction does not see fill. Sign-off's timing of the finished layout is recorded
+maximum, because sign-off's extraction does not see fill. Its tolerance comes from ten reroutes of exactly the nets
+that the finishing run sent to the router (`rerouted_nets.txt`), made by the judge beside its other checks.
+`tclsh scripts/judge_timing.tcl BLOCK FOLDER` judges the timing bars alone of any finished layout in the same way. Sign-off's timing of the finished layout is recorded
 in `judge.md` as well, without a bar. A check that did not run shows "not run" and fails its bar.

@@ -178,3 +178,63 @@ so the same work varies by about a third with the host's load.
 A comment moved in the driver and documents changed since run 6. 52 checks passed and `small-judge` failed as
 listed, in 30 minutes 6 seconds with apt; steal averaged 7%. Start 748 s, owner script 243 s, finishing run 447 s,
 judge 353 s, replay 219 s beside it, planted faults 362 s after the start.
+
+## Run 8: commit 2fe09ca, 2,712 s, failed
+
+The path budgets, the tolerance of the run's own reroutes, the marker take-back, replay by connectivity and the two
+benches, merged. Three flows of pktparse and the dropped pktbuf and a judge of the full block ran on the machine
+throughout (load average 20 to 45), so the times say little about CI alone. 63 checks passed, `small-judge` failed
+as listed, and `small-replay` failed:
+
+```
+lihir: replay: checks 1
+Error: lihir.tcl, 1228 can't read "input_def": no such variable
+```
+
+The round's judge reads the layout that the edits start from when it traces a path that lost its budget, and replay
+and the deck revert did not give it. They give it since commit 361fbb7. Run by hand on this run's reduced block,
+replay then applied 26,510 of 26,511 entries and adapted one wiring record, which `scripts/replay_check.sh` fails:
+
+```
+replay_check: line 28334 wiring adapted on net2241: rerouted, routed again with branches, its wiring comes 0.400 um from an obstruction of u_pktbuf.gen_bank\[0\].u_payload on Metal3 at (237.500 141.860)
+replay_check: FAILED, 1 entries or records
+```
+
+Replay's wiring check takes the spacing table at the obstruction's full width, while the router's checker and the
+kit's deck pass the finished layout, so `small-replay` is listed in tests/known_misses. The reduced block's judge
+also missed a second bar, 2 LEF windows low, and left 5,324 single cuts (runs/pktbuf_small/judge.md).
+
+| Step | Wall s |
+|---|---|
+| small-start (8, then 14 threads) | 618 |
+| small-owner | 268 |
+| small-baseline-start, beside the owner script | 508 |
+| small-baseline-layout, beside the finishing run | 544 |
+| small-finish | 818 |
+| small-replay, beside the judge | 375 |
+| small-judge | 606 |
+| pktbuf-small-bench, pktparse-bench, beside the unit tests | 78, 90 |
+| faults, after the start | 1,036 |
+
+## Run 9: commit 06801b3, 1,955 s
+
+Replay's judge context fixed, `small-replay` listed, and the finished layout's sign-off configuration written under
+a name of its own. 64 checks passed, and `small-judge` and `small-replay` failed as listed. The machine still ran a
+judge of the full block and flows of the two new blocks (load average 20 to 30). Under its own configuration name the reduced
+block's finished layout passed signoff's drc, where the start's fill rows had failed it with nothing under them:
+
+```
+PASS  drc          3 of 3 items passed, 214 s
+SIGNOFF PARTIAL final_pktbuf_small (not signed off): 2 passed; not run: ...
+```
+
+| Step | Wall s |
+|---|---|
+| small-start (8, then 14 threads) | 767 |
+| small-owner | 234 |
+| small-baseline-start, small-baseline-layout | 354, 353 |
+| small-finish | 568 |
+| small-replay, beside the judge | 222 |
+| small-judge | 297 |
+| pktbuf-small-bench, pktparse-bench | 22, 29 |
+| faults, after the start | 375 |

@@ -1,5 +1,68 @@
 # Finishing run on pktbuf
 
+## Run with the path budgets, commit b8c1552
+
+`make pktbuf-finish` ran on the adopted start with the engine and driver of commit b8c1552: the block's tolerance
+from ten sets of 0.1% of its nets (3 ps of WNS, 30 ps of TNS), a reserve of max(W, 0) plus that tolerance on every
+path, one budget per path that antenna edits, coupling swaps and fill share, the trace of every path that lost more
+than its budget, and a router marker that takes back only the edits of its own nets. The baseline was made again by
+`make pktbuf-baseline` in the same build folder and gave the release's figures. The run took 4,284 s on 15 threads
+with a peak of 7.1 GB, while three other flows and their tests kept the load average between 25 and 45 on the 15
+cores, so its stage times are not those of a run alone.
+
+| Round | Setup WNS slow | Setup TNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|---|
+| start | 0.1922 | 0 | 0.0204 | | 213,253 | |
+| 1 | 0.1568 | 0 | 0.0187 | 184,221 | 32,780 | 161 |
+| 2 | 0.1923 | 0 | 0.0198 | 5,553 | 29,866 | 181 |
+| 3 | 0.1923 | 0 | 0.0198 | 1,744 | 29,812 | 179 |
+| closing | 0.1923 | 0 | 0.0198 | 990 taken back | 30,802 (the judge's count) | 181 |
+
+Times are in ns, timed with the fill extracted. Round 1 again lost 35 ps of setup WNS on the scheduler's deficit
+path, and three markers of the router's checker at one diode branch of net13142 took back that net's diode alone,
+so the other five antenna nets kept their repairs. Ten paths had lost more than their budget:
+
+```
+lihir: 10 paths of round 1 lost more than their budget, 1345 edits on and beside them are taken back
+lihir: 2 paths of round 2 lost more than their budget, 1039 edits on and beside them are taken back
+lihir: 2 paths of round 3 lost more than their budget, 990 edits on and beside them are taken back
+```
+
+Round 2 took the 1,345 edits back, planned the rest again with wider keepouts on those paths' nets, and came out
+0.1 ps above the start in setup and 0.6 ps under it in hold, inside the 3 ps tolerance. Round 3 and the closing
+pass kept that timing while they took back the fill beside two hold paths into SRAM data pins, each of
+which had lost 0.6 ps against a budget of none (`gen_bank[4].u_payload/A_DIN[29]` in round 2), and the hold WNS
+stayed at 0.0198 ns. The run sent six nets to the
+router (`rerouted_nets.txt`), the same six antenna nets as the release, and its change list holds 4 diodes, 2 jumps,
+182,456 via swaps and 2,145 fill records. The closing pass took back 990 edits, via swaps among them, and `run.txt` gives no
+single-cut count after it, so the final count is the judge's (`final_vias.tsv`).
+
+| Figure | Release run (3341d78) | This run (b8c1552) |
+|---|---|---|
+| Setup WNS slow, final | +160.3 ps | +192.3 ps |
+| Hold WNS fast, final | +18.7 ps | +19.8 ps |
+| Single cuts left (bar 28,775) | 29,693 | 30,802 |
+| LEF windows low, the engine's count | 156 | 181 |
+| Antenna repairs kept | 6 diodes | 4 diodes, 2 jumps |
+| Run time | 2,080 s on 4 threads, load 8 to 10 | 4,284 s on 15 threads, load 25 to 45 |
+
+The stage table of this run against the budget, on the loaded machine:
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 244 | 120 |
+| critical area before and after | 138 | 180 |
+| planning (3 rounds and their take-backs) | 1,531 | 240 |
+| checks, extraction and timing (3 rounds and the closing pass) | 1,679 | 720 |
+| kit deck | 636 | 300 |
+| margin | 57 | 120 |
+
+The run time is missed by far here, and no run alone was made (README, known issues). Round 1's plan took 851 s
+against the 835 s that the via planner alone took on 4 threads on the archived inputs at a similar load
+(runs/pktbuf/runtime.md), so more threads bought little while the machine was full.
+
+## Release run, commit 3341d78
+
 The release run is `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder. Its start
 came out byte for byte the adopted one (`6_final.odb` sha256 `5cd010937a37f940...`) and its five reroutes gave the
 stored tolerance again, so `runs/pktbuf/tolerance.tsv` stayed as committed. The baseline target was started by hand

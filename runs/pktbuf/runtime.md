@@ -47,6 +47,56 @@ The exact stage stays sequential at about 55 to 95 s for the two solves of round
 
 Round 2 from `work/round2/antenna.def` with its forbid list took 42.6 s on 4 threads, as in the first run.
 
+## Via planner on every core
+
+Round 1's plan took 781 s of the release run. Of the via planner's stages, the greedy, the local search and the
+exact stage ran on one thread. The CP-SAT components cannot simply be solved ahead, because each one's budget cap is
+what it holds plus what the earlier components left. On the reduced block's round 1, 1,224 components could gain
+over their swaps without the budgets, and 1,089 of them changed the state when they were solved in turn, so an
+answer solved ahead with the caps of the moment is nearly always stale by its turn. What no other component changes
+is each component's optimum without the budgets. The exact stage now solves that on every thread first, and then
+goes through the components in order:
+
+- a proven optimum that buys nothing over the component's swaps leaves the component as it is, since the model
+  with the budgets can do no better;
+- a proven optimum that fits the caps at the component's turn is taken, since it is also an optimum with the caps;
+- the rest are solved with the caps in order, as before (`exact_solves`, 4,850 over the two solves of round 1).
+
+The plan can differ from before only where a component has several equal optima. The greedy's stable sort of all
+1,154,543 candidates now runs in one run a thread, merged run by run, which gives the one order of a stable sort,
+and the prices and the related lists are built on the threads. `plan_ca` was already on the threads, and its tiles
+now go to the next free thread instead of in a fixed stride. The local search stays on one thread, because each of
+its moves depends on the last.
+
+Round 1 of the full block, from the release run's archived inputs (`work/start.def`, on which round 1 planned its
+swaps because its reroute failed, with `work/start/start.timing.tsv`, `start.paths.tsv` and `round1/budget.txt`):
+
+```
+lihir-engine vias --lef ... --policy designs/pktbuf/policy.txt --def work/start.def \
+    --timing work/start/start.timing.tsv --paths work/start/start.paths.tsv --budget work/round1/budget.txt \
+    --threads N --patch-def ... --changes ... --unfixed ...
+```
+
+| Engine | Threads | Wall s | CPU | evaluate | build | greedy | search | exact | plan_ca | Single cuts left |
+|---|---|---|---|---|---|---|---|---|---|---|
+| before | 4 | 835 | 198% | 530 | 65.0 | 27.2 | 5.8 | 112.2 | 60.4 | 31,221 |
+| after | 4 | 805 | 197% | 540 | 62.5 | 18.5 | 5.7 | 84.6 | 59.6 | 31,216 |
+| after | 12 | 846 | 215% | 541 | 74.3 | 21.8 | 6.6 | 95.7 | 68.4 | 31,216 |
+| before | 12 | 812 | 213% | 506 | 70.1 | 29.3 | 6.1 | 110.5 | 52.1 | 31,221 |
+
+The four runs ran one after another from 02:01 to 02:56 at nice 0, while the load average stood at 27 to 35 on 15
+cores: two detailed and four global routes of other flows, a replay and a tolerance run, another via planner, a
+Verilator build and our own run of the kit's extra rules. The 12-thread runs got 2.1 cores, so their times show the
+load and not the scaling, and no run here can be compared with the release run's 476 s. The patched DEF, the change
+list and the unfixed report are the same on 4 and 12 threads with each engine, and the engine before gave round 1 of
+the release run again byte for byte. The engine after keeps five more swaps (exact gain 750 against 742, search
+gain 3,635 against 3,637). On the reduced block's round 1 (`work/round1/rerouted.def` of the last CI build) the
+engine after gave the same files on 1, 2 and 4 threads, with 4,724 single cuts left against 4,725. The engine before
+is the release's via planner, whose sources have not changed since 3341d78.
+
+A finishing run now takes every core of the machine (`nproc`) unless `LIHIR_THREADS` or its configuration gives a
+count, and the kit deck's pass runs as many of its eight rule groups at a time as the run has threads.
+
 ## Fill planner
 
 The fill planner ran on the same archived inputs with the start's path list, which `bin/lihir time` wrote from the
@@ -123,9 +173,22 @@ does not use runs to the end of the text for every net. One call took 15.6 s on 
 start found, gives the same statements in 0.16 s and 0.84 s. Every via swap taken back, every net restored, every
 shape dump and the final check of the swaps call it, so a round 2 of the reduced block with 136 edits to take back
 had not finished its take-back after 14 minutes. On the full block the shape dumps alone would cost 7.6 minutes per
-round. e4e6d63 makes this change, and a call now takes 0.87 s on the full block. A take-back still parses the
-statements once for every via swap it undoes, so a round that takes back 1,000 swaps of the full block would spend
+round. e4e6d63 makes this change, and a call now takes 0.87 s on the full block. A take-back still parsed the
+statements once for every via swap it undid, so a round that took back 1,000 swaps of the full block would have spent
 about 15 minutes in it.
+
+A take-back now indexes the NETS section once, edits the statements of the nets apart from the text and joins them
+back in one pass. We took back the first via swaps of each finished DEF's change list with the driver of 211e7ac and
+with the new one, and the two outputs were the same byte for byte in both cases.
+
+| Layout | Swaps taken back | Before | After |
+|---|---|---|---|
+| reduced block, `finish/final.def` (8.5 MB) | 2,000 | 305.0 s | 0.73 s |
+| full block, `finish/final.def` (48.6 MB) | 200 | 257.8 s | 3.97 s |
+| full block, `finish/final.def` | all 183,570 | not run | 50.9 s |
+
+A copy with a planted fault, which skipped one byte after each edited statement, gave a different output, which the
+comparison caught.
 
 ## Expected stage table of the full block
 
@@ -167,3 +230,5 @@ and the total about 1,540 to 1,720 s.
 - The via planner on one thread was not rerun with the current engine. The engine of a8b2bfc took 1,299 s on 1 thread
   and 680 s on 4 at a load of 30 to 45.
 - The planning of metal layers side by side was measured on round 1 of the full block and on the test block only.
+- The via planner's 4- and 12-thread runs were made on a machine at a load of 27 to 35, so how the new stages scale
+  with threads is not shown. The greedy and exact stages were timed only as part of these runs.

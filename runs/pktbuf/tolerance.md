@@ -1,58 +1,46 @@
 # Timing tolerance of pktbuf
 
-`make pktbuf-tolerance` measured the tolerance of the 7.3 ns start by the specification's rule, before lihir ran on
-that start. Each run draws 339 of the 33,801 candidate signal nets (1%, rounded up) with its own seed, reroutes them
-with `lihir::reroute` with every other net held, splices them into the start and times the result with
-`bin/lihir time`, three runs at a time on 2 threads each beside the baseline's sign-off runs.
+We measured the block's own tolerance of the 7.3 ns start by the specification's rule with `make pktbuf-tolerance`
+at commit 5539441 (the reroute and timing code of fb92cac), on the release's start (`6_final.odb` sha256
+`5cd010937a37f940...`) copied into our build folder. Each run draws 34 of the 33,801 candidate signal nets (0.1%,
+rounded up) with its seed, reroutes them with `lihir::reroute` with every other net held and the router shuffled by
+the same seed, splices them into the start and times the result with `bin/lihir time`. Every set routed on its first
+draw. The runs went three at a time on 2 threads each, on a machine at a load of about 24 on 15 cores, and the whole
+measurement took 72 minutes of wall time after the start's timing (173 s).
 
-| Run | Seed | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
-|---|---|---|---|---|---|---|
-| Start | | 94 | 0.1922 | 0 | 0.0204 | 0 |
-| 1 | 1 | 777 | 0.2692 | 0 | 0.0207 | 0 |
-| 2 | 2 | 775 | 0.1790 | 0 | 0.0202 | 0 |
-| 3 | 3 | 903 | 0.1880 | 0 | 0.0210 | 0 |
-| 4 | 4 | 764 | 0.1920 | 0 | 0.0205 | 0 |
-| 5 | 5 | 642 | 0.1672 | 0 | 0.0203 | 0 |
+| Run | Seed | Nets | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|---|
+| Start | | | 173 | 0.1922 | 0 | 0.0204 | 0 |
+| 1 | 1 | 34 | 1,228 | 0.1923 | 0 | 0.0204 | 0 |
+| 2 | 2 | 34 | 1,076 | 0.1923 | 0 | 0.0204 | 0 |
+| 3 | 3 | 34 | 1,151 | 0.1923 | 0 | 0.0204 | 0 |
+| 4 | 4 | 34 | 1,047 | 0.1922 | 0 | 0.0204 | 0 |
+| 5 | 5 | 34 | 1,261 | 0.1922 | 0 | 0.0200 | 0 |
+| 6 | 6 | 34 | 1,121 | 0.1922 | 0 | 0.0204 | 0 |
+| 7 | 7 | 34 | 1,337 | 0.1922 | 0 | 0.0204 | 0 |
+| 8 | 8 | 34 | 1,192 | 0.1930 | 0 | 0.0183 | 0 |
+| 9 | 9 | 34 | 1,179 | 0.1922 | 0 | 0.0202 | 0 |
+| 10 | 10 | 34 | 845 | 0.1922 | 0 | 0.0204 | 0 |
 
-Times are in ns. The tolerance of each figure is S - m + 6.13 s, with floors of 3 ps (WNS) and 30 ps (TNS), and is
-stored in `runs/pktbuf/tolerance.tsv`:
+Times are in ns, and each wall time covers the reroute and the timing of one run. The tolerance of each figure is
+max(S - m + 3.8698 s, floor), stored in `runs/pktbuf/tolerance.tsv`:
 
-| Figure | s (ns) | Tolerance (ns) |
-|---|---|---|
-| Setup WNS, slow | 0.0403 | 0.2406 |
-| Setup TNS, slow | 0 | 0.030 (floor) |
-| Hold WNS, fast | 0.0003 | 0.003 (floor) |
-| Hold TNS, fast | 0 | 0.030 (floor) |
+| Figure | m (ns) | s (ns) | S - m + 3.8698 s (ns) | Tolerance (ns) |
+|---|---|---|---|---|
+| Setup WNS, slow | 0.19231 | 0.00025 | 0.0008 | 0.003 (floor) |
+| Setup TNS, slow | 0 | 0 | 0 | 0.030 (floor) |
+| Hold WNS, fast | 0.02013 | 0.00066 | 0.0028 | 0.003 (floor) |
+| Hold TNS, fast | 0 | 0 | 0 | 0.030 (floor) |
 
-Every run's worst setup path ends at the same register, `gen_egress[0].u_scheduler.deficit[61]`, whose path crosses
-the die on a few long nets. A run that drew one of them moved the path by up to 77 ps (run 1, which made it faster),
-the others by 0 to 25 ps. The rule turns that spread into a setup tolerance of 241 ps, more than the start's own
-margin of 192 ps, so the setup bar of this start would pass a finished layout at -49 ps of WNS. The hold figures
-stay within 1 ps.
+Every figure sits at its floor. No set drew a net of the worst setup path, and setup WNS moved by at most 0.8 ps
+(run 8, which made it faster). Run 8 also lowered hold WNS at fast by 2.1 ps and sets the hold figure at 2.8 ps, just
+under its floor. We did not trace which of its nets did it.
 
-## Tolerance of the 8.9 ns start, whole-block reroutes
+## The earlier rule
 
-`make pktbuf-tolerance` rerouted every signal net of the full block's start five times, two at a time with 2 or 3
-threads each, at `-or_k 0.5` and a different seed in every run, and timed each result with signoff.
-
-| Run | Route (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
-|---|---|---|---|---|---|
-| 1 | 1,367 | -0.1721 | -2.3863 | 0.0421 | 0 |
-| 2 | 2,017 | -0.1868 | -2.4775 | 0.0395 | 0 |
-| 3 | 1,357 | -0.2329 | -4.2137 | 0.0418 | 0 |
-| 4 | 1,996 | -0.2232 | -3.7849 | 0.0395 | 0 |
-| 5 | 1,404 | -0.1903 | -2.7005 | 0.0402 | 0 |
-| Start | | -0.1501 | -2.0316 | 0.0370 | 0 |
-
-Times are in ns. Every reroute is worse in setup than the start, by 22 to 83 ps of WNS, because the start's paths miss
-timing at slow and a full reroute redraws the long bank-data nets that set them.
-
-| Figure | s (ns) | Tolerance (ns) |
-|---|---|---|
-| Setup WNS, slow | 0.0258 | 0.204 |
-| Setup TNS, slow | 0.831 | 6.57 |
-| Hold WNS, fast | 0.0013 | 0.0099 |
-| Hold TNS, fast | 0 | 0.030 (floor) |
-
-The setup figures spread far more than on the reduced block, where the start meets timing. The tolerance is what the
-specification's rule gives from these runs, and it is stored in `runs/pktbuf/tolerance.tsv`.
+Five reroutes of 1% of the nets (339) gave 241 ps of setup WNS, more than the start's own margin of 192 ps, because
+one set drew the few long nets of the worst path, a scheduler's deficit register, and moved it by 77 ps. The setup bar
+would then have passed a finished layout at -49 ps. The rule was replaced because a figure from random sets of a fixed
+size depends on the draw, and a finishing run's own set, a few long antenna nets, is unlike a random one. The judge
+now measures the bar's tolerance on the run's own rerouted nets, and the block's figure, from ten sets of 0.1%, only
+guides the rounds. The whole-block reroutes before that rule gave 204 ps on the 8.9 ns start.

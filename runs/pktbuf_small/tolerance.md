@@ -1,92 +1,65 @@
 # Timing tolerance of pktbuf_small
 
-`make pktbuf-small-tolerance` measured the tolerance of the 5.9 ns start (adopted from the trial `small_ct_5p9`, see
-`runs/pktbuf-start.md`) by the specification's rule, before lihir ran on that start. Each run draws 56 of the 5,501
-candidate signal nets (1%, rounded up) with its own seed, reroutes
-them with `lihir::reroute` with every other net held, splices them into the start and times the result with
-`bin/lihir time`. Every set routed with no router marker on its first draw.
+We measured the block's own tolerance of the 5.9 ns start by the specification's rule with the code of commit
+5539441, on the start of the reduced block's last CI build copied into our build folder. Each run draws 20 of the
+5,501 candidate signal nets (0.1% would be 6, so the minimum holds) with its seed, reroutes them with
+`lihir::reroute` with every other net held and the router shuffled by the same seed, splices them into the start and
+times the result with `bin/lihir time`. Every set routed on its first draw. The runs were made one at a time on 2
+threads (`make -f mk/baseline.mk -j 1 tolerance-pktbuf_small`, the steps of `make pktbuf-small-tolerance`) beside
+the full block's measurement, on a machine at a load of about 24 on 15 cores.
 
-| Run | Seed | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
-|---|---|---|---|---|---|---|
-| Start | | 27 | 0.0144 | 0 | 0.0634 | 0 |
-| 1 | 1 | 290 | 0.0144 | 0 | 0.0634 | 0 |
-| 2 | 2 | 289 | 0.0144 | 0 | 0.0665 | 0 |
-| 3 | 3 | 287 | 0.0142 | 0 | 0.0646 | 0 |
-| 4 | 4 | 247 | 0.0144 | 0 | 0.0633 | 0 |
-| 5 | 5 | 258 | 0.0143 | 0 | 0.0634 | 0 |
+| Run | Seed | Nets | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|---|
+| Start | | | 39 | 0.0144 | 0 | 0.0634 | 0 |
+| 1 | 1 | 20 | 234 | 0.0145 | 0 | 0.0634 | 0 |
+| 2 | 2 | 20 | 266 | 0.0144 | 0 | 0.0633 | 0 |
+| 3 | 3 | 20 | 251 | 0.0144 | 0 | 0.0634 | 0 |
+| 4 | 4 | 20 | 231 | 0.0144 | 0 | 0.0634 | 0 |
+| 5 | 5 | 20 | 196 | 0.0144 | 0 | 0.0634 | 0 |
+| 6 | 6 | 20 | 278 | 0.0144 | 0 | 0.0634 | 0 |
+| 7 | 7 | 20 | 363 | 0.0143 | 0 | 0.0634 | 0 |
+| 8 | 8 | 20 | 239 | 0.0144 | 0 | 0.0634 | 0 |
+| 9 | 9 | 20 | 284 | 0.0144 | 0 | 0.0634 | 0 |
+| 10 | 10 | 20 | 182 | 0.0144 | 0 | 0.0634 | 0 |
 
-Times are in ns, and wall times include a machine shared with the full block's flow trials. The tolerance of each
-figure is S - m + 6.13 s, with floors of 3 ps (WNS) and 30 ps (TNS), and is stored in `runs/pktbuf_small/tolerance.tsv`:
+Times are in ns. The ten runs took 2,524 s in all, reroute and timing. The tolerance of each figure is
+max(S - m + 3.8698 s, floor), stored in `runs/pktbuf_small/tolerance.tsv`:
 
-| Figure | s (ns) | Tolerance (ns) |
-|---|---|---|
-| Setup WNS, slow | 0.00009 | 0.003 (floor) |
-| Setup TNS, slow | 0 | 0.030 (floor) |
-| Hold WNS, fast | 0.00137 | 0.0076 |
-| Hold TNS, fast | 0 | 0.030 (floor) |
+| Figure | m (ns) | s (ns) | S - m + 3.8698 s (ns) | Tolerance (ns) |
+|---|---|---|---|---|
+| Setup WNS, slow | 0.01440 | 0.000047 | 0.0002 | 0.003 (floor) |
+| Setup TNS, slow | 0 | 0 | 0 | 0.030 (floor) |
+| Hold WNS, fast | 0.06339 | 0.000032 | 0.0001 | 0.003 (floor) |
+| Hold TNS, fast | 0 | 0 | 0 | 0.030 (floor) |
 
-One reroute (seed 2) improved hold WNS at fast by 3.1 ps, which sets the hold tolerance above its floor. Setup moved
-by at most 0.2 ps.
+Every figure sits at its floor. No run moved setup or hold WNS by more than 0.1 ps.
 
-## Tolerance of the 6.0 ns start
+## What the router's seed changes
 
-`make pktbuf-small-tolerance` measured the tolerance of the 6.0 ns start (build digest of
-`build/pktbuf_small/stamps`, adopted from the trial `small_740_6p0`, see `runs/pktbuf-start.md`) by the
-specification's rule. Each run draws 58 of the 5,728 candidate signal nets (1%, rounded up) with its own seed,
-reroutes them with `lihir::reroute` with every other net held, splices them into the start and times the result with
-`bin/lihir time`. Every set routed with no router marker on its first draw.
+Before the measurement we rerouted fixed sets on this start twice, with the router's seeds 1 and 2
+(`detailed_route -or_seed N -or_k 1`). A set of 20 nets gave byte-identical layouts for both seeds. A set of 100 nets
+gave two layouts in which 5 of the 100 nets were drawn differently. With the global router's net order shuffled by
+the same seed as well (`set_global_routing_random -seed N`), the 20 nets still came out alike for both seeds and the
+100 nets of seed 1 came out byte for byte as without it. The global router's capacity perturbation stopped OpenROAD
+26Q2 with a segmentation fault in `perturbCapacities`, at 1% and at 50% of the edges, in this held-net session. The seed therefore varies a
+reroute only where several nets of the set share a router worker, and the block's figure spreads mainly by the draw
+of its sets.
 
-| Run | Seed | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
-|---|---|---|---|---|---|---|
-| Start | | 34 | 0.0036 | 0 | 0.0668 | 0 |
-| 1 | 1 | 231 | 0.0035 | 0 | 0.0667 | 0 |
-| 2 | 2 | 244 | 0.0036 | 0 | 0.0668 | 0 |
-| 3 | 3 | 232 | 0.0037 | 0 | 0.0668 | 0 |
-| 4 | 4 | 401 | 0.0036 | 0 | 0.0663 | 0 |
-| 5 | 5 | 339 | 0.0035 | 0 | 0.0670 | 0 |
+## The judge's tolerance of the CI run
 
-Times are in ns and wall times include a machine shared with other runs (load average about 40 on 15 cores). The
-tolerance of each figure is S - m + 6.13 s, with floors of 3 ps (WNS) and 30 ps (TNS):
+`tclsh scripts/judge_timing.tcl pktbuf_small build/pktbuf_small/finish`, with `JUDGE_CORES=2`, judged the timing bars
+of the finished layout of the reduced block's last CI build, copied into that folder at the time. That run sent one net to
+the router, `net2241`, a layer jump of round 1, which we wrote to `rerouted_nets.txt` from the run's round scripts
+with the driver's own `lihir::sent_nets`, as a finishing run now does itself. The ten reroutes of that net on the
+start gave byte-identical layouts, as a lone net in every router worker must, with 0.0144 ns of setup WNS and
+0.0636 ns of hold WNS, so s is zero and every tolerance is its floor. The finished layout passed all four timing bars
+(setup WNS 0.0123 ns against at least 0.0114, hold WNS 0.0624 ns against at least 0.0604, both TNS at 0). The judge
+took 805 s on 2 cores, of which each reroute took 18 to 33 s and each timing 35 to 56 s.
 
-| Figure | s (ns) | Tolerance (ns) |
-|---|---|---|
-| Setup WNS, slow | 0.00008 | 0.003 (floor) |
-| Setup TNS, slow | 0 | 0.030 (floor) |
-| Hold WNS, fast | 0.00026 | 0.003 (floor; computed 0.0017) |
-| Hold TNS, fast | 0 | 0.030 (floor) |
+## The earlier rule
 
-Every figure sits at its floor. A reroute of 1% of the nets moved setup WNS by at most 0.1 ps and hold WNS by at most
-0.5 ps. A finishing run that keeps the start's WNS within 3 ps therefore has to keep its edits off the paths near
-the worst one.
-
-## Earlier measurement, whole-block reroutes on the 6.7 ns start
-
-This measurement decided that the rule had to change: a whole-block reroute measures the spread of a new layout, not
-the noise of the reroutes that lihir makes, and on the full block it gave 204 ps of setup WNS.
-
-`make pktbuf-small-tolerance` reroutes every signal net of the start five times and times each result with signoff.
-Each run destroys the signal wires, keeps the clock and supply wiring and the global-route guides, and routes again
-with `detailed_route` at `-or_k 0.5`, a different seed in every run and 1 to 3 threads. With the stock `-or_k 0` the
-router gave the same wiring for two seeds in a probe, so the shuffle is what makes the runs differ.
-
-| Run | Threads | Route (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
-|---|---|---|---|---|---|---|
-| 1 | 1 | 899 | 0.0524 | 0 | 0.0561 | 0 |
-| 2 | 2 | 479 | 0.0468 | 0 | 0.0554 | 0 |
-| 3 | 3 | 335 | 0.0477 | 0 | 0.0561 | 0 |
-| 4 | 1 | 861 | 0.0487 | 0 | 0.0552 | 0 |
-| 5 | 2 | 468 | 0.0467 | 0 | 0.0557 | 0 |
-| Start | | | 0.0498 | 0 | 0.0578 | 0 |
-
-Times are in ns. The tolerance of each figure is 7.9 s, with floors of 3 ps (WNS) and 30 ps (TNS), as the
-specification derives it. It is stored in `runs/pktbuf_small/tolerance.tsv`.
-
-| Figure | s (ns) | Tolerance (ns) |
-|---|---|---|
-| Setup WNS, slow | 0.00233 | 0.0184 |
-| Setup TNS, slow | 0 | 0.030 (floor) |
-| Hold WNS, fast | 0.00041 | 0.0032 |
-| Hold TNS, fast | 0 | 0.030 (floor) |
-
-Every reroute lands 1 to 3 ps under the start's setup WNS but one. A finishing run that reroutes most nets would pay
-that before any edit counts; lihir reroutes only the nets its antenna edits touch.
+Five reroutes of 1% of the nets (56) gave 3 ps of setup WNS and 7.6 ps of hold WNS, the latter because one set
+improved hold by 3.1 ps. The rule was replaced because a figure from random sets of a fixed size depends on the draw,
+and a finishing run's own set, a few long antenna nets, is unlike a random one. The judge now measures the bar's
+tolerance on the run's own rerouted nets, and the block's figure, from ten sets of 0.1%, only guides the rounds.
+Before that rule, whole-block reroutes had measured the spread of a new layout.
