@@ -441,7 +441,7 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
 
     # Antenna edits, via swaps that add coupling and fill draw on one budget of each path, the start's slack above
     # its reserve, so each planner is given what the planners before it drew in this round and the rounds before.
-    # What a round took back stays drawn.
+    # An antenna edit that the router's checker refused returns its net's charge; what timing took back stays drawn.
     set paths $work/start/start.paths.tsv
     set spent {}
     for {set earlier 1} {$earlier < $round} {incr earlier} {
@@ -464,9 +464,8 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
         set routed [dict get $rerouted layout]
         set records [dict get $rerouted records]
         set unrouted [dict get $rerouted taken]
-        if {![llength $records]} {
-            file delete $folder/antenna.charges
-        }
+        # An edit that the router's checker refused was never drawn, so its net's charge goes back to the share.
+        keep_charges $folder/antenna.charges $records
     }
 
     # The swaps may add the short CA that the baseline has above the rerouted layout on each metal.

@@ -59,6 +59,35 @@ proc lihir::record_net {record} {
     return ""
 }
 
+# Rewrites a planner's charges file, keeping the charge of each net that still has an antenna edit among records.
+# The charge of a net whose every antenna edit went is returned to its share, and the file says which.
+proc lihir::keep_charges {path records} {
+    if {![file exists $path]} return
+    set kept {}
+    foreach record $records {
+        if {[lindex $record 0] in {diode jump}} {
+            dict set kept [record_net $record] 1
+        }
+    }
+    set lines {}
+    set returned {}
+    foreach line [split [read_text $path] \n] {
+        if {[lindex [split $line \t] 0] eq "charge"} {
+            set net [lindex [split $line \t] 1]
+            if {![dict exists $kept $net]} {
+                lappend returned "# returned\t$net\t[lindex [split $line \t] 2]"
+                continue
+            }
+        } elseif {$line eq ""} {
+            continue
+        }
+        lappend lines $line
+    }
+    if {[llength $returned]} {
+        write_text $path "[join [concat $lines $returned] \n]\n"
+    }
+}
+
 # The edit of a learned record, as a record of its own
 proc lihir::learned_edit {record} {
     lassign $record kind fields round

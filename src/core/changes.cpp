@@ -1038,6 +1038,23 @@ Coord requiredSpace(const Layer& layer, const Rect& a, const Rect& b) {
   return space;
 }
 
+// The spacing that a shape must keep from a macro's obstruction: the obstruction's own SPACING where its LEF gives
+// one, else the table at its DESIGNRULEWIDTH, or as if it were of the layer's width under USEMINSPACING OBS ON, or at
+// its drawn width under OFF. The router's checker measures obstructions so.
+Coord obstructionSpace(const Technology& tech, const Layer& layer, const Rect& shape, const ShapeRef& obstruction) {
+  if (obstruction.spacing >= 0) return obstruction.spacing;
+  if (layer.type == LayerType::Cut) return requiredSpace(layer, shape, obstruction.rect);
+  Coord width = obstruction.ruleWidth >= 0 ? obstruction.ruleWidth
+                : tech.useMinSpacingObs    ? layer.width
+                                           : std::min(obstruction.rect.width(), obstruction.rect.height());
+  Coord space = layer.minSpacing;
+  if (!layer.spacingTable.spacing.empty()) {
+    width = std::max(width, std::min(shape.width(), shape.height()));
+    space = std::max(space, layer.spacingTable.lookup(width, parallelRun(shape, obstruction.rect)));
+  }
+  return space;
+}
+
 // The first shape of another net, obstruction or fill that a shape of the wiring comes too near, or the wiring
 // taken before it, as a reason; empty when there is none
 std::string wiringConflict(const Technology& tech, const Design& design, const ShapeIndex& index, int net,
@@ -1058,7 +1075,9 @@ std::string wiringConflict(const Technology& tech, const Design& design, const S
       if (!found.empty() || other.layer != shape.layer || other.net == net) return;
       if ((other.kind == ShapeKind::Wire || other.kind == ShapeKind::Via) && replaced.count(other.net)) return;
       Coord gap = distance(other.rect, shape.rect);
-      if (gap >= requiredSpace(layer, shape.rect, other.rect)) return;
+      Coord space = other.kind == ShapeKind::Obstruction ? obstructionSpace(tech, layer, shape.rect, other)
+                                                         : requiredSpace(layer, shape.rect, other.rect);
+      if (gap >= space) return;
       std::string what = other.kind == ShapeKind::Obstruction
                              ? "an obstruction of " + design.components[size_t(other.owner)].name
                          : other.kind == ShapeKind::Fill ? std::string("fill")

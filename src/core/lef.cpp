@@ -10,7 +10,7 @@ namespace {
 // Statements that hold no data we use and end at their ';'
 const std::set<std::string> skippedStatements = {
     "VERSION",         "BUSBITCHARS",   "DIVIDERCHAR",      "NAMESCASESENSITIVE", "NOWIREEXTENSIONATPIN",
-    "MANUFACTURINGGRID", "USEMINSPACING", "CLEARANCEMEASURE", "MAXVIASTACK",        "FIXEDMASK",
+    "MANUFACTURINGGRID", "CLEARANCEMEASURE", "MAXVIASTACK",        "FIXEDMASK",
     "ANTENNAINPUTGATEAREA", "ANTENNAINOUTDIFFAREA", "ANTENNAOUTPUTDIFFAREA", "INPUTPINANTENNASIZE",
     "OUTPUTPINANTENNASIZE", "INOUTPINANTENNASIZE"};
 
@@ -48,6 +48,8 @@ class LefReader {
         readSite();
       } else if (keyword == "MACRO") {
         readMacro();
+      } else if (keyword == "USEMINSPACING") {
+        readUseMinSpacing();
       } else if (skippedStatements.count(keyword)) {
         lex_.skipStatement();
       } else if (skippedNamedBlocks.count(keyword)) {
@@ -66,6 +68,16 @@ class LefReader {
   }
 
  private:
+  // USEMINSPACING OBS ON|OFF ; (PIN is obsolete and read as nothing)
+  void readUseMinSpacing() {
+    Token what = lex_.take("USEMINSPACING object");
+    Token value = lex_.take("ON or OFF");
+    std::string state = upper(value.text);
+    if (state != "ON" && state != "OFF") lex_.fail(value, "USEMINSPACING takes ON or OFF");
+    if (keywordIs(what.text, "OBS")) tech_.useMinSpacingObs = state == "ON";
+    lex_.expect(";");
+  }
+
   Coord dbu(double microns) const { return Coord(std::llround(microns * double(tech_.dbuPerMicron))); }
   Coord dbuNumber(const char* what) { return dbu(lex_.number(what)); }
 
@@ -487,19 +499,36 @@ class LefReader {
   // LAYER, RECT, POLYGON and VIA statements of a PORT or OBS, up to its END
   void readGeometry(std::vector<PinShape>& shapes, Point origin) {
     int currentLayer = -1;
+    Coord spacing = -1, ruleWidth = -1;
     while (true) {
       Token token = lex_.take("geometry");
       std::string keyword = upper(token.text);
       if (keyword == "END") return;
       if (keyword == "LAYER") {
         currentLayer = layerIndex(lex_.take("layer"));
-        lex_.skipStatement();
+        spacing = ruleWidth = -1;
+        // LAYER name [EXCEPTPGNET] [SPACING s | DESIGNRULEWIDTH w] ;
+        while (true) {
+          Token word = lex_.take("LAYER option or ';'");
+          if (word.text == ";") break;
+          std::string option = upper(word.text);
+          if (option == "SPACING") {
+            spacing = dbuNumber("obstruction spacing");
+          } else if (option == "DESIGNRULEWIDTH") {
+            ruleWidth = dbuNumber("obstruction design rule width");
+          } else if (option == "MASK") {
+            lex_.take("mask");
+          } else if (option != "EXCEPTPGNET") {
+            lex_.fail(word, "unknown LAYER option '" + std::string(word.text) + "'");
+          }
+        }
       } else if (keyword == "RECT") {
         if (currentLayer < 0) lex_.fail(token, "RECT before LAYER");
-        shapes.push_back({currentLayer, readRect().shifted(origin.x, origin.y)});
+        shapes.push_back({currentLayer, readRect().shifted(origin.x, origin.y), spacing, ruleWidth});
       } else if (keyword == "POLYGON") {
         if (currentLayer < 0) lex_.fail(token, "POLYGON before LAYER");
-        for (const Rect& rect : readPolygon()) shapes.push_back({currentLayer, rect.shifted(origin.x, origin.y)});
+        for (const Rect& rect : readPolygon())
+          shapes.push_back({currentLayer, rect.shifted(origin.x, origin.y), spacing, ruleWidth});
       } else if (keyword == "VIA") {
         Token first = lex_.take("via position");
         if (keywordIs(first.text, "MASK")) {

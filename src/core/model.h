@@ -128,6 +128,9 @@ struct ViaDef {
 struct PinShape {
   int layer = -1;
   Rect rect;  // master-local
+  // An obstruction's own rule from its LEF LAYER statement: SPACING, or DESIGNRULEWIDTH; -1 when not given
+  Coord spacing = -1;
+  Coord ruleWidth = -1;
 };
 
 enum class PinUse { Signal, Clock, Power, Ground, Analog, Other };
@@ -165,6 +168,9 @@ struct Technology {
   std::vector<Macro> macros;
   std::vector<Site> sites;
   std::map<std::string, int> layerByName, viaByName, macroByName;
+  // LEF's USEMINSPACING OBS: spacing to an obstruction as if it were of minimum width. LEF gives ON when the
+  // statement is absent, as OpenDB reads it.
+  bool useMinSpacingObs = true;
 
   int layer(const std::string& name) const;  // throws InputError when unknown
   int routingLayer(int level) const;         // Metal level 1.. to layer index, -1 when absent
@@ -349,6 +355,8 @@ struct ShapeRef {
   int net = -1;        // -1 for obstructions and fill
   ShapeKind kind = ShapeKind::Wire;
   int owner = -1;      // component for pins and obstructions, net otherwise
+  Coord spacing = -1;  // an obstruction's own SPACING or DESIGNRULEWIDTH from its LEF, -1 when not given
+  Coord ruleWidth = -1;
 };
 
 struct ShapeIndex {

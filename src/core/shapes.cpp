@@ -76,7 +76,8 @@ void ShapeIndex::build(const Technology& tech, const Design& design, Coord binSi
       for (const PinShape& shape : master.pins[p].shapes)
         shapes.push_back({shape.layer, pinRect(tech, component, shape.rect), pinNets[c][p], ShapeKind::Pin, int(c)});
     for (const PinShape& shape : master.obstructions)
-      shapes.push_back({shape.layer, pinRect(tech, component, shape.rect), -1, ShapeKind::Obstruction, int(c)});
+      shapes.push_back({shape.layer, pinRect(tech, component, shape.rect), -1, ShapeKind::Obstruction, int(c),
+                        shape.spacing, shape.ruleWidth});
   }
 
   // IO PINS AND FILL
