@@ -158,6 +158,12 @@ baseline target was started by hand in the same clone beside the tolerance's sec
 The run of commit 02c4b12 before it (runs/pktbuf/finish.md) left 31,092 single cuts and 214 LEF windows low, at
 +165.4 ps of setup WNS, in 1,346 s.
 
+`.ci/run` passed in a clean clone with an empty HOME on commit 0cc9b31 in 781 s on a new machine, with 64 checks
+passed and `small-judge` and `small-replay` failing as listed (runs/ci.md, run 10). Commit c1c4fd7 then made replay
+measure the SRAM's obstructions as the router does, and the reduced block's replay, run on that CI build, applied
+all 26,511 entries as recorded with 0 adapted, so `small-replay` left the known misses. No full CI run was made
+after it. Records that name commits not in this history are explained in runs/README.md.
+
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
 listed misses `small-judge` and `small-replay` failing as listed, while flows of pktparse and the dropped pktbuf and
 the full block's judge ran on the same machine (runs/ci.md, runs 8 and 9). The figures below are of an earlier run.
@@ -260,7 +266,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    kept the load average between 25 and 45, with planning at 1,531 s over three rounds and a closing pass; round 1's
    plan took 851 s, about what the via planner alone takes on 4 threads, so the threads bought little on a full
    machine (runs/pktbuf/runtime.md). No finishing run of either full-size block has been measured alone.
-9. CI took 1,635 s on commit 99852c3 on this machine, and 1,840 s on the same code with more of the cores taken by the
+9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
+   runs/ci.md, run 10), within the aim. The earlier figures below were taken under load. CI took 1,635 s on commit 99852c3 on the earlier machine, and 1,840 s on the same code with more of the cores taken by the
    host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
    and its steps run side by side (722 s on an earlier machine at commit 0843a73, 1,790 s here at f0cdacb); planted
    faults without a second run of the unit tests, the start's sign-off beside the owner script and the replay beside
@@ -296,8 +303,9 @@ Missed targets, failing tests and parts not built, each with its cause.
 19. pktparse: its specification, RTL, reference model and testbench are written. All 12 runs of the bench pass
     with the RTL of commit 2cdaa5d, which stopped taking input while a pass-through word waits in its skid register
     (runs/pktparse/bench.md), and CI runs them. No routed start meets timing yet, and the routed trials ran on RTL
-    before that fix. The best trial, 6.0 ns, missed setup at slow by 47 ps on one endpoint behind the register
-    port's read multiplexer, and the fixes after it have not been routed (runs/pktparse/start.md). Its baseline,
+    before that fix. At 6.0 ns the RTL with two-stage register reads (trial `t6p0`, commit c482de0) misses setup at
+    slow by 50 ps on three endpoints from the classifier's result into the output word, where the earlier RTL
+    missed by 47 ps behind the read multiplexer (runs/pktparse/start.md). Its baseline,
     tolerance, finishing run and judge have therefore not run, and `make pktparse-chain` has not run.
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst). Its RTL changed several times during its
@@ -311,5 +319,8 @@ Missed targets, failing tests and parts not built, each with its cause.
     `gen_bank[2].u_payload/A_ADDR[4]`, which release 1.0 cleared with a diode; the markers were not matched to nets
     one by one. Round 1's router marker on that diode's branch took it back, and in round 3 the diode was refused with
     14.8 ps left of its path's budget against a 26.3 ps estimate, because the charges of edits that earlier rounds
-    took back stay drawn (item 5). A jump found no room. One attempt, the run itself; a finishing run that returns
-    the charges of taken-back edits was not made.
+    took back stay drawn (item 5). A jump found no room. Commit c1c4fd7 returns the charge of a net whose every
+    antenna edit the router's checker refused, which is the case of net13142's round 1, and no full-size run has
+    been made with it. The machine was replaced before it could run: the start was rebuilt byte for byte
+    (`5cd010937a37f940...`) and the baseline rebuilt, but the finishing run and judge of b8c1552 are gone with the
+    old cache.

@@ -15,6 +15,12 @@ under `build/`.
 | `rename_replay.md` | the full block's change list replayed onto its start with every generated name changed, by kind and outcome, against the finished layout | hand, from `make pktbuf-rename-replay` |
 | `bench.md` | the block's testbench against each RTL commit, the mismatches found and the planted faults it caught (pktparse) | hand, from `make pktparse-bench` |
 
+Records written before commit 9d8d37d name some commits that are not in this history (06801b3, 0c19bb7, 1842875,
+1d74dfc, 205abba, 211e7ac, 2cdaa5d, 2fe09ca, 361fbb7, 36b868f, 3dbe0b2, 5539441, 70f6719, 94074aa, af75e3b, b8c1552,
+cace171, d08703d, fb92cac). They were made on a line of work that did not land as such. Its last state came into
+this history as commits 9d8d37d to 0cc9b31, which were not compared file by file with each commit named, so a figure
+that names one of them is of code close to, but not proven equal to, that of 0cc9b31.
+
 BLOCK stands for the block's target name (`pktbuf`, `pktbuf-small`, `pktparse`, `pktbuf-drop`), and the folder is
 named after its flow name (`pktbuf`, `pktbuf_small`, `pktparse`, `pktbuf_drop`).
 

@@ -15,6 +15,7 @@ to 45 on 15 cores), so stage times are long.
 | `r4p0`, `r5p0`, `r6p0` | registered checks and events (3dbe0b2), die 1050 x 1055 um | 4.0, 5.0, 6.0 ns | | | 34,780 (24,128 without ABC's buffers) | 58 to 61% after placement, 63, 65 and 67% after the tree | synth 144 s, floorplan 97 s, place 777 to 823 s, cts 296 s | stopped after the tree: at 6.0 ns the repair ended at -0.78 ns on the checksum's sum (flow's WNS -1.02 ns) |
 | `s5p0`, `s5p5` | two-word checksum (af75e3b) | 5.0, 5.5 ns | | | 35,084 (24,352 without ABC's buffers) | | synth 169 to 185 s, floorplan 112 to 119 s, place 775 to 784 s, cts 355 to 459 s, grt 1,918 to 2,074 s | stopped in detailed routing once `s6p0` showed the read multiplexer's limit; repair at global routing ended at +0.130 and +0.085 ns |
 | `s6p0` | two-word checksum (af75e3b) | 6.0 ns | -0.047 / -0.047 ns (1 of 5,705 endpoints) | +0.105 / 0 ns | 35,084 | 62% (635,495 um2) | synth 175, floorplan 116, place 765, cts 317, grt 1,815, route 5,201, finish 241, gds 15 s | fails, read address into the read data register |
+| `t6p0` | two-stage register reads, registered writes, skid register (c482de0) | 6.0 ns | -0.050 / -0.064 ns (3 of 6,113 endpoints) | | | | synth 62, floorplan 46, place 195, cts 66, grt 154, route 756, finish 97, gds 9 s | fails, `result_index` into `out_data` |
 
 ## First trials
 
@@ -76,3 +77,16 @@ The next groups in the table are the register port's writes, `in_ready` and the 
 registers each write before it is decoded, puts a skid register in the pass-through path so that `in_ready` comes from
 registers, registers the selected rule before its comparison and splits the counters into halves. `s5p0` and `s5p5`
 were stopped in detailed routing to free their cores for the next round.
+
+## Two-stage reads
+
+The trial `t6p0` routed the RTL of commit c482de0 at 6.0 ns on 6 cores, on a machine where only a baseline run of
+the full block ran beside it, in 23 minutes. The flow's own report gave a setup WNS of 0, but signoff's timing group
+missed setup at the slow corner on three endpoints, with every other group passing:
+
+    FAIL  slack        20 of 21 items passed, 76 s
+            fail setup/func/slow_1p08V_125C: -0.05002 ns (at least 0), result_index[0]$_DFFE_PN0P_/Q to out_data[33]$_DFFE_PN0P_/D; 3 of 6113 endpoints miss, by 0.06373 ns in all
+
+The read multiplexer no longer limits the block. The worst path now runs from the classifier's result register into
+the output word, where the result is merged into the header. The next trial is 6.1 ns, or a register between the
+result and the merge. The hold figures were not read from this run.
