@@ -161,8 +161,8 @@ The run of commit 02c4b12 before it (runs/pktbuf/finish.md) left 31,092 single c
 `.ci/run` passed in a clean clone with an empty HOME on commit 0cc9b31 in 781 s on a new machine, with 64 checks
 passed and `small-judge` and `small-replay` failing as listed (runs/ci.md, run 10). Commit c1c4fd7 then made replay
 measure the SRAM's obstructions as the router does, and the reduced block's replay, run on that CI build, applied
-all 26,511 entries as recorded with 0 adapted, so `small-replay` left the known misses. No full CI run was made
-after it. Records that name commits not in this history are explained in runs/README.md.
+all 26,511 entries as recorded with 0 adapted, so `small-replay` left the known misses. `.ci/run` on a clean clone
+of 550b9a0 then passed in 774 s with 65 checks passed and `small-judge` failing as listed (runs/ci.md, run 11). Records that name commits not in this history are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
 listed misses `small-judge` and `small-replay` failing as listed, while flows of pktparse and the dropped pktbuf and

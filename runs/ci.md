@@ -263,3 +263,14 @@ ci: 64 passed, 0 failed, 781 s
 
 Every step took a third to a half of its time in run 9, so the loaded machine, not the steps, had set the earlier
 figures. The `time` of the whole `.ci/run`, apt included, was 13 min 4 s.
+
+## Run 11: commit 550b9a0, 774 s
+
+Replay measures the SRAM's obstructions as the router does, so `small-replay` passed and left the known misses. 65
+checks passed, and `small-judge` failed as listed. The machine was idle but for one test writer on 4 cores.
+
+```
+replay_check: 26511 records, 26511 entries, 26511 applied, 0 adapted (0 windows with every shape kept), 0 dropped
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 65 passed, 0 failed, 774 s
+```
