@@ -96,6 +96,9 @@ set_tests_properties(rounds_branch PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUI
 add_test(NAME rounds_reroute_marker COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_reroute_marker/run.tcl)
 set_tests_properties(rounds_reroute_marker PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_reroute_marker")
+# The antenna charges of the nets whose edits the router's checker refused, returned after a round's reroute
+add_test(NAME rounds_charges COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_charges/run.tcl)
+set_tests_properties(rounds_charges PROPERTIES TIMEOUT 60 ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_charges")
 
 # ENGINE THREADS
 # About 1.5 min alone: the via and fill planners on the test block with 1 and 4 threads, compared file by file
