@@ -22,20 +22,10 @@ foreach path [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.le
 }
 set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $platform/lef/sg13g2_stdcell.lef \
     macro_lefs $sram threads 4]
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/cases/antenna_reroute_hold"}]
-file delete -force $folder
-file mkdir $folder
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/cases/antenna_reroute_hold"]
 set def $here/layout.def
 set edited {addr7 addr6}
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
 proc markers {path} {
     if {![file exists $path]} {
         puts "FAIL: $path was not written"

@@ -21,18 +21,8 @@ if {$def eq ""} {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 set lihir::config [dict create tech_lef [lindex $lefs 0] cell_lefs [lindex $lefs 1] macro_lefs {} threads 4]
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/driver/reroute_case"}]
-file delete -force $folder
-file mkdir $folder
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/driver/reroute_case"]
 
 # EDITED NETS
 # The two longest routed signal nets with at most four pins that are not clock nets stand for the nets of antenna

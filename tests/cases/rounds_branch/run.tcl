@@ -22,19 +22,9 @@ foreach path [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.le
 }
 set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $platform/lef/sg13g2_stdcell.lef \
     macro_lefs $sram threads 4]
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/cases/rounds_branch"}]
-file delete -force $folder
-file mkdir $folder
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/cases/rounds_branch"]
 set def $here/layout.def
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
 
 # The pieces of a net's wiring, one a segment, via or patch, with the spacing made even
 proc pieces {statement} {

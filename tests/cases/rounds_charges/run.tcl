@@ -5,18 +5,8 @@ source $home/driver/config.tcl
 source $home/driver/revert.tcl
 proc lihir::fail {message} { error $message }
 
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/cases/rounds_charges"}]
-file delete -force $folder
-file mkdir $folder
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/cases/rounds_charges"]
 
 # RECORDS
 proc diode {net} {

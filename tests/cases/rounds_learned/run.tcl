@@ -14,18 +14,9 @@ foreach name {FLOW_HOME LIHIR_ENGINE} {
         exit 1
     }
 }
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/cases/rounds_learned"}]
-file delete -force $folder
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/cases/rounds_learned"]
 file mkdir $folder/judge/timing $folder/start
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
 
 # ROUND
 # A swap on nw that the router's checker flagged, fill beside nv and a diode on nlong that timing took back, a swap

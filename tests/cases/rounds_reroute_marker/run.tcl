@@ -19,18 +19,8 @@ foreach path [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.le
 }
 set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $platform/lef/sg13g2_stdcell.lef \
     macro_lefs {} threads 2]
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/cases/rounds_reroute_marker"}]
-file delete -force $folder
-file mkdir $folder
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/cases/rounds_reroute_marker"]
 
 proc statement {path net} {
     set statements [lihir::net_statements [lihir::read_text $path]]

@@ -21,18 +21,8 @@ foreach path [concat $engine $lefs] {
         exit 1
     }
 }
-set folder [expr {[info exists ::env(LIHIR_BUILD)] ? $::env(LIHIR_BUILD) : "$home/build/cases/rounds_taken_back"}]
-file delete -force $folder
-file mkdir $folder
-set failures 0
-proc expect {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        puts "FAIL: $message"
-        incr ::failures
-    } else {
-        puts "ok: $message"
-    }
-}
+source $home/tests/cases/tcl_common/checks.tcl
+set folder [case_folder "$home/build/cases/rounds_taken_back"]
 
 # CASE
 # The input of load hangs on a 250 um Metal2 run that reaches drv through Metal3 (a ratio near 278 against 200).
