@@ -1027,15 +1027,16 @@ void adapt(ReplayEntry& entry, const std::string& reason, const std::string& det
   entry.detail = detail;
 }
 
+// The spacing of a routing layer at a width and a parallel run, never below its SPACING
+Coord spaceAt(const Layer& layer, Coord width, Coord run) {
+  if (layer.spacingTable.spacing.empty()) return layer.minSpacing;
+  return std::max(layer.minSpacing, layer.spacingTable.lookup(width, run));
+}
+
 // The spacing that two shapes of different nets on one layer must keep
 Coord requiredSpace(const Layer& layer, const Rect& a, const Rect& b) {
   if (layer.type == LayerType::Cut) return layer.cutSpacing > 0 ? layer.cutSpacing : layer.minSpacing;
-  Coord space = layer.minSpacing;
-  if (!layer.spacingTable.spacing.empty()) {
-    Coord width = std::max(std::min(a.width(), a.height()), std::min(b.width(), b.height()));
-    space = std::max(space, layer.spacingTable.lookup(width, parallelRun(a, b)));
-  }
-  return space;
+  return spaceAt(layer, std::max(std::min(a.width(), a.height()), std::min(b.width(), b.height())), parallelRun(a, b));
 }
 
 // The spacing that a shape must keep from a macro's obstruction: the obstruction's own SPACING where its LEF gives
@@ -1047,12 +1048,7 @@ Coord obstructionSpace(const Technology& tech, const Layer& layer, const Rect& s
   Coord width = obstruction.ruleWidth >= 0 ? obstruction.ruleWidth
                 : tech.useMinSpacingObs    ? layer.width
                                            : std::min(obstruction.rect.width(), obstruction.rect.height());
-  Coord space = layer.minSpacing;
-  if (!layer.spacingTable.spacing.empty()) {
-    width = std::max(width, std::min(shape.width(), shape.height()));
-    space = std::max(space, layer.spacingTable.lookup(width, parallelRun(shape, obstruction.rect)));
-  }
-  return space;
+  return spaceAt(layer, std::max(width, std::min(shape.width(), shape.height())), parallelRun(shape, obstruction.rect));
 }
 
 // The first shape of another net, obstruction or fill that a shape of the wiring comes too near, or the wiring
