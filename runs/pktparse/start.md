@@ -16,6 +16,7 @@ to 45 on 15 cores), so stage times are long.
 | `s5p0`, `s5p5` | two-word checksum (af75e3b) | 5.0, 5.5 ns | | | 35,084 (24,352 without ABC's buffers) | | synth 169 to 185 s, floorplan 112 to 119 s, place 775 to 784 s, cts 355 to 459 s, grt 1,918 to 2,074 s | stopped in detailed routing once `s6p0` showed the read multiplexer's limit; repair at global routing ended at +0.130 and +0.085 ns |
 | `s6p0` | two-word checksum (af75e3b) | 6.0 ns | -0.047 / -0.047 ns (1 of 5,705 endpoints) | +0.105 / 0 ns | 35,084 | 62% (635,495 um2) | synth 175, floorplan 116, place 765, cts 317, grt 1,815, route 5,201, finish 241, gds 15 s | fails, read address into the read data register |
 | `t6p0` | two-stage register reads, registered writes, skid register (c482de0) | 6.0 ns | -0.050 / -0.064 ns (3 of 6,113 endpoints) | | | | synth 62, floorplan 46, place 195, cts 66, grt 154, route 756, finish 97, gds 9 s | fails, `result_index` into `out_data` |
+| `t6p1` | two-stage register reads, registered writes, skid register (c482de0) | 6.1 ns | -0.425 / -1.526 ns (7 of 6,113 endpoints) | +0.094 / 0 ns | 24,653 at the floorplan, 30,053 placed | 58% after placement, 66% after the tree | synth 105, floorplan 71, place 386, cts 133, grt 388, route 2,559, finish 225, gds 20 s | fails, read address into `local_word`, and `result_index` into `out_data` |
 
 ## First trials
 
@@ -90,3 +91,26 @@ missed setup at the slow corner on three endpoints, with every other group passi
 The read multiplexer no longer limits the block. The worst path now runs from the classifier's result register into
 the output word, where the result is merged into the header. The next trial is 6.1 ns, or a register between the
 result and the merge. The hold figures were not read from this run.
+
+## 6.1 ns
+
+The trial `t6p1` ran the same RTL at 6.1 ns on 6 cores beside the full block's start and the dropped block's start
+(65 minutes). ABC maps the netlist for the period, so each period gives another netlist and placement, and this one
+missed by more than the trial at 6.0 ns, on both structural paths:
+
+    fail setup/func/slow_1p08V_125C: -0.42479 ns (at least 0), u_regs.read_address[1]$_DFFE_PN0P_/Q to u_regs.local_word[29]$_DFFE_PN0P_/D; 7 of 6113 endpoints miss, by 1.526 ns in all
+
+| Endpoint | Setup slack at 6.1 ns |
+|---|---|
+| `u_regs.local_word[29]` | -0.425 ns |
+| `out_data[127]` | -0.414 ns |
+| `u_regs.local_word[16]` | -0.216 ns |
+| `out_data[45]` | -0.196 ns |
+| `u_regs.local_word[4]` | -0.128 ns |
+
+The first read stage selects one of 29 words of key and counters with a decoder on the registered address. Its gates
+sit between registers spread over the die, and the worst path carries a `sg13g2_nand4_1` into 75 fF (1.50 ns) and a
+`sg13g2_a22oi_1` into 67 fF (0.82 ns). The output path selects one of five 128-bit result words by `result_index`
+and merges it with the window and the skid register ahead of `out_data`. Both would need another register stage,
+which changes the read and output timing that the specification and the bench state, so the trials went on at
+6.2 and 6.3 ns with the same RTL (`t6p2`, `t6p3`), and the RTL change was not made.
