@@ -238,7 +238,10 @@ first stage leaves the entries of the second as ``pending``.
      - the fill layer has no rule in the rule file
    * - ``dropped``
      - ``reroute_failed``
-     - the reroute of the diode and jump nets failed
+     - the router left a marker on the net, or left it without wiring, when its diodes and jumps were routed again
+       (Reroute markers). The detail gives each marker as ``reroute: <rule> marker on <layer> at (<xlo>, <ylo>)
+       (<xhi>, <yhi>)``, or ``reroute: no wiring``. Where no marker explains the failure, every diode, jump and
+       wiring entry of the first stage is dropped with the detail ``the reroute of the diode and jump nets failed``
    * - ``dropped``
      - ``check_failed``
      - a check of the replayed layout traced to the entry, given as the round's checks give it (``router's checker:
@@ -672,6 +675,58 @@ A finishing run writes the distinct nets that it sent to the router, sorted, to 
 
 A run that sent no net writes the two header lines alone. The judge refuses a missing file and any line that is not a
 comment or a ``net`` line, so a lost record fails the timing bar instead of passing as an empty set.
+
+Reroute markers
+---------------
+
+A reroute that the router leaves with markers writes the edited nets under each marker beside its scratch DEF
+(``scratch.def.marked``), so that only the edits of those nets are taken back::
+
+  #lihir reroute markers 1
+  marker	<rule>	<layer>	<xlo>	<ylo>	<xhi>	<yhi>	<nets>	<found>
+  unrouted	<net>
+
+The rule and box are the router's, and the box is in microns as the router gives it. The nets are the edited nets
+under the marker, separated by commas, or ``-`` for none. The first rule below that finds a net decides, and
+``found`` names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found
+     - Nets
+   * - ``sources``
+     - the edited nets that the marker's sources name
+   * - ``wiring``
+     - the edited nets with a box on the marker's layer that touches the marker's box
+   * - ``near``
+     - the edited nets with a box nearest to the marker's box, on its layer or on the layer directly below or above
+       it in the technology's order of routing and cut layers, where that distance is at most the reach of the
+       marker's layer. Every net at the least distance is taken
+   * - ``none``
+     - none of the above, so no edited net lies within the reach
+
+The boxes of a net are those of its wiring after the reroute, each via opened into its cut and metal boxes, and for
+a net joined by a branch also the metal of the wiring that it kept. The distance between two boxes is the Euclidean
+distance between their nearest points, zero where they touch, in database units. The reach of a layer is the largest
+spacing that the technology LEF gives it, a spacing table read at its widest and longest entry (0.60 um on Metal1 to
+Metal5, 0.29 um on Via1 to Via4 with the adjacent-cut rule, 1.64 um on TopMetal1). A layer without a spacing rule
+reaches 1 um.
+
+An ``unrouted`` line names an edited net that the router left without wiring beside its markers, and that net is
+taken back as a marked one. A reroute that leaves no marker writes no file, and a marker under no net (``-``) takes
+back every edit of the reroute.
+
+Replay passes the nets that its reroute took back to the second stage of the engine (``replay/reroute_failed.tsv``,
+given as ``--reroute-failed``)::
+
+  #lihir reroute failed 1
+  net	<net>	<detail>
+
+Each diode, jump and wiring entry of a listed net that the first stage did not drop is dropped as
+``reroute_failed`` with the detail, and its record leaves the replayed list. A listed net without such an entry is
+an error. ``--cells-failed`` drops every entry of the first stage instead, and the two options are not given
+together.
 
 Block table
 -----------

@@ -181,13 +181,16 @@ from the scratch DEF, together with any via the router generated, and every othe
 it was.
 
 Detailed routing stops after 16 iterations. A marker left then fails the reroute, and the session writes the edited
-nets under each marker beside the scratch DEF (``scratch.def.marked``): the nets that the marker's sources name, or
-else those whose new wiring touches its box on its layer. Only the antenna edits of those nets are taken back, and
-the antenna planner records each failed jump and tries a diode next. A branch net that is taken back kept its wiring
-in place during the session, so the other nets are spliced from the same scratch DEF. A net drawn afresh gets its old
-wiring back, which the others may have used, so they are routed once more, at most three passes in all. A marker
-under none of the edited nets, or a session that failed in any other way, takes back every antenna edit of the round,
-and the run log says which.
+nets under each marker beside the scratch DEF (``scratch.def.marked``, :doc:`formats`): the nets that the marker's
+sources name, or else those whose new wiring touches its box on its layer, or else those whose wiring lies nearest
+to its box on its layer or on the layer directly below or above it. The last is bounded by the largest spacing that
+the technology LEF gives the marker's layer, so that a marker is not laid on a net that could not have caused it.
+Only the antenna edits of those nets are taken back, and the antenna planner records each failed jump and tries a
+diode next. A branch net that is taken back kept its wiring in place during the session, so the other nets are
+spliced from the same scratch DEF. A net drawn afresh gets its old wiring back, which the others may have used, so
+they are routed once more, at most three passes in all. A marker with no edited net within that reach has no known
+cause, and it takes back every antenna edit of the round, as does a session that failed in any other way or a third
+pass with markers. The run log says which.
 
 Replay
 ------
@@ -208,8 +211,10 @@ stages.
   the cells it replaces.
 - A jumped net, or a net with replayed diodes, whose pins lie where they lay in the finished layout takes the wiring
   recorded from it, when every wire and cut of that wiring keeps its space. Any other such net is adapted to a
-  reroute, on the jump's guides or with a branch to each diode. These nets are rerouted in one scratch session, as
-  in a round, with the wired nets held, and a failed reroute drops all of them and the wiring.
+  reroute, on the jump's guides or with a branch to each diode. These nets are rerouted with the wired nets held, in
+  the same passes as the antenna edits of a round. The diodes and jumps of the nets under markers are dropped as
+  ``reroute_failed`` with the markers in the detail, and the other nets are routed again and kept. A failure that no
+  marker explains drops every diode, jump and wiring entry, and the second stage starts from the routed start.
 - Vias and decaps follow in the order of the list. Each run of via records, and each run of decap records, is
   judged on the layout that the runs before it left. A net that took its recorded wiring is drawn as at the routed
   start until the list reaches its first jump or diode, and then takes that wiring with the swaps made on it so far.

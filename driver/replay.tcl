@@ -68,6 +68,37 @@ proc lihir::held_records {def records} {
     }]
 }
 
+# REROUTE OF REPLAYED CELLS
+# The nets of the replayed diodes and jumps that took no recorded wiring are routed as the antenna edits of a round
+# are, with the marker passes of reroute_edits. Returns the layout for the second stage and the engine's options for
+# the entries that the reroute takes back: every diode and jump where no marker explains the failure, and otherwise
+# those of the nets under markers, each with its markers.
+proc lihir::reroute_replayed {folder records wired units} {
+    set guides [expr {[file size $folder/jumps.guide] ? "$folder/jumps.guide" : ""}]
+    # The records were made on the start with the wired nets in place, which is also the layout that remains when
+    # every one of them is taken back.
+    set before $folder/start.def
+    if {[llength $wired]} {
+        lassign [revert_records [read_text $folder/cells.def] $units $records \
+            [dict create 1 [read_text $folder/start.def]] {}] text
+        set before $folder/wired.def
+        write_text $before $text
+    }
+    set result [reroute_edits $folder $folder/cells.def $before $records $guides 1 "the replayed diodes and jumps"]
+    if {[dict get $result failure] ne ""} {
+        return [list $folder/start.def --cells-failed]
+    }
+    if {![dict size [dict get $result markers]]} {
+        return [list [dict get $result layout] {}]
+    }
+    set lines [list "#lihir reroute failed 1"]
+    dict for {net markers} [dict get $result markers] {
+        lappend lines "net\t$net\treroute: [join $markers {; }]"
+    }
+    write_text $folder/reroute_failed.tsv "[join $lines \n]\n"
+    return [list [dict get $result layout] [list --reroute-failed $folder/reroute_failed.tsv]]
+}
+
 proc lihir::replay {} {
     variable units
     variable work
@@ -139,28 +170,12 @@ proc lihir::replay {} {
         puts "lihir: [llength $wired] nets with jumps or diodes take their recorded wiring"
     }
     set replayed [read_changes $folder/cells.changes 1]
-    set nets [lsort -unique [lmap record $replayed {
-        set net [record_net $record]
-        if {$net in $wired} continue
-        set net
-    }]]
-    # As in the rounds, a net with diodes alone keeps its wiring and gains a branch to each diode.
-    set jumped [lmap record $replayed { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
-    set branches [lmap net $nets { if {$net in $jumped} continue; set net }]
+    set rerouted [lmap record $replayed { if {[record_net $record] in $wired} continue; set record }]
     set layout [expr {[llength $wired] ? "$folder/cells.def" : "$folder/start.def"}]
     set failed {}
-    if {[llength $nets]} {
+    if {[llength $rerouted]} {
         stage "replay: reroute" {
-            set guides [expr {[file size $folder/jumps.guide] ? "$folder/jumps.guide" : ""}]
-            set reroute [list lihir::reroute $folder/cells.def $nets $guides $folder/scratch.def $branches]
-            if {[child $folder reroute $reroute 1]} {
-                splice $folder/cells.def $folder/scratch.def $nets $folder/rerouted.def $branches
-                set layout $folder/rerouted.def
-            } else {
-                puts "lihir: the reroute of the replayed diodes and jumps failed, so they are dropped"
-                set layout $folder/start.def
-                set failed --cells-failed
-            }
+            lassign [reroute_replayed $folder $rerouted $wired $units] layout failed
         }
     }
     stage "replay: vias, decaps and fill" {

@@ -225,7 +225,7 @@ proc lihir::reroute {def nets guides out {branches {}} {seed ""}} {
     write_def $out
     if {[llength $markers]} {
         set boxes [edited_boxes $edited [net_statements [read_text $out]]]
-        write_marked $out.marked $markers $unrouted $boxes [$block getDbUnitsPerMicron]
+        write_marked $out.marked $markers $unrouted $boxes [$block getDbUnitsPerMicron] [marker_layers]
         fail "reroute: the router left [llength $markers] markers, see $out.drc"
     }
     if {[llength $unrouted]} {
@@ -258,8 +258,9 @@ proc lihir::edited_boxes {edited statements} {
 }
 
 # The edited nets under one marker and how they were found: those that its sources name, or else those whose boxes
-# touch its box on its layer. A marker under none of them gives an empty list.
-proc lihir::marker_nets {marker boxes units} {
+# touch its box on its layer, or else those nearest to it within its layer's reach (nearest_nets). A marker under
+# none of them gives an empty list.
+proc lihir::marker_nets {marker boxes units {layers {}}} {
     lassign $marker rule sources xlo ylo xhi yhi layer
     set plain {}
     foreach name [dict keys $boxes] {
@@ -284,14 +285,90 @@ proc lihir::marker_nets {marker boxes units} {
             }
         }
     }
-    return [list [lsort -unique $nets] [expr {[llength $nets] ? "wiring" : "none"}]]
+    if {[llength $nets]} {
+        return [list [lsort -unique $nets] wiring]
+    }
+    return [nearest_nets $layer $box $boxes $layers]
 }
 
-proc lihir::write_marked {path markers unrouted boxes units} {
+# NEAREST NETS
+# A marker that touches no edited net is given to the edited nets whose boxes on its layer or on the layers directly
+# below and above it lie nearest to its box, measured corner to corner as a spacing rule measures. Every net at that
+# least distance is taken, if it lies within the reach of the marker's layer. layers is marker_layers, in database
+# units as the boxes are.
+proc lihir::nearest_nets {layer box boxes layers} {
+    if {![dict exists $layers $layer]} {
+        return [list {} none]
+    }
+    lassign [dict get $layers $layer] reach neighbours
+    set searched [concat [list $layer] $neighbours]
+    set least [expr {$reach * $reach}]
+    set nets {}
+    dict for {name list} $boxes {
+        foreach shape $list {
+            if {[lindex $shape 0] ni $searched} continue
+            set gap [squared_gap [lrange $shape 1 end] $box]
+            if {$gap < $least} {
+                set least $gap
+                set nets [list $name]
+            } elseif {$gap == $least && $name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    return [list [lsort $nets] [expr {[llength $nets] ? "near" : "none"}]]
+}
+
+# Square of the distance between two boxes {xlo ylo xhi yhi}, zero where they touch or overlap
+proc lihir::squared_gap {a b} {
+    lassign $a axlo aylo axhi ayhi
+    lassign $b bxlo bylo bxhi byhi
+    set dx [expr {max(0, $bxlo - $axhi, $axlo - $bxhi)}]
+    set dy [expr {max(0, $bylo - $ayhi, $aylo - $byhi)}]
+    return [expr {$dx * $dx + $dy * $dy}]
+}
+
+# Each routing and cut layer of the technology as {reach neighbours}: the largest spacing that its rules ask, in
+# database units, and the layers directly below and above it. A spacing table counts with its widest and longest
+# entry (0.60 um on Metal1 to Metal5), a cut layer with its ADJACENTCUTS rule (0.29 um on Via1 to Via4). A layer
+# without any spacing rule reaches 1 um, so that its markers can still find a net.
+proc lihir::marker_layers {} {
+    set tech [ord::get_db_tech]
+    set stack [lmap layer [$tech getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        set layer
+    }]
+    set widest [expr {1 << 30}]
+    set layers {}
+    for {set index 0} {$index < [llength $stack]} {incr index} {
+        set layer [lindex $stack $index]
+        set reach [$layer getSpacing]
+        foreach rule [$layer getV54SpacingRules] {
+            set reach [expr {max($reach, [$rule getSpacing])}]
+        }
+        if {[$layer getType] eq "ROUTING" && [$layer hasV55SpacingRules]} {
+            set reach [expr {max($reach, [$layer findV55Spacing $widest $widest])}]
+        }
+        if {$reach <= 0} {
+            set reach [$tech getDbUnitsPerMicron]
+        }
+        set neighbours {}
+        foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+            if {$other >= 0 && $other < [llength $stack]} {
+                lappend neighbours [[lindex $stack $other] getName]
+            }
+        }
+        dict set layers [$layer getName] [list $reach $neighbours]
+    }
+    return $layers
+}
+
+# MARKED FILE
+proc lihir::write_marked {path markers unrouted boxes units {layers {}}} {
     set lines [list "#lihir reroute markers 1"]
     foreach marker $markers {
         lassign $marker rule - xlo ylo xhi yhi layer
-        lassign [marker_nets $marker $boxes $units] nets found
+        lassign [marker_nets $marker $boxes $units $layers] nets found
         lappend lines [join [list marker $rule $layer $xlo $ylo $xhi $yhi [expr {[llength $nets] ? [join $nets ,] : "-"}] \
             $found] \t]
     }
@@ -301,25 +378,30 @@ proc lihir::write_marked {path markers unrouted boxes units} {
     write_text $path "[join $lines \n]\n"
 }
 
-# The nets under the markers of a failed reroute, and a description of each marker under none of them
+# The nets under the markers of a failed reroute, a description of each marker under none of them, and the
+# descriptions of the markers under each net, by net ("Short marker on Metal2 at (1.1, 2.0) (1.15, 2.1)", or
+# "no wiring" for a net left unrouted).
 proc lihir::read_marked {path} {
-    set nets {}
     set lost {}
+    set found {}
     foreach line [split [read_text $path] "\n"] {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
             marker {
                 lassign $fields - rule layer xlo ylo xhi yhi names
+                set text "$rule marker on $layer at ($xlo, $ylo) ($xhi, $yhi)"
                 if {$names eq "-"} {
-                    lappend lost "$rule on $layer at $xlo $ylo"
+                    lappend lost $text
                 } else {
-                    lappend nets {*}[split $names ,]
+                    foreach name [split $names ,] {
+                        dict lappend found $name $text
+                    }
                 }
             }
-            unrouted { lappend nets [lindex $fields 1] }
+            unrouted { dict lappend found [lindex $fields 1] "no wiring" }
         }
     }
-    return [list [lsort -unique $nets] $lost]
+    return [list [lsort [dict keys $found]] $lost $found]
 }
 
 # REROUTE OF A ROUND
@@ -327,9 +409,17 @@ proc lihir::read_marked {path} {
 # the edits of the nets under it. A branch net that is taken back kept its wiring in place in the session, so the
 # other nets are spliced from it. A net drawn afresh that is taken back gets its old wiring back, which the others may
 # have used, so they are routed once more. A marker under none of the nets, a session that failed otherwise or a
-# third failed pass takes back every antenna edit of the round. Returns the routed layout, the records kept and the
-# records taken back.
-proc lihir::reroute_edits {folder patched layout records guides round} {
+# third failed pass takes back every edit. The records are those of one round, made on layout. Replay routes its
+# diodes and jumps here too, under its own label in the log. Returns a dictionary:
+#   layout   the routed layout, or layout itself when no edit is kept
+#   records  the records kept
+#   taken    the records taken back
+#   markers  the descriptions of the markers under each net taken back, by net
+#   failure  why every edit was taken back where no marker explains it, empty otherwise
+proc lihir::reroute_edits {folder patched layout records guides round {label ""}} {
+    if {$label eq ""} {
+        set label "round $round"
+    }
     set nets [lsort -unique [lmap record $records { record_net $record }]]
     # A net with diodes alone keeps its wiring and is joined to them by a branch, so it stays beside its neighbours.
     set jumped [lmap record $records { if {[lindex $record 0] ne "jump"} continue; record_net $record }]
@@ -339,6 +429,7 @@ proc lihir::reroute_edits {folder patched layout records guides round} {
     }
     set input $patched
     set taken {}
+    set found {}
     for {set pass 1} {1} {incr pass} {
         set name [expr {$pass == 1 ? "reroute" : "reroute$pass"}]
         set scratch $folder/[expr {$pass == 1 ? "scratch" : "scratch$pass"}].def
@@ -351,38 +442,43 @@ proc lihir::reroute_edits {folder patched layout records guides round} {
                 write_text $guide [join [lmap {net boxes} $sections { string cat "$net\n(\n$boxes)\n" }] ""]
             }
         }
+        # A marked file left by an earlier run in the folder would be read as this pass's.
+        file delete -force $scratch.marked
         if {[child $folder $name [list lihir::reroute $input $nets $guide $scratch $joined] 1]} {
             splice $input $scratch $nets $folder/rerouted.def $joined
             set kept [lmap record $records { if {[record_net $record] ni $nets} continue; set record }]
-            return [dict create layout $folder/rerouted.def records $kept taken $taken]
+            return [dict create layout $folder/rerouted.def records $kept taken $taken markers $found failure ""]
         }
 
         set marked {}
         set lost {}
+        set described {}
         if {[file exists $scratch.marked]} {
-            lassign [read_marked $scratch.marked] marked lost
+            lassign [read_marked $scratch.marked] marked lost described
         }
         set marked [lmap net $marked { if {$net ni $nets} continue; set net }]
         if {![llength $marked] || [llength $lost] || $pass == 3} {
             if {[llength $lost]} {
-                puts "lihir: a marker of the reroute of round $round lies on none of its nets ([lindex $lost 0]),\
-                    so every antenna edit of the round is taken back"
+                set failure "a marker of the reroute lies on none of its nets ([lindex $lost 0])"
             } elseif {$pass == 3} {
-                puts "lihir: the reroute of round $round left markers in $pass passes, so every antenna edit of the\
-                    round is taken back"
+                set failure "the reroute left markers in $pass passes"
             } else {
-                puts "lihir: the reroute of round $round failed, its antenna edits are taken back"
+                set failure "the reroute failed with no marker on its nets"
             }
-            return [dict create layout $layout records {} taken $records]
+            puts "lihir: $failure, so every edit of $label is taken back"
+            return [dict create layout $layout records {} taken $records markers {} failure $failure]
         }
 
         set leaving [lmap record $records { if {[record_net $record] ni $marked} continue; set record }]
         lappend taken {*}$leaving
+        foreach net $marked {
+            dict set found $net [dict get $described $net]
+        }
         set nets [lmap net $nets { if {$net in $marked} continue; set net }]
-        puts "lihir: the reroute of round $round left markers on [join $marked {, }]: [llength $leaving] of its antenna\
-            edits are taken back, and those of [llength $nets] nets are kept"
+        puts "lihir: the reroute of $label left markers on [join $marked {, }]: [llength $leaving] of its edits are\
+            taken back, and those of [llength $nets] nets are kept"
         if {![llength $nets]} {
-            return [dict create layout $layout records {} taken $records]
+            return [dict create layout $layout records {} taken $records markers $found failure ""]
         }
         lassign [revert_records [read_text $input] $units $leaving [dict create $round [read_text $layout]] {}] text
         set input $folder/kept$pass.def
@@ -391,7 +487,7 @@ proc lihir::reroute_edits {folder patched layout records guides round} {
         if {![llength $afresh]} {
             splice $input $scratch $nets $folder/rerouted.def $joined
             set kept [lmap record $records { if {[record_net $record] ni $nets} continue; set record }]
-            return [dict create layout $folder/rerouted.def records $kept taken $taken]
+            return [dict create layout $folder/rerouted.def records $kept taken $taken markers $found failure ""]
         }
     }
 }

@@ -206,7 +206,7 @@ int runWiringCommand(int argc, char** argv) {
 struct ReplayOptions {
   std::vector<std::string> lefs;
   std::string def, changes, policy, rules, stage, report, patchDef, replayed, guides, cells, cellsChanges, signedOn;
-  std::string gates, timing, paths, start;
+  std::string gates, timing, paths, start, rerouteFailed;
   bool cellsFailed = false;
   int threads = 1;
 };
@@ -219,7 +219,8 @@ ReplayOptions parseReplayOptions(int argc, char** argv) {
       {"--patch-def", &options.patchDef}, {"--replayed", &options.replayed}, {"--guides", &options.guides},
       {"--cells", &options.cells},       {"--cells-changes", &options.cellsChanges},
       {"--signed-on", &options.signedOn}, {"--gates", &options.gates},   {"--timing", &options.timing},
-      {"--paths", &options.paths},       {"--start", &options.start}};
+      {"--paths", &options.paths},       {"--start", &options.start},
+      {"--reroute-failed", &options.rerouteFailed}};
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (option == "--cells-failed") {
@@ -254,6 +255,8 @@ ReplayOptions parseReplayOptions(int argc, char** argv) {
   } else if (options.stage == "wires") {
     if (options.rules.empty() || options.cells.empty() || options.cellsChanges.empty())
       throw InputError("the wires stage needs --rules, --cells and --cells-changes");
+    if (options.cellsFailed && !options.rerouteFailed.empty())
+      throw InputError("--cells-failed drops every diode and jump, so it takes no --reroute-failed");
   } else {
     throw InputError("--stage must be cells or wires");
   }
@@ -513,6 +516,8 @@ int runReplayCommand(int argc, char** argv) {
         entry.detail = "the reroute of the diode and jump nets failed";
       }
     cells.replayed.records.clear();
+  } else if (!options.rerouteFailed.empty()) {
+    dropRerouted(cells, readRerouteFailed(options.rerouteFailed));
   }
   WireReplay wires = replayWires(changes, tech, options.def, checks, cells, options.patchDef, options.start);
   writeReplayReport(wires.report, options.report);

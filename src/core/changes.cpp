@@ -1827,6 +1827,42 @@ struct LayerShapes {
 
 }  // namespace
 
+std::map<std::string, std::string> readRerouteFailed(const std::string& path) {
+  TextReader reader(path);
+  reader.expectHeader("reroute failed", 1);
+  std::map<std::string, std::string> failed;
+  while (reader.next()) {
+    std::vector<std::string> f = reader.tabFields();
+    if (f[0] != "net" || f.size() != 3 || f[1].empty()) reader.fail("expected net, its name and the detail");
+    if (!failed.emplace(f[1], f[2]).second) reader.fail("the net " + f[1] + " is listed twice");
+  }
+  return failed;
+}
+
+void dropRerouted(CellReplay& cells, const std::map<std::string, std::string>& failed) {
+  // The replayed records follow the standing entries of the cells in order.
+  std::vector<ChangeRecord> kept;
+  std::set<std::string> found;
+  size_t next = 0;
+  for (ReplayEntry& entry : cells.report.entries) {
+    if (!cellStage(entry.kind) || entry.outcome == ReplayOutcome::Dropped) continue;
+    if (next >= cells.replayed.records.size() || cells.replayed.records[next].kind != entry.kind)
+      throw InputError("the replayed records of the cells do not follow their report at line " +
+                       std::to_string(entry.line));
+    const ChangeRecord& record = cells.replayed.records[next++];
+    auto listed = failed.find(entry.object);
+    if (listed == failed.end()) {
+      kept.push_back(record);
+      continue;
+    }
+    found.insert(listed->first);
+    drop(entry, "reroute_failed", listed->second);
+  }
+  for (const auto& [net, detail] : failed)
+    if (!found.count(net)) throw InputError("the reroute took back " + net + ", which has no replayed diode or jump");
+  cells.replayed.records = kept;
+}
+
 WireReplay replayWires(const ChangeList& changes, Technology& tech, const std::string& layout,
                        const ReplayChecks& checks, const CellReplay& cells, const std::string& output,
                        const std::string& start) {

@@ -225,6 +225,13 @@ struct CellReplay {
 CellReplay replayCells(const ChangeList& changes, const Technology& tech, const Design& design, const Policy& policy,
                        const ReplayChecks& checks);
 
+// The nets whose diodes and jumps the reroute took back, each with the markers under it, as the driver writes them
+std::map<std::string, std::string> readRerouteFailed(const std::string& path);
+
+// Drops the standing diode, jump and wiring entries of the listed nets with reroute_failed and the net's detail,
+// together with their replayed records. A listed net without a standing entry is an error.
+void dropRerouted(CellReplay& cells, const std::map<std::string, std::string>& failed);
+
 // Via, decap and fill records, in the order of the list, each run of one kind judged on the layout that the runs
 // before it left. Writes the replayed layout and returns the report and the replayed records, the cells' included.
 struct WireReplay {
