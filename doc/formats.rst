@@ -55,6 +55,16 @@ The gate pin extent is the bounding box of the gate pin's shapes when the edit w
 and the joins are ``-`` where they are not known. A run writes them all, and the wiring step at its end fills them
 in from the finished layout.
 
+The replaced fillers of a diode are the whole cells under it. Where the diode is narrower than their run, the rest of
+the run is closed with new fillers (``lihir_fill_N`` from the planner, ``lihir_replay_fill_N`` from replay), which
+no record lists. A take-back therefore restores the replaced fillers and removes every cell that the layout of the
+diode's round did not hold on their places, whatever its name. The same holds for the filler of a ``decap`` record.
+Where fillers of several rounds come back on one place, the layout of the earliest of those rounds decides.
+
+A decap that replaced several fillers has one ``decap`` record for each of them, and the records share the decap
+instance, cell and place (a ``sg13g2_decap_4`` over two ``sg13g2_fill_2`` gives two records). They describe one
+cell, so a take-back of any of them removes the decap once and restores all of its fillers.
+
 Signatures
 ~~~~~~~~~~
 
@@ -239,8 +249,8 @@ first stage leaves the entries of the second as ``pending``.
    * - ``dropped``
      - ``reroute_failed``
      - the router left a marker on the net, or left it without wiring, when its diodes and jumps were routed again
-       (Reroute markers). The detail gives each marker as ``reroute: <rule> marker on <layer> at (<xlo>, <ylo>)
-       (<xhi>, <yhi>)``, or ``reroute: no wiring``. Where no marker explains the failure, every diode, jump and
+       (Reroute markers). The detail is ``reroute:`` followed by the net's markers, each as ``<rule> marker on
+       <layer> at (<xlo>, <ylo>) (<xhi>, <yhi>)`` or ``no wiring`` and separated by ``; ``. Where no marker explains the failure, every diode, jump and
        wiring entry of the first stage is dropped with the detail ``the reroute of the diode and jump nets failed``
    * - ``dropped``
      - ``check_failed``

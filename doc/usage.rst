@@ -151,7 +151,13 @@ so a repair that drew a net away from a hold-critical neighbour is not drawn aga
 of a round is listed with its reason in ``work/roundN/judge/take_backs.log``. A net whose repair is diodes alone keeps
 its wiring: the scratch session turns the old wiring into one pin of a block terminal, the router draws only the
 branch to each diode, and the splice appends the branch to the net. A take-back also clears the fill and via pads
-that lie on wiring it restores. A round whose failure cannot be traced takes back its
+that lie on wiring it restores. A diode or decap taken back leaves its row as the layout of its round had it. The
+fillers it replaced come back, and every cell on their places that the layout of that round did not hold is removed,
+such as the fillers that closed the row behind the diode. The places are measured with the SIZE of each master in
+``cell_lefs``, and a master that no cell LEF gives stops the run. A diode or decap of a later round that stands on
+such a place is taken back too, with all of its records. Cells of later rounds are taken back first, so a decap
+that a later diode replaced is back in place before its own take-back removes it. A round whose failure cannot be
+traced takes back its
 reroutes, and only a round without reroutes is dropped whole. The last round runs only when the round before it left edits to take back. Edits that fail in the last
 round leave without a replacement, and that layout goes through every check of a round once more, together with a
 density count. If it passes, this closing pass is the last checkpoint. The finished layout is the last checkpoint.

@@ -196,6 +196,147 @@ proc lihir::restore_component {text reference name} {
     return [set_section_count $text COMPONENTS 1]
 }
 
+# CELL PLACES
+# The width and height of every master of the cell LEFs in database units, read once a session
+proc lihir::master_sizes {units} {
+    variable config
+    variable master_sizes
+    if {![info exists config] || ![dict exists $config cell_lefs] || ![llength [dict get $config cell_lefs]]} {
+        fail "revert: no cell LEF is configured, so the places of restored fillers are not known"
+    }
+    set key [list $units [dict get $config cell_lefs]]
+    if {[info exists master_sizes] && [lindex $master_sizes 0] eq $key} {
+        return [lindex $master_sizes 1]
+    }
+    set sizes {}
+    foreach path [dict get $config cell_lefs] {
+        set macro ""
+        foreach line [split [read_text $path] \n] {
+            if {[regexp {^\s*MACRO\s+(\S+)\s*$} $line -> name]} {
+                set macro $name
+            } elseif {$macro ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $macro} {
+                set macro ""
+            } elseif {$macro ne "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+                dict set sizes $macro [list [expr {round($width * $units)}] [expr {round($height * $units)}]]
+            }
+        }
+    }
+    set master_sizes [list $key $sizes]
+    return $sizes
+}
+
+# The box of a component statement, or "" for an unplaced one
+proc lihir::component_box {statement sizes} {
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master]} {
+        fail "revert: cannot read the component statement \"[string range [string trim $statement] 0 40]\""
+    }
+    if {![regexp {\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $statement -> x y orient]} {
+        return ""
+    }
+    if {![dict exists $sizes $master]} {
+        fail "revert: the master $master of $name is in no cell LEF"
+    }
+    lassign [dict get $sizes $master] width height
+    if {$orient in {E W FE FW}} {
+        lassign [list $height $width] width height
+    }
+    return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+# The fillers and decaps that the diode and decap records replaced, as {round name}
+proc lihir::restored_fillers {records} {
+    set fillers {}
+    foreach record $records {
+        lassign $record kind fields round
+        if {$kind eq "diode"} {
+            foreach filler [split [lindex $fields 9] ,] {
+                if {$filler ne "-"} { lappend fillers [list $round $filler] }
+            }
+        } elseif {$kind eq "decap"} {
+            lappend fillers [list $round [lindex $fields 0]]
+        }
+    }
+    return $fillers
+}
+
+# The components of the text on the places of the fillers that the layout of the place's round did not hold. A
+# component is judged by the earliest round with a place under it, because a filler that comes back from an early
+# round stands where the cells of later rounds stood, and the layouts of those rounds do not hold it. With restored
+# set, the fillers count as present, so that a cell that comes back under a later one is judged too. Masters are
+# measured only when some component is missing from a round's layout, so a take-back that adds nothing needs no LEF.
+proc lihir::cells_on_fillers {text units fillers references {restored 0}} {
+    if {![llength $fillers]} {
+        return {}
+    }
+    set rounds [lsort -integer -unique [lmap filler $fillers { lindex $filler 0 }]]
+    set held {}
+    foreach round $rounds {
+        dict set held $round [section_statements [dict get $references $round] COMPONENTS]
+    }
+    set present [section_statements $text COMPONENTS]
+    set statements {}
+    if {$restored} {
+        foreach filler $fillers {
+            lassign $filler round name
+            if {![dict exists $present $name] && [dict exists $held $round $name]} {
+                dict set statements $name [string range [dict get $references $round] {*}[dict get $held $round $name]]
+            }
+        }
+    }
+    set suspects [lmap name [concat [dict keys $present] [dict keys $statements]] {
+        set missing 0
+        foreach round $rounds {
+            if {![dict exists $held $round $name]} {
+                set missing 1
+                break
+            }
+        }
+        if {!$missing} continue
+        set name
+    }]
+    if {![llength $suspects]} {
+        return {}
+    }
+
+    # places by round
+    set sizes [master_sizes $units]
+    set places {}
+    foreach filler $fillers {
+        lassign $filler round name
+        if {![dict exists $held $round $name]} {
+            fail "revert: the component $name is not in the earlier layout"
+        }
+        set box [component_box [string range [dict get $references $round] {*}[dict get $held $round $name]] $sizes]
+        if {$box ne ""} { dict lappend places $round $box }
+    }
+
+    set found {}
+    foreach name $suspects {
+        if {[dict exists $statements $name]} {
+            set box [component_box [dict get $statements $name] $sizes]
+        } else {
+            set box [component_box [string range $text {*}[dict get $present $name]] $sizes]
+        }
+        if {$box eq ""} continue
+        lassign $box xlo ylo xhi yhi
+        foreach round $rounds {
+            if {![dict exists $places $round]} continue
+            set under 0
+            foreach place [dict get $places $round] {
+                lassign $place left bottom right top
+                if {$xlo < $right && $left < $xhi && $ylo < $top && $bottom < $yhi} {
+                    set under 1
+                    break
+                }
+            }
+            if {!$under} continue
+            if {![dict exists $held $round $name]} { lappend found $name }
+            break
+        }
+    }
+    return $found
+}
+
 # The statement of a net with one swapped via at the recorded place turned back into the old via
 proc lihir::swap_via_back {statement units fields} {
     lassign $fields net - - x y old new
@@ -344,7 +485,9 @@ proc lihir::remove_fills {text units records} {
 }
 
 # Reverts the given records on the layout text. references maps a round to the layout it started from. Records of
-# later edits on a net whose statement is restored are dropped too, and returned with the reverted ones.
+# later edits on a net whose statement is restored are dropped too, and returned with the reverted ones. The rows
+# under a diode or decap taken back are left as its round's layout had them. A decap has a record for each filler it
+# replaced, and its records are taken back together.
 proc lihir::revert_records {text units records references kept} {
     # Wiring taken back takes the diodes and jumps of its net along, since the net is drawn as it was without them.
     foreach record $records {
@@ -354,6 +497,29 @@ proc lihir::revert_records {text units records references kept} {
                 lappend records $other
             }
         }
+    }
+
+    # A later round can place a diode or decap on the fillers that closed a row behind an earlier diode. When that
+    # diode goes, its fillers come back under the later cell, so every record of the later cell is taken back with
+    # it. The fillers that come back are judged as well, because one of them can be a cell of a round in between. A
+    # decap stands on the places of its own fillers, so the same rule takes back its other records.
+    set candidates {}
+    foreach record $kept {
+        set kind [lindex $record 0]
+        if {$kind in {diode decap} && $record ni $records} {
+            dict lappend candidates [lindex $record 1 [expr {$kind eq "diode" ? 5 : 3}]] $record
+        }
+    }
+    while {[dict size $candidates]} {
+        set later {}
+        foreach name [cells_on_fillers $text $units [restored_fillers $records] $references 1] {
+            if {[dict exists $candidates $name]} {
+                lappend later {*}[dict get $candidates $name]
+                dict unset candidates $name
+            }
+        }
+        if {![llength $later]} break
+        lappend records {*}$later
     }
     set text [remove_fills $text $units $records]
     set dropped {}
@@ -366,7 +532,7 @@ proc lihir::revert_records {text units records references kept} {
     }
     set earlier {}
     set edited {}
-    set components {}
+    set cells {}
     foreach record [lsort -command [list apply {{order a b} {
         expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}
     }} $order] $records] {
@@ -383,7 +549,7 @@ proc lihir::revert_records {text units records references kept} {
             fill {}
             decap {
                 lassign $fields filler - - decap
-                lappend components [list remove $decap] [list restore $round $filler]
+                dict lappend cells [list $round $decap] $filler
             }
             diode - jump - wiring {
                 set net [lindex $fields 0]
@@ -395,10 +561,10 @@ proc lihir::revert_records {text units records references kept} {
                 }
                 dict set edited $net [lindex [dict get $earlier $round $net] 2]
                 if {$kind eq "diode"} {
-                    lappend components [list remove [lindex $fields 5]]
-                    foreach filler [split [lindex $fields 9] ,] {
-                        if {$filler ne "-"} { lappend components [list restore $round $filler] }
-                    }
+                    dict lappend cells [list $round [lindex $fields 5]] {*}[lmap filler [split [lindex $fields 9] ,] {
+                        if {$filler eq "-"} continue
+                        set filler
+                    }]
                 }
                 # A net drawn as it was loses the later swaps on it, and its recorded wiring. A jump leaves with
                 # its wiring, which is the jump's own drawing.
@@ -429,13 +595,20 @@ proc lihir::revert_records {text units records references kept} {
         lappend pieces [string range $text $position end]
         set text [join $pieces ""]
     }
-    foreach component $components {
-        lassign $component action first second
-        if {$action eq "remove"} {
-            set text [remove_component $text $first]
-        } else {
-            set text [restore_component $text [dict get $references $first] $second]
+
+    # Cells of later rounds go first, so that a cell that a later one replaced is back before it is removed.
+    foreach cell [lsort -integer -decreasing -index 0 [dict keys $cells]] {
+        lassign $cell round name
+        set text [remove_component $text $name]
+        foreach filler [dict get $cells $cell] {
+            set text [restore_component $text [dict get $references $round] $filler]
         }
+    }
+
+    # The fillers that closed a row behind a diode are in no record, so every cell on a restored filler's place that
+    # the layout of the earliest round there did not hold is removed.
+    foreach name [cells_on_fillers $text $units [restored_fillers $records] $references] {
+        set text [remove_component $text $name]
     }
     return [list $text [lsort -unique $dropped]]
 }

@@ -96,9 +96,25 @@ set_tests_properties(rounds_branch PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUI
 add_test(NAME rounds_reroute_marker COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_reroute_marker/run.tcl)
 set_tests_properties(rounds_reroute_marker PROPERTIES TIMEOUT 300
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_reroute_marker")
+# About 1 s: the edited nets that a marker is laid on, and the reach of each layer of the kit
+add_test(NAME reroute_marker_near COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/reroute_marker_near/run.tcl)
+set_tests_properties(reroute_marker_near PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_BUILD=${integration_out}/reroute_marker_near")
+# About 1 s: a replay whose reroute leaves markers on one of two nets drops only the diode and jump of that net
+add_test(NAME replay_reroute_marker COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/replay_reroute_marker/run.tcl)
+set_tests_properties(replay_reroute_marker PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/replay_reroute_marker")
+# About 10 s: the same with the router's own marker, on three routed nets
+add_test(NAME replay_reroute_routed COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/replay_reroute_routed/run.tcl)
+set_tests_properties(replay_reroute_routed PROPERTIES TIMEOUT 300
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/replay_reroute_routed")
 # The antenna charges of the nets whose edits the router's checker refused, returned after a round's reroute
 add_test(NAME rounds_charges COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_charges/run.tcl)
 set_tests_properties(rounds_charges PROPERTIES TIMEOUT 60 ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_charges")
+# About 2 s: the row under a diode or decap taken back, as its round had it and legal in check_placement
+add_test(NAME revert_diode_fillers COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/revert_diode_fillers/run.tcl)
+set_tests_properties(revert_diode_fillers PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_BUILD=${integration_out}/revert_diode_fillers")
 
 # ENGINE THREADS
 # About 1.5 min alone: the via and fill planners on the test block with 1 and 4 threads, compared file by file
