@@ -427,7 +427,13 @@ The memory has one port. The express commits of all ingress ports and the descri
 in round-robin order, one access a cycle. Their requests are registered beside the memory first, so that no path runs
 from a packet writer or a scheduler to the memory and back within a cycle, and an express commit or read is granted
 a cycle later than a request to the other queues would be. A descriptor leaves its queue when its scheduler reads it.
-The read data is registered beside the memory too, so it reaches the scheduler two cycles after the read is granted.
+
+Every input of the memory (enable, write, read, address and write data) is driven straight from a register. The
+arbitration and the write data multiplexer, followed by the long run to the memory's pins and the delay cells that its
+hold time needs at fast, do not fit in one cycle at 7.3 ns. The memory is therefore accessed in the cycle after the
+grant. Accesses keep the order of their grants, so a read never passes an earlier write to the same entry. The read
+data is registered beside the memory too, so it reaches the scheduler three cycles after the read is granted, and an
+express packet's readout begins one cycle later than with the grant driving the memory directly.
 
 Strict priority
 ~~~~~~~~~~~~~~~
@@ -517,8 +523,8 @@ path, and the drop keeps its own versions of four modules, with one module added
    * - ``pktbuf_regs``
      - the express registers
    * - ``pktbuf_express``
-     - new: the express queues' pointers, the registered requests, the memory's arbitration, its read register and the
-       express counter
+     - new: the express queues' pointers, the registered requests, the memory's arbitration, its input and read
+       registers, and the express counter
 
 Testbench
 ---------
@@ -599,7 +605,9 @@ checks the express registers and the unmapped addresses beside them, and ``drr``
        normally
 
 A twelfth run repeats the three with seed 2 and a port clock of 13.1 ns. With the drop's RTL the twelve runs take
-2.5 s of simulation and reach every line and branch of the RTL in signoff's coverage check.
+2.5 s of simulation and reach every line and branch of the RTL in signoff's coverage check. CI runs them with
+``make pktbuf-drop-bench``, which builds the bench of the drop's design description with Verilator and the kit's
+memory models (``scripts/design_bench.py``) and fails unless every run ends with ``BENCH PASS``.
 
 The reduced configuration's bench runs with ``make pktbuf-small-bench`` (``designs/pktbuf_tb/run_small_bench.sh``), which
 builds it with signoff's Verilator flags and the kit's memory models, runs ``workload`` (at 8.0 and 4.4 ns on the

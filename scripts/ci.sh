@@ -143,6 +143,7 @@ for name in "${steps[@]}"; do
               unit_tests || record unit-build 1
               step pktbuf-small-bench make pktbuf-small-bench
               step pktparse-bench make pktparse-bench
+              step pktbuf-drop-bench make pktbuf-drop-bench
               wait_start
               if [ -s build/cmake/ctest.log ]; then
                   step faults env FAULTS_CONTROL=build/cmake/ctest.log make faults
@@ -155,7 +156,8 @@ for name in "${steps[@]}"; do
             cat build/ci-unit.log
             ;;
         unit) echo "=== unit"; unit_tests || record unit-build 1 ;;
-        benches) step pktbuf-small-bench make pktbuf-small-bench; step pktparse-bench make pktparse-bench ;;
+        benches) step pktbuf-small-bench make pktbuf-small-bench; step pktparse-bench make pktparse-bench
+                 step pktbuf-drop-bench make pktbuf-drop-bench ;;
         small) small_chain ;;
         small-start) step small-start make pktbuf-small-start ;;
         small-owner) step small-owner make pktbuf-small-owner ;;

@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -12,9 +13,33 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
+# The kit's functional models of the design's memories, with the core models that they instantiate
+def macro_models(design):
+    macros = design.get("macros") or []
+    if not macros:
+        return []
+    if not os.environ.get("PDK_ROOT"):
+        raise SystemExit("PDK_ROOT is not set, so the memories have no models")
+    folders = sorted(Path(os.environ["PDK_ROOT"], design["platform"], "libs.ref").glob("*/verilog"))
+    cores = {}
+    for folder in folders:
+        for path in sorted(folder.glob("*_core_*.v")):
+            for name in re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M):
+                cores.setdefault(name, path)
+    models = []
+    for macro in macros:
+        found = [folder / f"{macro}.v" for folder in folders if (folder / f"{macro}.v").exists()]
+        if not found:
+            raise SystemExit(f"no model of macro {macro} in the {design['platform']} kit")
+        text = found[0].read_text(errors="replace")
+        models += [found[0]] + [path for name, path in cores.items() if re.search(rf"\b{name}\b", text)]
+    return list(dict.fromkeys(models))
+
+
 def build(design, out, jobs, defines, replacements):
     bench = design["bench"]
     sources = [replacements.get(source, source) for source in bench["files"] + design["files"]]
+    models = macro_models(design)
     includes = bench.get("inc", []) + design.get("inc", [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", str(out / "obj"), "-j", str(jobs)]
@@ -24,7 +49,7 @@ def build(design, out, jobs, defines, replacements):
         command.append("+define+" + name)
     for folder in includes:
         command.append("+incdir+" + str(ROOT / folder))
-    command += [str(ROOT / source) for source in sources]
+    command += [str(path) for path in models] + [str(ROOT / source) for source in sources]
     for source in sources:
         if not (ROOT / source).exists():
             print(f"missing source {source}")

@@ -219,7 +219,7 @@ module pktbuf #(
   // EXPRESS QUEUES
   logic [PORTS-1:0] express_waiting, express_request, express_grant;
   logic [15:0]      express_data;
-  logic             express_enable_memory, express_write;
+  logic             express_enable_memory, express_write, express_read;
   logic [7:0]       express_address;
   logic [15:0]      express_write_data, express_read_data;
 
@@ -229,14 +229,14 @@ module pktbuf #(
     .commit_grant(express_commit_grant),
     .waiting(express_waiting), .read_request(express_request), .read_grant(express_grant),
     .read_data(express_data),
-    .memory_enable(express_enable_memory), .memory_write(express_write), .memory_address(express_address),
+    .memory_enable(express_enable_memory), .memory_write(express_write), .memory_read(express_read),
+    .memory_address(express_address),
     .memory_write_data(express_write_data), .memory_read_data(express_read_data),
     .queued(express_queued), .counter_clear(express_counter_clear), .counter(express_counter)
   );
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_express_queue (
-    .A_CLK(clk_core), .A_MEN(express_enable_memory), .A_WEN(express_write),
-    .A_REN(express_enable_memory && !express_write),
+    .A_CLK(clk_core), .A_MEN(express_enable_memory), .A_WEN(express_write), .A_REN(express_read),
     .A_ADDR(express_address), .A_DIN(express_write_data), .A_DLY(1'b1), .A_DOUT(express_read_data),
     .A_BM('1),
     .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0),

@@ -22,6 +22,7 @@ module pktbuf_express #(
   // queue memory
   output logic                   memory_enable,
   output logic                   memory_write,
+  output logic                   memory_read,
   output logic [7:0]             memory_address,
   output logic [15:0]            memory_write_data,
   input  logic [15:0]            memory_read_data,
@@ -77,6 +78,9 @@ module pktbuf_express #(
   // MEMORY ACCESS
   // Commits and reads share the single port and take turns.
   logic [2*PORTS-1:0] wanting, chosen, access_turn;
+  logic               granted, committing;
+  logic [7:0]         access_address;
+  logic [15:0]        access_data;
 
   always_comb
     for (int i = 0; i < PORTS; i++) begin
@@ -90,20 +94,41 @@ module pktbuf_express #(
 
   assign commit_grant = chosen[PORTS-1:0];
   assign read_grant   = chosen[2*PORTS-1:PORTS];
+  assign granted      = chosen != '0;
+  assign committing   = commit_grant != '0;
 
   always_comb begin
-    memory_enable     = chosen != '0;
-    memory_write      = commit_grant != '0;
-    memory_address    = '0;
-    memory_write_data = '0;
+    access_address = '0;
+    access_data    = '0;
     for (int i = 0; i < PORTS; i++) begin
       if (commit_grant[i]) begin
-        memory_address    = {2'b00, 2'(held_port[i]), tail[held_port[i]][ENTRY_BITS-1:0]};
-        memory_write_data = held_descriptor[i];
+        access_address = {2'b00, 2'(held_port[i]), tail[held_port[i]][ENTRY_BITS-1:0]};
+        access_data    = held_descriptor[i];
       end
-      if (read_grant[i]) memory_address = {2'b00, 2'(i), head[i][ENTRY_BITS-1:0]};
+      if (read_grant[i]) access_address = {2'b00, 2'(i), head[i][ENTRY_BITS-1:0]};
     end
   end
+
+  // MEMORY INPUTS
+  // Every memory input comes straight from a register, because the
+  // arbitration and the data multiplexer leave no room for the run to the
+  // memory's pins and its hold delay in the same cycle. Each access therefore
+  // reaches the memory in the cycle after its grant, in the order of the
+  // grants, so a read never passes the write before it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      memory_enable     <= 1'b0;
+      memory_write      <= 1'b0;
+      memory_read       <= 1'b0;
+      memory_address    <= '0;
+      memory_write_data <= '0;
+    end else begin
+      memory_enable <= granted;
+      memory_write  <= committing;
+      memory_read   <= read_grant != '0;
+      if (granted) memory_address <= access_address;
+      if (committing) memory_write_data <= access_data;
+    end
 
   // Read data is registered beside the memory, because the memory's access
   // time leaves no room for the run to the schedulers in the same cycle.
@@ -130,7 +155,7 @@ module pktbuf_express #(
       tail        <= '0;
       access_turn <= (2 * PORTS)'(1);
     end else begin
-      if (memory_enable)
+      if (granted)
         access_turn <= (2 * PORTS)'(chosen << 1) | (2 * PORTS)'(chosen >> (2 * PORTS - 1));
       for (int e = 0; e < PORTS; e++) begin
         if (arriving[e]) tail[e] <= tail[e] + 1'b1;
@@ -141,6 +166,6 @@ module pktbuf_express #(
   // STATISTICS
   // express packets committed, at most one a cycle
   pktbuf_counter #(.WIDTH(COUNT_BITS)) u_committed (
-    .clk, .rst_n, .clear(counter_clear), .enable(memory_write), .step(1'b1), .value(counter)
+    .clk, .rst_n, .clear(counter_clear), .enable(committing), .step(1'b1), .value(counter)
   );
 endmodule

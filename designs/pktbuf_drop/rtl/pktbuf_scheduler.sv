@@ -109,11 +109,11 @@ module pktbuf_scheduler #(
   // of the next head packet, also of one already read and not yet sent,
   // and the flow in turn keeps its turn and deficit. The express queues'
   // state is registered here first, because they sit apart from the
-  // schedulers, and their read data arrives two cycles after the grant.
+  // schedulers, and their read data arrives three cycles after the grant.
   // The current flow's deficit is kept in a register of its own, so that
   // the deficit multiplexer lies off the path from the length check to the
   // readout, which crosses the scheduler.
-  typedef enum logic [2:0] {PICK, READ, WAIT, LATCH, SEND} state_t;
+  typedef enum logic [2:0] {PICK, READ, ACCESS, WAIT, LATCH, SEND} state_t;
 
   state_t               state;
   logic                 express, express_pending, yield;
@@ -228,8 +228,10 @@ module pktbuf_scheduler #(
             in_turn <= 1'b1;
             state   <= LATCH;
           end else if (express_grant) begin
-            state <= WAIT;
+            state <= ACCESS;
           end
+        ACCESS:
+          state <= WAIT;
         WAIT:
           state <= LATCH;
         LATCH: begin
