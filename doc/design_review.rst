@@ -208,9 +208,12 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
    * - One marker of the router in a round's scratch reroute takes back every antenna repair of that round, as on
        the full block's round 1, whose six repairs were lost to one diode branch.
      - medium
-     - A marker takes back the edits of the nets under it, found by its sources or its box, and the other nets are
-       spliced. A marker under no edited net still takes back the round's antenna edits.
-     - ``rounds_reroute_marker`` (two edited nets, one marked), and the full block's finishing run
+     - A marker takes back the edits of the nets under it, found by its sources, its box, or else the nearest
+       edited nets within its layer's largest spacing. Only a marker with no edited net within that reach takes
+       back every edit of the round. Replay's reroute drops the diodes and jumps of the marked nets alone. A
+       diode's take-back also removes the fillers that closed its row.
+     - ``rounds_reroute_marker`` (two edited nets, one marked), ``reroute_marker_near``, ``replay_reroute_marker``,
+       ``replay_reroute_routed``, ``revert_diode_fillers``, and the full block's finishing run
        (``runs/pktbuf/finish.md``), which lost the six repairs before the fix.
    * - The path list's reserve held back the block's whole tolerance above the start's worst slack. On the full
        block that tolerance is 241 ps of setup WNS, set by one of five 1% reroutes, so every net of a path under

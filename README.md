@@ -239,13 +239,17 @@ Missed targets, failing tests and parts not built, each with its cause.
    ended their repairs below zero before routing. The failing paths start at the core link's run signal or cross the
    die through a bank arbiter's round trip from an ingress request to the grant that enables its FIFO read. A
    registered link or a write buffer beside each bank would shorten them and was not tried.
-5. A router marker in a round's scratch reroute takes back only the antenna edits of the nets under it, but a
-   marker under none of the edited nets still takes back every antenna edit of the round, and replay's reroute still
-   drops every replayed diode and jump on one marker. On the full block's release run round 1 lost its six antenna
-   repairs to one marker on one diode branch (net13142). The second pass that follows a net drawn afresh and taken
-   back is tested with a stand-in for the router only. The charges of repairs taken back with the whole round are dropped with them, while
-   every other edit that a round takes back stays charged in later rounds, so the budgets of a block with many
-   take-backs shrink.
+5. A router marker in a round's scratch reroute takes back only the edits of the nets under it: those that its
+   sources name, those whose wiring it touches, or else the nearest edited nets within its layer's largest spacing.
+   A marker with no edited net within that reach, a reroute that fails without markers and a third failed pass still
+   take back every antenna edit of the round, and a reroute that leaves a net unrouted without a marker writes no
+   marked file. Replay's reroute uses the same passes and drops only the marked nets' diodes and jumps
+   (`replay_reroute_marker`, `replay_reroute_routed`). No full-size run has been made with the nearest-net rule. The
+   second pass that follows a net drawn afresh and taken back is tested with a stand-in for the router only. The
+   charges of repairs taken back with the whole round are dropped with them, while every other edit that a round
+   takes back stays charged in later rounds, so the budgets of a block with many take-backs shrink. In the routed
+   replay case the router drew a replayed jump's net straight along Metal3 through the gap in its guides, without
+   the Metal4 hop, and the diode alone cleared the gate; this was not looked into.
 6. The fill planner's charges stop at the keepout and at each pair's measured reach, and the extraction couples a
    wire to fill farther out in a routed block: on the full block, fill 2 to 4 um from one net of the worst path cost
    it 29 ps and was charged nothing (runs/pktbuf/setup_loss.md). The driver traces and takes back such fill after the
@@ -286,6 +290,10 @@ Missed targets, failing tests and parts not built, each with its cause.
     exception alone.
 13. The owner script takes back every swap on a net that goes over its antenna ratio, not only the one that pushed
     it over, and its notch check uses the layer's minimum spacing, not the spacing table.
+    A diode's take-back now removes the fillers that closed its row and any later cell on a restored filler's place
+    (`revert_diode_fillers`), which left overlapping cells before. A decap that replaced a gap filler of its own
+    round cannot be taken back: the take-back stops, because that filler is in no layout that the round started
+    from. No driver test takes back a diode or decap in a whole run; `driver_rounds` takes back fill and vias only.
 14. The short-CA reserve rests on upper bounds of the sampler's error.
 15. crcsum, our test block, has no net near an antenna violation, so the antenna repair is tested on drawn cases and
     on the two pktbuf blocks only. Round 1 still tries jumps at SRAM pins before diodes, and a branch may join its net
