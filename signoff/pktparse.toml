@@ -5,7 +5,7 @@ design = "designs/pktparse/design.json"
 [[mode]]
 name = "func"
 sdc = ["designs/pktparse/flow/pktparse.sdc"]
-vars = { PKTPARSE_PERIOD = "5.0" }
+vars = { PKTPARSE_PERIOD = "6.2" }
 
 [files]
 synth = "build/pktparse/results/ihp-sg13g2/pktparse/base/1_2_yosys.v"

@@ -14,7 +14,7 @@ export PKTPARSE_SDC       = $(SDC_FILE)
 
 # The shortest period in steps of 0.1 ns at which the routed start meets
 # timing in signoff.
-export PKTPARSE_PERIOD ?= 5.0
+export PKTPARSE_PERIOD ?= 6.2
 
 # ABC's speed script maps the window, aligner and rule multiplexers with mux
 # cells. Its netlist held 25,100 cells without ABC's buffers, against 35,800

@@ -17,6 +17,8 @@ to 45 on 15 cores), so stage times are long.
 | `s6p0` | two-word checksum (af75e3b) | 6.0 ns | -0.047 / -0.047 ns (1 of 5,705 endpoints) | +0.105 / 0 ns | 35,084 | 62% (635,495 um2) | synth 175, floorplan 116, place 765, cts 317, grt 1,815, route 5,201, finish 241, gds 15 s | fails, read address into the read data register |
 | `t6p0` | two-stage register reads, registered writes, skid register (c482de0) | 6.0 ns | -0.050 / -0.064 ns (3 of 6,113 endpoints) | | | | synth 62, floorplan 46, place 195, cts 66, grt 154, route 756, finish 97, gds 9 s | fails, `result_index` into `out_data` |
 | `t6p1` | two-stage register reads, registered writes, skid register (c482de0) | 6.1 ns | -0.425 / -1.526 ns (7 of 6,113 endpoints) | +0.094 / 0 ns | 24,653 at the floorplan, 30,053 placed | 58% after placement, 66% after the tree | synth 105, floorplan 71, place 386, cts 133, grt 388, route 2,559, finish 225, gds 20 s | fails, read address into `local_word`, and `result_index` into `out_data` |
+| `t6p2` | as `t6p1` | 6.2 ns | +0.113 / 0 ns | +0.089 / 0 ns | 24,653 at the floorplan, 29,976 placed | 58% after placement, 66% after the tree | synth 122, floorplan 82, place 472, cts 154, grt 460, route 2,817, finish 178, gds 15 s | passes, adopted |
+| `t6p3` | as `t6p1` | 6.3 ns | +0.075 / 0 ns | +0.091 / 0 ns | 24,653 at the floorplan, 29,938 placed | 58% after placement, 66% after the tree | synth 130, floorplan 88, place 523, cts 161, grt 444, route 2,765, finish 181, gds 15 s | passes |
 
 ## First trials
 
@@ -95,8 +97,9 @@ result and the merge. The hold figures were not read from this run.
 ## 6.1 ns
 
 The trial `t6p1` ran the same RTL at 6.1 ns on 6 cores beside the full block's start and the dropped block's start
-(65 minutes). ABC maps the netlist for the period, so each period gives another netlist and placement, and this one
-missed by more than the trial at 6.0 ns, on both structural paths:
+(65 minutes). Its synthesized netlist is byte for byte that of the trials at 6.2 and 6.3 ns (`1_2_yosys.v`), so the
+period changes only placement and repair, and this placement missed by more than the trial at 6.0 ns, on both
+structural paths:
 
     fail setup/func/slow_1p08V_125C: -0.42479 ns (at least 0), u_regs.read_address[1]$_DFFE_PN0P_/Q to u_regs.local_word[29]$_DFFE_PN0P_/D; 7 of 6113 endpoints miss, by 1.526 ns in all
 
@@ -114,3 +117,31 @@ sit between registers spread over the die, and the worst path carries a `sg13g2_
 and merges it with the window and the skid register ahead of `out_data`. Both would need another register stage,
 which changes the read and output timing that the specification and the bench state, so the trials went on at
 6.2 and 6.3 ns with the same RTL (`t6p2`, `t6p3`), and the RTL change was not made.
+
+## 6.2 and 6.3 ns
+
+Both trials ran side by side on 5 cores each, beside the full block's finishing run and the dropped block's start,
+in 72 minutes each. signoff's timing group passed every check at both periods:
+
+    PASS  slack        21 of 21 items passed
+    figures: period_ns=6.2 setup_slack_ns=0.11251 hold_slack_ns=0.089322 timed_endpoints=12398
+
+| Figure | `t6p2` (6.2 ns) | `t6p3` (6.3 ns) |
+|---|---|---|
+| Setup slack, slow | +0.113 ns | +0.075 ns |
+| Setup slack, typ / fast | +1.914 / +2.728 ns | +1.986 / +2.804 ns |
+| Hold slack, fast | +0.089 ns | +0.091 ns |
+| Hold slack, slow / typ | +0.296 / +0.165 ns | +0.273 / +0.166 ns |
+| Cells at the floorplan, placed, final | 24,653, 29,976, 32,093 | 24,653, 29,938, 32,015 |
+| Utilisation after placement, tree, final | 58.3%, 65.6%, 65.8% | 58.3%, 65.5%, 65.6% |
+
+The longer period gave less slack, which shows how much of each figure is placement noise: the trials from 6.0 to
+6.3 ns ended between -0.425 and +0.113 ns of setup slack with one netlist.
+
+## Adopted start
+
+The start is `t6p2`, the shortest period that met, frozen at 6.2 ns in `designs/pktparse/flow/config.mk`,
+`designs/pktparse/design.json` and `signoff/pktparse.toml`. Its work folder was adopted as `build/pktparse` by
+`stages.tcl --adopt`, which writes the stamps for the results that it holds and runs nothing, so that
+`make pktparse-start` finds it built. Trials at 6.0 and 6.1 ns missed, so 6.2 ns is the limit with this RTL, and the
+two paths above would set it after a further register stage each.
