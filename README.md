@@ -308,18 +308,24 @@ Missed targets, failing tests and parts not built, each with its cause.
 18. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
     flow's gcd example before the tests moved to our own block crcsum, and were not measured again. No test builds or
     reads gcd any more.
-19. pktparse: its specification, RTL, reference model and testbench are written. All 12 runs of the bench pass
-    with the RTL of commit 2cdaa5d, which stopped taking input while a pass-through word waits in its skid register
-    (runs/pktparse/bench.md), and CI runs them. No routed start meets timing yet, and the routed trials ran on RTL
-    before that fix. At 6.0 ns the RTL with two-stage register reads (trial `t6p0`, commit c482de0) misses setup at
-    slow by 50 ps on three endpoints from the classifier's result into the output word, where the earlier RTL
-    missed by 47 ps behind the read multiplexer (runs/pktparse/start.md). Its baseline,
-    tolerance, finishing run and judge have therefore not run, and `make pktparse-chain` has not run.
+19. pktparse: its specification, RTL, reference model and testbench are written, and the bench's 12 runs pass in
+    CI (runs/pktparse/bench.md). Its start is frozen at 6.2 ns, the shortest period in steps of 0.1 ns at which the
+    routed layout met signoff's timing group (trial `t6p2`, setup +0.113 ns at slow, hold +0.089 ns at fast). The
+    trials at 6.0 and 6.1 ns missed by 0.050 and 0.425 ns on the same netlist, on two structural paths: the first
+    register read stage, a 29-word multiplexer between registers spread over the die, and the output merge behind
+    `result_index`. A further register stage in each was not tried, because it changes the read and output timing
+    that the specification and the bench state (runs/pktparse/start.md). Its baseline and tolerance were made from
+    a clean clone of commit 1b54ea9 (runs/pktparse/baseline.md, tolerance.md); its finishing run and judge have not
+    run, and `make pktparse-chain` has not run as one target.
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
-    RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst). Its RTL changed several times during its
-    trials at the frozen 7.3 ns and at two sites of the express SRAM, and no trial was judged by signoff and adopted
-    as its start, so no start record is committed. Its baseline, tolerance, replay and judge have not run, and
-    `make pktbuf-drop-chain` has not run.
+    RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
+    (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at
+    1880.16 283.50) missed setup at slow by 0.779 ns on the express SRAM's data pins, behind the access arbiter and
+    two hold delay cells, and clock slew at typ on one port-clock register that the tree left on a long branch
+    (runs/pktbuf_drop/start.md). Commit 80b6239 drives every input of the express SRAM from registers, and its
+    start `d2` cleared those pins and the clock group but missed setup at slow by 0.392 ns on 121 endpoints from
+    an egress scheduler into the page allocator. No start is adopted, so its baseline, tolerance, replay and judge
+    have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout, and the last two cannot run yet (items 19 and 20).
 22. The full block's run with the path budgets (commit b8c1552) leaves the kit's strict antenna deck at 10 markers,

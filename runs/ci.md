@@ -274,3 +274,30 @@ replay_check: 26511 records, 26511 entries, 26511 applied, 0 adapted (0 windows 
 known misses: 1, listed with their reasons in tests/known_misses
 ci: 65 passed, 0 failed, 774 s
 ```
+
+## Run 12: commit 1b54ea9, 3,083 s
+
+The first run with the dropped block's bench as a step, the nearest-net rule for router markers, replay's per-net
+drop and the tests of the filler take-back. The machine was far from idle: the full block's judge, pktparse's
+baseline and tolerance and a start of the dropped block ran beside it, at a load average of 25 to 44 on 15 cores,
+so its times say little about CI alone. 74 checks passed, and `small-judge` failed as listed, with the same two
+failed bars as in run 8 (2 LEF windows low and 5,324 single cuts against 4,269). Replay's check applied all
+26,511 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 74 passed, 0 failed, 3083 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 1,031 |
+| small-owner | 280 |
+| small-baseline-start, small-baseline-layout | 455, 541 |
+| small-finish | 960 |
+| small-replay, beside the judge | 291 |
+| small-judge | 442 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 139, 78, 47 |
+| faults, after the start | 294 |
+
+The `time` of the whole `.ci/run`, apt included, was 51 min 37 s.

@@ -1,5 +1,53 @@
 # Finishing run on pktbuf
 
+## Run with the charge return, commit 9c9ab7f
+
+`make pktbuf-finish` ran on the start rebuilt byte for byte on a new machine (`6_final.odb` sha256
+`5cd010937a37f940...`) and a baseline made again by `make pktbuf-baseline` (58 strict-deck markers and setup WNS
++0.1922 ns, as at the release). The engine and driver are those of commit 8132266, whose `lihir::keep_charges` (from
+commit c1c4fd7) returns the path-budget charge of a net whose every antenna edit the router's checker refused. The run took 3,041 s on 15 threads, with a peak of 7.2 GB, while two pktparse trials and the dropped
+block's start kept the load average between 15 and 27 on the 15 cores.
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| start | 0.1922 | 0.0204 | | 213,253 | |
+| 1 | 0.1568 | 0.0187 | 184,221 | 32,780 | 161 |
+| 2 | 0.1927 | 0.0198 | 5,505 | 29,911 | 182 |
+| 3 | 0.1927 | 0.0198 | 1,735 | 29,861 | 180 |
+| closing | 0.1927 | 0.0198 | 993 taken back | the judge's count | 191 |
+
+Round 1 went as in the run of b8c1552: the router's checker left markers on net13142's diode branch in the
+scratch reroute, and that diode alone was taken back. The charge of that net was then returned:
+
+    lihir: the reroute of round 1 left markers on net13142: 1 of its antenna edits are taken back, and those of 5 nets are kept
+
+Round 1 then failed on three markers of the router's checker in the round's own check, at Metal2 (852.58, 224.83),
+and lost 35 ps of setup WNS, so its edits on and beside the ten paths over budget were taken back. Round 2 placed a
+diode on net13142 (`lihir_antenna_2_0` at `gen_bank[2].u_payload/A_ADDR[4]`) and one on net13481, whose jump round
+1 had lost, and every later round kept them. The change list holds 5 diodes, 2 jumps, 185,768 via swaps and 2,139
+fill records, so each of the six antenna nets has its repair, against five in the run of b8c1552. The unfixed report
+still lists net13142's diode and net13481's jump as "taken back after round 1, no legal replacement kept", because it
+does not see a repair that a later round made (README, known issues).
+
+| Figure | Run of b8c1552 | This run |
+|---|---|---|
+| Setup WNS slow, final | +192.3 ps | +192.7 ps |
+| Hold WNS fast, final | +19.8 ps | +19.8 ps |
+| Antenna nets repaired, of six | 5 | 6 |
+| LEF windows low, the engine's count | 181 | 191 |
+| Run time | 4,284 s, load 25 to 45 | 3,041 s, load 15 to 27 |
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 151 | 120 |
+| critical area before and after | 136 | 180 |
+| planning (3 rounds and their take-backs) | 1,049 | 240 |
+| checks, extraction and timing (3 rounds and the closing pass) | 1,215 | 720 |
+| kit deck | 433 | 300 |
+| margin | 57 | 120 |
+
+The judge's figures of this layout are in the judge's record. No run alone was made.
+
 ## Run with the path budgets, commit b8c1552
 
 `make pktbuf-finish` ran on the adopted start with the engine and driver of commit b8c1552: the block's tolerance
