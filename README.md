@@ -109,30 +109,33 @@ the run's one rerouted net and hold setup and hold met.
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
 | Run time, reroute excluded | | | 268 s | met |
 
-The full block was finished again with the engine and driver of commit b8c1552, which hold every path to its
-budget above the start's worst slack plus the block's own tolerance (3 ps of WNS from ten sets of 0.1% of its
-nets), and judged by `make pktbuf-judge` against the tolerance of the six nets that the run sent to the router, ten
-reroutes that came out alike (runs/pktbuf/finish.md, judge.md and tolerance.md). The machine was shared with three
-other flows throughout.
+The full block was finished again on a new machine, on the start rebuilt byte for byte and a baseline made again
+with the release's figures, by `make pktbuf-finish` and `make pktbuf-judge` in the checkout at commit 9c9ab7f, whose
+engine and driver are those of commit 8132266 (runs/pktbuf/finish.md and judge.md). Every path is held to its
+budget above the start's worst slack plus the block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets),
+and the judge took the tolerance from ten reroutes of the six nets that the run sent to the router, which came out
+alike. The machine was shared with other flows throughout. The run of commit b8c1552 before it is given beside it;
+that commit is not in this history (runs/README.md).
 
-| Bar | Start | Baseline | lihir (b8c1552) | Release 1.0 | Result |
-|---|---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 58 | 58 | 10, all at the start | 0 | missed |
-| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | met |
-| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 181 | 156 | missed |
-| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,802 (bar 28,775) | 29,693 | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.3 ps | +160.3 ps | met |
-| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +19.8 ps | +18.7 ps | met |
-| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | met |
-| Signoff's timing checks that pass at the start | 79 | | 79 pass | all pass | met |
-| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | met |
-| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | met |
-| Run time, reroute excluded | | | 4,284 s with reroute, on a shared machine | 2,080 s | missed |
+| Bar | Start | Baseline | lihir (9c9ab7f) | lihir (b8c1552) | Release 1.0 | Result |
+|---|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 58 | 58 | 0 | 10, all at the start | 0 | met |
+| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 191 | 181 | 156 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,848 (bar 28,775) | 30,802 | 29,693 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.7 ps | +192.3 ps | +160.3 ps | met |
+| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | all pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | met |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | met |
+| Run time, reroute excluded | | | 3,041 s with reroute, on a shared machine | 4,284 s | 2,080 s | missed |
 
 Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lost against 3 ps
-(runs/pktbuf/release_judge_tolerance.md). The new run keeps the start's setup and loses 0.6 ps of hold, but leaves
-the strict deck's 10 markers on one SRAM address net, whose diode the release kept (Known issues).
+(runs/pktbuf/release_judge_tolerance.md). The run of 9c9ab7f keeps the start's setup, loses 0.6 ps of hold, and
+repairs all six antenna nets: the charge of net13142, whose diode the router's checker refused in round 1, was
+returned, and round 2 placed its diode again, so the strict deck shows no marker. It misses the via and window bars.
 
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
@@ -162,7 +165,11 @@ The run of commit 02c4b12 before it (runs/pktbuf/finish.md) left 31,092 single c
 passed and `small-judge` and `small-replay` failing as listed (runs/ci.md, run 10). Commit c1c4fd7 then made replay
 measure the SRAM's obstructions as the router does, and the reduced block's replay, run on that CI build, applied
 all 26,511 entries as recorded with 0 adapted, so `small-replay` left the known misses. `.ci/run` on a clean clone
-of 550b9a0 then passed in 774 s with 65 checks passed and `small-judge` failing as listed (runs/ci.md, run 11). Records that name commits not in this history are explained in runs/README.md.
+of 550b9a0 then passed in 774 s with 65 checks passed and `small-judge` failing as listed (runs/ci.md, run 11).
+On a clean clone of 1b54ea9, the last commit that changed code, benches or tests, `.ci/run` passed with 74 checks
+and `small-judge` failing as listed, in 3,083 s while the full block's judge, pktparse's baseline and tolerance and
+a start of the dropped block loaded the machine (runs/ci.md, run 12). Records that name commits not in this history
+are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
 listed misses `small-judge` and `small-replay` failing as listed, while flows of pktparse and the dropped pktbuf and
@@ -206,7 +213,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    after). Swaps that add coupling now draw on the path budgets of their own net and the nets beside them, and
    planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
    31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
-   against the bar of 28,775 (runs/pktbuf/finish.md).
+   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge.md).
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -220,7 +227,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    fill leaves 172 windows low at the release's reserve against 157, 167 with a reserve of W plus 20 ps and 258 with
    the whole 241 ps tolerance held back. The full block's run with the path budgets (commit b8c1552) leaves 181
    windows low by the engine's count, against the release's 156, because its rounds took back the fill tiles
-   beside the paths that lost more than their budgets. The reduced block has no window out.
+   beside the paths that lost more than their budgets, and its run of commit 9c9ab7f leaves 191 by the judge's
+   count. The reduced block has no window out.
 3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
    the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
    Every figure sits at its floor on both blocks (runs/BLOCK/tolerance.md). Under this rule the release layout of
@@ -232,8 +240,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    its 3 ps floor, which narrows the rounds' hold margin, and CI was not run again on it.
    The rounds do not lean on the tolerance alone: a path may spend only its budget, its slack above max(W, 0)
    plus the block's tolerance, and a path that loses more has the edits on and beside its nets taken back
-   (runs/pktbuf/setup_loss.md). The full block's run with the path budgets meets its timing bars under the run
-   set's tolerance (+0.1 ps of setup, -0.6 ps of hold, runs/pktbuf/judge.md).
+   (runs/pktbuf/setup_loss.md). The full block's run of commit 9c9ab7f meets its timing bars under the run
+   set's tolerance (+0.5 ps of setup, -0.6 ps of hold, runs/pktbuf/judge.md).
 4. The full block's period limit rests on noisy trials. With the setup margin of 0.2 ns every trial from 6.6 to 7.4
    ns missed, and with 0.3 ns 7.0 ns missed by 192 ps while 7.3 ns met by 192 ps; the placements at 7.1 and 7.2 ns
    ended their repairs below zero before routing. The failing paths start at the core link's run signal or cross the
@@ -269,7 +277,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    took 1,346 s. The run with the path budgets (commit b8c1552) took 4,284 s on 15 threads while three other flows
    kept the load average between 25 and 45, with planning at 1,531 s over three rounds and a closing pass; round 1's
    plan took 851 s, about what the via planner alone takes on 4 threads, so the threads bought little on a full
-   machine (runs/pktbuf/runtime.md). No finishing run of either full-size block has been measured alone.
+   machine (runs/pktbuf/runtime.md). The run of commit 9c9ab7f took 3,041 s on 15 threads at a load of 15 to 27,
+   with planning at 1,049 s, checks, extraction and timing at 1,215 s and the kit deck at 433 s
+   (runs/pktbuf/finish.md). No finishing run of either full-size block has been measured alone.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. The earlier figures below were taken under load. CI took 1,635 s on commit 99852c3 on the earlier machine, and 1,840 s on the same code with more of the cores taken by the
    host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
@@ -328,13 +338,3 @@ Missed targets, failing tests and parts not built, each with its cause.
     have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout, and the last two cannot run yet (items 19 and 20).
-22. The full block's run with the path budgets (commit b8c1552) leaves the kit's strict antenna deck at 10 markers,
-    all of them at the start. Its unfixed report gives one antenna net, net13142 at
-    `gen_bank[2].u_payload/A_ADDR[4]`, which release 1.0 cleared with a diode; the markers were not matched to nets
-    one by one. Round 1's router marker on that diode's branch took it back, and in round 3 the diode was refused with
-    14.8 ps left of its path's budget against a 26.3 ps estimate, because the charges of edits that earlier rounds
-    took back stay drawn (item 5). A jump found no room. Commit c1c4fd7 returns the charge of a net whose every
-    antenna edit the router's checker refused, which is the case of net13142's round 1, and no full-size run has
-    been made with it. The machine was replaced before it could run: the start was rebuilt byte for byte
-    (`5cd010937a37f940...`) and the baseline rebuilt, but the finishing run and judge of b8c1552 are gone with the
-    old cache.

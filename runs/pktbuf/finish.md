@@ -14,7 +14,7 @@ block's start kept the load average between 15 and 27 on the 15 cores.
 | 1 | 0.1568 | 0.0187 | 184,221 | 32,780 | 161 |
 | 2 | 0.1927 | 0.0198 | 5,505 | 29,911 | 182 |
 | 3 | 0.1927 | 0.0198 | 1,735 | 29,861 | 180 |
-| closing | 0.1927 | 0.0198 | 993 taken back | the judge's count | 191 |
+| closing | 0.1927 | 0.0198 | 993 taken back | 30,848 (the judge's count) | 191 |
 
 Round 1 went as in the run of b8c1552: the router's checker left markers on net13142's diode branch in the
 scratch reroute, and that diode alone was taken back. The charge of that net was then returned:
@@ -46,7 +46,9 @@ does not see a repair that a later round made (README, known issues).
 | kit deck | 433 | 300 |
 | margin | 57 | 120 |
 
-The judge's figures of this layout are in the judge's record. No run alone was made.
+`make pktbuf-judge` then found 0 markers of the kit's strict antenna deck (58 at the start), 30,848 single cuts
+against the bar of 28,775 and 191 of the LEF's windows low, and held setup and hold within the 3 ps tolerance of
+the six rerouted nets (runs/pktbuf/judge.md). No run alone was made.
 
 ## Run with the path budgets, commit b8c1552
 

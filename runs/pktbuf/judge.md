@@ -1,22 +1,22 @@
 # Judging of pktbuf
 
-Written by scripts/judge.tcl (`make pktbuf-judge`). The finished layout of `make pktbuf-finish` was judged against the routed start and the baseline of `make pktbuf-baseline`, each check in a fresh process. The judge took 5560 s on 4 cores. 3 bars failed.
+Written by scripts/judge.tcl (`make pktbuf-judge`). The finished layout of `make pktbuf-finish` was judged against the routed start and the baseline of `make pktbuf-baseline`, each check in a fresh process. The judge took 5438 s on 4 cores. 2 bars failed.
 
 | Bar | Start | Baseline | Final | Requirement | Result | Runs |
 |---|---|---|---|---|---|---|
 | Antenna, signoff check_antennas (nets) | 0 | 0 | 0 | 0 | pass | B signoff_start, signoff_baseline; J signoff_layout |
-| Antenna, strict kit deck (markers) | 58 | 58 | 10 (0 not at the start) | 0, no set is listed | FAIL | B antenna_start, antenna_baseline; J antenna_final |
+| Antenna, strict kit deck (markers) | 58 | 58 | 0 (0 not at the start) | 0, no set is listed | pass | B antenna_start, antenna_baseline; J antenna_final |
 | Density, signoff drc with the kit's density rules (rules failing) | 8 | 6 | 0 | 0 | pass | B signoff_start, signoff_baseline; J signoff_decks |
-| Density, scripts/density_tiles.py (windows out of limits) | 1037 | 594 | 181 | 0 | FAIL | B tiles_start, tiles_baseline; J tiles_final |
-| Single-cut signal vias | 213246 | 57550 | 30802 | at most 28775 | FAIL | B count; J final_vias |
-| Timing, setup WNS, slow (ns, fill extracted) | 0.1922 | 0.117 | 0.1923 | at least 0.1892 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
+| Density, scripts/density_tiles.py (windows out of limits) | 1037 | 594 | 191 | 0 | FAIL | B tiles_start, tiles_baseline; J tiles_final |
+| Single-cut signal vias | 213246 | 57550 | 30848 | at most 28775 | FAIL | B count; J final_vias |
+| Timing, setup WNS, slow (ns, fill extracted) | 0.1922 | 0.117 | 0.1927 | at least 0.1892 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, setup TNS, slow (ns, fill extracted) | 0.0 | 0.0 | 0.0 | at least 0.0000 (tolerance 0.030000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, hold WNS, fast (ns, fill extracted) | 0.0204 | 0.0186 | 0.0198 | at least 0.0174 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, hold TNS, fast (ns, fill extracted) | 0.0 | 0.0 | 0.0 | at least 0.0000 (tolerance 0.030000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Sign-off timing checks that passed at the start (items) | 79 | - | 79 pass | all 79 pass | pass | B signoff_start; J signoff_layout |
-| Short CA, Metal1 (um2) | - | 25267.0285 | 25256.4176 (pass, difference -15.1010 to -6.1721) | final <= baseline | pass | J sampler |
-| Short CA, Metal2 (um2) | - | 24173.8828 | 23897.7497 (pass, difference -287.6555 to -264.6697) | final <= baseline | pass | J sampler |
-| Short CA, Metal3 (um2) | - | 57807.3337 | 56758.1886 (pass, difference -1061.0028 to -1037.3362) | final <= baseline | pass | J sampler |
+| Short CA, Metal1 (um2) | - | 25267.0285 | 25256.4086 (pass, difference -15.1100 to -6.1811) | final <= baseline | pass | J sampler |
+| Short CA, Metal2 (um2) | - | 24173.8828 | 23898.2954 (pass, difference -287.1094 to -264.1243) | final <= baseline | pass | J sampler |
+| Short CA, Metal3 (um2) | - | 57807.3337 | 56762.3526 (pass, difference -1056.8379 to -1033.1733) | final <= baseline | pass | J sampler |
 | Short CA, Metal4 (um2) | - | 6925.4171 | 6738.5077 (pass, difference -190.5557 to -183.2891) | final <= baseline | pass | J sampler |
 | Short CA, Metal5 (um2) | - | 69172.0515 | 68985.2073 (pass, difference -190.5914 to -183.1190) | final <= baseline | pass | J sampler |
 | Short CA, TopMetal1 (um2) | - | 1399.6224 | 1399.6224 (pass_identical, difference -0.0012 to 0.0012) | final <= baseline | pass | J sampler |
@@ -73,11 +73,9 @@ Figures in ns, from `build/judge/pktbuf/run_set/tolerance.tsv`.
 
 Failed bars:
 
-- Antenna, strict kit deck (markers): 10 (0 not at the start) against 0, no set is listed
-- Density, scripts/density_tiles.py (windows out of limits): 181 against 0
-- Single-cut signal vias: 30802 against at most 28775
+- Density, scripts/density_tiles.py (windows out of limits): 191 against 0
+- Single-cut signal vias: 30848 against at most 28775
 
 Jobs that exited non-zero or did not start (a sign-off run exits 1 when a check fails):
 
-- job signoff_decks failed, see build/judge/pktbuf/signoff_decks.log
 - job tiles failed, see build/judge/pktbuf/tiles.log

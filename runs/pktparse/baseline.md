@@ -16,7 +16,7 @@ checker flagged one swap in the first, and none in the second.
 | The LEF's 200 um windows out (of 700) | 663 | 436 |
 
 The via bar on this start is therefore at most 30,154 single-cut signal vias. The start has 32,093 placed cells at
-65.8% of the core and no SRAM, and 46% of its single cuts are on Via1 (pktbuf's start: 213,253 single cuts, on a
+65.8% of the core and no SRAM, and 46% of its single cuts are on Via1 (pktbuf's start: 213,246 single cuts, on a
 die with 12 SRAMs). The baseline's fill and swaps leave 10 markers of the strict antenna deck (Ant.b, two on each of
 Metal3, Metal4, Metal5, TopMetal1 and TopMetal2), which the start does not have; they were not traced to nets.
 Signoff's drc still fails the global minimums of Activ, Metal1 to Metal5 and the 800 um windows of Metal2 to Metal5
