@@ -58,12 +58,13 @@ in doc/usage.rst. The test block's configuration is written by `scripts/block_co
 | `make pktbuf-drop-baseline`, `-tolerance`, `-finish`, `-judge`, `-chain` | the same for the dropped pktbuf, from its start `make pktbuf-drop-start`, with `-replay` as its finishing run |
 | `make pktbuf-drop-replay` | the full block's change list (build/pktbuf/finish/changes.txt) replayed onto the dropped start, and the rounds that finish the rest, into build/pktbuf_drop/finish |
 | `make pktbuf-drop-fresh` | a fresh finishing run on the dropped start into build/pktbuf_drop/fresh, for the run time |
+| `make pktbuf-small-bench`, `make pktparse-bench`, `make pktbuf-drop-bench` | the testbench runs of the reduced pktbuf, pktparse and the dropped pktbuf against their models |
 | `make test-blocks` | our test block crcsum through the flow, for the unit tests |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 
 Every block of scripts/blocks.txt has the baseline, tolerance, finish, judge and chain targets, named after its flow
-name with dashes, so a new block needs a row there and a start target. CI runs the reduced block's targets and
-`make faults`. The full-size targets and `make pktbuf-small-tolerance` run outside CI; a release runs
+name with dashes, so a new block needs a row there and a start target. CI runs the reduced block's targets, the three
+benches and `make faults`. The full-size targets and `make pktbuf-small-tolerance` run outside CI; a release runs
 `make pktbuf-chain` from a clean checkout.
 
 ## Documents
