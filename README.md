@@ -280,7 +280,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    plan took 851 s, about what the via planner alone takes on 4 threads, so the threads bought little on a full
    machine (runs/pktbuf/runtime.md). The run of commit 9c9ab7f took 3,041 s on 15 threads at a load of 15 to 27,
    with planning at 1,049 s, checks, extraction and timing at 1,215 s and the kit deck at 433 s
-   (runs/pktbuf/finish.md). No finishing run of either full-size block has been measured alone.
+   (runs/pktbuf/finish.md). pktparse's finishing run was measured alone: 2,561 s on 15 threads, reroutes
+   included, with planning at 680 s against 240, the round checks at 870 s against 720, and the kit deck's revert
+   and clip recheck at 504 s against 180, after the deck flagged 100 V1.c markers at Via1 swaps
+   (runs/pktparse/finish.md). The full pktbuf has not been measured alone.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. The earlier figures below were taken under load. CI took 1,635 s on commit 99852c3 on the earlier machine, and 1,840 s on the same code with more of the cores taken by the
    host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
@@ -326,8 +329,8 @@ Missed targets, failing tests and parts not built, each with its cause.
     register read stage, a 29-word multiplexer between registers spread over the die, and the output merge behind
     `result_index`. A further register stage in each was not tried, because it changes the read and output timing
     that the specification and the bench state (runs/pktparse/start.md). Its baseline and tolerance were made from
-    a clean clone of commit 1b54ea9 (runs/pktparse/baseline.md, tolerance.md); its finishing run and judge have not
-    run, and `make pktparse-chain` has not run as one target.
+    a clean clone of commit 1b54ea9 (runs/pktparse/baseline.md, tolerance.md), and its finishing run followed in a
+    clean clone of commit 2da2aa6 (runs/pktparse/finish.md). `make pktparse-chain` has not run as one target.
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
     (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at

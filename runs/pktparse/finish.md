@@ -1,0 +1,51 @@
+# Finishing run on pktparse
+
+`make pktparse-finish` ran in a clean clone of commit 2da2aa6, on the adopted 6.2 ns start, after its baseline and
+tolerance had been recorded. The engine and driver are those of commit 1b54ea9, and nothing in them was changed for
+this block. Nothing else of ours ran on the machine during the run, so it is the first finishing run of a full-size
+block measured alone: 2,561 s on 15 threads with a peak of 7.5 GB (42 min 50 s for the make target, the engine's
+build included).
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| start | 0.1125 | 0.0893 | | 224,820 | |
+| 1 | 0.0724 | 0.0879 | 191,601 | 36,227 | 145 |
+| 2 | 0.1127 | 0.0879 | 4,310 | 34,483 | 168 |
+| 3 | 0.1127 | 0.0879 | 1,952 | 34,387 | 170 |
+| closing | 0.1127 | 0.0879 | 1,295 taken back | | 253 |
+| final, after the deck revert | 0.1127 | 0.0879 | 131 taken back | | 287 |
+
+Times are in ns, timed with the fill extracted. As on the full pktbuf, round 1 failed on a marker of the router's
+checker on Metal2 and lost setup (40 ps here), and its edits on and beside the three paths over their budgets were
+taken back:
+
+    lihir: round 1 failed: router's checker: Min Width on Metal2 at 407.3050 651.3250; timing: setup_wns 0.1125 -> 0.0724
+
+Rounds 2 and 3 then kept setup at the start's figure and hold 1.4 ps under it, inside the block's 3 ps tolerance. The
+start breaks no antenna rule, but the layout of round 2's plan, with the via swaps of round 1 that stayed, put three
+nets just over the LEF model's ratio of 200 (`in_data[63]` at 200.23, `in_data[7]` at 200.51, and
+`u_hash.key_window[26]` at 200.57), since a second cut's pads add metal. Round 2 repaired them with two diodes and one
+jump, the only nets that the run sent to the router. The kit's deck then found 100 markers of V1.c (Metal1 enclosure
+of Via1), 96 in the top cell and 4 inside the DEF-defined via `Via1_DEF_99b6b4f2` that the via planner had chosen, and
+the revert pass took back the 131 edits under them, after which the clip recheck found no new marker. The via
+planner's own enclosure check lets that variant through on this block, while the kit's deck flagged no edit of the
+full pktbuf's run of commit 9c9ab7f.
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 105 | 120 |
+| critical area before and after | 135 | 180 |
+| planning (3 rounds and their take-backs) | 680 | 240 |
+| checks, extraction and timing (3 rounds and the closing pass) | 870 | 720 |
+| kit deck | 268 | 300 |
+| clip recheck | 225 | 60 |
+| margin, the deck's revert pass | 279 | 120 |
+| total, with the reroutes of the three antenna nets | 2,561 | 1,800 |
+
+The run misses the 30-minute budget by 761 s alone. Planning (680 s against 240) and the deck's revert and recheck
+(504 s against 180) hold most of it, and the round checks and timing take 150 s over their item. The reroutes ran
+inside the round checks and were not timed apart, so the figure includes them.
+
+The change list holds 2 diodes, 1 jump, 189,125 via swaps and 1,256 fill records. The unfixed report lists 27,564
+vias with no legal variant, 5,338 refused by the Metal1 short-CA budget, 1,485 by the timing margin and 4,014
+taken back, and 223 windows with no room for fill.
