@@ -138,6 +138,27 @@ Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lo
 repairs all six antenna nets: the charge of net13142, whose diode the router's checker refused in round 1, was
 returned, and round 2 placed its diode again, so the strict deck shows no marker. It misses the via and window bars.
 
+pktparse, frozen at 6.2 ns, was finished by `make pktparse-finish` in a clean clone of commit 2da2aa6 (engine and
+driver of commit 1b54ea9) with nothing else of ours on the machine, and judged by `make pktparse-judge` on 14 cores
+(runs/pktparse/finish.md and judge.md). The judge's tolerance comes from ten reroutes of the three nets that the run
+sent to the router.
+
+| Bar | Start | Baseline | lihir (1b54ea9) | Result |
+|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 0 | 10 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | met |
+| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 286 | missed |
+| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 35,698 (bar 30,154) | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | met |
+| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +87.9 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 75 | | 75 pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
+| No new DRC marker, signoff's drc without density | 0 | 0 | 4 V1.c | missed |
+| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | met |
+| Run time, reroute excluded | | | 2,561 s with reroute, alone | missed |
+
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
 documents, run records and the list of known misses. The start came out byte for byte the adopted one
@@ -214,7 +235,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    after). Swaps that add coupling now draw on the path budgets of their own net and the nets beside them, and
    planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
    31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
-   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge.md).
+   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge.md). pktparse keeps 35,698 against its bar of 30,154:
+   27,564 sites have no legal variant and 5,338 are refused by the Metal1 short-CA budget (runs/pktparse/finish.md).
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -229,7 +251,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    the whole 241 ps tolerance held back. The full block's run with the path budgets (commit b8c1552) leaves 181
    windows low by the engine's count, against the release's 156, because its rounds took back the fill tiles
    beside the paths that lost more than their budgets, and its run of commit 9c9ab7f leaves 191 by the judge's
-   count. The reduced block has no window out.
+   count. pktparse leaves 286 of 700 low, 223 of them reported with no room for fill, and the deck's revert took
+   fill back with the via swaps under its markers (253 low before the revert, 287 after, by the engine's count). The reduced block has no window out.
 3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
    the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
    Every figure sits at its floor on both blocks (runs/BLOCK/tolerance.md). Under this rule the release layout of
@@ -330,7 +353,9 @@ Missed targets, failing tests and parts not built, each with its cause.
     `result_index`. A further register stage in each was not tried, because it changes the read and output timing
     that the specification and the bench state (runs/pktparse/start.md). Its baseline and tolerance were made from
     a clean clone of commit 1b54ea9 (runs/pktparse/baseline.md, tolerance.md), and its finishing run followed in a
-    clean clone of commit 2da2aa6 (runs/pktparse/finish.md). `make pktparse-chain` has not run as one target.
+    clean clone of commit 2da2aa6 and its judge after it (runs/pktparse/finish.md, judge.md): both antenna bars,
+    signoff's density, timing, short CA and the invariants but one are met, and the LEF windows, the via bar and
+    the "no new DRC" bar are missed (items 1, 2 and 22). `make pktparse-chain` has not run as one target.
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
     (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at
@@ -342,3 +367,8 @@ Missed targets, failing tests and parts not built, each with its cause.
     have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout, and the last two cannot run yet (items 19 and 20).
+22. Kit deck markers inside a DEF-defined via are not traced to the swaps that use it. On pktparse the run's deck
+    found 100 V1.c markers (Metal1 enclosure of Via1), 96 in the top cell and 4 inside `Via1_DEF_99b6b4f2`, and the
+    revert pass took back only the 131 edits under the top cell's markers. signoff's drc on the finished layout then
+    flagged 4 V1.c markers, so pktparse misses the "no new DRC" bar, and the via planner's own enclosure check
+    passes that variant (runs/pktparse/finish.md, judge.md).

@@ -49,3 +49,9 @@ inside the round checks and were not timed apart, so the figure includes them.
 The change list holds 2 diodes, 1 jump, 189,125 via swaps and 1,256 fill records. The unfixed report lists 27,564
 vias with no legal variant, 5,338 refused by the Metal1 short-CA budget, 1,485 by the timing margin and 4,014
 taken back, and 223 windows with no room for fill.
+
+`make pktparse-judge` then met both antenna bars, signoff's density rules, the timing bars (+0.2 ps of setup,
+-1.4 ps of hold against the 3 ps tolerance of the three rerouted nets) and short CA on all seven metals, and missed
+the via bar (35,698 against 30,154), the LEF windows (286 low) and the "no new DRC" bar: signoff's drc found 4 V1.c
+markers, the ones that the run's deck had placed inside `Via1_DEF_99b6b4f2`, which the revert pass did not trace to
+the swaps that use that via (runs/pktparse/judge.md).
