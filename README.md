@@ -366,7 +366,8 @@ Missed targets, failing tests and parts not built, each with its cause.
     an egress scheduler into the page allocator. No start is adopted, so its baseline, tolerance, replay and judge
     have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
-    clean checkout, and the last two cannot run yet (items 19 and 20).
+    clean checkout. pktparse's steps have each run from clean clones but not as the one target, and the dropped
+    block's cannot run until it has a start (items 19 and 20).
 22. Kit deck markers inside a DEF-defined via are not traced to the swaps that use it. On pktparse the run's deck
     found 100 V1.c markers (Metal1 enclosure of Via1), 96 in the top cell and 4 inside `Via1_DEF_99b6b4f2`, and the
     revert pass took back only the 131 edits under the top cell's markers. signoff's drc on the finished layout then
