@@ -13,17 +13,7 @@ if {![file executable $engine]} {
     puts "FAIL: no engine at $engine"
     exit 1
 }
-if {![info exists ::env(FLOW_HOME)]} {
-    puts "FAIL: FLOW_HOME is not set"
-    exit 1
-}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach path [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef] {
-    if {![file exists $path]} {
-        puts "FAIL: $path is missing"
-        exit 1
-    }
-}
+set platform [platform_folder]
 set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $platform/lef/sg13g2_stdcell.lef \
     macro_lefs {} threads 2]
 set lefs [list --lef $platform/lef/sg13g2_tech.lef --lef $platform/lef/sg13g2_stdcell.lef]

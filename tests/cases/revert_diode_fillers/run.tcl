@@ -7,20 +7,10 @@ foreach file {config reroute revert} {
 proc lihir::fail {message} { error $message }
 
 # INPUTS
-if {![info exists ::env(FLOW_HOME)]} {
-    puts "FAIL: FLOW_HOME is not set"
-    exit 1
-}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set cell_lef $platform/lef/sg13g2_stdcell.lef
-foreach path [list $platform/lef/sg13g2_tech.lef $cell_lef] {
-    if {![file exists $path]} {
-        puts "FAIL: $path is missing"
-        exit 1
-    }
-}
-set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $cell_lef macro_lefs {} threads 1]
 source $home/tests/cases/tcl_common/checks.tcl
+set platform [platform_folder]
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $cell_lef macro_lefs {} threads 1]
 set folder [case_folder "$home/build/cases/revert_diode_fillers"]
 
 # LAYOUT EDITS

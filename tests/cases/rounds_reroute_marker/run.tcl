@@ -6,20 +6,10 @@ foreach file {config timing reroute checks revert} {
 }
 
 # INPUTS
-if {![info exists ::env(FLOW_HOME)]} {
-    puts "FAIL: FLOW_HOME is not set"
-    exit 1
-}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach path [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef] {
-    if {![file exists $path]} {
-        puts "FAIL: $path is missing"
-        exit 1
-    }
-}
+source $home/tests/cases/tcl_common/checks.tcl
+set platform [platform_folder]
 set lihir::config [dict create tech_lef $platform/lef/sg13g2_tech.lef cell_lefs $platform/lef/sg13g2_stdcell.lef \
     macro_lefs {} threads 2]
-source $home/tests/cases/tcl_common/checks.tcl
 set folder [case_folder "$home/build/cases/rounds_reroute_marker"]
 
 proc statement {path net} {

@@ -6,6 +6,23 @@ proc case_folder {default} {
     return $folder
 }
 
+# PLATFORM
+# The flow's platform folder, once its technology and cell LEF are found
+proc platform_folder {} {
+    if {![info exists ::env(FLOW_HOME)]} {
+        puts "FAIL: FLOW_HOME is not set"
+        exit 1
+    }
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+    foreach path [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef] {
+        if {![file exists $path]} {
+            puts "FAIL: $path is missing"
+            exit 1
+        }
+    }
+    return $platform
+}
+
 # CHECKS
 set failures 0
 proc expect {condition message} {
