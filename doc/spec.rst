@@ -561,7 +561,10 @@ Redundant vias
 
 Every single-cut via of a signal net is a site, and its candidates are the technology LEF's double-cut variants and
 double cuts drawn as DEF vias. A candidate must keep the LEF's rules against the layout, and each net's swaps are
-judged again together. The planner counts single cuts removed, under a short-CA budget on each metal
+judged again together. The smaller of a cut's two enclosures must also hold in every direction, as the kit's deck
+measures it: the cut grown by it on every side lies in the via's metal, the net's wires and the pins under it. A
+cut moved a few nanometres beside the corner where a pin narrows otherwise keeps the LEF's side overhangs and still
+breaks the deck's V1.c. The planner counts single cuts removed, under a short-CA budget on each metal
 (with the reserve of the critical-area section kept back), and under the path budgets of the nets that a swap slows.
 
 Checker tiles

@@ -167,7 +167,9 @@ every round the driver keeps in the fill records only the shapes that are still 
 
 The kit's deck then runs once on the streamed GDS of that checkpoint. Markers that touch an edit take it back, the
 planners replace it, and the replacement layout goes through the checks of a round, the deck and the density count
-again. A marker box that lay on fill stays empty. If the replacement fails any of them, the flagged edits leave
+again. A marker that the deck reports inside a via cell, which the stream names ``VIA_`` and the via's name, is
+placed at every placement of that via and traced like a marker of the top cell; markers inside library and SRAM
+cells are theirs and take back no edit. A marker box that lay on fill stays empty. If the replacement fails any of them, the flagged edits leave
 without replacement and that layout goes through every check of a round and the density count. If it fails a check
 too, the run finishes with the routed start.
 

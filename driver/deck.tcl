@@ -76,9 +76,11 @@ proc lihir::read_deck_markers {path} {
 }
 
 # MARKERS TO EDITS
-# Every edit lies in the top cell, so a marker that the deck reported inside a library or SRAM cell is that cell's
-# own and is traced to no edit, although it is placed at each instance. A density marker covers a window and is the
-# density count's business, not any one edit's.
+# Every edit lies in the top cell or in a via that the DEF places there, which the stream gives as a cell named VIA_
+# and its via's name. A marker that the deck reported inside such a via cell is placed at each of its placements and
+# traced like a top-cell marker, so that a via swap whose own defined via breaks a rule is taken back. A marker inside
+# a library or SRAM cell is that cell's own and is traced to no edit, although it is placed at each instance. A
+# density marker covers a window and is the density count's business, not any one edit's.
 proc lihir::trace_markers {markers records} {
     variable units
     set density {}
@@ -88,7 +90,7 @@ proc lihir::trace_markers {markers records} {
     set candidates {}
     foreach marker $markers {
         lassign $marker category cell xlo ylo xhi yhi key
-        if {$category in $density || $cell ne [setting design]} continue
+        if {$category in $density || ($cell ne [setting design] && ![string match VIA_* $cell])} continue
         lappend candidates [list $category $key [lmap value [list $xlo $ylo $xhi $yhi] { expr {round($value * $units)} }]]
     }
     set flagged {}

@@ -204,7 +204,19 @@ Coord enclosureShortfall(const Rect& cut, const Enclosure& rule, const std::vect
   auto missing = [&](Coord alongX, Coord alongY) {
     return std::max({Coord(0), alongX - std::min(left, right), alongY - std::min(bottom, top)});
   };
-  return std::min(missing(rule.overhang1, rule.overhang2), missing(rule.overhang2, rule.overhang1));
+  Coord shortfall = std::min(missing(rule.overhang1, rule.overhang2), missing(rule.overhang2, rule.overhang1));
+
+  // The kit's deck measures the smaller overhang in every direction (euclidean), so a concave corner of the metal
+  // beside a corner of the cut, where a pad meets a wider pin, may come closer than the four sides show. The cut grown
+  // by the smaller overhang on every side must lie in the metal; the square corners ask slightly more than the
+  // deck's round ones.
+  Coord least = std::min(rule.overhang1, rule.overhang2);
+  if (least > 0 && !coveredBy(cut.bloated(least), metal)) {
+    Coord reached = 0;
+    for (Coord d = 1; d < least && coveredBy(cut.bloated(d), metal); ++d) reached = d;
+    shortfall = std::max(shortfall, least - reached);
+  }
+  return shortfall;
 }
 
 // CHECKER TILES

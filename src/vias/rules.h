@@ -57,7 +57,8 @@ bool filledByNet(const ShapeIndex& index, const std::vector<const ViaSite*>& sit
 
 Coord requiredSpacing(const Layer& layer, const Rect& a, const Rect& b);
 
-// Overhang still missing in the better of the two orientations, 0 when the enclosure holds
+// Overhang still missing in the better of the two orientations, 0 when the enclosure holds. The smaller overhang
+// must also hold in every direction: the cut grown by it on every side lies in the metal.
 Coord enclosureShortfall(const Rect& cut, const Enclosure& rule, const std::vector<Rect>& metal);
 
 // Maximal rectangles of a union of rectangles, clipped to a window
