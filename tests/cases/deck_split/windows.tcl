@@ -60,4 +60,19 @@ lassign [lihir::trace_markers $markers [list $fill $via_a]] flagged traced
 check {[dict keys $flagged] eq [list $fill]} "only the fill that a top-cell marker touches is flagged"
 check {$traced eq {{M2.b e:a}}} "the traced marker is kept by rule and key ($traced)"
 
+# MARKERS INSIDE CELLS
+# The stream draws each defined via as its own cell, so a marker of a swap's via comes from a cell named VIA_.
+set on_via {V1.c VIA_Via1_DEF_x 199.950 199.950 200.050 200.050 e:v}
+lassign [lihir::trace_markers [list $on_via] [list $fill $via_a]] flagged traced
+check {[dict keys $flagged] eq [list $via_a] && [dict get $flagged $via_a] eq "kit deck: V1.c"} \
+    "a marker inside a via cell flags the swap under it ($flagged)"
+check {$traced eq {{V1.c e:v}}} "and is traced ($traced)"
+
+lassign [lihir::trace_markers [list [lreplace $on_via 1 1 sg13g2_mux4_1]] [list $fill $via_a]] flagged traced
+check {[dict size $flagged] == 0 && [llength $traced] == 0} "the same marker inside a library cell flags nothing"
+
+set off_via {V1.c VIA_Via1_DEF_x 300.000 300.000 300.100 300.100 e:w}
+lassign [lihir::trace_markers [list $off_via] [list $fill $via_a]] flagged traced
+check {[dict size $flagged] == 0 && [llength $traced] == 0} "a via cell's marker away from every edit flags nothing"
+
 exit [expr {$failures ? 1 : 0}]
