@@ -963,6 +963,16 @@ proc lihir::check_swaps {def records} {
     }
 }
 
+# What a later edit must repair to replace one taken back: the antenna of its net, or the via site of its swap.
+proc lihir::replacement_key {record} {
+    lassign $record kind fields
+    switch -- $kind {
+        diode - jump { return [list antenna [lindex $fields 0]] }
+        via { return [list via [lindex $fields 0] [lindex $fields 3] [lindex $fields 4]] }
+    }
+    return ""
+}
+
 proc lihir::write_unfixed {path folder forbidden records} {
     variable work
     set items {}
@@ -972,8 +982,15 @@ proc lihir::write_unfixed {path folder forbidden records} {
             if {[string match "item\t*" $line]} { lappend items $line }
         }
     }
+    # An edit taken back in one round and replaced in a later one left nothing unfixed.
+    set replaced {}
+    foreach record $records {
+        dict set replaced [replacement_key $record] 1
+    }
     foreach record [lsort -unique $forbidden] {
         if {$record in $records || [lindex $record 2] == 0} continue
+        set key [replacement_key $record]
+        if {$key ne "" && [dict exists $replaced $key]} continue
         lassign $record kind fields round
         set object [expr {[record_net $record] ne "" ? [record_net $record] : [lindex $fields 0]}]
         lappend items [join [list item $kind $object - reverted "taken back after round $round, no legal replacement kept"] \t]
