@@ -115,6 +115,9 @@ set_tests_properties(rounds_charges PROPERTIES TIMEOUT 60 ENVIRONMENT "LIHIR_BUI
 add_test(NAME revert_diode_fillers COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/revert_diode_fillers/run.tcl)
 set_tests_properties(revert_diode_fillers PROPERTIES TIMEOUT 120
   ENVIRONMENT "LIHIR_BUILD=${integration_out}/revert_diode_fillers")
+# About 1 s: take-backs that a later round replaced, which the unfixed report leaves out
+add_test(NAME unfixed_replaced COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/unfixed_replaced/run.tcl)
+set_tests_properties(unfixed_replaced PROPERTIES TIMEOUT 60 ENVIRONMENT "LIHIR_BUILD=${integration_out}/unfixed_replaced")
 
 # ENGINE THREADS
 # About 1.5 min alone: the via and fill planners on the test block with 1 and 4 threads, compared file by file
