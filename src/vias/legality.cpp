@@ -123,6 +123,19 @@ class Judge {
       if (!design_.dieArea.contains(shape.rect))
         return name + " die_boundary " + tech_.layers[size_t(shape.layer)].name + " " + rectText(tech_, shape.rect);
 
+    // The router's checker judges each rectangle of a defined via on its own, so a part that drawnParts trimmed to a
+    // sliver beside the net's wire is flagged for minimum width even where the wire widens it. The old via's pads
+    // (TopVia1EWNS has a 1.5 um pad on TopMetal1) were there before and pass.
+    for (const ViaShape& shape : def.shapes) {
+      if (shape.layer == def.cutLayer) continue;
+      const Layer& layer = tech_.layers[size_t(shape.layer)];
+      Rect placed = shape.rect.shifted(site.at.x, site.at.y);
+      bool old = std::any_of(site.oldShapes.begin(), site.oldShapes.end(),
+                             [&](const FillShape& pad) { return pad.layer == shape.layer && pad.rect == placed; });
+      if (!old && std::min(placed.width(), placed.height()) < layer.width)
+        return name + " min_width " + layer.name + " " + rectText(tech_, placed);
+    }
+
     // every shape that met the old pads must meet the new metal, or the swap would open or notch the net
     for (const FillShape& old : site.oldShapes) {
       if (old.layer == site.cutLayer) continue;
