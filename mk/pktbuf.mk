@@ -1,6 +1,10 @@
 PKTBUF_ROOT := $(patsubst %/mk/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PKTBUF_FLOW = $(PKTBUF_ROOT)/designs/pktbuf/flow
-PKTBUF_STAGES = tclsh $(PKTBUF_FLOW)/stages.tcl
+# A variable given on an outer make's command line (JUDGE_CORES, say) reaches the flow through the environment and
+# would change every stage's digest, so the stage runner starts without any of them.
+STAGE_ENV = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS \
+  $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable))))
+PKTBUF_STAGES = $(STAGE_ENV) tclsh $(PKTBUF_FLOW)/stages.tcl
 
 .PHONY: pktbuf-start pktbuf-small-start
 pktbuf-start:

@@ -5,5 +5,5 @@ PKTBUF_DROP_CORES ?= 8
 # which includes the release's frozen settings.
 .PHONY: pktbuf-drop-start
 pktbuf-drop-start:
-	tclsh $(PKTBUF_DROP_ROOT)/designs/pktbuf/flow/stages.tcl $(PKTBUF_DROP_ROOT)/designs/pktbuf_drop/flow/config.mk \
+	$(STAGE_ENV) tclsh $(PKTBUF_DROP_ROOT)/designs/pktbuf/flow/stages.tcl $(PKTBUF_DROP_ROOT)/designs/pktbuf_drop/flow/config.mk \
 	  $(PKTBUF_DROP_ROOT)/build/pktbuf_drop $(PKTBUF_DROP_CORES)

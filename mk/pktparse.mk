@@ -1,6 +1,6 @@
 PKTPARSE_ROOT := $(patsubst %/mk/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PKTPARSE_CONFIG = $(PKTPARSE_ROOT)/designs/pktparse/flow/config.mk
-PKTPARSE_STAGES = tclsh $(PKTPARSE_ROOT)/designs/pktbuf/flow/stages.tcl
+PKTPARSE_STAGES = $(STAGE_ENV) tclsh $(PKTPARSE_ROOT)/designs/pktbuf/flow/stages.tcl
 PKTPARSE_CORES ?= 8
 
 .PHONY: pktparse-start pktparse-trial pktparse-trial-timing

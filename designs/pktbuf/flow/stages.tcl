@@ -14,11 +14,6 @@ if {[lindex $argv 0] eq "--adopt"} {
   set argv [lrange $argv 1 end]
   set adopt 1
 }
-# Variables given on the command line of an outer make (JUDGE_CORES, say)
-# reach the flow through MAKEFLAGS and would change every stage's digest.
-foreach variable {MAKEFLAGS MAKEOVERRIDES MFLAGS MAKELEVEL} {
-  unset -nocomplain ::env($variable)
-}
 set config [file normalize $config]
 set work [file normalize $work]
 set flow_home $::env(FLOW_HOME)
