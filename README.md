@@ -334,11 +334,13 @@ Missed targets, failing tests and parts not built, each with its cause.
 14. The short-CA reserve rests on upper bounds of the sampler's error.
 15. crcsum, our test block, has no net near an antenna violation, so the antenna repair is tested on drawn cases and
     on the two pktbuf blocks only. Round 1 still tries jumps at SRAM pins before diodes, and a branch may join its net
-    above the violated layer, which the next round would only then see. The unfixed report still calls a repair
-    replaced in a later round "no legal replacement kept".
+    above the violated layer, which the next round would only then see.
 16. Two GDS streamers exist (`baseline/stream_gds.py` and `scripts/stream_gds.py`). A relative `engine` path in a
-    block configuration counts from the current folder, unlike every other key. Some trimmed DEF-defined vias hold
-    rectangles narrower than the minimum width on their own.
+    block configuration counts from the current folder, unlike every other key. The stage and baseline digests name
+    the checkout's files by absolute path, so a clone at another path builds every stage again (`stages.tcl --adopt`
+    takes over a start). A defined via whose trimmed rectangle is narrower than its layer's width is now refused
+    (`vias_min_width`), because the router's checker flagged one as Min Width on Metal2 in round 1 of each full-size
+    block's run; no full-size run of pktbuf has been made since.
 17. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
     0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The reduced configuration (no
     word stage) has a short bench of its own in CI (`make pktbuf-small-bench`, six runs).
