@@ -258,7 +258,11 @@ module pktbuf_scheduler #(
   // is written into the FIFO then. A read is issued only while the FIFO has
   // room for it and for every word still on its way. The room flag is
   // registered, so that the FIFO's synchronised pointer does not start the
-  // path through the bank arbiters.
+  // path through the bank arbiters. A page goes back to the free list in the
+  // cycle after its last read is granted, from the registered flags of that
+  // read, so that no path runs from the room flag through the bank arbiters
+  // into the free list. The page register keeps the page through that cycle,
+  // because a new packet is taken only once the readout is idle.
   logic                 busy, room, granted;
   logic                 arriving, arriving_last, landing, landing_last;
   logic [PAGE_BITS-1:0] page;
@@ -270,7 +274,7 @@ module pktbuf_scheduler #(
   assign read_address  = {2'(page / BANKS), index};
   assign read_request  = busy && room;
   assign granted       = read_request && read_grant;
-  assign release_valid = granted && index == last_index;
+  assign release_valid = arriving && arriving_last;
   assign release_page  = page;
   assign fifo_write    = landing;
   assign fifo_data     = {landing_last, bank_data[landing_bank]};
