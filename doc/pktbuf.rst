@@ -405,7 +405,11 @@ Express class
 The netlist drop ``pktbuf_drop`` adds a third class, the express class, which every egress port serves ahead of the
 two classes of deficit round robin. Express descriptors wait in queues of their own, held in a thirteenth SRAM that
 all schedulers share. Everything else works as in the release, and with every express enable clear, their reset
-value, the drop behaves as the release.
+value, the drop behaves as the release but for one cycle: a readout engine gives its page back to the free list, and
+counts its sent packet, in the core cycle after the read of the packet's last word is granted, where the release
+does both in the cycle of that grant. The return is taken from registers, so that no path runs from the readout's
+room flag through the bank arbiters into the free list within a cycle. A status read may therefore show up to
+``PORTS`` fewer free pages, and a sent-packet counter one packet less, than the release would in that cycle.
 
 A good packet is express when bit 3 of its header is set and the express enable of its ingress port is set when its
 last word is checked. Otherwise bit 3 is ignored. The drop takes the port's ingress enable at the same point, so that
