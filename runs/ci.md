@@ -301,3 +301,30 @@ ci: 74 passed, 0 failed, 3083 s
 | faults, after the start | 294 |
 
 The `time` of the whole `.ci/run`, apt included, was 51 min 37 s.
+
+## Run 13: commit f893698, 2,575 s
+
+The first run with the via planner's grown-cut enclosure check and its refusal of defined vias with rectangles
+narrower than the layer's width, the deck's tracing of markers inside via cells, the unfixed report's replaced edits
+and the stage runner started without the outer make's command-line variables. The dropped block's start, pktparse's
+tolerance and finishing run ran beside it at a load average of 11 to 42 on 15 cores. 77 checks passed, and
+`small-judge` failed as listed: 2 LEF windows low and 5,325 single cuts against 4,269 (one more than in run 12).
+Replay's check applied all 26,511 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 77 passed, 0 failed, 2575 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 685 |
+| small-owner | 198 |
+| small-baseline-start, small-baseline-layout | 311, 475 |
+| small-finish | 862 |
+| small-replay, beside the judge | 361 |
+| small-judge | 484 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 145, 180, 57 |
+| faults, after the start | 292 |
+
+The `time` of the whole `.ci/run`, apt included, was 43 min 0 s.
