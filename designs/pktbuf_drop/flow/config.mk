@@ -9,7 +9,8 @@ PKTBUF_RELEASE   := $(abspath $(PKTBUF_DROP_HOME)/../pktbuf)
 # The release's modules that the drop leaves unchanged, and the drop's own
 PKTBUF_RTL = $(addprefix $(PKTBUF_RELEASE)/rtl/,pktbuf_allocator.sv pktbuf_async_fifo.sv pktbuf_counter.sv \
   pktbuf_link.sv pktbuf_port_in.sv pktbuf_port_out.sv pktbuf_reset_sync.sv pktbuf_round_robin.sv pktbuf_sync.sv) \
-  $(addprefix $(PKTBUF_DROP_HOME)/rtl/,pktbuf.sv pktbuf_express.sv pktbuf_ingress.sv pktbuf_regs.sv pktbuf_scheduler.sv)
+  $(addprefix $(PKTBUF_DROP_HOME)/rtl/,pktbuf.sv pktbuf_express.sv pktbuf_ingress.sv pktbuf_regs.sv pktbuf_reset_tree.sv \
+  pktbuf_scheduler.sv)
 
 include $(PKTBUF_RELEASE)/flow/config.mk
 

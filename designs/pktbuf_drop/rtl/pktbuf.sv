@@ -40,7 +40,19 @@ module pktbuf #(
   logic port_open;
 
   pktbuf_reset_sync u_port_reset (.clk(clk_port), .async_rst_n(rst_port_n), .rst_n(port_rst_n));
-  pktbuf_reset_sync u_core_reset (.clk(clk_core), .async_rst_n(rst_core_n), .rst_n(core_rst_n));
+
+  // The core reset has a copy of its release flop for each ingress port, each egress port, the banks with the page
+  // allocator, and the rest, so that no single tree spans the die (the reset's recovery path missed at 7.3 ns).
+  localparam int CORE_RESETS = 2 * PORTS + 2;
+  localparam int BANK_RESET  = 2 * PORTS;
+  logic [CORE_RESETS-1:0] core_resets;
+  logic                   bank_rst_n;
+
+  pktbuf_reset_tree #(.COPIES(CORE_RESETS)) u_core_reset (
+    .clk(clk_core), .async_rst_n(rst_core_n), .rst_n(core_resets)
+  );
+  assign bank_rst_n = core_resets[BANK_RESET];
+  assign core_rst_n = core_resets[CORE_RESETS-1];
 
   // The port side also sees the core reset directly, so that no port
   // transfer is accepted while the core is in reset, before the handshake
@@ -113,7 +125,7 @@ module pktbuf #(
     pktbuf_async_fifo #(.WIDTH(33), .DEPTH_LOG2(IN_LOG2)) u_fifo (
       .wr_clk(clk_port), .wr_rst_n(port_rst_n), .wr_clear(!port_link),
       .wr_en(fifo_write), .wr_data(port_word), .wr_full(fifo_full), .wr_free(),
-      .rd_clk(clk_core), .rd_rst_n(core_rst_n), .rd_clear(!core_link),
+      .rd_clk(clk_core), .rd_rst_n(core_resets[i]), .rd_clear(!core_link),
       .rd_en(fifo_read), .rd_empty(fifo_empty), .rd_data(core_word)
     );
 
@@ -121,7 +133,7 @@ module pktbuf #(
       .PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS), .COUNT_BITS(COUNT_BITS),
       .WORD_STAGE(WORD_STAGE)
     ) u_ingress (
-      .clk(clk_core), .rst_n(core_rst_n), .link_up(core_link), .enable(ingress_enable[i]),
+      .clk(clk_core), .rst_n(core_resets[i]), .link_up(core_link), .enable(ingress_enable[i]),
       .express_enable(express_enable[i]),
       .fifo_empty, .fifo_data(core_word), .fifo_read,
       .page_request(page_request[i]), .page_grant(page_grant[i]), .page_granted,
@@ -146,7 +158,7 @@ module pktbuf #(
   logic [PORTS-1:0][PAGE_BITS-1:0] release_page;
 
   pktbuf_allocator #(.PORTS(PORTS), .PAGES(PAGES), .PAGE_BITS(PAGE_BITS)) u_allocator (
-    .clk(clk_core), .rst_n(core_rst_n), .link_up(core_link),
+    .clk(clk_core), .rst_n(bank_rst_n), .link_up(core_link),
     .request(page_request), .grant(page_grant), .granted(page_granted),
     .release_valid, .release_page, .free_count(free_pages)
   );
@@ -178,8 +190,8 @@ module pktbuf #(
       .request(wanting), .turn(turn), .grant(chosen)
     );
 
-    always_ff @(posedge clk_core or negedge core_rst_n)
-      if (!core_rst_n) turn <= (2 * PORTS)'(1);
+    always_ff @(posedge clk_core or negedge bank_rst_n)
+      if (!bank_rst_n) turn <= (2 * PORTS)'(1);
       else if (enable) turn <= (2 * PORTS)'(chosen << 1) | (2 * PORTS)'(chosen >> (2 * PORTS - 1));
 
     always_comb begin
@@ -206,8 +218,8 @@ module pktbuf #(
       .A_BIST_REN(1'b0), .A_BIST_ADDR('0), .A_BIST_DIN('0), .A_BIST_BM('0)
     );
 
-    always_ff @(posedge clk_core or negedge core_rst_n)
-      if (!core_rst_n) bank_data[b] <= '0;
+    always_ff @(posedge clk_core or negedge bank_rst_n)
+      if (!bank_rst_n) bank_data[b] <= '0;
       else bank_data[b] <= read_data;
   end
 
@@ -261,7 +273,7 @@ module pktbuf #(
       .PORTS(PORTS), .BANKS(BANKS), .PAGE_BITS(PAGE_BITS), .BANK_BITS(BANK_BITS),
       .EGRESS(e), .FIFO_LOG2(OUT_LOG2), .COUNT_BITS(COUNT_BITS)
     ) u_scheduler (
-      .clk(clk_core), .rst_n(core_rst_n), .link_up(core_link),
+      .clk(clk_core), .rst_n(core_resets[PORTS + e]), .link_up(core_link),
       .enable(egress_enable[e]), .quantum(quantum[e]),
       .commit_request, .commit_port, .commit_class, .commit_express, .commit_descriptor,
       .commit_grant(commit_grant_by_egress[e]),
@@ -286,7 +298,7 @@ module pktbuf #(
     );
 
     pktbuf_async_fifo #(.WIDTH(33), .DEPTH_LOG2(OUT_LOG2)) u_fifo (
-      .wr_clk(clk_core), .wr_rst_n(core_rst_n), .wr_clear(!core_link),
+      .wr_clk(clk_core), .wr_rst_n(core_resets[PORTS + e]), .wr_clear(!core_link),
       .wr_en(fifo_write), .wr_data(core_word), .wr_full(), .wr_free(fifo_free),
       .rd_clk(clk_port), .rd_rst_n(port_rst_n), .rd_clear(!port_link),
       .rd_en(fifo_read), .rd_empty(fifo_empty), .rd_data(port_word)
