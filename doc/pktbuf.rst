@@ -513,7 +513,7 @@ Design files
 ~~~~~~~~~~~~
 
 The drop's files are in ``designs/pktbuf_drop``. Its design description names the release's unchanged RTL files by
-path, and the drop keeps its own versions of four modules, with one module added.
+path, and the drop keeps its own versions of four modules, with two modules added.
 
 .. list-table::
    :header-rows: 1
@@ -521,17 +521,20 @@ path, and the drop keeps its own versions of four modules, with one module added
    * - Module
      - Change in the drop
    * - ``pktbuf``
-     - the express controller and memory, the express registers, and the express commits and grants
+     - the express controller and memory, the express registers, the express commits and grants, and a copy of the
+       core reset for each part of the core
    * - ``pktbuf_ingress``
      - keeps header bit 3, takes the ingress and express enables with the last word, and marks a commit as express
    * - ``pktbuf_scheduler``
-     - leaves express commits alone, serves express packets first, and keeps the current flow's deficit in a
-       register of its own
+     - leaves express commits alone, serves express packets first, keeps the current flow's deficit in a
+       register of its own, and returns a page a cycle after its last read's grant
    * - ``pktbuf_regs``
      - the express registers
    * - ``pktbuf_express``
      - new: the express queues' pointers, the registered requests, the memory's arbitration, its input and read
        registers, and the express counter
+   * - ``pktbuf_reset_tree``
+     - new: the core reset's synchroniser with one copy of its second flop for each part of the core
 
 Testbench
 ---------
