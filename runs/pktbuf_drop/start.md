@@ -12,6 +12,7 @@ and their data is lost, so they are not counted here.
 |---|---|---|---|---|---|---|---|
 | `d1` | commit 5f17967 | 1880.16 283.50 R0 | -0.779 ns, 5 of 4,597 endpoints | +0.060 ns | 29,453 cells at the floorplan | synth 67, floorplan 40, place 550, cts 217, grt 534, route 1,795, finish 114, gds 12 s (55 min on 8 cores beside two other flows) | fails |
 | `d2` | commit 80b6239, every express SRAM input from a register | 1880.16 283.50 R0 | -0.392 ns, 121 of 4,621 endpoints | +0.036 ns | 29,445 cells at the floorplan | synth 60, floorplan 71, place 490, cts 278, grt 693, route 3,082, finish 354, gds 39 s (85 min on 6 cores, load 15 to 44) | fails |
+| `d3` | commit 76eedfb, a page returned from registered flags | 1880.16 283.50 R0 | -1.445 ns, 169 of 4,621 endpoints | +0.022 ns | 29,357 cells at the floorplan | synth 54, floorplan 40, place 348, cts 443, grt 540, route 2,194, finish 197, gds 19 s (64 min on 10 cores, load 11 to 42) | fails |
 
 ## d1
 
@@ -52,3 +53,26 @@ own module, with the express state added, and the release's start met 7.3 ns wit
 changed scheduler and this placement may cause the miss; the path was not compared with the release's. No further
 trial was run in this session. The next would register the scheduler's `room` path into the allocator or try the
 express SRAM at another free site, and the frozen period stays 7.3 ns.
+
+## d3
+
+The return of a page now comes from the readout's registered flags a cycle after the last read's grant, so the
+path of `d2` from the room flag through the bank arbiters into the free list is gone (the bench's 12 runs pass, and a
+copy that returned a page at every arriving word failed all 12). The placement changed with it, and signoff's
+timing group failed further:
+
+    fail setup/func/slow_1p08V_125C: -1.4446 ns (at least 0), gen_ingress[2].u_ingress.commit_port[1]$_DFFE_PN0P_/Q to gen_egress[3].u_scheduler.deficit[0]$_DFFE_PN0P_/D; 169 of 4621 endpoints miss, by 75.99 ns in all
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst gen_ingress[2].u_fifo.memory[2][21]$_DFFE_PP_/D 3.063 ns (at most 2.507)
+
+The worst path runs from an ingress port's commit register through the commit arbitration of the far egress
+scheduler and its `emptied` test into a flow's deficit, the path that the release also has. Three weak cells drive
+long wires on it (the commit register into 180 fF, 1.05 ns, and two `sg13g2_o21ai_1` into 75 and 85 fF, about 1 ns
+each). The flow's own repair did not reach it: its setup repair after clock tree synthesis ended at -0.755 ns and
+after global routing at -0.554 ns (with the 0.3 ns margin), while the release's ended at +0.209 and +0.300 ns, and
+its finish report put the core reset's recovery path first (-0.95 ns through a chain of `sg13g2_buf_1`, each driving
+eight reset pins). Signoff, with clock reconvergence pessimism removed, meets that recovery path by 1.64 ns.
+
+The next trial `d4` (commit 1b59153) gives the core reset's second synchroniser flop a copy for each part of the core,
+so that the flow's repair no longer works on one buffer chain across the die. The commit path into the deficit is
+unchanged; registering it would change the scheduler's timing, which the specification and the bench state.
+
