@@ -410,6 +410,9 @@ counts its sent packet, in the core cycle after the read of the packet's last wo
 does both in the cycle of that grant. The return is taken from registers, so that no path runs from the readout's
 room flag through the bank arbiters into the free list within a cycle. A status read may therefore show up to
 ``PORTS`` fewer free pages, and a sent-packet counter one packet less, than the release would in that cycle.
+The core reset leaves its synchroniser through ``2*PORTS + 2`` copies of the second flop, one for each ingress port,
+each egress port, the banks with the page allocator, and the rest of the core. Every copy samples the same first flop,
+so the whole core leaves reset in the same cycle as in the release.
 
 A good packet is express when bit 3 of its header is set and the express enable of its ingress port is set when its
 last word is checked. Otherwise bit 3 is ignored. The drop takes the port's ingress enable at the same point, so that
@@ -510,7 +513,7 @@ Design files
 ~~~~~~~~~~~~
 
 The drop's files are in ``designs/pktbuf_drop``. Its design description names the release's unchanged RTL files by
-path, and the drop keeps its own versions of four modules, with one module added.
+path, and the drop keeps its own versions of four modules, with two modules added.
 
 .. list-table::
    :header-rows: 1
@@ -518,17 +521,20 @@ path, and the drop keeps its own versions of four modules, with one module added
    * - Module
      - Change in the drop
    * - ``pktbuf``
-     - the express controller and memory, the express registers, and the express commits and grants
+     - the express controller and memory, the express registers, the express commits and grants, and a copy of the
+       core reset for each part of the core
    * - ``pktbuf_ingress``
      - keeps header bit 3, takes the ingress and express enables with the last word, and marks a commit as express
    * - ``pktbuf_scheduler``
-     - leaves express commits alone, serves express packets first, and keeps the current flow's deficit in a
-       register of its own
+     - leaves express commits alone, serves express packets first, keeps the current flow's deficit in a
+       register of its own, and returns a page a cycle after its last read's grant
    * - ``pktbuf_regs``
      - the express registers
    * - ``pktbuf_express``
      - new: the express queues' pointers, the registered requests, the memory's arbitration, its input and read
        registers, and the express counter
+   * - ``pktbuf_reset_tree``
+     - new: the core reset's synchroniser with one copy of its second flop for each part of the core
 
 Testbench
 ---------
