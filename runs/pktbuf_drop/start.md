@@ -13,6 +13,7 @@ and their data is lost, so they are not counted here.
 | `d1` | commit 5f17967 | 1880.16 283.50 R0 | -0.779 ns, 5 of 4,597 endpoints | +0.060 ns | 29,453 cells at the floorplan | synth 67, floorplan 40, place 550, cts 217, grt 534, route 1,795, finish 114, gds 12 s (55 min on 8 cores beside two other flows) | fails |
 | `d2` | commit 80b6239, every express SRAM input from a register | 1880.16 283.50 R0 | -0.392 ns, 121 of 4,621 endpoints | +0.036 ns | 29,445 cells at the floorplan | synth 60, floorplan 71, place 490, cts 278, grt 693, route 3,082, finish 354, gds 39 s (85 min on 6 cores, load 15 to 44) | fails |
 | `d3` | commit 76eedfb, a page returned from registered flags | 1880.16 283.50 R0 | -1.445 ns, 169 of 4,621 endpoints | +0.022 ns | 29,357 cells at the floorplan | synth 54, floorplan 40, place 348, cts 443, grt 540, route 2,194, finish 197, gds 19 s (64 min on 10 cores, load 11 to 42) | fails |
+| `d4` | commit 1b59153, a copy of the core reset's release flop per part of the core | 1880.16 283.50 R0 | -1.394 ns, 51 of 4,630 endpoints | +0.051 ns | 29,337 cells at the floorplan | synth 63, floorplan 36, place 435, cts 125, grt 459, route 1,757, finish 146, gds 18 s (50 min on 10 cores, load 11 to 25) | fails |
 
 ## d1
 
@@ -75,4 +76,30 @@ eight reset pins). Signoff, with clock reconvergence pessimism removed, meets th
 The next trial `d4` (commit 1b59153) gives the core reset's second synchroniser flop a copy for each part of the core,
 so that the flow's repair no longer works on one buffer chain across the die. The commit path into the deficit is
 unchanged; registering it would change the scheduler's timing, which the specification and the bench state.
+
+## d4
+
+With a copy of the reset's release flop for each part of the core, the flow's setup repair ended at +0.283 ns after
+clock tree synthesis and +0.301 ns after global routing, as the release's did (+0.209 and +0.300 ns). The routed
+layout still missed in signoff, now on a path inside one ingress port:
+
+    fail setup/func/slow_1p08V_125C: -1.3941 ns (at least 0), gen_ingress[2].u_ingress.words[2]$_DFFE_PN0P_/Q to gen_ingress[2].u_ingress.crc[11]$_DFFE_PN0P_/D; 51 of 4630 endpoints miss, by 41.75 ns in all
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_express_queue/A_ADDR[3] 0.6043 ns (at most 0.5952)
+
+The path is the release's checksum logic, a chain of 14 `xor2`/`xnor2` cells whose outputs each carry 20 to 50 fF,
+so the port's logic lies spread out. The flow's own finish report puts the bank reset copy's recovery path first
+(-0.98 ns to `bank_data[186]`), which signoff does not flag.
+
+| Trial | Wire after global routing | Wire after detailed routing |
+|---|---|---|
+| release | 2,739,283 um | 2,170,421 um |
+| `d2` | 2,860,524 um | 2,253,072 um |
+| `d3` | 3,227,032 um | 2,562,460 um |
+| `d4` | 2,941,063 um | 2,361,749 um |
+
+Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
+routed 4 to 18% more wire than the release. The express memory takes 0.1 mm2 of the logic band, which the release's
+logic had to itself, and the placements differ from trial to trial more than the paths that each fix removed. No
+start is adopted. The next tries would move the express memory to an end of the logic band, which leaves the band
+whole between the banks, or, with the RTL and the site tried, lengthen the core period above 7.3 ns.
 
