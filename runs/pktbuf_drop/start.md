@@ -98,7 +98,8 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d4` | 2,941,063 um | 2,361,749 um |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
-routed 4 to 18% more wire than the release. The express memory takes 0.1 mm2 of the logic band, which the release's
+routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 um) with its 40 um halo takes
+0.063 mm2 of the logic band, which the release's
 logic had to itself, and the placements differ from trial to trial more than the paths that each fix removed. No
 start is adopted. The next tries would move the express memory to an end of the logic band, which leaves the band
 whole between the banks, or, with the RTL and the site tried, lengthen the core period above 7.3 ns.
