@@ -136,6 +136,22 @@ class Judge {
         return name + " min_width " + layer.name + " " + rectText(tech_, placed);
     }
 
+    // A checker tile that loads the via without the wire under it sees the via's rectangles alone, and flags two of
+    // them that meet in a patch whose diagonal is shorter than the layer's width (NS Metal, a pad beside a pad).
+    for (size_t i = 0; i < def.shapes.size(); ++i)
+      for (size_t j = i + 1; j < def.shapes.size(); ++j) {
+        const ViaShape& a = def.shapes[i];
+        const ViaShape& b = def.shapes[j];
+        if (a.layer != b.layer || a.layer == def.cutLayer) continue;
+        Rect meet{std::max(a.rect.xlo, b.rect.xlo), std::max(a.rect.ylo, b.rect.ylo), std::min(a.rect.xhi, b.rect.xhi),
+                  std::min(a.rect.yhi, b.rect.yhi)};
+        if (meet.xlo > meet.xhi || meet.ylo > meet.yhi || meet == a.rect || meet == b.rect) continue;
+        Coord width = tech_.layers[size_t(a.layer)].width;
+        if (meet.width() * meet.width() + meet.height() * meet.height() < width * width)
+          return name + " thin_overlap " + tech_.layers[size_t(a.layer)].name + " " +
+                 rectText(tech_, meet.shifted(site.at.x, site.at.y));
+      }
+
     // every shape that met the old pads must meet the new metal, or the swap would open or notch the net
     for (const FillShape& old : site.oldShapes) {
       if (old.layer == site.cutLayer) continue;
