@@ -581,6 +581,12 @@ edge (x of 54.4, 1314.4, 1566.4, 147.2, 852.8 and 1465.6 um), and the flagged sp
 The planner therefore fills a space between two shapes of one net, within the spacing, only with metal that every
 grown tile loading both shapes also loads. Without a GCELLGRID it models no tiles.
 
+A tile that loads a defined via without the wire under it also judges the via's rectangles by themselves. Every
+rectangle of a defined via other than the old via's own pads must be at least its layer's width, and two rectangles
+of one layer that meet must meet in a patch whose diagonal is at least that width, unless one holds the other.
+Otherwise the checker flags Min Width or NS Metal, as it did in round 1 of both full-size blocks, on a Metal2
+rectangle 0.115 um wide and on two pads that met in a patch of 0.175 by 0.065 um.
+
 Antenna
 ~~~~~~~
 
