@@ -54,4 +54,4 @@ taken back, and 223 windows with no room for fill.
 -1.4 ps of hold against the 3 ps tolerance of the three rerouted nets) and short CA on all seven metals, and missed
 the via bar (35,698 against 30,154), the LEF windows (286 low) and the "no new DRC" bar: signoff's drc found 4 V1.c
 markers, the ones that the run's deck had placed inside `Via1_DEF_99b6b4f2`, which the revert pass did not trace to
-the swaps that use that via (runs/pktparse/judge.md).
+the swaps that use that via (runs/pktparse/judge_1b54ea9.md).
