@@ -138,26 +138,28 @@ Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lo
 repairs all six antenna nets: the charge of net13142, whose diode the router's checker refused in round 1, was
 returned, and round 2 placed its diode again, so the strict deck shows no marker. It misses the via and window bars.
 
-pktparse, frozen at 6.2 ns, was finished by `make pktparse-finish` in a clean clone of commit 2da2aa6 (engine and
-driver of commit 1b54ea9) with nothing else of ours on the machine, and judged by `make pktparse-judge` on 14 cores
-(runs/pktparse/finish.md and judge.md). The judge's tolerance comes from ten reroutes of the three nets that the run
+pktparse, frozen at 6.2 ns, went through `make pktparse-chain` as one target at commit 4de96ec, in the clone that
+had made its baseline and tolerance (runs/pktparse/chain.md and judge.md). The start and baseline were kept by their
+stamps, the tolerance ran again and gave the stored figures, and the finish and judge ran anew on a shared machine.
+The run of commit 1b54ea9 (finished alone in a clean clone of 2da2aa6, runs/pktparse/finish.md and
+judge_1b54ea9.md) is given beside it. The judge's tolerance comes from ten reroutes of the three nets that each run
 sent to the router.
 
-| Bar | Start | Baseline | lihir (1b54ea9) | Result |
-|---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 0 | 10 | 0 | met |
-| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | met |
-| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 286 | missed |
-| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 35,698 (bar 30,154) | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | met |
-| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +87.9 ps | met |
-| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | met |
-| Signoff's timing checks that pass at the start | 75 | | 75 pass | met |
-| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
-| No new DRC marker, signoff's drc without density | 0 | 0 | 4 V1.c | missed |
-| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | met |
-| Run time, reroute excluded | | | 2,561 s with reroute, alone | missed |
+| Bar | Start | Baseline | lihir (4de96ec) | lihir (1b54ea9) | Result |
+|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 0 | 10 | 0 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 251 | 286 | missed |
+| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 35,617 (bar 30,154) | 35,698 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | +112.7 ps | met |
+| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +87.9 ps | +87.9 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 75 | | 75 pass | 75 pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | met |
+| No new DRC marker, signoff's drc without density | 0 | 0 | 0 | 4 V1.c | met |
+| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | met |
+| Run time, reroute excluded | | | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
 
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
@@ -235,8 +237,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    after). Swaps that add coupling now draw on the path budgets of their own net and the nets beside them, and
    planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
    31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
-   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge.md). pktparse keeps 35,698 against its bar of 30,154:
-   27,564 sites have no legal variant and 5,338 are refused by the Metal1 short-CA budget (runs/pktparse/finish.md).
+   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge.md). pktparse keeps 35,617 against its bar of 30,154
+   at commit 4de96ec: 27,525 sites have no legal variant (19,955 of them Via1) and 5,406 are refused by the Metal1
+   short-CA budget (runs/pktparse/chain.md).
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -251,8 +254,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    the whole 241 ps tolerance held back. The full block's run with the path budgets (commit b8c1552) leaves 181
    windows low by the engine's count, against the release's 156, because its rounds took back the fill tiles
    beside the paths that lost more than their budgets, and its run of commit 9c9ab7f leaves 191 by the judge's
-   count. pktparse leaves 286 of 700 low, 223 of them reported with no room for fill, and the deck's revert took
-   fill back with the via swaps under its markers (253 low before the revert, 287 after, by the engine's count). The reduced block has no window out.
+   count. pktparse leaves 251 of 700 low at commit 4de96ec, 226 of them reported with no room for fill; at commit
+   1b54ea9 it left 286, after the deck's revert had taken fill back with the via swaps under its V1.c markers
+   (runs/pktparse/chain.md). The reduced block has no window out.
 3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
    the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
    Every figure sits at its floor on both blocks (runs/BLOCK/tolerance.md). Under this rule the release layout of
@@ -306,7 +310,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    (runs/pktbuf/finish.md). pktparse's finishing run was measured alone: 2,561 s on 15 threads, reroutes
    included, with planning at 680 s against 240, the round checks at 870 s against 720, and the kit deck's revert
    and clip recheck at 504 s against 180, after the deck flagged 100 V1.c markers at Via1 swaps
-   (runs/pktparse/finish.md). The full pktbuf has not been measured alone.
+   (runs/pktparse/finish.md). With no deck marker left to take back, pktparse's chain at commit 4de96ec spent 0 s
+   on the revert and clip recheck, and its finishing run took 2,737 s on a machine shared with three other flows,
+   planning 771 s and the round checks 1,272 s (runs/pktparse/chain.md). The full pktbuf has not been measured alone.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. The earlier figures below were taken under load. CI took 1,635 s on commit 99852c3 on the earlier machine, and 1,840 s on the same code with more of the cores taken by the
    host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
@@ -357,7 +363,10 @@ Missed targets, failing tests and parts not built, each with its cause.
     a clean clone of commit 1b54ea9 (runs/pktparse/baseline.md, tolerance.md), and its finishing run followed in a
     clean clone of commit 2da2aa6 and its judge after it (runs/pktparse/finish.md, judge.md): both antenna bars,
     signoff's density, timing, short CA and the invariants but one are met, and the LEF windows, the via bar and
-    the "no new DRC" bar are missed (items 1, 2 and 22). `make pktparse-chain` has not run as one target.
+    the "no new DRC" bar were missed (items 1, 2 and 22). `make pktparse-chain` then ran as one target at commit
+    4de96ec in that clone, keeping the start and baseline by their stamps and running the tolerance again with the
+    same figures: every bar is met but the via bar and the LEF windows (runs/pktparse/chain.md). It has not run
+    from a clean checkout with an empty build folder.
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
     (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at
@@ -368,10 +377,14 @@ Missed targets, failing tests and parts not built, each with its cause.
     an egress scheduler into the page allocator. No start is adopted, so its baseline, tolerance, replay and judge
     have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
-    clean checkout. pktparse's steps have each run from clean clones but not as the one target, and the dropped
-    block's cannot run until it has a start (items 19 and 20).
-22. Kit deck markers inside a DEF-defined via are not traced to the swaps that use it. On pktparse the run's deck
-    found 100 V1.c markers (Metal1 enclosure of Via1), 96 in the top cell and 4 inside `Via1_DEF_99b6b4f2`, and the
-    revert pass took back only the 131 edits under the top cell's markers. signoff's drc on the finished layout then
-    flagged 4 V1.c markers, so pktparse misses the "no new DRC" bar, and the via planner's own enclosure check
-    passes that variant (runs/pktparse/finish.md, judge.md).
+    clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
+    baseline it kept, and the dropped block's cannot run until it has a start (items 19 and 20).
+22. On pktparse at commit 1b54ea9 the run's deck found 100 V1.c markers (Metal1 enclosure of Via1), 96 in the top
+    cell and 4 inside `Via1_DEF_99b6b4f2`, and the revert pass took back only the edits under the top cell's markers,
+    so signoff's drc flagged 4 V1.c markers on the finished layout (runs/pktparse/finish.md, judge_1b54ea9.md). The
+    cause was a pair of cuts moved 5 nm beside the corner where a cell pin narrows: every side kept the LEF's
+    overhang, but the corner came 7 nm from the cut, and V1.c is measured in every direction. The planner now asks
+    the smaller overhang in every direction (`vias_enclosure`), and the deck's markers inside a via cell are traced
+    to the swaps at that via's placements (`deck_split`). pktparse's chain at commit 4de96ec then showed no deck
+    marker and no new DRC marker. No full-size run has had a marker inside a via cell since, so the tracing is
+    tested on drawn markers only.
