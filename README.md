@@ -237,7 +237,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    after). Swaps that add coupling now draw on the path budgets of their own net and the nets beside them, and
    planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
    31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
-   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge.md). pktparse keeps 35,617 against its bar of 30,154
+   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge_9c9ab7f.md), and its run of commit f893698
+   30,918 (runs/pktbuf/judge.md). pktparse keeps 35,617 against its bar of 30,154
    at commit 4de96ec: 27,525 sites have no legal variant (19,955 of them Via1) and 5,406 are refused by the Metal1
    short-CA budget (runs/pktparse/chain.md).
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
@@ -269,7 +270,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    The rounds do not lean on the tolerance alone: a path may spend only its budget, its slack above max(W, 0)
    plus the block's tolerance, and a path that loses more has the edits on and beside its nets taken back
    (runs/pktbuf/setup_loss.md). The full block's run of commit 9c9ab7f meets its timing bars under the run
-   set's tolerance (+0.5 ps of setup, -0.6 ps of hold, runs/pktbuf/judge.md).
+   set's tolerance (+0.5 ps of setup, -0.6 ps of hold, runs/pktbuf/judge_9c9ab7f.md), and so does its run of commit
+   f893698 (+0.1 ps of setup, -0.6 ps of hold, runs/pktbuf/judge.md).
 4. The full block's period limit rests on noisy trials. With the setup margin of 0.2 ns every trial from 6.6 to 7.4
    ns missed, and with 0.3 ns 7.0 ns missed by 192 ps while 7.3 ns met by 192 ps; the placements at 7.1 and 7.2 ns
    ended their repairs below zero before routing. The failing paths start at the core link's run signal or cross the

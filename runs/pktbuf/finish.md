@@ -1,5 +1,43 @@
 # Finishing run on pktbuf
 
+## Run with the sliver refusal, commit f893698
+
+`make pktbuf-judge JUDGE_CORES=8` (which makes the finishing run first) ran in the checkout at commit f893698, on the
+same start and baseline, kept by their stamps. Its via planner asks the smaller enclosure in every direction and
+refuses defined vias with a rectangle narrower than the layer's width, which removed the 20 nm Metal2 sliver of
+`Via1_DEF_e53f20cf` that the router's checker had flagged in round 1 of the run of 9c9ab7f. The finishing run took
+2,990 s on 15 threads and the judge 3,491 s on 8 cores, beside pktparse's chain, the dropped block's start trials
+and CI run 13, at a load average of 11 to 42.
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| 1 | +156.8 ps | +18.7 ps | 184,159 | 32,813 | 164 |
+| 2 | +192.3 ps | +19.8 ps | 5,459 | 29,985 | 181 |
+| 3 | +192.3 ps | +19.8 ps | 1,725 | 29,935 | 178 |
+| closing pass | +192.3 ps | +19.8 ps | -983 | | 179 |
+
+Round 1 still failed, on timing (setup WNS +192.2 to +156.8 ps, 10 paths over their budgets) and on one NS Metal
+marker of the router's checker at 852.405 224.780, where `Via1_DEF_31fe5da2` of net `_11947_` drew a new Metal2 pad
+that met the old pad in a patch of 0.175 by 0.065 um. A checker tile that loads the via without the wire under it
+sees the two pads alone. Commit a9e629c refuses such a via (`vias_thin_overlap`); no full-size run has been made
+with it. The kit's deck flagged no edit (5,120 markers, all inside library or SRAM cells).
+
+The judge (runs/pktbuf/judge.md) met both antenna bars, signoff's density rules, timing (setup +192.3 ps, hold
++19.8 ps, tolerance at its floors from the six rerouted nets), short CA on all seven metals and every invariant, and
+missed the via bar (30,918 against 28,775) and the LEF windows (179 low against 191 at 9c9ab7f). Of the single cuts,
+23,049 sites have no legal variant, 5,541 are refused by the Metal1 short-CA budget, 3,369 were taken back by a
+round and 1,345 are refused by timing.
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 160 | 120 |
+| critical area before and after | 128 | 180 |
+| planning | 1,133 | 240 |
+| checks, extraction and timing | 1,150 | 720 |
+| kit deck | 358 | 300 |
+| margin | 61 | 120 |
+| total, reroutes included | 2,990 | 1,800 |
+
 ## Run with the charge return, commit 9c9ab7f
 
 `make pktbuf-finish` ran on the start rebuilt byte for byte on a new machine (`6_final.odb` sha256
@@ -48,7 +86,7 @@ does not see a repair that a later round made (README, known issues).
 
 `make pktbuf-judge` then found 0 markers of the kit's strict antenna deck (58 at the start), 30,848 single cuts
 against the bar of 28,775 and 191 of the LEF's windows low, and held setup and hold within the 3 ps tolerance of
-the six rerouted nets (runs/pktbuf/judge.md). No run alone was made.
+the six rerouted nets (runs/pktbuf/judge_9c9ab7f.md). No run alone was made.
 
 ## Run with the path budgets, commit b8c1552
 

@@ -1,24 +1,24 @@
 # Judging of pktbuf
 
-Written by scripts/judge.tcl (`make pktbuf-judge`). The finished layout of `make pktbuf-finish` was judged against the routed start and the baseline of `make pktbuf-baseline`, each check in a fresh process. The judge took 5438 s on 4 cores. 2 bars failed.
+Written by scripts/judge.tcl (`make pktbuf-judge`). The finished layout of `make pktbuf-finish` was judged against the routed start and the baseline of `make pktbuf-baseline`, each check in a fresh process. The judge took 3491 s on 8 cores. 2 bars failed.
 
 | Bar | Start | Baseline | Final | Requirement | Result | Runs |
 |---|---|---|---|---|---|---|
 | Antenna, signoff check_antennas (nets) | 0 | 0 | 0 | 0 | pass | B signoff_start, signoff_baseline; J signoff_layout |
 | Antenna, strict kit deck (markers) | 58 | 58 | 0 (0 not at the start) | 0, no set is listed | pass | B antenna_start, antenna_baseline; J antenna_final |
 | Density, signoff drc with the kit's density rules (rules failing) | 8 | 6 | 0 | 0 | pass | B signoff_start, signoff_baseline; J signoff_decks |
-| Density, scripts/density_tiles.py (windows out of limits) | 1037 | 594 | 191 | 0 | FAIL | B tiles_start, tiles_baseline; J tiles_final |
-| Single-cut signal vias | 213246 | 57550 | 30848 | at most 28775 | FAIL | B count; J final_vias |
-| Timing, setup WNS, slow (ns, fill extracted) | 0.1922 | 0.117 | 0.1927 | at least 0.1892 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
+| Density, scripts/density_tiles.py (windows out of limits) | 1037 | 594 | 179 | 0 | FAIL | B tiles_start, tiles_baseline; J tiles_final |
+| Single-cut signal vias | 213246 | 57550 | 30918 | at most 28775 | FAIL | B count; J final_vias |
+| Timing, setup WNS, slow (ns, fill extracted) | 0.1922 | 0.117 | 0.1923 | at least 0.1892 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, setup TNS, slow (ns, fill extracted) | 0.0 | 0.0 | 0.0 | at least 0.0000 (tolerance 0.030000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, hold WNS, fast (ns, fill extracted) | 0.0204 | 0.0186 | 0.0198 | at least 0.0174 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, hold TNS, fast (ns, fill extracted) | 0.0 | 0.0 | 0.0 | at least 0.0000 (tolerance 0.030000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Sign-off timing checks that passed at the start (items) | 79 | - | 79 pass | all 79 pass | pass | B signoff_start; J signoff_layout |
-| Short CA, Metal1 (um2) | - | 25267.0285 | 25256.4086 (pass, difference -15.1100 to -6.1811) | final <= baseline | pass | J sampler |
-| Short CA, Metal2 (um2) | - | 24173.8828 | 23898.2954 (pass, difference -287.1094 to -264.1243) | final <= baseline | pass | J sampler |
-| Short CA, Metal3 (um2) | - | 57807.3337 | 56762.3526 (pass, difference -1056.8379 to -1033.1733) | final <= baseline | pass | J sampler |
-| Short CA, Metal4 (um2) | - | 6925.4171 | 6738.5077 (pass, difference -190.5557 to -183.2891) | final <= baseline | pass | J sampler |
-| Short CA, Metal5 (um2) | - | 69172.0515 | 68985.2073 (pass, difference -190.5914 to -183.1190) | final <= baseline | pass | J sampler |
+| Short CA, Metal1 (um2) | - | 25266.7399 | 25256.2440 (pass, difference -14.9842 to -6.0589) | final <= baseline | pass | J sampler |
+| Short CA, Metal2 (um2) | - | 24173.8960 | 23903.9834 (pass, difference -281.4093 to -258.4748) | final <= baseline | pass | J sampler |
+| Short CA, Metal3 (um2) | - | 57807.3337 | 56761.7750 (pass, difference -1057.4166 to -1033.7496) | final <= baseline | pass | J sampler |
+| Short CA, Metal4 (um2) | - | 6922.9503 | 6739.8282 (pass, difference -186.7549 to -179.5156) | final <= baseline | pass | J sampler |
+| Short CA, Metal5 (um2) | - | 69172.0515 | 68985.3539 (pass, difference -190.4463 to -182.9711) | final <= baseline | pass | J sampler |
 | Short CA, TopMetal1 (um2) | - | 1399.6224 | 1399.6224 (pass_identical, difference -0.0012 to 0.0012) | final <= baseline | pass | J sampler |
 | Short CA, TopMetal2 (um2) | - | 8002.9471 | 8002.9471 (pass_identical, difference -0.0105 to 0.0105) | final <= baseline | pass | J sampler |
 | Placement legal, signoff placement | pass | pass | pass | pass | pass | B signoff_start, signoff_baseline; J signoff_layout |
@@ -73,8 +73,8 @@ Figures in ns, from `build/judge/pktbuf/run_set/tolerance.tsv`.
 
 Failed bars:
 
-- Density, scripts/density_tiles.py (windows out of limits): 191 against 0
-- Single-cut signal vias: 30848 against at most 28775
+- Density, scripts/density_tiles.py (windows out of limits): 179 against 0
+- Single-cut signal vias: 30918 against at most 28775
 
 Jobs that exited non-zero or did not start (a sign-off run exits 1 when a check fails):
 
