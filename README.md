@@ -110,33 +110,36 @@ the run's one rerouted net and hold setup and hold met.
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | met |
 | Run time, reroute excluded | | | 268 s | met |
 
-The full block was finished again on a new machine, on the start rebuilt byte for byte and a baseline made again
-with the release's figures, by `make pktbuf-finish` and `make pktbuf-judge` in the checkout at commit 9c9ab7f, whose
-engine and driver are those of commit 8132266 (runs/pktbuf/finish.md and judge.md). Every path is held to its
-budget above the start's worst slack plus the block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets),
-and the judge took the tolerance from ten reroutes of the six nets that the run sent to the router, which came out
-alike. The machine was shared with other flows throughout. The run of commit b8c1552 before it is given beside it;
-that commit is not in this history (runs/README.md).
+The full block was finished again by `make pktbuf-judge` (which makes the finishing run first) in the checkout at
+commit f893698, on the start rebuilt byte for byte on this machine and its baseline, both kept by their stamps
+(runs/pktbuf/finish.md and judge.md). Every path is held to its budget above the start's worst slack plus the
+block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets), and the judge took the tolerance from ten
+reroutes of the six nets that the run sent to the router, which came out alike. The machine was shared with other
+flows throughout. The runs of commits 9c9ab7f (engine and driver of 8132266, runs/pktbuf/judge_9c9ab7f.md) and
+b8c1552 are given beside it; b8c1552 is not in this history (runs/README.md).
 
-| Bar | Start | Baseline | lihir (9c9ab7f) | lihir (b8c1552) | Release 1.0 | Result |
-|---|---|---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 58 | 58 | 0 | 10, all at the start | 0 | met |
-| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | 0 | met |
-| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 191 | 181 | 156 | missed |
-| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,848 (bar 28,775) | 30,802 | 29,693 | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.7 ps | +192.3 ps | +160.3 ps | met |
-| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
-| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | met |
-| Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | all pass | met |
-| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | met |
-| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | met |
-| Run time, reroute excluded | | | 3,041 s with reroute, on a shared machine | 4,284 s | 2,080 s | missed |
+| Bar | Start | Baseline | lihir (f893698) | lihir (9c9ab7f) | lihir (b8c1552) | Release 1.0 | Result |
+|---|---|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 58 | 58 | 0 | 0 | 10, all at the start | 0 | met |
+| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 179 | 191 | 181 | 156 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,918 (bar 28,775) | 30,848 | 30,802 | 29,693 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.3 ps | +192.7 ps | +192.3 ps | +160.3 ps | met |
+| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +19.8 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | 79 pass | all pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | met |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | all pass | met |
+| Run time, reroute excluded | | | 2,990 s with reroute, shared | 3,041 s, shared | 4,284 s | 2,080 s | missed |
 
 Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lost against 3 ps
 (runs/pktbuf/release_judge_tolerance.md). The run of 9c9ab7f keeps the start's setup, loses 0.6 ps of hold, and
 repairs all six antenna nets: the charge of net13142, whose diode the router's checker refused in round 1, was
 returned, and round 2 placed its diode again, so the strict deck shows no marker. It misses the via and window bars.
+The run of f893698 does the same, with 12 more LEF windows filled and 70 fewer double cuts, since its planner refuses
+defined vias whose rectangles the router's checker would flag. Its round 1 still failed on timing and on one NS
+Metal marker, which commit a9e629c now refuses in the planner, with no full-size run since.
 
 pktparse, frozen at 6.2 ns, went through `make pktparse-chain` as one target at commit 4de96ec, in the clone that
 had made its baseline and tolerance (runs/pktparse/chain.md and judge.md). The start and baseline were kept by their
