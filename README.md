@@ -312,7 +312,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    plan took 851 s, about what the via planner alone takes on 4 threads, so the threads bought little on a full
    machine (runs/pktbuf/runtime.md). The run of commit 9c9ab7f took 3,041 s on 15 threads at a load of 15 to 27,
    with planning at 1,049 s, checks, extraction and timing at 1,215 s and the kit deck at 433 s
-   (runs/pktbuf/finish.md). pktparse's finishing run was measured alone: 2,561 s on 15 threads, reroutes
+   (runs/pktbuf/finish.md). The run of commit f893698 took 2,990 s on 15 threads, shared with three other flows,
+   with planning at 1,133 s and the round checks at 1,150 s. pktparse's finishing run was measured alone: 2,561 s on 15 threads, reroutes
    included, with planning at 680 s against 240, the round checks at 870 s against 720, and the kit deck's revert
    and clip recheck at 504 s against 180, after the deck flagged 100 V1.c markers at Via1 swaps
    (runs/pktparse/finish.md). With no deck marker left to take back, pktparse's chain at commit 4de96ec spent 0 s
@@ -351,7 +352,9 @@ Missed targets, failing tests and parts not built, each with its cause.
     the checkout's files by absolute path, so a clone at another path builds every stage again (`stages.tcl --adopt`
     takes over a start). A defined via whose trimmed rectangle is narrower than its layer's width is now refused
     (`vias_min_width`), because the router's checker flagged one as Min Width on Metal2 in round 1 of each full-size
-    block's run; no full-size run of pktbuf has been made since.
+    block's run, and so is one whose two rectangles of a layer meet in a patch with a diagonal under that width
+    (`vias_thin_overlap`), after an NS Metal marker in round 1 of the full block's run of commit f893698. No
+    full-size run has been made with the second.
 17. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
     0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The reduced configuration (no
     word stage) has a short bench of its own in CI (`make pktbuf-small-bench`, six runs).
