@@ -14,6 +14,7 @@ and their data is lost, so they are not counted here.
 | `d2` | commit 80b6239, every express SRAM input from a register | 1880.16 283.50 R0 | -0.392 ns, 121 of 4,621 endpoints | +0.036 ns | 29,445 cells at the floorplan | synth 60, floorplan 71, place 490, cts 278, grt 693, route 3,082, finish 354, gds 39 s (85 min on 6 cores, load 15 to 44) | fails |
 | `d3` | commit 76eedfb, a page returned from registered flags | 1880.16 283.50 R0 | -1.445 ns, 169 of 4,621 endpoints | +0.022 ns | 29,357 cells at the floorplan | synth 54, floorplan 40, place 348, cts 443, grt 540, route 2,194, finish 197, gds 19 s (64 min on 10 cores, load 11 to 42) | fails |
 | `d4` | commit 1b59153, a copy of the core reset's release flop per part of the core | 1880.16 283.50 R0 | -1.394 ns, 51 of 4,630 endpoints | +0.051 ns | 29,337 cells at the floorplan | synth 63, floorplan 36, place 435, cts 125, grt 459, route 1,757, finish 146, gds 18 s (50 min on 10 cores, load 11 to 25) | fails |
+| `d5` | commit 1b59153 | 2202.24 283.50 R0, the band's right end | -0.284 ns, 47 of 4,630 endpoints | +0.043 ns | 29,337 cells at the floorplan | synth 65, floorplan 46, place 726, cts 229, grt 412, route 1,736, finish 211, gds 18 s (57 min on 10 cores, load 15 to 25) | fails |
 
 ## d1
 
@@ -96,6 +97,7 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d2` | 2,860,524 um | 2,253,072 um |
 | `d3` | 3,227,032 um | 2,562,460 um |
 | `d4` | 2,941,063 um | 2,361,749 um |
+| `d5` | 2,882,980 um | 2,281,044 um |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
 routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 um) with its 40 um halo takes
@@ -103,4 +105,19 @@ routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 u
 logic had to itself, and the placements differ from trial to trial more than the paths that each fix removed. No
 start is adopted. The next tries would move the express memory to an end of the logic band, which leaves the band
 whole between the banks, or, with the RTL and the site tried, lengthen the core period above 7.3 ns.
+
+## d5
+
+The express memory moved to the right end of the logic band (placed at 2202.66 283.50, its right edge 0.38 um inside
+the core), so the band between the banks is whole. The flow's setup repair ended at +0.135 ns after clock tree
+synthesis and +0.035 ns after global routing, the routed layout carries 5% more wire than the release's, and signoff
+passed every group of its timing run but slack, by the smallest miss of the five trials:
+
+    fail setup/func/slow_1p08V_125C: -0.28446 ns (at least 0), gen_egress[3].u_scheduler.release_page[0]$_DFFE_PN0P_/Q to gen_ingress[0].u_ingress.crc_match$_DFFE_PN0P_/D; 47 of 4630 endpoints miss, by 2.636 ns in all
+
+The path runs from a readout's page register through the bank arbitration into a far ingress port, with an
+`sg13g2_inv_1` into 194 fF (1.04 ns) and an `sg13g2_nand4_1` into 77 fF (1.19 ns) that the repair left alone.
+
+With the RTL tried three times and the site twice, the period is lengthened next: `d6` at 7.4 ns and `d7` at 7.5 ns,
+both with the express memory at the band's right end, run side by side on 7 cores each.
 
