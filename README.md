@@ -382,8 +382,13 @@ Missed targets, failing tests and parts not built, each with its cause.
     two hold delay cells, and clock slew at typ on one port-clock register that the tree left on a long branch
     (runs/pktbuf_drop/start.md). Commit 80b6239 drives every input of the express SRAM from registers, and its
     start `d2` cleared those pins and the clock group but missed setup at slow by 0.392 ns on 121 endpoints from
-    an egress scheduler into the page allocator. No start is adopted, so its baseline, tolerance, replay and judge
-    have not run, and `make pktbuf-drop-chain` has not run.
+    an egress scheduler into the page allocator. `d3` returns a page from registered flags and missed by 1.445 ns on
+    an ingress commit into a far scheduler's deficit, `d4` gives the core reset's release flop a copy per part of
+    the core and missed by 1.394 ns inside an ingress port's checksum logic, and `d5`, with the express memory at the
+    right end of the logic band, missed by 0.284 ns on 47 endpoints. Each trial failed on another path, with weak
+    cells on long wires that the flow's repair left alone, and routed 4 to 18% more wire than the release
+    (runs/pktbuf_drop/start.md). Trials at 7.4 and 7.5 ns with the site of `d5` were started. No start is adopted,
+    so its baseline, tolerance, replay and judge have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
     baseline it kept, and the dropped block's cannot run until it has a start (items 19 and 20).
