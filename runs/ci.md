@@ -328,3 +328,29 @@ ci: 77 passed, 0 failed, 2575 s
 | faults, after the start | 292 |
 
 The `time` of the whole `.ci/run`, apt included, was 43 min 0 s.
+
+## Run 14: commit 77da66c, 2,070 s
+
+The first run with the planner's refusal of defined vias whose rectangles of one layer meet in a thin patch, its
+test, and the dropped block's reset tree in the bench. Two trials of the dropped block's start ran beside it, at a
+load average of 17 to 20. 78 checks passed, and `small-judge` failed as listed: 2 LEF windows low and 5,329 single
+cuts against 4,269 (four more than in run 13, sites whose only variants are now refused). Replay's check applied
+all 26,506 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 78 passed, 0 failed, 2070 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 834 |
+| small-owner | 205 |
+| small-baseline-start, small-baseline-layout | 371, 436 |
+| small-finish | 702 |
+| small-replay, beside the judge | 215 |
+| small-judge | 323 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 34, 60, 102 |
+| faults, after the start | 295 |
+
+The `time` of the whole `.ci/run`, apt included, was 34 min 38 s.
