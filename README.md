@@ -193,9 +193,11 @@ passed and `small-judge` and `small-replay` failing as listed (runs/ci.md, run 1
 measure the SRAM's obstructions as the router does, and the reduced block's replay, run on that CI build, applied
 all 26,511 entries as recorded with 0 adapted, so `small-replay` left the known misses. `.ci/run` on a clean clone
 of 550b9a0 then passed in 774 s with 65 checks passed and `small-judge` failing as listed (runs/ci.md, run 11).
-On a clean clone of 1b54ea9, the last commit that changed code, benches or tests, `.ci/run` passed with 74 checks
-and `small-judge` failing as listed, in 3,083 s while the full block's judge, pktparse's baseline and tolerance and
-a start of the dropped block loaded the machine (runs/ci.md, run 12). Records that name commits not in this history
+On a clean clone of 1b54ea9 `.ci/run` passed with 74 checks and `small-judge` failing as listed, in 3,083 s while
+the full block's judge, pktparse's baseline and tolerance and a start of the dropped block loaded the machine
+(runs/ci.md, run 12). On a clean clone of 77da66c, the last commit that changed code, benches or tests, it passed
+with 78 checks and `small-judge` failing as listed (2 LEF windows low and 5,329 single cuts against 4,269), in
+2,070 s beside two trials of the dropped block's start (runs/ci.md, run 14). Records that name commits not in this history
 are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the

@@ -334,7 +334,8 @@ The `time` of the whole `.ci/run`, apt included, was 43 min 0 s.
 The first run with the planner's refusal of defined vias whose rectangles of one layer meet in a thin patch, its
 test, and the dropped block's reset tree in the bench. Two trials of the dropped block's start ran beside it, at a
 load average of 17 to 20. 78 checks passed, and `small-judge` failed as listed: 2 LEF windows low and 5,329 single
-cuts against 4,269 (four more than in run 13, sites whose only variants are now refused). Replay's check applied
+cuts against 4,269 (four more than in run 13; the thin-patch refusal is the only change to the planner between
+the two). Replay's check applied
 all 26,506 entries as recorded.
 
 ```
