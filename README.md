@@ -196,9 +196,9 @@ of 550b9a0 then passed in 774 s with 65 checks passed and `small-judge` failing 
 On a clean clone of 1b54ea9 `.ci/run` passed with 74 checks and `small-judge` failing as listed, in 3,083 s while
 the full block's judge, pktparse's baseline and tolerance and a start of the dropped block loaded the machine
 (runs/ci.md, run 12). On a clean clone of 77da66c, the last commit that changed code, benches or tests but for
-the reason text of tests/known_misses, it passed
-with 78 checks and `small-judge` failing as listed (2 LEF windows low and 5,329 single cuts against 4,269), in
-2,070 s beside two trials of the dropped block's start (runs/ci.md, run 14). Records that name commits not in this history
+the reason text of tests/known_misses, it passed with 78 checks and `small-judge` failing as listed (2 LEF windows
+low and 5,329 single cuts against 4,269), in 2,070 s beside two trials of the dropped block's start (runs/ci.md,
+run 14). Records that name commits not in this history
 are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
