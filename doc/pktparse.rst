@@ -629,6 +629,11 @@ rule a cycle through the multiplexer that register reads use anyway, and give ea
 buffers that ABC adds and that the floorplan removes again (35,084 with them). The derivation of the die from the cell
 area is in the density arithmetic of the blocks.
 
+.. figure:: img/pktparse_placement.png
+   :width: 400
+
+   Placement of the frozen start at 6.2 ns (``make pktparse-image``), cells without wires or fillers.
+
 Testbench
 ---------
 

@@ -25,3 +25,10 @@ pktparse-trial-timing:
 	  -e 's|PKTPARSE_PERIOD = "[0-9.]*"|PKTPARSE_PERIOD = "$(PERIOD)"|' \
 	  $(PKTPARSE_ROOT)/signoff/pktparse.toml > $(PKTPARSE_TRIAL_DIR)/signoff.toml
 	cd $(PKTPARSE_ROOT) && signoff run $(PKTPARSE_TRIAL_DIR)/signoff.toml --only timing --out $(PKTPARSE_TRIAL_DIR)/signoff_timing
+
+# Placement picture for the documents, drawn from the final database
+.PHONY: pktparse-image
+pktparse-image:
+	IMAGE_ODB=$(PKTPARSE_ROOT)/build/pktparse/results/ihp-sg13g2/pktparse/base/6_final.odb \
+	  IMAGE_PNG=$(PKTPARSE_ROOT)/doc/img/pktparse_placement.png QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=500 \
+	  openroad -no_init -exit $(PKTPARSE_ROOT)/designs/pktbuf/flow/placement_image.tcl
