@@ -59,6 +59,7 @@ in doc/usage.rst. The test block's configuration is written by `scripts/block_co
 | `make pktbuf-drop-replay` | the full block's change list (build/pktbuf/finish/changes.txt) replayed onto the dropped start, and the rounds that finish the rest, into build/pktbuf_drop/finish |
 | `make pktbuf-drop-fresh` | a fresh finishing run on the dropped start into build/pktbuf_drop/fresh, for the run time |
 | `make pktbuf-small-bench`, `make pktparse-bench`, `make pktbuf-drop-bench` | the testbench runs of the reduced pktbuf, pktparse and the dropped pktbuf against their models |
+| `make pktbuf-images`, `make pktparse-image` | the placement pictures in doc/img from the blocks' final databases |
 | `make test-blocks` | our test block crcsum through the flow, for the unit tests |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 
