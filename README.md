@@ -251,9 +251,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    rounds' take-back logs of both runs: every round and the closing pass take back 1,000 to 1,500 edits beside the
    clock tree of one or two hold paths whose loss stays the same after the take-back, so the edits were not its cause.
    On pktparse the hold path to `cfg_rdata[8]` lost 1.4 ps against a budget of 0 in rounds 1 to 3 and in the
-   finished layout alike, and its take-backs left 3,616 via swaps reverted; on the full block the hold paths to
-   `gen_bank[4].u_payload/A_DIN[29]` (1.7, then 0.6 ps) and `gen_egress[1].u_queue/A_ADDR[5]` (5.5, then 5.0 ps
-   against 2.0) left 3,035 reverted, more than its 2,143 cuts short of the bar. The worst hold path's budget is 0,
+   finished layout alike, and the three rounds took back 3,909 via swaps for it (the run ends with 3,616 via swaps
+   reverted); on the full block the hold paths to `gen_bank[4].u_payload/A_DIN[29]` (1.7, then 0.6 ps) and
+   `gen_egress[1].u_queue/A_ADDR[5]` (5.5, then 5.0 ps against 2.0) took 3,173 (3,035 reverted at the end), more
+   than the 2,143 cuts by which the block misses the bar. The worst hold path's budget is 0,
    below the judge's 3 ps tolerance, and a take-back is not tested against the loss that it was meant to remove; the
    cause of these hold losses was not traced.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
