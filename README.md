@@ -255,8 +255,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    reverted); on the full block the hold paths to `gen_bank[4].u_payload/A_DIN[29]` (1.7, then 0.6 ps) and
    `gen_egress[1].u_queue/A_ADDR[5]` (5.5, then 5.0 ps against 2.0) took 3,173 (3,035 reverted at the end), more
    than the 2,143 cuts by which the block misses the bar. The worst hold path's budget is 0,
-   below the judge's 3 ps tolerance, and a take-back is not tested against the loss that it was meant to remove; the
-   cause of these hold losses was not traced.
+   below the judge's 3 ps tolerance, and a take-back is not tested against the loss that it was meant to remove. The
+   budgets compare paths by endpoint: at the start the worst hold path to `cfg_rdata[8]` is launched through
+   `clknet_leaf_120_clk`, and in round 3's layout through `clknet_leaf_804_clk`, so the take-backs follow the clock
+   branch of another launch register than the one timed at the start. The cause of these hold losses was not traced.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
