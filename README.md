@@ -244,21 +244,21 @@ Missed targets, failing tests and parts not built, each with its cause.
    after). Swaps that add coupling now draw on the path budgets of their own net and the nets beside them, and
    planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
    31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
-   against the bar of 28,775, and its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge_9c9ab7f.md), and its run of commit f893698
-   30,918 (runs/pktbuf/judge.md). pktparse keeps 35,617 against its bar of 30,154
-   at commit 4de96ec: 27,525 sites have no legal variant (19,955 of them Via1) and 5,406 are refused by the Metal1
-   short-CA budget (runs/pktparse/chain.md). A larger share goes to the path budgets' take-backs, read from the
-   rounds' take-back logs of both runs: every round and the closing pass take back 1,000 to 1,500 edits beside the
-   clock tree of one or two hold paths whose loss stays the same after the take-back, so the edits were not its cause.
-   On pktparse the hold path to `cfg_rdata[8]` lost 1.4 ps against a budget of 0 in rounds 1 to 3 and in the
-   finished layout alike, and the three rounds took back 3,909 via swaps for it (the run ends with 3,616 via swaps
+   against the bar of 28,775, its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge_9c9ab7f.md), and its run of
+   commit f893698 30,918 (runs/pktbuf/judge.md). pktparse keeps 35,617 against its bar of 30,154 at commit 4de96ec:
+   27,525 sites have no legal variant (19,955 of them Via1) and 5,406 are refused by the Metal1 short-CA budget
+   (runs/pktparse/chain.md). A larger share goes to the path budgets' take-backs, read from the rounds' take-back
+   logs of both runs: in each of the three rounds, 983 to 1,495 of the edits taken back lie beside the clock tree of
+   one or two hold paths whose loss stays the same after the take-back, so the edits were not its cause. On
+   pktparse the hold path to `cfg_rdata[8]` lost 1.4 ps against a budget of 0 in rounds 1 to 3 and in the finished
+   layout alike, and the three rounds took back 3,909 via swaps for it (the run ends with 3,616 via swaps
    reverted); on the full block the hold paths to `gen_bank[4].u_payload/A_DIN[29]` (1.7, then 0.6 ps) and
    `gen_egress[1].u_queue/A_ADDR[5]` (5.5, then 5.0 ps against 2.0) took 3,173 (3,035 reverted at the end), more
-   than the 2,143 cuts by which the block misses the bar. The worst hold path's budget is 0,
-   below the judge's 3 ps tolerance, and a take-back is not tested against the loss that it was meant to remove. The
-   budgets compare paths by endpoint: at the start the worst hold path to `cfg_rdata[8]` is launched through
-   `clknet_leaf_120_clk`, and in round 3's layout through `clknet_leaf_804_clk`, so the take-backs follow the clock
-   branch of another launch register than the one timed at the start. The cause of these hold losses was not traced.
+   than the 2,143 cuts by which the block misses the bar. The worst hold path's budget is 0, below the judge's 3 ps
+   tolerance, and a take-back is not tested against the loss that it was meant to remove. The budgets compare paths
+   by endpoint: at the start the worst hold path to `cfg_rdata[8]` is launched through `clknet_leaf_120_clk`, and in
+   round 3's layout through `clknet_leaf_804_clk`, so the take-backs follow the clock branch of another launch
+   register than the one timed at the start. The cause of these hold losses was not traced.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
