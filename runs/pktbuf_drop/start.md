@@ -15,6 +15,7 @@ and their data is lost, so they are not counted here.
 | `d3` | commit 76eedfb, a page returned from registered flags | 1880.16 283.50 R0 | -1.445 ns, 169 of 4,621 endpoints | +0.022 ns | 29,357 cells at the floorplan | synth 54, floorplan 40, place 348, cts 443, grt 540, route 2,194, finish 197, gds 19 s (64 min on 10 cores, load 11 to 42) | fails |
 | `d4` | commit 1b59153, a copy of the core reset's release flop per part of the core | 1880.16 283.50 R0 | -1.394 ns, 51 of 4,630 endpoints | +0.051 ns | 29,337 cells at the floorplan | synth 63, floorplan 36, place 435, cts 125, grt 459, route 1,757, finish 146, gds 18 s (50 min on 10 cores, load 11 to 25) | fails |
 | `d5` | commit 1b59153 | 2202.24 283.50 R0, the band's right end | -0.284 ns, 47 of 4,630 endpoints | +0.043 ns | 29,337 cells at the floorplan | synth 65, floorplan 46, place 726, cts 229, grt 412, route 1,736, finish 211, gds 18 s (57 min on 10 cores, load 15 to 25) | fails |
+| `d6` | commit 1b59153, core period 7.4 ns | 2202.24 283.50 R0 | -0.616 ns, 165 of 4,630 endpoints | +0.063 ns | 29,337 cells at the floorplan | synth 114, floorplan 72, place 533, cts 601, grt 445, route 2,202, finish 143, gds 15 s (69 min on 7 cores beside `d7` and CI) | fails |
 | `d7` | commit 1b59153, core period 7.5 ns | 2202.24 283.50 R0 | -0.262 ns, 60 of 4,630 endpoints | +0.033 ns | 29,337 cells at the floorplan | synth 115, floorplan 72, place 577, cts 188, grt 471, route 1,897, finish 166, gds 15 s (59 min on 7 cores beside `d6` and CI) | fails |
 
 ## d1
@@ -99,6 +100,7 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d3` | 3,227,032 um | 2,562,460 um |
 | `d4` | 2,941,063 um | 2,361,749 um |
 | `d5` | 2,882,980 um | 2,281,044 um |
+| `d6` (7.4 ns) | 2,870,287 um | 2,272,213 um |
 | `d7` (7.5 ns) | 2,895,278 um | 2,289,243 um |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
@@ -123,6 +125,13 @@ The path runs from a readout's page register through the bank arbitration into a
 With the RTL tried three times and the site twice, the period is lengthened next: `d6` at 7.4 ns and `d7` at 7.5 ns,
 both with the express memory at the band's right end, run side by side on 7 cores each.
 
+## d6, at 7.4 ns
+
+    fail setup/func/slow_1p08V_125C: -0.61568 ns (at least 0), gen_egress[2].u_scheduler.release_page[0]$_DFFE_PN0P_/Q to gen_ingress[2].u_ingress.word[24]$_DFFE_PN0P_/D; 165 of 4630 endpoints miss, by 48.58 ns in all
+
+The worst path is of the kind of `d5`'s, from a readout's page register through the bank arbitration into an ingress
+port, and signoff's period check fails on the frozen limit of 7.3 ns as for `d7`.
+
 ## d7, at 7.5 ns
 
 With the period 0.2 ns longer and the site of `d5`, the flow's setup repair ended at +0.295 ns after global routing,
@@ -134,4 +143,14 @@ and signoff's timing group (its configuration copied with the period at 7.5 ns) 
 The second line is the frozen limit of the block's signoff limits, which a longer period breaks by design. The worst
 path is again the checksum chain of ingress port 2 (10 `xor2`/`xnor2` cells), as in `d4`, so 0.2 ns more of period
 bought less than the placement lost.
+
+## Where the trials stand
+
+Seven trials missed by 0.26 to 1.44 ns, on four kinds of path: the express memory's inputs (`d1`), a readout's
+page register or room flag through the bank arbitration into the free list or an ingress port (`d2`, `d5`, `d6`), an
+ingress commit into a far scheduler's deficit (`d3`), and an ingress port's checksum chain (`d4`, `d7`). Every path
+but the first is release logic that met at 7.3 ns in the release's start, and every trial routed 4 to 18% more wire
+than the release. A longer period did not help, because the placement moved more than the period. The next tries
+would look at why the drop's placement spreads the ingress ports and the bank arbitration apart (the express queue's
+commit and read logic sits between them) before any further period.
 
