@@ -402,8 +402,10 @@ Missed targets, failing tests and parts not built, each with its cause.
     the core and missed by 1.394 ns inside an ingress port's checksum logic, and `d5`, with the express memory at the
     right end of the logic band, missed by 0.284 ns on 47 endpoints. Each trial failed on another path, with weak
     cells on long wires that the flow's repair left alone, and routed 4 to 18% more wire than the release
-    (runs/pktbuf_drop/start.md). Trials at 7.4 and 7.5 ns with the site of `d5` were started. No start is adopted,
-    so its baseline, tolerance, replay and judge have not run, and `make pktbuf-drop-chain` has not run.
+    (runs/pktbuf_drop/start.md). With the RTL and the site tried, the period was lengthened: `d6` at 7.4 ns missed
+    by 0.616 ns and `d7` at 7.5 ns by 0.262 ns, on the same kinds of path, so a longer period bought less than the
+    placement moved. No start is adopted, so its baseline, tolerance, replay and judge have not run, and
+    `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
     baseline it kept, and the dropped block's cannot run until it has a start (items 19 and 20).

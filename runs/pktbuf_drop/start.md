@@ -151,6 +151,7 @@ page register or room flag through the bank arbitration into the free list or an
 ingress commit into a far scheduler's deficit (`d3`), and an ingress port's checksum chain (`d4`, `d7`). Every path
 but the first is release logic that met at 7.3 ns in the release's start, and every trial routed 4 to 18% more wire
 than the release. A longer period did not help, because the placement moved more than the period. The next tries
-would look at why the drop's placement spreads the ingress ports and the bank arbitration apart (the express queue's
-commit and read logic sits between them) before any further period.
+would look at why the drop's placement spreads the ingress ports and the bank arbitration apart, for instance
+whether the express queue's commit and read logic draws them towards it, before any further period. This was not
+examined.
 
