@@ -2,9 +2,12 @@
 
 The dropped pktbuf is built by pktbuf's stage runner from `designs/pktbuf_drop/flow/config.mk`, which includes the
 release's frozen settings, keeps the 12 SRAMs at their frozen sites and puts the express queue's SRAM at
-`PKTBUF_EXPRESS_SITE`. Every try is at the frozen core period of 7.3 ns and is judged by `signoff run
-signoff/pktbuf_drop.toml --only timing`. Trials of earlier sessions at two express sites were not judged by signoff
-and their data is lost, so they are not counted here.
+`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` and `d7` at 7.4 and
+7.5 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml --only
+timing`; from `d4` on the trial builds in `build/pktbuf_drop_trials/TRIAL` (`tclsh designs/pktbuf/flow/stages.tcl
+designs/pktbuf_drop/flow/config.mk build/pktbuf_drop_trials/TRIAL CORES VARIABLE=VALUE`), and the configuration is
+copied there with its paths, and its period where it differs, pointed at the trial. Trials of earlier sessions at
+two express sites were not judged by signoff and their data is lost, so they are not counted here.
 
 ## Trials
 
