@@ -355,3 +355,28 @@ ci: 78 passed, 0 failed, 2070 s
 | faults, after the start | 295 |
 
 The `time` of the whole `.ci/run`, apt included, was 34 min 38 s.
+
+## Run 15: commit fce701f, 1,670 s
+
+The landing candidate, which differs from run 14's commit in documents, run records, the pktparse picture's make
+target and the reason text of the known misses. Nothing else of ours ran beside it. 78 checks passed, and
+`small-judge` failed as listed with the figures of run 14 (2 LEF windows low, 5,329 single cuts against 4,269).
+Replay's check applied all 26,506 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 78 passed, 0 failed, 1670 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 576 |
+| small-owner | 195 |
+| small-baseline-start, small-baseline-layout | 305, 285 |
+| small-finish | 573 |
+| small-replay, beside the judge | 209 |
+| small-judge | 320 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 44, 32, 73 |
+| faults, after the start | 314 |
+
+The `time` of the whole `.ci/run`, apt included, was 27 min 53 s.
