@@ -200,7 +200,7 @@ the full block's judge, pktparse's baseline and tolerance and a start of the dro
 the reason text of tests/known_misses, it passed with 78 checks and `small-judge` failing as listed (2 LEF windows
 low and 5,329 single cuts against 4,269), in 2,070 s beside two trials of the dropped block's start (runs/ci.md,
 run 14), and on a clean clone of fce701f, which changed documents, run records and a picture's make target since,
-in 1,670 s with nothing else of ours running (run 15). CI still misses its aim of about twenty minutes (item 9). Records that name commits not in this history
+in 1,670 s with nothing else of ours running (run 15), above its aim of about twenty minutes (item 9). Records that name commits not in this history
 are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
@@ -336,7 +336,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    on the revert and clip recheck, and its finishing run took 2,737 s on a machine shared with three other flows,
    planning 771 s and the round checks 1,272 s (runs/pktparse/chain.md). The full pktbuf has not been measured alone.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
-   runs/ci.md, run 10), within the aim. The earlier figures below were taken under load. CI took 1,635 s on commit 99852c3 on the earlier machine, and 1,840 s on the same code with more of the cores taken by the
+   runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
+   fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference
+   from run 10 was not looked into. The earlier figures below were taken under load. CI took 1,635 s on commit 99852c3 on the earlier machine, and 1,840 s on the same code with more of the cores taken by the
    host, against its aim of about twenty minutes (runs/ci.md). Three attempts: the reduced block brought to one bank
    and its steps run side by side (722 s on an earlier machine at commit 0843a73, 1,790 s here at f0cdacb); planted
    faults without a second run of the unit tests, the start's sign-off beside the owner script and the replay beside
