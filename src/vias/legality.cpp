@@ -142,10 +142,9 @@ class Judge {
       for (size_t j = i + 1; j < def.shapes.size(); ++j) {
         const ViaShape& a = def.shapes[i];
         const ViaShape& b = def.shapes[j];
-        if (a.layer != b.layer || a.layer == def.cutLayer) continue;
-        Rect meet{std::max(a.rect.xlo, b.rect.xlo), std::max(a.rect.ylo, b.rect.ylo), std::min(a.rect.xhi, b.rect.xhi),
-                  std::min(a.rect.yhi, b.rect.yhi)};
-        if (meet.xlo > meet.xhi || meet.ylo > meet.yhi || meet == a.rect || meet == b.rect) continue;
+        if (a.layer != b.layer || a.layer == def.cutLayer || !a.rect.touches(b.rect)) continue;
+        Rect meet = a.rect.intersection(b.rect);
+        if (meet == a.rect || meet == b.rect) continue;
         Coord width = tech_.layers[size_t(a.layer)].width;
         if (meet.width() * meet.width() + meet.height() * meet.height() < width * width)
           return name + " thin_overlap " + tech_.layers[size_t(a.layer)].name + " " +
