@@ -305,19 +305,24 @@ Path list
 Beside each export ``<tag>.timing.tsv`` the driver writes ``<tag>.paths.tsv``, which the antenna, via and fill
 planners read with ``--paths``::
 
-  #lihir paths 1
+  #lihir paths 2
   reserve	setup	<ns>
   reserve	hold	<ns>
   path	<setup or hold>	<path group>	<endpoint>	<slack ns>	<net>	<delay ns>	<net>	<delay ns> ...
+  early	hold	<path group>	<endpoint>	<net>	<delay ns>	<net>	<delay ns> ...
 
 The reserve of a side is the part of every path's slack that no edit may take. It is the layout's worst slack of
 that side where it is positive, plus the block's tolerance of that WNS. There is one ``path`` record for the worst
-path of each endpoint and path group, setup paths from the slow corner and hold paths from the fast one. A record
-lists only the stages whose delay fill adds to the check. For setup these are the launch clock below the last pin that it shares with the
-capture clock, and the data path. For hold they are the capture clock below that pin. The delay of a stage runs from
-the input pin of the net's driver, or the block port that drives it, to the sink on the path. A hold path whose
-capture clock is the launch clock all the way has no stage and no record. Net names are the database's. Arrivals come
-from the report to four digits, so a stage delay may read up to 1 ps off.
+path of each endpoint and path group, setup paths from the slow corner and hold paths from the fast one. A ``path``
+record lists the late stages, whose delay fill adds to the check. For setup these are the launch clock below the last
+pin that it shares with the capture clock, and the data path. For hold they are the capture clock below that pin.
+An ``early`` record follows the ``path`` record of a hold path and lists its early stages, the launch clock below that
+pin and the data path, whose delay a swap can shorten. The planners read the early stages and do not budget them.
+The delay of a stage runs from the input pin of the net's driver, or the block port that drives it, to the sink on
+the path. A hold path without late stages has a ``path`` record without stages when it has early ones, and a path
+with neither has no record. Net names are the database's. Arrivals come from the report to four digits, so a stage
+delay may read up to 1 ps off. Version 1 has no ``early`` record, and every ``path`` record in it has a stage. The
+planners read both versions.
 
 Path budget charges
 ~~~~~~~~~~~~~~~~~~~

@@ -367,14 +367,33 @@ drawn in later rounds.
 
 After every extraction the driver compares each path with the start. A path that lost more than its budget, which for
 a path under the reserve is any loss beyond the 0.1 ps of the report, has its edits traced whether or not the round
-holds the block's figures:
+holds the block's figures. The loss is first laid to the stages of the path:
 
-- Edits other than fill count where the layout before the round's fill, timed without fill, already lost more than
-  the budget. The edits on the path's nets are taken back, and so is every edit beside them within the coupling
-  distance on their own metal layer or the layer above or below: the wiring that a reroute of another net removed or
-  drew, the pads of a via swap and the Metal1 of a decap.
-- Fill counts where the fill cost the path slack. It is traced over every metal layer, to twice the coupling distance.
-- The path's nets whose delay grew most, until the growth left fits the budget, get a wider keepout in the next round.
+- A late stage (for setup the launch clock below the common pin and the data path, for hold the capture clock below
+  it) costs the slack by which its delay grew. An early stage of a hold path (its launch clock below the common pin
+  and its data path) costs the slack by which its delay shrank, since a swap lowers the resistance of its net.
+- A stage is compared only where the start's path of the same endpoint has the same net going on to the same next
+  net, because its delay runs to the sink on the path.
+- What the compared stages leave unexplained went to the check itself, since the setup or hold time of the endpoint
+  follows the transitions at its pins, or to a branch of the clock tree that the start's path did not use. That
+  remainder is laid to the last net of each part of the path.
+- The layout before the round's fill, timed without fill, splits each cost between the edits (its change from the
+  start) and the fill (the change after it).
+
+The costs are taken from the largest down until what is left fits the budget, and only those causes are traced:
+
+- An edit cost is traced to the edits on the net. For a late net, every edit beside it within the coupling distance
+  on its own metal layer or the layer above or below is taken back as well: the wiring that a reroute of another net
+  removed or drew, the pads of a via swap and the Metal1 of a decap. An early or end net has only its own edits taken
+  back, because coupling beside it slows it.
+- A fill cost of a late or end net is traced to the fill beside it over every metal layer, to twice the coupling
+  distance.
+- The nets whose delay grew most against the start, until the growth left fits the budget, get a wider keepout in
+  the next round.
+
+The rounds of runs made before these rules traced every edit beside every net of a lost path. On both full-size blocks
+a hold path whose capture clock had not slowed took back 983 to 1,495 via swaps beside its clock tree in each round,
+while the loss, in the endpoint's hold time or in the clock branch that now launched or captured the path, stayed.
 
 The traced edits are taken back at the start of the next round, and the closing pass takes back those of the last
 round. A round that holds the block's figures stays a checkpoint all the same, and the later checkpoint without the

@@ -289,7 +289,8 @@ proc lihir::clock_slack {net side clocks} {
 # to the check. Late paths take the grounded fill, so these are for setup the launch clock below the point where
 # launch and capture clock part, and the data path, and for hold the capture clock below that point. Above it the
 # clock reconvergence pessimism removal gives the fill delay back. A stage is a net, from the input pin of its driver
-# to the sink on the path.
+# to the sink on the path. A hold path also lists its launch clock below that point and its data path, whose delay a
+# via swap can shorten, in an early record.
 proc lihir::write_paths {side names out} {
     set json $out.json
     report_checks -path_delay [expr {$side eq "setup" ? "max" : "min"}] -group_path_count 1000000 \
@@ -299,7 +300,7 @@ proc lihir::write_paths {side names out} {
     set text ""
 
     set channel [open $out w]
-    puts $channel "#lihir paths 1"
+    puts $channel "#lihir paths 2"
     set count 0
     set section ""
     set entries {source_clock_path {} source_path {} target_clock_path {}}
@@ -334,11 +335,15 @@ proc lihir::write_paths {side names out} {
                        [lindex $launch $common 0] eq [lindex $capture $common 0]} {
                     incr common
                 }
-                set path [expr {$side eq "setup" ? [concat $launch [dict get $entries source_path]] : $capture}]
-                set stages [path_stages $path $common $names]
-                if {[llength $stages]} {
+                set data [concat $launch [dict get $entries source_path]]
+                set stages [path_stages [expr {$side eq "setup" ? $data : $capture}] $common $names]
+                set early [expr {$side eq "hold" ? [path_stages $data $common $names] : {}}]
+                if {[llength $stages] || [llength $early]} {
                     puts $channel [join [list path $side $group $endpoint [format %.4f $slack] {*}$stages] \t]
                     incr count
+                }
+                if {[llength $early]} {
+                    puts $channel [join [list early $side $group $endpoint {*}$early] \t]
                 }
             }
         }
@@ -551,7 +556,7 @@ proc lihir::write_timing_export {slow_path fast_path out} {
         set tolerances [lrepeat 4 $tolerances]
     }
     set channel [open $paths w]
-    puts $channel "#lihir paths 1"
+    puts $channel "#lihir paths 2"
     foreach side {setup hold} summary [list [dict get $slow summary max] [dict get $fast summary min]] \
             tolerance [list [lindex $tolerances 0] [lindex $tolerances 2]] {
         set worst [lindex $summary 0]
@@ -573,9 +578,12 @@ proc lihir::write_timing_export {slow_path fast_path out} {
 }
 
 # PATH FEEDBACK
+# Returns the reserves, the paths with their slack and late stages, and the early stages of the hold paths, each path
+# keyed by side, group and endpoint.
 proc lihir::read_paths {path} {
     set reserve {}
     set paths {}
+    set early {}
     set number 0
     foreach line [split [read_text $path] "\n"] {
         incr number
@@ -584,6 +592,12 @@ proc lihir::read_paths {path} {
         switch -- [lindex $fields 0] {
             reserve { dict set reserve [lindex $fields 1] [lindex $fields 2] }
             path { dict set paths [lrange $fields 1 3] [lrange $fields 4 end] }
+            early {
+                if {![dict exists $paths [lrange $fields 1 3]]} {
+                    fail "$path:$number: an early record before its path"
+                }
+                dict set early [lrange $fields 1 3] [lrange $fields 4 end]
+            }
             default { fail "$path:$number: unknown record [lindex $fields 0]" }
         }
     }
@@ -592,26 +606,45 @@ proc lihir::read_paths {path} {
             fail "$path gives no $side reserve"
         }
     }
-    return [list $reserve $paths]
+    return [list $reserve $paths $early]
 }
 
 proc lihir::paths_of {export} {
     return [regsub {\.timing\.tsv$} $export .paths.tsv]
 }
 
+# Stage delays keyed by net and the net of the next stage. A stage runs to the sink on the path, so a net's delay is
+# compared between two paths only where both go on to the same net.
+proc lihir::stage_delays {stages} {
+    set delays {}
+    foreach {net delay} $stages {next -} [lrange $stages 2 end] {
+        if {$net eq ""} continue
+        dict set delays [list $net $next] $delay
+    }
+    return $delays
+}
+
 # PATH BUDGETS
 # Each path keeps the start's slack above the reserve as the budget of every edit of every round, so a path that lost
 # more than that against the start has lost. The slacks are given to 0.1 ps. A lost path is returned as a dict: its
-# side and endpoint, the loss and the budget in ns, its nets, the nets whose delay grew most until the growth left is
-# within the budget, and whether the edits before the fill or the fill itself took the slack. Those come from the
-# layout before the round's fill timed without fill, when given.
+# side and endpoint, the loss and the budget in ns, its nets, the late nets whose delay grew most until the growth
+# left is within the budget (widen), and the causes that cost most until the cost left is within the budget, each a
+# net, its kind and whether the edits before the fill or the fill itself cost the slack there. The layout before the
+# round's fill, timed without fill, tells the two apart when given.
+#
+# A late stage costs the slack that its delay grew, and an early stage of a hold path the slack that its delay shrank.
+# Only the stages that the start's path of the endpoint shares are compared. What they leave unexplained went to the
+# check itself, whose setup or hold time follows the transitions at the endpoint, so the last net of each part of the
+# path is a cause of the kind end for that remainder. A path that now launches or captures through another branch of
+# the clock tree has its remainder there as well.
 proc lihir::lost_paths {start after {before_fill ""}} {
     set resolution 5e-5
-    lassign [read_paths $start] reserve old
-    lassign [read_paths $after] - new
+    lassign [read_paths $start] reserve old old_early
+    lassign [read_paths $after] - new new_early
     set unfilled {}
+    set unfilled_early {}
     if {$before_fill ne ""} {
-        lassign [read_paths $before_fill] - unfilled
+        lassign [read_paths $before_fill] - unfilled unfilled_early
     }
     set lost {}
     dict for {key values} $new {
@@ -622,33 +655,96 @@ proc lihir::lost_paths {start after {before_fill ""}} {
         set loss [expr {$slack - [lindex $values 0]}]
         if {$loss <= $budget + $resolution} continue
 
-        set edits 1
-        set fill 1
+        set layouts [list $previous [early_of $old_early $key]]
+        set phases {}
         if {[dict exists $unfilled $key]} {
-            set without [lindex [dict get $unfilled $key] 0]
-            set edits [expr {$slack - $without > $budget + $resolution}]
-            set fill [expr {$without - [lindex $values 0] > $resolution}]
+            set without [dict get $unfilled $key]
+            lappend layouts $without [early_of $unfilled_early $key]
+            if {$slack - [lindex $without 0] > $budget + $resolution} {
+                lappend phases edits 0
+            }
+            if {[lindex $without 0] - [lindex $values 0] > $resolution} {
+                lappend phases fill 1
+            }
+        } else {
+            lappend phases both 0
         }
-        set delays [lrange $previous 1 end]
-        set growth {}
-        set left 0.0
-        foreach {net delay} [lrange $values 1 end] {
-            set grown [expr {$delay - ([dict exists $delays $net] ? [dict get $delays $net] : 0.0)}]
-            if {$grown > 0} {
-                lappend growth [list $net $grown]
-                set left [expr {$left + $grown}]
+        lappend layouts $values [early_of $new_early $key]
+
+        set costs {}
+        foreach {phase first} $phases {
+            lassign [lrange $layouts [expr {2 * $first}] [expr {2 * $first + 3}]] before before_early after after_early
+            foreach cost [stage_costs $before $before_early $after $after_early] {
+                lappend costs [linsert $cost end $phase]
             }
         }
-        set widen {}
-        foreach item [lsort -real -decreasing -index 1 $growth] {
-            if {$left <= $budget} break
-            lappend widen [lindex $item 0]
-            set left [expr {$left - [lindex $item 1]}]
+        set costs [lsort -real -decreasing -index 2 $costs]
+        set left 0.0
+        foreach cost $costs {
+            set left [expr {$left + [lindex $cost 2]}]
         }
+        set causes {}
+        foreach cost $costs {
+            if {$left <= $budget + $resolution} break
+            lassign $cost nets kind amount phase
+            foreach net $nets {
+                lappend causes [list $net $kind $phase]
+            }
+            set left [expr {$left - $amount}]
+        }
+
+        set growth [lmap cost [stage_costs $previous {} $values {}] {
+            if {[lindex $cost 1] ne "late"} continue
+            set cost
+        }]
+        set late 0.0
+        foreach cost $growth {
+            set late [expr {$late + [lindex $cost 2]}]
+        }
+        set widen {}
+        foreach cost [lsort -real -decreasing -index 2 $growth] {
+            if {$late <= $budget + $resolution} break
+            lappend widen [lindex $cost 0 0]
+            set late [expr {$late - [lindex $cost 2]}]
+        }
+        set nets [lmap {net delay} [concat [lrange $values 1 end] [early_of $new_early $key]] { set net }]
         lappend lost [dict create side [lindex $key 0] endpoint [lindex $key 2] loss $loss budget $budget \
-            nets [lsort -unique [dict keys [lrange $values 1 end]]] widen $widen edits $edits fill $fill]
+            nets [lsort -unique $nets] widen $widen causes $causes]
     }
     return $lost
+}
+
+proc lihir::early_of {early key} {
+    return [expr {[dict exists $early $key] ? [dict get $early $key] : {}}]
+}
+
+# The costs of one path between two layouts, each a list of nets, its kind and the slack in ns. Each path is its slack
+# and late stages, and its early stages.
+proc lihir::stage_costs {before before_early after after_early} {
+    set resolution 5e-5
+    set costs {}
+    set explained 0.0
+    set ends {}
+    foreach kind {late early} sign {1 -1} old [list [lrange $before 1 end] $before_early] \
+            new [list [lrange $after 1 end] $after_early] {
+        set delays [stage_delays $old]
+        dict for {stage delay} [stage_delays $new] {
+            if {![dict exists $delays $stage]} continue
+            set cost [expr {$sign * ($delay - [dict get $delays $stage])}]
+            set explained [expr {$explained + $cost}]
+            if {$cost > $resolution} {
+                lappend costs [list [list [lindex $stage 0]] $kind $cost]
+            }
+        }
+        if {[llength $new]} {
+            lappend ends [lindex $new end-1]
+        }
+    }
+    set rest [expr {[lindex $before 0] - [lindex $after 0] - $explained}]
+    if {$rest > $resolution} {
+        lappend costs [list [lsort -unique $ends] end $rest]
+    }
+    return $costs
 }
 
 # FILL PROBE

@@ -236,38 +236,46 @@ proc lihir::fill_beside {folder name candidate nets records units} {
 }
 
 # EDITS ON AND BESIDE A LOST PATH
-# A path that lost more than its budget has every kind of edit on and beside its nets taken back: the edits on its
-# nets, the reroutes, via pads and decaps beside them, and the fill beside them on every layer. Edits other than fill
-# count only where the path lost more than its budget before the round's fill as well, and fill only where the fill
-# cost the path slack. Returns a dict of record to reason.
+# A path that lost more than its budget has the edits that can explain the loss taken back. A late net whose delay
+# grew loses the edits on it, the reroutes, via pads and decaps beside it, and the fill beside it on every layer. An
+# early net of a hold path whose delay shrank, and a net at the endpoint that the check's own loss is laid to, lose
+# only the edits on them, since their own via swaps are what can shorten them or sharpen their transition. A cost
+# that the layout before the fill already shows is laid to the edits, and the rest to the fill. Returns a dict of
+# record to reason.
 proc lihir::trace_lost_paths {folder before candidate records units lost} {
-    set edited {}
+    set beside {}
     set filled {}
+    set own {}
     set paths {}
     foreach path $lost {
         set text "[dict get $path side] path to [dict get $path endpoint], which lost [format %.1f \
             [expr {1000 * [dict get $path loss]}]] ps against a budget of [format %.1f [expr {1000 * [dict get $path budget]}]] ps"
-        foreach net [dict get $path nets] {
+        foreach cause [dict get $path causes] {
+            lassign $cause net kind phase
             if {![dict exists $paths $net]} {
                 dict set paths $net $text
             }
-            if {[dict get $path edits]} { dict set edited $net 1 }
-            if {[dict get $path fill]} { dict set filled $net 1 }
+            if {$phase ne "fill"} {
+                dict set own $net 1
+                if {$kind eq "late"} { dict set beside $net 1 }
+            }
+            if {$phase ne "edits" && $kind ne "early"} { dict set filled $net 1 }
         }
     }
-    set edited [dict keys $edited]
+    set beside [dict keys $beside]
     set filled [dict keys $filled]
+    set own [dict keys $own]
 
     set traced {}
     set edits [lmap record $records { if {[lindex $record 0] eq "fill"} continue; set record }]
     foreach record $edits {
         set net [record_net $record]
-        if {$net in $edited} {
+        if {$net in $own} {
             dict set traced $record "timing: $net lies on the [dict get $paths $net]"
         }
     }
-    if {[llength $edited] && [llength $edits]} {
-        dict for {record net} [trace_neighbours $folder $before $candidate {} {} $edits $units $edited] {
+    if {[llength $beside] && [llength $edits]} {
+        dict for {record net} [trace_neighbours $folder $before $candidate {} {} $edits $units $beside] {
             if {![dict exists $traced $record]} {
                 dict set traced $record "timing: beside $net on the [dict get $paths $net]"
             }

@@ -84,7 +84,7 @@ TimingExport readTiming(const std::string& path) {
 
 PathList readPaths(const std::string& path) {
   TextReader reader(path);
-  reader.expectHeader("paths", 1);
+  int version = reader.expectHeader("paths", 1, 2);
   PathList list;
   bool setup = false, hold = false;
 
@@ -101,7 +101,8 @@ PathList readPaths(const std::string& path) {
       seen = true;
       (fields[1] == "setup" ? list.setupReserve : list.holdReserve) = value;
     } else if (record == "path") {
-      if (fields.size() < 7 || fields.size() % 2 == 0)
+      // a hold path may list early stages alone from version 2 on
+      if (fields.size() < (version >= 2 ? 5u : 7u) || fields.size() % 2 == 0)
         reader.fail("path takes side, group, endpoint, slack and pairs of net and delay");
       TimingPath entry;
       if (fields[1] != "setup" && fields[1] != "hold") reader.fail("path side must be setup or hold, found '" + fields[1] + "'");
@@ -117,6 +118,17 @@ PathList readPaths(const std::string& path) {
         entry.stages.push_back({fields[i], std::max(0.0, delay)});
       }
       list.paths.push_back(std::move(entry));
+    } else if (record == "early" && version >= 2) {
+      if (fields.size() < 6 || fields.size() % 2 != 0) reader.fail("early takes side, group, endpoint and pairs of net and delay");
+      if (list.paths.empty() || fields[1] != "hold" || !list.paths.back().hold || list.paths.back().group != fields[2] ||
+          list.paths.back().endpoint != fields[3] || !list.paths.back().early.empty())
+        reader.fail("an early record must follow the hold path of its endpoint");
+      TimingPath& entry = list.paths.back();
+      for (size_t i = 4; i + 1 < fields.size(); i += 2) {
+        double delay = reader.number(fields[i + 1], "stage delay");
+        if (!(delay > -2e-3) || std::isinf(delay)) reader.fail("stage delay of " + fields[i] + " out of range");
+        entry.early.push_back({fields[i], std::max(0.0, delay)});
+      }
     } else {
       reader.fail("unknown record '" + record + "'");
     }

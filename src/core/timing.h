@@ -47,6 +47,7 @@ struct TimingPath {
   std::string group, endpoint;
   double slack = 0;                                    // ns
   std::vector<std::pair<std::string, double>> stages;  // net, its delay on the path in ns
+  std::vector<std::pair<std::string, double>> early;   // a hold path's launch clock and data stages
 };
 
 struct PathList {

@@ -138,7 +138,7 @@ proc read_paths {path} {
     }
     foreach line [split [read_text $path] "\n"] {
         set fields [split $line \t]
-        if {[lindex $fields 0] eq "path"} {
+        if {[lindex $fields 0] eq "path" && [lindex $fields 1] eq "setup"} {
             dict set paths [lindex $fields 3] [lrange $fields 4 end]
         }
     }
