@@ -380,7 +380,9 @@ holds the block's figures. The loss is first laid to the stages of the path:
 - The layout before the round's fill, timed without fill, splits each cost between the edits (its change from the
   start) and the fill (the change after it).
 
-The costs are taken from the largest down until what is left fits the budget, and only those causes are traced:
+The costs are taken from the largest down until what is left fits the budget, and only those causes are traced. The
+edits draw on the budget before the fill, as in planning, so where the layout before the fill kept within the budget
+only the fill's costs are taken, until what is left fits what the edits left of the budget.
 
 - An edit cost is traced to the edits on the net. For a late net, every edit beside it within the coupling distance
   on its own metal layer or the layer above or below is taken back as well: the wiring that a reroute of another net

@@ -584,6 +584,7 @@ proc lihir::read_paths {path} {
     set reserve {}
     set paths {}
     set early {}
+    set last {}
     set number 0
     foreach line [split [read_text $path] "\n"] {
         incr number
@@ -591,12 +592,15 @@ proc lihir::read_paths {path} {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
             reserve { dict set reserve [lindex $fields 1] [lindex $fields 2] }
-            path { dict set paths [lrange $fields 1 3] [lrange $fields 4 end] }
+            path {
+                set last [lrange $fields 1 3]
+                dict set paths $last [lrange $fields 4 end]
+            }
             early {
-                if {![dict exists $paths [lrange $fields 1 3]]} {
-                    fail "$path:$number: an early record before its path"
+                if {$last ne [lrange $fields 1 3] || [lindex $last 0] ne "hold" || [dict exists $early $last]} {
+                    fail "$path:$number: an early record must follow the hold path of its endpoint"
                 }
-                dict set early [lrange $fields 1 3] [lrange $fields 4 end]
+                dict set early $last [lrange $fields 4 end]
             }
             default { fail "$path:$number: unknown record [lindex $fields 0]" }
         }
@@ -655,19 +659,21 @@ proc lihir::lost_paths {start after {before_fill ""}} {
         set loss [expr {$slack - [lindex $values 0]}]
         if {$loss <= $budget + $resolution} continue
 
+        # The edits draw on the budget before the fill, so where they kept within it the fill has what they left.
         set layouts [list $previous [early_of $old_early $key]]
-        set phases {}
+        set allowance $budget
         if {[dict exists $unfilled $key]} {
             set without [dict get $unfilled $key]
             lappend layouts $without [early_of $unfilled_early $key]
-            if {$slack - [lindex $without 0] > $budget + $resolution} {
-                lappend phases edits 0
-            }
-            if {[lindex $without 0] - [lindex $values 0] > $resolution} {
-                lappend phases fill 1
+            set spent [expr {$slack - [lindex $without 0]}]
+            if {$spent > $budget + $resolution} {
+                set phases {edits 0 fill 1}
+            } else {
+                set phases {fill 1}
+                set allowance [expr {$budget - max(0.0, $spent)}]
             }
         } else {
-            lappend phases both 0
+            set phases {both 0}
         }
         lappend layouts $values [early_of $new_early $key]
 
@@ -685,7 +691,7 @@ proc lihir::lost_paths {start after {before_fill ""}} {
         }
         set causes {}
         foreach cost $costs {
-            if {$left <= $budget + $resolution} break
+            if {$left <= $allowance + $resolution} break
             lassign $cost nets kind amount phase
             foreach net $nets {
                 lappend causes [list $net $kind $phase]
