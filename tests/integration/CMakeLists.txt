@@ -56,6 +56,9 @@ endforeach()
 add_test(NAME budget_shared COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/budget_shared/run.sh)
 set_tests_properties(budget_shared PROPERTIES TIMEOUT 120
   ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/budget_shared")
+# About 1 s: the stages that a lost path's loss is laid to, and the edits that its early and end causes take back
+add_test(NAME path_causes COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/path_causes/run.tcl)
+set_tests_properties(path_causes PROPERTIES TIMEOUT 120 ENVIRONMENT "LIHIR_BUILD=${integration_out}/path_causes")
 
 # OWNER SCRIPT
 add_test(NAME owner_enclosure COMMAND sh ${PROJECT_SOURCE_DIR}/tests/cases/owner_enclosure/run.sh)

@@ -131,6 +131,28 @@ set tolerance 0.025
 config $folder/case.tcl timing_path_budget $case $tolerance $folder/masters.tsv $case/policy.txt
 set start [time_layout $folder/case.tcl $case/case.def $folder/start]
 
+# The hold paths of the chain run from port to port on a virtual clock, so they have early stages and no late ones.
+set path_list $folder/start/layout.paths.tsv
+set lines [expr {[file exists $path_list] ? [split [string trimright [read_text $path_list] "\n"] "\n"] : {}}]
+check [expr {[lindex $lines 0] eq "#lihir paths 2"}] "the start's path list is of version 2 ([lindex $lines 0])"
+set early 0
+set placed 0
+set previous {}
+foreach line $lines {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "early"} {
+        incr early
+        if {[lindex $previous 0] eq "path" && [lindex $fields 1] eq "hold" &&
+            [lrange $previous 1 3] eq [lrange $fields 1 3]} {
+            incr placed
+        }
+    }
+    set previous $fields
+}
+check [expr {$early > 0}] "the start's path list has early records ($early)"
+check [expr {$early > 0 && $placed == $early}] \
+    "every early record follows the path record of its hold endpoint ($placed of $early)"
+
 proc read_paths {path} {
     set paths {}
     if {![file exists $path]} {
