@@ -656,7 +656,10 @@ file.
 
 ``lihir-engine vias --forbid`` takes change lists too, and may also be given more than once. The planner never makes
 a swap again that equals one of their ``via`` records in net, cut layer, place and new via, and the site may take
-another legal variant.
+another legal variant. A record whose new via is ``*`` forbids every variant at its site. The driver writes it for a
+swap that a round took back for timing, because each variant lowers the net's resistance alike: on the full pktbuf
+the swaps of ``net13565`` into an SRAM address pin, taken back in round 1 for the pin's hold check, came back as
+other variants at the same eight sites in rounds 2 and 3, and the path lost 5.3 and 5.1 ps again.
 
 Timing tolerance
 ----------------

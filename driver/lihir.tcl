@@ -399,7 +399,7 @@ proc lihir::write_budget {path baseline start routed} {
 # PLANNING OF A ROUND
 # Antenna edits, the reroute of their nets, then via swaps on the rerouted layout, then fill. Returns the candidate
 # layout, its records, the records whose nets failed to route and the engine's counts.
-proc lihir::plan {folder layout export round forbidden regions widen} {
+proc lihir::plan {folder layout export round forbidden regions widen {sites {}}} {
     variable work
     file mkdir $folder
     set common [concat [lef_arguments] [list --policy [setting policy]]]
@@ -407,7 +407,14 @@ proc lihir::plan {folder layout export round forbidden regions widen} {
     # taken back, and the fill planner the fill taken back as a change list, so that each plans a replacement
     # elsewhere. Only places that must stay empty, under a marker, go to the fill planner as regions.
     set forbid [dict create vias {} fill {}]
-    set swaps [lmap record $forbidden { if {[lindex $record 0] ne "via"} continue; set record }]
+    # A swap taken back for timing forbids its site, since every variant there lowers the net's resistance alike.
+    set swaps [lmap record $forbidden {
+        if {[lindex $record 0] ne "via"} continue
+        if {[dict exists $sites $record]} {
+            set record [lreplace $record 1 1 [lreplace [lindex $record 1] 6 6 *]]
+        }
+        set record
+    }]
     if {[llength $swaps]} {
         write_changes $folder/forbidden_vias.txt [setting design] $::lihir::units $swaps
         dict set forbid vias [list --forbid $folder/forbidden_vias.txt]
@@ -579,6 +586,7 @@ proc lihir::rounds {context} {
     set learned {}
     set regions {}
     set widen {}
+    set timed {}
     set pending {}
     set dropped 0
     set references [dict create 0 $layout]
@@ -616,7 +624,7 @@ proc lihir::rounds {context} {
         dict set references $round $layout
 
         stage "round $round: plan" {
-            set planned [plan $folder $layout $export $round $forbidden $regions $widen]
+            set planned [plan $folder $layout $export $round $forbidden $regions $widen $timed]
         }
         set widen {}
         foreach record [dict get $planned unrouted] {
@@ -699,6 +707,11 @@ proc lihir::rounds {context} {
         }
         if {!$dropped} {
             set widen [lsort -unique [concat $widen [dict get $result widen]]]
+        }
+        dict for {record reason} $failing {
+            if {[lindex $record 0] eq "via" && [string match "timing:*" $reason]} {
+                dict set timed $record 1
+            }
         }
         if {[dict size $failing]} {
             log_take_backs $folder/judge/take_backs.log $failing

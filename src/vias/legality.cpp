@@ -704,6 +704,8 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
         const std::string& name = viaOf(tech, variant).name;
         if (settings.forbidden.count(forbiddenKey(net.name, site.cutLayer, site.at, name)))
           return name + " forbidden, taken back before";
+        if (settings.forbidden.count(forbiddenKey(net.name, site.cutLayer, site.at, kAnyVia)))
+          return name + " forbidden, a swap at this site was taken back for timing";
         std::string blocker = judge.judge(site, variant);
         if (blocker.empty()) {
           blocker = antenna.judge({{&site, &variant}}, excessArea(tech, index, site, variant));

@@ -40,8 +40,10 @@ struct Settings {
   std::map<std::string, double> spent;       // net to the ps that the round's antenna edits drew on its share
 };
 
-// Key of one swap in Settings::forbidden: net name, cut layer, origin and new via
+// Key of one swap in Settings::forbidden: net name, cut layer, origin and new via. The new via kAnyVia forbids
+// every variant at the site.
 std::string forbiddenKey(const std::string& net, int cutLayer, Point at, const std::string& newVia);
+inline const std::string kAnyVia = "*";
 
 // SITES AND VARIANTS
 
