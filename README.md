@@ -143,7 +143,7 @@ defined vias whose rectangles the router's checker would flag. Its round 1 still
 Metal marker, which commit a9e629c now refuses in the planner, with no full-size run since.
 
 pktparse, frozen at 6.2 ns, went through `make pktparse-chain` as one target at commit 4de96ec, in the clone that
-had made its baseline and tolerance (runs/pktparse/chain.md and judge.md). The start and baseline were kept by their
+had made its baseline and tolerance (runs/pktparse/chain.md and judge_4de96ec.md). The start and baseline were kept by their
 stamps, the tolerance ran again and gave the stored figures, and the finish and judge ran anew on a shared machine.
 The run of commit 1b54ea9 (finished alone in a clean clone of 2da2aa6, runs/pktparse/finish.md and
 judge_1b54ea9.md) is given beside it. The judge's tolerance comes from ten reroutes of the three nets that each run

@@ -55,7 +55,7 @@ planner's cuts now keep the smaller enclosure in every direction, so no cut sits
 | Placement, routing, LVS, equiv, frozen, clock wiring | | | pass | pass | met |
 | Run time, reroute included | | | 2,561 s alone | 2,737 s shared | missed |
 
-The full table is runs/pktparse/judge.md; the judge of commit 1b54ea9 is runs/pktparse/judge_1b54ea9.md. Of the
+The full table is runs/pktparse/judge_4de96ec.md; the judge of commit 1b54ea9 is runs/pktparse/judge_1b54ea9.md. Of the
 single cuts left, 27,525 sites have no legal variant (19,955 of them Via1), 5,406 are refused by the Metal1 short-CA
 budget, 4,112 were taken back by a round and 1,480 are refused by timing. 226 LEF windows are reported with no room
 for fill. The router was sent the same 3 nets, so the run set's tolerance sits at its floors again.

@@ -1,5 +1,62 @@
 # Finishing run on pktparse
 
+## Run with the traced causes, commit a6530a4
+
+`make pktparse-judge JUDGE_CORES=8` (which makes the finishing run first) ran in the clone that had made pktparse's
+baseline and tolerance, brought to commit a6530a4, with the start and baseline kept by their stamps. In that commit a
+lost path's take-backs follow only the stages that cost it slack, and a hold path lists its launch clock and data
+path as early stages (doc/spec.rst, Path budgets). The machine was shared with the full pktbuf's run and judge, a
+trial of the dropped block's start and a run of the kit's extra rules, at a load average of 10 to 34 on 15 cores.
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| start | 0.1125 | 0.0893 | | 224,820 | |
+| 1 | 0.0726 | 0.0879 | 191,582 | 36,212 | 144 |
+| 2 | 0.1127 | 0.0885 | 2,850 | 34,284 | 161 |
+| 3 | 0.1127 | 0.0885 | 418 | 34,137 | 162 |
+| closing | 0.1127 | 0.0880 | 16 taken back | 34,142 (the judge's count) | 180 |
+
+The take-backs for lost paths, against the run of commit 4de96ec:
+
+| Round | 4de96ec | a6530a4 |
+|---|---|---|
+| 1 | 1,692 edits, 1,454 of them via swaps beside the clock tree of the hold path to `cfg_rdata[8]` | 138 edits, 6 via swaps |
+| 2 | 1,344 (1,249 via swaps) | 16 (5 via swaps) |
+| 3 | 1,294 (1,206 via swaps) | 16 (5 via swaps) |
+
+Round 1 still fails on timing (setup WNS +112.5 to +72.6 ps), and its take-backs are now fill beside the grown
+nets of the three lost paths:
+
+    lihir: round 1 failed: timing: setup_wns 0.1125 -> 0.0726
+    lihir: 3 paths of round 1 lost more than their budget, 138 edits on and beside them are taken back
+
+The hold path to `cfg_rdata[8]` loses 0.8 ps in rounds 2 and 3 and 1.3 ps in the finished layout, against a budget of
+0. Its output delay is given at the register nearest the mean clock arrival, which the block's constraints choose
+afresh on every layout: `window[830]` under `clknet_leaf_120_clk` at the start, a register under `clknet_leaf_804_clk`
+after the edits. No stage that the two paths share explains the loss, so it goes to the nets at the endpoint: the
+swaps on `net212` and `cfg_rdata[8]` and the fill beside the capture leaf, 16 edits a round. The judge's tolerance
+holds it (hold +88.0 ps against at least +86.3).
+
+The judge (runs/pktparse/judge.md) met every bar but two: the single cuts, 34,142 against 30,154 (35,617 at
+4de96ec), and the LEF windows, 179 of 700 low (251). The closing pass took back 16 edits where it took back 1,294,
+which is where both gains come from. Of the single cuts left, 27,507 sites have no legal variant (19,945 of them
+Via1), 5,194 are refused by the Metal1 short-CA budget, 1,436 by timing and 16 were taken back. 216 LEF windows are
+reported with no room for fill.
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 205 | 120 |
+| critical area before and after | 112 | 180 |
+| planning | 1,025 | 240 |
+| checks, extraction and timing | 1,565 | 720 |
+| kit deck | 430 | 300 |
+| margin | 74 | 120 |
+| total, reroutes included | 3,410 | 1,800 |
+
+The run times are those of a machine loaded about twice over and are not comparable with the run alone below.
+
+## Run of commit 1b54ea9, alone
+
 `make pktparse-finish` ran in a clean clone of commit 2da2aa6, on the adopted 6.2 ns start, after its baseline and
 tolerance had been recorded. The engine and driver are those of commit 1b54ea9, and nothing in them was changed for
 this block. Nothing else of ours ran on the machine during the run, so it is the first finishing run of a full-size

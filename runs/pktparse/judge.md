@@ -1,24 +1,24 @@
 # Judging of pktparse
 
-Written by scripts/judge.tcl (`make pktparse-judge`). The finished layout of `make pktparse-finish` was judged against the routed start and the baseline of `make pktparse-baseline`, each check in a fresh process. The judge took 2699 s on 8 cores. 2 bars failed.
+Written by scripts/judge.tcl (`make pktparse-judge`). The finished layout of `make pktparse-finish` was judged against the routed start and the baseline of `make pktparse-baseline`, each check in a fresh process. The judge took 2290 s on 8 cores. 2 bars failed.
 
 | Bar | Start | Baseline | Final | Requirement | Result | Runs |
 |---|---|---|---|---|---|---|
 | Antenna, signoff check_antennas (nets) | 0 | 0 | 0 | 0 | pass | B signoff_start, signoff_baseline; J signoff_layout |
 | Antenna, strict kit deck (markers) | 0 | 10 | 0 (0 not at the start) | 0, no set is listed | pass | B antenna_start, antenna_baseline; J antenna_final |
 | Density, signoff drc with the kit's density rules (rules failing) | 12 | 10 | 0 | 0 | pass | B signoff_start, signoff_baseline; J signoff_decks |
-| Density, scripts/density_tiles.py (windows out of limits) | 687 | 458 | 251 | 0 | FAIL | B tiles_start, tiles_baseline; J tiles_final |
-| Single-cut signal vias | 224820 | 60308 | 35617 | at most 30154 | FAIL | B count; J final_vias |
+| Density, scripts/density_tiles.py (windows out of limits) | 687 | 458 | 179 | 0 | FAIL | B tiles_start, tiles_baseline; J tiles_final |
+| Single-cut signal vias | 224820 | 60308 | 34142 | at most 30154 | FAIL | B count; J final_vias |
 | Timing, setup WNS, slow (ns, fill extracted) | 0.1125 | 0.0373 | 0.1127 | at least 0.1095 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, setup TNS, slow (ns, fill extracted) | 0.0 | 0.0 | 0.0 | at least 0.0000 (tolerance 0.030000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
-| Timing, hold WNS, fast (ns, fill extracted) | 0.0893 | 0.0898 | 0.0879 | at least 0.0863 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
+| Timing, hold WNS, fast (ns, fill extracted) | 0.0893 | 0.0898 | 0.088 | at least 0.0863 (tolerance 0.003000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Timing, hold TNS, fast (ns, fill extracted) | 0.0 | 0.0 | 0.0 | at least 0.0000 (tolerance 0.030000, met at the start) | pass | J time_start, time_baseline, time_final, run_set |
 | Sign-off timing checks that passed at the start (items) | 75 | - | 75 pass | all 75 pass | pass | B signoff_start; J signoff_layout |
-| Short CA, Metal1 (um2) | - | 26484.6150 | 26474.8051 (pass, difference -15.3403 to -4.3886) | final <= baseline | pass | J sampler |
-| Short CA, Metal2 (um2) | - | 29449.4636 | 28946.8647 (pass, difference -518.8711 to -486.4302) | final <= baseline | pass | J sampler |
-| Short CA, Metal3 (um2) | - | 48512.9946 | 47478.5992 (pass, difference -1050.0019 to -1018.8735) | final <= baseline | pass | J sampler |
-| Short CA, Metal4 (um2) | - | 19832.5365 | 19559.4375 (pass, difference -279.4961 to -266.7563) | final <= baseline | pass | J sampler |
-| Short CA, Metal5 (um2) | - | 16052.5693 | 15983.1984 (pass, difference -71.7051 to -67.0633) | final <= baseline | pass | J sampler |
+| Short CA, Metal1 (um2) | - | 26481.1153 | 26472.3299 (pass, difference -14.3040 to -3.3759) | final <= baseline | pass | J sampler |
+| Short CA, Metal2 (um2) | - | 29468.7231 | 28983.0732 (pass, difference -501.8563 to -469.5473) | final <= baseline | pass | J sampler |
+| Short CA, Metal3 (um2) | - | 48519.2877 | 47499.7643 (pass, difference -1035.0912 to -1004.0407) | final <= baseline | pass | J sampler |
+| Short CA, Metal4 (um2) | - | 19831.9350 | 19558.7961 (pass, difference -279.5439 to -266.7883) | final <= baseline | pass | J sampler |
+| Short CA, Metal5 (um2) | - | 16041.8490 | 15973.0023 (pass, difference -71.1775 to -66.5425) | final <= baseline | pass | J sampler |
 | Short CA, TopMetal1 (um2) | - | 2165.7600 | 2165.7600 (pass_identical, difference -0.0033 to 0.0033) | final <= baseline | pass | J sampler |
 | Short CA, TopMetal2 (um2) | - | 3386.8796 | 3386.8796 (pass_identical, difference -0.0100 to 0.0100) | final <= baseline | pass | J sampler |
 | Placement legal, signoff placement | pass | pass | pass | pass | pass | B signoff_start, signoff_baseline; J signoff_layout |
@@ -44,7 +44,7 @@ Sign-off's timing of the final layout, whose extraction does not see fill, is re
 |---|---|---|---|
 | setup_wns_slow | 0.1125 | 0.1126 | 0.1174 |
 | setup_tns_slow | 0.0000 | 0.0000 | 0.0 |
-| hold_wns_fast | 0.0893 | 0.0893 | 0.0892 |
+| hold_wns_fast | 0.0893 | 0.0893 | 0.0893 |
 | hold_tns_fast | 0.0000 | 0.0000 | 0.0 |
 
 ## Timing tolerance of the run's rerouted nets
@@ -73,8 +73,8 @@ Figures in ns, from `build/judge/pktparse/run_set/tolerance.tsv`.
 
 Failed bars:
 
-- Density, scripts/density_tiles.py (windows out of limits): 251 against 0
-- Single-cut signal vias: 35617 against at most 30154
+- Density, scripts/density_tiles.py (windows out of limits): 179 against 0
+- Single-cut signal vias: 34142 against at most 30154
 
 Jobs that exited non-zero or did not start (a sign-off run exits 1 when a check fails):
 
