@@ -2,12 +2,13 @@
 
 The dropped pktbuf is built by pktbuf's stage runner from `designs/pktbuf_drop/flow/config.mk`, which includes the
 release's frozen settings, keeps the 12 SRAMs at their frozen sites and puts the express queue's SRAM at
-`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` and `d7` at 7.4 and
-7.5 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml --only
-timing`; from `d4` on the trial builds in `build/pktbuf_drop_trials/TRIAL` (`tclsh designs/pktbuf/flow/stages.tcl
-designs/pktbuf_drop/flow/config.mk build/pktbuf_drop_trials/TRIAL CORES VARIABLE=VALUE`), and the configuration is
-copied there with its paths, and its period where it differs, pointed at the trial. Trials of earlier sessions at
-two express sites were not judged by signoff and their data is lost, so they are not counted here.
+`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6`, `d7` and `d8` at 7.4,
+7.5 and 7.8 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml
+--only timing`; from `d4` on the trial builds in `build/pktbuf_drop_trials/TRIAL` (`tclsh
+designs/pktbuf/flow/stages.tcl designs/pktbuf_drop/flow/config.mk build/pktbuf_drop_trials/TRIAL CORES
+VARIABLE=VALUE`), and the configuration is copied there with its paths, and its period where it differs, pointed at
+the trial. Trials of earlier sessions at two express sites were not judged by signoff and their data is lost, so they
+are not counted here.
 
 ## Trials
 
@@ -20,6 +21,7 @@ two express sites were not judged by signoff and their data is lost, so they are
 | `d5` | commit 1b59153 | 2202.24 283.50 R0, the band's right end | -0.284 ns, 47 of 4,630 endpoints | +0.043 ns | 29,337 cells at the floorplan | synth 65, floorplan 46, place 726, cts 229, grt 412, route 1,736, finish 211, gds 18 s (57 min on 10 cores, load 15 to 25) | fails |
 | `d6` | commit 1b59153, core period 7.4 ns | 2202.24 283.50 R0 | -0.616 ns, 165 of 4,630 endpoints | +0.063 ns | 29,337 cells at the floorplan | synth 114, floorplan 72, place 533, cts 601, grt 445, route 2,202, finish 143, gds 15 s (69 min on 7 cores beside `d7` and CI) | fails |
 | `d7` | commit 1b59153, core period 7.5 ns | 2202.24 283.50 R0 | -0.262 ns, 60 of 4,630 endpoints | +0.033 ns | 29,337 cells at the floorplan | synth 115, floorplan 72, place 577, cts 188, grt 471, route 1,897, finish 166, gds 15 s (59 min on 7 cores beside `d6` and CI) | fails |
+| `d8` | commit 1b59153, core period 7.8 ns | 2202.24 283.50 R0 | -0.033 ns, 1 of 4,630 endpoints | +0.024 ns | 29,337 cells at the floorplan | synth 66, floorplan 52, place 499, cts 145, grt 491, route 2,451, finish 162, gds 19 s (65 min on 5 cores beside two other runs, load 9 to 30) | fails by 33 ps |
 
 ## d1
 
@@ -105,6 +107,7 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d5` | 2,882,980 um | 2,281,044 um |
 | `d6` (7.4 ns) | 2,870,287 um | 2,272,213 um |
 | `d7` (7.5 ns) | 2,895,278 um | 2,289,243 um |
+| `d8` (7.8 ns) | 2,896,221 um | 2,293,342 um |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
 routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 um) with its 40 um halo takes
@@ -147,14 +150,70 @@ The second line is the frozen limit of the block's signoff limits, which a longe
 path is again the checksum chain of ingress port 2 (10 `xor2`/`xnor2` cells), as in `d4`, so 0.2 ns more of period
 bought less than the placement lost.
 
+## d8, at 7.8 ns
+
+We first compared the placed databases of the release and of `d5`. The drop does not pull the ingress ports and the
+bank arbitration apart. In `d5` the centres of the ingress ports' logic lie at x = 480 to 570 um and those of the bank
+arbiters at 570 to 1,620 um, closer together than in the release (590 to 780 and 680 to 1,790 um), and their nets are
+no longer (338,000 and 652,000 um of half-perimeter at placement, against 370,000 and 659,000 um). The express queue's
+logic (1,187 cells) sits in the middle of the band. It takes 19 register bits from each ingress port, reaches 73
+registers of each port through its commit grant and 14 of each scheduler, and no path joins it to a bank arbiter. Its
+own nets, about 80,000 um, account for the drop's extra wire (60,000 um more half-perimeter than the release at
+placement).
+
+What differs is the room, read from the floorplan, placement and final databases and the placer's log:
+
+| | Release | `d5` |
+|---|---|---|
+| Rows | 768,300 um2 | 711,700 um2 |
+| Cell area at the floorplan | 405,500 um2 | 430,100 um2 |
+| Utilisation at global placement, target density 0.72 | 58.3% | 67.1% |
+| Free area that the placer spreads (fillers) | 105,100 um2 | 35,100 um2 |
+| Highest target density of the routability passes | 0.80 | 0.87 |
+| Weighted congestion at the end of placement | 1.096 | 1.159 |
+| Rows taken by the routed cells | 65.2% | 74.0% |
+| Nets over 300 um driven by a logic cell of size 1 | 338 | 522 |
+
+The thirteenth memory and its halo take 7.4% of the rows and the drop's logic is 6.1% larger, so the placer has a
+third of the release's free area, and its routability passes, with nothing to spread into, raised the target density
+instead. The flow's repair reached its margin at global routing in most trials (+0.27 to +0.30 ns, `d5` +0.035 ns),
+and signoff then read 0.32 to 1.70 ns less on the routed layouts, against 0.11 ns in the release. The worst paths of
+`d5` and `d6` begin with a readout page's bank decode, where an `sg13g2_inv_1` or `sg13g2_nor2_1` drives 148 to 194 fF
+towards the arbiters. In `d5` no repair step resized that inverter between placement and routing.
+
+No site or RTL change within the drop gives the room back. Every site in the band that keeps 62 um of rows in front of
+both memory rows removes at least 55,000 um2 of rows, the least at the band's end where `d5` has it. A site that
+shares its halo with a memory row puts the express memory 40 um in front of another memory's pins (bank 3 or bank 7 at
+the band's end), where `read_registers.tcl` places a bank's read registers. The added cells are the express class
+itself. An RTL change retimes one kind of path, while the trials failed in turn on the CRC, on a readout page through
+the arbiters and on the core link's run through the arbiters, each by 0.2 to 0.7 ns counted at 7.3 ns. `d8` therefore
+lengthens the core period. The band-end layouts would have met at about 7.58 (`d5`), 8.02 (`d6`) and 7.76 ns (`d7`),
+period plus miss, so 7.8 ns covers two of them and 7.6 ns one. From the worktree root:
+
+    env -u MAKEFLAGS tclsh designs/pktbuf/flow/stages.tcl designs/pktbuf_drop/flow/config.mk $PWD/build/pktbuf_drop_trials/d8 5 "PKTBUF_EXPRESS_SITE=2202.24 283.50 R0" PKTBUF_CORE_PERIOD=7.8
+
+Synthesis gave the same netlist as at 7.3 ns. The flow's setup repair ended at +0.183 ns after clock tree synthesis
+and +0.275 ns after global routing. Signoff's timing group, with its configuration and `design.json` copied into the
+trial at 7.8 ns and `--out build/pktbuf_drop_trials/d8/signoff_timing`, met hold at every corner (+0.024 ns at fast)
+and missed setup at slow on one endpoint:
+
+    fail setup/func/slow_1p08V_125C: -0.032581 ns (at least 0), u_core_link.u_sync.out[1]$_DFF_PN0_/Q to gen_egress[3].u_scheduler.index[5]$_DFFE_PN0P_/D; 1 of 4630 endpoints miss, by 0.03258 ns in all
+    fail period/func: clk_core: 7.8 ns (at most 7.3, [[timing.clock]] period_ns)
+    figures: period_ns=7.8 setup_slack_ns=-0.032581 hold_slack_ns=0.024095 timed_endpoints=7847 exceptions=6 excepted_endpoints=662 max_delays_ns=7.8
+
+The path runs from the core link's run through an ingress port's write request, a bank arbiter and its read grant into
+a scheduler's readout index, 33 cells and 7.05 ns after the register, with no single slow stage (the slowest a
+`sg13g2_nor3_2` and a `sg13g2_nor4_2` into 73 and 54 fF, 0.70 and 0.79 ns). The next paths are the CRC (+0.095 ns) and
+the core link's run into a CRC register (+0.116 ns). Even 0.5 ns of period left the drop short, so no start is
+adopted.
+
 ## Where the trials stand
 
-Seven trials missed by 0.26 to 1.44 ns, on four kinds of path: the express memory's inputs (`d1`), a readout's
-page register or room flag through the bank arbitration into the free list or an ingress port (`d2`, `d5`, `d6`), an
-ingress commit into a far scheduler's deficit (`d3`), and an ingress port's checksum chain (`d4`, `d7`). Every path
-but the first is release logic that met at 7.3 ns in the release's start, and every trial routed 4 to 18% more wire
-than the release. A longer period did not help, because the placement moved more than the period. The next tries
-would look at why the drop's placement spreads the ingress ports and the bank arbitration apart, for instance
-whether the express queue's commit and read logic draws them towards it, before any further period. This was not
-examined.
-
+Eight trials missed by 0.03 to 1.44 ns, on five kinds of path: the express memory's inputs (`d1`), a readout's page
+register or room flag through the bank arbitration into the free list or an ingress port (`d2`, `d5`, `d6`), an
+ingress commit into a far scheduler's deficit (`d3`), an ingress port's checksum chain (`d4`, `d7`), and the core
+link's run through a bank arbiter into a scheduler (`d8`). Every path but the first is release logic that met at 7.3
+ns in the release's start, and every trial routed 4 to 18% more wire than the release. The express queue's logic does
+not draw the ingress ports or the arbiters apart (`d8`). The drop's logic has 7.4% fewer rows and 6.1% more area, so
+it is placed at 67% instead of 58% and routed at 74% instead of 65% of the rows, and its routed layouts lose 0.3 to
+1.7 ns against the flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns.
