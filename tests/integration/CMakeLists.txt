@@ -92,6 +92,10 @@ set_tests_properties(antenna_reroute_hold PROPERTIES TIMEOUT 300
 add_test(NAME rounds_taken_back COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_taken_back/run.tcl)
 set_tests_properties(rounds_taken_back PROPERTIES TIMEOUT 120
   ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/rounds_taken_back")
+# About 1 s: two rounds in which swaps taken back for timing forbid their sites and one taken back for a marker does not
+add_test(NAME rounds_timing_sites COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_timing_sites/run.tcl)
+set_tests_properties(rounds_timing_sites PROPERTIES TIMEOUT 120
+  ENVIRONMENT "LIHIR_ENGINE=$<TARGET_FILE:lihir-engine>;LIHIR_BUILD=${integration_out}/rounds_timing_sites")
 # About 10 s: a diode joined to its net's wiring by a branch on a drawn SRAM edge
 add_test(NAME rounds_branch COMMAND tclsh ${PROJECT_SOURCE_DIR}/tests/cases/rounds_branch/run.tcl)
 set_tests_properties(rounds_branch PROPERTIES TIMEOUT 300 ENVIRONMENT "LIHIR_BUILD=${integration_out}/rounds_branch")
