@@ -1,5 +1,54 @@
 # Finishing run on pktbuf
 
+## Run with the traced causes, commit a6530a4
+
+`make pktbuf-judge` (which makes the finishing run first) ran in the checkout at commit a6530a4, on the same start
+and baseline, kept by their stamps. In that commit a lost path's take-backs follow only the stages that cost it
+slack, and a hold path lists its launch clock and data path as early stages (doc/spec.rst, Path budgets); the
+planner's refusal of two pads meeting in a thin patch (commit a9e629c) runs at full size for the first time. The
+finishing run took 3,547 s on 15 threads and the judge 4,129 s, beside pktparse's run and judge, a trial of the
+dropped block's start and a run of the kit's extra rules, at a load average of 10 to 34.
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| 1 | +156.8 ps | +18.7 ps | 184,189 | 32,759 | 164 |
+| 2 | +192.7 ps | +19.5 ps | 3,581 | 30,398 | 182 |
+| 3 | +192.7 ps | +19.4 ps | 558 | 30,317 | 183 |
+| closing pass | +192.7 ps | +20.2 ps | 27 taken back | 30,344 (the judge's count) | 184 |
+
+Round 1 drew no marker of the router's checker this time, and failed on timing alone (setup WNS +192.2 to +156.8 ps,
+10 paths over their budgets). The take-backs for lost paths, against the run of commit f893698:
+
+| Round | f893698 | a6530a4 |
+|---|---|---|
+| 1 | 1,167 via swaps beside the clock trees of two hold paths, and fill | 34 via swaps and 329 fill shapes |
+| 2 | 1,023 via swaps beside the same clock trees, and fill | 27 via swaps |
+| 3 | 983 via swaps beside the same clock trees | 27 via swaps |
+
+Both hold paths end at SRAM pins. At `gen_egress[1].u_queue/A_ADDR[5]` the capture clock's stages kept their delays
+and the data path's lost only 1 ps: the rest of the 5.5 ps went to the memory's hold time, which rises with the
+sharper transition of `net13565` after its eight swaps. That loss is now laid to the endpoint's net, and its swaps
+are taken back. The planner then made other variants at the same eight sites in rounds 2 and 3, and the path lost
+5.3 and 5.1 ps again, so commit a84964d forbids every variant at a site whose swap was taken back for timing. No
+full-size run has been made with that commit. At `gen_bank[4].u_payload/A_DIN[29]` (1.7 ps against a budget of 0)
+the take-backs are the swaps on the data path's own nets and the fill beside the capture clock, which grew after the
+fill only.
+
+The judge (runs/pktbuf/judge.md) met both antenna bars, signoff's density rules, timing (setup +192.7 ps, hold
++20.2 ps), short CA on all seven metals, no new DRC marker and every invariant, and missed the via bar (30,344 against
+28,775, 30,918 at f893698) and the LEF windows (184 low, 179 at f893698). Of the single cuts, 23,134 sites have no
+legal variant, 5,865 are refused by the Metal1 short-CA budget, 1,318 by timing and 84 were taken back by a round.
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 204 | 120 |
+| critical area before and after | 98 | 180 |
+| planning | 1,425 | 240 |
+| checks, extraction and timing | 1,192 | 720 |
+| kit deck | 537 | 300 |
+| margin | 91 | 120 |
+| total, reroutes included | 3,547 | 1,800 |
+
 ## Run with the sliver refusal, commit f893698
 
 `make pktbuf-judge JUDGE_CORES=8` (which makes the finishing run first) ran in the checkout at commit f893698, on the
@@ -22,7 +71,7 @@ that met the old pad in a patch of 0.175 by 0.065 um. A checker tile that loads 
 sees the two pads alone. Commit a9e629c refuses such a via (`vias_thin_overlap`); no full-size run has been made
 with it. The kit's deck flagged no edit (5,120 markers, all inside library or SRAM cells).
 
-The judge (runs/pktbuf/judge.md) met both antenna bars, signoff's density rules, timing (setup +192.3 ps, hold
+The judge (runs/pktbuf/judge_f893698.md) met both antenna bars, signoff's density rules, timing (setup +192.3 ps, hold
 +19.8 ps, tolerance at its floors from the six rerouted nets), short CA on all seven metals and every invariant, and
 missed the via bar (30,918 against 28,775) and the LEF windows (179 low against 191 at 9c9ab7f). Of the single cuts,
 23,049 sites have no legal variant, 5,541 are refused by the Metal1 short-CA budget, 3,369 were taken back by a
@@ -157,7 +206,7 @@ stored tolerance again, so `runs/pktbuf/tolerance.tsv` stayed as committed. The 
 in the same clone beside the tolerance's second wave, with the chain held until it ended, and the chain then found
 every baseline step done. Its finishing run took 2,080 s with a peak of 6.8 GB on 4 threads, while the judge of
 another clone ran on the same machine (load average 8 to 10). Figures are from `build/pktbuf/finish/run.txt`, and the
-judge's figures are in runs/pktbuf/judge.md.
+judge's figures were in runs/pktbuf/judge.md at that commit.
 
 | Round | Setup WNS slow | Setup TNS slow | Hold WNS fast | Edits | Failing | Single cuts after | Density windows low |
 |---|---|---|---|---|---|---|---|
@@ -211,7 +260,8 @@ run of 02c4b12 below took 1,346 s.
 
 `make pktbuf-finish` ran lihir on the 7.3 ns start with the block's stored tolerance and the baseline's critical
 area as the via planner's budget, in 1,346 s with a peak of 6.8 GB, with the engine and driver of commit 02c4b12
-on 4 threads. Figures are from `build/pktbuf/finish/run.txt`, and the judge's figures are in runs/pktbuf/judge.md.
+on 4 threads. Figures are from `build/pktbuf/finish/run.txt`, and the judge's figures were in runs/pktbuf/judge.md at
+that commit.
 
 | Round | Setup WNS slow | Setup TNS slow | Hold WNS fast | Edits | Failing | Single cuts after | Density windows low |
 |---|---|---|---|---|---|---|---|
