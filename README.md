@@ -112,58 +112,61 @@ the run's one rerouted net and hold setup and hold met.
 | Run time, reroute excluded | | | 268 s | met |
 
 The full block was finished again by `make pktbuf-judge` (which makes the finishing run first) in the checkout at
-commit f893698, on the start rebuilt byte for byte on this machine and its baseline, both kept by their stamps
+commit a6530a4, on the start rebuilt byte for byte on this machine and its baseline, both kept by their stamps
 (runs/pktbuf/finish.md and judge.md). Every path is held to its budget above the start's worst slack plus the
-block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets), and the judge took the tolerance from ten
-reroutes of the six nets that the run sent to the router, which came out alike. The machine was shared with other
-flows throughout. The runs of commits 9c9ab7f (engine and driver of 8132266, runs/pktbuf/judge_9c9ab7f.md) and
-b8c1552 are given beside it; b8c1552 is not in this history (runs/README.md).
+block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets), and a path over its budget has only the edits
+that explain its loss taken back (doc/spec.rst, Path budgets). The judge took the tolerance from ten reroutes of the
+six nets that the run sent to the router, which came out alike. The machine was shared with other flows throughout.
+The runs of commits f893698 (runs/pktbuf/judge_f893698.md) and 9c9ab7f (engine and driver of 8132266,
+runs/pktbuf/judge_9c9ab7f.md) are given beside it.
 
-| Bar | Start | Baseline | lihir (f893698) | lihir (9c9ab7f) | lihir (b8c1552) | Release 1.0 | Result |
+| Bar | Start | Baseline | lihir (a6530a4) | lihir (f893698) | lihir (9c9ab7f) | Release 1.0 | Result |
 |---|---|---|---|---|---|---|---|
 | Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 58 | 58 | 0 | 0 | 10, all at the start | 0 | met |
+| Antenna, the kit's strict deck | 58 | 58 | 0 | 0 | 0 | 0 | met |
 | Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | 0 | 0 | met |
-| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 179 | 191 | 181 | 156 | missed |
-| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,918 (bar 28,775) | 30,848 | 30,802 | 29,693 | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.3 ps | +192.7 ps | +192.3 ps | +160.3 ps | met |
-| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +19.8 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 184 | 179 | 191 | 156 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,344 (bar 28,775) | 30,918 | 30,848 | 29,693 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.7 ps | +192.3 ps | +192.7 ps | +160.3 ps | met |
+| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +20.2 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
 | Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | 0 | met |
 | Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | 79 pass | all pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | all pass | met |
-| Run time, reroute excluded | | | 2,990 s with reroute, shared | 3,041 s, shared | 4,284 s | 2,080 s | missed |
+| Run time, reroute excluded | | | 3,547 s with reroute, shared | 2,990 s, shared | 3,041 s, shared | 2,080 s | missed |
 
 Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lost against 3 ps
 (runs/pktbuf/release_judge_tolerance.md). The run of 9c9ab7f keeps the start's setup, loses 0.6 ps of hold, and
 repairs all six antenna nets: the charge of net13142, whose diode the router's checker refused in round 1, was
-returned, and round 2 placed its diode again, so the strict deck shows no marker. It misses the via and window bars.
-The run of f893698 does the same, with 12 more LEF windows filled and 70 fewer double cuts, since its planner refuses
-defined vias whose rectangles the router's checker would flag. Its round 1 still failed on timing and on one NS
-Metal marker, which commit a9e629c now refuses in the planner, with no full-size run since.
+returned, and round 2 placed its diode again, so the strict deck shows no marker. The run of f893698 does the same,
+with a planner that refuses defined vias whose rectangles the router's checker would flag. In the run of a6530a4
+round 1 drew no checker marker, and the rounds took back 34, 27 and 27 via swaps for paths over their budgets where
+the run of f893698 took back 1,167, 1,023 and 983, most of them beside the clock trees of two hold paths whose loss
+stayed. It keeps 574 fewer single cuts and misses the via bar by 1,569.
 
-pktparse, frozen at 6.2 ns, went through `make pktparse-chain` as one target at commit 4de96ec, in the clone that
-had made its baseline and tolerance (runs/pktparse/chain.md and judge_4de96ec.md). The start and baseline were kept by their
-stamps, the tolerance ran again and gave the stored figures, and the finish and judge ran anew on a shared machine.
-The run of commit 1b54ea9 (finished alone in a clean clone of 2da2aa6, runs/pktparse/finish.md and
-judge_1b54ea9.md) is given beside it. The judge's tolerance comes from ten reroutes of the three nets that each run
-sent to the router.
+pktparse, frozen at 6.2 ns, was finished and judged by `make pktparse-judge` at commit a6530a4, in the clone that
+had made its baseline and tolerance, with the start and baseline kept by their stamps (runs/pktparse/finish.md and
+judge.md). The run of commit 4de96ec, made by `make pktparse-chain` as one target in the same clone
+(runs/pktparse/chain.md and judge_4de96ec.md), and that of commit 1b54ea9 (finished alone in a clean clone of
+2da2aa6, judge_1b54ea9.md) are given beside it. The judge's tolerance comes from ten reroutes of the three nets that
+each run sent to the router. The kit's extra DRC rules found no marker on the finished layout of 4de96ec
+(runs/pktparse/extra_rules.md).
 
-| Bar | Start | Baseline | lihir (4de96ec) | lihir (1b54ea9) | Result |
-|---|---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 0 | 10 | 0 | 0 | met |
-| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | 0 | met |
-| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 251 | 286 | missed |
-| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 35,617 (bar 30,154) | 35,698 | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | +112.7 ps | met |
-| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +87.9 ps | +87.9 ps | met |
-| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | met |
-| Signoff's timing checks that pass at the start | 75 | | 75 pass | 75 pass | met |
-| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | met |
-| No new DRC marker, signoff's drc without density | 0 | 0 | 0 | 4 V1.c | met |
-| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | met |
-| Run time, reroute excluded | | | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
+| Bar | Start | Baseline | lihir (a6530a4) | lihir (4de96ec) | lihir (1b54ea9) | Result |
+|---|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 0 | 10 | 0 | 0 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 179 | 251 | 286 | missed |
+| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 34,142 (bar 30,154) | 35,617 | 35,698 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | +112.7 ps | +112.7 ps | met |
+| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +88.0 ps | +87.9 ps | +87.9 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 75 | | 75 pass | 75 pass | 75 pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | met |
+| No new DRC marker, signoff's drc without density | 0 | 0 | 0 | 0 | 4 V1.c | met |
+| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | all pass | met |
+| Run time, reroute excluded | | | 3,410 s with reroute, shared | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
 
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
@@ -246,20 +249,17 @@ Missed targets, failing tests and parts not built, each with its cause.
    planned again on round 1's inputs at the release's reserve the via planner keeps 33,548 single cuts against
    31,221 (runs/pktbuf/setup_loss.md). The full block's run with the path budgets (commit b8c1552) keeps 30,802
    against the bar of 28,775, its run of commit 9c9ab7f 30,848 (runs/pktbuf/judge_9c9ab7f.md), and its run of
-   commit f893698 30,918 (runs/pktbuf/judge.md). pktparse keeps 35,617 against its bar of 30,154 at commit 4de96ec:
-   27,525 sites have no legal variant (19,955 of them Via1) and 5,406 are refused by the Metal1 short-CA budget
-   (runs/pktparse/chain.md). A larger share goes to the path budgets' take-backs, read from the rounds' take-back
-   logs of both runs: in each of the three rounds, 983 to 1,495 of the edits taken back lie beside the clock tree of
-   one or two hold paths whose loss stays the same after the take-back, so the edits were not its cause. On
-   pktparse the hold path to `cfg_rdata[8]` lost 1.4 ps against a budget of 0 in rounds 1 to 3 and in the finished
-   layout alike, and the three rounds took back 3,909 via swaps for it (the run ends with 3,616 via swaps
-   reverted); on the full block the hold paths to `gen_bank[4].u_payload/A_DIN[29]` (1.7, then 0.6 ps) and
-   `gen_egress[1].u_queue/A_ADDR[5]` (5.5, then 5.0 ps against 2.0) took 3,173 (3,035 reverted at the end), more
-   than the 2,143 cuts by which the block misses the bar. The worst hold path's budget is 0, below the judge's 3 ps
-   tolerance, and a take-back is not tested against the loss that it was meant to remove. The budgets compare paths
-   by endpoint: at the start the worst hold path to `cfg_rdata[8]` is launched through `clknet_leaf_120_clk`, and in
-   round 3's layout through `clknet_leaf_804_clk`, so the take-backs follow the clock branch of another launch
-   register than the one timed at the start. The cause of these hold losses was not traced.
+   commit f893698 30,918 (runs/pktbuf/judge_f893698.md). A fifth attempt traced the path budgets' take-backs. In
+   the runs of f893698 and 4de96ec each round took back 983 to 1,495 via swaps beside the clock tree of one or two
+   hold paths whose loss stayed, because every edit beside every net of a lost path was taken back and a hold path
+   listed only its capture clock. The loss lay elsewhere: at `gen_egress[1].u_queue/A_ADDR[5]` in the memory's hold
+   time, after the swaps of the address net sharpened its transition, and at `cfg_rdata[8]` in the register that the
+   block's constraints pick anew on each layout as the output delay's reference (items 23 and 24). Commit a6530a4
+   lays a loss to the stages that cost it and to the nets at the endpoint, and takes back only those causes. Its
+   runs keep 30,344 single cuts on the full block (1,569 over the bar, runs/pktbuf/judge.md) and 34,142 on pktparse
+   (3,988 over its bar of 30,154, runs/pktparse/judge.md), with 27 to 34 and 5 to 6 via swaps taken back a round.
+   What limits both now: on the full block 23,134 sites have no legal variant and 5,865 are refused by the Metal1
+   short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -276,7 +276,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    beside the paths that lost more than their budgets, and its run of commit 9c9ab7f leaves 191 by the judge's
    count. pktparse leaves 251 of 700 low at commit 4de96ec, 226 of them reported with no room for fill; at commit
    1b54ea9 it left 286, after the deck's revert had taken fill back with the via swaps under its V1.c markers
-   (runs/pktparse/chain.md). The reduced block has no window out.
+   (runs/pktparse/chain.md). At commit a6530a4, whose closing pass took back 16 edits where it had taken back
+   1,294, pktparse leaves 179 low and the full block 184, and the engine reports 216 and 269 pairs of window and layer
+   with no room for fill.
+   The reduced block has no window out.
 3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
    the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
    Every figure sits at its floor on both blocks (runs/BLOCK/tolerance.md). Under this rule the release layout of
@@ -334,7 +337,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    and clip recheck at 504 s against 180, after the deck flagged 100 V1.c markers at Via1 swaps
    (runs/pktparse/finish.md). With no deck marker left to take back, pktparse's chain at commit 4de96ec spent 0 s
    on the revert and clip recheck, and its finishing run took 2,737 s on a machine shared with three other flows,
-   planning 771 s and the round checks 1,272 s (runs/pktparse/chain.md). The full pktbuf has not been measured alone.
+   planning 771 s and the round checks 1,272 s (runs/pktparse/chain.md). The runs of commit a6530a4 ran side by
+   side with each other, a start trial of the dropped block and the kit's extra rules, at a load of 10 to 34 on 15
+   cores: 3,547 s on the full block (planning 1,425 s) and 3,410 s on pktparse (round checks 1,565 s). The full
+   pktbuf has not been measured alone.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
    fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference
@@ -371,8 +377,8 @@ Missed targets, failing tests and parts not built, each with its cause.
     takes over a start). A defined via whose trimmed rectangle is narrower than its layer's width is now refused
     (`vias_min_width`), because the router's checker flagged one as Min Width on Metal2 in round 1 of each full-size
     block's run, and so is one whose two rectangles of a layer meet in a patch with a diagonal under that width
-    (`vias_thin_overlap`), after an NS Metal marker in round 1 of the full block's run of commit f893698. No
-    full-size run has been made with the second.
+    (`vias_thin_overlap`), after an NS Metal marker in round 1 of the full block's run of commit f893698. Round 1 of
+    the full block's run of commit a6530a4, the first with that refusal, drew no marker of the router's checker.
 17. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
     0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The reduced configuration (no
     word stage) has a short bench of its own in CI (`make pktbuf-small-bench`, six runs).
@@ -391,8 +397,9 @@ Missed targets, failing tests and parts not built, each with its cause.
     signoff's density, timing, short CA and the invariants but one are met, and the LEF windows, the via bar and
     the "no new DRC" bar were missed (items 1, 2 and 22). `make pktparse-chain` then ran as one target at commit
     4de96ec in that clone, keeping the start and baseline by their stamps and running the tolerance again with the
-    same figures: every bar is met but the via bar and the LEF windows (runs/pktparse/chain.md). It has not run
-    from a clean checkout with an empty build folder.
+    same figures: every bar is met but the via bar and the LEF windows (runs/pktparse/chain.md). `make
+    pktparse-judge` at commit a6530a4 in the same clone keeps the same two misses, with 34,142 single cuts and 179
+    windows low (runs/pktparse/finish.md). It has not run from a clean checkout with an empty build folder.
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
     (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at
@@ -421,3 +428,18 @@ Missed targets, failing tests and parts not built, each with its cause.
     to the swaps at that via's placements (`deck_split`). pktparse's chain at commit 4de96ec then showed no deck
     marker and no new DRC marker. No full-size run has had a marker inside a via cell since, so the tracing is
     tested on drawn markers only.
+23. pktparse's input and output delays are given at the register nearest the mean clock arrival, which the block's
+    constraints pick afresh on every layout. At the start the hold path to `cfg_rdata[8]` is captured at
+    `window[830]` under `clknet_leaf_120_clk`, after the edits at a register under `clknet_leaf_804_clk`, so the
+    port's hold slack moves by 0.8 to 1.4 ps without a change on the path. No stage explains such a loss, so it goes
+    to the nets at the endpoint, and each round of commit a6530a4 took back 16 edits for it without regaining it
+    (runs/pktparse/finish.md). The judge times with the same constraints and its tolerance holds the loss. lihir
+    does not pin the reference register, because the block owner's constraints are its input.
+24. A via swap sharpens the transition of its net, and an SRAM's hold time rises with the transition at its pin: at
+    `gen_egress[1].u_queue/A_ADDR[5]` of the full block the eight swaps on the address net cost 4 ps of the 5.5 ps
+    that the path lost, while the stage delays moved by 1 ps. The via planner reads a hold path's early stages but
+    does not budget them, so such losses are found only by the round's timing. The planner then made other variants
+    at the same sites in rounds 2 and 3 of the run of commit a6530a4 and the path lost 5.3 and 5.1 ps again. Commit
+    a84964d forbids every variant at a site whose swap a round took back for timing (`vias_forbid_site`,
+    `rounds_timing_sites`). Swaps carried in from an earlier run's learned records still forbid only their own
+    variant.
