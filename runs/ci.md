@@ -380,3 +380,30 @@ ci: 78 passed, 0 failed, 1670 s
 | faults, after the start | 314 |
 
 The `time` of the whole `.ci/run`, apt included, was 27 min 53 s.
+
+## Run 16: commit 28a8561, 1,794 s
+
+A clean clone with an empty HOME, on the commit that traces a lost path's loss to the stages that cost it and
+forbids the sites of swaps taken back for timing, with their tests (`path_causes`, `core_paths`,
+`vias_forbid_site`, `rounds_timing_sites`). The full block's finishing run and a start trial of the dropped block ran
+beside it, at a load average of 12 to 16. 82 checks passed, and `small-judge` failed as listed, with 2 LEF windows
+low and 4,767 single cuts against 4,269 (5,329 in runs 14 and 15). Replay's check applied all 27,072 entries as
+recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 1794 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 635 |
+| small-owner | 181 |
+| small-baseline-start, small-baseline-layout | 325, 330 |
+| small-finish | 525 |
+| small-replay, beside the judge | 243 |
+| small-judge | 335 |
+| pktparse-bench, pktbuf-drop-bench | 45, 60 |
+| faults, after the start | 433 |
+
+The `time` of the whole `.ci/run`, apt included, was 30 min 0 s.
