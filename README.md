@@ -203,7 +203,9 @@ the full block's judge, pktparse's baseline and tolerance and a start of the dro
 the reason text of tests/known_misses, it passed with 78 checks and `small-judge` failing as listed (2 LEF windows
 low and 5,329 single cuts against 4,269), in 2,070 s beside two trials of the dropped block's start (runs/ci.md,
 run 14), and on a clean clone of fce701f, which changed documents, run records and a picture's make target since,
-in 1,670 s with nothing else of ours running (run 15), above its aim of about twenty minutes (item 9). Records that name commits not in this history
+in 1,670 s with nothing else of ours running (run 15), above its aim of about twenty minutes (item 9). On a clean clone of 28a8561, with the traced take-backs and
+their tests, it passed with 82 checks and `small-judge` failing as listed (2 LEF windows low and 4,767 single cuts
+against 4,269), in 1,794 s beside the full block's finishing run (runs/ci.md, run 16). Records that name commits not in this history
 are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
