@@ -415,9 +415,13 @@ Missed targets, failing tests and parts not built, each with its cause.
     right end of the logic band, missed by 0.284 ns on 47 endpoints. Each trial failed on another path, with weak
     cells on long wires that the flow's repair left alone, and routed 4 to 18% more wire than the release
     (runs/pktbuf_drop/start.md). With the RTL and the site tried, the period was lengthened: `d6` at 7.4 ns missed
-    by 0.616 ns and `d7` at 7.5 ns by 0.262 ns, on the same kinds of path, so a longer period bought less than the
-    placement moved. No start is adopted, so its baseline, tolerance, replay and judge have not run, and
-    `make pktbuf-drop-chain` has not run.
+    by 0.616 ns and `d7` at 7.5 ns by 0.262 ns, on the same kinds of path. The placements were then compared with the
+    release's: the express logic does not draw the ingress ports and the arbiters apart, but the 13th memory takes
+    7.4% of the rows and the drop's logic is 6.1% larger, so it is placed at 67% against 58% and its routed layouts
+    lose 0.3 to 1.7 ns against the flow's last estimate. No site or RTL change gives that room back within the
+    frozen die. `d8` at 7.8 ns missed by 33 ps on one endpoint and `d9` at 7.9 ns by 177 ps on eight, so what the
+    layout moves between trials exceeds a step of the period. No start is adopted, so its baseline, tolerance,
+    replay and judge have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
     baseline it kept, and the dropped block's cannot run until it has a start (items 19 and 20).

@@ -2,8 +2,8 @@
 
 The dropped pktbuf is built by pktbuf's stage runner from `designs/pktbuf_drop/flow/config.mk`, which includes the
 release's frozen settings, keeps the 12 SRAMs at their frozen sites and puts the express queue's SRAM at
-`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6`, `d7` and `d8` at 7.4,
-7.5 and 7.8 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml
+`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` to `d9` at 7.4, 7.5, 7.8 and
+7.9 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml
 --only timing`; from `d4` on the trial builds in `build/pktbuf_drop_trials/TRIAL` (`tclsh
 designs/pktbuf/flow/stages.tcl designs/pktbuf_drop/flow/config.mk build/pktbuf_drop_trials/TRIAL CORES
 VARIABLE=VALUE`), and the configuration is copied there with its paths, and its period where it differs, pointed at
@@ -22,6 +22,7 @@ are not counted here.
 | `d6` | commit 1b59153, core period 7.4 ns | 2202.24 283.50 R0 | -0.616 ns, 165 of 4,630 endpoints | +0.063 ns | 29,337 cells at the floorplan | synth 114, floorplan 72, place 533, cts 601, grt 445, route 2,202, finish 143, gds 15 s (69 min on 7 cores beside `d7` and CI) | fails |
 | `d7` | commit 1b59153, core period 7.5 ns | 2202.24 283.50 R0 | -0.262 ns, 60 of 4,630 endpoints | +0.033 ns | 29,337 cells at the floorplan | synth 115, floorplan 72, place 577, cts 188, grt 471, route 1,897, finish 166, gds 15 s (59 min on 7 cores beside `d6` and CI) | fails |
 | `d8` | commit 1b59153, core period 7.8 ns | 2202.24 283.50 R0 | -0.033 ns, 1 of 4,630 endpoints | +0.024 ns | 29,337 cells at the floorplan | synth 66, floorplan 52, place 499, cts 145, grt 491, route 2,451, finish 162, gds 19 s (65 min on 5 cores beside two other runs, load 9 to 30) | fails by 33 ps |
+| `d9` | commit 1b59153, core period 7.9 ns | 2202.24 283.50 R0 | -0.177 ns, 8 of 4,630 endpoints | +0.025 ns | 29,337 cells at the floorplan | synth 83, floorplan 53, place 334, cts 213, grt 499, route 2,510, finish 235, gds 21 s (5 cores beside two finishing runs and CI) | fails |
 
 ## d1
 
@@ -108,6 +109,7 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d6` (7.4 ns) | 2,870,287 um | 2,272,213 um |
 | `d7` (7.5 ns) | 2,895,278 um | 2,289,243 um |
 | `d8` (7.8 ns) | 2,896,221 um | 2,293,342 um |
+| `d9` (7.9 ns) | 2,869,135 um | 2,268,153 um |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
 routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 um) with its 40 um halo takes
@@ -207,13 +209,26 @@ a scheduler's readout index, 33 cells and 7.05 ns after the register, with no si
 the core link's run into a CRC register (+0.116 ns). Even 0.5 ns of period left the drop short, so no start is
 adopted.
 
+## d9, at 7.9 ns
+
+With `d8` 33 ps short at 7.8 ns, the next step of 0.1 ns was tried on the same netlist and site
+(`PKTBUF_CORE_PERIOD=7.9`, trial folder `build/pktbuf_drop_trials/d9`, signoff's configuration copied at 7.9 ns):
+
+    fail setup/func/slow_1p08V_125C: -0.1765 ns (at least 0), gen_ingress[3].u_ingress.words[4]$_DFFE_PN0P_/Q to gen_ingress[3].u_ingress.crc[22]$_DFFE_PN0P_/D; 8 of 4630 endpoints miss, by 0.4375 ns in all
+    fail period/func: clk_core: 7.9 ns (at most 7.3, [[timing.clock]] period_ns)
+
+Hold met at every corner (+0.025 ns). The worst path is the checksum chain of an ingress port again, as in `d4` and
+`d7`, and the miss is five times `d8`'s at a period 0.1 ns longer. The trials at 7.5, 7.8 and 7.9 ns missed by
+0.262, 0.033 and 0.177 ns, so what the placement and routing move between trials is larger than a step of the
+period, and no start is adopted.
+
 ## Where the trials stand
 
-Eight trials missed by 0.03 to 1.44 ns, on five kinds of path: the express memory's inputs (`d1`), a readout's page
+Nine trials missed by 0.03 to 1.44 ns, on five kinds of path: the express memory's inputs (`d1`), a readout's page
 register or room flag through the bank arbitration into the free list or an ingress port (`d2`, `d5`, `d6`), an
-ingress commit into a far scheduler's deficit (`d3`), an ingress port's checksum chain (`d4`, `d7`), and the core
+ingress commit into a far scheduler's deficit (`d3`), an ingress port's checksum chain (`d4`, `d7`, `d9`), and the core
 link's run through a bank arbiter into a scheduler (`d8`). Every path but the first is release logic that met at 7.3
 ns in the release's start, and every trial routed 4 to 18% more wire than the release. The express queue's logic does
 not draw the ingress ports or the arbiters apart (`d8`). The drop's logic has 7.4% fewer rows and 6.1% more area, so
 it is placed at 67% instead of 58% and routed at 74% instead of 65% of the rows, and its routed layouts lose 0.3 to
-1.7 ns against the flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns.
+1.7 ns against the flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns, and `d9` by 177 ps at 7.9 ns.
