@@ -112,28 +112,29 @@ the run's one rerouted net and hold setup and hold met.
 | Run time, reroute excluded | | | 268 s | met |
 
 The full block was finished again by `make pktbuf-judge` (which makes the finishing run first) in the checkout at
-commit a6530a4, on the start rebuilt byte for byte on this machine and its baseline, both kept by their stamps
-(runs/pktbuf/finish.md and judge.md). Every path is held to its budget above the start's worst slack plus the
-block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets), and a path over its budget has only the edits
-that explain its loss taken back (doc/spec.rst, Path budgets). The judge took the tolerance from ten reroutes of the
-six nets that the run sent to the router, which came out alike. The machine was shared with other flows throughout.
-The runs of commits f893698 (runs/pktbuf/judge_f893698.md) and 9c9ab7f (engine and driver of 8132266,
-runs/pktbuf/judge_9c9ab7f.md) are given beside it.
+commit cfb2c75, whose engine and driver are those of commit a84964d, on the start rebuilt byte for byte on this
+machine and its baseline, both kept by their stamps (runs/pktbuf/finish.md and judge.md). Every path is held to its
+budget above the start's worst slack plus the block's own tolerance (3 ps of WNS from ten sets of 0.1% of its nets),
+a path over its budget has only the edits that explain its loss taken back (doc/spec.rst, Path budgets), and a swap
+taken back for timing forbids its site. The judge took the tolerance from ten reroutes of the six nets that the run
+sent to the router, which came out alike. The machine was shared with other flows throughout. The runs of commits
+a6530a4 (runs/pktbuf/judge_a6530a4.md), f893698 (judge_f893698.md) and 9c9ab7f (engine and driver of 8132266,
+judge_9c9ab7f.md) are given beside it.
 
-| Bar | Start | Baseline | lihir (a6530a4) | lihir (f893698) | lihir (9c9ab7f) | Release 1.0 | Result |
-|---|---|---|---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 58 | 58 | 0 | 0 | 0 | 0 | met |
-| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | 0 | 0 | met |
-| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 184 | 179 | 191 | 156 | missed |
-| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,344 (bar 28,775) | 30,918 | 30,848 | 29,693 | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.7 ps | +192.3 ps | +192.7 ps | +160.3 ps | met |
-| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +20.2 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
-| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | 0 | met |
-| Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | 79 pass | all pass | met |
-| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | met |
-| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | all pass | met |
-| Run time, reroute excluded | | | 3,547 s with reroute, shared | 2,990 s, shared | 3,041 s, shared | 2,080 s | missed |
+| Bar | Start | Baseline | lihir (cfb2c75) | lihir (a6530a4) | lihir (f893698) | lihir (9c9ab7f) | Release 1.0 | Result |
+|---|---|---|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 58 | 58 | 0 | 0 | 0 | 0 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 8 rules | 6 rules | 0 | 0 | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,037 | 594 | 183 | 184 | 179 | 191 | 156 | missed |
+| Single-cut signal vias, at most half the baseline's | 213,246 | 57,550 | 30,429 (bar 28,775) | 30,344 | 30,918 | 30,848 | 29,693 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +192.2 ps | +117.0 ps | +192.7 ps | +192.7 ps | +192.3 ps | +192.7 ps | +160.3 ps | met |
+| Hold WNS fast, within 3 ps and met | +20.4 ps | +18.6 ps | +20.1 ps | +20.2 ps | +19.8 ps | +19.8 ps | +18.7 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | 79 pass | 79 pass | all pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | same | met |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | all pass | all pass | met |
+| Run time, reroute excluded | | | 2,051 s with reroute, shared | 3,547 s, shared | 2,990 s, shared | 3,041 s, shared | 2,080 s | missed |
 
 Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lost against 3 ps
 (runs/pktbuf/release_judge_tolerance.md). The run of 9c9ab7f keeps the start's setup, loses 0.6 ps of hold, and
@@ -142,7 +143,9 @@ returned, and round 2 placed its diode again, so the strict deck shows no marker
 with a planner that refuses defined vias whose rectangles the router's checker would flag. In the run of a6530a4
 round 1 drew no checker marker, and the rounds took back 34, 27 and 27 via swaps for paths over their budgets where
 the run of f893698 took back 1,167, 1,023 and 983, most of them beside the clock trees of two hold paths whose loss
-stayed. It keeps 574 fewer single cuts and misses the via bar by 1,569.
+stayed. It keeps 574 fewer single cuts. In the run of cfb2c75 no path lost more than its budget after round 1, so
+round 3 had nothing to take back and the run ended after two rounds in 2,051 s, with 85 single cuts more than the
+run of a6530a4 and 1,654 over the bar.
 
 pktparse, frozen at 6.2 ns, was finished and judged by `make pktparse-judge` at commit a6530a4, in the clone that
 had made its baseline and tolerance, with the start and baseline kept by their stamps (runs/pktparse/finish.md and
@@ -258,7 +261,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    time, after the swaps of the address net sharpened its transition, and at `cfg_rdata[8]` in the register that the
    block's constraints pick anew on each layout as the output delay's reference (items 23 and 24). Commit a6530a4
    lays a loss to the stages that cost it and to the nets at the endpoint, and takes back only those causes. Its
-   runs keep 30,344 single cuts on the full block (1,569 over the bar, runs/pktbuf/judge.md) and 34,142 on pktparse
+   runs keep 30,344 single cuts on the full block (1,569 over the bar, runs/pktbuf/judge_a6530a4.md; 30,429 at
+   commit cfb2c75, runs/pktbuf/judge.md) and 34,142 on pktparse
    (3,988 over its bar of 30,154, runs/pktparse/judge.md), with 27 to 34 and 5 to 6 via swaps taken back a round.
    What limits both now: on the full block 23,134 sites have no legal variant and 5,865 are refused by the Metal1
    short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing.
@@ -342,7 +346,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    planning 771 s and the round checks 1,272 s (runs/pktparse/chain.md). The runs of commit a6530a4 ran side by
    side with each other, a start trial of the dropped block and the kit's extra rules, at a load of 10 to 34 on 15
    cores: 3,547 s on the full block (planning 1,425 s) and 3,410 s on pktparse (round checks 1,565 s). The full
-   pktbuf has not been measured alone.
+   block's run of commit cfb2c75 needed two rounds and took 2,051 s at a load of 9 to 16, planning 811 s against
+   240 and the kit deck 350 s against 300. The full pktbuf has not been measured alone.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
    fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference
@@ -419,8 +424,9 @@ Missed targets, failing tests and parts not built, each with its cause.
     release's: the express logic does not draw the ingress ports and the arbiters apart, but the 13th memory takes
     7.4% of the rows and the drop's logic is 6.1% larger, so it is placed at 67% against 58% and its routed layouts
     lose 0.3 to 1.7 ns against the flow's last estimate. No site or RTL change gives that room back within the
-    frozen die. `d8` at 7.8 ns missed by 33 ps on one endpoint and `d9` at 7.9 ns by 177 ps on eight, so what the
-    layout moves between trials exceeds a step of the period. No start is adopted, so its baseline, tolerance,
+    frozen die. `d8` at 7.8 ns missed by 33 ps on one endpoint, `d9` at 7.9 ns by 177 ps on eight and `d10` at 8.1 ns by
+    127 ps on 22, so what the layout moves between trials exceeds a step of the period, and room for the placer
+    (a larger die, outside the frozen settings) is the cause left to act on. No start is adopted, so its baseline, tolerance,
     replay and judge have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
@@ -447,5 +453,5 @@ Missed targets, failing tests and parts not built, each with its cause.
     does not budget them, so such losses are found only by the round's timing. The planner then made other variants
     at the same sites in rounds 2 and 3 of the run of commit a6530a4 and the path lost 5.3 and 5.1 ps again. Commit
     a84964d forbids every variant at a site whose swap a round took back for timing (`vias_forbid_site`,
-    `rounds_timing_sites`). Swaps carried in from an earlier run's learned records still forbid only their own
-    variant.
+    `rounds_timing_sites`), and in the full block's run of commit cfb2c75 the path came back to 0.5 ps below the
+    start in round 2. Swaps carried in from an earlier run's learned records still forbid only their own variant.

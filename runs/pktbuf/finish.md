@@ -1,5 +1,39 @@
 # Finishing run on pktbuf
 
+## Run with the timing sites forbidden, commit cfb2c75
+
+`make pktbuf-judge` ran again in the checkout at commit cfb2c75, whose engine and driver are those of commit a84964d:
+a swap that a round took back for timing forbids every variant at its site. Start and baseline were kept by their
+stamps. The finishing run took 2,051 s on 15 threads, beside CI run 16 and two start trials of the dropped block (load
+average 9 to 16), and the judge 4,338 s on 4 cores.
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| 1 | +156.8 ps | +18.7 ps | 184,189 | 32,759 | 164 |
+| 2 | +192.7 ps | +20.1 ps | 3,540 | 30,429 | 182 |
+
+Round 1 went as in the run of a6530a4 and took back the same 34 swaps and 329 fill shapes. In round 2 the eight sites
+of `net13565` stayed single, the hold path to `gen_egress[1].u_queue/A_ADDR[5]` came back to +24.9 ps (0.5 ps below
+the start, inside its budget of 2.0 ps), no path lost more than its budget, and round 3 had nothing to take back:
+
+    lihir: round 2 is a checkpoint, setup slow 0.1927 ns (TNS 0.0000), hold fast 0.0201 ns (TNS 0.0000)
+    lihir: round 3 has nothing to take back
+
+The judge (runs/pktbuf/judge.md) met every bar but the via bar, 30,429 against 28,775, and the LEF windows, 183 low.
+The run of a6530a4 kept 85 fewer single cuts, which its third round had added after taking back the sites that this
+run forbids. Of the single cuts, 23,036 sites have no legal variant, 6,081 are refused by the Metal1 short-CA budget,
+1,312 by timing and 34 were taken back.
+
+| Item | Seconds | Budget |
+|---|---|---|
+| load and analysis | 143 | 120 |
+| critical area before and after | 79 | 180 |
+| planning | 811 | 240 |
+| checks, extraction and timing | 613 | 720 |
+| kit deck | 350 | 300 |
+| margin | 57 | 120 |
+| total, reroutes included | 2,051 | 1,800 |
+
 ## Run with the traced causes, commit a6530a4
 
 `make pktbuf-judge` (which makes the finishing run first) ran in the checkout at commit a6530a4, on the same start
@@ -34,7 +68,7 @@ full-size run has been made with that commit. At `gen_bank[4].u_payload/A_DIN[29
 the take-backs are the swaps on the data path's own nets and the fill beside the capture clock, which grew after the
 fill only.
 
-The judge (runs/pktbuf/judge.md) met both antenna bars, signoff's density rules, timing (setup +192.7 ps, hold
+The judge (runs/pktbuf/judge_a6530a4.md) met both antenna bars, signoff's density rules, timing (setup +192.7 ps, hold
 +20.2 ps), short CA on all seven metals, no new DRC marker and every invariant, and missed the via bar (30,344 against
 28,775, 30,918 at f893698) and the LEF windows (184 low, 179 at f893698). Of the single cuts, 23,134 sites have no
 legal variant, 5,865 are refused by the Metal1 short-CA budget, 1,318 by timing and 84 were taken back by a round.

@@ -2,8 +2,8 @@
 
 The dropped pktbuf is built by pktbuf's stage runner from `designs/pktbuf_drop/flow/config.mk`, which includes the
 release's frozen settings, keeps the 12 SRAMs at their frozen sites and puts the express queue's SRAM at
-`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` to `d9` at 7.4, 7.5, 7.8 and
-7.9 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml
+`PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` to `d10` at 7.4, 7.5, 7.8,
+7.9 and 8.1 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml
 --only timing`; from `d4` on the trial builds in `build/pktbuf_drop_trials/TRIAL` (`tclsh
 designs/pktbuf/flow/stages.tcl designs/pktbuf_drop/flow/config.mk build/pktbuf_drop_trials/TRIAL CORES
 VARIABLE=VALUE`), and the configuration is copied there with its paths, and its period where it differs, pointed at
@@ -23,6 +23,7 @@ are not counted here.
 | `d7` | commit 1b59153, core period 7.5 ns | 2202.24 283.50 R0 | -0.262 ns, 60 of 4,630 endpoints | +0.033 ns | 29,337 cells at the floorplan | synth 115, floorplan 72, place 577, cts 188, grt 471, route 1,897, finish 166, gds 15 s (59 min on 7 cores beside `d6` and CI) | fails |
 | `d8` | commit 1b59153, core period 7.8 ns | 2202.24 283.50 R0 | -0.033 ns, 1 of 4,630 endpoints | +0.024 ns | 29,337 cells at the floorplan | synth 66, floorplan 52, place 499, cts 145, grt 491, route 2,451, finish 162, gds 19 s (65 min on 5 cores beside two other runs, load 9 to 30) | fails by 33 ps |
 | `d9` | commit 1b59153, core period 7.9 ns | 2202.24 283.50 R0 | -0.177 ns, 8 of 4,630 endpoints | +0.025 ns | 29,337 cells at the floorplan | synth 83, floorplan 53, place 334, cts 213, grt 499, route 2,510, finish 235, gds 21 s (5 cores beside two finishing runs and CI) | fails |
+| `d10` | commit 1b59153, core period 8.1 ns | 2202.24 283.50 R0 | -0.127 ns, 22 of 4,630 endpoints | +0.046 ns | 29,337 cells at the floorplan | synth 63, floorplan 52, place 396, cts 150, grt 412, route 1,631, finish 193, gds 18 s (8 cores beside a judge) | fails |
 
 ## d1
 
@@ -110,6 +111,7 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d7` (7.5 ns) | 2,895,278 um | 2,289,243 um |
 | `d8` (7.8 ns) | 2,896,221 um | 2,293,342 um |
 | `d9` (7.9 ns) | 2,869,135 um | 2,268,153 um |
+| `d10` (8.1 ns) | 2,909,930 um | 2,308,618 um |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
 routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 um) with its 40 um halo takes
@@ -222,13 +224,27 @@ Hold met at every corner (+0.025 ns). The worst path is the checksum chain of an
 0.262, 0.033 and 0.177 ns, so what the placement and routing move between trials is larger than a step of the
 period, and no start is adopted.
 
+## d10, at 8.1 ns
+
+The band-end trials at 7.5, 7.8 and 7.9 ns would have met at about 7.76, 7.83 and 8.08 ns (period plus miss), so
+`d10` took 8.1 ns, the shortest step above all three:
+
+    fail setup/func/slow_1p08V_125C: -0.12708 ns (at least 0), gen_ingress[0].u_ingress.header_express$_DFFE_PN0P_/Q to gen_ingress[3].u_ingress.gen_counter[0].u_counter.value[24]$_DFFE_PN0P_/D; 22 of 4630 endpoints miss, by 1.347 ns in all
+    fail period/func: clk_core: 8.1 ns (at most 7.3, [[timing.clock]] period_ns)
+
+Hold met (+0.046 ns). The worst path is the drop's own, from ingress port 0's express flag into a counter of ingress
+port 3, so 0.8 ns of period above the frozen 7.3 ns has not bought a start, and the period is not lengthened further
+in this way.
+
 ## Where the trials stand
 
-Nine trials missed by 0.03 to 1.44 ns, on five kinds of path: the express memory's inputs (`d1`), a readout's page
+Ten trials missed by 0.03 to 1.44 ns, on six kinds of path: the express memory's inputs (`d1`), a readout's page
 register or room flag through the bank arbitration into the free list or an ingress port (`d2`, `d5`, `d6`), an
-ingress commit into a far scheduler's deficit (`d3`), an ingress port's checksum chain (`d4`, `d7`, `d9`), and the core
-link's run through a bank arbiter into a scheduler (`d8`). Every path but the first is release logic that met at 7.3
-ns in the release's start, and every trial routed 4 to 18% more wire than the release. The express queue's logic does
-not draw the ingress ports or the arbiters apart (`d8`). The drop's logic has 7.4% fewer rows and 6.1% more area, so
-it is placed at 67% instead of 58% and routed at 74% instead of 65% of the rows, and its routed layouts lose 0.3 to
-1.7 ns against the flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns, and `d9` by 177 ps at 7.9 ns.
+ingress commit into a far scheduler's deficit (`d3`), an ingress port's checksum chain (`d4`, `d7`, `d9`), the core
+link's run through a bank arbiter into a scheduler (`d8`), and an ingress port's express flag into another port's
+counter (`d10`). Every path but the first and the last is release logic that met at 7.3 ns in the release's start,
+and every trial routed 4 to 18% more wire than the release. The express queue's logic does not draw the ingress
+ports or the arbiters apart (`d8`). The drop's logic has 7.4% fewer rows and 6.1% more area, so it is placed at 67%
+instead of 58% and routed at 74% instead of 65% of the rows, and its routed layouts lose 0.3 to 1.7 ns against the
+flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns, `d9` by 177 ps at 7.9 ns and `d10` by 127
+ps at 8.1 ns.
