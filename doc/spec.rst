@@ -395,7 +395,8 @@ only the fill's costs are taken, until what is left fits what the edits left of 
 
 The rounds of runs made before these rules traced every edit beside every net of a lost path. On both full-size blocks
 a hold path whose capture clock had not slowed took back 983 to 1,495 via swaps beside its clock tree in each round,
-while the loss, in the endpoint's hold time or in the clock branch that now launched or captured the path, stayed.
+while the loss, in the endpoint's hold time or in the clock branch that now launched or captured the path, stayed
+(runs of commits f893698 and 4de96ec, against those of a6530a4 in runs/pktbuf/finish.md and runs/pktparse/finish.md).
 
 The traced edits are taken back at the start of the next round, and the closing pass takes back those of the last
 round. A round that holds the block's figures stays a checkpoint all the same, and the later checkpoint without the
