@@ -700,12 +700,12 @@ std::vector<ViaSite> findSites(const Technology& tech, const Design& design, con
       const Net& net = design.nets[size_t(site.net)];
 
       // A swap taken back before is refused like an illegal one, so that the site may take another variant.
+      bool siteForbidden = settings.forbidden.count(forbiddenKey(net.name, site.cutLayer, site.at, kAnyVia)) > 0;
       auto verdict = [&](const Variant& variant) {
         const std::string& name = viaOf(tech, variant).name;
         if (settings.forbidden.count(forbiddenKey(net.name, site.cutLayer, site.at, name)))
           return name + " forbidden, taken back before";
-        if (settings.forbidden.count(forbiddenKey(net.name, site.cutLayer, site.at, kAnyVia)))
-          return name + " forbidden, a swap at this site was taken back for timing";
+        if (siteForbidden) return name + " forbidden, a swap at this site was taken back for timing";
         std::string blocker = judge.judge(site, variant);
         if (blocker.empty()) {
           blocker = antenna.judge({{&site, &variant}}, excessArea(tech, index, site, variant));
