@@ -3,6 +3,7 @@
 
 #include "check.h"
 #include "core/model.h"
+#include "via_block.h"
 #include "vias/rules.h"
 #include "vias/vias.h"
 
@@ -36,11 +37,7 @@ END NETS
 END DESIGN
 )";
 
-struct Block {
-  Technology tech;
-  Design design;
-  ShapeIndex index;
-};
+using Block = check::ViaBlock;
 
 const vias::ViaSite* siteAt(const std::vector<vias::ViaSite>& sites, Coord x, Coord y) {
   for (const vias::ViaSite& site : sites)
@@ -67,12 +64,9 @@ std::vector<std::string> names(const Block& block, const std::vector<int>& pins)
 int main() {
   try {
     Block block;
-    readLef(check::platformLef("sg13g2_tech.lef"), block.tech);
-    readLef(check::caseFile("vias_antenna/cells.lef"), block.tech);
     std::string folder = check::scratch("vias_delay");
     check::writeText(folder + "/design.def", design);
-    readDef(folder + "/design.def", block.tech, block.design);
-    block.index.build(block.tech, block.design);
+    check::loadBlock(block, folder + "/design.def", {check::caseFile("vias_antenna/cells.lef")});
 
     // RESISTANCE AS EXTRACTED
     vias::Settings settings;

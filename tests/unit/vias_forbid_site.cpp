@@ -2,29 +2,15 @@
 
 #include "check.h"
 #include "core/model.h"
+#include "via_block.h"
 #include "vias/vias.h"
 
 using namespace lihir;
 
 namespace {
 
-struct Block {
-  Technology tech;
-  Design design;
-  ShapeIndex index;
-};
-
-void load(const std::string& def, Block& block) {
-  readLef(check::platformLef("sg13g2_tech.lef"), block.tech);
-  readDef(def, block.tech, block.design);
-  block.index.build(block.tech, block.design);
-}
-
-const vias::ViaSite* siteOf(const Block& block, const vias::Plan& plan, const std::string& net) {
-  for (const vias::ViaSite& site : plan.sites)
-    if (block.design.nets[size_t(site.net)].name == net) return &site;
-  return nullptr;
-}
+using Block = check::ViaBlock;
+using check::siteOf;
 
 std::string variantName(const Block& block, const vias::Variant& variant) {
   return variant.via >= 0 ? block.tech.vias[size_t(variant.via)].name : variant.defined.name;
@@ -61,7 +47,7 @@ vias::Plan planWith(const Block& block, const std::set<std::string>& forbidden, 
 int main() {
   // Two single cuts in open space, a at (9, 3) and b at (3, 3), each with several legal double cuts
   Block block;
-  load(check::caseFile("unit_vias/forbid_site.def"), block);
+  check::loadBlock(block, check::caseFile("unit_vias/forbid_site.def"));
   int via1 = block.tech.layer("Via1");
   int via2 = block.tech.layer("Via2");
   Point atA{9000, 3000}, atB{3000, 3000};
@@ -69,8 +55,8 @@ int main() {
 
   // NO FORBID LIST
   vias::Plan open = planWith(block, {});
-  const vias::ViaSite* openA = siteOf(block, open, "a");
-  const vias::ViaSite* openB = siteOf(block, open, "b");
+  const vias::ViaSite* openA = siteOf(open.sites, block, "a");
+  const vias::ViaSite* openB = siteOf(open.sites, block, "b");
   std::set<std::string> legalA = legalVariants(block, openA);
   std::string firstA = chosenVia(block, openA), firstB = chosenVia(block, openB);
   CHECK(openA && openB, "both sites are found");
@@ -81,7 +67,7 @@ int main() {
 
   // THE CHOSEN VARIANT FORBIDDEN BY NAME
   vias::Plan named = planWith(block, {vias::forbiddenKey("a", via1, atA, firstA)});
-  const vias::ViaSite* namedA = siteOf(block, named, "a");
+  const vias::ViaSite* namedA = siteOf(named.sites, block, "a");
   std::string secondA = chosenVia(block, namedA);
   std::set<std::string> legalNamed = legalVariants(block, namedA);
   CHECK(namedA && namedA->status == vias::SiteStatus::Swapped && swapListed(named, "a"),
@@ -97,11 +83,11 @@ int main() {
       if (variantName(block, variant) == firstA)
         namedBlocker = variant.blocker.find("forbidden") != std::string::npos;
   CHECK(namedBlocker, "the blocker of " + firstA + " names the forbid");
-  CHECK(chosenVia(block, siteOf(block, named, "b")) == firstB, "b keeps " + firstB);
+  CHECK(chosenVia(block, siteOf(named.sites, block, "b")) == firstB, "b keeps " + firstB);
 
   // EVERY VARIANT FORBIDDEN WITH *
   vias::Plan any = planWith(block, {vias::forbiddenKey("a", via1, atA, vias::kAnyVia)});
-  const vias::ViaSite* anyA = siteOf(block, any, "a");
+  const vias::ViaSite* anyA = siteOf(any.sites, block, "a");
   CHECK(anyA && anyA->chosen < 0 && anyA->status == vias::SiteStatus::NoLegalVariant && !swapListed(any, "a"),
         "with * at its site a stays single as no_legal_variant");
   bool everyNamed = anyA && !anyA->variants.empty();
@@ -113,11 +99,11 @@ int main() {
   CHECK(anyA && anyA->evidence.find(timing) != std::string::npos,
         "and so does the site's evidence: " + (anyA ? anyA->evidence.substr(0, 120) : ""));
   CHECK(any.singleAfter == any.singleBefore - 1, "one single cut is left");
-  CHECK(chosenVia(block, siteOf(block, any, "b")) == firstB, "b keeps " + firstB);
+  CHECK(chosenVia(block, siteOf(any.sites, block, "b")) == firstB, "b keeps " + firstB);
 
   // Defined vias are drawn when a site has few legal variants of the technology, and * refuses them too.
   vias::Plan defined = planWith(block, {vias::forbiddenKey("a", via1, atA, vias::kAnyVia)}, true);
-  const vias::ViaSite* definedA = siteOf(block, defined, "a");
+  const vias::ViaSite* definedA = siteOf(defined.sites, block, "a");
   int definedTried = 0, definedRefused = 0;
   if (definedA)
     for (const vias::Variant& variant : definedA->variants)
@@ -143,9 +129,9 @@ int main() {
   };
   for (const Elsewhere& other : elsewhere) {
     vias::Plan plan = planWith(block, {other.key});
-    const vias::ViaSite* site = siteOf(block, plan, "a");
+    const vias::ViaSite* site = siteOf(plan.sites, block, "a");
     CHECK(chosenVia(block, site) == firstA && legalVariants(block, site) == legalA &&
-              chosenVia(block, siteOf(block, plan, "b")) == firstB && plan.swaps.size() == open.swaps.size(),
+              chosenVia(block, siteOf(plan.sites, block, "b")) == firstB && plan.swaps.size() == open.swaps.size(),
           "* " + other.what + " changes nothing (a takes " + chosenVia(block, site) + ")");
   }
   return check::finish();

@@ -4,36 +4,26 @@
 #include "ca/ca.h"
 #include "check.h"
 #include "core/model.h"
+#include "via_block.h"
 #include "vias/vias.h"
 
 using namespace lihir;
 
 namespace {
 
-struct Block {
-  Technology tech;
-  Design design;
-  ShapeIndex index;
-};
+using Block = check::ViaBlock;
+using check::siteOf;
 
 void load(const std::string& def, Block& block, const std::string& extraLef = "") {
-  readLef(check::platformLef("sg13g2_tech.lef"), block.tech);
-  readLef(check::platformLef("sg13g2_stdcell.lef"), block.tech);
-  if (!extraLef.empty()) readLef(extraLef, block.tech);
-  readDef(def, block.tech, block.design);
-  block.index.build(block.tech, block.design);
+  std::vector<std::string> lefs{check::platformLef("sg13g2_stdcell.lef")};
+  if (!extraLef.empty()) lefs.push_back(extraLef);
+  check::loadBlock(block, def, lefs);
 }
 
 int variantOf(const Block& block, const vias::ViaSite& site, const std::string& via) {
   for (size_t i = 0; i < site.variants.size(); ++i)
     if (site.variants[i].via == block.tech.via(via)) return int(i);
   return -1;
-}
-
-const vias::ViaSite* siteOf(const std::vector<vias::ViaSite>& sites, const Block& block, const std::string& net) {
-  for (const vias::ViaSite& site : sites)
-    if (block.design.nets[size_t(site.net)].name == net) return &site;
-  return nullptr;
 }
 
 // INDEPENDENT LEGALITY CHECK
