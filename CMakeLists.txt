@@ -112,7 +112,7 @@ if(EXISTS ${PROJECT_SOURCE_DIR}/tests/integration/CMakeLists.txt)
 endif()
 
 # FROZEN TEST BLOCK
-add_test(NAME frozen_pktbuf COMMAND sh ${PROJECT_SOURCE_DIR}/tests/frozen/check.sh)
+add_test(NAME frozen_blocks COMMAND sh ${PROJECT_SOURCE_DIR}/tests/frozen/check.sh)
 
 # TEST BLOCKS BY NAME
 add_test(NAME block_names COMMAND sh ${PROJECT_SOURCE_DIR}/tests/blocks/names.sh)
