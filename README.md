@@ -426,8 +426,12 @@ Missed targets, failing tests and parts not built, each with its cause.
     lose 0.3 to 1.7 ns against the flow's last estimate. No site or RTL change gives that room back within the
     frozen die. `d8` at 7.8 ns missed by 33 ps on one endpoint, `d9` at 7.9 ns by 177 ps on eight and `d10` at 8.1 ns by
     127 ps on 22, so what the layout moves between trials exceeds a step of the period, and room for the placer
-    (a larger die, outside the frozen settings) is the cause left to act on. No start is adopted, so its baseline, tolerance,
-    replay and judge have not run, and `make pktbuf-drop-chain` has not run.
+    (a larger die, outside the frozen settings) is the cause left to act on. A timing repair on the routed layout's
+    own extraction, applied to `d5` at 7.3 ns (`d11`, `d12`, `PKTBUF_POST_ROUTE_REPAIR=1`), reached +0.03 ns on that
+    extraction, but the router cannot route the changed nets alone around its own wires on this block (DRT-1010 on
+    wire points with their own extension, then 321,903 violations with those nets routed again too), and the full
+    new route that it needs instead lost the gain: -0.211 and -0.333 ns in signoff. No start is adopted, so its
+    baseline, tolerance, replay and judge have not run, and `make pktbuf-drop-chain` has not run.
 21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
     clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
     baseline it kept, and the dropped block's cannot run until it has a start (items 19 and 20).

@@ -24,6 +24,8 @@ are not counted here.
 | `d8` | commit 1b59153, core period 7.8 ns | 2202.24 283.50 R0 | -0.033 ns, 1 of 4,630 endpoints | +0.024 ns | 29,337 cells at the floorplan | synth 66, floorplan 52, place 499, cts 145, grt 491, route 2,451, finish 162, gds 19 s (65 min on 5 cores beside two other runs, load 9 to 30) | fails by 33 ps |
 | `d9` | commit 1b59153, core period 7.9 ns | 2202.24 283.50 R0 | -0.177 ns, 8 of 4,630 endpoints | +0.025 ns | 29,337 cells at the floorplan | synth 83, floorplan 53, place 334, cts 213, grt 499, route 2,510, finish 235, gds 21 s (5 cores beside two finishing runs and CI) | fails |
 | `d10` | commit 1b59153, core period 8.1 ns | 2202.24 283.50 R0 | -0.127 ns, 22 of 4,630 endpoints | +0.046 ns | 29,337 cells at the floorplan | synth 63, floorplan 52, place 396, cts 150, grt 412, route 1,631, finish 193, gds 18 s (8 cores beside a judge) | fails |
+| `d11` | commit 1b59153, `d5`'s routed layout repaired on its extraction (margin 0.1 ns) and routed again | 2202.24 283.50 R0 | -0.211 ns, 51 of 4,630 endpoints | +0.045 ns | 29,337 cells at the floorplan, 10 buffers added | repair 10 s, global route 6 s, detailed route 751 s on 14 threads, alone | fails |
+| `d12` | commit 1b59153, as `d11` with a margin of 0.4 ns | 2202.24 283.50 R0 | -0.333 ns, 87 of 4,630 endpoints | +0.040 ns | 29,337 cells at the floorplan, 86 buffers added | repair 36 s, global route 6 s, detailed route 747 s on 14 threads, alone | fails |
 
 ## d1
 
@@ -112,6 +114,8 @@ so the port's logic lies spread out. The flow's own finish report puts the bank 
 | `d8` (7.8 ns) | 2,896,221 um | 2,293,342 um |
 | `d9` (7.9 ns) | 2,869,135 um | 2,268,153 um |
 | `d10` (8.1 ns) | 2,909,930 um | 2,308,618 um |
+| `d11` (`d5` routed again) | 2,904,609 um | |
+| `d12` (`d5` routed again) | 2,907,504 um | |
 
 Each of the four trials failed on another path of release logic or of the drop's own, by 0.39 to 1.44 ns, and each
 routed 4 to 18% more wire than the release. The express memory (236.8 x 118.78 um) with its 40 um halo takes
@@ -236,9 +240,51 @@ Hold met (+0.046 ns). The worst path is the drop's own, from ingress port 0's ex
 port 3, so 0.8 ns of period above the frozen 7.3 ns has not bought a start, and the period is not lengthened further
 in this way.
 
+## d11 and d12, a timing repair on the routed layout
+
+The trials lost 0.3 to 1.7 ns between the flow's last repair, which works on global-routing estimates, and signoff
+on the routed layout. `designs/pktbuf_drop/flow/post_route_repair.tcl` repairs on the routed layout instead: it
+extracts the layout as signoff does (the kit's OpenRCX rules, signoff's cut resistances, the capacitance scaled by
+1.12 at slow and 0.88 at fast), repairs setup and then hold, legalises the changed cells with every other cell
+locked, and routes again. It runs as the flow's hook after detailed routing when `PKTBUF_POST_ROUTE_REPAIR=1`. For
+these trials it ran on `d5`'s routed database (`5_2_route.odb`, 7.3 ns), copied into `build/pktbuf_drop_trials/d11`,
+in the flow's own session setup, by
+
+    make -C $FLOW_HOME DESIGN_CONFIG=designs/pktbuf_drop/flow/config.mk WORK_HOME=build/pktbuf_drop_trials/d11 \
+      PKTBUF_POST_ROUTE_REPAIR=1 run RUN_SCRIPT=TRIAL.tcl
+
+with `TRIAL.tcl` loading `5_2_route.odb` with `5_1_grt.sdc`, sourcing the hook and writing `5_2_route.odb`, then
+`do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds` and signoff's timing group as for `d5`. Both trials ran
+with nothing else on the machine; `d12` replaced `d11` in the same folder.
+
+The extraction agreed with signoff: -0.284 ns of setup WNS and -2.64 ns of TNS at slow, against signoff's -0.28446
+and -2.636 on `d5`. The hook's first forms failed in the tools, each seen in its log:
+
+- With the incremental global route begun, the buffering moves stopped with RSZ-0074 (a tree built from global
+  routes read back from the database reached 1 of 3 pins). Sizing and pin swaps alone stalled at -0.059 ns.
+- Without it, the global router's callback crashed in `addDirtyNet` on the first resized cell. Clearing every
+  signal net's wires and guides first, with the extraction already read, let the repair run in full: 10 cells
+  resized, 10 buffers, 11 pin swaps, +0.028 ns on the extraction.
+- Routing only the changed nets again, the others keeping their wires, stopped the router with DRT-1010 (a slanted
+  segment) on nets whose DEF is upright and level: the router misreads a wire point that gives its own extension,
+  which it writes where it ends a wire on an off-grid memory or port pin. With those 2,330 nets routed again too,
+  its first pass found 321,903 violations, and the run was stopped.
+
+So every signal net is routed again. `d11` (setup margin 0.1 ns) missed in signoff by 0.211 ns on 51 endpoints,
+on a path from an egress scheduler's room flag into its arriving bank; `d12` (margin 0.4 ns: 101 cells resized, 86
+buffers, 52 pin swaps, +0.030 ns on the extraction) missed by 0.333 ns on 87 endpoints, from the core link's run into
+an ingress word register:
+
+    fail setup/func/slow_1p08V_125C: -0.21103 ns (at least 0), gen_egress[0].u_scheduler.room$_DFF_PN0_/Q to gen_egress[0].u_scheduler.arriving_bank[1]$_DFFE_PN0P_/D; 51 of 4630 endpoints miss, by 3.359 ns in all
+    fail setup/func/slow_1p08V_125C: -0.33348 ns (at least 0), u_core_link.u_sync.out[1]$_DFF_PN0_/Q to gen_ingress[3].u_ingress.word[28]$_DFFE_PN0P_/D; 87 of 4630 endpoints miss, by 10.37 ns in all
+
+A new route of the same placement moves the block's paths by as much as the repair gains, so the repair is lost to
+the route that follows it. The larger margin did not raise the other paths: the repair's sum of slack below the
+margin stayed at -98.4 ns. The hook is kept in the flow, off by default.
+
 ## Where the trials stand
 
-Ten trials missed by 0.03 to 1.44 ns, on six kinds of path: the express memory's inputs (`d1`), a readout's page
+Twelve trials missed by 0.03 to 1.44 ns, on six kinds of path: the express memory's inputs (`d1`), a readout's page
 register or room flag through the bank arbitration into the free list or an ingress port (`d2`, `d5`, `d6`), an
 ingress commit into a far scheduler's deficit (`d3`), an ingress port's checksum chain (`d4`, `d7`, `d9`), the core
 link's run through a bank arbiter into a scheduler (`d8`), and an ingress port's express flag into another port's
@@ -247,4 +293,5 @@ and every trial routed 4 to 18% more wire than the release. The express queue's 
 ports or the arbiters apart (`d8`). The drop's logic has 7.4% fewer rows and 6.1% more area, so it is placed at 67%
 instead of 58% and routed at 74% instead of 65% of the rows, and its routed layouts lose 0.3 to 1.7 ns against the
 flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns, `d9` by 177 ps at 7.9 ns and `d10` by 127
-ps at 8.1 ns.
+ps at 8.1 ns. A repair on the routed layout's own extraction (`d11`, `d12`) gained what it aimed at, but the new
+route that it needs, since the router cannot route the changed nets alone around its own wires here, lost it again.
