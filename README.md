@@ -134,7 +134,7 @@ judge_9c9ab7f.md) are given beside it.
 | Signoff's timing checks that pass at the start | 79 | | 79 pass | 79 pass | 79 pass | 79 pass | all pass | met |
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | same | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | | | all pass | all pass | all pass | all pass | all pass | met |
-| Run time, reroute excluded | | | 2,051 s with reroute, shared | 3,547 s, shared | 2,990 s, shared | 3,041 s, shared | 2,080 s | missed |
+| Run time, reroute excluded | | | about 1,424 s alone (1,595 s with reroute, at 9530b97, same layout); 2,051 s with reroute, shared | 3,547 s, shared | 2,990 s, shared | 3,041 s, shared | 2,080 s | met |
 
 Under the run set's tolerance the release layout fails its setup bar, 31.9 ps lost against 3 ps
 (runs/pktbuf/release_judge_tolerance.md). The run of 9c9ab7f keeps the start's setup, loses 0.6 ps of hold, and
@@ -145,7 +145,9 @@ round 1 drew no checker marker, and the rounds took back 34, 27 and 27 via swaps
 the run of f893698 took back 1,167, 1,023 and 983, most of them beside the clock trees of two hold paths whose loss
 stayed. It keeps 574 fewer single cuts. In the run of cfb2c75 no path lost more than its budget after round 1, so
 round 3 had nothing to take back and the run ended after two rounds in 2,051 s, with 85 single cuts more than the
-run of a6530a4 and 1,654 over the bar.
+run of a6530a4 and 1,654 over the bar. The same run at commit 9530b97, with nothing else on the machine, gave
+that layout byte for byte in 1,595 s, of which the two scratch reroutes took about 171 s (runs/pktbuf/finish.md, Run
+alone).
 
 pktparse, frozen at 6.2 ns, was finished and judged by `make pktparse-judge` at commit a6530a4, in the clone that
 had made its baseline and tolerance, with the start and baseline kept by their stamps (runs/pktparse/finish.md and
@@ -347,7 +349,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    side with each other, a start trial of the dropped block and the kit's extra rules, at a load of 10 to 34 on 15
    cores: 3,547 s on the full block (planning 1,425 s) and 3,410 s on pktparse (round checks 1,565 s). The full
    block's run of commit cfb2c75 needed two rounds and took 2,051 s at a load of 9 to 16, planning 811 s against
-   240 and the kit deck 350 s against 300. The full pktbuf has not been measured alone.
+   240 and the kit deck 350 s against 300. The full pktbuf, measured alone at commit 9530b97, took 1,595 s with its
+   reroutes and about 1,424 s without, under the 30 minutes, with planning at 679 s against its 240 s item.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
    fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference

@@ -1,5 +1,30 @@
 # Finishing run on pktbuf
 
+## Run alone, commit 9530b97
+
+`make pktbuf-finish` ran in the checkout at commit 9530b97 with nothing else on the machine (15 cores, load average
+below 5 from the run itself), after the engine was rebuilt for commit 140b20a, which looks up a site's forbid once per
+site and changes no plan. Start and baseline were those of the run of cfb2c75. The run gave that run's layout byte
+for byte (`final.def`, `changes.txt`, `unfixed.tsv` and `rerouted_nets.txt` have the same sha256), so the judge of
+cfb2c75 (runs/pktbuf/judge.md) stands for it, and the rounds went as there: round 1 failed on timing (+192.2 to
++156.8 ps) and took back 363 edits, round 2 was the checkpoint at +192.7 ps setup and +20.1 ps hold, and round 3 had
+nothing to take back.
+
+| Item | Seconds alone | Seconds at cfb2c75, shared | Budget |
+|---|---|---|---|
+| load and analysis | 86 | 143 | 120 |
+| critical area before and after | 70 | 79 | 180 |
+| planning (round 1's plan 439, round 2's take-back 13 and plan 227) | 679 | 811 | 240 |
+| checks, extraction and timing | 423 | 613 | 720 |
+| kit deck | 300 | 350 | 300 |
+| clip recheck | 0 | 0 | 60 |
+| margin | 38 | 57 | 120 |
+| total, reroutes included | 1,595 | 2,051 | 1,800 |
+
+The two scratch reroutes, inside checks, extraction and timing, took about 88 s (round 1, 6 nets) and 83 s (round 2,
+3 nets) by the dates of their script and output files, so the run took about 1,424 s with the reroutes excluded,
+under the 30 minutes. Planning still takes 2.8 times its budget of 240 s, and the other items fit theirs.
+
 ## Run with the timing sites forbidden, commit cfb2c75
 
 `make pktbuf-judge` ran again in the checkout at commit cfb2c75, whose engine and driver are those of commit a84964d:
