@@ -407,3 +407,28 @@ ci: 82 passed, 0 failed, 1794 s
 | faults, after the start | 433 |
 
 The `time` of the whole `.ci/run`, apt included, was 30 min 0 s.
+
+## Run 17: commit 6e50578, 1,739 s
+
+A clean clone with an empty HOME, on the commit that gives pktparse its own digest list of frozen sources and
+settings (the check `frozen_blocks`, formerly `frozen_pktbuf`, now checks both lists). pktparse's judge ran beside it
+on 8 cores, at a load average of 18 to 31. 82 checks passed, and `small-judge` failed as listed, with the figures of
+run 16 (2 LEF windows low, 4,767 single cuts against 4,269). Replay's check applied all 27,072 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 1739 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 623 |
+| small-owner | 190 |
+| small-baseline-start, small-baseline-layout | 316, 393 |
+| small-finish | 537 |
+| small-replay | 213 |
+| small-judge | 335 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 43, 46, 56 |
+| faults | 393 |
+
+The `time` of the whole `.ci/run`, apt included, was 29 min 4 s.
