@@ -210,7 +210,9 @@ low and 5,329 single cuts against 4,269), in 2,070 s beside two trials of the dr
 run 14), and on a clean clone of fce701f, which changed documents, run records and a picture's make target since,
 in 1,670 s with nothing else of ours running (run 15), above its aim of about twenty minutes (item 9). On a clean clone of 28a8561, with the traced take-backs and
 their tests, it passed with 82 checks and `small-judge` failing as listed (2 LEF windows low and 4,767 single cuts
-against 4,269), in 1,794 s beside the full block's finishing run (runs/ci.md, run 16). Records that name commits not in this history
+against 4,269), in 1,794 s beside the full block's finishing run (runs/ci.md, run 16). On a clean clone of 6e50578,
+which holds the latest code, flow files and tests, it passed with 82 checks and the same figures in 1,739 s
+beside pktparse's judge (run 17). Records that name commits not in this history
 are explained in runs/README.md.
 
 `.ci/run` passed in a clean clone with an empty HOME on commit 06801b3 in 1,955 s, with 64 checks passed and the
