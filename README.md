@@ -149,29 +149,30 @@ run of a6530a4 and 1,654 over the bar. The same run at commit 9530b97, with noth
 that layout byte for byte in 1,595 s, of which the two scratch reroutes took about 171 s (runs/pktbuf/finish.md, Run
 alone).
 
-pktparse, frozen at 6.2 ns, was finished and judged by `make pktparse-judge` at commit a6530a4, in the clone that
-had made its baseline and tolerance, with the start and baseline kept by their stamps (runs/pktparse/finish.md and
-judge.md). The run of commit 4de96ec, made by `make pktparse-chain` as one target in the same clone
+pktparse, frozen at 6.2 ns, was finished alone by `make pktparse-finish` at commit 1bbe90d, which forbids the
+sites of swaps taken back for timing, and judged by `make pktparse-judge`, in the clone that had made its baseline
+and tolerance, with the start and baseline kept by their stamps (runs/pktparse/finish.md and judge.md). Its figures
+equal those of commit a6530a4 (judge_a6530a4.md) on every bar. The run of commit 4de96ec, made by `make pktparse-chain` as one target in the same clone
 (runs/pktparse/chain.md and judge_4de96ec.md), and that of commit 1b54ea9 (finished alone in a clean clone of
 2da2aa6, judge_1b54ea9.md) are given beside it. The judge's tolerance comes from ten reroutes of the three nets that
 each run sent to the router. The kit's extra DRC rules found no marker on the finished layout of 4de96ec
 (runs/pktparse/extra_rules.md).
 
-| Bar | Start | Baseline | lihir (a6530a4) | lihir (4de96ec) | lihir (1b54ea9) | Result |
-|---|---|---|---|---|---|---|
-| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | met |
-| Antenna, the kit's strict deck | 0 | 10 | 0 | 0 | 0 | met |
-| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | 0 | 0 | met |
-| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 179 | 251 | 286 | missed |
-| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 34,142 (bar 30,154) | 35,617 | 35,698 | missed |
-| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | +112.7 ps | +112.7 ps | met |
-| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +88.0 ps | +87.9 ps | +87.9 ps | met |
-| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | met |
-| Signoff's timing checks that pass at the start | 75 | | 75 pass | 75 pass | 75 pass | met |
-| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | met |
-| No new DRC marker, signoff's drc without density | 0 | 0 | 0 | 0 | 4 V1.c | met |
-| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | all pass | met |
-| Run time, reroute excluded | | | 3,410 s with reroute, shared | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
+| Bar | Start | Baseline | lihir (1bbe90d) | lihir (a6530a4) | lihir (4de96ec) | lihir (1b54ea9) | Result |
+|---|---|---|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 0 | 10 | 0 | 0 | 0 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 12 rules | 10 rules | 0 | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows (of 700) | 687 | 458 | 179 | 179 | 251 | 286 | missed |
+| Single-cut signal vias, at most half the baseline's | 224,820 | 60,308 | 34,142 (bar 30,154) | 34,142 | 35,617 | 35,698 | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +112.5 ps | +37.3 ps | +112.7 ps | +112.7 ps | +112.7 ps | +112.7 ps | met |
+| Hold WNS fast, within 3 ps and met | +89.3 ps | +89.8 ps | +88.0 ps | +88.0 ps | +87.9 ps | +87.9 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 75 | | 75 pass | 75 pass | 75 pass | 75 pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | met |
+| No new DRC marker, signoff's drc without density | 0 | 0 | 0 | 0 | 0 | 4 V1.c | met |
+| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | all pass | all pass | met |
+| Run time, reroute excluded | | | about 2,068 s alone (2,151 s with reroute) | 3,410 s with reroute, shared | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
 
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
@@ -353,6 +354,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    block's run of commit cfb2c75 needed two rounds and took 2,051 s at a load of 9 to 16, planning 811 s against
    240 and the kit deck 350 s against 300. The full pktbuf, measured alone at commit 9530b97, took 1,595 s with its
    reroutes and about 1,424 s without, under the 30 minutes, with planning at 679 s against its 240 s item.
+   pktparse, measured alone at commit 1bbe90d, took 2,151 s with its one reroute and about 2,068 s without, 268 s
+   over: planning 741 s against 240, and four timing sessions at 873 s against 720, of which the closing pass only
+   takes back the 11 edits of the `cfg_rdata[8]` hold path of item 23 (runs/pktparse/finish.md).
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
    fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference

@@ -1,5 +1,45 @@
 # Finishing run on pktparse
 
+## Run alone with the timing sites forbidden, commit 1bbe90d
+
+`make pktparse-finish` ran in the clone that had made pktparse's baseline and tolerance, brought to commit 1bbe90d,
+with nothing else on the machine, after its engine had been rebuilt; start and baseline were kept by their stamps.
+Its engine and driver forbid every variant at a site whose swap a round took back for timing (commit a84964d). Then
+`make pktparse-judge JUDGE_CORES=8` judged it (2,742 s, beside CI run 17), and the run of a6530a4's judge is kept as
+runs/pktparse/judge_a6530a4.md.
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density windows low |
+|---|---|---|---|---|---|
+| start | 0.1125 | 0.0893 | | 224,820 | |
+| 1 | 0.0726 | 0.0879 | 191,582 | 36,212 | 144 |
+| 2 | 0.1127 | 0.0885 | 2,844 | 34,289 | 161 |
+| 3 | 0.1127 | 0.0885 | 411 | 34,142 | 162 |
+| closing | 0.1127 | 0.0880 | 11 taken back | 34,142 (the judge's count) | 180 |
+
+The rounds went as in the run of a6530a4. Round 1 took back 138 edits for three lost paths, and each later round
+took back 11 edits (16 before) for the hold path to `cfg_rdata[8]`, which lost 0.8 ps against a budget of 0, whose
+output delay's reference register the constraints choose afresh on every layout (README, known issue 23). The
+finished layout differs from a6530a4's in 3 unused via definitions and one fill window's shapes on Metal4, and the
+judge gave the same figures on every bar: 34,142 single cuts against 30,154 and 179 LEF windows low, every other bar
+met (runs/pktparse/judge.md). Forbidding the sites gained nothing on pktparse, where the rounds took back 6 via
+swaps or fewer.
+
+| Item | Seconds alone | Budget |
+|---|---|---|
+| load and analysis (start timing 153) | 165 | 120 |
+| critical area before and after | 73 | 180 |
+| planning (round 1's plan 338, round 2's 240, round 3's 124, take-backs 40) | 741 | 240 |
+| checks, extraction and timing (three rounds and the closing pass, 197 to 229 each) | 873 | 720 |
+| kit deck | 235 | 300 |
+| clip recheck | 0 | 60 |
+| margin | 64 | 120 |
+| total, reroutes included | 2,151 | 1,800 |
+
+The one scratch reroute, in round 2 (3 nets), took about 83 s by the dates of its script and output, so the run took
+about 2,068 s with the reroute excluded, 268 s over the 30 minutes. Planning is 3.1 times its item, and the four
+timing sessions that a round which takes back edits needs (rounds 1 to 3 and the closing pass) exceed theirs: the
+closing pass ran only to take back the 11 edits of the `cfg_rdata[8]` path, which the next layout then loses again.
+
 ## Run with the traced causes, commit a6530a4
 
 `make pktparse-judge JUDGE_CORES=8` (which makes the finishing run first) ran in the clone that had made pktparse's
@@ -37,7 +77,7 @@ after the edits. No stage that the two paths share explains the loss, so it goes
 swaps on `net212` and `cfg_rdata[8]` and the fill beside the capture leaf, 16 edits a round. The judge's tolerance
 holds it (hold +88.0 ps against at least +86.3).
 
-The judge (runs/pktparse/judge.md) met every bar but two: the single cuts, 34,142 against 30,154 (35,617 at
+The judge (runs/pktparse/judge_a6530a4.md) met every bar but two: the single cuts, 34,142 against 30,154 (35,617 at
 4de96ec), and the LEF windows, 179 of 700 low (251). The closing pass took back 16 edits where it took back 1,294,
 which is where both gains come from. Of the single cuts left, 27,507 sites have no legal variant (19,945 of them
 Via1), 5,194 are refused by the Metal1 short-CA budget, 1,436 by timing and 16 were taken back. 216 LEF windows are
