@@ -13,8 +13,9 @@
 # writes where a wire ends on an off-grid memory or port pin (DRT-1010), and
 # with those 2,330 nets rerouted as well its first pass found 321,903
 # violations. So every signal net is routed again, globally with the flow's
-# settings and then in detail. A new route moves each path's delay by up to
-# about 0.3 ns, so the margin covers that move.
+# settings and then in detail. The margin was meant to cover what a new route
+# moves, but the new route lost the repair at margins of 0.1 and 0.4 ns alike
+# (runs/pktbuf_drop/start.md, d11 and d12), so the hook is off by default.
 
 set repair_rules $::env(PKTBUF_RCX_RULES)
 set repair_spef $::env(RESULTS_DIR)/5_2_route_repair
