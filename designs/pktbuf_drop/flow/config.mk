@@ -34,5 +34,5 @@ export PKTBUF_RCX_RULES               = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 export PKTBUF_POST_ROUTE_SETUP_MARGIN ?= 0.4
 export PKTBUF_POST_ROUTE_HOLD_MARGIN  ?= 0
 export PKTBUF_PRE_GLOBAL_ROUTE_TCL    = $(PRE_GLOBAL_ROUTE_TCL)
-export PKTBUF_GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PKTBUF_GLOBAL_ROUTE_ARGS       = $(GLOBAL_ROUTE_ARGS)
 endif

@@ -39,15 +39,19 @@ proc pktbuf_extract {stem} {
   read_spef -corner fast $stem.fast.spef
 }
 
+proc pktbuf_report_slack {} {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
 set_propagated_clock [all_clocks]
 # A changed net is estimated from its pins, and the extraction read after the
 # estimates stands for every other net.
 estimate_parasitics -placement
 pktbuf_extract $repair_spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+pktbuf_report_slack
 
 # Every signal net loses its wires and its global route before the repair, so
 # that the global router keeps no routes that the changes would make stale (its
@@ -70,10 +74,7 @@ foreach inst [$repair_block getInsts] {
 
 log_cmd repair_timing -setup -setup_margin $::env(PKTBUF_POST_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin $::env(PKTBUF_POST_ROUTE_HOLD_MARGIN) -verbose
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+pktbuf_report_slack
 
 # Only new and resized cells move in legalisation.
 set repair_locked {}
