@@ -89,9 +89,6 @@ set first_stage {
   PKTBUF_FLOW synth PKTBUF_HOME synth PKTBUF_RTL synth PKTBUF_CORE_PERIOD synth PKTBUF_SRAMS synth PKTBUF_SRAM_DIR synth
   PKTBUF_DIE_WIDTH floorplan PKTBUF_DIE_HEIGHT floorplan PKTBUF_PIN_BOTTOM floorplan PKTBUF_PIN_TOP floorplan
   PKTBUF_SDC cts CAP_MARGIN place SLEW_MARGIN place
-  PKTBUF_POST_ROUTE_REPAIR route PKTBUF_RCX_RULES route PKTBUF_POST_ROUTE_SETUP_MARGIN route
-  PKTBUF_POST_ROUTE_SETUP_ARGS route PKTBUF_POST_ROUTE_HOLD_MARGIN route PKTBUF_POST_ROUTE_ROUNDS route
-  PKTBUF_POST_ROUTE_DRIVER route
 }
 
 # The configuration acts only through the variables above, so its own text is

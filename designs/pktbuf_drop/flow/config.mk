@@ -28,7 +28,8 @@ export MACRO_PLACEMENT_TCL = $(PKTBUF_DROP_FLOW)/macro_place.tcl
 # every other net keeping its wires, in rounds until the extraction meets
 # (runs/pktbuf_drop/start.md, d13 to d16). PKTBUF_POST_ROUTE_REPAIR=0 leaves it
 # out. The driver's files that the reroute sources are listed so that the
-# stage runner digests them.
+# stage runner digests them; the frozen runner names no stage for these
+# settings, so a change to any of them builds the block again from synthesis.
 export PKTBUF_POST_ROUTE_REPAIR ?= 1
 ifeq ($(PKTBUF_POST_ROUTE_REPAIR),1)
 export POST_DETAIL_ROUTE_TCL          = $(PKTBUF_DROP_FLOW)/post_route_repair.tcl
