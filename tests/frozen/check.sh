@@ -3,7 +3,7 @@
 # or a digest list is missing or empty.
 set -eu
 cd "$(dirname "$0")/../.."
-for block in pktbuf pktparse; do
+for block in pktbuf pktparse pktbuf_drop; do
     list=tests/frozen/$block.sha256
     if [ ! -s "$list" ] || [ "$(grep -vc '^#' "$list")" -eq 0 ]; then
         echo "frozen: the digest list $list is missing or empty" >&2

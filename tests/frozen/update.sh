@@ -1,6 +1,6 @@
 #!/bin/sh
 # Usage: tests/frozen/update.sh BLOCK, rewrites the digest list of a test block's frozen sources and settings
-# (pktbuf or pktparse). A list is written once, when the block's start is frozen, and never to make a check pass.
+# (pktbuf, pktparse or pktbuf_drop). A list is written once, when the block's start is frozen, and never to make a check pass.
 set -eu
 cd "$(dirname "$0")/../.."
 block=${1:?usage: tests/frozen/update.sh BLOCK}
@@ -9,6 +9,8 @@ case $block in
         files=$(git ls-files designs/pktbuf signoff/pktbuf.limits.toml signoff/pktbuf.toml signoff/pktbuf_small.toml) ;;
     pktparse)
         files=$(git ls-files designs/pktparse signoff/pktparse.limits.toml signoff/pktparse.toml) ;;
+    pktbuf_drop)
+        files=$(git ls-files designs/pktbuf_drop signoff/pktbuf_drop.toml) ;;
     *)
         echo "update: no digest list for $block" >&2
         exit 1 ;;

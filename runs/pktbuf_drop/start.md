@@ -3,7 +3,8 @@
 The dropped pktbuf is built by pktbuf's stage runner from `designs/pktbuf_drop/flow/config.mk`, which includes the
 release's frozen settings, keeps the 12 SRAMs at their frozen sites and puts the express queue's SRAM at
 `PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` to `d10` at 7.4, 7.5, 7.8,
-7.9 and 8.1 ns, after the RTL and the site had been tried. Each is judged by `signoff run signoff/pktbuf_drop.toml
+7.9 and 8.1 ns, after the RTL and the site had been tried; `d11` to `d16` repair the routed layout of `d5` at 7.3 ns,
+and the start adopted at 7.3 ns is `d16`'s settings built by the make target. Each is judged by `signoff run signoff/pktbuf_drop.toml
 --only timing`; from `d4` on the trial builds in `build/pktbuf_drop_trials/TRIAL` (`tclsh
 designs/pktbuf/flow/stages.tcl designs/pktbuf_drop/flow/config.mk build/pktbuf_drop_trials/TRIAL CORES
 VARIABLE=VALUE`), and the configuration is copied there with its paths, and its period where it differs, pointed at
@@ -26,6 +27,10 @@ are not counted here.
 | `d10` | commit 1b59153, core period 8.1 ns | 2202.24 283.50 R0 | -0.127 ns, 22 of 4,630 endpoints | +0.046 ns | 29,337 cells at the floorplan | synth 63, floorplan 52, place 396, cts 150, grt 412, route 1,631, finish 193, gds 18 s (8 cores beside a judge) | fails |
 | `d11` | commit 1b59153, `d5`'s routed layout repaired on its extraction (margin 0.1 ns) and routed again | 2202.24 283.50 R0 | -0.211 ns, 51 of 4,630 endpoints | +0.045 ns | 29,337 cells at the floorplan, 10 buffers added | repair 10 s, global route 6 s, detailed route 751 s on 14 threads, alone | fails |
 | `d12` | commit 1b59153, as `d11` with a margin of 0.4 ns | 2202.24 283.50 R0 | -0.333 ns, 87 of 4,630 endpoints | +0.040 ns | 29,337 cells at the floorplan, 86 buffers added | repair 36 s, global route 6 s, detailed route 747 s on 14 threads, alone | fails |
+| `d13` | commit 1b59153 and the hook's held reroute before it routed the nets beside changed cells: the repair at a margin of 0.4 ns inside the flow, only the changed nets routed again with every other net held | 2202.24 283.50 R0 | -0.566 ns, 109 of 4,630 endpoints | +0.043 ns | 29,337 cells at the floorplan, 86 buffers added | place 206, cts 122, grt 204, route 1,371 (detailed route 521, repair and reroutes about 800), finish 90 s on 6 to 8 cores | fails |
+| `d14` | `d13`'s routed layout before the repair, repaired at a margin of 0.1 ns | 2202.24 283.50 R0 | -0.130 ns, 7 of 4,630 endpoints | +0.043 ns | 20 cells new, resized or moved | repair and reroute of 114 nets about 6 min on 7 cores | fails |
+| `d15` | as `d14`, by sizing and pin swaps alone | 2202.24 283.50 R0 | -0.115 ns, 2 of 4,630 endpoints | +0.043 ns | 15 cells resized or moved | repair and reroute of 99 nets about 6 min on 7 cores | fails |
+| `d16` | a second round of `d15`'s repair on `d15`'s routed layout | 2202.24 283.50 R0 | +0.039 ns, none | +0.043 ns | 6 cells resized or moved, 1 removed | repair and reroute of 63 nets about 5 min on 8 cores | meets |
 
 ## d1
 
@@ -282,6 +287,65 @@ A new route of the same placement moves the block's paths by as much as the repa
 the route that follows it. The larger margin did not raise the other paths: the repair's sum of slack below the
 margin stayed at -98.4 ns. The hook is kept in the flow, off by default.
 
+## d13 to d16, the repair with every other net held
+
+The driver's reroute routes the nets that a finishing run edited with every other net held in its own wires as a
+special net, whose shapes it rebuilds from each wire point with its own extension, so the router never reads those
+points. The hook now uses it (commit 637a96c): it writes the routed layout as DEF before the repair, takes back the
+routed statement of every net that the repair left alone and whose cells did not change, and routes again only the
+nets that the repair changed, those on a new, resized or moved cell, and the held nets whose wires on Metal1 or
+Metal2 pass within 0.5 um of such a cell; a held net that a marker of the reroute names joins the next pass. A
+session of its own then reads the LEFs and the repaired DEF and writes `5_2_route.odb`. On our test block crcsum, with
+a setup margin of 2 ns to force changes, 151 cells changed and 445 nets were routed again in one pass without a
+marker; without the nets beside the changed cells the first pass left 73 markers (68 shorts on Metal2 between a
+changed cell's pin access and a held wire above it) and took 14 minutes on 2 threads.
+
+`d13` ran a form of the hook that did not yet route the nets beside changed cells, inside the flow at the margin of `d12`, 0.4 ns. The flow's detailed route gave `d5`'s layout
+again (-0.284 ns and -2.64 ns on the hook's extraction), and the repair reached +0.030 ns on its extraction with 101
+cells resized, 86 buffers and 52 pin swaps; 467 nets were routed again in three passes. Signoff read -0.566 ns on 109
+endpoints, with the worst path through 49 `rebuffer` cells in series that the repair had strung on one side path
+into `gen_egress[0].u_scheduler.queued[8]` while the worst slack stayed at +0.081 ns from its 70th iteration on:
+
+    fail setup/func/slow_1p08V_125C: -0.56631 ns (at least 0), u_core_link.u_sync.out[1]$_DFF_PN0_/Q to gen_ingress[3].u_ingress.word[28]$_DFFE_PN0P_/D; 109 of 4630 endpoints miss, by 28.69 ns in all
+
+The repair's table shows +0.042 ns after 20 iterations with 8 buffers, so the margin of 0.4 ns bought only the
+chain. `d14` and `d15` ran the hook of commit 637a96c's first round again on `d13`'s routed database before the repair
+(`5_2_route_unrepaired.odb`), each in a copy of the trial, by `make run` with a script that loads it and sources the
+hook, then the flow's steps after detailed routing and signoff's timing group:
+
+    fail setup/func/slow_1p08V_125C: -0.13036 ns (at least 0), gen_ingress[1].u_ingress.words[3]$_DFFE_PN0P_/Q to gen_ingress[1].u_ingress.crc[15]$_DFFE_PN0P_/D; 7 of 4630 endpoints miss, by 0.5367 ns in all
+    fail setup/func/slow_1p08V_125C: -0.11477 ns (at least 0), gen_ingress[1].u_ingress.words[4]$_DFFE_PN0P_/Q to gen_ingress[1].u_ingress.crc[10]$_DFFE_PN0P_/D; 2 of 4630 endpoints miss, by 0.1232 ns in all
+
+Both repairs reached +0.03 ns on their extraction, at a margin of 0.1 ns (`d14`, 20 cells changed) and by sizing and
+pin swaps alone (`d15`, `-skip_buffering -skip_gate_cloning`, 15 cells), and both lost 0.13 to 0.16 ns to the
+routes of the nets that they changed, which the repair had estimated from their pins. The rest of the block kept
+its wires, so what remained was the repair's own estimate: `d16` ran `d15`'s repair once more on `d15`'s routed
+layout, whose extraction showed the real routes, and signoff's timing group passed every check:
+
+    figures: period_ns=7.3 setup_slack_ns=0.039178 hold_slack_ns=0.042976 timed_endpoints=7847 exceptions=6 excepted_endpoints=662 max_delays_ns=7.3
+
+The hook now repeats its round on what the round before routed, up to three rounds, and stops when its extraction
+meets setup and hold; it is on by default with `d16`'s settings (sizing and pin swaps, margin 0.1 ns, hold margin 0).
+The adopted start is not `d16` itself but the block built by `make pktbuf-drop-start` with those settings.
+
+## The adopted start
+
+`make pktbuf-drop-start` at commit 00df802, in a clean clone of this repository with an empty build folder, on 8
+cores beside the full block's judge and pktparse's tolerance, built the block with the hook on by default. Its
+detailed route gave `d5`'s layout again, round 1 changed the 15 cells of `d15` and routed 99 nets again, round 2
+read -0.1148 ns on its extraction (signoff had read -0.11477 on `d15`), changed 6 cells and routed 63 nets, and
+round 3 read +0.0392 ns of setup and stopped. `6_final.odb` is byte for byte that of `d16` (sha256 `38c4787dd94089fc...`).
+Stage times: synth 34, floorplan 27, place 243, cts 131, grt 191, route 1,120 (repair rounds included), finish 95,
+gds 12 s. Signoff's timing group on it (`signoff run signoff/pktbuf_drop.toml --only timing`):
+
+    PASS  slack        21 of 21 items passed, 51 s
+    figures: period_ns=7.3 setup_slack_ns=0.039178 hold_slack_ns=0.042976 timed_endpoints=7847 exceptions=6 excepted_endpoints=662 max_delays_ns=7.3
+
+The drop's sources and settings were frozen at that commit in `tests/frozen/pktbuf_drop.sha256` before its baseline,
+tolerance or replay ran. The hook sources the driver's files, which are lihir's own and not frozen: their digest
+is part of every stage's inputs, so a change to the driver builds the start again, and the judge's comparison with
+the start is then made on what the changed driver built.
+
 ## Where the trials stand
 
 Twelve trials missed by 0.03 to 1.44 ns, on six kinds of path: the express memory's inputs (`d1`), a readout's page
@@ -295,3 +359,6 @@ instead of 58% and routed at 74% instead of 65% of the rows, and its routed layo
 flow's last estimate. The closest start, `d8`, missed by 33 ps at 7.8 ns, `d9` by 177 ps at 7.9 ns and `d10` by 127
 ps at 8.1 ns. A repair on the routed layout's own extraction (`d11`, `d12`) gained what it aimed at, but the new
 route that it needs, since the router cannot route the changed nets alone around its own wires here, lost it again.
+The repair with every other net held (`d13` to `d16`) keeps the block's wires, so only its own estimate of the nets
+that it changes separates it from signoff, and a second round on the routed result closes that: the start at the
+frozen 7.3 ns meets setup by 39 ps and hold by 43 ps.
