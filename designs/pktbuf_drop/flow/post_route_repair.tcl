@@ -20,7 +20,8 @@
 #    session of its own; a net under a marker that the reroute leaves is routed
 #    again with them, in up to three passes;
 # 4. makes the routed database from the LEFs and the repaired DEF in a session
-#    of its own, with the flow's antenna report, and starts the next round on
+#    of its own, joins every cell's supply pins to the nets that they had here,
+#    writes the flow's antenna report, and starts the next round on
 #    it in a session of the flow's setup, up to PKTBUF_POST_ROUTE_ROUNDS.
 #
 # Routing every signal net again, as the hook's first form did, lost the repair
@@ -379,9 +380,54 @@ foreach name $::repair_nets {
 pktbuf_take_nets $::repair_dir/held.def $scratch $::repair_routed_nets $::repair_dir/repaired_routed.def
 puts "post-route repair: [llength $::repair_nets] nets routed again in $pass passes"
 
-# The routed database, made from the LEFs and the repaired DEF
+# The routed database, made from the LEFs and the repaired DEF. A DEF does not
+# carry the cells' supply pins' connections, so they are written here, after
+# the block's own global connection rules have joined any new cell, and made
+# again there; a supply pin left on no net fails the round.
+proc pktbuf_write_supplies {path} {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lihir::fail "post-route repair: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+      lappend lines [join [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]] \t]
+    }
+  }
+  lihir::write_text $path "[join $lines \n]\n"
+}
+
+proc pktbuf_read_supplies {path} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach line [split [string trim [lihir::read_text $path]] \n] {
+    lassign [split $line \t] name pin supply
+    set inst [$block findInst $name]
+    set net [$block findNet $supply]
+    if {$inst eq "NULL" || $net eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      lihir::fail "post-route repair: $name/$pin or its supply $supply is not in the repaired layout"
+    }
+    [$inst findITerm $pin] connect $net
+    incr joined
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lihir::fail "post-route repair: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+  puts "post-route repair: $joined supply pins joined to their nets"
+}
+
+global_connect
+pktbuf_write_supplies $::repair_dir/supplies.tsv
 lihir::child $::repair_dir database [join [list \
   [list lihir::load_def $::repair_dir/repaired_routed.def] \
+  [list proc pktbuf_read_supplies [info args pktbuf_read_supplies] [info body pktbuf_read_supplies]] \
+  [list pktbuf_read_supplies $::repair_dir/supplies.tsv] \
   [list check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log] \
   {if {![design_is_routed]} { lihir::fail "post-route repair: the repaired layout has unrouted nets" }} \
   [list write_db $::env(RESULTS_DIR)/5_2_route.odb]] \n]
