@@ -432,3 +432,30 @@ ci: 82 passed, 0 failed, 1739 s
 | faults | 393 |
 
 The `time` of the whole `.ci/run`, apt included, was 29 min 4 s.
+
+## Run 18: commit ef47c3b, 1,262 s
+
+A clean clone with an empty HOME on a new machine of the same kind, on the commit that gives the dropped pktbuf its
+digest list of frozen sources and settings (the check `frozen_blocks` now covers three lists). The dropped block's
+baseline and tolerance and pktparse's chain ran beside it, at a load average of 11 to 32 on 15 cores. 82 checks
+passed, and `small-judge` failed as listed, with the figures of run 16 (2 LEF windows low, 4,767 single cuts against
+4,269). Replay's check applied all 27,072 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 1262 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 349 |
+| small-owner | 110 |
+| small-baseline-start, small-baseline-layout | 199, 227 |
+| small-finish | 393 |
+| small-replay | 159 |
+| small-judge | 255 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 56, 111, 113 |
+| faults | 141 |
+
+The `time` of the whole `.ci/run`, apt included, was 21 min 6 s. The later commits change the dropped block's flow
+hook, its digest list and run records; CI builds no full-size block.
