@@ -284,9 +284,18 @@ foreach name [dict keys $::repair_cells] {
 }
 set ::repair_routed [lihir::net_statements [lihir::read_text $::repair_dir/routed.def]]
 set ::repair_new [lihir::net_statements [lihir::read_text $::repair_dir/repaired.def]]
+# Supply and special nets keep the statements that this session wrote: they
+# are neither held nor routed again, and a removed cell leaves their pin lists.
+set ::repair_supplies [dict create]
+foreach net [$::repair_block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    dict set ::repair_supplies [string map {\\ ""} [$net getName]] 1
+  }
+}
 set ::repair_kept [dict create]
 set ::repair_nets {}
 dict for {name entry} $::repair_new {
+  if {[dict exists $::repair_supplies [string map {\\ ""} $name]]} continue
   set pins [pktbuf_connections [lindex $entry 2]]
   set changed [expr {![dict exists $::repair_routed $name] ||
     $pins ne [pktbuf_connections [lindex [dict get $::repair_routed $name] 2]]}]
@@ -326,7 +335,7 @@ lihir::child $::repair_dir near [join [list \
 set ::repair_near 0
 foreach name [split [string trim [lihir::read_text $::repair_dir/near.txt]] \n] {
   set name [string map {\\ ""} $name]
-  if {$name eq "" || ![dict exists $::repair_plain_names $name]} continue
+  if {$name eq "" || ![dict exists $::repair_plain_names $name] || [dict exists $::repair_supplies $name]} continue
   set name [dict get $::repair_plain_names $name]
   if {![dict exists $::repair_kept $name]} continue
   dict unset ::repair_kept $name
@@ -353,7 +362,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach marker [lihir::read_markers $scratch.drc] {
     foreach {match name} [regexp -all -inline {(?:^|\s)net:([^\s,]+)} [lindex $marker 1]] {
       set name [string map {\\ ""} $name]
-      if {![dict exists $::repair_plain_names $name]} continue
+      if {![dict exists $::repair_plain_names $name] || [dict exists $::repair_supplies $name]} continue
       set name [dict get $::repair_plain_names $name]
       if {$name in $::repair_nets || $name in $added} continue
       if {[llength [pktbuf_connections [lindex [dict get $::repair_new $name] 2]]] < 2} continue
