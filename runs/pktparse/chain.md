@@ -1,4 +1,28 @@
-# pktparse chain at commit 4de96ec
+# pktparse chains
+
+## From a clean checkout, commit c70468d
+
+`make pktparse-chain` ran in a clean clone of commit c70468d with an empty build folder on a new machine of the same
+kind (15 cores, 48 GiB), beside the full block's chain in the same clone and the dropped block's start, baseline and
+tolerance (load average 3 to 32). It took 7,868 s and ended as the judge ends on this block, with two bars missed and
+make's exit 2.
+
+| Step | Wall time (s) | Result |
+|---|---|---|
+| start (`make pktparse-start`, 8 cores) | 1,635 (synth 78, floorplan 53, place 287, cts 79, grt 244, route 758, finish 125, gds 11) | `6_final.odb` sha256 `2a2dbe085755f202...`; its timing, antenna, density and via figures in the judge equal those of the committed start |
+| tolerance and baseline (owner script 798 s, signoff on start and baseline 1,297 and 1,059 s) | about 3,240 together | every tolerance run's figures equal to the stored `runs/pktparse/tolerance.tsv`; the baseline's figures equal the committed judge's |
+| finishing run (`make pktparse-finish`, 15 threads) | 1,287 | 34,142 single cuts, setup +112.7 ps, hold +88.0 ps, the closing pass taking back 11 edits |
+| judge (4 cores) | 1,692 | runs/pktparse/judge.md but its run time: 2 bars missed |
+
+The judge's report differs from the committed one only in its own run time (1,692 s), so every bar figure of the
+README's column for commit 1bbe90d was reproduced from committed files in a clean checkout: 179 LEF windows low and
+34,142 single cuts against the bar of 30,154 missed, every other bar met. The finishing run's items (seconds, budget):
+load and analysis 88.5 (120), critical area 46.8 (180), planning 427.2 (240), checks, extraction and timing 533.7
+(720), kit deck 150.4 (300), clip recheck 0 (60), margin 39.8 (120). The run took 1,287 s with its reroutes on a
+shared machine, under the 30 minutes, where the run alone at commit 1bbe90d on the earlier machine took 2,151 s with
+the same rounds (runs/pktparse/finish.md); planning is still over its item.
+
+## At commit 4de96ec
 
 `make pktparse-chain JUDGE_CORES=8` ran as one target in the clone that had made pktparse's baseline and tolerance at
 commit 2da2aa6, brought to commit 4de96ec. That commit holds the via planner's grown-cut enclosure check, its refusal
