@@ -21,7 +21,8 @@
 #    again with them, in up to three passes;
 # 4. makes the routed database from the LEFs and the repaired DEF in a session
 #    of its own, joins every cell's supply pins to the nets that they had here,
-#    writes the flow's antenna report, and starts the next round on
+#    carries over the block's global connection rules for the cells that later
+#    steps add, writes the flow's antenna report, and starts the next round on
 #    it in a session of the flow's setup, up to PKTBUF_POST_ROUTE_ROUNDS.
 #
 # Routing every signal net again, as the hook's first form did, lost the repair
@@ -433,10 +434,25 @@ proc pktbuf_read_supplies {path} {
 
 global_connect
 pktbuf_write_supplies $::repair_dir/supplies.tsv
+# The block's global connection rules, which later steps apply to the cells
+# that they add (the fillers); a DEF does not carry them either.
+set ::repair_rules_text {}
+foreach rule [$::repair_block getGlobalConnects] {
+  if {[$rule getRegion] ne "NULL"} {
+    lihir::fail "post-route repair: a global connection rule of a region is not carried over"
+  }
+  lappend ::repair_rules_text [list add_global_connection -net [[$rule getNet] getName] \
+    -inst_pattern [$rule getInstPattern] -pin_pattern [$rule getPinPattern]]
+}
+if {![llength $::repair_rules_text]} {
+  lihir::fail "post-route repair: the block has no global connection rule to carry over"
+}
 lihir::child $::repair_dir database [join [list \
   [list lihir::load_def $::repair_dir/repaired_routed.def] \
   [list proc pktbuf_read_supplies [info args pktbuf_read_supplies] [info body pktbuf_read_supplies]] \
   [list pktbuf_read_supplies $::repair_dir/supplies.tsv] \
+  {*}$::repair_rules_text \
+  global_connect \
   [list check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log] \
   {if {![design_is_routed]} { lihir::fail "post-route repair: the repaired layout has unrouted nets" }} \
   [list write_db $::env(RESULTS_DIR)/5_2_route.odb]] \n]
