@@ -356,7 +356,11 @@ Missed targets, failing tests and parts not built, each with its cause.
    reroutes and about 1,424 s without, under the 30 minutes, with planning at 679 s against its 240 s item.
    pktparse, measured alone at commit 1bbe90d, took 2,151 s with its one reroute and about 2,068 s without, 268 s
    over: planning 741 s against 240, and four timing sessions at 873 s against 720, of which the closing pass only
-   takes back the 11 edits of the `cfg_rdata[8]` hold path of item 23 (runs/pktparse/finish.md).
+   takes back the 11 edits of the `cfg_rdata[8]` hold path of item 23 (runs/pktparse/finish.md). On a new machine of the
+   same kind, in the chains from a clean clone of commit c70468d, the finishing runs took 1,096 s on the full pktbuf
+   and 1,287 s on pktparse, reroutes included, beside other flows (load average 3 to 32), with the same rounds and
+   figures; planning took 404 s and 427 s against its 240 s item (runs/pktbuf/chain.md, runs/pktparse/chain.md).
+   Neither was measured alone on this machine.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
    fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference
@@ -368,7 +372,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    while they wait, the gates measured beside the start timing, more threads for routing and the judge's decks, and
    the unit tests after the start (1,635 s). What limits it is the chain of start, owner script, finishing run and
    judge, each of which reads the one before: 1,630 s of the 1,635, with the start alone at 590 s and the owner script
-   on one thread of Tcl, while the cores stood idle 43% of the time on average in that run.
+   on one thread of Tcl, while the cores stood idle 43% of the time on average in that run. On a second new machine of
+   the same kind CI passed on commit ef47c3b in 1,262 s (21 min 6 s with apt, run 18) while the dropped block's
+   baseline and pktparse's chain ran beside it, a minute over the aim.
 10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
@@ -415,7 +421,8 @@ Missed targets, failing tests and parts not built, each with its cause.
     4de96ec in that clone, keeping the start and baseline by their stamps and running the tolerance again with the
     same figures: every bar is met but the via bar and the LEF windows (runs/pktparse/chain.md). `make
     pktparse-judge` at commit a6530a4 in the same clone keeps the same two misses, with 34,142 single cuts and 179
-    windows low (runs/pktparse/finish.md). It has not run from a clean checkout with an empty build folder.
+    windows low (runs/pktparse/finish.md). `make pktparse-chain` then ran from a clean clone of commit c70468d with an
+    empty build folder and gave the same figures on every bar (runs/pktparse/chain.md).
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
     (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at

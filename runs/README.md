@@ -13,7 +13,7 @@ under `build/`.
 | `finish.md` | lihir's rounds, stage times and what it left, on the full block | hand, from `make pktbuf-finish` |
 | `judge.md` | every bar of the specification on the finished layout against the start and the baseline, pass or fail, with the run that made each figure, and the timing tolerance of the run's own rerouted nets with its ten reroutes | `make BLOCK-judge` |
 | `judge_COMMIT.md` | an earlier `judge.md`, kept under the commit of the run it judged | `make BLOCK-judge` |
-| `chain.md` | a chain run as one target, what each step kept or ran, and its bars beside the earlier run's (pktparse) | hand, from `make BLOCK-chain` |
+| `chain.md` | a chain run as one target, what each step kept or ran or how long it took, and its bars beside the earlier run's (pktbuf, pktparse) | hand, from `make BLOCK-chain` |
 | `rename_replay.md` | the full block's change list replayed onto its start with every generated name changed, by kind and outcome, against the finished layout | hand, from `make pktbuf-rename-replay` |
 | `bench.md` | the block's testbench against each RTL commit, the mismatches found and the planted faults it caught (pktparse) | hand, from `make pktparse-bench` |
 
