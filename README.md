@@ -374,7 +374,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    judge, each of which reads the one before: 1,630 s of the 1,635, with the start alone at 590 s and the owner script
    on one thread of Tcl, while the cores stood idle 43% of the time on average in that run. On a second new machine of
    the same kind CI passed on commit ef47c3b in 1,262 s (21 min 6 s with apt, run 18) while the dropped block's
-   baseline and pktparse's chain ran beside it, a minute over the aim.
+   baseline and pktparse's chain ran beside it, a minute over the aim, and on commit adf9cf2 in 873 s (14 min 35 s,
+   run 19) beside the dropped block's start, within it.
 10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill

@@ -459,3 +459,28 @@ ci: 82 passed, 0 failed, 1262 s
 
 The `time` of the whole `.ci/run`, apt included, was 21 min 6 s. The later commits change the dropped block's flow
 hook, its digest list and run records; CI builds no full-size block.
+
+## Run 19: commit adf9cf2, 873 s
+
+A clean clone with an empty HOME on the commit whose drop hook carries the supply connections and global connection
+rules, with the dropped block's digest list written for it. The dropped block's start was being built beside it on
+12 cores (load average 3 to 16). 82 checks passed, and `small-judge` failed as listed, with the figures of run 16 (2
+LEF windows low, 4,767 single cuts against 4,269). Replay's check applied all 27,072 entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 873 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 292 |
+| small-owner | 92 |
+| small-baseline-start, small-baseline-layout | 156, 178 |
+| small-finish | 282 |
+| small-replay | 114 |
+| small-judge | 160 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 17, 20, 28 |
+| faults | 214 |
+
+The `time` of the whole `.ci/run`, apt included, was 14 min 35 s, within the aim of about twenty minutes.
