@@ -334,17 +334,29 @@ The adopted start is not `d16` itself but the block built by `make pktbuf-drop-s
 cores beside the full block's judge and pktparse's tolerance, built the block with the hook on by default. Its
 detailed route gave `d5`'s layout again, round 1 changed the 15 cells of `d15` and routed 99 nets again, round 2
 read -0.1148 ns on its extraction (signoff had read -0.11477 on `d15`), changed 6 cells and routed 63 nets, and
-round 3 read +0.0392 ns of setup and stopped. `6_final.odb` is byte for byte that of `d16` (sha256 `38c4787dd94089fc...`).
-Stage times: synth 34, floorplan 27, place 243, cts 131, grt 191, route 1,120 (repair rounds included), finish 95,
-gds 12 s. Signoff's timing group on it (`signoff run signoff/pktbuf_drop.toml --only timing`):
+round 3 read +0.0392 ns of setup and stopped. `6_final.odb` was byte for byte that of `d16` (sha256
+`38c4787dd94089fc...`), and signoff's timing group passed every check (`signoff run signoff/pktbuf_drop.toml --only
+timing`):
 
     PASS  slack        21 of 21 items passed, 51 s
     figures: period_ns=7.3 setup_slack_ns=0.039178 hold_slack_ns=0.042976 timed_endpoints=7847 exceptions=6 excepted_endpoints=662 max_delays_ns=7.3
 
-The drop's sources and settings were frozen at that commit in `tests/frozen/pktbuf_drop.sha256` before its baseline,
-tolerance or replay ran. The hook sources the driver's files, which are lihir's own and not frozen: their digest
-is part of every stage's inputs, so a change to the driver builds the start again, and the judge's comparison with
-the start is then made on what the changed driver built.
+The baseline's full signoff run on that start then failed its grid check: 71,144 supply pins on no net, because the
+hook makes the routed database from DEF, which does not carry the cells' supply connections. Commit 5ba9d54 writes
+them out and joins them again; its build failed in round 2, where a removed cell had changed VDD's pin list and sent
+VDD to the reroute, which commit 703bd83 mended. That build's signoff run still found the 57,286 supply pins of the
+fillers that the flow places after the hook on no net, since the database made from DEF had lost the block's global
+connection rules, which commit adf9cf2 carries over. None of these changed the layout's shapes or timing.
+
+`make pktbuf-drop-start` at commit adf9cf2, in the same clone, kept synthesis to global routing by their stamps and
+built the route stage again (1,005 s on 12 cores, beside CI run 19), with the same rounds, counts and extraction
+figures as at 00df802. Every one of the 129,831 supply pins of its `6_final.odb` (sha256 `ab3f21de4cd9fdad...`) is on
+its net. This is the adopted start.
+
+The drop's sources and settings were frozen at that commit in `tests/frozen/pktbuf_drop.sha256`, written again with
+each of the three mends of the hook and before the baseline, tolerance or replay ran on the adopted start. The hook
+sources the driver's files, which are lihir's own and not frozen: their digest is part of every stage's inputs, so
+a change to the driver builds the start again, and the judge's comparison is then made on what that driver built.
 
 ## Where the trials stand
 
