@@ -1,0 +1,64 @@
+# Replay of the full block's change list onto the dropped pktbuf
+
+`make pktbuf-drop-chain` ran at commit 9dd5370 in the clean clone that had built the full block's chain (commit
+c70468d) and the dropped block's start, tolerance and baseline (commit adf9cf2), all kept by their stamps. Its
+finishing run is `bin/lihir replay` of the change list that the full block's finishing run of that chain wrote
+(`build/pktbuf/finish/changes.txt`, 199,549 lines, version 3) onto the dropped block's start, followed by the rounds
+on what is left. The machine ran the fresh finishing run of the next section beside the rounds' last minutes and
+the judge.
+
+## Entries by kind and outcome
+
+Written by replay into `build/pktbuf_drop/finish/replay.tsv` (the reasons are those of doc/formats.rst):
+
+| Kind | Applied | Adapted | Dropped, by reason |
+|---|---|---|---|
+| via swap | 0 | 0 | 143,019 no_net, 38,538 no_via, 937 ambiguous, 249 check_failed, 90 illegal |
+| fill | 75 | 80 (replanned) | 1,530 check_failed, 82 no_room |
+| diode | 0 | 0 | 4 no_net, 1 no_violation |
+| jump | 0 | 0 | 2 no_net, 1 no_violation |
+| jump wiring | 0 | 0 | 5 no_net, 1 no_jump |
+| timing take-back record | 58 | 0 | 262 evidence_gone |
+| all | 133 | 80 | 184,721 |
+
+Replay took 318 s. Its checks found Metal Spacing markers of the router's checker on Metal3 at eight places (and a Min
+Area marker at a ninth) in both of its check passes, and the entries under them were dropped as `check_failed`.
+
+The drop is a new synthesis, placement and route of the whole block, not an edit of the release's layout, so most
+nets that the list names have no net of the same signature (their repair buffers and generated names differ), and
+where a net was found its via was not at the recorded place, since the wires were routed anew. 58 learned records
+went on to the rounds.
+
+## The rounds after replay
+
+| Round | Setup WNS slow | Hold WNS fast | Edits | Single cuts after | Density violations |
+|---|---|---|---|---|---|
+| start | +0.0392 ns | +0.0430 ns | | 234,614 | |
+| 1 | +0.0400 | +0.0411 | 192,183 | 46,154 | 201 |
+| 2 | +0.0400 | +0.0429 | 6,076 | 41,346 | 202 |
+| 3 | +0.0400 | +0.0429 | 1,337 | 40,655 | 204 |
+| closing | +0.0400 | +0.0429 | 6 taken back | | 210 |
+
+The closing pass was the best checkpoint. The run sent 13 nets to the router, among them net15312, the start's one
+violation of signoff's antenna check. `finish: lihir replay exit 0 after 1466 s`: replay 318 s, and the rounds' items
+(seconds, budget) load and analysis 50.8 (120), critical area 39.7 (180), planning 457.3 (240), checks, extraction
+and timing 378.2 (720), kit deck 180.1 (300), clip recheck 0 (60), margin 23.9 (120), 1,130 s in all.
+
+## Against a fresh finishing run
+
+`make pktbuf-drop-fresh` ran the plain finishing run on the same start in the same clone, into
+`build/pktbuf_drop/fresh`, beside the replay's kit deck and the judge (load average 8 to 10 on 15 cores). Neither run
+was measured alone.
+
+| | Replay and rounds | Fresh run |
+|---|---|---|
+| wall time | 1,466 s (replay 318, rounds 1,130) | 1,123 s |
+| planning / checks, extraction and timing / kit deck (s) | 457.3 / 378.2 / 180.1 | 483.3 / 330.3 / 164.5 |
+| rounds | 3 and a closing pass that took back 6 edits | 3 |
+| single cuts after the last round | 40,655 | 40,657 |
+| density violations by the engine's count | 210 | 203 |
+| setup WNS slow / hold WNS fast | +0.0400 / +0.0429 ns | +0.0400 / +0.0429 ns |
+| nets sent to the router | 13 | 13 |
+
+With 0.1% of the list applied or adapted, the replay bought nothing here: the rounds did the same work as a fresh
+run, and the replay's 318 s came on top.
