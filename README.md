@@ -174,6 +174,33 @@ each run sent to the router. The kit's extra DRC rules found no marker on the fi
 | Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | all pass | all pass | met |
 | Run time, reroute excluded | | | about 2,068 s alone (2,151 s with reroute) | 3,410 s with reroute, shared | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
 
+The dropped pktbuf was started by `make pktbuf-drop-start` at commit adf9cf2 at the frozen 7.3 ns, with the
+post-route repair of its flow (runs/pktbuf_drop/start.md), and its baseline and tolerance were made before replay ran
+on it (baseline.md, tolerance.md). `make pktbuf-drop-chain` at commit 9dd5370, in the clean clone that had built the
+full block's chain and then this start from an empty build folder, replayed the full block's change list onto it
+(133 entries applied, 80 adapted, 184,721 dropped, mostly because the drop is a new placement and route) and let the
+rounds finish the rest in 1,466 s, against 1,123 s for a fresh run on the same start with the same figures, both on a
+shared machine (replay.md). Its judge (judge.md):
+
+| Bar | Start | Baseline | lihir (replay, 9dd5370) | Result |
+|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 1 | 1 | 0 | met |
+| Antenna, the kit's strict deck | 88 | 118 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 9 rules | 9 rules | 0 | met |
+| Density, the LEF's 200 um windows (of 1,008) | 1,030 | 919 | 208 | missed |
+| Single-cut signal vias, at most half the baseline's | 234,602 | 65,337 | 40,655 (bar 32,668) | missed |
+| Setup WNS slow, fill bounded, within 3 ps and met | +39.2 ps | +19.5 ps | +40.0 ps | met |
+| Hold WNS fast, within 3 ps and met | +43.0 ps | +42.5 ps | +42.9 ps | met |
+| Setup and hold TNS, within 30 ps and met | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 | | 79 pass | met |
+| Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | met |
+| No new DRC marker, signoff's drc without density | 0 | 0 | 0 | met |
+| Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | met |
+| Run time, reroute excluded | | | 1,466 s with replay and reroutes, shared | met |
+
+The full block's and pktparse's chains ran from a clean clone of commit c70468d with an empty build folder on a new
+machine and reproduced every judge figure in the two tables above (runs/pktbuf/chain.md, runs/pktparse/chain.md).
+
 Release 1.0 is the full block's `make pktbuf-chain` from a clean clone of commit 3341d78 with an empty build folder
 (runs/pktbuf/finish.md and judge.md). The tag v1.0 is the commit that records it, and differs from 3341d78 only in
 documents, run records and the list of known misses. The start came out byte for byte the adopted one
@@ -270,7 +297,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    commit cfb2c75, runs/pktbuf/judge.md) and 34,142 on pktparse
    (3,988 over its bar of 30,154, runs/pktparse/judge.md), with 27 to 34 and 5 to 6 via swaps taken back a round.
    What limits both now: on the full block 23,134 sites have no legal variant and 5,865 are refused by the Metal1
-   short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing.
+   short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing. The
+   dropped pktbuf keeps 40,655 against its bar of 32,668 (runs/pktbuf_drop/judge.md); its sites were not counted by
+   cause.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -290,6 +319,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    (runs/pktparse/chain.md). At commit a6530a4, whose closing pass took back 16 edits where it had taken back
    1,294, pktparse leaves 179 low and the full block 184, and the engine reports 216 and 269 pairs of window and layer
    with no room for fill.
+   The dropped pktbuf leaves 208 windows low (runs/pktbuf_drop/judge.md), not counted by cause.
    The reduced block has no window out.
 3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
    the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
@@ -326,8 +356,12 @@ Missed targets, failing tests and parts not built, each with its cause.
    it 29 ps and was charged nothing (runs/pktbuf/setup_loss.md). The driver traces and takes back such fill after the
    round's extraction. On crcsum, round 1 of `driver_rounds` loses 3.3 ps, every round leaves 2 or 3 paths over their
    budget, whose edits are taken back, and the closing pass keeps 0.5715 ns against the start's 0.5712 ns.
-7. Replay onto the dropped pktbuf has not been run, because the dropped block's start, baseline and tolerance are
-   not finished (item 20), so replay's counts by reason on it and its time against a fresh run are not measured. The
+7. Replay onto the dropped pktbuf (`make pktbuf-drop-chain` at commit 9dd5370, runs/pktbuf_drop/replay.md) applied
+   133 of the full block's 184,934 entries as recorded, adapted 80 and dropped 184,721, in 318 s: 143,019 via swaps
+   and 11 antenna entries found no net with their signature, 38,538 via swaps found their net but no via at the
+   recorded place, 937 via swaps matched more than one net, and the rest were refused by a check or had lost their
+   evidence. The drop is a new synthesis, placement and route of the block, so the repair buffers and the wires that
+   the list's via swaps and fill refer to are not there; the rounds after replay then did the work. The
    rename-only case of the full block applies all 185,298 entries of the release's list and gives its finished
    layout but for names, in 1,181 s of replay (runs/pktbuf/rename_replay.md). Replay finds a refusal's evidence
    again by any shape of the flagged net in the flagged box, not by the shape that the checker measured, and a
@@ -426,32 +460,34 @@ Missed targets, failing tests and parts not built, each with its cause.
     empty build folder and gave the same figures on every bar (runs/pktparse/chain.md).
 20. The dropped pktbuf (an express class in a fifth descriptor queue, held in a 13th SRAM): its specification,
     RTL, bench and flow are written (designs/pktbuf_drop, doc/pktbuf.rst), and its bench's 12 runs pass in CI
-    (`make pktbuf-drop-bench`). Its first start judged by signoff (`d1`, RTL of commit 5f17967, express SRAM at
-    1880.16 283.50) missed setup at slow by 0.779 ns on the express SRAM's data pins, behind the access arbiter and
-    two hold delay cells, and clock slew at typ on one port-clock register that the tree left on a long branch
-    (runs/pktbuf_drop/start.md). Commit 80b6239 drives every input of the express SRAM from registers, and its
-    start `d2` cleared those pins and the clock group but missed setup at slow by 0.392 ns on 121 endpoints from
-    an egress scheduler into the page allocator. `d3` returns a page from registered flags and missed by 1.445 ns on
-    an ingress commit into a far scheduler's deficit, `d4` gives the core reset's release flop a copy per part of
-    the core and missed by 1.394 ns inside an ingress port's checksum logic, and `d5`, with the express memory at the
-    right end of the logic band, missed by 0.284 ns on 47 endpoints. Each trial failed on another path, with weak
-    cells on long wires that the flow's repair left alone, and routed 4 to 18% more wire than the release
-    (runs/pktbuf_drop/start.md). With the RTL and the site tried, the period was lengthened: `d6` at 7.4 ns missed
-    by 0.616 ns and `d7` at 7.5 ns by 0.262 ns, on the same kinds of path. The placements were then compared with the
-    release's: the express logic does not draw the ingress ports and the arbiters apart, but the 13th memory takes
-    7.4% of the rows and the drop's logic is 6.1% larger, so it is placed at 67% against 58% and its routed layouts
-    lose 0.3 to 1.7 ns against the flow's last estimate. No site or RTL change gives that room back within the
-    frozen die. `d8` at 7.8 ns missed by 33 ps on one endpoint, `d9` at 7.9 ns by 177 ps on eight and `d10` at 8.1 ns by
-    127 ps on 22, so what the layout moves between trials exceeds a step of the period, and room for the placer
-    (a larger die, outside the frozen settings) is the cause left to act on. A timing repair on the routed layout's
-    own extraction, applied to `d5` at 7.3 ns (`d11`, `d12`, `PKTBUF_POST_ROUTE_REPAIR=1`), reached +0.03 ns on that
-    extraction, but the router cannot route the changed nets alone around its own wires on this block (DRT-1010 on
-    wire points with their own extension, then 321,903 violations with those nets routed again too), and the full
-    new route that it needs instead lost the gain: -0.211 and -0.333 ns in signoff. No start is adopted, so its
-    baseline, tolerance, replay and judge have not run, and `make pktbuf-drop-chain` has not run.
-21. Release 2.0 is not made: it needs `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` from a
-    clean checkout with an empty build folder. pktparse's chain has run as one target in a clone whose start and
-    baseline it kept, and the dropped block's cannot run until it has a start (items 19 and 20).
+    (`make pktbuf-drop-bench`). Ten trials through the stock flow (`d1` to `d10`, runs/pktbuf_drop/start.md) missed
+    setup at slow by 0.03 to 1.44 ns, at 7.3 ns after RTL changes to the express memory's inputs, the page return and
+    the core reset's fanout and a second express site, and at 7.4 to 8.1 ns after them: the drop's 13th memory and
+    6.1% more logic place it at 67% against the release's 58%, and its routed layouts lose 0.3 to 1.7 ns against the
+    flow's last estimate, on a different path in each trial. A timing repair on the routed layout's own extraction
+    that then routes every net again (`d11`, `d12`) lost its gain to the new route. The start adopted at the frozen
+    7.3 ns comes from the same stock flow with a post-route repair (designs/pktbuf_drop/flow/post_route_repair.tcl,
+    `d13` to `d16`): it extracts the routed layout as signoff does, repairs setup by sizing and pin swaps past a
+    margin of 0.1 ns, routes again only the nets that it changed and those beside the changed cells with every other
+    net held in its wires by the driver's reroute, and repeats on the routed result until the extraction meets.
+    `make pktbuf-drop-start` at commit adf9cf2 met setup by 39 ps and hold by 43 ps in signoff after two rounds; its
+    sources and settings are frozen in tests/frozen/pktbuf_drop.sha256, and its baseline and tolerance were recorded
+    before replay ran (runs/pktbuf_drop/baseline.md, tolerance.md). Weaknesses of that start: the hook's reroute
+    repairs no antennas, so the start carries one violation of signoff's antenna check (net15312, ratio 283 against
+    200), which pktbuf's start does not; the hook sources lihir's driver files, whose digest counts in every stage of
+    the start because the frozen stage runner names no stage for the hook's settings, so a change to the driver
+    builds the start again from synthesis; and the repair's estimate of the nets that it changes was 0.13 to 0.16 ns
+    optimistic in one round, which the second round closed on this layout only. A first form at a margin of 0.4 ns
+    strung 49 `rebuffer` cells on one side path (`d13`, -0.566 ns), so buffering is left out. `make pktbuf-drop-chain` at commit 9dd5370 replayed the
+    full block's list, finished the rest and judged the result: every bar is met but the via bar (40,655 single
+    cuts against 32,668) and the LEF windows (208 low), as on the other full-size blocks (runs/pktbuf_drop/judge.md,
+    replay.md).
+21. Release 2.0 is not made. `make pktbuf-chain` and `make pktparse-chain` ran from a clean clone of commit c70468d
+    with an empty build folder and reproduced every judge figure of both blocks (runs/pktbuf/chain.md,
+    runs/pktparse/chain.md), and the dropped block's start, tolerance, baseline, replay and judge were made in the
+    same clone, brought to commits adf9cf2 and 9dd5370, from an empty build folder (runs/pktbuf_drop/). The via bar
+    and the LEF's 200 um windows are missed on all three full-size blocks (items 1 and 2), so the release's bars are
+    not all met, and no single commit has run all three chains.
 22. On pktparse at commit 1b54ea9 the run's deck found 100 V1.c markers (Metal1 enclosure of Via1), 96 in the top
     cell and 4 inside `Via1_DEF_99b6b4f2`, and the revert pass took back only the edits under the top cell's markers,
     so signoff's drc flagged 4 V1.c markers on the finished layout (runs/pktparse/finish.md, judge_1b54ea9.md). The
