@@ -265,8 +265,8 @@ The chain's steps read each other's results, and the rest runs beside them:
 
 Run again on commit 121db32, which changed documents only, it passed the same way in 1,840 s while the host took
 9% of the cores on average against 3% (runs/ci.md, run 6), and on commit 6dea341 in 1,800 s (run 7). The same run took 1,790 s on commit f0cdacb (run 1), and
-722 s on commit 0843a73 on an earlier machine. CI misses its aim of about twenty minutes on this machine (Known
-issues).
+722 s on commit 0843a73 on an earlier machine. CI missed its aim of about twenty minutes on that machine (Known
+issues); on a new machine it passed on commit adf9cf2 in 873 s (runs/ci.md, run 19).
 
 ## Known issues
 
