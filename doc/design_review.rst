@@ -278,16 +278,18 @@ connectivity, and the changed plan was read once more against the requirements.
        geometry. Each learned record (an edit taken back for timing, a site refused by a check) carries its evidence
        and is carried into the rounds only where that evidence is found again.
      - Cases ``replay_learned`` (a moved gate, a moved neighbour, a path that gained slack), ``replay_rename`` and
-       ``replay_ambiguous``, and the full block's rename-only replay (``runs/pktbuf/rename_replay.md``). Replay onto
-       the dropped pktbuf was not run (README, known issues).
+       ``replay_ambiguous``, the full block's rename-only replay (``runs/pktbuf/rename_replay.md``), and the replay
+       of the full block's list onto the dropped pktbuf (``runs/pktbuf_drop/replay.md``: 133 entries applied, 80
+       adapted, and the rest dropped with a reason, most for a net or via that the drop's new route does not have).
    * - The run-time budget does not close on measured times: planning took 991 s against 240 (the via planner's
        round 1 alone 781 s on 4 of 15 cores), the split deck 447 s against 300, and the dropped block adds a 13th
        SRAM and replay's matching. CI took 1,635 to 1,840 s against 1,200.
      - medium
      - The planners take every core by default, and the via planner's exact stage, sort, prices and CA tiles run on
        the threads. A take-back indexes the DEF once instead of once per via swap. CI keeps starting from an empty
-       build folder, so that every landing shows that the reduced start rebuilds from committed files, and its aim
-       stays listed as missed with its cause.
+       build folder, so that every landing shows that the reduced start rebuilds from committed files, and each
+       rehearsal's time is recorded against the aim.
      - ``engine_threads`` (the same plan on 1 and 4 threads), ``runs/pktbuf/runtime.md`` (round 1's via planner on
        4 and 12 threads, the take-back before and after), the full block's stage table in ``runs/pktbuf/finish.md``,
-       and the CI time in the README. No run alone was made (README, known issues).
+       and the CI times in ``runs/ci.md`` (873 s on a clean clone of adf9cf2, run 19). Planning remains over its
+       240 s item on both full-size blocks (README, known issues).
