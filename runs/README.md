@@ -16,12 +16,17 @@ under `build/`.
 | `chain.md` | a chain run as one target, what each step kept or ran or how long it took, and its bars beside the earlier run's (pktbuf, pktparse) | hand, from `make BLOCK-chain` |
 | `rename_replay.md` | the full block's change list replayed onto its start with every generated name changed, by kind and outcome, against the finished layout | hand, from `make pktbuf-rename-replay` |
 | `bench.md` | the block's testbench against each RTL commit, the mismatches found and the planted faults it caught (pktparse) | hand, from `make pktparse-bench` |
+| `extra_rules.md` | the kit's extra DRC rules (`sg13g2_maximal.drc`) run once on a finished layout, which signoff leaves out above 10,000 cells | hand, from a `klayout` run |
+| `replay.md` | a change list replayed onto a changed block (the dropped pktbuf), its entries by kind, outcome and reason, and replay with its rounds against a fresh run | hand, from `make pktbuf-drop-chain` |
 
 Records written before commit 9d8d37d name some commits that are not in this history (06801b3, 0c19bb7, 1842875,
 1d74dfc, 205abba, 211e7ac, 2cdaa5d, 2fe09ca, 361fbb7, 36b868f, 3dbe0b2, 5539441, 70f6719, 94074aa, af75e3b, b8c1552,
 cace171, d08703d, fb92cac). They were made on a line of work that did not land as such. Its last state came into
 this history as commits 9d8d37d to 0cc9b31, which were not compared file by file with each commit named, so a figure
 that names one of them is of code close to, but not proven equal to, that of 0cc9b31.
+
+`release-2.0.md`, at the top of this folder, records the three full-size chains of release 2.0, run from one clean
+checkout, with each step's time.
 
 BLOCK stands for the block's target name (`pktbuf`, `pktbuf-small`, `pktparse`, `pktbuf-drop`), and the folder is
 named after its flow name (`pktbuf`, `pktbuf_small`, `pktparse`, `pktbuf_drop`).

@@ -1,6 +1,6 @@
 # Judging of pktbuf
 
-Written by scripts/judge.tcl (`make pktbuf-judge`). The finished layout of `make pktbuf-finish` was judged against the routed start and the baseline of `make pktbuf-baseline`, each check in a fresh process. The judge took 4338 s on 4 cores. 2 bars failed.
+Written by scripts/judge.tcl (`make pktbuf-judge`). The finished layout of `make pktbuf-finish` was judged against the routed start and the baseline of `make pktbuf-baseline`, each check in a fresh process. The judge took 2146 s on 4 cores. 2 bars failed.
 
 | Bar | Start | Baseline | Final | Requirement | Result | Runs |
 |---|---|---|---|---|---|---|

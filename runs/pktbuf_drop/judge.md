@@ -1,6 +1,6 @@
 # Judging of pktbuf_drop
 
-Written by scripts/judge.tcl (`make pktbuf-drop-judge`). The finished layout of `make pktbuf-drop-finish` was judged against the routed start and the baseline of `make pktbuf-drop-baseline`, each check in a fresh process. The judge took 2246 s on 4 cores. 2 bars failed.
+Written by scripts/judge.tcl (`make pktbuf-drop-judge`). The finished layout of `make pktbuf-drop-finish` was judged against the routed start and the baseline of `make pktbuf-drop-baseline`, each check in a fresh process. The judge took 2440 s on 4 cores. 2 bars failed.
 
 | Bar | Start | Baseline | Final | Requirement | Result | Runs |
 |---|---|---|---|---|---|---|

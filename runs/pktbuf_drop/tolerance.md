@@ -31,7 +31,28 @@ Times are in ns. The tolerance of each figure is max(S - m + 3.8698 s, floor), s
 | Hold TNS, fast | 0 | 0 | 0 | 0.030 (floor) |
 
 Unlike both pktbuf blocks and pktparse, the setup WNS figure is above its floor: run 5's set of 36 nets lost 35.6 ps
-of setup WNS at slow, while the other nine moved it by at most 0.4 ps. The set of run 5 was not traced to the path
-that lost. The same ten runs on the start of commit 00df802, whose layout differs only in its supply connections,
+of setup WNS at slow, while the other nine moved it by at most 0.4 ps. The same ten runs on the start of commit 00df802, whose layout differs only in its supply connections,
 gave the same figures. This figure guides the rounds; the judge takes its own tolerance from ten reroutes of the nets
 that the finishing run sends to the router.
+
+## Run 5 traced
+
+The release runs of commit ce7f093 made the tolerance again from a clean clone with an empty build folder, and every
+figure of the ten runs came out the same (run 5 again at 0.0036 ns); only the wall times differ (203 to 265 s). Its
+loss was traced in that build (`build/baseline/pktbuf_drop/tolerance`) by comparing the worst setup path's stages in
+`lihir time`'s path lists (`start/layout.slow.paths`, `run_5/time/layout.slow.paths`) and the coupling of the two
+stages that moved in the slow extractions without fill (`layout.removed.slow.spef`):
+
+| Stage of `gen_ingress[1].u_ingress.crc[10]` (setup, slow) | Start (ns) | Run 5 (ns) | Change |
+|---|---|---|---|
+| `_28037_` | 0.468 | 0.493 | +25 ps |
+| `_01862_` | 0.197 | 0.205 | +8 ps |
+| each of the other 29 stages | | | within 1 ps |
+| path slack | 0.0392 | 0.0036 | -35.6 ps |
+
+Neither net is in run 5's set. One that is, `_27784_`, was routed anew beside `_28037_`: the extraction of run 5 gives
+the two nets 3.76 fF of coupling that the start does not have, and `_28037_`'s total capacitance rises from 27.07 to
+29.64 fF. `_01862_` gains 0.20 fF beside `_27946_`, another net of the set; the rest of its 8 ps was not split between
+that coupling and the slower transition that it receives from `_28037_`. The start's worst path thus lies beside a
+net of run 5's draw, and the reroute of that one net costs it 36 ps, which sets the block's figure. The judge takes
+its tolerance from the finishing run's own rerouted nets, not from this figure.

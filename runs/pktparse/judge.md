@@ -1,6 +1,6 @@
 # Judging of pktparse
 
-Written by scripts/judge.tcl (`make pktparse-judge`). The finished layout of `make pktparse-finish` was judged against the routed start and the baseline of `make pktparse-baseline`, each check in a fresh process. The judge took 2742 s on 8 cores. 2 bars failed.
+Written by scripts/judge.tcl (`make pktparse-judge`). The finished layout of `make pktparse-finish` was judged against the routed start and the baseline of `make pktparse-baseline`, each check in a fresh process. The judge took 1773 s on 4 cores. 2 bars failed.
 
 | Bar | Start | Baseline | Final | Requirement | Result | Runs |
 |---|---|---|---|---|---|---|
