@@ -59,14 +59,15 @@ in doc/usage.rst. The test block's configuration is written by `scripts/block_co
 | `make pktbuf-drop-replay` | the full block's change list (build/pktbuf/finish/changes.txt) replayed onto the dropped start, and the rounds that finish the rest, into build/pktbuf_drop/finish |
 | `make pktbuf-drop-fresh` | a fresh finishing run on the dropped start into build/pktbuf_drop/fresh, for the run time |
 | `make pktbuf-small-bench`, `make pktparse-bench`, `make pktbuf-drop-bench` | the testbench runs of the reduced pktbuf, pktparse and the dropped pktbuf against their models |
-| `make pktbuf-images`, `make pktparse-image` | the placement pictures in doc/img from the blocks' final databases |
+| `make pktbuf-images`, `make pktparse-image`, `make pktbuf-drop-image` | the placement pictures in doc/img from the blocks' final databases |
+| `make release` | the three full-size chains, `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain`, one after the other |
 | `make test-blocks` | our test block crcsum through the flow, for the unit tests |
 | `make faults` | the planted faults of tests/faults/table.tsv |
 
 Every block of scripts/blocks.txt has the baseline, tolerance, finish, judge and chain targets, named after its flow
 name with dashes, so a new block needs a row there and a start target. CI runs the reduced block's targets, the three
 benches and `make faults`. The full-size targets and `make pktbuf-small-tolerance` run outside CI; a release runs
-`make pktbuf-chain` from a clean checkout.
+`make release` from a clean checkout.
 
 ## Documents
 
@@ -83,6 +84,41 @@ benches and `make faults`. The full-size targets and `make pktbuf-small-toleranc
 | runs/ | the record of each run that decided something |
 
 ## Status
+
+### Release 2.0
+
+Release 2.0 is commit ce7f093. `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` ran from one
+clean clone of it with an empty build folder, side by side on one machine (15 cores, load average 4 to 16); the
+judges' reports are runs/pktbuf/judge.md, runs/pktparse/judge.md and runs/pktbuf_drop/judge.md, and
+runs/release-2.0.md gives each step's time. `make release` runs the same three chains one after the other. Each start came
+out byte for byte the adopted one, each tolerance gave its stored figures, and each finished DEF and change list are
+byte for byte those of the earlier chains (pktbuf and pktparse at commit c70468d, the drop at 9dd5370), so the
+figures equal those of the tables below, whose runs the paragraphs under them name; the reports that the release's
+judges replaced differed from theirs only in the judge's own run time. Two bars are missed on every full-size block: the via bar and the LEF's
+200 um windows (Known issues, items 1 and 2). The reduced block is judged in CI on every landing (`small-judge`, a listed miss of
+the via bar, item 1).
+
+| Bar | pktbuf | pktparse | pktbuf after the drop (replay) | Result |
+|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 0 | 0 | met |
+| Antenna, the kit's strict deck | 0 | 0 | 0 | met |
+| Density, signoff's drc with the kit's density rules | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows | 183 of 1,008 | 179 of 700 | 208 of 1,008 | missed |
+| Single-cut signal vias, at most half the baseline's | 30,429 (bar 28,775) | 34,142 (bar 30,154) | 40,655 (bar 32,668) | missed |
+| Setup WNS slow, fill bounded, within tolerance and met | +192.7 ps (start +192.2) | +112.7 ps (start +112.5) | +40.0 ps (start +39.2) | met |
+| Hold WNS fast, within tolerance and met | +20.1 ps (start +20.4) | +88.0 ps (start +89.3) | +42.9 ps (start +43.0) | met |
+| Setup and hold TNS | 0 | 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 pass | 75 pass | 79 pass | met |
+| Short CA on each metal no higher than the baseline's | lower or equal on all seven | same | same | met |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | all pass | all pass | all pass | met |
+| Finishing run, wall time (shared machine) | 911 s | 1,115 s | 1,709 s with replay | see item 8 |
+
+![The dropped pktbuf's placement](doc/img/pktbuf_drop_placement.png)
+
+The dropped pktbuf's start (`make pktbuf-drop-image`): twelve SRAMs above and below the core band, as in the
+released block, and the express queue's SRAM at the band's right end.
+
+### Earlier runs
 
 Both blocks were refrozen on starts that meet setup and hold at both corners in signoff: the reduced block at 5.9 ns
 and the full block at 7.3 ns, each the shortest period in steps of 0.1 ns that met in the tries of
@@ -298,8 +334,10 @@ Missed targets, failing tests and parts not built, each with its cause.
    (3,988 over its bar of 30,154, runs/pktparse/judge.md), with 27 to 34 and 5 to 6 via swaps taken back a round.
    What limits both now: on the full block 23,134 sites have no legal variant and 5,865 are refused by the Metal1
    short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing. The
-   dropped pktbuf keeps 40,655 against its bar of 32,668 (runs/pktbuf_drop/judge.md); its sites were not counted by
-   cause.
+   dropped pktbuf keeps 40,655 against its bar of 32,668 (runs/pktbuf_drop/judge.md). In the release runs of commit
+   ce7f093 its unfixed report gives 27,232 sites with no legal variant (17,655 of them Via1), 9,086 refused by the
+   Metal1 short-CA budget and 4,337 by timing; the timing refusals are three times the full block's 1,312, since the
+   drop's start meets setup by 39 ps against 192 ps.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -319,7 +357,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    (runs/pktparse/chain.md). At commit a6530a4, whose closing pass took back 16 edits where it had taken back
    1,294, pktparse leaves 179 low and the full block 184, and the engine reports 216 and 269 pairs of window and layer
    with no room for fill.
-   The dropped pktbuf leaves 208 windows low (runs/pktbuf_drop/judge.md), not counted by cause.
+   The dropped pktbuf leaves 208 windows low (runs/pktbuf_drop/judge.md), and the engine reports 249 pairs of window
+   and layer with no room for fill in the release runs of commit ce7f093; they were not sorted by what holds them
+   free.
    The reduced block has no window out.
 3. Timing tolerance: the judge takes the tolerance of the timing bars from ten reroutes of exactly the nets that
    the run sent to the router, and the block's own figure, from ten sets of 0.1% of the nets, guides the rounds.
@@ -362,6 +402,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    recorded place, 937 via swaps matched more than one net, and the rest were refused by a check or had lost their
    evidence. The drop is a new synthesis, placement and route of the block, so the repair buffers and the wires that
    the list's via swaps and fill refer to are not there; the rounds after replay then did the work. The
+   release runs of commit ce7f093 gave the same counts and the same finished DEF (runs/release-2.0.md). The
    rename-only case of the full block applies all 185,298 entries of the release's list and gives its finished
    layout but for names, in 1,181 s of replay (runs/pktbuf/rename_replay.md). Replay finds a refusal's evidence
    again by any shape of the flagged net in the flagged box, not by the shape that the checker measured, and a
@@ -481,13 +522,18 @@ Missed targets, failing tests and parts not built, each with its cause.
     strung 49 `rebuffer` cells on one side path (`d13`, -0.566 ns), so buffering is left out. `make pktbuf-drop-chain` at commit 9dd5370 replayed the
     full block's list, finished the rest and judged the result: every bar is met but the via bar (40,655 single
     cuts against 32,668) and the LEF windows (208 low), as on the other full-size blocks (runs/pktbuf_drop/judge.md,
-    replay.md).
-21. Release 2.0 is not made. `make pktbuf-chain` and `make pktparse-chain` ran from a clean clone of commit c70468d
-    with an empty build folder and reproduced every judge figure of both blocks (runs/pktbuf/chain.md,
-    runs/pktparse/chain.md), and the dropped block's start, tolerance, baseline, replay and judge were made in the
-    same clone, brought to commits adf9cf2 and 9dd5370, from an empty build folder (runs/pktbuf_drop/). The via bar
-    and the LEF's 200 um windows are missed on all three full-size blocks (items 1 and 2), so the release's bars are
-    not all met, and no single commit has run all three chains.
+    replay.md). The release runs of commit ce7f093 built the start again byte for byte and gave the same figures. The
+    block's own setup tolerance (47 ps) comes from one of its ten reroutes, which lost 36 ps: a net of that draw was
+    routed anew beside a net of the start's worst path and added 3.8 fF of coupling to it (runs/pktbuf_drop/tolerance.md,
+    Run 5 traced). The kit's extra DRC rules found no marker on its finished layout (runs/pktbuf_drop/extra_rules.md).
+21. Release 2.0 (commit ce7f093, runs/release-2.0.md) misses two bars on every full-size block: the via bar and
+    the LEF's 200 um windows (items 1 and 2). Its three chains ran side by side from one clean clone, and the dropped
+    block's chain was started by hand once the full block's finishing run had written its change list; `make
+    release`, added after the release, runs the same chains one after the other and was not run as a whole. Each
+    chain's tolerance step writes the block's `runs/BLOCK/tolerance.tsv` in the checkout again, with the reroutes'
+    new wall times, and the finishing run's configuration digests that file, so the finishing run's stamp depends on
+    those wall times: restoring the committed file, or making the tolerance again, makes the finishing run run again
+    although every figure is the same, and leaves the checkout with a changed file.
 22. On pktparse at commit 1b54ea9 the run's deck found 100 V1.c markers (Metal1 enclosure of Via1), 96 in the top
     cell and 4 inside `Via1_DEF_99b6b4f2`, and the revert pass took back only the edits under the top cell's markers,
     so signoff's drc flagged 4 V1.c markers on the finished layout (runs/pktparse/finish.md, judge_1b54ea9.md). The
