@@ -558,3 +558,12 @@ Missed targets, failing tests and parts not built, each with its cause.
     a84964d forbids every variant at a site whose swap a round took back for timing (`vias_forbid_site`,
     `rounds_timing_sites`), and in the full block's run of commit cfb2c75 the path came back to 0.5 ps below the
     start in round 2. Swaps carried in from an earlier run's learned records still forbid only their own variant.
+25. The dropped block's post-route repair (designs/pktbuf_drop/flow/post_route_repair.tcl) has weaknesses found by
+    reading it, left because the file is frozen with the block's start and a change builds the start again from
+    synthesis: `pktbuf_take_nets` repeats what the driver's `lihir::splice` does (takes listed nets' statements from
+    another DEF and adds missing vias), because `lihir::splice` replaces one net at a time in the whole DEF text and so
+    takes time quadratic in the number of nets, which the hook's 36,000 held nets would feel; each pass parses the
+    routed and repaired DEF files (about 40 MB each) again, up to five times a round; the test for a special or
+    supply net is written three times; and `PKTBUF_POST_ROUTE_DRIVER` digests every driver file, those that the hook
+    never sources included, so a change to any of them builds the start again. The finishing runs splice 3 to 13
+    nets, where the quadratic replace was not seen to cost time.

@@ -62,3 +62,25 @@ was measured alone.
 
 With 0.1% of the list applied or adapted, the replay bought nothing here: the rounds did the same work as a fresh
 run, and the replay's 318 s came on top.
+
+## Measured alone, at the release
+
+After the three chains of release 2.0 (commit ce7f093, runs/release-2.0.md) had ended, the same clone ran the two
+finishing runs one after the other with nothing else of ours on the machine, into folders of their own:
+`tclsh scripts/judge/finish.tcl pktbuf_drop build/pktbuf_drop/alone_replay build/pktbuf/finish/changes.txt` and then
+`make pktbuf-drop-fresh` (into `build/pktbuf_drop/fresh`). The load average, sampled each minute, stood at 4 to 12,
+which is the runs' own 15 threads; a placement picture was drawn on one core for a few seconds during the replay.
+
+| | Replay and rounds, alone | Fresh run, alone |
+|---|---|---|
+| wall time (`finish.tcl`'s figure) | 1,705 s (replay 377, rounds 1,306) | 1,243 s |
+| load and analysis / critical area / planning (s) | 60.3 / 41.6 / 520.7 | 71.2 / 41.5 / 541.2 |
+| checks, extraction and timing / kit deck / margin (s) | 445.9 / 208.7 / 28.6 | 373.1 / 185.5 / 30.1 |
+| rounds | 3 and a closing pass | 3 |
+| single cuts after the last round | 40,655 | 40,657 |
+| density violations by the engine's count | 210 | 203 |
+| setup WNS slow / hold WNS fast | +0.0400 / +0.0429 ns | +0.0400 / +0.0429 ns |
+
+The replay's finished DEF is byte for byte that of the release chain's replay. Alone, replay with its rounds took
+462 s more than the fresh run for the same figures, so on this drop the replay costs its own time and a closing pass
+and saves none of the rounds' work. Both stay under the specification's 30 minutes.
