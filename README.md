@@ -111,7 +111,7 @@ the via bar, item 1).
 | Signoff's timing checks that pass at the start | 79 pass | 75 pass | 79 pass | met |
 | Short CA on each metal no higher than the baseline's | lower or equal on all seven | same | same | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | all pass | all pass | all pass | met |
-| Finishing run, wall time (shared machine) | 911 s | 1,115 s | 1,709 s with replay | see item 8 |
+| Finishing run, wall time alone, reroutes included, at most 30 minutes | 964 s | 1,096 s | 1,705 s with replay (1,243 s fresh) | met |
 
 ![The dropped pktbuf's placement](doc/img/pktbuf_drop_placement.png)
 
@@ -208,7 +208,7 @@ each run sent to the router. The kit's extra DRC rules found no marker on the fi
 | Short CA on each metal no higher than the baseline's (sampler) | | | lower or equal on all seven | same | same | same | met |
 | No new DRC marker, signoff's drc without density | 0 | 0 | 0 | 0 | 0 | 4 V1.c | met |
 | Placement, routing, LVS, equiv, frozen, clock wiring | | | all pass | all pass | all pass | all pass | met |
-| Run time, reroute excluded | | | about 2,068 s alone (2,151 s with reroute) | 3,410 s with reroute, shared | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed |
+| Run time, reroute excluded | | | about 2,068 s alone (2,151 s with reroute) | 3,410 s with reroute, shared | 2,737 s with reroute, shared | 2,561 s with reroute, alone | missed then; 1,096 s alone with reroutes at the release, on another machine |
 
 The dropped pktbuf was started by `make pktbuf-drop-start` at commit adf9cf2 at the frozen 7.3 ns, with the
 post-route repair of its flow (runs/pktbuf_drop/start.md), and its baseline and tolerance were made before replay ran
@@ -336,8 +336,9 @@ Missed targets, failing tests and parts not built, each with its cause.
    short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing. The
    dropped pktbuf keeps 40,655 against its bar of 32,668 (runs/pktbuf_drop/judge.md). In the release runs of commit
    ce7f093 its unfixed report gives 27,232 sites with no legal variant (17,655 of them Via1), 9,086 refused by the
-   Metal1 short-CA budget and 4,337 by timing; the timing refusals are three times the full block's 1,312, since the
-   drop's start meets setup by 39 ps against 192 ps.
+   Metal1 short-CA budget and 4,337 by timing; the timing refusals are more than three times the full block's 1,312.
+   The drop's start meets setup by 39 ps where the full block's meets it by 192 ps, which leaves smaller path
+   budgets; the refusals were not traced site by site to that cause.
 2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
@@ -409,7 +410,11 @@ Missed targets, failing tests and parts not built, each with its cause.
    refused diode or jump is carried but bars nothing. Take-backs for the placement check, antenna check, parasitics
    and the kit's deck keep no learned record. A list of version 1 or 2 needs its finished layout (`--signed-on`),
    without which a net that shares the first level of its signature with another is found only by its name.
-8. Run time: the release run's finishing run took 2,080 s against 30 minutes, reroute included, while the judge of
+8. Run time: at release 2.0 (commit ce7f093), each finishing run measured alone after the chains, reroutes
+   included, stays under 30 minutes: 964 s on the full pktbuf, 1,096 s on pktparse, and 1,705 s for the dropped
+   block's replay with its rounds against 1,243 s for a fresh run on the same start (runs/release-2.0.md,
+   runs/pktbuf_drop/replay.md). Planning stays over its 240 s item in each: 402 s, 373 s, and 521 s (replay) and
+   541 s (fresh). The figures below are earlier. Release 1.0's finishing run took 2,080 s against 30 minutes, reroute included, while the judge of
    another clone shared the machine, and no run alone was made at that commit. Planning took 991 s against its 240 s
    item (the via planner of round 1 alone 781 s) and the split kit deck 447 s against 300. The run of commit 02c4b12
    took 1,346 s. The run with the path budgets (commit b8c1552) took 4,284 s on 15 threads while three other flows
@@ -435,7 +440,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    same kind, in the chains from a clean clone of commit c70468d, the finishing runs took 1,096 s on the full pktbuf
    and 1,287 s on pktparse, reroutes included, beside other flows (load average 3 to 32), with the same rounds and
    figures; planning took 404 s and 427 s against its 240 s item (runs/pktbuf/chain.md, runs/pktparse/chain.md).
-   Neither was measured alone on this machine.
+   Both were measured alone at release 2.0, as given at the top of this item.
 9. On a new machine of the same kind, mostly idle, CI passed on commit 0cc9b31 in 781 s (13 min 4 s with apt,
    runs/ci.md, run 10), within the aim. On this machine with nothing else of ours running, it took 1,670 s on commit
    fce701f (run 15), the reduced block's start 576 s and its finishing run 573 s of it; the cause of the difference

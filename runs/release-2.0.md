@@ -55,3 +55,19 @@ the stored ones were kept.
 | Signoff's timing checks that pass at the start | 79 pass | 75 pass | 79 pass | met |
 | Short CA on each metal against the baseline (sampler) | lower or equal on all seven | lower or equal on all seven | lower or equal on all seven | met |
 | Placement, routing, LVS, equiv, frozen, no new DRC marker, clock and dont-touch wiring | pass | pass | pass | met |
+
+## Finishing runs alone
+
+After the three chains had ended, the same clone ran each block's finishing run once more, one after the other with
+nothing else of ours on the machine but a placement picture drawn in a few seconds during the drop's replay, each into a folder of its own (`tclsh scripts/judge/finish.tcl BLOCK FOLDER
+[LIST]`); the load average, sampled each minute, stood at 4 to 12, the runs' own 15 threads. Each wrote the same
+finished DEF, byte for byte, as its chain.
+
+| Block | Folder | Wall time, reroutes included (s) | Planning (budget 240) | Checks, extraction and timing (720) | Kit deck (300) |
+|---|---|---|---|---|---|
+| pktbuf | `build/pktbuf/alone` | 964 | 401.8 | 231.1 | 188.7 |
+| pktparse | `build/pktparse/alone` | 1,096 | 373.1 | 439.5 | 138.0 |
+| pktbuf after the drop, replay and rounds | `build/pktbuf_drop/alone_replay` | 1,705 (replay 377) | 520.7 | 445.9 | 208.7 |
+| pktbuf after the drop, fresh run | `build/pktbuf_drop/fresh` | 1,243 | 541.2 | 373.1 | 185.5 |
+
+Every run is under the specification's 30 minutes, and planning is over its item in every run.
