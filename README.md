@@ -302,7 +302,8 @@ The chain's steps read each other's results, and the rest runs beside them:
 Run again on commit 121db32, which changed documents only, it passed the same way in 1,840 s while the host took
 9% of the cores on average against 3% (runs/ci.md, run 6), and on commit 6dea341 in 1,800 s (run 7). The same run took 1,790 s on commit f0cdacb (run 1), and
 722 s on commit 0843a73 on an earlier machine. CI missed its aim of about twenty minutes on that machine (Known
-issues); on a new machine it passed on commit adf9cf2 in 873 s (runs/ci.md, run 19).
+issues); on a new machine it passed on commit adf9cf2 in 873 s (runs/ci.md, run 19), and on commit be15c96, after
+the release runs, in 751 s (run 20).
 
 ## Known issues
 
@@ -455,7 +456,8 @@ Missed targets, failing tests and parts not built, each with its cause.
    on one thread of Tcl, while the cores stood idle 43% of the time on average in that run. On a second new machine of
    the same kind CI passed on commit ef47c3b in 1,262 s (21 min 6 s with apt, run 18) while the dropped block's
    baseline and pktparse's chain ran beside it, a minute over the aim, and on commit adf9cf2 in 873 s (14 min 35 s,
-   run 19) beside the dropped block's start, within it.
+   run 19) beside the dropped block's start, within it, and on commit be15c96 in 751 s (12 min 33 s, run 20) with
+   nothing else of ours running.
 10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill

@@ -484,3 +484,30 @@ ci: 82 passed, 0 failed, 873 s
 | faults | 214 |
 
 The `time` of the whole `.ci/run`, apt included, was 14 min 35 s, within the aim of about twenty minutes.
+
+## Run 20: commit be15c96, 751 s
+
+`.ci/run` in a clean clone of be15c96 (`build/` linked to an empty cache folder), with
+an empty HOME and only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and CI set, after the release runs had ended, with
+nothing else of ours running. The commit adds `make release` and `make pktbuf-drop-image` to the make files since
+run 19; the rest is documents and run records. 82 checks passed, and `small-judge` failed as listed, with the figures
+of run 16 (2 LEF windows low, 4,767 single cuts against 4,269). Replay's check applied all 27,072 entries as
+recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 751 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 271 |
+| small-owner | 92 |
+| small-baseline-start, small-baseline-layout, small-baseline | 133, 121, 3 |
+| small-finish | 224 |
+| small-replay | 100 |
+| small-judge | 161 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 16, 25, 34 |
+| faults | 153 |
+
+The `time` of the whole `.ci/run`, apt included, was 12 min 33 s, within the aim of about twenty minutes.
