@@ -90,7 +90,8 @@ benches and `make faults`. The full-size targets and `make pktbuf-small-toleranc
 Release 2.0 is commit ce7f093. `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` ran from one
 clean clone of it with an empty build folder, side by side on one machine (15 cores, load average 4 to 16); the
 judges' reports are runs/pktbuf/judge.md, runs/pktparse/judge.md and runs/pktbuf_drop/judge.md, and
-runs/release-2.0.md gives each step's time. `make release` runs the same three chains one after the other. Each start came
+runs/release-2.0.md gives each step's time. The commits after it change documents and run records, and add the
+make targets `release`, which runs the same three chains one after the other, and `pktbuf-drop-image`. Each start came
 out byte for byte the adopted one, each tolerance gave its stored figures, and each finished DEF and change list are
 byte for byte those of the earlier chains (pktbuf and pktparse at commit c70468d, the drop at 9dd5370), so the
 figures equal those of the tables below, whose runs the paragraphs under them name; the reports that the release's
