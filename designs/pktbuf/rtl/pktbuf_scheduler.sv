@@ -97,7 +97,9 @@ module pktbuf_scheduler #(
   // SCHEDULER
   // Each flow (ingress port and class) gets its class quantum at the start
   // of its turn and sends head packets while their length fits the deficit.
-  // An emptied flow loses its deficit.
+  // An emptied flow loses its deficit. A disabled port begins no readout: a
+  // head packet read while it is disabled stays at the head of its queue,
+  // and its flow keeps its turn and deficit.
   typedef enum logic [1:0] {PICK, READ, LATCH, SEND} state_t;
 
   state_t               state;
@@ -132,7 +134,7 @@ module pktbuf_scheduler #(
   assign {descriptor_page, descriptor_length} = descriptor[PAGE_BITS+5:0];
   assign length        = 9'(descriptor_length) + 9'd1;
   assign fits          = length <= current_deficit;
-  assign dequeue       = state == SEND && fits && readout_idle;
+  assign dequeue       = state == SEND && fits && readout_idle && enable;
   assign emptied       = current_head + 1'b1 == current_tail
                          && !(commit_take && commit_flow == current);
 
@@ -204,6 +206,8 @@ module pktbuf_scheduler #(
           if (!fits) begin
             in_turn <= 1'b0;
             state   <= PICK;
+          end else if (!enable) begin
+            state <= PICK;
           end else if (readout_idle) begin
             if (emptied) in_turn <= 1'b0;
             state <= PICK;

@@ -107,7 +107,10 @@ module pktbuf_scheduler #(
   // of its turn and sends head packets while their length fits the deficit.
   // An emptied flow loses its deficit. A waiting express packet goes ahead
   // of the next head packet, also of one already read and not yet sent,
-  // and the flow in turn keeps its turn and deficit. The express queues'
+  // and the flow in turn keeps its turn and deficit. A disabled port begins
+  // no readout: a head packet read while it is disabled stays at the head of
+  // its queue, its flow keeping its turn and deficit, and an express packet
+  // read from its queue waits in SEND until the port is enabled. The express queues'
   // state is registered here first, because they sit apart from the
   // schedulers, and their read data arrives three cycles after the grant.
   // The current flow's deficit is kept in a register of its own, so that
@@ -149,7 +152,7 @@ module pktbuf_scheduler #(
   assign length        = 9'(descriptor_length) + 9'd1;
   assign fits          = express || length <= current_deficit;
   assign yield         = !express && enable && express_pending;
-  assign dequeue       = state == SEND && fits && readout_idle && !yield;
+  assign dequeue       = state == SEND && fits && readout_idle && enable && !yield;
   assign flow_dequeue  = dequeue && !express;
   assign emptied       = current_head + 1'b1 == current_tail
                          && !(commit_take && commit_flow == current);
@@ -240,12 +243,14 @@ module pktbuf_scheduler #(
         end
         SEND:
           if (express) begin
-            if (readout_idle) state <= PICK;
+            if (readout_idle && enable) state <= PICK;
           end else if (yield) begin
             state <= PICK;
           end else if (!fits) begin
             in_turn <= 1'b0;
             state   <= PICK;
+          end else if (!enable) begin
+            state <= PICK;
           end else if (readout_idle) begin
             if (emptied) in_turn <= 1'b0;
             state <= PICK;
