@@ -17,7 +17,8 @@ Ports
 -----
 
 Vectors are indexed by port. Port ``i`` owns bit ``i`` of each one-bit vector and bits ``32*i+31:32*i`` of each data
-vector.
+vector. Once ``out_valid`` of an egress port is high it stays high, with ``out_data`` and ``out_last`` unchanged, until
+the word is taken, except at a reset.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +117,9 @@ vector.
 Packets
 -------
 
-A packet is 1 to 64 words on the port interface. Its first word is the header and its last word is a trailer that
-carries a checksum, so a good packet has at least two words. The buffer forwards every word of a good packet
-unchanged, header and trailer included.
+A good packet is 2 to 64 words on the port interface. Its first word is the header and its last word is a trailer
+that carries a checksum. The buffer forwards every word of a good packet unchanged, header and trailer included. A
+longer packet is accepted, its words past the 64th are not stored, and it fails check 2 below.
 
 .. list-table:: Header
    :header-rows: 1
@@ -176,15 +177,17 @@ egress port holds one circular queue for each flow, a flow being one ingress por
 ``256 / (2*PORTS)`` entries. A commit waits while its queue is full, and the packet writer holds its FIFO until the
 commit is done. A dropped packet keeps its page for the next packet.
 
-The scheduler of an egress port visits the flows that hold packets in round-robin order. At the start of a flow's
-turn the flow's deficit grows by the quantum of its class. The flow then sends head packets while their length in
-words is no larger than its deficit, and each packet sent lowers the deficit by its length. A flow whose queue
-empties loses its deficit. The readout engine reads the chosen packet from its page, one word per granted bank
-access, into the egress FIFO, and returns the page after issuing the read of the last word. Read data is registered
-beside each bank, so a word is written into the egress FIFO two cycles after its bank access is granted. The engine
-issues a read only while the FIFO has room for it and for every word still on its way, and it takes the FIFO's free
-count from a register, one cycle old. A disabled egress port
-starts no new packet, and its packets wait in the buffer.
+The scheduler of an egress port visits the flows that hold packets in round-robin order (ingress port 0 class 0,
+port 0 class 1, port 1 class 0 and so on), starting from the flow after the one that had the last turn, which after a
+reset is taken to be port 0 class 0. At the start of a flow's turn the flow's deficit grows by the quantum of its
+class. The flow then sends head packets while their length in words is no larger than its deficit, and each packet
+sent lowers the deficit by its length. A flow whose queue empties loses its deficit. The readout engine reads the
+chosen packet from its page, one word per granted bank access, into the egress FIFO, and returns the page after
+issuing the read of the last word. Read data is registered beside each bank, so a word is written into the egress
+FIFO two cycles after its bank access is granted. The engine issues a read only while the FIFO has room for it and
+for every word still on its way, and it takes the FIFO's free count from a register, one cycle old. From the edge
+after the write that disables an egress port, the port begins no new readout, and a packet whose readout has begun
+still leaves. Its other packets wait in the buffer.
 
 Packets of one flow leave in the order they arrived. Packets of different flows may leave in any order that the
 scheduler produces. No packet is dropped for lack of room. A full ingress FIFO holds ``in_ready`` low, and a buffer
@@ -208,7 +211,7 @@ Clocks and resets
      - Reaches
    * - ``clk_core``
      - core
-     - 8.1 ns
+     - 7.3 ns (full block and drop), 5.9 ns (reduced block)
      - packet writers, free list, bank arbiters, schedulers, readout, registers, core side of every FIFO
    * - ``clk_port``
      - port
@@ -252,8 +255,8 @@ more free pages.
 
 The ports are closed from the moment either reset input falls. ``in_ready`` and ``out_valid`` are held low at once by
 the port domain's own reset and by the core reset's synchroniser in the port domain, and stay low until the port
-domain has completed the handshake. The ports open within 40 port cycles after the later reset input rises. The
-testbench sees them open after 5 to 12.
+domain has completed the handshake. While the ``clk_core`` period is at most twice that of ``clk_port``, the
+ports open within 40 port cycles after the later reset input rises. The testbench sees them open after 5 to 12.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -275,9 +278,9 @@ to the reset may or may not be counted as received, depending on whether the cor
 
 A core reset alone also returns every register and counter to its reset value. The port registers keep their state.
 An ingress port that was inside a packet when the link went down accepts the rest of that packet after the handshake
-and discards it, so the source can finish the packet it had started. The next word after its last word is a header.
-A configuration strobe taken on the second rising edge of ``clk_core`` after ``rst_core_n`` rises, or earlier, is
-ignored, and ``cfg_rdata`` reads zero. The strobe taken on the third edge is the first one served.
+and discards it uncounted, so the source can finish the packet it had started. The next word after its last word is
+a header. A configuration strobe taken on the second rising edge of ``clk_core`` after ``rst_core_n`` rises, or
+earlier, is ignored, and ``cfg_rdata`` reads zero. The strobe taken on the third edge is the first one served.
 
 Memories
 --------
@@ -346,7 +349,8 @@ Configuration registers
 -----------------------
 
 Addresses are word addresses on ``cfg_addr``. A read of an unlisted address returns zero and a write to it has no
-effect. Ports and classes that the configuration lacks read as zero.
+effect. Ports and classes that the configuration lacks read as zero. Bits that a register does not list read as zero
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -375,17 +379,18 @@ effect. Ports and classes that the configuration lacks read as zero.
      - quantum
      - read, write
      - 64
-     - bits 7:0, quantum in words of class c (0 or 1) on egress port e
+     - bits 7:0, quantum in words of class c (0 or 1) on egress port e. With a quantum of 0 the class sends
+       no packet beyond the deficit that its flows hold, and its packets wait in the buffer and keep their pages
    * - 0x20 + e
      - queued
      - read
      - 0
-     - packets waiting in the queues of egress port e
+     - packets waiting in the queues of egress port e, each counted until its readout begins
    * - 0x40 + 8*i + k
      - ingress counter
      - read, write clears
      - 0
-     - counter k of ingress port i. k = 0 received packets, 1 received words, 2 length drops, 3 checksum drops,
+     - counter k of ingress port i. k = 0 good packets received, 1 their words, 2 length drops, 3 checksum drops,
        4 egress port drops, 5 drops while disabled
    * - 0x60 + 2*e + k
      - egress counter
@@ -397,7 +402,8 @@ effect. Ports and classes that the configuration lacks read as zero.
 Counters are ``COUNT_BITS`` wide (32 in the full configuration, 16 in the reduced one), wrap, and read as zero-extended
 32-bit values. A write to a counter address clears that counter one cycle later, whatever the
 data. A read taken on the edge right after the write still returns the value before the clear, and an event in
-that cycle is not counted.
+that cycle is not counted. A write to a read-write register takes effect on its edge, so a read on the next edge
+returns it.
 
 Express class
 -------------
@@ -458,7 +464,8 @@ Express traffic has no rate limit. While an egress port's express queue holds de
 served at all and their packets wait in the buffer. Once the free pages or a flow queue run out, the packet writers
 with packets for that port hold their FIFOs and ``in_ready`` falls on their ingress ports, also for any express packet
 behind them. The other classes of an egress port thus share what its express traffic leaves, in the proportion of
-their quanta, and lose no packet, order or deficit. A disabled egress port starts no express packet either.
+their quanta, and lose no packet, order or deficit. A disabled egress port begins no express readout either, and an
+express packet whose descriptor its scheduler has read waits until the port is enabled.
 
 Express registers
 ~~~~~~~~~~~~~~~~~
@@ -482,7 +489,8 @@ The drop adds these to the configuration registers.
      - express queued
      - read
      - 0
-     - express packets waiting in the express queue of egress port e
+     - express packets waiting in the express queue of egress port e, each counted until its scheduler reads
+       its descriptor
    * - 0x70
      - express counter
      - read, write clears

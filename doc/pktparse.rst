@@ -127,8 +127,9 @@ taken as 16 where the input gave 0 or more than 16. Nothing is dropped, and no w
 Both streams use the usual valid and ready handshake. Once ``out_valid`` is high it stays high, with ``out_data``,
 ``out_start``, ``out_end`` and ``out_bytes`` unchanged, until the word is taken, except at a reset. The parser takes
 input words whatever ``in_valid`` did before, so the source may change or withdraw a word that was not taken.
-``in_ready`` may fall at any time. Between packets the latency is not fixed, and a packet may wait for the one ahead of
-it to leave.
+``in_ready`` is high while the window has room, both on an idle parser and from the edge on which the last word of the
+packet before enters the output register. It is low while a packet is parsed and its result and window words leave,
+and in pass-through it is low only while the skid register holds a word.
 
 Operation
 ---------

@@ -27,8 +27,9 @@ frame check sequence is. The packet of the eight bytes "12345678" (words 0x3231,
 0x9AE0DAAF. The checksum adds the words with the carry wrapped around and is inverted at the end, so the same packet
 gives 0x2B2F.
 
-A packet is finished in the cycle after its last word reaches the head of the FIFO, unless an earlier result is still
-held. The engine then waits on that word, and words of the next packet keep filling the FIFO behind it.
+A packet is finished on the first clock edge after its last word reaches the head of the FIFO, unless an earlier
+result is held and not taken on that edge. The engine then waits on that word, and words of the next packet keep
+filling the FIFO behind it.
 
 `rst_n` clears every register at once. `in_ready` stays low until the second rising clock edge after `rst_n` is
 released, so that no word is taken while the FIFO comes out of reset.
