@@ -583,6 +583,10 @@ can be repeated at other clock ratios.
        first two rounds
    * - ``wrap``
      - 1100 long packets from every port, so that every word counter passes 65535
+   * - ``egress_disable``
+     - a 64-word packet stalls in egress port 2's FIFO with the sink held, a 5-word packet is committed behind it, and
+       the port is disabled. Once the sink is ready the first packet leaves whole, the second leaves no word and
+       stays counted in queued for 4000 port cycles, and it leaves once the port is enabled again
 
 Benches of the drop and the reduced configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,14 +625,18 @@ checks the express registers and the unmapped addresses beside them, and ``drr``
        core reset, each at such a point, leave every queue empty and every page free, keep or clear the registers as
        above, and let no old packet out once the ports are enabled. New traffic with 30% express packets then drains
        normally
+   * - ``express_disable``
+     - ``egress_disable`` with an express packet behind the stalled one. It waits, counted in neither queued
+       register, until the port is enabled again
 
-A twelfth run repeats the three with seed 2 and a port clock of 13.1 ns. With the drop's RTL the twelve runs take
-2.5 s of simulation and reach every line and branch of the RTL in signoff's coverage check. CI runs them with
+A twelfth run repeats the three with seed 2 and a port clock of 13.1 ns, and the release's ``egress_disable`` and
+``express_disable`` run alone. With the drop's RTL the fourteen runs take 3 s of simulation and reach every line and branch of the RTL in signoff's coverage check. CI runs them with
 ``make pktbuf-drop-bench``, which builds the bench of the drop's design description with Verilator and the kit's
 memory models (``scripts/design_bench.py``) and fails unless every run ends with ``BENCH PASS``.
 
 The reduced configuration's bench runs with ``make pktbuf-small-bench`` (``designs/pktbuf_tb/run_small_bench.sh``), which
 builds it with signoff's Verilator flags and the kit's memory models, runs ``workload`` (at 8.0 and 4.4 ns on the
-port clock), ``port_reset``, ``core_reset``, ``first_cycle`` with ``cfg``, and ``wrap`` at the reduced core period of
+port clock), ``port_reset``, ``core_reset``, ``first_cycle`` with ``cfg``, ``wrap`` and ``egress_disable`` (on egress port 0,
+with the packet behind in class 1) at the reduced core period of
 5.9 ns, and fails unless every run ends with ``BENCH PASS``. ``wrap`` makes every 16-bit counter wrap. ``drr`` is left
 out, because the reduced block's four pages cannot hold the backlog that it needs.

@@ -197,6 +197,8 @@
   // on its egress port after its last word was accepted, and a run may bound
   // that count.
   int          ready_percent = 70;
+  bit          sink_held[PORTS];                      // out_ready held low
+  int          starts_left[PORTS] = '{default: -1};   // packets a port may still start, -1 for any
   logic [31:0] received[SLOTS][$];
   int          flow_words[PORTS][PORTS*FLOW_CLASSES];
   int          delivered_to[PORTS];
@@ -218,6 +220,11 @@
     int flow = head_flow(e, received[e][0]);
     packet_t p;
     int passed;
+    if (starts_left[e] == 0) begin
+      fail($sformatf("egress %0d started a packet with header %h while disabled", e, received[e][0]));
+      return;
+    end
+    if (starts_left[e] > 0) starts_left[e]--;
     if (flow < 0) begin
       fail($sformatf("egress %0d received an unexpected packet with header %h", e, received[e][0]));
       return;
@@ -245,7 +252,7 @@
           if (received[e].size() == 1) first_word(e);
           if (out_last[e]) check_packet(e);
         end
-        out_ready[e] <= $urandom_range(0, 99) < ready_percent;
+        out_ready[e] <= $urandom_range(0, 99) < ready_percent && !sink_held[e];
       end
   end
 
@@ -745,6 +752,73 @@
     check_counters();
   endtask
 
+  // A 64-word packet from port 0 fills the egress FIFO of port OFF_EGRESS
+  // and stalls there with its sink held, and a 5-word packet is committed
+  // behind it, from port 1, or from port 0 in the other class when the
+  // block has one port. The egress port is then disabled. Once the sink is
+  // ready, the first packet must leave whole, because its readout had begun,
+  // and the second must wait in the buffer until the port is enabled again.
+  // In the express run the packet behind is express.
+  task automatic test_egress_disable(input bit express_behind);
+    int      target = OFF_EGRESS, source = PORTS > 1 ? 1 : 0, klass = PORTS > 1 ? 0 : 1;
+    int      still_queued = express_behind ? 0 : 1, delivered_before;
+    string   what = express_behind ? "express disable" : "egress disable";
+    packet_t ahead, behind;
+
+    if (express_behind) set_express(32'd1 << source);
+
+    // first packet stalls at the port
+    sink_held[target] = 1'b1;
+    ahead = make_packet(0, target, 0, 64, 0, 0);
+    pending[0].push_back(ahead);
+    while (!sources_idle()) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    if (out_valid[target] !== 1'b1 || out_data[32*target+:32] !== ahead.words[0])
+      fail($sformatf("%s: egress %0d shows valid %b and word %h, expected the header %h", what, target,
+                     out_valid[target], out_data[32*target+:32], ahead.words[0]));
+    cfg_expect(8'(8'h20 + target), 32'd0, "queued packets with one in readout");
+
+    // second packet committed behind it
+    behind = make_packet(source, target, klass, 5, 0, express_behind);
+    pending[source].push_back(behind);
+    while (!sources_idle()) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    cfg_expect(8'(8'h20 + target), 32'(still_queued), "queued packets with one committed behind the readout");
+
+    // In the express run the scheduler has already read the descriptor from
+    // its express queue, so neither queued register counts the packet that
+    // waits.
+    if (EXPRESS) cfg_expect(8'(8'h28 + target), 32'd0, "queued express packets with one behind the readout");
+
+    // disable, then release the sink
+    cfg_put(8'h01, enables_value(ALL_PORTS, ALL_PORTS & ~(32'd1 << target)));
+    starts_left[target] = 1;
+    repeat (1000) @(posedge clk_core);
+    cfg_expect(8'(8'h20 + target), 32'(still_queued), "queued packets on disabled egress");
+    delivered_before = delivered_to[target];
+    ready_percent = 100;
+    sink_held[target] = 1'b0;
+    for (int cycles = 0; delivered_to[target] == delivered_before; cycles++) begin
+      @(posedge clk_port);
+      if (cycles > 1000) fail($sformatf("%s: the packet in readout did not leave", what));
+    end
+    if (expected[target][ahead.flow].size() != 0)
+      fail($sformatf("%s: the packet in readout is still expected", what));
+
+    // no leak while disabled
+    repeat (4000) @(posedge clk_port);
+    if (expected[target][behind.flow].size() != 1 || received[target].size() != 0 || out_valid[target] !== 1'b0)
+      fail($sformatf("%s: the packet behind left while its port was disabled", what));
+    cfg_expect(8'(8'h20 + target), 32'(still_queued), "queued packets on disabled egress after the sink was released");
+
+    // enable again
+    cfg_put(8'h01, enables_value(ALL_PORTS, ALL_PORTS));
+    starts_left[target] = -1;
+    drain(what);
+    check_counters();
+    if (express_behind) set_express(0);
+  endtask
+
   // EXPRESS TESTS
   // On each egress port in turn, express packets wait in their queue while
   // the port is disabled, behind packets of both other classes. Once it is
@@ -936,17 +1010,19 @@
       if (!EXPRESS && tests[n].substr(0, 6) == "express")
         fail($sformatf("test %s needs the express class", tests[n]));
       case (tests[n])
-        "workload":      test_workload();
-        "port_reset":    test_reset(1'b1);
-        "core_reset":    test_reset(1'b0);
-        "first_cycle":   test_first_cycle();
-        "cfg":           test_cfg();
-        "drr":           test_drr();
-        "wrap":          test_wrap();
-        "express_load":  test_express_load();
-        "express_full":  test_express_full();
-        "express_reset": test_express_reset();
-        default:         fail($sformatf("unknown test %s", tests[n]));
+        "workload":        test_workload();
+        "port_reset":      test_reset(1'b1);
+        "core_reset":      test_reset(1'b0);
+        "first_cycle":     test_first_cycle();
+        "cfg":             test_cfg();
+        "drr":             test_drr();
+        "wrap":            test_wrap();
+        "egress_disable":  test_egress_disable(1'b0);
+        "express_load":    test_express_load();
+        "express_full":    test_express_full();
+        "express_reset":   test_express_reset();
+        "express_disable": test_egress_disable(1'b1);
+        default:           fail($sformatf("unknown test %s", tests[n]));
       endcase
       $display("%s: %0d packets judged, %0d delivered", tests[n], accepted_packets, delivered);
     end

@@ -15,6 +15,7 @@ runs=(
     "+test=core_reset +seed=2 +port_period_ns=13.1"
     "+test=first_cycle,cfg"
     "+test=wrap"
+    "+test=egress_disable"
 )
 [ $# -gt 0 ] && runs=("$@")
 period=5.9

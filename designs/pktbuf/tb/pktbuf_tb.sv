@@ -183,6 +183,8 @@ module pktbuf_tb;
 
   // SINKS
   int          ready_percent = 70;
+  bit          sink_held[PORTS];                      // out_ready held low
+  int          starts_left[PORTS] = '{default: -1};   // packets a port may still start, -1 for any
   logic [31:0] received[PORTS][$];
 
   for (genvar e = 0; e < PORTS; e++) begin : gen_sink
@@ -193,14 +195,22 @@ module pktbuf_tb;
       end else begin
         if (out_valid[e] && out_ready[e]) begin
           received[e].push_back(out_data[32*e+:32]);
+          if (received[e].size() == 1) count_start(e);
           if (out_last[e]) check_packet(e);
         end
-        out_ready[e] <= $urandom_range(0, 99) < ready_percent;
+        out_ready[e] <= $urandom_range(0, 99) < ready_percent && !sink_held[e];
       end
   end
 
   int flow_words[PORTS][PORTS*CLASSES];
   int delivered_to[PORTS];
+
+  task automatic count_start(input int e);
+    if (starts_left[e] == 0)
+      fail($sformatf("egress %0d started a packet with header %h while disabled", e, received[e][0]));
+    else if (starts_left[e] > 0)
+      starts_left[e]--;
+  endtask
 
   task automatic check_packet(input int e);
     logic [31:0] header = received[e][0];
@@ -620,6 +630,63 @@ module pktbuf_tb;
     check_counters();
   endtask
 
+  // A 64-word packet from port 0 fills the egress FIFO of port 2 and stalls
+  // there with its sink held, and a 5-word packet from port 1 is committed
+  // behind it. Egress port 2 is then disabled. Once the sink is ready, the
+  // first packet must leave whole, because its readout had begun, and the
+  // second must wait in the buffer, still queued, until the port is enabled
+  // again.
+  task automatic test_egress_disable();
+    int      target = 2, delivered_before;
+    packet_t ahead, behind;
+
+    // first packet stalls at the port
+    sink_held[target] = 1'b1;
+    ahead = make_packet(0, target, 0, 64, 0);
+    pending[0].push_back(ahead);
+    while (!sources_idle()) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    if (out_valid[target] !== 1'b1 || out_data[32*target+:32] !== ahead.words[0])
+      fail($sformatf("egress disable: egress %0d shows valid %b and word %h, expected the header %h", target,
+                     out_valid[target], out_data[32*target+:32], ahead.words[0]));
+    cfg_expect(8'(8'h20 + target), 32'd0, "queued packets with one in readout");
+
+    // second packet committed behind it
+    behind = make_packet(1, target, 0, 5, 0);
+    pending[1].push_back(behind);
+    while (!sources_idle()) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    cfg_expect(8'(8'h20 + target), 32'd1, "queued packets with one committed behind the readout");
+
+    // disable, then release the sink
+    cfg_put(8'h01, 32'h0000_0B0F);
+    starts_left[target] = 1;
+    repeat (1000) @(posedge clk_core);
+    cfg_expect(8'(8'h20 + target), 32'd1, "queued packets on disabled egress");
+    delivered_before = delivered_to[target];
+    ready_percent = 100;
+    sink_held[target] = 1'b0;
+    for (int cycles = 0; delivered_to[target] == delivered_before; cycles++) begin
+      @(posedge clk_port);
+      if (cycles > 1000) fail("egress disable: the packet in readout did not leave");
+    end
+    if (expected[target][ahead.source * CLASSES].size() != 0)
+      fail("egress disable: the packet in readout is still expected");
+
+    // no leak while disabled
+    repeat (4000) @(posedge clk_port);
+    if (expected[target][behind.source * CLASSES].size() != 1 || received[target].size() != 0
+        || out_valid[target] !== 1'b0)
+      fail("egress disable: the packet behind left while its port was disabled");
+    cfg_expect(8'(8'h20 + target), 32'd1, "queued packets on disabled egress after the sink was released");
+
+    // enable again
+    cfg_put(8'h01, 32'h0000_0F0F);
+    starts_left[target] = -1;
+    drain("egress disable");
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -646,14 +713,15 @@ module pktbuf_tb;
     sources_held = 1'b0;
 
     case (test)
-      "workload":    test_workload();
-      "port_reset":  test_reset(1'b1);
-      "core_reset":  test_reset(1'b0);
-      "first_cycle": test_first_cycle();
-      "cfg":         test_cfg();
-      "drr":         test_drr();
-      "wrap":        test_wrap();
-      default:       fail($sformatf("unknown test %s", test));
+      "workload":       test_workload();
+      "port_reset":     test_reset(1'b1);
+      "core_reset":     test_reset(1'b0);
+      "first_cycle":    test_first_cycle();
+      "cfg":            test_cfg();
+      "drr":            test_drr();
+      "wrap":           test_wrap();
+      "egress_disable": test_egress_disable();
+      default:          fail($sformatf("unknown test %s", test));
     endcase
 
     $display("FIGURE cycles %0d", int'($realtime / core_period));
