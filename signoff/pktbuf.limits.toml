@@ -36,8 +36,8 @@ reason = "asynchronous resets, asserted at once and released through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo.wr_gray", "*u_fifo.rd_gray", "*u_fifo.wr_bin[2]", "*u_fifo.rd_bin[2]", "*_link.flush", "*_link.ack"]
-reason = "Gray-coded FIFO pointers and the link handshake, each through two flip-flops; synthesis merges the top Gray bit with the equal top bit of the binary count, which is bit 2 of the three-bit pointers of every FIFO of these blocks (DEPTH_LOG2 = 2), the only bit that the two codes share"
+from = ["*u_fifo.wr_gray", "*u_fifo.rd_gray", "*_link.flush", "*_link.ack"]
+reason = "Gray-coded FIFO pointers and the link handshake, each through two flip-flops"
 
 [[crossing]]
 scheme = "qualified"

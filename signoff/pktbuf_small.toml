@@ -20,3 +20,12 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [decks]
 density = true
+
+# Synthesis merges the top Gray bit of a FIFO pointer with the equal top bit of
+# its binary count, bit 2 of every three-bit pointer here (DEPTH_LOG2 = 2), and
+# the merged flop takes either name. Only the names that this block's netlist
+# gives are listed, because the lower binary bits must never cross.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_fifo.wr_bin[2]", "*u_fifo.rd_bin[2]"]
+reason = "top bit of a FIFO pointer, equal in the binary and the Gray code, through two flip-flops"

@@ -96,5 +96,28 @@ export POST_CTS_TCL           = $(PKTBUF_FLOW)/post_cts.tcl
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PKTBUF_FLOW)/pre_global_route.tcl
 
+# The full block and the drop are repaired again on their routed layouts
+# (post_route_repair.tcl): the hook extracts the layout as signoff does,
+# repairs setup by sizing and pin swaps past a margin and hold, and routes
+# again only the changed nets and those beside the changed cells, every other
+# net keeping its wires, in rounds until the extraction meets. Their routed
+# layouts read up to 1.7 ns worse in signoff than the flow's last repair
+# (runs/pktbuf_drop/start.md, runs/pktbuf/start.md). PKTBUF_POST_ROUTE_REPAIR=0
+# leaves it out. The driver's files that the reroute sources are listed so
+# that the stage runner digests them; it names no stage for these settings,
+# so a change to any of them builds the block again from synthesis.
+ifeq ($(DESIGN_NAME),pktbuf)
+export PKTBUF_POST_ROUTE_REPAIR ?= 1
+endif
+ifeq ($(PKTBUF_POST_ROUTE_REPAIR),1)
+export POST_DETAIL_ROUTE_TCL          = $(PKTBUF_FLOW)/post_route_repair.tcl
+export PKTBUF_RCX_RULES               = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export PKTBUF_POST_ROUTE_SETUP_MARGIN ?= 0.1
+export PKTBUF_POST_ROUTE_SETUP_ARGS   ?= -skip_buffering -skip_gate_cloning
+export PKTBUF_POST_ROUTE_HOLD_MARGIN  ?= 0
+export PKTBUF_POST_ROUTE_ROUNDS       ?= 3
+export PKTBUF_POST_ROUTE_DRIVER       = $(sort $(wildcard $(abspath $(PKTBUF_HOME)/../..)/driver/*.tcl))
+endif
+
 # Decap cells break M1.b beside some cells, so the rows get plain fillers only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -4,7 +4,7 @@
 # the procedures below share is global.
 #
 # The flow's last timing repair works on global-routing estimates, and the
-# dropped block's routed layouts read 0.3 to 1.7 ns worse in signoff than that
+# routed layouts of the full block and the drop read worse in signoff than that
 # repair's result. Each round here:
 #
 # 1. writes the routed layout as DEF and extracts it as signoff extracts it
