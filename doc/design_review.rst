@@ -137,7 +137,7 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
        and hold at both corners in signoff. Bank read data and the egress FIFO's free count are registered, which
        moved the limit.
      - The tries in ``runs/pktbuf-start.md``, each judged by ``signoff run --only timing``. The reduced block met
-       at 5.9 ns and the full block at 7.3 ns, after a word stage before the packet checker, the removal of the
+       at 6.0 ns (``runs/pktbuf_small/start.md``) and the full block at 7.3 ns, after a word stage before the packet checker, the removal of the
        placer's buffers from the bank read paths, and a setup margin of 0.3 ns on the full block.
    * - A tolerance from five reroutes of every signal net measures the spread of a new layout: 204 ps of setup WNS
        and 6.57 ns of TNS on the full block, so a finished layout 22 ps and 46% TNS worse than the start passed.

@@ -211,7 +211,7 @@ Clocks and resets
      - Reaches
    * - ``clk_core``
      - core
-     - 7.3 ns (full block and drop), 5.9 ns (reduced block)
+     - 7.3 ns (full block and drop), 6.0 ns (reduced block)
      - packet writers, free list, bank arbiters, schedulers, readout, registers, core side of every FIFO
    * - ``clk_port``
      - port
@@ -636,7 +636,7 @@ memory models (``scripts/design_bench.py``) and fails unless every run ends with
 
 The reduced configuration's bench runs with ``make pktbuf-small-bench`` (``designs/pktbuf_tb/run_small_bench.sh``), which
 builds it with signoff's Verilator flags and the kit's memory models, runs ``workload`` (at 8.0 and 4.4 ns on the
-port clock), ``port_reset``, ``core_reset``, ``first_cycle`` with ``cfg``, ``wrap`` and ``egress_disable`` (on egress port 0,
-with the packet behind in class 1) at the reduced core period of
-5.9 ns, and fails unless every run ends with ``BENCH PASS``. ``wrap`` makes every 16-bit counter wrap. ``drr`` is left
-out, because the reduced block's four pages cannot hold the backlog that it needs.
+port clock), ``port_reset``, ``core_reset``, ``first_cycle`` with ``cfg``, ``wrap`` and ``egress_disable`` (on egress
+port 0, with the packet behind in class 1) at the reduced core period of 6.0 ns, and fails unless every run ends with
+``BENCH PASS``. ``wrap`` makes every 16-bit counter wrap. ``drr`` is left out, because the reduced block's four pages
+cannot hold the backlog that it needs.

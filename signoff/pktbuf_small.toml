@@ -5,7 +5,7 @@ design = "build/pktbuf_small/design.json"
 [[mode]]
 name = "func"
 sdc = ["designs/pktbuf/flow/pktbuf.sdc"]
-vars = { PKTBUF_CORE_PERIOD = "5.9" }
+vars = { PKTBUF_CORE_PERIOD = "6.0" }
 
 [files]
 synth = "build/pktbuf_small/results/ihp-sg13g2/pktbuf_small/base/1_2_yosys.v"

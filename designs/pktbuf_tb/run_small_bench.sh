@@ -18,7 +18,7 @@ runs=(
     "+test=egress_disable"
 )
 [ $# -gt 0 ] && runs=("$@")
-period=5.9
+period=6.0
 
 fail() {
     echo "pktbuf-small-bench: $*" >&2

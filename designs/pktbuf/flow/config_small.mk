@@ -1,7 +1,7 @@
 export DESIGN_NAME     = pktbuf_small
 export DESIGN_NICKNAME = pktbuf_small
 
-export PKTBUF_CORE_PERIOD = 5.9
+export PKTBUF_CORE_PERIOD = 6.0
 
 PKTBUF_DIE_WIDTH  = 740
 PKTBUF_DIE_HEIGHT = 400
