@@ -254,7 +254,16 @@ foreach inst [$::repair_block getInsts] {
     lappend ::repair_locked $inst
   }
 }
-detailed_placement
+# A later round whose changes find no legal site ends the rounds, and the
+# database that the round before wrote stands. The first round has no such
+# database, because it runs in the flow's own session.
+if {[catch {detailed_placement} message]} {
+  if {$::repair_round == 1} {
+    lihir::fail "post-route repair: round 1 could not legalise its changes: $message"
+  }
+  puts "post-route repair: round $::repair_round could not legalise its changes ($message), so the layout of round [expr {$::repair_round - 1}] stands"
+  exit 0
+}
 foreach inst $::repair_locked {
   $inst setPlacementStatus PLACED
 }
