@@ -345,7 +345,7 @@ A shape is charged for the wire length that it covers, so two shapes over the sa
 twice, where the extraction counts that stretch once. A TopMetal1 wire under Metal5 fill is charged 0.129 fF/um
 against the extraction's 0.081. Signal routing ends at Metal5, so no budgeted net of our blocks carries such a wire.
 
-The estimate was compared with the reduced block's finishing run recorded in ``runs/pktbuf_small/judge.md``, whose
+The estimate was compared with the reduced block's finishing run recorded in ``runs/pktbuf_small/judge_cace171.md``, whose
 finished layout was timed with the bound against the start. On its nets longer than 20 um the fill added a median
 0.011 fF/um and at most 0.076 fF/um. Over the 315 setup stages whose net gained more than 1 fF, the growth of the
 stage delay was a median 0.83 times, and at the 90th percentile 1.35 times, the driver resistance of the export times
@@ -357,7 +357,7 @@ Graded keepouts on the reduced block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We finished the reduced pktbuf's start again with the engine and driver of commit 86aa449 (``bin/lihir finish``,
-one thread per session) and compared it with the finishing run recorded in ``runs/pktbuf_small/judge.md``, which kept
+one thread per session) and compared it with the finishing run recorded in ``runs/pktbuf_small/judge_cace171.md``, which kept
 every clock net 2 um away from fill. The new run budgeted 3,023 nets that lie on paths and gave 409 of them a
 keepout, 345 of 0.5 um and 51 of 2 um, and 19 nets kept the setup margin's 2 um. Eleven of these 19 are clock nets
 above the register that holds the worst setup slack (49.8 ps against the margin of 50 ps), and two more clock nets

@@ -191,7 +191,7 @@ annotated nets and a 57-minute run. The plan was changed to answer them and read
      - high
      - A repair taken back for timing is marked ``timing_lost`` and closes the repairs of the same cause on that
        pin. A net repaired by diodes alone keeps its wiring and is joined to each diode by a branch.
-     - Cases ``rounds_taken_back`` and ``rounds_branch``, and ``runs/pktbuf_small/judge.md`` (round 2 kept, strict
+     - Cases ``rounds_taken_back`` and ``rounds_branch``, and ``runs/pktbuf_small/judge_cace171.md`` (round 2 kept, strict
        deck and LEF windows at zero).
    * - Moving a bank's read registers in front of its pins left timing-driven placement's buffers where the
        registers had been, so the read data ran 930 um out to a buffer and back through six repeaters.

@@ -336,7 +336,7 @@ export fell from 37.8 to 34.2 fF although it took no edit, after two other pins 
 With the nets of those two jumps listed instead, rounds 1 and 2 were checkpoints. Since the rounds learn from a
 timing take-back, a run on the earlier 6.0 ns start needed no such list: round 1 lost hold to its jumps, and round 2
 joined diodes by branches and was kept. On the 5.9 ns start round 1 lost setup to fill beside the core clock, whose
-replacement round 2 kept with the round's one jump (runs/pktbuf_small/judge.md).
+replacement round 2 kept with the round's one jump (runs/pktbuf_small/judge_cace171.md).
 
 Reading the outputs
 -------------------

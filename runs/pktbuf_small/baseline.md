@@ -2,6 +2,27 @@
 
 The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
 owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
+`make pktbuf-small-baseline` built it from the 6.0 ns start of the mended RTL (runs/pktbuf_small/start.md) in a clean
+clone of commit 2af6438, and judged it as the start was judged, before lihir ran on that start. The owner script
+settled in one revert pass with no marker of the router's checker, and signoff's drc shows no rule beyond the global
+density minimums that the start fails too.
+
+| Figure | Start | Baseline |
+|---|---|---|
+| Single-cut signal vias | 32,046 | 8,632 (Via1 7,319, Via2 1,244, Via3 62, Via4 7) |
+| Setup WNS / TNS, slow (signoff) | +0.0356 / 0 ns | +0.0356 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0916 / 0 ns | +0.0916 / 0 ns |
+| Antenna, signoff / strict kit deck | 0 / 10 | 0 / 10 |
+| Kit deck, density rules failing | 8 | 6 |
+| The LEF's 200 um windows out | 147 | 80 |
+
+The via bar on this start is therefore at most 4,316 single-cut signal vias. Run times: owner script 117 s, signoff
+203 s for the start, beside the full block's start and tolerance.
+
+## Baseline on the 5.9 ns start
+
+The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
+owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
 `make pktbuf-small-baseline` built it from the 5.9 ns start in `build/baseline/pktbuf_small/` and judged it as the
 start was judged, before lihir ran on that start. The owner script settled in one revert pass with no marker of the
 router's checker, and signoff's drc shows no rule beyond the global density minimums that the start fails too.
@@ -28,7 +49,7 @@ measures them for the via planner's budget; the engine was not tuned between the
 | Start | 3,923.9 | 3,135.7 | 5,725.5 | 191.6 | 1,982.0 | 790.6 | 2,373.7 |
 | Baseline | 4,031.8 | 3,694.9 | 6,099.2 | 212.3 | 1,996.9 | 790.6 | 2,373.7 |
 
-## Baseline on the 6.0 ns start
+## Baseline on an earlier 6.0 ns start, before the word-stage parameter
 
 The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
 owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.

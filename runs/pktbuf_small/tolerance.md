@@ -1,5 +1,31 @@
 # Timing tolerance of pktbuf_small
 
+The block's own tolerance of the 6.0 ns start of the mended RTL was measured by `make pktbuf-small-tolerance` in a
+clean clone of commit 2af6438, beside the full block's and the drop's starts. Each run draws 20 of the start's
+candidate signal nets with its seed, reroutes them with `lihir::reroute` with every other net held, splices them
+into the start and times the result with `bin/lihir time`. Run 10's first draw failed to route and its second,
+seed 20, routed.
+
+| Run | Seed | Nets | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|---|
+| Start | | | 16 | 0.0356 | 0 | 0.0916 | 0 |
+| 1 | 1 | 20 | 106 | 0.0356 | 0 | 0.0916 | 0 |
+| 2 | 2 | 20 | 92 | 0.0350 | 0 | 0.0916 | 0 |
+| 3 | 3 | 20 | 100 | 0.0356 | 0 | 0.0916 | 0 |
+| 4 | 4 | 20 | 86 | 0.0356 | 0 | 0.0916 | 0 |
+| 5 | 5 | 20 | 79 | 0.0356 | 0 | 0.0916 | 0 |
+| 6 | 6 | 20 | 78 | 0.0355 | 0 | 0.0915 | 0 |
+| 7 | 7 | 20 | 112 | 0.0356 | 0 | 0.0916 | 0 |
+| 8 | 8 | 20 | 73 | 0.0342 | 0 | 0.0842 | 0 |
+| 9 | 9 | 20 | 83 | 0.0357 | 0 | 0.0918 | 0 |
+| 10 | 20 | 20 | 231 | 0.0356 | 0 | 0.0916 | 0 |
+
+Times are in ns. The tolerance of each figure is max(S - m + 3.8698 s, floor), stored in
+`runs/pktbuf_small/tolerance.tsv`: setup WNS 3 ps (floor), setup TNS 30 ps (floor), hold WNS 9.8 ps (m 0.09087,
+s 0.00235, from run 8, which lost 7.4 ps), hold TNS 30 ps (floor).
+
+## Tolerance of the 5.9 ns start
+
 We measured the block's own tolerance of the 5.9 ns start by the specification's rule with the code of commit
 5539441, on the start of the reduced block's last CI build copied into our build folder. Each run draws 20 of the
 5,501 candidate signal nets (0.1% would be 6, so the minimum holds) with its seed, reroutes them with
