@@ -1,5 +1,25 @@
 # Baseline of pktbuf
 
+`make pktbuf-baseline`, a step of `make pktbuf-chain` in a clean clone of commit 2af6438, ran the owner via script and
+then OpenROAD's stock `density_fill` on the start of the mended RTL (runs/pktbuf/start.md), and judged the result as
+the start was judged, before lihir ran on that start. The owner script needed two revert passes, after which the
+router's checker found no marker, and signoff's drc shows no rule beyond the global density minimums that the start
+fails too.
+
+| Figure | Start | Baseline |
+|---|---|---|
+| Single-cut signal vias | 213,675 | 58,381 (Via1 46,794, Via2 9,287, Via3 1,575, Via4 725) |
+| Setup WNS / TNS, slow (signoff) | +0.1266 / 0 ns | +0.1266 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0510 / 0 ns | +0.0510 / 0 ns |
+| Antenna, signoff / strict kit deck | 0 / 82 | 0 / 92 |
+| Kit deck, density rules failing | 8 | 8 |
+| Density windows out (kit and LEF windows) | 1,039 | 938 |
+
+The via bar on this start is therefore at most 29,190 single-cut signal vias. Run times: owner script 622 s, signoff
+811 s for the start and 816 s for the baseline, strict antenna deck 375 s and 486 s.
+
+## Baseline on the start before the scheduler repair
+
 `make pktbuf-baseline` ran the owner via script and then OpenROAD's stock `density_fill` on the 7.3 ns start, and
 judged the result as the start was judged, before lihir ran on that start. The owner script needed two revert
 passes, after which the router's checker found no marker, and signoff's drc shows no rule beyond the global density

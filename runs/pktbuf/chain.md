@@ -12,9 +12,9 @@ missed and make's exit 2.
 | tolerance (ten reroutes of 34 nets, three at a time) | 933 (reroutes 199 to 249 s each) | every figure at its floor, and each run's figures equal to those of the stored `runs/pktbuf/tolerance.tsv` |
 | baseline (owner script 564 s; signoff on start and baseline 957 and 861 s; decks beside them) | 1,466 | the figures of runs/pktbuf/baseline.md |
 | finishing run (`make pktbuf-finish`, 15 threads) | 1,096 | 30,429 single cuts, 182 windows by the engine's count, setup +192.7 ps, hold +20.1 ps |
-| judge (4 cores) | 2,308 | the figures of runs/pktbuf/judge.md but its run time: 2 bars missed |
+| judge (4 cores) | 2,308 | the figures of runs/pktbuf/judge_ce7f093.md but its run time: 2 bars missed |
 
-The judge's report differs from the committed runs/pktbuf/judge.md only in its own run time (2,308 s against 4,338 s),
+The judge's report differs from the committed runs/pktbuf/judge_ce7f093.md only in its own run time (2,308 s against 4,338 s),
 and the tolerance table only in the reroutes' wall times, so every bar figure of the README's column for commit
 cfb2c75 was reproduced from committed files: both antenna bars, signoff's density, timing within the run set's
 tolerance, short CA, every invariant met; 183 LEF windows low and 30,429 single cuts against the bar of 28,775

@@ -6,7 +6,7 @@
 below 5 from the run itself), after the engine was rebuilt for commit 140b20a, which looks up a site's forbid once per
 site and changes no plan. Start and baseline were those of the run of cfb2c75. The run gave that run's layout byte
 for byte (`final.def`, `changes.txt`, `unfixed.tsv` and `rerouted_nets.txt` have the same sha256), so the judge of
-cfb2c75 (runs/pktbuf/judge.md) stands for it, and the rounds went as there: round 1 failed on timing (+192.2 to
+cfb2c75 (runs/pktbuf/judge_ce7f093.md) stands for it, and the rounds went as there: round 1 failed on timing (+192.2 to
 +156.8 ps) and took back 363 edits, round 2 was the checkpoint at +192.7 ps setup and +20.1 ps hold, and round 3 had
 nothing to take back.
 
@@ -44,7 +44,7 @@ the start, inside its budget of 2.0 ps), no path lost more than its budget, and 
     lihir: round 2 is a checkpoint, setup slow 0.1927 ns (TNS 0.0000), hold fast 0.0201 ns (TNS 0.0000)
     lihir: round 3 has nothing to take back
 
-The judge (runs/pktbuf/judge.md) met every bar but the via bar, 30,429 against 28,775, and the LEF windows, 183 low.
+The judge (runs/pktbuf/judge_ce7f093.md) met every bar but the via bar, 30,429 against 28,775, and the LEF windows, 183 low.
 The run of a6530a4 kept 85 fewer single cuts, which its third round had added after taking back the sites that this
 run forbids. Of the single cuts, 23,036 sites have no legal variant, 6,081 are refused by the Metal1 short-CA budget,
 1,312 by timing and 34 were taken back.

@@ -1,5 +1,50 @@
 # Routed start of pktbuf
 
+The start is the full block's routed database at a core clock of 7.3 ns, built from the RTL whose scheduler begins
+no readout on a disabled egress port, by `make pktbuf-start` (the first step of `make pktbuf-chain`) in a clean clone
+of commit e7cdb12 with an empty build folder; the clone took commit 2af6438, which changes only the reduced block's
+period, its bench and documents, while this start was placed, and the chain ran on at that commit. `6_final.odb` has
+sha256 `a721c231c672d382...`. `make pktbuf-baseline` judged it with signoff (`--only timing,layout,decks`) and the
+kit's strict antenna deck, before lihir ran on it, and `signoff run --only timing,crossings` passed on it.
+
+| Figure | Start |
+|---|---|
+| Placed cells (no fill) | 33,612 |
+| Memories | 12, 508,416 um2 |
+| Die | 2460 x 690 um, 1.697 mm2 |
+| Setup WNS / TNS, slow (signoff) | +0.1266 / 0 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0510 / 0 ns |
+| Setup WNS fast, hold WNS slow (signoff) | +2.7191 ns, +0.2564 ns |
+| Signoff timing groups and crossings | all pass |
+| Antenna, signoff's check | 0 nets |
+| Antenna, strict kit deck | 82 markers (Ant.b, Metal2 2, Metal3 to TopMetal2 16 each) |
+| Density, kit deck in signoff | 8 global rules fail (no fill yet) |
+| Density windows out (kit and LEF windows, `scripts/density_tiles.py`) | 1,039 |
+| Single-cut signal vias | 213,675 (Via1 99,115, Via2 88,801, Via3 13,886, Via4 11,873) |
+| Router's checker | 0 markers |
+
+Stage times on 8 cores beside the drop's and the reduced block's starts: synth 41, floorplan 37, place 250, cts 97,
+grt 253, route 1,196 with the post-route repair, finish 100, gds 10 s. Signoff took 811 s and the strict antenna
+deck 375 s.
+
+## Post-route repair
+
+The same flow without a repair after routing (the start of the clone's first run, at commit 0a4dacc) met setup at
+global route (+0.117 ns) and read -0.04 ns in the flow's last report, but signoff read -0.346 ns on one endpoint:
+
+    cfg_addr[1] (in)                     5.1009   input delay 2.92 ns after the reference register's clock
+    _47235_/Y (sg13g2_nor3_1)            8.4918   1.4091 ns, driving 89.2 fF
+    u_regs.cfg_rdata[15]$_DFFE_PN0P_/D   8.9002   required 8.5543, slack -0.3459
+
+A minimum-size gate drives a wire that detailed routing made long, which the flow's last repair, on global-routing
+estimates, did not see. The earlier RTL's start had met by 192 ps with the same settings. The drop's post-route
+repair (runs/pktbuf_drop/start.md) was written for this loss, so it now runs on the full block too, from
+`designs/pktbuf/flow/post_route_repair.tcl`. Its first round read -0.353 ns on the routed layout's extraction,
+changed 3 cells and routed again 20 nets (13 changed, 7 beside a changed cell); the second round read +0.127 ns of setup and +0.036 ns of
+hold and stopped.
+
+## Start before the scheduler repair, 7.3 ns
+
 The start is the full block's routed database at a core clock of 7.3 ns, the shortest period in steps of 0.1 ns at
 which its routed start met setup and hold at both corners in signoff (the tries are in `runs/pktbuf-start.md`). It
 was built by the trial `m3_7p3` and adopted into `build/pktbuf` with `stages.tcl --adopt` (`6_final.odb`, sha256

@@ -1,5 +1,31 @@
 # Timing tolerance of pktbuf
 
+The block's own tolerance of the start of the mended RTL (runs/pktbuf/start.md) was measured by `make
+pktbuf-tolerance`, the second step of `make pktbuf-chain`, in a clean clone of commit 2af6438, three reroutes at a
+time beside the drop's and the reduced block's runs. Each run draws 34 of the start's signal nets with its seed,
+reroutes them with every other net held, and is timed as the judge times.
+
+| Run | Seed | Nets | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|---|
+| Start | | | 71 | 0.1266 | 0 | 0.0510 | 0 |
+| 1 | 1 | 34 | 270 | 0.1263 | 0 | 0.0511 | 0 |
+| 2 | 2 | 34 | 228 | 0.1254 | 0 | 0.0512 | 0 |
+| 3 | 3 | 34 | 250 | 0.1189 | 0 | 0.0520 | 0 |
+| 4 | 4 | 34 | 224 | 0.1188 | 0 | 0.0508 | 0 |
+| 5 | 5 | 34 | 280 | 0.1170 | 0 | 0.0510 | 0 |
+| 6 | 6 | 34 | 281 | 0.1266 | 0 | 0.0510 | 0 |
+| 7 | 7 | 34 | 287 | 0.1267 | 0 | 0.0515 | 0 |
+| 8 | 8 | 34 | 245 | 0.1266 | 0 | 0.0511 | 0 |
+| 9 | 9 | 34 | 241 | 0.1234 | 0 | 0.0521 | 0 |
+| 10 | 10 | 34 | 228 | 0.1266 | 0 | 0.0510 | 0 |
+
+Times are in ns. The tolerance of each figure is max(S - m + 3.8698 s, floor), stored in `runs/pktbuf/tolerance.tsv`:
+setup WNS 18.0 ps (m 0.12363, s 0.00389; runs 3 to 5 lost 7.7 to 9.6 ps), setup TNS 30 ps (floor), hold WNS 3 ps
+(floor), hold TNS 30 ps (floor). The reroutes of this start lose setup where those of the earlier start did not, and
+the traces were not read.
+
+## Tolerance of the start before the scheduler repair
+
 We measured the block's own tolerance of the 7.3 ns start by the specification's rule with `make pktbuf-tolerance`
 at commit 5539441 (the reroute and timing code of fb92cac), on the release's start (`6_final.odb` sha256
 `5cd010937a37f940...`) copied into our build folder. Each run draws 34 of the 33,801 candidate signal nets (0.1%,
