@@ -85,13 +85,64 @@ benches and `make faults`. The full-size targets and `make pktbuf-small-toleranc
 
 ## Status
 
-### Release 2.0
+### Starts of the mended scheduler
+
+The scheduler of pktbuf and of the drop begins no readout on a disabled egress port (doc/pktbuf.rst, Operation),
+which the benches' `egress_disable` and `express_disable` runs check. Every pktbuf layout was built again from that
+RTL through the flow, and every step after the start ran again on it: start, tolerance, baseline, finishing run and
+judge (runs/pktbuf-rebuild.md). pktparse is another design and keeps the results of release 2.0 below.
+
+- The full block ran `make pktbuf-chain` in a clean clone brought to commit 2af6438 (runs/pktbuf/start.md, judge.md). Its
+  routed layout now gets the post-route timing repair that the drop had, because signoff read -0.346 ns on it
+  without one. The same start came out byte for byte at commit 0280601.
+- The reduced block moved from 5.9 to 6.0 ns, the shortest period at which its new start met (runs/pktbuf_small/start.md).
+  Its start, tolerance and judge ran in the same clone, and CI on commit 8ec8fd2 rebuilt the start byte for byte and
+  gave the same judge figures (runs/ci.md, run 22).
+- The drop ran `make pktbuf-drop-start`, `-tolerance`, `-baseline` and `-chain` in a clean clone of commit 0280601,
+  replaying the full block's new change list (runs/pktbuf_drop/start.md, replay.md, judge.md). Its start misses setup
+  by 438 ps, because the repair's rounds did not close it on this placement (Known issues, item 26).
+- signoff's crossing check, with the waiver of the FIFO pointers narrowed to the top bit's binary name where a
+  netlist carries it, passes on the full and the reduced block and fails on the drop's core reset tree (item 26).
+
+Figures of `make BLOCK-judge` on the new starts (runs/BLOCK/judge.md), at commit 2af6438 for the full and the
+reduced block and 0280601 for the drop; the code of the finishing run and the judge is that of release 2.0. Timing figures are lihir's fill-bounded
+extraction; the start's own figure is given beside the final one.
+
+| Bar | pktbuf | pktbuf after the drop (replay) | reduced pktbuf | Result |
+|---|---|---|---|---|
+| Antenna, signoff's check_antennas | 0 | 3 nets left of the start's 5 | 0 | missed on the drop |
+| Antenna, the kit's strict deck | 22 markers left, of 2 SRAM input nets | 40 markers left, all at the start | 0 | missed |
+| Density, signoff's drc with the kit's density rules | 0 | 0 | 0 | met |
+| Density, the LEF's 200 um windows | 182 of 1,008 | 274 of 1,008 | 1 of 147 | missed |
+| Single-cut signal vias, at most half the baseline's | 37,151 (bar 29,190) | 54,578 (bar 34,454) | 5,308 (bar 4,316) | missed |
+| Setup WNS slow, fill bounded, within tolerance (met where the start met) | +128.3 ps (start +126.6) | -421.8 ps (start -437.9, not met there) | +35.2 ps (start +35.6) | met |
+| Hold WNS fast, within tolerance and met | +50.9 ps (start +51.0) | +48.7 ps (start +49.1) | +91.5 ps (start +91.6) | met |
+| Setup and hold TNS, within tolerance | 0 | setup -6.745 ns (start -7.328), hold 0 | 0 | met |
+| Signoff's timing checks that pass at the start | 79 pass | 78 pass | 79 pass | met |
+| Short CA on each metal no higher than the baseline's | Metal1 52 to 61 um2 higher, six metals lower or equal | lower or equal on all seven | lower or equal on all seven | missed |
+| Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | all pass | all pass | all pass | met |
+| Finishing run, wall time, reroutes included, at most 30 minutes | 1,490 s beside other runs | 2,497 s with replay beside other runs | 294 s in CI, beside the drop's judge | not judged, not measured alone |
+
+Both full-size blocks lose bars that their earlier starts met: on the new starts more via swaps are refused for
+timing (4,539 on the full block against 1,312, and 15,388 on the drop against 4,337, whose failing paths leave no budget),
+two SRAM input nets of the full block keep their antenna violation because every repair was refused for room or
+timing, and the full block's Metal1 short CA ends above the baseline's (items 1, 2 and 27).
+
+![The dropped pktbuf's placement](doc/img/pktbuf_drop_placement.png)
+
+The dropped pktbuf's start (`make pktbuf-drop-image`): twelve SRAMs above and below the core band, as in the
+released block, and the express queue's SRAM at the band's right end.
+
+### Release 2.0, on the starts before the scheduler repair
+
 
 Release 2.0 is commit ce7f093. `make pktbuf-chain`, `make pktparse-chain` and `make pktbuf-drop-chain` ran from one
 clean clone of it with an empty build folder, side by side on one machine (15 cores, load average 4 to 16); the
-judges' reports are runs/pktbuf/judge.md, runs/pktparse/judge.md and runs/pktbuf_drop/judge.md, and
-runs/release-2.0.md gives each step's time. The commits after it change documents and run records, and add the
-make targets `release`, which runs the same three chains one after the other, and `pktbuf-drop-image`. Each start came
+judges' reports are runs/pktbuf/judge_ce7f093.md, runs/pktparse/judge.md and runs/pktbuf_drop/judge_ce7f093.md, and
+runs/release-2.0.md gives each step's time. The commits after it add the make targets `release`, which runs the same
+three chains one after the other, and `pktbuf-drop-image`, and then the scheduler repair above, which replaced the
+three pktbuf starts; pktparse's figures below stand for the current code, whose changes since do not touch its flow
+or the finishing run. Each start came
 out byte for byte the adopted one, each tolerance gave its stored figures, and each finished DEF and change list are
 byte for byte those of the earlier chains (pktbuf and pktparse at commit c70468d, the drop at 9dd5370), so the
 figures equal those of the tables below, whose runs the paragraphs under them name; the reports that the release's
@@ -114,12 +165,9 @@ the via bar, item 1).
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | all pass | all pass | all pass | met |
 | Finishing run, wall time alone, reroutes included, at most 30 minutes | 964 s | 1,096 s | 1,705 s with replay (1,243 s fresh) | met |
 
-![The dropped pktbuf's placement](doc/img/pktbuf_drop_placement.png)
-
-The dropped pktbuf's start (`make pktbuf-drop-image`): twelve SRAMs above and below the core band, as in the
-released block, and the express queue's SRAM at the band's right end.
-
 ### Earlier runs
+
+The runs below were made on the starts before the scheduler repair.
 
 Both blocks were refrozen on starts that meet setup and hold at both corners in signoff: the reduced block at 5.9 ns
 and the full block at 7.3 ns, each the shortest period in steps of 0.1 ns that met in the tries of
@@ -127,7 +175,7 @@ runs/pktbuf-start.md. Each start, its baseline and its tolerance were made by th
 that start (runs/BLOCK/start.md, baseline.md, tolerance.md).
 
 The reduced block's figures come from `make pktbuf-small-judge` with the engine and driver of commit b8f3021,
-recorded in runs/pktbuf_small/judge.md. CI on commit 99852c3 gave the same figures from a start that it rebuilt
+recorded in runs/pktbuf_small/judge_cace171.md. CI on commit 99852c3 gave the same figures from a start that it rebuilt
 itself, byte for byte the adopted one. The record was written again at commit cace171 by `make pktbuf-small-finish`
 (642 s on 4 threads) and the judge's step (`scripts/judge.tcl`, 593 s on 6 cores) on the start and baseline of the
 reduced block's last CI build. Every figure came out the same, and the timing bars now take their tolerance from
@@ -217,7 +265,7 @@ on it (baseline.md, tolerance.md). `make pktbuf-drop-chain` at commit 9dd5370, i
 full block's chain and then this start from an empty build folder, replayed the full block's change list onto it
 (133 entries applied, 80 adapted, 184,721 dropped, mostly because the drop is a new placement and route) and let the
 rounds finish the rest in 1,466 s, against 1,123 s for a fresh run on the same start with the same figures, both on a
-shared machine (replay.md). Its judge (judge.md):
+shared machine (replay.md). Its judge (judge_ce7f093.md, the release's run of the same layout):
 
 | Bar | Start | Baseline | lihir (replay, 9dd5370) | Result |
 |---|---|---|---|---|
@@ -310,7 +358,7 @@ the release runs, in 751 s (run 20).
 
 Missed targets, failing tests and parts not built, each with its cause.
 
-1. Single-cut vias, both blocks: the release run on the full block keeps 29,693 against a bar of 28,775 and the
+1. Single-cut vias, both blocks (figures of the earlier starts; item 27 gives those of the current ones): the release run on the full block keeps 29,693 against a bar of 28,775 and the
    reduced block 4,545 against 4,269. On both the Metal1 short-CA budget binds. The baseline's owner script adds
    609 um2 of Metal1 short CA on the full block, lihir spends all of it less the sampler reserve, and 5,733 Via1 sites
    (873 on the reduced block) are then refused by it, while 23,723 sites (16,669 Via1, 6,255 Via2) have no legal
@@ -332,16 +380,17 @@ Missed targets, failing tests and parts not built, each with its cause.
    block's constraints pick anew on each layout as the output delay's reference (items 23 and 24). Commit a6530a4
    lays a loss to the stages that cost it and to the nets at the endpoint, and takes back only those causes. Its
    runs keep 30,344 single cuts on the full block (1,569 over the bar, runs/pktbuf/judge_a6530a4.md; 30,429 at
-   commit cfb2c75, runs/pktbuf/judge.md) and 34,142 on pktparse
+   commit cfb2c75, runs/pktbuf/judge_ce7f093.md) and 34,142 on pktparse
    (3,988 over its bar of 30,154, runs/pktparse/judge.md), with 27 to 34 and 5 to 6 via swaps taken back a round.
    What limits both now: on the full block 23,134 sites have no legal variant and 5,865 are refused by the Metal1
    short-CA budget, on pktparse 27,507 (19,945 of them Via1) and 5,194, and 1,318 and 1,436 are refused by timing. The
-   dropped pktbuf keeps 40,655 against its bar of 32,668 (runs/pktbuf_drop/judge.md). In the release runs of commit
+   dropped pktbuf keeps 40,655 against its bar of 32,668 (runs/pktbuf_drop/judge_ce7f093.md). In the release runs of commit
    ce7f093 its unfixed report gives 27,232 sites with no legal variant (17,655 of them Via1), 9,086 refused by the
    Metal1 short-CA budget and 4,337 by timing; the timing refusals are more than three times the full block's 1,312.
    The drop's start meets setup by 39 ps where the full block's meets it by 192 ps, which leaves smaller path
    budgets; the refusals were not traced site by site to that cause.
-2. Density, the LEF's 200 um windows on the full block: the release run leaves 156 of 1,008 low (126 held free by
+2. Density, the LEF's 200 um windows on the full block (figures of the earlier starts; item 27 gives those of the
+   current ones): the release run leaves 156 of 1,008 low (126 held free by
    keepouts, 28 by congested routing, 2 beside clocks, by `scripts/window_causes.py`), 75 of them on TopMetal1 and
    TopMetal2, where the baseline's stock fill reaches 30% everywhere. The fill planner's per-path budget refuses them:
    a net on a path under the reserve has no budget, so any charge on it refuses a candidate, and the via swaps of a
@@ -360,7 +409,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    (runs/pktparse/chain.md). At commit a6530a4, whose closing pass took back 16 edits where it had taken back
    1,294, pktparse leaves 179 low and the full block 184, and the engine reports 216 and 269 pairs of window and layer
    with no room for fill.
-   The dropped pktbuf leaves 208 windows low (runs/pktbuf_drop/judge.md), and the engine reports 249 pairs of window
+   The dropped pktbuf leaves 208 windows low (runs/pktbuf_drop/judge_ce7f093.md), and the engine reports 249 pairs of window
    and layer with no room for fill in the release runs of commit ce7f093; they were not sorted by what holds them
    free.
    The reduced block has no window out.
@@ -377,7 +426,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    plus the block's tolerance, and a path that loses more has the edits on and beside its nets taken back
    (runs/pktbuf/setup_loss.md). The full block's run of commit 9c9ab7f meets its timing bars under the run
    set's tolerance (+0.5 ps of setup, -0.6 ps of hold, runs/pktbuf/judge_9c9ab7f.md), and so does its run of commit
-   f893698 (+0.1 ps of setup, -0.6 ps of hold, runs/pktbuf/judge.md).
+   f893698 (+0.1 ps of setup, -0.6 ps of hold, runs/pktbuf/judge_f893698.md).
 4. The full block's period limit rests on noisy trials. With the setup margin of 0.2 ns every trial from 6.6 to 7.4
    ns missed, and with 0.3 ns 7.0 ns missed by 192 ps while 7.3 ns met by 192 ps; the placements at 7.1 and 7.2 ns
    ended their repairs below zero before routing. The failing paths start at the core link's run signal or cross the
@@ -459,7 +508,7 @@ Missed targets, failing tests and parts not built, each with its cause.
    baseline and pktparse's chain ran beside it, a minute over the aim, and on commit adf9cf2 in 873 s (14 min 35 s,
    run 19) beside the dropped block's start, within it, and on commit be15c96 in 751 s (12 min 33 s, run 20) with
    nothing else of ours running.
-10. The reduced block has 5,616 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
+10. The reduced block has 5,761 placed cells against about 4,000 planned. One port, one bank and 16-bit counters are
     as small as the parameters go.
 11. signoff's extraction does not see fill (tool: its timing of a block was identical with and without 3,305 fill
     shapes), so the timing bars are judged by `bin/lihir time`, which extracts the layout afresh and bounds the fill
@@ -485,7 +534,7 @@ Missed targets, failing tests and parts not built, each with its cause.
     block's run, and so is one whose two rectangles of a layer meet in a patch with a diagonal under that width
     (`vias_thin_overlap`), after an NS Metal marker in round 1 of the full block's run of commit f893698. Round 1 of
     the full block's run of commit a6530a4, the first with that refusal, drew no marker of the router's checker.
-17. pktbuf's core clock (5.9 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
+17. pktbuf's core clock (6.0 ns reduced, 7.3 ns full) differs from its port clock (8.0 ns). The spread workload moved
     0.389 words per port cycle at 7.3 ns. Four of 30 drawn mutants survive the bench. The reduced configuration (no
     word stage) has a short bench of its own in CI (`make pktbuf-small-bench`, six runs).
 18. Some figures in doc/usage.rst, doc/critical_area.rst, doc/density.rst and doc/formats.rst were measured on the
@@ -529,7 +578,7 @@ Missed targets, failing tests and parts not built, each with its cause.
     optimistic in one round, which the second round closed on this layout only. A first form at a margin of 0.4 ns
     strung 49 `rebuffer` cells on one side path (`d13`, -0.566 ns), so buffering is left out. `make pktbuf-drop-chain` at commit 9dd5370 replayed the
     full block's list, finished the rest and judged the result: every bar is met but the via bar (40,655 single
-    cuts against 32,668) and the LEF windows (208 low), as on the other full-size blocks (runs/pktbuf_drop/judge.md,
+    cuts against 32,668) and the LEF windows (208 low), as on the other full-size blocks (runs/pktbuf_drop/judge_ce7f093.md,
     replay.md). The release runs of commit ce7f093 built the start again byte for byte and gave the same figures. The
     block's own setup tolerance (47 ps) comes from one of its ten reroutes, which lost 36 ps: a net of that draw was
     routed anew beside a net of the start's worst path and added 3.8 fF of coupling to it (runs/pktbuf_drop/tolerance.md,
@@ -566,12 +615,40 @@ Missed targets, failing tests and parts not built, each with its cause.
     a84964d forbids every variant at a site whose swap a round took back for timing (`vias_forbid_site`,
     `rounds_timing_sites`), and in the full block's run of commit cfb2c75 the path came back to 0.5 ps below the
     start in round 2. Swaps carried in from an earlier run's learned records still forbid only their own variant.
-25. The dropped block's post-route repair (designs/pktbuf_drop/flow/post_route_repair.tcl) has weaknesses found by
-    reading it, left because the file is frozen with the block's start and a change builds the start again from
-    synthesis: `pktbuf_take_nets` repeats what the driver's `lihir::splice` does (takes listed nets' statements from
+25. The post-route repair of the full block and the drop (designs/pktbuf/flow/post_route_repair.tcl) has weaknesses
+    found by reading it, left because a change to it builds both starts again: `pktbuf_take_nets` repeats what the driver's `lihir::splice` does (takes listed nets' statements from
     another DEF and adds missing vias), because `lihir::splice` replaces one net at a time in the whole DEF text and so
     takes time quadratic in the number of nets, which the hook's 36,000 held nets would feel; each pass parses the
     routed and repaired DEF files (about 40 MB each) again, up to five times a round; the test for a special or
     supply net is written three times; and `PKTBUF_POST_ROUTE_DRIVER` digests every driver file, those that the hook
     never sources included, so a change to any of them builds the start again. The finishing runs splice 3 to 13
-    nets, where the quadratic replace was not seen to cost time.
+    nets, where the quadratic replace was not seen to cost time. The database that the hook rebuilds from the
+    repaired DEF takes its core area from the rows of the logic band (2,420 x 318 um on the full block, against the
+    floorplan's 2,420 x 643 um), so signoff gives the full block's start a utilisation of 130%; the placement, routing
+    and LVS checks pass on it, and no other figure was seen to depend on it.
+26. The starts of the mended scheduler (runs/pktbuf-rebuild.md). The dropped block's start misses setup at slow by
+    438 ps on 59 endpoints: its worst path runs from the core link's run signal into the ingress checker
+    (`gen_ingress[3].u_ingress.word[14]`), as in the drop's earlier trials (item 20) and the full block's period
+    limit (item 4). The new netlist's placement entered the post-route repair at -0.941 ns, where the earlier start
+    entered at -0.13 ns; the rounds reached -0.518 and -0.438 ns, and the third could not legalise one changed cell,
+    so the repair now keeps the second round's layout. One attempt was made; more rounds, buffering in the repair,
+    another express site or another period were not tried. lihir's timing bars on the drop ask the start's setup to
+    hold within the tolerance, not to meet. The start also breaks signoff's antenna check on 5 nets, which the hook's
+    reroute does not repair. signoff's crossing check fails the drop's core reset synchroniser
+    (`pktbuf_reset_tree.sv`): its first flop feeds ten copies of the second, so a metastable first flop at the
+    reset's release can release the parts of the core one cycle apart. That RTL is unchanged since trial `d4`, and
+    the drop had not been judged on crossings before. The reduced block's period moved from 5.9 to 6.0 ns, because
+    its new start missed setup by 131 ps at 5.9 ns on the memory read path; at 6.1 ns it missed by 70 ps, so its
+    margin moves with each placement by more than a step of the period.
+27. lihir on the starts of the mended scheduler misses bars that it met on the earlier starts (runs/BLOCK/judge.md).
+    The full block keeps 37,151 single cuts against a bar of 29,190, leaves 182 LEF windows low, leaves the strict
+    deck's 22 markers of two SRAM input nets (`gen_bank[2].u_payload/A_ADDR[4]`, `gen_bank[7].u_payload/A_DIN[21]`)
+    whose jumps found no room and whose diodes were refused or taken back for timing, and ends Metal1 short CA 52 to
+    61 um2 above the baseline's (the engine's own figures: start 23,995, baseline 24,614, final 24,672 um2). Its
+    round 1 failed on two new antenna nets and 4 ps of hold and took back 1,908 edits, and the via planner refused
+    4,539 sites for timing against 1,312 on the earlier start, whose setup margin was 192 ps against 127 ps now; why
+    the Metal1 charge ends above its budget was not traced. The drop keeps 54,578 single cuts against 34,454, 274
+    windows low, 3 of its start's 5 antenna nets (every repair refused for room or timing) and 40 strict-deck markers;
+    15,388 via sites were refused for timing, because its paths that miss setup leave no budget. The reduced
+    block keeps 5,308 against 4,316 and 1 window low. The finishing runs were timed on a shared machine (1,490 s and
+    2,497 s) and are given alone in runs/pktbuf-rebuild.md where measured.

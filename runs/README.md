@@ -26,7 +26,8 @@ this history as commits 9d8d37d to 0cc9b31, which were not compared file by file
 that names one of them is of code close to, but not proven equal to, that of 0cc9b31.
 
 `release-2.0.md`, at the top of this folder, records the three full-size chains of release 2.0, run from one clean
-checkout, with each step's time.
+checkout, with each step's time. `pktbuf-rebuild.md` records the three pktbuf starts made again from the mended scheduler, the
+changes that their first builds called for, and the steps that ran again on them.
 
 BLOCK stands for the block's target name (`pktbuf`, `pktbuf-small`, `pktparse`, `pktbuf-drop`), and the folder is
 named after its flow name (`pktbuf`, `pktbuf_small`, `pktparse`, `pktbuf_drop`).

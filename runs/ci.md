@@ -511,3 +511,37 @@ ci: 82 passed, 0 failed, 751 s
 | faults | 153 |
 
 The `time` of the whole `.ci/run`, apt included, was 12 min 33 s, within the aim of about twenty minutes.
+
+## Run 21: commit 2af6438, 1,407 s
+
+`.ci/run` in a clean clone of 2af6438, the first commit with the mended scheduler, the reduced block at 6.0 ns and
+the narrowed crossing waiver, with an empty HOME, beside the full block's and the drop's starts and tolerances. 82
+checks passed and `small-judge` failed as listed. The reduced block's start came out byte for byte that of the
+clean clone of runs/pktbuf-rebuild.md (`928f842be6bb0248...`). Its finishing run still read the tolerance file of
+the 5.9 ns start, so it left 5,299 single cuts where the run on the new tolerance left 5,308; the next commits put in
+the new start's tolerance. The `time` of the whole run, apt included, was 23 min 32 s, over the aim under that load.
+
+## Run 22: commit 8ec8fd2, 889 s
+
+`.ci/run` in a clean clone of 8ec8fd2, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and CI set,
+beside the drop's judge. 82 checks passed, and `small-judge` failed as listed with every figure of
+runs/pktbuf_small/judge.md (1 LEF window low, 5,308 single cuts against 4,316). Replay's check applied all 27,850
+entries as recorded.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 889 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 330 |
+| small-owner | 88 |
+| small-baseline-start, small-baseline-layout, small-baseline | 135, 151, 4 |
+| small-finish | 294 |
+| small-replay | 107 |
+| small-judge | 173 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 23, 27, 56 |
+| faults | 212 |
+
+The `time` of the whole `.ci/run`, apt included, was 14 min 53 s, within the aim of about twenty minutes.

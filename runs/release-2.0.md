@@ -10,7 +10,7 @@ The load average stood between 4 and 16. The kit's extra DRC rules ran on one co
 (runs/pktbuf_drop/extra_rules.md).
 
 Each chain ends as the judge ends on these blocks, with the via bar and the LEF windows missed and make's exit 2.
-The three judges' reports are runs/pktbuf/judge_ce7f093.md, runs/pktparse/judge.md and runs/pktbuf_drop/judge.md. Each
+The three judges' reports are runs/pktbuf/judge_ce7f093.md, runs/pktparse/judge.md and runs/pktbuf_drop/judge_ce7f093.md. Each
 differs from the report that it replaced (of commits cfb2c75, 1bbe90d and 9dd5370) only in the
 judge's own run time.
 

@@ -1,5 +1,23 @@
 # Baseline of the dropped pktbuf
 
+`make pktbuf-drop-baseline` in a clean clone of commit 0280601 built the baseline on the start of the mended RTL
+(runs/pktbuf_drop/start.md) and judged it as the start was judged, before the replay ran on that start. The owner
+script needed two revert passes, after which the router's checker found no marker.
+
+| Figure | Start | Baseline |
+|---|---|---|
+| Single-cut signal vias | 241,542 | 68,908 (Via1 52,846, Via2 12,608, Via3 2,541, Via4 913) |
+| Setup WNS / TNS, slow (signoff) | -0.4379 / -7.328 ns | -0.4379 / -7.328 ns |
+| Hold WNS / TNS, fast (signoff) | +0.0491 / 0 ns | +0.0491 / 0 ns |
+| Antenna, signoff (nets) / strict kit deck | 5 / 170 | 5 / 178 |
+| Kit deck, density rules failing | 9 | 9 |
+| Density windows out (kit and LEF windows) | 1,027 | 918 |
+
+The via bar on this start is therefore at most 34,454 single-cut signal vias. Run times: owner script 736 s, signoff
+1,012 s for the start, strict antenna deck 441 s and 522 s.
+
+## Baseline on the start before the scheduler repair
+
 The baseline is what a block owner gets today from the same start: the stock antenna repair that the flow ran, the
 owner via script (`baseline/owner_vias.tcl`), and OpenROAD's stock `density_fill` with the platform's `fill.json`.
 `make pktbuf-drop-baseline` built it from the adopted 7.3 ns start in the clean clone that built that start (commit

@@ -2,7 +2,7 @@
 
 signoff's drc leaves the kit's extra rules (`sg13g2_maximal.drc`) out of a block above 10,000 cells, and the block's
 configuration sets `extra_rules = false`, so they had not run on the dropped block's finished layout. They ran once,
-whole and in one process, on the finished layout of `make pktbuf-drop-chain` at commit 9dd5370 (runs/pktbuf_drop/judge.md
+whole and in one process, on the finished layout of `make pktbuf-drop-chain` at commit 9dd5370 (runs/pktbuf_drop/judge_ce7f093.md
 and replay.md): the GDS that signoff wrote for its decks from the judge's `final.gds` (the replayed and finished DEF
 streamed with its fill, the SRAMs and the front-end fill of the change list), in the build folder of that chain.
 

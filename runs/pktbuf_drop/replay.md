@@ -1,5 +1,28 @@
 # Replay of the full block's change list onto the dropped pktbuf
 
+## On the start of the mended RTL
+
+`make pktbuf-drop-chain` ran in a clean clone of commit 0280601 on the drop's start, tolerance and baseline of the
+mended RTL, kept by their stamps, with the change list of the full block's finishing run on its own new start
+(`build/pktbuf/finish/changes.txt` of `make pktbuf-chain` at commit 2af6438, 183,538 lines, version 3) copied into
+the clone's build folder (runs/pktbuf-rebuild.md). Replay took 547 s and the whole finishing run 2,497 s, on a
+machine shared with the full block's judge and a CI rehearsal.
+
+| Kind | Applied | Adapted | Dropped, and the main reasons |
+|---|---|---|---|
+| via | 0 | 0 | 176,541: 137,131 no net with the signature, 38,090 no via at the place, 946 ambiguous, 298 check failed, 76 illegal |
+| fill | 150 | 161 (replanned) | 1,885: 1,707 check failed, 178 no room |
+| taken back | 87 | 0 | 1,745: 1,343 no net, 380 evidence gone, 22 ambiguous |
+| diode, jump, wiring | 0 | 0 | 7, 1 and 7 |
+
+Replay's first checks failed on two Metal3 spacing markers of the router's checker and a loss of setup (-0.4379 to
+-0.4647 ns), its second on the two markers, and the rounds then finished the block from the start's layout with the
+replayed fill that held. The rounds kept -0.4218 ns of setup at slow (start -0.4379) and left 54,578 single cuts,
+275 windows low and 3 antenna nets (runs/pktbuf_drop/judge.md). As at the release, the drop is a new synthesis and
+route, so the full block's via swaps find few of their nets.
+
+## On the start before the scheduler repair
+
 `make pktbuf-drop-chain` ran at commit 9dd5370 in the clean clone that had built the full block's chain (commit
 c70468d) and the dropped block's start, tolerance and baseline (commit adf9cf2), all kept by their stamps. Its
 finishing run is `bin/lihir replay` of the change list that the full block's finishing run of that chain wrote

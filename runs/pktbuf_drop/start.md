@@ -1,5 +1,55 @@
 # Routed start of the dropped pktbuf
 
+The start is the dropped block's routed database at the frozen core clock of 7.3 ns, built from the RTL whose
+scheduler begins no readout on a disabled egress port, with the post-route repair that now also runs on the full
+block (`designs/pktbuf/flow/post_route_repair.tcl`). Its stages up to global routing were built by `make
+pktbuf-drop-start` in a clean clone of commit e7cdb12 (synth 39, floorplan 33, place 236, cts 313, grt 817 s on 8
+cores, under a load of 15 to 25); that run's route stage failed in the repair's third round (below). A clean clone
+of commit 0280601, whose flow differs only in the repair's handling of that failure, took those stages over with
+`stages.tcl --adopt` (their inputs are the same at both commits, which the stage runner confirmed by keeping them)
+and ran `make pktbuf-drop-start` (route 1,376 s with the repair, finish 122, gds 13 s). `6_final.odb` has sha256
+`bb3e7de5017e2707...`. `make pktbuf-drop-baseline` judged it as before, and `signoff run --only timing,crossings`
+was run on it.
+
+| Figure | Start |
+|---|---|
+| Placed cells (no fill) | 36,540 |
+| Setup WNS / TNS, slow (signoff) | -0.4379 / -7.328 ns, 59 of 4,630 endpoints |
+| Hold WNS / TNS, fast (signoff) | +0.0491 / 0 ns |
+| Setup WNS fast, hold WNS slow (signoff) | +2.5686 ns, +0.1788 ns |
+| Signoff timing groups | all pass but slack |
+| Signoff crossings | 5 of 6 items pass; the core reset's synchroniser fails (below) |
+| Antenna, signoff's check | 5 nets, on Metal3 (worst `bank_data[26]`, ratio 410 against 200) |
+| Antenna, strict kit deck | 170 markers (Ant.b, Metal3 to TopMetal2, 34 each) |
+| Density, kit deck in signoff | 9 global rules fail (no fill yet) |
+| Density windows out (kit and LEF windows) | 1,027 |
+| Single-cut signal vias | 241,542 (Via1 107,105, Via2 100,628, Via3 18,778, Via4 15,031) |
+| Router's checker | 0 markers |
+
+The start misses setup. Its worst path runs from the core link's run signal (`u_core_link.u_sync.out[1]`) through
+the ingress checker's enables to `gen_ingress[3].u_ingress.word[14]`, the kind of path that limited the drop's
+earlier trials and the full block's period. The repair's rounds on the routed layout's extraction:
+
+| Round | Setup WNS on entry | Cells new, resized or moved | Nets routed again | Result |
+|---|---|---|---|---|
+| 1 | -0.941 ns | 107, 9 removed | 626 | routed |
+| 2 | -0.518 ns | 45 | 376 | routed |
+| 3 | -0.438 ns | | | no legal site for one changed cell (DPL-0036) |
+
+The earlier RTL's start (below) entered the repair at -0.13 ns and met in its second round. The first build of the
+mended RTL stopped with the third round's legalisation error. The repair now ends its rounds there and keeps the
+second round's layout, which signoff reads at -0.4379 ns. More rounds, another express site or another period were
+not tried. lihir's timing bars count from this start as it is, so they ask that its setup hold within the
+tolerance rather than meet.
+
+The crossing check, run on the drop for the first time here, fails the core reset's synchroniser in the core
+clock domain: `u_core_reset.stage`, the first flop, feeds the ten copies of the second flop
+(`pktbuf_reset_tree.sv`, from trial `d4`), so a first flop that goes metastable at the reset's release can release
+the copies one cycle apart. The RTL of the reset tree is unchanged since the earlier start, which had the same
+structure and was not judged on crossings.
+
+## Start before the scheduler repair, 7.3 ns
+
 The dropped pktbuf is built by pktbuf's stage runner from `designs/pktbuf_drop/flow/config.mk`, which includes the
 release's frozen settings, keeps the 12 SRAMs at their frozen sites and puts the express queue's SRAM at
 `PKTBUF_EXPRESS_SITE`. The tries `d1` to `d5` are at the frozen core period of 7.3 ns, and `d6` to `d10` at 7.4, 7.5, 7.8,

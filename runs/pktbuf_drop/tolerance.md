@@ -1,5 +1,29 @@
 # Timing tolerance of the dropped pktbuf
 
+The block's own tolerance of the start of the mended RTL (runs/pktbuf_drop/start.md) was measured by `make
+pktbuf-drop-tolerance` in a clean clone of commit 0280601, three reroutes at a time beside the full block's runs.
+Each run draws 37 of the start's signal nets, reroutes them with every other net held, and is timed as the judge
+times. The start misses setup, so the setup figures are negative.
+
+| Run | Seed | Nets | Wall time (s) | Setup WNS slow | Setup TNS slow | Hold WNS fast | Hold TNS fast |
+|---|---|---|---|---|---|---|---|
+| Start | | | 100 | -0.4379 | -7.3281 | 0.0491 | 0 |
+| 1 | 1 | 37 | 352 | -0.4380 | -7.3265 | 0.0491 | 0 |
+| 2 | 2 | 37 | 320 | -0.4379 | -7.3181 | 0.0491 | 0 |
+| 3 | 3 | 37 | 349 | -0.4381 | -7.3262 | 0.0492 | 0 |
+| 4 | 4 | 37 | 275 | -0.4379 | -7.3280 | 0.0491 | 0 |
+| 5 | 5 | 37 | 296 | -0.4402 | -7.4063 | 0.0491 | 0 |
+| 6 | 6 | 37 | 276 | -0.4384 | -7.3497 | 0.0490 | 0 |
+| 7 | 7 | 37 | 301 | -0.4378 | -7.3344 | 0.0491 | 0 |
+| 8 | 8 | 37 | 303 | -0.4379 | -7.3219 | 0.0496 | 0 |
+| 9 | 9 | 37 | 354 | -0.4379 | -7.3554 | 0.0491 | 0 |
+| 10 | 10 | 37 | 243 | -0.4382 | -7.3379 | 0.0491 | 0 |
+
+Times are in ns. The tolerance of each figure is max(S - m + 3.8698 s, floor), stored in
+`runs/pktbuf_drop/tolerance.tsv`: setup WNS 3.1 ps, setup TNS 113 ps, hold WNS 3 ps (floor), hold TNS 30 ps (floor).
+
+## Tolerance of the start before the scheduler repair
+
 The block's own tolerance of the adopted 7.3 ns start, by the specification's rule, made by `make
 pktbuf-drop-tolerance` in the clean clone that built the start (commit adf9cf2) before replay or lihir ran on it.
 Each run draws 36 of the block's signal nets (0.1%) with its seed, reroutes them with every other net held and the
