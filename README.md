@@ -121,12 +121,13 @@ extraction; the start's own figure is given beside the final one.
 | Signoff's timing checks that pass at the start | 79 pass | 78 pass | 79 pass | met |
 | Short CA on each metal no higher than the baseline's | Metal1 52 to 61 um2 higher, six metals lower or equal | lower or equal on all seven | lower or equal on all seven | missed |
 | Placement, routing, LVS, equiv, frozen, no new DRC, clock wiring | all pass | all pass | all pass | met |
-| Finishing run, wall time, reroutes included, at most 30 minutes | 1,490 s beside other runs | 2,497 s with replay beside other runs | 294 s in CI, beside the drop's judge | not judged, not measured alone |
+| Finishing run, wall time alone, reroutes included, at most 30 minutes | 1,327 s (1,490 s shared) | 2,243 s with replay (2,497 s shared) | 294 s in CI, beside the drop's judge | missed on the drop |
 
 Both full-size blocks lose bars that their earlier starts met: on the new starts more via swaps are refused for
 timing (4,539 on the full block against 1,312, and 15,388 on the drop against 4,337, whose failing paths leave no budget),
 two SRAM input nets of the full block keep their antenna violation because every repair was refused for room or
-timing, and the full block's Metal1 short CA ends above the baseline's (items 1, 2 and 27).
+timing, the full block's Metal1 short CA ends above the baseline's, and the drop's finishing run takes 2,243 s alone (items 1, 2
+and 27).
 
 ![The dropped pktbuf's placement](doc/img/pktbuf_drop_placement.png)
 
@@ -650,5 +651,6 @@ Missed targets, failing tests and parts not built, each with its cause.
     the Metal1 charge ends above its budget was not traced. The drop keeps 54,578 single cuts against 34,454, 274
     windows low, 3 of its start's 5 antenna nets (every repair refused for room or timing) and 40 strict-deck markers;
     15,388 via sites were refused for timing, because its paths that miss setup leave no budget. The reduced
-    block keeps 5,308 against 4,316 and 1 window low. The finishing runs were timed on a shared machine (1,490 s and
-    2,497 s) and are given alone in runs/pktbuf-rebuild.md where measured.
+    block keeps 5,308 against 4,316 and 1 window low. Measured alone, the full block's finishing run took 1,327 s and the drop's
+    replay with its rounds 2,243 s, over the 30 minutes, with planning at 559 s and 595 s against its 240 s item
+    (runs/pktbuf-rebuild.md).

@@ -84,9 +84,22 @@ Unfixed sites of the via planner by reason (`unfixed.tsv`):
 | timing margin | 4,539 | 15,388 |
 | reverted by the deck | 1,451 | 2,390 |
 
+## Finishing runs alone
+
+After the judges had ended, each clone ran its block's finishing run once more into a folder of its own (`tclsh
+scripts/judge/finish.tcl BLOCK FOLDER [LIST]`), one after the other with nothing else of ours on the machine; the
+load average, sampled each minute, stood at 1 to 13. Each wrote the same finished DEF, byte for byte, as its chain.
+
+| Block | Folder | Wall time, reroutes included (s) | Planning (budget 240) | Checks, extraction and timing (720) | Kit deck (300) |
+|---|---|---|---|---|---|
+| pktbuf | `build/pktbuf/alone` | 1,327 | 559.0 | 355.2 | 181.6 |
+| pktbuf after the drop, replay and rounds | `build/pktbuf_drop/alone_replay` | 2,243 (replay 420) | 595.1 | 510.1 | 232.6 |
+
+The drop's run misses the specification's 30 minutes, which it met at the release (1,705 s) on the earlier start;
+the rounds on the new start take back more (3,022 edits before round 2) and its closing pass ran.
+
 ## Not run
 
 - pktparse's chain, whose inputs have not changed since release 2.0.
 - `make release` as a whole, and a full `signoff run` of every check on the new starts. The starts had signoff's
   timing and crossing groups and the baseline's groups (timing, layout, decks); the finished layouts had the judge's.
-- The finishing runs alone: both full-size runs above shared the machine.
