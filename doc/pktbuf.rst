@@ -417,8 +417,9 @@ does both in the cycle of that grant. The return is taken from registers, so tha
 room flag through the bank arbiters into the free list within a cycle. A status read may therefore show up to
 ``PORTS`` fewer free pages, and a sent-packet counter one packet less, than the release would in that cycle.
 The core reset leaves its synchroniser through ``2*PORTS + 2`` copies of the second flop, one for each ingress port,
-each egress port, the banks with the page allocator, and the rest of the core. Every copy samples the same first flop,
-so the whole core leaves reset in the same cycle as in the release.
+each egress port, the banks with the page allocator, and the rest of the core. A first flop that resolves late can
+free the copies one cycle apart. Every part stays idle until the link handshake has completed, so the ports do not
+see it.
 
 A good packet is express when bit 3 of its header is set and the express enable of its ingress port is set when its
 last word is checked. Otherwise bit 3 is ignored. The drop takes the port's ingress enable at the same point, so that

@@ -12,8 +12,8 @@ module pktbuf_reset_tree #(
     if (!async_rst_n) stage <= 1'b0;
     else stage <= 1'b1;
 
-  // Every copy samples the same first flop, so all parts leave reset in the same cycle, as with one second flop.
-  // Synthesis would merge the copies back into one, so each is kept.
+  // A first flop that resolves late can free the copies one cycle apart. Every part stays idle until the link
+  // handshake has completed, so the ports do not see it. Synthesis would merge the copies back into one, so each is kept.
   for (genvar i = 0; i < COPIES; i++) begin : gen_copy
     logic copy;
 
