@@ -100,7 +100,8 @@ judge (runs/pktbuf-rebuild.md). pktparse is another design and keeps the results
   gave the same judge figures (runs/ci.md, run 22).
 - The drop ran `make pktbuf-drop-start`, `-tolerance`, `-baseline` and `-chain` in a clean clone of commit 0280601,
   replaying the full block's new change list (runs/pktbuf_drop/start.md, replay.md, judge.md). Its start misses setup
-  by 438 ps, because the repair's rounds did not close it on this placement (Known issues, item 26).
+  by 438 ps, because the repair's rounds did not close it on this placement (Known issues, item 26). At commit
+  8e4f6d1, which changed only a comment in the drop's RTL, synthesis gave the same netlist (runs/pktbuf_drop/start.md).
 - signoff's crossing check, with the waiver of the FIFO pointers narrowed to the top bit's binary name where a
   netlist carries it, passes on the full and the reduced block and fails on the drop's core reset tree (item 26).
 
@@ -637,10 +638,11 @@ Missed targets, failing tests and parts not built, each with its cause.
     hold within the tolerance, not to meet. The start also breaks signoff's antenna check on 5 nets, which the hook's
     reroute does not repair. signoff's crossing check fails the drop's core reset synchroniser
     (`pktbuf_reset_tree.sv`): its first flop feeds ten copies of the second, so a metastable first flop at the
-    reset's release can release the parts of the core one cycle apart. That RTL is unchanged since trial `d4`, and
-    the drop had not been judged on crossings before. The reduced block's period moved from 5.9 to 6.0 ns, because
-    its new start missed setup by 131 ps at 5.9 ns on the memory read path; at 6.1 ns it missed by 70 ps, so its
-    margin moves with each placement by more than a step of the period.
+    reset's release can release the parts of the core one cycle apart, which the specification allows (Express
+    class). Its logic is unchanged since trial `d4`, and the drop had not been judged on crossings before. The
+    reduced block's period moved from 5.9 to 6.0 ns, because its new start missed setup by 131 ps at 5.9 ns on the
+    memory read path; at 6.1 ns it missed by 70 ps, so its margin moves with each placement by more than a step of
+    the period.
 27. lihir on the starts of the mended scheduler misses bars that it met on the earlier starts (runs/BLOCK/judge.md).
     The full block keeps 37,151 single cuts against a bar of 29,190, leaves 182 LEF windows low, leaves the strict
     deck's 22 markers of two SRAM input nets (`gen_bank[2].u_payload/A_ADDR[4]`, `gen_bank[7].u_payload/A_DIN[21]`)

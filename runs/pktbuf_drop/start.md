@@ -11,6 +11,12 @@ and ran `make pktbuf-drop-start` (route 1,376 s with the repair, finish 122, gds
 `bb3e7de5017e2707...`. `make pktbuf-drop-baseline` judged it as before, and `signoff run --only timing,crossings`
 was run on it.
 
+Commit 8e4f6d1 changed only the comment above the reset tree's copies (`pktbuf_reset_tree.sv`), keeping its line
+count. `stages.tcl --to synth` on a clean clone of that commit wrote a `1_synth.odb` byte for byte the start's, and a
+`1_2_yosys.v` that equals the start's once the clone's path in its source attributes is replaced, so the start stands
+for the RTL of that commit. The stage runner's digest of the synthesis inputs changes with the comment, so `make
+pktbuf-drop-start` on an earlier build folder builds the start again.
+
 | Figure | Start |
 |---|---|
 | Placed cells (no fill) | 36,540 |
