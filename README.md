@@ -97,7 +97,7 @@ judge (runs/pktbuf-rebuild.md). pktparse is another design and keeps the results
   without one. The same start came out byte for byte at commit 0280601.
 - The reduced block moved from 5.9 to 6.0 ns, the shortest period at which its new start met (runs/pktbuf_small/start.md).
   Its start, tolerance and judge ran in the same clone, and CI on commit 8ec8fd2 rebuilt the start byte for byte and
-  gave the same judge figures (runs/ci.md, run 22).
+  gave the same judge figures (runs/ci.md, run 22), as did CI on commit 29bf2ea in 827 s (run 23).
 - The drop ran `make pktbuf-drop-start`, `-tolerance`, `-baseline` and `-chain` in a clean clone of commit 0280601,
   replaying the full block's new change list (runs/pktbuf_drop/start.md, replay.md, judge.md). Its start misses setup
   by 438 ps, because the repair's rounds did not close it on this placement (Known issues, item 26). At commit

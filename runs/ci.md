@@ -545,3 +545,29 @@ ci: 82 passed, 0 failed, 889 s
 | faults | 212 |
 
 The `time` of the whole `.ci/run`, apt included, was 14 min 53 s, within the aim of about twenty minutes.
+
+## Run 23: commit 29bf2ea, 827 s
+
+`.ci/run` in a clean clone of 29bf2ea, whose only change to the drop's RTL is the reset tree's comment, with an empty
+HOME and only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and CI set, with nothing else of ours on the machine. 82 checks
+passed, and `small-judge` failed as listed with every figure of runs/pktbuf_small/judge.md (1 LEF window low, 5,308
+single cuts against 4,316). The reduced start came out byte for byte (`928f842be6bb0248...`), and replay's check
+applied all 27,850 entries as recorded. The frozen check passed on the rewritten drop list.
+
+```
+known misses: 1, listed with their reasons in tests/known_misses
+ci: 82 passed, 0 failed, 827 s
+```
+
+| Step | Wall s |
+|---|---|
+| small-start | 260 |
+| small-owner | 86 |
+| small-baseline-start, small-baseline-layout, small-baseline | 129, 147, 3 |
+| small-finish | 295 |
+| small-replay | 101 |
+| small-judge | 183 |
+| pktbuf-small-bench, pktparse-bench, pktbuf-drop-bench | 31, 30, 47 |
+| faults | 177 |
+
+The `time` of the whole `.ci/run`, apt included, was 13 min 49 s, within the aim of about twenty minutes.
